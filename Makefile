@@ -177,12 +177,13 @@ BENCH_INCLUDE = rtl/include
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TESTS = sustained idle delimiters shortened_eob extremes miscorrect grants ring_counters mpcp resets reset_crossing random_start
 TEST ?= $(TESTS)
+BENCH_DIR ?= build/bench
 
-bench: $(addprefix build/bench/,$(addsuffix .log,$(TEST)))
-	@for test in $(TEST); do echo "$$test: $$(tail -1 build/bench/$$test.log)"; done
+bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(TEST)))
+	@for test in $(TEST); do echo "$$test: $$(tail -1 $(BENCH_DIR)/$$test.log)"; done
 
-.PRECIOUS: build/bench/%.log
-build/bench/%.log: FORCE
+.PRECIOUS: $(BENCH_DIR)/%.log
+$(BENCH_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	$(SIM_RUN) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@tail -1 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; exit 1; }
