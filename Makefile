@@ -15,8 +15,9 @@ PARTITIONS = fec_slice fec_staging
 
 # Level rules are static pattern rules over these targets, and their stem
 # is the level's name.
-BUILD = build/$*
-per_level = $(foreach level,$(LEVELS),build/$(level)/$(1))
+BUILD_ROOT ?= build
+BUILD = $(BUILD_ROOT)/$*
+per_level = $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/$(1))
 
 # THREADS
 # The slice is the largest level and the only one with 8 threads.
@@ -62,17 +63,17 @@ all: $(addprefix place-,$(LEVELS))
 SYNTH_ENV = LEVEL=$* BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_FILES="$(RTL_$*)" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SYNTH_RESETS="$(RESETS_$*)"
 
-$(call per_level,synth.sum): build/%/synth.sum: FORCE
+$(call per_level,synth.sum): $(BUILD_ROOT)/%/synth.sum: FORCE
 	$(call stamp,$(RTL_$*) $(INCLUDE_FILES) constraints/$*.func.sdc tools/synth.tcl tools/tools.mk,$(SYNTH_ENV) $(SYNTH_RUN))
 
-$(call per_level,synth/netlist.v): build/%/synth/netlist.v: build/%/synth.sum
+$(call per_level,synth/netlist.v): $(BUILD_ROOT)/%/synth/netlist.v: $(BUILD_ROOT)/%/synth.sum
 	@echo "synthesis of $*"
 	@mkdir -p $(@D)
 	$(SYNTH_ENV) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cp constraints/$*.func.sdc $(@D)/func.sdc
 	@cat $(@D)/cell_count.txt
 
-synth-%: build/%/synth/netlist.v
+synth-%: $(BUILD_ROOT)/%/synth/netlist.v
 	@true
 
 # LAYOUT
@@ -91,29 +92,29 @@ flow_inputs = $(FLOW_LIB) $(sort $(wildcard flow/$*/*)) flow/scripts/$(1).tcl co
 
 # The top's layout starts from the partitions' abstract views, and the
 # staging's outline and link pins follow the slice's floorplan.
-abstracts_gavial_fec = $(foreach part,$(PARTITIONS),build/$(part)/abstract/done)
+abstracts_gavial_fec = $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/abstract/done)
 abstract_views = $(foreach done,$(abstracts_$*),$(wildcard $(dir $(done))*.lef $(dir $(done))*.lib))
-other_levels_floorplan_fec_staging = build/fec_slice/floorplan.def
+other_levels_floorplan_fec_staging = $(BUILD_ROOT)/fec_slice/floorplan.def
 
 define layout_stage
-$$(call per_level,$(1).sum): build/%/$(1).sum: FORCE build/%/$(previous_$(1)) $$$$(abstracts_$$$$*) $$$$(other_levels_$(1)_$$$$*)
+$$(call per_level,$(1).sum): $(BUILD_ROOT)/%/$(1).sum: FORCE $(BUILD_ROOT)/%/$(previous_$(1)) $$$$(abstracts_$$$$*) $$$$(other_levels_$(1)_$$$$*)
 	$$(call stamp,$$(BUILD)/$(previous_$(1)) $$(call flow_inputs,$(1)) $$(abstract_views) $$(other_levels_$(1)_$$*),$$(PNR_RUN))
 
-$$(call per_level,$(1).odb): build/%/$(1).odb: build/%/$(1).sum
+$$(call per_level,$(1).odb): $(BUILD_ROOT)/%/$(1).odb: $(BUILD_ROOT)/%/$(1).sum
 	@echo "$(1) of $$*"
 	@mkdir -p $$(BUILD)/logs
 	LEVEL=$$* BUILD=$$(BUILD) THREADS=$$(THREADS) $$(PNR_RUN) flow/scripts/$(1).tcl > $$(BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $$(BUILD)/logs/$(1).log; exit 1; }
 	@test -f $$@ || { echo "flow/scripts/$(1).tcl wrote no $$@"; exit 1; }
 
-$$(call per_level,$(1).def): build/%/$(1).def: build/%/$(1).odb
+$$(call per_level,$(1).def): $(BUILD_ROOT)/%/$(1).def: $(BUILD_ROOT)/%/$(1).odb
 	@test -f $$@ || { echo "flow/scripts/$(1).tcl wrote no $$@"; exit 1; }
 
-$$(call per_level,$(1).v): build/%/$(1).v: build/%/$(1).odb
+$$(call per_level,$(1).v): $(BUILD_ROOT)/%/$(1).v: $(BUILD_ROOT)/%/$(1).odb
 	DB=$$< NETLIST=$$@ $$(PNR_EXPORT) > $$(BUILD)/logs/$(1).export.log 2>&1 \
 		|| { tail -20 $$(BUILD)/logs/$(1).export.log; exit 1; }
 
-$(1)-%: build/%/$(1).odb
+$(1)-%: $(BUILD_ROOT)/%/$(1).odb
 	@true
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
@@ -124,27 +125,27 @@ $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 CI_STAGES = $(filter-out finish,$(FLOW_STAGES))
 CI_STAGE = $(lastword $(CI_STAGES))
 CI_LAST = $(or $(CI_STAGE),synth)
-CI_NETLIST = $(if $(CI_STAGE),build/$*/$(CI_STAGE).v,build/$*/synth/netlist.v)
-CI_EARLY = $(if $(CI_STAGE),build/$*/$(CI_STAGE).def,build/$*/synth/netlist.v)
+CI_NETLIST = $(if $(CI_STAGE),$(BUILD_ROOT)/$*/$(CI_STAGE).v,$(BUILD_ROOT)/$*/synth/netlist.v)
+CI_EARLY = $(if $(CI_STAGE),$(BUILD_ROOT)/$*/$(CI_STAGE).def,$(BUILD_ROOT)/$*/synth/netlist.v)
 
 # ABSTRACT VIEWS
 # A partition's views come from its last database of the CI flow.
-$(call per_level,abstract.sum): build/%/abstract.sum: FORCE build/%/$$(CI_STAGE).odb
+$(call per_level,abstract.sum): $(BUILD_ROOT)/%/abstract.sum: FORCE $(BUILD_ROOT)/%/$$(CI_STAGE).odb
 	$(call stamp,$(BUILD)/$(CI_STAGE).odb $(FLOW_LIB) $(sort $(wildcard flow/$*/*)) flow/scripts/abstract.tcl,$(PNR_RUN))
 
-$(call per_level,abstract/done): build/%/abstract/done: build/%/abstract.sum
+$(call per_level,abstract/done): $(BUILD_ROOT)/%/abstract/done: $(BUILD_ROOT)/%/abstract.sum
 	@echo "abstract views of $*"
 	@mkdir -p $(BUILD)/logs $(@D)
 	LEVEL=$* BUILD=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/scripts/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/abstract.log; exit 1; }
 	touch $@
 
-abstract-%: build/%/abstract/done
+abstract-%: $(BUILD_ROOT)/%/abstract/done
 	@true
 
 # EQUIVALENCE
 # The last netlist of the CI flow is proved against the RTL with scan_en low.
-equiv-%: $$(CI_NETLIST) build/%/synth/netlist.v
+equiv-%: $$(CI_NETLIST) $(BUILD_ROOT)/%/synth/netlist.v
 	@mkdir -p $(BUILD)/logs
 	EQUIV_FILES="$(RTL_$*)" EQUIV_BLACKBOXES="$(BLACKBOXES_$*)" EQUIV_CLOCKS="$(CLOCKS_$*)" \
 	EQUIV_STAGES=$(BUILD)/synth/stages EQUIV_WALL_S=$(EQUIV_WALL_S) THREADS=$(CHECK_THREADS) \
@@ -156,7 +157,7 @@ equiv-%: $$(CI_NETLIST) build/%/synth/netlist.v
 # targets.
 LAYOUT_CHECK = scripts/check_floorplan
 
-check-%: $$(if $$(filter place,$$(CI_STAGES)),build/%/place.def)
+check-%: $$(if $$(filter place,$$(CI_STAGES)),$(BUILD_ROOT)/%/place.def)
 	@test -n "$(filter place,$(CI_STAGES))" || { echo "no placed design of $*"; exit 1; }
 	LEVEL=$* BUILD=$(BUILD) $(LAYOUT_CHECK)
 
@@ -164,7 +165,7 @@ check-%: $$(if $$(filter place,$$(CI_STAGES)),build/%/place.def)
 # Negative setup slack at the CI flow's last stage fails unless it is listed.
 SLACK_CHECK = scripts/check_slack
 
-slack-%: $$(if $$(CI_LAST),build/%/$$(CI_LAST).def)
+slack-%: $$(if $$(CI_LAST),$(BUILD_ROOT)/%/$$(CI_LAST).def)
 	LEVEL=$* $(SLACK_CHECK) $(BUILD)/reports/$(CI_LAST).timing
 
 # BENCH
@@ -202,7 +203,7 @@ early-%: $$(CI_EARLY)
 signoff-early: $(addprefix early-,$(LEVELS))
 
 # A whole run judges one level at a time, the partitions first.
-signoff: $(foreach level,$(LEVELS),build/$(level)/finish.def)
+signoff: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/finish.def)
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || exit 1; done
 
 # CI
