@@ -59,6 +59,13 @@ set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $ch
 set_output_delay {*}$core -max 490 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 
+# In this mode scan_en is held at 0, so a scan input reaches no register's
+# state (the equivalence proof holds scan_en at 0 and leaves scan_in free),
+# and scan_out has no listener. The chains end up to 400 um from their pins
+# along the strip, so only setup is cut here. Hold stays checked.
+set_false_path -setup -from $core_scan_in
+set_false_path -setup -to $core_scan_out
+
 # CLK_RING INTERFACES
 # The ring keeps the top's split of half a period on each side.
 set ring [at_mean_arrival clk_ring]
