@@ -327,7 +327,9 @@ module gavial_fec_tb;
                      expected.codeword, header, data, mac_sop[s], mac_eop[s], expected.header, expected.data,
                      expected.sop, expected.eop), BLOCK);
     end
-    if (expected.sop && expected.stamp_known) begin
+    // A stamp is judged only on a block that both sides mark as a burst's first, because a
+    // missing or extra mac_sop is already a block mismatch.
+    if (mac_sop[s] && expected.sop && expected.stamp_known) begin
       error = wrapped(real'(stamp) - expected.stamp);
       stamps_checked++;
       if (error > stamp_error_max) stamp_error_max = error;
