@@ -194,6 +194,7 @@ module gavial_fec_tb;
     return time_known && at >= time_settled_at;
   endfunction
 
+  // The counter holds the value from the second clk_ref edge after the cycle with tref_load.
   task automatic load_time(bit [31:0] value);
     @(posedge clk_ref);
     tref_load <= 1;
@@ -202,10 +203,10 @@ module gavial_fec_tb;
     tref_load <= 0;
     time_known = 1;
     time_base = real'(value);
-    time_loaded_at = $realtime;
+    time_loaded_at = $realtime + REF_PERIOD;
     // A slot stamped before the load may hold the delimiter, so stamps trust the new time
     // only once a whole slot (32 words, about 200 ns) has passed.
-    time_settled_at = $realtime + 250.0;
+    time_settled_at = time_loaded_at + 250.0;
   endtask
 
   // PHY DRIVER AND CAPTURE MODEL
