@@ -164,7 +164,7 @@ module gavial_fec_model_check;
       grant = line.grant.pop_front();
       tail = !grant;
       if (grant || index < TAIL_WORDS) begin
-        receiver.push_word(data, tail, cycle, 1, real'(cycle));
+        receiver.push_word(data, tail, cycle, 1, cycle, cycle);
         if (tail) begin
           index++;
           if (index == TAIL_WORDS) receiver.tail_end();
@@ -204,7 +204,7 @@ module gavial_fec_model_check;
         index++;
       end
     end
-    if (receiver.expected[0].stamp != real'(8 * lead_words)) fail($sformatf("offset %0d: stamp %0f", offset, receiver.expected[0].stamp));
+    if (receiver.expected[0].stamp_low != 8 * lead_words) fail($sformatf("offset %0d: stamp %0d", offset, receiver.expected[0].stamp_low));
   endtask
 
   initial begin

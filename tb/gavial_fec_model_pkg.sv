@@ -603,7 +603,8 @@ package gavial_fec_model_pkg;
     bit sop;
     bit eop;
     bit stamp_known;
-    real stamp;                     // true MPCP time of the burst delimiter, quanta
+    longint stamp_low;              // MPCP counter at the burst delimiter's word, lowest
+    longint stamp_high;             // and highest value the counter may hold then
     int codeword;                   // serial number within the port
     bit first;                      // first block of its codeword
     bit last;                       // last block of its codeword
@@ -634,12 +635,14 @@ package gavial_fec_model_pkg;
     longint info_base;
     bit word_tail[$];
     longint word_cycle[$];
-    real word_time[$];
+    longint word_time_low[$];
+    longint word_time_high[$];
     bit word_time_known[$];
 
     bit burst_first;
     bit burst_stamp_known;
-    real burst_stamp;
+    longint burst_stamp_low;
+    longint burst_stamp_high;
     bit [65:0] open_block[$];
     longint open_last_bit;
     fec_expected_block held[$];
@@ -695,7 +698,8 @@ package gavial_fec_model_pkg;
       info_base = 0;
       word_tail.delete();
       word_cycle.delete();
-      word_time.delete();
+      word_time_low.delete();
+      word_time_high.delete();
       word_time_known.delete();
       open_block.delete();
       held.delete();
@@ -707,11 +711,12 @@ package gavial_fec_model_pkg;
       return int'(stream_bit / 64 - info_base);
     endfunction
 
-    function void push_word(bit [63:0] data, bit tail, longint cycle, bit time_known, real time_quanta);
+    function void push_word(bit [63:0] data, bit tail, longint cycle, bit time_known, longint time_low, longint time_high);
       bit [255:0] wide;
       word_tail.push_back(tail);
       word_cycle.push_back(cycle);
-      word_time.push_back(time_quanta);
+      word_time_low.push_back(time_low);
+      word_time_high.push_back(time_high);
       word_time_known.push_back(time_known);
       words_seen++;
       wide = '0;
@@ -726,7 +731,8 @@ package gavial_fec_model_pkg;
       while (info_base < buffer_base / 64 - 4) begin
         void'(word_tail.pop_front());
         void'(word_cycle.pop_front());
-        void'(word_time.pop_front());
+        void'(word_time_low.pop_front());
+        void'(word_time_high.pop_front());
         void'(word_time_known.pop_front());
         info_base++;
       end
@@ -750,7 +756,8 @@ package gavial_fec_model_pkg;
             bursts++;
             index = word_index(buffer_base);
             burst_stamp_known = word_time_known[index];
-            burst_stamp = word_time[index];
+            burst_stamp_low = word_time_low[index];
+            burst_stamp_high = word_time_high[index];
             drop(66);
           end else begin
             drop(1);
@@ -862,7 +869,8 @@ package gavial_fec_model_pkg;
         expected_block.sop = burst_first && b == 0;
         expected_block.eop = 0;
         expected_block.stamp_known = burst_stamp_known;
-        expected_block.stamp = burst_stamp;
+        expected_block.stamp_low = burst_stamp_low;
+        expected_block.stamp_high = burst_stamp_high;
         expected_block.codeword = codewords;
         expected_block.first = b == 0;
         expected_block.last = b == data_blocks - 1;

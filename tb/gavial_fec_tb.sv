@@ -15,7 +15,6 @@ module gavial_fec_tb;
   localparam int RING_TIMEOUT = 400;
   localparam real RING_PERIOD = 10.0;
   localparam real REF_PERIOD = 6.4;
-  localparam real QUANTUM = 16.0;
 
   // DUT PORTS
   logic clk_core;
@@ -115,8 +114,8 @@ module gavial_fec_tb;
 
   // MPCP time truth
   bit time_known;
-  real time_base;
-  real time_loaded_at;
+  longint time_base;
+  real time_loaded_at;                            // edge at which the counter holds time_base
   real time_settled_at;
 
   // figures and statistics
@@ -124,8 +123,8 @@ module gavial_fec_tb;
   bit codeword_damaged[PORTS];
   longint latency_max;
   longint latency_min;
-  real stamp_error_max;
-  real stamp_error_min;
+  longint stamp_error_max;
+  longint stamp_error_min;
   int stamps_checked;
   int ring_accesses;
   longint counter_offset[PORTS][4];
@@ -186,8 +185,26 @@ module gavial_fec_tb;
   end
 
   // MPCP TIME TRUTH
-  function automatic real true_time(real at);
-    return time_base + (at - time_loaded_at) / QUANTUM;
+  // The counter takes two steps every five clk_ref cycles from the edge at which it holds the
+  // loaded value. Where in the five cycles the steps fall is not fixed, so at any time the
+  // counter holds one of two neighbouring values, and both are taken as the truth.
+  function automatic void true_time(real at, output longint low, output longint high);
+    longint cycles;
+    cycles = longint'($floor((at - time_loaded_at) / REF_PERIOD));
+    if (cycles < 0) cycles = 0;
+    low = time_base + (2 * cycles) / 5;
+    high = time_base + (2 * cycles + 4) / 5;
+  endfunction
+
+  // Distance of a 32-bit time from a range of counter values, 0 inside it.
+  function automatic longint time_error(bit [31:0] value, longint low, longint high);
+    int below;
+    int above;
+    below = int'(value - 32'(low));
+    above = int'(value - 32'(high));
+    if (below < 0) return below;
+    if (above > 0) return above;
+    return 0;
   endfunction
 
   function automatic bit stamp_trusted(real at);
@@ -202,7 +219,7 @@ module gavial_fec_tb;
     @(posedge clk_ref);
     tref_load <= 0;
     time_known = 1;
-    time_base = real'(value);
+    time_base = value;
     time_loaded_at = $realtime + REF_PERIOD;
     // A slot stamped before the load may hold the delimiter, so stamps trust the new time
     // only once a whole slot (32 words, about 200 ns) has passed.
@@ -211,8 +228,11 @@ module gavial_fec_tb;
 
   // PHY DRIVER AND CAPTURE MODEL
   function automatic void capture(int p, bit [63:0] data, bit tail, real at);
+    longint low;
+    longint high;
     captured[p]++;
-    receiver[p].push_word(data, tail, core_cycle + 1, stamp_trusted(at), true_time(at));
+    true_time(at, low, high);
+    receiver[p].push_word(data, tail, core_cycle + 1, stamp_trusted(at), low, high);
   endfunction
 
   // The staging's rule for one port, for the values sampled at the next edge.
@@ -301,7 +321,7 @@ module gavial_fec_tb;
     bit [1:0] header;
     bit [63:0] data;
     bit [31:0] stamp;
-    real error;
+    longint error;
     longint latency;
     port = mac_port[5 * s +: 5];
     header = mac_header[2 * s +: 2];
@@ -331,13 +351,14 @@ module gavial_fec_tb;
     // A stamp is judged only on a block that both sides mark as a burst's first, because a
     // missing or extra mac_sop is already a block mismatch.
     if (mac_sop[s] && expected.sop && expected.stamp_known) begin
-      error = wrapped(real'(stamp) - expected.stamp);
+      error = time_error(stamp, expected.stamp_low, expected.stamp_high);
       stamps_checked++;
       if (error > stamp_error_max) stamp_error_max = error;
       if (error < stamp_error_min) stamp_error_min = error;
-      if (error > 1.0 || error < -1.0) begin
+      if (error > 1 || error < -1) begin
         codeword_damaged[port] = 1;
-        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %0d, delimiter at %0.2f", port, stamp, expected.stamp), STAMP);
+        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %0d, counter %0d to %0d at the delimiter", port, stamp,
+                                          expected.stamp_low, expected.stamp_high), STAMP);
       end
     end
     if (expected.first) begin
@@ -1280,21 +1301,18 @@ module gavial_fec_tb;
     check_overflow();
   endtask
 
-  function automatic real wrapped(real difference);
-    while (difference > 2.0 ** 31) difference -= 2.0 ** 32;
-    while (difference < -(2.0 ** 31)) difference += 2.0 ** 32;
-    return difference;
-  endfunction
-
   // The time register between the truth when the frame left and when it came back.
   task automatic read_time_register();
     bit [31:0] value;
-    real sent;
+    longint low;
+    longint high;
+    longint unused;
     repeat (100) @(posedge clk_core);
-    sent = $realtime;
+    true_time($realtime, low, unused);
     ring_read(16'h0100, value);
-    if (wrapped(real'(value) - true_time(sent)) < -1.0 || wrapped(real'(value) - true_time($realtime)) > 1.0)
-      fail($sformatf("MPCP time reads %h, truth from %0.1f to %0.1f", value, true_time(sent), true_time($realtime)));
+    true_time($realtime, unused, high);
+    if (time_error(value, low, high) < -1 || time_error(value, low, high) > 1)
+      fail($sformatf("MPCP time reads %0d, counter from %0d to %0d", value, low, high));
   endtask
 
   task automatic core_reset_and_restart(int quiet_ports[$]);
@@ -1449,8 +1467,8 @@ module gavial_fec_tb;
     delivered_codewords = 0;
     latency_max = 0;
     latency_min = 64'h7FFF_FFFF_FFFF_FFFF;
-    stamp_error_max = -100.0;
-    stamp_error_min = 100.0;
+    stamp_error_max = -100;
+    stamp_error_min = 100;
     stamps_checked = 0;
     ring_accesses = 0;
     ring_busy = 0;
@@ -1514,7 +1532,7 @@ module gavial_fec_tb;
   end
 
   task automatic finish_run();
-    $display("stamps checked %0d, error from %0.2f to %0.2f quanta", stamps_checked, stamp_error_min, stamp_error_max);
+    $display("stamps checked %0d, off the counter by %0d to %0d quanta", stamps_checked, stamp_error_min, stamp_error_max);
     $display("codewords delivered %0d, latency PHY to MAC %0d to %0d cycles, ring accesses %0d", delivered_codewords,
              latency_min, latency_max, ring_accesses);
     if (reopen_in_tail > 0) $display("note: %0d grants reopened within a tail", reopen_in_tail);
