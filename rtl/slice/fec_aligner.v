@@ -6,8 +6,7 @@ module fec_aligner (
   // input register stage
   input word_valid,
   input [2:0] word_port,
-  input word_last,
-  input word_tail_end,          // the slot's tail ended with its last word
+  input word_tail_stop,         // the port's tail ended with this word
   input word_late,              // word lies in the grant's tail
   input [31:0] word_stamp_base,     // MPCP time of the word two back is
   input [12:0] word_stamp_offset,   // base plus offset, in 16 ns quanta
@@ -80,8 +79,7 @@ module fec_aligner (
   // ======================================================================
   reg cut_valid;
   reg [2:0] cut_port;
-  reg cut_last;
-  reg cut_tail_end;
+  reg cut_tail_stop;
   reg cut_late;
   reg [31:0] cut_stamp_base;
   reg [12:0] cut_stamp_offset;
@@ -99,8 +97,7 @@ module fec_aligner (
       cut_next_valid <= next_valid;
     end
     cut_port <= word_valid ? word_port : next_port;
-    cut_last <= word_last;
-    cut_tail_end <= word_tail_end;
+    cut_tail_stop <= word_tail_stop;
     cut_late <= word_late;
     cut_stamp_base <= word_stamp_base;
     cut_stamp_offset <= word_stamp_offset;
@@ -125,7 +122,7 @@ module fec_aligner (
   wire [128:0] upper_window = cut_window[191:63];
   wire [128:0] shifted = upper_window >> shift[5:0];
   wire [7:0] pointer_after = cutting ? start + 8'd2 : start - 8'd64;
-  wire lock_after = (aligner_lock | locking) & ~(cut_last & cut_tail_end) & ~(unlock & (unlock_port == aligner_port));
+  wire lock_after = (aligner_lock | locking) & ~cut_tail_stop & ~(unlock & (unlock_port == aligner_port));
   wire [7:0] aligner_pointer_next = cut_valid ? pointer_after : aligner_pointer;
   wire aligner_lock_next = cut_valid ? lock_after : aligner_lock & ~(unlock & (unlock_port == aligner_port));
   wire aligner_swap = ~cut_valid & cut_next_valid & (cut_next_port != aligner_port);
@@ -169,8 +166,7 @@ module fec_aligner (
   reg block_valid;
   reg block_lock;               // delimiter found, the burst starts
   reg [2:0] block_port;
-  reg block_last;
-  reg block_tail_end;
+  reg block_tail_stop;
   reg block_late;
   reg [31:0] block_stamp;
   reg block_next_valid;
@@ -191,8 +187,7 @@ module fec_aligner (
     end
     block <= shifted[65:0];
     block_port <= cut_port;
-    block_last <= cut_last;
-    block_tail_end <= cut_tail_end;
+    block_tail_stop <= cut_tail_stop;
     block_late <= cut_late;
     block_stamp <= cut_stamp_base + {{19{cut_stamp_offset[12]}}, cut_stamp_offset};
     block_next_port <= cut_next_port;
@@ -382,7 +377,7 @@ module fec_aligner (
     end
 
     // tail end
-    if (block_word & block_last & block_tail_end & mode_next) begin
+    if (block_word & block_tail_stop & mode_next) begin
       if (position_next != 5'd31) begin
         cut_close = 1'b1;
         cut_blocks = (position_next > 5'd27) ? 5'd27 : position_next;

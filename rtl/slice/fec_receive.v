@@ -152,8 +152,14 @@ module fec_receive (
   // WORD TIMING
   // ======================================================================
   // Tail word: at or after the close index, unless a later grant opened.
-  wire grant_reopened = open_now[5] & (open_now[4:0] > close_now[4:0]) & (word_index >= open_now[4:0]);
+  wire slot_reopened = open_now[5] & (open_now[4:0] > close_now[4:0]);
+  wire grant_reopened = slot_reopened & (word_index >= open_now[4:0]);
   wire word_late = close_now[5] & (word_index >= close_now[4:0]) & ~grant_reopened;
+
+  // A slot whose grant opened again after the close keeps taking the new
+  // grant's words, so its tail ended with the word before the open index and
+  // not with the slot's last word.
+  wire tail_stop = tail_end_now & (slot_reopened ? (word_index + 5'd1 == open_now[4:0]) : word_last);
 
   // A delimiter found at this word started two words back.
   wire signed [6:0] delimiter_index = {2'b00, word_index} - 7'sd2;
@@ -233,8 +239,7 @@ module fec_receive (
     .rst_core_n           (reset_n),
     .word_valid           (word_valid),
     .word_port            (word_port),
-    .word_last            (word_last),
-    .word_tail_end        (tail_end_now),
+    .word_tail_stop       (tail_stop),
     .word_late            (word_late),
     .word_stamp_base      (stamp_base),
     .word_stamp_offset    (offset_quanta),
