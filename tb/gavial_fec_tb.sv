@@ -361,6 +361,8 @@ module gavial_fec_tb;
                                           expected.stamp_low, expected.stamp_high), STAMP);
       end
     end
+    if (mac_sop[s] !== 1'b1 && stamp !== 0 && !quiet(STAMP))
+      fail($sformatf("port %0d: mac_time %0d on a block without mac_sop", port, stamp), STAMP);
     if (expected.first) begin
       latency = core_cycle - 1 - expected.last_word_cycle;
       if (latency > latency_max) latency_max = latency;
