@@ -78,13 +78,14 @@ synth-%: $(BUILD_ROOT)/%/synth/netlist.v
 
 # LAYOUT
 # Each stage script reads the previous stage's database and writes its own.
-STAGES = floorplan place cts route finish
+STAGES = floorplan place cts groute route finish
 FLOW_STAGES = $(foreach stage,$(STAGES),$(if $(wildcard flow/scripts/$(stage).tcl),$(stage)))
 
 previous_floorplan = synth/netlist.v
 previous_place = floorplan.odb
 previous_cts = place.odb
-previous_route = cts.odb
+previous_groute = cts.odb
+previous_route = groute.odb
 previous_finish = route.odb
 
 FLOW_LIB = $(sort $(wildcard flow/lib/*))
@@ -119,6 +120,26 @@ $(1)-%: $(BUILD_ROOT)/%/$(1).odb
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
+# GDS
+# The DEF is streamed out with the cells' and the partitions' own layouts. The
+# SRAM models have no layout and stay as their LEF views.
+PYTHON ?= python3
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_VTS = R L SL
+SRAMS = fakeram7_128x64 fakeram7_64x256 fakeram_256x64
+GDS_INPUTS = --tech $(KIT_DIR)/KLayout/asap7.lyt --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(KIT_VTS),--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(foreach sram,$(SRAMS),--lef $(KIT_DIR)/lef/$(sram).lef) --allow-empty 'fakeram*'
+gds_blocks_gavial_fec = $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/finish.gds)
+gds_block_inputs = $(foreach part,$(if $(gds_blocks_$*),$(PARTITIONS)),--lef $(BUILD_ROOT)/$(part)/abstract/$(part).lef --gds $(BUILD_ROOT)/$(part)/finish.gds)
+
+$(call per_level,finish.gds): $(BUILD_ROOT)/%/finish.gds: $(BUILD_ROOT)/%/finish.def scripts/merge_gds.py $$(gds_blocks_$$*)
+	$(PYTHON) scripts/merge_gds.py $(GDS_INPUTS) $(gds_block_inputs) $< $@ > $(BUILD)/logs/gds.log 2>&1 \
+		|| { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
+gds-%: $(BUILD_ROOT)/%/finish.gds
+	@true
+
 # CI FLOW
 # CI runs every stage whose script exists, up to detailed routing.
 # Before any stage exists, the later steps take the synthesized netlist.
@@ -129,14 +150,16 @@ CI_NETLIST = $(if $(CI_STAGE),$(BUILD_ROOT)/$*/$(CI_STAGE).v,$(BUILD_ROOT)/$*/sy
 CI_EARLY = $(if $(CI_STAGE),$(BUILD_ROOT)/$*/$(CI_STAGE).def,$(BUILD_ROOT)/$*/synth/netlist.v)
 
 # ABSTRACT VIEWS
-# A partition's views come from its last database of the CI flow.
-$(call per_level,abstract.sum): $(BUILD_ROOT)/%/abstract.sum: FORCE $(BUILD_ROOT)/%/$$(CI_STAGE).odb
-	$(call stamp,$(BUILD)/$(CI_STAGE).odb $(FLOW_LIB) $(sort $(wildcard flow/$*/*)) flow/scripts/abstract.tcl,$(PNR_RUN))
+# A partition's views come from its last database of the CI flow, or of the
+# whole flow where ABSTRACT_STAGE names finish.
+ABSTRACT_STAGE ?= $(CI_STAGE)
+$(call per_level,abstract.sum): $(BUILD_ROOT)/%/abstract.sum: FORCE $(BUILD_ROOT)/%/$$(ABSTRACT_STAGE).odb
+	$(call stamp,$(BUILD)/$(ABSTRACT_STAGE).odb $(FLOW_LIB) $(sort $(wildcard flow/$*/*)) flow/scripts/abstract.tcl,$(PNR_RUN) $(ABSTRACT_STAGE))
 
 $(call per_level,abstract/done): $(BUILD_ROOT)/%/abstract/done: $(BUILD_ROOT)/%/abstract.sum
 	@echo "abstract views of $*"
 	@mkdir -p $(BUILD)/logs $(@D)
-	LEVEL=$* BUILD=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) flow/scripts/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1 \
+	LEVEL=$* BUILD=$(BUILD) THREADS=$(THREADS) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR_RUN) flow/scripts/abstract.tcl > $(BUILD)/logs/abstract.log 2>&1 \
 		|| { tail -20 $(BUILD)/logs/abstract.log; exit 1; }
 	touch $@
 
@@ -225,7 +248,8 @@ ci_floorplan_needs_fec_staging = floorplan-fec_slice
 ci_floorplan_needs_gavial_fec = $(addprefix abstract-,$(PARTITIONS))
 ci_stage_before_place = floorplan
 ci_stage_before_cts = place
-ci_stage_before_route = cts
+ci_stage_before_groute = cts
+ci_stage_before_route = groute
 
 CI_STEPS =
 $(foreach level,$(LEVELS),$(eval $(call ci_step,bench-$(level))))

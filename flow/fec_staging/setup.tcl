@@ -36,3 +36,22 @@ set lockup_cell DLLx1_ASAP7_75t_R
 set scan_end_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout {24 8}
 set scan_enable_cells {BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# CLOCK TREE
+# LVT buffers keep the insertion delay short. Skew is held to the port registers' window
+# of 30 ps, and the slew to the sign-off's 60 ps at the typical corner.
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_slew 50
+set clock_max_skew 30
+
+# REPAIR
+# Hold is repaired at the fast corner with a margin for the flat timing at the top,
+# which reads hold inside a block a few ps worse than the block alone.
+set setup_margin 5
+set hold_margin 10
+set routed_hold_margin 5
+
+# FILL
+# Each threshold voltage needs fillers of its own implant.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

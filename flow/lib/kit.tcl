@@ -36,9 +36,9 @@ proc read_kit_lef {} {
   }
 }
 
-proc read_kit_liberty {corner} {
+proc read_kit_liberty {corner args} {
   foreach file [kit_liberty_files $corner] {
-    read_liberty $file
+    read_liberty {*}$args $file
   }
 }
 

@@ -265,8 +265,8 @@ proc band_port_registers {patterns depth margin} {
 # ROOT CLOCK GATES
 # Gates clocked straight from a clock port are held in a box of SIZE (width and height in
 # um) at that port's pin, moved into the core where the pin is near a corner or the core
-# is lower than the box.
-proc hold_root_gates {size} {
+# is lower than the box. Gates whose names match SKIP are left to the placer.
+proc hold_root_gates {size skip} {
   lassign $size width height
   lassign [core_box] x0 y0 x1 y1
   set width [expr {min($width, $x1 - $x0)}]
@@ -280,7 +280,15 @@ proc hold_root_gates {size} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend gates $inst
+        set skipped 0
+        foreach pattern $skip {
+          if {[string match $pattern [$inst getName]]} {
+            set skipped 1
+          }
+        }
+        if {!$skipped} {
+          lappend gates $inst
+        }
       }
     }
     if {[llength $gates] == 0} {

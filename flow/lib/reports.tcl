@@ -66,10 +66,23 @@ proc report_stage_timing {stage} {
   sta::redirect_file_begin $file
   report_worst_slack -max
   report_tns
+  report_worst_slack -min
   report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1
   report_checks -path_delay max -through [all_inputs] -digits 1
   report_checks -path_delay max -to [all_outputs] -digits 1
+  report_checks -path_delay min -group_path_count 5 -digits 1
   sta::redirect_file_end
-  puts [format "timing %s: worst slack %.1f ps, total negative slack %.1f ps" $stage \
-          [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+  puts [format "timing %s: worst slack %.1f ps, total negative slack %.1f ps, worst hold slack %.1f ps" $stage \
+          [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+          [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+# CLOCK TREE
+proc report_clock_tree {stage} {
+  global build
+  sta::redirect_file_begin $build/reports/$stage.clock
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_clock_latency
+  sta::redirect_file_end
 }

@@ -33,14 +33,36 @@ proc dbu {microns} {
 }
 
 # Reading a saved stage
-proc load_stage {name corner} {
+# With several corners, each gets its own views: the slow one for setup, the fast one for
+# hold.
+proc load_stage {name corners} {
   global build func_sdc
   read_db $build/$name.odb
-  read_kit_liberty $corner
-  read_block_liberty $corner
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_kit_liberty $corner -corner $corner
+      read_block_liberty $corner -corner $corner
+    }
+  } else {
+    read_kit_liberty $corners
+    read_block_liberty $corners
+  }
+  # Behind a clock tree the port budgets count from its mean arrival.
+  if {$name ni {floorplan place}} {
+    set ::clock_tree_built 1
+  }
   read_sdc $func_sdc
   set_kit_parasitics
   set_kit_dont_use
+}
+
+# The port budgets count from the mean clock arrival, which moves with every new
+# reading of the wires, so the constraints are read again after each.
+proc read_port_budgets {} {
+  global func_sdc
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Partitions at the top come as abstracts, each with its own timing view.
@@ -56,9 +78,9 @@ proc read_block_lef {} {
   }
 }
 
-proc read_block_liberty {corner} {
+proc read_block_liberty {corner args} {
   global hard_blocks
   foreach name $hard_blocks {
-    read_liberty [block_view_dir $name]/${name}_$corner.lib
+    read_liberty {*}$args [block_view_dir $name]/${name}_$corner.lib
   }
 }

@@ -1,12 +1,8 @@
 source [file join [file dirname [info script]] .. lib stage.tcl]
 file mkdir $build/abstract
 
-# The latest saved stage stands for the block.
-foreach stage {finish route cts place} {
-  if {[file exists $build/$stage.odb]} {
-    break
-  }
-}
+# The stage that stands for the block
+set stage $::env(ABSTRACT_STAGE)
 
 # The timing views are written without set_driving_cell, which would count the clock
 # port's driver into every arc.
@@ -27,7 +23,7 @@ if {![info exists ::env(CORNER)]} {
   # fast view takes the slow clock-to-output.
   read_db $build/$stage.odb
   write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     set ::env(CORNER) $corner
     exec [info nameofexecutable] -exit -no_splash [info script] >@ stdout 2>@ stderr
   }
@@ -35,10 +31,14 @@ if {![info exists ::env(CORNER)]} {
 } else {
   set corner $::env(CORNER)
   load_stage $stage $corner
-  if {$stage in {cts route finish}} {
+  if {$stage ni {floorplan place}} {
     set_propagated_clock [all_clocks]
   }
-  estimate_parasitics -placement
+  if {$stage in {route finish}} {
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$corner $build/abstract/${level}_$corner.lib
   puts "abstract: $level $corner view from $stage"
 }

@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] .. lib stage.tcl]
+
+load_stage groute {slow fast}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# DETAILED ROUTE
+global_route -congestion_report_file $build/reports/route.congestion
+detailed_route -output_drc $build/reports/route.drc -verbose 0
+
+# REPAIR ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+read_port_budgets
+repair_routed_timing -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
+  -setup_margin 0 -hold_margin $routed_hold_margin
+set routed_faults [finish_route]
+puts "route: $routed_faults router markers left"
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $build/route.odb
+write_def $build/route.def
+
+# REPORTS
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+read_port_budgets
+report_stage_timing route
+report_clock_tree route
+report_utilization $build/reports/route.util
+report_cell_counts $build/reports/route.cells
