@@ -53,14 +53,14 @@ module fec_aligner (
 
   // erasure positions
   output reg era_valid,
-  output reg [3:0] era_slot,
+  output [3:0] era_slot,
   output reg [1:0] era_index,
   output reg [63:0] era_data,
 
   // codeword close, one stage ahead of the syndrome result
   output reg close_full,
   output reg close_cut,
-  output reg [3:0] close_slot,
+  output [3:0] close_slot,
   output reg [2:0] close_port,
   output reg [4:0] close_erasures,
   output reg [4:0] close_blocks,
@@ -70,7 +70,7 @@ module fec_aligner (
 
   // eop release
   output reg tail_valid,
-  output reg [3:0] tail_slot,
+  output [3:0] tail_slot,
   output reg tail_eop
 );
 
@@ -240,6 +240,8 @@ module fec_aligner (
   reg [3:0] release_slot;
   reg defer_valid;
   reg [3:0] defer_slot;
+  reg release_fresh;            // slot_now is that of a codeword started here
+  reg defer_fresh;
   reg entry_write;
   reg [63:0] entry_data;
   reg [1:0] entry_index;
@@ -285,6 +287,8 @@ module fec_aligner (
     release_slot = state_tail_slot;
     defer_valid = 1'b0;
     defer_slot = 4'd0;
+    release_fresh = 1'b0;
+    defer_fresh = 1'b0;
     entry_write = 1'b0;
     entry_index = 2'd0;
     close_write = 1'b0;
@@ -385,11 +389,13 @@ module fec_aligner (
         if (release_valid) begin
           defer_valid = 1'b1;
           defer_slot = slot_now;
+          defer_fresh = start_codeword;
         end
         else begin
           release_valid = 1'b1;
           release_eop = 1'b1;
           release_slot = slot_now;
+          release_fresh = start_codeword;
         end
       end
       else if (tail_pending_next) begin
@@ -460,6 +466,19 @@ module fec_aligner (
   // ======================================================================
   // OUTPUT REGISTERS
   // ======================================================================
+  // A codeword that starts in the word where the tail ends is cut at once,
+  // before its slot is allocated in the next cycle. Its close, erasure and
+  // release slots are then taken from free_slot in the allocation cycle.
+  reg [3:0] era_slot_held;
+  reg [3:0] close_slot_held;
+  reg [3:0] tail_slot_held;
+  reg tail_fresh;
+  reg deferred_fresh;
+
+  assign era_slot = alloc ? free_slot : era_slot_held;
+  assign close_slot = alloc ? free_slot : close_slot_held;
+  assign tail_slot = tail_fresh ? free_slot : tail_slot_held;
+
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
       alloc <= 1'b0;
@@ -467,7 +486,9 @@ module fec_aligner (
       close_full <= 1'b0;
       close_cut <= 1'b0;
       tail_valid <= 1'b0;
+      tail_fresh <= 1'b0;
       deferred_valid <= 1'b0;
+      deferred_fresh <= 1'b0;
     end
     else begin
       alloc <= start_codeword & free_valid;
@@ -475,19 +496,21 @@ module fec_aligner (
       close_full <= full_close;
       close_cut <= cut_close | short_cut;
       tail_valid <= release_valid | deferred_valid;
+      tail_fresh <= release_valid & release_fresh;
       deferred_valid <= defer_valid;
+      deferred_fresh <= defer_fresh;
     end
-    era_slot <= slot_now;
+    era_slot_held <= slot_now;
     era_index <= entry_write ? entry_index : count_next[4:3];
     era_data <= entry_write ? entry_data : {8'd0, entries_next};
-    close_slot <= slot_now;
+    close_slot_held <= slot_now;
     close_port <= block_port;
     close_erasures <= short_cut ? short_erasures : count_next;
     close_blocks <= full_close ? 5'd27 : cut_blocks;
     close_sop <= codeword_sop_next;
     close_time <= state_stamp;
     close_late <= full_close ? block_late : 1'b1;
-    tail_slot <= release_valid ? release_slot : deferred_slot;
+    tail_slot_held <= release_valid ? release_slot : (deferred_fresh ? free_slot : deferred_slot);
     tail_eop <= release_valid ? release_eop : 1'b1;
     deferred_slot <= defer_slot;
   end

@@ -113,6 +113,7 @@ module fec_transcoder (
   reg [4:0] word_index;
   reg [63:0] word_data;
   reg held_valid;
+  reg held_fresh;                // its codeword started a cycle ago and takes free_slot now
   reg held_short;
   reg [3:0] held_slot;
   reg [4:0] held_index;
@@ -132,7 +133,7 @@ module fec_transcoder (
       held_valid <= class_short | cut_word;
     end
     word_new <= class_start;
-    word_slot <= held_valid ? held_slot : class_slot;
+    word_slot <= held_valid ? (held_fresh ? free_slot : held_slot) : class_slot;
     if (held_valid) begin
       word_index <= held_index;
       word_data <= held_short ? held_short_word : {37'd0, held_cut_word};
@@ -145,6 +146,7 @@ module fec_transcoder (
       word_index <= 5'd27;
       word_data <= {37'd0, residue};
     end
+    held_fresh <= class_start;
     held_short <= class_short;
     held_slot <= class_slot;
     held_index <= class_short ? class_short_blocks : class_cut_blocks;
