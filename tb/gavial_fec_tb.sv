@@ -676,12 +676,18 @@ module gavial_fec_tb;
     while (!lines_empty() && core_cycle - start < limit_cycles) @(posedge clk_core);
     repeat (TAIL_WORDS * 9 + 40) @(posedge clk_core);
     while (expected_left() > 0 && core_cycle - start < limit_cycles) @(posedge clk_core);
+    // Blocks that never left are dropped once reported, so that the next phase of a run is
+    // not compared against an earlier burst.
     if (expected_left() > 0) begin
       foreach (receiver[p])
-        if (receiver[p].expected.size() + receiver[p].held.size() > 0)
+        if (receiver[p].expected.size() + receiver[p].held.size() > 0) begin
           fail($sformatf("port %0d: %0d expected blocks never left (codeword %0d next)", p,
                          receiver[p].expected.size() + receiver[p].held.size(),
                          receiver[p].expected.size() > 0 ? receiver[p].expected[0].codeword : -1));
+          receiver[p].expected.delete();
+          receiver[p].held.delete();
+          receiver[p].held_valid = 0;
+        end
     end
     repeat (200) @(posedge clk_core);
   endtask
