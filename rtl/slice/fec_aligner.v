@@ -194,7 +194,7 @@ module fec_aligner (
   end
 
   // Burst state of a port, packed for the port array.
-  localparam integer STATE_WIDTH = 115;
+  localparam integer STATE_WIDTH = 116;
   reg [STATE_WIDTH-1:0] burst_state [0:7];
   reg [STATE_WIDTH-1:0] state;
   reg [2:0] state_port;
@@ -211,6 +211,7 @@ module fec_aligner (
   wire [3:0] state_tail_slot = state[109:106];
   wire [3:0] state_hints = state[113:110];      // hints of the last four blocks
   wire state_last_late = state[114];
+  wire state_dropped = state[115];              // the open codeword found no free slot
 
   reg mode_next;
   reg [4:0] position_next;
@@ -224,6 +225,7 @@ module fec_aligner (
   reg [3:0] tail_slot_next;
   reg [3:0] hints_next;
   reg last_late_next;
+  reg dropped_next;
 
   reg [4:0] position;
   reg data_block;
@@ -272,6 +274,7 @@ module fec_aligner (
     tail_slot_next = state_tail_slot;
     hints_next = state_hints;
     last_late_next = state_last_late;
+    dropped_next = state_dropped;
 
     data_block = 1'b0;
     parity_block = 1'b0;
@@ -332,19 +335,23 @@ module fec_aligner (
           sop_next = 1'b0;
           count_next = 5'd0;
           hints_next = 4'd0;
+          // With no free buffer slot the codeword is not stored. Its blocks
+          // still advance the position, but nothing is written or closed, so
+          // no slot of another codeword is overwritten.
+          dropped_next = ~free_valid;
         end
       end
 
       if (!end_accepted) begin
         if (end_found & (position >= 5'd5)) begin
-          short_close = ~short_full;
-          short_cut = short_full;
+          short_close = ~short_full & ~dropped_next;
+          short_cut = short_full & ~dropped_next;
           end_accepted = 1'b1;
           mode_next = 1'b0;
           short_erasures = count_next - hints_next[0] - hints_next[1] - hints_next[2] - hints_next[3];
-          close_write = count_next[2:0] != 3'd0;
+          close_write = (count_next[2:0] != 3'd0) & ~dropped_next;
           cut_blocks = position - 5'd4;
-          if (short_full) begin
+          if (short_full & ~dropped_next) begin
             release_valid = 1'b1;
             release_eop = 1'b1;
             release_slot = slot_now;
@@ -354,7 +361,7 @@ module fec_aligner (
           data_block = 1'b1;
           if (hint) begin
             if (count_next[2:0] == 3'd7) begin
-              entry_write = 1'b1;
+              entry_write = ~dropped_next;
               entry_index = count_next[4:3];
             end
             count_next = count_next + 5'd1;
@@ -366,9 +373,9 @@ module fec_aligner (
           parity_block = 1'b1;
           hints_next = {hints_next[2:0], 1'b0};
           if (position == 5'd30) begin
-            full_close = 1'b1;
-            close_write = count_next[2:0] != 3'd0;
-            tail_pending_next = 1'b1;
+            full_close = ~dropped_next;
+            close_write = (count_next[2:0] != 3'd0) & ~dropped_next;
+            tail_pending_next = ~dropped_next;
             tail_slot_next = slot_now;
             position_next = 5'd31;
           end
@@ -382,7 +389,7 @@ module fec_aligner (
 
     // tail end
     if (block_word & block_tail_stop & mode_next) begin
-      if (position_next != 5'd31) begin
+      if ((position_next != 5'd31) & ~dropped_next) begin
         cut_close = 1'b1;
         cut_blocks = (position_next > 5'd27) ? 5'd27 : position_next;
         close_write = count_next[2:0] != 3'd0;
@@ -411,7 +418,7 @@ module fec_aligner (
   assign unlock = block_valid & end_accepted;
   assign unlock_port = block_port;
 
-  wire [STATE_WIDTH-1:0] state_next = {last_late_next, hints_next, tail_slot_next, tail_pending_next, entries_next, count_next, codeword_sop_next, slot_next, stamp_next, sop_next, position_next, mode_next};
+  wire [STATE_WIDTH-1:0] state_next = {dropped_next, last_late_next, hints_next, tail_slot_next, tail_pending_next, entries_next, count_next, codeword_sop_next, slot_next, stamp_next, sop_next, position_next, mode_next};
   wire state_swap = ~block_word & block_next_valid & (block_next_port != state_port);
 
   always @(posedge clk_core) begin
@@ -433,7 +440,7 @@ module fec_aligner (
 
   // CLASSIFIED BLOCK
   assign class_candidate = candidate;
-  assign class_block = block_valid & (data_block | parity_block);
+  assign class_block = block_valid & (data_block | parity_block) & ~dropped_next;
   assign class_port = block_port;
   assign class_position = position;
   assign class_slot = slot_now;
