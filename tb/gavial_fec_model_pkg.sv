@@ -608,6 +608,7 @@ package gavial_fec_model_pkg;
     int codeword;                   // serial number within the port
     bit first;                      // first block of its codeword
     bit last;                       // last block of its codeword
+    bit bypass;                     // all syndromes zero, so no engine is needed
     longint last_word_cycle;        // capture cycle of the codeword's last word
   endclass
 
@@ -874,6 +875,7 @@ package gavial_fec_model_pkg;
         expected_block.codeword = codewords;
         expected_block.first = b == 0;
         expected_block.last = b == data_blocks - 1;
+        expected_block.bypass = !cut && decoding.zero;
         expected_block.last_word_cycle = last_cycle;
         held.push_back(expected_block);
       end

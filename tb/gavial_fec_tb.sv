@@ -124,6 +124,7 @@ module gavial_fec_tb;
   bit codeword_damaged[PORTS];
   longint latency_max;
   longint latency_min;
+  longint bypass_latency_max;
   longint stamp_error_max;
   longint stamp_error_min;
   int stamps_checked;
@@ -368,6 +369,7 @@ module gavial_fec_tb;
       latency = core_cycle - 1 - expected.last_word_cycle;
       if (latency > latency_max) latency_max = latency;
       if (latency < latency_min) latency_min = latency;
+      if (expected.bypass && latency > bypass_latency_max) bypass_latency_max = latency;
     end
     if (expected.last && !codeword_damaged[port]) delivered_codewords++;
   endfunction
@@ -771,8 +773,11 @@ module gavial_fec_tb;
     $display("traffic %0d cycles, %0d codewords sent, %0d errored", traffic_cycles, sent, errored);
     if (traffic_cycles < 8000) fail($sformatf("only %0d cycles of traffic", traffic_cycles));
     if (errored * 100 < sent * 93) fail($sformatf("only %0d of %0d codewords errored", errored, sent));
-    if (latency_max < latency_register + 1 || latency_max > latency_register + 1 + 2 * LINE_CYCLES + 64)
-      fail($sformatf("slice latency %0d does not fit PHY to MAC latency %0d", latency_register, latency_max));
+    // Codewords that wait for an engine may exceed the register by any amount, so the upper
+    // bound holds only for those that bypass the engines.
+    if (latency_max < latency_register + 1 || bypass_latency_max > latency_register + 1 + 2 * LINE_CYCLES + 64)
+      fail($sformatf("slice latency %0d does not fit PHY to MAC latency %0d (%0d without an engine)", latency_register,
+                     latency_max, bypass_latency_max));
     $display("FIGURE latency_cycles %0d", latency_register);
     $display("FIGURE slot_gap_cycles %0d", gap_register);
     $display("FIGURE line_rate_pct %0d", sent > 0 ? (100 * delivered_codewords) / sent : 0);
@@ -1482,6 +1487,7 @@ module gavial_fec_tb;
     delivered_codewords = 0;
     latency_max = 0;
     latency_min = 64'h7FFF_FFFF_FFFF_FFFF;
+    bypass_latency_max = 0;
     stamp_error_max = -100;
     stamp_error_min = 100;
     stamps_checked = 0;
@@ -1548,8 +1554,8 @@ module gavial_fec_tb;
 
   task automatic finish_run();
     $display("stamps checked %0d, off the counter by %0d to %0d quanta", stamps_checked, stamp_error_min, stamp_error_max);
-    $display("codewords delivered %0d, latency PHY to MAC %0d to %0d cycles, ring accesses %0d", delivered_codewords,
-             latency_min, latency_max, ring_accesses);
+    $display("codewords delivered %0d, latency PHY to MAC %0d to %0d cycles (%0d without an engine), ring accesses %0d",
+             delivered_codewords, latency_min, latency_max, bypass_latency_max, ring_accesses);
     if (reopen_in_tail > 0) $display("note: %0d grants reopened within a tail", reopen_in_tail);
     if (failures > 0) $display("BENCH FAIL %0d mismatches in test %s (%0d blocks, %0d stamps, %0d others)", failures,
                                test_name, failures_of[BLOCK], failures_of[STAMP], failures_of[OTHER]);
