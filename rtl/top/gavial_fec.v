@@ -86,21 +86,28 @@ module gavial_fec (
   end
 
   // MPCP TIME
+  // The staging's copy runs ahead by the four registers between the time
+  // base and the staging's intake (staging_time here, then time_now and
+  // group_time in the staging, then the intake register itself), so that a
+  // word is stamped with the time at which it was at the PHY pins.
   wire [31:0] time_core;
+  wire [31:0] time_lead;
   reg [31:0] staging_time;
 
-  fec_time_base u_time_base (
+  fec_time_base #(
+    .LEAD_CYCLES(4)
+  ) u_time_base (
     .clk_ref(clk_ref),
     .rst_ref_n(ref_reset_top),
     .clk_core(clk_core),
-    .rst_core_n(core_reset_top),
     .tref_load(tref_load),
     .tref_time(tref_time),
-    .time_core(time_core)
+    .time_core(time_core),
+    .time_lead(time_lead)
   );
 
   always @(posedge clk_core) begin
-    staging_time <= time_core;
+    staging_time <= time_lead;
   end
 
   // STAGING

@@ -287,15 +287,33 @@ module tb_top;
     end
   end
 
-  // the staging's copy lags by less than one quantum
+  // The staging's copy is the time three core cycles after the edge that set
+  // it, rounded to the nearest quantum, to within the core time's own error.
+  // It never steps back except at a load. The core takes its first time two
+  // reference cycles after the counter leaves reset.
+  real ref_edge_at = 0.0;
+  integer ref_up = 0;
   integer copy_checks = 0;
+  reg [31:0] copy_last = 32'd0;
+
+  always @(posedge clk_ref) begin
+    ref_edge_at = $realtime;
+    ref_up = dut.ref_reset_top ? ref_up + 1 : 0;
+  end
 
   always @(negedge clk_core) begin
-    if (rst_ref_n && dut.ref_reset_top && core_up > 10 && cycles_since_load > 3) begin
+    real ahead;
+    real error;
+    if (rst_ref_n && ref_up > 2 && core_up > 10 && cycles_since_load > 3) begin
       copy_checks = copy_checks + 1;
-      if (ideal_time - dut.staging_time > 32'd1)
-        fail($sformatf("staging time %0d, counter %0d", dut.staging_time, ideal_time));
+      ahead = ideal_phase / 5.0 + ($realtime - 5.0 + 30.0 - ref_edge_at) * 0.4 / 86.4;
+      error = $itor($signed(dut.staging_time - ideal_time)) - ahead;
+      if (error < -0.57 || error > 0.57)
+        fail($sformatf("staging time %0d, counter %0d and %0.2f quanta three cycles on", dut.staging_time, ideal_time, ahead));
+      if ($signed(dut.staging_time - copy_last) < 0)
+        fail($sformatf("staging time steps back from %0d to %0d", copy_last, dut.staging_time));
     end
+    copy_last = dut.staging_time;
   end
 
   // RING HOST
