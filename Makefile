@@ -212,6 +212,20 @@ $(BENCH_DIR)/%.log: FORCE
 	$(SIM_RUN) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -20 $@; exit 1; }
 	@tail -1 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; exit 1; }
 
+# UNKNOWN CHECK
+# A four-state run from an unknown state through the three resets at their
+# minimum lengths, in which no control output may be unknown. For a netlist,
+# XPROP_FILES names it, the macro models and the probe of its instance names.
+XPROP_FILES ?= $(ALL_RTL) $(MACRO_MODELS) tb/xprop/gavial_fec_xprop_probe.sv
+XPROP_DIR ?= build/xprop
+
+xprop: BENCH_TOP = gavial_fec_xprop_tb
+xprop: FORCE
+	@mkdir -p $(XPROP_DIR)
+	$(SIM_RUN) $(XPROP_FILES) tb/xprop/gavial_fec_xprop_tb.sv > $(XPROP_DIR)/xprop.log 2>&1 || { tail -20 $(XPROP_DIR)/xprop.log; exit 1; }
+	@tail -1 $(XPROP_DIR)/xprop.log | grep -qx 'XPROP PASS' || { tail -20 $(XPROP_DIR)/xprop.log; exit 1; }
+	@tail -3 $(XPROP_DIR)/xprop.log
+
 # SIGN-OFF
 design-%: FORCE
 	signoff run signoff/$*.toml --only lock,design --out build/signoff_$*_design -j $(CHECK_THREADS)
