@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -35,9 +36,10 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # Relative LEF paths would count from the DEF's folder.
+    config.lef_files = [os.path.abspath(name) for name in args.lef]
     config.read_lef_with_def = False
-    config.macro_layout_files = args.gds
+    config.macro_layout_files = [os.path.abspath(name) for name in args.gds]
     config.macro_resolution_mode = 0
     options.lefdef_config = config
 

@@ -4,13 +4,17 @@ source $flow_dir/lib/spares.tcl
 load_stage floorplan slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# scan_en is left to its own tree below, which repair must not take over.
+set_dont_touch [list [[port_net scan_en] getName]]
+
+# PORT BUFFERS
+# Every port that switches meets a buffer before any logic.
+buffer_ports -inputs -outputs
+
 # PORT REGISTERS AND ROOT GATES
 source $flow_dir/$level/clock.tcl
 band_port_registers $port_band_patterns $port_band_depth $port_band_margin
 hold_root_gates $root_gate_box $root_gate_skip
-
-# scan_en is left to its own tree below, which repair must not take over.
-set_dont_touch [list [[port_net scan_en] getName]]
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
