@@ -239,9 +239,16 @@ early-%: $$(CI_EARLY)
 
 signoff-early: $(addprefix early-,$(LEVELS))
 
-# A whole run judges one level at a time, the partitions first.
-signoff: $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/finish.def)
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j 8 || exit 1; done
+# WHOLE FLOW
+# Every level to GDS, the top from the partitions' finished views.
+layout: FORCE
+	$(MAKE) --no-print-directory ABSTRACT_STAGE=finish $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/finish.gds)
+
+# A whole run judges one level at a time, the partitions first. The slice's
+# run is the largest, and takes 4 jobs to stay within memory.
+SIGNOFF_JOBS = 4
+signoff: layout
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || exit 1; done
 
 # CI
 # Each step leaves NAME.pass or NAME.fail beside its log. A step whose
