@@ -226,6 +226,49 @@ xprop: FORCE
 	@tail -1 $(XPROP_DIR)/xprop.log | grep -qx 'XPROP PASS' || { tail -20 $(XPROP_DIR)/xprop.log; exit 1; }
 	@tail -3 $(XPROP_DIR)/xprop.log
 
+# SCAN SHIFT
+# Each chain of a level's placed netlist is shifted from scan_in to scan_out
+# with scan_en at 1, and the pattern must come out after as many cycles as the
+# chain list gives flops, inverted when it gives an odd count. The top's
+# netlist takes empty partitions unless SCAN_PARTS names their netlists, and
+# then SCAN_PART_CHAINS can add their chain lists, each as FILE@PIN with the
+# top's scan pin of the partition's chain 0.
+SCAN_DIR ?= build/scan
+SCAN_NETLIST ?= $(BUILD_ROOT)/$*/place.v
+SCAN_CHAINS ?= $(BUILD_ROOT)/$*/scan_chains.txt
+SCAN_PARTS ?= tb/scan/partition_stubs.sv
+SCAN_PART_CHAINS ?=
+scan_parts_gavial_fec = $(SCAN_PARTS)
+scan_lists_gavial_fec = $(SCAN_PART_CHAINS)
+comma = ,
+scan_lists = $(subst $() ,$(comma),$(strip $(SCAN_CHAINS) $(scan_lists_$*)))
+
+# The kit gives cell models of the RVT flavour only. The LVT and SLVT models
+# are made from them under SCAN_DIR by the cell names' suffix.
+SCAN_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_KIT_CELLS = $(sort $(wildcard $(SCAN_KIT)/asap7sc7p5t_*_RVT_*.v))
+SCAN_FLAVOUR_CELLS = $(foreach flavour,L SL,$(patsubst $(SCAN_KIT)/%.v,$(SCAN_DIR)/cells/%_$(flavour).v,$(SCAN_KIT_CELLS)))
+SCAN_CELLS = $(SCAN_KIT_CELLS) $(SCAN_KIT)/empty.v $(SCAN_FLAVOUR_CELLS)
+
+$(SCAN_DIR)/cells/%_L.v: $(SCAN_KIT)/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SCAN_DIR)/cells/%_SL.v: $(SCAN_KIT)/%.v
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+scan-%: BENCH_TOP = scan_shift_tb
+scan-%: BENCH_CELLS = $(SCAN_CELLS)
+scan-%: $$(SCAN_FLAVOUR_CELLS) FORCE
+	@test -f $(SCAN_NETLIST) || { echo "no netlist $(SCAN_NETLIST), see make $(BUILD_ROOT)/$*/place.v"; exit 1; }
+	@test ! $(SCAN_CHAINS) -nt $(SCAN_NETLIST) || { echo "$(SCAN_CHAINS) is newer than $(SCAN_NETLIST)"; exit 1; }
+	@mkdir -p $(SCAN_DIR)
+	$(SIM_RUN) $(SIM_GATE_OPTIONS) $(SCAN_NETLIST) $(scan_parts_$*) $(MACRO_MODELS) tb/scan/$*_scan_level.sv \
+		tb/scan/scan_shift_tb.sv +chains=$(scan_lists) > $(SCAN_DIR)/$*.log 2>&1 || { tail -20 $(SCAN_DIR)/$*.log; exit 1; }
+	@tail -1 $(SCAN_DIR)/$*.log | grep -qx 'SCAN PASS' || { tail -20 $(SCAN_DIR)/$*.log; exit 1; }
+	@tail -2 $(SCAN_DIR)/$*.log
+
 # SIGN-OFF
 design-%: FORCE
 	signoff run signoff/$*.toml --only lock,design --out build/signoff_$*_design -j $(CHECK_THREADS)
