@@ -88,230 +88,258 @@ module fec_shortened (
     end
   end
 
-  // STEP SEQUENCE
-  // The stream takes every block of an open codeword by its position, so the
+  // REBUILD
+  // The stream took every block of an open codeword by its position, so the
   // parity blocks of a shortened codeword (k data blocks) went in as blocks
-  // k..k+3. From the running syndromes A, the four groups fed last and the
-  // gearbox residue, a job first replays those four steps from zero with the
-  // k data bits of the first group cleared. A xor the replay is the state after
-  // the zero-padded word k, advanced by the three later steps. Zero steps
-  // (alpha^(32i), alpha^(8i), or alpha^(-8i) where the replay went past the
-  // data) then carry it to the first parity step, and the parity blocks, cut
-  // back out of the groups during the replay, are added. A job takes 9 to 16
-  // steps. Three jobs can wait; a codeword whose end delimiter finds them all
-  // waiting is closed as cut.
-  localparam [2:0] PHASE_IDLE = 3'd0;
-  localparam [2:0] PHASE_REPLAY = 3'd1;
-  localparam [2:0] PHASE_ZERO_32 = 3'd2;
-  localparam [2:0] PHASE_ZERO_8 = 3'd3;
-  localparam [2:0] PHASE_BACK = 3'd4;
-  localparam [2:0] PHASE_PARITY = 3'd5;
-  localparam [2:0] PHASE_RESULT = 3'd6;
-  localparam [2:0] PHASE_RELEASE = 3'd7;
+  // k..k+3. Two Horner sequences run side by side over the four groups fed
+  // last: R replays them from zero with the k data bits of the first group
+  // cleared, so that A xor R is the data-only state after word k, three steps
+  // on. P adds up the parity blocks, cut back out of the groups. The result is
+  // (A xor R) times alpha^(F i) xor P, where F carries the data state over the
+  // zero words and the parity steps (223 - 8k for k up to 23, then 24, 16, 8).
+  // The front takes six cycles a job and the back two, and they overlap.
+  // Three jobs can wait; a codeword whose end delimiter finds them all waiting
+  // is closed as cut.
 
-  reg [2:0] phase;
-  reg [1:0] step;
-  reg [2:0] zero_count;
-  reg [255:0] partial;
+  // GF(2^8) CONSTANTS
+  function [7:0] gf_power;
+    input integer exponent;
+    integer count;
+    reg [7:0] value;
+    begin
+      value = 8'h01;
+      for (count = 0; count < exponent % 255; count = count + 1)
+        value = {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);
+      gf_power = value;
+    end
+  endfunction
+
+  function [255:0] scale_table;
+    input integer data_blocks;
+    integer exponent;
+    integer i;
+    begin
+      if (data_blocks <= 23)
+        exponent = 223 - 8 * data_blocks;
+      else
+        exponent = 8 * (27 - data_blocks);
+      for (i = 0; i < 32; i = i + 1)
+        scale_table[8 * i +: 8] = gf_power(exponent * i);
+    end
+  endfunction
+
+  function [7:0] gf_multiply;
+    input [7:0] a;
+    input [7:0] b;
+    integer n;
+    reg [7:0] product;
+    reg [7:0] shifted;
+    begin
+      product = 8'd0;
+      shifted = a;
+      for (n = 0; n < 8; n = n + 1) begin
+        if (b[n])
+          product = product ^ shifted;
+        shifted = {shifted[6:0], 1'b0} ^ (shifted[7] ? 8'h1D : 8'h00);
+      end
+      gf_multiply = product;
+    end
+  endfunction
+
+  // FRONT
+  // A job is started as soon as it waits in place 0. Its running syndromes
+  // are needed only at the hand-off, three cycles after they are taken.
+  reg front_busy;
+  reg [2:0] front_step;          // next group to evaluate, 5 at the hand-off
+  reg back_busy;
+  reg back_result;               // 1: result waiting, 0: release waiting
 
   wire [4:0] blocks = job_blocks[0];
-  wire [4:0] zero_steps = 5'd23 - blocks;
-  wire start = (phase == PHASE_IDLE) & (job_count != 2'd0) & job_ready[0];
-  assign job_done = (phase == PHASE_RELEASE) & release_accept;
-
-  reg [2:0] phase_next;
-  reg [1:0] step_next;
-  reg [2:0] zero_next;
-  always @(*) begin
-    phase_next = phase;
-    step_next = step;
-    zero_next = zero_count;
-    case (phase)
-      PHASE_IDLE: begin
-        if (start) begin
-          phase_next = PHASE_REPLAY;
-          step_next = 2'd0;
-        end
-      end
-      PHASE_REPLAY: begin
-        step_next = step + 2'd1;
-        if (step == 2'd3) begin
-          step_next = 2'd0;
-          if (blocks <= 5'd22) begin
-            if (zero_steps[4:2] != 3'd0) begin
-              phase_next = PHASE_ZERO_32;
-              zero_next = zero_steps[4:2];
-            end
-            else begin
-              phase_next = PHASE_ZERO_8;
-              zero_next = {1'b0, zero_steps[1:0]};
-            end
-          end
-          else if (blocks == 5'd26) begin
-            phase_next = PHASE_BACK;
-          end
-          else begin
-            phase_next = PHASE_PARITY;
-          end
-        end
-      end
-      PHASE_ZERO_32: begin
-        zero_next = zero_count - 3'd1;
-        if (zero_count == 3'd1) begin
-          if (zero_steps[1:0] != 2'd0) begin
-            phase_next = PHASE_ZERO_8;
-            zero_next = {1'b0, zero_steps[1:0]};
-          end
-          else begin
-            phase_next = PHASE_PARITY;
-          end
-        end
-      end
-      PHASE_ZERO_8: begin
-        zero_next = zero_count - 3'd1;
-        if (zero_count == 3'd1)
-          phase_next = PHASE_PARITY;
-      end
-      PHASE_BACK: begin
-        phase_next = PHASE_PARITY;
-      end
-      PHASE_PARITY: begin
-        step_next = step + 2'd1;
-        if (step == 2'd3)
-          phase_next = PHASE_RESULT;
-      end
-      PHASE_RESULT: begin
-        if (result_accept & ~apply)
-          phase_next = PHASE_RELEASE;
-      end
-      default: begin
-        if (release_accept)
-          phase_next = PHASE_IDLE;
-      end
-    endcase
-  end
-
-  // STEP CONTROLS
-  // A step's group is evaluated in the cycle its state is reached, and the
-  // step is applied in the next, from registers alone.
-  reg apply;
-  reg apply_first;               // the step starts from zero
-  reg apply_running;             // A joins the first step after the replay
-  reg apply_convert;             // cut the parity block out of this group
-  reg [1:0] apply_index;
-  reg [4:0] apply_select;
-  reg after_replay;
-
-  wire [4:0] position_now = blocks + {3'd0, step};
-  wire replay_now = phase == PHASE_REPLAY;
-  wire working_now = replay_now | (phase == PHASE_ZERO_32) | (phase == PHASE_ZERO_8) | (phase == PHASE_BACK) | (phase == PHASE_PARITY);
+  wire start = ~front_busy & (job_count != 2'd0);
+  wire evaluate = start | (front_busy & (front_step <= 3'd3));
+  wire [1:0] step = start ? 2'd0 : front_step[1:0];
+  wire handoff = front_busy & (front_step == 3'd5) & job_ready[0] & ~back_busy;
+  assign job_done = handoff;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      phase <= PHASE_IDLE;
-      step <= 2'd0;
-      zero_count <= 3'd0;
-      apply <= 1'b0;
-      after_replay <= 1'b0;
-      apply_running <= 1'b0;
+      front_busy <= 1'b0;
+      front_step <= 3'd0;
     end
-    else begin
-      phase <= phase_next;
-      step <= step_next;
-      zero_count <= zero_next;
-      apply <= working_now;
-      after_replay <= replay_now & (phase_next != PHASE_REPLAY);
-      apply_running <= after_replay;
+    else if (start) begin
+      front_busy <= 1'b1;
+      front_step <= 3'd1;
     end
-    apply_first <= replay_now & (step == 2'd0);
-    apply_convert <= replay_now;
-    apply_index <= step;
-    case (phase)
-      PHASE_REPLAY: apply_select <= (position_now == 5'd27) ? 5'b00010 : 5'b00001;
-      PHASE_ZERO_32: apply_select <= 5'b00100;
-      PHASE_BACK: apply_select <= 5'b10000;
-      PHASE_PARITY: begin
-        if (step != 2'd0)
-          apply_select <= 5'b00001;
-        else if (blocks <= 5'd23)
-          apply_select <= 5'b00010;
-        else if (blocks == 5'd24)
-          apply_select <= 5'b01000;
-        else
-          apply_select <= 5'b10000;
-      end
-      default: apply_select <= 5'b00001;
-    endcase
+    else if (handoff) begin
+      front_busy <= 1'b0;
+    end
+    else if (front_busy & (front_step != 3'd5)) begin
+      front_step <= front_step + 3'd1;
+    end
   end
 
-  // NETWORK
+  // GROUPS OF THE STEP
   wire [255:0] groups = job_groups[0];
   wire [26:0] residue = job_residue[0];
+  wire [4:0] position = blocks + {3'd0, step};
   reg [63:0] group_now;
   reg [63:0] group_after;
-  reg [63:0] group_evaluated;
   always @(*) begin
-    case (apply_index)
+    case (step)
       2'd0: group_now = groups[63:0];
       2'd1: group_now = groups[127:64];
       2'd2: group_now = groups[191:128];
       default: group_now = groups[255:192];
     endcase
     case (step)
-      2'd0: group_evaluated = groups[63:0];
-      2'd1: group_evaluated = groups[127:64];
-      2'd2: group_evaluated = groups[191:128];
-      default: group_evaluated = groups[255:192];
-    endcase
-  end
-
-  wire group_used = replay_now | (phase == PHASE_PARITY);
-  wire [63:0] data_mask = {64{1'b1}} << blocks;
-  wire [63:0] evaluate_group = ~group_used ? 64'd0 : ((replay_now & (step == 2'd0)) ? group_evaluated & data_mask : group_evaluated);
-  wire [26:0] evaluate_remainder = (replay_now & (position_now == 5'd27)) ? residue : 27'd0;
-  wire [255:0] values_next;
-  reg [255:0] values;
-
-  fec_syndrome_evaluate u_evaluate (
-    .group     (evaluate_group),
-    .remainder (evaluate_remainder),
-    .values    (values_next)
-  );
-
-  always @(posedge clk_core) begin
-    values <= values_next;
-  end
-
-  wire [255:0] step_input = (apply_first ? 256'd0 : partial) ^ (apply_running ? job_running[0] : 256'd0);
-  wire [255:0] step_output;
-
-  fec_syndrome_step u_step (
-    .syndromes         (step_input),
-    .multiplier_select (apply_select),
-    .values            (values),
-    .next_syndromes    (step_output)
-  );
-
-  always @(posedge clk_core) begin
-    if (apply)
-      partial <= step_output;
-  end
-
-  // Parity block q: a group fed as parity, or cut out of two data groups.
-  wire [4:0] position = blocks + {3'd0, apply_index};
-  always @(*) begin
-    case (apply_index)
       2'd0: group_after = groups[127:64];
       2'd1: group_after = groups[191:128];
       2'd2: group_after = groups[255:192];
       default: group_after = 64'd0;
     endcase
-    if (apply_index == 2'd3 || position == 5'd26)
+    if (step == 2'd3 || position == 5'd26)
       group_after = {37'd0, residue};
   end
+
+  // Replay group: the first one without its data bits.
+  wire [63:0] data_mask = {64{1'b1}} << blocks;
+  wire [63:0] replay_group = (step == 2'd0) ? group_now & data_mask : group_now;
+  wire [26:0] replay_remainder = (position == 5'd27) ? residue : 27'd0;
+
+  // Parity block q: a group fed as parity, or cut out of two data groups.
   wire [127:0] joined = {group_after, group_now};
   wire [127:0] realigned = joined >> position;
   wire [63:0] parity_group = (position >= 5'd27) ? group_now : realigned[64:1];
+
+  wire [255:0] replay_values_next;
+  wire [255:0] parity_values_next;
+
+  fec_syndrome_evaluate u_replay_evaluate (
+    .group     (replay_group),
+    .remainder (replay_remainder),
+    .values    (replay_values_next)
+  );
+
+  fec_syndrome_evaluate u_parity_evaluate (
+    .group     (parity_group),
+    .remainder (27'd0),
+    .values    (parity_values_next)
+  );
+
+  // STEPS
+  // A step's groups are evaluated in one cycle and applied in the next, from
+  // registers alone.
+  reg apply;
+  reg apply_first;
+  reg apply_extended;            // the replay step at position 27
+  reg [255:0] replay_values;
+  reg [255:0] parity_values;
+  reg [255:0] replay;
+  reg [255:0] parity;
+  reg [255:0] scale;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      apply <= 1'b0;
+    else
+      apply <= evaluate;
+    apply_first <= step == 2'd0;
+    apply_extended <= position == 5'd27;
+    replay_values <= replay_values_next;
+    parity_values <= parity_values_next;
+  end
+
+  wire [255:0] replay_next;
+  wire [255:0] parity_next;
+
+  fec_syndrome_step u_replay_step (
+    .syndromes         (apply_first ? 256'd0 : replay),
+    .multiplier_select (apply_extended ? 5'b00010 : 5'b00001),
+    .values            (replay_values),
+    .next_syndromes    (replay_next)
+  );
+
+  fec_syndrome_step u_parity_step (
+    .syndromes         (apply_first ? 256'd0 : parity),
+    .multiplier_select (5'b00001),
+    .values            (parity_values),
+    .next_syndromes    (parity_next)
+  );
+
+  // Scale constant of the job, one entry per data block count.
+  wire [255:0] scale_entry [0:31];
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 32; entry = entry + 1) begin : g_scale
+      if (entry >= 1 && entry <= 26) begin : g_used
+        localparam [255:0] SCALE = scale_table(entry);
+        assign scale_entry[entry] = SCALE;
+      end
+      else begin : g_unused
+        assign scale_entry[entry] = 256'd0;
+      end
+    end
+  endgenerate
+
+  wire [255:0] scale_next = scale_entry[blocks];
+
+  always @(posedge clk_core) begin
+    if (apply) begin
+      replay <= replay_next;
+      parity <= parity_next;
+    end
+    if (start)
+      scale <= scale_next;
+  end
+
+  // BACK
+  wire [255:0] data_state = replay ^ job_running[0];
+  reg [255:0] rebuilt;
+  integer i;
+  always @(*) begin
+    for (i = 0; i < 32; i = i + 1)
+      rebuilt[8 * i +: 8] = gf_multiply(data_state[8 * i +: 8], scale[8 * i +: 8]) ^ parity[8 * i +: 8];
+  end
+
+  reg [2:0] back_port;
+  reg [3:0] back_slot;
+  reg [255:0] back_syndromes;
+  reg [4:0] back_erasures;
+  reg [4:0] back_blocks;
+  reg back_sop;
+  reg [31:0] back_time;
+  reg back_late;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      back_busy <= 1'b0;
+      back_result <= 1'b0;
+    end
+    else if (handoff) begin
+      back_busy <= 1'b1;
+      back_result <= 1'b1;
+    end
+    else if (back_result & result_accept) begin
+      back_result <= 1'b0;
+    end
+    else if (~back_result & release_accept) begin
+      back_busy <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (handoff) begin
+      back_port <= job_port[0];
+      back_slot <= job_slot[0];
+      back_syndromes <= rebuilt;
+      back_erasures <= job_erasures[0];
+      back_blocks <= blocks;
+      back_sop <= job_sop[0];
+      back_time <= job_time[0];
+      back_late <= job_late[0];
+    end
+  end
 
   // JOB STORE
   always @(posedge clk_core) begin
@@ -328,9 +356,6 @@ module fec_shortened (
         job_residue[place] <= job_residue[place + 1];
         job_running[place] <= job_running[place + 1];
       end
-    end
-    else if (apply & apply_convert) begin
-      job_groups[0][64 * apply_index +: 64] <= parity_group;
     end
     // Written for every block where the delimiter could be, so that the late
     // check only sets the job count.
@@ -350,16 +375,16 @@ module fec_shortened (
   end
 
   // RESULT
-  assign result_valid = (phase == PHASE_RESULT) & ~apply;
-  assign result_port = job_port[0];
-  assign result_slot = job_slot[0];
-  assign result_syndromes = partial;
-  assign result_erasures = job_erasures[0];
-  assign result_blocks = blocks;
-  assign result_sop = job_sop[0];
-  assign result_time = job_time[0];
-  assign result_late = job_late[0];
-  assign release_valid = phase == PHASE_RELEASE;
-  assign release_slot = job_slot[0];
+  assign result_valid = back_busy & back_result;
+  assign result_port = back_port;
+  assign result_slot = back_slot;
+  assign result_syndromes = back_syndromes;
+  assign result_erasures = back_erasures;
+  assign result_blocks = back_blocks;
+  assign result_sop = back_sop;
+  assign result_time = back_time;
+  assign result_late = back_late;
+  assign release_valid = back_busy & ~back_result;
+  assign release_slot = back_slot;
 
 endmodule
