@@ -7,6 +7,7 @@ module tb_fec_receive;
   localparam integer WORD_RATE = 9;
   localparam integer REQUEST_LATENCY = 6;
   localparam [31:0] TIME_ORIGIN = 32'h1000;
+  localparam integer SHORT_LATENCY = 10;   // cycles from the end delimiter's last word
 
   reg [63:0] words [0:MAX_WORDS-1];
   reg [95:0] port_table [0:7];
@@ -354,6 +355,8 @@ module tb_fec_receive;
             shortened = shortened + 1;
             if (latency > latency_short)
               latency_short = latency;
+            if (latency > SHORT_LATENCY)
+              fail("shortened codeword end later than its limit after the end delimiter");
           end
           if (expected[17:16] == 2'd2)
             cut = cut + 1;
