@@ -587,11 +587,19 @@ module gavial_fec_tb;
   localparam int CLEAN = 0;
   localparam int MIXED = 1;
   localparam int LIGHT = 2;
+  localparam int SPARSE = 3;                      // the mixed errors on every third codeword of a port
 
-  function automatic void apply_profile(fec_codeword codeword, int profile);
+  // One engine takes an errored codeword every 34 cycles, while eight ports can end codewords
+  // in the same few cycles, and short codewords end faster than line rate. Past six waiting,
+  // the backlog limit sends codewords past the engine in an order that the model cannot know,
+  // so runs that gather codeword ends use SPARSE. Its errored codewords are those whose port
+  // and serial number add up to a multiple of three, which leaves at most three of any eight
+  // ports in step errored.
+  function automatic void apply_profile(fec_codeword codeword, int profile, int p);
     int roll;
     int rho;
     int errors;
+    if (profile == SPARSE) profile = (p + line[p].codewords_sent) % 3 == 0 ? MIXED : CLEAN;
     case (profile)
       MIXED: begin
         // Seven codewords in every hundred are clean, evenly spaced. One engine holds line rate
@@ -630,7 +638,7 @@ module gavial_fec_tb;
     line[p].add_delimiter(delimiter_errors);
     for (int c = 0; c < codewords; c++) begin
       codeword = random_codeword(random, c == codewords - 1 ? last_blocks : DATA_BLOCKS);
-      apply_profile(codeword, profile);
+      apply_profile(codeword, profile, p);
       line[p].add_codeword(codeword);
     end
     if (end_errors >= 0) line[p].add_end(end_errors);
@@ -830,7 +838,7 @@ module gavial_fec_tb;
           line[p].add_delimiter(p % 3);
           line[p].grant_after_next_bit(0);
           codeword = random_codeword(random, DATA_BLOCKS);
-          apply_profile(codeword, LIGHT);
+          apply_profile(codeword, LIGHT, p);
           line[p].add_codeword(codeword);
           line[p].add_end(p % 4);
         end
@@ -879,8 +887,8 @@ module gavial_fec_tb;
     foreach (closes[p]) closes[p] = 0;
     open_all_grants();
     foreach (line[p]) begin
-      add_burst(p, random.range(0, 63), random.range(0, 1), 2, 1 + p % 26, LIGHT, 0, random.range(0, 3));
-      add_burst(p, random.range(0, 63), 0, 1, 26 - p % 26, LIGHT, 0, random.range(0, 3));
+      add_burst(p, random.range(0, 63), random.range(0, 1), 2, 1 + p % 26, SPARSE, 0, random.range(0, 3));
+      add_burst(p, random.range(0, 63), 0, 1, 26 - p % 26, SPARSE, 0, random.range(0, 3));
       line[p].add_idle_words(1);
     end
     all_pacing(1);
@@ -892,8 +900,8 @@ module gavial_fec_tb;
     for (int p = 0; p < 16; p++) begin
       if (p >= 4 && p < 8) continue;
       line[p].finish_word();
-      add_burst(p, 5, 0, 3, p % 2 ? 9 : DATA_BLOCKS, LIGHT, 0, 0);
-      add_burst(p, 17, 0, 1, 1, LIGHT, 0, 0);
+      add_burst(p, 5, 0, 3, p % 2 ? 9 : DATA_BLOCKS, SPARSE, 0, 0);
+      add_burst(p, 17, 0, 1, 1, SPARSE, 0, 0);
       line[p].add_idle_words(1);
     end
 
@@ -903,23 +911,23 @@ module gavial_fec_tb;
       line[p].finish_word();
       length = 66 + 2046 * 2 - (p % 2) * 66 * 5;
       lead = ((slot_position(p, 0) * 64 + length + 2047) / 2048) * 2048 - slot_position(p, 0) * 64 - length;
-      add_burst(p, lead % 64, lead / 64, 2, p % 2 ? 22 : DATA_BLOCKS, LIGHT, 0, 0);
+      add_burst(p, lead % 64, lead / 64, 2, p % 2 ? 22 : DATA_BLOCKS, SPARSE, 0, 0);
       line[p].add_idle_words(1);
     end
 
     // short slots on pairs of ports: grant closes after word 0 of a slot and reopens soon after
     for (int p = 4; p < 8; p++) begin
-      add_burst(p, random.range(0, 63), 0, 1, 7, LIGHT, 0, 0);
+      add_burst(p, random.range(0, 63), 0, 1, 7, SPARSE, 0, 0);
       pad_to_slot(p, closes[p], 1);
       close_grant(p, p % 2 + 1);
       closes[p]++;
       line[p].set_grant(1);
-      add_burst(p, 0, 0, 1, 3, LIGHT, 0, 0);
+      add_burst(p, 0, 0, 1, 3, SPARSE, 0, 0);
     end
 
     // several bursts of one shortened codeword back to back: two codeword ends in one slot
     for (int p = 20; p < 32; p++) begin
-      for (int n = 0; n < 4; n++) add_burst(p, random.range(0, 63), 0, 1, 1 + (n + p) % 3, n % 2 ? CLEAN : LIGHT, 0, 0);
+      for (int n = 0; n < 4; n++) add_burst(p, random.range(0, 63), 0, 1, 1 + (n + p) % 3, n % 2 ? CLEAN : SPARSE, 0, 0);
       line[p].add_idle_words(1);
     end
     foreach (line[p]) close_grant(p, 4);
@@ -935,73 +943,80 @@ module gavial_fec_tb;
     int errors;
     int combination;
     bit [65:0] value;
+    // Half the ports of each slice at a time, since every codeword here needs the engine.
     open_all_grants();
-    foreach (line[p]) begin
-      line[p].lead_to_offset(random.range(0, 63), 0);
-      line[p].add_delimiter(0);
-      for (int c = 0; c < 4; c++) begin
-        codeword = random_codeword(random, DATA_BLOCKS);
-        combination = (4 * p + c) % 22;
-        if (combination <= 13) begin
-          rho = 2 * combination;
-          errors = (32 - rho) / 2;
-        end else case (combination)
-          14: begin rho = 27; errors = 2; end
-          15: begin rho = 27; errors = 3; end
-          16: begin rho = 1; errors = 16; end
-          17: begin rho = 3; errors = 15; end
-          18: begin rho = 27; errors = 0; end
-          19: begin rho = 0; errors = 17; end
-          20: begin rho = 25; errors = 4; end
-          default: begin rho = 13; errors = 10; end
-        endcase
-        codeword.inject(random, errors, rho, 2);
-        // parity headers that look valid give no hints
-        if (c == 1) begin
-          value = codeword.block[DATA_BLOCKS];
-          value[1:0] = 2'b01;
-          codeword.block[DATA_BLOCKS] = value;
-          value = codeword.block[DATA_BLOCKS + 2];
-          value[1:0] = 2'b10;
-          codeword.block[DATA_BLOCKS + 2] = value;
+    for (int half = 0; half < 2; half++) begin
+      foreach (line[p]) begin
+        if ((p % 8) / 4 != half) continue;
+        line[p].lead_to_offset(random.range(0, 63), 0);
+        line[p].add_delimiter(0);
+        for (int c = 0; c < 4; c++) begin
+          codeword = random_codeword(random, DATA_BLOCKS);
+          combination = (4 * p + c) % 22;
+          if (combination <= 13) begin
+            rho = 2 * combination;
+            errors = (32 - rho) / 2;
+          end else case (combination)
+            14: begin rho = 27; errors = 2; end
+            15: begin rho = 27; errors = 3; end
+            16: begin rho = 1; errors = 16; end
+            17: begin rho = 3; errors = 15; end
+            18: begin rho = 27; errors = 0; end
+            19: begin rho = 0; errors = 17; end
+            20: begin rho = 25; errors = 4; end
+            default: begin rho = 13; errors = 10; end
+          endcase
+          codeword.inject(random, errors, rho, 2);
+          // parity headers that look valid give no hints
+          if (c == 1) begin
+            value = codeword.block[DATA_BLOCKS];
+            value[1:0] = 2'b01;
+            codeword.block[DATA_BLOCKS] = value;
+            value = codeword.block[DATA_BLOCKS + 2];
+            value[1:0] = 2'b10;
+            codeword.block[DATA_BLOCKS + 2] = value;
+          end
+          line[p].add_codeword(codeword);
         end
+        // adjacent bad headers, every second block from 4 to 11 of one type and the rest of the other
+        codeword = random_codeword(random, 20);
+        for (int b = 4; b < 12; b++) codeword.break_header(b, b % 2);
+        codeword.inject(random, 10, 0);
         line[p].add_codeword(codeword);
+        line[p].add_end(0);
+        line[p].add_idle_words(1);
+        close_grant(p, 4);
       end
-      // adjacent bad headers, every second block from 4 to 11 of one type and the rest of the other
-      codeword = random_codeword(random, 20);
-      for (int b = 4; b < 12; b++) codeword.break_header(b, b % 2);
-      codeword.inject(random, 10, 0);
-      line[p].add_codeword(codeword);
-      line[p].add_end(0);
-      line[p].add_idle_words(1);
-      close_grant(p, 4);
+      all_pacing(1);
+      drain(20000);
     end
-    all_pacing(1);
-    drain(20000);
 
     // errors only: hints ignored on every slice
     for (int s = 0; s < SLICES; s++) set_slice(s, 0, 0);
-    foreach (line[p]) begin
-      line[p].set_grant(1);
-      line[p].lead_to_offset(random.range(0, 63), 0);
-      line[p].add_delimiter(0);
-      for (int c = 0; c < 3; c++) begin
-        codeword = random_codeword(random, DATA_BLOCKS);
-        codeword.inject(random, c == 0 ? 0 : 4, c == 0 ? 10 : (c == 1 ? 20 : 8), 1);
-        line[p].add_codeword(codeword);
+    for (int half = 0; half < 2; half++) begin
+      foreach (line[p]) begin
+        if ((p % 8) / 4 != half) continue;
+        line[p].set_grant(1);
+        line[p].lead_to_offset(random.range(0, 63), 0);
+        line[p].add_delimiter(0);
+        for (int c = 0; c < 3; c++) begin
+          codeword = random_codeword(random, DATA_BLOCKS);
+          codeword.inject(random, c == 0 ? 0 : 4, c == 0 ? 10 : (c == 1 ? 20 : 8), 1);
+          line[p].add_codeword(codeword);
+        end
+        line[p].add_end(0);
+        line[p].add_idle_words(1);
+        close_grant(p, 4);
       end
-      line[p].add_end(0);
-      line[p].add_idle_words(1);
-      close_grant(p, 4);
+      drain(20000);
     end
-    drain(20000);
     for (int s = 0; s < SLICES; s++) set_slice(s, 0, 1);
 
     // backlog limit 0 on slice 1: every errored codeword passes the engines by
     set_slice(1, 3, 0);
     for (int p = 0; p < 16; p++) begin
       line[p].set_grant(1);
-      add_burst(p, random.range(0, 63), 0, 4, DATA_BLOCKS, p % 2 ? MIXED : LIGHT, 0, 0);
+      add_burst(p, random.range(0, 63), 0, 4, DATA_BLOCKS, p < 8 ? SPARSE : (p % 2 ? MIXED : LIGHT), 0, 0);
       add_burst(p, random.range(0, 63), 0, 1, 13, CLEAN, 0, 0);
       line[p].add_idle_words(1);
       close_grant(p, 4);
@@ -1246,8 +1261,8 @@ module gavial_fec_tb;
       line[p].clear();
       line[p].set_grant(1);
       if (!quiet) begin
-        add_burst(p, 0, 0, 2, random.range(1, DATA_BLOCKS), MIXED, 0, 0);
-        add_burst(p, random.range(0, 63), 0, 2, DATA_BLOCKS, MIXED, 0, 0);
+        add_burst(p, 0, 0, 2, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+        add_burst(p, random.range(0, 63), 0, 2, DATA_BLOCKS, SPARSE, 0, 0);
       end else begin
         line[p].add_idle_words(4);
       end
@@ -1419,7 +1434,7 @@ module gavial_fec_tb;
   task automatic test_random_start();
     open_all_grants();
     foreach (line[p]) begin
-      add_burst(p, random.range(0, 63), random.range(0, 3), 3, random.range(1, DATA_BLOCKS), MIXED, 0, 0);
+      add_burst(p, random.range(0, 63), random.range(0, 3), 3, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
