@@ -53,8 +53,6 @@ module fec_dispatch #(
 integer e;
 
 // CODEWORD END REGISTER
-// Syndromes are not taken while a waiting codeword is being saved from this
-// register; a codeword that needs them then skips the engines.
 reg         end_valid;
 reg   [3:0] end_slot;
 reg   [2:0] end_port;
@@ -66,7 +64,6 @@ reg  [31:0] end_time;
 reg         end_late;
 reg         end_cut;
 reg [255:0] end_syndromes;
-reg         saving;
 
 always @(posedge clk) begin
     if (!rst_n)
@@ -83,9 +80,8 @@ always @(posedge clk) begin
         end_time <= cw_time;
         end_late <= cw_late;
         end_cut <= cw_cut;
-    end
-    if (cw_valid && !saving)
         end_syndromes <= cw_syndromes;
+    end
 end
 
 // ERASURE WRITE REGISTER
@@ -119,6 +115,14 @@ reg  [3:0] queue_head;
 reg  [3:0] queue_tail;
 reg  [4:0] queue_count;
 
+// SAVE BUFFER STATE
+// Two codewords can wait here for their syndromes to be written to the
+// erasure store, because codeword ends of different ports may come in
+// consecutive cycles.
+reg  [1:0] save_count;
+wire       saving = save_count != 2'd0;
+wire       save_done;
+
 // START REGISTER STATE
 localparam START_EMPTY = 2'd0;
 localparam START_LOAD = 2'd1;
@@ -127,9 +131,10 @@ localparam START_READY = 2'd2;
 reg [1:0] start_state;
 
 // BACKLOG DECISION
-wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + {5'd0, saving};
+wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + {4'd0, save_count};
 wire       errored = !end_zero && !end_cut;
-wire       skip = errored && (saving || waiting >= {2'd0, set_backlog_limit});
+wire       save_full = save_count == 2'd2 && !save_done;
+wire       skip = errored && (save_full || waiting >= {2'd0, set_backlog_limit});
 wire       decode = end_valid && errored && !skip;
 wire       direct = decode && start_state == START_EMPTY && queue_count == 5'd0;
 wire       save = decode && !direct;
@@ -204,8 +209,11 @@ end
 // Word {slot, 0, n} holds erasure word n, word {slot, 1, n} syndrome word n of
 // a waiting codeword. Erasure writes from the receive side always go first.
 reg  [1:0] save_index;
-reg  [3:0] save_slot;
-reg  [4:0] save_erasures;
+reg        save_head;
+reg        save_tail;
+reg  [3:0] save_slot [0:1];
+reg  [4:0] save_erasures [0:1];
+reg [255:0] save_syndromes [0:1];
 
 reg        read_pending;
 reg        read_region;
@@ -230,8 +238,8 @@ always @* begin
     ram_address = erasure_address;
     ram_write_data = erasure_data;
     if (!erasure_valid && save_write) begin
-        ram_address = {save_slot, 1'b1, save_index};
-        ram_write_data = end_syndromes[64 * save_index +: 64];
+        ram_address = {save_slot[save_head], 1'b1, save_index};
+        ram_write_data = save_syndromes[save_head][64 * save_index +: 64];
     end else if (!erasure_valid) begin
         if (syndrome_read)
             ram_address = {current_slot, 1'b1, current_syndrome_next[1:0]};
@@ -250,25 +258,27 @@ fec_ram_128x64 u_erasure_ram (
 );
 
 // SAVE OF A WAITING CODEWORD
-wire save_done = save_write && save_index == 2'd3;
+assign save_done = save_write && save_index == 2'd3;
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        saving <= 1'b0;
+        save_count <= 2'd0;
         save_index <= 2'd0;
+        save_head <= 1'b0;
+        save_tail <= 1'b0;
     end else begin
-        if (save) begin
-            saving <= 1'b1;
-            save_index <= 2'd0;
-        end else if (save_done) begin
-            saving <= 1'b0;
-        end else if (save_write) begin
+        save_count <= save_count + {1'b0, save} - {1'b0, save_done};
+        if (save_write)
             save_index <= save_index + 2'd1;
-        end
+        if (save)
+            save_tail <= !save_tail;
+        if (save_done)
+            save_head <= !save_head;
     end
     if (save) begin
-        save_slot <= end_slot;
-        save_erasures <= end_erasures;
+        save_slot[save_tail] <= end_slot;
+        save_erasures[save_tail] <= end_erasures;
+        save_syndromes[save_tail] <= end_syndromes;
     end
 end
 
@@ -286,8 +296,8 @@ always @(posedge clk) begin
         queue_count <= queue_count + {4'd0, save_done} - {4'd0, pop};
     end
     if (save_done) begin
-        queue_slot[queue_tail] <= save_slot;
-        queue_erasures[queue_tail] <= save_erasures;
+        queue_slot[queue_tail] <= save_slot[save_head];
+        queue_erasures[queue_tail] <= save_erasures[save_head];
     end
 end
 
@@ -366,13 +376,13 @@ end
 // flight includes a correction list the output still holds, so a new result
 // seldom waits for a free list. The choice is made again while no engine
 // takes the codeword.
-reg [1:0] in_flight [0:DECODE_ENGINES-1];
+reg [2:0] in_flight [0:DECODE_ENGINES-1];
 reg [DECODE_ENGINES-1:0] engine_choice;
-reg [1:0] least_flight;
+reg [2:0] least_flight;
 
 always @* begin
     engine_choice = {DECODE_ENGINES{1'b0}};
-    least_flight = 2'd3;
+    least_flight = 3'd7;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         if (start_ready[e] && (engine_choice == {DECODE_ENGINES{1'b0}} || in_flight[e] < least_flight)) begin
             engine_choice = {DECODE_ENGINES{1'b0}};
@@ -414,15 +424,15 @@ reg [DECODE_ENGINES-1:0] engine_busy;
 always @(posedge clk) begin
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         if (!rst_n)
-            in_flight[e] <= 2'd0;
+            in_flight[e] <= 3'd0;
         else
-            in_flight[e] <= in_flight[e] + {1'b0, start_valid[e] && start_ready[e]} - {1'b0, result_done[e]};
+            in_flight[e] <= in_flight[e] + {2'd0, start_valid[e] && start_ready[e]} - {2'd0, result_done[e]};
     end
 end
 
 always @* begin
     for (e = 0; e < DECODE_ENGINES; e = e + 1)
-        engine_busy[e] = in_flight[e] != 2'd0 || start_state != START_EMPTY;
+        engine_busy[e] = in_flight[e] != 3'd0 || start_state != START_EMPTY;
 end
 
 assign engine_active = engine_busy;

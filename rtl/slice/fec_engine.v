@@ -51,20 +51,20 @@ fec_engine_solver u_solver (
 // The solution moves on once the search registers and a list are both free.
 wire search_free;
 wire list_free;
-wire list;
+wire [1:0] list;
 
 assign handoff = solution_valid && search_free && list_free;
 
 // CHIEN SEARCH AND FORNEY
 wire        write_enable;
-wire        write_list;
+wire  [1:0] write_list;
 wire  [4:0] write_word;
 wire  [7:0] write_lanes;
 wire [47:0] write_slots;
 wire  [5:0] write_count;
 wire [63:0] write_values;
 wire        verdict_valid;
-wire        verdict_list;
+wire  [1:0] verdict_list;
 wire  [5:0] root_total;
 wire  [5:0] symbol_total;
 

@@ -7,10 +7,10 @@ module fec_engine_chien (
     input              load,
     input      [263:0] load_locator,
     input      [255:0] load_evaluator,
-    input              load_list,
+    input        [1:0] load_list,
 
     output             write_enable,
-    output             write_list,
+    output       [1:0] write_list,
     output       [4:0] write_word,
     output       [7:0] write_lanes,
     output      [47:0] write_slots,
@@ -18,7 +18,7 @@ module fec_engine_chien (
     output      [63:0] write_values,
 
     output             verdict_valid,
-    output             verdict_list,
+    output       [1:0] verdict_list,
     output       [5:0] root_total,
     output       [5:0] symbol_total
 );
@@ -31,7 +31,7 @@ module fec_engine_chien (
 // SEARCH CONTROL
 reg       active;
 reg [4:0] group;
-reg       list;
+reg [1:0] list;
 
 assign free = !active || (group == 5'd31);
 
@@ -153,7 +153,7 @@ endgenerate
 // STAGE 1: ROOTS AND VALUES
 reg        first_valid;
 reg  [4:0] first_group;
-reg        first_list;
+reg  [1:0] first_list;
 reg  [7:0] first_root;
 reg [63:0] first_odd;
 reg [63:0] first_evaluator;
@@ -176,7 +176,7 @@ end
 // STAGE 2: INVERSE, COUNTS AND LIST SLOTS
 reg        second_valid;
 reg  [4:0] second_group;
-reg        second_list;
+reg  [1:0] second_list;
 reg  [7:0] second_entry;
 reg [47:0] second_slot;
 reg  [5:0] second_count;

@@ -1,4 +1,4 @@
-// Two correction lists of the decode engine and its result interface.
+// Three correction lists of the decode engine and its result interface.
 module fec_engine_lists (
     input             clk_core,
     input             rst_core_n,
@@ -8,10 +8,10 @@ module fec_engine_lists (
     input       [3:0] allocate_tag,
     input       [5:0] allocate_length,
     input             allocate_excess,
-    output            allocate_list,
+    output      [1:0] allocate_list,
 
     input             write_enable,
-    input             write_list,
+    input       [1:0] write_list,
     input       [4:0] write_word,
     input       [7:0] write_lanes,
     input      [47:0] write_slots,
@@ -19,7 +19,7 @@ module fec_engine_lists (
     input      [63:0] write_values,
 
     input             verdict_valid,
-    input             verdict_list,
+    input       [1:0] verdict_list,
     input       [5:0] root_total,
     input       [5:0] symbol_total,
 
@@ -34,20 +34,26 @@ module fec_engine_lists (
 );
 
 // Lists are used in turn. The head list is the one the result interface shows
-// and the masks are read from, until result_done frees it.
+// and the masks are read from, until result_done frees it. The output keeps a
+// list until its codeword's last block has left, which can take two solver
+// turns when the stream is shared, so a third list keeps the search going.
+localparam integer LISTS = 3;
 
 // LIST STATE
-reg [1:0] allocated;
-reg [1:0] finished;
-reg       taken;
-reg       write_pointer;
-reg       read_pointer;
+reg [LISTS-1:0] allocated;
+reg [LISTS-1:0] finished;
+reg             taken;
+reg       [1:0] write_pointer;
+reg       [1:0] read_pointer;
 
-reg [3:0] tag [0:1];
-reg [5:0] length [0:1];
-reg       excess [0:1];
-reg       uncorrectable [0:1];
-reg [5:0] symbols [0:1];
+reg [3:0] tag [0:LISTS-1];
+reg [5:0] length [0:LISTS-1];
+reg       excess [0:LISTS-1];
+reg       uncorrectable [0:LISTS-1];
+reg [5:0] symbols [0:LISTS-1];
+
+wire [1:0] write_pointer_after = write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
+wire [1:0] read_pointer_after = read_pointer == 2'd2 ? 2'd0 : read_pointer + 2'd1;
 
 assign allocate_ready = !allocated[write_pointer];
 assign allocate_list = write_pointer;
@@ -59,10 +65,10 @@ wire verdict_uncorrectable = excess[verdict_list] || (root_total != length[verdi
 wire accept = result_valid && result_ready;
 wire release_head = result_done && (taken || accept);
 
-reg [1:0] allocated_next;
-reg [1:0] finished_next;
-reg       taken_next;
-reg       read_pointer_next;
+reg [LISTS-1:0] allocated_next;
+reg [LISTS-1:0] finished_next;
+reg             taken_next;
+reg       [1:0] read_pointer_next;
 
 always @* begin
     allocated_next = allocated;
@@ -78,23 +84,24 @@ always @* begin
     if (release_head) begin
         allocated_next[read_pointer] = 1'b0;
         taken_next = 1'b0;
-        read_pointer_next = !read_pointer;
+        read_pointer_next = read_pointer_after;
     end
 end
 
 always @(posedge clk_core) begin
     if (!rst_core_n) begin
-        allocated <= 2'b00;
-        finished <= 2'b00;
+        allocated <= {LISTS{1'b0}};
+        finished <= {LISTS{1'b0}};
         taken <= 1'b0;
-        write_pointer <= 1'b0;
-        read_pointer <= 1'b0;
+        write_pointer <= 2'd0;
+        read_pointer <= 2'd0;
         result_valid <= 1'b0;
     end else begin
         allocated <= allocated_next;
         finished <= finished_next;
         taken <= taken_next;
-        write_pointer <= write_pointer ^ allocate;
+        if (allocate)
+            write_pointer <= write_pointer_after;
         read_pointer <= read_pointer_next;
         result_valid <= allocated_next[read_pointer_next] && finished_next[read_pointer_next] && !taken_next;
     end
@@ -132,8 +139,8 @@ end
 // 32 entries, enough for any correctable codeword, and its entry count.
 localparam integer ENTRIES = 32;
 
-reg [15:0] entry [0:2*ENTRIES-1];
-reg  [5:0] entry_total [0:1];
+reg [15:0] entry [0:LISTS*ENTRIES-1];
+reg  [5:0] entry_total [0:LISTS-1];
 
 integer slot;
 integer lane;
@@ -156,7 +163,7 @@ end
 always @(posedge clk_core) begin
     for (slot = 0; slot < ENTRIES; slot = slot + 1) begin
         if (write_enable && entry_hit[slot])
-            entry[{write_list, slot[4:0]}] <= entry_data[slot];
+            entry[ENTRIES * write_list + slot] <= entry_data[slot];
     end
     if (write_enable)
         entry_total[write_list] <= write_count;
@@ -171,7 +178,7 @@ reg [15:0] head_entry;
 always @* begin
     mask_next = 64'h0;
     for (slot = 0; slot < ENTRIES; slot = slot + 1) begin
-        head_entry = entry[{read_pointer, slot[4:0]}];
+        head_entry = entry[ENTRIES * read_pointer + slot];
         if (slot[5:0] < entry_total[read_pointer] && head_entry[15:11] == mask_index) begin
             for (lane = 0; lane < 8; lane = lane + 1) begin
                 if (head_entry[10:8] == lane[2:0])

@@ -4,7 +4,7 @@ module fec_engine_solver (
     input            rst_core_n,
 
     input            start_valid,
-    output reg       start_ready,
+    output           start_ready,
     input    [3:0]   start_tag,
     input  [255:0]   start_syndromes,
     input    [4:0]   start_erasure_count,
@@ -25,32 +25,39 @@ localparam integer GROUP_SIZE = 13;
 localparam [5:0] ITERATIONS = 6'd32;
 
 // CONTROL
+// A codeword may load in the cycle its predecessor's solution is handed
+// off, because the hand-off takes the solution from the element registers
+// at the same edge. The dispatch sees the engine ready one cycle earlier
+// that way, which keeps the turn at 34 cycles.
 reg       busy;
+reg       idle;
 reg [5:0] iteration;
 reg [4:0] erasures_left;
 reg       erasure_step;
 reg [4:0] erasure_count;
 reg [3:0] tag;
 
+wire handoff = solution_valid && solution_taken;
 wire load = start_valid && start_ready;
 wire iterate = busy && (iteration != ITERATIONS);
 wire finishing = iterate && (iteration == ITERATIONS - 6'd1);
 wire stepping = iterate && !finishing;
 
 assign solution_valid = busy && (iteration == ITERATIONS);
+assign start_ready = idle || handoff;
 
 always @(posedge clk_core) begin
     if (!rst_core_n) begin
         busy <= 1'b0;
-        start_ready <= 1'b0;
+        idle <= 1'b0;
     end else if (load) begin
         busy <= 1'b1;
-        start_ready <= 1'b0;
-    end else if (solution_valid && solution_taken) begin
+        idle <= 1'b0;
+    end else if (handoff) begin
         busy <= 1'b0;
-        start_ready <= 1'b1;
+        idle <= 1'b1;
     end else if (!busy) begin
-        start_ready <= 1'b1;
+        idle <= 1'b1;
     end
 end
 

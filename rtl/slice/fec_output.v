@@ -412,8 +412,10 @@ reg [15:0] known_now;
 reg  [7:0] record_port_onehot;
 reg  [7:0] finish_port;
 reg [15:0] link_head;
+reg [15:0] untimed_link;
 reg        record_to_empty;
 reg [15:0] known_next;
+reg [15:0] tail_now;
 reg [15:0] tail_next;
 reg [15:0] head_next;
 reg [15:0] started_next;
@@ -444,15 +446,20 @@ always @* begin
     record_to_empty = !port_tail_valid[record_port] || finish_port[record_port];
 
     link_head = 16'd0;
+    untimed_link = 16'd0;
     for (s = 0; s < 16; s = s + 1) begin
-        if (finish_onehot[s] && slot_has_next[s])
+        if (finish_onehot[s] && slot_has_next[s]) begin
             link_head[slot_next[s]] = 1'b1;
+            untimed_link[slot_next[s]] = !slot_timed[s];
+        end
     end
     if (record_valid && record_to_empty)
         link_head[record_slot] = 1'b1;
 
     known_next = (slot_known & ~alloc_onehot) | known_now;
-    tail_next = (slot_tail & ~alloc_onehot) | ((cw_tail_valid ? 16'd1 : 16'd0) << cw_tail_slot);
+    for (s = 0; s < 16; s = s + 1)
+        tail_now[s] = cw_tail_valid && cw_tail_slot == s[3:0];
+    tail_next = (slot_tail & ~alloc_onehot) | tail_now;
     head_next = (slot_head & ~finish_onehot) | link_head;
     started_next = (slot_started | (issue_first ? issue_onehot : 16'd0)) & ~finish_onehot & ~alloc_onehot;
     for (s = 0; s < 16; s = s + 1) begin
@@ -538,11 +545,15 @@ always @(posedge clk) begin
     end
     if (record_valid && port_tail_valid[record_port])
         slot_next[port_tail_slot[record_port]] <= record_slot;
+    // A codeword that follows one of its port that waited for an engine
+    // waits too, so it leaves the latency figure when that one finishes.
     for (s = 0; s < 16; s = s + 1) begin
         if (record_onehot[s]) begin
             slot_timed[s] <= record_timed;
             slot_stamp[s] <= cycle_count;
         end else if (late_start_valid && late_start_slot == s[3:0]) begin
+            slot_timed[s] <= 1'b0;
+        end else if (untimed_link[s]) begin
             slot_timed[s] <= 1'b0;
         end
     end
