@@ -339,3 +339,39 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# CHECKS OF THE FINAL LAYOUT
+# Every level's parasitics are extracted again from its final database. These
+# targets check the files' dates themselves, and never ask for a new layout.
+CHECKS_DIR ?= $(BUILD_ROOT)/checks
+CHECK_MODES = func shift
+CHECK_CORNERS = slow fast
+CHECK_SDC_DIR ?= constraints
+
+$(CHECKS_DIR)/spef/%.spef: FORCE
+	@test -f $(BUILD_ROOT)/$*/finish.odb || { echo "no $(BUILD_ROOT)/$*/finish.odb"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/logs
+	@if [ ! $@ -nt $(BUILD_ROOT)/$*/finish.odb ] || [ ! $@ -nt scripts/extract_spef.tcl ]; then \
+		echo "extraction of $*"; \
+		LEVEL=$* BUILD=$(BUILD_ROOT)/$* SPEF=$@ THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/extract_spef.tcl \
+			> $(CHECKS_DIR)/logs/spef_$*.log 2>&1 || { tail -20 $(CHECKS_DIR)/logs/spef_$*.log; rm -f $@; exit 1; }; fi
+
+# Fillers and taps connect nothing. Left out, they spare the timer 3.4 million
+# instances.
+$(CHECKS_DIR)/netlist/%.v: FORCE
+	@test -f $(BUILD_ROOT)/$*/finish.v || { echo "no $(BUILD_ROOT)/$*/finish.v"; exit 1; }
+	@mkdir -p $(@D)
+	@if [ ! $@ -nt $(BUILD_ROOT)/$*/finish.v ]; then \
+		grep -vE '^ [A-Za-z0-9_]+ [^ ]+ \(\);$$' $(BUILD_ROOT)/$*/finish.v > $@ || { rm -f $@; exit 1; }; fi
+
+FLAT_INPUTS = $(foreach level,$(LEVELS),$(CHECKS_DIR)/spef/$(level).spef $(CHECKS_DIR)/netlist/$(level).v)
+
+# All four sessions run before the verdict, so that every figure is printed.
+flat-timing: THREADS = $(CHECK_THREADS)
+flat-timing: $(FLAT_INPUTS)
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		MODE=$$mode CORNER=$$corner SDC=$(CHECK_SDC_DIR)/gavial_fec.$$mode.sdc NETLISTS=$(CHECKS_DIR)/netlist \
+		SPEFS=$(CHECKS_DIR)/spef REPORT=$(CHECKS_DIR)/flat_$${mode}_$$corner.rpt THREADS=$(CHECK_THREADS) \
+		$(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/logs/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+		grep -E '^(flat |  *-?[0-9.]+  (inside|port|crossing) )' $(CHECKS_DIR)/logs/flat_$${mode}_$$corner.log; \
+	done; done; exit $$failed
