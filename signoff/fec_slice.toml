@@ -80,3 +80,8 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 scheme = "static"
 from = ["slice_id"]
 reason = "tied at the top to the copy's number, never switches"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, added by the flow's chain stitching"

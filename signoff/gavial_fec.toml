@@ -70,3 +70,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n", "rst_ref_n"]
 modes = ["shift"]
 reason = "asynchronous reset pins, each released through its own reset synchronizer, which the shift mode does not exercise"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, added by the flow's chain stitching"
