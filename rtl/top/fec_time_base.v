@@ -54,7 +54,6 @@ module fec_time_base #(
   // toggle, long before the next one, so no acknowledge is needed. The lag of
   // 0.4 quanta and two core cycles is added here.
   localparam [39:0] CAPTURE_OFFSET = 40'd126;
-  localparam [39:0] CORE_STEP = 40'd10;
 
   reg [7:0] phase_fraction;
 
@@ -87,9 +86,18 @@ module fec_time_base #(
   // for a 740.7 ps cycle. As it runs slow by more than the capture's one
   // cycle of doubt, a capture never steps it back, which the staging needs
   // because it rebuilds stamps from time differences.
+  //
+  // The fraction may pass 256 for a cycle, and the count then takes its
+  // carry from core_count_next, the count plus one of the cycle before. The
+  // count has changed in that cycle only after a capture or a carry, and
+  // neither leaves the fraction at 256 or more.
+  localparam [8:0] CORE_STEP = 9'd10;
+
   wire toggle_core;
   reg toggle_seen;
-  reg [39:0] time_fine;             // 256ths of a quantum
+  reg [31:0] core_count;
+  reg [31:0] core_count_next;
+  reg [8:0] core_fraction;          // 256ths of a quantum
 
   fec_sync_bit u_toggle_sync (
     .clk(clk_core),
@@ -101,27 +109,46 @@ module fec_time_base #(
   // words after the release are stamped with the present time.
   always @(posedge clk_core) begin
     toggle_seen <= toggle_core;
-    if (toggle_core != toggle_seen)
-      time_fine <= time_held;
-    else
-      time_fine <= time_fine + CORE_STEP;
+    core_count_next <= core_count + 32'd1;
+    if (toggle_core != toggle_seen) begin
+      core_count <= time_held[39:8];
+      core_fraction <= {1'b0, time_held[7:0]};
+    end
+    else begin
+      if (core_fraction[8])
+        core_count <= core_count_next;
+      core_fraction <= {1'b0, core_fraction[7:0]} + CORE_STEP;
+    end
   end
 
-  assign time_core = time_fine[39:8];
-
-  // STAGING COPY
-  // The staging samples this word with a PHY word LEAD_CYCLES cycles later.
-  // The copy runs that far ahead, plus the mean lag of time_fine (0.055
-  // quanta) and half a quantum, so that the stamp is rounded to the nearest
-  // quantum. It follows time_fine one cycle later.
-  localparam [39:0] LEAD_OFFSET = ((LEAD_CYCLES + 1) * 1185 + 50) / 100 + 40'd14 + 40'd128;
-
-  reg [39:0] time_ahead;
+  // REGISTER COPY
+  reg [31:0] time_present;
 
   always @(posedge clk_core) begin
-    time_ahead <= time_fine + LEAD_OFFSET;
+    time_present <= core_count + {31'd0, core_fraction[8]};
   end
 
-  assign time_lead = time_ahead[39:8];
+  assign time_core = time_present;
+
+  // STAGING COPY
+  // The staging samples this word with a PHY word LEAD_CYCLES cycles after
+  // the top's register that takes time_lead. The copy runs that far ahead and
+  // one cycle more for lead_count, plus the mean lag of the core time (0.055
+  // quanta) and half a quantum, so that the stamp is rounded to the nearest
+  // quantum. The offset is below 246, so that it adds at most one to the
+  // count.
+  localparam integer LEAD_STEPS = ((LEAD_CYCLES + 1) * 1185 + 50) / 100 + 14 + 128;
+  localparam [8:0] LEAD_OFFSET = LEAD_STEPS[8:0];
+
+  wire [9:0] lead_fraction = {1'b0, core_fraction} + {1'b0, LEAD_OFFSET};
+  reg [31:0] lead_count;
+  reg lead_carry;
+
+  always @(posedge clk_core) begin
+    lead_count <= core_count;
+    lead_carry <= lead_fraction[8];
+  end
+
+  assign time_lead = lead_count + {31'd0, lead_carry};
 
 endmodule
