@@ -103,45 +103,95 @@ module fec_counters (
 
   // OPERATION CHOICE
   // One operation every second cycle: a read on even cycles, the write-back
-  // of the operation two slots earlier on odd cycles. The next event
-  // operation is chosen in the odd cycle and registered.
+  // of the operation two slots earlier on odd cycles. The odd cycle chooses
+  // the queue and takes its head apart into registers: the first counter it
+  // still needs and whether that is its last. The even cycle issues it. A
+  // head can change at the end of the odd cycle only if it was absent or
+  // wanted nothing, so the chosen head is still the one taken apart.
   reg phase;
   reg [3:0] done_ops [0:3];         // counters already updated for each queue head
   reg [1:0] turn;
-  reg [3:0] chosen_queue;
-  reg [1:0] chosen_counter;
-  reg [11:0] chosen_event;
+
+  // A ring request is also seen in the odd cycle, so that the even cycle's
+  // issue and queue pops start from flops. A request that arrives in the
+  // even cycle waits for the next slot.
+  reg request_ready;
+
+  always @(posedge unit_clk) begin
+    if (!rst_core_n)
+      request_ready <= 1'b0;
+    else
+      request_ready <= phase & request_pending;
+  end
 
   wire issue_slot = ~phase & settle[2];
   wire take_clear = issue_slot & clearing;
-  wire take_request = issue_slot & ~clearing & request_pending;
-  wire take_event_slot = issue_slot & ~clearing & ~request_pending;
+  wire take_request = issue_slot & ~clearing & request_ready;
+  wire take_event_slot = issue_slot & ~clearing & ~request_ready;
+
+  // odd cycle: each head apart, and the round robin from the queue after
+  // the last one served
+  wire [3:0] head_any;
+  reg [3:0] choice;
+  reg [3:0] chosen_queue;
+  reg [3:0] ready_last;
+  reg [7:0] ready_counter;
+
+  generate
+    for (slice = 0; slice < 4; slice = slice + 1) begin : g_head
+      wire [11:0] event_bits = head_event[12 * slice +: 12];
+      wire [3:0] wanted = {event_bits[0], event_bits[1], event_bits[7:2] != 6'd0, event_bits[8]};
+      wire [3:0] left = wanted & ~done_ops[slice];
+
+      assign head_any[slice] = head_valid[slice] & (left != 4'd0);
+
+      always @(posedge unit_clk) begin
+        if (phase) begin
+          ready_last[slice] <= (left & (left - 4'd1)) == 4'd0;
+          ready_counter[2 * slice +: 2] <= left[0] ? 2'd0 : (left[1] ? 2'd1 : (left[2] ? 2'd2 : 2'd3));
+        end
+      end
+    end
+  endgenerate
 
   integer step;
   integer queue_index;
-  reg [3:0] wanted;
 
   always @(*) begin
-    chosen_queue = 4'd0;
-    chosen_counter = 2'd0;
-    chosen_event = 12'd0;
+    choice = 4'd0;
     for (step = 3; step >= 0; step = step - 1) begin
       queue_index = ({30'd0, turn} + step) % 4;
-      wanted = {head_event[12 * queue_index], head_event[12 * queue_index + 1], head_event[12 * queue_index + 2 +: 6] != 6'd0, head_event[12 * queue_index + 8]} & ~done_ops[queue_index];
-      if (head_valid[queue_index] & (wanted != 4'd0)) begin
-        chosen_queue = 4'd1 << queue_index;
-        chosen_event = head_event[12 * queue_index +: 12];
-        if (wanted[0])
-          chosen_counter = 2'd0;
-        else if (wanted[1])
-          chosen_counter = 2'd1;
-        else if (wanted[2])
-          chosen_counter = 2'd2;
-        else
-          chosen_counter = 2'd3;
-      end
+      if (head_any[queue_index])
+        choice = 4'd1 << queue_index;
     end
   end
+
+  always @(posedge unit_clk) begin
+    if (!rst_core_n)
+      chosen_queue <= 4'd0;
+    else if (phase)
+      chosen_queue <= choice;
+  end
+
+  // even cycle: the chosen head's operation
+  reg [1:0] chosen_counter;
+  reg [11:0] chosen_event;
+  reg chosen_finished;
+
+  always @(*) begin
+    chosen_counter = 2'd0;
+    chosen_event = 12'd0;
+    chosen_finished = 1'b0;
+    for (step = 0; step < 4; step = step + 1) begin
+      chosen_counter = chosen_counter | ({2{chosen_queue[step]}} & ready_counter[2 * step +: 2]);
+      chosen_event = chosen_event | ({12{chosen_queue[step]}} & head_event[12 * step +: 12]);
+      chosen_finished = chosen_finished | (chosen_queue[step] & ready_last[step]);
+    end
+  end
+
+  wire [1:0] chosen_slice = {chosen_queue[3] | chosen_queue[2], chosen_queue[3] | chosen_queue[1]};
+  wire [3:0] chosen_bit = 4'd1 << chosen_counter;
+  wire take_event = take_event_slot & (chosen_queue != 4'd0);
 
   // An event with nothing to count leaves its queue at once.
   wire [3:0] empty_head;
@@ -151,42 +201,7 @@ module fec_counters (
     end
   endgenerate
 
-  wire [1:0] chosen_slice = chosen_queue[1] ? 2'd1 : (chosen_queue[2] ? 2'd2 : (chosen_queue[3] ? 2'd3 : 2'd0));
-  wire [3:0] chosen_bit = 4'd1 << chosen_counter;
-  wire [3:0] chosen_wanted = {chosen_event[0], chosen_event[1], chosen_event[7:2] != 6'd0, chosen_event[8]};
-  wire chosen_finished = ((done_ops[chosen_slice] | chosen_bit) & chosen_wanted) == chosen_wanted;
-
-  reg next_valid;
-  reg [3:0] next_queue;
-  reg [1:0] next_slice;
-  reg [1:0] next_counter;
-  reg [3:0] next_bit;
-  reg [2:0] next_port;
-  reg [5:0] next_symbols;
-  reg next_finished;
-
-  always @(posedge unit_clk) begin
-    if (!rst_core_n)
-      next_valid <= 1'b0;
-    else if (phase)
-      next_valid <= chosen_queue != 4'd0;
-  end
-
-  always @(posedge unit_clk) begin
-    if (phase) begin
-      next_queue <= chosen_queue;
-      next_slice <= chosen_slice;
-      next_counter <= chosen_counter;
-      next_bit <= chosen_bit;
-      next_port <= chosen_event[11:9];
-      next_symbols <= chosen_event[7:2];
-      next_finished <= chosen_finished;
-    end
-  end
-
-  wire take_event = take_event_slot & next_valid;
-
-  assign pop = empty_head | ({4{take_event & next_finished}} & next_queue);
+  assign pop = empty_head | ({4{take_event & chosen_finished}} & chosen_queue);
 
   always @(posedge unit_clk) begin
     if (!rst_core_n) begin
@@ -200,12 +215,12 @@ module fec_counters (
     else begin
       phase <= ~phase;
       if (take_event) begin
-        if (next_finished) begin
-          done_ops[next_slice] <= 4'd0;
-          turn <= next_slice + 2'd1;
+        if (chosen_finished) begin
+          done_ops[chosen_slice] <= 4'd0;
+          turn <= chosen_slice + 2'd1;
         end
         else begin
-          done_ops[next_slice] <= done_ops[next_slice] | next_bit;
+          done_ops[chosen_slice] <= done_ops[chosen_slice] | chosen_bit;
         end
       end
     end
@@ -246,8 +261,8 @@ module fec_counters (
   reg [5:0] stage_write;
   reg [5:0] stage_reply;
 
-  wire [6:0] issue_address = take_clear ? clear_address : (take_request ? request_address : {next_slice, next_port, next_counter});
-  wire [5:0] issue_increment = (next_counter == 2'd1) ? next_symbols : 6'd1;
+  wire [6:0] issue_address = take_clear ? clear_address : (take_request ? request_address : {chosen_slice, chosen_event[11:9], chosen_counter});
+  wire [5:0] issue_increment = (chosen_counter == 2'd1) ? chosen_event[7:2] : 6'd1;
   wire issue_memory = take_clear | take_event | (take_request & (request_kind != KIND_TIME));
 
   always @(posedge unit_clk) begin

@@ -6,7 +6,7 @@ module fec_event_queue (
   input [11:0] push_event,          // {port[2:0], corrected, symbols[5:0], uncorrectable, late}
   input pop,
   output head_valid,
-  output [11:0] head_event
+  output reg [11:0] head_event
 );
 
   // Eight events: a slice ends at most eight codewords in a port rotation, and
@@ -20,6 +20,10 @@ module fec_event_queue (
   wire full = count[3];
   wire store = push & ~full;
 
+  // pop comes late from the choice, so both counts are ready before it
+  wire [3:0] count_kept = count + {3'd0, store};
+  wire [3:0] count_popped = count_kept - 4'd1;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
@@ -31,7 +35,7 @@ module fec_event_queue (
         write_pointer <= write_pointer + 3'd1;
       if (pop)
         read_pointer <= read_pointer + 3'd1;
-      count <= count + {3'd0, store} - {3'd0, pop};
+      count <= pop ? count_popped : count_kept;
     end
   end
 
@@ -40,7 +44,23 @@ module fec_event_queue (
       entries[write_pointer] <= push_event;
   end
 
+  // HEAD REGISTER
+  // The head is kept in its own register, so that the counters' choice starts
+  // from a flop. The entry behind it is read ahead, and pop, which comes late
+  // from the choice, only selects between the two. An event stored into an
+  // empty queue goes straight to the head.
+  wire [2:0] second_pointer = read_pointer + 3'd1;
+  wire [11:0] second_event = entries[second_pointer];
+  wire store_second = store & (count == 4'd1);
+  wire store_head = store & (count == 4'd0);
+
+  always @(posedge clk) begin
+    if (pop)
+      head_event <= store_second ? push_event : second_event;
+    else if (store_head)
+      head_event <= push_event;
+  end
+
   assign head_valid = count != 4'd0;
-  assign head_event = entries[read_pointer];
 
 endmodule
