@@ -256,6 +256,16 @@ def main():
                 "burst_errors": rng.choice([0, 0, rng.randint(1, 6)]),
                 "end_errors": rng.choice([0, 0, rng.randint(1, 3)]),
             })
+        # one-block to three-block bursts back to back, so that shortened
+        # codewords of all ports end close together
+        for _ in range(4):
+            bursts.insert(4, {
+                "gap": rng.randint(0, 8),
+                "codewords": 1,
+                "last_blocks": rng.randint(1, 3),
+                "errors": [rng.choice([0, rng.randint(1, 8)])],
+                "hints": [rng.choice([0, 1])],
+            })
         plan = {"lead": rng.randint(0, 300), "bursts": bursts}
         plans.append(plan)
 
