@@ -296,6 +296,9 @@ module gavial_fec_tb;
         end
       end
       if (refill_on && line[p].queued() < 6) refill(p);
+      // A burst's last bits may still wait for the rest of their word, so the word is finished
+      // with idle bits before the line runs dry. Otherwise a random word would cut in.
+      if (line[p].queued() == 0 && line[p].bit_offset() > 0) line[p].finish_word();
       grant = grant_level[p];
       if (send) begin
         if (line[p].queued() > 0) begin
