@@ -40,6 +40,7 @@ fec_engine_solver u_solver (
     .start_erasures      (start_erasures),
     .solution_valid      (solution_valid),
     .solution_taken      (handoff),
+    .solution_taken_next (handoff_next),
     .solution_tag        (solution_tag),
     .solution_locator    (solution_locator),
     .solution_evaluator  (solution_evaluator),
@@ -49,8 +50,13 @@ fec_engine_solver u_solver (
 
 // HAND-OFF
 // The solution moves on once the search registers and a list are both free.
+// Whether they will be free in the next cycle is known a cycle ahead, which
+// lets the solver raise start_ready from a register in the hand-off cycle.
 wire search_free;
+wire search_free_next;
 wire list_free;
+wire list_free_next;
+wire handoff_next = search_free_next && list_free_next;
 wire [1:0] list;
 
 assign handoff = solution_valid && search_free && list_free;
@@ -72,6 +78,7 @@ fec_engine_chien u_chien (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .free           (search_free),
+    .free_next      (search_free_next),
     .load           (handoff),
     .load_locator   (solution_locator),
     .load_evaluator (solution_evaluator),
@@ -94,6 +101,7 @@ fec_engine_lists u_lists (
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
     .allocate_ready       (list_free),
+    .allocate_ready_next  (list_free_next),
     .allocate             (handoff),
     .allocate_tag         (solution_tag),
     .allocate_length      (solution_length),

@@ -4,6 +4,7 @@ module fec_engine_chien (
     input              rst_core_n,
 
     output             free,
+    output             free_next,
     input              load,
     input      [263:0] load_locator,
     input      [255:0] load_evaluator,
@@ -34,6 +35,7 @@ reg [4:0] group;
 reg [1:0] list;
 
 assign free = !active || (group == 5'd31);
+assign free_next = !load && (!active || group[4:1] == 4'hF);
 
 always @(posedge clk_core) begin
     if (!rst_core_n)

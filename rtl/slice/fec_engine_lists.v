@@ -4,6 +4,7 @@ module fec_engine_lists (
     input             rst_core_n,
 
     output            allocate_ready,
+    output            allocate_ready_next,
     input             allocate,
     input       [3:0] allocate_tag,
     input       [5:0] allocate_length,
@@ -87,6 +88,8 @@ always @* begin
         read_pointer_next = read_pointer_after;
     end
 end
+
+assign allocate_ready_next = !allocated_next[allocate ? write_pointer_after : write_pointer];
 
 always @(posedge clk_core) begin
     if (!rst_core_n) begin

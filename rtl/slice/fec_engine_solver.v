@@ -4,7 +4,7 @@ module fec_engine_solver (
     input            rst_core_n,
 
     input            start_valid,
-    output           start_ready,
+    output reg       start_ready,
     input    [3:0]   start_tag,
     input  [255:0]   start_syndromes,
     input    [4:0]   start_erasure_count,
@@ -12,6 +12,7 @@ module fec_engine_solver (
 
     output           solution_valid,
     input            solution_taken,
+    input            solution_taken_next,  // search and a list free in the next cycle
     output   [3:0]   solution_tag,
     output [263:0]   solution_locator,    // Lambda_j in bits 8j+7:8j
     output [255:0]   solution_evaluator,  // high half of Lambda*S, coefficient i in bits 8i+7:8i
@@ -27,10 +28,10 @@ localparam [5:0] ITERATIONS = 6'd32;
 // CONTROL
 // A codeword may load in the cycle its predecessor's solution is handed
 // off, because the hand-off takes the solution from the element registers
-// at the same edge. The dispatch sees the engine ready one cycle earlier
-// that way, which keeps the turn at 34 cycles.
+// at the same edge. start_ready is set for that cycle from the hand-off
+// condition of the cycle before, so the dispatch sees the engine ready one
+// cycle earlier and the turn is 34 cycles.
 reg       busy;
-reg       idle;
 reg [5:0] iteration;
 reg [4:0] erasures_left;
 reg       erasure_step;
@@ -44,20 +45,17 @@ wire finishing = iterate && (iteration == ITERATIONS - 6'd1);
 wire stepping = iterate && !finishing;
 
 assign solution_valid = busy && (iteration == ITERATIONS);
-assign start_ready = idle || handoff;
+
+wire busy_next = load || (busy && !handoff);
+wire solution_next = !load && (finishing || (solution_valid && !handoff));
 
 always @(posedge clk_core) begin
     if (!rst_core_n) begin
         busy <= 1'b0;
-        idle <= 1'b0;
-    end else if (load) begin
-        busy <= 1'b1;
-        idle <= 1'b0;
-    end else if (handoff) begin
-        busy <= 1'b0;
-        idle <= 1'b1;
-    end else if (!busy) begin
-        idle <= 1'b1;
+        start_ready <= 1'b0;
+    end else begin
+        busy <= busy_next;
+        start_ready <= !busy_next || (solution_next && solution_taken_next);
     end
 end
 

@@ -413,6 +413,7 @@ reg  [7:0] record_port_onehot;
 reg  [7:0] finish_port;
 reg [15:0] link_head;
 reg [15:0] untimed_link;
+reg [15:0] has_next_before;  // slot_has_next of the cycle before
 reg        record_to_empty;
 reg [15:0] known_next;
 reg [15:0] tail_now;
@@ -446,12 +447,16 @@ always @* begin
     record_to_empty = !port_tail_valid[record_port] || finish_port[record_port];
 
     link_head = 16'd0;
+    for (s = 0; s < 16; s = s + 1) begin
+        if (finish_onehot[s] && slot_has_next[s])
+            link_head[slot_next[s]] = 1'b1;
+    end
+
+    // Taken from the finish a cycle late, to keep the arbiter off this path.
     untimed_link = 16'd0;
     for (s = 0; s < 16; s = s + 1) begin
-        if (finish_onehot[s] && slot_has_next[s]) begin
-            link_head[slot_next[s]] = 1'b1;
-            untimed_link[slot_next[s]] = !slot_timed[s];
-        end
+        if (finish_onehot_hold[s] && has_next_before[s] && !slot_timed[s])
+            untimed_link[slot_next[s]] = 1'b1;
     end
     if (record_valid && record_to_empty)
         link_head[record_slot] = 1'b1;
@@ -545,6 +550,7 @@ always @(posedge clk) begin
     end
     if (record_valid && port_tail_valid[record_port])
         slot_next[port_tail_slot[record_port]] <= record_slot;
+    has_next_before <= slot_has_next;
     // A codeword that follows one of its port that waited for an engine
     // waits too, so it leaves the latency figure when that one finishes.
     for (s = 0; s < 16; s = s + 1) begin
