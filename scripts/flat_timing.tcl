@@ -1,29 +1,7 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
-source flow/lib/kit.tcl
-
-# DESIGN
-# The partitions come as their own final netlists, so every register of the
-# chip is timed. Only the kit's Liberty is read, so the design links without
-# LEF and the partitions are not taken for macros.
-read_kit_liberty $corner
-foreach level {fec_slice fec_staging gavial_fec} {
-  read_verilog $::env(NETLISTS)/$level.v
-}
-link_design gavial_fec
-
-# PARASITICS
-read_spef $::env(SPEFS)/gavial_fec.spef
-set partitions {}
-foreach level {fec_slice fec_staging} {
-  foreach cell [get_cells -filter "ref_name == $level"] {
-    set name [get_full_name $cell]
-    read_spef -path $name $::env(SPEFS)/$level.spef
-    lappend partitions $name
-  }
-}
-puts "flat: [llength $partitions] partitions read with their own parasitics: $partitions"
+source scripts/flat_design.tcl
 
 # CONSTRAINTS
 # The SDC takes the functional mode as sign-off does, with scan_en held low.
