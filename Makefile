@@ -375,3 +375,15 @@ flat-timing: $(FLAT_INPUTS)
 		$(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS_DIR)/logs/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 		grep -E '^(flat |  *-?[0-9.]+  (inside|port|crossing) )' $(CHECKS_DIR)/logs/flat_$${mode}_$$corner.log; \
 	done; done; exit $$failed
+
+# Each level's clocks at every corner, and the chip's with the partitions'
+# own netlists. Only the chip is held to the port window and the clock slew.
+clock-report: THREADS = $(CHECK_THREADS)
+clock-report: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@failed=0; for level in $(LEVELS) chip; do for corner in slow typical fast; do \
+		LEVEL=$$level CORNER=$$corner BUILD_ROOT=$(BUILD_ROOT) NETLISTS=$(CHECKS_DIR)/netlist SPEFS=$(CHECKS_DIR)/spef \
+		REPORT=$(CHECKS_DIR)/clocks/$${level}_$$corner.rpt THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/report_clocks.tcl \
+		> $(CHECKS_DIR)/logs/clocks_$${level}_$$corner.log 2>&1 || failed=1; \
+		cat $(CHECKS_DIR)/clocks/$${level}_$$corner.rpt; grep '^clocks .*FAIL' $(CHECKS_DIR)/logs/clocks_$${level}_$$corner.log; \
+	done; done; exit $$failed
