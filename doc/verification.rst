@@ -39,9 +39,11 @@ at the ports of the block, never inside it.
   Beyond that the model corrects or rejects exactly as this rule says, so a
   miscorrected codeword is expected with good headers and wrong data.
 * The model gives the expected MAC blocks of each port (header, payload,
-  ``mac_sop``, ``mac_eop``, the true MPCP time of the burst delimiter) and the
-  four counters of each port. "Symbols corrected" counts symbols whose value
-  changed, so an erased symbol that was right adds nothing.
+  ``mac_sop``, ``mac_eop``, the MPCP counter's value when the burst
+  delimiter's word was at ``phy_data``) and the four counters of each port.
+  "Symbols corrected" counts symbols whose value changed, so an erased symbol
+  that was right adds nothing. A codeword whose syndromes are all zero is
+  marked as bypassing the engines.
 
 The model's own check, ``gavial_fec_model_check``, decodes every mix of
 errors and erasures within the capability (``rho`` from 0 to 27, full and
@@ -71,14 +73,34 @@ Checks made in every run:
 
 * every MAC block against the head of its port's queue, and nothing left in a
   queue at the end
-* ``mac_time`` with ``mac_sop`` within one quantum (16 ns) of the true MPCP
-  time at which the word holding the delimiter's first bit was at
-  ``phy_data``
+* ``mac_time`` on a block that both the model and the design mark with
+  ``mac_sop``, within one quantum of the MPCP counter's value when the word
+  holding the delimiter's first bit was at ``phy_data``, and ``mac_time`` at 0
+  on every other block
 * ``mac_port`` against the stream, and no unknown control bit on a valid block
 * every ring frame comes back once, with its address and write bit, and a
   write with its data
 * the MAC streams and the ring output stay invalid while their domain is in
   reset
+
+The bench keeps its own copy of the MPCP counter. After a load the counter
+holds ``tref_time`` from the second ``clk_ref`` edge after the cycle with
+``tref_load``, and then takes two steps every five cycles. The interface does
+not fix where in the five cycles the steps fall, so at any time the counter
+may hold either of two neighbouring values, and a stamp passes when it is
+within one quantum of either. Stamps are not judged for 250 ns after a load
+(a slot stamped before it may hold the delimiter), nor between
+``rst_ref_n`` and the next load.
+
+One engine takes an errored codeword every 34 cycles, and once six codewords
+wait, the backlog limit sends a new one past the engine with error headers.
+Which codewords that hits depends on timing that the model does not follow, so
+every run keeps the engines below it. The mixed profile makes exactly 7
+codewords in every 100 clean, at even spacing, which loads an engine at about
+95% in ``sustained``. Runs that end codewords on many ports at once use a
+sparse profile, which gives the mixed errors to every third codeword of a port
+(by port and serial number), so that at most three of any eight ports in step
+carry errors.
 
 Runs
 ----
@@ -92,7 +114,7 @@ Runs
      - Review findings
    * - ``sustained``
      - All 32 ports at line rate for about 8,300 cycles, bursts of 4 to 10
-       codewords, a third of them ending shortened, 97% of codewords errored
+       codewords, a third of them ending shortened, 93% of codewords errored
        (erasures included, 5% beyond the capability). Reads the overflow
        flags, the slices' status registers and every counter, and prints the
        figures.
@@ -112,13 +134,15 @@ Runs
      - Every shortened length 1 to 26, codeword ends on four and on eight
        ports of one slice in the same cycle, a codeword that ends with its
        slot so that the end delimiter lies in the next one, short slots on
-       pairs of ports, and back-to-back one-codeword bursts.
+       pairs of ports, and back-to-back one-codeword bursts, all with the
+       sparse profile.
      - R2, R5, S2, S3
    * - ``extremes``
      - ``2e + rho = 32`` for ``rho`` from 0 to 26, 31 and 33 at ``rho = 27``,
        33 at ``rho`` 1, 3 and 25, adjacent bad headers, parity blocks with
        headers 01 and 10, then ``use_hints`` at 0 on every slice (a ring
-       write) and the backlog limit at 0 on slice 1.
+       write), each on half the ports of a slice at a time, and the backlog
+       limit at 0 on slice 1.
      - R3, R4, R7, S1, S4
    * - ``miscorrect``
      - 17 random errors, deliberate miscorrections with 17 to 19 symbols
@@ -158,8 +182,8 @@ Runs
      - R7
    * - ``random_start``
      - The design runs briefly from whatever state it starts in, then all
-       three resets at their minimum length, traffic on every port, and every
-       counter must read exactly the model's count.
+       three resets at their minimum length, traffic with the sparse profile
+       on every port, and every counter must read exactly the model's count.
      -
 
 A reset is asserted just after an edge of its own clock and held for exactly
@@ -169,6 +193,8 @@ cycle of its clock, the first one in which the interface promises that the
 port takes it. PHY words are not sent in cycles 1 to 8 after a core release,
 because the interface leaves their fate open. Grants stay open through a
 reset, since a grant that falls while the staging is in reset gives no tail.
+The traffic restarted after a core reset uses the sparse profile, because its
+first word goes out on every port in the same cycle.
 After a core reset the bench reads the counters of two ports before it sends
 them new traffic, and later compares the difference with the model.
 
@@ -186,9 +212,11 @@ The ``sustained`` run prints three figures, and no other run prints any.
    * - ``latency_cycles``
      - the largest value of slice status register 0x011 over the four slices,
        read at the end. The bench also measures each codeword's latency from
-       its last word at ``phy_data`` to its first block at ``mac_*``, and
-       fails when the largest of these is not between the register plus one
-       and the register plus two slot periods.
+       its last word at ``phy_data`` to its first block at ``mac_*``. It
+       fails when the largest of these is below the register plus one, or
+       when the largest over codewords that bypass the engines is above the
+       register plus one, two slot periods and 64 cycles. Codewords that
+       wait for an engine may take longer.
    * - ``slot_gap_cycles``
      - the largest value of slice status register 0x010
    * - ``line_rate_pct``
@@ -197,97 +225,161 @@ The ``sustained`` run prints three figures, and no other run prints any.
 
 A run from a random start needs the simulator to fill the design's registers
 at random. In Verilator this takes ``+verilator+rand+reset+2`` among the
-run's plusargs, and in the four-state simulator ``--two-state=random:N``.
-Without them ``random_start`` starts from zeros.
+run's plusargs, which the sign-off configuration passes. ``make bench`` runs
+the four-state simulator without a random fill, so there ``random_start``
+starts from unknown values.
+
+Unknown state after reset
+-------------------------
+
+``make xprop`` runs ``gavial_fec_xprop_tb`` in the four-state simulator with
+every register unknown at the start and no random fill. The resets stay high
+for four ring cycles, then ``rst_core_n``, ``rst_ring_n`` and ``rst_ref_n`` are
+held low for exactly 64, 8 and 8 cycles of their own clocks with all three
+clocks running. From each domain's release the bench samples at every falling
+edge, for 1,672 core and 120 ring cycles, and fails on any unknown value of:
+
+* ``mac_valid``, ``mac_sop`` and ``mac_eop``, and ``mac_port`` and
+  ``mac_header`` of a valid block
+* ``ring_out_valid``, ``ring_out_ack`` and ``ring_out_write``, and
+  ``ring_out_addr`` of a returned frame
+* the slices' ``evt_valid`` and ``stg_req_valid`` and the staging's
+  ``stg_rd_valid``, ``stg_rd_first``, ``stg_rd_last`` and ``stg_slot_ready``
+
+A probe module names the partition pins. ``tb/xprop`` holds one for the RTL
+and one for the netlists' instance names, and ``XPROP_FILES`` and
+``XPROP_CELLS`` select the design files and cell models. Line-rate words with a
+burst delimiter early in each grant keep every slice busy, and the run also
+fails when the outputs were known before any reset, when a stream sent no
+block or event, or when one of its five ring frames did not return.
+
+Scan shift
+----------
+
+``make scan-LEVEL`` shifts every chain of a placed netlist
+(``build/LEVEL/place.v``) with ``scan_en`` at 1 and all clocks on one 100 MHz
+shift clock. Each ``scan_in`` bit gets its own pseudo-random sequence, and
+``scan_out`` must return it after exactly as many cycles as the level's
+``scan_chains.txt`` gives flops, inverted when the list gives an odd number of
+inversions (the kit's scan flops have only ``QN``). 256 bits are compared per
+chain. The kit has cell models of the RVT flavour only, so the LVT and SLVT
+models are made from them under the run's folder. The top is run with empty
+partitions, or with the partitions' netlists and chain lists, which checks all
+80 chains through the top's pins. The cells' timing is meant to be off, by
+``SIM_GATE_OPTIONS`` of the tools' make include, and the runs pass with it on
+too.
 
 Results
 -------
 
-We ran every run in Verilator against the RTL of commit 96d9234, with the
-kit's clock gate modelled as a latch that takes its input by a nonblocking
-assignment, as the sign-off bench check does. The sustained run also ran in
-the four-state simulator with the same outcome (118 stamp mismatches, no block
-mismatch, no unknown control bit).
+At commit 2ff4bf4 every run passes in the four-state simulator:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 10 62
+   :widths: 30 12 12 46
 
    * - Run
      - Result
      - Seconds
-     - First mismatch
+     - Figures
    * - ``sustained``
-     - fail
-     - 4.1
-     - stamps 0.6 to 2.3 quanta early on 99 of 126 bursts, port 24 at cycle
-       1895. Every block and counter matches.
+     - pass
+     - 10
+     - 1,114 codewords, stamps within -1 to 1 quanta of the counter,
+       latency 97 to 686 cycles (506 without an engine)
    * - ``idle``
      - pass
-     - 0.9
+     - 3
      -
    * - ``delimiters``
-     - fail
-     - 2.4
-     - port 27 at cycle 1391, a block that the model does not expect
+     - pass
+     - 6
+     -
    * - ``shortened_eob``
-     - fail
-     - 6.8
-     - port 12 at cycle 1156, a shortened codeword's first block without
-       ``mac_sop``
+     - pass
+     - 5
+     -
    * - ``extremes``
-     - fail
-     - 1.8
-     - port 10 at cycle 1983, a codeword with ``2e + rho = 32`` rejected
+     - pass
+     - 7
+     -
    * - ``miscorrect``
-     - fail
-     - 1.3
-     - stamps only, port 7 at cycle 1706. Every block matches.
+     - pass
+     - 6
+     -
    * - ``grants``
-     - fail
-     - 4.8
-     - ports 13, 21 and 29 at cycle 1098, a complete codeword cut at the
-       tail's end
+     - pass
+     - 6
+     -
    * - ``ring_counters``
-     - fail
-     - 8.5
-     - ports 0, 9, 18 and 27 at cycle 8074, one-block shortened codewords
+     - pass
+     - 4
+     -
    * - ``mpcp``
-     - fail
-     - 1.9
-     - stamps, then port 18 at cycle 4677
+     - pass
+     - 4
+     -
    * - ``resets``
-     - fail
-     - 3.4
-     - port 19 at cycle 2615, wrong payload after the core reset
+     - pass
+     - 9
+     -
    * - ``reset_crossing``
-     - fail
-     - 2.7
-     - stamps, up to 168 quanta off after a core reset, port 24 at cycle 2025
+     - pass
+     - 9
+     -
    * - ``random_start``
      - pass
-     - 1.5
+     - 6
      -
+   * - ``xprop`` (RTL)
+     - pass
+     - 2
+     - 632 blocks and 24 events per stream, 1,792 checks
+   * - ``xprop`` (placed netlists)
+     - pass
+     - 9.5
+     - the same traffic and checks
+   * - ``scan-fec_slice``
+     - pass
+     - 2.2
+     - 16 chains, up to 1,285 flops
+   * - ``scan-fec_staging``
+     - pass
+     - 1.6
+     - 12 chains, up to 1,413 flops
+   * - ``scan-gavial_fec``
+     - pass
+     - 1.2
+     - 4 chains, up to 808 flops (6.3 s and 80 chains with the partitions)
 
-The sustained run printed ``latency_cycles 203``, ``slot_gap_cycles 5`` and
-``line_rate_pct 91``. The line rate counts a codeword whose burst stamp is
-wrong as not delivered, so it is 100% once the stamps are right. The latency
-and the slot gap are over the specification's 81 and 1. The twelve runs took
-40.1 s together, four at a time. Failing runs wait for blocks that never
-leave, so passing runs will be shorter.
+The sustained run printed ``latency_cycles 115``, ``slot_gap_cycles 6`` and
+``line_rate_pct 100``. The latency and the slot gap are over the
+specification's 81 and 1, which the bench reports but does not fail on. The
+netlist runs used netlists written from the placed databases of the same day,
+whose RTL was older than 2ff4bf4.
 
-Failing runs stand in the project's list of open items, and their symptoms in
-the table above. To show that the
-bench fails on a bad design, we ran it against a behavioural stand-in of the
-block built from the model, which passes all twelve runs, and against the same
-stand-in with one bit of ``mac_header`` inverted, where ``delimiters`` failed
-with 5,419 block mismatches from cycle 615.
+Every check was seen to fail on a bad input:
+
+* The bench fails on a copy of the RTL whose output stage keeps the burst
+  stamp on every block of a burst (24,307 stamp mismatches in ``sustained``).
+  Against a behavioural stand-in built from the model with one bit of
+  ``mac_header`` inverted, ``delimiters`` failed with 5,419 block mismatches.
+* ``xprop`` fails on a copy of the slice scheduler without the reset of its
+  ``free_in`` count (6,677 unknown values, ``stg_req_valid`` first at core
+  cycle 339), and on a copy of the slice output without the reset of its free
+  slot mask, where no unknown value reaches a pin but no block leaves.
+* ``scan-fec_staging`` fails on a netlist whose 700th flop of chain 3 has its
+  scan input tied to 0 (127 of 256 bits wrong at ``scan_out[3]``).
 
 Not covered
 -----------
 
 * The backlog limit above 0. Which codewords pass the engines by then depends
-  on timing that the interface does not fix, so only limit 0 is checked.
+  on timing that the interface does not fix, so only limit 0 is checked, and
+  the runs keep the engines below the limit.
+* A time load or ``rst_ref_n`` between a slot's first word and its read. No
+  run puts a delimiter just before a load, where the stamp is judged against
+  the old time.
 * Counters past 32 bits. The bench checks the snapshot half only at small
   values.
 * A ring clear of a counter while events arrive. The interface allows either
