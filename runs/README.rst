@@ -81,6 +81,15 @@ are shown as a dash.
      - 
      - 
      - 2 of 12 runs pass
+   * - 05
+     - gavial_fec
+     - testbench, 12 runs
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs pass
 
 Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
-``03_registered_inputs.rst``, ``04_first_bench.rst``.
+``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``.
