@@ -1,4 +1,4 @@
-# Pictures of a placed level for doc/images, drawn from its DEF.
+# Pictures of a level for doc/images, drawn from the DEF of STAGE (finish by default).
 # Run from the repository root: LEVEL=fec_slice openroad -no_splash -exit scripts/layout_images.tcl
 # (QT_QPA_PLATFORM=offscreen where there is no display).
 
@@ -19,14 +19,17 @@ foreach block {fec_staging fec_slice} {
     read_lef $lef
   }
 }
-read_def $build/place.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "finish"}]
+read_def $build/$stage.def
 
 # DISPLAY
 # At a readable size a standard cell is under a pixel and is not drawn, so the cells are
 # shown by their placement density, over which macros, partitions and pins stand out.
+# Routed signal wires are drawn too, without the supply grid that would cover them.
 set options {
   {Nets/Power false}
   {Nets/Ground false}
+  {Nets/Clock true}
   {{Heat Maps/Placement Density} true}
   {Misc/Instances/Names true}
   {{Misc/Scale bar} true}
