@@ -88,9 +88,12 @@ wire     [DECODE_ENGINES-1:0] result_ready;
 wire   [4*DECODE_ENGINES-1:0] result_tag;
 wire     [DECODE_ENGINES-1:0] result_uncorrectable;
 wire   [6*DECODE_ENGINES-1:0] result_symbols;
+wire   [2*DECODE_ENGINES-1:0] result_list;
+wire  [64*DECODE_ENGINES-1:0] result_first_mask;
+wire   [2*DECODE_ENGINES-1:0] mask_list;
 wire   [5*DECODE_ENGINES-1:0] mask_index;
 wire  [64*DECODE_ENGINES-1:0] mask_data;
-wire     [DECODE_ENGINES-1:0] result_done;
+wire   [3*DECODE_ENGINES-1:0] result_release;
 
 wire                          dispatch_active;
 wire                          output_active;
@@ -135,7 +138,7 @@ fec_dispatch #(
     .start_syndromes      (start_syndromes),
     .start_erasure_count  (start_erasure_count),
     .start_erasures       (start_erasures),
-    .result_done          (result_done),
+    .result_release       (result_release),
     .engine_active        (engine_active),
     .active               (dispatch_active)
 );
@@ -159,9 +162,12 @@ generate
             .result_tag           (result_tag[4 * g +: 4]),
             .result_uncorrectable (result_uncorrectable[g]),
             .result_symbols       (result_symbols[6 * g +: 6]),
+            .result_list          (result_list[2 * g +: 2]),
+            .result_first_mask    (result_first_mask[64 * g +: 64]),
+            .mask_list            (mask_list[2 * g +: 2]),
             .mask_index           (mask_index[5 * g +: 5]),
             .mask_data            (mask_data[64 * g +: 64]),
-            .result_done          (result_done[g])
+            .result_release       (result_release[3 * g +: 3])
         );
     end
 endgenerate
@@ -200,9 +206,12 @@ fec_output #(
     .result_tag           (result_tag),
     .result_uncorrectable (result_uncorrectable),
     .result_symbols       (result_symbols),
+    .result_list          (result_list),
+    .result_first_mask    (result_first_mask),
+    .mask_list            (mask_list),
     .mask_index           (mask_index),
     .mask_data            (mask_data),
-    .result_done          (result_done),
+    .result_release       (result_release),
     .mac_valid            (mac_valid),
     .mac_port             (mac_port),
     .mac_sop              (mac_sop),

@@ -44,7 +44,7 @@ module fec_dispatch #(
     output reg              [255:0] start_syndromes,
     output reg                [4:0] start_erasure_count,
     output                  [215:0] start_erasures,
-    input      [DECODE_ENGINES-1:0] result_done,
+    input    [3*DECODE_ENGINES-1:0] result_release,
 
     output     [DECODE_ENGINES-1:0] engine_active,
     output                          active
@@ -426,7 +426,8 @@ always @(posedge clk) begin
         if (!rst_n)
             in_flight[e] <= 3'd0;
         else
-            in_flight[e] <= in_flight[e] + {2'd0, start_valid[e] && start_ready[e]} - {2'd0, result_done[e]};
+            in_flight[e] <= in_flight[e] + {2'd0, start_valid[e] && start_ready[e]}
+                            - {2'd0, result_release[3 * e]} - {2'd0, result_release[3 * e + 1]} - {2'd0, result_release[3 * e + 2]};
     end
 end
 

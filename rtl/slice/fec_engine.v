@@ -15,9 +15,12 @@ module fec_engine (
     output   [3:0] result_tag,
     output         result_uncorrectable,
     output   [5:0] result_symbols,
+    output   [1:0] result_list,
+    output  [63:0] result_first_mask,
+    input    [1:0] mask_list,
     input    [4:0] mask_index,
     output  [63:0] mask_data,
-    input          result_done
+    input    [2:0] result_release
 );
 
 // SOLVER
@@ -123,9 +126,12 @@ fec_engine_lists u_lists (
     .result_tag           (result_tag),
     .result_uncorrectable (result_uncorrectable),
     .result_symbols       (result_symbols),
+    .result_list          (result_list),
+    .result_first_mask    (result_first_mask),
+    .mask_list            (mask_list),
     .mask_index           (mask_index),
     .mask_data            (mask_data),
-    .result_done          (result_done)
+    .result_release       (result_release)
 );
 
 endmodule

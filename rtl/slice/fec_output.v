@@ -37,9 +37,12 @@ module fec_output #(
     input      [4*DECODE_ENGINES-1:0] result_tag,
     input        [DECODE_ENGINES-1:0] result_uncorrectable,
     input      [6*DECODE_ENGINES-1:0] result_symbols,
+    input      [2*DECODE_ENGINES-1:0] result_list,
+    input     [64*DECODE_ENGINES-1:0] result_first_mask,
+    output reg [2*DECODE_ENGINES-1:0] mask_list,
     output reg [5*DECODE_ENGINES-1:0] mask_index,
     input     [64*DECODE_ENGINES-1:0] mask_data,
-    output reg   [DECODE_ENGINES-1:0] result_done,
+    output reg [3*DECODE_ENGINES-1:0] result_release,
 
     output reg                        mac_valid,
     output reg                  [4:0] mac_port,
@@ -82,6 +85,7 @@ reg [15:0] slot_fetched;     // last block's masks are in the port's held mask
 reg [15:0] slot_fetching;    // that copy is on its way
 reg [15:0] slot_at_last;     // next block is the last data block
 reg  [3:0] slot_next [0:15];
+reg  [1:0] slot_list [0:15];     // the engine's list with its masks
 reg  [2:0] slot_port [0:15];
 reg  [4:0] slot_block [0:15];
 reg  [4:0] slot_word [0:15];     // word read by the next block, slot_block + 1
@@ -158,58 +162,80 @@ always @(posedge clk) begin
 end
 
 // RESULT TAKE
-// One list per engine is held at a time. A correctable result's word 0 mask
-// is read in the take cycle, where mask_index is still 0, and kept for the
-// first block, which needs masks of words 0 and 1. A list whose last block is
-// held back for its tail is copied out and freed, see MASK FETCH.
-reg [DECODE_ENGINES-1:0] held;
-reg [DECODE_ENGINES-1:0] take;
-reg [DECODE_ENGINES-1:0] mask_first_capture;
-reg [DECODE_ENGINES-1:0] done_unused;
-reg [DECODE_ENGINES-1:0] done_streamed;
-reg [DECODE_ENGINES-1:0] fetch_read;
-reg               [63:0] mask_first [0:DECODE_ENGINES-1];
-reg               [15:0] take_onehot;
-reg               [15:0] take_correctable;
-reg               [15:0] take_engine;
-reg                [5:0] take_symbols [0:15];
+// Up to two lists per engine are held, one for a codeword that is still
+// leaving and one for the next, so a result is taken as soon as it is known.
+// Word 0's mask comes with the result and is kept for the first block, which
+// needs masks of words 0 and 1. A list is freed when its last block has been
+// read, or at once when the codeword is uncorrectable. A list whose last
+// block is held back for its tail is copied out and freed, see MASK FETCH.
+reg [3*DECODE_ENGINES-1:0] held;
+reg   [DECODE_ENGINES-1:0] take;
+reg   [DECODE_ENGINES-1:0] done_unused;
+reg [2*DECODE_ENGINES-1:0] unused_list;
+reg   [DECODE_ENGINES-1:0] done_streamed;
+reg   [DECODE_ENGINES-1:0] fetch_read;
+reg [2*DECODE_ENGINES-1:0] fetch_read_list;
+reg                 [63:0] mask_first [0:3*DECODE_ENGINES-1];
+reg                 [15:0] take_onehot;
+reg                 [15:0] take_correctable;
+reg                 [15:0] take_engine;
+reg                  [5:0] take_symbols [0:15];
+reg                  [1:0] take_list [0:15];
+reg                  [2:0] held_lists;
+reg [3*DECODE_ENGINES-1:0] held_next;
+reg [3*DECODE_ENGINES-1:0] release_next;
+reg                  [1:0] read_list;
 
 always @* begin
     take_onehot = 16'd0;
     take_correctable = 16'd0;
     take_engine = 16'd0;
-    for (s = 0; s < 16; s = s + 1)
+    for (s = 0; s < 16; s = s + 1) begin
         take_symbols[s] = 6'd0;
+        take_list[s] = 2'd0;
+    end
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
-        take[e] = result_valid[e] && !held[e];
+        held_lists = held[3 * e +: 3];
+        take[e] = result_valid[e] && !(held_lists[0] && held_lists[1]) && !(held_lists[0] && held_lists[2])
+                  && !(held_lists[1] && held_lists[2]);
         result_ready[e] = take[e];
         if (take[e]) begin
             take_onehot[result_tag[4 * e +: 4]] = 1'b1;
             take_correctable[result_tag[4 * e +: 4]] = !result_uncorrectable[e];
             take_engine[result_tag[4 * e +: 4]] = e != 0;
             take_symbols[result_tag[4 * e +: 4]] = result_symbols[6 * e +: 6];
+            take_list[result_tag[4 * e +: 4]] = result_list[2 * e +: 2];
         end
+
+        held_next[3 * e +: 3] = held[3 * e +: 3] & ~result_release[3 * e +: 3];
+        if (take[e])
+            held_next[3 * e + result_list[2 * e +: 2]] = 1'b1;
+        release_next[3 * e +: 3] = 3'd0;
+        if (done_unused[e])
+            release_next[3 * e + unused_list[2 * e +: 2]] = 1'b1;
+        if (done_streamed[e])
+            release_next[3 * e + read_list] = 1'b1;
+        if (fetch_read[e])
+            release_next[3 * e + fetch_read_list[2 * e +: 2]] = 1'b1;
     end
 end
 
 always @(posedge clk) begin
+    if (!rst_n) begin
+        held <= {3*DECODE_ENGINES{1'b0}};
+        result_release <= {3*DECODE_ENGINES{1'b0}};
+    end else begin
+        held <= held_next;
+        result_release <= release_next;
+    end
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
-        if (!rst_n) begin
-            held[e] <= 1'b0;
-            mask_first_capture[e] <= 1'b0;
+        if (!rst_n)
             done_unused[e] <= 1'b0;
-            result_done[e] <= 1'b0;
-        end else begin
-            if (take[e])
-                held[e] <= 1'b1;
-            else if (result_done[e])
-                held[e] <= 1'b0;
-            mask_first_capture[e] <= take[e] && !result_uncorrectable[e];
+        else
             done_unused[e] <= take[e] && result_uncorrectable[e];
-            result_done[e] <= done_unused[e] || done_streamed[e] || fetch_read[e];
-        end
-        if (mask_first_capture[e])
-            mask_first[e] <= mask_data[64 * e +: 64];
+        unused_list[2 * e +: 2] <= result_list[2 * e +: 2];
+        if (take[e] && !result_uncorrectable[e])
+            mask_first[3 * e + result_list[2 * e +: 2]] <= result_first_mask[64 * e +: 64];
     end
 end
 
@@ -239,6 +265,7 @@ reg  [4:0] issue_word;
 reg        issue_last;
 reg        issue_masked;
 reg        issue_engine;
+reg  [1:0] issue_list;
 reg        issue_stored;
 
 always @* begin
@@ -267,6 +294,7 @@ always @* begin
     issue_last = 1'b0;
     issue_masked = 1'b0;
     issue_engine = 1'b0;
+    issue_list = 2'd0;
     issue_stored = 1'b0;
     for (s = 0; s < 16; s = s + 1) begin
         if (issue_onehot[s]) begin
@@ -276,6 +304,7 @@ always @* begin
             issue_last = issue_last | slot_at_last[s];
             issue_masked = issue_masked | (slot_masked[s] && !slot_fetched[s]);
             issue_engine = issue_engine | slot_engine[s];
+            issue_list = issue_list | slot_list[s];
             issue_stored = issue_stored | slot_fetched[s];
         end
     end
@@ -293,31 +322,45 @@ end
 // once, so the engine never waits on the eop decision. The block takes bits
 // 0 to b of word b + 1 (at most 27 bits), and a one-block codeword takes its
 // word 0 mask as well plus bit 0 of word 1. Only the head of a port copies,
-// so the port's held mask is free by then.
+// so the port's held mask is free by then. Each engine copies one list at a
+// time, the lowest slot first, and a block that reads the same engine's
+// masks in that cycle goes first.
 reg                [15:0] fetch_pick;
+reg                [15:0] fetch_taken;
 reg  [DECODE_ENGINES-1:0] fetch_valid;
 reg  [5*DECODE_ENGINES-1:0] fetch_word;
 reg  [4*DECODE_ENGINES-1:0] fetch_slot;
 reg  [3*DECODE_ENGINES-1:0] fetch_port;
+reg  [2*DECODE_ENGINES-1:0] fetch_list;
 reg  [DECODE_ENGINES-1:0] fetch_single;
+reg  [DECODE_ENGINES-1:0] fetch_blocked;
 
 always @* begin
     fetch_pick = tail_held & slot_head & slot_masked & ~slot_fetched;
+    fetch_taken = 16'd0;
     fetch_valid = {DECODE_ENGINES{1'b0}};
     fetch_word = {5*DECODE_ENGINES{1'b0}};
     fetch_slot = {4*DECODE_ENGINES{1'b0}};
     fetch_port = {3*DECODE_ENGINES{1'b0}};
+    fetch_list = {2*DECODE_ENGINES{1'b0}};
     fetch_single = {DECODE_ENGINES{1'b0}};
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
-        for (s = 0; s < 16; s = s + 1) begin
+        fetch_blocked[e] = issue_valid && issue_masked && issue_engine == (e != 0);
+        for (s = 15; s >= 0; s = s - 1) begin
             if (fetch_pick[s] && slot_engine[s] == (e != 0)) begin
-                fetch_valid[e] = 1'b1;
-                fetch_word[5 * e +: 5] = fetch_word[5 * e +: 5] | slot_word[s];
-                fetch_slot[4 * e +: 4] = fetch_slot[4 * e +: 4] | s[3:0];
-                fetch_port[3 * e +: 3] = fetch_port[3 * e +: 3] | slot_port[s];
-                fetch_single[e] = fetch_single[e] | slot_last_block[s] == 5'd0;
+                fetch_word[5 * e +: 5] = slot_word[s];
+                fetch_slot[4 * e +: 4] = s[3:0];
+                fetch_port[3 * e +: 3] = slot_port[s];
+                fetch_list[2 * e +: 2] = slot_list[s];
+                fetch_single[e] = slot_last_block[s] == 5'd0;
             end
         end
+        for (s = 0; s < 16; s = s + 1) begin
+            if (fetch_pick[s] && slot_engine[s] == (e != 0) && !fetch_blocked[e])
+                fetch_valid[e] = 1'b1;
+        end
+        if (fetch_valid[e])
+            fetch_taken[fetch_slot[4 * e +: 4]] = 1'b1;
     end
 end
 
@@ -331,6 +374,8 @@ reg  [4*DECODE_ENGINES-1:0] fetch_land_slot;
 reg  [3*DECODE_ENGINES-1:0] fetch_request_port;
 reg  [3*DECODE_ENGINES-1:0] fetch_read_port;
 reg  [3*DECODE_ENGINES-1:0] fetch_land_port;
+reg  [2*DECODE_ENGINES-1:0] fetch_request_list;
+reg  [2*DECODE_ENGINES-1:0] fetch_land_list;
 reg  [DECODE_ENGINES-1:0] fetch_request_single;
 reg  [DECODE_ENGINES-1:0] fetch_read_single;
 reg  [DECODE_ENGINES-1:0] fetch_land_single;
@@ -352,13 +397,16 @@ always @(posedge clk) begin
     fetch_request_port <= fetch_port;
     fetch_read_port <= fetch_request_port;
     fetch_land_port <= fetch_read_port;
+    fetch_request_list <= fetch_list;
+    fetch_read_list <= fetch_request_list;
+    fetch_land_list <= fetch_read_list;
     fetch_request_single <= fetch_single;
     fetch_read_single <= fetch_request_single;
     fetch_land_single <= fetch_read_single;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         if (fetch_land[e]) begin
             if (fetch_land_single[e])
-                held_mask[fetch_land_port[3 * e +: 3]] <= {mask_data[64 * e], mask_first[e]};
+                held_mask[fetch_land_port[3 * e +: 3]] <= {mask_data[64 * e], mask_first[3 * e + fetch_land_list[2 * e +: 2]]};
             else
                 held_mask[fetch_land_port[3 * e +: 3]] <= {38'd0, mask_data[64 * e +: 27]};
         end
@@ -369,6 +417,7 @@ end
 // mask_index passes two registers, so a mask word arrives in the regroup
 // stage together with its buffer word.
 reg [5*DECODE_ENGINES-1:0] mask_request;
+reg [2*DECODE_ENGINES-1:0] mask_request_list;
 
 always @(posedge clk) begin
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
@@ -376,15 +425,19 @@ always @(posedge clk) begin
             mask_request[5 * e +: 5] <= 5'd0;
         else if (fetch_valid[e])
             mask_request[5 * e +: 5] <= fetch_word[5 * e +: 5];
-        else if (issue_valid && issue_masked && issue_engine == (e != 0))
+        else if (fetch_blocked[e])
             mask_request[5 * e +: 5] <= issue_word;
         else
             mask_request[5 * e +: 5] <= 5'd0;
+        mask_request_list[2 * e +: 2] <= fetch_valid[e] ? fetch_list[2 * e +: 2] : issue_list;
     end
-    if (!rst_n)
+    if (!rst_n) begin
         mask_index <= {5*DECODE_ENGINES{1'b0}};
-    else
+        mask_list <= {2*DECODE_ENGINES{1'b0}};
+    end else begin
         mask_index <= mask_request;
+        mask_list <= mask_request_list;
+    end
 end
 
 wire [15:0] finish_onehot = issue_last ? issue_onehot : 16'd0;
@@ -504,8 +557,8 @@ always @(posedge clk) begin
         slot_at_last <= at_last_next;
         tail_held <= tail_held_next;
         first_ready <= first_ready_next;
-        slot_fetched <= (slot_fetched | fetch_pick) & ~alloc_onehot;
-        slot_fetching <= (slot_fetching | fetch_pick) & ~fetch_landed;
+        slot_fetched <= (slot_fetched | fetch_taken) & ~alloc_onehot;
+        slot_fetching <= (slot_fetching | fetch_taken) & ~fetch_landed;
         for (s = 0; s < 16; s = s + 1) begin
             if (alloc_onehot[s])
                 slot_has_next[s] <= 1'b0;
@@ -540,6 +593,7 @@ always @(posedge clk) begin
             slot_uncorrectable[s] <= !take_correctable[s];
             slot_masked[s] <= take_correctable[s];
             slot_engine[s] <= take_engine[s];
+            slot_list[s] <= take_list[s];
             slot_symbols[s] <= take_symbols[s];
         end else if (issue_onehot[s]) begin
             slot_block[s] <= slot_word[s];
@@ -592,6 +646,7 @@ reg  [4:0] request_block;
 reg        request_new_odd;
 reg        request_masked;
 reg        request_engine;
+reg  [1:0] request_list;
 reg        request_stored;
 
 always @(posedge clk) begin
@@ -606,6 +661,7 @@ always @(posedge clk) begin
     request_new_odd <= issue_word[0];
     request_masked <= issue_masked;
     request_engine <= issue_engine;
+    request_list <= issue_list;
     request_stored <= issue_stored;
 end
 
@@ -632,6 +688,7 @@ always @(posedge clk) begin
     read_new_odd <= request_new_odd;
     read_masked <= request_masked;
     read_engine <= request_engine;
+    read_list <= request_list;
     read_stored <= request_stored;
 end
 
@@ -692,7 +749,7 @@ always @(posedge clk) begin
     group_first_mask <= 64'd0;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         if (read_masked && read_engine == (e != 0))
-            group_first_mask <= mask_first[e];
+            group_first_mask <= mask_first[3 * e + read_list];
     end
     group_held_mask <= 27'd0;
     if (read_stored) begin
@@ -776,6 +833,6 @@ end
 
 assign active = free_mask != 16'hFFFF || buffer_active || request_valid || read_valid || group_valid || mac_valid || evt_valid
                 || event_gap != 2'd0
-                || held != {DECODE_ENGINES{1'b0}} || result_done != {DECODE_ENGINES{1'b0}};
+                || held != {3*DECODE_ENGINES{1'b0}} || result_release != {3*DECODE_ENGINES{1'b0}};
 
 endmodule

@@ -36,9 +36,12 @@ reg          result_ready = 1'b0;
 wire   [3:0] result_tag;
 wire         result_uncorrectable;
 wire   [5:0] result_symbols;
+wire   [1:0] result_list;
+wire  [63:0] result_first_mask;
+reg    [1:0] mask_list = 2'd0;
 reg    [4:0] mask_index = 5'd0;
 wire  [63:0] mask_data;
-reg          result_done = 1'b0;
+reg    [2:0] result_release = 3'd0;
 
 fec_engine u_engine (
     .clk_core             (clk_core),
@@ -54,9 +57,12 @@ fec_engine u_engine (
     .result_tag           (result_tag),
     .result_uncorrectable (result_uncorrectable),
     .result_symbols       (result_symbols),
+    .result_list          (result_list),
+    .result_first_mask    (result_first_mask),
+    .mask_list            (mask_list),
     .mask_index           (mask_index),
     .mask_data            (mask_data),
-    .result_done          (result_done)
+    .result_release       (result_release)
 );
 
 // VECTORS
@@ -87,7 +93,7 @@ always @(posedge clk_core) begin
         solver_waits <= solver_waits + 1;
     if (result_valid && !result_ready)
         results_held <= results_held + 1;
-    if (u_engine.verdict_valid && u_engine.u_lists.release_head)
+    if (u_engine.verdict_valid && result_release != 3'd0)
         verdicts_at_release <= verdicts_at_release + 1;
 end
 
@@ -97,7 +103,7 @@ task automatic fail(input integer vector, input string what);
         $display("FAIL vector %0d cycle %0d: %s", vector, cycle, what);
 endtask
 
-// Reads all 28 masks of the head list and compares them with the record.
+// Reads all 28 masks of the taken list and compares them with the record.
 task automatic check_masks(input integer vector);
     reg [RECORD_BITS-1:0] record;
     integer word;
@@ -192,8 +198,9 @@ initial begin : receiver
                 fail(vector, $sformatf("latency %0d cycles", latency));
         end
 
-        // held back: the head list stays readable
+        // held back: the shown list stays readable
         if (hold >= 28) begin
+            mask_list = result_list;
             check_masks(vector);
             hold = hold - 28;
         end
@@ -202,6 +209,9 @@ initial begin : receiver
             fail(vector, "result_valid dropped before result_ready");
 
         result_ready = 1'b1;
+        mask_list = result_list;
+        if (!expected_uncorrectable && result_first_mask !== record[MASKS_AT +: 64])
+            fail(vector, $sformatf("first mask %h, expected %h", result_first_mask, record[MASKS_AT +: 64]));
         if (result_tag !== record[TAG_AT +: 4])
             fail(vector, $sformatf("tag %0d, expected %0d", result_tag, record[TAG_AT +: 4]));
         if (result_uncorrectable !== expected_uncorrectable)
@@ -210,19 +220,20 @@ initial begin : receiver
         if (result_symbols !== expected_symbols)
             fail(vector, $sformatf("symbols %0d, expected %0d", result_symbols, expected_symbols));
         if (expected_uncorrectable && done == 0)
-            result_done = 1'b1;
+            result_release[mask_list] = 1'b1;
         @(negedge clk_core);
         result_ready = 1'b0;
-        if (result_done) begin
-            result_done = 1'b0;
+        if (result_release != 3'd0) begin
+            result_release = 3'd0;
         end else begin
-            if (result_valid !== 1'b0)
-                fail(vector, "result_valid still set after the handshake");
+            // The next finished list may be shown at once, never the taken one.
+            if (result_valid !== 1'b0 && result_list === mask_list)
+                fail(vector, "the taken list is still shown after the handshake");
             check_masks(vector);
             repeat (done) @(negedge clk_core);
-            result_done = 1'b1;
+            result_release[mask_list] = 1'b1;
             @(negedge clk_core);
-            result_done = 1'b0;
+            result_release = 3'd0;
         end
         tests_run = tests_run + 1;
         if (failures != failures_before)
@@ -263,15 +274,16 @@ initial begin : receiver
     if (cycle - start_cycle[RESET_VECTOR] != LATENCY_LIMIT)
         fail(vector_count, $sformatf("latency %0d cycles after reset", cycle - start_cycle[RESET_VECTOR]));
     result_ready = 1'b1;
+    mask_list = result_list;
     if (result_tag !== record[TAG_AT +: 4] || result_uncorrectable !== record[UNCORRECTABLE_AT]
             || result_symbols !== record[SYMBOLS_AT +: 6])
         fail(vector_count, "wrong result after reset");
     @(negedge clk_core);
     result_ready = 1'b0;
     check_masks(RESET_VECTOR);
-    result_done = 1'b1;
+    result_release[mask_list] = 1'b1;
     @(negedge clk_core);
-    result_done = 1'b0;
+    result_release = 3'd0;
 
     if (failures != failures_before)
         failed_vectors = failed_vectors + 1;
@@ -298,7 +310,7 @@ initial begin : receiver
     if (solver_waits == 0)
         fail(vector_count, "no solution ever waited for a free list");
     if (verdicts_at_release == 0)
-        fail(vector_count, "no verdict came as the head list was freed");
+        fail(vector_count, "no verdict came as a list was freed");
     if (failures != failures_before)
         failed_vectors = failed_vectors + 1;
     tests_run = tests_run + 1;
@@ -306,7 +318,7 @@ initial begin : receiver
              latency_min, latency_max, latency_checked, LATENCY_LIMIT);
     $display("engine: start interval back to back %0d..%0d cycles (limit %0d)",
              interval_min, interval_max, INTERVAL_LIMIT);
-    $display("engine: solutions waited for a list %0d cycles, results held back %0d cycles, %0d verdicts as the head list was freed",
+    $display("engine: solutions waited for a list %0d cycles, results held back %0d cycles, %0d verdicts as a list was freed",
              solver_waits, results_held, verdicts_at_release);
     $display("engine: %0d passed, %0d failed", tests_run - failed_vectors, failed_vectors);
     if (failures != 0 || tests_run != vector_count + 3 || vector_count == 0)
