@@ -85,3 +85,20 @@ reason = "tied at the top to the copy's number, never switches"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, added by the flow's chain stitching"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.settings_toggle", "u_status.status_toggle"]
+reason = "the toggles that announce a new settings word (clk_ring to clk_core) and a new status word (clk_core to clk_ring)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.backlog_limit", "u_ring_node.burst_threshold", "u_ring_node.clear_gap", "u_ring_node.clear_latency", "u_ring_node.end_threshold", "u_ring_node.use_hints"]
+to = ["u_settings.captured"]
+reason = "the settings word is held in clk_ring and taken into clk_core only after its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.status_word"]
+to = ["u_ring_node.latency", "u_ring_node.slot_gap"]
+reason = "the status word is held in clk_core and taken into clk_ring only after its synchronized toggle"
