@@ -363,7 +363,7 @@ module gavial_fec_tb;
       if (error > 1 || error < -1) begin
         codeword_damaged[port] = 1;
         if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %0d, counter %0d to %0d at the delimiter", port, stamp,
-                                          expected.stamp_low, expected.stamp_high), STAMP);
+                                          32'(expected.stamp_low), 32'(expected.stamp_high)), STAMP);
       end
     end
     if (mac_sop[s] !== 1'b1 && stamp !== 0 && !quiet(STAMP))
@@ -1225,6 +1225,8 @@ module gavial_fec_tb;
 
   // MPCP: stamps at many word positions, across the wrap, after a reload
   task automatic test_mpcp();
+    int bursts_before;
+    int bursts_now;
     open_all_grants();
     foreach (line[p]) begin
       for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 12), 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
@@ -1241,7 +1243,11 @@ module gavial_fec_tb;
     end
     repeat (1500) @(posedge clk_core);
     read_time_register();
-    load_time(32'h1234_5678);
+
+    // A load in traffic, once half the ports have taken a delimiter that may still wait in
+    // an unread slot. Those stamps must keep the time from before the load.
+    bursts_before = 0;
+    foreach (receiver[p]) bursts_before += receiver[p].bursts;
     foreach (line[p]) begin
       add_burst(p, random.range(0, 63), random.range(0, 5), 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
       line[p].add_idle_words(1);
@@ -1251,6 +1257,12 @@ module gavial_fec_tb;
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
+    do begin
+      @(posedge clk_core);
+      bursts_now = 0;
+      foreach (receiver[p]) bursts_now += receiver[p].bursts;
+    end while (bursts_now < bursts_before + PORTS / 2);
+    load_time(32'h1234_5678);
     drain(20000);
     if (stamps_checked < 4 * PORTS) fail($sformatf("only %0d stamps checked", stamps_checked));
   endtask
@@ -1349,7 +1361,7 @@ module gavial_fec_tb;
     ring_read(16'h0100, value);
     true_time($realtime, unused, high);
     if (time_error(value, low, high) < -1 || time_error(value, low, high) > 1)
-      fail($sformatf("MPCP time reads %0d, counter from %0d to %0d", value, low, high));
+      fail($sformatf("MPCP time reads %0d, counter from %0d to %0d", value, 32'(low), 32'(high)));
   endtask
 
   task automatic core_reset_and_restart(int quiet_ports[$]);
