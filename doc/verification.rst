@@ -163,8 +163,9 @@ Runs
        overdriving slice 3's ports and cleared by a write of ones.
      - counter hazards of the specification
    * - ``mpcp``
-     - Delimiters at many word positions of a slot, time loads near the wrap
-       and during traffic, and the time register.
+     - Delimiters at many word positions of a slot, a time load near the wrap,
+       a load once half the ports have taken a delimiter that may wait in an
+       unread slot, and the time register.
      -
    * - ``resets``
      - In traffic: ``rst_core_n`` alone for 64 cycles, then a new burst whose
@@ -272,7 +273,8 @@ too.
 Results
 -------
 
-At commit 2ff4bf4 every run passes in the four-state simulator:
+At commit 2ff4bf4 every run passes in the four-state simulator, and
+``mpcp`` passed until its time load was moved into traffic in 717d289:
 
 .. list-table::
    :header-rows: 1
@@ -316,9 +318,11 @@ At commit 2ff4bf4 every run passes in the four-state simulator:
      - 4
      -
    * - ``mpcp``
-     - pass
+     - fail at 717d289
      - 4
-     -
+     - 28 stamps of delimiters taken before the load carry the new time's
+       upper bytes, port 19 at cycle 4437: ``mac_time 305419832, counter 56
+       to 57``
    * - ``resets``
      - pass
      - 9
@@ -377,9 +381,8 @@ Not covered
 * The backlog limit above 0. Which codewords pass the engines by then depends
   on timing that the interface does not fix, so only limit 0 is checked, and
   the runs keep the engines below the limit.
-* A time load or ``rst_ref_n`` between a slot's first word and its read. No
-  run puts a delimiter just before a load, where the stamp is judged against
-  the old time.
+* ``rst_ref_n`` between a slot's first word and its read. Stamps are not
+  judged until the next load has settled.
 * Counters past 32 bits. The bench checks the snapshot half only at small
   values.
 * A ring clear of a counter while events arrive. The interface allows either
