@@ -103,7 +103,14 @@ waiting, and an engine that fell behind a 93% errored load (131 codewords
 sent past it in ``sustained`` with 6 waiting). The RTL fixed all of them by 2ff4bf4, where ``sustained`` reads
 ``latency_cycles 115``, ``slot_gap_cycles 6`` and ``line_rate_pct 100``.
 
+The plan's time load during traffic was missing from ``mpcp``, where both
+loads came while the lines were idle. With the load moved into traffic
+(717d289) the run fails on 2ff4bf4 with 28 stamps, because the staging keeps
+only the low byte of a slot's time and takes the rest from the time at the
+read::
+
+    BENCH FAIL first mismatch at cycle 4437: port 19: mac_time 305419832, counter 56 to 57 at the delimiter
+
 Not checked: the save-buffer skip in ``fec_dispatch`` (codewords that find two
 saves running still skip the engines below the limit) is no longer reached by
-any run, and no run puts a delimiter just before a time load, where the
-staging's time rebuilt from its low byte would be wrong.
+any run.
