@@ -387,3 +387,33 @@ clock-report: $(FLAT_INPUTS)
 		> $(CHECKS_DIR)/logs/clocks_$${level}_$$corner.log 2>&1 || failed=1; \
 		cat $(CHECKS_DIR)/clocks/$${level}_$$corner.rpt; grep '^clocks .*FAIL' $(CHECKS_DIR)/logs/clocks_$${level}_$$corner.log; \
 	done; done; exit $$failed
+
+# IDLE POWER RATIO
+# Standard-cell power of the idle bench run over that of the sustained run,
+# from the RTL activity of the same window of core cycles in each, put on the
+# registers, clock gates, SRAM outputs and ports of the final netlists. A
+# failing bench still gives its activity. SIM_ACTIVITY_OPTIONS must have the
+# simulator dump arrays, which hold half of the registers.
+ACTIVITY_FROM = 3000
+ACTIVITY_CYCLES = 2000
+IDLE_RATIO_LIMIT_PCT = 15
+
+$(CHECKS_DIR)/activity/%.vcd: FORCE
+	@mkdir -p $(@D)
+	-$(SIM_RUN) $(SIM_ACTIVITY_OPTIONS) $(BENCH_FILES) scripts/activity_window.sv +test=$* \
+		+activity_from=$(ACTIVITY_FROM) +activity_cycles=$(ACTIVITY_CYCLES) +activity_file=$@ > $(@D)/$*.log 2>&1
+	@grep -q '^ACTIVITY to cycle' $(@D)/$*.log || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/$*.log
+
+$(CHECKS_DIR)/activity/%.txt: $(CHECKS_DIR)/activity/%.vcd scripts/vcd_activity.py
+	$(PYTHON) scripts/vcd_activity.py $< $@
+
+$(CHECKS_DIR)/power/%.rpt: $(CHECKS_DIR)/activity/%.txt scripts/workload_power.tcl $(FLAT_INPUTS)
+	@mkdir -p $(@D) $(CHECKS_DIR)/logs
+	CORNER=typical NETLISTS=$(CHECKS_DIR)/netlist SPEFS=$(CHECKS_DIR)/spef SDC=constraints/gavial_fec.func.sdc \
+		ACTIVITY=$< REPORT=$@ THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/workload_power.tcl \
+		> $(CHECKS_DIR)/logs/power_$*.log 2>&1 || { tail -20 $(CHECKS_DIR)/logs/power_$*.log; rm -f $@; exit 1; }
+
+idle-ratio: THREADS = $(CHECK_THREADS)
+idle-ratio: $(CHECKS_DIR)/power/idle.rpt $(CHECKS_DIR)/power/sustained.rpt
+	$(PYTHON) scripts/idle_ratio.py --limit-pct $(IDLE_RATIO_LIMIT_PCT) $^
