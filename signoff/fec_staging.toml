@@ -87,3 +87,20 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, added by the flow's chain stitching"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.mask_ack", "u_ring.mask_toggle", "u_ring.overflow_ack", "u_ring.overflow_toggle"]
+reason = "the toggles and acknowledges that carry the port enable mask (clk_ring to clk_core) and the overflow flags (clk_core to clk_ring)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.mask_held"]
+to = ["u_ring.port_enable"]
+reason = "the enable mask is held in clk_ring and taken into clk_core only after its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.overflow_held"]
+to = ["u_ring.overflow_flags"]
+reason = "the overflow flags are held in clk_core and taken into clk_ring only after their synchronized toggle"
