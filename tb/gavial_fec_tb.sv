@@ -898,12 +898,13 @@ module gavial_fec_tb;
     drain(20000);
 
     // ports 0 to 3 and 8 to 15 in step: codeword ends on several ports within a few cycles
+    // Every codeword of ports 0 to 3 is errored, so that four wait at once, below the limit.
     for (int p = 1; p < 4; p++) pace[p] = pace[0];
     for (int p = 9; p < 16; p++) pace[p] = pace[8];
     for (int p = 0; p < 16; p++) begin
       if (p >= 4 && p < 8) continue;
       line[p].finish_word();
-      add_burst(p, 5, 0, 3, p % 2 ? 9 : DATA_BLOCKS, SPARSE, 0, 0);
+      add_burst(p, 5, 0, 3, p % 2 ? 9 : DATA_BLOCKS, p < 4 ? LIGHT : SPARSE, 0, 0);
       add_burst(p, 17, 0, 1, 1, SPARSE, 0, 0);
       line[p].add_idle_words(1);
     end
