@@ -75,3 +75,32 @@ reason = "asynchronous reset pins, each released through its own reset synchroni
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another, added by the flow's chain stitching"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counters.clear_done", "u_counters.reply_toggle", "u_ring.counters_valid", "u_ring.request_toggle", "u_time_base.time_toggle"]
+reason = "the toggles of the counter requests and replies between clk_ring and clk_core, and of the MPCP time word from clk_ref to clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_time_base.time_held"]
+to = ["u_time_base.time_fine"]
+reason = "the MPCP time is held in clk_ref and taken into clk_core only after its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.reply_data"]
+to = ["u_ring.node_out_data", "u_ring.snapshot"]
+reason = "a counter reply is held in clk_core and taken into clk_ring only after its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_kind", "u_ring.request_address"]
+to = ["u_counters.memory_enable", "u_counters.reply_data", "u_counters.reply_toggle", "u_counters.stage_clear", "u_counters.stage_valid", "u_counters.stage_write", "u_counters.memory_address", "u_counters.stage_address"]
+reason = "a counter request is held in clk_ring and taken into clk_core only after its synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan data reaches only the scan inputs of the chains, which scan_en, held at 0 in this mode, does not select"
