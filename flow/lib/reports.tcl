@@ -36,10 +36,13 @@ proc report_utilization {file} {
   close $channel
 }
 
-# Cells by master, largest count first
+# Cells by master, largest count first, without fillers
 proc report_cell_counts {file} {
   set counts {}
   foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
     dict incr counts [[$inst getMaster] getName]
   }
   set channel [open $file w]
