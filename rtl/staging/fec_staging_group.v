@@ -22,7 +22,7 @@ module fec_staging_group (
   output reg [31:0] stg_rd_time,
   output reg [31:0] stg_rd_open_time,
   output reg stg_rd_tail_end,
-  output [7:0] overflow
+  output reg [7:0] overflow
 );
 
   // TIME COPY
@@ -86,6 +86,7 @@ module fec_staging_group (
   wire [15:0] accept_open_age;
   wire [7:0] accept_tail_end;
   wire [7:0] slot_ready;
+  wire [7:0] port_overflow;
 
   genvar port;
   generate
@@ -120,18 +121,24 @@ module fec_staging_group (
         .accept_open_age(accept_open_age[2 * port + 1:2 * port]),
         .accept_tail_end(accept_tail_end[port]),
         .slot_ready(slot_ready[port]),
-        .overflow(overflow[port]),
+        .overflow(port_overflow[port]),
         .busy(port_busy[port])
       );
     end
   endgenerate
 
-  // CREDITS
+  // CREDITS AND OVERFLOWS
+  // The overflow flags are registered here, so that the path to the ring node
+  // across the partition starts from a flop.
   always @(posedge group_clk) begin
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       stg_slot_ready <= 8'd0;
-    else
+      overflow <= 8'd0;
+    end
+    else begin
       stg_slot_ready <= slot_ready;
+      overflow <= port_overflow;
+    end
   end
 
   // ACCEPT
@@ -390,18 +397,31 @@ module fec_staging_group (
     landing[3] <= bank_read_data[3];
   end
 
-  assign stream_busy = request_valid | current_active | gap | pending_valid | (|tag_valid) | stg_rd_valid | (|stg_slot_ready) | (|bank_enables);
+  assign stream_busy = request_valid | current_active | gap | pending_valid | (|tag_valid) | stg_rd_valid | (|stg_slot_ready) | (|overflow) | (|bank_enables);
 
   // OUTPUT
   // The tables keep eight low bits of the time a word was written and its
   // age in quanta since capture. The full time is rebuilt from the present
   // time, which holds while a slot is streamed within 256 quanta (4 us) of
   // its first word, far more than a slot waits at line rate.
+  //
+  // The distances back are taken a cycle ahead, with the time of that cycle,
+  // and the subtraction follows in the output cycle.
   wire output_first = tag_valid[2] & tag_first[2];
-  wire [7:0] time_since = group_time[7:0] - meta_time[tag_entry[2]];
-  wire [7:0] open_since = group_time[7:0] - meta_open_time[tag_entry[2]];
-  wire [8:0] time_back = {1'b0, time_since} + {7'd0, meta_time_age[tag_entry[2]]};
-  wire [8:0] open_back = {1'b0, open_since} + {7'd0, meta_open_age[tag_entry[2]]};
+  wire rebuild_first = tag_valid[1] & tag_first[1];
+  wire [7:0] time_since = group_time[7:0] - meta_time[tag_entry[1]];
+  wire [7:0] open_since = group_time[7:0] - meta_open_time[tag_entry[1]];
+  reg [31:0] rebuild_time;
+  reg [8:0] time_back;
+  reg [8:0] open_back;
+
+  always @(posedge group_clk) begin
+    if (rebuild_first) begin
+      rebuild_time <= group_time;
+      time_back <= {1'b0, time_since} + {7'd0, meta_time_age[tag_entry[1]]};
+      open_back <= {1'b0, open_since} + {7'd0, meta_open_age[tag_entry[1]]};
+    end
+  end
 
   always @(posedge group_clk) begin
     if (!rst_core_n) begin
@@ -423,8 +443,8 @@ module fec_staging_group (
       stg_rd_count <= meta_count[tag_entry[2]];
       stg_rd_close <= meta_close[tag_entry[2]];
       stg_rd_open <= meta_open[tag_entry[2]];
-      stg_rd_time <= group_time - {23'd0, time_back};
-      stg_rd_open_time <= meta_open[tag_entry[2]][5] ? group_time - {23'd0, open_back} : 32'd0;
+      stg_rd_time <= rebuild_time - {23'd0, time_back};
+      stg_rd_open_time <= meta_open[tag_entry[2]][5] ? rebuild_time - {23'd0, open_back} : 32'd0;
       stg_rd_tail_end <= meta_tail_end[tag_entry[2]];
     end
   end

@@ -303,20 +303,26 @@ module fec_staging_port (
   end
 
   // Indices and times need no reset, their valid flags cover them.
+  //
+  // The times are not enabled by the bank's grant, which arrives late. They
+  // follow the head while it waits for its bank, as long as the slot is empty
+  // or has no open yet, and so hold the values of the write when it comes. A
+  // slot is never offered while it is empty, and an open time only with its
+  // valid flag, so the values in between are never used.
+  wire open_waiting = head_valid & head_first_grant & ~open_valid[fill];
+
   always @(posedge clk_core) begin
-    if (write_grant) begin
-      if (words == 6'd0) begin
-        slot_time[fill] <= time_low;
-        time_age[fill] <= head_age;
-      end
-      if (head_tail & (head_first_tail | (words == 6'd0)))
-        close_index[fill] <= words[4:0];
-      if (head_first_grant) begin
-        open_index[fill] <= words[4:0];
-        open_time[fill] <= time_low;
-        open_age[fill] <= head_age;
-      end
+    if (words == 6'd0) begin
+      slot_time[fill] <= time_low;
+      time_age[fill] <= head_age;
     end
+    if (open_waiting) begin
+      open_index[fill] <= words[4:0];
+      open_time[fill] <= time_low;
+      open_age[fill] <= head_age;
+    end
+    if (write_grant & head_tail & (head_first_tail | (words == 6'd0)))
+      close_index[fill] <= words[4:0];
   end
 
   assign write_bank = bank_q;
@@ -324,7 +330,20 @@ module fec_staging_port (
   assign write_data = written_data;
   assign fill_slot = fill;
   assign fill_count = words;
-  assign slot_ready = commit_ready | seal_ready | timeout_ready;
+
+  // The credit is taken from the ready flags a cycle after they are set,
+  // which keeps the bank's grant out of the path to the credit register.
+  reg [1:0] ready_seen;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      ready_seen <= 2'b00;
+    else
+      ready_seen <= ready;
+  end
+
+  assign slot_ready = |(ready & ~ready_seen);
+
   // A fill slot can close, or the other slot become free, only by a write, a
   // seal or an accepted request, so the cycle after one of them is enough to
   // let the slot switch take place. An accepted request keeps the group's
@@ -338,7 +357,7 @@ module fec_staging_port (
       kick <= write_grant | seal;
   end
 
-  assign busy = grant_held | grant_last | tail_open | timeout_pending | head_valid | kick;
+  assign busy = grant_held | grant_last | tail_open | timeout_pending | head_valid | kick | slot_ready;
 
   // REQUEST
   // When both slots wait, the one that is not being filled is the older.
