@@ -28,10 +28,28 @@ module fec_staging_group (
   // TIME COPY
   // Each group keeps its own copy of the time to cut the fan-out of the low
   // bits. It runs on the ungated clock, so it is current when the group wakes.
+  //
+  // A time load shows as a step other than 0 or 1. It toggles the era that
+  // every slot keeps with its times, and old_time carries the time of the
+  // era before on, so that a slot filled before a load and read after it is
+  // stamped in the time it was filled in. One load per slot is covered.
   reg [31:0] group_time;
+  reg [31:0] old_time;
+  reg time_era;
+
+  wire [31:0] time_step = time_now - group_time;
+  wire time_load = time_step[31:1] != 31'd0;
 
   always @(posedge clk_core) begin
     group_time <= time_now;
+    old_time <= time_load ? group_time : old_time + {31'd0, time_step[0]};
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      time_era <= 1'b0;
+    else if (time_load)
+      time_era <= ~time_era;
   end
 
   // ROOT CLOCK GATE
@@ -80,9 +98,9 @@ module fec_staging_group (
   wire [47:0] accept_count;
   wire [47:0] accept_close;
   wire [47:0] accept_open;
-  wire [63:0] accept_time;
+  wire [71:0] accept_time;
   wire [15:0] accept_time_age;
-  wire [63:0] accept_open_time;
+  wire [71:0] accept_open_time;
   wire [15:0] accept_open_age;
   wire [7:0] accept_tail_end;
   wire [7:0] slot_ready;
@@ -100,7 +118,7 @@ module fec_staging_group (
         .phy_grant(phy_grant[port]),
         .phy_data(phy_data[64 * port + 63:64 * port]),
         .port_enable(port_enable[port]),
-        .time_low(group_time[7:0]),
+        .time_low({time_era, group_time[7:0]}),
         .write_hold(write_hold[port]),
         .write_grant(write_grant[port]),
         .write_request(write_request[port]),
@@ -115,9 +133,9 @@ module fec_staging_group (
         .accept_count(accept_count[6 * port + 5:6 * port]),
         .accept_close(accept_close[6 * port + 5:6 * port]),
         .accept_open(accept_open[6 * port + 5:6 * port]),
-        .accept_time(accept_time[8 * port + 7:8 * port]),
+        .accept_time(accept_time[9 * port + 8:9 * port]),
         .accept_time_age(accept_time_age[2 * port + 1:2 * port]),
-        .accept_open_time(accept_open_time[8 * port + 7:8 * port]),
+        .accept_open_time(accept_open_time[9 * port + 8:9 * port]),
         .accept_open_age(accept_open_age[2 * port + 1:2 * port]),
         .accept_tail_end(accept_tail_end[port]),
         .slot_ready(slot_ready[port]),
@@ -148,9 +166,9 @@ module fec_staging_group (
   wire [5:0] chosen_count = accept_count[6 * request_port +: 6];
   wire [5:0] chosen_close = accept_close[6 * request_port +: 6];
   wire [5:0] chosen_open = accept_open[6 * request_port +: 6];
-  wire [7:0] chosen_time = accept_time[8 * request_port +: 8];
+  wire [8:0] chosen_time = accept_time[9 * request_port +: 9];
   wire [1:0] chosen_time_age = accept_time_age[2 * request_port +: 2];
-  wire [7:0] chosen_open_time = accept_open_time[8 * request_port +: 8];
+  wire [8:0] chosen_open_time = accept_open_time[9 * request_port +: 9];
   wire [1:0] chosen_open_age = accept_open_age[2 * request_port +: 2];
   wire chosen_tail_end = accept_tail_end[request_port];
 
@@ -162,9 +180,9 @@ module fec_staging_group (
   reg [5:0] meta_count [0:1];
   reg [5:0] meta_close [0:1];
   reg [5:0] meta_open [0:1];
-  reg [7:0] meta_time [0:1];
+  reg [8:0] meta_time [0:1];
   reg [1:0] meta_time_age [0:1];
-  reg [7:0] meta_open_time [0:1];
+  reg [8:0] meta_open_time [0:1];
   reg [1:0] meta_open_age [0:1];
   reg meta_tail_end [0:1];
 
@@ -409,15 +427,21 @@ module fec_staging_group (
   // and the subtraction follows in the output cycle.
   wire output_first = tag_valid[2] & tag_first[2];
   wire rebuild_first = tag_valid[1] & tag_first[1];
-  wire [7:0] time_since = group_time[7:0] - meta_time[tag_entry[1]];
-  wire [7:0] open_since = group_time[7:0] - meta_open_time[tag_entry[1]];
+  wire [8:0] slot_mark = meta_time[tag_entry[1]];
+  wire [8:0] open_mark = meta_open_time[tag_entry[1]];
+  wire [31:0] slot_now = (slot_mark[8] == time_era) ? group_time : old_time;
+  wire [31:0] open_now = (open_mark[8] == time_era) ? group_time : old_time;
+  wire [7:0] time_since = slot_now[7:0] - slot_mark[7:0];
+  wire [7:0] open_since = open_now[7:0] - open_mark[7:0];
   reg [31:0] rebuild_time;
+  reg [31:0] rebuild_open_time;
   reg [8:0] time_back;
   reg [8:0] open_back;
 
   always @(posedge group_clk) begin
     if (rebuild_first) begin
-      rebuild_time <= group_time;
+      rebuild_time <= slot_now;
+      rebuild_open_time <= open_now;
       time_back <= {1'b0, time_since} + {7'd0, meta_time_age[tag_entry[1]]};
       open_back <= {1'b0, open_since} + {7'd0, meta_open_age[tag_entry[1]]};
     end
@@ -444,7 +468,7 @@ module fec_staging_group (
       stg_rd_close <= meta_close[tag_entry[2]];
       stg_rd_open <= meta_open[tag_entry[2]];
       stg_rd_time <= rebuild_time - {23'd0, time_back};
-      stg_rd_open_time <= meta_open[tag_entry[2]][5] ? rebuild_time - {23'd0, open_back} : 32'd0;
+      stg_rd_open_time <= meta_open[tag_entry[2]][5] ? rebuild_open_time - {23'd0, open_back} : 32'd0;
       stg_rd_tail_end <= meta_tail_end[tag_entry[2]];
     end
   end

@@ -8,7 +8,7 @@ module fec_staging_port (
   input phy_grant,
   input [63:0] phy_data,
   input port_enable,
-  input [7:0] time_low,
+  input [8:0] time_low,              // {era, time[7:0]}
   input write_hold,                 // table is busy or the fill slot is still being read
   input write_grant,
   output write_request,
@@ -23,9 +23,9 @@ module fec_staging_port (
   output [5:0] accept_count,
   output [5:0] accept_close,
   output [5:0] accept_open,
-  output [7:0] accept_time,
+  output [8:0] accept_time,
   output [1:0] accept_time_age,
-  output [7:0] accept_open_time,
+  output [8:0] accept_open_time,
   output [1:0] accept_open_age,
   output accept_tail_end,
   output slot_ready,
@@ -211,9 +211,9 @@ module fec_staging_port (
   reg [1:0] open_valid;
   reg [4:0] open_index [0:1];
   reg [1:0] tail_end;
-  reg [7:0] slot_time [0:1];        // low bits of the time at the write
+  reg [8:0] slot_time [0:1];        // era and low bits of the time at the write
   reg [1:0] time_age [0:1];
-  reg [7:0] open_time [0:1];
+  reg [8:0] open_time [0:1];
   reg [1:0] open_age [0:1];
 
   wire other = ~fill;

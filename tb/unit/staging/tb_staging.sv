@@ -590,6 +590,14 @@ module tb_staging;
     grant_plan = 32'hffff_ffff;
     wait_cycles(1200);
 
+    // a time load while slice 0 holds its ready slots: they keep the old time
+    paused[0] = 1'b1;
+    wait_cycles(20);
+    mpcp_time <= mpcp_time + 32'h0123_4000;
+    wait_cycles(20);
+    paused[0] = 1'b0;
+    wait_cycles(300);
+
     // port 0: the grant closes after word 0 of a slot and reopens soon after the tail
     while ((sequence_number[0] % 32) != 1)
       @(posedge clk_core);
