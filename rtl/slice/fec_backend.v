@@ -93,7 +93,7 @@ wire  [64*DECODE_ENGINES-1:0] result_first_mask;
 wire   [2*DECODE_ENGINES-1:0] mask_list;
 wire   [5*DECODE_ENGINES-1:0] mask_index;
 wire  [64*DECODE_ENGINES-1:0] mask_data;
-wire   [3*DECODE_ENGINES-1:0] result_release;
+wire   [4*DECODE_ENGINES-1:0] result_release;
 
 wire                          dispatch_active;
 wire                          output_active;
@@ -167,7 +167,7 @@ generate
             .mask_list            (mask_list[2 * g +: 2]),
             .mask_index           (mask_index[5 * g +: 5]),
             .mask_data            (mask_data[64 * g +: 64]),
-            .result_release       (result_release[3 * g +: 3])
+            .result_release       (result_release[4 * g +: 4])
         );
     end
 endgenerate

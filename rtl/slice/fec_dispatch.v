@@ -44,7 +44,7 @@ module fec_dispatch #(
     output reg              [255:0] start_syndromes,
     output reg                [4:0] start_erasure_count,
     output                  [215:0] start_erasures,
-    input    [3*DECODE_ENGINES-1:0] result_release,
+    input    [4*DECODE_ENGINES-1:0] result_release,
 
     output     [DECODE_ENGINES-1:0] engine_active,
     output                          active
@@ -427,7 +427,8 @@ always @(posedge clk) begin
             in_flight[e] <= 3'd0;
         else
             in_flight[e] <= in_flight[e] + {2'd0, start_valid[e] && start_ready[e]}
-                            - {2'd0, result_release[3 * e]} - {2'd0, result_release[3 * e + 1]} - {2'd0, result_release[3 * e + 2]};
+                            - {2'd0, result_release[4 * e]} - {2'd0, result_release[4 * e + 1]}
+                            - {2'd0, result_release[4 * e + 2]} - {2'd0, result_release[4 * e + 3]};
     end
 end
 

@@ -20,7 +20,7 @@ module fec_engine (
     input    [1:0] mask_list,
     input    [4:0] mask_index,
     output  [63:0] mask_data,
-    input    [2:0] result_release
+    input    [3:0] result_release
 );
 
 // SOLVER
@@ -31,6 +31,7 @@ wire [255:0] solution_evaluator;
 wire   [5:0] solution_length;
 wire         solution_excess;
 wire         handoff;
+wire         handoff_next;
 
 fec_engine_solver u_solver (
     .clk_core            (clk_core),
@@ -59,7 +60,7 @@ wire search_free;
 wire search_free_next;
 wire list_free;
 wire list_free_next;
-wire handoff_next = search_free_next && list_free_next;
+assign handoff_next = search_free_next && list_free_next;
 wire [1:0] list;
 
 assign handoff = solution_valid && search_free && list_free;

@@ -1,4 +1,4 @@
-// Three correction lists of the decode engine and its result interface.
+// Four correction lists of the decode engine and its result interface.
 module fec_engine_lists (
     input             clk_core,
     input             rst_core_n,
@@ -34,14 +34,15 @@ module fec_engine_lists (
     input       [1:0] mask_list,
     input       [4:0] mask_index,
     output reg [63:0] mask_data,
-    input       [2:0] result_release
+    input       [3:0] result_release
 );
 
 // Lists are filled and shown in turn. A shown list is taken by the output,
 // which reads its masks by list number and frees it with result_release, in
 // any order. The output keeps a list until its codeword's last block has
-// left and may keep two, so a third list keeps the search going.
-localparam integer LISTS = 3;
+// left, which can take two solver turns when the stream is shared, and may
+// keep three, so that the search never waits for a list in steady state.
+localparam integer LISTS = 4;
 
 // LIST STATE
 reg [LISTS-1:0] allocated;
@@ -56,8 +57,8 @@ reg       excess [0:LISTS-1];
 reg       uncorrectable [0:LISTS-1];
 reg [5:0] symbols [0:LISTS-1];
 
-wire [1:0] write_pointer_after = write_pointer == 2'd2 ? 2'd0 : write_pointer + 2'd1;
-wire [1:0] show_pointer_after = show_pointer == 2'd2 ? 2'd0 : show_pointer + 2'd1;
+wire [1:0] write_pointer_after = write_pointer + 2'd1;
+wire [1:0] show_pointer_after = show_pointer + 2'd1;
 
 assign allocate_ready = !allocated[write_pointer];
 assign allocate_list = write_pointer;

@@ -42,7 +42,7 @@ module fec_output #(
     output reg [2*DECODE_ENGINES-1:0] mask_list,
     output reg [5*DECODE_ENGINES-1:0] mask_index,
     input     [64*DECODE_ENGINES-1:0] mask_data,
-    output reg [3*DECODE_ENGINES-1:0] result_release,
+    output reg [4*DECODE_ENGINES-1:0] result_release,
 
     output reg                        mac_valid,
     output reg                  [4:0] mac_port,
@@ -162,28 +162,28 @@ always @(posedge clk) begin
 end
 
 // RESULT TAKE
-// Up to two lists per engine are held, one for a codeword that is still
-// leaving and one for the next, so a result is taken as soon as it is known.
+// Up to three lists per engine are held, for codewords that are still
+// leaving and for the next, so a result is taken as soon as it is known.
 // Word 0's mask comes with the result and is kept for the first block, which
 // needs masks of words 0 and 1. A list is freed when its last block has been
 // read, or at once when the codeword is uncorrectable. A list whose last
 // block is held back for its tail is copied out and freed, see MASK FETCH.
-reg [3*DECODE_ENGINES-1:0] held;
+reg [4*DECODE_ENGINES-1:0] held;
 reg   [DECODE_ENGINES-1:0] take;
 reg   [DECODE_ENGINES-1:0] done_unused;
 reg [2*DECODE_ENGINES-1:0] unused_list;
 reg   [DECODE_ENGINES-1:0] done_streamed;
 reg   [DECODE_ENGINES-1:0] fetch_read;
 reg [2*DECODE_ENGINES-1:0] fetch_read_list;
-reg                 [63:0] mask_first [0:3*DECODE_ENGINES-1];
+reg                 [63:0] mask_first [0:4*DECODE_ENGINES-1];
 reg                 [15:0] take_onehot;
 reg                 [15:0] take_correctable;
 reg                 [15:0] take_engine;
 reg                  [5:0] take_symbols [0:15];
 reg                  [1:0] take_list [0:15];
-reg                  [2:0] held_lists;
-reg [3*DECODE_ENGINES-1:0] held_next;
-reg [3*DECODE_ENGINES-1:0] release_next;
+reg                  [3:0] held_lists;
+reg [4*DECODE_ENGINES-1:0] held_next;
+reg [4*DECODE_ENGINES-1:0] release_next;
 reg                  [1:0] read_list;
 
 always @* begin
@@ -195,9 +195,9 @@ always @* begin
         take_list[s] = 2'd0;
     end
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
-        held_lists = held[3 * e +: 3];
-        take[e] = result_valid[e] && !(held_lists[0] && held_lists[1]) && !(held_lists[0] && held_lists[2])
-                  && !(held_lists[1] && held_lists[2]);
+        held_lists = held[4 * e +: 4];
+        take[e] = result_valid[e] && held_lists != 4'b0111 && held_lists != 4'b1011 && held_lists != 4'b1101
+                  && held_lists != 4'b1110 && held_lists != 4'b1111;
         result_ready[e] = take[e];
         if (take[e]) begin
             take_onehot[result_tag[4 * e +: 4]] = 1'b1;
@@ -207,23 +207,23 @@ always @* begin
             take_list[result_tag[4 * e +: 4]] = result_list[2 * e +: 2];
         end
 
-        held_next[3 * e +: 3] = held[3 * e +: 3] & ~result_release[3 * e +: 3];
+        held_next[4 * e +: 4] = held[4 * e +: 4] & ~result_release[4 * e +: 4];
         if (take[e])
-            held_next[3 * e + result_list[2 * e +: 2]] = 1'b1;
-        release_next[3 * e +: 3] = 3'd0;
+            held_next[4 * e + result_list[2 * e +: 2]] = 1'b1;
+        release_next[4 * e +: 4] = 4'd0;
         if (done_unused[e])
-            release_next[3 * e + unused_list[2 * e +: 2]] = 1'b1;
+            release_next[4 * e + unused_list[2 * e +: 2]] = 1'b1;
         if (done_streamed[e])
-            release_next[3 * e + read_list] = 1'b1;
+            release_next[4 * e + read_list] = 1'b1;
         if (fetch_read[e])
-            release_next[3 * e + fetch_read_list[2 * e +: 2]] = 1'b1;
+            release_next[4 * e + fetch_read_list[2 * e +: 2]] = 1'b1;
     end
 end
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        held <= {3*DECODE_ENGINES{1'b0}};
-        result_release <= {3*DECODE_ENGINES{1'b0}};
+        held <= {4*DECODE_ENGINES{1'b0}};
+        result_release <= {4*DECODE_ENGINES{1'b0}};
     end else begin
         held <= held_next;
         result_release <= release_next;
@@ -235,7 +235,7 @@ always @(posedge clk) begin
             done_unused[e] <= take[e] && result_uncorrectable[e];
         unused_list[2 * e +: 2] <= result_list[2 * e +: 2];
         if (take[e] && !result_uncorrectable[e])
-            mask_first[3 * e + result_list[2 * e +: 2]] <= result_first_mask[64 * e +: 64];
+            mask_first[4 * e + result_list[2 * e +: 2]] <= result_first_mask[64 * e +: 64];
     end
 end
 
@@ -406,7 +406,7 @@ always @(posedge clk) begin
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         if (fetch_land[e]) begin
             if (fetch_land_single[e])
-                held_mask[fetch_land_port[3 * e +: 3]] <= {mask_data[64 * e], mask_first[3 * e + fetch_land_list[2 * e +: 2]]};
+                held_mask[fetch_land_port[3 * e +: 3]] <= {mask_data[64 * e], mask_first[4 * e + fetch_land_list[2 * e +: 2]]};
             else
                 held_mask[fetch_land_port[3 * e +: 3]] <= {38'd0, mask_data[64 * e +: 27]};
         end
@@ -749,7 +749,7 @@ always @(posedge clk) begin
     group_first_mask <= 64'd0;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         if (read_masked && read_engine == (e != 0))
-            group_first_mask <= mask_first[3 * e + read_list];
+            group_first_mask <= mask_first[4 * e + read_list];
     end
     group_held_mask <= 27'd0;
     if (read_stored) begin
@@ -833,6 +833,6 @@ end
 
 assign active = free_mask != 16'hFFFF || buffer_active || request_valid || read_valid || group_valid || mac_valid || evt_valid
                 || event_gap != 2'd0
-                || held != {3*DECODE_ENGINES{1'b0}} || result_release != {3*DECODE_ENGINES{1'b0}};
+                || held != {4*DECODE_ENGINES{1'b0}} || result_release != {4*DECODE_ENGINES{1'b0}};
 
 endmodule

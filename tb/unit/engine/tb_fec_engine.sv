@@ -41,7 +41,7 @@ wire  [63:0] result_first_mask;
 reg    [1:0] mask_list = 2'd0;
 reg    [4:0] mask_index = 5'd0;
 wire  [63:0] mask_data;
-reg    [2:0] result_release = 3'd0;
+reg    [3:0] result_release = 4'd0;
 
 fec_engine u_engine (
     .clk_core             (clk_core),
@@ -93,7 +93,7 @@ always @(posedge clk_core) begin
         solver_waits <= solver_waits + 1;
     if (result_valid && !result_ready)
         results_held <= results_held + 1;
-    if (u_engine.verdict_valid && result_release != 3'd0)
+    if (u_engine.verdict_valid && result_release != 4'd0)
         verdicts_at_release <= verdicts_at_release + 1;
 end
 
@@ -223,8 +223,8 @@ initial begin : receiver
             result_release[mask_list] = 1'b1;
         @(negedge clk_core);
         result_ready = 1'b0;
-        if (result_release != 3'd0) begin
-            result_release = 3'd0;
+        if (result_release != 4'd0) begin
+            result_release = 4'd0;
         end else begin
             // The next finished list may be shown at once, never the taken one.
             if (result_valid !== 1'b0 && result_list === mask_list)
@@ -233,7 +233,7 @@ initial begin : receiver
             repeat (done) @(negedge clk_core);
             result_release[mask_list] = 1'b1;
             @(negedge clk_core);
-            result_release = 3'd0;
+            result_release = 4'd0;
         end
         tests_run = tests_run + 1;
         if (failures != failures_before)
@@ -283,7 +283,7 @@ initial begin : receiver
     check_masks(RESET_VECTOR);
     result_release[mask_list] = 1'b1;
     @(negedge clk_core);
-    result_release = 3'd0;
+    result_release = 4'd0;
 
     if (failures != failures_before)
         failed_vectors = failed_vectors + 1;
