@@ -818,8 +818,8 @@ module gavial_fec_tb;
     // every offset, burst delimiter errors up to the threshold and one over it
     open_all_grants();
     foreach (line[p]) begin
-      add_burst(p, p, random.range(0, 2), 1, DATA_BLOCKS, LIGHT, p % 7, p % 4);
-      add_burst(p, 32 + p, 1, 1, random.range(1, DATA_BLOCKS), LIGHT, p % 4 == 3 ? 7 : (p + 3) % 7, 3 - p % 4);
+      add_burst(p, p, random.range(0, 2), 1, DATA_BLOCKS, SPARSE, p % 7, p % 4);
+      add_burst(p, 32 + p, 1, 1, random.range(1, DATA_BLOCKS), SPARSE, p % 4 == 3 ? 7 : (p + 3) % 7, 3 - p % 4);
       if (p < 2) begin
         line[p].lead_to_offset(p, 1);
         line[p].add_random_bits(64);
@@ -834,18 +834,18 @@ module gavial_fec_tb;
     // burst ends: damaged end delimiter, none, codeword from the last in-grant bit, accepted with errors
     foreach (line[p]) begin
       case (p / 8)
-        0: add_burst(p, random.range(0, 63), 0, 2, DATA_BLOCKS, LIGHT, 0, 4);
-        1: add_burst(p, random.range(0, 63), 0, 1 + p % 2, DATA_BLOCKS - p % 3, LIGHT, 0, -1);
+        0: add_burst(p, random.range(0, 63), 0, 2, DATA_BLOCKS, SPARSE, 0, 4);
+        1: add_burst(p, random.range(0, 63), 0, 1 + p % 2, DATA_BLOCKS - p % 3, SPARSE, 0, -1);
         2: begin
           line[p].lead_to_offset(61 + p % 3, 1);
           line[p].add_delimiter(p % 3);
           line[p].grant_after_next_bit(0);
           codeword = random_codeword(random, DATA_BLOCKS);
-          apply_profile(codeword, LIGHT, p);
+          apply_profile(codeword, SPARSE, p);
           line[p].add_codeword(codeword);
           line[p].add_end(p % 4);
         end
-        default: add_burst(p, random.range(0, 63), 0, 1, random.range(1, 26), LIGHT, 0, 3);
+        default: add_burst(p, random.range(0, 63), 0, 1, random.range(1, 26), SPARSE, 0, 3);
       endcase
       line[p].add_idle_words(1);
       close_grant(p, 4);
@@ -855,7 +855,7 @@ module gavial_fec_tb;
     // the next burst is found
     foreach (line[p]) begin
       line[p].set_grant(1);
-      add_burst(p, random.range(0, 63), 1, 2, random.range(1, DATA_BLOCKS), LIGHT);
+      add_burst(p, random.range(0, 63), 1, 2, random.range(1, DATA_BLOCKS), SPARSE);
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
@@ -869,9 +869,9 @@ module gavial_fec_tb;
     set_slice(3, 2, 0);
     for (int p = 16; p < 32; p++) begin
       line[p].set_grant(1);
-      add_burst(p, random.range(0, 63), 0, 1, DATA_BLOCKS, LIGHT, p < 24 ? 3 : 1, 0);
-      add_burst(p, random.range(0, 63), 1, 1, random.range(1, DATA_BLOCKS), LIGHT, p < 24 ? 2 : 0, p < 24 ? 1 : 0);
-      add_burst(p, random.range(0, 63), 1, 1, DATA_BLOCKS, LIGHT, 0, p < 24 ? 2 : 1);
+      add_burst(p, random.range(0, 63), 0, 1, DATA_BLOCKS, SPARSE, p < 24 ? 3 : 1, 0);
+      add_burst(p, random.range(0, 63), 1, 1, random.range(1, DATA_BLOCKS), SPARSE, p < 24 ? 2 : 0, p < 24 ? 1 : 0);
+      add_burst(p, random.range(0, 63), 1, 1, DATA_BLOCKS, SPARSE, 0, p < 24 ? 2 : 1);
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
@@ -1230,7 +1230,7 @@ module gavial_fec_tb;
     int bursts_now;
     open_all_grants();
     foreach (line[p]) begin
-      for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 12), 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
+      for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 12), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
       line[p].add_idle_words(1);
     end
     all_pacing(1);
@@ -1239,7 +1239,7 @@ module gavial_fec_tb;
     load_time(32'hFFFF_FFD0);
     repeat (400) @(posedge clk_core);
     foreach (line[p]) begin
-      for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 12), 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
+      for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 12), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
       line[p].add_idle_words(1);
     end
     repeat (1500) @(posedge clk_core);
@@ -1250,11 +1250,11 @@ module gavial_fec_tb;
     bursts_before = 0;
     foreach (receiver[p]) bursts_before += receiver[p].bursts;
     foreach (line[p]) begin
-      add_burst(p, random.range(0, 63), random.range(0, 5), 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
+      add_burst(p, random.range(0, 63), random.range(0, 5), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
       line[p].add_idle_words(1);
       close_grant(p, 4);
       line[p].set_grant(1);
-      add_burst(p, random.range(0, 63), random.range(0, 3), 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
+      add_burst(p, random.range(0, 63), random.range(0, 3), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
