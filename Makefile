@@ -347,6 +347,7 @@ CHECKS_DIR ?= $(BUILD_ROOT)/checks
 CHECK_MODES = func shift
 CHECK_CORNERS = slow fast
 CHECK_SDC_DIR ?= constraints
+$(CHECKS_DIR)/%: THREADS = $(CHECK_THREADS)
 
 $(CHECKS_DIR)/spef/%.spef: FORCE
 	@test -f $(BUILD_ROOT)/$*/finish.odb || { echo "no $(BUILD_ROOT)/$*/finish.odb"; exit 1; }
