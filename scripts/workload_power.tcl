@@ -1,4 +1,3 @@
-set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 source scripts/flat_design.tcl
 
