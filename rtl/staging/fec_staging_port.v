@@ -331,18 +331,7 @@ module fec_staging_port (
   assign fill_slot = fill;
   assign fill_count = words;
 
-  // The credit is taken from the ready flags a cycle after they are set,
-  // which keeps the bank's grant out of the path to the credit register.
-  reg [1:0] ready_seen;
-
-  always @(posedge clk_core) begin
-    if (!rst_core_n)
-      ready_seen <= 2'b00;
-    else
-      ready_seen <= ready;
-  end
-
-  assign slot_ready = |(ready & ~ready_seen);
+  assign slot_ready = commit_ready | seal_ready | timeout_ready;
 
   // A fill slot can close, or the other slot become free, only by a write, a
   // seal or an accepted request, so the cycle after one of them is enough to
@@ -357,7 +346,7 @@ module fec_staging_port (
       kick <= write_grant | seal;
   end
 
-  assign busy = grant_held | grant_last | tail_open | timeout_pending | head_valid | kick | slot_ready;
+  assign busy = grant_held | grant_last | tail_open | timeout_pending | head_valid | kick;
 
   // REQUEST
   // When both slots wait, the one that is not being filled is the older.
