@@ -418,10 +418,10 @@ module fec_staging_group (
   assign stream_busy = request_valid | current_active | gap | pending_valid | (|tag_valid) | stg_rd_valid | (|stg_slot_ready) | (|overflow) | (|bank_enables);
 
   // OUTPUT
-  // The tables keep eight low bits of the time a word was written and its
-  // age in quanta since capture. The full time is rebuilt from the present
-  // time, which holds while a slot is streamed within 256 quanta (4 us) of
-  // its first word, far more than a slot waits at line rate.
+  // The tables keep eight low bits of the time a word was written, its era
+  // and its age in quanta since capture. The full time is rebuilt from the
+  // present time of that era, which holds while a slot is streamed within 256
+  // quanta (4 us) of its first word, far more than a slot waits at line rate.
   //
   // The distances back are taken a cycle ahead, with the time of that cycle,
   // and the subtraction follows in the output cycle.

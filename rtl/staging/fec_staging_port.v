@@ -8,7 +8,7 @@ module fec_staging_port (
   input phy_grant,
   input [63:0] phy_data,
   input port_enable,
-  input [8:0] time_low,              // {era, time[7:0]}
+  input [8:0] time_low,             // {era, time[7:0]}
   input write_hold,                 // table is busy or the fill slot is still being read
   input write_grant,
   output write_request,
