@@ -16,6 +16,9 @@ SIM = poppy
 SIM_THREADS = 4
 SIM_RUN = $(SIM) sim --threads $(SIM_THREADS) --top $(BENCH_TOP) --seed 1 \
 	$(addprefix -I ,$(BENCH_INCLUDE)) $(addprefix -v ,$(BENCH_CELLS))
+# Netlist runs shift at zero delay, and activity dumps take the arrays too.
+SIM_GATE_OPTIONS = -nospecify
+SIM_ACTIVITY_OPTIONS = +vcd_arrays
 
 # EQUIVALENCE
 # tools/equiv.sh writes the reference and the job, then proves the netlist.
