@@ -629,7 +629,11 @@ module gavial_fec_tb;
         end
         codeword.inject(random, errors, rho > codeword.data_blocks ? codeword.data_blocks : rho);
       end
-      LIGHT: codeword.inject(random, random.range(1, 4), random.range(0, 2));
+      LIGHT: begin
+        errors = random.range(1, 4);
+        rho = random.range(0, 2);
+        codeword.inject(random, errors, rho);
+      end
       default: ;
     endcase
   endfunction
@@ -658,6 +662,10 @@ module gavial_fec_tb;
   bit refill_done[PORTS];
 
   function automatic void refill(int p);
+    int offset;
+    int lead_words;
+    int codewords;
+    int last_blocks;
     if (refill_done[p]) return;
     if (line[p].words_made >= refill_target[p]) begin
       line[p].add_idle_words(1);
@@ -665,8 +673,11 @@ module gavial_fec_tb;
       refill_done[p] = 1;
       return;
     end
-    add_burst(p, random.range(0, 63), random.range(0, 1), random.range(4, 10),
-              random.chance(30) ? random.range(1, 26) : DATA_BLOCKS, MIXED);
+    offset = random.range(0, 63);
+    lead_words = random.range(0, 1);
+    codewords = random.range(4, 10);
+    last_blocks = random.chance(30) ? random.range(1, 26) : DATA_BLOCKS;
+    add_burst(p, offset, lead_words, codewords, last_blocks, MIXED);
     line[p].add_random_bits(random.range(0, 40));
   endfunction
 
@@ -812,6 +823,8 @@ module gavial_fec_tb;
   // DELIMITERS: every bit offset, thresholds, damaged and missing end delimiters
   task automatic test_delimiters();
     int closes[PORTS];
+    int offset;
+    int last_blocks;
     fec_codeword codeword;
     foreach (closes[p]) closes[p] = 0;
 
@@ -845,7 +858,11 @@ module gavial_fec_tb;
           line[p].add_codeword(codeword);
           line[p].add_end(p % 4);
         end
-        default: add_burst(p, random.range(0, 63), 0, 1, random.range(1, 26), SPARSE, 0, 3);
+        default: begin
+          offset = random.range(0, 63);
+          last_blocks = random.range(1, 26);
+          add_burst(p, offset, 0, 1, last_blocks, SPARSE, 0, 3);
+        end
       endcase
       line[p].add_idle_words(1);
       close_grant(p, 4);
@@ -855,7 +872,9 @@ module gavial_fec_tb;
     // the next burst is found
     foreach (line[p]) begin
       line[p].set_grant(1);
-      add_burst(p, random.range(0, 63), 1, 2, random.range(1, DATA_BLOCKS), SPARSE);
+      offset = random.range(0, 63);
+      last_blocks = random.range(1, DATA_BLOCKS);
+      add_burst(p, offset, 1, 2, last_blocks, SPARSE);
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
@@ -870,7 +889,9 @@ module gavial_fec_tb;
     for (int p = 16; p < 32; p++) begin
       line[p].set_grant(1);
       add_burst(p, random.range(0, 63), 0, 1, DATA_BLOCKS, SPARSE, p < 24 ? 3 : 1, 0);
-      add_burst(p, random.range(0, 63), 1, 1, random.range(1, DATA_BLOCKS), SPARSE, p < 24 ? 2 : 0, p < 24 ? 1 : 0);
+      offset = random.range(0, 63);
+      last_blocks = random.range(1, DATA_BLOCKS);
+      add_burst(p, offset, 1, 1, last_blocks, SPARSE, p < 24 ? 2 : 0, p < 24 ? 1 : 0);
       add_burst(p, random.range(0, 63), 1, 1, DATA_BLOCKS, SPARSE, 0, p < 24 ? 2 : 1);
       line[p].add_idle_words(1);
       close_grant(p, 4);
@@ -886,12 +907,20 @@ module gavial_fec_tb;
   // SHORTENED LAST CODEWORDS, codeword ends close together, short slots
   task automatic test_shortened_eob();
     int closes[PORTS];
+    int offset;
+    int lead_words;
+    int end_errors;
     int length;
     foreach (closes[p]) closes[p] = 0;
     open_all_grants();
     foreach (line[p]) begin
-      add_burst(p, random.range(0, 63), random.range(0, 1), 2, 1 + p % 26, SPARSE, 0, random.range(0, 3));
-      add_burst(p, random.range(0, 63), 0, 1, 26 - p % 26, SPARSE, 0, random.range(0, 3));
+      offset = random.range(0, 63);
+      lead_words = random.range(0, 1);
+      end_errors = random.range(0, 3);
+      add_burst(p, offset, lead_words, 2, 1 + p % 26, SPARSE, 0, end_errors);
+      offset = random.range(0, 63);
+      end_errors = random.range(0, 3);
+      add_burst(p, offset, 0, 1, 26 - p % 26, SPARSE, 0, end_errors);
       line[p].add_idle_words(1);
     end
     all_pacing(1);
@@ -1069,6 +1098,10 @@ module gavial_fec_tb;
   // GRANTS: close and quick reopen at full load, late and cut codewords
   task automatic test_grants();
     int closes[PORTS];
+    int offset;
+    int lead_words;
+    int codewords;
+    int last_blocks;
     fec_codeword codeword;
     foreach (closes[p]) closes[p] = 0;
     open_all_grants();
@@ -1077,7 +1110,9 @@ module gavial_fec_tb;
         3: begin
           // close after word 0, 31 and 30 of a slot, reopen one to three words after the tail
           for (int n = 0; n < 3; n++) begin
-            add_burst(p, random.range(0, 63), 0, 2, random.range(1, DATA_BLOCKS), MIXED, 0, 0);
+            offset = random.range(0, 63);
+            last_blocks = random.range(1, DATA_BLOCKS);
+            add_burst(p, offset, 0, 2, last_blocks, MIXED, 0, 0);
             pad_to_slot(p, closes[p], (LINE_WORDS + 1 - n) % LINE_WORDS);
             close_grant(p, 1 + n);
             closes[p]++;
@@ -1105,8 +1140,13 @@ module gavial_fec_tb;
           line[p].add_end(0);
         end
         default: begin
-          for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 1), random.range(3, 6),
-                                                random.range(1, DATA_BLOCKS), MIXED, 0, 0);
+          for (int n = 0; n < 3; n++) begin
+            offset = random.range(0, 63);
+            lead_words = random.range(0, 1);
+            codewords = random.range(3, 6);
+            last_blocks = random.range(1, DATA_BLOCKS);
+            add_burst(p, offset, lead_words, codewords, last_blocks, MIXED, 0, 0);
+          end
         end
       endcase
       line[p].add_idle_words(1);
@@ -1228,9 +1268,17 @@ module gavial_fec_tb;
   task automatic test_mpcp();
     int bursts_before;
     int bursts_now;
+    int offset;
+    int lead_words;
+    int last_blocks;
     open_all_grants();
     foreach (line[p]) begin
-      for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 12), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      for (int n = 0; n < 3; n++) begin
+        offset = random.range(0, 63);
+        lead_words = random.range(0, 12);
+        last_blocks = random.range(1, DATA_BLOCKS);
+        add_burst(p, offset, lead_words, 1, last_blocks, SPARSE, 0, 0);
+      end
       line[p].add_idle_words(1);
     end
     all_pacing(1);
@@ -1239,7 +1287,12 @@ module gavial_fec_tb;
     load_time(32'hFFFF_FFD0);
     repeat (400) @(posedge clk_core);
     foreach (line[p]) begin
-      for (int n = 0; n < 3; n++) add_burst(p, random.range(0, 63), random.range(0, 12), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      for (int n = 0; n < 3; n++) begin
+        offset = random.range(0, 63);
+        lead_words = random.range(0, 12);
+        last_blocks = random.range(1, DATA_BLOCKS);
+        add_burst(p, offset, lead_words, 1, last_blocks, SPARSE, 0, 0);
+      end
       line[p].add_idle_words(1);
     end
     repeat (1500) @(posedge clk_core);
@@ -1250,11 +1303,17 @@ module gavial_fec_tb;
     bursts_before = 0;
     foreach (receiver[p]) bursts_before += receiver[p].bursts;
     foreach (line[p]) begin
-      add_burst(p, random.range(0, 63), random.range(0, 5), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      offset = random.range(0, 63);
+      lead_words = random.range(0, 5);
+      last_blocks = random.range(1, DATA_BLOCKS);
+      add_burst(p, offset, lead_words, 1, last_blocks, SPARSE, 0, 0);
       line[p].add_idle_words(1);
       close_grant(p, 4);
       line[p].set_grant(1);
-      add_burst(p, random.range(0, 63), random.range(0, 3), 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      offset = random.range(0, 63);
+      lead_words = random.range(0, 3);
+      last_blocks = random.range(1, DATA_BLOCKS);
+      add_burst(p, offset, lead_words, 1, last_blocks, SPARSE, 0, 0);
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
@@ -1448,9 +1507,15 @@ module gavial_fec_tb;
 
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
+    int offset;
+    int lead_words;
+    int last_blocks;
     open_all_grants();
     foreach (line[p]) begin
-      add_burst(p, random.range(0, 63), random.range(0, 3), 3, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      offset = random.range(0, 63);
+      lead_words = random.range(0, 3);
+      last_blocks = random.range(1, DATA_BLOCKS);
+      add_burst(p, offset, lead_words, 3, last_blocks, SPARSE, 0, 0);
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
