@@ -78,6 +78,7 @@ wire                    [3:0] late_start_slot;
 
 wire     [DECODE_ENGINES-1:0] start_valid;
 wire     [DECODE_ENGINES-1:0] start_ready;
+wire     [DECODE_ENGINES-1:0] start_ready_next;
 wire                    [3:0] start_tag;
 wire                  [255:0] start_syndromes;
 wire                    [4:0] start_erasure_count;
@@ -134,6 +135,7 @@ fec_dispatch #(
     .late_start_slot      (late_start_slot),
     .start_valid          (start_valid),
     .start_ready          (start_ready),
+    .start_ready_next     (start_ready_next),
     .start_tag            (start_tag),
     .start_syndromes      (start_syndromes),
     .start_erasure_count  (start_erasure_count),
@@ -153,6 +155,7 @@ generate
             .rst_core_n           (rst_n),
             .start_valid          (start_valid[g]),
             .start_ready          (start_ready[g]),
+            .start_ready_next     (start_ready_next[g]),
             .start_tag            (start_tag),
             .start_syndromes      (start_syndromes),
             .start_erasure_count  (start_erasure_count),

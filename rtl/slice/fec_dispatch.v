@@ -40,6 +40,7 @@ module fec_dispatch #(
 
     output reg [DECODE_ENGINES-1:0] start_valid,
     input      [DECODE_ENGINES-1:0] start_ready,
+    input      [DECODE_ENGINES-1:0] start_ready_next,
     output reg                [3:0] start_tag,
     output reg              [255:0] start_syndromes,
     output reg                [4:0] start_erasure_count,
@@ -371,7 +372,7 @@ end
 
 // ENGINE CHOICE
 // start_valid comes from a register, so that the engine's load fan-out starts
-// at a flop. Of the engines that were ready in the cycle before, the one with
+// at a flop. Of the engines that will be ready in the next cycle, the one with
 // fewer codewords in flight is chosen, the lowest among equals. A codeword in
 // flight includes a correction list the output still holds, so a new result
 // seldom waits for a free list. The choice is made again while no engine
@@ -384,7 +385,7 @@ always @* begin
     engine_choice = {DECODE_ENGINES{1'b0}};
     least_flight = 3'd7;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
-        if (start_ready[e] && (engine_choice == {DECODE_ENGINES{1'b0}} || in_flight[e] < least_flight)) begin
+        if (start_ready_next[e] && (engine_choice == {DECODE_ENGINES{1'b0}} || in_flight[e] < least_flight)) begin
             engine_choice = {DECODE_ENGINES{1'b0}};
             engine_choice[e] = 1'b1;
             least_flight = in_flight[e];

@@ -5,6 +5,7 @@ module fec_engine (
 
     input          start_valid,
     output         start_ready,
+    output         start_ready_next,
     input    [3:0] start_tag,
     input  [255:0] start_syndromes,
     input    [4:0] start_erasure_count,
@@ -38,6 +39,7 @@ fec_engine_solver u_solver (
     .rst_core_n          (rst_core_n),
     .start_valid         (start_valid),
     .start_ready         (start_ready),
+    .start_ready_next    (start_ready_next),
     .start_tag           (start_tag),
     .start_syndromes     (start_syndromes),
     .start_erasure_count (start_erasure_count),

@@ -5,6 +5,7 @@ module fec_engine_solver (
 
     input            start_valid,
     output reg       start_ready,
+    output           start_ready_next,
     input    [3:0]   start_tag,
     input  [255:0]   start_syndromes,
     input    [4:0]   start_erasure_count,
@@ -29,8 +30,9 @@ localparam [5:0] ITERATIONS = 6'd32;
 // A codeword may load in the cycle its predecessor's solution is handed
 // off, because the hand-off takes the solution from the element registers
 // at the same edge. start_ready is set for that cycle from the hand-off
-// condition of the cycle before, so the dispatch sees the engine ready one
-// cycle earlier and the turn is 34 cycles.
+// condition of the cycle before, and the dispatch chooses an engine by that
+// next value, so a waiting codeword loads in the hand-off cycle and the turn
+// is 33 cycles.
 reg       busy;
 reg [5:0] iteration;
 reg [4:0] erasures_left;
@@ -49,13 +51,15 @@ assign solution_valid = busy && (iteration == ITERATIONS);
 wire busy_next = load || (busy && !handoff);
 wire solution_next = !load && (finishing || (solution_valid && !handoff));
 
+assign start_ready_next = !busy_next || (solution_next && solution_taken_next);
+
 always @(posedge clk_core) begin
     if (!rst_core_n) begin
         busy <= 1'b0;
         start_ready <= 1'b0;
     end else begin
         busy <= busy_next;
-        start_ready <= !busy_next || (solution_next && solution_taken_next);
+        start_ready <= start_ready_next;
     end
 end
 

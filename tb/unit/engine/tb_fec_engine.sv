@@ -27,6 +27,7 @@ always #370 clk_core = !clk_core;
 // ENGINE
 reg          start_valid = 1'b0;
 wire         start_ready;
+wire         start_ready_next;
 reg    [3:0] start_tag = 4'd0;
 reg  [255:0] start_syndromes = 256'd0;
 reg    [4:0] start_erasure_count = 5'd0;
@@ -48,6 +49,7 @@ fec_engine u_engine (
     .rst_core_n           (rst_core_n),
     .start_valid          (start_valid),
     .start_ready          (start_ready),
+    .start_ready_next     (start_ready_next),
     .start_tag            (start_tag),
     .start_syndromes      (start_syndromes),
     .start_erasure_count  (start_erasure_count),
