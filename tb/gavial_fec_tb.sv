@@ -593,7 +593,7 @@ module gavial_fec_tb;
   localparam int SPARSE = 3;                      // the mixed errors on every third codeword of a port
 
   // One engine takes an errored codeword every 34 cycles, while eight ports can end codewords
-  // in the same few cycles, and short codewords end faster than line rate. Past six waiting,
+  // in the same few cycles, and short codewords end faster than line rate. With six waiting,
   // the backlog limit sends codewords past the engine in an order that the model cannot know,
   // so runs that gather codeword ends use SPARSE. Its errored codewords are those whose port
   // and serial number add up to a multiple of three, which leaves at most three of any eight
@@ -605,9 +605,9 @@ module gavial_fec_tb;
     if (profile == SPARSE) profile = (p + line[p].codewords_sent) % 3 == 0 ? MIXED : CLEAN;
     case (profile)
       MIXED: begin
-        // Seven codewords in every hundred are clean, evenly spaced. One engine holds line rate
-        // only up to 93% errored, and beyond that the backlog limit sends codewords past the
-        // engines in an order that the model cannot know.
+        // Seven codewords in every hundred are clean, evenly spaced, which is the errored share
+        // that one engine is specified to hold at line rate. Above it the backlog limit may send
+        // codewords past the engine in an order that the model cannot know.
         mixed_codewords++;
         if ((7 * mixed_codewords) / 100 != (7 * (mixed_codewords - 1)) / 100) roll = 0;
         else roll = random.range(3, 99);
