@@ -615,7 +615,9 @@ clocked outside grant and tail.
      - in
      - 32
      - ``clk_core``
-     - MPCP time from the top's crossing
+     - MPCP time from the top's crossing, four core cycles ahead of the
+       top's core time and rounded to the nearest quantum, so that a word
+       stamped at the intake carries the time at which it was at the PHY pins
    * - ``stg_*``
      - both
      - 4 x link

@@ -49,7 +49,7 @@ derate at every corner.
 
 The slice is hardened once and placed four times. Its one size parameter is
 ``DECODE_ENGINES``, the number of decode engines per slice (planned 2,
-accepted 1 to 2). It will be set from the first synthesis to the value whose
+accepted 1 to 2). It was set from the first synthesis to the value whose
 slice count lies nearest 72,000.
 
 .. list-table::
@@ -61,19 +61,24 @@ slice count lies nearest 72,000.
      - First synthesis
    * - ``DECODE_ENGINES``
      - 2
-     - to be filled from the first synthesis
+     - 1
    * - slice cells
      - 72,000
-     - to be filled from the first synthesis
+     - 104,345 with one engine, 159,348 with two
    * - staging cells
      - 30,000
-     - to be filled from the first synthesis
+     - 40,189
    * - top cells (own logic)
      - 20,000
-     - to be filled from the first synthesis
+     - 6,146
    * - total cells
      - 338,000
-     - to be filled from the first synthesis
+     - 463,715 with one engine per slice
+
+One engine was chosen because its slice count lies nearer 72,000. The
+engine alone is about 43,000 cells. Later RTL grew the one-engine slice to
+132,309 cells at synthesis (the shortened-codeword rebuild and the mask
+store), and the staging to 43,950 (runs 01 to 06).
 
 
 Data flow
@@ -213,10 +218,11 @@ kept within a port only. A newly ready codeword's first block goes ahead of
 everything else, and after that the oldest started codeword keeps the stream
 until it has finished. Each codeword's last data block is held back until the
 66 bits after the codeword have been seen or the tail has ended, so that it
-can carry the burst's end. An engine's correction list stays with the
-output until the codeword's last block has left, and the engine's next
-result is taken only then. A held-back last block must therefore not keep
-the list for long, or the engine's next result waits with it.
+can carry the burst's end. The masks of a held-back last block are copied
+into a store of one entry per port when its codeword's first block leaves,
+so the engine's correction list is freed at once and never waits for the
+codeword's end. Each engine has four correction lists, of which the output
+may hold three.
 
 The first block of a burst carries the burst stamp, computed from the slot's
 first-word time and the delimiter's word position. Each codeword's late flag
@@ -454,10 +460,8 @@ cycles of its last word, long before its last data block may leave. When a
 codeword ends in the final 66 bits of a slot, its last data block waits for
 the port's next slot, up to about one rotation, or for the tail's end. The
 port's next codeword starts in that same slot, so it is not delayed. The
-held codeword's engine is, though, because its correction list stays with
-the output until the last block has left and the engine's next result is
-taken only then. That result misses the limit unless the masks of the last
-block are taken out of the list when the first block leaves.
+held codeword's engine is not either, because the masks of the held block
+are copied out of the correction list when the first block leaves.
 
 A shortened codeword can be closed only once the end delimiter behind it has
 been accepted, one or two words after its last parity word, and its latency
