@@ -198,9 +198,10 @@ Forney evaluator that take eight positions a cycle in transmission order.
 With erasures the errata locator reaches degree 32, so the solver has 65
 processing elements (a degree-32 locator and a degree-31 evaluator) and the
 search is sized alike. The two stages are pipelined, so an engine takes an
-errored codeword every 34 cycles, the solver's turn. Error values go to one
-of two correction lists per engine, because the verdict is known only after
-all 255 positions.
+errored codeword every 33 cycles, the solver's turn, because a waiting
+codeword is loaded in its predecessor's hand-off cycle. Error values go to
+one of four correction lists per engine, because the verdict is known only
+after all 255 positions and the output may still hold three earlier lists.
 
 Errored codewords wait for an engine in arrival order. When the number
 waiting, the start register included, has reached the backlog limit, a new
@@ -262,7 +263,7 @@ a burst's end and cost no throughput, but they do count in the slot gap
 figure (slice register 0x010), whose goal is one cycle.
 
 A codeword is 2,046 bits, so a slice receives eight codewords in 268 cycles
-and needs eight engine turns of 34 cycles (272 cycles) when all of them carry
+and needs eight engine turns of 33 cycles (264 cycles) when all of them carry
 errors. The requirement assumed 36 cycles a turn, and the margin below is
 larger with the solver's actual turn.
 

@@ -92,7 +92,7 @@ within one quantum of either. Stamps are not judged for 250 ns after a load
 (a slot stamped before it may hold the delimiter), nor between
 ``rst_ref_n`` and the next load.
 
-One engine takes an errored codeword every 34 cycles, and once six codewords
+One engine takes an errored codeword every 33 cycles, and once six codewords
 wait, the backlog limit sends a new one past the engine with error headers.
 Which codewords that hits depends on timing that the model does not follow, so
 every run keeps the engines below it. The mixed profile makes exactly 7
