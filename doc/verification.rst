@@ -273,8 +273,9 @@ too.
 Results
 -------
 
-At commit 2ff4bf4 every run passes in the four-state simulator, and
-``mpcp`` passed until its time load was moved into traffic in 717d289:
+With the RTL and testbench of commit eadf240 every run passes in the
+four-state simulator. The bench's traffic is the same in every simulator, and
+Verilator gives the same results on the RTL of 3c4cf26.
 
 .. list-table::
    :header-rows: 1
@@ -286,43 +287,41 @@ At commit 2ff4bf4 every run passes in the four-state simulator, and
      - Figures
    * - ``sustained``
      - pass
-     - 10
+     - 8
      - 1,114 codewords, stamps within -1 to 1 quanta of the counter,
-       latency 97 to 686 cycles (506 without an engine)
+       latency 97 to 633 cycles (506 without an engine)
    * - ``idle``
      - pass
-     - 3
+     - 2
      -
    * - ``delimiters``
      - pass
-     - 6
+     - 4
      -
    * - ``shortened_eob``
      - pass
-     - 5
+     - 4
      -
    * - ``extremes``
      - pass
-     - 7
+     - 6
      -
    * - ``miscorrect``
      - pass
-     - 6
+     - 4
      -
    * - ``grants``
      - pass
-     - 6
+     - 7
      -
    * - ``ring_counters``
      - pass
      - 4
      -
    * - ``mpcp``
-     - fail at 717d289
-     - 4
-     - 28 stamps of delimiters taken before the load carry the new time's
-       upper bytes, port 19 at cycle 4437: ``mac_time 305419832, counter 56
-       to 57``
+     - pass
+     - 3
+     -
    * - ``resets``
      - pass
      - 9
@@ -333,11 +332,11 @@ At commit 2ff4bf4 every run passes in the four-state simulator, and
      -
    * - ``random_start``
      - pass
-     - 6
+     - 7
      -
    * - ``xprop`` (RTL)
      - pass
-     - 2
+     - 1.9
      - 632 blocks and 24 events per stream, 1,792 checks
    * - ``xprop`` (placed netlists)
      - pass
@@ -356,11 +355,12 @@ At commit 2ff4bf4 every run passes in the four-state simulator, and
      - 1.2
      - 4 chains, up to 808 flops (6.3 s and 80 chains with the partitions)
 
-The sustained run printed ``latency_cycles 115``, ``slot_gap_cycles 6`` and
-``line_rate_pct 100``. The latency and the slot gap are over the
-specification's 81 and 1, which the bench reports but does not fail on. The
-netlist runs used netlists written from the placed databases of the same day,
-whose RTL was older than 2ff4bf4.
+The sustained run printed ``latency_cycles 80``, ``slot_gap_cycles 6`` and
+``line_rate_pct 100``. The slot gap is over the specification's 1, which the
+bench reports but does not fail on. ``sustained`` and ``grants`` also pass
+with seeds 2 to 5 on the RTL of 3c4cf26. The netlist runs used netlists
+written from the placed databases of the same day, whose RTL was older. The
+sign-off command's own bench check was not run.
 
 Every check was seen to fail on a bad input:
 
