@@ -111,6 +111,24 @@ read::
 
     BENCH FAIL first mismatch at cycle 4437: port 19: mac_time 305419832, counter 56 to 57 at the delimiter
 
-Not checked: the save-buffer skip in ``fec_dispatch`` (codewords that find two
+The staging has kept an era bit with every slot time since c48b515, and
+``mpcp`` passes again.
+
+Two more faults of the bench showed later. The delimiters and mpcp runs also
+sent errored codewords on every port at once (largest waiting counts 5, 5, 4
+and 6 on 3c4cf26, with one codeword sent past the engine), and now use the
+sparse profile. And calls that drew several random numbers in their
+arguments gave Verilator, which evaluates them from right to left, other
+traffic than the four-state simulator (1,110 codewords in ``sustained``
+against 1,114). With that traffic ``sustained`` failed on 2ff4bf4 in both
+simulators alike (706 mismatches from port 8 at cycle 4150), a design fault
+that 9a2d3f3 had fixed. Every draw is now its own statement, and both
+simulators give the same traffic and results.
+
+At eadf240 all twelve runs pass, and ``sustained`` reads ``latency_cycles
+80``, ``slot_gap_cycles 6`` and ``line_rate_pct 100``. The slot gap is still
+over its limit of 1.
+
+Not checked: the sign-off command's own bench check, and the save-buffer skip in ``fec_dispatch`` (codewords that find two
 saves running still skip the engines below the limit) is no longer reached by
 any run.

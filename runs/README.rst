@@ -89,7 +89,7 @@ are shown as a dash.
      - 
      - 
      - 
-     - 12 of 12 runs pass, 11 with the time load in traffic
+     - 12 of 12 runs pass at eadf240
 
 Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``.
