@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or the testbench that decided something. WNS
-and TNS are setup at SS with estimated parasitics after placement. Hold,
-overflow and DRC are not measured before the clock tree and routing, so they
-are shown as a dash.
+and TNS are setup at SS, with estimated parasitics after placement and
+extracted ones after routing. Hold is at FF. Overflow is the global route's
+and DRC the router's markers. A dash means the figure is not measured at
+that stage. Cell counts after routing leave out fillers.
 
 .. list-table::
    :header-rows: 1
@@ -91,5 +92,69 @@ are shown as a dash.
      - 
      - 12 of 12 runs pass at eadf240
 
+   * - 06 A
+     - fec_slice
+     - finish, GDS
+     - +6.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 133,562 cells, 54.4%
+   * - 06 A
+     - fec_staging
+     - finish, GDS
+     - +0.3
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 65,841 cells, 58.9%
+   * - 06 A
+     - gavial_fec
+     - finish, GDS
+     - +28.9
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 28,446 cells
+   * - 06 B
+     - fec_slice
+     - whole sign-off
+     - -4.5 (sign-off)
+     - -32
+     - +10.0 (sign-off)
+     - 0
+     - 0 (DRC passes)
+     - 135,967 cells, 54.7%
+   * - 06 C
+     - fec_slice
+     - finish, GDS
+     - +8.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 148,416 cells, 53.9%
+   * - 06 C
+     - fec_staging
+     - finish, GDS
+     - -5.4
+     - -5.4
+     - +5.1
+     - 0
+     - 0
+     - 68,594 cells, 55.8%
+   * - 06 C
+     - gavial_fec
+     - finish, GDS
+     - +14.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 29,872 cells
+
 Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
-``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``.
+``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``.
