@@ -811,17 +811,35 @@ already read.
 * The slice counts credits per port. A ``stg_slot_ready`` pulse adds one and
   a request takes one, and a port never has more than two.
 * The slice sends a request only for a port with a credit, and has at most
-  one request whose first word has not yet arrived.
-* The staging streams requested slots in order, one word a cycle. Between two
-  slots of one slice it leaves exactly one idle cycle when the second request
-  has arrived in time.
+  two requests whose first word has not yet arrived.
+* The staging holds up to two accepted requests behind the slot it streams
+  and streams them in order, one word a cycle. Between two slots of one slice
+  it leaves exactly one idle cycle when the second request has arrived in
+  time, and two idle cycles after a slot of one word.
 * From ``stg_req_valid`` at the slice's output register to ``stg_rd_first`` at
   the slice's input register, six cycles pass when the stream is idle.
 
-The slice therefore sends its next request while the current slot is still
-streaming. A slot of ``n`` words keeps the one-cycle gap when ``n`` is at
-least six. A shorter slot of ``n`` words, which occurs only at a burst's
-end, leaves ``7 - n`` idle cycles when the next slot is ready.
+The slice sends a request as if each slot still on its way had one word, and
+moves its count of the stream's free cycles on when a slot's first word
+brings ``stg_rd_count``. A request therefore goes out as soon as the stream
+could take its first word six cycles later, and while the first of two
+requests has not delivered its first word the second follows three cycles
+behind it. A short slot at a burst's end then keeps the one-cycle gap.
+
+The second idle cycle after a slot of one word is needed by the slice. It
+reads the next port's partial syndromes once the one-word slot's first word
+has arrived, and they must land before the swap.
+
+A slot follows the one before it after the idle cycles above when both of
+these hold:
+
+* its credit was at the slice's input register at least six cycles before
+  the previous slot's last word was there
+* the two slots ahead of it, each with the idle cycles behind it, take at
+  least seven cycles (two slots of one or two words do not)
+
+Otherwise the slot waits for the six-cycle request latency. The slice's
+status figure for the largest gap counts such waits as well.
 
 A port served in two consecutive slots needs no special care at the link.
 Inside the slice the port's state and partial syndromes then stay in the

@@ -172,8 +172,8 @@ module fec_staging_group (
   wire [1:0] chosen_open_age = accept_open_age[2 * request_port +: 2];
   wire chosen_tail_end = accept_tail_end[request_port];
 
-  // Per-slot information of two accepted slots. The slice has at most one
-  // request without a first word, so an entry is reused only after its
+  // Per-slot information of two accepted slots. The slice has at most two
+  // requests without a first word, so an entry is reused only after its
   // first word has left.
   reg accept_entry;
   reg start_entry;
@@ -200,26 +200,39 @@ module fec_staging_group (
   end
 
   // STREAM
+  // Up to two accepted slots wait for the stream, oldest in entry 0.
+  //
+  // A slot of one word is followed by two idle cycles instead of one. The
+  // slice fetches the next port's partial syndromes only once the one-word
+  // slot's first word is in, and with a single idle cycle they would land a
+  // cycle after the swap that needs them.
   reg current_active;
   reg [2:0] current_port;
   reg current_slot;
   reg [4:0] current_index;          // next word to read
   reg [4:0] current_last;
-  reg gap;
-  reg pending_valid;
-  reg [2:0] pending_port;
-  reg pending_slot;
-  reg [4:0] pending_last;
+  reg [1:0] gap;                    // idle cycles left before a start
+  reg [1:0] pending_valid;
+  reg [2:0] pending_port [0:1];
+  reg pending_slot [0:1];
+  reg [4:0] pending_last [0:1];
 
-  wire can_start = ~current_active & ~gap;
-  wire start_pending = can_start & pending_valid;
-  wire start_accept = can_start & ~pending_valid & accept_go;
+  wire can_start = ~current_active & (gap == 2'd0);
+  wire start_pending = can_start & pending_valid[0];
+  wire start_accept = can_start & ~pending_valid[0] & accept_go;
   wire start = start_pending | start_accept;
   wire to_pending = accept_go & ~start_accept;
+  wire [4:0] chosen_last = chosen_count[4:0] - 5'd1;
 
-  wire [2:0] start_port = pending_valid ? pending_port : request_port;
-  wire start_slot = pending_valid ? pending_slot : chosen_slot;
-  wire [4:0] start_last = pending_valid ? pending_last : chosen_count[4:0] - 5'd1;
+  wire [2:0] start_port = pending_valid[0] ? pending_port[0] : request_port;
+  wire start_slot = pending_valid[0] ? pending_slot[0] : chosen_slot;
+  wire [4:0] start_last = pending_valid[0] ? pending_last[0] : chosen_last;
+
+  // A new slot goes behind the waiting ones, one place lower when entry 0
+  // starts in the same cycle.
+  wire shift_pending = start_pending & pending_valid[1];
+  wire load_first = to_pending & (start_pending ? ~pending_valid[1] : ~pending_valid[0]);
+  wire load_second = to_pending & ~load_first;
 
   wire issue = start | current_active;
   wire [1:0] issue_bank = start ? 2'd0 : current_index[1:0];
@@ -230,15 +243,16 @@ module fec_staging_group (
   always @(posedge group_clk) begin
     if (!rst_core_n) begin
       current_active <= 1'b0;
-      gap <= 1'b0;
-      pending_valid <= 1'b0;
+      gap <= 2'd0;
+      pending_valid <= 2'b00;
       accept_entry <= 1'b0;
       start_entry <= 1'b0;
     end
     else begin
       current_active <= issue & ~issue_last;
-      gap <= issue & issue_last;
-      pending_valid <= to_pending | (pending_valid & ~start_pending);
+      gap <= (issue & issue_last) ? {start, ~start} : {1'b0, gap[1]};
+      pending_valid[0] <= to_pending | pending_valid[1] | (pending_valid[0] & ~start_pending);
+      pending_valid[1] <= load_second | (pending_valid[1] & ~start_pending);
       if (accept_go)
         accept_entry <= ~accept_entry;
       if (start)
@@ -256,10 +270,20 @@ module fec_staging_group (
     else if (current_active) begin
       current_index <= current_index + 5'd1;
     end
-    if (to_pending) begin
-      pending_port <= request_port;
-      pending_slot <= chosen_slot;
-      pending_last <= chosen_count[4:0] - 5'd1;
+    if (shift_pending) begin
+      pending_port[0] <= pending_port[1];
+      pending_slot[0] <= pending_slot[1];
+      pending_last[0] <= pending_last[1];
+    end
+    else if (load_first) begin
+      pending_port[0] <= request_port;
+      pending_slot[0] <= chosen_slot;
+      pending_last[0] <= chosen_last;
+    end
+    if (load_second) begin
+      pending_port[1] <= request_port;
+      pending_slot[1] <= chosen_slot;
+      pending_last[1] <= chosen_last;
     end
   end
 
@@ -270,7 +294,9 @@ module fec_staging_group (
   generate
     for (hold_port = 0; hold_port < 8; hold_port = hold_port + 1) begin : g_hold
       wire reading = current_active & (current_port == hold_port) & (current_slot == fill_slot[hold_port]) & (fill_count[6 * hold_port +: 6] >= {1'b0, current_index});
-      wire waiting = pending_valid & (pending_port == hold_port) & (pending_slot == fill_slot[hold_port]);
+      wire waiting_first = pending_valid[0] & (pending_port[0] == hold_port) & (pending_slot[0] == fill_slot[hold_port]);
+      wire waiting_second = pending_valid[1] & (pending_port[1] == hold_port) & (pending_slot[1] == fill_slot[hold_port]);
+      wire waiting = waiting_first | waiting_second;
       assign write_hold[hold_port] = reading | waiting;
     end
   endgenerate
@@ -279,7 +305,7 @@ module fec_staging_group (
   // cycle that could start one, so that the arbitration does not wait for the
   // start decision.
   wire [3:0] bank_busy;
-  assign bank_busy[0] = (current_active & (current_index[1:0] == 2'd0)) | (~current_active & ~gap & (request_valid | pending_valid));
+  assign bank_busy[0] = (current_active & (current_index[1:0] == 2'd0)) | (can_start & (request_valid | pending_valid[0]));
   assign bank_busy[1] = current_active & (current_index[1:0] == 2'd1);
   assign bank_busy[2] = current_active & (current_index[1:0] == 2'd2);
   assign bank_busy[3] = current_active & (current_index[1:0] == 2'd3);
@@ -415,7 +441,7 @@ module fec_staging_group (
     landing[3] <= bank_read_data[3];
   end
 
-  assign stream_busy = request_valid | current_active | gap | pending_valid | (|tag_valid) | stg_rd_valid | (|stg_slot_ready) | (|overflow) | (|bank_enables);
+  assign stream_busy = request_valid | current_active | (|gap) | (|pending_valid) | (|tag_valid) | stg_rd_valid | (|stg_slot_ready) | (|overflow) | (|bank_enables);
 
   // OUTPUT
   // The tables keep eight low bits of the time a word was written, its era

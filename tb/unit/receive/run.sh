@@ -3,22 +3,30 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${OUT:-$root/build/unit_receive}
-seed=${SEED:-1}
+# Seed 3 has short slots at port ends followed by slots that were ready in time.
+seeds=${SEED:-1 3}
 # Empty SIM builds with Verilator. Otherwise SIM is a simulator command that
 # takes -f, --top, --seed and plusargs and exits non-zero on an error.
 SIM=${SIM:-}
 RTL_ROOT=${RTL_ROOT:-$root}
 
 mkdir -p "$out"
-rm -f "$out/run.log"
-python3 "$root/tb/unit/receive/receive_vectors.py" --seed "$seed" --out "$out"
 cd "$RTL_ROOT"
 
 if [ -z "$SIM" ]; then
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
         -f "$root/tb/unit/receive/files.f" --top-module tb_fec_receive \
         -Mdir "$out/obj_dir" -o tb_fec_receive > "$out/build.log" 2>&1
-    "$out/obj_dir/tb_fec_receive" +vectors="$out" | tee "$out/run.log"
-else
-    $SIM -f "$root/tb/unit/receive/files.f" --top tb_fec_receive --seed "$seed" +vectors="$out" | tee "$out/run.log"
 fi
+
+for seed in $seeds; do
+    vectors="$out/seed$seed"
+    mkdir -p "$vectors"
+    rm -f "$vectors/run.log"
+    python3 "$root/tb/unit/receive/receive_vectors.py" --seed "$seed" --out "$vectors"
+    if [ -z "$SIM" ]; then
+        "$out/obj_dir/tb_fec_receive" +vectors="$vectors" | tee "$vectors/run.log"
+    else
+        $SIM -f "$root/tb/unit/receive/files.f" --top tb_fec_receive --seed "$seed" +vectors="$vectors" | tee "$vectors/run.log"
+    fi
+done

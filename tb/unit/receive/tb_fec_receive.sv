@@ -183,14 +183,14 @@ module tb_fec_receive;
       if (stg_req_valid) begin
         if (ready_number[stg_req_port] == 0)
           fail("request without a ready slot");
-        if (outstanding != 0)
-          fail("second request before the first word");
+        if (outstanding == 2)
+          fail("third request before the first word");
         ready_number[stg_req_port] = ready_number[stg_req_port] - 1;
         requested[stg_req_port] = requested[stg_req_port] + 1;
         request_port_queue[request_number] = stg_req_port;
         request_cycle_queue[request_number] = cycle;
         request_number = request_number + 1;
-        outstanding = 1;
+        outstanding = outstanding + 1;
       end
 
       // stream
@@ -211,8 +211,9 @@ module tb_fec_receive;
           stream_port = -1;
         end
       end
+      // a one-word slot is followed by two idle cycles
       else if (request_number > 0 && cycle >= request_cycle_queue[0] + REQUEST_LATENCY - 2
-               && cycle >= last_drive + 2) begin
+               && cycle >= last_drive + (last_count == 1 ? 3 : 2)) begin
         p = request_port_queue[0];
         for (n = 0; n < request_number - 1; n = n + 1) begin
           request_port_queue[n] = request_port_queue[n + 1];
@@ -220,11 +221,11 @@ module tb_fec_receive;
         end
         request_number = request_number - 1;
         // gap check: a slot ready in time should follow after one idle cycle
-        if (slots_streamed > 0 && last_count >= REQUEST_LATENCY) begin
-          if (cycle == last_drive + 2)
+        if (slots_streamed > 0) begin
+          if (cycle == last_drive + (last_count == 1 ? 3 : 2))
             swaps = swaps + 1;
           else begin
-            deadline = last_drive + 2 - REQUEST_LATENCY - 2;
+            deadline = last_drive + (last_count == 1 ? 3 : 2) - REQUEST_LATENCY - 2;
             any_waiting = 1'b0;
             for (n = 0; n < 8; n = n + 1)
               if ((ready_number[n] > 0 || n == p) && ready_since[n] <= deadline)
@@ -236,7 +237,7 @@ module tb_fec_receive;
           end
         end
         slots_streamed = slots_streamed + 1;
-        outstanding = 0;
+        outstanding = outstanding - 1;
         stream_port = p;
         stream_start = ready_start[p][0];
         stream_count = ready_count[p][0];

@@ -240,6 +240,7 @@ module tb_staging;
   reg [3:0] paused = 4'd0;
   integer latency_checks = 0;
   integer gap_checks = 0;
+  integer short_gap_checks = 0;     // of them after a slot of fewer than six words
   integer slots_delivered = 0;
   integer short_slots = 0;
   integer tail_end_slots = 0;
@@ -272,10 +273,8 @@ module tb_staging;
       reg [7:0] in_ready = 8'd0;
 
       integer pointer = 0;
-      reg outstanding = 1'b0;       // request without a first word yet
-      integer request_cycle = 0;
-      reg request_idle = 1'b0;
-      reg request_prompt = 1'b0;
+      integer request_cycles [$];   // requests without a first word yet, oldest first
+      integer due;
       integer slots_open = 0;       // requested slots whose last word has not arrived
       integer last_word_cycle = -10;
       integer previous_count = 0;
@@ -324,22 +323,27 @@ module tb_staging;
           if (in_first) begin
             if (in_slot)
               fail($sformatf("group %0d: first word inside a slot", group));
-            if (!outstanding)
+            // The first word comes six cycles after the request, or after
+            // the idle cycle behind the previous slot (two after one word).
+            if (request_cycles.size() == 0) begin
               fail($sformatf("group %0d: slot without a request", group));
-            if (request_idle) begin
-              latency_checks = latency_checks + 1;
-              if (cycle - request_cycle - 1 != 6)
-                fail($sformatf("group %0d: latency %0d cycles", group, cycle - request_cycle - 1));
             end
-            if (request_prompt && previous_count >= 6) begin
-              gap_checks = gap_checks + 1;
-              if (cycle - last_word_cycle != 2)
-                fail($sformatf("group %0d: %0d idle cycles between slots", group, cycle - last_word_cycle - 1));
+            else begin
+              due = last_word_cycle + ((previous_count == 1) ? 3 : 2);
+              if (request_cycles[0] + 7 >= due) begin
+                due = request_cycles[0] + 7;
+                latency_checks = latency_checks + 1;
+              end
+              else begin
+                gap_checks = gap_checks + 1;
+                if (previous_count < 6)
+                  short_gap_checks = short_gap_checks + 1;
+              end
+              if (cycle != due)
+                fail($sformatf("group %0d: first word at cycle %0d, due at %0d (request at %0d, last word at %0d)",
+                               group, cycle, due, request_cycles[0], last_word_cycle));
+              void'(request_cycles.pop_front());
             end
-            else if (cycle - last_word_cycle < 2) begin
-              fail($sformatf("group %0d: no idle cycle between slots", group));
-            end
-            outstanding = 1'b0;
             in_slot = 1'b1;
             word_index = 0;
             slot_port = 8 * group + in_port;
@@ -391,8 +395,8 @@ module tb_staging;
           end
         end
 
-        // one request without a first word, round robin over ports with credit
-        if (!outstanding && !paused[group] && rst_core_n) begin
+        // two requests without a first word, round robin over ports with credit
+        if (request_cycles.size() < 2 && !paused[group] && rst_core_n) begin
           for (integer step = 1; step <= 8; step = step + 1) begin
             if (!send && credit[8 * group + (pointer + step) % 8] > 0) begin
               send = 1'b1;
@@ -403,10 +407,7 @@ module tb_staging;
         if (send) begin
           credit[8 * group + chosen] = credit[8 * group + chosen] - 1;
           pointer = chosen;
-          outstanding = 1'b1;
-          request_cycle = cycle;
-          request_idle = (slots_open == 0) && (cycle - last_word_cycle > 0);
-          request_prompt = in_valid && in_first;
+          request_cycles.push_back(cycle);
           slots_open = slots_open + 1;
           stg_req_valid[group] <= 1'b1;
           stg_req_port[3 * group +: 3] <= chosen[2:0];
@@ -692,14 +693,14 @@ module tb_staging;
     // coverage of the cases above
     if (latency_checks == 0)
       fail("no latency measured");
-    if (gap_checks == 0)
+    if (gap_checks == 0 || short_gap_checks == 0)
       fail("no slot gap measured");
     if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0)
       fail("a slot case was not reached");
     $display("captured %0d words, delivered %0d words in %0d slots", captured_words, words_delivered, slots_delivered);
     $display("reopened tails %0d, most words queued at a port %0d", reopen_slots, most_queued);
-    $display("short slots %0d, sealed %0d, tail ends %0d, opens %0d, closes %0d, latency checks %0d, gap checks %0d",
-             short_slots, sealed_slots, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks);
+    $display("short slots %0d, sealed %0d, tail ends %0d, opens %0d, closes %0d, latency checks %0d, gap checks %0d (%0d after a short slot)",
+             short_slots, sealed_slots, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
     if (errors != 0)
       $fatal(1, "tb_staging FAILED with %0d errors", errors);
     $display("tb_staging PASSED");
