@@ -212,12 +212,15 @@ module fec_staging_group (
   reg [4:0] current_index;          // next word to read
   reg [4:0] current_last;
   reg [1:0] gap;                    // idle cycles left before a start
+  reg stream_idle;                  // neither streaming nor in a gap
   reg [1:0] pending_valid;
   reg [2:0] pending_port [0:1];
   reg pending_slot [0:1];
   reg [4:0] pending_last [0:1];
 
-  wire can_start = ~current_active & (gap == 2'd0);
+  // The idle state is registered on its own, since the bank arbitration of
+  // every port waits for it.
+  wire can_start = stream_idle;
   wire start_pending = can_start & pending_valid[0];
   wire start_accept = can_start & ~pending_valid[0] & accept_go;
   wire start = start_pending | start_accept;
@@ -244,6 +247,7 @@ module fec_staging_group (
     if (!rst_core_n) begin
       current_active <= 1'b0;
       gap <= 2'd0;
+      stream_idle <= 1'b1;
       pending_valid <= 2'b00;
       accept_entry <= 1'b0;
       start_entry <= 1'b0;
@@ -251,6 +255,7 @@ module fec_staging_group (
     else begin
       current_active <= issue & ~issue_last;
       gap <= (issue & issue_last) ? {start, ~start} : {1'b0, gap[1]};
+      stream_idle <= ~issue & ~gap[1];
       pending_valid[0] <= to_pending | pending_valid[1] | (pending_valid[0] & ~start_pending);
       pending_valid[1] <= load_second | (pending_valid[1] & ~start_pending);
       if (accept_go)

@@ -45,8 +45,13 @@ module fec_staging_port (
   // from these copies a cycle after the pins. The word is registered as well.
   // Taking it straight into the queue would save 66 flops a port, but the entry
   // gates would then need the write pointer and the queue's room in the pin
-  // cycle, which is a deep path. The intake gate sees the pins through one AND
-  // and OR only, and its window also covers a tail that opens a cycle later.
+  // cycle, which is a deep path. The intake's load window also covers a tail
+  // that opens a cycle later.
+  //
+  // The word and its time are held by a data enable on the free clock, not by
+  // a clock gate. A gate's clock arrives well ahead of the mean clock, while
+  // the PHY pins' budget counts from the mean, so an enable from the pins
+  // missed setup at the gate.
   reg valid_held;
   reg grant_held;
   reg grant_last;
@@ -63,21 +68,17 @@ module fec_staging_port (
     end
   end
 
-  wire intake_clk;
   reg [63:0] intake_data;
   reg [1:0] intake_time;            // capture time, low bits
 
-  fec_clock_gate u_intake_gate (
-    .clk(clk_intake),
-    .enable(phy_valid & (phy_grant | grant_held | grant_last | tail_open)),
-    .test_enable(scan_en),
-    .gated_clk(intake_clk)
-  );
+  wire intake_load = phy_valid & (phy_grant | grant_held | grant_last | tail_open);
 
   // The time is taken with the word so that the stamps keep the pin cycle.
-  always @(posedge intake_clk) begin
-    intake_data <= phy_data;
-    intake_time <= time_low[1:0];
+  always @(posedge clk_intake) begin
+    if (intake_load) begin
+      intake_data <= phy_data;
+      intake_time <= time_low[1:0];
+    end
   end
 
   // TAIL AND GRANT TRACKING
