@@ -46,7 +46,7 @@ set clock_max_skew 30
 # which reads hold inside a block a few ps worse than the block alone.
 set setup_margin 5
 set hold_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 10
 
 # FILL
 # Each threshold voltage needs fillers of its own implant.

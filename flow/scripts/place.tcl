@@ -8,7 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [list [[port_net scan_en] getName]]
 
 # PORT BUFFERS
-# Every port that switches meets a buffer before any logic.
+# Every port that switches meets a buffer before any logic. Setup repair is kept from
+# taking them out again in every stage.
 buffer_ports -inputs -outputs
 
 # PORT REGISTERS AND ROOT GATES
@@ -43,7 +44,7 @@ global_connect
 estimate_parasitics -placement
 repair_design
 detailed_placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement
 

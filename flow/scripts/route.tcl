@@ -12,7 +12,7 @@ detailed_route -output_drc $build/reports/route.drc -verbose 0
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 read_port_budgets
 repair_routed_timing -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-  -setup_margin $setup_margin -hold_margin $routed_hold_margin
+  -repair_args -skip_buffer_removal -setup_margin $setup_margin -hold_margin $routed_hold_margin
 set routed_faults [finish_route]
 puts "route: $routed_faults router markers left"
 
