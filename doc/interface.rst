@@ -575,9 +575,10 @@ Partition ports
 Every partition port is registered on its own side. An input is captured in a
 register before any logic, and an output is driven straight from a register.
 The staging's PHY inputs are the one exception. There ``phy_valid``,
-``phy_grant`` and the port's state form the clock enable of the queue entry
-in the same cycle, so that a word is taken in its own cycle and no entry is
-clocked outside grant and tail.
+``phy_grant`` and the port's state form the data enable of the intake
+register in the same cycle, so that a word is taken in its own cycle. No
+clock-gate enable depends on a PHY pin, because a gate's clock arrives
+earlier than the registers' mean from which the pins' budget counts.
 
 ``fec_staging``
 ~~~~~~~~~~~~~~~

@@ -257,10 +257,13 @@ A port delivers 10.3125 Gb/s, one 64-bit word every 8.38 core cycles or 32
 words in 268 cycles. A slice serves eight slots of 32 words with one swap
 cycle each, 264 cycles. The margin is four cycles a rotation (1.5%), so no
 cycle beyond the swap may be lost between slots and the slot read latency
-must be hidden by the early request. A slot of ``n`` words with ``n`` below
-six cannot hide it and leaves ``7 - n`` idle cycles. Such slots occur only at
-a burst's end and cost no throughput, but they do count in the slot gap
-figure (slice register 0x010), whose goal is one cycle.
+must be hidden by the early request. The slice keeps up to two requests
+ahead, so short slots at a burst's end are hidden as well, unless two slots
+in a row take fewer than seven cycles. A slot whose credit reaches the slice
+in the last six cycles of the slot before it cannot be hidden at all: from
+the credit to its first word takes eight cycles. Such gaps count in the slot
+gap figure (slice register 0x010), whose goal is one cycle, so the figure
+reads up to six cycles whenever a slice catches up with its ports.
 
 A codeword is 2,046 bits, so a slice receives eight codewords in 268 cycles
 and needs eight engine turns of 33 cycles (264 cycles) when all of them carry
