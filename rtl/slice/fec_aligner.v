@@ -254,6 +254,7 @@ module fec_aligner (
   reg [10:0] entry_product;
   reg [4:0] entry_base;
   reg candidate;
+  integer entry_slot;
 
   reg deferred_valid;           // second eop release of a cycle, sent a cycle late
   reg [3:0] deferred_slot;
@@ -316,8 +317,12 @@ module fec_aligner (
     entry = entry_product[10:3];
     hint = candidate & (position <= 5'd26) & header_invalid;
     entry_data = {entry, entries_next};
-    if (hint & (entry_base[2:0] != 3'd7))
-      entries_next[8 * entry_base[2:0] +: 8] = entry;
+    // Entries are written through constant selects. A variable part-select
+    // write becomes a shift by a negative amount in a netlist reading, which
+    // a simulator may take as out of range and clear.
+    for (entry_slot = 0; entry_slot < 7; entry_slot = entry_slot + 1)
+      if (hint & (entry_base[2:0] == entry_slot))
+        entries_next[8 * entry_slot +: 8] = entry;
 
     // block
     if (candidate) begin

@@ -52,6 +52,7 @@ module fec_dispatch #(
 );
 
 integer e;
+integer word;
 
 // CODEWORD END REGISTER
 reg         end_valid;
@@ -349,8 +350,9 @@ always @(posedge clk) begin
         load_slot <= plan_slot;
         load_syndrome_words <= current_syndrome_words;
         load_erasure_words <= current_erasure_words;
-        if (plan_kept)
-            erasure_words[64 * plan_last_word +: 64] <= erasure_data;
+        for (word = 0; word < 4; word = word + 1)
+            if (plan_kept && plan_last_word == word)
+                erasure_words[64 * word +: 64] <= erasure_data;
     end
     if (plan_direct)
         start_syndromes <= end_syndromes;
@@ -362,11 +364,12 @@ always @(posedge clk) begin
         read_region <= syndrome_read;
         read_word <= syndrome_read ? current_syndrome_next[1:0] : current_erasure_next[1:0];
     end
-    if (read_pending) begin
-        if (read_region)
-            start_syndromes[64 * read_word +: 64] <= ram_read_data;
-        else
-            erasure_words[64 * read_word +: 64] <= ram_read_data;
+    // Words are written through constant selects, as in the aligner's entries.
+    for (word = 0; word < 4; word = word + 1) begin
+        if (read_pending && read_region && read_word == word)
+            start_syndromes[64 * word +: 64] <= ram_read_data;
+        if (read_pending && !read_region && read_word == word)
+            erasure_words[64 * word +: 64] <= ram_read_data;
     end
 end
 
