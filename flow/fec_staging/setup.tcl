@@ -1,7 +1,7 @@
 # OUTLINE
 # The width is four slice pitches; the height follows from the area.
 set utilization 0.54
-set growth 0.10                  ;# clock tree, repair and taps over the scan netlist
+set growth 0.20                  ;# clock tree, repair, taps and the intake muxes over the scan netlist
 set intake_band 8.64             ;# rows south of the banks for the intake registers
 
 # LAYERS
