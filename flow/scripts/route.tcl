@@ -15,6 +15,9 @@ repair_routed_timing -extract_args [list -ext_model_file $kit_dir/rcx_patterns.r
   -repair_args -skip_buffer_removal -setup_margin $setup_margin -hold_margin $routed_hold_margin
 set routed_faults [finish_route]
 puts "route: $routed_faults router markers left"
+if {$routed_faults > 0} {
+  error "route: $routed_faults router markers left"
+}
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $build/route.odb
