@@ -40,6 +40,8 @@ set clock_root_cell BUFx16f_ASAP7_75t_L
 set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_slew 50
 set clock_max_skew 30
+set port_delay_cell BUFx2_ASAP7_75t_L
+set port_skew_tolerance 10
 
 # REPAIR
 # Hold is repaired at the fast corner with a margin for the flat timing at the top,

@@ -310,3 +310,63 @@ proc hold_root_gates {size skip} {
     puts [format "clock: %d root gates of %s held at %.1f %.1f" [llength $gates] [$bterm getName] $bx0 $by0]
   }
 }
+
+# PORT REGISTER BALANCE
+# The tree builder balances free branches against gated ones only coarsely, so the port
+# registers on free branches come up to 50 ps before the registers' mean, where the port
+# budgets count from. Each round puts a delay buffer in front of the clock pins of the
+# port registers that are more than TOLERANCE (ps) early, grouped by their clock net.
+proc register_clock_arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+proc balance_port_registers {clock cell tolerance rounds wires} {
+  set ports {}
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_* $name] && ![string match clk_* $name]} {
+      lappend ports $bterm
+    }
+  }
+  set registers {}
+  foreach bterm $ports {
+    foreach inst [port_registers $bterm] {
+      dict set registers [$inst getName] 1
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $wires
+    set sum 0.0
+    set count 0
+    set clocked {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+      set sum [expr {$sum + [register_clock_arrival $pin]}]
+      incr count
+      dict set clocked [get_full_name $pin] $pin
+    }
+    set mean [expr {$sum / $count}]
+    set early {}
+    set worst 0.0
+    foreach name [dict keys $registers] {
+      if {![dict exists $clocked $name/CLK]} {
+        continue
+      }
+      set pin [dict get $clocked $name/CLK]
+      set lag [expr {$mean - [register_clock_arrival $pin]}]
+      set worst [expr {max($worst, $lag)}]
+      if {$lag > $tolerance} {
+        set net [[[[block] findInst $name] findITerm CLK] getNet]
+        dict lappend early [$net getName] $pin
+      }
+    }
+    puts [format "clock: round %d, mean %.1f ps, port registers up to %.1f ps early, %d clock nets delayed" \
+            $round $mean $worst [dict size $early]]
+    if {[dict size $early] == 0} {
+      break
+    }
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name port_clock_delay -net_name port_clock_delay
+    }
+  }
+  detailed_placement
+}

@@ -10,6 +10,9 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# PORT REGISTERS
+balance_port_registers clk_core $port_delay_cell $port_skew_tolerance 4 -placement
+
 # The port budgets count from the tree's mean arrival once it is built.
 set ::clock_tree_built 1
 estimate_parasitics -placement
