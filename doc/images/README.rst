@@ -2,12 +2,12 @@ Layout pictures
 ===============
 
 The pictures in this folder are generated files. ``scripts/layout_images.tcl``
-draws each one from its level's placed DEF (``build/LEVEL/place.def``), showing
-the macros, the partitions, the pins and the placement density of the standard
-cells. They are drawn again from the repository root with::
+draws each one from its level's finished DEF (``build/LEVEL/finish.def``),
+showing the macros, the partitions, the pins, the clock wires and the
+placement density of the standard cells. They are drawn again from the
+repository root with::
 
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
 and likewise for ``fec_staging`` and ``gavial_fec``. The current pictures show
-the placement of the RTL and constraints of the commit that adds them, before
-clock tree synthesis.
+the routed layouts of commit c18750f (run 07).
