@@ -917,7 +917,38 @@ scan chain.
 Status of the figures
 ---------------------
 
-Every figure above is derived. None is measured yet. The cell counts,
-``DECODE_ENGINES`` and the outlines come from the first synthesis. The
-latency and slot gap are measured by the testbench through the slices' status
-registers, and the idle ratio from its idle and sustained runs.
+The RTL is frozen at commit a2428ee. Later commits change no RTL file, and
+every later RTL change needs a reason from a report, a review or a failing
+test. The figures below come from the final pass of run 07 (commit c18750f,
+which holds that RTL), at full size with scan, clock trees and routing.
+
+The outlines follow from the cell areas of that pass: the slice's core holds
+its scan netlist's cells grown by 10% at 56% utilization plus its four SRAMs,
+the staging's grown by 20% at 54% over four slice pitches, and the die is
+twice as wide as high with 10.368 um channels between the partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Die (um)
+     - die_area_um2
+     - Utilization (routed)
+   * - ``fec_slice``
+     - 184.464 x 252.720
+     - 46,618
+     - 54.7%
+   * - ``fec_staging``
+     - 779.328 x 38.880
+     - 30,300
+     - 53.1%
+   * - ``gavial_fec``
+     - 783.648 x 393.120
+     - 308,068
+     - (partitions and top band)
+
+The cell counts at synthesis are 134,988 (slice), 49,478 (staging) and
+6,470 (top's own logic). The latency, slot gap and line rate are measured by
+the testbench through the slices' status registers, and the idle ratio from
+its idle and sustained runs (``make idle-ratio``).
