@@ -391,13 +391,13 @@ module gavial_fec_tb;
 
   // REGISTER RING
   task automatic ring_access(bit write, bit [15:0] address, bit [31:0] data, output bit [31:0] result,
-                             output bit acknowledged);
+                             output bit acknowledged, input bit sent_ack = 0);
     int waited;
     ring_busy = 1;
     @(posedge clk_ring);
     ring_in_valid <= 1;
     ring_in_write <= write;
-    ring_in_ack <= 0;
+    ring_in_ack <= sent_ack;
     ring_in_addr <= address;
     ring_in_data <= data;
     @(posedge clk_ring);
@@ -1187,6 +1187,15 @@ module gavial_fec_tb;
     expect_register(slice_register(2, 4), 32'hA5C3_0F96);
     ring_write(slice_register(2, 4), 0);
     read_time_register();
+
+    // frames already acknowledged pass every node untouched
+    ring_access(1, slice_register(2, 4), 32'h5A5A_0FF0, value, acknowledged, 1);
+    if (acknowledged !== 1'b1 || value !== 32'h5A5A_0FF0) fail($sformatf("acknowledged write: ack %b data %h", acknowledged, value));
+    expect_register(slice_register(2, 4), 0);
+    ring_access(0, 16'h0100, 32'h0BAD_F00D, value, acknowledged, 1);
+    if (acknowledged !== 1'b1 || value !== 32'h0BAD_F00D) fail($sformatf("acknowledged time read: ack %b data %h", acknowledged, value));
+    ring_access(0, 16'h1000, 32'h0BAD_F00D, value, acknowledged, 1);
+    if (acknowledged !== 1'b1 || value !== 32'h0BAD_F00D) fail($sformatf("acknowledged mask read: ack %b data %h", acknowledged, value));
 
     // bursts of short codewords on one port of each slice, in step, and on a second port of slice 0
     ports = '{0, 1, 9, 18, 27};
