@@ -1271,6 +1271,16 @@ module gavial_fec_tb;
     drain(20000);
     ports = '{0, 1, 5, 9, 18, 27, 31};
     check_counters(ports, 0);
+
+    // one corrected codeword on slice 2 alone, its counters read first
+    // Nothing else wakes the counter unit, so its event must not wait for the read.
+    line[20].set_grant(1);
+    add_burst(20, 9, 0, 1, DATA_BLOCKS, LIGHT, 0, 0);
+    line[20].add_idle_words(1);
+    close_grant(20, 4);
+    drain(20000);
+    ports = '{20};
+    check_counters(ports, 1);
   endtask
 
   // MPCP: stamps at many word positions, across the wrap, after a reload
