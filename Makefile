@@ -276,8 +276,13 @@ scan-%: $$(SCAN_FLAVOUR_CELLS) FORCE
 design-%: FORCE
 	signoff run signoff/$*.toml --only lock,design --out build/signoff_$*_design -j $(CHECK_THREADS)
 
+# From the RTL freeze on, the bench's coverage is judged at every level, and
+# the mutants, which range over all modules, once at the top.
+BENCH_CHECKS = lock,design,bench,coverage
+BENCH_CHECKS_gavial_fec = $(BENCH_CHECKS),mutants
+
 bench-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff_$*_bench -j $(CHECK_THREADS)
+	signoff run signoff/$*.toml --only $(or $(BENCH_CHECKS_$*),$(BENCH_CHECKS)) --out build/signoff_$*_bench -j $(CHECK_THREADS)
 
 # The early check judges constraints and taps on the CI flow's last DEF.
 early-%: $$(CI_EARLY)

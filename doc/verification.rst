@@ -393,3 +393,27 @@ Not covered
   reset and checks only what comes after.
 * A grant that reopens inside a tail. The model ends the burst at the first
   word of the new grant, and the runs avoid the case.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check on the top (RTL frozen at a2428ee, bench of
+c18750f) caught 22 of 30 mutants (73.3%, bar 85%) and 10 of 20 in control
+logic (50%, bar 70%). Two later bench changes catch survivor 93 (a frame with
+``ack`` already set is passed unchanged) and survivor 22 (an event read
+before the other counters); the check was not run again after them.
+
+* Survivors that can change no output, by reasoning on the netlist and not
+  by proof: 0 and 97 (correction list slots 30 and 31, which a codeword that
+  corrects at most 29 data symbols never reaches), 28 (one inverted address
+  bit at a single-port SRAM, which reads and writes alike) and 98 (the engine
+  number of a slot with one engine per slice).
+* Survivors that the interface gives no figure to catch: 25 (settings taken
+  every cycle instead of on each toggle, two cycles early), 13 (an engine
+  turn of 34 cycles where 36 are allowed) and 27 (one bit of the latency
+  register that reads 0 in the run).
+* Survivors without a test yet: 16 (a slot ready at 28 words), 14 (one bit
+  of the delimiter count at offset 0), 104 (symbols of buffer slot 14, which
+  the runs never fill), 100 and 107 (a late flag and a reopened grant on one
+  port), 99 and 102 (output order between ports, which the bench does not
+  check), 101 and 108 (a fourth correction list held, the save buffer full).

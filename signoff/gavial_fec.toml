@@ -84,7 +84,7 @@ reason = "the toggles of the counter requests and replies between clk_ring and c
 [[crossing]]
 scheme = "qualified"
 from = ["u_time_base.time_held"]
-to = ["u_time_base.time_fine"]
+to = ["u_time_base.core_count", "u_time_base.core_fraction"]
 reason = "the MPCP time is held in clk_ref and taken into clk_core only after its synchronized toggle"
 
 [[crossing]]

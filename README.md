@@ -9,33 +9,39 @@ It is built in ASAP7 for 1.35 GHz at SS, 0.63 V, 100 C, in three levels: the
 top `gavial_fec`, the staging partition `fec_staging` and the slice
 partition `fec_slice`, which is hardened once and placed four times.
 
-![Placed top level: four slices above the staging strip](doc/images/gavial_fec.png)
+![Routed top level: four slices above the staging strip](doc/images/gavial_fec.png)
 
-**Status: not signed off.** The design is at its trial netlist: every level
-is synthesized at full size and placed, and the top-level testbench runs
-against the RTL with most runs still failing. Routing, the clock trees and
-the whole sign-off run are not done yet. Every known miss is listed in
-`signoff/pending` with its figure.
+**Status: not signed off.** The RTL is frozen at a2428ee. Every level has
+been taken to GDS at full size with scan, clock trees and routing (run 07,
+commit c18750f), and the testbench passes all twelve runs. The whole sign-off
+run does not pass at any level yet; every item that fails is listed in
+`signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`). A dash
-means the figure has not been measured yet.
+Figures come from the runs named in the last column (see `runs/`). Run 07 is
+the final pass at c18750f on the RTL frozen at a2428ee.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 740.7 ps | placed WNS at SS: slice +16.4 ps (two engines), staging -106.7 ps, top -142.5 ps | runs 02 and 03 |
-| Hold at FF | 8 ps uncertainty | - (no clock tree yet) | |
-| Cells, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 118,076 / 40,189 / 6,146 (synthesized) | runs 02 and 03 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice met, staging -5.4 ps (one endpoint), top SIGNOFF_TOP_SLACK | run 07 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | slice met, staging -4.2 ps at SS (one endpoint) | run 07 |
+| Flat timing, chip | no negative slack | -66.6 ps setup (slice to the top's counters), -27.1 ps hold (MAC stage to `mac_*`); open | run 07 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 134,988 / 49,478 / 6,470 | run 07 |
 | `DECODE_ENGINES` | 1 to 2 | 1 | run 01 |
-| Utilization, slice / staging | 56% / 54% | 52.8% / 51.5% (placed) | runs 02 and 03 |
-| SLVT share | at most 35% | slice 4.5% (placed), 1.8% at synthesis | runs 02 and 03 |
-| Latency, last word in to first block out | at most 81 cycles | 203 cycles (fails) | run 04 |
-| Slot gap | at most 1 cycle | 5 cycles (fails) | run 04 |
-| Line rate | 100% | 91% (fails) | run 04 |
-| Idle standard-cell power | at most 15% of full load | - | |
-| Static IR drop | 1% per partition, 2% top | - | |
-| Equivalence, placed netlist against RTL | proved | proved at all three levels (placed, scan-stitched netlists) | runs 02 and 03 |
+| Utilization, slice / staging | 56% / 54% | 54.7% / 53.1% (routed) | run 07 |
+| SLVT share | at most 35% | 11.9% / 7.7% / 4.0% of cells (routed) | run 07 |
+| Routing | no overflow, no marker | 0 markers at every level; DRC and LVS pass on slice and staging | run 07 |
+| Latency, last word in to first block out | at most 81 cycles | 80 cycles (seed 1); 91 with another seed, behind a slow codeword of the same port (open) | runs 05 and 07 |
+| Slot gap | at most 1 cycle | 6 cycles: a slot whose credit arrives in the last six cycles of the slot before it (open) | run 07 |
+| Line rate | 100% | 100% | run 07 |
+| Idle standard-cell power | at most 15% of full load | 0.75% (pass A netlists, before the intake clock gates were removed) | run 06 |
+| Static IR drop | 1% per partition, 2% top | slice and staging pass | run 07 |
+| Equivalence, final netlist against RTL | proved | proved at every level | run 07 |
+| Testbench | all runs pass | 12 of 12; coverage passes at slice and staging | run 07 |
+| Mutants | 85% of 30, 70% of 20 in control | 73.3% and 50% at the top (open) | run 07 |
+
+SIGNOFF_VERDICTS
 
 ## Using the repository
 
@@ -49,15 +55,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's `lock`, `design` and `bench` groups at every
-level, synthesis and the layout flow at full size as far as it goes (through
-placement), equivalence of the last netlist against the RTL, the early
-sign-off check on each placed DEF, the layout check `scripts/check_floorplan`
-and the slack check `scripts/check_slack`. A failing step passes only where
-`signoff/pending` lists it.
+It runs the sign-off command's `lock`, `design`, `bench` and `coverage`
+checks at every level and its `mutants` check at the top, synthesis and the
+layout flow at full size through detailed routing, equivalence of the routed
+netlist against the RTL, the early sign-off check on each routed DEF, the
+layout check `scripts/check_floorplan` and the slack check
+`scripts/check_slack`. A failing step passes only where `signoff/pending`
+lists it.
 
-Other targets: `make synth-LEVEL`, `make place-LEVEL`, `make bench TEST=NAME`,
-`make signoff-early`, and `make signoff` (the whole sign-off, outside CI).
+Other targets: `make synth-LEVEL`, `make place-LEVEL` (and the later
+stages `cts`, `groute`, `route`, `finish`), `make layout` (every level to
+GDS), `make bench TEST=NAME`, `make xprop` (the unknown-state run),
+`make scan-LEVEL` (the scan shift run), `make flat-timing`,
+`make clock-report`, `make idle-ratio`, `make signoff-early`, and
+`make signoff` (the whole sign-off, outside CI).
 `build/` may be a link to a cache folder; it starts empty.
 
 ## Where things are
