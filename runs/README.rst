@@ -156,5 +156,33 @@ that stage. Cell counts after routing leave out fillers.
      - 0
      - 29,872 cells
 
+   * - 07
+     - fec_slice
+     - finish, GDS, whole sign-off
+     - +1.0
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 156,108 cells, 54.7%
+   * - 07
+     - fec_staging
+     - finish, GDS, whole sign-off
+     - -5.4 (sign-off)
+     - -5.4
+     - -4.2 at SS (sign-off)
+     - 0
+     - 0
+     - 71,225 cells, 53.1%
+   * - 07
+     - gavial_fec
+     - finish, GDS, whole sign-off
+     - +5.8
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 31,720 cells, die 783.6 x 393.1 um
+
 Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
-``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``.
+``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``, ``07_final_pass.rst``.
