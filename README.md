@@ -24,7 +24,7 @@ the final pass at c18750f on the RTL frozen at a2428ee.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | sign-off slack: slice met, staging -5.4 ps (one endpoint), top SIGNOFF_TOP_SLACK | run 07 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice met, staging -5.4 ps (one endpoint), top not judged before this landing (router +5.8 ps) | run 07 |
 | Hold at FF and SS | 0 after 8 ps uncertainty | slice met, staging -4.2 ps at SS (one endpoint) | run 07 |
 | Flat timing, chip | no negative slack | -66.6 ps setup (slice to the top's counters), -27.1 ps hold (MAC stage to `mac_*`); open | run 07 |
 | Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 134,988 / 49,478 / 6,470 | run 07 |
@@ -41,7 +41,21 @@ the final pass at c18750f on the RTL frozen at a2428ee.
 | Testbench | all runs pass | 12 of 12; coverage passes at slice and staging | run 07 |
 | Mutants | 85% of 30, 70% of 20 in control | 73.3% and 50% at the top (open) | run 07 |
 
-SIGNOFF_VERDICTS
+Whole sign-off runs of run 07, as far as they had gone at this landing:
+
+* `fec_slice`: every check that finished passed (lock, size, structure,
+  design, crossings, placement, LVS, equivalence, coverage, grid, power, IR,
+  bench, rtl, parasitics, slack, corners, macros, routing, gatesim, DRC,
+  exceptions, constrained, clocks, sdc) but electrical (`port_buffers`, one
+  input). The mutant check had not finished.
+* `fec_staging`: electrical (`port_buffers`, 27 inputs) and slack (one setup
+  and one hold endpoint) fail; lock to DRC pass otherwise. The mutant and
+  timing audit checks had not finished.
+* `gavial_fec`: crossings fail (one stale entry, corrected since); lock,
+  size, structure, design, equivalence, rtl and coverage pass. The run had
+  not reached its layout, timing, goal or level checks.
+
+The runs were not finished, so `runs/signoff.csv` is not written yet.
 
 ## Using the repository
 
