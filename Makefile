@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/layout.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -89,12 +90,12 @@ previous_route = groute.odb
 previous_finish = route.odb
 
 FLOW_LIB = $(sort $(wildcard flow/lib/*))
-flow_inputs = $(FLOW_LIB) $(sort $(wildcard flow/$*/*)) flow/scripts/$(1).tcl constraints/$*.func.sdc constraints/$*.shift.sdc
+flow_inputs = $(FLOW_LIB) $(LAYOUT_HOOKS) $(sort $(wildcard flow/$*/*)) flow/scripts/$(1).tcl constraints/$*.func.sdc constraints/$*.shift.sdc
 
 # The top's layout starts from the partitions' abstract views, and the
 # staging's outline and link pins follow the slice's floorplan.
 abstracts_gavial_fec = $(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/abstract/done)
-abstract_views = $(foreach done,$(abstracts_$*),$(wildcard $(dir $(done))*.lef $(dir $(done))*.lib))
+abstract_views = $(foreach done,$(abstracts_$*),$(wildcard $(dir $(done))*.lef $(dir $(done))*.lib $(dir $(done))*.latency))
 other_levels_floorplan_fec_staging = $(BUILD_ROOT)/fec_slice/floorplan.def
 
 define layout_stage

@@ -49,10 +49,12 @@ set port_skew_tolerance 10
 
 # REPAIR
 # Hold is repaired at the fast corner with a margin for the flat timing at the top,
-# which reads hold inside a block a few ps worse than the block alone.
-set setup_margin 5
-set hold_margin 10
-set routed_hold_margin 10
+# which reads hold inside a block a few ps worse than the block alone. Sign-off read
+# the staging's ports 8 ps worse in setup and 12 ps worse in hold at the slow corner
+# than the router's last figures (run 07), so the staging keeps larger margins.
+set setup_margin 12
+set hold_margin 15
+set routed_hold_margin 20
 
 # FILL
 # Each threshold voltage needs fillers of its own implant.

@@ -370,3 +370,128 @@ proc balance_port_registers {clock cell tolerance rounds wires} {
   }
   detailed_placement
 }
+
+# PARTITION CLOCKS
+# The tree builder balances a partition's clock pin by the insertion delay in its view,
+# which need not match the mean arrival at the partition's registers. Each partition's
+# abstract step writes that mean (at the slow and the fast corner). A partition's
+# registers then arrive at the pin's arrival plus that mean, and the top's own
+# registers are set to the same time: each round puts a delay buffer ahead of the leaf
+# drivers of the top's registers, or ahead of a partition's clock pin, whichever is
+# more than TOLERANCE (ps) early against the latest of them.
+proc block_clock_latency {name clock} {
+  set sum 0.0
+  foreach corner {slow fast} {
+    set file [block_view_dir $name]/${name}_$corner.latency
+    set found ""
+    set in [open $file r]
+    while {[gets $in line] >= 0} {
+      if {[lindex $line 0] eq $clock} {
+        set found [lindex $line 1]
+      }
+    }
+    close $in
+    if {$found eq ""} {
+      error "block_clock_latency: $file has no latency for $clock"
+    }
+    set sum [expr {$sum + $found}]
+  }
+  return [expr {$sum / 2}]
+}
+
+proc leaf_clock_input {driver} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet [get_full_name $driver]/$name]
+    if {[llength $pin]} {
+      return $pin
+    }
+  }
+  error "leaf_clock_input: no clock input on [get_full_name $driver]"
+}
+
+proc balance_block_clocks {clock cell tolerance rounds wires} {
+  global hard_blocks
+  set blocks {}
+  foreach inst [get_cells -quiet *] {
+    set master [get_property $inst ref_name]
+    if {$master in $hard_blocks} {
+      set pin [get_pins -quiet [get_full_name $inst]/$clock]
+      if {[llength $pin]} {
+        dict set blocks [get_full_name $inst] [list $pin [block_clock_latency $master $clock]]
+      }
+    }
+  }
+  if {![dict size $blocks]} {
+    return
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics $wires
+    # Registers only: clock gates are no sinks of the tree
+    set registers {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "name == CLK"] {
+      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend registers $pin
+      }
+    }
+    if {![llength $registers]} {
+      return
+    }
+    set sum 0.0
+    foreach pin $registers {
+      set sum [expr {$sum + [register_clock_arrival $pin]}]
+    }
+    set top [expr {$sum / [llength $registers]}]
+    set target $top
+    set arrivals {}
+    dict for {name entry} $blocks {
+      lassign $entry pin latency
+      set arrival [expr {[register_clock_arrival $pin] + $latency}]
+      dict set arrivals $name $arrival
+      set target [expr {max($target, $arrival)}]
+    }
+    set late {}
+    dict for {name arrival} $arrivals {
+      lappend late [format "%s %.1f" $name $arrival]
+    }
+    puts [format "clock: %s round %d, top registers' mean %.1f ps, partitions' registers %s" \
+            $clock $round $top [join $late ", "]]
+    set delayed 0
+    if {$top < $target - $tolerance} {
+      # Ahead of each leaf driver of the top's registers, so that a buffer drives one pin
+      set drivers {}
+      foreach pin $registers {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        set inst [get_cells -of_objects $driver]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set mixed 0
+        foreach load $loads {
+          if {[get_property [get_cells -of_objects $load] ref_name] in $hard_blocks} {
+            set mixed 1
+          }
+        }
+        if {$mixed} {
+          dict lappend drivers [get_full_name $net] $pin
+        } else {
+          dict set drivers [get_full_name $inst] [leaf_clock_input $inst]
+        }
+      }
+      dict for {key pins} $drivers {
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name block_clock_delay -net_name block_clock_delay
+        incr delayed
+      }
+    }
+    dict for {name arrival} $arrivals {
+      if {$arrival < $target - $tolerance} {
+        insert_buffer -buffer_cell $cell -load_pins [lindex [dict get $blocks $name] 0] \
+          -buffer_name block_clock_delay -net_name block_clock_delay
+        incr delayed
+      }
+    }
+    puts "clock: $clock round $round, $delayed delay buffers"
+    if {$delayed == 0} {
+      break
+    }
+  }
+  detailed_placement
+}

@@ -14,6 +14,29 @@ source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/reports.tcl
 source $flow_dir/$level/setup.tcl
 
+# Procedures that a layout tool may serve better with options of its own, which
+# LAYOUT_HOOKS then defines again.
+# Port buffers stay through repair: with no better means, they are kept as they are.
+proc keep_port_buffers {} {
+  set cells {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend cells [[$iterm getInst] getName]
+      }
+    }
+  }
+  set_dont_touch $cells
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # FUNC_SDC may name other constraints, for runs ahead of the real ones.
 set func_sdc constraints/$level.func.sdc
 if {[info exists ::env(FUNC_SDC)]} {

@@ -18,6 +18,9 @@ close $in
 close $out
 set func_sdc $abstract_sdc
 
+# The slew at a partition's clock pins that its latency is measured with
+set block_clock_slew 25
+
 if {![info exists ::env(CORNER)]} {
   # LEF, then each corner's view in a session of its own: with both corners loaded the
   # fast view takes the slow clock-to-output.
@@ -35,10 +38,29 @@ if {![info exists ::env(CORNER)]} {
     set_propagated_clock [all_clocks]
   }
   if {$stage in {route finish}} {
+    # The view is written from the extracted wires read back as SPEF: with one corner
+    # loaded, the timing model took the in-session extraction with clock arcs up to
+    # 120 ps short of what the same layout's SPEF gives (fec_slice, slow corner, run 07).
+    set spef $build/abstract/${level}_$corner.spef
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
   } else {
     estimate_parasitics -placement
   }
+  read_port_budgets
   write_timing_model -library_name ${level}_$corner $build/abstract/${level}_$corner.lib
+
+  # The mean clock arrival at the registers inside, which the top's tree balances its
+  # own registers against, with the clock pins' slew as the top's tree gives it (22 to
+  # 29 ps at the slow corner in run 07) and no driver's delay.
+  set latency [open $build/abstract/${level}_$corner.latency w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set_input_transition $block_clock_slew [get_ports $name]
+    puts $latency [format "%s %.1f" $name [mean_clock_arrival $name]]
+  }
+  close $latency
   puts "abstract: $level $corner view from $stage"
 }

@@ -10,7 +10,11 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_cells \
   -max_slew $clock_max_slew -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# PORT REGISTERS
+# PARTITIONS AND PORT REGISTERS
+# At the top, the own registers are set to the partitions' registers first.
+foreach clock {clk_core clk_ring} {
+  balance_block_clocks $clock $port_delay_cell $port_skew_tolerance 8 -placement
+}
 balance_port_registers clk_core $port_delay_cell $port_skew_tolerance 4 -placement
 
 # The port budgets count from the tree's mean arrival once it is built.

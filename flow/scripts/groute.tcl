@@ -7,7 +7,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # GLOBAL ROUTE
 global_route -congestion_report_file $build/reports/groute.congestion
 
-# The routed clock wires move the mean arrival, so the port registers are balanced again.
+# The routed clock wires move the mean arrival, so the partitions' clocks and the port
+# registers are balanced again.
+foreach clock {clk_core clk_ring} {
+  balance_block_clocks $clock $port_delay_cell $port_skew_tolerance 8 -global_routing
+}
 balance_port_registers clk_core $port_delay_cell $port_skew_tolerance 4 -global_routing
 global_route -congestion_report_file $build/reports/groute.congestion
 estimate_parasitics -global_routing

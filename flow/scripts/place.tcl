@@ -8,9 +8,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [list [[port_net scan_en] getName]]
 
 # PORT BUFFERS
-# Every port that switches meets a buffer before any logic. Setup repair is kept from
-# taking them out again in every stage.
+# Every port that switches meets a buffer before any logic. Repair is kept from taking
+# them out again, or into rebuilt logic, in every stage (run 07 lost 28 of them so).
 buffer_ports -inputs -outputs
+keep_port_buffers
 
 # PORT REGISTERS AND ROOT GATES
 source $flow_dir/$level/clock.tcl
