@@ -441,13 +441,16 @@ proc balance_block_clocks {clock cell tolerance rounds wires} {
       set sum [expr {$sum + [register_clock_arrival $pin]}]
     }
     set top [expr {$sum / [llength $registers]}]
-    set target $top
     set arrivals {}
     dict for {name entry} $blocks {
       lassign $entry pin latency
-      set arrival [expr {[register_clock_arrival $pin] + $latency}]
-      dict set arrivals $name $arrival
-      set target [expr {max($target, $arrival)}]
+      dict set arrivals $name [expr {[register_clock_arrival $pin] + $latency}]
+    }
+
+    # The target is the latest arrival before any delay, so that steps past it do not
+    # lift it round by round.
+    if {$round == 0} {
+      set target [tcl::mathfunc::max $top {*}[dict values $arrivals]]
     }
     set late {}
     dict for {name arrival} $arrivals {
