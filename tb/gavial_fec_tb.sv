@@ -901,6 +901,33 @@ module gavial_fec_tb;
       set_slice(s, 1, 6);
       set_slice(s, 2, 3);
     end
+
+    // bit offset 0, seven errors ignored and six of them accepted
+    // The errors move along the delimiter, so that over the eight ports of a slice and the two
+    // rounds every one of its 66 bits is wrong in a delimiter that must be ignored.
+    foreach (line[p]) begin
+      line[p].set_grant(1);
+      for (int round = 0; round < 2; round++) begin
+        bit [65:0] errors;
+        int first;
+        first = 7 * (8 * round + p % 8);
+        errors = '0;
+        for (int i = 0; i < 7; i++) errors[(first + i) % 66] = 1;
+        line[p].lead_to_offset(0, 1);
+        line[p].add_bits(BURST_DELIMITER ^ errors, 66);
+        line[p].add_random_bits(64 * 3);
+        errors[(first + 6) % 66] = 0;
+        line[p].lead_to_offset(0, 1);
+        line[p].add_bits(BURST_DELIMITER ^ errors, 66);
+        codeword = random_codeword(random, DATA_BLOCKS);
+        apply_profile(codeword, SPARSE, p);
+        line[p].add_codeword(codeword);
+        line[p].add_end(0);
+      end
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(20000);
     check_all_counters(0);
   endtask
 
