@@ -1213,6 +1213,16 @@ module gavial_fec_tb;
     ring_write(slice_register(2, 4), 32'hA5C3_0F96);
     expect_register(slice_register(2, 4), 32'hA5C3_0F96);
     ring_write(slice_register(2, 4), 0);
+
+    // every settings bit written to 1 and to 0, then the defaults again
+    for (int s = 0; s < SLICES; s++)
+      for (int index = 0; index < 4; index++) begin
+        ring_write(slice_register(s, index), 32'hFFFF_FFFF);
+        expect_register(slice_register(s, index), index == 0 ? 1 : 15);
+        ring_write(slice_register(s, index), 0);
+        expect_register(slice_register(s, index), 0);
+        ring_write(slice_register(s, index), defaults[index]);
+      end
     read_time_register();
 
     // frames already acknowledged pass every node untouched
