@@ -1318,6 +1318,61 @@ module gavial_fec_tb;
     drain(20000);
     ports = '{20};
     check_counters(ports, 1);
+
+    // status figures cleared by a write
+    for (int s = 0; s < SLICES; s++) begin
+      ring_write(slice_register(s, 'h010), 0);
+      ring_write(slice_register(s, 'h011), 0);
+      expect_register(slice_register(s, 'h010), 0);
+      expect_register(slice_register(s, 'h011), 0);
+    end
+
+    // slot gap of two ports whose slots fill two words apart
+    // Both grants stay open and the lines never end, so every slot is full. The second credit comes
+    // after the first slot has started and long before it ends, which leaves one idle cycle.
+    for (int s = 0; s < SLICES; s++) begin
+      int p;
+      p = 8 * s + 6;
+      pace[p + 1] = pace[p];
+      line[p + 1].add_idle_words(2);
+      for (int q = p; q < p + 2; q++) begin
+        line[q].idle_grant = 1;
+        line[q].set_grant(1);
+        add_burst(q, 5, 0, 4, DATA_BLOCKS, CLEAN, 0, 0);
+      end
+    end
+    drain(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(slice_register(s, 'h010), value);
+      if (value != 1) fail($sformatf("slice %0d slot gap reads %0d with two ports two words apart", s, value));
+      ring_read(slice_register(s, 'h011), value);
+      if (value < 9 || value > 81) fail($sformatf("slice %0d latency reads %0d after codewords that bypass the engines", s, value));
+    end
+
+    // one codeword with errors and no erasure on each slice alone, through the engine's whole chain
+    for (int s = 0; s < SLICES; s++) ring_write(slice_register(s, 'h011), 0);
+    for (int s = 0; s < SLICES; s++) begin
+      fec_codeword codeword;
+      int p;
+      p = 8 * s + 6;
+      line[p].lead_to_offset(9, 0);
+      line[p].add_delimiter(0);
+      codeword = random_codeword(random, DATA_BLOCKS);
+      codeword.inject(random, 4, 0);
+      line[p].add_codeword(codeword);
+      line[p].add_end(0);
+    end
+    drain(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(slice_register(s, 'h011), value);
+      if (value < 77 || value > 81) fail($sformatf("slice %0d latency reads %0d after one codeword through an idle engine", s, value));
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int q = 8 * s + 6; q < 8 * s + 8; q++) begin
+        line[q].idle_grant = 0;
+        close_grant(q, 4);
+      end
+    drain(20000);
   endtask
 
   // MPCP: stamps at many word positions, across the wrap, after a reload
