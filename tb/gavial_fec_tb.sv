@@ -996,6 +996,27 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // Twenty erased blocks and six symbol errors, all of them changed symbols (2e + rho = 32), with
+  // the last error in the given lane of the search, so that lane writes the 26th correction.
+  function automatic fec_codeword lane_codeword(int lane);
+    fec_codeword codeword;
+    int symbols[6];
+    codeword = random_codeword(random, DATA_BLOCKS);
+    for (int b = 0; b < 20; b++) codeword.break_header(b, 1);
+    symbols = '{165, 175, 185, 195, 205, 208 + lane};
+    foreach (symbols[i]) begin
+      byte unsigned mask;
+      do begin
+        mask = byte'(random.range(1, 255));
+        if (codeword.header_bit(symbols[i]) >= 0) mask[codeword.header_bit(symbols[i])] = 0;
+      end while (mask == 0);
+      codeword.flip_symbol(symbols[i], mask);
+    end
+    codeword.injected_errors = 6;
+    codeword.injected_erasures = 20;
+    return codeword;
+  endfunction
+
   // EXTREMES: 2e + rho at 32 and just over, adjacent and parity headers, hints off, backlog limit 0
   task automatic test_extremes();
     fec_codeword codeword;
@@ -1038,6 +1059,7 @@ module gavial_fec_tb;
           end
           line[p].add_codeword(codeword);
         end
+        line[p].add_codeword(lane_codeword(p % 8));
         // adjacent bad headers, every second block from 4 to 11 of one type and the rest of the other
         codeword = random_codeword(random, 20);
         for (int b = 4; b < 12; b++) codeword.break_header(b, b % 2);
