@@ -1208,6 +1208,26 @@ module gavial_fec_tb;
     end
     all_pacing(1);
     drain(25000);
+
+    // bursts that end with a late codeword on every port
+    // Late and timely codewords of different ports then wait in the output stage together.
+    foreach (line[p]) begin
+      line[p].set_grant(1);
+      for (int n = 0; n < 3; n++) begin
+        add_burst(p, random.range(0, 63), 0, 1, DATA_BLOCKS, SPARSE, 0, -1);
+        line[p].grant_after_next_bit(0);
+        codeword = random_codeword(random, DATA_BLOCKS);
+        apply_profile(codeword, SPARSE, p);
+        line[p].add_codeword(codeword);
+        line[p].add_end(0);
+        line[p].add_idle_words(1);
+        close_grant(p, 1 + n);
+        line[p].set_grant(1);
+      end
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(25000);
     check_overflow();
     check_all_counters(0);
   endtask
