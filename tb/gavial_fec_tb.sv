@@ -1371,10 +1371,12 @@ module gavial_fec_tb;
 
     // slot gap of two ports whose slots fill two words apart
     // Both grants stay open and the lines never end, so every slot is full. The second credit comes
-    // after the first slot has started and long before it ends, which leaves one idle cycle.
+    // after the first slot has started and long before it ends, which leaves one idle cycle. The
+    // ports run for some 18 slots, so that a port whose slots are offered early drifts into a
+    // credit that comes too late.
     for (int s = 0; s < SLICES; s++) begin
       int p;
-      p = 8 * s + 6;
+      p = 8 * s;
       pace[p + 1] = pace[p];
       line[p + 1].add_idle_words(2);
       for (int q = p; q < p + 2; q++) begin
@@ -1384,6 +1386,7 @@ module gavial_fec_tb;
       end
     end
     drain(20000);
+    repeat (3000) core_edge();
     for (int s = 0; s < SLICES; s++) begin
       ring_read(slice_register(s, 'h010), value);
       if (value != 1) fail($sformatf("slice %0d slot gap reads %0d with two ports two words apart", s, value));
@@ -1396,7 +1399,7 @@ module gavial_fec_tb;
     for (int s = 0; s < SLICES; s++) begin
       fec_codeword codeword;
       int p;
-      p = 8 * s + 6;
+      p = 8 * s;
       line[p].lead_to_offset(9, 0);
       line[p].add_delimiter(0);
       codeword = random_codeword(random, DATA_BLOCKS);
@@ -1410,7 +1413,7 @@ module gavial_fec_tb;
       if (value < 77 || value > 81) fail($sformatf("slice %0d latency reads %0d after one codeword through an idle engine", s, value));
     end
     for (int s = 0; s < SLICES; s++)
-      for (int q = 8 * s + 6; q < 8 * s + 8; q++) begin
+      for (int q = 8 * s; q < 8 * s + 2; q++) begin
         line[q].idle_grant = 0;
         close_grant(q, 4);
       end
