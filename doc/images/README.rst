@@ -10,4 +10,4 @@ repository root with::
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
 and likewise for ``fec_staging`` and ``gavial_fec``. The current pictures show
-the routed layouts of commit c18750f (run 07).
+the routed layouts of run 08 (partitions at 6a4a633, top at 58a7da2).
