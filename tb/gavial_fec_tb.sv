@@ -993,17 +993,20 @@ module gavial_fec_tb;
     foreach (line[p]) close_grant(p, 4);
     drain(20000);
 
-    // the opening bursts again on every port at once, every slice paced and cut like slice 0
-    // This fills all 16 buffer slots of slices 0 and 2 for a while.
-    foreach (line[p]) begin
-      pace[p] = ((p % 8) * 37) % LINE_CYCLES;
-      line[p].set_grant(1);
-      add_burst(p, random.range(0, 63), random.range(0, 1), 2, 1 + p % 8, SPARSE, 0, random.range(0, 3));
-      add_burst(p, random.range(0, 63), 0, 1, 26 - p % 8, SPARSE, 0, random.range(0, 3));
-      line[p].add_idle_words(1);
-      close_grant(p, 4);
+    // the opening bursts again on every port at once, three times, every slice paced and cut like
+    // slice 0 and the pacing moved on each time
+    // This takes slices 0 and 2 to all 16 buffer slots and slice 1 to 15.
+    for (int round = 0; round < 3; round++) begin
+      foreach (line[p]) begin
+        pace[p] = ((p % 8) * 37 + round * 89) % LINE_CYCLES;
+        line[p].set_grant(1);
+        add_burst(p, random.range(0, 63), random.range(0, 1), 2, 1 + p % 8, SPARSE, 0, random.range(0, 3));
+        add_burst(p, random.range(0, 63), 0, 1, 26 - p % 8, SPARSE, 0, random.range(0, 3));
+        line[p].add_idle_words(1);
+        close_grant(p, 4);
+      end
+      drain(20000);
     end
-    drain(20000);
     check_overflow();
     check_all_counters(0);
   endtask
