@@ -1676,6 +1676,64 @@ module gavial_fec_tb;
     drain(5000);
   endtask
 
+  // MISSES
+  // Runs that fail on the present RTL and are not among the sign-off runs.
+
+  // Local port 1 of every slice: a grant of one word right after a whole tail, so that a slot sees
+  // a second close while the other ports keep the slice busy. The interface loses no word at line
+  // rate, but the staging sets the overflow flags of these ports.
+  task automatic test_short_grants();
+    open_all_grants();
+    foreach (line[p]) begin
+      for (int n = 0; n < 3; n++) begin
+        if (p % 8 == 1) begin
+          add_burst(p, random.range(0, 63), 0, 2, DATA_BLOCKS, SPARSE, 0, 0);
+          line[p].add_idle_words(1);
+          close_grant(p, 0);
+          line[p].set_grant(1);
+          line[p].add_idle_words(1);
+          close_grant(p, 2);
+          line[p].set_grant(1);
+        end else begin
+          add_burst(p, random.range(0, 63), random.range(0, 1), random.range(3, 6), DATA_BLOCKS, SPARSE, 0, 0);
+        end
+      end
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+    drain(25000);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // Two ports of each slice in step with full slots: the second request goes out before the first
+  // slot's first word, and the slot gap figure does not count the idle cycle between them.
+  task automatic test_in_step_gap();
+    bit [31:0] value;
+    for (int s = 0; s < SLICES; s++) begin
+      int p;
+      p = 8 * s + 6;
+      pace[p + 1] = pace[p];
+      for (int q = p; q < p + 2; q++) begin
+        line[q].idle_grant = 1;
+        line[q].set_grant(1);
+        add_burst(q, 5, 0, 4, DATA_BLOCKS, CLEAN, 0, 0);
+      end
+    end
+    all_pacing(1);
+    drain(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(slice_register(s, 'h010), value);
+      if (value != 1) fail($sformatf("slice %0d slot gap reads %0d with two ports in step", s, value));
+    end
+    foreach (line[p]) begin
+      line[p].idle_grant = 0;
+      close_grant(p, 4);
+    end
+    drain(20000);
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -1710,6 +1768,14 @@ module gavial_fec_tb;
       "resets": test_resets();
       "reset_crossing": test_reset_crossing();
       "random_start": test_random_start();
+      "short_grants": test_short_grants();
+      "in_step_gap": test_in_step_gap();
+      // the run of shortened_eob, whose name has the same length, with every slice paced like
+      // slice 0: slice 1 finds no free buffer slot in the opening bursts and loses a codeword
+      "opening_alike": begin
+        foreach (pace[p]) pace[p] = ((p % 8) * 37) % LINE_CYCLES;
+        test_shortened_eob();
+      end
       default: fail($sformatf("no test %s", test_name));
     endcase
   endtask
