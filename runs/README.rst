@@ -183,6 +183,43 @@ that stage. Cell counts after routing leave out fillers.
      - 0
      - 0
      - 31,720 cells, die 783.6 x 393.1 um
+   * - 08
+     - fec_slice
+     - finish, GDS, whole sign-off
+     - +1.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 156,014 cells, 54.7%
+   * - 08
+     - fec_staging
+     - finish, GDS, whole sign-off
+     - +6.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 78,096 cells, 55.5%
+   * - 08
+     - gavial_fec
+     - finish, GDS, whole sign-off
+     - -2.1
+     - -2.1
+     - -0.1
+     - 0
+     - 0
+     - 35,806 cells, die 783.6 x 393.1 um
+   * - 08
+     - chip, flat
+     - finish
+     - -12.6
+     - -173.8
+     - +7.2
+     - -
+     - -
+     - 5 partitions and the top
 
 Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
-``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``, ``07_final_pass.rst``.
+``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``, ``07_final_pass.rst``,
+``08_partition_views.rst``.

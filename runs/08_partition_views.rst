@@ -1,0 +1,108 @@
+Run 08: partition views from read-back parasitics
+=================================================
+
+Run 07 left the flat timing at -66.6 ps setup and -27.1 ps hold, and the top
+read the same layouts as met. We traced the gap to the partitions' timing
+views. The abstract step extracted the routed wires and wrote each view in
+the same session, and the layout tool hands an extraction to the timer only
+through a SPEF file. The views therefore carried clock-to-output arcs
+without the wires of the clock tree.
+
+========================================  =============  ==============
+Slice of run 07, slow corner              Written view   SPEF read back
+========================================  =============  ==============
+``clk_core`` to ``evt_valid`` (table's    261.2 ps       368.1 ps
+first point)
+Largest clock tree path                   265.0 ps       295.3 ps
+Top path ``evt_valid`` to                 +56.7 ps       -67.1 ps
+``u_counters.event_word[12]``
+========================================  =============  ==============
+
+The flat timing of the same layouts read -66.6 ps on that path.
+
+Changes
+-------
+
+* The abstract step writes the SPEF of its extraction, reads it back and
+  then writes each view (6a4a633).
+* Beside each view it writes the mean clock arrival at the partition's
+  registers, measured with a 25 ps slew at the clock pin. After the tree and
+  again on the global routes, the top sets its own registers and each
+  partition's registers to the latest of them, with delay buffers ahead of
+  the leaf drivers or the partition's clock pin (6a4a633, 58a7da2).
+* The port buffers are kept through repair by the layout tool's setting
+  (``tools/``).
+* The staging repairs to 12 ps of setup, 15 ps of hold after the tree and
+  20 ps of hold after routing.
+
+The partitions were laid out at 6a4a633 and the top at 58a7da2, whose only
+change is in the top's balancing. Synthesis was not run again (cells as in
+run 07).
+
+Layout
+------
+
+Figures are the router's at the end of detailed routing, with no marker left
+at any level.
+
+=========== ========== ========== ============== =========== =======
+Level       Setup (ps) Hold (ps)  Cells (routed) Utilization SLVT
+=========== ========== ========== ============== =========== =======
+fec_slice   +1.3       +9.8       156,014        54.7%       11.9%
+fec_staging +6.4       +8.6       78,096         55.5%       6.8%
+gavial_fec  -2.1       -0.1       35,806         (top band)  1.5%
+=========== ========== ========== ============== =========== =======
+
+The staging grew by 6,900 cells over run 07, nearly all hold buffers for the
+larger margin. The top's setup miss is ``phy_grant[29]`` into the staging,
+through the top's input buffer and a 50 ps hold buffer.
+
+The top's tree came out of clock tree synthesis with its registers at 431 ps
+and the partitions' registers at 448 to 476 ps. Three rounds of 78 to 81
+buffers brought them within 6 ps. On the global routes the partitions spread
+over 471 to 543 ps and four more rounds closed that to 529 to 546 ps.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this pass:
+
+============== ========= =========== =====================================
+Mode, corner   WNS (ps)  TNS (ps)    Worst endpoint
+============== ========= =========== =====================================
+func, slow     -12.6     -173.8      ``phy_grant[29]`` to the staging's
+                                     ``intake_data`` registers
+func, fast     +7.2      0           ``g_mac[1]`` to ``mac_data[64]``
+shift, slow    +4,415.6  0
+shift, fast    +7.2      0           as func
+============== ========= =========== =====================================
+
+The run 07 misses between the slices and the top are gone (worst crossing
+now +36.3 ps setup, +35.0 ps hold). All 31 failing endpoints run from a
+``phy_grant``, ``phy_valid`` or ``phy_data`` pin to the staging's intake
+registers. The top's hold repair pads these inputs by up to 50 ps at SS,
+because a view's hold arc is the worst of all registers behind the pin, and
+the flat timing reads +15 to +30 ps of hold on them with the padding.
+
+The clock report of the chip fails: the staging's port registers lie up to
+79.6 ps after the chip's mean at SS (44.7 ps at FF). On the extracted wires
+the slices' clock pins and the top's registers came 60 to 100 ps earlier than
+the global routes' estimate had put them, and the staging's pin only 10 ps
+earlier, so the balance reached on the global routes did not hold.
+
+Two trials were not kept:
+
+* A top setup margin of 20 ps routed the top at +4.6 ps, but the flat
+  timing fell to -22.7 ps setup and -12.2 ps hold.
+* Balancing the top once more on the extracted wires, before the routed
+  repair, brought every partition within 10 ps, but delayed the slices by up
+  to 76 ps, so their outputs into the top's root clock gates missed the gating
+  check by 91.5 ps. The root gates would have to be balanced with them.
+
+Other checks
+------------
+
+* Idle ratio 0.95% (``make idle-ratio``, limit 15%).
+* Clock report of each level: slice skew 14.5 ps at SS, 17.8 ps at FF, port
+  registers within 6 ps of the mean; staging 43.2 and 36.3 ps, within
+  19.6 ps; top 39.9 and 22.1 ps, within 18.8 ps.
