@@ -919,8 +919,11 @@ Status of the figures
 
 The RTL is frozen at commit a2428ee. Later commits change no RTL file, and
 every later RTL change needs a reason from a report, a review or a failing
-test. The figures below come from the final pass of run 07 (commit c18750f,
-which holds that RTL), at full size with scan, clock trees and routing.
+test. The outlines below come from the final pass of run 07 (commit c18750f,
+which holds that RTL), at full size with scan, clock trees and routing. Run 08
+kept those outlines and that RTL, and changed only the flow (the partitions'
+timing views and the top's clock balance); its routed utilization is 54.7%
+(slice) and 55.5% (staging).
 
 The outlines follow from the cell areas of that pass: the slice's core holds
 its scan netlist's cells grown by 10% at 56% utilization plus its four SRAMs,
