@@ -129,20 +129,27 @@ Runs
        and 4 (ignored, the burst is cut at the tail's end), a missing end
        delimiter, a codeword that starts in the last in-grant bit, the next
        burst after each of them, and both thresholds set from the ring.
+       Then delimiters at bit offset 0 with 7 errors (ignored) and 6 of the
+       same errors (accepted), the errors placed so that each of the 66 bits
+       is wrong in an ignored delimiter on every slice.
      - R5, R9, S2
    * - ``shortened_eob``
      - Every shortened length 1 to 26, codeword ends on four and on eight
        ports of one slice in the same cycle, a codeword that ends with its
        slot so that the end delimiter lies in the next one, short slots on
        pairs of ports, and back-to-back one-codeword bursts, all with the
-       sparse profile.
+       sparse profile. The opening bursts are then sent three more times on
+       every port at once, with every slice paced and cut like slice 0,
+       which takes slices 0 and 2 to all 16 buffer slots and slice 1 to 15.
      - R2, R5, S2, S3
    * - ``extremes``
      - ``2e + rho = 32`` for ``rho`` from 0 to 26, 31 and 33 at ``rho = 27``,
        33 at ``rho`` 1, 3 and 25, adjacent bad headers, parity blocks with
        headers 01 and 10, then ``use_hints`` at 0 on every slice (a ring
        write), each on half the ports of a slice at a time, and the backlog
-       limit at 0 on slice 1.
+       limit at 0 on slice 1. Each port also sends a codeword with 20 erased
+       blocks and 6 symbol errors, the last error in search lane ``p % 8``,
+       so that every lane writes a 26th correction.
      - R3, R4, R7, S1, S4
    * - ``miscorrect``
      - 17 random errors, deliberate miscorrections with 17 to 19 symbols
@@ -153,14 +160,17 @@ Runs
      - Full load on all ports. Grants close after word 0, 31 and 30 of a slot
        and reopen one to three words after the tail, close inside a codeword
        that completes in the tail (late), and close with two codewords to go
-       (the second is cut).
+       (the second is cut). Then three bursts on every port whose last
+       codeword is late.
      - R5, R6, S5
    * - ``ring_counters``
      - The register map and its reset values, unowned addresses, the spare
        word, the MPCP time register, counters read while events arrive back
        to back on one port and on all four slices at once, clears by a write
        to either half, a disabled port, and the overflow flags set by
-       overdriving slice 3's ports and cleared by a write of ones.
+       overdriving slice 3's ports and cleared by a write of ones. Every
+       settings bit is written to 1 and 0 and read back. Both status
+       figures are cleared by a write, and then checked as given below.
      - counter hazards of the specification
    * - ``mpcp``
      - Delimiters at many word positions of a slot, a time load near the wrap,
@@ -198,6 +208,45 @@ The traffic restarted after a core reset uses the sparse profile, because its
 first word goes out on every port in the same cycle.
 After a core reset the bench reads the counters of two ports before it sends
 them new traffic, and later compares the difference with the model.
+
+In ``ring_counters`` the status figures are checked as follows. Local ports 0
+and 1 of every slice send with their grants open and no end, port 1 two words
+behind port 0, so every slot is full and port 1's credit arrives after port
+0's slot has started and long before it ends. After about 18 slots of each
+port the slot gap figure must read exactly 1, the idle cycle that the
+interface leaves between two slots when the second request is in time. The
+latency figure must then read 9 to 81 cycles, because a codeword that bypasses
+the engines leaves in cycle 9 at the earliest (Gavial-FEC specification,
+section Latency) and the interface allows at most 81. After a second clear,
+one codeword with four symbol errors and no erasure goes to each slice alone,
+and the figure must read 77 to 81, since the engine's chain alone takes 77
+cycles.
+
+Three more runs fail on the frozen RTL. They are not among the sign-off runs
+and stay in the bench as listed misses (``make bench TEST=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Run
+     - What it does
+     - Result on the RTL of a2428ee
+   * - ``short_grants``
+     - Full load, and local port 1 of every slice gives a one-word grant
+       right after a whole tail, so that a slot sees a second close. The
+       interface loses no word at line rate.
+     - overflow flags read ``02020202`` (ports 1, 9, 17 and 25), no block
+       wrong
+   * - ``in_step_gap``
+     - Two ports of every slice in step with full slots. The second request
+       goes out before the first slot's first word, and the interface counts
+       a gap when a slot was requested as the last word came.
+     - slot gap figure 0 on every slice instead of 1
+   * - ``opening_alike``
+     - ``shortened_eob`` with every slice paced like slice 0 from the start.
+     - slice 1 finds no free buffer slot and port 10 loses a codeword (41
+       or 42 mismatches from core cycle 1393)
 
 Figures
 -------
@@ -397,23 +446,174 @@ Not covered
 Mutant survivors
 ----------------
 
-The sign-off mutant check on the top (RTL frozen at a2428ee, bench of
-c18750f) caught 22 of 30 mutants (73.3%, bar 85%) and 10 of 20 in control
-logic (50%, bar 70%). Two later bench changes catch survivor 93 (a frame with
-``ack`` already set is passed unchanged) and survivor 22 (an event read
-before the other counters); the check was not run again after them.
+The last sign-off mutant checks (RTL frozen at a2428ee) left 8 survivors of
+30 in the draw over all modules at the top (bar 26), 10 of 20 in control
+logic at the top (bar 14) and 8 of 30 over all modules of ``fec_slice`` (bar
+26). The bench changes below were proved against the survivors one by one.
+Each mutation was applied to a copy of the RTL, only in the slice or port
+that the draw names, and the run that catches it was seen to fail in the
+four-state simulator and in Verilator, while all twelve sign-off runs pass
+on the real RTL in both. Every survivor listed as not caught passes all
+twelve runs in the four-state simulator with the final bench. The sign-off
+mutant check itself has not been rerun on these changes, and its netlist
+runs may differ in timing from the RTL runs. If it agrees, the top catches 26 of 30 and 14 of 20 and
+the slice 26 of 30, each exactly at its bar.
 
-* Survivors that can change no output, by reasoning on the netlist and not
-  by proof: 0 and 97 (correction list slots 30 and 31, which a codeword that
-  corrects at most 29 data symbols never reaches), 28 (one inverted address
-  bit at a single-port SRAM, which reads and writes alike) and 98 (the engine
-  number of a slot with one engine per slice).
-* Survivors that the interface gives no figure to catch: 25 (settings taken
-  every cycle instead of on each toggle, two cycles early), 13 (an engine
-  turn of 34 cycles where 36 are allowed) and 27 (one bit of the latency
-  register that reads 0 in the run).
-* Survivors without a test yet: 16 (a slot ready at 28 words), 14 (one bit
-  of the delimiter count at offset 0), 104 (symbols of buffer slot 14, which
-  the runs never fill), 100 and 107 (a late flag and a reopened grant on one
-  port), 99 and 102 (output order between ports, which the bench does not
-  check), 101 and 108 (a fourth correction list held, the save buffer full).
+.. list-table:: Top, all modules
+   :header-rows: 1
+   :widths: 7 33 13 47
+
+   * - No.
+     - Change
+     - Verdict
+     - Run and message
+   * - 14
+     - bit 24 left out of the offset-0 correlator count, slice 1
+     - caught
+     - ``delimiters``: 172 mismatches, the first on port 11 (codeword 6
+       with error headers where a corrected block was due)
+   * - 16
+     - port 0 offers a slot at 28 words
+     - caught
+     - ``ring_counters``: slice 0 slot gap reads 6 with two ports two words
+       apart
+   * - 27
+     - latency bit 3 of slice 0's status word stuck at 0
+     - caught
+     - ``ring_counters``: slice 0 latency reads 3 after codewords that
+       bypass the engines, and 70 after one codeword through an idle engine
+   * - 22
+     - queue 2's head left out of the counter unit's busy term
+     - caught
+     - ``ring_counters`` (an earlier bench change): port 20 counter reads 0
+       for 1
+   * - 13
+     - Chien search free only when idle, not in its last group
+     - no output change
+     - ``free`` is used only in the hand-off with a valid solution. The
+       solver's solution comes at least 33 cycles after its load, and it
+       loads no earlier than the previous hand-off, while the search reaches
+       group 31 after 32 cycles. The term therefore never meets a solution,
+       and every run passes on the mutant.
+   * - 25
+     - slice 2 takes its settings in every cycle but the toggle's first
+     - not caught
+     - A written setting takes effect about two core cycles earlier, still
+       before its frame returns. During a ring reset with the toggle low the
+       core takes the defaults at once instead of after the release, which
+       the interface's "the core follows within the crossing time" allows.
+       No rule at the pins tells the two apart.
+   * - 0, 28
+     - correction list slot 30, one address bit of a single-port SRAM
+     - no output change
+     - by reasoning on the netlist, as before
+
+.. list-table:: Top, control logic
+   :header-rows: 1
+   :widths: 7 33 13 47
+
+   * - No.
+     - Change
+     - Verdict
+     - Run and message
+   * - 100
+     - buffer slot 5 of slice 2 takes the late flag of every record
+     - caught
+     - ``grants``: port 19 counter 3 reads 4, expected 3
+   * - 102
+     - slot 10 of slice 2 never recorded as started before slot 3
+     - caught
+     - ``grants``: 32 mismatches, the first an unexpected block on port 19
+   * - 104
+     - buffer slot 14 of slice 1 records 63 symbols
+     - caught
+     - ``shortened_eob``: port 10 counter 0 reads 5, expected 4 (counter 1
+       reads 82, expected 19)
+   * - 93
+     - the top's entry register drops ``ring_in_ack``
+     - caught
+     - ``ring_counters`` (an earlier bench change)
+   * - 99
+     - slot 6 of slice 0 counted as ready before slot 5 once it is known
+     - not caught
+     - The stream stops for good only when slots 5 and 6 are first
+       candidates in the same cycle with slot 5 ready first. Two first
+       candidates in one cycle were seen once in ``shortened_eob`` and once
+       in ``sustained`` (counted in an instrumented copy), never these two.
+   * - 101
+     - slice 2 takes a result while lists 0, 2 and 3 are held
+     - not caught
+     - The codeword becomes ready earlier than in the RTL. The interface
+       calls a codeword ready once its verdict is known, so the change stays
+       inside what it allows.
+   * - 107
+     - port 9 never seals a slot that sees a second close or open
+     - not caught
+     - The word then waits until the slot is accepted. The only traffic
+       found that gives a slot a second close is the ``short_grants`` miss,
+       where the RTL itself drops words, and the mutant reads the same
+       flags there.
+   * - 108
+     - slice 1 never finds its save buffer full
+     - not caught
+     - It needs three errored codeword ends within a few cycles while the
+       start register is taken. The RTL then skips the third codeword below
+       the backlog limit, which the interface does not describe, so a run
+       that reaches it cannot pass on the RTL. Not tried.
+   * - 97, 98
+     - correction list slot 31, the engine number of a slot
+     - no output change
+     - by reasoning on the netlist, as before
+
+.. list-table:: ``fec_slice``, all modules (every slice carries the mutant)
+   :header-rows: 1
+   :widths: 7 33 13 47
+
+   * - No.
+     - Change
+     - Verdict
+     - Run and message
+   * - 0
+     - buffer slot 6 never freed
+     - caught
+     - ``shortened_eob``: port 1, 25 expected blocks never left
+   * - 5
+     - the open request flag held for one cycle only
+     - caught
+     - ``ring_counters``: slot gap reads 0 on every slice
+   * - 6
+     - lane 6 never writes correction slot 25
+     - caught
+     - ``extremes``: 6 block mismatches, first on port 30
+   * - 21
+     - bit 0 of the backlog limit register stuck at 0
+     - caught
+     - ``ring_counters``: register 4003 reads 0000000e, expected 0000000f
+   * - 19
+     - the largest gap taken while the gap runs, not at the next first word
+     - not caught
+     - The final value is the same. A status word sent in the middle of a
+       gap shows the part that has passed, smaller than the whole gap, until
+       the next word 128 cycles later.
+   * - 20
+     - settings taken in every cycle but the toggle's first
+     - not caught
+     - as top survivor 25
+   * - 28
+     - the settings toggle synchronizer's output inverted
+     - no output change
+     - The capture compares the synchronized toggle with its own copy one
+       cycle later, so the inversion cancels. It differs only from a start
+       without reset.
+   * - 29
+     - the dispatch term of the back end's activity inverted
+     - no output change
+     - The back end's clock gate stays open when idle. Dispatch work always
+       holds a buffer slot, which keeps the output side active, so the gate
+       never closes early. Power only.
+
+The slice's control survivors (101, 102 and 106) were not looked at.
+
+The twelve sign-off runs took 19.7 s together in Verilator (``-O1``, on a
+shared machine, ``sustained`` 3.2 s the longest) against the limit of 40 s.
+The three listed misses add 4.2 s but are not sign-off runs.
