@@ -106,3 +106,42 @@ Other checks
 * Clock report of each level: slice skew 14.5 ps at SS, 17.8 ps at FF, port
   registers within 6 ps of the mean; staging 43.2 and 36.3 ps, within
   19.6 ps; top 39.9 and 22.1 ps, within 18.8 ps.
+
+Sign-off
+--------
+
+Whole runs with ``--record``, the slice with three jobs and the staging with
+two, side by side. Lines from their reports::
+
+  fec_slice:   PASS  slack        36 of 36 items passed
+  fec_slice:   PASS  drc          3 of 3 items passed
+  fec_slice:   PASS  clocks       16 of 16 items passed
+  fec_slice:   FAIL  electrical   13 of 14 items passed
+               fail pending/port_buffers: nothing fails under the pending row
+  fec_slice:   FAIL  mutants      1 of 2 items passed
+               fail all: 73.333 % (at least 85), 22 of 30 caught
+  SIGNOFF FAIL fec_slice (not signed off): 25 passed; failed: mutants, electrical
+
+  fec_staging: OPEN  electrical   12 of 13 items passed
+               fail port_buffers: 8 ports meet logic with no buffer or pad between
+  fec_staging: FAIL  slack        36 of 39 items passed
+               fail pending/setup/func/SS: nothing fails under the pending row
+  fec_staging: PASS  drc          3 of 3 items passed
+  fec_staging: PASS  mutants      2 of 2 items passed
+  SIGNOFF FAIL fec_staging (not signed off): 25 passed; failed: slack; open: electrical
+
+The slice's port buffers and the staging's slack now pass, and the runs
+failed them only on the pending rows of run 07, which are removed since. A
+run of the staging's ``slack`` and ``electrical`` checks alone with the rows
+removed read slack passed (setup +11.4 ps, hold +1.7 ps) and electrical
+open. The slice's setup slack is +3.5 ps and its hold slack +10.1 ps.
+
+The setting that keeps port buffers took the staging's bare inputs from 27
+to 8 and the slice's from one to none. Setup repair's logic rebuild still
+took the other eight buffers into gates. An ECO stage that buffers them
+again was drafted and not run, because the new buffer costs these critical
+inputs about 20 ps and needs a setup repair with the buffers held.
+
+The slice's mutant check ran with the bench of the run's start. The bench
+changes that followed were judged by the simulator on mutated copies of the
+RTL (see the verification plan).

@@ -12,50 +12,46 @@ partition `fec_slice`, which is hardened once and placed four times.
 ![Routed top level: four slices above the staging strip](doc/images/gavial_fec.png)
 
 **Status: not signed off.** The RTL is frozen at a2428ee. Every level has
-been taken to GDS at full size with scan, clock trees and routing (run 07,
-commit c18750f), and the testbench passes all twelve runs. The whole sign-off
-run does not pass at any level yet; every item that fails is listed in
-`signoff/pending` with its figure and cause.
+been taken to GDS at full size with scan, clock trees and routing (run 08:
+partitions at 6a4a633, top at 58a7da2), and the testbench passes all twelve
+sign-off runs. No level passes its whole sign-off run yet; every item that
+fails is listed in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`). Run 07 is
-the final pass at c18750f on the RTL frozen at a2428ee.
+Figures come from the runs named in the last column (see `runs/`). Run 08
+changed only the flow after run 07, so the RTL, the cell counts and the
+outlines are those of run 07.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | sign-off slack: slice met, staging -5.4 ps (one endpoint), top not judged before this landing (router +5.8 ps) | run 07 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | slice met, staging -4.2 ps at SS (one endpoint) | run 07 |
-| Flat timing, chip | no negative slack | -66.6 ps setup (slice to the top's counters), -27.1 ps hold (MAC stage to `mac_*`); open | run 07 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +3.5 ps, staging +11.4 ps; top router -2.1 ps (open) | run 08 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.1 ps, staging +1.7 ps; top router -0.1 ps | run 08 |
+| Flat timing, chip | no negative slack | -12.6 ps setup on 31 PHY inputs into the staging (open), +7.2 ps hold | run 08 |
 | Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 134,988 / 49,478 / 6,470 | run 07 |
 | `DECODE_ENGINES` | 1 to 2 | 1 | run 01 |
-| Utilization, slice / staging | 56% / 54% | 54.7% / 53.1% (routed) | run 07 |
-| SLVT share | at most 35% | 11.9% / 7.7% / 4.0% of cells (routed) | run 07 |
-| Routing | no overflow, no marker | 0 markers at every level; DRC and LVS pass on slice and staging | run 07 |
-| Latency, last word in to first block out | at most 81 cycles | 80 cycles (seed 1); 91 with another seed, behind a slow codeword of the same port (open) | runs 05 and 07 |
-| Slot gap | at most 1 cycle | 6 cycles: a slot whose credit arrives in the last six cycles of the slot before it (open) | run 07 |
-| Line rate | 100% | 100% | run 07 |
-| Idle standard-cell power | at most 15% of full load | 0.75% (pass A netlists, before the intake clock gates were removed) | run 06 |
-| Static IR drop | 1% per partition, 2% top | slice and staging pass | run 07 |
-| Equivalence, final netlist against RTL | proved | proved at every level | run 07 |
-| Testbench | all runs pass | 12 of 12; coverage passes at slice and staging | run 07 |
-| Mutants | 85% of 30, 70% of 20 in control | 73.3% and 50% at the top (open) | run 07 |
+| Utilization, slice / staging | 56% / 54% | 54.7% / 55.5% (routed) | run 08 |
+| SLVT share | at most 35% | 11.9% / 6.8% / 1.5% of cells (routed) | run 08 |
+| Routing | no overflow, no marker | 0 markers at every level; DRC and LVS pass on slice and staging | run 08 |
+| Latency, last word in to first block out | at most 81 cycles | 80 cycles (seed 1); 91 with another seed, behind a slow codeword of the same port (open) | runs 05 and 08 |
+| Slot gap | at most 1 cycle | 6 cycles: a slot whose credit arrives in the last six cycles of the slot before it (open) | run 08 |
+| Line rate | 100% | 100% | run 08 |
+| Idle standard-cell power | at most 15% of full load | 0.95% | run 08 |
+| Static IR drop | 1% per partition, 2% top | slice and staging pass | run 08 |
+| Equivalence, final netlist against RTL | proved | proved at every level | run 08 |
+| Testbench | all runs pass | 12 of 12; coverage passes at every level | run 08 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 22 of 30 with the bench of run 08's start (open); staging passes | run 08 |
 
-Whole sign-off runs of run 07, as far as they had gone at this landing:
+Whole sign-off runs of run 08 (`runs/signoff.csv` holds their figures):
 
-* `fec_slice`: every check that finished passed (lock, size, structure,
-  design, crossings, placement, LVS, equivalence, coverage, grid, power, IR,
-  bench, rtl, parasitics, slack, corners, macros, routing, gatesim, DRC,
-  exceptions, constrained, clocks, sdc) but electrical (`port_buffers`, one
-  input). The mutant check had not finished.
-* `fec_staging`: electrical (`port_buffers`, 27 inputs) and slack (one setup
-  and one hold endpoint) fail; lock to DRC pass otherwise. The mutant and
-  timing audit checks had not finished.
-* `gavial_fec`: crossings fail (one stale entry, corrected since); lock,
-  size, structure, design, equivalence, rtl and coverage pass. The run had
-  not reached its layout, timing, goal or level checks.
-
-The runs were not finished, so `runs/signoff.csv` is not written yet.
+* `fec_slice`: 25 checks pass. Mutants fail (22 of 30 with the bench at the
+  run's start), and electrical failed only on a pending row that no longer
+  matched anything, since removed.
+* `fec_staging`: 25 checks pass. Electrical stays open (`port_buffers`,
+  8 inputs), and slack failed only on three pending rows that no longer
+  matched anything. A run of `slack` and `electrical` alone with those rows
+  removed reads slack passed and electrical open.
+* `gavial_fec`: see `runs/08_partition_views.rst` for how far its run got.
 
 ## Using the repository
 
