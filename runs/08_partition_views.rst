@@ -138,9 +138,10 @@ open. The slice's setup slack is +3.5 ps and its hold slack +10.1 ps.
 
 The setting that keeps port buffers took the staging's bare inputs from 27
 to 8 and the slice's from one to none. Setup repair's logic rebuild still
-took the other eight buffers into gates. An ECO stage that buffers them
-again was drafted and not run, because the new buffer costs these critical
-inputs about 20 ps and needs a setup repair with the buffers held.
+took the other eight buffers into gates. They need an ECO stage on the
+routed staging that buffers them again and repairs setup with the buffers
+held, since a new buffer costs these critical inputs about 20 ps. It is not
+written yet.
 
 The slice's mutant check ran with the bench of the run's start. The bench
 changes that followed were judged by the simulator on mutated copies of the
