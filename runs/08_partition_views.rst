@@ -143,6 +143,14 @@ routed staging that buffers them again and repairs setup with the buffers
 held, since a new buffer costs these critical inputs about 20 ps. It is not
 written yet.
 
-The slice's mutant check ran with the bench of the run's start. The bench
-changes that followed were judged by the simulator on mutated copies of the
-RTL (see the verification plan).
+The slice's mutant check ran with the bench of the run's start. With the
+bench of f8e275c, whose new checks were first judged by the simulator on
+mutated copies of the RTL (see the verification plan), a run of that check
+alone passes::
+
+  PASS  mutants      2 of 2 items passed
+        all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+        control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The staging's mutant check passed in its whole run and was not run again
+with the new bench.
