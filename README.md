@@ -25,8 +25,8 @@ outlines are those of run 07.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +3.5 ps, staging +11.4 ps; top router -2.1 ps (open) | run 08 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.1 ps, staging +1.7 ps; top router -0.1 ps | run 08 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +3.5 ps, staging +11.4 ps, top -7.5 ps (open) | run 08 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.1 ps, staging +1.7 ps, top -1.5 ps (open) | run 08 |
 | Flat timing, chip | no negative slack | -12.6 ps setup on 31 PHY inputs into the staging (open), +7.2 ps hold | run 08 |
 | Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 134,988 / 49,478 / 6,470 | run 07 |
 | `DECODE_ENGINES` | 1 to 2 | 1 | run 01 |
@@ -37,7 +37,7 @@ outlines are those of run 07.
 | Slot gap | at most 1 cycle | 6 cycles: a slot whose credit arrives in the last six cycles of the slot before it (open) | run 08 |
 | Line rate | 100% | 100% | run 08 |
 | Idle standard-cell power | at most 15% of full load | 0.95% | run 08 |
-| Static IR drop | 1% per partition, 2% top | slice and staging pass | run 08 |
+| Static IR drop | 1% per partition, 2% top | slice and staging pass; top 5.87% (open) | run 08 |
 | Equivalence, final netlist against RTL | proved | proved at every level | run 08 |
 | Testbench | all runs pass | 12 of 12; coverage passes at every level | run 08 |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 and 17 of 20, staging passes (bench of run 08's start) | run 08 |
@@ -52,7 +52,13 @@ Whole sign-off runs of run 08 (`runs/signoff.csv` holds their figures):
   8 inputs), and slack failed only on three pending rows that no longer
   matched anything. A run of `slack` and `electrical` alone with those rows
   removed reads slack passed and electrical open.
-* `gavial_fec`: see `runs/08_partition_views.rst` for how far its run got.
+* `gavial_fec` (with two jobs, not finished at this landing): lock, size,
+  structure, design, equivalence, rtl, bench, grid, placement, crossings,
+  coverage, gatesim, LVS, power, macros, parasitics and corners pass.
+  Electrical fails on `scan_en` slew into the staging (876 ps), slack on
+  three PHY inputs into the staging (-7.5 ps setup, -1.5 ps hold), and IR on
+  the staging's middle (5.87%). The run had not finished DRC, clocks, the
+  timing audits, mutants and record.
 
 ## Using the repository
 
