@@ -154,3 +154,22 @@ alone passes::
 
 The staging's mutant check passed in its whole run and was not run again
 with the new bench.
+
+The top's whole run started only after the partitions' runs had ended,
+because three earlier starts beside them ran the machine out of memory and
+lost their tools. With two jobs it had not finished at this landing. Lines
+from its report so far::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 51 pins over; worst u_staging/scan_en 0.8759 ns (at most 0.3188)
+  FAIL  slack        39 of 42 items passed
+        fail setup/func/SS: -0.007523 ns (at least 0), phy_grant[29] to u_staging/phy_grant[29]
+        fail hold/func/FF: -0.00149 ns (at least 0), phy_grant[9] to u_staging/phy_grant[9]
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 5.8691 % (at most 2), 41.1 mV at u_staging (391.824, 21.417)
+
+Lock, size, structure, design, equivalence, rtl, bench, grid, placement,
+crossings, coverage, gatesim, LVS, power, macros, parasitics and corners
+pass. The PHY inputs' misses are those of the flat timing, read through the
+staging's view. The ``scan_en`` net reaches the staging's pin and the SE
+pins of the top's ring reset registers outside the top's scan enable tree.
