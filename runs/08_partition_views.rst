@@ -173,3 +173,12 @@ crossings, coverage, gatesim, LVS, power, macros, parasitics and corners
 pass. The PHY inputs' misses are those of the flat timing, read through the
 staging's view. The ``scan_en`` net reaches the staging's pin and the SE
 pins of the top's ring reset registers outside the top's scan enable tree.
+
+A run of the top's mutant check alone, with the bench of f8e275c::
+
+  fail control: 65 % (at least 70), 13 of 20 caught
+  (all: 26 of 30 caught, at the bar)
+
+Survivor 104, which the simulator's run of a mutated copy catches, survives
+in the sign-off run, so the timing of that catch differs between the two
+simulators.

@@ -40,7 +40,7 @@ outlines are those of run 07.
 | Static IR drop | 1% per partition, 2% top | slice and staging pass; top 5.87% (open) | run 08 |
 | Equivalence, final netlist against RTL | proved | proved at every level | run 08 |
 | Testbench | all runs pass | 12 of 12; coverage passes at every level | run 08 |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 and 17 of 20, staging passes (bench of run 08's start) | run 08 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 and 17 of 20, top 26 of 30 and 13 of 20 (open), with the bench of f8e275c; staging passes | run 08 |
 
 Whole sign-off runs of run 08 (`runs/signoff.csv` holds their figures):
 
@@ -54,11 +54,13 @@ Whole sign-off runs of run 08 (`runs/signoff.csv` holds their figures):
   removed reads slack passed and electrical open.
 * `gavial_fec` (with two jobs, not finished at this landing): lock, size,
   structure, design, equivalence, rtl, bench, grid, placement, crossings,
-  coverage, gatesim, LVS, power, macros, parasitics and corners pass.
-  Electrical fails on `scan_en` slew into the staging (876 ps), slack on
-  three PHY inputs into the staging (-7.5 ps setup, -1.5 ps hold), and IR on
-  the staging's middle (5.87%). The run had not finished DRC, clocks, the
-  timing audits, mutants and record.
+  coverage, gatesim, LVS, power, macros, parasitics, corners, clocks,
+  constrained, exceptions, sdc and routing pass. Electrical fails on
+  `scan_en` slew into the staging (876 ps), slack on three PHY inputs into
+  the staging (-7.5 ps setup, -1.5 ps hold), and IR in the staging's middle
+  (5.87%). DRC, mutants and record had not finished. A run of the mutant
+  check alone with the bench of f8e275c reads 26 of 30 (passes) and 13 of 20
+  in control (open).
 
 ## Using the repository
 
