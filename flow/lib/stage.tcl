@@ -33,6 +33,47 @@ proc keep_port_buffers {} {
   }
   set_dont_touch $cells
 }
+# The timer takes an extraction through a SPEF file.
+proc extract_for_timing {rules} {
+  global build
+  extract_parasitics -ext_model_file $rules
+  set spef $build/extracted.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+# Setup and hold repair on extracted wires, then the repaired cells are routed again.
+proc repair_routed {rules setup_margin hold_margin} {
+  extract_for_timing $rules
+  read_port_budgets
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route
+}
+
+# Markers that the router's last report lists
+proc route_faults {report} {
+  set count 0
+  if {[file exists $report]} {
+    set in [open $report r]
+    while {[gets $in line] >= 0} {
+      if {[string match "*violation type*" $line]} {
+        incr count
+      }
+    }
+    close $in
+  }
+  return $count
+}
+
+proc wiring_faults {} {
+  error "wiring_faults: no check of opens and shorts in the database without the layout tool's own"
+}
+
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. lib stage.tcl]
 
-load_stage route {slow fast}
+load_stage eco {slow fast}
 set_propagated_clock [all_clocks]
 
 # FILL
@@ -10,7 +10,7 @@ global_connect
 check_placement
 
 # CHECKS
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 puts "finish: $wiring_faults wiring faults"
 
 # Extraction drops the router's patches, so the database is written first.
@@ -19,7 +19,7 @@ write_def $build/finish.def
 write_verilog $build/finish.v
 
 # REPORTS
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_for_timing $kit_dir/rcx_patterns.rules
 read_port_budgets
 report_stage_timing finish
 report_clock_tree finish

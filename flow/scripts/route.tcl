@@ -11,9 +11,8 @@ detailed_route -output_drc $build/reports/route.drc -verbose 0
 # REPAIR ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 read_port_budgets
-repair_routed_timing -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-  -repair_args -skip_buffer_removal -setup_margin $setup_margin -hold_margin $routed_hold_margin
-set routed_faults [finish_route]
+repair_routed $kit_dir/rcx_patterns.rules $setup_margin $routed_hold_margin
+set routed_faults [route_faults $build/reports/route.drc]
 puts "route: $routed_faults router markers left"
 if {$routed_faults > 0} {
   error "route: $routed_faults router markers left"
@@ -24,7 +23,7 @@ write_db $build/route.odb
 write_def $build/route.def
 
 # REPORTS
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+extract_for_timing $kit_dir/rcx_patterns.rules
 read_port_budgets
 report_stage_timing route
 report_clock_tree route
