@@ -7,3 +7,25 @@
 proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
+
+# Extraction straight into the timer
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# Rounds of repair on extracted wires, each routed and extracted again, with bad rounds
+# undone.
+proc repair_routed {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args [list -ext_model_file $rules] \
+    -repair_args -skip_buffer_removal -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+# The router mends what markers it can and counts the rest.
+proc route_faults {report} {
+  return [finish_route]
+}
+
+# Opens, shorts and dangling wires in the database
+proc wiring_faults {} {
+  return [check_wiring]
+}
