@@ -79,7 +79,7 @@ synth-%: $(BUILD_ROOT)/%/synth/netlist.v
 
 # LAYOUT
 # Each stage script reads the previous stage's database and writes its own.
-STAGES = floorplan place cts groute route finish
+STAGES = floorplan place cts groute route eco finish
 FLOW_STAGES = $(foreach stage,$(STAGES),$(if $(wildcard flow/scripts/$(stage).tcl),$(stage)))
 
 previous_floorplan = synth/netlist.v
@@ -87,7 +87,8 @@ previous_place = floorplan.odb
 previous_cts = place.odb
 previous_groute = cts.odb
 previous_route = groute.odb
-previous_finish = route.odb
+previous_eco = route.odb
+previous_finish = eco.odb
 
 FLOW_LIB = $(sort $(wildcard flow/lib/*))
 flow_inputs = $(FLOW_LIB) $(LAYOUT_HOOKS) $(sort $(wildcard flow/$*/*)) flow/scripts/$(1).tcl constraints/$*.func.sdc constraints/$*.shift.sdc
@@ -323,6 +324,7 @@ ci_stage_before_place = floorplan
 ci_stage_before_cts = place
 ci_stage_before_groute = cts
 ci_stage_before_route = groute
+ci_stage_before_eco = route
 
 CI_STEPS =
 $(foreach level,$(LEVELS),$(eval $(call ci_step,bench-$(level))))

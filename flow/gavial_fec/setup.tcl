@@ -50,6 +50,10 @@ set setup_margin 5
 set hold_margin 10
 set routed_hold_margin 10
 
+# ECO
+# Inputs that repair still took into logic get a buffer again on the routed database.
+set port_buffer_cell BUFx2_ASAP7_75t_SL
+
 # FILL
 # Each threshold voltage needs fillers of its own implant.
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

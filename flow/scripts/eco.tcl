@@ -1,0 +1,69 @@
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source $flow_dir/lib/eco.tcl
+
+load_stage route {slow fast}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# EXTRACTED WIRES
+extract_for_timing $kit_dir/rcx_patterns.rules
+read_port_budgets
+set placed {}
+foreach inst [[block] getInsts] {
+  dict set placed [$inst getName] [$inst getPlacementStatus]
+}
+
+# EDITS
+global_route -start_incremental
+set nets [buffer_bare_inputs $port_buffer_cell]
+if {[llength $hard_blocks]} {
+  lappend nets {*}[trim_block_clocks {clk_core clk_ring} $port_delay_cell $port_skew_tolerance]
+  lappend nets {*}[remove_hold_buffers]
+}
+
+if {[llength $nets] == 0} {
+  global_route -end_incremental
+  file copy -force $build/route.odb $build/eco.odb
+  file copy -force $build/route.def $build/eco.def
+  puts "eco: nothing to do"
+  exit
+}
+
+# Only new cells move in legalization, so that other wires stay valid.
+drop_wires $nets
+foreach inst [[block] getInsts] {
+  if {[dict exists $placed [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name]} {
+    $inst setPlacementStatus [dict get $placed $name]
+  }
+}
+check_placement
+
+# ROUTE AND REPAIR
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco.drc -verbose 0
+extract_for_timing $kit_dir/rcx_patterns.rules
+read_port_budgets
+repair_routed $kit_dir/rcx_patterns.rules $setup_margin $routed_hold_margin
+set routed_faults [route_faults $build/reports/eco.drc]
+puts "eco: $routed_faults router markers left"
+if {$routed_faults > 0} {
+  error "eco: $routed_faults router markers left"
+}
+
+write_db $build/eco.odb
+write_def $build/eco.def
+
+# REPORTS
+extract_for_timing $kit_dir/rcx_patterns.rules
+read_port_budgets
+report_stage_timing eco
+report_clock_tree eco
+report_utilization $build/reports/eco.util
+report_cell_counts $build/reports/eco.cells
