@@ -32,6 +32,7 @@ set lockup_cell DLLx1_ASAP7_75t_R
 set scan_end_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout {24 8}
 set scan_enable_cells {BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set scan_enable_span {60 200}    ;# tiles of the top's sparse registers and partition pins, in um
 
 # CLOCK TREE
 # LVT buffers keep the insertion delay short. Skew is held to the port registers' window

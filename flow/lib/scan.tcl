@@ -341,7 +341,30 @@ proc buffer_scan_enable {fanouts cells} {
   puts "scan: scan_en tree of $level levels, [llength $loads] loads on the trunk"
 }
 
+# A tile wider or higher than SPAN (um) is halved across its longer side, so that a
+# partition's pin far from the registers around it gets a buffer of its own.
+proc split_scan_tile {loads span} {
+  if {$span eq "" || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $span} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_scan_tile [lrange $sorted 0 [expr {$half - 1}]] $span] \
+            [split_scan_tile [lrange $sorted $half end] $span]]
+}
+
 proc scan_enable_level {net loads fanout cell level} {
+  set span ""
+  if {[info exists ::scan_enable_span]} {
+    set span [lindex $::scan_enable_span $level]
+  }
   set tiles [expr {int(ceil(double([llength $loads]) / $fanout))}]
   set columns [expr {max(1, int(ceil(sqrt($tiles))))}]
   set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
@@ -350,8 +373,11 @@ proc scan_enable_level {net loads fanout cell level} {
   set by_x [lsort -real -index 0 $loads]
   for {set c 0} {$c < $columns} {incr c} {
     set column [lsort -real -index 1 [lrange $by_x [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]]
+    set groups {}
     for {set start 0} {$start < [llength $column]} {incr start $fanout} {
-      set group [lrange $column $start [expr {$start + $fanout - 1}]]
+      lappend groups {*}[split_scan_tile [lrange $column $start [expr {$start + $fanout - 1}]] $span]
+    }
+    foreach group $groups {
       set sx 0.0
       set sy 0.0
       foreach load $group {
