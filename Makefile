@@ -397,6 +397,15 @@ clock-report: $(FLAT_INPUTS)
 		cat $(CHECKS_DIR)/clocks/$${level}_$$corner.rpt; grep '^clocks .*FAIL' $(CHECKS_DIR)/logs/clocks_$${level}_$$corner.log; \
 	done; done; exit $$failed
 
+# TOP IR DROP
+# The sign-off run puts each partition's whole current on one node at its centre, so
+# the top's own drop is read from that run's node voltages without those nodes. The
+# partitions' own runs judge the drop inside them.
+IR_DIR ?= $(BUILD_ROOT)/signoff/gavial_fec/ir
+IR_TOP_LIMIT = 2.0
+ir-top:
+	$(PYTHON) scripts/check_ir_top.py $(IR_DIR) --limit $(IR_TOP_LIMIT) --block 'u_staging' --block 'g_slice\[[0-3]\]\.u_slice'
+
 # IDLE POWER RATIO
 # Standard-cell power of the idle bench run over that of the sustained run,
 # from the RTL activity of the same window of core cycles in each, put on the
