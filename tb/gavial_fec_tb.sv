@@ -993,15 +993,17 @@ module gavial_fec_tb;
     foreach (line[p]) close_grant(p, 4);
     drain(20000);
 
-    // the opening bursts again on every port at once, three times, every slice paced and cut like
-    // slice 0 and the pacing moved on each time
-    // This takes slices 0 and 2 to all 16 buffer slots and slice 1 to 15.
-    for (int round = 0; round < 3; round++) begin
+    // the opening bursts again on every port at once, every slice paced and cut like slice 0
+    // The first three rounds move the pacing on each time, which takes slices 0 and 2 to all 16
+    // buffer slots and slice 1 to 15. The fourth repeats the second one's pacing with light errors
+    // in every port's last codeword, which then takes buffer slot 14 of slices 1 and 2 and leaves
+    // through the engine, so that the slot's symbol count reaches the counters.
+    for (int round = 0; round < 4; round++) begin
       foreach (line[p]) begin
-        pace[p] = ((p % 8) * 37 + round * 89) % LINE_CYCLES;
+        pace[p] = ((p % 8) * 37 + (round < 3 ? round : 1) * 89) % LINE_CYCLES;
         line[p].set_grant(1);
         add_burst(p, random.range(0, 63), random.range(0, 1), 2, 1 + p % 8, SPARSE, 0, random.range(0, 3));
-        add_burst(p, random.range(0, 63), 0, 1, 26 - p % 8, SPARSE, 0, random.range(0, 3));
+        add_burst(p, random.range(0, 63), 0, 1, 26 - p % 8, round < 3 ? SPARSE : LIGHT, 0, random.range(0, 3));
         line[p].add_idle_words(1);
         close_grant(p, 4);
       end
