@@ -322,7 +322,14 @@ proc buffer_scan_enable {fanouts cells} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [inst_center [$iterm getInst]] x y
+      # A partition's pin counts where it stands on the partition's edge.
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        lassign [inst_center [$iterm getInst]] x y
+      }
       lappend loads [list $x $y $iterm]
     }
   }
