@@ -60,7 +60,10 @@ def main():
         print("merge_gds: no layout for " + " ".join(sorted(missing)), file=sys.stderr)
         return 1
 
-    layout.write(args.gds_file)
+    # Without dates in the library and cell headers, the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     print("merge_gds: %s with %d cells written" % (args.gds_file, layout.cells()))
     return 0
 
