@@ -525,10 +525,18 @@ the slice 26 of 30, each exactly at its bar.
      - caught
      - ``grants``: 32 mismatches, the first an unexpected block on port 19
    * - 104
-     - buffer slot 14 of slice 1 records 63 symbols
+     - buffer slot 14 of slice 1 never keeps a result's symbol count, so its
+       corrected codewords report 0 symbols
      - caught
-     - ``shortened_eob``: port 10 counter 0 reads 5, expected 4 (counter 1
-       reads 82, expected 19)
+     - ``shortened_eob`` (bench of 1a27168): port 10 counter 0 reads 5,
+       expected 6 (counter 1 reads 26, expected 30). The netlist inverts the
+       enable of the result's write, not the 0 written at the record as first
+       copied. Before this bench the slot held a clean codeword in
+       ``shortened_eob`` and a corrected one only in ``resets``, on port 13,
+       whose counters that run does not compare. The fourth round of opening
+       bursts in ``shortened_eob`` now puts a corrected codeword there. So
+       far this is seen in the four-state simulator only, where all twelve
+       runs pass on the real RTL. The Verilator runs are still open.
    * - 93
      - the top's entry register drops ``ring_in_ack``
      - caught
