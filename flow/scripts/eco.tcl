@@ -23,9 +23,10 @@ if {[llength $hard_blocks]} {
 
 if {[llength $nets] == 0} {
   global_route -end_incremental
-  file copy -force $build/route.odb $build/eco.odb
-  file copy -force $build/route.def $build/eco.def
-  puts "eco: nothing to do"
+  foreach file {route.odb route.def reports/route.timing reports/route.clock reports/route.util reports/route.cells} {
+    file copy -force $build/$file $build/[string map {route eco} $file]
+  }
+  puts "eco: nothing to do, the routed database stands"
   exit
 }
 
