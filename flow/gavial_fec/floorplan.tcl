@@ -2,6 +2,10 @@
 # The staging spans the die above the PHY pins, the slices stand one channel above it, and
 # the die is made twice as wide as high. What is left north of the slices holds the MAC
 # stages, the MPCP time counter, the counters and the ring node.
+# The PHY inputs' port buffers need rows between the south edge and the staging: without
+# them they stood north of the staging, and each PHY input took 75 ps to reach the
+# staging's pin 2.2 um from its port.
+set phy_band [expr {2 * $plan_step_y}]
 set staging [macros_of fec_staging]
 set slices [macros_of fec_slice]
 if {[llength $staging] != 1 || [llength $slices] != 4} {
@@ -12,7 +16,7 @@ lassign [macro_size [lindex $slices 0]] slice_width slice_height
 set slice_pitch [expr {$slice_width + $partition_channel}]
 set die_width [expr {$staging_width + 2 * $core_margin}]
 set die_height [snap_up [expr {$die_width * $aspect}] $plan_step_y]
-set band_bottom [expr {$core_margin + $staging_height + $partition_channel + $slice_height}]
+set band_bottom [expr {$core_margin + $phy_band + $staging_height + $partition_channel + $slice_height}]
 set band_height [expr {$die_height - $core_margin - $band_bottom}]
 
 lassign [netlist_areas] cells macros count
@@ -35,8 +39,8 @@ make_floorplan $die_width $die_height
 lassign [core_box] x0 y0 x1 y1
 
 # PARTITIONS
-put_macro $staging $x0 $y0 R0
-set slice_y [expr {$y0 + $staging_height + $partition_channel}]
+put_macro $staging $x0 [expr {$y0 + $phy_band}] R0
+set slice_y [expr {$y0 + $phy_band + $staging_height + $partition_channel}]
 set index 0
 foreach slice $slices {
   put_macro $slice [expr {$x0 + $index * $slice_pitch + $partition_channel / 2}] $slice_y R0
