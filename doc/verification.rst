@@ -534,9 +534,10 @@ the slice 26 of 30, each exactly at its bar.
        copied. Before this bench the slot held a clean codeword in
        ``shortened_eob`` and a corrected one only in ``resets``, on port 13,
        whose counters that run does not compare. The fourth round of opening
-       bursts in ``shortened_eob`` now puts a corrected codeword there. So
-       far this is seen in the four-state simulator only, where all twelve
-       runs pass on the real RTL. The Verilator runs are still open.
+       bursts in ``shortened_eob`` now puts a corrected codeword there. All
+       twelve runs pass on the real RTL in both simulators. The failure on
+       the mutant is seen in the four-state simulator, and its Verilator run
+       is still open.
    * - 93
      - the top's entry register drops ``ring_in_ack``
      - caught
