@@ -10,4 +10,5 @@ repository root with::
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
 and likewise for ``fec_staging`` and ``gavial_fec``. The current pictures show
-the routed layouts of run 08 (partitions at 6a4a633, top at 58a7da2).
+the routed layouts of run 09 (all three levels laid out at 13e9d2d). The
+slice's layout is the same as in run 08, so its picture was not drawn again.
