@@ -645,6 +645,9 @@ Floorplan
   group and its slice, and each slice's MAC pins lie above it.
 * Channels between partitions are 10.37 um. They carry the top's buffers,
   the clock trunks, the time bus and the ring hops.
+* Eight rows (4.32 um) lie between the south edge and the staging. They hold
+  the port buffers of the PHY inputs, each a few um from its port and from
+  the staging's pin above it.
 * Partitions route signals on M2 to M6 with their supply pins on M6. The
   top routes signals on M2 to M7 with straps on M7. Clock nets use M4 and
   above. North and south pins are on M5, east and west pins on M4.
@@ -921,9 +924,11 @@ The RTL is frozen at commit a2428ee. Later commits change no RTL file, and
 every later RTL change needs a reason from a report, a review or a failing
 test. The outlines below come from the final pass of run 07 (commit c18750f,
 which holds that RTL), at full size with scan, clock trees and routing. Run 08
-kept those outlines and that RTL, and changed only the flow (the partitions'
-timing views and the top's clock balance); its routed utilization is 54.7%
-(slice) and 55.5% (staging).
+and run 09 kept those outlines and that RTL, and changed only the flow (the
+partitions' timing views, the top's clock balance, an ECO stage on the routed
+databases and the band of rows under the staging, which moves the slices up
+inside the same die). The routed utilization of run 09 is 54.7% (slice) and
+56.1% (staging).
 
 The outlines follow from the cell areas of that pass: the slice's core holds
 its scan netlist's cells grown by 10% at 56% utilization plus its four SRAMs,
