@@ -406,6 +406,14 @@ IR_TOP_LIMIT = 2.0
 ir-top:
 	$(PYTHON) scripts/check_ir_top.py $(IR_DIR) --limit $(IR_TOP_LIMIT) --block 'u_staging' --block 'g_slice\[[0-3]\]\.u_slice'
 
+# TOP PLACEMENT
+# The sign-off's legality check stops on the top's rows (see signoff/pending), so the
+# layout tool's own check of the finished top stands in.
+PLACEMENT_DB ?= $(BUILD_ROOT)/gavial_fec/finish.odb
+placement-top: THREADS = $(CHECK_THREADS)
+placement-top:
+	DB=$(PLACEMENT_DB) $(PNR_RUN) scripts/check_placement.tcl
+
 # IDLE POWER RATIO
 # Standard-cell power of the idle bench run over that of the sustained run,
 # from the RTL activity of the same window of core cycles in each, put on the
