@@ -37,7 +37,7 @@ if {![info exists ::env(CORNER)]} {
   if {$stage ni {floorplan place}} {
     set_propagated_clock [all_clocks]
   }
-  if {$stage in {route finish}} {
+  if {$stage in {route eco finish}} {
     # The view is written from the extracted wires read back as SPEF: with one corner
     # loaded, the timing model took the in-session extraction with clock arcs up to
     # 120 ps short of what the same layout's SPEF gives (fec_slice, slow corner, run 07).
