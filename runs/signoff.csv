@@ -18,16 +18,16 @@ fec_slice,wire_length_um,1.01276e+06
 fec_staging,bench_latency_cycles,80
 fec_staging,bench_line_rate_pct,100
 fec_staging,bench_slot_gap_cycles,6
-fec_staging,cell_area_um2,11561.5
+fec_staging,cell_area_um2,11691.5
 fec_staging,core_area_um2,26784.3
 fec_staging,die_area_um2,30300.3
 fec_staging,excepted_endpoints,294
 fec_staging,exceptions,12
-fec_staging,hold_slack_ns,0.001716
+fec_staging,hold_slack_ns,0.00294
 fec_staging,max_delays_ns,10.7407
 fec_staging,period_ns,0.7407
-fec_staging,power_mw,67.3093
-fec_staging,setup_slack_ns,0.011418
+fec_staging,power_mw,67.3545
+fec_staging,setup_slack_ns,0.012327
 fec_staging,synth_cells,49478
 fec_staging,timed_endpoints,69632
-fec_staging,wire_length_um,724132
+fec_staging,wire_length_um,726458
