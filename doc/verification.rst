@@ -454,10 +454,11 @@ Each mutation was applied to a copy of the RTL, only in the slice or port
 that the draw names, and the run that catches it was seen to fail in the
 four-state simulator and in Verilator, while all twelve sign-off runs pass
 on the real RTL in both. Every survivor listed as not caught passes all
-twelve runs in the four-state simulator with the final bench. The sign-off
-mutant check itself has not been rerun on these changes, and its netlist
-runs may differ in timing from the RTL runs. If it agrees, the top catches 26 of 30 and 14 of 20 and
-the slice 26 of 30, each exactly at its bar.
+twelve runs in the four-state simulator with the final bench. The whole
+sign-off run of the top in run 09, with the bench of 1a27168, catches 26 of
+30 over all modules and 14 of 20 in control logic, each exactly at its bar;
+its survivors are 0, 13, 25 and 28, and 97, 98, 99, 101, 107 and 108. The
+staging's run catches 26 of 30 and 15 of 20.
 
 .. list-table:: Top, all modules
    :header-rows: 1
@@ -536,8 +537,9 @@ the slice 26 of 30, each exactly at its bar.
        whose counters that run does not compare. The fourth round of opening
        bursts in ``shortened_eob`` now puts a corrected codeword there. All
        twelve runs pass on the real RTL in both simulators. The failure on
-       the mutant is seen in the four-state simulator, and its Verilator run
-       is still open.
+       the mutant is seen in the four-state simulator, and the sign-off
+       run's mutant check, which runs the bench in Verilator, catches it too
+       (run 09).
    * - 93
      - the top's entry register drops ``ring_in_ack``
      - caught
