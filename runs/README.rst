@@ -219,7 +219,43 @@ that stage. Cell counts after routing leave out fillers.
      - -
      - -
      - 5 partitions and the top
+   * - 09
+     - fec_slice
+     - finish, GDS (layout of run 08)
+     - +1.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 156,014 cells, 54.7%
+   * - 09
+     - fec_staging
+     - ECO, finish, GDS, whole sign-off
+     - +11.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 79,824 cells, 56.1%
+   * - 09
+     - gavial_fec
+     - ECO, finish, GDS, whole sign-off
+     - +7.0
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 32,555 cells, die 783.6 x 393.1 um
+   * - 09
+     - chip, flat
+     - finish
+     - +1.3
+     - 0
+     - +11.0
+     - -
+     - -
+     - 5 partitions and the top
 
 Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``, ``07_final_pass.rst``,
-``08_partition_views.rst``.
+``08_partition_views.rst``, ``09_eco_stage.rst``.
