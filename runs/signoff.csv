@@ -31,3 +31,19 @@ fec_staging,setup_slack_ns,0.012327
 fec_staging,synth_cells,49478
 fec_staging,timed_endpoints,69632
 fec_staging,wire_length_um,726458
+gavial_fec,bench_latency_cycles,80
+gavial_fec,bench_line_rate_pct,100
+gavial_fec,bench_slot_gap_cycles,6
+gavial_fec,cell_area_um2,1997.85
+gavial_fec,core_area_um2,303003
+gavial_fec,die_area_um2,308068
+gavial_fec,excepted_endpoints,950
+gavial_fec,exceptions,26
+gavial_fec,hold_slack_ns,0.001814
+gavial_fec,max_delays_ns,17.1407
+gavial_fec,period_ns,0.7407
+gavial_fec,power_mw,5.75135
+gavial_fec,setup_slack_ns,0.005368
+gavial_fec,synth_cells,6470
+gavial_fec,timed_endpoints,15787
+gavial_fec,wire_length_um,287980
