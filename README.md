@@ -95,10 +95,11 @@ layout check `scripts/check_floorplan` and the slack check
 lists it.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and the later
-stages `cts`, `groute`, `route`, `finish`), `make layout` (every level to
+stages `cts`, `groute`, `route`, `eco`, `finish`), `make layout` (every level to
 GDS), `make bench TEST=NAME`, `make xprop` (the unknown-state run),
 `make scan-LEVEL` (the scan shift run), `make flat-timing`,
-`make clock-report`, `make idle-ratio`, `make signoff-early`, and
+`make clock-report`, `make idle-ratio`, `make ir-top` and
+`make placement-top` (the stand-ins for the two `tool:` rows), `make signoff-early`, and
 `make signoff` (the whole sign-off, outside CI).
 `build/` may be a link to a cache folder; it starts empty.
 
