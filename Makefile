@@ -178,13 +178,13 @@ equiv-%: $$(CI_NETLIST) $(BUILD_ROOT)/%/synth/netlist.v
 	@tail -1 $(BUILD)/logs/equiv.log
 
 # LAYOUT CHECK
-# The layout's own script holds the placed design to the floorplan and scan
-# targets.
+# The layout's own script holds the CI flow's last design to the floorplan and
+# scan targets, its utilization to the routed bounds.
 LAYOUT_CHECK = scripts/check_floorplan
 
-check-%: $$(if $$(filter place,$$(CI_STAGES)),$(BUILD_ROOT)/%/place.def)
+check-%: $$(if $$(filter place,$$(CI_STAGES)),$(BUILD_ROOT)/%/$$(CI_LAST).def)
 	@test -n "$(filter place,$(CI_STAGES))" || { echo "no placed design of $*"; exit 1; }
-	LEVEL=$* BUILD=$(BUILD) $(LAYOUT_CHECK)
+	LEVEL=$* BUILD=$(BUILD) STAGE=$(CI_LAST) $(LAYOUT_CHECK)
 
 # SLACK CHECK
 # Negative setup slack at the CI flow's last stage fails unless it is listed.

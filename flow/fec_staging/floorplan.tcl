@@ -15,13 +15,19 @@ if {[llength $banks] != 16} {
 }
 lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set core_area [core_area_for $cells $macros]
-set core_height [snap_up [expr {max($core_area / $core_width, $bank_height + $intake_band)}] $plan_step_y]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The core grows a row at a time, since a step of eight rows (6,700 um2 of die) would
+# overshoot the die-area ceiling. The die keeps to the grid, so the core's north edge, and
+# the banks' pins against it, stay on the M4 tracks, and the south margin takes up the
+# difference.
+set row_height [expr {$plan_step_y / 8}]
+set core_height [snap_up [expr {max($core_area / $core_width, $bank_height + $intake_band)}] $row_height]
+set die_height [snap_up [expr {$core_height + $core_margin + $south_margin}] $plan_step_y]
+set core_south [expr {$die_height - $core_margin - $core_height}]
 puts [format "outline: %d cells, %.1f um2 with scan flops, %.1f um2 of SRAM" $count $cells $macros]
 puts [format "outline: slice pitch %.3f um gives a core %.3f um wide; (%.1f x %.2f / %.2f + %.1f) um2 over it is %.3f um high" \
         $slice_pitch $core_width $cells [expr {1 + $growth}] $utilization $macros $core_height]
-puts [format "outline: die %.3f x %.3f um" $die_width $die_height]
-make_floorplan $die_width $die_height
+puts [format "outline: die %.3f x %.3f um, south margin %.3f um" $die_width $die_height $core_south]
+make_floorplan $die_width $die_height $core_south
 lassign [core_box] x0 y0 x1 y1
 
 # MACROS

@@ -45,11 +45,14 @@ proc core_area_for {cells macros} {
   return [expr {$cells * (1.0 + $growth) / $utilization + $macros}]
 }
 
-proc make_floorplan {die_width die_height} {
+proc make_floorplan {die_width die_height {south_margin ""}} {
   global core_margin kit_dir
+  if {$south_margin eq ""} {
+    set south_margin $core_margin
+  }
   initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin \
+    -core_area [list $core_margin $south_margin \
                   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
   source $kit_dir/openRoad/make_tracks.tcl
 }
