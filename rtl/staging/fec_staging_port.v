@@ -48,10 +48,10 @@ module fec_staging_port (
   // cycle, which is a deep path. The intake's load window also covers a tail
   // that opens a cycle later.
   //
-  // The word and its time are held by a data enable on the free clock, not by
-  // a clock gate. A gate's clock arrives well ahead of the mean clock, while
-  // the PHY pins' budget counts from the mean, so an enable from the pins
-  // missed setup at the gate.
+  // The word and its time are taken every cycle, with no enable, so each PHY
+  // pin meets only a flop's D pin. An enable from valid and grant left the
+  // pins' paths 13 ps inside their setup budget and the top's hold repair no
+  // room. A word is used only when its held valid and grant say so.
   reg valid_held;
   reg grant_held;
   reg grant_last;
@@ -71,14 +71,10 @@ module fec_staging_port (
   reg [63:0] intake_data;
   reg [1:0] intake_time;            // capture time, low bits
 
-  wire intake_load = phy_valid & (phy_grant | grant_held | grant_last | tail_open);
-
   // The time is taken with the word so that the stamps keep the pin cycle.
   always @(posedge clk_intake) begin
-    if (intake_load) begin
-      intake_data <= phy_data;
-      intake_time <= time_low[1:0];
-    end
+    intake_data <= phy_data;
+    intake_time <= time_low[1:0];
   end
 
   // TAIL AND GRANT TRACKING
