@@ -433,11 +433,14 @@ power-sources:
 
 # TOP PLACEMENT
 # The sign-off's legality check stops on the top's rows (see signoff/pending), so the
-# layout tool's own check of the finished top stands in.
+# layout tool's own legality check of the finished top stands in, with our own count
+# of unplaced instances and the tap distance along each well. PLACEMENT_DB may also
+# name a DEF.
 PLACEMENT_DB ?= $(BUILD_ROOT)/gavial_fec/finish.odb
 placement-top: THREADS = $(CHECK_THREADS)
 placement-top:
-	DB=$(PLACEMENT_DB) $(PNR_RUN) scripts/check_placement.tcl
+	DB=$(PLACEMENT_DB) BLOCK_LEFS="$(foreach part,$(PARTITIONS),$(BUILD_ROOT)/$(part)/abstract/$(part).lef)" \
+		$(PNR_RUN) scripts/check_placement.tcl
 
 # IDLE POWER RATIO
 # Standard-cell power of the idle bench run over that of the sustained run,
