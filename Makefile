@@ -398,13 +398,23 @@ clock-report: $(FLAT_INPUTS)
 	done; done; exit $$failed
 
 # TOP IR DROP
-# The sign-off run puts each partition's whole current on one node at its centre, so
-# the top's own drop is read from that run's node voltages without those nodes. The
-# partitions' own runs judge the drop inside them.
-IR_DIR ?= $(BUILD_ROOT)/signoff/gavial_fec/ir
+# The top's whole grid from the chip grid's feed points through its M7, M6 and M5
+# straps and the stacked cuts to the M1 and M2 rails. The top's cells and SRAM draw
+# their current at their places (the sign-off's power per instance, with the SRAM's
+# added macro power of the limits), and each partition its own run's power spread
+# along its pins. The partitions' own runs judge the drop inside them. The sparse
+# solver comes from SciPy, installed as .ci/run installs it.
+SCIPY = scipy==1.17.1
+IR_SOURCES ?= signoff/gavial_fec.sources.toml
 IR_TOP_LIMIT = 2.0
 ir-top:
-	$(PYTHON) scripts/check_ir_top.py $(IR_DIR) --limit $(IR_TOP_LIMIT) --block 'u_staging' --block 'g_slice\[[0-3]\]\.u_slice'
+	$(PYTHON) -m pip install --quiet --disable-pip-version-check $(SCIPY)
+	$(PYTHON) scripts/check_ir_top.py $(BUILD_ROOT)/gavial_fec/finish.def --sources $(IR_SOURCES) \
+		$(foreach part,$(PARTITIONS),--partition $(part)=$(BUILD_ROOT)/$(part)/abstract/$(part).lef:$(SIGNOFF_DIR)/$(part)/report.json) \
+		--top-report $(SIGNOFF_DIR)/gavial_fec/report.json --instances $(SIGNOFF_DIR)/gavial_fec/power/instances.tsv \
+		--limits signoff/gavial_fec.limits.toml $(foreach vt,$(KIT_VTS),--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach sram,$(SRAMS),--lef $(KIT_DIR)/lef/$(sram).lef) --band-below u_staging \
+		--rc $(KIT_DIR)/setRC.tcl --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --limit $(IR_TOP_LIMIT)
 
 # SLVT SHARE
 # Counted over every cell but fillers in the layout flow's cell report of each level.
