@@ -43,7 +43,7 @@ the outlines are those of run 07.
 | Slot gap | at most 1 cycle | 6 cycles: a slot whose credit arrives in the last six cycles of the slot before it (open) | run 08 |
 | Line rate | 100% | 100% | run 09 |
 | Idle standard-cell power | at most 15% of full load | 0.93% | run 09 |
-| Static IR drop | 1% per partition, 2% top | staging 0.46%, slice 0.37% (run 09); top to the partitions' pins 0.55% by `make ir-pins`, the top's own cells up to 0.85% away from the staging's centre (the sign-off's own top figure is open, see below) | run 10 |
+| Static IR drop | 1% per partition, 2% top | staging 0.46%, slice 0.37% (run 09); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (the sign-off's own top figure is open, see below) | run 10 |
 | Equivalence, final netlist against RTL | proved | proved at every level | run 09 |
 | Testbench | all runs pass | 12 of 12; coverage passes at every level (slice 99.5% lines and 99.3% branches, staging 96.5% and 97.5%, top 99.1% and 99.1%) | run 09 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 14 of 20, staging 26 of 30 and 15 of 20, slice 26 of 30 and 17 of 20 | run 09 |
@@ -64,19 +64,43 @@ Open items that the sign-off command cannot judge on this design stand in
 project's own check that stands in for it:
 
 * Static IR drop at the top. The drop check puts each partition's whole
-  current on one node at the partition's centre, which in run 10, fed at the
-  chip grid's points every 20 um, gave the staging's centre 8.98% (VDD) and
-  7.79% (VSS). `make ir-pins` solves the drop from those feed points over the
-  top's M7 straps and their cuts to the partitions' M6 pins, with each
-  partition's current spread along its pins: at most 0.55% (run 10). `make
-  ir-top` reads the top's own cells and SRAM from the sign-off's node
-  voltages: at most 0.85% further than 40 um from the staging's centre, and
-  up to 3.79% in the PHY band under it, where the single node raises it.
-  The top's own drop there is listed as not known.
+  current on one node at the partition's centre. In run 10, fed at the chip
+  grid's points every 20 um, that gave the staging's centre 8.98% (VDD) and
+  7.79% (VSS), and a retry with sign-off 1.6d on the run 10 layouts read the
+  same. `make ir-top` stands in. It solves the top's whole grid from the same
+  feed points through the M7, M6 and M5 straps and the stacked cuts down to
+  the M1 and M2 rails. The top's cells and SRAM draw the sign-off's power per
+  instance at their places, and each partition draws its own run's power
+  spread along its M6 pins. `make ir-pins` solves only the M7 straps and the
+  cuts onto the partitions' pins, and reads the same drop at those pins.
 * Placement legality at the top. The check's grid counts rows instead of
   spanning them, and stops with no verdict since the staging spans the whole
-  core above the PHY band's rows. `make placement-top` runs the layout
-  tool's own `check_placement` on the finished top.
+  core above the PHY band's rows. The retry on the run 10 layouts stopped
+  the same way (row 1,401 of 1,290), while the check's other items passed.
+  `make placement-top` covers what the check covers: `check_placement`, a
+  count of unplaced instances, and the distance from every standard cell to
+  a tap along each of its wells, which it shares with the row on that side.
+
+`make ir-top` on the run 10 layouts, with run 10's power (224.5 mW, 320.8 mA
+a rail):
+
+| Where | VDD | VSS |
+|---|---|---|
+| PHY band under the staging | 0.075% (`input1377`, 156.9 um) | 0.416% (`hold17843`, 772.1 um) |
+| The rest of the top's grid | 1.497% at the SRAM's supply cuts | 1.445% at the SRAM's supply cuts |
+| The top's cells outside the band | 0.445% (channel between slices 1 and 2) | 0.381% (just below the SRAM) |
+| Partitions' pins | 0.357% (staging), 0.115% (slices) | 0.554% (staging), 0.104% (slices) |
+
+The SRAM's current is shared evenly among the 84 V4 cut pairs that reach its
+pins on each rail, and the short M5 straps above it carry that current to
+the M6 straps. The PHY band's VSS is fed down the M7 straps from the feed
+points at y = 20 um, past the staging's two lowest VSS pins, whose current
+sets most of its drop. The check fails with the feed points every 200 um (up
+to 11.5%) and with the staging's current ten times its own run's (3.75% in
+the PHY band). `make placement-top` finds all 2,698,650 instances of the run 10
+layouts placed and legal, the worst cell 13.23 um from a tap against 30 um.
+It fails on a DEF copy with one instance unplaced and on one with the three
+taps around the PHY buffers at x = 231 um removed (49.1 um).
 
 ## Using the repository
 
