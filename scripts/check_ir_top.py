@@ -11,6 +11,8 @@ import scipy.sparse
 import scipy.sparse.csgraph
 import scipy.sparse.linalg
 
+# The reader of the sibling script is imported without leaving a cache in the tree.
+sys.dont_write_bytecode = True
 from check_ir_pins import NUMBER, read_lef_pins, read_power, read_resistance, read_sources
 
 WIRE = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)"
