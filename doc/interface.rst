@@ -378,31 +378,44 @@ order of priority:
 
 1. the first block of a codeword that is ready (its verdict is known or it
    needs no decoding), provided no earlier codeword of its port still has
-   blocks to send, the one that became ready first
-2. the next block of a started codeword, the one whose first block left
-   earliest among those with a block that may leave
+   blocks to send, the one that ended first
+2. the next block of a started codeword whose port has a later codeword
+   that has ended, the one whose first block left earliest
+3. the next block of another started codeword, the one with the fewest
+   blocks left, the lower buffer slot among equals (this order may lag one
+   cycle behind the counts)
 
-A block also waits while its word of the codeword buffer is still being
-written, and the oldest started codeword keeps the cycle even then. Each
-codeword's last data block is held back until the 66 bits after the codeword
-have been seen or the tail has ended, because only then is it known whether
-the block ends the burst. While held back it does not keep the stream. A last
-block also waits until three cycles have passed since the previous
+Only blocks that may leave take part. A block also waits while its word of
+the codeword buffer is still being written, and the codeword chosen by rule 2
+or 3 keeps the cycle even then. Each codeword's last data block is held back
+until the 66 bits after the codeword have been seen or the tail has ended,
+because only then is it known whether the block ends the burst. While held
+back it does not keep the stream. A last block also waits until three cycles have passed since the previous
 codeword's last block, so that events stay four cycles apart.
 
 From a codeword's last word at the slice's ``stg_`` input register to its
 first block at the slice's ``mac_`` output register, at most 81 cycles pass
-when an engine is free or the codeword needs no decoding. The top's MAC stage
-adds one cycle to the pins. For a shortened codeword the count starts at the
-last word of the end-of-burst delimiter behind it, and for a cut codeword at
-the last word of the slot that ended the tail.
+when an engine is free or the codeword needs no decoding, and no earlier
+codeword of its port still has blocks to send when it is ready. The top's
+MAC stage adds one cycle to the pins. For a shortened codeword the count
+starts at the last word of the end-of-burst delimiter behind it, and for a
+cut codeword at the last word of the slot that ended the tail. A codeword
+whose port still has an earlier codeword to send leaves its first block at
+most two cycles after that codeword's last block, plus one cycle for every
+first block that cuts in and the wait of that last block for the event gap.
+Behind a full codeword of its port that ended at least 32 cycles before it,
+this stays within 81 cycles while at most four first blocks cut in. Behind
+an errored codeword that ended less than 24 cycles before it, which only a
+shortened or cut codeword can do, it does not.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an
-engine. When it has reached the slice's backlog limit (default 6), a newly
-ended errored codeword skips the engines, leaves with error headers and is
-counted as uncorrectable. A limit of 0 sends every errored codeword this
-way.
+engine. When it has reached the slice's backlog limit, a newly ended errored
+codeword skips the engines, leaves with error headers and is counted as
+uncorrectable. No other errored codeword skips the engines. The limit in
+force is the value of slice register 0x003, but never more than 5 with one
+decode engine (6 with two), and its reset value is that maximum. A limit of
+0 sends every errored codeword this way.
 
 
 Time reference
@@ -538,8 +551,9 @@ Slice registers (node ``4+s``)
      - bits 3:0 end-of-burst delimiter threshold
    * - 0x003
      - read, write
-     - 6
-     - bits 3:0 backlog limit
+     - 5
+     - bits 3:0 backlog limit, in force up to 5 (reset 6 and in force up to
+       6 in a build with two decode engines)
    * - 0x004
      - read, write
      - 0
@@ -1036,9 +1050,9 @@ Concurrent requests
      - The bank serves them in round-robin order, one a cycle when no read is
        due.
    * - Codeword buffer write and read
-     - The read goes first and the write waits at most one cycle. A buffer
-       slot is read only after all its words were written, and written again
-       only after it was freed by its last read.
+     - The read goes first and the write waits in a queue of three words. A
+       buffer slot is read only after all its words were written, and written
+       again only after it was freed by its last read.
    * - Erasure list write and an engine's read of it
      - The list is read only after its last word was written at the codeword's
        end, so the engine always sees the complete list.
@@ -1046,9 +1060,8 @@ Concurrent requests
      - The port's state and partial syndromes stay in the working registers.
        The syndrome SRAM is neither written nor read between the two slots.
    * - Two codewords ready in one cycle
-     - The one whose verdict came first sends its first block first, and the
-       other follows in the next cycle. With equal age the lower buffer slot
-       goes first.
+     - The one that ended first sends its first block first, and the other
+       follows in the next cycle.
    * - Ring write of a setting during traffic
      - A codeword in flight uses the old or the new value, sampled at the
        points given above. The order is otherwise free.

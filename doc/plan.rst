@@ -177,9 +177,12 @@ Codeword buffer
 
 The buffer has 16 slots of 32 words in the two 256x64, interleaved by word
 (word ``j`` of slot ``n`` in macro ``j mod 2`` at address ``{n, j[4:1]}``). The
-write stream and the read stream then each find a free macro every cycle
-after at most one cycle in the write queue. A slot is taken at a codeword's
-first data block and freed when its last block has left.
+write stream and the read stream then each find a free macro every cycle. A
+read always goes first, and a write that meets one waits in its macro's queue
+of three words. A stream block does not read a macro whose queue would then
+hold two words, so only first blocks, which read both macros, take a queue
+past one word. A slot is taken at a codeword's first data block and freed
+when its last block has left.
 
 Dispatch and engines
 ~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +209,15 @@ after all 255 positions and the output may still hold three earlier lists.
 Errored codewords wait for an engine in arrival order. When the number
 waiting, the start register included, has reached the backlog limit, a new
 errored codeword skips the engines, leaves with error headers and is counted
-as uncorrectable.
+as uncorrectable. No other condition sends an errored codeword past the
+engines. The limit in force is the register's value, but at most
+``DECODE_ENGINES + 4`` (5 with one engine), which the register's reset value
+equals. A codeword that waits beyond the start register needs a save buffer
+entry until its four syndrome words are in the 128x64, so the save buffer has
+``DECODE_ENGINES + 3`` entries, one for every codeword that can wait there.
+The buffer therefore never fills below the limit, however closely codeword
+ends follow each other and however long the receive side's erasure writes
+hold the SRAM.
 
 Correction and output
 ~~~~~~~~~~~~~~~~~~~~~
@@ -215,11 +226,31 @@ A codeword is ready once its verdict is known, or at once when it bypassed
 the engines. The output stage reads the buffer one word ahead, XORs in the
 correction mask, regroups 65-bit blocks, restores the sync headers, selects
 error headers for an uncorrectable codeword and drops the parity. Order is
-kept within a port only. A newly ready codeword's first block goes ahead of
-everything else, and after that the oldest started codeword keeps the stream
-until it has finished. Each codeword's last data block is held back until the
-66 bits after the codeword have been seen or the tail has ended, so that it
-can carry the burst's end. The masks of a held-back last block are copied
+kept within a port only, and only the oldest codeword of a port (its head)
+may send. The stream takes one block a cycle, chosen in this order:
+
+1. The first block of a ready head, the codeword that ended first. The record
+   order of the codewords is their end order, so this is kept in an age
+   matrix written at the record.
+2. The next block of a started codeword whose port already has a later
+   codeword recorded, the one started first.
+3. The next block of any other started codeword, the one with the fewest
+   blocks left, the lower buffer slot among equals. The comparison is made
+   from registered block counts and is one cycle old, which changes only the
+   order.
+
+The first rule keeps every first block inside the latency chain. The second
+hands the stream to a codeword that a later one of its port waits for, so that
+the later one's first block comes as early as the order within the port
+allows. The third finishes first the codeword that frees its buffer slot
+soonest, which keeps the output's share of the 16 slots small (section
+Buffer slots and the backlog limit). A first block reads both macros of the
+buffer, and each macro's write queue holds three words, so a first block
+waits for a macro only when a queue already holds two.
+
+Each codeword's last data block is held back until the 66 bits after the
+codeword have been seen or the tail has ended, so that it can carry the
+burst's end. The masks of a held-back last block are copied
 into a store of one entry per port when its codeword's first block leaves,
 so the engine's correction list is freed at once and never waits for the
 codeword's end. Each engine has four correction lists, of which the output
@@ -297,7 +328,7 @@ larger with the solver's actual turn.
 
 One engine holds line rate while up to 98.5% of codewords carry errors. Above
 that the waiting count grows by about 0.12 codewords a rotation
-(``(272 - 268) / 34``), reaches the default backlog limit of 6 after about 50
+(``(272 - 268) / 34``), reaches the default backlog limit of 5 after about 40
 rotations, and from then on about 1.5% of the codewords skip the engine and
 leave uncorrectable. With the 36-cycle turn of the requirement the same
 overload gives 0.56 codewords a rotation and fills the buffer after about
@@ -359,23 +390,65 @@ Buffer slots and the backlog limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A codeword holds a buffer slot from its first data block to its last block
-out. In a sustained overload with one engine the slots are taken by:
+out. The receive side takes a slot at every codeword's first data block and
+cannot wait for one, so a codeword that finds none is lost. The slots are held
+by:
 
-* eight codewords being received, one per port
-* one in the solver and one in the Chien search (two lists per engine)
-* one streaming out
-* the waiting codewords, up to the backlog limit, the start register
-  included
+* codewords being received, one per port, and shortened codewords closed but
+  still waiting for their syndrome rebuild (up to three)
+* errored codewords waiting for an engine, the start register included, at
+  most the backlog limit
+* one codeword in each engine's solver and one in its Chien search
+* codewords at the output: started ones with blocks left, ready heads not yet
+  started, and codewords ready behind an earlier one of their port (a
+  skipped codeword behind a waiting one included)
+* a codeword whose last block is held back for its tail, until the port's
+  next slot
 
-That is ``11 + limit``, so 16 slots hold a backlog of at most five. Without
-the limit the slots are full after about 40 rotations of overload, and the
-slice could no longer take a new codeword. With two engines the fixed part
-is 13, but two engines never build a lasting backlog, so the reset value of
-6 is safe there. With one engine the limit must be set to 5 or less.
+With eight ports receiving, everything else must fit in eight slots whenever
+a port starts a codeword.
 
-A codeword held back for its last block keeps its slot until the port's next
-slot arrives. Its port's next codeword is not yet allocated then, so this
-does not add to the count.
+We used to count a single codeword at the output, which gave ``11 + limit``.
+The ``opening_alike`` run (seed 1) shows the output holding six. At core
+cycle 1022 slice 1 held eight slots on the receive side, two in the engine
+(slot 5 in the solver and slot 0 in the Chien search), four started
+codewords with blocks left (slots 1, 2, 4 and 8 of local ports 4, 6, 0 and
+7) and two ready codewords behind an earlier one of their port (slot 10
+behind slot 1, slot 15 behind slot 5). No codeword waited for the engine.
+Local port 2 started its second codeword in that cycle, found no free slot
+and lost it, and slot 1 was freed two cycles later. Each of the four started
+codewords had sent its first block on becoming ready and then waited while
+the oldest started one kept the stream.
+
+The output's share follows from the stream's backlog. The engine delays an
+errored codeword by about 75 cycles, so codewords that ended that far apart
+become ready together, and with every port's bursts opening at once the
+backlog reached 79 blocks at 81% load. How many codewords hold a given
+backlog depends on the order of service. At cycle 1022 the 69 blocks that the
+started codewords and their followers still had to send would fit in three
+codewords if the shortest were served first, against the five that held them.
+The third arbitration rule serves the codeword with the fewest blocks left,
+and the second keeps a port's chain moving, so that a follower holds its slot
+no longer than its predecessor's stream.
+
+In a sustained overload the waiting codewords are the large term. With one
+engine the rest is one codeword in the solver, one in the Chien search and
+one streaming out, which leaves ``16 - 8 - 3 = 5`` for the waiting ones, and
+the limit's reset value is 5. The limit in force never exceeds it, whatever
+the register holds. With two engines the fixed part is 13, but two engines
+take a codeword every 16.5 cycles against one every 33.5 at line rate, so
+the waiting count is set by bursts of ends only and drains within a few
+turns. The two-engine build keeps a reset value of 6, ``DECODE_ENGINES + 4``
+as for one engine, so that such bursts are still corrected.
+
+The receive side's rebuild jobs and skipped codewords behind a waiting one of
+their port are not covered by this count. A trial run of ``sustained`` with
+every codeword errored (bursts of 4 to 10 codewords, 75 rotations) reached a
+waiting count of 4 and 16 slots in use, with no skip and no word lost. The
+same trial with bursts of one to three short codewords, which overloads the
+engine about twofold, lost codewords with the limit at 6, 5, 4 and 3 alike,
+because rebuild jobs and skipped codewords then hold the slots (section
+Status of the figures).
 
 Slot release
 ~~~~~~~~~~~~
@@ -436,11 +509,8 @@ word (cycle 0).
      - 1
      - 77
 
-The margin is four cycles, less any wait in arbitration. The back end's
-unit testbench measures 5 to 8 cycles from the verdict to the output
-register, so arbitration can take three of the four. A codeword that
-bypasses the engines is ready in cycle 6 and leaves in cycle 9 at the
-earliest.
+The margin is four cycles. A codeword that bypasses the engines is ready in
+cycle 6 and leaves in cycle 9 at the earliest.
 
 Loading the erasure list delays the engine's start by one cycle per word of
 eight positions that must be read back from the 128x64. The reads start in
@@ -449,14 +519,83 @@ at the codeword's end, is still in the erasure write register then and is
 taken from there. Codewords with up to 8 erasures therefore keep 77 cycles,
 and 9 to 16, 17 to 24 and 25 to 27 erasures reach 78, 79 and 80.
 
-The arbitration rule is what keeps the chain intact. When every ready
-codeword interleaved, two codewords of one port that end 32 cycles apart made
-the second wait behind the first one's blocks, which alternated with another
-port's, until 94 cycles. With the oldest codeword keeping the stream, the
-first one's 27 blocks leave in 27 cycles plus one for each first block that
-cuts in, and the second codeword's first block follows at ``72 + p`` cycles
-after its own last word, where ``p`` is the number of first blocks that cut
-in. That stays within 81 for up to nine of them.
+Worst case with nothing of the port ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following holds for a codeword whose port has no earlier codeword left
+at the output when it becomes ready, with one engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Delay
+     - Cycles
+     - Cycle reached
+   * - chain above, up to 8 erasures
+     - 77
+     - 77
+   * - erasure loading, 25 to 27 erasures
+     - 3
+     - 80
+   * - first blocks that ended earlier and are ready in the same cycle
+     - 1
+     - 81
+   * - wait for a buffer macro
+     - 0
+     - 81
+   * - hold-back of the port's previous codeword
+     - 0
+     - 81
+
+* First blocks go in end order, so only a codeword that ended earlier can
+  go first. With one engine the verdicts are 33 cycles apart, and a codeword
+  that bypasses the engines is ready 6 cycles after its end, so one that
+  ended earlier is still waiting only when it became its port's head in the
+  meantime. That happens when its predecessor's last block leaves, and last
+  blocks are at least four cycles apart. At most one first block goes ahead.
+* A stream block keeps each write queue at one word at most, and each of the
+  two first blocks adds at most one word to each queue, so the three-word
+  queues never make a first block wait here.
+* The previous codeword's last block is released by the 66 bits after it,
+  which are the first bits of the next codeword and arrive before that one
+  ends. The previous codeword has then left, or the codeword is not in this
+  case.
+
+With two engines two verdicts can come in one cycle, and the bound holds for
+codewords with at most 24 erasures.
+
+Worst case behind an earlier codeword of the port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A codeword ``F`` whose port still has a codeword ``P`` at the output sends
+its first block two cycles after ``P``'s last block (one cycle for the finish
+to make ``F`` the head, one to mark it ready). If ``P`` has ``n`` blocks,
+latency ``L_P`` and ends ``d`` cycles before ``F``, then
+
+``L_F = L_P + (n - 1) + 2 + w - d``
+
+where ``w`` counts the cycles in which ``P``'s stream gave way: first blocks
+that cut in, and up to three cycles of the gap between last blocks. The
+second arbitration rule lets no other started codeword take ``P``'s cycles.
+
+* ``F`` full, ``d`` at least 32 (31 blocks in one slot): ``L_F = L_P - 4 +
+  w``, within 81 while ``L_P + w <= 85``.
+* ``F`` full, across a slot boundary: ``d`` is at least 264, and ``F`` is in
+  the first case.
+* ``F`` shortened with ``k`` data blocks, or cut, behind an errored ``P`` in
+  the same slot: ``d`` is about ``k + 5`` cycles for a shortened codeword and
+  can be one cycle for a cut one. Even with ``L_P = 77``, ``n = 27`` and
+  ``w = 0``, ``L_F = 105 - d``, above 81 for ``d < 24``.
+
+The last case cannot meet 81 cycles under any output order, because the
+stream carries one block a cycle and a port's blocks leave in order. It is
+what ``sustained`` with seed 5 hits (see Status of the figures). The
+requirement's bound therefore holds for every codeword whose port has
+nothing left at the output, and for full codewords behind one, but not for a
+short or cut codeword that ends less than 24 cycles after an errored one of
+its port. Whether the requirement means its bound that way is an open
+question, and until it is settled the case stays open.
 
 The eop hold-back does not touch the first block. In about 97% of codewords
 the 66 bits after the codeword lie in the same slot and arrive within three
@@ -479,6 +618,11 @@ against 4 for a full codeword. A shortened codeword that needs an engine
 therefore reaches about 93 cycles and misses the limit until the rebuild
 overlaps the parity blocks. A cut codeword is closed
 when its tail ends and leaves without decoding.
+
+The latency figure (slice register 0x011) stamps a codeword six cycles before
+its record, which is exact for a full codeword. A shortened codeword is
+recorded only after its rebuild, so its figure reads low by the rebuild's
+extra cycles (about five in the seed-5 case).
 
 
 Timing
@@ -960,3 +1104,34 @@ The cell counts at synthesis are 134,988 (slice), 49,478 (staging) and
 6,470 (top's own logic). The latency, slot gap and line rate are measured by
 the testbench through the slices' status registers, and the idle ratio from
 its idle and sustained runs (``make idle-ratio``).
+
+The back end changes after the freeze for the reasons below. Figures before
+the change come from the RTL of commit 2720b95.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Called for by
+   * - first blocks in end order, a started codeword with a follower of its
+       port first, three-word write queues at the buffer macros
+     - the latency goal (``bench_latency_cycles``, at most 81):
+       ``sustained`` with seed 5 reads 91
+   * - other started codewords served fewest blocks left first
+     - the listed miss ``opening_alike``: slice 1 finds no free buffer slot
+       and port 10 loses a codeword
+   * - backlog limit reset to 5 with one engine (6 with two), limit in force
+       at most ``DECODE_ENGINES + 4``
+     - the slot count in Buffer slots and the backlog limit, which leaves 5
+       with one engine
+   * - save buffer of ``DECODE_ENGINES + 3`` entries, so that only the limit
+       sends an errored codeword past the engines
+     - top control survivor 108, whose skip below the limit the interface
+       did not describe
+
+Three items stay open. A short or cut codeword that ends less than 24 cycles
+after an errored codeword of its port cannot leave within 81 cycles (section
+Latency). The latency figure of a shortened codeword reads low by its
+rebuild's extra cycles. An overload of short errored codewords can still use
+up the buffer slots, whatever the limit.
