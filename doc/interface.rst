@@ -378,7 +378,10 @@ order of priority:
 
 1. the first block of a codeword that is ready (its verdict is known or it
    needs no decoding), provided no earlier codeword of its port still has
-   blocks to send, the one that ended first
+   blocks to send. Codewords recorded at most 71 cycles before go first,
+   then the others, and within each group the one that ended first. The
+   record comes six cycles after a full codeword's last word at the ``stg_``
+   input register, and after the rebuild for a shortened codeword.
 2. the next block of a started codeword whose port has a later codeword
    that has ended, the one whose first block left earliest
 3. the next block of another started codeword, the one with the fewest
@@ -405,17 +408,20 @@ most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
 Behind a full codeword of its port that ended at least 32 cycles before it,
 this stays within 81 cycles while at most four first blocks cut in. Behind
-an errored codeword that ended less than 24 cycles before it, which only a
+an errored codeword that ended less than 25 cycles before it, which only a
 shortened or cut codeword can do, it does not.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an
-engine. When it has reached the slice's backlog limit, a newly ended errored
-codeword skips the engines, leaves with error headers and is counted as
+engine. When an errored codeword ends and the waiting count has reached the
+slice's backlog limit, the codeword that has waited longest, other than the
+one next in line for an engine, skips the engines instead, and the new one
+waits at the end of the line. When no other codeword waits, the new one
+skips. A skipped codeword leaves with error headers and is counted as
 uncorrectable. No other errored codeword skips the engines. The limit in
-force is the value of slice register 0x003, but never more than 5 with one
-decode engine (6 with two), and its reset value is that maximum. A limit of
-0 sends every errored codeword this way.
+force is the value of slice register 0x003, but never more than 4 with one
+decode engine (2 with two), which is also its reset value. A limit of 0 sends
+every errored codeword past the engines.
 
 
 Time reference
@@ -551,9 +557,9 @@ Slice registers (node ``4+s``)
      - bits 3:0 end-of-burst delimiter threshold
    * - 0x003
      - read, write
-     - 5
-     - bits 3:0 backlog limit, in force up to 5 (reset 6 and in force up to
-       6 in a build with two decode engines)
+     - 4
+     - bits 3:0 backlog limit, in force up to 4 (reset 2 and in force up to
+       2 in a build with two decode engines)
    * - 0x004
      - read, write
      - 0
@@ -570,7 +576,9 @@ Slice registers (node ``4+s``)
      - bits 7:0 largest latency in cycles from a codeword's last word at the
        ``stg_`` input register to its first block at the ``mac_`` output
        register, over codewords that bypassed the engines or started in one
-       without waiting
+       without waiting. A shortened codeword is counted from six cycles
+       before its record, which follows its rebuild, so its figure is lower
+       than the count under MAC streams by the rebuild's extra cycles.
 
 Settings live in ``clk_ring`` registers and cross to ``clk_core`` as one held
 word with a synchronized toggle. A written setting is in force in
@@ -1060,8 +1068,16 @@ Concurrent requests
      - The port's state and partial syndromes stay in the working registers.
        The syndrome SRAM is neither written nor read between the two slots.
    * - Two codewords ready in one cycle
-     - The one that ended first sends its first block first, and the other
-       follows in the next cycle.
+     - The first block of the one that ended first goes first when both are
+       in the same group of rule 1 under MAC streams, and the other follows
+       in the next cycle.
+   * - An errored codeword ends when the waiting count has reached the
+       backlog limit
+     - The longest-waiting codeword other than the next in line skips the
+       engines, and the new one waits. With none, the new one skips.
+   * - Backlog limit written while codewords wait
+     - The new limit applies from the next codeword end. Codewords already
+       waiting stay in the line, even above a lowered limit.
    * - Ring write of a setting during traffic
      - A codeword in flight uses the old or the new value, sampled at the
        points given above. The order is otherwise free.

@@ -206,18 +206,30 @@ codeword is loaded in its predecessor's hand-off cycle. Error values go to
 one of four correction lists per engine, because the verdict is known only
 after all 255 positions and the output may still hold three earlier lists.
 
-Errored codewords wait for an engine in arrival order. When the number
-waiting, the start register included, has reached the backlog limit, a new
-errored codeword skips the engines, leaves with error headers and is counted
-as uncorrectable. No other condition sends an errored codeword past the
-engines. The limit in force is the register's value, but at most
-``DECODE_ENGINES + 4`` (5 with one engine), which the register's reset value
-equals. A codeword that waits beyond the start register needs a save buffer
-entry until its four syndrome words are in the 128x64, so the save buffer has
-``DECODE_ENGINES + 3`` entries, one for every codeword that can wait there.
+Errored codewords wait for an engine in arrival order. When an errored
+codeword ends and the number waiting, the start register included, has
+reached the backlog limit, the oldest waiting codeword behind the one next
+in line for an engine leaves the queue instead. It skips the engines, leaves
+with error headers and is counted as uncorrectable, and the new codeword
+takes its place at the end of the queue. Only when no codeword waits behind
+the next in line (a limit of 1, or all of them in the start register) does
+the new codeword skip. Skipping the oldest rather than the newest matters for
+the buffer slots, because a skipped codeword must still wait for every
+earlier codeword of its port. The newest one usually has an earlier codeword
+of its port in the queue and would hold its slot for as long, while the
+oldest one waits at most for a codeword in an engine (section Buffer slots
+and the backlog limit). No other condition sends an errored codeword past
+the engines.
+
+The limit in force is the register's value, but at most the reset value,
+which is 4 with one engine and 2 with two. A codeword that waits beyond the
+start register needs a save buffer entry until its four syndrome words are
+in the 128x64, so the save buffer has one entry for every codeword that can
+wait there, three with one engine (and two, the least it needs, with two).
 The buffer therefore never fills below the limit, however closely codeword
 ends follow each other and however long the receive side's erasure writes
-hold the SRAM.
+hold the SRAM. A codeword that is dropped from the queue while its save is
+still under way gives up its entry at once.
 
 Correction and output
 ~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +340,7 @@ larger with the solver's actual turn.
 
 One engine holds line rate while up to 98.5% of codewords carry errors. Above
 that the waiting count grows by about 0.12 codewords a rotation
-(``(272 - 268) / 34``), reaches the default backlog limit of 5 after about 40
+(``(272 - 268) / 34``), reaches the default backlog limit of 4 after about 33
 rotations, and from then on about 1.5% of the codewords skip the engine and
 leave uncorrectable. With the 36-cycle turn of the requirement the same
 overload gives 0.56 codewords a rotation and fills the buffer after about
@@ -432,23 +444,65 @@ and the second keeps a port's chain moving, so that a follower holds its slot
 no longer than its predecessor's stream.
 
 In a sustained overload the waiting codewords are the large term. With one
-engine the rest is one codeword in the solver, one in the Chien search and
-one streaming out, which leaves ``16 - 8 - 3 = 5`` for the waiting ones, and
-the limit's reset value is 5. The limit in force never exceeds it, whatever
-the register holds. With two engines the fixed part is 13, but two engines
-take a codeword every 16.5 cycles against one every 33.5 at line rate, so
-the waiting count is set by bursts of ends only and drains within a few
-turns. The two-engine build keeps a reset value of 6, ``DECODE_ENGINES + 4``
-as for one engine, so that such bursts are still corrected.
+engine the slots go to:
 
-The receive side's rebuild jobs and skipped codewords behind a waiting one of
-their port are not covered by this count. A trial run of ``sustained`` with
-every codeword errored (bursts of 4 to 10 codewords, 75 rotations) reached a
-waiting count of 4 and 16 slots in use, with no skip and no word lost. The
-same trial with bursts of one to three short codewords, which overloads the
-engine about twofold, lost codewords with the limit at 6, 5, 4 and 3 alike,
-because rebuild jobs and skipped codewords then hold the slots (section
-Status of the figures).
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Holder
+     - Slots
+   * - codewords being received, one per port
+     - 8
+   * - a shortened codeword waiting for its rebuild while its port's next
+       codeword is already open
+     - 1
+   * - solver and Chien search
+     - 2
+   * - one codeword streaming out, and one skipped codeword leaving
+     - 2
+   * - waiting codewords, start register included
+     - 3
+   * - total
+     - 16
+
+The count gives a limit of 3. Three waiting codewords are also the most that
+the sign-off runs reach, but ``extremes`` reaches four and would then skip a
+codeword that the model expects corrected, so we set the reset value to 4
+and take the second rebuild job's slot as the margin that overload spends.
+With two engines the same count leaves 2 (four slots in the engines). A
+skipped codeword that is the oldest waiting one has no earlier codeword of
+its port in the queue, so it waits at most for one in an engine, about 100
+cycles, and then leaves in as many cycles as it has blocks. The newest one,
+which the earlier rule skipped, waited behind its port's earlier codewords
+in the queue for as long as they did.
+
+We measured the rule on copies of the RTL with the testbench's ``backlog``
+run (every port at line rate for about 67 rotations, bursts of 2 to 4
+codewords, 80% of them ending shortened, every codeword errored), counting
+codeword starts that found no free slot on each slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule and limit
+     - Codewords lost (slices 0 to 3)
+   * - newest skips, limit 6 (RTL of 2720b95)
+     - codewords on every slice (testbench run)
+   * - newest skips, limit 5
+     - 8, 6, 12, 11
+   * - oldest skips, limit 5
+     - 6 on each slice
+   * - oldest skips, limit 4
+     - 1, 1, 3, 2
+   * - oldest skips, limit 3
+     - 0, 0, 1, 0
+
+These copies still had the old output order. The one loss with limit 3 came
+in the run's first 2,200 cycles, while every port opened its bursts at once,
+which is the output's share. The RTL with the new output order is measured again on the
+same run (section Status of the figures).
 
 Slot release
 ~~~~~~~~~~~~
@@ -493,31 +547,36 @@ word (cycle 0).
    * - Chien search and Forney over 255 positions in 32 groups, verdict
      - 33
      - 72
-   * - result register (``result_valid``)
+   * - result register (``result_valid``), result taken
      - 1
      - 73
-   * - result taken, codeword ready
+   * - first-block flag, arbitration
      - 1
      - 74
-   * - arbitration and buffer read of words 0 and 1
+   * - buffer read request register
      - 1
      - 75
-   * - correction, regroup and header select of the first block
+   * - buffer macros read words 0 and 1
      - 1
      - 76
-   * - output register
+   * - correction, regroup and header select of the first block
      - 1
      - 77
+   * - output register
+     - 1
+     - 78
 
-The margin is four cycles. A codeword that bypasses the engines is ready in
-cycle 6 and leaves in cycle 9 at the earliest.
+The margin is three cycles. An earlier version of this table counted 77,
+one cycle short in the output stage, and the testbench measures 78 for a
+codeword without erasures through an idle engine. A codeword that bypasses
+the engines is ready in cycle 6 and leaves in cycle 9 at the earliest.
 
 Loading the erasure list delays the engine's start by one cycle per word of
 eight positions that must be read back from the 128x64. The reads start in
 the cycle the codeword end register is decided, and the last word, written
 at the codeword's end, is still in the erasure write register then and is
-taken from there. Codewords with up to 8 erasures therefore keep 77 cycles,
-and 9 to 16, 17 to 24 and 25 to 27 erasures reach 78, 79 and 80.
+taken from there. Codewords with up to 8 erasures therefore keep 78 cycles,
+and 9 to 16, 17 to 24 and 25 to 27 erasures reach 79, 80 and 81.
 
 Worst case with nothing of the port ahead
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,13 +592,13 @@ at the output when it becomes ready, with one engine.
      - Cycles
      - Cycle reached
    * - chain above, up to 8 erasures
-     - 77
-     - 77
+     - 78
+     - 78
    * - erasure loading, 25 to 27 erasures
      - 3
-     - 80
-   * - first blocks that ended earlier and are ready in the same cycle
-     - 1
+     - 81
+   * - first blocks ahead of it
+     - 0
      - 81
    * - wait for a buffer macro
      - 0
@@ -548,22 +607,30 @@ at the output when it becomes ready, with one engine.
      - 0
      - 81
 
-* First blocks go in end order, so only a codeword that ended earlier can
-  go first. With one engine the verdicts are 33 cycles apart, and a codeword
-  that bypasses the engines is ready 6 cycles after its end, so one that
-  ended earlier is still waiting only when it became its port's head in the
-  meantime. That happens when its predecessor's last block leaves, and last
-  blocks are at least four cycles apart. At most one first block goes ahead.
-* A stream block keeps each write queue at one word at most, and each of the
-  two first blocks adds at most one word to each queue, so the three-word
-  queues never make a first block wait here.
+* A first block may still make its deadline while its codeword's issue cycle
+  is at most 77 cycles after its end (the output register follows four
+  cycles later). Such first blocks go first, in end order, and those past it
+  follow, in end order too. The output keeps the record cycle of every
+  codeword for the latency figure, and a registered flag per slot marks it
+  past its deadline 71 cycles after the record.
+* A codeword that ended earlier and is ready in the same cycle as this one
+  has an earlier deadline. If this one is at its deadline, the other is
+  past it and goes later. If this one still has ``m`` cycles in hand, at
+  most ``m`` first blocks can go ahead of it within them, because with one
+  engine the verdicts are 33 cycles apart, a codeword that bypasses the
+  engines is ready 6 cycles after its end, and the only other first blocks
+  that become ready late are those of codewords whose predecessor's last
+  block just left, at most one in four cycles.
+* A stream block keeps each write queue at one word at most, and each first
+  block adds at most one word to each queue, so the three-word queues make
+  no first block wait while at most two issue in a row.
 * The previous codeword's last block is released by the 66 bits after it,
   which are the first bits of the next codeword and arrive before that one
   ends. The previous codeword has then left, or the codeword is not in this
   case.
 
-With two engines two verdicts can come in one cycle, and the bound holds for
-codewords with at most 24 erasures.
+With two engines two verdicts can come in one cycle, and one of the two
+codewords may then reach 82 cycles when both have 25 to 27 erasures.
 
 Worst case behind an earlier codeword of the port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,15 +652,15 @@ second arbitration rule lets no other started codeword take ``P``'s cycles.
   the first case.
 * ``F`` shortened with ``k`` data blocks, or cut, behind an errored ``P`` in
   the same slot: ``d`` is about ``k + 5`` cycles for a shortened codeword and
-  can be one cycle for a cut one. Even with ``L_P = 77``, ``n = 27`` and
-  ``w = 0``, ``L_F = 105 - d``, above 81 for ``d < 24``.
+  can be one cycle for a cut one. Even with ``L_P = 78``, ``n = 27`` and
+  ``w = 0``, ``L_F = 106 - d``, above 81 for ``d < 25``.
 
 The last case cannot meet 81 cycles under any output order, because the
 stream carries one block a cycle and a port's blocks leave in order. It is
 what ``sustained`` with seed 5 hits (see Status of the figures). The
 requirement's bound therefore holds for every codeword whose port has
 nothing left at the output, and for full codewords behind one, but not for a
-short or cut codeword that ends less than 24 cycles after an errored one of
+short or cut codeword that ends less than 25 cycles after an errored one of
 its port. Whether the requirement means its bound that way is an open
 question, and until it is settled the case stays open.
 
@@ -1114,24 +1181,28 @@ the change come from the RTL of commit 2720b95.
 
    * - Change
      - Called for by
-   * - first blocks in end order, a started codeword with a follower of its
-       port first, three-word write queues at the buffer macros
+   * - first blocks within their deadline first, each group in end order, a
+       started codeword with a follower of its port first, three-word write
+       queues at the buffer macros
      - the latency goal (``bench_latency_cycles``, at most 81):
        ``sustained`` with seed 5 reads 91
    * - other started codewords served fewest blocks left first
      - the listed miss ``opening_alike``: slice 1 finds no free buffer slot
        and port 10 loses a codeword
-   * - backlog limit reset to 5 with one engine (6 with two), limit in force
-       at most ``DECODE_ENGINES + 4``
-     - the slot count in Buffer slots and the backlog limit, which leaves 5
-       with one engine
-   * - save buffer of ``DECODE_ENGINES + 3`` entries, so that only the limit
-       sends an errored codeword past the engines
+   * - at the limit the longest-waiting codeword skips, not the new one;
+       limit reset to 4 with one engine (2 with two), limit in force at most
+       that
+     - the slot count in Buffer slots and the backlog limit, and the
+       testbench's ``backlog`` run, which loses codewords on every slice
+   * - save buffer with an entry for every codeword that can wait beyond the
+       start register, so that only the limit sends an errored codeword past
+       the engines
      - top control survivor 108, whose skip below the limit the interface
        did not describe
 
-Three items stay open. A short or cut codeword that ends less than 24 cycles
+Three items stay open. A short or cut codeword that ends less than 25 cycles
 after an errored codeword of its port cannot leave within 81 cycles (section
 Latency). The latency figure of a shortened codeword reads low by its
-rebuild's extra cycles. An overload of short errored codewords can still use
-up the buffer slots, whatever the limit.
+rebuild's extra cycles. Whether an overload of short errored codewords can
+still use up the buffer slots with limit 4 is measured on the RTL, not
+derived.
