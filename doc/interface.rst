@@ -378,12 +378,13 @@ order of priority:
 
 1. the first block of a codeword that is ready (its verdict is known or it
    needs no decoding), provided no earlier codeword of its port still has
-   blocks to send. Codewords recorded at most 71 cycles before go first,
-   then the others, and within each group the one that ended first. The
-   record comes six cycles after a full codeword's last word at the ``stg_``
-   input register, and after the rebuild for a shortened codeword.
+   blocks to send. Codewords recorded at most 71 cycles before (the record
+   cycle counting as 0) go first, then the others, and within each group the
+   one recorded first. The record comes six cycles after a full or cut
+   codeword's last word at the ``stg_`` input register, and after the
+   rebuild for a shortened codeword.
 2. the next block of a started codeword whose port has a later codeword
-   that has ended, the one whose first block left earliest
+   recorded, the one whose first block left earliest
 3. the next block of another started codeword, the one with the fewest
    blocks left, the lower buffer slot among equals (this order may lag one
    cycle behind the counts)
@@ -406,10 +407,13 @@ cut codeword at the last word of the slot that ended the tail. A codeword
 whose port still has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
-Behind a full codeword of its port that ended at least 32 cycles before it,
-this stays within 81 cycles while at most four first blocks cut in. Behind
-an errored codeword that ended less than 25 cycles before it, which only a
-shortened or cut codeword can do, it does not.
+Behind a full codeword ``P`` of its port that ended ``d`` cycles before it
+(31 or more in one slot), the count is ``L_P + 28 + w - d``, where ``L_P``
+is ``P``'s count and ``w`` the cycles in which ``P``'s blocks gave way to
+first blocks or waited for the event gap. Behind an errored codeword that
+ended less than 25 cycles before it, which only a shortened or cut codeword
+can do, the count exceeds 81 and reaches ``108 + w`` for a cut codeword
+right behind one with 25 to 27 erasures.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an
@@ -418,10 +422,18 @@ slice's backlog limit, the codeword that has waited longest, other than the
 one next in line for an engine, skips the engines instead, and the new one
 waits at the end of the line. When no other codeword waits, the new one
 skips. A skipped codeword leaves with error headers and is counted as
-uncorrectable. No other errored codeword skips the engines. The limit in
-force is the value of slice register 0x003, but never more than 4 with one
-decode engine (2 with two), which is also its reset value. A limit of 0 sends
-every errored codeword past the engines.
+uncorrectable. No other errored codeword skips the engines, apart from a
+shortened codeword that the receive side closes as cut. The limit in force
+is the value of slice register 0x003, but never more than 4 with one decode
+engine (2 with two), which is also its reset value. The decision is made
+from the waiting count before the changes of its own cycle, the cycle after
+the codeword's end. With a limit of 0 every new errored codeword skips and
+codewords already waiting stay, and with a limit of 1 the new one skips.
+
+A codeword that finds no free buffer slot in the slice is not stored. None
+of its blocks leave, no event is sent and no counter counts it, and if it was
+its burst's last codeword the burst ends without ``mac_eop``. The design is
+sized to avoid this, and a testbench run treats it as a failure.
 
 
 Time reference
@@ -558,8 +570,8 @@ Slice registers (node ``4+s``)
    * - 0x003
      - read, write
      - 4
-     - bits 3:0 backlog limit, in force up to 4 (reset 2 and in force up to
-       2 in a build with two decode engines)
+     - bits 3:0 backlog limit, reads back as written, in force up to 4
+       (reset 2 and in force up to 2 in a build with two decode engines)
    * - 0x004
      - read, write
      - 0
@@ -578,7 +590,8 @@ Slice registers (node ``4+s``)
        register, over codewords that bypassed the engines or started in one
        without waiting. A shortened codeword is counted from six cycles
        before its record, which follows its rebuild, so its figure is lower
-       than the count under MAC streams by the rebuild's extra cycles.
+       than the count under MAC streams by the rebuild's extra cycles. The
+       count is taken modulo 256.
 
 Settings live in ``clk_ring`` registers and cross to ``clk_core`` as one held
 word with a synchronized toggle. A written setting is in force in
@@ -1076,8 +1089,14 @@ Concurrent requests
      - The longest-waiting codeword other than the next in line skips the
        engines, and the new one waits. With none, the new one skips.
    * - Backlog limit written while codewords wait
-     - The new limit applies from the next codeword end. Codewords already
-       waiting stay in the line, even above a lowered limit.
+     - The new limit applies from the next backlog decision. Codewords
+       already waiting stay in the line, even above a lowered limit.
+   * - An errored codeword ends in the cycle an engine takes the start
+       register's codeword
+     - The waiting count still includes the codeword being taken.
+   * - Two engines ready for the start register's codeword
+     - The one with fewer codewords in flight takes it, the lower engine
+       among equals.
    * - Ring write of a setting during traffic
      - A codeword in flight uses the old or the new value, sampled at the
        points given above. The order is otherwise free.

@@ -218,8 +218,10 @@ the buffer slots, because a skipped codeword must still wait for every
 earlier codeword of its port. The newest one usually has an earlier codeword
 of its port in the queue and would hold its slot for as long, while the
 oldest one waits at most for a codeword in an engine (section Buffer slots
-and the backlog limit). No other condition sends an errored codeword past
-the engines.
+and the backlog limit). No other condition in the back end sends an errored
+codeword past the engines. The receive side closes a shortened codeword as
+cut when three rebuild jobs are waiting, and a cut codeword leaves with error
+headers and is counted as uncorrectable and late.
 
 The limit in force is the register's value, but at most the reset value,
 which is 4 with one engine and 2 with two. A codeword that waits beyond the
@@ -229,7 +231,27 @@ wait there, three with one engine (and two, the least it needs, with two).
 The buffer therefore never fills below the limit, however closely codeword
 ends follow each other and however long the receive side's erasure writes
 hold the SRAM. A codeword that is dropped from the queue while its save is
-still under way gives up its entry at once.
+still under way gives up its entry at once, and a codeword enters the start
+register only after its save has finished.
+
+The backlog decision is made in the cycle after a codeword's end pulse, from
+the waiting count and the limit of that cycle, before that cycle's changes
+(a codeword that the engine takes in that cycle still counts). The limit
+register reads back the value written. A changed limit applies from the next
+decision, and codewords already waiting stay in line even above a lowered
+limit. With a limit of 0 every new errored codeword skips and the waiting
+ones stay, and with a limit of 1 the new one skips because no codeword waits
+behind the start register. Of two ready engines the one with fewer
+codewords in flight takes the codeword, the lower engine among equals.
+
+The output holds at most three of an engine's four correction lists. A list
+is freed when its codeword's last block has been read, at once for an
+uncorrectable codeword, and when the masks of a held-back last block have
+been copied out. A verdict that finds three lists held waits in the engine's
+result register, and the engine takes no new codeword until its result is
+taken. That happens only when three corrected codewords of this engine are
+still leaving, so the codeword that then waits is not one with an engine
+free. The engines' clock gates stay open while a list is held.
 
 Correction and output
 ~~~~~~~~~~~~~~~~~~~~~
@@ -241,11 +263,18 @@ error headers for an uncorrectable codeword and drops the parity. Order is
 kept within a port only, and only the oldest codeword of a port (its head)
 may send. The stream takes one block a cycle, chosen in this order:
 
-1. The first block of a ready head, the codeword that ended first. The record
-   order of the codewords is their end order, so this is kept in an age
-   matrix written at the record.
+1. The first block of a ready head. Heads recorded at most 71 cycles before
+   (the record cycle counting as 0) go first, since their first block can
+   still reach the output register within 81 cycles of a full codeword's
+   last word, and the later ones follow. Within each group the one recorded
+   first goes first. The order is kept in an age matrix written at the
+   record, and a registered flag per slot marks a codeword late from cycle
+   72 after its record. The record order is the end order of full codewords.
+   A shortened codeword is recorded only after its rebuild, so against a
+   full one that ended a few cycles after its delimiter it may come second.
 2. The next block of a started codeword whose port already has a later
-   codeword recorded, the one started first.
+   codeword recorded, the one started first. A shortened codeword still in
+   its rebuild is not recorded yet and does not count.
 3. The next block of any other started codeword, the one with the fewest
    blocks left, the lower buffer slot among equals. The comparison is made
    from registered block counts and is one cycle old, which changes only the
@@ -310,8 +339,10 @@ reads up to six cycles whenever a slice catches up with its ports.
 
 A codeword is 2,046 bits, so a slice receives eight codewords in 268 cycles
 and needs eight engine turns of 33 cycles (264 cycles) when all of them carry
-errors. The requirement assumed 36 cycles a turn, and the margin below is
-larger with the solver's actual turn.
+errors. The requirement assumed 36 cycles a turn. A waiting codeword's
+syndromes and erasure words are loaded into the start register while the
+engine still works on its predecessor, which takes at most eight cycles, so
+the turn stays 33 cycles whatever the erasure count.
 
 .. list-table::
    :header-rows: 1
@@ -323,29 +354,31 @@ larger with the solver's actual turn.
      - Two engines
    * - 18%
      - bit error rate 1e-4
-     - 19%
+     - 18%
      - 9%
    * - 87%
      - bit error rate 1e-3
-     - 88%
-     - 44%
-   * - 98.5%
-     -
-     - 100%
-     - 50%
+     - 86%
+     - 43%
    * - 100%
-     - overload
-     - 101.5%
-     - 51%
+     - every codeword errored
+     - 98.5%
+     - 49%
 
-One engine holds line rate while up to 98.5% of codewords carry errors. Above
-that the waiting count grows by about 0.12 codewords a rotation
-(``(272 - 268) / 34``), reaches the default backlog limit of 4 after about 33
-rotations, and from then on about 1.5% of the codewords skip the engine and
-leave uncorrectable. With the 36-cycle turn of the requirement the same
-overload gives 0.56 codewords a rotation and fills the buffer after about
-nine rotations, which is the case the backlog limit was added for. Two
-engines never build a lasting backlog.
+The load is the share times ``8 * 33 / 268``. One engine holds line rate
+with every full codeword errored, and a lasting backlog builds only when
+codewords are shorter than full ones. A burst of one shortened codeword with
+one data block is seven blocks on the line (delimiter, data block, four
+parity blocks, end delimiter), about 60 cycles of a port, so eight such
+ports end a codeword every 7.5 cycles against one engine turn of 33, an
+overload of about 4.4 times. The testbench's ``backlog`` run (bursts of 2 to
+4 codewords, 80% ending shortened, about one codeword in 31 cycles per
+slice) overloads one engine by about 6%. In such an overload the waiting
+count reaches the limit, and from then on the longest-waiting codeword skips
+at every further errored end until the load falls. With the 36-cycle turn
+of the requirement full codewords alone would overload one engine at 93%
+errored codewords, which is the case the backlog limit was added for. Two
+engines halve every load above.
 
 .. list-table::
    :header-rows: 1
@@ -443,39 +476,65 @@ The third arbitration rule serves the codeword with the fewest blocks left,
 and the second keeps a port's chain moving, so that a follower holds its slot
 no longer than its predecessor's stream.
 
-In a sustained overload the waiting codewords are the large term. With one
-engine the slots go to:
+In a sustained overload the waiting codewords are the large term. At the
+moment a port starts a codeword, with one engine, the slots go to:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 70 15 15
 
    * - Holder
-     - Slots
+     - One engine
+     - Two engines
    * - codewords being received, one per port
      - 8
-   * - a shortened codeword waiting for its rebuild while its port's next
-       codeword is already open
+     - 8
+   * - solvers and Chien searches
+     - 2
+     - 4
+   * - one codeword streaming out
      - 1
-   * - solver and Chien search
-     - 2
-   * - one codeword streaming out, and one skipped codeword leaving
-     - 2
+     - 1
+   * - the last skipped codeword, leaving
+     - 1
+     - 1
    * - waiting codewords, start register included
-     - 3
+     - 4
+     - 2
    * - total
      - 16
+     - 16
 
-The count gives a limit of 3. Three waiting codewords are also the most that
-the sign-off runs reach, but ``extremes`` reaches four and would then skip a
-codeword that the model expects corrected, so we set the reset value to 4
-and take the second rebuild job's slot as the margin that overload spends.
-With two engines the same count leaves 2 (four slots in the engines). A
-skipped codeword that is the oldest waiting one has no earlier codeword of
-its port in the queue, so it waits at most for one in an engine, about 100
-cycles, and then leaves in as many cycles as it has blocks. The newest one,
-which the earlier rule skipped, waited behind its port's earlier codewords
-in the queue for as long as they did.
+This gives the reset values 4 and 2. The table leaves out three holders that
+the limit cannot bound:
+
+* shortened codewords waiting for their rebuild while their port's next
+  codeword is already open, up to three
+* codewords whose last block is held back for its tail, until the port's
+  next slot arrives and then the stream, up to about 268 + 264 cycles
+* codewords at the output beyond the one streaming, which ``opening_alike``
+  shows at six with no codeword waiting for the engine
+
+So the limit keeps an overload from taking the slots, but does not by itself
+keep the total at 16. Whether the rest fits is measured on the RTL with an
+assertion on a free slot at every codeword start (section Status of the
+figures). With one rebuild job pending at the limit the count is 17, and
+the ``backlog`` run below shows that this is reached. A limit of 3 would
+cover one rebuild job, but the sign-off run ``extremes`` reaches four waiting
+codewords and would then skip a codeword that its model expects corrected,
+so the reset value stays at 4.
+
+A skipped codeword that is the oldest waiting one has no earlier codeword of
+its port in the queue behind the start register. It waits at most for one
+in the start register and one in each engine stage, about 100 cycles plus
+their blocks, and then leaves in as many cycles as it has blocks. The newest
+one, which the earlier rule skipped, waited behind its port's earlier
+codewords in the queue for as long as they did.
+
+A codeword that finds no free slot is not stored. None of its blocks leaves,
+no event is sent for it and no counter counts it. If it was the burst's last
+codeword, the burst ends without ``mac_eop``. This is a fault of the sizing, never an
+intended outcome, and the testbench counts it as lost.
 
 We measured the rule on copies of the RTL with the testbench's ``backlog``
 run (every port at line rate for about 67 rotations, bursts of 2 to 4
@@ -569,7 +628,8 @@ word (cycle 0).
 The margin is three cycles. An earlier version of this table counted 77,
 one cycle short in the output stage, and the testbench measures 78 for a
 codeword without erasures through an idle engine. A codeword that bypasses
-the engines is ready in cycle 6 and leaves in cycle 9 at the earliest.
+the engines is recorded in cycle 6, issues its first block in cycle 7 and
+reaches the output register in cycle 11 at the earliest.
 
 Loading the erasure list delays the engine's start by one cycle per word of
 eight positions that must be read back from the 128x64. The reads start in
@@ -607,30 +667,42 @@ at the output when it becomes ready, with one engine.
      - 0
      - 81
 
-* A first block may still make its deadline while its codeword's issue cycle
-  is at most 77 cycles after its end (the output register follows four
-  cycles later). Such first blocks go first, in end order, and those past it
-  follow, in end order too. The output keeps the record cycle of every
-  codeword for the latency figure, and a registered flag per slot marks it
-  past its deadline 71 cycles after the record.
-* A codeword that ended earlier and is ready in the same cycle as this one
-  has an earlier deadline. If this one is at its deadline, the other is
-  past it and goes later. If this one still has ``m`` cycles in hand, at
-  most ``m`` first blocks can go ahead of it within them, because with one
-  engine the verdicts are 33 cycles apart, a codeword that bypasses the
-  engines is ready 6 cycles after its end, and the only other first blocks
-  that become ready late are those of codewords whose predecessor's last
-  block just left, at most one in four cycles.
-* A stream block keeps each write queue at one word at most, and each first
-  block adds at most one word to each queue, so the three-word queues make
-  no first block wait while at most two issue in a row.
+* A first block issued in cycle ``i`` reaches the output register in cycle
+  ``i + 4``, so a full codeword's first block makes 81 cycles when it issues
+  at most 77 cycles after the codeword's last word, 71 after its record.
+  Such first blocks go first, by record, and the late ones follow.
+* A codeword that was recorded earlier and is ready in the same cycle as this
+  one has an earlier deadline. If this one is at its deadline, the other is
+  past it and goes later. If this one still has ``m`` cycles in hand, first
+  blocks ahead of it can take at most ``m`` of them: with one engine the
+  verdicts are 33 cycles apart, a codeword that bypasses the engines is
+  ready in the cycle after its record, and the only other first blocks that
+  become ready late are those of codewords whose predecessor's last block
+  just left, at most one in four cycles.
+* A stream block keeps each write queue at one word at most, and a first
+  block adds at most one word to one queue (the receive side writes one word
+  a cycle). Two first blocks in a row therefore leave a queue at three words
+  at most, and a third waits. We have not shown that three first blocks in a
+  row cannot precede one at its deadline, so the RTL carries an assertion
+  that no first block at its deadline waits for a macro, checked in every
+  testbench run.
 * The previous codeword's last block is released by the 66 bits after it,
   which are the first bits of the next codeword and arrive before that one
   ends. The previous codeword has then left, or the codeword is not in this
   case.
+* The erasure store serves the receive side's erasure writes before an
+  engine's reads. An erasure write in one of the three read cycles of a
+  codeword with 25 to 27 erasures delays its engine by a cycle, and that
+  codeword then reaches 82. Erasure words of one port are at least eight
+  words apart, so one such write at most falls in the three cycles.
+
+A codeword has at most 27 erasures, one per data block, so the erasure row
+covers every case.
 
 With two engines two verdicts can come in one cycle, and one of the two
-codewords may then reach 82 cycles when both have 25 to 27 erasures.
+codewords may then reach 82 cycles when both have 25 to 27 erasures. Two
+loads can also meet at the erasure store, which adds up to three cycles to
+the second.
 
 Worst case behind an earlier codeword of the port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,8 +718,11 @@ where ``w`` counts the cycles in which ``P``'s stream gave way: first blocks
 that cut in, and up to three cycles of the gap between last blocks. The
 second arbitration rule lets no other started codeword take ``P``'s cycles.
 
-* ``F`` full, ``d`` at least 32 (31 blocks in one slot): ``L_F = L_P - 4 +
-  w``, within 81 while ``L_P + w <= 85``.
+* ``F`` full, in the same slot: ``d`` is 31 or 32 words, 31 when ``P``
+  ends in bit 0 or 1 of a word. With ``d = 31``, ``L_F = L_P - 3 + w``,
+  within 81 only while ``L_P + w <= 84``. A ``P`` with 25 to 27 erasures at
+  81 cycles leaves room for three cycles of ``w``, and the last block's wait
+  for the event gap alone can take them.
 * ``F`` full, across a slot boundary: ``d`` is at least 264, and ``F`` is in
   the first case.
 * ``F`` shortened with ``k`` data blocks, or cut, behind an errored ``P`` in
@@ -656,13 +731,19 @@ second arbitration rule lets no other started codeword take ``P``'s cycles.
   ``w = 0``, ``L_F = 106 - d``, above 81 for ``d < 25``.
 
 The last case cannot meet 81 cycles under any output order, because the
-stream carries one block a cycle and a port's blocks leave in order. It is
-what ``sustained`` with seed 5 hits (see Status of the figures). The
+stream carries one block a cycle and a port's blocks leave in order. With
+``L_P = 81``, ``n = 27`` and ``d = 1`` (a cut codeword closed right behind
+``P``) the formula gives ``108 + w``, where ``w`` is at most three cycles of
+event gap plus one for each first block that cuts in during ``P``'s 27
+blocks. At a bit error rate of 1e-3 most bursts that end in a short codeword
+meet this case. It is what ``sustained`` with seed 5 hits, and the output
+order does not change that run's figure, which we expect to stay at 91. The
 requirement's bound therefore holds for every codeword whose port has
-nothing left at the output, and for full codewords behind one, but not for a
-short or cut codeword that ends less than 25 cycles after an errored one of
-its port. Whether the requirement means its bound that way is an open
-question, and until it is settled the case stays open.
+nothing left at the output, and for a full codeword behind one only under
+the condition above, but not for a short or cut codeword that ends less than
+25 cycles after an errored one of its port. This is a deviation that the
+customer must accept or reject, with ``108 + w`` as the figure for sizing the
+MAC's reassembly buffer.
 
 The eop hold-back does not touch the first block. In about 97% of codewords
 the 66 bits after the codeword lie in the same slot and arrive within three
@@ -689,7 +770,26 @@ when its tail ends and leaves without decoding.
 The latency figure (slice register 0x011) stamps a codeword six cycles before
 its record, which is exact for a full codeword. A shortened codeword is
 recorded only after its rebuild, so its figure reads low by the rebuild's
-extra cycles (about five in the seed-5 case).
+extra cycles, six in the testbench's measurement at the pins. A shortened
+codeword through an idle engine then takes about 84 cycles from its
+delimiter, three over the bound, and the register reads 78. The sign-off
+goal on the register can therefore pass while this case fails, so the
+testbench measures the latency at the MAC pins as well. The figure is
+counted in 8 bits, modulo 256, so a codeword later than 255 cycles would
+read low. The derivations above stay below 120 cycles for the codewords it
+counts.
+
+Two more points of the count are deviations from the requirement's wording
+"a codeword's last word entering a slice", for the customer to accept:
+
+* A shortened codeword is counted from its end delimiter, because only the
+  delimiter shows that it was shortened. When its last parity block ends a
+  slot, the delimiter comes in the port's next slot, which must fill or see
+  its tail end (up to 300 cycles) and then wait for its turn (up to a
+  rotation), so from the last parity word the latency can reach about
+  ``300 + 264 + 84``, some 650 cycles.
+* A cut codeword is counted from the last word of the slot that ended its
+  tail, since the cut is known only then.
 
 
 Timing
@@ -1200,9 +1300,20 @@ the change come from the RTL of commit 2720b95.
      - top control survivor 108, whose skip below the limit the interface
        did not describe
 
-Three items stay open. A short or cut codeword that ends less than 25 cycles
-after an errored codeword of its port cannot leave within 81 cycles (section
-Latency). The latency figure of a shortened codeword reads low by its
-rebuild's extra cycles. Whether an overload of short errored codewords can
-still use up the buffer slots with limit 4 is measured on the RTL, not
-derived.
+The design review's findings on these sections are taken in above. These
+items stay open, each with its figure:
+
+* A short or cut codeword that ends less than 25 cycles after an errored
+  codeword of its port cannot leave within 81 cycles, up to ``108 + w``
+  (section Latency). The customer must accept this or change the
+  requirement.
+* A shortened codeword through an idle engine takes about 84 cycles from its
+  delimiter, because of the receive side's rebuild, and the latency register
+  reads it 6 cycles low.
+* Counting a shortened codeword from its delimiter and a cut codeword from
+  its tail's end are deviations from the requirement's wording.
+* A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
+  erasure write meets its loading, and with two engines when two verdicts
+  or two loads meet.
+* The buffer slot count bounds the waiting codewords only. Rebuild jobs,
+  held-back last blocks and the output's share are measured, not derived.
