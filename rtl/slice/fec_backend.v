@@ -74,6 +74,9 @@ wire                          record_known;
 wire                          record_uncorrectable;
 wire                          record_timed;
 wire                          late_start_valid;
+wire                          drop_valid;
+wire                          free_few;
+wire                    [3:0] drop_slot;
 wire                    [3:0] late_start_slot;
 
 wire     [DECODE_ENGINES-1:0] start_valid;
@@ -106,6 +109,7 @@ fec_dispatch #(
     .rst_n                (rst_n),
     .set_use_hints        (set_use_hints),
     .set_backlog_limit    (set_backlog_limit),
+    .free_few             (free_few),
     .era_valid            (era_valid),
     .era_slot             (era_slot),
     .era_index            (era_index),
@@ -133,6 +137,8 @@ fec_dispatch #(
     .record_timed         (record_timed),
     .late_start_valid     (late_start_valid),
     .late_start_slot      (late_start_slot),
+    .drop_valid           (drop_valid),
+    .drop_slot            (drop_slot),
     .start_valid          (start_valid),
     .start_ready          (start_ready),
     .start_ready_next     (start_ready_next),
@@ -184,6 +190,7 @@ fec_output #(
     .slice_id             (slice_id),
     .free_valid           (free_valid),
     .free_slot            (free_slot),
+    .free_few             (free_few),
     .alloc                (alloc),
     .pay_valid            (pay_valid),
     .pay_slot             (pay_slot),
@@ -204,6 +211,8 @@ fec_output #(
     .record_timed         (record_timed),
     .late_start_valid     (late_start_valid),
     .late_start_slot      (late_start_slot),
+    .drop_valid           (drop_valid),
+    .drop_slot            (drop_slot),
     .result_valid         (result_valid),
     .result_ready         (result_ready),
     .result_tag           (result_tag),

@@ -1,4 +1,4 @@
-// Codeword buffer on two word-interleaved SRAMs with a one-entry write queue each.
+// Codeword buffer on two word-interleaved SRAMs with a three-word write queue each.
 module fec_codeword_buffer (
     input             clk,
     input             rst_n,
@@ -15,16 +15,21 @@ module fec_codeword_buffer (
     output reg [63:0] read_odd_data,
 
     output      [1:0] queue_busy,
+    output      [1:0] queue_full,
     output reg [15:0] write_pending,
     output            active
 );
 
 integer m;
+integer k;
 
 // Word j of slot s sits in macro j[0] at address {s, j[4:1]}. A read always
-// wins its macro. Reads are registered here and reach the macros one cycle
-// after the request. The reader asks for no read of a macro whose queue will
-// be full then, so a write waits at most one cycle.
+// wins its macro, and a write that meets one waits in the macro's queue of
+// three words. Reads are registered here and reach the macros one cycle
+// after the request. A stream read is asked for only when its macro's queue
+// will be empty then, so stream reads keep a queue at one word. A first
+// block reads both macros and is asked for while neither queue will hold
+// three words, so two first blocks in a row always fit.
 
 // READ REQUEST REGISTER
 reg        request_even;
@@ -59,15 +64,20 @@ always @(posedge clk) begin
 end
 
 // WRITE QUEUES
-reg        queue_valid [0:1];
-reg  [7:0] queue_address [0:1];
-reg [63:0] queue_word [0:1];
+reg  [1:0] queue_count [0:1];
+reg  [1:0] queue_head [0:1];
+reg  [7:0] queue_address [0:1][0:2];
+reg [63:0] queue_word [0:1][0:2];
+reg  [1:0] queue_count_next [0:1];
+reg  [1:0] queue_tail [0:1];
+reg  [2:0] queue_sum [0:1];
 
 reg        ram_enable [0:1];
 reg        ram_write [0:1];
 reg  [7:0] ram_address [0:1];
 reg [63:0] ram_write_data [0:1];
 reg        enqueue [0:1];
+reg        dequeue [0:1];
 
 wire [1:0] read_macro = {request_odd, request_even};
 wire [1:0] pay_macro_onehot = pay_hold ? {pay_macro, !pay_macro} : 2'b00;
@@ -78,39 +88,67 @@ always @* begin
         ram_enable[m] = 1'b0;
         ram_write[m] = 1'b0;
         ram_address[m] = request_address;
-        ram_write_data[m] = queue_valid[m] ? queue_word[m] : pay_word;
+        ram_write_data[m] = pay_word;
         enqueue[m] = 1'b0;
+        dequeue[m] = 1'b0;
+        queue_sum[m] = {1'b0, queue_head[m]} + {1'b0, queue_count[m]};
+        queue_tail[m] = queue_sum[m] >= 3'd3 ? queue_sum[m][1:0] - 2'd3 : queue_sum[m][1:0];
         if (read_macro[m]) begin
             ram_enable[m] = 1'b1;
             enqueue[m] = pay_macro_onehot[m];
-        end else if (queue_valid[m]) begin
+        end else if (queue_count[m] != 2'd0) begin
             ram_enable[m] = 1'b1;
             ram_write[m] = 1'b1;
-            ram_address[m] = queue_address[m];
+            ram_address[m] = queue_address[m][0];
+            ram_write_data[m] = queue_word[m][0];
+            if (queue_head[m] == 2'd1) begin
+                ram_address[m] = queue_address[m][1];
+                ram_write_data[m] = queue_word[m][1];
+            end else if (queue_head[m] == 2'd2) begin
+                ram_address[m] = queue_address[m][2];
+                ram_write_data[m] = queue_word[m][2];
+            end
+            dequeue[m] = 1'b1;
             enqueue[m] = pay_macro_onehot[m];
         end else if (pay_macro_onehot[m]) begin
             ram_enable[m] = 1'b1;
             ram_write[m] = 1'b1;
             ram_address[m] = pay_address;
         end
+        queue_count_next[m] = queue_count[m] + {1'b0, enqueue[m]} - {1'b0, dequeue[m]};
     end
 end
 
 always @(posedge clk) begin
     for (m = 0; m < 2; m = m + 1) begin
-        if (!rst_n)
-            queue_valid[m] <= 1'b0;
-        else
-            queue_valid[m] <= enqueue[m];
+        if (!rst_n) begin
+            queue_count[m] <= 2'd0;
+            queue_head[m] <= 2'd0;
+        end else begin
+            queue_count[m] <= queue_count_next[m];
+            if (dequeue[m])
+                queue_head[m] <= queue_head[m] == 2'd2 ? 2'd0 : queue_head[m] + 2'd1;
+        end
         if (enqueue[m]) begin
-            queue_address[m] <= pay_address;
-            queue_word[m] <= pay_word;
+            queue_address[m][queue_tail[m]] <= pay_address;
+            queue_word[m][queue_tail[m]] <= pay_word;
         end
     end
 end
 
+// Entry k holds a word when it lies within count entries of the head.
+reg [2:0] entry_used [0:1];
+
+always @* begin
+    for (m = 0; m < 2; m = m + 1) begin
+        for (k = 0; k < 3; k = k + 1)
+            entry_used[m][k] = (k >= queue_head[m] ? k - queue_head[m] : k + 3 - queue_head[m]) < queue_count[m];
+    end
+end
+
 // Queue state in the cycle the next request reaches the macros.
-assign queue_busy = pay_macro_onehot & (read_macro | {queue_valid[1], queue_valid[0]});
+assign queue_busy = {queue_count_next[1] != 2'd0, queue_count_next[0] != 2'd0};
+assign queue_full = {queue_count_next[1] == 2'd3, queue_count_next[0] == 2'd3};
 
 // SLOTS WITH A WRITE IN FLIGHT
 // Registered, and so a superset: a slot stays marked one cycle after its
@@ -125,8 +163,10 @@ always @(posedge clk) begin
         if (pay_hold)
             write_pending[pay_address[7:4]] <= 1'b1;
         for (m = 0; m < 2; m = m + 1) begin
-            if (queue_valid[m])
-                write_pending[queue_address[m][7:4]] <= 1'b1;
+            for (k = 0; k < 3; k = k + 1) begin
+                if (entry_used[m][k])
+                    write_pending[queue_address[m][k][7:4]] <= 1'b1;
+            end
         end
     end
 end
@@ -164,6 +204,6 @@ always @(posedge clk) begin
         read_odd_data <= ram_read_data[1];
 end
 
-assign active = pay_hold || queue_valid[0] || queue_valid[1] || read_macro != 2'b00 || read_issued != 2'b00;
+assign active = pay_hold || queue_count[0] != 2'd0 || queue_count[1] != 2'd0 || read_macro != 2'b00 || read_issued != 2'b00;
 
 endmodule

@@ -7,6 +7,7 @@ module fec_dispatch #(
 
     input                           set_use_hints,
     input                     [3:0] set_backlog_limit,
+    input                           free_few,
 
     input                           era_valid,
     input                     [3:0] era_slot,
@@ -35,6 +36,8 @@ module fec_dispatch #(
     output reg                      record_known,
     output reg                      record_uncorrectable,
     output reg                      record_timed,
+    output reg                      drop_valid,
+    output reg                [3:0] drop_slot,
     output reg                      late_start_valid,
     output reg                [3:0] late_start_slot,
 
@@ -53,6 +56,12 @@ module fec_dispatch #(
 
 integer e;
 integer word;
+
+// The backlog limit in force is at most 4 with one engine and 2 with two, what
+// the buffer slots can hold. Every codeword that waits beyond the start
+// register has a save entry, so a save never finds the buffer full.
+localparam LIMIT_MAX = 6 - 2 * DECODE_ENGINES;
+localparam SAVE_DEPTH = LIMIT_MAX > 3 ? LIMIT_MAX - 1 : 2;
 
 // CODEWORD END REGISTER
 reg         end_valid;
@@ -118,9 +127,8 @@ reg  [3:0] queue_tail;
 reg  [4:0] queue_count;
 
 // SAVE BUFFER STATE
-// Two codewords can wait here for their syndromes to be written to the
-// erasure store, because codeword ends of different ports may come in
-// consecutive cycles.
+// Codewords wait here for their syndromes to be written to the erasure store,
+// since codeword ends of different ports may come in consecutive cycles.
 reg  [1:0] save_count;
 wire       saving = save_count != 2'd0;
 wire       save_done;
@@ -133,15 +141,33 @@ localparam START_READY = 2'd2;
 reg [1:0] start_state;
 
 // BACKLOG DECISION
+// At the limit the codeword that has waited longest behind the next in line
+// leaves the queue and skips the engines, and the new one takes its place.
+// The next in line is the start register's codeword, or the queue head when
+// the start register is loaded from it in this cycle. With fewer than two
+// buffer slots free the same happens below the limit, because the receive
+// side cannot wait for a slot and the waiting codewords hold the most.
+wire       pop;
+wire [3:0] limit = set_backlog_limit > LIMIT_MAX ? LIMIT_MAX : set_backlog_limit;
 wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + {4'd0, save_count};
 wire       errored = !end_zero && !end_cut;
-wire       save_full = save_count == 2'd2 && !save_done;
-wire       skip = errored && (save_full || waiting >= {2'd0, set_backlog_limit});
+wire       over = errored && (waiting >= {2'd0, limit} || (free_few && waiting != 6'd0));
+wire       drop = end_valid && over && limit >= 4'd2 && queue_count > {4'd0, pop};
+wire [3:0] drop_index = queue_head + {3'd0, pop};
+wire       skip = over && !drop;
 wire       decode = end_valid && errored && !skip;
 wire       direct = decode && start_state == START_EMPTY && queue_count == 5'd0;
 wire       save = decode && !direct;
 
 // CODEWORD RECORD TO THE OUTPUT STAGE
+always @(posedge clk) begin
+    if (!rst_n)
+        drop_valid <= 1'b0;
+    else
+        drop_valid <= drop;
+    drop_slot <= queue_slot[drop_index];
+end
+
 always @(posedge clk) begin
     if (!rst_n)
         record_valid <= 1'b0;
@@ -167,7 +193,8 @@ wire hints_used = set_use_hints;
 // may start at once) or from the wait queue (syndromes come back from the
 // erasure store). Reads begin in the cycle the plan is made.
 wire       plan_direct = start_state == START_EMPTY && direct;
-wire       pop = start_state == START_EMPTY && !direct && queue_count != 5'd0;
+// A direct start needs an empty queue, so a pop never meets one.
+assign     pop = start_state == START_EMPTY && queue_count != 5'd0;
 wire [4:0] direct_count = hints_used ? end_erasures : 5'd0;
 wire [4:0] pop_count = hints_used ? queue_erasures[queue_head] : 5'd0;
 wire [4:0] plan_count = plan_direct ? direct_count : pop_count;
@@ -211,11 +238,15 @@ end
 // Word {slot, 0, n} holds erasure word n, word {slot, 1, n} syndrome word n of
 // a waiting codeword. Erasure writes from the receive side always go first.
 reg  [1:0] save_index;
-reg        save_head;
-reg        save_tail;
-reg  [3:0] save_slot [0:1];
-reg  [4:0] save_erasures [0:1];
-reg [255:0] save_syndromes [0:1];
+reg  [1:0] save_head;
+reg  [1:0] save_tail;
+reg  [3:0] save_slot [0:SAVE_DEPTH-1];
+reg  [4:0] save_erasures [0:SAVE_DEPTH-1];
+reg [255:0] save_syndromes [0:SAVE_DEPTH-1];
+
+// The head never passes the last entry. The bound is spelled out so that no
+// read lies outside the array.
+wire [1:0] save_read = save_head < SAVE_DEPTH ? save_head : 2'd0;
 
 reg        read_pending;
 reg        read_region;
@@ -240,8 +271,8 @@ always @* begin
     ram_address = erasure_address;
     ram_write_data = erasure_data;
     if (!erasure_valid && save_write) begin
-        ram_address = {save_slot[save_head], 1'b1, save_index};
-        ram_write_data = save_syndromes[save_head][64 * save_index +: 64];
+        ram_address = {save_slot[save_read], 1'b1, save_index};
+        ram_write_data = save_syndromes[save_read][64 * save_index +: 64];
     end else if (!erasure_valid) begin
         if (syndrome_read)
             ram_address = {current_slot, 1'b1, current_syndrome_next[1:0]};
@@ -266,16 +297,16 @@ always @(posedge clk) begin
     if (!rst_n) begin
         save_count <= 2'd0;
         save_index <= 2'd0;
-        save_head <= 1'b0;
-        save_tail <= 1'b0;
+        save_head <= 2'd0;
+        save_tail <= 2'd0;
     end else begin
         save_count <= save_count + {1'b0, save} - {1'b0, save_done};
         if (save_write)
             save_index <= save_index + 2'd1;
         if (save)
-            save_tail <= !save_tail;
+            save_tail <= save_tail == SAVE_DEPTH - 1 ? 2'd0 : save_tail + 2'd1;
         if (save_done)
-            save_head <= !save_head;
+            save_head <= save_head == SAVE_DEPTH - 1 ? 2'd0 : save_head + 2'd1;
     end
     if (save) begin
         save_slot[save_tail] <= end_slot;
@@ -293,13 +324,12 @@ always @(posedge clk) begin
     end else begin
         if (save_done)
             queue_tail <= queue_tail + 4'd1;
-        if (pop)
-            queue_head <= queue_head + 4'd1;
-        queue_count <= queue_count + {4'd0, save_done} - {4'd0, pop};
+        queue_head <= queue_head + {3'd0, pop} + {3'd0, drop};
+        queue_count <= queue_count + {4'd0, save_done} - {4'd0, pop} - {4'd0, drop};
     end
     if (save_done) begin
-        queue_slot[queue_tail] <= save_slot[save_head];
-        queue_erasures[queue_tail] <= save_erasures[save_head];
+        queue_slot[queue_tail] <= save_slot[save_read];
+        queue_erasures[queue_tail] <= save_erasures[save_read];
     end
 end
 

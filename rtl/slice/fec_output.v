@@ -8,6 +8,7 @@ module fec_output #(
 
     output reg                        free_valid,
     output reg                  [3:0] free_slot,
+    output reg                        free_few,
     input                             alloc,
 
     input                             pay_valid,
@@ -31,6 +32,8 @@ module fec_output #(
     input                             record_timed,
     input                             late_start_valid,
     input                       [3:0] late_start_slot,
+    input                             drop_valid,
+    input                       [3:0] drop_slot,
 
     input        [DECODE_ENGINES-1:0] result_valid,
     output reg   [DECODE_ENGINES-1:0] result_ready,
@@ -94,11 +97,14 @@ reg  [5:0] slot_symbols [0:15];
 reg [31:0] slot_time [0:15];
 reg [15:0] slot_timed;       // counted in the latency figure
 reg  [7:0] slot_stamp [0:15];
+reg  [7:0] cycle_count;
 
-// ready_older[s][t]: s became ready before t (or together, with s < t).
-// start_older[s][t]: the first block of s left before that of t.
-reg [15:0] ready_older [0:15];
-reg [15:0] start_older [0:15];
+// record_older[s][t]: s was recorded before t.
+// shorter[s][t]: s had fewer blocks left than t in the cycle before (or as
+// many, with s < t).
+reg [15:0] record_older [0:15];
+reg [15:0] shorter [0:15];
+reg [15:0] slot_overdue;     // first block past its deadline, 72 cycles after the record
 
 reg  [3:0] port_tail_slot [0:7];
 reg  [7:0] port_tail_valid;
@@ -110,6 +116,7 @@ reg   [7:0] read_address;
 wire [63:0] read_even_data;
 wire [63:0] read_odd_data;
 wire  [1:0] queue_busy;
+wire  [1:0] queue_full;
 wire [15:0] write_pending;
 wire        buffer_active;
 
@@ -126,6 +133,7 @@ fec_codeword_buffer u_buffer (
     .read_even_data (read_even_data),
     .read_odd_data  (read_odd_data),
     .queue_busy     (queue_busy),
+    .queue_full     (queue_full),
     .write_pending  (write_pending),
     .active         (buffer_active)
 );
@@ -154,10 +162,12 @@ always @(posedge clk) begin
         free_mask <= 16'hFFFF;
         free_valid <= 1'b0;
         free_slot <= 4'd0;
+        free_few <= 1'b0;
     end else begin
         free_mask <= free_mask_next;
         free_valid <= |free_mask_next;
         free_slot <= first_free;
+        free_few <= (free_mask_next & (free_mask_next - 16'd1)) == 16'd0;
     end
 end
 
@@ -194,6 +204,8 @@ always @* begin
         take_symbols[s] = 6'd0;
         take_list[s] = 2'd0;
     end
+    if (drop_valid)
+        take_onehot[drop_slot] = 1'b1;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         held_lists = held[4 * e +: 4];
         take[e] = result_valid[e] && held_lists != 4'b0111 && held_lists != 4'b1011 && held_lists != 4'b1101
@@ -240,11 +252,12 @@ always @(posedge clk) begin
 end
 
 // ARBITRATION
-// A ready codeword's first block goes first, oldest verdict first. It needs
+// A ready head's first block goes first: those that can still meet their
+// deadline before those that cannot, each group in record order. It needs
 // both macros, so the stream pauses while a first block waits for them.
-// Otherwise the codeword whose first block left earliest sends, unless it is
-// held back; if it only waits for a free macro, no other codeword takes the
-// cycle.
+// Otherwise the started codeword with the fewest blocks left sends, which
+// frees its buffer slot soonest. It keeps the cycle while it waits for a
+// free macro or its word.
 reg  [1:0] event_gap;
 reg        gap_clear;       // no last block in the three cycles before
 reg [15:0] tail_held;       // next block is the last one and its tail is not known
@@ -252,9 +265,10 @@ reg [15:0] held_back;       // next block is the last one and may not leave yet
 reg [15:0] first_ready;     // head of its port, verdict known, not started, tail known if needed
 reg [15:0] first_waiting;
 reg [15:0] first_candidate;
+reg [15:0] first_group;
 reg [15:0] first_pick;
 reg [15:0] stream_candidate;
-reg [15:0] stream_oldest;
+reg [15:0] stream_choice;
 reg [15:0] stream_pick;
 reg [15:0] issue_onehot;
 reg        issue_valid;
@@ -271,18 +285,21 @@ reg        issue_stored;
 always @* begin
     held_back = tail_held | slot_fetching | (slot_at_last & {16{!gap_clear}});
     first_waiting = first_ready & ~held_back & ~write_pending;
-    first_candidate = first_waiting & {16{queue_busy == 2'b00}};
+    first_candidate = first_waiting & {16{queue_full == 2'b00}};
+    first_group = first_candidate & ~slot_overdue;
+    if (first_group == 16'd0)
+        first_group = first_candidate;
     stream_candidate = slot_started & ~held_back;
     for (s = 0; s < 16; s = s + 1) begin
-        first_pick[s] = first_candidate[s];
-        stream_oldest[s] = stream_candidate[s];
+        first_pick[s] = first_group[s];
+        stream_choice[s] = stream_candidate[s];
         for (t = 0; t < 16; t = t + 1) begin
-            if (first_candidate[t] && ready_older[t][s])
+            if (first_group[t] && record_older[t][s])
                 first_pick[s] = 1'b0;
-            if (stream_candidate[t] && start_older[t][s])
-                stream_oldest[s] = 1'b0;
+            if (stream_candidate[t] && shorter[t][s])
+                stream_choice[s] = 1'b0;
         end
-        stream_pick[s] = stream_oldest[s] && !write_pending[s] && !queue_busy[slot_word[s][0]] && first_waiting == 16'd0;
+        stream_pick[s] = stream_choice[s] && !write_pending[s] && !queue_busy[slot_word[s][0]] && first_waiting == 16'd0;
     end
     issue_first = first_pick != 16'd0;
     issue_onehot = issue_first ? first_pick : stream_pick;
@@ -611,7 +628,7 @@ always @(posedge clk) begin
         if (record_onehot[s]) begin
             slot_timed[s] <= record_timed;
             slot_stamp[s] <= cycle_count;
-        end else if (late_start_valid && late_start_slot == s[3:0]) begin
+        end else if ((late_start_valid && late_start_slot == s[3:0]) || (drop_valid && drop_slot == s[3:0])) begin
             slot_timed[s] <= 1'b0;
         end else if (untimed_link[s]) begin
             slot_timed[s] <= 1'b0;
@@ -625,16 +642,36 @@ end
 always @(posedge clk) begin
     for (s = 0; s < 16; s = s + 1) begin
         for (t = 0; t < 16; t = t + 1) begin
-            if (known_now[s])
-                ready_older[s][t] <= known_now[t] ? s < t : !slot_known[t];
-            else if (known_now[t])
-                ready_older[s][t] <= slot_known[s];
-            if (issue_first && issue_onehot[s])
-                start_older[s][t] <= 1'b0;
-            else if (issue_first && issue_onehot[t])
-                start_older[s][t] <= 1'b1;
+            if (record_onehot[s])
+                record_older[s][t] <= 1'b0;
+            else if (record_onehot[t])
+                record_older[s][t] <= 1'b1;
         end
     end
+end
+
+// BLOCKS LEFT AND DEADLINES
+reg [4:0] blocks_left [0:15];
+reg [7:0] since_record [0:15];
+
+always @* begin
+    for (s = 0; s < 16; s = s + 1) begin
+        blocks_left[s] = slot_last_block[s] - slot_block[s];
+        since_record[s] = cycle_count - slot_stamp[s];
+    end
+end
+
+always @(posedge clk) begin
+    for (s = 0; s < 16; s = s + 1) begin
+        for (t = 0; t < 16; t = t + 1)
+            shorter[s][t] <= blocks_left[s] < blocks_left[t] || (blocks_left[s] == blocks_left[t] && s < t);
+    end
+    // Sticky, since the stamp difference wraps after 256 cycles.
+    if (!rst_n)
+        slot_overdue <= 16'd0;
+    else
+        for (s = 0; s < 16; s = s + 1)
+            slot_overdue[s] <= !record_onehot[s] && (slot_overdue[s] || since_record[s] >= 8'd71);
 end
 
 // REQUEST STAGE (the buffer and mask reads are on their way)
@@ -791,7 +828,6 @@ end
 // the MAC register. The record comes six cycles after that word for a
 // codeword whose end pulse follows its last word by four cycles, and the MAC
 // register is loaded one cycle after the regroup stage.
-reg  [7:0] cycle_count;
 reg        group_timed;
 reg  [7:0] group_stamp;
 

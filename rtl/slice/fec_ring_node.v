@@ -1,5 +1,7 @@
 // Slice node of the register ring, holding the slice settings and status.
-module fec_ring_node (
+module fec_ring_node #(
+    parameter BACKLOG_RESET = 4
+) (
     input             clk_ring,
     input             rst_ring_n,
     input       [1:0] slice_id,
@@ -105,7 +107,7 @@ always @(posedge clk_ring) begin
         use_hints <= 1'b1;
         burst_threshold <= 4'd6;
         end_threshold <= 4'd3;
-        backlog_limit <= 4'd6;
+        backlog_limit <= BACKLOG_RESET;
         spare <= 32'd0;
         clear_gap <= 1'b0;
         clear_latency <= 1'b0;

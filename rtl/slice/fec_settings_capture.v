@@ -1,5 +1,7 @@
 // Core side of the settings crossing: toggle synchronizer and capture flops.
-module fec_settings_capture (
+module fec_settings_capture #(
+    parameter BACKLOG_RESET = 4
+) (
     input             clk_core,
     input             rst_core_n,
 
@@ -14,6 +16,8 @@ module fec_settings_capture (
     output            set_clear_gap,
     output            set_clear_latency
 );
+
+localparam [3:0] BACKLOG_DEFAULT = BACKLOG_RESET;
 
 // TOGGLE
 wire toggle_synced;
@@ -35,7 +39,7 @@ always @(posedge clk_core) begin
     toggle_seen <= toggle_synced;
     if (!rst_core_n) begin
         refresh <= 1'b1;
-        captured <= {2'b00, 32'd0, 4'd6, 4'd3, 4'd6, 1'b1};
+        captured <= {2'b00, 32'd0, BACKLOG_DEFAULT, 4'd3, 4'd6, 1'b1};
     end else begin
         refresh <= 1'b0;
         if (refresh || toggle_synced != toggle_seen)

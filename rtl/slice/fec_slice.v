@@ -56,6 +56,9 @@ module fec_slice #(
 
 integer e;
 
+// The backlog limit's reset value is what the buffer slots hold with these engines.
+localparam BACKLOG_RESET = 6 - 2 * DECODE_ENGINES;
+
 assign scan_out = 16'd0;
 
 // RESET AND ID REGISTERS
@@ -85,7 +88,9 @@ wire  [3:0] set_end_threshold;
 wire  [3:0] set_backlog_limit;
 wire [31:0] set_spare;
 
-fec_ring_node u_ring_node (
+fec_ring_node #(
+    .BACKLOG_RESET (BACKLOG_RESET)
+) u_ring_node (
     .clk_ring        (clk_ring),
     .rst_ring_n      (ring_reset_n),
     .slice_id        (slice_id),
@@ -105,7 +110,9 @@ fec_ring_node u_ring_node (
     .status_toggle   (status_toggle)
 );
 
-fec_settings_capture u_settings (
+fec_settings_capture #(
+    .BACKLOG_RESET (BACKLOG_RESET)
+) u_settings (
     .clk_core            (clk_core),
     .rst_core_n          (core_reset_n),
     .settings_word       (settings_word),

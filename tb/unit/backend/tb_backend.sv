@@ -4,6 +4,7 @@
 module tb_backend;
 
 parameter int DECODE_ENGINES = 1;
+localparam int LIMIT_MAX = 6 - 2 * DECODE_ENGINES;
 localparam bit [1:0] SLICE_ID = 2'd2;
 localparam bit [3:0] NODE = 4'd6;
 
@@ -710,10 +711,10 @@ task automatic drive_receive(int now);
 endtask
 
 // ENGINE START AND RESULT MONITOR
-bit saving_before = 1'b0;
+bit few_before = 1'b0;
 
 always @(negedge clk_core)
-    saving_before <= u_backend.u_dispatch.saving;
+    few_before <= u_backend.u_dispatch.free_few;
 
 // Reads the back end's own engine ports to time the verdicts and check what
 // each engine was given.
@@ -761,19 +762,35 @@ always @(negedge clk_core) begin
             check(u_backend.record_known == (!errored || slot_skipped[slot]), "record class");
             check(u_backend.record_uncorrectable == (slot_cut[slot] || slot_skipped[slot]), "record uncorrectable");
             if (errored) begin
-                // The decision was made in the cycle before the record.
+                // The decision was made in the cycle before the record. At the
+                // limit either the new codeword skips or an older waiting one is
+                // dropped in its place, and below it neither happens.
+                int limit;
+                limit = set_backlog_limit > LIMIT_MAX ? LIMIT_MAX : set_backlog_limit;
                 waiting = 0;
                 for (int s = 0; s < 256; s++)
                     if (s != slot && slot_decided[s] && !slot_skipped[s] && (slot_start_cycle[s] < 0 || slot_start_cycle[s] >= cycle - 1)
                         && !slot_clean[s] && !slot_cut[s] && slot_end_cycle[s] >= 0 && slot_end_cycle[s] < slot_end_cycle[slot])
                         waiting++;
-                if (waiting >= set_backlog_limit)
-                    check(slot_skipped[slot], $sformatf("slot %0d not skipped with %0d waiting", slot, waiting));
-                else if (slot_skipped[slot])
-                    check(saving_before, $sformatf("slot %0d skipped with %0d waiting", slot, waiting));
+                if (waiting >= limit || (few_before && waiting != 0))
+                    check(slot_skipped[slot] || u_backend.drop_valid, $sformatf("slot %0d neither skipped nor placed with %0d waiting", slot, waiting));
+                else
+                    check(!slot_skipped[slot] && !u_backend.drop_valid, $sformatf("slot %0d or an older one skipped with %0d waiting", slot, waiting));
                 if (slot_skipped[slot])
                     skipped_count++;
             end
+        end
+
+        // A codeword dropped from the queue at the limit leaves uncorrectable
+        // without an engine.
+        if (u_backend.drop_valid) begin
+            int slot;
+            slot = codeword_of_slot[u_backend.drop_slot];
+            check(slot_start_cycle[slot] < 0, $sformatf("dropped slot %0d had started", slot));
+            slot_skipped[slot] = 1'b1;
+            slot_ready_cycle[slot] = cycle;
+            slot_expect_good[slot] = 1'b0;
+            skipped_count++;
         end
     end
 end
@@ -846,15 +863,17 @@ always @(negedge clk_core) begin
                         end
                     end
                 end else begin
-                    // The oldest started codeword keeps the stream unless only
-                    // its held-back last block remains.
+                    // The started codeword with the fewest blocks left sends. The
+                    // comparison is a cycle old, so a codeword that sent in the cycle
+                    // before may be one block behind, and a last block may be held.
                     foreach (started_order[i]) begin
                         int other;
                         other = started_order[i];
-                        if (other == slot)
-                            break;
-                        check(slot_blocks[other] - slot_sent[other] == 1,
-                              $sformatf("slot %0d block %0d went ahead of older slot %0d", slot, b, other));
+                        if (other != slot && slot_sent[other] > 0 && slot_sent[other] < slot_blocks[other])
+                            check(slot_blocks[other] - slot_sent[other] == 1
+                                  || slot_blocks[slot] - slot_sent[slot] <= slot_blocks[other] - slot_sent[other] + 1,
+                                  $sformatf("slot %0d block %0d (%0d left) went ahead of slot %0d (%0d left)", slot, b,
+                                            slot_blocks[slot] - slot_sent[slot], other, slot_blocks[other] - slot_sent[other]));
                     end
                     // No ready first block waits behind a started codeword.
                     for (int q = 0; q < 8; q++) begin
@@ -992,9 +1011,9 @@ task automatic ring_tests();
     ring_read(12'h000, 32'd1);
     ring_read(12'h001, 32'd6);
     ring_read(12'h002, 32'd3);
-    ring_read(12'h003, 32'd6);
+    ring_read(12'h003, LIMIT_MAX);
     ring_read(12'h004, 32'd0);
-    check_core_settings(1'b1, 6, 3, 6, 32'd0);
+    check_core_settings(1'b1, 6, 3, LIMIT_MAX, 32'd0);
 
     // writes, read back, and the crossing
     ring_write(12'h001, 32'hFFFF_FFF9);
@@ -1003,9 +1022,9 @@ task automatic ring_tests();
     ring_read(12'h001, 32'd9);
     ring_read(12'h002, 32'd4);
     ring_read(12'h004, 32'hA5C3_0F96);
-    check_core_settings(1'b1, 9, 4, 6, 32'hA5C3_0F96);
+    check_core_settings(1'b1, 9, 4, LIMIT_MAX, 32'hA5C3_0F96);
     ring_write(12'h000, 32'd0);
-    check_core_settings(1'b0, 9, 4, 6, 32'hA5C3_0F96);
+    check_core_settings(1'b0, 9, 4, LIMIT_MAX, 32'hA5C3_0F96);
     ring_write(12'h000, 32'd1);
     ring_write(12'h003, 32'd11);
     check_core_settings(1'b1, 9, 4, 11, 32'hA5C3_0F96);
@@ -1024,9 +1043,9 @@ task automatic ring_tests();
     // back to the defaults
     ring_write(12'h001, 32'd6);
     ring_write(12'h002, 32'd3);
-    ring_write(12'h003, 32'd6);
+    ring_write(12'h003, LIMIT_MAX);
     ring_write(12'h004, 32'd0);
-    check_core_settings(1'b1, 6, 3, 6, 32'd0);
+    check_core_settings(1'b1, 6, 3, LIMIT_MAX, 32'd0);
 endtask
 
 // STATUS REGISTERS
@@ -1186,7 +1205,7 @@ initial begin
 
     $display("hints off");
     ring_write(12'h000, 32'd0);
-    check_core_settings(1'b0, 6, 3, 6, 32'd0);
+    check_core_settings(1'b0, 6, 3, LIMIT_MAX, 32'd0);
     weight_clean = 10;
     weight_correctable = 40;
     weight_heavy = 10;
@@ -1195,7 +1214,7 @@ initial begin
     ring_write(12'h000, 32'd1);
 
     $display("hints on, erasure-heavy traffic");
-    check_core_settings(1'b1, 6, 3, 6, 32'd0);
+    check_core_settings(1'b1, 6, 3, LIMIT_MAX, 32'd0);
     run_traffic(per_port / 2, 200000);
 
     $display("backlog limit 0");
@@ -1212,6 +1231,10 @@ initial begin
     weight_clean = 0;
     weight_correctable = 90;
     weight_heavy = 10;
+    run_traffic(per_port / 2, 200000);
+
+    $display("backlog limit 3, errored traffic, the oldest waiting codeword skips");
+    ring_write(12'h003, 32'd3);
     run_traffic(per_port / 2, 200000);
     ring_write(12'h003, 32'd6);
     weight_clean = 35;
@@ -1256,7 +1279,7 @@ initial begin
     join
     rst_ring_n = 1'b1;
     ring_read(12'h001, 32'd6);
-    check_core_settings(1'b1, 6, 3, 6, 32'd0);
+    check_core_settings(1'b1, 6, 3, LIMIT_MAX, 32'd0);
     run_traffic(0, 200000);
 
     $display("codewords in %0d, out %0d: %0d bypassed, %0d corrected, %0d uncorrectable (%0d past the engines)",
