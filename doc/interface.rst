@@ -383,15 +383,13 @@ order of priority:
    one recorded first. The record comes six cycles after a full or cut
    codeword's last word at the ``stg_`` input register, and after the
    rebuild for a shortened codeword.
-2. the next block of a started codeword whose port has a later codeword
-   recorded, the one whose first block left earliest
-3. the next block of another started codeword, the one with the fewest
-   blocks left, the lower buffer slot among equals (this order may lag one
-   cycle behind the counts)
+2. the next block of a started codeword, the one with the fewest blocks
+   left, the lower buffer slot among equals (this order may lag one cycle
+   behind the counts)
 
 Only blocks that may leave take part. A block also waits while its word of
 the codeword buffer is still being written, and the codeword chosen by rule 2
-or 3 keeps the cycle even then. Each codeword's last data block is held back
+keeps the cycle even then. Each codeword's last data block is held back
 until the 66 bits after the codeword have been seen or the tail has ended,
 because only then is it known whether the block ends the burst. While held
 back it does not keep the stream. A last block also waits until three cycles have passed since the previous
@@ -410,19 +408,22 @@ first block that cuts in and the wait of that last block for the event gap.
 Behind a full codeword ``P`` of its port that ended ``d`` cycles before it
 (31 or more in one slot), the count is ``L_P + 28 + w - d``, where ``L_P``
 is ``P``'s count and ``w`` the cycles in which ``P``'s blocks gave way to
-first blocks or waited for the event gap. Behind an errored codeword that
+first blocks or to started codewords with fewer blocks left, or waited for
+the event gap. Behind an errored codeword that
 ended less than 25 cycles before it, which only a shortened or cut codeword
 can do, the count exceeds 81 and reaches ``108 + w`` for a cut codeword
 right behind one with 25 to 27 erasures.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an
-engine. When an errored codeword ends and the waiting count has reached the
-slice's backlog limit, the codeword that has waited longest, other than the
-one next in line for an engine, skips the engines instead, and the new one
-waits at the end of the line. When no other codeword waits, the new one
-skips. A skipped codeword leaves with error headers and is counted as
-uncorrectable. No other errored codeword skips the engines, apart from a
+engine. An errored codeword that ends is over the backlog when the waiting
+count has reached the slice's backlog limit, or when fewer than two of the
+slice's 16 codeword buffer slots are free and at least one codeword waits.
+The codeword that has waited longest, other than the one next in line for an
+engine and those whose syndromes are still being saved, then skips the
+engines instead, and the new one waits at the end of the line. When there is
+none, the new one skips. A skipped codeword leaves with error headers and is
+counted as uncorrectable. No other errored codeword skips the engines, apart from a
 shortened codeword that the receive side closes as cut. The limit in force
 is the value of slice register 0x003, but never more than 4 with one decode
 engine (2 with two), which is also its reset value. The decision is made
@@ -1085,9 +1086,10 @@ Concurrent requests
        in the same group of rule 1 under MAC streams, and the other follows
        in the next cycle.
    * - An errored codeword ends when the waiting count has reached the
-       backlog limit
-     - The longest-waiting codeword other than the next in line skips the
-       engines, and the new one waits. With none, the new one skips.
+       backlog limit, or with fewer than two buffer slots free
+     - The longest-waiting codeword other than the next in line and those
+       still being saved skips the engines, and the new one waits. With
+       none, the new one skips.
    * - Backlog limit written while codewords wait
      - The new limit applies from the next backlog decision. Codewords
        already waiting stay in the line, even above a lowered limit.

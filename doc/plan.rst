@@ -206,20 +206,24 @@ codeword is loaded in its predecessor's hand-off cycle. Error values go to
 one of four correction lists per engine, because the verdict is known only
 after all 255 positions and the output may still hold three earlier lists.
 
-Errored codewords wait for an engine in arrival order. When an errored
-codeword ends and the number waiting, the start register included, has
-reached the backlog limit, the oldest waiting codeword behind the one next
-in line for an engine leaves the queue instead. It skips the engines, leaves
-with error headers and is counted as uncorrectable, and the new codeword
-takes its place at the end of the queue. Only when no codeword waits behind
-the next in line (a limit of 1, or all of them in the start register) does
-the new codeword skip. Skipping the oldest rather than the newest matters for
-the buffer slots, because a skipped codeword must still wait for every
-earlier codeword of its port. The newest one usually has an earlier codeword
-of its port in the queue and would hold its slot for as long, while the
-oldest one waits at most for a codeword in an engine (section Buffer slots
-and the backlog limit). No other condition in the back end sends an errored
-codeword past the engines. The receive side closes a shortened codeword as
+Errored codewords wait for an engine in arrival order. An errored codeword
+that ends is over the backlog when the number waiting, the start register
+included, has reached the backlog limit, or when fewer than two buffer slots
+are free and at least one codeword waits. It then takes the place of the
+oldest waiting codeword whose syndromes are already stored in the 128x64,
+other than the one next in line for an engine. That codeword leaves the
+queue, skips the engines, leaves with error headers and is counted as
+uncorrectable, and the new codeword joins the end of the queue. Only when
+there is no such codeword (a limit of 0 or 1, all waiting codewords in the
+start register or still being saved) does the new codeword skip. Skipping
+the oldest rather than the newest matters for the buffer slots, because a
+skipped codeword must still wait for every earlier codeword of its port. The
+newest one usually has an earlier codeword of its port in the queue and
+would hold its slot for as long, while the oldest one waits at most for the
+codewords in the start register and the engine (section Buffer slots and the
+backlog limit). The free-slot condition acts before the receive side runs
+out of slots, which it cannot wait for. No other condition in the back end
+sends an errored codeword past the engines. The receive side closes a shortened codeword as
 cut when three rebuild jobs are waiting, and a cut codeword leaves with error
 headers and is counted as uncorrectable and late.
 
@@ -272,22 +276,22 @@ may send. The stream takes one block a cycle, chosen in this order:
    72 after its record. The record order is the end order of full codewords.
    A shortened codeword is recorded only after its rebuild, so against a
    full one that ended a few cycles after its delimiter it may come second.
-2. The next block of a started codeword whose port already has a later
-   codeword recorded, the one started first. A shortened codeword still in
-   its rebuild is not recorded yet and does not count.
-3. The next block of any other started codeword, the one with the fewest
-   blocks left, the lower buffer slot among equals. The comparison is made
-   from registered block counts and is one cycle old, which changes only the
+2. The next block of a started codeword, the one with the fewest blocks
+   left, the lower buffer slot among equals. The comparison is made from
+   registered block counts and is one cycle old, which changes only the
    order.
 
 The first rule keeps every first block inside the latency chain. The second
-hands the stream to a codeword that a later one of its port waits for, so that
-the later one's first block comes as early as the order within the port
-allows. The third finishes first the codeword that frees its buffer slot
-soonest, which keeps the output's share of the 16 slots small (section
-Buffer slots and the backlog limit). A first block reads both macros of the
-buffer, and each macro's write queue holds three words, so a first block
-waits for a macro only when a queue already holds two.
+finishes first the codeword that frees its buffer slot soonest, which keeps
+the output's share of the 16 slots small (section Buffer slots and the
+backlog limit). We also tried giving the stream first to a started codeword
+that a later one of its port waits for. That made ``opening_alike`` lose 11
+codewords for want of a slot, against 2 with the oldest started codeword
+first and none with the fewest blocks left first, and it does not help the
+latency case of section Latency, so the rule was dropped. A first block
+reads both macros of the buffer, and each macro's write queue holds three
+words, so a first block waits for a macro only when a queue already holds
+two.
 
 Each codeword's last data block is held back until the 66 bits after the
 codeword have been seen or the tail has ended, so that it can carry the
@@ -557,11 +561,18 @@ codeword starts that found no free slot on each slice.
      - 1, 1, 3, 2
    * - oldest skips, limit 3
      - 0, 0, 1, 0
+   * - RTL of 38ac2f5: new output order, oldest skips, limit 4
+     - 1, 0, 3, 1
+   * - the same with the free-slot condition (commit after 38ac2f5)
+     - 0, 0, 0, 0
 
-These copies still had the old output order. The one loss with limit 3 came
-in the run's first 2,200 cycles, while every port opened its bursts at once,
-which is the output's share. The RTL with the new output order is measured again on the
-same run (section Status of the figures).
+The rows before the last two are copies with the old output order. The
+losses with limit 4 came with the receive side at eight slots, six waiting
+or in the engine, one streaming and one follower, so a fixed limit of 3 would
+have been needed there, while ``extremes`` needs four. The free-slot
+condition settles both: it skips only when the slots run short, which no
+sign-off run reaches with a codeword waiting. In ``backlog`` 159 of 2,216
+codewords went past the engines (41, 39, 39 and 40 on slices 0 to 3).
 
 Slot release
 ~~~~~~~~~~~~
@@ -683,9 +694,11 @@ at the output when it becomes ready, with one engine.
   block adds at most one word to one queue (the receive side writes one word
   a cycle). Two first blocks in a row therefore leave a queue at three words
   at most, and a third waits. We have not shown that three first blocks in a
-  row cannot precede one at its deadline, so the RTL carries an assertion
-  that no first block at its deadline waits for a macro, checked in every
-  testbench run.
+  row cannot precede one at its deadline. A probe in the simulator counted
+  the cycles in which a ready first block waited for a full queue in
+  ``sustained`` (seeds 1 and 5), ``shortened_eob``, ``extremes``,
+  ``grants``, ``miscorrect``, ``opening_alike`` and ``backlog``, and found
+  none.
 * The previous codeword's last block is released by the 66 bits after it,
   which are the first bits of the next codeword and arrive before that one
   ends. The previous codeword has then left, or the codeword is not in this
@@ -715,8 +728,8 @@ latency ``L_P`` and ends ``d`` cycles before ``F``, then
 ``L_F = L_P + (n - 1) + 2 + w - d``
 
 where ``w`` counts the cycles in which ``P``'s stream gave way: first blocks
-that cut in, and up to three cycles of the gap between last blocks. The
-second arbitration rule lets no other started codeword take ``P``'s cycles.
+that cut in, blocks of started codewords with fewer blocks left than ``P``,
+and up to three cycles of the gap between last blocks.
 
 * ``F`` full, in the same slot: ``d`` is 31 or 32 words, 31 when ``P``
   ends in bit 0 or 1 of a word. With ``d = 31``, ``L_F = L_P - 3 + w``,
@@ -1281,24 +1294,67 @@ the change come from the RTL of commit 2720b95.
 
    * - Change
      - Called for by
-   * - first blocks within their deadline first, each group in end order, a
-       started codeword with a follower of its port first, three-word write
-       queues at the buffer macros
+   * - first blocks within their deadline first, each group in record
+       order, three-word write queues at the buffer macros
      - the latency goal (``bench_latency_cycles``, at most 81):
        ``sustained`` with seed 5 reads 91
-   * - other started codewords served fewest blocks left first
+   * - started codewords served fewest blocks left first
      - the listed miss ``opening_alike``: slice 1 finds no free buffer slot
        and port 10 loses a codeword
-   * - at the limit the longest-waiting codeword skips, not the new one;
-       limit reset to 4 with one engine (2 with two), limit in force at most
-       that
+   * - over the backlog the longest-waiting codeword skips, not the new one,
+       also with fewer than two free buffer slots; limit reset to 4 with one
+       engine (2 with two), limit in force at most that
      - the slot count in Buffer slots and the backlog limit, and the
        testbench's ``backlog`` run, which loses codewords on every slice
    * - save buffer with an entry for every codeword that can wait beyond the
-       start register, so that only the limit sends an errored codeword past
-       the engines
+       start register, so that only the backlog rule sends an errored
+       codeword past the engines
      - top control survivor 108, whose skip below the limit the interface
        did not describe
+
+The RTL of these changes was run as follows, in the four-state simulator
+(``make bench`` and the same command with ``+seed=5``), with the slice at one
+engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - RTL of 2720b95
+     - Changed RTL
+   * - ``sustained``, seed 1
+     - pass, ``latency_cycles`` 80
+     - pass, 79
+   * - ``sustained``, seed 5
+     - pass, 91
+     - pass, 91
+   * - ``opening_alike``
+     - fail, 42 mismatches (port 10)
+     - pass
+   * - the other eleven sign-off runs
+     - pass
+     - pass, except ``ring_counters``, which reads the backlog limit's old
+       reset value 6 where the register now reads 4
+   * - ``backlog`` (testbench branch)
+     - fail, codewords lost on every slice
+     - pass, no codeword lost, 159 of 2,216 past the engines
+   * - ``latency_order`` (testbench branch)
+     - fail, 32 mismatches
+     - fail, 32 mismatches (short followers, section Latency)
+   * - ``make xprop``
+     - pass
+     - pass, 1,792 checks
+   * - back-end unit testbench
+     - pass
+     - pass with the new order and skip checks, 545,471 checks
+
+Synthesis of the changed slice gives 140,335 cells against 134,988 (4.0%
+more, 23,310 registers against 22,727), from the second save entry, the
+three-word queues, the blocks-left matrix and the deadline flags. At
+placement the worst setup slack is +18.6 ps, on a receive-side path, and
+no back-end path is among the worst. The listed misses ``short_grants`` and
+``in_step_gap`` fail as before and belong to the request path.
 
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:
@@ -1315,5 +1371,9 @@ items stay open, each with its figure:
 * A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
-* The buffer slot count bounds the waiting codewords only. Rebuild jobs,
-  held-back last blocks and the output's share are measured, not derived.
+* Held-back last blocks, rebuild jobs and the output's share of the buffer
+  slots are measured, not derived. The free-slot condition keeps the runs
+  above from losing a codeword, but no bound shows that it always will.
+* That no first block at its deadline waits for a buffer macro is not
+  proved. A probe saw no first block wait for a full queue in eight runs,
+  and the testbench does not check it.
