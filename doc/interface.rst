@@ -392,8 +392,9 @@ the codeword buffer is still being written, and the codeword chosen by rule 2
 keeps the cycle even then. Each codeword's last data block is held back
 until the 66 bits after the codeword have been seen or the tail has ended,
 because only then is it known whether the block ends the burst. While held
-back it does not keep the stream. A last block also waits until three cycles have passed since the previous
-codeword's last block, so that events stay four cycles apart.
+back it does not keep the stream. A last block also waits until three
+cycles have passed since the previous codeword's last block, so that events
+stay four cycles apart.
 
 From a codeword's last word at the slice's ``stg_`` input register to its
 first block at the slice's ``mac_`` output register, at most 81 cycles pass
@@ -415,20 +416,20 @@ can do, the count exceeds 81 and reaches ``108 + w`` for a cut codeword
 right behind one with 25 to 27 erasures.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
-the number of errored codewords that have ended and not yet entered an
-engine. An errored codeword that ends is over the backlog when the waiting
-count has reached the slice's backlog limit, or when fewer than two of the
-slice's 16 codeword buffer slots are free and at least one codeword waits.
-The codeword that has waited longest, other than the one next in line for an
-engine and those whose syndromes are still being saved, then skips the
-engines instead, and the new one waits at the end of the line. When there is
-none, the new one skips. A skipped codeword leaves with error headers and is
-counted as uncorrectable. No other errored codeword skips the engines, apart from a
-shortened codeword that the receive side closes as cut. The limit in force
-is the value of slice register 0x003, but never more than 4 with one decode
-engine (2 with two), which is also its reset value. The decision is made
-from the waiting count before the changes of its own cycle, the cycle after
-the codeword's end. With a limit of 0 every new errored codeword skips and
+the number of errored codewords that have ended and not yet entered an engine.
+An errored codeword that ends is over the backlog when the waiting count has
+reached the slice's backlog limit, or when fewer than two of the slice's 16
+codeword buffer slots are free and at least one codeword waits. The codeword
+that has waited longest, other than the one next in line for an engine and
+those whose syndromes are still being saved, then skips the engines instead,
+and the new one waits at the end of the line. When there is none, the new one
+skips. A skipped codeword leaves with error headers and is counted as
+uncorrectable. No other errored codeword skips the engines, apart from a
+shortened codeword that the receive side closes as cut. The limit in force is
+the value of slice register 0x003, but never more than 4 with one decode
+engine (2 with two), which is also its reset value. The decision is made from
+the waiting count before the changes of its own cycle, the cycle after the
+codeword's end. With a limit of 0 every new errored codeword skips and
 codewords already waiting stay, and with a limit of 1 the new one skips.
 
 A codeword that finds no free buffer slot in the slice is not stored. None

@@ -211,21 +211,21 @@ that ends is over the backlog when the number waiting, the start register
 included, has reached the backlog limit, or when fewer than two buffer slots
 are free and at least one codeword waits. It then takes the place of the
 oldest waiting codeword whose syndromes are already stored in the 128x64,
-other than the one next in line for an engine. That codeword leaves the
-queue, skips the engines, leaves with error headers and is counted as
-uncorrectable, and the new codeword joins the end of the queue. Only when
-there is no such codeword (a limit of 0 or 1, all waiting codewords in the
-start register or still being saved) does the new codeword skip. Skipping
-the oldest rather than the newest matters for the buffer slots, because a
-skipped codeword must still wait for every earlier codeword of its port. The
-newest one usually has an earlier codeword of its port in the queue and
-would hold its slot for as long, while the oldest one waits at most for the
-codewords in the start register and the engine (section Buffer slots and the
-backlog limit). The free-slot condition acts before the receive side runs
-out of slots, which it cannot wait for. No other condition in the back end
-sends an errored codeword past the engines. The receive side closes a shortened codeword as
-cut when three rebuild jobs are waiting, and a cut codeword leaves with error
-headers and is counted as uncorrectable and late.
+other than the one next in line for an engine. That codeword leaves the queue,
+skips the engines, leaves with error headers and is counted as uncorrectable,
+and the new codeword joins the end of the queue. Only when there is no such
+codeword (a limit of 0 or 1, all waiting codewords in the start register or
+still being saved) does the new codeword skip. Skipping the oldest rather than
+the newest matters for the buffer slots, because a skipped codeword must still
+wait for every earlier codeword of its port. The newest one usually has an
+earlier codeword of its port in the queue and would hold its slot for as long,
+while the oldest one waits at most for the codewords in the start register and
+the engine (section Buffer slots and the backlog limit). The free-slot
+condition acts before the receive side runs out of slots, which it cannot wait
+for. No other condition in the back end sends an errored codeword past the
+engines. The receive side closes a shortened codeword as cut when three
+rebuild jobs are waiting, and a cut codeword leaves with error headers and is
+counted as uncorrectable and late.
 
 The limit in force is the register's value, but at most the reset value,
 which is 4 with one engine and 2 with two. A codeword that waits beyond the
@@ -537,8 +537,8 @@ codewords in the queue for as long as they did.
 
 A codeword that finds no free slot is not stored. None of its blocks leaves,
 no event is sent for it and no counter counts it. If it was the burst's last
-codeword, the burst ends without ``mac_eop``. This is a fault of the sizing, never an
-intended outcome, and the testbench counts it as lost.
+codeword, the burst ends without ``mac_eop``. This is a fault of the sizing,
+never an intended outcome, and the testbench counts it as lost.
 
 We measured the rule on copies of the RTL with the testbench's ``backlog``
 run (every port at line rate for about 67 rotations, bursts of 2 to 4
