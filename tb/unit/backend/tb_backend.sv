@@ -52,7 +52,9 @@ wire  [3:0] set_end_threshold;
 wire  [3:0] set_backlog_limit;
 wire [31:0] set_spare;
 
-fec_ring_node u_ring_node (
+fec_ring_node #(
+    .BACKLOG_RESET (LIMIT_MAX)
+) u_ring_node (
     .clk_ring        (clk_ring),
     .rst_ring_n      (rst_ring_n),
     .slice_id        (SLICE_ID),
@@ -72,7 +74,9 @@ fec_ring_node u_ring_node (
     .status_toggle   (status_toggle)
 );
 
-fec_settings_capture u_settings (
+fec_settings_capture #(
+    .BACKLOG_RESET (LIMIT_MAX)
+) u_settings (
     .clk_core            (clk_core),
     .rst_core_n          (rst_core_n),
     .settings_word       (settings_word),
