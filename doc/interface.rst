@@ -406,6 +406,8 @@ cut codeword at the last word of the slot that ended the tail. A codeword
 whose port still has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
+A one-block codeword's first block is also a last block, so it may wait two
+more cycles for the event gap behind the block ahead.
 Behind a full codeword ``P`` of its port that ended ``d`` cycles before it
 (31 or more in one slot), the count is ``L_P + 28 + w - d``, where ``L_P``
 is ``P``'s count and ``w`` the cycles in which ``P``'s blocks gave way to

@@ -1347,7 +1347,8 @@ engine.
      - pass, 1,792 checks
    * - back-end unit testbench
      - pass
-     - pass with the new order and skip checks, 545,471 checks
+     - 643,420 checks pass, one fails (82 cycles, see below); before the
+       first-block check was added, 545,471 passed and none failed
 
 Synthesis of the changed slice gives 140,335 cells against 134,988 (4.0%
 more, 23,310 registers against 22,727), from the second save entry, the
@@ -1376,4 +1377,10 @@ items stay open, each with its figure:
   above from losing a codeword, but no bound shows that it always will.
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
-  and the testbench does not check it.
+  and the back end's unit testbench now checks it in every cycle.
+* With that check added, the unit testbench's traffic changes (its random
+  draws follow the number of processes), and its phase with held last
+  blocks then reads 82 cycles for one codeword through an idle engine, on
+  the RTL of 2720b95 as well. The unit run fails on this one check. We have
+  not yet traced the extra cycle, and the erasure store case above is the
+  likely one.

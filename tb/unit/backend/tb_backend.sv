@@ -799,6 +799,15 @@ always @(negedge clk_core) begin
     end
 end
 
+// FIRST BLOCKS AND THE WRITE QUEUES
+// A ready first block should never find a buffer write queue full, since the
+// stream keeps each queue at one word and two first blocks fit behind it.
+always @(negedge clk_core) begin
+    if (rst_core_n)
+        check(u_backend.u_output.first_waiting == 16'd0 || u_backend.u_output.queue_full == 2'b00,
+              "a ready first block waits for a full write queue");
+end
+
 // MAC STREAM AND EVENT MONITOR
 // Outputs are checked against the reset as the back end sampled it.
 bit trace = 1'b0;
