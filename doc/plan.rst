@@ -476,9 +476,7 @@ backlog reached 79 blocks at 81% load. How many codewords hold a given
 backlog depends on the order of service. At cycle 1022 the 69 blocks that the
 started codewords and their followers still had to send would fit in three
 codewords if the shortest were served first, against the five that held them.
-The third arbitration rule serves the codeword with the fewest blocks left,
-and the second keeps a port's chain moving, so that a follower holds its slot
-no longer than its predecessor's stream.
+The second arbitration rule serves the codeword with the fewest blocks left.
 
 In a sustained overload the waiting codewords are the large term. At the
 moment a port starts a codeword, with one engine, the slots go to:
