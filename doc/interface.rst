@@ -378,31 +378,66 @@ order of priority:
 
 1. the first block of a codeword that is ready (its verdict is known or it
    needs no decoding), provided no earlier codeword of its port still has
-   blocks to send, the one that became ready first
-2. the next block of a started codeword, the one whose first block left
-   earliest among those with a block that may leave
+   blocks to send. Codewords recorded at most 71 cycles before (the record
+   cycle counting as 0) go first, then the others, and within each group the
+   one recorded first. The record comes six cycles after a full or cut
+   codeword's last word at the ``stg_`` input register, and after the
+   rebuild for a shortened codeword.
+2. the next block of a started codeword, the one with the fewest blocks
+   left, the lower buffer slot among equals (this order may lag one cycle
+   behind the counts)
 
-A block also waits while its word of the codeword buffer is still being
-written, and the oldest started codeword keeps the cycle even then. Each
-codeword's last data block is held back until the 66 bits after the codeword
-have been seen or the tail has ended, because only then is it known whether
-the block ends the burst. While held back it does not keep the stream. A last
-block also waits until three cycles have passed since the previous
-codeword's last block, so that events stay four cycles apart.
+Only blocks that may leave take part. A block also waits while its word of
+the codeword buffer is still being written, and the codeword chosen by rule 2
+keeps the cycle even then. Each codeword's last data block is held back
+until the 66 bits after the codeword have been seen or the tail has ended,
+because only then is it known whether the block ends the burst. While held
+back it does not keep the stream. A last block also waits until three
+cycles have passed since the previous codeword's last block, so that events
+stay four cycles apart.
 
 From a codeword's last word at the slice's ``stg_`` input register to its
 first block at the slice's ``mac_`` output register, at most 81 cycles pass
-when an engine is free or the codeword needs no decoding. The top's MAC stage
-adds one cycle to the pins. For a shortened codeword the count starts at the
-last word of the end-of-burst delimiter behind it, and for a cut codeword at
-the last word of the slot that ended the tail.
+when an engine is free or the codeword needs no decoding, and no earlier
+codeword of its port still has blocks to send when it is ready. The top's
+MAC stage adds one cycle to the pins. For a shortened codeword the count
+starts at the last word of the end-of-burst delimiter behind it, and for a
+cut codeword at the last word of the slot that ended the tail. A codeword
+whose port still has an earlier codeword to send leaves its first block at
+most two cycles after that codeword's last block, plus one cycle for every
+first block that cuts in and the wait of that last block for the event gap.
+A one-block codeword's first block is also a last block, so it may wait two
+more cycles for the event gap behind the block ahead.
+Behind a full codeword ``P`` of its port that ended ``d`` cycles before it
+(31 or more in one slot), the count is ``L_P + 28 + w - d``, where ``L_P``
+is ``P``'s count and ``w`` the cycles in which ``P``'s blocks gave way to
+first blocks or to started codewords with fewer blocks left, or waited for
+the event gap. Behind an errored codeword that
+ended less than 25 cycles before it, which only a shortened or cut codeword
+can do, the count exceeds 81 and reaches ``108 + w`` for a cut codeword
+right behind one with 25 to 27 erasures.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
-the number of errored codewords that have ended and not yet entered an
-engine. When it has reached the slice's backlog limit (default 6), a newly
-ended errored codeword skips the engines, leaves with error headers and is
-counted as uncorrectable. A limit of 0 sends every errored codeword this
-way.
+the number of errored codewords that have ended and not yet entered an engine.
+An errored codeword that ends is over the backlog when the waiting count has
+reached the slice's backlog limit, or when fewer than two of the slice's 16
+codeword buffer slots are free and at least one codeword waits. The codeword
+that has waited longest, other than the one next in line for an engine and
+those whose syndromes are still being saved, then skips the engines instead,
+and the new one waits at the end of the line. When there is none, the new one
+skips. A skipped codeword leaves with error headers and is counted as
+uncorrectable. No other errored codeword skips the engines, apart from a
+shortened codeword that the receive side closes as cut. The limit in force is
+the value of slice register 0x003, but never more than 4 with one decode
+engine (2 with two), which is also its reset value. The decision is made from
+the waiting count before the changes of its own cycle, the cycle after the
+codeword's end. With a limit of 0 every new errored codeword skips and
+codewords already waiting stay, and with a limit of 1 the new one skips.
+
+A codeword that finds no free buffer slot in the slice is not stored. None
+of its blocks leave, no event is sent and no counter counts it, and if it was
+its burst's last codeword the burst ends without ``mac_eop``. The design is
+sized to avoid this, and a testbench run treats it as a failure.
 
 
 Time reference
@@ -538,8 +573,9 @@ Slice registers (node ``4+s``)
      - bits 3:0 end-of-burst delimiter threshold
    * - 0x003
      - read, write
-     - 6
-     - bits 3:0 backlog limit
+     - 4
+     - bits 3:0 backlog limit, reads back as written, in force up to 4
+       (reset 2 and in force up to 2 in a build with two decode engines)
    * - 0x004
      - read, write
      - 0
@@ -556,7 +592,10 @@ Slice registers (node ``4+s``)
      - bits 7:0 largest latency in cycles from a codeword's last word at the
        ``stg_`` input register to its first block at the ``mac_`` output
        register, over codewords that bypassed the engines or started in one
-       without waiting
+       without waiting. A shortened codeword is counted from six cycles
+       before its record, which follows its rebuild, so its figure is lower
+       than the count under MAC streams by the rebuild's extra cycles. The
+       count is taken modulo 256.
 
 Settings live in ``clk_ring`` registers and cross to ``clk_core`` as one held
 word with a synchronized toggle. A written setting is in force in
@@ -1036,9 +1075,9 @@ Concurrent requests
      - The bank serves them in round-robin order, one a cycle when no read is
        due.
    * - Codeword buffer write and read
-     - The read goes first and the write waits at most one cycle. A buffer
-       slot is read only after all its words were written, and written again
-       only after it was freed by its last read.
+     - The read goes first and the write waits in a queue of three words. A
+       buffer slot is read only after all its words were written, and written
+       again only after it was freed by its last read.
    * - Erasure list write and an engine's read of it
      - The list is read only after its last word was written at the codeword's
        end, so the engine always sees the complete list.
@@ -1046,9 +1085,23 @@ Concurrent requests
      - The port's state and partial syndromes stay in the working registers.
        The syndrome SRAM is neither written nor read between the two slots.
    * - Two codewords ready in one cycle
-     - The one whose verdict came first sends its first block first, and the
-       other follows in the next cycle. With equal age the lower buffer slot
-       goes first.
+     - The first block of the one that ended first goes first when both are
+       in the same group of rule 1 under MAC streams, and the other follows
+       in the next cycle.
+   * - An errored codeword ends when the waiting count has reached the
+       backlog limit, or with fewer than two buffer slots free
+     - The longest-waiting codeword other than the next in line and those
+       still being saved skips the engines, and the new one waits. With
+       none, the new one skips.
+   * - Backlog limit written while codewords wait
+     - The new limit applies from the next backlog decision. Codewords
+       already waiting stay in the line, even above a lowered limit.
+   * - An errored codeword ends in the cycle an engine takes the start
+       register's codeword
+     - The waiting count still includes the codeword being taken.
+   * - Two engines ready for the start register's codeword
+     - The one with fewer codewords in flight takes it, the lower engine
+       among equals.
    * - Ring write of a setting during traffic
      - A codeword in flight uses the old or the new value, sampled at the
        points given above. The order is otherwise free.
