@@ -318,9 +318,12 @@ enable mask is 0.
 
 A port's words arrive at line rate (10.3125 Gb/s, 32 words in 268 core
 cycles), so ``phy_valid`` of one port is set at most once in any eight
-consecutive cycles. At that rate no word is lost. A port can hold three words
-on their way to its slot. A word that arrives when all three are taken is
-dropped, and the port's overflow flag is set.
+consecutive cycles. At that rate no word is lost, unless a grant reopens
+inside its tail and then closes or reopens again within the same slot (see
+Staging-slice link), which seals a slot while the port's other slot may
+still wait. A port can hold three words on their way to its slot. A word that
+arrives when all three are taken is dropped, and the port's overflow flag is
+set.
 
 The decoder needs no gap between the bursts of one port. Words between bursts
 are ignored while the port searches for the next burst delimiter.
@@ -547,9 +550,14 @@ Slice registers (node ``4+s``)
    * - 0x010
      - read, write clears
      - 0
-     - bits 15:0 largest number of idle stream cycles between a slot's last
-       word and the next slot's first word, counted when a slot was ready or
-       requested as the last word came (saturates at 0xFFFF)
+     - bits 15:0 slot gap: the largest number of idle cycles between a
+       slot's last word and the next slot's first word at the ``stg_`` input
+       register, over the gaps in which the next slot was ready in its banks
+       before the last word was read (saturates at 0xFFFF). A gap counts when
+       a ``stg_slot_ready`` pulse of a slot whose first word had not yet
+       come was at the input register at least four cycles before the last
+       word. The link then leaves exactly one idle cycle, so the register
+       reads 1 once such a gap has occurred
    * - 0x011
      - read, write clears
      - 0
@@ -620,7 +628,7 @@ earlier than the registers' mean from which the pins' budget counts.
        top's core time and rounded to the nearest quantum, so that a word
        stamped at the intake carries the time at which it was at the PHY pins
    * - ``stg_*``
-     - both
+     - out
      - 4 x link
      - ``clk_core``
      - the staging-slice link, slice ``s`` in the ``s``-th field of each
@@ -670,7 +678,7 @@ earlier than the registers' mean from which the pins' budget counts.
      - tied to ``s`` at the top, selects ring node ``4+s`` and the port
        numbers on ``mac_port``
    * - ``stg_*``
-     - both
+     - in
      - link
      - ``clk_core``
      - the staging-slice link
@@ -730,122 +738,115 @@ synthesis.
 Staging-slice link
 ------------------
 
-The link runs on ``clk_core`` and is registered on both sides. The staging
-packs the four links into its ``stg_`` ports, slice ``s`` in the ``s``-th
-field.
+The link runs on ``clk_core``, is registered on both sides and runs from the
+staging to the slice only. The staging packs the four links into its
+``stg_`` ports, slice ``s`` in the ``s``-th field.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 8 60
+   :widths: 22 8 70
 
    * - Signal
-     - Dir
      - Width
      - Meaning
-   * - ``stg_req_valid``
-     - to staging
-     - 1
-     - request the next ready slot of ``stg_req_port``
-   * - ``stg_req_port``
-     - to staging
-     - 3
-     - local port 0 to 7
    * - ``stg_slot_ready``
-     - to slice
      - 8
      - bit ``p``: one more slot of port ``p`` became ready (one-cycle pulse)
+   * - ``stg_next_valid``
+     - 1
+     - the staging has taken a slot for the stream (one-cycle pulse)
+   * - ``stg_next_port``
+     - 3
+     - local port of that slot, 0 to 7, with ``stg_next_valid``
    * - ``stg_rd_valid``
-     - to slice
      - 1
      - a slot word
    * - ``stg_rd_first``, ``stg_rd_last``
-     - to slice
      - 1 each
      - first and last word of the slot
    * - ``stg_rd_data``
-     - to slice
      - 64
      - the word
    * - ``stg_rd_port``
-     - to slice
      - 3
      - port of the slot
    * - ``stg_rd_count``
-     - to slice
      - 6
      - words in the slot, 1 to 32, with ``stg_rd_first``
    * - ``stg_rd_close``
-     - to slice
      - 6
-     - bit 5: the grant closed in this slot or before it, bits 4:0: index of
-       the slot's first tail word, with ``stg_rd_first``
+     - bit 5: a grant closed in this slot or before it, bits 4:0: index of
+       its first tail word in the slot (0 when the slot starts in a tail),
+       with ``stg_rd_first``
    * - ``stg_rd_open``
-     - to slice
      - 6
      - bit 5: a new grant's words start in this slot, bits 4:0: their first
        index, with ``stg_rd_first``
    * - ``stg_rd_time``
-     - to slice
      - 32
      - MPCP time of word 0, with ``stg_rd_first``
    * - ``stg_rd_open_time``
-     - to slice
      - 32
      - MPCP time of the new grant's first word, with ``stg_rd_first``
    * - ``stg_rd_tail_end``
-     - to slice
      - 1
-     - the port's tail ended in this slot, at the word before the open index
-       when a new grant's words follow, else with the slot's last word, with
+     - a tail ended in this slot at the point given below, with
        ``stg_rd_first``
 
-A port has two slots of 32 words. A slot records at most one grant close and
-one grant open. It becomes ready when it holds 32 words, when its port's tail
-has ended, or when a second close or open arrives, which then starts the
-other slot. A ready slot that is not full keeps taking the port's words,
-those of a new grant included, until its request is accepted, so that a grant
-that closes and reopens quickly cannot use up both slots. The staging freezes
-a slot when it accepts its request. A frozen slot may be filled again while
-it streams, but a word is written only to a position that the stream has
-already read.
+Slots
+~~~~~
 
-* The slice counts credits per port. A ``stg_slot_ready`` pulse adds one and
-  a request takes one, and a port never has more than two.
-* The slice sends a request only for a port with a credit, and has at most
-  two requests whose first word has not yet arrived.
-* The staging holds up to two accepted requests behind the slot it streams
-  and streams them in order, one word a cycle. Between two slots of one slice
-  it leaves exactly one idle cycle when the second request has arrived in
-  time, and two idle cycles after a slot of one word.
-* From ``stg_req_valid`` at the slice's output register to ``stg_rd_first`` at
-  the slice's input register, six cycles pass when the stream is idle.
+A port has two slots of 32 words. A slot becomes ready when it holds 32
+words, when its port's tail has ended, or when it is sealed. A ready slot
+that is not full keeps taking the port's words, those of a new grant
+included, until the staging takes it for the stream, so that a grant that
+closes and reopens quickly cannot use up both slots. ``stg_slot_ready``
+pulses once per slot, in the first cycle in which the staging may take it.
 
-The slice sends a request as if each slot still on its way had one word, and
-moves its count of the stream's free cycles on when a slot's first word
-brings ``stg_rd_count``. A request therefore goes out as soon as the stream
-could take its first word six cycles later, and while the first of two
-requests has not delivered its first word the second follows three cycles
-behind it. A short slot at a burst's end then keeps the one-cycle gap.
+A slot records at most one grant close and one grant open. A slot whose
+first word is a tail word records a close at index 0. When such a slot has
+seen its tail end and then a new grant's first word, a close that follows
+moves the close index to that close. Any other second close or open seals
+the slot, which makes it ready and starts the other slot with the word that
+sealed it.
 
-The second idle cycle after a slot of one word is needed by the slice. It
-reads the next port's partial syndromes once the one-word slot's first word
-has arrived, and they must land before the swap.
+For word ``i`` of a slot with close index ``c`` and open index ``o`` (each
+with its valid bit):
 
-A slot follows the one before it after the idle cycles above when both of
-these hold:
+* The slot starts in a tail when the open is valid, ``o > 0``, the close is
+  valid and ``c > o``. Its words before ``o`` are tail words, and that tail
+  ends with word ``o - 1``.
+* The grant reopened in the slot when both are valid and ``o > c``.
+* Word ``i`` is a tail word when it lies in the leading tail above, or when
+  the close is valid, ``i >= c``, and not both the grant reopened and
+  ``i >= o``.
+* With ``stg_rd_tail_end`` at 1, a tail ends with word ``o - 1`` when the
+  grant reopened in the slot, else with the slot's last word.
 
-* its credit was at the slice's input register at least six cycles before
-  the previous slot's last word was there
-* the two slots ahead of it, each with the idle cycles behind it, take at
-  least seven cycles (two slots of one or two words do not)
+Stream
+~~~~~~
 
-Otherwise the slot waits for the six-cycle request latency. The slice's
-status figure for the largest gap counts such waits as well.
+* The staging takes the slots of a slice's ports in round-robin order. In
+  every cycle in which it issues the bank read of a slot's last word, and in
+  every cycle in which its stream is idle, it takes a ready slot if there is
+  one, that of the next port after the last one taken. A port with two ready
+  slots gives the older one first. The staging freezes a slot when it takes
+  it. A frozen slot may be filled again while it streams, but a word is
+  written only to a position that the stream has already read.
+* ``stg_next_valid`` comes in the cycle after the staging has taken a slot,
+  and the slot's first word follows exactly four cycles after it, one word a
+  cycle. At most two announced slots have not yet sent their first word.
+* A slot follows the one before it after exactly one idle cycle when its
+  ``stg_slot_ready`` pulse was on the link at least four cycles before the
+  previous slot's last word, which is the case when it was ready in its banks
+  before that last word was read. This holds for slots of any length.
+* A slot that becomes ready later waits for the next cycle in which the
+  staging may take a slot. Its first word then follows at least two idle
+  cycles after the previous slot's last word.
 
 A port served in two consecutive slots needs no special care at the link.
 Inside the slice the port's state and partial syndromes then stay in the
 working registers.
-
 
 Events
 ------
@@ -1028,10 +1029,9 @@ Concurrent requests
        second cycle.
    * - Slot write and slot read in one bank
      - The read goes first and the write waits in its port's write queue.
-       Every word counted in ``stg_rd_count`` was written before the request
-       was accepted. A slot that streams is written again only at positions
-       the stream has already read, and not at all while its request waits to
-       start.
+       Every word counted in ``stg_rd_count`` was written before the slot
+       was taken. A slot that streams is written again only at positions the
+       stream has already read, and not at all while it waits to start.
    * - Writes of several ports to one bank
      - The bank serves them in round-robin order, one a cycle when no read is
        due.

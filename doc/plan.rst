@@ -104,29 +104,120 @@ Each slice owns a group of four 128x64 banks for its eight ports, two slots
 of 32 words per port. Word ``w`` of a slot is written to bank ``w mod 4`` at
 address ``{port[2:0], slot, w[4:2]}`` through an 8-to-4 write crossbar per
 group. The staging keeps for each slot its word count, the index where the
-grant closed, the index and MPCP time where a new grant's words begin, and the
-MPCP time of its first word. A slot records one close and one open. A
-second one of either seals it and starts the other slot. A slot is ready when
-it is full, sealed or its port's tail has ended, and a ready slot that is not
-full keeps taking words until its request is accepted. At a bank a read always
-wins, and a write waits in its port's queue. Each bank serves the ports that
-target it in round-robin order.
+grant closed, the index and MPCP time where a new grant's words begin, the
+MPCP time of its first word and whether the port's tail ended in it. A slot
+records one close and one open. A slot whose first word lies in a tail
+records a close at index 0. When such a slot has seen its tail end and a new
+grant's first word, a close that follows moves the close index instead of
+sealing the slot (see Slot release). Any other second close or open seals
+the slot and starts the other one. A slot is ready when it is full, sealed or
+its port's tail has ended, and a ready slot that is not full keeps taking
+words until the stream takes it. At a bank a read always wins, and a write
+waits in its port's queue. Each bank serves the ports that target it in
+round-robin order.
 
 Scheduler
 ~~~~~~~~~
 
-The slice picks the next port with a ready slot in round-robin order. It
-issues the request early enough that the next slot's first word follows the
-current slot's last word after exactly one idle cycle (the swap). It sends
-the request when the stream has seven cycles left, the staging's six plus
-one. The port state (lock and block pointer, burst state with codeword
-position, buffer slot, pending erasure positions and burst stamp, gearbox
-residue, and the last two words for the correlators) lives in eight-entry
-register arrays. The partial syndromes of a port (32 bytes) live in the
-64x256, which is read for the next port during the current slot and written
-back when the port leaves the accumulator. When the next slot belongs to the
-same port, the state and syndromes stay in the working registers and the
-SRAM is not touched.
+The staging picks the slots. Each group has a round-robin chooser over its
+eight ports, which looks at the ports' registered ready flags in every cycle
+in which the read of a slot's last word is issued, and in every cycle in
+which the stream is idle. It takes the next port after the last one taken
+that has a ready slot, and a port with both slots ready gives the older one
+first. In the next cycle the chosen slot is frozen, its table is copied into
+one of two entries that travel with the stream, and its port is registered
+for ``stg_next_port``. Its first word is read in the cycle after that. A slot
+that was ready when the last read of the slot before it was issued therefore
+follows that slot's last word after exactly one idle cycle, whatever the
+length of either slot.
+
+The slice learns the next port from the announcement, four cycles before
+the slot's first word reaches its input register. It queues at most two
+announcements and takes the oldest one whose first word has not arrived as
+the next port of its receive units. The port state (lock and block pointer,
+burst state with codeword position, buffer slot, pending erasure positions
+and burst stamp, gearbox residue, and the last two words for the
+correlators) lives in eight-entry register arrays, and each unit swaps it in
+the idle cycle before the next slot's first word at its own stage. The
+partial syndromes of a port (32 bytes) live in the 64x256, which is read for
+the next port before its swap and written back when the port leaves the
+accumulator. When the next slot belongs to the same port, the state and
+syndromes stay in the working registers and the SRAM is not touched.
+
+The table follows a swap from the issue of slot N's last read (cycle 0) to
+slot N+1's first syndrome update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Staging
+     - Slice
+   * - 0
+     - issues the read of N's last word, the chooser takes N+1
+     -
+   * - 1
+     - freezes N+1 and copies its table, no read (the swap cycle at the
+       banks)
+     -
+   * - 2
+     - issues the read of N+1's word 0, ``stg_next_valid`` at the pins
+     -
+   * - 3
+     -
+     - announcement in the input register
+   * - 4
+     - N's last word at the pins
+     - N+1 is the next port when N's first word came in cycle 3 or earlier,
+       else one cycle after that word; syndrome read for N+1 when N has
+       three or more words
+   * - 5
+     -
+     - N's last word in the input register; correlator history of N+1
+       loaded in cycle 5 or 6; syndrome read when N has two words
+   * - 6
+     - N+1's word 0 at the pins
+     - idle cycle at the input register; syndrome read when N has one word
+   * - 7
+     -
+     - N+1's word 0 in the input register; lock and pointer swap at the cut
+       stage
+   * - 8
+     -
+     - burst state and gearbox residue swap at the block stage
+   * - 9
+     -
+     - syndrome swap: N's accumulator written back, N+1's loaded from the
+       landing register
+   * - 10
+     -
+     - N+1's first syndrome update
+
+The syndrome SRAM is single-ported, and the swap both writes the leaving
+port back and empties the landing register. The read for the next port is
+therefore issued in the first cycle in which that port is known, the SRAM is
+not being written and the landing register is empty or is emptied by a swap
+in the following cycle. Its data lands two cycles later.
+
+* After a slot N of three or more words, the read goes in cycle 4 and lands
+  in cycle 6. With four words, N's own swap takes the SRAM in cycle 4 and the
+  read goes in cycle 5.
+* After a slot of two words the read goes in cycle 5, the cycle before N's
+  swap, and lands in cycle 7.
+* After a slot of one word, N+1 is known in cycle 6. N's swap in cycle 7
+  empties the landing register, so the read goes in cycle 6 and lands in
+  cycle 8, one cycle before it is needed.
+* When N+1's port is the one that N's swap writes back (a port served two
+  slots back with a one-word slot between), the SRAM still holds its old
+  word. The landing register then takes the accumulator in that swap instead
+  of the SRAM's output.
+
+A slot that the chooser takes from an idle stream is announced in the same
+way, four cycles before its first word, and its read lands by the same
+cycle. When the receive clock was stopped, the slice takes the announcement
+one cycle late from its ungated copy, and the read still lands in the cycle
+before the swap.
 
 Delimiter search and block lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,14 +347,14 @@ Throughput
 A port delivers 10.3125 Gb/s, one 64-bit word every 8.38 core cycles or 32
 words in 268 cycles. A slice serves eight slots of 32 words with one swap
 cycle each, 264 cycles. The margin is four cycles a rotation (1.5%), so no
-cycle beyond the swap may be lost between slots and the slot read latency
-must be hidden by the early request. The slice keeps up to two requests
-ahead, so short slots at a burst's end are hidden as well, unless two slots
-in a row take fewer than seven cycles. A slot whose credit reaches the slice
-in the last six cycles of the slot before it cannot be hidden at all: from
-the credit to its first word takes eight cycles. Such gaps count in the slot
-gap figure (slice register 0x010), whose goal is one cycle, so the figure
-reads up to six cycles whenever a slice catches up with its ports.
+cycle beyond the swap may be lost between slots. The chooser at the end of
+each slot and the announcement four cycles ahead of the first word hide the
+slot read latency for every slot that was ready when the last read of the
+slot before it was issued, short slots at a burst's end included. A slot
+that becomes ready later is read from the second cycle after the chooser sees
+it, and its first word reaches the slice seven cycles after that. Such a gap
+follows an empty stream and is not counted in the slot gap figure (slice
+register 0x010), which counts only gaps behind a slot that was ready in time.
 
 A codeword is 2,046 bits, so a slice receives eight codewords in 268 cycles
 and needs eight engine turns of 33 cycles (264 cycles) when all of them carry
@@ -380,7 +471,7 @@ does not add to the count.
 Slot release
 ~~~~~~~~~~~~
 
-The slice comes back to a port within one rotation of 264 cycles, while the
+The stream comes back to a port within one rotation of 264 cycles, while the
 port's other slot needs 268 cycles to fill. A slot that is being streamed may
 already be refilled, one word behind the read, so a slot is in effect free as
 soon as the read has passed each of its words. That leaves the four cycles of
@@ -388,6 +479,28 @@ the rotation margin plus the queue's three words. A grant that closes and
 reopens quickly cannot take both slots, because the short ready slot keeps
 taking the new grant's words.
 
+A seal is the one case in which a port can run out of slots. Its other slot
+may have become ready just before and wait up to a rotation for the chooser,
+while the head word of the sealed slot's successor waits with it. The queue
+holds three words, about 25 cycles at line rate, and further words are
+dropped. One common sequence used to seal:
+
+* A tail of 33 words always runs past the end of the slot in which its grant
+  closed, so the next slot starts in the tail and records its close at index
+  0.
+* A short grant that comes right after the tail (one word in the
+  ``short_grants`` run) records its open in that slot, and its close was a
+  second close, which sealed the slot.
+* The port's other slot, full and ready a few words earlier, was still
+  waiting, and the overflow flag was set three words later.
+
+The slot now records that grant's close by moving its close index, because
+the words before the open index are known to be tail words once the tail
+has ended in the slot. This slot never seals. A seal is still needed for a
+second open, and for a second close after a close at a nonzero index, which
+happen only when a grant reopens inside its tail and then closes or reopens
+again within 32 words. A port whose grants do that at full load may lose
+words, and its overflow flag shows it.
 
 Latency
 -------
@@ -783,12 +896,12 @@ adds register-level gates below them.
      - Enabled while
    * - staging
      - each group of eight ports
-     - a port of the group has its grant open or a word queued, or a request
-       or slot stream is under way
+     - a port of the group has its grant open, a word queued or a slot
+       ready, or a slot stream is under way
    * - slice
      - receive side
-     - slot-ready pulses or credits are held, a request or slot stream is
-       under way, and for 63 cycles after
+     - an announcement is held or a slot stream is under way, and for 63
+       cycles after
    * - slice
      - back end (buffer, dispatch, output, events)
      - a codeword is in the slice, and for 7 cycles after
@@ -920,9 +1033,38 @@ scan chain.
 Status of the figures
 ---------------------
 
-The RTL is frozen at commit a2428ee. Later commits change no RTL file, and
-every later RTL change needs a reason from a report, a review or a failing
-test. The outlines below come from the final pass of run 07 (commit c18750f,
+The RTL was frozen at commit a2428ee, and every later RTL change needs a
+reason from a report, a review or a failing test. Three listed misses call
+for the changes to the staging-slice link described above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Failing test
+     - Change
+   * - ``sustained`` (slot gap 6 against 1, the top's sign-off goal
+       ``bench_slot_gap_cycles``)
+     - The staging chooses the next slot at the end of each slot and
+       announces its port (``stg_next_valid``, ``stg_next_port``). The
+       slice's requests (``stg_req_valid``, ``stg_req_port``) and credits go,
+       the slice queues the announcements, and its syndrome read follows the
+       rule of section Scheduler. A slot of one word is followed by one idle
+       cycle like any other.
+   * - ``in_step_gap`` (slot gap 0 against 1)
+     - Slice register 0x010 counts a gap when a slot's ``stg_slot_ready``
+       pulse came at least four cycles before the last word, instead of
+       when a credit or a single open request was held. The count no longer
+       misses the second of two requests.
+   * - ``short_grants`` (overflow flags ``02020202``)
+     - A slot that starts in a tail moves its close index to a later close
+       instead of sealing (section Slot release), and the slice reads such a
+       slot's leading tail from its open index.
+
+The outlines, cell counts and figures below are those of the frozen RTL
+until the changed RTL has been through the flow.
+
+The outlines come from the final pass of run 07 (commit c18750f,
 which holds that RTL), at full size with scan, clock trees and routing. Run 08
 and run 09 kept those outlines and that RTL, and changed only the flow (the
 partitions' timing views, the top's clock balance, an ECO stage on the routed
