@@ -154,3 +154,93 @@ run.
        until it is finished.
      - testbench ``sustained`` (latency at most 81) and ``shortened_eob``
        (codeword ends within a few cycles)
+
+Review of the staging-chosen slot stream
+----------------------------------------
+
+The change of the staging-slice link (the staging picks each next slot and
+announces it, for the one-cycle swap) was reviewed in the same way together
+with the change of the slice's back end. The findings on the link are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - The link and back-end changes edit the same sections (Throughput,
+       Concurrent requests, register 0x010, Status of the figures), and
+       text of the old request link survives in one of them.
+     - serious
+     - The link's text replaces every mention of requests and credits in
+       the sections it owns. The two changes are merged into one text, and
+       the merged sections are checked for "request" and "credit".
+     - reading of the merged documents
+   * - N2
+     - Ports X, Y, X in consecutive slots with Y's slot of one to three
+       words. X's syndromes are read before Y's swap writes them back, so
+       the SRAM word is stale.
+     - serious
+     - Such a read always lands in the cycle of that swap, and the landing
+       register then takes the accumulator instead of the SRAM's output.
+       The rule covers every slot length.
+     - receive unit testbench (X, Y, X with Y of 1 to 4 words)
+   * - N3
+     - A grant that falls and rises between two words, and the same at a
+       slot boundary: close and open at one index, or a tail end that no
+       slot can carry.
+     - serious
+     - A close is recorded only with a tail word and an open with a grant
+       word, so the indices never meet. A full slot becomes ready only once
+       the port's next word or tail end is known, so the end of an empty
+       tail goes into it.
+     - not yet covered at the pins (a reopen inside a tail is outside the
+       runs)
+   * - N4
+     - The tail ends by its timeout after its last word filled a slot that
+       the stream already took. No slot carries the end, and the cut
+       codeword keeps its buffer slot until the next grant.
+     - serious
+     - Fixed by the same hold of a full slot as N3, which is then marked
+       with the tail end by the timeout.
+     - not yet covered (needs a run that stops the PHY words inside a tail)
+   * - N5
+     - Words queued for a slot when it is frozen have no stated place.
+     - minor
+     - They go to the port's other slot, which is free then because the
+       older of two ready slots is always taken first.
+     - testbench ``short_grants`` and ``grants`` (no word lost, order
+       checked per port)
+   * - N6
+     - A grant that reopens inside its tail and closes again within 32
+       words seals a slot, and at full load words are lost. The requirement
+       gives no grant pattern.
+     - serious
+     - Stated as the condition for no loss at line rate, to be agreed with
+       the customer. Without such reopens no slot seals.
+     - open (customer)
+   * - N7
+     - The staging's root gate enable leaves out tail words and the first
+       word of a grant.
+     - minor
+     - The enable already covers a port in its tail, and the intake and
+       queue entries run from the ungated clock. The clocking table now
+       says so.
+     - testbench ``grants`` and ``idle``
+   * - N8
+     - A MAC stage gate enabled by the stream's valid alone never captures
+       its fall.
+     - serious
+     - The enable also holds the stage's own valid, as in the RTL. The
+       clocking table now says so.
+     - every testbench run (a repeated block is a mismatch)
+   * - N24
+     - Wording: bank reads every fourth cycle, "stream is idle", the
+       pick and the take.
+     - note
+     - Reworded in Scheduler, Throughput and Staging-slice link.
+     -

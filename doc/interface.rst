@@ -318,12 +318,13 @@ enable mask is 0.
 
 A port's words arrive at line rate (10.3125 Gb/s, 32 words in 268 core
 cycles), so ``phy_valid`` of one port is set at most once in any eight
-consecutive cycles. At that rate no word is lost, unless a grant reopens
-inside its tail and then closes or reopens again within the same slot (see
-Staging-slice link), which seals a slot while the port's other slot may
-still wait. A port can hold three words on their way to its slot. A word that
-arrives when all three are taken is dropped, and the port's overflow flag is
-set.
+consecutive cycles. At that rate no word is lost as long as no grant reopens
+inside its tail, so that every tail holds its 33 words. A grant that reopens
+inside its tail and then closes or reopens again within 32 words seals a
+slot (see Staging-slice link) while the port's other slot may still wait for
+the stream, and at full load words can then be lost. A port can hold three
+words on their way to its slot. A word that arrives when all three are taken
+is dropped, and the port's overflow flag is set.
 
 The decoder needs no gap between the bursts of one port. Words between bursts
 are ignored while the port searches for the next burst delimiter.
@@ -796,27 +797,36 @@ staging to the slice only. The staging packs the four links into its
 Slots
 ~~~~~
 
-A port has two slots of 32 words. A slot becomes ready when it holds 32
-words, when its port's tail has ended, or when it is sealed. A ready slot
-that is not full keeps taking the port's words, those of a new grant
-included, until the staging takes it for the stream, so that a grant that
-closes and reopens quickly cannot use up both slots. ``stg_slot_ready``
-pulses once per slot, in the first cycle in which the staging may take it.
+A port has two slots of 32 words. A slot becomes ready when it is sealed,
+when its port's tail ends in it, or when it is full and the port's next word
+has been written to the other slot or the tail has ended. A ready slot that
+is not full keeps taking the port's words, those of a new grant included,
+until the staging takes it for the stream, so that a grant that closes and
+reopens quickly cannot use up both slots. A word that is still queued when
+its slot is taken goes to the port's other slot. ``stg_slot_ready`` pulses
+once per slot, in the first cycle in which the staging may take it.
 
-A slot records at most one grant close and one grant open. A slot whose
-first word is a tail word records a close at index 0. When such a slot has
-seen its tail end and then a new grant's first word, a close that follows
-moves the close index to that close. Any other second close or open seals
-the slot, which makes it ready and starts the other slot with the word that
-sealed it.
+A slot records at most one grant close and one grant open. A close is
+recorded with the grant's first tail word and an open with the new grant's
+first word, so the two indices always differ. A slot whose first word is a
+tail word records a close at index 0. When such a slot has seen its tail end
+and then a new grant's first word, a close that follows moves the close index
+to that close. Any other second close or open seals the slot, which makes it
+ready and starts the other slot with the word that sealed it.
 
-For word ``i`` of a slot with close index ``c`` and open index ``o`` (each
-with its valid bit):
+A tail can end with no tail word of its own, when a grant reopens before the
+next word or when the timeout runs out. The end then belongs to the slot that
+holds the port's last word. When that slot is full, it is not ready before
+the end is known, so it can always carry it. A reopen word that follows a
+full slot records only its open in the next slot.
+
+For word ``i`` of a slot with close index ``c`` and open index ``o``:
 
 * The slot starts in a tail when the open is valid, ``o > 0``, the close is
   valid and ``c > o``. Its words before ``o`` are tail words, and that tail
   ends with word ``o - 1``.
-* The grant reopened in the slot when both are valid and ``o > c``.
+* The grant reopened in the slot when the open is valid, ``o > 0``, and the
+  close is either not valid or ``c < o``.
 * Word ``i`` is a tail word when it lies in the leading tail above, or when
   the close is valid, ``i >= c``, and not both the grant reopened and
   ``i >= o``.
@@ -826,22 +836,23 @@ with its valid bit):
 Stream
 ~~~~~~
 
-* The staging takes the slots of a slice's ports in round-robin order. In
+* The staging picks the slots of a slice's ports in round-robin order. It
+  picks a ready slot, that of the next port after the last one picked, in
   every cycle in which it issues the bank read of a slot's last word, and in
-  every cycle in which its stream is idle, it takes a ready slot if there is
-  one, that of the next port after the last one taken. A port with two ready
-  slots gives the older one first. The staging freezes a slot when it takes
-  it. A frozen slot may be filled again while it streams, but a word is
-  written only to a position that the stream has already read.
-* ``stg_next_valid`` comes in the cycle after the staging has taken a slot,
-  and the slot's first word follows exactly four cycles after it, one word a
-  cycle. At most two announced slots have not yet sent their first word.
+  every cycle in which it issues no read while no picked slot waits to
+  start. A port with two ready slots gives the older one first.
+* The staging takes (freezes) the picked slot in the next cycle. A frozen
+  slot may be filled again while it streams, but a word is written only to a
+  position that the stream has already read.
+* ``stg_next_valid`` comes in the cycle after the take, and the slot's first
+  word follows exactly four cycles after it, one word a cycle. At most two
+  announced slots have not yet sent their first word.
 * A slot follows the one before it after exactly one idle cycle when its
   ``stg_slot_ready`` pulse was on the link at least four cycles before the
   previous slot's last word, which is the case when it was ready in its banks
   before that last word was read. This holds for slots of any length.
 * A slot that becomes ready later waits for the next cycle in which the
-  staging may take a slot. Its first word then follows at least two idle
+  staging may pick a slot. Its first word then follows at least two idle
   cycles after the previous slot's last word.
 
 A port served in two consecutive slots needs no special care at the link.

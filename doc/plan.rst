@@ -110,9 +110,20 @@ records one close and one open. A slot whose first word lies in a tail
 records a close at index 0. When such a slot has seen its tail end and a new
 grant's first word, a close that follows moves the close index instead of
 sealing the slot (see Slot release). Any other second close or open seals
-the slot and starts the other one. A slot is ready when it is full, sealed or
-its port's tail has ended, and a ready slot that is not full keeps taking
-words until the stream takes it. At a bank a read always wins, and a write
+the slot and starts the other one. A slot is ready when it is sealed, when
+its port's tail has ended in it, or when it is full and the port's next word
+has been written or the tail has ended. A ready slot that is not full keeps
+taking words until the stream takes it. Words still queued when a slot is
+frozen go to the port's other slot, which is free then because the older of
+two ready slots is always taken first.
+
+A full slot waits for the port's next word because a tail can end right
+after the slot's last word. The next word may be the reopen word of a grant
+that closed after that last word, or the tail may end by its 300-cycle
+timeout with no word after it. In both cases the tail end belongs to the
+full slot, and a slot already taken could no longer record it. Holding the
+slot puts the tail end into it (a reopen word then records only its open in
+the new slot). At line rate this delays the slot by one word. At a bank a read always wins, and a write
 waits in its port's queue. Each bank serves the ports that target it in
 round-robin order.
 
@@ -120,16 +131,19 @@ Scheduler
 ~~~~~~~~~
 
 The staging picks the slots. Each group has a round-robin chooser over its
-eight ports, which looks at the ports' registered ready flags in every cycle
-in which the read of a slot's last word is issued, and in every cycle in
-which the stream is idle. It takes the next port after the last one taken
-that has a ready slot, and a port with both slots ready gives the older one
-first. In the next cycle the chosen slot is frozen, its table is copied into
-one of two entries that travel with the stream, and its port is registered
-for ``stg_next_port``. Its first word is read in the cycle after that. A slot
-that was ready when the last read of the slot before it was issued therefore
-follows that slot's last word after exactly one idle cycle, whatever the
-length of either slot.
+eight ports, which looks at the ports' registered ready flags when no chosen
+slot waits to start and no read is due after the present cycle. That is the
+cycle in which the read of a slot's last word is issued, and every cycle
+that issues no read while nothing waits. The chooser picks the next port
+after the last one picked that has a ready slot, and a port with both slots
+ready gives the older one first. In the next cycle the staging takes the
+chosen slot: it is frozen, its table is copied into one of two entries that
+travel with the stream, and its port is registered for ``stg_next_port``.
+Its first word is read in the cycle after that. A slot that was ready when
+the last read of the slot before it was issued therefore follows that slot's
+last word after exactly one idle cycle, whatever the length of either slot.
+A slot that becomes ready in the cycle of the take waits for the next slot's
+last read.
 
 The slice learns the next port from the announcement, four cycles before
 the slot's first word reaches its input register. It queues at most two
@@ -155,10 +169,10 @@ slot N+1's first syndrome update.
      - Staging
      - Slice
    * - 0
-     - issues the read of N's last word, the chooser takes N+1
+     - issues the read of N's last word, the chooser picks N+1
      -
    * - 1
-     - freezes N+1 and copies its table, no read (the swap cycle at the
+     - takes N+1 (frozen, table copied), no read (the swap cycle at the
        banks)
      -
    * - 2
@@ -208,12 +222,15 @@ in the following cycle. Its data lands two cycles later.
 * After a slot of one word, N+1 is known in cycle 6. N's swap in cycle 7
   empties the landing register, so the read goes in cycle 6 and lands in
   cycle 8, one cycle before it is needed.
-* When N+1's port is the one that N's swap writes back (a port served two
-  slots back with a one-word slot between), the SRAM still holds its old
-  word. The landing register then takes the accumulator in that swap instead
-  of the SRAM's output.
+* The read may come before the write-back of the same port. This happens
+  when N+1 has the port of N-1 and N has one to three words, since N's swap
+  in cycle ``8 - c`` (for ``c`` words) writes that port back after the read.
+  The read then always lands in the cycle of that swap, because the landing
+  register must be emptied by it. In that cycle the landing register takes
+  the accumulator, which holds the port's final syndromes, and the SRAM's
+  output is dropped.
 
-A slot that the chooser takes from an idle stream is announced in the same
+A slot that the chooser picks from an idle stream is announced in the same
 way, four cycles before its first word, and its read lands by the same
 cycle. When the receive clock was stopped, the slice takes the announcement
 one cycle late from its ungated copy, and the read still lands in the cycle
@@ -351,8 +368,9 @@ cycle beyond the swap may be lost between slots. The chooser at the end of
 each slot and the announcement four cycles ahead of the first word hide the
 slot read latency for every slot that was ready when the last read of the
 slot before it was issued, short slots at a burst's end included. A slot
-that becomes ready later is read from the second cycle after the chooser sees
-it, and its first word reaches the slice seven cycles after that. Such a gap
+that becomes ready later is picked in the next cycle that no read is due
+after, its first read is issued two cycles after the pick, and its first
+word reaches the slice's input register five cycles after that read. Such a gap
 follows an empty stream and is not counted in the slot gap figure (slice
 register 0x010), which counts only gaps behind a slot that was ready in time.
 
@@ -433,8 +451,11 @@ engines never build a lasting backlog.
      - 192 of 268
      - 72%
 
-A bank is read at most every fourth cycle, because the slot stream rotates
-over the four banks. Writes therefore get at least three cycles in four.
+Within a slot a bank is read every fourth cycle, because the stream rotates
+over the four banks. After a slot whose last word lies in bank 0 (1, 5, 9
+and so on words), the next slot's word 0 reads bank 0 again two cycles
+later. A bank therefore has a free cycle for writes in at least every second
+cycle, and in three of four during a slot.
 
 Write queue depth
 ~~~~~~~~~~~~~~~~~
@@ -496,11 +517,18 @@ dropped. One common sequence used to seal:
 
 The slot now records that grant's close by moving its close index, because
 the words before the open index are known to be tail words once the tail
-has ended in the slot. This slot never seals. A seal is still needed for a
-second open, and for a second close after a close at a nonzero index, which
-happen only when a grant reopens inside its tail and then closes or reopens
-again within 32 words. A port whose grants do that at full load may lose
-words, and its overflow flag shows it.
+has ended in the slot. This slot never seals.
+
+Without a reopen inside a tail, every tail holds its 33 words, which is
+more than a slot, so no slot sees more than a leading tail, its end, one
+open and one close. Seals then never happen. They remain for a second open,
+and for a second close after a close at a nonzero index. Both need a grant
+that reopens inside its tail and closes or reopens again within 32 words,
+or at less than line rate a tail that ends by its timeout. The interface
+states the absence of reopens inside a tail as the condition for no loss at
+line rate. It has to be agreed with the customer, since the requirement
+names no grant pattern (see Gavial-FEC design review). A port that breaks it
+at full load may lose words, and its overflow flag shows it.
 
 Latency
 -------
@@ -896,8 +924,10 @@ adds register-level gates below them.
      - Enabled while
    * - staging
      - each group of eight ports
-     - a port of the group has its grant open, a word queued or a slot
-       ready, or a slot stream is under way
+     - a port of the group is in a grant or its tail, has a word queued or a
+       slot ready, or a slot stream is under way (the intake registers and
+       the queue entries take the PHY words from the ungated clock, each
+       entry under its own gate)
    * - slice
      - receive side
      - an announcement is held or a slot stream is under way, and for 63
@@ -910,7 +940,7 @@ adds register-level gates below them.
      - it holds a codeword, and for 15 cycles after
    * - top
      - each MAC stage
-     - its stream is valid
+     - its stream is valid at the stage's input or output
    * - top
      - counter unit
      - an event, a ring access or the clear after reset is under way
@@ -1060,6 +1090,10 @@ for the changes to the staging-slice link described above:
      - A slot that starts in a tail moves its close index to a later close
        instead of sealing (section Slot release), and the slice reads such a
        slot's leading tail from its open index.
+   * - none yet (design review of the link, a tail end right after a full
+       slot)
+     - A full slot becomes ready only with the port's next word or its tail
+       end (section Slot banks).
 
 The outlines, cell counts and figures below are those of the frozen RTL
 until the changed RTL has been through the flow.
