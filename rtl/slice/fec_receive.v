@@ -5,15 +5,13 @@ module fec_receive (
   input scan_en,
 
   // staging link
-  output stg_req_valid,
-  output [2:0] stg_req_port,
-  input [7:0] stg_slot_ready,
+  input stg_next_valid,
+  input [2:0] stg_next_port,
   input stg_rd_valid,
   input stg_rd_first,
   input stg_rd_last,
   input [63:0] stg_rd_data,
   input [2:0] stg_rd_port,
-  input [5:0] stg_rd_count,
   input [5:0] stg_rd_close,
   input [5:0] stg_rd_open,
   input [31:0] stg_rd_time,
@@ -62,13 +60,13 @@ module fec_receive (
   // ======================================================================
   // INPUT REGISTERS
   // ======================================================================
-  reg [7:0] slot_ready;
+  reg next_valid;
+  reg [2:0] next_port;
   reg word_valid;
   reg word_first;
   reg word_last;
   reg [63:0] word_data;
   reg [2:0] word_port;
-  reg [5:0] word_count;
   reg [5:0] word_close;
   reg [5:0] word_open;
   reg [31:0] word_time;
@@ -81,20 +79,20 @@ module fec_receive (
   always @(posedge clk_core) begin
     reset_n <= rst_core_n;
     if (!reset_n) begin
-      slot_ready <= 8'd0;
+      next_valid <= 1'b0;
       word_valid <= 1'b0;
     end
     else begin
-      slot_ready <= stg_slot_ready;
+      next_valid <= stg_next_valid;
       word_valid <= stg_rd_valid;
     end
+    next_port <= stg_next_port;
     burst_threshold <= set_burst_threshold;
     end_threshold <= set_end_threshold;
     word_first <= stg_rd_first;
     word_last <= stg_rd_last;
     word_data <= stg_rd_data;
     word_port <= stg_rd_port;
-    word_count <= stg_rd_count;
     word_close <= stg_rd_close;
     word_open <= stg_rd_open;
     word_time <= stg_rd_time;
@@ -130,36 +128,43 @@ module fec_receive (
   end
 
   // ======================================================================
-  // SCHEDULER
+  // ANNOUNCED SLOTS
   // ======================================================================
   wire pending_valid;
   wire [2:0] pending_port;
+  wire [2:0] arrived_port;
 
-  fec_scheduler u_scheduler (
+  fec_slot_queue u_slot_queue (
     .clk_core      (clk_core),
     .rst_core_n    (reset_n),
-    .slot_ready    (slot_ready),
+    .next_valid    (next_valid),
+    .next_port     (next_port),
     .word_valid    (word_valid),
     .word_first    (word_first),
-    .word_count    (word_count),
-    .request_valid (stg_req_valid),
-    .request_port  (stg_req_port),
+    .word_port     (word_port),
     .pending_valid (pending_valid),
-    .pending_port  (pending_port)
+    .pending_port  (pending_port),
+    .arrived_port  (arrived_port)
   );
 
   // ======================================================================
   // WORD TIMING
   // ======================================================================
   // Tail word: at or after the close index, unless a later grant opened.
+  // A close beyond a nonzero open index is a new grant's close in a slot that
+  // started in a tail, and the words before the open are that tail's.
   wire slot_reopened = open_now[5] & (open_now[4:0] > close_now[4:0]);
-  wire grant_reopened = slot_reopened & (word_index >= open_now[4:0]);
-  wire word_late = close_now[5] & (word_index >= close_now[4:0]) & ~grant_reopened;
+  wire slot_lead = open_now[5] & close_now[5] & (open_now[4:0] != 5'd0) & (close_now[4:0] > open_now[4:0]);
+  wire before_open = word_index < open_now[4:0];
+  wire at_open = word_index + 5'd1 == open_now[4:0];
+  wire grant_reopened = slot_reopened & ~before_open;
+  wire word_late = (close_now[5] & (word_index >= close_now[4:0]) & ~grant_reopened) | (slot_lead & before_open);
 
   // A slot whose grant opened again after the close keeps taking the new
   // grant's words, so its tail ended with the word before the open index and
-  // not with the slot's last word.
-  wire tail_stop = tail_end_now & (slot_reopened ? (word_index + 5'd1 == open_now[4:0]) : word_last);
+  // not with the slot's last word. The leading tail of a slot ends there too,
+  // and tail_end then marks a later tail that ends with the last word.
+  wire tail_stop = (tail_end_now & (slot_reopened ? at_open : word_last)) | (slot_lead & at_open);
 
   // A delimiter found at this word started two words back.
   wire signed [6:0] delimiter_index = {2'b00, word_index} - 7'sd2;
@@ -363,8 +368,13 @@ module fec_receive (
     .stage_word           (class_word_valid),
     .stage_port           (class_next_port),
     .stage_next_valid     (class_next_valid),
+    .ahead_word           (stage_word),
+    .ahead_next_valid     (stage_next_valid),
+    .ahead_next_port      (stage_next_port),
+    .slot_first           (word_valid & word_first),
     .pending_valid        (pending_valid),
     .pending_port         (pending_port),
+    .arrived_port         (arrived_port),
     .close_full           (close_full),
     .close_cut            (close_cut),
     .close_slot           (close_slot),

@@ -8,15 +8,14 @@ module fec_slice #(
     input          rst_ring_n,
     input    [1:0] slice_id,
 
-    output         stg_req_valid,
-    output   [2:0] stg_req_port,
     input    [7:0] stg_slot_ready,
+    input          stg_next_valid,
+    input    [2:0] stg_next_port,
     input          stg_rd_valid,
     input          stg_rd_first,
     input          stg_rd_last,
     input   [63:0] stg_rd_data,
     input    [2:0] stg_rd_port,
-    input    [5:0] stg_rd_count,
     input    [5:0] stg_rd_close,
     input    [5:0] stg_rd_open,
     input   [31:0] stg_rd_time,
@@ -152,53 +151,73 @@ wire                      latency_valid;
 wire                [7:0] latency_cycles;
 
 // RECEIVE ACTIVITY
-// A slot-ready pulse that arrives while the receive clock is stopped is kept in
-// a trunk register and handed over again in the next cycle, when the gate has
-// opened for it. While the clock runs, the pulses go straight to the receive
-// side's own input register, so the swap timing is not changed. Pulses of one
-// port are at least eight cycles apart, so a kept pulse never meets another.
+// An announcement that arrives while the receive clock is stopped is kept in a
+// trunk register and handed over again in the next cycle, when the gate has
+// opened for it. Its slot's first word follows four cycles after the pins, so
+// the late copy still comes in time. While the clock runs, announcements go
+// straight to the receive side's own input register.
 reg [7:0] slot_ready_hold;
+reg       next_hold;
+reg [2:0] next_port_hold;
 reg       receive_clocked;
 reg       read_word_hold;
 reg       read_first_hold;
 reg       read_last_hold;
-reg [4:0] ready_slots;
-reg       request_open;
 reg [5:0] receive_drain;
 
-wire receive_traffic = stg_req_valid || read_word_hold || alloc || pay_valid || era_valid || cw_valid || cw_tail_valid;
-wire [3:0] ready_pulses = {3'd0, slot_ready_hold[0]} + {3'd0, slot_ready_hold[1]} + {3'd0, slot_ready_hold[2]}
-                          + {3'd0, slot_ready_hold[3]} + {3'd0, slot_ready_hold[4]} + {3'd0, slot_ready_hold[5]}
-                          + {3'd0, slot_ready_hold[6]} + {3'd0, slot_ready_hold[7]};
+wire receive_traffic = next_hold || read_word_hold || alloc || pay_valid || era_valid || cw_valid || cw_tail_valid;
 
 always @(posedge clk_core) begin
     if (!core_reset_n) begin
         slot_ready_hold <= 8'd0;
+        next_hold <= 1'b0;
         receive_clocked <= 1'b1;
         read_word_hold <= 1'b0;
         read_first_hold <= 1'b0;
         read_last_hold <= 1'b0;
-        ready_slots <= 5'd0;
-        request_open <= 1'b0;
         receive_drain <= 6'd63;
     end else begin
         slot_ready_hold <= stg_slot_ready;
+        next_hold <= stg_next_valid;
         receive_clocked <= receive_enable;
         read_word_hold <= stg_rd_valid;
         read_first_hold <= stg_rd_first;
         read_last_hold <= stg_rd_last;
-        if (ready_slots + {1'b0, ready_pulses} < {4'd0, stg_req_valid})
-            ready_slots <= 5'd0;
-        else
-            ready_slots <= ready_slots + {1'b0, ready_pulses} - {4'd0, stg_req_valid};
-        if (stg_req_valid)
-            request_open <= 1'b1;
-        else if (read_word_hold && read_first_hold)
-            request_open <= 1'b0;
-        if (receive_traffic || slot_ready_hold != 8'd0)
+        if (receive_traffic)
             receive_drain <= 6'd63;
         else if (receive_drain != 6'd0)
             receive_drain <= receive_drain - 6'd1;
+    end
+    next_port_hold <= stg_next_port;
+end
+
+// READY SLOTS
+// A slot that was ready in its banks when the previous slot's last word was
+// read sent its ready pulse at least four cycles before that word reaches the
+// input register. The pulses are counted four cycles late, and each slot's
+// first word takes its count back.
+wire [3:0] ready_pulses = {3'd0, slot_ready_hold[0]} + {3'd0, slot_ready_hold[1]} + {3'd0, slot_ready_hold[2]}
+                          + {3'd0, slot_ready_hold[3]} + {3'd0, slot_ready_hold[4]} + {3'd0, slot_ready_hold[5]}
+                          + {3'd0, slot_ready_hold[6]} + {3'd0, slot_ready_hold[7]};
+wire       slot_begins = read_word_hold && read_first_hold;
+
+reg [3:0] ready_delay [0:2];
+reg [4:0] ready_slots;
+
+always @(posedge clk_core) begin
+    if (!core_reset_n) begin
+        ready_delay[0] <= 4'd0;
+        ready_delay[1] <= 4'd0;
+        ready_delay[2] <= 4'd0;
+        ready_slots <= 5'd0;
+    end else begin
+        ready_delay[0] <= ready_pulses;
+        ready_delay[1] <= ready_delay[0];
+        ready_delay[2] <= ready_delay[1];
+        if (ready_slots + {1'b0, ready_delay[2]} < {4'd0, slot_begins})
+            ready_slots <= 5'd0;
+        else
+            ready_slots <= ready_slots + {1'b0, ready_delay[2]} - {4'd0, slot_begins};
     end
 end
 
@@ -209,7 +228,7 @@ fec_status u_status (
     .read_word      (read_word_hold),
     .read_first     (read_first_hold),
     .read_last      (read_last_hold),
-    .slot_waiting   (ready_slots != 5'd0 || request_open),
+    .slot_waiting   (ready_slots > {4'd0, slot_begins}),
     .latency_valid  (latency_valid),
     .latency_cycles (latency_cycles),
     .clear_gap      (set_clear_gap),
@@ -242,10 +261,10 @@ always @(posedge clk_core) begin
 end
 
 // ROOT CLOCK GATES
-wire                      receive_enable = !core_reset_n || slot_ready_hold != 8'd0 || ready_slots != 5'd0
-                                           || request_open || read_word_hold || receive_drain != 6'd0;
-wire                [7:0] slot_ready_missed = receive_clocked ? 8'd0 : slot_ready_hold;
-wire                [7:0] receive_slot_ready = stg_slot_ready | slot_ready_missed;
+wire                      receive_enable = !core_reset_n || next_hold || read_word_hold || receive_drain != 6'd0;
+wire                      next_missed = !receive_clocked && next_hold;
+wire                      receive_next_valid = stg_next_valid || next_missed;
+wire                [2:0] receive_next_port = next_missed ? next_port_hold : stg_next_port;
 wire                      backend_enable = !core_reset_n || backend_wake || backend_drain != 3'd0;
 reg  [DECODE_ENGINES-1:0] engine_enable;
 wire                      clk_receive;
@@ -289,15 +308,13 @@ fec_receive u_receive (
     .clk_core            (clk_receive),
     .rst_core_n          (core_reset_n),
     .scan_en             (scan_en),
-    .stg_req_valid       (stg_req_valid),
-    .stg_req_port        (stg_req_port),
-    .stg_slot_ready      (receive_slot_ready),
+    .stg_next_valid      (receive_next_valid),
+    .stg_next_port       (receive_next_port),
     .stg_rd_valid        (stg_rd_valid),
     .stg_rd_first        (stg_rd_first),
     .stg_rd_last         (stg_rd_last),
     .stg_rd_data         (stg_rd_data),
     .stg_rd_port         (stg_rd_port),
-    .stg_rd_count        (stg_rd_count),
     .stg_rd_close        (stg_rd_close),
     .stg_rd_open         (stg_rd_open),
     .stg_rd_time         (stg_rd_time),

@@ -14,9 +14,16 @@ module fec_syndrome (
   input [2:0] stage_port,
   input stage_next_valid,
 
-  // next slot's port from the scheduler
+  // the same one stage ahead
+  input ahead_word,
+  input ahead_next_valid,
+  input [2:0] ahead_next_port,
+
+  // announced slots at the input register
+  input slot_first,
   input pending_valid,
   input [2:0] pending_port,
+  input [2:0] arrived_port,
 
   // codeword close
   input close_full,
@@ -82,12 +89,17 @@ module fec_syndrome (
   assign accumulator_value = accumulator;
 
   // PREFETCH
-  // A port's word is read only once the accumulator has left that port, so a
-  // port that was served two slots back is read after its write-back. A port
-  // served in two consecutive slots keeps the accumulator and is not read.
-  reg fetch_need;
-  reg [2:0] fetch_port;
+  // The port of the next slot is read once it is known, unless that slot
+  // follows one of its own port and keeps the accumulator. The SRAM is free
+  // except in a swap, and the landing register must be empty when the read
+  // lands, or be emptied by a swap in that cycle.
+  //
+  // A read that lands in the swap writing back the port it read got the word
+  // from before that write-back. The landing register then takes the
+  // accumulator, which holds the port's final syndromes.
+  reg fetch_done;               // the pending port has been read
   reg fetch_busy;
+  reg [2:0] fetch_port;
   reg landing_valid;
   reg [2:0] landing_port;
   reg [255:0] landing;
@@ -95,26 +107,31 @@ module fec_syndrome (
 
   wire landing_ready = landing_valid & (landing_port == stage_port);
   wire swap = ~stage_word & stage_next_valid & (stage_port != accumulator_port) & landing_ready;
-  wire fetch_issue = fetch_need & (fetch_port != accumulator_port) & ~swap;
+
+  wire held_valid = landing_valid | fetch_busy;
+  wire [2:0] held_port = fetch_busy ? fetch_port : landing_port;
+  wire swap_coming = ~ahead_word & ahead_next_valid & (ahead_next_port != accumulator_port) & held_valid & (ahead_next_port == held_port);
+  wire fetch_want = pending_valid & ~fetch_done & (pending_port != arrived_port);
+  wire fetch_issue = fetch_want & ~swap & (~held_valid | swap_coming) & ((pending_port != accumulator_port) | swap_coming);
+  wire forward = fetch_busy & swap & (fetch_port == accumulator_port);
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      fetch_need <= 1'b0;
-      fetch_port <= 3'd0;
+      fetch_done <= 1'b0;
       fetch_busy <= 1'b0;
+      fetch_port <= 3'd0;
       landing_valid <= 1'b0;
       landing_port <= 3'd0;
       accumulator_port <= 3'd0;
     end
     else begin
-      if (pending_valid & ~(fetch_need & (fetch_port == pending_port)) & ~(landing_valid & (landing_port == pending_port)) & ~(fetch_busy & (fetch_port == pending_port))) begin
-        fetch_need <= 1'b1;
-        fetch_port <= pending_port;
-      end
-      else if (fetch_issue) begin
-        fetch_need <= 1'b0;
-      end
+      if (slot_first)
+        fetch_done <= 1'b0;
+      else if (fetch_issue)
+        fetch_done <= 1'b1;
       fetch_busy <= fetch_issue;
+      if (fetch_issue)
+        fetch_port <= pending_port;
       if (fetch_busy) begin
         landing_valid <= 1'b1;
         landing_port <= fetch_port;
@@ -129,7 +146,7 @@ module fec_syndrome (
 
   always @(posedge clk_core) begin
     if (fetch_busy)
-      landing <= read_data;
+      landing <= forward ? accumulator : read_data;
     if (swap)
       accumulator <= landing;
     else if (feed_valid)
@@ -140,7 +157,7 @@ module fec_syndrome (
     .clk        (clk_core),
     .enable     (swap | fetch_issue),
     .write      (swap),
-    .address    (swap ? {accumulator_port, 3'b000} : {fetch_port, 3'b000}),
+    .address    (swap ? {accumulator_port, 3'b000} : {pending_port, 3'b000}),
     .write_data (accumulator),
     .read_data  (read_data)
   );

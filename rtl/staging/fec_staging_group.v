@@ -8,15 +8,14 @@ module fec_staging_group (
   input [511:0] phy_data,
   input [7:0] port_enable,
   input [31:0] time_now,
-  input stg_req_valid,
-  input [2:0] stg_req_port,
   output reg [7:0] stg_slot_ready,
+  output reg stg_next_valid,
+  output reg [2:0] stg_next_port,
   output reg stg_rd_valid,
   output reg stg_rd_first,
   output reg stg_rd_last,
   output reg [63:0] stg_rd_data,
   output reg [2:0] stg_rd_port,
-  output reg [5:0] stg_rd_count,
   output reg [5:0] stg_rd_close,
   output reg [5:0] stg_rd_open,
   output reg [31:0] stg_rd_time,
@@ -54,7 +53,7 @@ module fec_staging_group (
 
   // ROOT CLOCK GATE
   // The group's clock runs while a port is in grant or tail, a word is queued,
-  // a request or a slot stream is under way, or a register still has to
+  // a slot is ready, a slot stream is under way, or a register still has to
   // return to idle.
   wire [7:0] port_busy;
   wire stream_busy;
@@ -67,21 +66,6 @@ module fec_staging_group (
     .test_enable(scan_en),
     .gated_clk(group_clk)
   );
-
-  // REQUEST INPUT
-  reg request_valid;
-  reg [2:0] request_port;
-
-  always @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      request_valid <= 1'b0;
-      request_port <= 3'd0;
-    end
-    else begin
-      request_valid <= stg_req_valid;
-      request_port <= stg_req_port;
-    end
-  end
 
   // PORTS
   wire [7:0] write_hold;
@@ -159,25 +143,72 @@ module fec_staging_group (
     end
   end
 
-  // ACCEPT
-  assign accept = {7'd0, request_valid} << request_port;
-  wire accept_go = request_valid & accept_valid[request_port];
-  wire chosen_slot = accept_slot[request_port];
-  wire [5:0] chosen_count = accept_count[6 * request_port +: 6];
-  wire [5:0] chosen_close = accept_close[6 * request_port +: 6];
-  wire [5:0] chosen_open = accept_open[6 * request_port +: 6];
-  wire [8:0] chosen_time = accept_time[9 * request_port +: 9];
-  wire [1:0] chosen_time_age = accept_time_age[2 * request_port +: 2];
-  wire [8:0] chosen_open_time = accept_open_time[9 * request_port +: 9];
-  wire [1:0] chosen_open_age = accept_open_age[2 * request_port +: 2];
-  wire chosen_tail_end = accept_tail_end[request_port];
+  // CHOOSER
+  // The next slot is picked in round-robin order among the ports with a ready
+  // slot, when no picked slot waits to start and no read is due after this
+  // cycle: in the cycle of a slot's last read, or while the stream is idle.
+  // The pick is taken in the next cycle and its first read follows one cycle
+  // later, so a slot that was ready at the last read follows after one idle
+  // cycle.
+  reg chosen_valid;                 // picked in the previous cycle, taken now
+  reg [2:0] chosen_port;
+  reg [2:0] last_chosen;
+  reg pending_valid;                // taken, waiting to start
+  reg [2:0] pending_port;
+  reg pending_slot;
+  reg [4:0] pending_last;
+  reg current_active;
+  reg [2:0] current_port;
+  reg current_slot;
+  reg [4:0] current_index;          // next word to read
+  reg [4:0] current_last;
+  reg stream_idle;                  // no read in the previous cycle
 
-  // Per-slot information of two accepted slots. The slice has at most two
-  // requests without a first word, so an entry is reused only after its
-  // first word has left.
+  wire slot_ends = pending_valid ? (stream_idle & (pending_last == 5'd0)) : ~(current_active & (current_index != current_last));
+  wire choose = ~chosen_valid & slot_ends & (accept_valid != 8'd0);
+
+  reg [2:0] choice;
+  integer offset;
+
+  always @(*) begin
+    choice = last_chosen;
+    for (offset = 8; offset >= 1; offset = offset - 1) begin
+      if (accept_valid[(last_chosen + offset) % 8])
+        choice = (last_chosen + offset) % 8;
+    end
+  end
+
+  always @(posedge group_clk) begin
+    if (!rst_core_n) begin
+      chosen_valid <= 1'b0;
+      last_chosen <= 3'd7;
+    end
+    else begin
+      chosen_valid <= choose;
+      if (choose)
+        last_chosen <= choice;
+    end
+    chosen_port <= choice;
+  end
+
+  // TAKE
+  assign accept = {7'd0, chosen_valid} << chosen_port;
+  wire accept_go = chosen_valid & accept_valid[chosen_port];
+  wire chosen_slot = accept_slot[chosen_port];
+  wire [5:0] chosen_count = accept_count[6 * chosen_port +: 6];
+  wire [5:0] chosen_close = accept_close[6 * chosen_port +: 6];
+  wire [5:0] chosen_open = accept_open[6 * chosen_port +: 6];
+  wire [8:0] chosen_time = accept_time[9 * chosen_port +: 9];
+  wire [1:0] chosen_time_age = accept_time_age[2 * chosen_port +: 2];
+  wire [8:0] chosen_open_time = accept_open_time[9 * chosen_port +: 9];
+  wire [1:0] chosen_open_age = accept_open_age[2 * chosen_port +: 2];
+  wire chosen_tail_end = accept_tail_end[chosen_port];
+
+  // Per-slot information of two taken slots. Takes are at least two cycles
+  // apart, so an entry is written again at the earliest in the cycle in which
+  // its slot's first word leaves.
   reg accept_entry;
   reg start_entry;
-  reg [5:0] meta_count [0:1];
   reg [5:0] meta_close [0:1];
   reg [5:0] meta_open [0:1];
   reg [8:0] meta_time [0:1];
@@ -188,7 +219,6 @@ module fec_staging_group (
 
   always @(posedge group_clk) begin
     if (accept_go) begin
-      meta_count[accept_entry] <= chosen_count;
       meta_close[accept_entry] <= chosen_close[5] ? chosen_close : 6'd0;
       meta_open[accept_entry] <= chosen_open[5] ? chosen_open : 6'd0;
       meta_time[accept_entry] <= chosen_time;
@@ -200,117 +230,72 @@ module fec_staging_group (
   end
 
   // STREAM
-  // Up to two accepted slots wait for the stream, oldest in entry 0.
-  //
-  // A slot of one word is followed by two idle cycles instead of one. The
-  // slice fetches the next port's partial syndromes only once the one-word
-  // slot's first word is in, and with a single idle cycle they would land a
-  // cycle after the swap that needs them.
-  reg current_active;
-  reg [2:0] current_port;
-  reg current_slot;
-  reg [4:0] current_index;          // next word to read
-  reg [4:0] current_last;
-  reg [1:0] gap;                    // idle cycles left before a start
-  reg stream_idle;                  // neither streaming nor in a gap
-  reg [1:0] pending_valid;
-  reg [2:0] pending_port [0:1];
-  reg pending_slot [0:1];
-  reg [4:0] pending_last [0:1];
-
-  // The idle state is registered on its own, since the bank arbitration of
-  // every port waits for it.
-  wire can_start = stream_idle;
-  wire start_pending = can_start & pending_valid[0];
-  wire start_accept = can_start & ~pending_valid[0] & accept_go;
-  wire start = start_pending | start_accept;
-  wire to_pending = accept_go & ~start_accept;
+  // The announcement leaves with the take, four cycles ahead of the slot's
+  // first word at the pins.
+  wire start = stream_idle & pending_valid;
   wire [4:0] chosen_last = chosen_count[4:0] - 5'd1;
-
-  wire [2:0] start_port = pending_valid[0] ? pending_port[0] : request_port;
-  wire start_slot = pending_valid[0] ? pending_slot[0] : chosen_slot;
-  wire [4:0] start_last = pending_valid[0] ? pending_last[0] : chosen_last;
-
-  // A new slot goes behind the waiting ones, one place lower when entry 0
-  // starts in the same cycle.
-  wire shift_pending = start_pending & pending_valid[1];
-  wire load_first = to_pending & (start_pending ? ~pending_valid[1] : ~pending_valid[0]);
-  wire load_second = to_pending & ~load_first;
 
   wire issue = start | current_active;
   wire [1:0] issue_bank = start ? 2'd0 : current_index[1:0];
-  wire [2:0] issue_port = start ? start_port : current_port;
-  wire [3:0] issue_row = start ? {start_slot, 3'd0} : {current_slot, current_index[4:2]};
-  wire issue_last = start ? (start_last == 5'd0) : (current_index == current_last);
+  wire [2:0] issue_port = start ? pending_port : current_port;
+  wire [3:0] issue_row = start ? {pending_slot, 3'd0} : {current_slot, current_index[4:2]};
+  wire issue_last = start ? (pending_last == 5'd0) : (current_index == current_last);
 
   always @(posedge group_clk) begin
     if (!rst_core_n) begin
       current_active <= 1'b0;
-      gap <= 2'd0;
       stream_idle <= 1'b1;
-      pending_valid <= 2'b00;
+      pending_valid <= 1'b0;
       accept_entry <= 1'b0;
       start_entry <= 1'b0;
+      stg_next_valid <= 1'b0;
     end
     else begin
       current_active <= issue & ~issue_last;
-      gap <= (issue & issue_last) ? {start, ~start} : {1'b0, gap[1]};
-      stream_idle <= ~issue & ~gap[1];
-      pending_valid[0] <= to_pending | pending_valid[1] | (pending_valid[0] & ~start_pending);
-      pending_valid[1] <= load_second | (pending_valid[1] & ~start_pending);
+      stream_idle <= ~issue;
+      pending_valid <= accept_go | (pending_valid & ~start);
       if (accept_go)
         accept_entry <= ~accept_entry;
       if (start)
         start_entry <= ~start_entry;
+      stg_next_valid <= accept_go;
     end
   end
 
   always @(posedge group_clk) begin
     if (start) begin
-      current_port <= start_port;
-      current_slot <= start_slot;
-      current_last <= start_last;
+      current_port <= pending_port;
+      current_slot <= pending_slot;
+      current_last <= pending_last;
       current_index <= 5'd1;
     end
     else if (current_active) begin
       current_index <= current_index + 5'd1;
     end
-    if (shift_pending) begin
-      pending_port[0] <= pending_port[1];
-      pending_slot[0] <= pending_slot[1];
-      pending_last[0] <= pending_last[1];
+    if (accept_go) begin
+      pending_port <= chosen_port;
+      pending_slot <= chosen_slot;
+      pending_last <= chosen_last;
     end
-    else if (load_first) begin
-      pending_port[0] <= request_port;
-      pending_slot[0] <= chosen_slot;
-      pending_last[0] <= chosen_last;
-    end
-    if (load_second) begin
-      pending_port[1] <= request_port;
-      pending_slot[1] <= chosen_slot;
-      pending_last[1] <= chosen_last;
-    end
+    stg_next_port <= chosen_port;
   end
 
   // WRITE HOLD
-  // A port's table is held in the cycle its request is accepted. A slot may
+  // A port's table is held in the cycle its slot is taken. A slot may
   // be refilled while it is streamed, but only behind the read.
   genvar hold_port;
   generate
     for (hold_port = 0; hold_port < 8; hold_port = hold_port + 1) begin : g_hold
       wire reading = current_active & (current_port == hold_port) & (current_slot == fill_slot[hold_port]) & (fill_count[6 * hold_port +: 6] >= {1'b0, current_index});
-      wire waiting_first = pending_valid[0] & (pending_port[0] == hold_port) & (pending_slot[0] == fill_slot[hold_port]);
-      wire waiting_second = pending_valid[1] & (pending_port[1] == hold_port) & (pending_slot[1] == fill_slot[hold_port]);
-      wire waiting = waiting_first | waiting_second;
+      wire waiting = pending_valid & (pending_port == hold_port) & (pending_slot == fill_slot[hold_port]);
       assign write_hold[hold_port] = reading | waiting;
     end
   endgenerate
 
-  // A new slot always starts at bank 0. Bank 0 is kept from writes in every
-  // cycle that could start one, so that the arbitration does not wait for the
-  // start decision.
+  // A new slot always starts at bank 0. The start follows from two registers,
+  // so the arbitration knows it early.
   wire [3:0] bank_busy;
-  assign bank_busy[0] = (current_active & (current_index[1:0] == 2'd0)) | (can_start & (request_valid | pending_valid[0]));
+  assign bank_busy[0] = (current_active & (current_index[1:0] == 2'd0)) | start;
   assign bank_busy[1] = current_active & (current_index[1:0] == 2'd1);
   assign bank_busy[2] = current_active & (current_index[1:0] == 2'd2);
   assign bank_busy[3] = current_active & (current_index[1:0] == 2'd3);
@@ -401,10 +386,9 @@ module fec_staging_group (
   assign write_grant = bank_grants[7:0] | bank_grants[15:8] | bank_grants[23:16] | bank_grants[31:24];
 
   // READ PIPELINE
-  // Request at the slice's output flop in cycle 0, staging input flop and
-  // issue in cycle 1, bank read at the end of cycle 2, landing register in
-  // cycle 3, output flop in cycle 4: the first word is at the slice's input
-  // flop in cycle 6.
+  // Issue in cycle 0, bank read at the end of cycle 1, landing register in
+  // cycle 2, output flop in cycle 3: the word is at the slice's input flop in
+  // cycle 5.
   reg [2:0] tag_valid;
   reg [1:0] tag_bank [0:2];
   reg [2:0] tag_first;
@@ -446,7 +430,7 @@ module fec_staging_group (
     landing[3] <= bank_read_data[3];
   end
 
-  assign stream_busy = request_valid | current_active | (|gap) | (|pending_valid) | (|tag_valid) | stg_rd_valid | (|stg_slot_ready) | (|overflow) | (|bank_enables);
+  assign stream_busy = (accept_valid != 8'd0) | chosen_valid | pending_valid | current_active | ~stream_idle | (|tag_valid) | stg_rd_valid | stg_next_valid | (|stg_slot_ready) | (|overflow) | (|bank_enables);
 
   // OUTPUT
   // The tables keep eight low bits of the time a word was written, its era
@@ -495,7 +479,6 @@ module fec_staging_group (
     stg_rd_data <= landing[tag_bank[2]];
     stg_rd_port <= tag_port[2];
     if (output_first) begin
-      stg_rd_count <= meta_count[tag_entry[2]];
       stg_rd_close <= meta_close[tag_entry[2]];
       stg_rd_open <= meta_open[tag_entry[2]];
       stg_rd_time <= rebuild_time - {23'd0, time_back};

@@ -212,6 +212,8 @@ module fec_staging_port (
   reg [1:0] open_valid;
   reg [4:0] open_index [0:1];
   reg [1:0] tail_end;
+  reg [1:0] held;                   // full, waiting for the port's next word or tail end
+  reg commit_late;
   reg [8:0] slot_time [0:1];        // era and low bits of the time at the write
   reg [1:0] time_age [0:1];
   reg [8:0] open_time [0:1];
@@ -224,7 +226,13 @@ module fec_staging_port (
 
   // A slot records one close and one open. A second one of either, or a tail
   // after the slot's tail ended, seals the slot and starts the next.
-  wire conflict = (words != 6'd0) & ((head_first_tail & (close_valid[fill] | tail_end[fill])) | (head_first_grant & open_valid[fill]));
+  //
+  // A slot that starts in a tail holds a close at index 0 that only marks the
+  // tail's words. Once that tail has ended and a new grant has opened, the
+  // words before the open index are known to be tail words, so a close of the
+  // new grant moves the close index instead of sealing.
+  wire close_movable = close_valid[fill] & (close_index[fill] == 5'd0) & open_valid[fill] & tail_end[fill];
+  wire conflict = (words != 6'd0) & ((head_first_tail & (close_valid[fill] | tail_end[fill]) & ~close_movable) | (head_first_grant & open_valid[fill]));
 
   wire table_free = ~accept & ~write_hold;
 
@@ -245,14 +253,29 @@ module fec_staging_port (
 
   assign write_request = request_q & ~accept;
   wire seal = head_valid & ~fill_closed & conflict & table_free;
-  wire switch_fill = fill_closed & ~other_waiting & ~accept;
+  wire switch_fill = fill_closed & ~other_waiting & ~held[other] & ~accept;
   assign timeout_apply = timeout_pending & queue_empty & ~accept;
   wire timeout_fill = (words != 6'd0) & ~frozen[fill];
-  wire timeout_other = (words == 6'd0) & other_waiting;
+  wire timeout_other = (words == 6'd0) & (other_waiting | held[other]);
 
-  wire commit_ready = write_grant & ~ready[fill] & ((words == 6'd31) | head_tail_end);
+  // FULL SLOT HOLD
+  // A slot filled by a word that does not end the tail becomes ready only with
+  // the port's next word or the tail's end, since a tail may end right after
+  // its last word: by a reopen word, whose tail end then goes to the full
+  // slot, or by the timeout. A slot already taken could not record that end.
+  wire held_release = write_grant & (words == 6'd0) & held[other];
+  wire end_here = head_tail_end & ~(held_release & head_reopen);
+  wire commit_full = write_grant & ~ready[fill] & (words == 6'd31) & end_here;
+  wire hold_full = write_grant & ~ready[fill] & (words == 6'd31) & ~end_here;
+  wire commit_end = write_grant & ~ready[fill] & (words != 6'd31) & end_here;
+
+  // When the word that releases a held slot also ends the tail in the next
+  // slot, that slot is made ready a cycle late, so that a port never sends two
+  // ready pulses at once.
+  wire commit_ready = commit_full | (commit_end & ~held_release) | (commit_late & ~ready[fill]);
   wire seal_ready = seal & ~ready[fill];
   wire timeout_ready = timeout_apply & timeout_fill & ~ready[fill];
+  wire timeout_release = timeout_apply & timeout_other & held[other];
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -265,22 +288,39 @@ module fec_staging_port (
       close_valid <= 2'b00;
       open_valid <= 2'b00;
       tail_end <= 2'b00;
+      held <= 2'b00;
+      commit_late <= 1'b0;
     end
     else begin
+      commit_late <= commit_end & held_release;
+
       if (write_grant) begin
         count[fill] <= words + 6'd1;
         if (head_tail & (head_first_tail | (words == 6'd0)))
           close_valid[fill] <= 1'b1;
         if (head_first_grant)
           open_valid[fill] <= 1'b1;
-        if (head_tail_end)
+        if (end_here)
           tail_end[fill] <= 1'b1;
+        else if (head_first_tail & close_movable)
+          tail_end[fill] <= 1'b0;
       end
 
       if (commit_ready | seal_ready | timeout_ready)
         ready[fill] <= 1'b1;
       if (seal)
         sealed[fill] <= 1'b1;
+      if (hold_full)
+        held[fill] <= 1'b1;
+      if (timeout_apply & timeout_fill)
+        held[fill] <= 1'b0;
+
+      if (held_release | timeout_release) begin
+        ready[other] <= 1'b1;
+        held[other] <= 1'b0;
+      end
+      if (held_release & head_reopen)
+        tail_end[other] <= 1'b1;
 
       if (timeout_apply & timeout_fill)
         tail_end[fill] <= 1'b1;
@@ -299,6 +339,7 @@ module fec_staging_port (
         close_valid[other] <= 1'b0;
         open_valid[other] <= 1'b0;
         tail_end[other] <= 1'b0;
+        held[other] <= 1'b0;
       end
     end
   end
@@ -332,7 +373,7 @@ module fec_staging_port (
   assign fill_slot = fill;
   assign fill_count = words;
 
-  assign slot_ready = commit_ready | seal_ready | timeout_ready;
+  assign slot_ready = commit_ready | seal_ready | timeout_ready | held_release | timeout_release;
 
   // A fill slot can close, or the other slot become free, only by a write, a
   // seal or an accepted request, so the cycle after one of them is enough to

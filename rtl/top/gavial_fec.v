@@ -111,15 +111,14 @@ module gavial_fec (
   end
 
   // STAGING
-  wire [3:0] stg_req_valid;
-  wire [11:0] stg_req_port;
   wire [31:0] stg_slot_ready;
+  wire [3:0] stg_next_valid;
+  wire [11:0] stg_next_port;
   wire [3:0] stg_rd_valid;
   wire [3:0] stg_rd_first;
   wire [3:0] stg_rd_last;
   wire [255:0] stg_rd_data;
   wire [11:0] stg_rd_port;
-  wire [23:0] stg_rd_count;
   wire [23:0] stg_rd_close;
   wire [23:0] stg_rd_open;
   wire [127:0] stg_rd_time;
@@ -142,15 +141,14 @@ module gavial_fec (
     .phy_grant(phy_grant),
     .phy_data(phy_data),
     .mpcp_time(staging_time),
-    .stg_req_valid(stg_req_valid),
-    .stg_req_port(stg_req_port),
     .stg_slot_ready(stg_slot_ready),
+    .stg_next_valid(stg_next_valid),
+    .stg_next_port(stg_next_port),
     .stg_rd_valid(stg_rd_valid),
     .stg_rd_first(stg_rd_first),
     .stg_rd_last(stg_rd_last),
     .stg_rd_data(stg_rd_data),
     .stg_rd_port(stg_rd_port),
-    .stg_rd_count(stg_rd_count),
     .stg_rd_close(stg_rd_close),
     .stg_rd_open(stg_rd_open),
     .stg_rd_time(stg_rd_time),
@@ -195,15 +193,14 @@ module gavial_fec (
         .clk_ring(clk_ring),
         .rst_ring_n(ring_reset_slice[slice]),
         .slice_id(slice[1:0]),
-        .stg_req_valid(stg_req_valid[slice]),
-        .stg_req_port(stg_req_port[3 * slice +: 3]),
         .stg_slot_ready(stg_slot_ready[8 * slice +: 8]),
+        .stg_next_valid(stg_next_valid[slice]),
+        .stg_next_port(stg_next_port[3 * slice +: 3]),
         .stg_rd_valid(stg_rd_valid[slice]),
         .stg_rd_first(stg_rd_first[slice]),
         .stg_rd_last(stg_rd_last[slice]),
         .stg_rd_data(stg_rd_data[64 * slice +: 64]),
         .stg_rd_port(stg_rd_port[3 * slice +: 3]),
-        .stg_rd_count(stg_rd_count[6 * slice +: 6]),
         .stg_rd_close(stg_rd_close[6 * slice +: 6]),
         .stg_rd_open(stg_rd_open[6 * slice +: 6]),
         .stg_rd_time(stg_rd_time[32 * slice +: 32]),
