@@ -34,11 +34,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # (the far partition's own 229 ps and 261 ps of top wiring).
 set core [at_mean_arrival clk_core]
 
-set link_inputs [get_ports {rst_core_n stg_slot_ready* stg_rd_*}]
+set link_inputs [get_ports {rst_core_n stg_slot_ready* stg_next_* stg_rd_*}]
 set_input_delay {*}$core -max 490 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 
-set link_outputs [get_ports {stg_req_* mac_* evt_*}]
+set link_outputs [get_ports {mac_* evt_*}]
 set_output_delay {*}$core -max 490 $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
 

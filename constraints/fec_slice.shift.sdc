@@ -30,11 +30,11 @@ set core [at_mean_arrival clk_core]
 
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 
-set core_inputs [get_ports [concat {rst_core_n stg_slot_ready* stg_rd_*} [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
+set core_inputs [get_ports [concat {rst_core_n stg_slot_ready* stg_next_* stg_rd_*} [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
-set core_outputs [get_ports [concat {stg_req_* mac_* evt_*} [lmap chain $core_chains {format {scan_out[%d]} $chain}]]]
+set core_outputs [get_ports [concat {mac_* evt_*} [lmap chain $core_chains {format {scan_out[%d]} $chain}]]]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

@@ -771,9 +771,6 @@ staging to the slice only. The staging packs the four links into its
    * - ``stg_rd_port``
      - 3
      - port of the slot
-   * - ``stg_rd_count``
-     - 6
-     - words in the slot, 1 to 32, with ``stg_rd_first``
    * - ``stg_rd_close``
      - 6
      - bit 5: a grant closed in this slot or before it, bits 4:0: index of
@@ -1040,8 +1037,7 @@ Concurrent requests
        second cycle.
    * - Slot write and slot read in one bank
      - The read goes first and the write waits in its port's write queue.
-       Every word counted in ``stg_rd_count`` was written before the slot
-       was taken. A slot that streams is written again only at positions the
+       Every word of a slot was written before the slot was taken. A slot that streams is written again only at positions the
        stream has already read, and not at all while it waits to start.
    * - Writes of several ports to one bank
      - The bank serves them in round-robin order, one a cycle when no read is

@@ -1077,7 +1077,8 @@ for the changes to the staging-slice link described above:
        ``bench_slot_gap_cycles``)
      - The staging chooses the next slot at the end of each slot and
        announces its port (``stg_next_valid``, ``stg_next_port``). The
-       slice's requests (``stg_req_valid``, ``stg_req_port``) and credits go,
+       slice's requests (``stg_req_valid``, ``stg_req_port``), its credits
+       and the word count that they needed (``stg_rd_count``) go,
        the slice queues the announcements, and its syndrome read follows the
        rule of section Scheduler. A slot of one word is followed by one idle
        cycle like any other.

@@ -18,12 +18,12 @@ sdc = ["constraints/fec_slice.shift.sdc"]
 # A link port has 229 ps of the clk_core period inside the partition, and
 # 490 ps outside it for the far side's own 229 ps and 261 ps of top wiring.
 [[timing.port]]
-name = ["rst_core_n", "stg_slot_ready*", "stg_rd_*"]
+name = ["rst_core_n", "stg_slot_ready*", "stg_next_*", "stg_rd_*"]
 modes = ["func"]
 input_ns = [0.0, 0.49]
 
 [[timing.port]]
-name = ["stg_req_*", "mac_*", "evt_*"]
+name = ["mac_*", "evt_*"]
 modes = ["func"]
 output_ns = [0.0, 0.49]
 

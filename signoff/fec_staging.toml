@@ -24,12 +24,12 @@ modes = ["func"]
 input_ns = [0.0, 0.36]
 
 [[timing.port]]
-name = ["rst_core_n", "mpcp_time*", "stg_req_*"]
+name = ["rst_core_n", "mpcp_time*"]
 modes = ["func"]
 input_ns = [0.0, 0.49]
 
 [[timing.port]]
-name = ["stg_slot_ready*", "stg_rd_*"]
+name = ["stg_slot_ready*", "stg_next_*", "stg_rd_*"]
 modes = ["func"]
 output_ns = [0.0, 0.49]
 
