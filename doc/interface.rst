@@ -1037,8 +1037,9 @@ Concurrent requests
        second cycle.
    * - Slot write and slot read in one bank
      - The read goes first and the write waits in its port's write queue.
-       Every word of a slot was written before the slot was taken. A slot that streams is written again only at positions the
-       stream has already read, and not at all while it waits to start.
+       Every word of a slot is in its bank before the stream reads it. A
+       slot that streams is written again only at positions the stream has
+       already read, and not at all while it waits to start.
    * - Writes of several ports to one bank
      - The bank serves them in round-robin order, one a cycle when no read is
        due.
