@@ -3,7 +3,7 @@ rtl/macros/fakeram7_64x256.v
 rtl/common/fec_ram_64x256.v
 rtl/slice/fec_syndrome_evaluate.v
 rtl/slice/fec_syndrome_step.v
-rtl/slice/fec_scheduler.v
+rtl/slice/fec_slot_queue.v
 rtl/slice/fec_delimiter.v
 rtl/slice/fec_aligner.v
 rtl/slice/fec_transcoder.v

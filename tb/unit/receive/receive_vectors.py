@@ -237,6 +237,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    # Two ports, and port 1's stream padded so that its last slot holds this
+    # many words, while port 0 runs on: the short slot lies between two slots
+    # of port 0.
+    parser.add_argument("--last-slot", type=int, default=0)
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
 
@@ -269,6 +273,9 @@ def main():
         plan = {"lead": rng.randint(0, 300), "bursts": bursts}
         plans.append(plan)
 
+    if arguments.last_slot:
+        plans[1]["bursts"] = plans[1]["bursts"][:2]
+
     # fixed cases: shortened at both ends of the range, a missing end delimiter,
     # a codeword cut by the tail's end
     plans[0]["bursts"][0].update({"codewords": 2, "last_blocks": 1, "errors": [0, 0], "hints": [0, 0]})
@@ -290,8 +297,15 @@ def main():
     records = []
     for port, plan in enumerate(plans):
         words, port_records = port_stream_with_offsets(rng, port, plan)
+        if arguments.last_slot and port >= 2:
+            words, port_records = [], []
+            plan["close_word"] = 0
         streams.append(words)
         records += port_records
+    if arguments.last_slot:
+        padding = (arguments.last_slot - len(streams[1])) % 32
+        streams[1] += [0] * padding
+        streams[0] += [0] * max(0, len(streams[1]) + 96 - len(streams[0]))
 
     with open(arguments.out + "/words.hex", "w") as handle:
         for words in streams:

@@ -5,7 +5,6 @@ module tb_fec_receive;
   localparam integer MAX_WORDS = 16384;
   localparam integer MAX_RECORDS = 1024;
   localparam integer WORD_RATE = 9;
-  localparam integer REQUEST_LATENCY = 6;
   localparam [31:0] TIME_ORIGIN = 32'h1000;
   localparam integer SHORT_LATENCY = 10;   // cycles from the end delimiter's last word
 
@@ -25,20 +24,18 @@ module tb_fec_receive;
   always @(posedge clk) cycle <= cycle + 1;
 
   // DUT
-  reg [7:0] stg_slot_ready;
+  reg stg_next_valid;
+  reg [2:0] stg_next_port;
   reg stg_rd_valid;
   reg stg_rd_first;
   reg stg_rd_last;
   reg [63:0] stg_rd_data;
   reg [2:0] stg_rd_port;
-  reg [5:0] stg_rd_count;
   reg [5:0] stg_rd_close;
   reg [5:0] stg_rd_open;
   reg [31:0] stg_rd_time;
   reg [31:0] stg_rd_open_time;
   reg stg_rd_tail_end;
-  wire stg_req_valid;
-  wire [2:0] stg_req_port;
   wire free_valid;
   wire [3:0] free_slot;
   wire alloc;
@@ -69,15 +66,13 @@ module tb_fec_receive;
     .clk_core            (clk),
     .rst_core_n          (rst_n),
     .scan_en             (1'b0),
-    .stg_req_valid       (stg_req_valid),
-    .stg_req_port        (stg_req_port),
-    .stg_slot_ready      (stg_slot_ready),
+    .stg_next_valid      (stg_next_valid),
+    .stg_next_port       (stg_next_port),
     .stg_rd_valid        (stg_rd_valid),
     .stg_rd_first        (stg_rd_first),
     .stg_rd_last         (stg_rd_last),
     .stg_rd_data         (stg_rd_data),
     .stg_rd_port         (stg_rd_port),
-    .stg_rd_count        (stg_rd_count),
     .stg_rd_close        (stg_rd_close),
     .stg_rd_open         (stg_rd_open),
     .stg_rd_time         (stg_rd_time),
@@ -125,148 +120,197 @@ module tb_fec_receive;
   // ======================================================================
   // STAGING MODEL
   // ======================================================================
+  // The model follows the staging's chooser and read pipeline. A slot is
+  // picked in round-robin order when no picked slot waits and no read is due
+  // after the present cycle, taken in the next cycle, and read from the cycle
+  // after the take. The announcement is at the pins in the cycle after the
+  // take, and each word four cycles after its read.
+  localparam integer READ_DELAY = 4;
+
   integer arrived [0:7];         // words of the port that have arrived
   integer assigned [0:7];        // words given to slots
   integer ready_start [0:7][0:1];
   integer ready_count [0:7][0:1];
-  integer ready_number [0:7];    // slots ready and not requested
-  integer ready_since [0:7];
-  integer requested [0:7];       // requests waiting to stream, per port
+  integer ready_number [0:7];    // slots ready and not taken
+  integer taken [0:7];           // slots taken and not yet read to the end
   integer drive_cycle [0:MAX_WORDS-1];
+  reg immediate;                 // every word has arrived from the start
 
-  integer request_port_queue [0:7];
-  integer request_cycle_queue [0:7];
-  integer request_number = 0;
-
-  integer stream_port = -1;
+  reg chosen_valid = 1'b0;
+  integer chosen_port = 0;
+  integer last_chosen = 7;
+  reg pending_valid = 1'b0;
+  integer pending_port = 0;
+  integer pending_start = 0;
+  integer pending_count = 0;
+  reg stream_active = 1'b0;
+  reg stream_idle = 1'b1;
+  integer stream_port = 0;
   integer stream_start = 0;
   integer stream_count = 0;
   integer stream_index = 0;
+
+  // read pipeline: {first, last, port, slot start, slot count, word number}
+  reg line_valid [0:READ_DELAY-2];
+  reg line_first [0:READ_DELAY-2];
+  reg line_last [0:READ_DELAY-2];
+  integer line_port [0:READ_DELAY-2];
+  integer line_start [0:READ_DELAY-2];
+  integer line_count [0:READ_DELAY-2];
+  integer line_word [0:READ_DELAY-2];
+
   integer last_drive = -100;
-  integer last_count = 0;
   integer swaps = 0;
-  integer swap_misses = 0;
-  integer outstanding = 0;
   integer slots_streamed = 0;
+  integer short_slots = 0;
+  integer forwards = 0;
+
+  always @(posedge clk)
+    if (dut.u_syndrome.forward)
+      forwards = forwards + 1;
 
   integer p;
   integer n;
+  integer k;
   integer word_number;
-  integer deadline;
-  reg any_waiting;
+  reg start;
+  reg issue;
+  reg issue_first;
+  reg issue_last;
+  reg slot_ends;
+  integer issue_port;
+  integer issue_start;
+  integer issue_count;
+  integer issue_index;
+  integer pick;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      stg_slot_ready <= 8'd0;
+      stg_next_valid <= 1'b0;
       stg_rd_valid <= 1'b0;
+      for (k = 0; k < READ_DELAY - 1; k = k + 1)
+        line_valid[k] = 1'b0;
     end
     else begin
       // arrivals and ready slots
-      stg_slot_ready <= 8'd0;
       for (p = 0; p < 8; p = p + 1) begin
-        if ((cycle % WORD_RATE) == p && arrived[p] < port_length[p])
+        if (immediate)
+          arrived[p] = port_length[p];
+        else if ((cycle % WORD_RATE) == p && arrived[p] < port_length[p])
           arrived[p] = arrived[p] + 1;
-        if (ready_number[p] + requested[p] < 2 && assigned[p] < port_length[p]
+        if (ready_number[p] + taken[p] < 2 && assigned[p] < port_length[p]
             && (arrived[p] - assigned[p] >= 32 || arrived[p] == port_length[p])) begin
-          n = ready_number[p] + requested[p];
+          n = ready_number[p];
           ready_start[p][n] = assigned[p];
           ready_count[p][n] = (arrived[p] - assigned[p] >= 32) ? 32 : arrived[p] - assigned[p];
           assigned[p] = assigned[p] + ready_count[p][n];
-          if (ready_number[p] == 0)
-            ready_since[p] = cycle;
           ready_number[p] = ready_number[p] + 1;
-          stg_slot_ready[p] <= 1'b1;
         end
       end
 
-      // requests
-      if (stg_req_valid) begin
-        if (ready_number[stg_req_port] == 0)
-          fail("request without a ready slot");
-        if (outstanding == 2)
-          fail("third request before the first word");
-        ready_number[stg_req_port] = ready_number[stg_req_port] - 1;
-        requested[stg_req_port] = requested[stg_req_port] + 1;
-        request_port_queue[request_number] = stg_req_port;
-        request_cycle_queue[request_number] = cycle;
-        request_number = request_number + 1;
-        outstanding = outstanding + 1;
+      // read issue
+      start = stream_idle && pending_valid;
+      issue = start || stream_active;
+      if (start) begin
+        issue_port = pending_port;
+        issue_start = pending_start;
+        issue_count = pending_count;
+        issue_index = 0;
+      end
+      else begin
+        issue_port = stream_port;
+        issue_start = stream_start;
+        issue_count = stream_count;
+        issue_index = stream_index;
+      end
+      issue_first = issue_index == 0;
+      issue_last = issue_index == issue_count - 1;
+
+      // pick and take
+      slot_ends = pending_valid ? (stream_idle && pending_count == 1) : !(stream_active && stream_index != stream_count - 1);
+      pick = -1;
+      if (!chosen_valid && slot_ends)
+        for (n = 8; n >= 1; n = n - 1)
+          if (ready_number[(last_chosen + n) % 8] > 0)
+            pick = (last_chosen + n) % 8;
+      stg_next_valid <= chosen_valid;
+      stg_next_port <= chosen_port[2:0];
+      if (chosen_valid) begin
+        p = chosen_port;
+        pending_port = p;
+        pending_start = ready_start[p][0];
+        pending_count = ready_count[p][0];
+        ready_start[p][0] = ready_start[p][1];
+        ready_count[p][0] = ready_count[p][1];
+        ready_number[p] = ready_number[p] - 1;
+        taken[p] = taken[p] + 1;
+      end
+      pending_valid = chosen_valid || (pending_valid && !start);
+      chosen_valid = pick >= 0;
+      if (pick >= 0) begin
+        chosen_port = pick;
+        last_chosen = pick;
       end
 
-      // stream
+      // stream registers
+      if (start) begin
+        stream_port = issue_port;
+        stream_start = issue_start;
+        stream_count = issue_count;
+      end
+      stream_index = issue ? issue_index + 1 : stream_index;
+      stream_active = issue && !issue_last;
+      stream_idle = !issue;
+      if (issue && issue_last)
+        taken[issue_port] = taken[issue_port] - 1;
+
+      // pins
       stg_rd_valid <= 1'b0;
       stg_rd_first <= 1'b0;
       stg_rd_last <= 1'b0;
-      if (stream_port >= 0) begin
-        word_number = port_base[stream_port] + stream_start + stream_index;
+      if (line_valid[READ_DELAY - 2]) begin
+        p = line_port[READ_DELAY - 2];
+        word_number = line_word[READ_DELAY - 2];
         stg_rd_valid <= 1'b1;
-        stg_rd_first <= stream_index == 0;
-        stg_rd_last <= stream_index == stream_count - 1;
-        stg_rd_data <= words[word_number];
-        drive_cycle[word_number] = cycle;
-        stream_index = stream_index + 1;
-        if (stream_index == stream_count) begin
-          last_drive = cycle;
-          last_count = stream_count;
-          stream_port = -1;
-        end
-      end
-      // a one-word slot is followed by two idle cycles
-      else if (request_number > 0 && cycle >= request_cycle_queue[0] + REQUEST_LATENCY - 2
-               && cycle >= last_drive + (last_count == 1 ? 3 : 2)) begin
-        p = request_port_queue[0];
-        for (n = 0; n < request_number - 1; n = n + 1) begin
-          request_port_queue[n] = request_port_queue[n + 1];
-          request_cycle_queue[n] = request_cycle_queue[n + 1];
-        end
-        request_number = request_number - 1;
-        // gap check: a slot ready in time should follow after one idle cycle
-        if (slots_streamed > 0) begin
-          if (cycle == last_drive + (last_count == 1 ? 3 : 2))
-            swaps = swaps + 1;
-          else begin
-            deadline = last_drive + (last_count == 1 ? 3 : 2) - REQUEST_LATENCY - 2;
-            any_waiting = 1'b0;
-            for (n = 0; n < 8; n = n + 1)
-              if ((ready_number[n] > 0 || n == p) && ready_since[n] <= deadline)
-                any_waiting = 1'b1;
-            if (any_waiting) begin
-              swap_misses = swap_misses + 1;
-              fail("slot ready in time but the swap took more than one idle cycle");
-            end
-          end
-        end
-        slots_streamed = slots_streamed + 1;
-        outstanding = outstanding - 1;
-        stream_port = p;
-        stream_start = ready_start[p][0];
-        stream_count = ready_count[p][0];
-        ready_start[p][0] = ready_start[p][1];
-        ready_count[p][0] = ready_count[p][1];
-        requested[p] = requested[p] - 1;
-        word_number = port_base[p] + stream_start;
-        stg_rd_valid <= 1'b1;
-        stg_rd_first <= 1'b1;
-        stg_rd_last <= stream_count == 1;
+        stg_rd_first <= line_first[READ_DELAY - 2];
+        stg_rd_last <= line_last[READ_DELAY - 2];
         stg_rd_data <= words[word_number];
         stg_rd_port <= p[2:0];
-        stg_rd_count <= stream_count[5:0];
-        stg_rd_time <= TIME_ORIGIN + ((stream_start * 25) >> 6);
-        stg_rd_open <= 6'd0;
-        stg_rd_open_time <= 32'd0;
-        if (port_close[p] < stream_start + stream_count)
-          stg_rd_close <= {1'b1, (port_close[p] > stream_start) ? 5'(port_close[p] - stream_start) : 5'd0};
-        else
-          stg_rd_close <= 6'd0;
-        stg_rd_tail_end <= stream_start + stream_count == port_length[p];
         drive_cycle[word_number] = cycle;
-        stream_index = 1;
-        if (stream_count == 1) begin
-          last_drive = cycle;
-          last_count = 1;
-          stream_port = -1;
+        if (line_first[READ_DELAY - 2]) begin
+          if (slots_streamed > 0 && cycle == last_drive + 2)
+            swaps = swaps + 1;
+          slots_streamed = slots_streamed + 1;
+          if (line_count[READ_DELAY - 2] < 5)
+            short_slots = short_slots + 1;
+          stg_rd_time <= TIME_ORIGIN + ((line_start[READ_DELAY - 2] * 25) >> 6);
+          stg_rd_open <= 6'd0;
+          stg_rd_open_time <= 32'd0;
+          if (port_close[p] < line_start[READ_DELAY - 2] + line_count[READ_DELAY - 2])
+            stg_rd_close <= {1'b1, (port_close[p] > line_start[READ_DELAY - 2]) ? 5'(port_close[p] - line_start[READ_DELAY - 2]) : 5'd0};
+          else
+            stg_rd_close <= 6'd0;
+          stg_rd_tail_end <= line_start[READ_DELAY - 2] + line_count[READ_DELAY - 2] == port_length[p];
         end
+        if (line_last[READ_DELAY - 2])
+          last_drive = cycle;
       end
+      for (k = READ_DELAY - 2; k > 0; k = k - 1) begin
+        line_valid[k] = line_valid[k - 1];
+        line_first[k] = line_first[k - 1];
+        line_last[k] = line_last[k - 1];
+        line_port[k] = line_port[k - 1];
+        line_start[k] = line_start[k - 1];
+        line_count[k] = line_count[k - 1];
+        line_word[k] = line_word[k - 1];
+      end
+      line_valid[0] = issue;
+      line_first[0] = issue_first;
+      line_last[0] = issue_last;
+      line_port[0] = issue_port;
+      line_start[0] = issue_start;
+      line_count[0] = issue_count;
+      line_word[0] = port_base[issue_port] + issue_start + issue_index;
     end
   end
 
@@ -446,6 +490,7 @@ module tb_fec_receive;
   integer timeout;
   initial begin
     verbose = $test$plusargs("verbose");
+    immediate = $test$plusargs("immediate");
     if (!$value$plusargs("trace=%d", trace_port))
       trace_port = -1;
     if (!$value$plusargs("vectors=%s", path))
@@ -465,8 +510,7 @@ module tb_fec_receive;
       arrived[p] = 0;
       assigned[p] = 0;
       ready_number[p] = 0;
-      requested[p] = 0;
-      ready_since[p] = 0;
+      taken[p] = 0;
     end
     for (n = 0; n < record_count; n = n + 1) begin
       record_port[n] = expect_table[n][2:0];
@@ -493,8 +537,8 @@ module tb_fec_receive;
     for (n = 0; n < record_count; n = n + 1)
       if (!record_seen[n])
         fail("expected codeword never closed");
-    $display("codewords %0d (shortened %0d, cut %0d), slots %0d, swaps %0d, swap misses %0d",
-             checked, shortened, cut, slots_streamed, swaps, swap_misses);
+    $display("codewords %0d (shortened %0d, cut %0d), slots %0d (%0d of 1 to 4 words), one-cycle swaps %0d, syndrome reads bypassed %0d",
+             checked, shortened, cut, slots_streamed, short_slots, swaps, forwards);
     $display("latency: full codewords at most %0d cycles, shortened at most %0d cycles", latency_full, latency_short);
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors", errors);
