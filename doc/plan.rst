@@ -1096,8 +1096,14 @@ for the changes to the staging-slice link described above:
      - A full slot becomes ready only with the port's next word or its tail
        end (section Slot banks).
 
-The outlines, cell counts and figures below are those of the frozen RTL
-until the changed RTL has been through the flow.
+With that RTL (commit fc6a68a) all twelve sign-off runs of the testbench and
+the three former misses pass in the four-state simulator, and ``sustained``
+reads a slot gap of 1 cycle, a latency of 80 cycles and 100% line rate. Run
+11 took it through synthesis and the partitions' layout up to the ECO stage:
+136,036 cells at synthesis in the slice and 50,784 in the staging (134,988
+and 49,478 before), and setup slack after routing of +2.0 ps and +5.4 ps. The
+outlines, cell counts and figures below are those of the frozen RTL until
+the changed RTL has been signed off.
 
 The outlines come from the final pass of run 07 (commit c18750f,
 which holds that RTL), at full size with scan, clock trees and routing. Run 08

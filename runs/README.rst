@@ -264,7 +264,26 @@ that stage. Cell counts after routing leave out fillers.
      - 0
      - 0
      - 32,555 cells, die 783.6 x 393.1 um
+   * - 11
+     - fec_slice
+     - ECO stage (link change, no sign-off)
+     - +2.0
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 155,558 cells, 54.6%
+   * - 11
+     - fec_staging
+     - ECO stage (link change, no sign-off)
+     - +5.4
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 79,196 cells, 51.7%
 
 Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``, ``07_final_pass.rst``,
-``08_partition_views.rst``, ``09_eco_stage.rst``, ``10_top_signoff.rst``.
+``08_partition_views.rst``, ``09_eco_stage.rst``, ``10_top_signoff.rst``,
+``11_link_stream.rst``.

@@ -40,7 +40,7 @@ the outlines are those of run 07.
 | Routing | no overflow, no marker | 0 markers at every level; DRC and LVS pass at every level | run 09 |
 | Clock skew, port registers | within 30 ps of the mean | chip port registers within 21.5 ps (SS) and 18.6 ps (FF) of the chip's mean | run 09 |
 | Latency, last word in to first block out | at most 81 cycles | 80 cycles (seed 1); 91 with another seed, behind a slow codeword of the same port (open) | runs 05 and 08 |
-| Slot gap | at most 1 cycle | 6 cycles: a slot whose credit arrives in the last six cycles of the slot before it (open) | run 08 |
+| Slot gap | at most 1 cycle | 1 cycle with the staging-chosen slot stream (testbench of fc6a68a, not yet through sign-off); 6 cycles on the frozen RTL | run 08, fc6a68a |
 | Line rate | 100% | 100% | run 09 |
 | Idle standard-cell power | at most 15% of full load | 0.93% | run 09 |
 | Static IR drop | 1% per partition, 2% top | staging 0.46%, slice 0.37% (run 09); top to the partitions' pins 0.55% by `make ir-pins`, the top's own cells up to 0.85% away from the staging's centre (the sign-off's own top figure is open, see below) | run 10 |
