@@ -23,15 +23,14 @@ module tb_staging;
   reg [31:0] phy_grant = 32'd0;
   reg [2047:0] phy_data = 2048'd0;
   reg [31:0] mpcp_time = 32'd0;
-  reg [3:0] stg_req_valid = 4'd0;
-  reg [11:0] stg_req_port = 12'd0;
   wire [31:0] stg_slot_ready;
+  wire [3:0] stg_next_valid;
+  wire [11:0] stg_next_port;
   wire [3:0] stg_rd_valid;
   wire [3:0] stg_rd_first;
   wire [3:0] stg_rd_last;
   wire [255:0] stg_rd_data;
   wire [11:0] stg_rd_port;
-  wire [23:0] stg_rd_count;
   wire [23:0] stg_rd_close;
   wire [23:0] stg_rd_open;
   wire [127:0] stg_rd_time;
@@ -58,15 +57,14 @@ module tb_staging;
     .phy_grant(phy_grant),
     .phy_data(phy_data),
     .mpcp_time(mpcp_time),
-    .stg_req_valid(stg_req_valid),
-    .stg_req_port(stg_req_port),
     .stg_slot_ready(stg_slot_ready),
+    .stg_next_valid(stg_next_valid),
+    .stg_next_port(stg_next_port),
     .stg_rd_valid(stg_rd_valid),
     .stg_rd_first(stg_rd_first),
     .stg_rd_last(stg_rd_last),
     .stg_rd_data(stg_rd_data),
     .stg_rd_port(stg_rd_port),
-    .stg_rd_count(stg_rd_count),
     .stg_rd_close(stg_rd_close),
     .stg_rd_open(stg_rd_open),
     .stg_rd_time(stg_rd_time),
@@ -236,9 +234,15 @@ module tb_staging;
   end
 
   // SLICE MODELS
+  // Each model counts the ready pulses of its ports, keeps the announcements
+  // and checks the stream against them: every slot is announced four cycles
+  // ahead of its first word, and a slot whose port sent its ready pulse at
+  // least four cycles before the previous slot's last word follows after one
+  // idle cycle.
   integer credit [PORTS];
-  reg [3:0] paused = 4'd0;
-  integer latency_checks = 0;
+  integer ready_cycles [PORTS][$];
+  reg [3:0] stream_released = 4'd0;  // the next slot follows a held stream
+  integer latency_checks = 0;       // slots that were not ready in time
   integer gap_checks = 0;
   integer short_gap_checks = 0;     // of them after a slot of fewer than six words
   integer slots_delivered = 0;
@@ -248,6 +252,9 @@ module tb_staging;
   integer close_slots = 0;
   integer sealed_slots = 0;
   integer reopen_slots = 0;
+  integer moved_slots = 0;
+  integer held_reopens = 0;         // full slots that took the next slot's reopen
+  integer held_timeouts = 0;        // full slots that took a timeout with no word after them
   integer words_delivered = 0;
 
   initial begin
@@ -264,18 +271,19 @@ module tb_staging;
       reg in_last = 1'b0;
       reg [63:0] in_data;
       reg [2:0] in_port;
-      reg [5:0] in_count;
       reg [5:0] in_close;
       reg [5:0] in_open;
       reg [31:0] in_time;
       reg [31:0] in_open_time;
       reg in_tail_end;
       reg [7:0] in_ready = 8'd0;
+      reg in_next_valid = 1'b0;
+      reg [2:0] in_next_port;
 
-      integer pointer = 0;
-      integer request_cycles [$];   // requests without a first word yet, oldest first
+      integer announced_cycles [$];   // announcements without a first word yet, oldest first
+      integer announced_ports [$];
       integer due;
-      integer slots_open = 0;       // requested slots whose last word has not arrived
+      logic ready_in_time;
       integer last_word_cycle = -10;
       integer previous_count = 0;
       integer first_word_cycle = 0;
@@ -296,58 +304,81 @@ module tb_staging;
         in_last <= stg_rd_last[group];
         in_data <= stg_rd_data[64 * group +: 64];
         in_port <= stg_rd_port[3 * group +: 3];
-        in_count <= stg_rd_count[6 * group +: 6];
         in_close <= stg_rd_close[6 * group +: 6];
         in_open <= stg_rd_open[6 * group +: 6];
         in_time <= stg_rd_time[32 * group +: 32];
         in_open_time <= stg_rd_open_time[32 * group +: 32];
         in_tail_end <= stg_rd_tail_end[group];
         in_ready <= rst_core_n ? stg_slot_ready[8 * group +: 8] : 8'd0;
+        in_next_valid <= rst_core_n ? stg_next_valid[group] : 1'b0;
+        in_next_port <= stg_next_port[3 * group +: 3];
       end
 
-      // credits, requests and stream checks on the registered inputs
+      // ready pulses, announcements and stream checks on the registered inputs
       always @(posedge clk_core) begin
-        logic send;
-        integer chosen;
-        send = 1'b0;
-        chosen = 0;
         for (integer local_port = 0; local_port < 8; local_port = local_port + 1) begin
           if (in_ready[local_port]) begin
             credit[8 * group + local_port] = credit[8 * group + local_port] + 1;
+            ready_cycles[8 * group + local_port].push_back(cycle);
             if (credit[8 * group + local_port] > 2)
-              fail($sformatf("port %0d has more than two credits", 8 * group + local_port));
+              fail($sformatf("port %0d has more than two ready slots", 8 * group + local_port));
           end
+        end
+        if (in_next_valid) begin
+          announced_cycles.push_back(cycle);
+          announced_ports.push_back(in_next_port);
+          if (announced_cycles.size() > 2)
+            fail($sformatf("group %0d: three announced slots without a first word", group));
+          if (credit[8 * group + in_next_port] == 0)
+            fail($sformatf("group %0d: port %0d announced without a ready slot", group, in_next_port));
         end
 
         if (in_valid) begin
           if (in_first) begin
             if (in_slot)
               fail($sformatf("group %0d: first word inside a slot", group));
-            // The first word comes six cycles after the request, or after
-            // the idle cycle behind the previous slot (two after one word).
-            if (request_cycles.size() == 0) begin
-              fail($sformatf("group %0d: slot without a request", group));
+            // The first word comes four cycles after its announcement, and
+            // one idle cycle after the previous slot's last word when any
+            // slot was ready four cycles before that word.
+            if (announced_cycles.size() == 0) begin
+              fail($sformatf("group %0d: slot without an announcement", group));
             end
             else begin
-              due = last_word_cycle + ((previous_count == 1) ? 3 : 2);
-              if (request_cycles[0] + 7 >= due) begin
-                due = request_cycles[0] + 7;
-                latency_checks = latency_checks + 1;
+              if (cycle != announced_cycles[0] + 4 || in_port != announced_ports[0])
+                fail($sformatf("group %0d: first word of port %0d at cycle %0d, announced for port %0d at %0d",
+                               group, in_port, cycle, announced_ports[0], announced_cycles[0]));
+              ready_in_time = 1'b0;
+              for (integer local_port = 0; local_port < 8; local_port = local_port + 1)
+                if (ready_cycles[8 * group + local_port].size() != 0 && ready_cycles[8 * group + local_port][0] <= last_word_cycle - 4)
+                  ready_in_time = 1'b1;
+              if (stream_released[group]) begin
+                stream_released[group] = 1'b0;
               end
-              else begin
+              else if (ready_in_time) begin
                 gap_checks = gap_checks + 1;
                 if (previous_count < 6)
                   short_gap_checks = short_gap_checks + 1;
+                if (cycle != last_word_cycle + 2)
+                  fail($sformatf("group %0d: first word at cycle %0d, a slot was ready in time for %0d",
+                                 group, cycle, last_word_cycle + 2));
               end
-              if (cycle != due)
-                fail($sformatf("group %0d: first word at cycle %0d, due at %0d (request at %0d, last word at %0d)",
-                               group, cycle, due, request_cycles[0], last_word_cycle));
-              void'(request_cycles.pop_front());
+              else begin
+                latency_checks = latency_checks + 1;
+                if (cycle < last_word_cycle + 2)
+                  fail($sformatf("group %0d: first word at cycle %0d without an idle cycle", group, cycle));
+              end
+              void'(announced_cycles.pop_front());
+              void'(announced_ports.pop_front());
+              if (credit[8 * group + in_port] == 0)
+                fail($sformatf("port %0d: slot without a ready pulse", 8 * group + in_port));
+              else begin
+                credit[8 * group + in_port] = credit[8 * group + in_port] - 1;
+                void'(ready_cycles[8 * group + in_port].pop_front());
+              end
             end
             in_slot = 1'b1;
             word_index = 0;
             slot_port = 8 * group + in_port;
-            slot_count = in_count;
             slot_close = in_close;
             slot_open = in_open;
             slot_time = in_time;
@@ -355,8 +386,6 @@ module tb_staging;
             slot_tail_end = in_tail_end;
             first_word_cycle = cycle;
             slot_words.delete();
-            if (in_count == 6'd0 || in_count > 6'd32)
-              fail($sformatf("group %0d: slot count %0d", group, in_count));
           end
           if (!in_slot) begin
             fail($sformatf("group %0d: word outside a slot", group));
@@ -386,41 +415,20 @@ module tb_staging;
             in_slot = 1'b0;
             last_word_cycle = cycle;
             previous_count = word_index;
-            slots_open = slots_open - 1;
             slots_delivered = slots_delivered + 1;
-            if (word_index != slot_count)
-              fail($sformatf("port %0d: %0d words, count %0d", slot_port, word_index, slot_count));
+            slot_count = word_index[5:0];
+            if (word_index > 32)
+              fail($sformatf("port %0d: slot of %0d words", slot_port, word_index));
             if (!lossy[slot_port])
               check_slot(slot_port, slot_words, slot_count, slot_close, slot_open, slot_time, slot_open_time, slot_tail_end);
           end
-        end
-
-        // two requests without a first word, round robin over ports with credit
-        if (request_cycles.size() < 2 && !paused[group] && rst_core_n) begin
-          for (integer step = 1; step <= 8; step = step + 1) begin
-            if (!send && credit[8 * group + (pointer + step) % 8] > 0) begin
-              send = 1'b1;
-              chosen = (pointer + step) % 8;
-            end
-          end
-        end
-        if (send) begin
-          credit[8 * group + chosen] = credit[8 * group + chosen] - 1;
-          pointer = chosen;
-          request_cycles.push_back(cycle);
-          slots_open = slots_open + 1;
-          stg_req_valid[group] <= 1'b1;
-          stg_req_port[3 * group +: 3] <= chosen[2:0];
-        end
-        else begin
-          stg_req_valid[group] <= 1'b0;
         end
       end
     end
   endgenerate
 
   // QUEUE OCCUPANCY
-  // largest number of words waiting at a port while every slice requests
+  // largest number of words waiting at a port while every stream runs
   integer most_queued = 0;
 
   genvar monitor_group;
@@ -436,31 +444,49 @@ module tb_staging;
   endgenerate
 
   // SLOT CHECK
+  // A slot records its first close and its first open. A slot that starts in
+  // a tail instead records the close of a grant that opens after that tail's
+  // end. A tail end is kept by the slot of the word it follows: the tail's last
+  // word, the last word before a timeout, or the word before a reopen. The one
+  // exception is a reopen that starts a slot after a slot that filled up
+  // without a tail end, whose end the staging gives to that full slot.
+  reg reopen_claimed [0:PORTS-1];
+
+  initial begin
+    for (integer port = 0; port < PORTS; port = port + 1)
+      reopen_claimed[port] = 1'b0;
+  end
+
   task automatic check_slot(input integer port, input expected_word_t words [$], input [5:0] count, input [5:0] close_field,
                             input [5:0] open_field, input [31:0] time_value, input [31:0] open_time_value, input tail_end);
     logic close_valid;
     logic open_valid;
     integer close_index;
+    integer second_close;
     integer open_index;
     integer closes;
     integer opens;
-    logic has_tail_last;
-    logic has_timeout_last;
+    logic moved;
+    logic held;
+    logic end_seen;
     logic has_reopen;
+    integer end_index;
+    integer ends_after;
     begin
       close_valid = 1'b0;
       open_valid = 1'b0;
       close_index = 0;
+      second_close = 0;
       open_index = 0;
       closes = 0;
       opens = 0;
-      has_tail_last = 1'b0;
-      has_timeout_last = 1'b0;
       has_reopen = 1'b0;
       for (integer index = 0; index < words.size(); index = index + 1) begin
         if (words[index].tail && (words[index].first_tail || index == 0)) begin
           if (!close_valid)
             close_index = index;
+          else if (closes == 1)
+            second_close = index;
           close_valid = 1'b1;
           closes = closes + 1;
         end
@@ -470,15 +496,14 @@ module tb_staging;
           open_valid = 1'b1;
           opens = opens + 1;
         end
-        if (words[index].tail_last)
-          has_tail_last = 1'b1;
-        if (words[index].timeout_last)
-          has_timeout_last = 1'b1;
         if (words[index].reopen)
           has_reopen = 1'b1;
       end
-      if (closes > 1 || opens > 1)
+      moved = closes == 2 && close_index == 0 && opens == 1 && open_index < second_close;
+      if ((closes > 1 && !moved) || opens > 1)
         fail($sformatf("port %0d: slot holds %0d closes and %0d opens", port, closes, opens));
+      if (moved)
+        close_index = second_close;
       if (close_field[5] != close_valid || (close_valid && close_field[4:0] != close_index[4:0]))
         fail($sformatf("port %0d: close %b, expected %0b/%0d", port, close_field, close_valid, close_index));
       if (open_field[5] != open_valid || (open_valid && open_field[4:0] != open_index[4:0]))
@@ -487,14 +512,37 @@ module tb_staging;
         fail($sformatf("port %0d: slot time %0d, expected %0d", port, time_value, words[0].time_value));
       if (open_valid && open_time_value != words[open_index].time_value)
         fail($sformatf("port %0d: open time %0d, expected %0d", port, open_time_value, words[open_index].time_value));
-      if ((has_tail_last || has_reopen) && !tail_end)
-        fail($sformatf("port %0d: tail ended in the slot without tail_end", port));
+
+      // tail ends kept by this slot, those before a moved close left out
+      end_seen = 1'b0;
+      ends_after = moved ? close_index : 0;
+      for (integer index = 0; index < words.size(); index = index + 1) begin
+        end_index = -1;
+        if (words[index].tail_last || words[index].timeout_last)
+          end_index = index;
+        if (words[index].reopen && !(index == 0 && reopen_claimed[port]))
+          end_index = index - 1;
+        if (end_index >= ends_after || (end_index == -1 && words[index].reopen && index == 0 && !reopen_claimed[port]))
+          end_seen = 1'b1;
+      end
+      held = count == 6'd32 && !end_seen && !(moved || (open_valid && open_index != 0 && has_reopen));
+      for (integer index = 0; index < words.size(); index = index + 1)
+        if (words[index].tail_last || words[index].timeout_last || words[index].reopen)
+          held = 1'b0;
+      reopen_claimed[port] = 1'b0;
+      if (held && expected[port].size() != 0 && expected[port][0].reopen) begin
+        end_seen = 1'b1;
+        reopen_claimed[port] = 1'b1;
+        held_reopens = held_reopens + 1;
+      end
+      if (count == 6'd32 && words[31].timeout_last && !words[31].tail_last)
+        held_timeouts = held_timeouts + 1;
+      if (end_seen != tail_end)
+        fail($sformatf("port %0d: tail_end %0b, expected %0b", port, tail_end, end_seen));
       if (has_reopen) begin
         reopen_slots = reopen_slots + 1;
         $display("port %0d: tail ended by a new grant at index %0d", port, open_index);
       end
-      if (tail_end && !has_tail_last && !has_timeout_last && !has_reopen)
-        fail($sformatf("port %0d: tail_end without the tail's last word", port));
       if (count != 6'd32)
         short_slots = short_slots + 1;
       if (tail_end)
@@ -503,8 +551,14 @@ module tb_staging;
         open_slots = open_slots + 1;
       if (close_valid && close_index != 0)
         close_slots = close_slots + 1;
+      if (moved)
+        moved_slots = moved_slots + 1;
       // a sealed slot is short, and the close or open that sealed it starts the next slot
-      if (count != 6'd32 && !has_tail_last && !has_timeout_last && expected[port].size() != 0)
+      end_index = 0;
+      for (integer index = 0; index < words.size(); index = index + 1)
+        if (words[index].tail_last || words[index].timeout_last)
+          end_index = 1;
+      if (count != 6'd32 && end_index == 0 && expected[port].size() != 0)
         if (expected[port][0].first_tail || expected[port][0].first_grant)
           sealed_slots = sealed_slots + 1;
     end
@@ -549,6 +603,23 @@ module tb_staging;
   endtask
 
   // SCENARIO
+  // A group's stream is held by keeping its chooser from picking, so that
+  // ready slots wait as they do at full load.
+  task automatic hold_stream(input integer group, input logic hold);
+    begin
+      case ({group[1:0], hold})
+        3'b001: force dut.g_group[0].u_group.choose = 1'b0;
+        3'b011: force dut.g_group[1].u_group.choose = 1'b0;
+        3'b101: force dut.g_group[2].u_group.choose = 1'b0;
+        3'b111: force dut.g_group[3].u_group.choose = 1'b0;
+        3'b000: begin release dut.g_group[0].u_group.choose; stream_released[0] = 1'b1; end
+        3'b010: begin release dut.g_group[1].u_group.choose; stream_released[1] = 1'b1; end
+        3'b100: begin release dut.g_group[2].u_group.choose; stream_released[2] = 1'b1; end
+        3'b110: begin release dut.g_group[3].u_group.choose; stream_released[3] = 1'b1; end
+      endcase
+    end
+  endtask
+
   task automatic wait_cycles(input integer count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -573,18 +644,18 @@ module tb_staging;
     ring_expect(1'b0, 16'h1002, 32'd0, 1'b0, 32'd0);
     ring_expect(1'b0, 16'h4000, 32'd0, 1'b0, 32'd0);
 
-    // port 6 alone: close, reopen inside the tail, close again before slice 0
-    // requests the slot, so that it is sealed while the other slot is free
+    // port 6 alone: close, reopen inside the tail, close again while group 0's
+    // stream is held, so that the slot is sealed while the other slot is free
     set_grant(6, 1'b1);
     wait_cycles(400);
-    paused[0] = 1'b1;
+    hold_stream(0, 1'b1);
     set_grant(6, 1'b0);
     wait_cycles(3 * 9);
     set_grant(6, 1'b1);
     wait_cycles(3 * 9);
     set_grant(6, 1'b0);
     wait_cycles(100);
-    paused[0] = 1'b0;
+    hold_stream(0, 1'b0);
     wait_cycles(400);
 
     // full load on all ports
@@ -592,11 +663,11 @@ module tb_staging;
     wait_cycles(1200);
 
     // a time load while slice 0 holds its ready slots: they keep the old time
-    paused[0] = 1'b1;
+    hold_stream(0, 1'b1);
     wait_cycles(20);
     mpcp_time <= mpcp_time + 32'h0123_4000;
     wait_cycles(20);
-    paused[0] = 1'b0;
+    hold_stream(0, 1'b0);
     wait_cycles(300);
 
     // port 0: the grant closes after word 0 of a slot and reopens soon after the tail
@@ -626,6 +697,59 @@ module tb_staging;
       wait_cycles(5 * 9);
     end
     wait_cycles(600);
+
+    // port 2: one-word grants right after complete tails, so that a slot that
+    // starts in a tail sees the tail end, an open and a close
+    repeat (3) begin
+      set_grant(2, 1'b0);
+      wait_cycles(20);
+      while (model_tail_open[2])
+        @(posedge clk_core);
+      set_grant(2, 1'b1);
+      wait_cycles(9);
+      set_grant(2, 1'b0);
+      wait_cycles(20);
+      while (model_tail_open[2])
+        @(posedge clk_core);
+      wait_cycles(30);
+      set_grant(2, 1'b1);
+      wait_cycles(300);
+    end
+    wait_cycles(300);
+
+    // port 9: the grant falls right after the word that fills a slot and rises
+    // before the next word, which starts the next slot as a reopen
+    begin
+      integer target;
+      while (dut.g_group[1].u_group.g_port[1].u_port.queued != 2'd0)
+        @(posedge clk_core);
+      target = sequence_number[9] + 32 - dut.g_group[1].u_group.g_port[1].u_port.words;
+      while (sequence_number[9] < target)
+        @(posedge clk_core);
+      wait_cycles(1);
+      set_grant(9, 1'b0);
+      wait_cycles(2);
+      set_grant(9, 1'b1);
+      wait_cycles(600);
+    end
+
+    // port 10: the PHY goes quiet right after the word that fills a slot, and
+    // the grant closes, so the tail ends by its timeout with no word after it
+    begin
+      integer target;
+      while (dut.g_group[1].u_group.g_port[2].u_port.queued != 2'd0)
+        @(posedge clk_core);
+      target = sequence_number[10] + 32 - dut.g_group[1].u_group.g_port[2].u_port.words;
+      while (sequence_number[10] < target)
+        @(posedge clk_core);
+      silent[10] = 1'b1;
+      wait_cycles(1);
+      set_grant(10, 1'b0);
+      wait_cycles(500);
+      silent[10] = 1'b0;
+      set_grant(10, 1'b1);
+      wait_cycles(600);
+    end
 
     // port 3: the PHY goes quiet when the grant closes, so the tail times out
     set_grant(3, 1'b0);
@@ -675,14 +799,14 @@ module tb_staging;
     end
     ring_expect(1'b0, 16'h1001, 32'd0, 1'b1, 32'd0);
 
-    // overflow: slice 3 stops requesting while its ports run
+    // overflow: slice 3's stream is held while its ports run
     lossy[31:24] = 8'hff;
-    paused[3] = 1'b1;
+    hold_stream(3, 1'b1);
     grant_plan[31:24] = 8'hff;
     wait_cycles(1500);
     grant_plan = 32'd0;
     wait_cycles(50);
-    paused[3] = 1'b0;
+    hold_stream(3, 1'b0);
     wait_cycles(1500);
     ring_expect(1'b0, 16'h1001, 32'd0, 1'b1, 32'hff00_0000);
     ring_expect(1'b1, 16'h1001, 32'h0f00_0000, 1'b1, 32'd0);
@@ -695,12 +819,14 @@ module tb_staging;
       fail("no latency measured");
     if (gap_checks == 0 || short_gap_checks == 0)
       fail("no slot gap measured");
-    if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0)
+    if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0
+        || moved_slots == 0 || held_reopens == 0 || held_timeouts == 0)
       fail("a slot case was not reached");
     $display("captured %0d words, delivered %0d words in %0d slots", captured_words, words_delivered, slots_delivered);
-    $display("reopened tails %0d, most words queued at a port %0d", reopen_slots, most_queued);
-    $display("short slots %0d, sealed %0d, tail ends %0d, opens %0d, closes %0d, latency checks %0d, gap checks %0d (%0d after a short slot)",
-             short_slots, sealed_slots, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
+    $display("reopened tails %0d, most words queued at a port %0d, full slots given a reopen's tail end %0d, a timeout's %0d",
+             reopen_slots, most_queued, held_reopens, held_timeouts);
+    $display("short slots %0d, sealed %0d, moved closes %0d, tail ends %0d, opens %0d, closes %0d, late slots %0d, gap checks %0d (%0d after a short slot)",
+             short_slots, sealed_slots, moved_slots, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
     if (errors != 0)
       $fatal(1, "tb_staging FAILED with %0d errors", errors);
     $display("tb_staging PASSED");
