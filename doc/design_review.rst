@@ -188,7 +188,8 @@ with the change of the slice's back end. The findings on the link are below.
      - Such a read always lands in the cycle of that swap, and the landing
        register then takes the accumulator instead of the SRAM's output.
        The rule covers every slot length.
-     - receive unit testbench (X, Y, X with Y of 1 to 4 words)
+     - receive unit testbench (ports 0, 1, 0 with port 1's slot of 1 to
+       4 words; the cases of 1 to 3 words fail without the bypass)
    * - N3
      - A grant that falls and rises between two words, and the same at a
        slot boundary: close and open at one index, or a tail end that no
@@ -198,8 +199,8 @@ with the change of the slice's back end. The findings on the link are below.
        word, so the indices never meet. A full slot becomes ready only once
        the port's next word or tail end is known, so the end of an empty
        tail goes into it.
-     - not yet covered at the pins (a reopen inside a tail is outside the
-       runs)
+     - staging unit testbench (port 9: the grant falls after the word that
+       fills a slot and rises before the next), not at the pins
    * - N4
      - The tail ends by its timeout after its last word filled a slot that
        the stream already took. No slot carries the end, and the cut
@@ -207,7 +208,8 @@ with the change of the slice's back end. The findings on the link are below.
      - serious
      - Fixed by the same hold of a full slot as N3, which is then marked
        with the tail end by the timeout.
-     - not yet covered (needs a run that stops the PHY words inside a tail)
+     - staging unit testbench (port 10: the PHY stops after the word that
+       fills a slot and the tail times out), not at the pins
    * - N5
      - Words queued for a slot when it is frozen have no stated place.
      - minor
