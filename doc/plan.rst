@@ -1085,14 +1085,15 @@ for the changes to the staging-slice link described above:
    * - ``in_step_gap`` (slot gap 0 against 1)
      - Slice register 0x010 counts a gap when a slot's ``stg_slot_ready``
        pulse came at least four cycles before the last word, instead of
-       when a credit or a single open request was held. The count no longer
-       misses the second of two requests.
+       when a credit or a single open request was held. That flag was
+       cleared by the first word of the first of two requests, so a slot
+       requested second was not counted.
    * - ``short_grants`` (overflow flags ``02020202``)
      - A slot that starts in a tail moves its close index to a later close
        instead of sealing (section Slot release), and the slice reads such a
        slot's leading tail from its open index.
-   * - none yet (design review of the link, a tail end right after a full
-       slot)
+   * - none at the pins (design review of the link, a tail end right after
+       a full slot; the staging unit testbench's ports 9 and 10)
      - A full slot becomes ready only with the port's next word or its tail
        end (section Slot banks).
 
