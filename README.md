@@ -21,6 +21,10 @@ PASS, run 09). The top's whole run after theirs (run 10) reads SIGNOFF OPEN:
 open, each listed in `signoff/pending` with its figure and cause. They are
 the slot-gap goal, a known RTL miss, and two checks that the sign-off
 command cannot judge on this design (IR drop and placement legality).
+The staging-slice link has since changed (commit fc6a68a, for the slot gap
+and a word loss): the testbench passes on it and run 11 took both
+partitions through layout to the ECO stage, but it has not been through
+sign-off.
 
 ## Targets and results
 
