@@ -104,29 +104,137 @@ Each slice owns a group of four 128x64 banks for its eight ports, two slots
 of 32 words per port. Word ``w`` of a slot is written to bank ``w mod 4`` at
 address ``{port[2:0], slot, w[4:2]}`` through an 8-to-4 write crossbar per
 group. The staging keeps for each slot its word count, the index where the
-grant closed, the index and MPCP time where a new grant's words begin, and the
-MPCP time of its first word. A slot records one close and one open. A
-second one of either seals it and starts the other slot. A slot is ready when
-it is full, sealed or its port's tail has ended, and a ready slot that is not
-full keeps taking words until its request is accepted. At a bank a read always
-wins, and a write waits in its port's queue. Each bank serves the ports that
-target it in round-robin order.
+grant closed, the index and MPCP time where a new grant's words begin, the
+MPCP time of its first word and whether the port's tail ended in it. A slot
+records one close and one open. A slot whose first word lies in a tail
+records a close at index 0. When such a slot has seen its tail end and a new
+grant's first word, a close that follows moves the close index instead of
+sealing the slot (see Slot release). Any other second close or open seals
+the slot and starts the other one. A slot is ready when it is sealed, when
+its port's tail has ended in it, or when it is full and the port's next word
+has been written or the tail has ended. A ready slot that is not full keeps
+taking words until the stream takes it. Words still queued when a slot is
+frozen go to the port's other slot, which is free then because the older of
+two ready slots is always taken first.
+
+A full slot waits for the port's next word because a tail can end right
+after the slot's last word. The next word may be the reopen word of a grant
+that closed after that last word, or the tail may end by its 300-cycle
+timeout with no word after it. In both cases the tail end belongs to the
+full slot, and a slot already taken could no longer record it. Holding the
+slot puts the tail end into it (a reopen word then records only its open in
+the new slot). At line rate this delays the slot by one word. At a bank a read always wins, and a write
+waits in its port's queue. Each bank serves the ports that target it in
+round-robin order.
 
 Scheduler
 ~~~~~~~~~
 
-The slice picks the next port with a ready slot in round-robin order. It
-issues the request early enough that the next slot's first word follows the
-current slot's last word after exactly one idle cycle (the swap). It sends
-the request when the stream has seven cycles left, the staging's six plus
-one. The port state (lock and block pointer, burst state with codeword
-position, buffer slot, pending erasure positions and burst stamp, gearbox
-residue, and the last two words for the correlators) lives in eight-entry
-register arrays. The partial syndromes of a port (32 bytes) live in the
-64x256, which is read for the next port during the current slot and written
-back when the port leaves the accumulator. When the next slot belongs to the
-same port, the state and syndromes stay in the working registers and the
-SRAM is not touched.
+The staging picks the slots. Each group has a round-robin chooser over its
+eight ports, which looks at the ports' registered ready flags when no chosen
+slot waits to start and no read is due after the present cycle. That is the
+cycle in which the read of a slot's last word is issued, and every cycle
+that issues no read while nothing waits. The chooser picks the next port
+after the last one picked that has a ready slot, and a port with both slots
+ready gives the older one first. In the next cycle the staging takes the
+chosen slot: it is frozen, its table is copied into one of two entries that
+travel with the stream, and its port is registered for ``stg_next_port``.
+Its first word is read in the cycle after that. A slot that was ready when
+the last read of the slot before it was issued therefore follows that slot's
+last word after exactly one idle cycle, whatever the length of either slot.
+A slot that becomes ready in the cycle of the take waits for the next slot's
+last read.
+
+The slice learns the next port from the announcement, four cycles before
+the slot's first word reaches its input register. It queues at most two
+announcements and takes the oldest one whose first word has not arrived as
+the next port of its receive units. The port state (lock and block pointer,
+burst state with codeword position, buffer slot, pending erasure positions
+and burst stamp, gearbox residue, and the last two words for the
+correlators) lives in eight-entry register arrays, and each unit swaps it in
+the idle cycle before the next slot's first word at its own stage. The
+partial syndromes of a port (32 bytes) live in the 64x256, which is read for
+the next port before its swap and written back when the port leaves the
+accumulator. When the next slot belongs to the same port, the state and
+syndromes stay in the working registers and the SRAM is not touched.
+
+The table follows a swap from the issue of slot N's last read (cycle 0) to
+slot N+1's first syndrome update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Cycle
+     - Staging
+     - Slice
+   * - 0
+     - issues the read of N's last word, the chooser picks N+1
+     -
+   * - 1
+     - takes N+1 (frozen, table copied), no read (the swap cycle at the
+       banks)
+     -
+   * - 2
+     - issues the read of N+1's word 0, ``stg_next_valid`` at the pins
+     -
+   * - 3
+     -
+     - announcement in the input register
+   * - 4
+     - N's last word at the pins
+     - N+1 is the next port when N's first word came in cycle 3 or earlier,
+       else one cycle after that word; syndrome read for N+1 when N has
+       three or more words
+   * - 5
+     -
+     - N's last word in the input register; correlator history of N+1
+       loaded in cycle 5 or 6; syndrome read when N has two words
+   * - 6
+     - N+1's word 0 at the pins
+     - idle cycle at the input register; syndrome read when N has one word
+   * - 7
+     -
+     - N+1's word 0 in the input register; lock and pointer swap at the cut
+       stage
+   * - 8
+     -
+     - burst state and gearbox residue swap at the block stage
+   * - 9
+     -
+     - syndrome swap: N's accumulator written back, N+1's loaded from the
+       landing register
+   * - 10
+     -
+     - N+1's first syndrome update
+
+The syndrome SRAM is single-ported, and the swap both writes the leaving
+port back and empties the landing register. The read for the next port is
+therefore issued in the first cycle in which that port is known, the SRAM is
+not being written and the landing register is empty or is emptied by a swap
+in the following cycle. Its data lands two cycles later.
+
+* After a slot N of three or more words, the read goes in cycle 4 and lands
+  in cycle 6. With four words, N's own swap takes the SRAM in cycle 4 and the
+  read goes in cycle 5.
+* After a slot of two words the read goes in cycle 5, the cycle before N's
+  swap, and lands in cycle 7.
+* After a slot of one word, N+1 is known in cycle 6. N's swap in cycle 7
+  empties the landing register, so the read goes in cycle 6 and lands in
+  cycle 8, one cycle before it is needed.
+* The read may come before the write-back of the same port. This happens
+  when N+1 has the port of N-1 and N has one to three words, since N's swap
+  in cycle ``8 - c`` (for ``c`` words) writes that port back after the read.
+  The read then always lands in the cycle of that swap, because the landing
+  register must be emptied by it. In that cycle the landing register takes
+  the accumulator, which holds the port's final syndromes, and the SRAM's
+  output is dropped.
+
+A slot that the chooser picks from an idle stream is announced in the same
+way, four cycles before its first word, and its read lands by the same
+cycle. When the receive clock was stopped, the slice takes the announcement
+one cycle late from its ungated copy, and the read still lands in the cycle
+before the swap.
 
 Delimiter search and block lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,14 +440,15 @@ Throughput
 A port delivers 10.3125 Gb/s, one 64-bit word every 8.38 core cycles or 32
 words in 268 cycles. A slice serves eight slots of 32 words with one swap
 cycle each, 264 cycles. The margin is four cycles a rotation (1.5%), so no
-cycle beyond the swap may be lost between slots and the slot read latency
-must be hidden by the early request. The slice keeps up to two requests
-ahead, so short slots at a burst's end are hidden as well, unless two slots
-in a row take fewer than seven cycles. A slot whose credit reaches the slice
-in the last six cycles of the slot before it cannot be hidden at all: from
-the credit to its first word takes eight cycles. Such gaps count in the slot
-gap figure (slice register 0x010), whose goal is one cycle, so the figure
-reads up to six cycles whenever a slice catches up with its ports.
+cycle beyond the swap may be lost between slots. The chooser at the end of
+each slot and the announcement four cycles ahead of the first word hide the
+slot read latency for every slot that was ready when the last read of the
+slot before it was issued, short slots at a burst's end included. A slot
+that becomes ready later is picked in the next cycle that no read is due
+after, its first read is issued two cycles after the pick, and its first
+word reaches the slice's input register five cycles after that read. Such a gap
+follows an empty stream and is not counted in the slot gap figure (slice
+register 0x010), which counts only gaps behind a slot that was ready in time.
 
 A codeword is 2,046 bits, so a slice receives eight codewords in 268 cycles
 and needs eight engine turns of 33 cycles (264 cycles) when all of them carry
@@ -422,8 +531,11 @@ engines halve every load above.
      - 192 of 268
      - 72%
 
-A bank is read at most every fourth cycle, because the slot stream rotates
-over the four banks. Writes therefore get at least three cycles in four.
+Within a slot a bank is read every fourth cycle, because the stream rotates
+over the four banks. After a slot whose last word lies in bank 0 (1, 5, 9
+and so on words), the next slot's word 0 reads bank 0 again two cycles
+later. A bank therefore has a free cycle for writes in at least every second
+cycle, and in three of four during a slot.
 
 Write queue depth
 ~~~~~~~~~~~~~~~~~
@@ -575,7 +687,7 @@ codewords went past the engines (41, 39, 39 and 40 on slices 0 to 3).
 Slot release
 ~~~~~~~~~~~~
 
-The slice comes back to a port within one rotation of 264 cycles, while the
+The stream comes back to a port within one rotation of 264 cycles, while the
 port's other slot needs 268 cycles to fill. A slot that is being streamed may
 already be refilled, one word behind the read, so a slot is in effect free as
 soon as the read has passed each of its words. That leaves the four cycles of
@@ -583,6 +695,35 @@ the rotation margin plus the queue's three words. A grant that closes and
 reopens quickly cannot take both slots, because the short ready slot keeps
 taking the new grant's words.
 
+A seal is the one case in which a port can run out of slots. Its other slot
+may have become ready just before and wait up to a rotation for the chooser,
+while the head word of the sealed slot's successor waits with it. The queue
+holds three words, about 25 cycles at line rate, and further words are
+dropped. One common sequence used to seal:
+
+* A tail of 33 words always runs past the end of the slot in which its grant
+  closed, so the next slot starts in the tail and records its close at index
+  0.
+* A short grant that comes right after the tail (one word in the
+  ``short_grants`` run) records its open in that slot, and its close was a
+  second close, which sealed the slot.
+* The port's other slot, full and ready a few words earlier, was still
+  waiting, and the overflow flag was set three words later.
+
+The slot now records that grant's close by moving its close index, because
+the words before the open index are known to be tail words once the tail
+has ended in the slot. This slot never seals.
+
+Without a reopen inside a tail, every tail holds its 33 words, which is
+more than a slot, so no slot sees more than a leading tail, its end, one
+open and one close. Seals then never happen. They remain for a second open,
+and for a second close after a close at a nonzero index. Both need a grant
+that reopens inside its tail and closes or reopens again within 32 words,
+or at less than line rate a tail that ends by its timeout. The interface
+states the absence of reopens inside a tail as the condition for no loss at
+line rate. It has to be agreed with the customer, since the requirement
+names no grant pattern (see Gavial-FEC design review). A port that breaks it
+at full load may lose words, and its overflow flag shows it.
 
 Latency
 -------
@@ -1105,12 +1246,14 @@ adds register-level gates below them.
      - Enabled while
    * - staging
      - each group of eight ports
-     - a port of the group has its grant open or a word queued, or a request
-       or slot stream is under way
+     - a port of the group is in a grant or its tail, has a word queued or a
+       slot ready, or a slot stream is under way (the intake registers and
+       the queue entries take the PHY words from the ungated clock, each
+       entry under its own gate)
    * - slice
      - receive side
-     - slot-ready pulses or credits are held, a request or slot stream is
-       under way, and for 63 cycles after
+     - an announcement is held or a slot stream is under way, and for 63
+       cycles after
    * - slice
      - back end (buffer, dispatch, output, events)
      - a codeword is in the slice, and for 7 cycles after
@@ -1119,7 +1262,7 @@ adds register-level gates below them.
      - it holds a codeword, and for 15 cycles after
    * - top
      - each MAC stage
-     - its stream is valid
+     - its stream is valid at the stage's input or output
    * - top
      - counter unit
      - an event, a ring access or the clear after reset is under way
@@ -1242,9 +1385,50 @@ scan chain.
 Status of the figures
 ---------------------
 
-The RTL is frozen at commit a2428ee. Later commits change no RTL file, and
-every later RTL change needs a reason from a report, a review or a failing
-test. The outlines below come from the final pass of run 07 (commit c18750f,
+The RTL was frozen at commit a2428ee, and every later RTL change needs a
+reason from a report, a review or a failing test. Three listed misses call
+for the changes to the staging-slice link described above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Failing test
+     - Change
+   * - ``sustained`` (slot gap 6 against 1, the top's sign-off goal
+       ``bench_slot_gap_cycles``)
+     - The staging chooses the next slot at the end of each slot and
+       announces its port (``stg_next_valid``, ``stg_next_port``). The
+       slice's requests (``stg_req_valid``, ``stg_req_port``), its credits
+       and the word count that they needed (``stg_rd_count``) go,
+       the slice queues the announcements, and its syndrome read follows the
+       rule of section Scheduler. A slot of one word is followed by one idle
+       cycle like any other.
+   * - ``in_step_gap`` (slot gap 0 against 1)
+     - Slice register 0x010 counts a gap when a slot's ``stg_slot_ready``
+       pulse came at least four cycles before the last word, instead of
+       when a credit or a single open request was held. That flag was
+       cleared by the first word of the first of two requests, so a slot
+       requested second was not counted.
+   * - ``short_grants`` (overflow flags ``02020202``)
+     - A slot that starts in a tail moves its close index to a later close
+       instead of sealing (section Slot release), and the slice reads such a
+       slot's leading tail from its open index.
+   * - none at the pins (design review of the link, a tail end right after
+       a full slot; the staging unit testbench's ports 9 and 10)
+     - A full slot becomes ready only with the port's next word or its tail
+       end (section Slot banks).
+
+With that RTL (commit fc6a68a) all twelve sign-off runs of the testbench and
+the three former misses pass in the four-state simulator, and ``sustained``
+reads a slot gap of 1 cycle, a latency of 80 cycles and 100% line rate. Run
+11 took it through synthesis and the partitions' layout up to the ECO stage:
+136,036 cells at synthesis in the slice and 50,784 in the staging (134,988
+and 49,478 before), and setup slack after routing of +2.0 ps and +5.4 ps. The
+outlines, cell counts and figures below are those of the frozen RTL until
+the changed RTL has been signed off.
+
+The outlines come from the final pass of run 07 (commit c18750f,
 which holds that RTL), at full size with scan, clock trees and routing. Run 08
 and run 09 kept those outlines and that RTL, and changed only the flow (the
 partitions' timing views, the top's clock balance, an ECO stage on the routed

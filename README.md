@@ -21,6 +21,10 @@ PASS, run 09). The top's whole run after theirs (run 10) reads SIGNOFF OPEN:
 open, each listed in `signoff/pending` with its figure and cause. They are
 the slot-gap goal, a known RTL miss, and two checks that the sign-off
 command cannot judge on this design (IR drop and placement legality).
+The staging-slice link has since changed (commit fc6a68a, for the slot gap
+and a word loss): the testbench passes on it and run 11 took both
+partitions through layout to the ECO stage, but it has not been through
+sign-off.
 
 ## Targets and results
 
@@ -40,7 +44,7 @@ the outlines are those of run 07.
 | Routing | no overflow, no marker | 0 markers at every level; DRC and LVS pass at every level | run 09 |
 | Clock skew, port registers | within 30 ps of the mean | chip port registers within 21.5 ps (SS) and 18.6 ps (FF) of the chip's mean | run 09 |
 | Latency, last word in to first block out | at most 81 cycles | 80 cycles (seed 1); 91 with another seed, behind a slow codeword of the same port (open) | runs 05 and 08 |
-| Slot gap | at most 1 cycle | 6 cycles: a slot whose credit arrives in the last six cycles of the slot before it (open) | run 08 |
+| Slot gap | at most 1 cycle | 1 cycle with the staging-chosen slot stream (testbench of fc6a68a, not yet through sign-off); 6 cycles on the frozen RTL | run 08, fc6a68a |
 | Line rate | 100% | 100% | run 09 |
 | Idle standard-cell power | at most 15% of full load | 0.93% | run 09 |
 | Static IR drop | 1% per partition, 2% top | staging 0.46%, slice 0.37% (run 09); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (the sign-off's own top figure is open, see below) | run 10 |
