@@ -6,6 +6,12 @@ lassign [netlist_areas] cells macros count
 set core_area [core_area_for $cells $macros]
 set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $plan_step_x]
 set core_height [snap_up [expr {$core_area / $core_width}] $plan_step_y]
+
+# The die never exceeds its ceiling. Should the netlist need more, rows come off the top
+# and the utilization rises, which the layout check then judges.
+while {($core_width + 2 * $core_margin) * ($core_height + 2 * $core_margin) > $die_area_limit} {
+  set core_height [expr {$core_height - $plan_step_y}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: %d cells, %.1f um2 with scan flops, %.1f um2 of SRAM" $count $cells $macros]

@@ -1,6 +1,7 @@
 # OUTLINE
 set utilization 0.56
-set growth 0.10                  ;# clock tree, repair and taps over the scan netlist
+set growth 0.08                  ;# clock tree, repair and taps over the scan netlist
+set die_area_limit 47100         ;# um2, the specification's ceiling
 set aspect 1.375                 ;# height over width
 
 # LAYERS

@@ -1,9 +1,9 @@
 # OUTLINE
 # The width is four slice pitches; the height follows from the area.
 set utilization 0.54
-set growth 0.25                  ;# clock tree, repair, taps and the intake muxes over the scan netlist
+set growth 0.30                  ;# clock tree, repair, taps and the PHY inputs' hold buffers over the scan netlist
 set intake_band 8.64             ;# rows south of the banks for the intake registers
-set south_margin 1.08            ;# at least, between the die's south edge and the core
+set south_margin 0.54            ;# at least, between the die's south edge and the core
 
 # LAYERS
 set signal_layers M2-M6
