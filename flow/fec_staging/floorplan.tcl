@@ -22,6 +22,13 @@ set core_area [core_area_for $cells $macros]
 set row_height [expr {$plan_step_y / 8}]
 set core_height [snap_up [expr {max($core_area / $core_width, $bank_height + $intake_band)}] $row_height]
 set die_height [snap_up [expr {$core_height + $core_margin + $south_margin}] $plan_step_y]
+
+# The die never exceeds its ceiling. Should the netlist need more, rows come off and the
+# utilization rises, which the layout check then judges.
+while {$die_width * $die_height > $die_area_limit} {
+  set core_height [expr {$core_height - $row_height}]
+  set die_height [snap_up [expr {$core_height + $core_margin + $south_margin}] $plan_step_y]
+}
 set core_south [expr {$die_height - $core_margin - $core_height}]
 puts [format "outline: %d cells, %.1f um2 with scan flops, %.1f um2 of SRAM" $count $cells $macros]
 puts [format "outline: slice pitch %.3f um gives a core %.3f um wide; (%.1f x %.2f / %.2f + %.1f) um2 over it is %.3f um high" \

@@ -4,6 +4,7 @@ set utilization 0.54
 set growth 0.30                  ;# clock tree, repair, taps and the PHY inputs' hold buffers over the scan netlist
 set intake_band 8.64             ;# rows south of the banks for the intake registers
 set south_margin 0.54            ;# at least, between the die's south edge and the core
+set die_area_limit 31500         ;# um2, the specification's ceiling
 
 # LAYERS
 set signal_layers M2-M6
