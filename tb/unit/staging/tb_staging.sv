@@ -720,11 +720,11 @@ module tb_staging;
     // port 9: the grant falls right after the word that fills a slot and rises
     // before the next word, which starts the next slot as a reopen
     begin
-      integer target;
-      while (dut.g_group[1].u_group.g_port[1].u_port.queued != 2'd0)
+      integer sent;
+      while (!(dut.g_group[1].u_group.g_port[1].u_port.words == 6'd31 && dut.g_group[1].u_group.g_port[1].u_port.queued == 2'd0))
         @(posedge clk_core);
-      target = sequence_number[9] + 32 - dut.g_group[1].u_group.g_port[1].u_port.words;
-      while (sequence_number[9] < target)
+      sent = sequence_number[9];
+      while (sequence_number[9] == sent)
         @(posedge clk_core);
       wait_cycles(1);
       set_grant(9, 1'b0);
@@ -736,11 +736,11 @@ module tb_staging;
     // port 10: the PHY goes quiet right after the word that fills a slot, and
     // the grant closes, so the tail ends by its timeout with no word after it
     begin
-      integer target;
-      while (dut.g_group[1].u_group.g_port[2].u_port.queued != 2'd0)
+      integer sent;
+      while (!(dut.g_group[1].u_group.g_port[2].u_port.words == 6'd31 && dut.g_group[1].u_group.g_port[2].u_port.queued == 2'd0))
         @(posedge clk_core);
-      target = sequence_number[10] + 32 - dut.g_group[1].u_group.g_port[2].u_port.words;
-      while (sequence_number[10] < target)
+      sent = sequence_number[10];
+      while (sequence_number[10] == sent)
         @(posedge clk_core);
       silent[10] = 1'b1;
       wait_cycles(1);
