@@ -1052,3 +1052,93 @@ Concurrent requests
    * - Ring write of a setting during traffic
      - A codeword in flight uses the old or the new value, sampled at the
        points given above. The order is otherwise free.
+
+
+Revision B
+----------
+
+Revision B is the slice of revision A with two functional changes made on the
+frozen layout. No port, pin or timing budget changes, and every register not
+named here keeps its address, reset value and meaning. The top, the staging
+and the ring frames are the same in both revisions.
+
+Late codewords
+~~~~~~~~~~~~~~
+
+A codeword is late when its last block arrived after its port's grant closed
+(in a tail word). A cut codeword is always late. In revision B every block of
+a late codeword leaves with ``mac_header = 2'b00``, as an uncorrectable one
+does. Everything else about the codeword stays as in revision A:
+
+* It is decoded as usual. Its payload is the corrected payload when the
+  engine corrected it, and the payload as received when it is uncorrectable.
+* ``mac_sop``, ``mac_eop``, ``mac_time`` and the order of its blocks are
+  unchanged.
+* Its event is unchanged. ``evt_late`` is 1, and ``evt_corrected``,
+  ``evt_symbols`` and ``evt_uncorrectable`` follow the decoder's verdict.
+
+The counters therefore count a late codeword as before. Counter 3 (late
+codewords) adds 1. Counters 0 and 1 add the corrected symbols when it was
+corrected, and counter 2 adds 1 only when it was uncorrectable, cut or sent
+past the engines. The error headers alone never count it as uncorrectable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Codeword
+     - ``mac_header``
+     - Payload
+     - Counters
+   * - in time, corrected or clean
+     - ``2'b10`` or ``2'b01``
+     - corrected
+     - 0 and 1 by its symbols
+   * - in time, uncorrectable
+     - ``2'b00``
+     - as received
+     - 2
+   * - late, corrected or clean
+     - ``2'b00``
+     - corrected
+     - 0 and 1 by its symbols, and 3
+   * - late, uncorrectable, or cut
+     - ``2'b00``
+     - as received
+     - 2 and 3
+
+Ignoring erasure hints
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 0 of the spare settings word (slice register 0x004) becomes
+``ignore_hints``. While it is 1 the slice's decoder ignores every erasure hint
+and corrects errors only, as with ``use_hints`` at 0. The host sets it when a
+PHY adapter whose hints are not yet qualified is brought up on one of the
+slice's ports, and clears it once that adapter's hints are qualified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 14 54
+
+   * - Index
+     - Access
+     - Reset
+     - Meaning
+   * - 0x004
+     - read, write
+     - 0
+     - bit 0 ``ignore_hints``, bits 31:1 spare
+
+The ring address is ``0x4004 + 0x1000 * s`` for slice ``s``. Hints reach the
+solver only when ``use_hints`` is 1 and ``ignore_hints`` is 0. The bit crosses
+to ``clk_core`` in the settings word, so a written value is in force before
+its frame returns to the host. Like ``use_hints`` it is sampled when a
+codeword is loaded into an engine, from the codeword end register or from the
+wait queue, so a codeword that waits for an engine uses the value in force
+when it leaves the queue. A codeword already in an engine keeps its erasures.
+The hints are still written to the erasure list, and the bit changes nothing
+at the receive side, the counters or the output.
+
+A ring reset returns the bit to 0 with the other settings. A core reset
+alone keeps it, and the core takes it up again right after the release.
+Bits 31:1 of 0x004 read back what was written and have no effect.

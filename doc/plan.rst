@@ -960,3 +960,77 @@ The cell counts at synthesis are 134,988 (slice), 49,478 (staging) and
 6,470 (top's own logic). The latency, slot gap and line rate are measured by
 the testbench through the slices' status registers, and the idle ratio from
 its idle and sustained runs (``make idle-ratio``).
+
+
+Revision B
+----------
+
+Revision B is revision A with the two slice ECOs, made on the frozen routed
+slice. What they change at the ports and registers is given in Gavial-FEC
+interface, section Revision B. The staging and the top are not changed, and
+the four slices stay copies of one layout.
+
+ECO (a), late codewords
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the output stage the header select becomes
+
+::
+
+    mac_header <= (group_uncorrectable || group_late) ? 2'b00 : ...
+
+``group_late`` is already registered beside ``group_uncorrectable`` in the
+regroup stage, and feeds ``evt_late``, so the change is one gate. In the
+routed slice both header flops read the inverted ``group_uncorrectable``
+(the scan flops have only QN). A spare AND2 of the header select cluster
+takes both inverted flags, and the two header gates read its output
+instead. No event and no counter changes.
+
+ECO (b), ignoring hints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We use bit 0 of the spare settings word rather than a new register. The
+ring node already holds, reads and writes that word and sends it in the held
+settings word, so the ring side does not change and no new crossing scheme
+is needed. Only the core side's capture flop of that bit is missing, since
+synthesis removed the unread part of the capture register. In the RTL the
+change is
+
+::
+
+    wire hints_used = set_use_hints && !set_ignore_hints;
+
+at dispatch, with ``set_ignore_hints`` taken from bit 13 of the captured
+word and passed through the back end. In the routed slice it takes four
+cells, all spares of the ring segment cluster:
+
+* a scan flop as ``captured[13]``, clocked from the leaf of the other
+  captured settings and stitched into their scan chain behind
+  ``captured[45]``
+* an AOI22 as the capture enable's multiplexer, fed from the flop's and the
+  ring register's inverted outputs and the existing enable and hold nets
+* an AND2 with the core reset for the flop's synchronous reset to 0
+* an AND2 of ``use_hints`` and the flop's inverted output, which the one
+  inverter that carries ``use_hints`` to dispatch then reads
+
+The new flop samples the ring register only after the settings toggle has
+passed its synchronizer, exactly as the other captured bits do. Review
+finding R7 is therefore met with no synchronizer and no flop outside the
+scan chains.
+
+Limits and flow
+~~~~~~~~~~~~~~~
+
+At most 1% of the routed slice's cells may be added or moved. The run 09
+slice has 156,010 placed cells besides its macros, fillers excluded, so the
+limit is 1,560. Spares count as changed, not as added, when they are used in
+place. Every new flop must be clocked from a leaf net of the existing tree
+and sit in an existing scan chain.
+
+Each ECO starts from the finished slice of the revision before it (ECO (b)
+from ECO (a)), keeps every existing cell where it is, reconnects spares,
+legalizes only new or changed cells, and routes again only the nets whose
+pins changed. The clock tree is not built again. The result is extracted and
+written as database, DEF, netlist and GDS. Each ECO's netlist is proved
+equal to its patched RTL, (a) against RTL A + a and (b) against RTL A + a +
+b.
