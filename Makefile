@@ -468,3 +468,81 @@ $(CHECKS_DIR)/power/%.rpt: $(CHECKS_DIR)/activity/%.txt scripts/workload_power.t
 idle-ratio: THREADS = $(CHECK_THREADS)
 idle-ratio: $(CHECKS_DIR)/power/idle.rpt $(CHECKS_DIR)/power/sustained.rpt
 	$(PYTHON) scripts/idle_ratio.py --limit-pct $(IDLE_RATIO_LIMIT_PCT) $^
+
+# REVISION B
+# The slice's two ECOs on its frozen layout. The RTL of each is a copy of rtl/ and tb/
+# under build/ with the patches of eco/ applied, (a) alone or (a) and then (b).
+ECOS = eco_a eco_b
+ECO_PATCHES_eco_a = eco/a.patch
+ECO_PATCHES_eco_b = eco/a.patch eco/b.patch
+eco_rtl = $(patsubst rtl/%,$(BUILD_ROOT)/rtl-$(1)/rtl/%,$(RTL_fec_slice))
+
+$(BUILD_ROOT)/rtl-%/done: $$(ECO_PATCHES_$$*) $(ALL_RTL) $(INCLUDE_FILES) $(sort $(wildcard tb/*.sv))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO_PATCHES_$*); do patch -d $(@D) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(addprefix rtl-,$(ECOS)): rtl-%: $(BUILD_ROOT)/rtl-%/done
+	@true
+
+# Synthesis of RTL B, which the sign-off's equivalence check takes as its reference netlist
+$(BUILD_ROOT)/fec_slice-%/synth/netlist.v: BUILD = $(BUILD_ROOT)/fec_slice-$*
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/synth/netlist.v): $(BUILD_ROOT)/fec_slice-%/synth/netlist.v: \
+		$(BUILD_ROOT)/rtl-%/done constraints/fec_slice.func.sdc tools/synth.tcl tools/tools.mk
+	@echo "synthesis of fec_slice, $*"
+	@mkdir -p $(@D)
+	LEVEL=fec_slice BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_FILES="$(call eco_rtl,$*)" SYNTH_BLACKBOXES= \
+		SYNTH_RESETS="$(RESETS_fec_slice)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/cell_count.txt
+
+# Each ECO starts from the finished slice before it: ECO (a) from revision A's (or
+# ECO_START's), ECO (b) from ECO (a)'s.
+ECO_START ?= $(BUILD_ROOT)/fec_slice
+eco_before_eco_a = $(ECO_START)
+eco_before_eco_b = $(BUILD_ROOT)/fec_slice-eco_a
+ECO_FLOW = flow/scripts/revision_b.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) constraints/fec_slice.func.sdc
+$(BUILD_ROOT)/fec_slice-%: THREADS = $(THREADS_fec_slice)
+
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/finish.odb): $(BUILD_ROOT)/fec_slice-%/finish.odb: \
+		$$(eco_before_$$*)/finish.odb flow/scripts/%.tcl $(ECO_FLOW)
+	@echo "$* of fec_slice from $(eco_before_$*)"
+	@mkdir -p $(@D)/logs
+	cp $(eco_before_$*)/finish.odb $(@D)/start.odb
+	cp $(eco_before_$*)/scan_chains.txt $(@D)/scan_chains.txt
+	LEVEL=fec_slice BUILD=$(@D) THREADS=$(THREADS) $(PNR_RUN) flow/scripts/$*.tcl > $(@D)/logs/$*.log 2>&1 \
+		|| { tail -20 $(@D)/logs/$*.log; exit 1; }
+	@grep -E '^(revision B|eco_[ab]|timing finish)' $(@D)/logs/$*.log
+
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/finish.def $(BUILD_ROOT)/fec_slice-$(eco)/finish.v): \
+		$(BUILD_ROOT)/fec_slice-%: $(BUILD_ROOT)/fec_slice-$$(firstword $$(subst /, ,$$*))/finish.odb
+	@test -f $@ || { echo "the ECO wrote no $@"; exit 1; }
+
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/finish.gds): $(BUILD_ROOT)/fec_slice-%/finish.gds: \
+		$(BUILD_ROOT)/fec_slice-%/finish.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(GDS_INPUTS) $< $@ > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+$(addprefix slice-,$(ECOS)): slice-%: $(BUILD_ROOT)/fec_slice-%/finish.gds
+	@true
+
+# Each ECO's routed netlist against its own RTL, with revision A's synthesis as hints
+$(addprefix equiv-slice-,$(ECOS)): equiv-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.v $(BUILD_ROOT)/rtl-%/done
+	@mkdir -p $(BUILD_ROOT)/fec_slice-$*/logs
+	EQUIV_FILES="$(call eco_rtl,$*)" EQUIV_BLACKBOXES= EQUIV_CLOCKS="$(CLOCKS_fec_slice)" \
+	EQUIV_STAGES=$(ECO_START)/synth/stages EQUIV_WALL_S=$(EQUIV_WALL_S) THREADS=$(CHECK_THREADS) \
+	$(EQUIV_RUN) fec_slice $< $(BUILD_ROOT)/fec_slice-$*/equiv > $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log 2>&1 \
+		|| { tail -20 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log; exit 1; }
+	@tail -1 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log
+
+# Added and moved cells of both ECOs together against 1% of revision A's routed cells,
+# and every newly clocked flop on an existing clock leaf and scan chain
+ECO_CELL_LIMIT_PCT = 1
+$(addprefix eco-cells-,$(ECOS)): eco-cells-%: $(BUILD_ROOT)/fec_slice-%/finish.def
+	$(PYTHON) scripts/check_eco_cells.py --limit-pct $(ECO_CELL_LIMIT_PCT) --chains $(ECO_START)/scan_chains.txt \
+		$(ECO_START)/finish.def $<
+
+SIGNOFF_ECO_CHECKS ?= design,frozen,equiv
+$(addprefix signoff-slice-,$(ECOS)): signoff-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.gds $(BUILD_ROOT)/fec_slice-%/synth/netlist.v
+	signoff run signoff/fec_slice-eco.toml -D eco=$* -D start=$(ECO_START) --only $(SIGNOFF_ECO_CHECKS) \
+		--out $(BUILD_ROOT)/signoff_slice_$* -j $(CHECK_THREADS)

@@ -1,0 +1,172 @@
+source [file join [file dirname [info script]] .. lib stage.tcl]
+source $flow_dir/lib/eco.tcl
+source $flow_dir/scripts/revision_b.tcl
+
+load_stage start {slow fast}
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
+set registers [find_registers {u_settings.captured[0] u_settings.captured[45] u_settings.refresh u_ring_node.spare[0]}]
+set use_flop [dict get $registers u_settings.captured\[0\]]
+set neighbour [dict get $registers u_settings.captured\[45\]]
+lassign [inst_center $neighbour] x y
+
+# CAPTURE ENABLE AND RESET
+# They are read from the capture logic of captured[45], another bit that resets to 0.
+# The hold term is the and-or gate with the refresh flop's inverted output in each of
+# its products (no capture while refresh is low and the toggle has not moved), and
+# its inverter gives the enable. The reset is the net common to every product of the
+# gate that drives captured[45].
+set cone [input_cone [$neighbour findITerm D] 3]
+set refresh_n [pin_net [dict get $registers u_settings.refresh] QN]
+set hold NULL
+foreach inst $cone {
+  if {![regexp {^AO[0-9]+x} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend groups [string index [[$iterm getMTerm] getName] 0] [$iterm getNet]
+    }
+  }
+  set every 1
+  dict for {group nets} $groups {
+    if {$refresh_n ni $nets} {
+      set every 0
+    }
+  }
+  if {$every} {
+    set hold [[output_iterm $inst] getNet]
+  }
+}
+if {$hold eq "NULL"} {
+  error "eco_b: no hold term of the settings capture"
+}
+set enable NULL
+foreach iterm [$hold getITerms] {
+  if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+    set enable [[output_iterm [$iterm getInst]] getNet]
+  }
+}
+if {$enable eq "NULL"} {
+  error "eco_b: no inverter of the hold term [$hold getName]"
+}
+
+set products {}
+foreach iterm [[driver_of [pin_net $neighbour D]] getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend products [string index [[$iterm getMTerm] getName] 0] [$iterm getNet]
+  }
+}
+set reset_n [lsort -unique [lindex [dict values $products] 0]]
+dict for {group nets} $products {
+  set common {}
+  foreach net $reset_n {
+    if {$net in $nets} {
+      lappend common $net
+    }
+  }
+  set reset_n $common
+}
+if {[llength $reset_n] != 1} {
+  error "eco_b: no single reset net at [$neighbour getName]/D"
+}
+set reset_n [lindex $reset_n 0]
+puts "eco_b: hold [$hold getName], enable [$enable getName], reset [$reset_n getName]"
+
+# CAPTURE FLOP
+# Bit 0 of the spare word (settings word bit 13) is captured as the other settings are:
+#   captured[13] <= reset_n & (enable ? spare[0] : captured[13])
+# The AOI22 reads both flops' inverted outputs, so its output is the multiplexer's.
+lassign [take_spare ring_segment SDFHx1_ASAP7_75t_R $x $y] flop flop_tie
+lassign [take_spare ring_segment AOI22x1_ASAP7_75t_R $x $y] select select_tie
+lassign [take_spare ring_segment AND2x2_ASAP7_75t_R $x $y] clear clear_tie
+
+set spare_n [pin_net [dict get $registers u_ring_node.spare\[0\]] QN]
+set ignore_n [odb::dbNet_create [block] eco_b_ignore_hints_n]
+set capture_select [odb::dbNet_create [block] eco_b_capture_select]
+set capture_d [odb::dbNet_create [block] eco_b_capture_d]
+connect_pins $select [list A1 $enable A2 $spare_n B1 $hold B2 $ignore_n Y $capture_select]
+connect_pins $clear [list A $reset_n B $capture_select Y $capture_d]
+
+# The flop takes the clock leaf and scan enable of captured[45] and follows it in its
+# chain. Its inverted output then drives the next link's scan input.
+set clock_leaf [pin_net $neighbour CLK]
+set scan_enable [pin_net $neighbour SE]
+set link [pin_net $neighbour QN]
+set next_link {}
+foreach iterm [$link getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    lappend next_link $iterm
+  }
+}
+if {[llength $next_link] != 1} {
+  error "eco_b: captured[45] has [llength $next_link] scan successors"
+}
+set next_link [lindex $next_link 0]
+connect_pins $flop [list CLK $clock_leaf D $capture_d SE $scan_enable SI $link QN $ignore_n]
+move_load $next_link $ignore_n
+
+# Chain list: the flop goes after captured[45], and the chain's inversion changes.
+set chains [split [string trimright [read [set file [open $build/scan_chains.txt]]] \n] \n]
+close $file
+set neighbour_line "  [$neighbour getName] flop"
+set at [lsearch -exact $chains $neighbour_line]
+if {$at < 0} {
+  error "eco_b: [$neighbour getName] is not in the chain list"
+}
+set header [lsearch -regexp -start 0 [lreverse [lrange $chains 0 $at]] {^chain }]
+set header [expr {$at - $header}]
+lassign [lindex $chains $header] word index clock length lockups parity scan_in scan_out
+set parity [expr {$parity eq "even" ? "odd" : "even"}]
+lset chains $header [join [list chain $index $clock [expr {$length + 1}] $lockups $parity $scan_in $scan_out]]
+set chains [linsert $chains [expr {$at + 1}] "  [$flop getName] flop"]
+set file [open $build/scan_chains.txt w]
+puts $file [join $chains \n]
+close $file
+puts "eco_b: [$flop getName] in chain $index after [$neighbour getName], now [expr {$length + 1}] flops"
+
+# HINTS AT DISPATCH
+# use_hints leaves the capture flop inverted, and an inverter makes it true again for
+# the capture logic and for the one inverter that carries it to dispatch. Readers
+# outside the capture logic take use_hints AND NOT ignore_hints instead.
+set use_n [pin_net $use_flop QN]
+set use_cone [input_cone [$use_flop findITerm D] 3]
+set readers {}
+set use_nets {}
+foreach iterm [$use_n getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || $inst in $use_cone && ![string match INV* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![string match INV* [[$inst getMaster] getName]]} {
+    error "eco_b: [$inst getName] reads the inverted use_hints"
+  }
+  set use_net [[output_iterm $inst] getNet]
+  lappend use_nets $use_net
+  foreach load [$use_net getITerms] {
+    if {![$load isOutputSignal] && [$load getInst] ni $use_cone} {
+      lappend readers $load
+    }
+  }
+}
+if {[llength $use_nets] != 1 || ![llength $readers]} {
+  error "eco_b: use_hints does not reach dispatch through one inverter"
+}
+set use_net [lindex $use_nets 0]
+
+lassign [inst_center [[lindex $readers 0] getInst]] rx ry
+lassign [take_spare {ring_segment solver_init} AND2x2_ASAP7_75t_R $rx $ry] gate gate_tie
+set hints_used [odb::dbNet_create [block] eco_b_hints_used]
+connect_pins $gate [list A $use_net B $ignore_n Y $hints_used]
+foreach iterm $readers {
+  move_load $iterm $hints_used
+}
+
+# ROUTE
+set nets [list $hold $enable $reset_n $spare_n $ignore_n $capture_select $capture_d $clock_leaf $scan_enable \
+            $link $use_net $hints_used]
+route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $gate_tie]
+write_revision

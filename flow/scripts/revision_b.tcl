@@ -1,0 +1,197 @@
+# Edits of the revision B ECOs on a finished slice. Logic is found from register names,
+# which synthesis keeps, and every edit returns the nets whose pins changed.
+
+# REGISTERS
+# Database names carry escaped brackets and the synthesis suffix ($_DFF_P_ and the like).
+proc find_registers {names} {
+  set wanted {}
+  foreach name $names {
+    dict set wanted $name 1
+  }
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set plain [regsub {\$_.*$} [string map {\\ {}} [$inst getName]] {}]
+    if {[dict exists $wanted $plain]} {
+      dict set found $plain $inst
+    }
+  }
+  foreach name $names {
+    if {![dict exists $found $name]} {
+      error "revision B: no register $name"
+    }
+  }
+  return $found
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "revision B: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Combinational cells within DEPTH levels ahead of a pin
+proc input_cone {iterm depth} {
+  set cells {}
+  set nets [list [$iterm getNet]]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach net $nets {
+      set inst [driver_of $net]
+      if {$inst eq "NULL" || [is_flop $inst] || $inst in $cells} {
+        continue
+      }
+      lappend cells $inst
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          lappend next [$pin getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "revision B: [$inst getName] has no output"
+}
+
+# SPARES
+# The free spare of MASTER in one of CLUSTERS nearest to X Y (um). A spare is free
+# while its output is open. It stops being dont_touch, since its pins are connected anew.
+proc take_spare {clusters master x y} {
+  set best NULL
+  set best_distance 1e9
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master
+        || ![regexp {^spare_(.*)_[0-9]+$} [$inst getName] -> cluster] || $cluster ni $clusters} {
+      continue
+    }
+    if {[[output_iterm $inst] getNet] ne "NULL"} {
+      continue
+    }
+    lassign [inst_center $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "revision B: no free $master in spare clusters $clusters"
+  }
+  $best setDoNotTouch 0
+  set tie ""
+  foreach iterm [$best getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
+      set tie [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+  puts [format "revision B: %s (%s) taken, %.1f um from %.1f %.1f" [$best getName] $master $best_distance $x $y]
+  return [list $best $tie]
+}
+
+# Scan enable and clock nets are dont_touch. The mark is lifted only for the new pin.
+proc attach {iterm net} {
+  set old [$iterm getNet]
+  foreach held [list $old $net] {
+    if {$held ne "NULL" && [$held isDoNotTouch]} {
+      $held setDoNotTouch 0
+      lappend restore $held
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  if {[info exists restore]} {
+    foreach held $restore {
+      $held setDoNotTouch 1
+    }
+  }
+}
+
+proc connect_pins {inst pins} {
+  foreach {pin net} $pins {
+    attach [$inst findITerm $pin] $net
+  }
+}
+
+proc move_load {iterm net} {
+  puts "revision B: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$iterm getNet] getName] to [$net getName]"
+  attach $iterm $net
+}
+
+# Readers of NET among CELLS, each of whose outputs must stay inside CELLS or reach
+# only the pins in ENDS
+proc readers_in {net cells ends} {
+  set readers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ni $cells} {
+      continue
+    }
+    foreach load [[[output_iterm $inst] getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      if {[$load getInst] ni $cells && $load ni $ends} {
+        error "revision B: [$inst getName] reads [$net getName] and also drives [[$load getInst] getName]"
+      }
+    }
+    lappend readers $iterm
+  }
+  return $readers
+}
+
+# ROUTING
+# Wires of the changed nets go, and only those are routed again.
+proc route_changed_nets {nets} {
+  global build
+  drop_wires $nets
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco.drc -verbose 0
+  set faults [route_faults $build/reports/eco.drc]
+  puts "revision B: $faults router markers left"
+  if {$faults > 0} {
+    error "revision B: $faults router markers left"
+  }
+}
+
+# OUTPUTS
+# The database is written ahead of extraction, which drops the router's patches.
+proc write_revision {} {
+  global build kit_dir
+  set faults [wiring_faults]
+  puts "revision B: $faults wiring faults"
+  write_db $build/finish.odb
+  write_def $build/finish.def
+  write_verilog $build/finish.v
+
+  extract_for_timing $kit_dir/rcx_patterns.rules
+  read_port_budgets
+  report_stage_timing finish
+  report_clock_tree finish
+  report_utilization $build/reports/finish.util
+  report_cell_counts $build/reports/finish.cells
+}
