@@ -535,6 +535,12 @@ $(addprefix equiv-slice-,$(ECOS)): equiv-slice-%: $(BUILD_ROOT)/fec_slice-%/fini
 		|| { tail -20 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log; exit 1; }
 	@tail -1 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log
 
+# Scan shift of an ECO's netlist with its own chain list, fillers and taps left out
+$(addprefix scan-slice-,$(ECOS)): scan-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.v
+	grep -vE '^ [A-Za-z0-9_]+ [^ ]+ \(\);$$' $< > $(BUILD_ROOT)/fec_slice-$*/scan.v
+	$(MAKE) --no-print-directory scan-fec_slice SCAN_NETLIST=$(BUILD_ROOT)/fec_slice-$*/scan.v \
+		SCAN_CHAINS=$(BUILD_ROOT)/fec_slice-$*/scan_chains.txt SCAN_DIR=$(BUILD_ROOT)/fec_slice-$*/scan
+
 # Added and moved cells of both ECOs together against 1% of revision A's routed cells,
 # and every newly clocked flop on an existing clock leaf and scan chain
 ECO_CELL_LIMIT_PCT = 1
@@ -542,7 +548,8 @@ $(addprefix eco-cells-,$(ECOS)): eco-cells-%: $(BUILD_ROOT)/fec_slice-%/finish.d
 	$(PYTHON) scripts/check_eco_cells.py --limit-pct $(ECO_CELL_LIMIT_PCT) --chains $(ECO_START)/scan_chains.txt \
 		$(ECO_START)/finish.def $<
 
+# Revision B's sign-off configuration judges the slice after both ECOs.
 SIGNOFF_ECO_CHECKS ?= design,frozen,equiv
-$(addprefix signoff-slice-,$(ECOS)): signoff-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.gds $(BUILD_ROOT)/fec_slice-%/synth/netlist.v
-	signoff run signoff/fec_slice-eco.toml -D eco=$* -D start=$(ECO_START) --only $(SIGNOFF_ECO_CHECKS) \
-		--out $(BUILD_ROOT)/signoff_slice_$* -j $(CHECK_THREADS)
+signoff-slice-eco: $(BUILD_ROOT)/fec_slice-eco_b/finish.gds $(BUILD_ROOT)/fec_slice-eco_b/synth/netlist.v
+	signoff run signoff/fec_slice-eco.toml -D start=$(ECO_START) --only $(SIGNOFF_ECO_CHECKS) \
+		--out $(BUILD_ROOT)/signoff_slice_eco -j $(CHECK_THREADS)

@@ -129,44 +129,59 @@ close $file
 puts "eco_b: [$flop getName] in chain $index after [$neighbour getName], now [expr {$length + 1}] flops"
 
 # HINTS AT DISPATCH
-# use_hints leaves the capture flop inverted, and an inverter makes it true again for
-# the capture logic and for the one inverter that carries it to dispatch. Readers
-# outside the capture logic take use_hints AND NOT ignore_hints instead.
-set use_n [pin_net $use_flop QN]
+# use_hints leaves the capture flop inverted and passes inverters on its way to
+# dispatch. The scan link from captured[0] runs through the same inverters, so they
+# stay, and each logic reader takes the gated value of its own polarity instead:
+# use_hints AND NOT ignore_hints from an AND2, or its inverse from a NAND2.
 set use_cone [input_cone [$use_flop findITerm D] 3]
-set readers {}
-set use_nets {}
-foreach iterm [$use_n getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isOutputSignal] || $inst in $use_cone && ![string match INV* [[$inst getMaster] getName]]} {
-    continue
-  }
-  if {![string match INV* [[$inst getMaster] getName]]} {
-    error "eco_b: [$inst getName] reads the inverted use_hints"
-  }
-  set use_net [[output_iterm $inst] getNet]
-  lappend use_nets $use_net
-  foreach load [$use_net getITerms] {
-    if {![$load isOutputSignal] && [$load getInst] ni $use_cone} {
-      lappend readers $load
+set use_net NULL
+set readers {1 {} 0 {}}
+set queue [list [pin_net $use_flop QN] 0]
+while {[llength $queue]} {
+  set queue [lassign $queue net polarity]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(INV|BUF)} $master -> kind]} {
+      set next_polarity [expr {$kind eq "INV" ? !$polarity : $polarity}]
+      lappend queue [[output_iterm $inst] getNet] $next_polarity
+      if {$next_polarity && $use_net eq "NULL"} {
+        set use_net [[output_iterm $inst] getNet]
+      }
+    } elseif {$inst ni $use_cone && [[$iterm getMTerm] getName] ne "SI"} {
+      dict lappend readers $polarity $iterm
     }
   }
 }
-if {[llength $use_nets] != 1 || ![llength $readers]} {
-  error "eco_b: use_hints does not reach dispatch through one inverter"
+if {$use_net eq "NULL" || ![llength [concat {*}[dict values $readers]]]} {
+  error "eco_b: use_hints does not reach dispatch through inverters"
 }
-set use_net [lindex $use_nets 0]
 
-lassign [inst_center [[lindex $readers 0] getInst]] rx ry
-lassign [take_spare {ring_segment solver_init} AND2x2_ASAP7_75t_R $rx $ry] gate gate_tie
-set hints_used [odb::dbNet_create [block] eco_b_hints_used]
-connect_pins $gate [list A $use_net B $ignore_n Y $hints_used]
-foreach iterm $readers {
-  move_load $iterm $hints_used
+set gated {}
+foreach {polarity master name} {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_ASAP7_75t_R eco_b_hints_used_n} {
+  set loads [dict get $readers $polarity]
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [inst_center [[lindex $loads 0] getInst]] rx ry
+  lassign [take_spare {ring_segment solver_init} $master $rx $ry] gate gate_tie
+  set net [odb::dbNet_create [block] $name]
+  connect_pins $gate [list A $use_net B $ignore_n Y $net]
+  foreach iterm $loads {
+    move_load $iterm $net
+  }
+  lappend gated $net $gate_tie
 }
 
 # ROUTE
 set nets [list $hold $enable $reset_n $spare_n $ignore_n $capture_select $capture_d $clock_leaf $scan_enable \
-            $link $use_net $hints_used]
-route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $gate_tie]
+            $link $use_net]
+foreach {net tie} $gated {
+  lappend nets $net
+  lappend ties $tie
+}
+route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $ties]
 write_revision
