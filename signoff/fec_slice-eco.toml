@@ -1,0 +1,132 @@
+include = "signoff/fec_slice.limits.toml"
+name = "fec_slice-eco"
+design = "designs/fec_slice-eco.json"
+
+[vars]
+start = "build/fec_slice"
+
+[files]
+synth = "build/fec_slice-eco_b/synth/netlist.v"
+def = "build/fec_slice-eco_b/finish.def"
+gds = "build/fec_slice-eco_b/finish.gds"
+
+# FROZEN LAYOUT
+# Revision B is judged against revision A's finished slice. Both ECOs only reconnect
+# existing cells, spares among them, so no cell may move and the tree keeps its cells
+# and places. Every cell whose pins changed is listed:
+[frozen]
+start = "$start/finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+except = [
+  "spare_header_select_21",      # ECO (a): spare AND2 of the inverted uncorrectable and late flags
+  "_239961_",                    # ECO (a): mac_header[1] gate, reads that AND2
+  "rebuffer12359",               # ECO (a): inverter ahead of the mac_header[0] gate, reads that AND2
+  "spare_ring_segment_27",       # ECO (b): spare scan flop as captured[13], a new sink of clknet_leaf_13_clk_core
+  "spare_ring_segment_9",        # ECO (b): spare AOI22, the capture multiplexer of that flop
+  "spare_ring_segment_21",       # ECO (b): spare AND2, its synchronous reset
+  "spare_ring_segment_2",        # ECO (b): spare NAND2 of use_hints and the inverted ignore_hints
+  "_229874_",                    # ECO (b): dispatch gates that read the inverted use_hints, now that NAND2
+  "_229891_",
+  "_236618_",
+  "_244234_",
+  "remap20306",
+  "u_status.refresh_count*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 11
+]
+reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it; every listed cell is reconnected in place"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fec_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fec_slice.shift.sdc"]
+
+# PORT BUDGETS
+# A link port has 229 ps of the clk_core period inside the partition, and
+# 490 ps outside it for the far side's own 229 ps and 261 ps of top wiring.
+[[timing.port]]
+name = ["rst_core_n", "stg_slot_ready*", "stg_rd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["stg_req_*", "mac_*", "evt_*"]
+modes = ["func"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["rst_ring_n", "ring_in_*", "scan_in[15]"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ring_out_*", "scan_out[15]"]
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains are stitched after placement"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied at the top to the copy's number, never switches"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another, added by the flow's chain stitching"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.settings_toggle", "u_status.status_toggle"]
+reason = "the toggles that announce a new settings word (clk_ring to clk_core) and a new status word (clk_core to clk_ring)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.backlog_limit", "u_ring_node.burst_threshold", "u_ring_node.clear_gap", "u_ring_node.clear_latency", "u_ring_node.end_threshold", "u_ring_node.spare", "u_ring_node.use_hints"]
+to = ["u_settings.captured"]
+reason = "the settings word is held in clk_ring and taken into clk_core only after its synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.status_word"]
+to = ["u_ring_node.latency", "u_ring_node.slot_gap"]
+reason = "the status word is held in clk_core and taken into clk_ring only after its synchronized toggle"
