@@ -38,5 +38,6 @@ foreach iterm $readers {
 }
 
 # ROUTE
+legalize_only [list $gate]
 route_changed_nets [list [$uncorrectable_n getName] [$late_n getName] [$header_clear getName] $tie]
 write_revision

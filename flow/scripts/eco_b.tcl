@@ -161,6 +161,7 @@ if {$use_net eq "NULL" || ![llength [concat {*}[dict values $readers]]]} {
 }
 
 set gated {}
+set gates {}
 foreach {polarity master name} {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_ASAP7_75t_R eco_b_hints_used_n} {
   set loads [dict get $readers $polarity]
   if {![llength $loads]} {
@@ -174,9 +175,11 @@ foreach {polarity master name} {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_
     move_load $iterm $net
   }
   lappend gated $net $gate_tie
+  lappend gates $gate
 }
 
 # ROUTE
+legalize_only [concat [list $flop $select $clear] $gates]
 set nets [list $hold $enable $reset_n $spare_n $ignore_n $capture_select $capture_d $clock_leaf $scan_enable \
             $link $use_net]
 foreach {net tie} $gated {

@@ -164,6 +164,25 @@ proc readers_in {net cells ends} {
   return $readers
 }
 
+# LEGALIZATION
+# Only the cells used by the ECO may move, so that every other wire stays valid. Spares
+# are legal where they stand, and stay there.
+proc legalize_only {insts} {
+  set status {}
+  foreach inst [[block] getInsts] {
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  dict for {inst value} $status {
+    $inst setPlacementStatus $value
+  }
+  check_placement
+}
+
 # ROUTING
 # Wires of the changed nets go, and only those are routed again.
 proc route_changed_nets {nets} {
