@@ -994,15 +994,16 @@ ring node already holds, reads and writes that word and sends it in the held
 settings word, so the ring side does not change and no new crossing scheme
 is needed. Only the core side's capture flop of that bit is missing, since
 synthesis removed the unread part of the capture register. In the RTL the
-change is
+slice hands the back end
 
 ::
 
-    wire hints_used = set_use_hints && !set_ignore_hints;
+    wire set_hints_used = set_use_hints && !set_ignore_hints;
 
-at dispatch, with ``set_ignore_hints`` taken from bit 13 of the captured
-word and passed through the back end. In the routed slice it takes four
-cells, all spares of the ring segment cluster:
+in place of ``set_use_hints``, with ``set_ignore_hints`` taken from bit 0 of
+the captured spare word (bit 13 of the settings word). Dispatch, where every
+hint reaches the solver, is not edited. In the routed slice the change takes
+four spares:
 
 * a scan flop as ``captured[13]``, clocked from the leaf of the other
   captured settings and stitched into their scan chain behind
@@ -1010,22 +1011,25 @@ cells, all spares of the ring segment cluster:
 * an AOI22 as the capture enable's multiplexer, fed from the flop's and the
   ring register's inverted outputs and the existing enable and hold nets
 * an AND2 with the core reset for the flop's synchronous reset to 0
-* an AND2 of ``use_hints`` and the flop's inverted output, which the one
-  inverter that carries ``use_hints`` to dispatch then reads
+* a NAND2 of ``use_hints`` and the flop's inverted output, which the
+  dispatch gates that read the inverted ``use_hints`` then read
 
-The new flop samples the ring register only after the settings toggle has
-passed its synchronizer, exactly as the other captured bits do. Review
-finding R7 is therefore met with no synchronizer and no flop outside the
-scan chains.
+The two inverters that carry ``use_hints`` from its capture flop to dispatch
+also carry the scan link from ``captured[0]`` to ``captured[12]``, so they
+are left alone and their logic readers are moved behind the NAND2. The new
+flop samples the ring register only after the settings toggle has passed its
+synchronizer, exactly as the other captured bits do. Review finding R7 is
+therefore met with no synchronizer and no flop outside the scan chains.
 
 Limits and flow
 ~~~~~~~~~~~~~~~
 
-At most 1% of the routed slice's cells may be added or moved. The run 09
-slice has 156,010 placed cells besides its macros, fillers excluded, so the
-limit is 1,560. Spares count as changed, not as added, when they are used in
-place. Every new flop must be clocked from a leaf net of the existing tree
-and sit in an existing scan chain.
+At most 1% of the routed slice's cells may be added or moved, both ECOs
+together. The run 09 slice has 151,268 cells besides its macros, taps and
+fillers, so the limit is 1,512. Spares count as reconnected, not as added,
+when they are used in place. Every new flop must be clocked from a leaf net
+of the existing tree and sit in an existing scan chain between two flops that
+were neighbours before.
 
 Each ECO starts from the finished slice of the revision before it (ECO (b)
 from ECO (a)), keeps every existing cell where it is, reconnects spares,
