@@ -122,8 +122,8 @@ reason = "the toggles that announce a new settings word (clk_ring to clk_core) a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.backlog_limit", "u_ring_node.burst_threshold", "u_ring_node.clear_gap", "u_ring_node.clear_latency", "u_ring_node.end_threshold", "u_ring_node.spare", "u_ring_node.use_hints"]
-to = ["u_settings.captured"]
-reason = "the settings word is held in clk_ring and taken into clk_core only after its synchronized toggle"
+to = ["u_settings.captured", "spare_ring_segment_27"]
+reason = "the settings word is held in clk_ring and taken into clk_core only after its synchronized toggle; spare_ring_segment_27 is the capture flop of spare bit 0 (ignore_hints) that ECO (b) takes from the spares"
 
 [[crossing]]
 scheme = "qualified"
