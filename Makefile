@@ -526,13 +526,15 @@ $(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/finish.gds): $(BUILD_ROOT)/
 $(addprefix slice-,$(ECOS)): slice-%: $(BUILD_ROOT)/fec_slice-%/finish.gds
 	@true
 
-# Each ECO's routed netlist against its own RTL, with revision A's synthesis as hints
-$(addprefix equiv-slice-,$(ECOS)): equiv-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.v $(BUILD_ROOT)/rtl-%/done
+# Each ECO's routed netlist against its own RTL. The hints are those of RTL B's own
+# synthesis, and fillers and taps of every flavour are left out of the netlist.
+$(addprefix equiv-slice-,$(ECOS)): equiv-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.v $(BUILD_ROOT)/fec_slice-%/synth/netlist.v
 	@mkdir -p $(BUILD_ROOT)/fec_slice-$*/logs
+	grep -vE '^ [A-Za-z0-9_]+ [^ ]+ \(\);$$' $< > $(BUILD_ROOT)/fec_slice-$*/equiv.v
 	EQUIV_FILES="$(call eco_rtl,$*)" EQUIV_BLACKBOXES= EQUIV_CLOCKS="$(CLOCKS_fec_slice)" \
-	EQUIV_STAGES=$(ECO_START)/synth/stages EQUIV_WALL_S=$(EQUIV_WALL_S) THREADS=$(CHECK_THREADS) \
-	$(EQUIV_RUN) fec_slice $< $(BUILD_ROOT)/fec_slice-$*/equiv > $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log 2>&1 \
-		|| { tail -20 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log; exit 1; }
+	EQUIV_STAGES=$(BUILD_ROOT)/fec_slice-$*/synth/stages EQUIV_WALL_S=$(EQUIV_WALL_S) THREADS=$(CHECK_THREADS) \
+	$(EQUIV_RUN) fec_slice $(BUILD_ROOT)/fec_slice-$*/equiv.v $(BUILD_ROOT)/fec_slice-$*/equiv \
+		> $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log 2>&1 || { tail -20 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log; exit 1; }
 	@tail -1 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log
 
 # Scan shift of an ECO's netlist with its own chain list, fillers and taps left out
