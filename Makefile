@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: FORCE all bench signoff-early ci signoff clean
+.PHONY: FORCE all bench eco-bench signoff-early ci signoff clean
 
 LEVELS = fec_slice fec_staging gavial_fec
 PARTITIONS = fec_slice fec_staging
@@ -212,6 +212,37 @@ bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(TEST)))
 $(BENCH_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	$(SIM_RUN) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@tail -1 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; exit 1; }
+
+# REVISION B BENCH
+# The bench of the revision B copy (make rtl-eco_b), which models both ECOs,
+# with the bench's own patches of eco/ on top, runs on the RTL that ECO_RTL
+# names: eco_b, eco_a or A. On A, the frozen RTL, the revision B runs must
+# fail. ECO_TEST=all adds the sign-off runs.
+ECO_TB_PATCHES = eco/a_tb.patch eco/b_tb.patch
+ECO_TESTS = late_codewords ignore_hints
+ECO_TEST ?= $(ECO_TESTS)
+ECO_RTL ?= eco_b
+ECO_BENCH_DIR ?= $(BUILD_ROOT)/eco_bench/$(ECO_RTL)
+eco_rtl_copy = $(if $(filter A,$(ECO_RTL)),rtl,$(BUILD_ROOT)/rtl-$(ECO_RTL)/rtl)
+eco_tests = $(if $(filter all,$(ECO_TEST)),$(ECO_TESTS) $(TESTS),$(ECO_TEST))
+
+eco-bench: $$(addprefix $(ECO_BENCH_DIR)/,$$(addsuffix .log,$$(eco_tests)))
+	@for test in $(eco_tests); do echo "$$test: $$(tail -1 $(ECO_BENCH_DIR)/$$test.log)"; done
+
+$(ECO_BENCH_DIR)/tree/done: $(BUILD_ROOT)/rtl-eco_b/done $(if $(filter A,$(ECO_RTL)),$(ALL_RTL),$(BUILD_ROOT)/rtl-$(ECO_RTL)/done) \
+		$(wildcard tb/eco/*) $(ECO_TB_PATCHES) FORCE
+	@test -n "$(filter A eco_a eco_b,$(ECO_RTL))" || { echo "ECO_RTL is A, eco_a or eco_b"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(eco_rtl_copy) $(BUILD_ROOT)/rtl-eco_b/tb $(@D)/
+	rm -rf $(@D)/tb/eco && cp -r tb/eco $(@D)/tb/
+	for patch in $(ECO_TB_PATCHES); do patch -d $(@D) -s -p1 < $$patch || exit 1; done
+	touch $@
+
+.PRECIOUS: $(ECO_BENCH_DIR)/%.log
+$(ECO_BENCH_DIR)/%.log: BENCH_INCLUDE = rtl/include tb
+$(ECO_BENCH_DIR)/%.log: $(ECO_BENCH_DIR)/tree/done
+	cd $(ECO_BENCH_DIR)/tree && $(SIM_RUN) $(BENCH_FILES) +test=$* > ../$*.log 2>&1 || { tail -20 ../$*.log; exit 1; }
 	@tail -1 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; exit 1; }
 
 # UNKNOWN CHECK
