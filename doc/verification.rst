@@ -628,3 +628,128 @@ The slice's control survivors (101, 102 and 106) were not looked at.
 The twelve sign-off runs took 19.7 s together in Verilator (``-O1``, on a
 shared machine, ``sustained`` 3.2 s the longest) against the limit of 40 s.
 The three listed misses add 4.2 s but are not sign-off runs.
+
+
+Revision B
+----------
+
+Revision B (Gavial-FEC interface, section Revision B) changes what the bench
+expects in two ways. A late codeword leaves with error headers, with its
+corrected payload when the engine corrected it, and is counted as before. A
+slice whose bit 0 of register 0x004 is set decodes with errors only. The
+model of the revision B copy (``make rtl-eco_b``, from ``eco/a.patch`` and
+``eco/b.patch``) follows both, and ``set_slice`` writes the new bit into the
+model of the slice's ports.
+
+Two runs test the ECOs. They live in ``tb/eco`` and are included in the bench
+by ``eco/a_tb.patch`` and ``eco/b_tb.patch``, which add only the include and
+the run names, so that the change carries to a later bench. ``make
+eco-bench`` runs them on a copy of the revision B bench under
+``build/eco_bench``. ``ECO_RTL`` selects the RTL (``eco_b`` by default,
+``eco_a`` for RTL A + a, ``A`` for the frozen RTL), and ``ECO_TEST=all`` adds
+the twelve sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - ``late_codewords``
+     - The first burst of every port ends with its grant closing at a slot
+       boundary. On even ports the last codeword's last bit is the first or
+       the last bit of the first tail word, which is word 0 of the next slot
+       (late). On odd ports it is the first or the last bit of the last word
+       in the grant (not late). The last codeword is clean, corrected,
+       uncorrectable or shortened and corrected, and an in-time codeword goes
+       ahead of it. Then every port gets a late codeword whose grant closes
+       before a random block of it, or a cut one behind a late one, and an
+       in-time burst after a reopened grant. The bench checks that the
+       model's late count per port is the one planned, and reads the low
+       half of every counter back.
+   * - ``ignore_hints``
+     - Four ports of slice 1 and four of slice 2 send long bursts, kept
+       going with codewords of at most four errors and four hints, whose
+       verdict and payload do not depend on the hints. Slice 1's register
+       0x004 is written with 1, ``FFFFFFFE`` and ``80000001``, after a ring
+       reset with 1, and after a core reset with 0. Slice 2 keeps 0. Every
+       write is sent while two codewords of each port are on their way: one
+       with 20 hints on changed symbols and 4 errors, corrected only with the
+       hints, and one with 9 hints on unchanged symbols and 13 errors,
+       corrected only without them. Both must end
+       after the frame has returned and take the new value, and both leave
+       the stream before the next write is sent. The same pair follows a
+       ring reset with the bit set (the register must read 0 and the hints
+       are used), and a core reset with the bit set, right after the release
+       (hints ignored). The counters of the eight ports are read back before
+       the core reset.
+
+The register's bits 31:1 are checked for readback and, through the values
+above, for no effect on the decoder.
+
+Results
+~~~~~~~
+
+All runs used the four-state simulator with the bench and patches of
+defee86, seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - RTL A (frozen)
+     - RTL A + a
+     - RTL A + a + b
+   * - ``late_codewords``
+     - fail, 956 block mismatches
+     - pass
+     - pass
+   * - ``ignore_hints``
+     - fail, 1,080 block mismatches and 4 counters
+     - fail, as on A
+     - pass
+   * - ``grants``
+     - fail, 2,781 block mismatches
+     - not run
+     - pass
+   * - ``delimiters``
+     - fail, 216 block mismatches
+     - not run
+     - pass
+   * - the other ten sign-off runs
+     - pass
+     - not run
+     - pass
+
+On the frozen RTL ``late_codewords`` first fails at core cycle 1211 on port
+14, codeword 1, the late shortened codeword at the slot boundary, which
+leaves with header 10 for 00. ``ignore_hints`` first fails at cycle 1974 on port 14,
+codeword 4, the codeword that needs its hints, sent right after the bit was
+set. It is corrected where the model has it uncorrectable. Counter 1 of ports
+9, 11, 12 and 14 then reads 33 symbols too many (port 9: 210 for 177).
+``grants`` and ``delimiters`` fail only on their late codewords, whose
+headers revision B changes.
+
+On RTL A + a + b both ECO runs also pass with ``+seed=2`` to ``6``. A copy of
+that RTL whose settings capture takes bit 13 as 0 in its first capture after
+a core reset fails ``ignore_hints`` with 216 block mismatches, from port 9's
+codeword 30 at cycle 25043, which is the first codeword after the release.
+These extra runs were made by hand, on copies built as ``make eco-bench``
+builds them.
+
+Not covered in revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* When a change of the bit takes effect between a codeword's end and its
+  load into an engine. The codewords on their way at a write have the same
+  verdict either way, so the runs show only that a codeword ending after the
+  frame returned takes the new value and that one that has left the stream
+  before the write was sent kept the old one. A codeword waiting in the
+  queue, and one already in an engine, are not checked.
+* Late codewords sent past the engines by the backlog limit, which leave with
+  error headers in both revisions.
+* Slot positions are exact on a port's first burst only, so the later late
+  codewords lie anywhere in a slot.
+* Verilator, the netlists of the ECOs and the sign-off command's own bench
+  check were not run on revision B.
