@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: FORCE all bench signoff-early ci signoff clean
+.PHONY: FORCE all bench eco-bench signoff-early ci signoff clean
 
 LEVELS = fec_slice fec_staging gavial_fec
 PARTITIONS = fec_slice fec_staging
@@ -212,6 +212,37 @@ bench: $(addprefix $(BENCH_DIR)/,$(addsuffix .log,$(TEST)))
 $(BENCH_DIR)/%.log: FORCE
 	@mkdir -p $(@D)
 	$(SIM_RUN) $(BENCH_FILES) +test=$* > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@tail -1 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; exit 1; }
+
+# REVISION B BENCH
+# The bench of the revision B copy (make rtl-eco_b), which models both ECOs,
+# with the bench's own patches of eco/ on top, runs on the RTL that ECO_RTL
+# names: eco_b, eco_a or A. On A, the frozen RTL, the revision B runs must
+# fail. ECO_TEST=all adds the sign-off runs.
+ECO_TB_PATCHES = eco/a_tb.patch eco/b_tb.patch
+ECO_TESTS = late_codewords ignore_hints
+ECO_TEST ?= $(ECO_TESTS)
+ECO_RTL ?= eco_b
+ECO_BENCH_DIR ?= $(BUILD_ROOT)/eco_bench/$(ECO_RTL)
+eco_rtl_copy = $(if $(filter A,$(ECO_RTL)),rtl,$(BUILD_ROOT)/rtl-$(ECO_RTL)/rtl)
+eco_tests = $(if $(filter all,$(ECO_TEST)),$(ECO_TESTS) $(TESTS),$(ECO_TEST))
+
+eco-bench: $$(addprefix $(ECO_BENCH_DIR)/,$$(addsuffix .log,$$(eco_tests)))
+	@for test in $(eco_tests); do echo "$$test: $$(tail -1 $(ECO_BENCH_DIR)/$$test.log)"; done
+
+$(ECO_BENCH_DIR)/tree/done: $(BUILD_ROOT)/rtl-eco_b/done $(if $(filter A,$(ECO_RTL)),$(ALL_RTL),$(BUILD_ROOT)/rtl-$(ECO_RTL)/done) \
+		$(wildcard tb/eco/*) $(ECO_TB_PATCHES) FORCE
+	@test -n "$(filter A eco_a eco_b,$(ECO_RTL))" || { echo "ECO_RTL is A, eco_a or eco_b"; exit 1; }
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(eco_rtl_copy) $(BUILD_ROOT)/rtl-eco_b/tb $(@D)/
+	rm -rf $(@D)/tb/eco && cp -r tb/eco $(@D)/tb/
+	for patch in $(ECO_TB_PATCHES); do patch -d $(@D) -s -p1 < $$patch || exit 1; done
+	touch $@
+
+.PRECIOUS: $(ECO_BENCH_DIR)/%.log
+$(ECO_BENCH_DIR)/%.log: BENCH_INCLUDE = rtl/include tb
+$(ECO_BENCH_DIR)/%.log: $(ECO_BENCH_DIR)/tree/done
+	cd $(ECO_BENCH_DIR)/tree && $(SIM_RUN) $(BENCH_FILES) +test=$* > ../$*.log 2>&1 || { tail -20 ../$*.log; exit 1; }
 	@tail -1 $@ | grep -qx 'BENCH PASS' || { tail -20 $@; exit 1; }
 
 # UNKNOWN CHECK
@@ -481,3 +512,90 @@ $(CHECKS_DIR)/power/%.rpt: $(CHECKS_DIR)/activity/%.txt scripts/workload_power.t
 idle-ratio: THREADS = $(CHECK_THREADS)
 idle-ratio: $(CHECKS_DIR)/power/idle.rpt $(CHECKS_DIR)/power/sustained.rpt
 	$(PYTHON) scripts/idle_ratio.py --limit-pct $(IDLE_RATIO_LIMIT_PCT) $^
+
+# REVISION B
+# The slice's two ECOs on its frozen layout. The RTL of each is a copy of rtl/ and tb/
+# under build/ with the patches of eco/ applied, (a) alone or (a) and then (b).
+ECOS = eco_a eco_b
+ECO_PATCHES_eco_a = eco/a.patch
+ECO_PATCHES_eco_b = eco/a.patch eco/b.patch
+eco_rtl = $(patsubst rtl/%,$(BUILD_ROOT)/rtl-$(1)/rtl/%,$(RTL_fec_slice))
+
+$(BUILD_ROOT)/rtl-%/done: $$(ECO_PATCHES_$$*) $(ALL_RTL) $(INCLUDE_FILES) $(sort $(wildcard tb/*.sv))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl tb $(@D)/
+	for patch in $(ECO_PATCHES_$*); do patch -d $(@D) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(addprefix rtl-,$(ECOS)): rtl-%: $(BUILD_ROOT)/rtl-%/done
+	@true
+
+# Synthesis of RTL B, which the sign-off's equivalence check takes as its reference netlist
+$(BUILD_ROOT)/fec_slice-%/synth/netlist.v: BUILD = $(BUILD_ROOT)/fec_slice-$*
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/synth/netlist.v): $(BUILD_ROOT)/fec_slice-%/synth/netlist.v: \
+		$(BUILD_ROOT)/rtl-%/done constraints/fec_slice.func.sdc tools/synth.tcl tools/tools.mk
+	@echo "synthesis of fec_slice, $*"
+	@mkdir -p $(@D)
+	LEVEL=fec_slice BUILD=$(BUILD) THREADS=$(THREADS) SYNTH_FILES="$(call eco_rtl,$*)" SYNTH_BLACKBOXES= \
+		SYNTH_RESETS="$(RESETS_fec_slice)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/cell_count.txt
+
+# Each ECO starts from the finished slice before it: ECO (a) from revision A's (or
+# ECO_START's), ECO (b) from ECO (a)'s.
+ECO_START ?= $(BUILD_ROOT)/fec_slice
+eco_before_eco_a = $(ECO_START)
+eco_before_eco_b = $(BUILD_ROOT)/fec_slice-eco_a
+ECO_FLOW = flow/scripts/revision_b.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) constraints/fec_slice.func.sdc
+$(BUILD_ROOT)/fec_slice-%: THREADS = $(THREADS_fec_slice)
+
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/finish.odb): $(BUILD_ROOT)/fec_slice-%/finish.odb: \
+		$$(eco_before_$$*)/finish.odb flow/scripts/%.tcl $(ECO_FLOW)
+	@echo "$* of fec_slice from $(eco_before_$*)"
+	@mkdir -p $(@D)/logs
+	cp $(eco_before_$*)/finish.odb $(@D)/start.odb
+	cp $(eco_before_$*)/scan_chains.txt $(@D)/scan_chains.txt
+	LEVEL=fec_slice BUILD=$(@D) THREADS=$(THREADS) $(PNR_RUN) flow/scripts/$*.tcl > $(@D)/logs/$*.log 2>&1 \
+		|| { tail -20 $(@D)/logs/$*.log; exit 1; }
+	@grep -E '^(revision B|eco_[ab]|timing finish)' $(@D)/logs/$*.log
+
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/finish.def $(BUILD_ROOT)/fec_slice-$(eco)/finish.v): \
+		$(BUILD_ROOT)/fec_slice-%: $(BUILD_ROOT)/fec_slice-$$(firstword $$(subst /, ,$$*))/finish.odb
+	@test -f $@ || { echo "the ECO wrote no $@"; exit 1; }
+
+$(foreach eco,$(ECOS),$(BUILD_ROOT)/fec_slice-$(eco)/finish.gds): $(BUILD_ROOT)/fec_slice-%/finish.gds: \
+		$(BUILD_ROOT)/fec_slice-%/finish.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(GDS_INPUTS) $< $@ > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+$(addprefix slice-,$(ECOS)): slice-%: $(BUILD_ROOT)/fec_slice-%/finish.gds
+	@true
+
+# Each ECO's routed netlist against its own RTL. The hints are those of RTL B's own
+# synthesis, and fillers and taps of every flavour are left out of the netlist.
+$(addprefix equiv-slice-,$(ECOS)): equiv-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.v $(BUILD_ROOT)/fec_slice-%/synth/netlist.v
+	@mkdir -p $(BUILD_ROOT)/fec_slice-$*/logs
+	grep -vE '^ [A-Za-z0-9_]+ [^ ]+ \(\);$$' $< > $(BUILD_ROOT)/fec_slice-$*/equiv.v
+	EQUIV_FILES="$(call eco_rtl,$*)" EQUIV_BLACKBOXES= EQUIV_CLOCKS="$(CLOCKS_fec_slice)" \
+	EQUIV_STAGES=$(BUILD_ROOT)/fec_slice-$*/synth/stages EQUIV_WALL_S=$(EQUIV_WALL_S) THREADS=$(CHECK_THREADS) \
+	$(EQUIV_RUN) fec_slice $(BUILD_ROOT)/fec_slice-$*/equiv.v $(BUILD_ROOT)/fec_slice-$*/equiv \
+		> $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log 2>&1 || { tail -20 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log; exit 1; }
+	@tail -1 $(BUILD_ROOT)/fec_slice-$*/logs/equiv.log
+
+# Scan shift of an ECO's netlist with its own chain list, fillers and taps left out
+$(addprefix scan-slice-,$(ECOS)): scan-slice-%: $(BUILD_ROOT)/fec_slice-%/finish.v
+	grep -vE '^ [A-Za-z0-9_]+ [^ ]+ \(\);$$' $< > $(BUILD_ROOT)/fec_slice-$*/scan.v
+	$(MAKE) --no-print-directory scan-fec_slice SCAN_NETLIST=$(BUILD_ROOT)/fec_slice-$*/scan.v \
+		SCAN_CHAINS=$(BUILD_ROOT)/fec_slice-$*/scan_chains.txt SCAN_DIR=$(BUILD_ROOT)/fec_slice-$*/scan
+
+# Added and moved cells of both ECOs together against 1% of revision A's routed cells,
+# and every newly clocked flop on an existing clock leaf and scan chain
+ECO_CELL_LIMIT_PCT = 1
+$(addprefix eco-cells-,$(ECOS)): eco-cells-%: $(BUILD_ROOT)/fec_slice-%/finish.def
+	$(PYTHON) scripts/check_eco_cells.py --limit-pct $(ECO_CELL_LIMIT_PCT) --chains $(ECO_START)/scan_chains.txt \
+		$(ECO_START)/finish.def $<
+
+# Revision B's sign-off configuration judges the slice after both ECOs.
+SIGNOFF_ECO_CHECKS ?= design,frozen,equiv
+signoff-slice-eco: $(BUILD_ROOT)/fec_slice-eco_b/finish.gds $(BUILD_ROOT)/fec_slice-eco_b/synth/netlist.v
+	signoff run signoff/fec_slice-eco.toml -D start=$(ECO_START) --only $(SIGNOFF_ECO_CHECKS) \
+		--out $(BUILD_ROOT)/signoff_slice_eco -j $(CHECK_THREADS)

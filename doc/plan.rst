@@ -1566,3 +1566,80 @@ items stay open, each with its figure:
   the RTL of 2720b95 as well. The unit run fails on this one check. We have
   not yet traced the extra cycle, and the erasure store case above is the
   likely one.
+
+Revision B
+----------
+
+Revision B is revision A with the two slice ECOs, made on the frozen routed
+slice. What they change at the ports and registers is given in Gavial-FEC
+interface, section Revision B. The staging and the top are not changed, and
+the four slices stay copies of one layout.
+
+ECO (a), late codewords
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the output stage the header select becomes
+
+::
+
+    mac_header <= (group_uncorrectable || group_late) ? 2'b00 : ...
+
+``group_late`` is already registered beside ``group_uncorrectable`` in the
+regroup stage, and feeds ``evt_late``, so the change is one gate. In the
+routed slice both header flops read the inverted ``group_uncorrectable``
+(the scan flops have only QN). A spare AND2 of the header select cluster
+takes both inverted flags, and the two header gates read its output
+instead. No event and no counter changes.
+
+ECO (b), ignoring hints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We use bit 0 of the spare settings word rather than a new register. The
+ring node already holds, reads and writes that word and sends it in the held
+settings word, so the ring side does not change and no new crossing scheme
+is needed. Only the core side's capture flop of that bit is missing, since
+synthesis removed the unread part of the capture register. In the RTL the
+slice hands the back end
+
+::
+
+    wire set_hints_used = set_use_hints && !set_ignore_hints;
+
+in place of ``set_use_hints``, with ``set_ignore_hints`` taken from bit 0 of
+the captured spare word (bit 13 of the settings word). Dispatch, where every
+hint reaches the solver, is not edited. In the routed slice the change takes
+four spares:
+
+* a scan flop as ``captured[13]``, clocked from the leaf of the other
+  captured settings and stitched into their scan chain behind
+  ``captured[45]``
+* an AOI22 as the capture enable's multiplexer, fed from the flop's and the
+  ring register's inverted outputs and the existing enable and hold nets
+* an AND2 with the core reset for the flop's synchronous reset to 0
+* a NAND2 of ``use_hints`` and the flop's inverted output, which the
+  dispatch gates that read the inverted ``use_hints`` then read
+
+The two inverters that carry ``use_hints`` from its capture flop to dispatch
+also carry the scan link from ``captured[0]`` to ``captured[12]``, so they
+are left alone and their logic readers are moved behind the NAND2. The new
+flop samples the ring register only after the settings toggle has passed its
+synchronizer, exactly as the other captured bits do. Review finding R7 is
+therefore met with no synchronizer and no flop outside the scan chains.
+
+Limits and flow
+~~~~~~~~~~~~~~~
+
+At most 1% of the routed slice's cells may be added or moved, both ECOs
+together. The run 09 slice has 151,268 cells besides its macros, taps and
+fillers, so the limit is 1,512. Spares count as reconnected, not as added,
+when they are used in place. Every new flop must be clocked from a leaf net
+of the existing tree and sit in an existing scan chain between two flops that
+were neighbours before.
+
+Each ECO starts from the finished slice of the revision before it (ECO (b)
+from ECO (a)), keeps every existing cell where it is, reconnects spares,
+legalizes only new or changed cells, and routes again only the nets whose
+pins changed. The clock tree is not built again. The result is extracted and
+written as database, DEF, netlist and GDS. Each ECO's netlist is proved
+equal to its patched RTL, (a) against RTL A + a and (b) against RTL A + a +
+b.
