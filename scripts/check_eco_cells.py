@@ -99,6 +99,12 @@ def main():
 
     added = sorted(n for n in eco_cells if n not in start_cells and counted(eco_cells, n))
     removed = sorted(n for n in start_cells if n not in eco_cells and counted(start_cells, n))
+
+    # A spare that took a register's name stands where it stood, as the same cell.
+    spare_at = {start_cells[n]: n for n in removed if n.startswith('spare_')}
+    renamed = {n: spare_at[eco_cells[n]] for n in added if eco_cells[n] in spare_at}
+    added = [n for n in added if n not in renamed]
+    removed = [n for n in removed if n not in renamed.values()]
     moved = sorted(n for n in eco_cells if n in start_cells and counted(eco_cells, n)
                    and eco_cells[n][1] != start_cells[n][1])
     resized = sorted(n for n in eco_cells if n in start_cells and counted(eco_cells, n)
@@ -117,7 +123,9 @@ def main():
     changed = len(added) + len(moved)
     print(f'frozen cells {base}, limit {args.limit_pct:g}% = {limit}')
     print(f'added {len(added)}, moved {len(moved)}, removed {len(removed)}, resized {len(resized)}, '
-          f'reconnected in place {len(rewired)}')
+          f'reconnected in place {len(rewired) + len(renamed)}')
+    for name, spare in sorted(renamed.items()):
+        print(f'  {"renamed":12s} {spare} as {name} ({eco_cells[name][0]})')
     for title, names in (('added', added), ('moved', moved), ('removed', removed), ('resized', resized),
                          ('reconnected', rewired)):
         for name in names[:40]:

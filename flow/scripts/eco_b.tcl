@@ -109,6 +109,12 @@ set next_link [lindex $next_link 0]
 connect_pins $flop [list CLK $clock_leaf D $capture_d SE $scan_enable SI $link QN $ignore_n]
 move_load $next_link $ignore_n
 
+# The flop takes the register's name, as synthesis would give it, so that equivalence
+# checking pairs it with the RTL's captured[13] at once.
+set register [string map [list "captured\\\[45\\\]" "captured\\\[13\\\]"] [$neighbour getName]]
+puts "eco_b: [$flop getName] becomes $register"
+$flop rename $register
+
 # Chain list: the flop goes after captured[45], and the chain's inversion changes.
 set chains [split [string trimright [read [set file [open $build/scan_chains.txt]]] \n] \n]
 close $file
