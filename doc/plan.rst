@@ -1007,7 +1007,8 @@ four spares:
 
 * a scan flop as ``captured[13]``, clocked from the leaf of the other
   captured settings and stitched into their scan chain behind
-  ``captured[45]``
+  ``captured[45]``. It takes the register's name, so that equivalence
+  checking pairs it with the RTL's register
 * an AOI22 as the capture enable's multiplexer, fed from the flop's and the
   ring register's inverted outputs and the existing enable and hold nets
 * an AND2 with the core reset for the flop's synchronous reset to 0
@@ -1038,3 +1039,62 @@ pins changed. The clock tree is not built again. The result is extracted and
 written as database, DEF, netlist and GDS. Each ECO's netlist is proved
 equal to its patched RTL, (a) against RTL A + a and (b) against RTL A + a +
 b.
+
+Trial on run 09's slice
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The closed slice does not exist yet, so we ran both ECOs on run 09's finished
+slice (``ECO_START`` set to that build) with the scripts of commit f7eab3d,
+ECO (b) on top of ECO (a). Slack is the flow's own report after extraction,
+at the slow corner for setup and the fast one for hold. Run 09 read +1.3 ps
+and +9.8 ps there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO (a)
+     - ECO (a) and (b)
+   * - spares used
+     - 1 (AND2)
+     - 5 (and a scan flop, an AOI22, an AND2 and a NAND2)
+   * - cells added, moved, removed
+     - 0, 0, 0
+     - 0, 0, 0 (limit 1,512)
+   * - cells reconnected in place
+     - 3
+     - 13
+   * - new flops
+     - 0
+     - 1, on ``clknet_leaf_13_clk_core``, chain 11 after ``captured[45]``
+       (1,504 flops)
+   * - router markers, wiring faults
+     - 0, 0
+     - 0, 0
+   * - setup, hold slack
+     - +1.3 ps, +9.8 ps
+     - +1.3 ps, +9.8 ps
+   * - scan shift of the netlist, 16 chains
+     - pass
+     - pass
+   * - equivalence with the patched RTL
+     - proved against RTL A + a
+     - proved against RTL A + a + b
+   * - sign-off checks design, crossings, equiv, frozen
+     -
+     - pass (SIGNOFF PARTIAL, the other checks not run)
+
+The scan shift of an earlier ECO (b) failed 80 of 256 bits of chain 11. It
+had gated the inverter that carries ``use_hints`` to dispatch, and that
+inverter also carries the scan link from ``captured[0]`` to ``captured[12]``.
+The script now gates the logic readers behind the inverters instead. Under
+the spare's own name the new flop left the equivalence search open after 13
+minutes, and with the register's name it was proved in about one.
+
+The bench's ``grants`` and ``extremes`` runs pass on RTL B with the patched
+model. We have not run the whole sign-off of revision B (timing, DRC, LVS,
+power and the rest), nor the directed tests of the two ECOs, which are
+still to be written. The cells named in the sign-off configuration's
+``[frozen]`` table are those of run 09, and the closed slice will give
+others (the ECO scripts print the cells they change).

@@ -21,7 +21,8 @@ except = [
   "spare_header_select_21",      # ECO (a): spare AND2 of the inverted uncorrectable and late flags
   "_239961_",                    # ECO (a): mac_header[1] gate, reads that AND2
   "rebuffer12359",               # ECO (a): inverter ahead of the mac_header[0] gate, reads that AND2
-  "spare_ring_segment_27",       # ECO (b): spare scan flop as captured[13], a new sink of clknet_leaf_13_clk_core
+  "spare_ring_segment_27",       # ECO (b): spare scan flop, renamed as the register it becomes
+  "u_settings.captured*13*",     # ECO (b): that flop as captured[13], a new sink of clknet_leaf_13_clk_core
   "spare_ring_segment_9",        # ECO (b): spare AOI22, the capture multiplexer of that flop
   "spare_ring_segment_21",       # ECO (b): spare AND2, its synchronous reset
   "spare_ring_segment_2",        # ECO (b): spare NAND2 of use_hints and the inverted ignore_hints
@@ -122,8 +123,8 @@ reason = "the toggles that announce a new settings word (clk_ring to clk_core) a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.backlog_limit", "u_ring_node.burst_threshold", "u_ring_node.clear_gap", "u_ring_node.clear_latency", "u_ring_node.end_threshold", "u_ring_node.spare", "u_ring_node.use_hints"]
-to = ["u_settings.captured", "spare_ring_segment_27"]
-reason = "the settings word is held in clk_ring and taken into clk_core only after its synchronized toggle; spare_ring_segment_27 is the capture flop of spare bit 0 (ignore_hints) that ECO (b) takes from the spares"
+to = ["u_settings.captured"]
+reason = "the settings word is held in clk_ring and taken into clk_core only after its synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
