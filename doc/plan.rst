@@ -1187,7 +1187,7 @@ Port budgets count from the mean clock arrival at each level's registers (the
 reference pin in the constraints). This models the PHY adapters and the MAC as
 clocked from the same balanced chip tree, so the tree's latency cancels. What
 remains is each port register's offset from that mean, which must be at most
-30 ps (5% of the period) at every corner. The staging's queue entries, which
+30 ps (about 4% of the period) at every corner. The staging's queue entries, which
 take the PHY words, and the top's MAC stage registers are balanced to the
 top's mean for this reason.
 
@@ -1222,7 +1222,9 @@ top's mean for this reason.
    * - staging, slice
      - ``stg_*``, ``mac_*``, ``evt_*``, ``mpcp_time``
      - 490 ps
-     - 229 ps inside each partition, 261 ps for the top's wire
+     - 229 ps inside the sending partition and 261 ps for the top's
+       wire; the receiving partition keeps the other 250.7 ps, which the
+       22 ps of uncertainty leaves at 228.7 ps
    * - staging, slice
      - ``ring_*``
      - 5 ns
