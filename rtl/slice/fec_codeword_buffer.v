@@ -146,9 +146,39 @@ always @* begin
     end
 end
 
-// Queue state in the cycle the next request reaches the macros.
-assign queue_busy = {queue_count_next[1] != 2'd0, queue_count_next[0] != 2'd0};
-assign queue_full = {queue_count_next[1] == 2'd3, queue_count_next[0] == 2'd3};
+// Queue state in the cycle the next request reaches the macros. The count
+// is registered for both cases of the next cycle, a read of the macro or
+// none, and the read request picks one, to keep the adder off the arbiter's
+// path.
+reg [2:0] queue_sum_next [0:1];   // count with the next write, if any
+reg [1:0] busy_reading;
+reg [1:0] busy_idle;
+reg [1:0] full_reading;
+reg [1:0] full_idle;
+
+always @* begin
+    for (m = 0; m < 2; m = m + 1)
+        queue_sum_next[m] = {1'b0, queue_count_next[m]} + {2'd0, pay_valid && pay_index[0] == m[0]};
+end
+
+always @(posedge clk) begin
+    for (m = 0; m < 2; m = m + 1) begin
+        if (!rst_n) begin
+            busy_reading[m] <= 1'b0;
+            busy_idle[m] <= 1'b0;
+            full_reading[m] <= 1'b0;
+            full_idle[m] <= 1'b0;
+        end else begin
+            busy_reading[m] <= queue_sum_next[m] != 3'd0;
+            busy_idle[m] <= queue_sum_next[m] >= 3'd2;
+            full_reading[m] <= queue_sum_next[m] == 3'd3;
+            full_idle[m] <= queue_sum_next[m] == 3'd4;
+        end
+    end
+end
+
+assign queue_busy = (read_macro & busy_reading) | (~read_macro & busy_idle);
+assign queue_full = (read_macro & full_reading) | (~read_macro & full_idle);
 
 // SLOTS WITH A WRITE IN FLIGHT
 // Registered, and so a superset: a slot stays marked one cycle after its

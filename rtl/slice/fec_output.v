@@ -100,9 +100,12 @@ reg  [7:0] slot_stamp [0:15];
 reg  [7:0] cycle_count;
 
 // record_older[s][t]: s was recorded before t.
+// first_before[s][t]: s's first block goes ahead of t's, because s is within
+// its deadline and t is not, or both are in the same group and s is older.
 // shorter[s][t]: s had fewer blocks left than t in the cycle before (or as
 // many, with s < t).
 reg [15:0] record_older [0:15];
+reg [15:0] first_before [0:15];
 reg [15:0] shorter [0:15];
 reg [15:0] slot_overdue;     // first block past its deadline, 72 cycles after the record
 
@@ -258,19 +261,24 @@ end
 // Otherwise the started codeword with the fewest blocks left sends, which
 // frees its buffer slot soonest. It keeps the cycle while it waits for a
 // free macro or its word.
+// The hold-back mask and the first-block order over pairs of slots are
+// registered from the next state, and the queue test gates only the winner,
+// so the search starts from registers.
 reg  [1:0] event_gap;
 reg        gap_clear;       // no last block in the three cycles before
 reg [15:0] tail_held;       // next block is the last one and its tail is not known
 reg [15:0] held_back;       // next block is the last one and may not leave yet
+reg [15:0] held_back_next;
 reg [15:0] first_ready;     // head of its port, verdict known, not started, tail known if needed
 reg [15:0] first_waiting;
-reg [15:0] first_candidate;
-reg [15:0] first_group;
 reg [15:0] first_pick;
+reg        first_any;
+reg        queue_room;
 reg [15:0] stream_candidate;
 reg [15:0] stream_choice;
 reg [15:0] stream_pick;
 reg [15:0] issue_onehot;
+reg [15:0] finish_onehot;
 reg        issue_valid;
 reg        issue_first;
 reg  [3:0] issue_slot;
@@ -283,27 +291,25 @@ reg  [1:0] issue_list;
 reg        issue_stored;
 
 always @* begin
-    held_back = tail_held | slot_fetching | (slot_at_last & {16{!gap_clear}});
     first_waiting = first_ready & ~held_back & ~write_pending;
-    first_candidate = first_waiting & {16{queue_full == 2'b00}};
-    first_group = first_candidate & ~slot_overdue;
-    if (first_group == 16'd0)
-        first_group = first_candidate;
+    first_any = first_waiting != 16'd0;
+    queue_room = queue_full == 2'b00;
     stream_candidate = slot_started & ~held_back;
     for (s = 0; s < 16; s = s + 1) begin
-        first_pick[s] = first_group[s];
+        first_pick[s] = first_waiting[s] && queue_room;
         stream_choice[s] = stream_candidate[s];
         for (t = 0; t < 16; t = t + 1) begin
-            if (first_group[t] && record_older[t][s])
+            if (first_waiting[t] && first_before[t][s])
                 first_pick[s] = 1'b0;
             if (stream_candidate[t] && shorter[t][s])
                 stream_choice[s] = 1'b0;
         end
-        stream_pick[s] = stream_choice[s] && !write_pending[s] && !queue_busy[slot_word[s][0]] && first_waiting == 16'd0;
+        stream_pick[s] = stream_choice[s] && !write_pending[s] && !queue_busy[slot_word[s][0]];
     end
-    issue_first = first_pick != 16'd0;
-    issue_onehot = issue_first ? first_pick : stream_pick;
-    issue_valid = issue_onehot != 16'd0;
+    issue_first = first_any && queue_room;
+    issue_onehot = first_any ? first_pick : stream_pick;
+    finish_onehot = issue_onehot & slot_at_last;
+    issue_valid = first_any ? queue_room : stream_pick != 16'd0;
 
     issue_slot = 4'd0;
     issue_block = 5'd0;
@@ -351,6 +357,8 @@ reg  [3*DECODE_ENGINES-1:0] fetch_port;
 reg  [2*DECODE_ENGINES-1:0] fetch_list;
 reg  [DECODE_ENGINES-1:0] fetch_single;
 reg  [DECODE_ENGINES-1:0] fetch_blocked;
+reg                [15:0] fetch_first;     // lowest slot that copies on this engine
+reg                       fetch_lower;
 
 always @* begin
     fetch_pick = tail_held & slot_head & slot_masked & ~slot_fetched;
@@ -362,7 +370,16 @@ always @* begin
     fetch_list = {2*DECODE_ENGINES{1'b0}};
     fetch_single = {DECODE_ENGINES{1'b0}};
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
-        fetch_blocked[e] = issue_valid && issue_masked && issue_engine == (e != 0);
+        fetch_blocked[e] = 1'b0;
+        for (s = 0; s < 16; s = s + 1) begin
+            if (issue_onehot[s] && slot_masked[s] && !slot_fetched[s] && slot_engine[s] == (e != 0))
+                fetch_blocked[e] = 1'b1;
+        end
+        fetch_lower = 1'b0;
+        for (s = 0; s < 16; s = s + 1) begin
+            fetch_first[s] = fetch_pick[s] && slot_engine[s] == (e != 0) && !fetch_lower;
+            fetch_lower = fetch_lower || fetch_first[s];
+        end
         for (s = 15; s >= 0; s = s - 1) begin
             if (fetch_pick[s] && slot_engine[s] == (e != 0)) begin
                 fetch_word[5 * e +: 5] = slot_word[s];
@@ -372,12 +389,9 @@ always @* begin
                 fetch_single[e] = slot_last_block[s] == 5'd0;
             end
         end
-        for (s = 0; s < 16; s = s + 1) begin
-            if (fetch_pick[s] && slot_engine[s] == (e != 0) && !fetch_blocked[e])
-                fetch_valid[e] = 1'b1;
-        end
-        if (fetch_valid[e])
-            fetch_taken[fetch_slot[4 * e +: 4]] = 1'b1;
+        fetch_valid[e] = fetch_lower && !fetch_blocked[e];
+        if (!fetch_blocked[e])
+            fetch_taken = fetch_taken | fetch_first;
     end
 end
 
@@ -457,20 +471,20 @@ always @(posedge clk) begin
     end
 end
 
-wire [15:0] finish_onehot = issue_last ? issue_onehot : 16'd0;
-
 // Last blocks, and so events, are at least four cycles apart.
+wire gap_clear_next = finish_onehot == 16'd0 && event_gap <= 2'd1;
+
 always @(posedge clk) begin
     if (!rst_n) begin
         event_gap <= 2'd0;
         gap_clear <= 1'b1;
         finish_onehot_hold <= 16'd0;
     end else begin
-        if (issue_valid && issue_last)
+        if (finish_onehot != 16'd0)
             event_gap <= 2'd3;
         else if (event_gap != 2'd0)
             event_gap <= event_gap - 2'd1;
-        gap_clear <= !(issue_valid && issue_last) && event_gap <= 2'd1;
+        gap_clear <= gap_clear_next;
         finish_onehot_hold <= finish_onehot;
     end
 end
@@ -481,6 +495,8 @@ reg [15:0] record_known_onehot;
 reg [15:0] known_now;
 reg  [7:0] record_port_onehot;
 reg  [7:0] finish_port;
+reg [15:0] port_tail_onehot [0:7];
+reg [15:0] record_tail;
 reg [15:0] link_head;
 reg [15:0] untimed_link;
 reg [15:0] has_next_before;  // slot_has_next of the cycle before
@@ -492,6 +508,7 @@ reg [15:0] head_next;
 reg [15:0] started_next;
 reg [15:0] at_last_next;
 reg [15:0] tail_held_next;
+reg [15:0] fetching_next;
 reg [15:0] first_ready_next;
 reg [15:0] fetch_landed;
 
@@ -512,9 +529,14 @@ always @* begin
     known_now = record_known_onehot | take_onehot;
 
     // The finishing codeword is the last of its port when it is the port's tail.
-    for (t = 0; t < 8; t = t + 1)
-        finish_port[t] = issue_valid && issue_last && port_tail_valid[t] && port_tail_slot[t] == issue_slot;
-    record_to_empty = !port_tail_valid[record_port] || finish_port[record_port];
+    for (t = 0; t < 8; t = t + 1) begin
+        port_tail_onehot[t] = 16'd0;
+        if (port_tail_valid[t])
+            port_tail_onehot[t][port_tail_slot[t]] = 1'b1;
+        finish_port[t] = (finish_onehot & port_tail_onehot[t]) != 16'd0;
+    end
+    record_tail = port_tail_onehot[record_port];
+    record_to_empty = !port_tail_valid[record_port] || (finish_onehot & record_tail) != 16'd0;
 
     link_head = 16'd0;
     for (s = 0; s < 16; s = s + 1) begin
@@ -536,7 +558,7 @@ always @* begin
         tail_now[s] = cw_tail_valid && cw_tail_slot == s[3:0];
     tail_next = (slot_tail & ~alloc_onehot) | tail_now;
     head_next = (slot_head & ~finish_onehot) | link_head;
-    started_next = (slot_started | (issue_first ? issue_onehot : 16'd0)) & ~finish_onehot & ~alloc_onehot;
+    started_next = (slot_started | first_pick) & ~finish_onehot & ~alloc_onehot;
     for (s = 0; s < 16; s = s + 1) begin
         at_last_next[s] = slot_at_last[s];
         if (record_onehot[s])
@@ -545,6 +567,8 @@ always @* begin
             at_last_next[s] = slot_word[s] == slot_last_block[s];
     end
     tail_held_next = at_last_next & ~tail_next;
+    fetching_next = (slot_fetching | fetch_taken) & ~fetch_landed;
+    held_back_next = tail_held_next | fetching_next | (at_last_next & {16{!gap_clear_next}});
 
     // A codeword that becomes head behind a finishing one is left out here
     // and counted one cycle later, to keep the arbiter off this path.
@@ -562,6 +586,7 @@ always @(posedge clk) begin
         slot_started <= 16'd0;
         slot_at_last <= 16'd0;
         tail_held <= 16'd0;
+        held_back <= 16'd0;
         first_ready <= 16'd0;
         port_tail_valid <= 8'd0;
         slot_fetched <= 16'd0;
@@ -573,9 +598,10 @@ always @(posedge clk) begin
         slot_started <= started_next;
         slot_at_last <= at_last_next;
         tail_held <= tail_held_next;
+        held_back <= held_back_next;
         first_ready <= first_ready_next;
         slot_fetched <= (slot_fetched | fetch_taken) & ~alloc_onehot;
-        slot_fetching <= (slot_fetching | fetch_taken) & ~fetch_landed;
+        slot_fetching <= fetching_next;
         for (s = 0; s < 16; s = s + 1) begin
             if (alloc_onehot[s])
                 slot_has_next[s] <= 1'b0;
@@ -638,40 +664,40 @@ always @(posedge clk) begin
         port_tail_slot[record_port] <= record_slot;
 end
 
-// AGE MATRICES
-always @(posedge clk) begin
-    for (s = 0; s < 16; s = s + 1) begin
-        for (t = 0; t < 16; t = t + 1) begin
-            if (record_onehot[s])
-                record_older[s][t] <= 1'b0;
-            else if (record_onehot[t])
-                record_older[s][t] <= 1'b1;
-        end
-    end
-end
-
-// BLOCKS LEFT AND DEADLINES
-reg [4:0] blocks_left [0:15];
-reg [7:0] since_record [0:15];
+// AGE MATRICES AND DEADLINES
+// first_before takes the deadline groups into the record order and is
+// registered from the next state of both.
+reg [15:0] record_older_next [0:15];
+reg [15:0] overdue_next;
+reg  [4:0] blocks_left [0:15];
+reg  [7:0] since_record [0:15];
 
 always @* begin
     for (s = 0; s < 16; s = s + 1) begin
         blocks_left[s] = slot_last_block[s] - slot_block[s];
         since_record[s] = cycle_count - slot_stamp[s];
+        // Sticky, since the stamp difference wraps after 256 cycles.
+        overdue_next[s] = rst_n && !record_onehot[s] && (slot_overdue[s] || since_record[s] >= 8'd71);
+        for (t = 0; t < 16; t = t + 1) begin
+            record_older_next[s][t] = record_older[s][t];
+            if (record_onehot[s])
+                record_older_next[s][t] = 1'b0;
+            else if (record_onehot[t])
+                record_older_next[s][t] = 1'b1;
+        end
     end
 end
 
 always @(posedge clk) begin
     for (s = 0; s < 16; s = s + 1) begin
-        for (t = 0; t < 16; t = t + 1)
+        for (t = 0; t < 16; t = t + 1) begin
+            record_older[s][t] <= record_older_next[s][t];
+            first_before[s][t] <= overdue_next[s] ? overdue_next[t] && record_older_next[s][t]
+                                                  : overdue_next[t] || record_older_next[s][t];
             shorter[s][t] <= blocks_left[s] < blocks_left[t] || (blocks_left[s] == blocks_left[t] && s < t);
+        end
     end
-    // Sticky, since the stamp difference wraps after 256 cycles.
-    if (!rst_n)
-        slot_overdue <= 16'd0;
-    else
-        for (s = 0; s < 16; s = s + 1)
-            slot_overdue[s] <= !record_onehot[s] && (slot_overdue[s] || since_record[s] >= 8'd71);
+    slot_overdue <= overdue_next;
 end
 
 // REQUEST STAGE (the buffer and mask reads are on their way)

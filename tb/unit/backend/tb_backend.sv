@@ -808,6 +808,38 @@ always @(negedge clk_core) begin
               "a ready first block waits for a full write queue");
 end
 
+// REGISTERED ARBITRATION STATE
+// The output stage registers the hold-back mask, the first-block order and
+// the buffer's queue flags from the next state. Each must match what the
+// state it stands for gives in the same cycle.
+always @(negedge clk_core) begin
+    if (rst_core_n) begin
+        bit [15:0] held;
+        bit [1:0] full;
+        bit [1:0] busy;
+        held = u_backend.u_output.tail_held | u_backend.u_output.slot_fetching
+               | (u_backend.u_output.slot_at_last & {16{!u_backend.u_output.gap_clear}});
+        check(u_backend.u_output.held_back == held, "registered held-back mask");
+        for (int t = 0; t < 16; t++) begin
+            for (int s = 0; s < 16; s++) begin
+                bit late_t;
+                bit late_s;
+                bit older;
+                late_t = u_backend.u_output.slot_overdue[t];
+                late_s = u_backend.u_output.slot_overdue[s];
+                older = u_backend.u_output.record_older[t][s];
+                check(u_backend.u_output.first_before[t][s] == (late_t ? late_s && older : late_s || older),
+                      $sformatf("registered first-block order of slots %0d and %0d", t, s));
+            end
+        end
+        for (int m = 0; m < 2; m++) begin
+            full[m] = u_backend.u_output.u_buffer.queue_count_next[m] == 2'd3;
+            busy[m] = u_backend.u_output.u_buffer.queue_count_next[m] != 2'd0;
+        end
+        check(u_backend.u_output.queue_full == full && u_backend.u_output.queue_busy == busy, "registered write queue flags");
+    end
+end
+
 // MAC STREAM AND EVENT MONITOR
 // Outputs are checked against the reset as the back end sampled it.
 bit trace = 1'b0;
