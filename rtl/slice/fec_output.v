@@ -111,6 +111,7 @@ reg [15:0] slot_overdue;     // first block past its deadline, 72 cycles after t
 
 reg  [3:0] port_tail_slot [0:7];
 reg  [7:0] port_tail_valid;
+reg [15:0] slot_port_tail;   // last recorded codeword of its port, not finished
 
 // CODEWORD BUFFER
 reg         read_even;
@@ -147,6 +148,9 @@ reg [15:0] free_mask_next;
 reg [15:0] alloc_onehot;
 reg [15:0] finish_onehot_hold;
 reg  [3:0] first_free;
+reg [15:0] free_any;
+reg [15:0] free_many;
+integer    width;
 
 always @* begin
     alloc_onehot = 16'd0;
@@ -157,6 +161,16 @@ always @* begin
     for (s = 15; s >= 0; s = s - 1) begin
         if (free_mask_next[s])
             first_free = s[3:0];
+    end
+
+    // Two or more free slots, counted in a tree over 2, 4, 8 and 16 slots
+    free_any = free_mask_next;
+    free_many = 16'd0;
+    for (width = 1; width < 16; width = width * 2) begin
+        for (s = 0; s < 16; s = s + 2 * width) begin
+            free_many[s] = free_many[s] || free_many[s + width] || (free_any[s] && free_any[s + width]);
+            free_any[s] = free_any[s] || free_any[s + width];
+        end
     end
 end
 
@@ -170,7 +184,7 @@ always @(posedge clk) begin
         free_mask <= free_mask_next;
         free_valid <= |free_mask_next;
         free_slot <= first_free;
-        free_few <= (free_mask_next & (free_mask_next - 16'd1)) == 16'd0;
+        free_few <= !free_many[0];
     end
 end
 
@@ -497,6 +511,7 @@ reg  [7:0] record_port_onehot;
 reg  [7:0] finish_port;
 reg [15:0] port_tail_onehot [0:7];
 reg [15:0] record_tail;
+reg [15:0] port_tail_next;
 reg [15:0] link_head;
 reg [15:0] untimed_link;
 reg [15:0] has_next_before;  // slot_has_next of the cycle before
@@ -535,7 +550,10 @@ always @* begin
             port_tail_onehot[t][port_tail_slot[t]] = 1'b1;
         finish_port[t] = (finish_onehot & port_tail_onehot[t]) != 16'd0;
     end
-    record_tail = port_tail_onehot[record_port];
+    // The record's port is compared at every slot, rather than its tail
+    // slot looked up, to keep the record off the arbiter's path.
+    for (s = 0; s < 16; s = s + 1)
+        record_tail[s] = slot_port_tail[s] && slot_port[s] == record_port;
     record_to_empty = !port_tail_valid[record_port] || (finish_onehot & record_tail) != 16'd0;
 
     link_head = 16'd0;
@@ -552,6 +570,7 @@ always @* begin
     end
     if (record_valid && record_to_empty)
         link_head[record_slot] = 1'b1;
+    port_tail_next = (slot_port_tail & ~finish_onehot & ~(record_valid ? record_tail : 16'd0)) | record_onehot;
 
     known_next = (slot_known & ~alloc_onehot) | known_now;
     for (s = 0; s < 16; s = s + 1)
@@ -589,12 +608,14 @@ always @(posedge clk) begin
         held_back <= 16'd0;
         first_ready <= 16'd0;
         port_tail_valid <= 8'd0;
+        slot_port_tail <= 16'd0;
         slot_fetched <= 16'd0;
         slot_fetching <= 16'd0;
     end else begin
         slot_known <= known_next;
         slot_tail <= tail_next;
         slot_head <= head_next;
+        slot_port_tail <= port_tail_next;
         slot_started <= started_next;
         slot_at_last <= at_last_next;
         tail_held <= tail_held_next;

@@ -809,17 +809,23 @@ always @(negedge clk_core) begin
 end
 
 // REGISTERED ARBITRATION STATE
-// The output stage registers the hold-back mask, the first-block order and
-// the buffer's queue flags from the next state. Each must match what the
-// state it stands for gives in the same cycle.
+// The output stage registers the hold-back mask, the first-block order, the
+// port tails and the buffer's queue flags from the next state. Each must match
+// what the state it stands for gives in the same cycle.
 always @(negedge clk_core) begin
     if (rst_core_n) begin
         bit [15:0] held;
+        bit [15:0] tails;
         bit [1:0] full;
         bit [1:0] busy;
         held = u_backend.u_output.tail_held | u_backend.u_output.slot_fetching
                | (u_backend.u_output.slot_at_last & {16{!u_backend.u_output.gap_clear}});
         check(u_backend.u_output.held_back == held, "registered held-back mask");
+        tails = 16'd0;
+        for (int p = 0; p < 8; p++)
+            if (u_backend.u_output.port_tail_valid[p])
+                tails[u_backend.u_output.port_tail_slot[p]] = 1'b1;
+        check(u_backend.u_output.slot_port_tail == tails, "registered port tails");
         for (int t = 0; t < 16; t++) begin
             for (int s = 0; s < 16; s++) begin
                 bit late_t;
