@@ -245,4 +245,146 @@ with the change of the slice's back end. The findings on the link are below.
        pick and the take.
      - note
      - Reworded in Scheduler, Throughput and Staging-slice link.
-     -
+     - none (wording)
+
+The findings on the slice's back end, the top and the figures follow. Several
+are not settled and stay open here and in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N9
+     - The latency of a shortened or cut codeword is counted from its end
+       delimiter or tail end, not from its last word as the requirement
+       says. With the delimiter in the next slot that is several hundred
+       cycles.
+     - serious
+     - Not changed. The codeword can only be closed once the delimiter is
+       accepted. The interface states the start point as a deviation to be
+       agreed with the customer.
+     - open (customer)
+   * - N10
+     - A shortened codeword through a free engine reaches about 84 cycles
+       from its delimiter, and register 0x011 reads it 6 cycles low, so the
+       latency goal can pass while the requirement fails.
+     - serious
+     - The interface now says where register 0x011 starts for a shortened
+       codeword. The testbench measures latency at the MAC pins as well as
+       through the register.
+     - testbench ``latency_order`` (pin bound per codeword); the 84 cycles
+       stay open
+   * - N11
+     - A short or cut codeword behind an errored codeword of its port
+       misses 81 cycles in ordinary traffic (up to ``108 + w``).
+     - serious
+     - No output order can meet it, since the stream carries one block a
+       cycle and a port's blocks leave in order. Derived in section Latency
+       and left to the customer.
+     - testbench ``latency_order`` (listed miss); open (customer)
+   * - N12
+     - Full codewords behind one: the gap can be 31 cycles, cut-ins are not
+       bounded, and waits for a buffer macro are left out.
+     - minor
+     - The derivation in section Latency counts the cut-ins and the event
+       gap. A directed case with 25 to 27 erasures and the earlier codeword
+       ending in bit 0 of a word was not written.
+     - open
+   * - N13
+     - A receive-side erasure write meeting a load of 25 to 27 erasures,
+       or two engines loading together, gives 82 cycles.
+     - serious
+     - Stated in section Latency as the known excess (one engine is built).
+       The order of the erasure SRAM's users is given in Dispatch and
+       engines.
+     - open (82 cycles in that case)
+   * - N14
+     - The output order is stated differently in three sections and is off
+       by one at the deadline.
+     - minor
+     - Rewritten once, as built: first blocks within their deadline in
+       record order, then late ones, then the started codeword with the
+       fewest blocks left.
+     - back-end unit testbench, testbench ``opening_alike``
+   * - N15
+     - That a first block at its deadline never waits for a buffer macro
+       is not shown.
+     - minor
+     - Three-word write queues per macro, and a check in every cycle of
+       the back-end unit testbench.
+     - back-end unit testbench (never seen)
+   * - N16
+     - The buffer slot count adds up to 17, leaves out rebuild jobs, the
+       output's share and held-back codewords, and a codeword that finds no
+       slot has no stated outcome.
+     - serious
+     - Section Buffer slots and the backlog limit counts every holder and
+       names the three that the limit cannot bound. A codeword that finds no
+       slot is lost and is a sizing fault. Whether the rest always fits is
+       measured, not proved.
+     - testbench ``backlog``, ``opening_alike`` and ``sustained``
+   * - N17
+     - The throughput table used 268/264 the wrong way round and a 34-cycle
+       turn.
+     - minor
+     - Recomputed for the 33-cycle turn.
+     - none (arithmetic)
+   * - N18
+     - With shortened codewords a slice can end more than eight codewords
+       a rotation, and the event queues and the counter unit may then fill.
+     - serious
+     - Not changed in this pass.
+     - open
+   * - N19
+     - The counter pipeline may read and write its single-port SRAM in the
+       same cycle.
+     - minor
+     - Not traced in this pass. The counter runs of the testbench read back
+       every counter that they move.
+     - testbench ``ring_counters``, ``mpcp``, ``extremes``; open as a
+       derivation
+   * - N20
+     - The three-job rebuild limit sends shortened codewords past decoding,
+       and the rebuild's length is not given.
+     - minor
+     - Not changed in this pass.
+     - open
+   * - N21
+     - The backlog limit written while codewords wait, its read-back above
+       the reset value, and ties between engines are not stated.
+     - minor
+     - The limit in force is at most the reset value, and the interface
+       gives the read-back. The other cases are not yet stated.
+     - testbench ``extremes`` (limit 0); partly open
+   * - N22
+     - That the output needs at most three correction lists per engine is
+       not derived.
+     - minor
+     - Not changed in this pass.
+     - open
+   * - N23
+     - The reset of one clock domain leaves settings and status words in
+       states the interface does not give.
+     - minor
+     - Section Reset of one domain alone of the interface gives the
+       outcome for each register.
+     - testbench ``resets`` and ``reset_crossing``
+   * - N25
+     - 30 ps is 4% of the period, not 5%, and the link budgets add up to
+       741 ps.
+     - note
+     - Corrected in section Clocking.
+     - none (arithmetic)
+   * - N26
+     - The staging's utilization reads 56.1% in one place and 53.1% in
+       another, and the slice's 134,988 cells lie above the 110,000 that the
+       sign-off command is sized for.
+     - note
+     - The outlines are restated from the new layouts in section Status of
+       the figures. The slice's whole sign-off run passed at that size.
+     - sign-off run of the slice
