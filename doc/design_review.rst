@@ -372,7 +372,8 @@ are not settled and stay open here and in the specification.
        states the interface does not give.
      - minor
      - Section Reset of one domain alone of the interface gives the
-       outcome for each register.
+       outcome of each reset for the settings, status figures and
+       counters. The minimum reset lengths are in section Resets.
      - testbench ``resets`` and ``reset_crossing``
    * - N25
      - 30 ps is 4% of the period, not 5%, and the link budgets add up to
