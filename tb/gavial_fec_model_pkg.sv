@@ -609,7 +609,12 @@ package gavial_fec_model_pkg;
     bit first;                      // first block of its codeword
     bit last;                       // last block of its codeword
     bit bypass;                     // all syndromes zero, so no engine is needed
-    longint last_word_cycle;        // capture cycle of the codeword's last word
+    longint last_word_cycle;        // capture cycle of the word where the latency count starts
+    longint end_word;               // that word's number among the port's captured words
+    bit [63:0] raw_data;            // payload as received, as sent past the engines
+    bit corrected;                  // the codeword's event as the model decides it
+    int symbols;
+    int erasures;                   // header hints that reach the decoder
   endclass
 
   class fec_event;
@@ -786,14 +791,14 @@ package gavial_fec_model_pkg;
         end
       end else if (received >= PARITY_BLOCKS + 1 && is_end(block)) begin
         shortened_codewords++;
-        finish(received - PARITY_BLOCKS, 0);
+        finish(received - PARITY_BLOCKS, 0, last_bit);
         release_held(1);
         locked = 0;
         return;
       end
       open_block.push_back(block);
       open_last_bit = last_bit;
-      if (open_block.size() == DATA_BLOCKS + PARITY_BLOCKS) finish(DATA_BLOCKS, 0);
+      if (open_block.size() == DATA_BLOCKS + PARITY_BLOCKS) finish(DATA_BLOCKS, 0, last_bit);
     endfunction
 
     // The tail of the port ended after its last captured word.
@@ -803,7 +808,7 @@ package gavial_fec_model_pkg;
           release_held(1);
         end else if (open_block.size() > 0) begin
           cut_codewords++;
-          finish(open_block.size() > DATA_BLOCKS ? DATA_BLOCKS : open_block.size(), 1);
+          finish(open_block.size() > DATA_BLOCKS ? DATA_BLOCKS : open_block.size(), 1, 0);
           release_held(1);
         end
       end
@@ -821,8 +826,10 @@ package gavial_fec_model_pkg;
       held_valid = 0;
     endfunction
 
-    // Decide one codeword from the open blocks: k data blocks, then parity unless cut.
-    function void finish(int data_blocks, bit cut);
+    // Decide one codeword from the open blocks: k data blocks, then parity unless cut. The
+    // latency count starts at the word holding end_bit, the end delimiter's last bit for a
+    // shortened codeword, and at the last captured word for a cut one.
+    function void finish(int data_blocks, bit cut, longint end_bit);
       fec_symbols received = new;
       rs_decoding decoding;
       int erasure[$];
@@ -834,10 +841,12 @@ package gavial_fec_model_pkg;
       bit is_late;
       longint last_cycle;
       int last_index;
+      int end_index;
 
       last_index = cut ? word_tail.size() - 1 : word_index(open_last_bit);
+      end_index = cut ? last_index : word_index(end_bit);
       is_late = cut ? 1'b1 : word_tail[last_index];
-      last_cycle = word_cycle[last_index];
+      last_cycle = word_cycle[end_index];
 
       if (!cut) begin
         payload_symbols(open_block, data_blocks, received);
@@ -860,6 +869,7 @@ package gavial_fec_model_pkg;
       for (int b = 0; b < data_blocks; b++) begin
         expected_block = new;
         corrected_block = payload[65 * b +: 65];
+        expected_block.raw_data = open_block[b][65:2];
         if (bad) begin
           expected_block.header = HEADER_ERROR;
           expected_block.data = open_block[b][65:2];
@@ -877,6 +887,10 @@ package gavial_fec_model_pkg;
         expected_block.last = b == data_blocks - 1;
         expected_block.bypass = !cut && decoding.zero;
         expected_block.last_word_cycle = last_cycle;
+        expected_block.end_word = info_base + end_index;
+        expected_block.corrected = !bad && decoding.symbols > 0;
+        expected_block.symbols = bad ? 0 : decoding.symbols;
+        expected_block.erasures = erasure.size();
         held.push_back(expected_block);
       end
       held_valid = data_blocks > 0;

@@ -136,6 +136,22 @@ module gavial_fec_tb;
   bit ring_checks_on;
   bit mac_checks_on;
 
+  // codewords sent past the engines by the backlog limit
+  bit skips_allowed;
+  bit codeword_skipped[PORTS];
+  int skipped_codewords[SLICES];
+
+  // latency of a codeword behind one of its port that went through the engine
+  localparam int LATENCY_LIMIT = 81;
+  localparam int ENGINE_CHAIN = 77;               // last word to first block through an idle engine
+  bit pair_checks_on;
+  int previous_codeword[PORTS];
+  int previous_chain[PORTS];
+  longint previous_first_cycle[PORTS];
+  longint previous_end_word[PORTS];
+  int pairs_checked;
+  longint pair_latency_max;
+
   // FAILURES
   // The first ten of each kind are printed, and callers ask quiet() before they format a message.
   localparam int OTHER = 0;
@@ -320,6 +336,27 @@ module gavial_fec_tb;
   endfunction
 
   // MAC MONITOR
+  // Two codewords that end in one slot reach the slice one word a cycle apart, so the second one's
+  // latency is the first one's plus the distance of their first blocks at mac_* less that of their
+  // end words. A first codeword through the engine takes at least ENGINE_CHAIN, and one more cycle
+  // for each further word of eight erasures that the engine reads back.
+  function automatic void check_pair(int port, fec_expected_block expected);
+    longint latency;
+    if (previous_codeword[port] == expected.codeword - 1 && previous_chain[port] > 0 && expected.bypass
+        && previous_end_word[port] / LINE_WORDS == expected.end_word / LINE_WORDS) begin
+      latency = previous_chain[port] + (core_cycle - previous_first_cycle[port]) - (expected.end_word - previous_end_word[port]);
+      pairs_checked++;
+      if (latency > pair_latency_max) pair_latency_max = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("port %0d codeword %0d: at least %0d cycles to its first block, %0d words behind codeword %0d of the engine",
+                       port, expected.codeword, latency, expected.end_word - previous_end_word[port], expected.codeword - 1));
+    end
+    previous_codeword[port] = expected.codeword;
+    previous_chain[port] = expected.bypass ? 0 : ENGINE_CHAIN + (expected.erasures > 0 ? (expected.erasures - 1) / 8 : 0);
+    previous_first_cycle[port] = core_cycle;
+    previous_end_word[port] = expected.end_word;
+  endfunction
+
   function automatic void check_stream(int s);
     fec_expected_block expected;
     bit [4:0] port;
@@ -346,7 +383,25 @@ module gavial_fec_tb;
       return;
     end
     expected = receiver[port].expected.pop_front();
-    if (expected.first) codeword_damaged[port] = 0;
+    if (expected.first) begin
+      codeword_damaged[port] = 0;
+      codeword_skipped[port] = 0;
+      if (pair_checks_on) check_pair(port, expected);
+    end
+    // A codeword sent past the engines keeps its payload and takes error headers. The first
+    // block shows which way it went, and the model's counts move with it.
+    if (expected.first && skips_allowed && header === HEADER_ERROR && expected.header !== HEADER_ERROR
+        && data === expected.raw_data) begin
+      codeword_skipped[port] = 1;
+      skipped_codewords[s]++;
+      if (expected.corrected) receiver[port].corrected--;
+      receiver[port].corrected_symbols -= expected.symbols;
+      receiver[port].uncorrectable++;
+    end
+    if (codeword_skipped[port]) begin
+      expected.header = HEADER_ERROR;
+      expected.data = expected.raw_data;
+    end
     if (header !== expected.header || data !== expected.data || mac_sop[s] !== expected.sop || mac_eop[s] !== expected.eop) begin
       codeword_damaged[port] = 1;
       if (!quiet(BLOCK)) fail($sformatf("port %0d codeword %0d: header %b data %h sop %b eop %b, expected %b %h %b %b", port,
@@ -591,6 +646,7 @@ module gavial_fec_tb;
   localparam int MIXED = 1;
   localparam int LIGHT = 2;
   localparam int SPARSE = 3;                      // the mixed errors on every third codeword of a port
+  localparam int ERRORED = 4;                     // correctable errors in every codeword
 
   // One engine takes an errored codeword every 34 cycles, while eight ports can end codewords
   // in the same few cycles, and short codewords end faster than line rate. With six waiting,
@@ -634,6 +690,20 @@ module gavial_fec_tb;
         rho = random.range(0, 2);
         codeword.inject(random, errors, rho);
       end
+      ERRORED: begin
+        roll = random.range(0, 99);
+        if (roll < 60) begin
+          errors = random.range(1, 8);
+          rho = random.range(0, 2);
+        end else if (roll < 80) begin
+          rho = random.range(3, 15);
+          errors = random.range(1, (32 - rho) / 2);
+        end else begin
+          rho = random.range(0, 12);
+          errors = (32 - rho) / 2;
+        end
+        codeword.inject(random, errors, rho > codeword.data_blocks ? codeword.data_blocks : rho);
+      end
       default: ;
     endcase
   endfunction
@@ -660,6 +730,7 @@ module gavial_fec_tb;
   // Work waiting to be drawn in tests that generate as they go.
   int refill_target[PORTS];
   bit refill_done[PORTS];
+  int refill_profile;
 
   function automatic void refill(int p);
     int offset;
@@ -675,9 +746,16 @@ module gavial_fec_tb;
     end
     offset = random.range(0, 63);
     lead_words = random.range(0, 1);
-    codewords = random.range(4, 10);
-    last_blocks = random.chance(30) ? random.range(1, 26) : DATA_BLOCKS;
-    add_burst(p, offset, lead_words, codewords, last_blocks, MIXED);
+    // Shorter bursts that mostly end shortened bring the errored codewords faster than one
+    // engine takes them.
+    if (refill_profile == ERRORED) begin
+      codewords = random.range(2, 4);
+      last_blocks = random.chance(80) ? random.range(1, 26) : DATA_BLOCKS;
+    end else begin
+      codewords = random.range(4, 10);
+      last_blocks = random.chance(30) ? random.range(1, 26) : DATA_BLOCKS;
+    end
+    add_burst(p, offset, lead_words, codewords, last_blocks, refill_profile);
     line[p].add_random_bits(random.range(0, 40));
   endfunction
 
@@ -1736,6 +1814,134 @@ module gavial_fec_tb;
     drain(20000);
   endtask
 
+  // LATENCY ORDER: a short clean codeword right behind an errored one of its port
+  // Each round gives one port of every slice an errored full codeword and a shortened clean one
+  // behind it, both ending in the same slot, while every port's grant stays open so that every
+  // slot is full. The clean codeword must wait for all blocks of the first one.
+  task automatic test_latency_order();
+    fec_codeword codeword;
+    bit [31:0] value;
+    int ports[SLICES];
+    int blocks[SLICES];
+    longint next_word;
+    longint start_bit;
+    longint first_end;
+    longint second_end;
+    int offset;
+    int lead_words;
+    int erasures;
+    int erasure_steps[6];
+    erasure_steps = '{0, 4, 8, 12, 20, 27};
+    foreach (line[p]) begin
+      line[p].idle_grant = 1;
+      line[p].set_grant(1);
+    end
+    all_pacing(1);
+    pair_checks_on = 1;
+    repeat (2 * LINE_CYCLES) core_edge();
+
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < SLICES; s++) ring_write(slice_register(s, 'h011), 0);
+      for (int s = 0; s < SLICES; s++) begin
+        int p;
+        p = 8 * s + round;
+        ports[s] = p;
+        blocks[s] = 1 + 4 * round + s;
+        offset = (17 * (4 * round + s)) % 64;
+
+        // lead words that put the first codeword's last word at the start of a slot
+        line[p].finish_word();
+        next_word = captured[p] + line[p].queued();
+        lead_words = int'((2 * LINE_WORDS - (next_word + (offset + 66 + 2045) / 64) % LINE_WORDS) % LINE_WORDS);
+        start_bit = (next_word + lead_words) * 64 + offset;
+        first_end = (start_bit + 66 + 2045) / 64;
+        second_end = (start_bit + 66 + 2046 + 66 * (blocks[s] + PARITY_BLOCKS) + 65) / 64;
+        if (first_end / LINE_WORDS != second_end / LINE_WORDS)
+          fail($sformatf("port %0d: codewords end in words %0d and %0d, not in one slot", p, first_end, second_end));
+
+        line[p].lead_to_offset(offset, lead_words);
+        line[p].add_delimiter(0);
+        erasures = erasure_steps[round];
+        codeword = random_codeword(random, DATA_BLOCKS);
+        codeword.inject(random, erasures > 24 ? 2 : 4, erasures);
+        line[p].add_codeword(codeword);
+        codeword = random_codeword(random, blocks[s]);
+        line[p].add_codeword(codeword);
+        line[p].add_end(0);
+      end
+      drain(20000);
+
+      // the status word reaches the ring node every 128 cycles
+      repeat (300) core_edge();
+      for (int s = 0; s < SLICES; s++) begin
+        ring_read(slice_register(s, 'h011), value);
+        $display("slice %0d port %0d: %0d erasures, then %0d blocks, latency register %0d", s, ports[s],
+                 erasure_steps[round], blocks[s], value);
+        if (value < ENGINE_CHAIN || value > LATENCY_LIMIT)
+          fail($sformatf("slice %0d latency reads %0d after an errored codeword and a clean one of %0d blocks on port %0d",
+                         s, value, blocks[s], ports[s]));
+      end
+    end
+
+    pair_checks_on = 0;
+    foreach (line[p]) begin
+      line[p].idle_grant = 0;
+      close_grant(p, 4);
+    end
+    drain(20000);
+    $display("codeword pairs %0d, latency of the second at least %0d cycles", pairs_checked, pair_latency_max);
+    if (pairs_checked != 4 * 6) fail($sformatf("%0d codeword pairs checked, 24 sent", pairs_checked));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // BACKLOG: every codeword errored on every port, with the default backlog limit
+  // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
+  // depends on timing that the model does not follow, so each codeword may leave either way.
+  task automatic test_backlog();
+    longint start;
+    longint traffic_cycles;
+    bit [31:0] value;
+    int sent;
+    int errored;
+    int skipped;
+    foreach (line[p]) begin
+      line[p].set_grant(1);
+      refill_target[p] = 2000;
+      refill_done[p] = 0;
+    end
+    refill_profile = ERRORED;
+    skips_allowed = 1;
+    refill_on = 1;
+    all_pacing(1);
+    start = core_cycle;
+    while (!lines_empty() || !refill_finished()) @(posedge clk_core);
+    traffic_cycles = core_cycle - start;
+    refill_on = 0;
+    drain(20000);
+
+    check_overflow();
+    check_all_counters(0);
+    sent = 0;
+    errored = 0;
+    foreach (line[p]) begin
+      sent += line[p].codewords_sent;
+      errored += line[p].errored_sent;
+    end
+    skipped = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(slice_register(s, 3), value);
+      $display("slice %0d: backlog limit %0d, %0d codewords past the engine", s, value, skipped_codewords[s]);
+      skipped += skipped_codewords[s];
+    end
+    $display("traffic %0d cycles, %0d codewords sent, %0d errored, %0d past the engine", traffic_cycles, sent, errored,
+             skipped);
+    if (traffic_cycles < 60 * LINE_CYCLES) fail($sformatf("only %0d cycles of traffic", traffic_cycles));
+    if (errored != sent) fail($sformatf("only %0d of %0d codewords errored", errored, sent));
+    for (int s = 0; s < SLICES; s++)
+      if (skipped_codewords[s] == 0) fail($sformatf("slice %0d sent no codeword past the engine, the load never reached the limit", s));
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -1772,6 +1978,8 @@ module gavial_fec_tb;
       "random_start": test_random_start();
       "short_grants": test_short_grants();
       "in_step_gap": test_in_step_gap();
+      "latency_order": test_latency_order();
+      "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0: slice 1 finds no free buffer slot in the opening bursts and loses a codeword
       "opening_alike": begin
@@ -1802,6 +2010,9 @@ module gavial_fec_tb;
       port_enabled[p] = 1;
       captured[p] = 0;
       codeword_damaged[p] = 0;
+      codeword_skipped[p] = 0;
+      previous_codeword[p] = -2;
+      previous_chain[p] = 0;
       counter_offset_known[p] = 1;
       refill_target[p] = 0;
       refill_done[p] = 1;
@@ -1809,6 +2020,12 @@ module gavial_fec_tb;
     end
     reopen_in_tail = 0;
     refill_on = 0;
+    refill_profile = MIXED;
+    skips_allowed = 0;
+    pair_checks_on = 0;
+    pairs_checked = 0;
+    pair_latency_max = 0;
+    foreach (skipped_codewords[s]) skipped_codewords[s] = 0;
     core_accepting = 0;
     quiet_until = 0;
     blackout_from = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1880,7 +2097,7 @@ module gavial_fec_tb;
     string name;
     longint limit_ns;
     if (!$value$plusargs("test=%s", name)) name = "sustained";
-    limit_ns = name == "sustained" ? 200000 : 150000;
+    limit_ns = name == "sustained" || name == "backlog" ? 200000 : 150000;
     #(limit_ns * 1.0);
     fail($sformatf("watchdog after %0d ns", limit_ns));
     $display("BENCH FAIL watchdog in test %s", name);
