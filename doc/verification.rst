@@ -95,7 +95,7 @@ within one quantum of either. Stamps are not judged for 250 ns after a load
 One engine takes an errored codeword every 33 cycles, and once six codewords
 wait, the backlog limit sends a new one past the engine with error headers.
 Which codewords that hits depends on timing that the model does not follow, so
-every run keeps the engines below it. The mixed profile makes exactly 7
+every run but ``backlog`` keeps the engines below it. The mixed profile makes exactly 7
 codewords in every 100 clean, at even spacing, which loads an engine at about
 95% in ``sustained``. Runs that end codewords on many ports at once use a
 sparse profile, which gives the mixed errors to every third codeword of a port
@@ -222,8 +222,10 @@ one codeword with four symbol errors and no erasure goes to each slice alone,
 and the figure must read 77 to 81, since the engine's chain alone takes 77
 cycles.
 
-Three more runs fail on the frozen RTL. They are not among the sign-off runs
-and stay in the bench as listed misses (``make bench TEST=NAME``).
+Five more runs fail on the frozen RTL. They are not among the sign-off runs
+and stay in the bench as listed misses (``make bench TEST=NAME``). The results
+of ``latency_order`` and ``backlog`` below were taken with the bench of
+d46b40b in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +249,55 @@ and stay in the bench as listed misses (``make bench TEST=NAME``).
      - ``shortened_eob`` with every slice paced like slice 0 from the start.
      - slice 1 finds no free buffer slot and port 10 loses a codeword (41
        or 42 mismatches from core cycle 1393)
+   * - ``latency_order``
+     - Every port's grant open with full slots. In each of six rounds one
+       port of every slice sends an errored full codeword (0, 4, 8, 12, 20
+       or 27 erasures) and a clean shortened codeword of 1 to 24 blocks
+       behind it, both ending in one slot. The clean codeword waits for all
+       blocks of the first one.
+     - 33 failures: the latency figure reads 82 to 95 in 13 rounds (port
+       0, one block: 95), and the pin bound gives 82 to 100 cycles for the
+       clean codewords of 1 to 20 blocks
+   * - ``backlog``
+     - Every port at line rate for 67 rotations with the default backlog
+       limit, bursts of 2 to 4 codewords of which 80% end shortened, and
+       correctable errors in every codeword, about one codeword per 31
+       cycles for each slice.
+     - every slice runs out of free buffer slots and loses codewords, so
+       that later blocks of those ports compare against the wrong codeword
+       (31,626 mismatches, 777 of 2,216 codewords delivered)
+
+``latency_order`` checks each codeword that waited for no engine in two ways.
+The slice's latency figure is cleared before a round and read after it, and
+must read 77 to 81, since the round's only codewords are one through an idle
+engine and the clean one behind it. The bench also bounds the clean
+codeword's latency from the MAC pins alone. The two codewords reach the slice
+one word a cycle apart because they end in one slot, so the second one's
+latency is the first one's plus the distance of their first blocks at
+``mac_*``, less the distance of their end words. The first one takes at least
+the engine's chain (77 cycles, one more for each further word of eight
+erasures), and the bound must stay within 81. Lead words put the errored
+codeword's last word at the start of a slot, counted in captured words from
+the port's first, so that the structure of every round is the same for every
+seed.
+
+On a2428ee a probe outside the repository read the slice's ``stg_rd_*`` and
+``mac_*`` pins in the same run. The clean codeword took 79 to 101 cycles,
+over 81 for 1 to 19 blocks and for 21, and the codeword through the engine
+took 78 to 81. The latency figure reads 6 cycles less than the pins give for
+every shortened codeword (95 for 101 on port 0), because the slice counts a
+shortened codeword from its record and not from the end delimiter's last
+word. The pin bound catches that case as well.
+
+``backlog`` accepts either outcome for every codeword. When the first block
+of a codeword that the model corrects leaves with error headers and its
+payload as received, the whole codeword must leave that way, and the model's
+counts of its port move by one codeword from corrected to uncorrectable (and
+its symbols from the symbol count). At the end the overflow flags must read
+0, every expected block must have left, every counter must match, at least 60
+rotations of traffic must have passed, and every slice must have sent at
+least one codeword past the engine. The run prints each slice's backlog limit
+and its count of codewords sent past the engine.
 
 Figures
 -------
@@ -262,7 +313,8 @@ The ``sustained`` run prints three figures, and no other run prints any.
    * - ``latency_cycles``
      - the largest value of slice status register 0x011 over the four slices,
        read at the end. The bench also measures each codeword's latency from
-       its last word at ``phy_data`` to its first block at ``mac_*``. It
+       its last word at ``phy_data`` (for a shortened codeword the end
+       delimiter's last word) to its first block at ``mac_*``. It
        fails when the largest of these is below the register plus one, or
        when the largest over codewords that bypass the engines is above the
        register plus one, two slot periods and 64 cycles. Codewords that
@@ -423,13 +475,26 @@ Every check was seen to fail on a bad input:
   slot mask, where no unknown value reaches a pin but no block leaves.
 * ``scan-fec_staging`` fails on a netlist whose 700th flop of chain 3 has its
   scan input tied to 0 (127 of 256 bits wrong at ``scan_out[3]``).
+* ``latency_order`` fails on the RTL of a2428ee, whose output stage lets a
+  ready codeword wait for every block of its port's codeword ahead.
+* ``backlog`` fails on the RTL of a2428ee, and more widely on a copy outside
+  the repository with the backlog limit's reset value at 15 in the ring node
+  and the settings capture (596 of 2,216 codewords delivered, no codeword
+  sent past the engine, against 777 and 19 with the limit at 6). A copy with
+  the reset value at 5 fails as well (1,386 delivered, 66 sent past the
+  engine), since the buffer slots still run out.
 
 Not covered
 -----------
 
-* The backlog limit above 0. Which codewords pass the engines by then depends
-  on timing that the interface does not fix, so only limit 0 is checked, and
-  the runs keep the engines below the limit.
+* Whether a codeword passes the engines only once the waiting count has
+  reached the backlog limit. ``backlog`` accepts either outcome for every
+  codeword, since the waiting count depends on timing that the interface
+  does not fix, and checks only the counts.
+* The latency of a clean codeword behind a cut codeword or behind first
+  blocks of other ports that cut in. ``latency_order`` covers a clean
+  codeword behind an errored one of its own port on an otherwise quiet
+  slice.
 * ``rst_ref_n`` between a slot's first word and its read. Stamps are not
   judged until the next load has settled.
 * Counters past 32 bits. The bench checks the snapshot half only at small
