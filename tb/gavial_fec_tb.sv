@@ -1791,6 +1791,32 @@ module gavial_fec_tb;
   // slot's first word, and the slot gap figure does not count the idle cycle between them.
   task automatic test_in_step_gap();
     bit [31:0] value;
+
+    // one port alone on each slice: its next slot is never ready before a last word, so no gap counts
+    for (int s = 0; s < SLICES; s++) begin
+      int p;
+      p = 8 * s + 5;
+      line[p].idle_grant = 1;
+      line[p].set_grant(1);
+      add_burst(p, 5, 0, 4, DATA_BLOCKS, CLEAN, 0, 0);
+    end
+    all_pacing(1);
+    drain(20000);
+    for (int s = 0; s < SLICES; s++) begin
+      ring_read(slice_register(s, 'h010), value);
+      if (value != 0) fail($sformatf("slice %0d slot gap reads %0d with one port alone", s, value));
+    end
+
+    // The tail after a close ends a few words into a new slot, while the full slot before it may
+    // still stream, so that gap may count. The figure is cleared after it.
+    for (int s = 0; s < SLICES; s++) begin
+      line[8 * s + 5].idle_grant = 0;
+      close_grant(8 * s + 5, 4);
+    end
+    drain(20000);
+    for (int s = 0; s < SLICES; s++) ring_write(slice_register(s, 'h010), 0);
+
+    // two ports in step
     for (int s = 0; s < SLICES; s++) begin
       int p;
       p = 8 * s + 6;
