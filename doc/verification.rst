@@ -252,12 +252,12 @@ d46b40b in the four-state simulator.
    * - ``latency_order``
      - Every port's grant open with full slots. In each of six rounds one
        port of every slice sends an errored full codeword (0, 4, 8, 12, 20
-       or 27 erasures) and a clean shortened codeword of 1 to 24 blocks
-       behind it, both ending in one slot. The clean codeword waits for all
+       or 27 erasures) and a clean shortened codeword behind it, both
+       ending in one slot. Every length from 1 to 24 blocks comes once. The clean codeword waits for all
        blocks of the first one.
-     - 33 failures: the latency figure reads 82 to 95 in 13 rounds (port
-       0, one block: 95), and the pin bound gives 82 to 100 cycles for the
-       clean codewords of 1 to 20 blocks
+     - 32 failures: the latency figure reads 83 to 95 in 14 of its 24
+       readings (port 0, one block: 95), and the pin bound gives 83 to 100
+       cycles for 18 of the 24 clean codewords
    * - ``backlog``
      - Every port at line rate for 67 rotations with the default backlog
        limit, bursts of 2 to 4 codewords of which 80% end shortened, and
@@ -282,9 +282,8 @@ the port's first, so that the structure of every round is the same for every
 seed.
 
 On a2428ee a probe outside the repository read the slice's ``stg_rd_*`` and
-``mac_*`` pins in the same run. The clean codeword took 79 to 101 cycles,
-over 81 for 1 to 19 blocks and for 21, and the codeword through the engine
-took 78 to 81. The latency figure reads 6 cycles less than the pins give for
+``mac_*`` pins in the same run. The clean codewords took 77 to 101 cycles, 19
+of them over 81, and the codewords through the engine took 78 to 81. The latency figure reads 6 cycles less than the pins give for
 every shortened codeword (95 for 101 on port 0), because the slice counts a
 shortened codeword from its record and not from the end delimiter's last
 word. The pin bound catches that case as well.

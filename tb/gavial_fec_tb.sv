@@ -346,6 +346,8 @@ module gavial_fec_tb;
         && previous_end_word[port] / LINE_WORDS == expected.end_word / LINE_WORDS) begin
       latency = previous_chain[port] + (core_cycle - previous_first_cycle[port]) - (expected.end_word - previous_end_word[port]);
       pairs_checked++;
+      $display("port %0d codeword %0d: %0d words behind one through the engine, at least %0d cycles", port,
+               expected.codeword, expected.end_word - previous_end_word[port], latency);
       if (latency > pair_latency_max) pair_latency_max = latency;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("port %0d codeword %0d: at least %0d cycles to its first block, %0d words behind codeword %0d of the engine",
@@ -1872,7 +1874,8 @@ module gavial_fec_tb;
         int p;
         p = 8 * s + round;
         ports[s] = p;
-        blocks[s] = 1 + 4 * round + s;
+        // every length from 1 to 24 once, spread over the erasure counts
+        blocks[s] = 1 + (7 * (4 * round + s)) % 24;
         offset = (17 * (4 * round + s)) % 64;
 
         // lead words that put the first codeword's last word at the start of a slot
