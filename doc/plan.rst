@@ -177,9 +177,12 @@ Codeword buffer
 
 The buffer has 16 slots of 32 words in the two 256x64, interleaved by word
 (word ``j`` of slot ``n`` in macro ``j mod 2`` at address ``{n, j[4:1]}``). The
-write stream and the read stream then each find a free macro every cycle
-after at most one cycle in the write queue. A slot is taken at a codeword's
-first data block and freed when its last block has left.
+write stream and the read stream then each find a free macro every cycle. A
+read always goes first, and a write that meets one waits in its macro's queue
+of three words. A stream block does not read a macro whose queue would then
+hold two words, so only first blocks, which read both macros, take a queue
+past one word. A slot is taken at a codeword's first data block and freed
+when its last block has left.
 
 Dispatch and engines
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,10 +206,56 @@ codeword is loaded in its predecessor's hand-off cycle. Error values go to
 one of four correction lists per engine, because the verdict is known only
 after all 255 positions and the output may still hold three earlier lists.
 
-Errored codewords wait for an engine in arrival order. When the number
-waiting, the start register included, has reached the backlog limit, a new
-errored codeword skips the engines, leaves with error headers and is counted
-as uncorrectable.
+Errored codewords wait for an engine in arrival order. An errored codeword
+that ends is over the backlog when the number waiting, the start register
+included, has reached the backlog limit, or when fewer than two buffer slots
+are free and at least one codeword waits. It then takes the place of the
+oldest waiting codeword whose syndromes are already stored in the 128x64,
+other than the one next in line for an engine. That codeword leaves the queue,
+skips the engines, leaves with error headers and is counted as uncorrectable,
+and the new codeword joins the end of the queue. Only when there is no such
+codeword (a limit of 0 or 1, all waiting codewords in the start register or
+still being saved) does the new codeword skip. Skipping the oldest rather than
+the newest matters for the buffer slots, because a skipped codeword must still
+wait for every earlier codeword of its port. The newest one usually has an
+earlier codeword of its port in the queue and would hold its slot for as long,
+while the oldest one waits at most for the codewords in the start register and
+the engine (section Buffer slots and the backlog limit). The free-slot
+condition acts before the receive side runs out of slots, which it cannot wait
+for. No other condition in the back end sends an errored codeword past the
+engines. The receive side closes a shortened codeword as cut when three
+rebuild jobs are waiting, and a cut codeword leaves with error headers and is
+counted as uncorrectable and late.
+
+The limit in force is the register's value, but at most the reset value,
+which is 4 with one engine and 2 with two. A codeword that waits beyond the
+start register needs a save buffer entry until its four syndrome words are
+in the 128x64, so the save buffer has one entry for every codeword that can
+wait there, three with one engine (and two, the least it needs, with two).
+The buffer therefore never fills below the limit, however closely codeword
+ends follow each other and however long the receive side's erasure writes
+hold the SRAM. A codeword that is dropped from the queue while its save is
+still under way gives up its entry at once, and a codeword enters the start
+register only after its save has finished.
+
+The backlog decision is made in the cycle after a codeword's end pulse, from
+the waiting count and the limit of that cycle, before that cycle's changes
+(a codeword that the engine takes in that cycle still counts). The limit
+register reads back the value written. A changed limit applies from the next
+decision, and codewords already waiting stay in line even above a lowered
+limit. With a limit of 0 every new errored codeword skips and the waiting
+ones stay, and with a limit of 1 the new one skips because no codeword waits
+behind the start register. Of two ready engines the one with fewer
+codewords in flight takes the codeword, the lower engine among equals.
+
+The output holds at most three of an engine's four correction lists. A list
+is freed when its codeword's last block has been read, at once for an
+uncorrectable codeword, and when the masks of a held-back last block have
+been copied out. A verdict that finds three lists held waits in the engine's
+result register, and the engine takes no new codeword until its result is
+taken. That happens only when three corrected codewords of this engine are
+still leaving, so the codeword that then waits is not one with an engine
+free. The engines' clock gates stay open while a list is held.
 
 Correction and output
 ~~~~~~~~~~~~~~~~~~~~~
@@ -215,11 +264,38 @@ A codeword is ready once its verdict is known, or at once when it bypassed
 the engines. The output stage reads the buffer one word ahead, XORs in the
 correction mask, regroups 65-bit blocks, restores the sync headers, selects
 error headers for an uncorrectable codeword and drops the parity. Order is
-kept within a port only. A newly ready codeword's first block goes ahead of
-everything else, and after that the oldest started codeword keeps the stream
-until it has finished. Each codeword's last data block is held back until the
-66 bits after the codeword have been seen or the tail has ended, so that it
-can carry the burst's end. The masks of a held-back last block are copied
+kept within a port only, and only the oldest codeword of a port (its head)
+may send. The stream takes one block a cycle, chosen in this order:
+
+1. The first block of a ready head. Heads recorded at most 71 cycles before
+   (the record cycle counting as 0) go first, since their first block can
+   still reach the output register within 81 cycles of a full codeword's
+   last word, and the later ones follow. Within each group the one recorded
+   first goes first. The order is kept in an age matrix written at the
+   record, and a registered flag per slot marks a codeword late from cycle
+   72 after its record. The record order is the end order of full codewords.
+   A shortened codeword is recorded only after its rebuild, so against a
+   full one that ended a few cycles after its delimiter it may come second.
+2. The next block of a started codeword, the one with the fewest blocks
+   left, the lower buffer slot among equals. The comparison is made from
+   registered block counts and is one cycle old, which changes only the
+   order.
+
+The first rule keeps every first block inside the latency chain. The second
+finishes first the codeword that frees its buffer slot soonest, which keeps
+the output's share of the 16 slots small (section Buffer slots and the
+backlog limit). We also tried giving the stream first to a started codeword
+that a later one of its port waits for. That made ``opening_alike`` lose 11
+codewords for want of a slot, against 2 with the oldest started codeword
+first and none with the fewest blocks left first, and it does not help the
+latency case of section Latency, so the rule was dropped. A first block
+reads both macros of the buffer, and each macro's write queue holds three
+words, so a first block waits for a macro only when a queue already holds
+two.
+
+Each codeword's last data block is held back until the 66 bits after the
+codeword have been seen or the tail has ended, so that it can carry the
+burst's end. The masks of a held-back last block are copied
 into a store of one entry per port when its codeword's first block leaves,
 so the engine's correction list is freed at once and never waits for the
 codeword's end. Each engine has four correction lists, of which the output
@@ -267,8 +343,10 @@ reads up to six cycles whenever a slice catches up with its ports.
 
 A codeword is 2,046 bits, so a slice receives eight codewords in 268 cycles
 and needs eight engine turns of 33 cycles (264 cycles) when all of them carry
-errors. The requirement assumed 36 cycles a turn, and the margin below is
-larger with the solver's actual turn.
+errors. The requirement assumed 36 cycles a turn. A waiting codeword's
+syndromes and erasure words are loaded into the start register while the
+engine still works on its predecessor, which takes at most eight cycles, so
+the turn stays 33 cycles whatever the erasure count.
 
 .. list-table::
    :header-rows: 1
@@ -280,29 +358,31 @@ larger with the solver's actual turn.
      - Two engines
    * - 18%
      - bit error rate 1e-4
-     - 19%
+     - 18%
      - 9%
    * - 87%
      - bit error rate 1e-3
-     - 88%
-     - 44%
-   * - 98.5%
-     -
-     - 100%
-     - 50%
+     - 86%
+     - 43%
    * - 100%
-     - overload
-     - 101.5%
-     - 51%
+     - every codeword errored
+     - 98.5%
+     - 49%
 
-One engine holds line rate while up to 98.5% of codewords carry errors. Above
-that the waiting count grows by about 0.12 codewords a rotation
-(``(272 - 268) / 34``), reaches the default backlog limit of 6 after about 50
-rotations, and from then on about 1.5% of the codewords skip the engine and
-leave uncorrectable. With the 36-cycle turn of the requirement the same
-overload gives 0.56 codewords a rotation and fills the buffer after about
-nine rotations, which is the case the backlog limit was added for. Two
-engines never build a lasting backlog.
+The load is the share times ``8 * 33 / 268``. One engine holds line rate
+with every full codeword errored, and a lasting backlog builds only when
+codewords are shorter than full ones. A burst of one shortened codeword with
+one data block is seven blocks on the line (delimiter, data block, four
+parity blocks, end delimiter), about 60 cycles of a port, so eight such
+ports end a codeword every 7.5 cycles against one engine turn of 33, an
+overload of about 4.4 times. The testbench's ``backlog`` run (bursts of 2 to
+4 codewords, 80% ending shortened, about one codeword in 31 cycles per
+slice) overloads one engine by about 6%. In such an overload the waiting
+count reaches the limit, and from then on the longest-waiting codeword skips
+at every further errored end until the load falls. With the 36-cycle turn
+of the requirement full codewords alone would overload one engine at 93%
+errored codewords, which is the case the backlog limit was added for. Two
+engines halve every load above.
 
 .. list-table::
    :header-rows: 1
@@ -359,23 +439,140 @@ Buffer slots and the backlog limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A codeword holds a buffer slot from its first data block to its last block
-out. In a sustained overload with one engine the slots are taken by:
+out. The receive side takes a slot at every codeword's first data block and
+cannot wait for one, so a codeword that finds none is lost. The slots are held
+by:
 
-* eight codewords being received, one per port
-* one in the solver and one in the Chien search (two lists per engine)
-* one streaming out
-* the waiting codewords, up to the backlog limit, the start register
-  included
+* codewords being received, one per port, and shortened codewords closed but
+  still waiting for their syndrome rebuild (up to three)
+* errored codewords waiting for an engine, the start register included, at
+  most the backlog limit
+* one codeword in each engine's solver and one in its Chien search
+* codewords at the output: started ones with blocks left, ready heads not yet
+  started, and codewords ready behind an earlier one of their port (a
+  skipped codeword behind a waiting one included)
+* a codeword whose last block is held back for its tail, until the port's
+  next slot
 
-That is ``11 + limit``, so 16 slots hold a backlog of at most five. Without
-the limit the slots are full after about 40 rotations of overload, and the
-slice could no longer take a new codeword. With two engines the fixed part
-is 13, but two engines never build a lasting backlog, so the reset value of
-6 is safe there. With one engine the limit must be set to 5 or less.
+With eight ports receiving, everything else must fit in eight slots whenever
+a port starts a codeword.
 
-A codeword held back for its last block keeps its slot until the port's next
-slot arrives. Its port's next codeword is not yet allocated then, so this
-does not add to the count.
+We used to count a single codeword at the output, which gave ``11 + limit``.
+The ``opening_alike`` run (seed 1) shows the output holding six. At core
+cycle 1022 slice 1 held eight slots on the receive side, two in the engine
+(slot 5 in the solver and slot 0 in the Chien search), four started
+codewords with blocks left (slots 1, 2, 4 and 8 of local ports 4, 6, 0 and
+7) and two ready codewords behind an earlier one of their port (slot 10
+behind slot 1, slot 15 behind slot 5). No codeword waited for the engine.
+Local port 2 started its second codeword in that cycle, found no free slot
+and lost it, and slot 1 was freed two cycles later. Each of the four started
+codewords had sent its first block on becoming ready and then waited while
+the oldest started one kept the stream.
+
+The output's share follows from the stream's backlog. The engine delays an
+errored codeword by about 75 cycles, so codewords that ended that far apart
+become ready together, and with every port's bursts opening at once the
+backlog reached 79 blocks at 81% load. How many codewords hold a given
+backlog depends on the order of service. At cycle 1022 the 69 blocks that the
+started codewords and their followers still had to send would fit in three
+codewords if the shortest were served first, against the five that held them.
+The third arbitration rule serves the codeword with the fewest blocks left,
+and the second keeps a port's chain moving, so that a follower holds its slot
+no longer than its predecessor's stream.
+
+In a sustained overload the waiting codewords are the large term. At the
+moment a port starts a codeword, with one engine, the slots go to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Holder
+     - One engine
+     - Two engines
+   * - codewords being received, one per port
+     - 8
+     - 8
+   * - solvers and Chien searches
+     - 2
+     - 4
+   * - one codeword streaming out
+     - 1
+     - 1
+   * - the last skipped codeword, leaving
+     - 1
+     - 1
+   * - waiting codewords, start register included
+     - 4
+     - 2
+   * - total
+     - 16
+     - 16
+
+This gives the reset values 4 and 2. The table leaves out three holders that
+the limit cannot bound:
+
+* shortened codewords waiting for their rebuild while their port's next
+  codeword is already open, up to three
+* codewords whose last block is held back for its tail, until the port's
+  next slot arrives and then the stream, up to about 268 + 264 cycles
+* codewords at the output beyond the one streaming, which ``opening_alike``
+  shows at six with no codeword waiting for the engine
+
+So the limit keeps an overload from taking the slots, but does not by itself
+keep the total at 16. Whether the rest fits is measured on the RTL with an
+assertion on a free slot at every codeword start (section Status of the
+figures). With one rebuild job pending at the limit the count is 17, and
+the ``backlog`` run below shows that this is reached. A limit of 3 would
+cover one rebuild job, but the sign-off run ``extremes`` reaches four waiting
+codewords and would then skip a codeword that its model expects corrected,
+so the reset value stays at 4.
+
+A skipped codeword that is the oldest waiting one has no earlier codeword of
+its port in the queue behind the start register. It waits at most for one
+in the start register and one in each engine stage, about 100 cycles plus
+their blocks, and then leaves in as many cycles as it has blocks. The newest
+one, which the earlier rule skipped, waited behind its port's earlier
+codewords in the queue for as long as they did.
+
+A codeword that finds no free slot is not stored. None of its blocks leaves,
+no event is sent for it and no counter counts it. If it was the burst's last
+codeword, the burst ends without ``mac_eop``. This is a fault of the sizing,
+never an intended outcome, and the testbench counts it as lost.
+
+We measured the rule on copies of the RTL with the testbench's ``backlog``
+run (every port at line rate for about 67 rotations, bursts of 2 to 4
+codewords, 80% of them ending shortened, every codeword errored), counting
+codeword starts that found no free slot on each slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule and limit
+     - Codewords lost (slices 0 to 3)
+   * - newest skips, limit 6 (RTL of 2720b95)
+     - codewords on every slice (testbench run)
+   * - newest skips, limit 5
+     - 8, 6, 12, 11
+   * - oldest skips, limit 5
+     - 6 on each slice
+   * - oldest skips, limit 4
+     - 1, 1, 3, 2
+   * - oldest skips, limit 3
+     - 0, 0, 1, 0
+   * - RTL of 38ac2f5: new output order, oldest skips, limit 4
+     - 1, 0, 3, 1
+   * - the same with the free-slot condition (commit after 38ac2f5)
+     - 0, 0, 0, 0
+
+The rows before the last two are copies with the old output order. The
+losses with limit 4 came with the receive side at eight slots, six waiting
+or in the engine, one streaming and one follower, so a fixed limit of 3 would
+have been needed there, while ``extremes`` needs four. The free-slot
+condition settles both: it skips only when the slots run short, which no
+sign-off run reaches with a codeword waiting. In ``backlog`` 159 of 2,216
+codewords went past the engines (41, 39, 39 and 40 on slices 0 to 3).
 
 Slot release
 ~~~~~~~~~~~~
@@ -420,43 +617,146 @@ word (cycle 0).
    * - Chien search and Forney over 255 positions in 32 groups, verdict
      - 33
      - 72
-   * - result register (``result_valid``)
+   * - result register (``result_valid``), result taken
      - 1
      - 73
-   * - result taken, codeword ready
+   * - first-block flag, arbitration
      - 1
      - 74
-   * - arbitration and buffer read of words 0 and 1
+   * - buffer read request register
      - 1
      - 75
-   * - correction, regroup and header select of the first block
+   * - buffer macros read words 0 and 1
      - 1
      - 76
-   * - output register
+   * - correction, regroup and header select of the first block
      - 1
      - 77
+   * - output register
+     - 1
+     - 78
 
-The margin is four cycles, less any wait in arbitration. The back end's
-unit testbench measures 5 to 8 cycles from the verdict to the output
-register, so arbitration can take three of the four. A codeword that
-bypasses the engines is ready in cycle 6 and leaves in cycle 9 at the
-earliest.
+The margin is three cycles. An earlier version of this table counted 77,
+one cycle short in the output stage, and the testbench measures 78 for a
+codeword without erasures through an idle engine. A codeword that bypasses
+the engines is recorded in cycle 6, issues its first block in cycle 7 and
+reaches the output register in cycle 11 at the earliest.
 
 Loading the erasure list delays the engine's start by one cycle per word of
 eight positions that must be read back from the 128x64. The reads start in
 the cycle the codeword end register is decided, and the last word, written
 at the codeword's end, is still in the erasure write register then and is
-taken from there. Codewords with up to 8 erasures therefore keep 77 cycles,
-and 9 to 16, 17 to 24 and 25 to 27 erasures reach 78, 79 and 80.
+taken from there. Codewords with up to 8 erasures therefore keep 78 cycles,
+and 9 to 16, 17 to 24 and 25 to 27 erasures reach 79, 80 and 81.
 
-The arbitration rule is what keeps the chain intact. When every ready
-codeword interleaved, two codewords of one port that end 32 cycles apart made
-the second wait behind the first one's blocks, which alternated with another
-port's, until 94 cycles. With the oldest codeword keeping the stream, the
-first one's 27 blocks leave in 27 cycles plus one for each first block that
-cuts in, and the second codeword's first block follows at ``72 + p`` cycles
-after its own last word, where ``p`` is the number of first blocks that cut
-in. That stays within 81 for up to nine of them.
+Worst case with nothing of the port ahead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The following holds for a codeword whose port has no earlier codeword left
+at the output when it becomes ready, with one engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Delay
+     - Cycles
+     - Cycle reached
+   * - chain above, up to 8 erasures
+     - 78
+     - 78
+   * - erasure loading, 25 to 27 erasures
+     - 3
+     - 81
+   * - first blocks ahead of it
+     - 0
+     - 81
+   * - wait for a buffer macro
+     - 0
+     - 81
+   * - hold-back of the port's previous codeword
+     - 0
+     - 81
+
+* A first block issued in cycle ``i`` reaches the output register in cycle
+  ``i + 4``, so a full codeword's first block makes 81 cycles when it issues
+  at most 77 cycles after the codeword's last word, 71 after its record.
+  Such first blocks go first, by record, and the late ones follow.
+* A codeword that was recorded earlier and is ready in the same cycle as this
+  one has an earlier deadline. If this one is at its deadline, the other is
+  past it and goes later. If this one still has ``m`` cycles in hand, first
+  blocks ahead of it can take at most ``m`` of them: with one engine the
+  verdicts are 33 cycles apart, a codeword that bypasses the engines is
+  ready in the cycle after its record, and the only other first blocks that
+  become ready late are those of codewords whose predecessor's last block
+  just left, at most one in four cycles.
+* A stream block keeps each write queue at one word at most, and a first
+  block adds at most one word to one queue (the receive side writes one word
+  a cycle). Two first blocks in a row therefore leave a queue at three words
+  at most, and a third waits. We have not shown that three first blocks in a
+  row cannot precede one at its deadline. A probe in the simulator counted
+  the cycles in which a ready first block waited for a full queue in
+  ``sustained`` (seeds 1 and 5), ``shortened_eob``, ``extremes``,
+  ``grants``, ``miscorrect``, ``opening_alike`` and ``backlog``, and found
+  none.
+* The previous codeword's last block is released by the 66 bits after it,
+  which are the first bits of the next codeword and arrive before that one
+  ends. The previous codeword has then left, or the codeword is not in this
+  case.
+* The erasure store serves the receive side's erasure writes before an
+  engine's reads. An erasure write in one of the three read cycles of a
+  codeword with 25 to 27 erasures delays its engine by a cycle, and that
+  codeword then reaches 82. Erasure words of one port are at least eight
+  words apart, so one such write at most falls in the three cycles.
+
+A codeword has at most 27 erasures, one per data block, so the erasure row
+covers every case.
+
+With two engines two verdicts can come in one cycle, and one of the two
+codewords may then reach 82 cycles when both have 25 to 27 erasures. Two
+loads can also meet at the erasure store, which adds up to three cycles to
+the second.
+
+Worst case behind an earlier codeword of the port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A codeword ``F`` whose port still has a codeword ``P`` at the output sends
+its first block two cycles after ``P``'s last block (one cycle for the finish
+to make ``F`` the head, one to mark it ready). If ``P`` has ``n`` blocks,
+latency ``L_P`` and ends ``d`` cycles before ``F``, then
+
+``L_F = L_P + (n - 1) + 2 + w - d``
+
+where ``w`` counts the cycles in which ``P``'s stream gave way: first blocks
+that cut in, blocks of started codewords with fewer blocks left than ``P``,
+and up to three cycles of the gap between last blocks.
+
+* ``F`` full, in the same slot: ``d`` is 31 or 32 words, 31 when ``P``
+  ends in bit 0 or 1 of a word. With ``d = 31``, ``L_F = L_P - 3 + w``,
+  within 81 only while ``L_P + w <= 84``. A ``P`` with 25 to 27 erasures at
+  81 cycles leaves room for three cycles of ``w``, and the last block's wait
+  for the event gap alone can take them.
+* ``F`` full, across a slot boundary: ``d`` is at least 264, and ``F`` is in
+  the first case.
+* ``F`` shortened with ``k`` data blocks, or cut, behind an errored ``P`` in
+  the same slot: ``d`` is about ``k + 5`` cycles for a shortened codeword and
+  can be one cycle for a cut one. Even with ``L_P = 78``, ``n = 27`` and
+  ``w = 0``, ``L_F = 106 - d``, above 81 for ``d < 25``.
+
+The last case cannot meet 81 cycles under any output order, because the
+stream carries one block a cycle and a port's blocks leave in order. With
+``L_P = 81``, ``n = 27`` and ``d = 1`` (a cut codeword closed right behind
+``P``) the formula gives ``108 + w``, where ``w`` is at most three cycles of
+event gap plus one for each first block that cuts in during ``P``'s 27
+blocks. At a bit error rate of 1e-3 most bursts that end in a short codeword
+meet this case. It is what ``sustained`` with seed 5 hits, and the output
+order does not change that run's figure, which we expect to stay at 91. The
+requirement's bound therefore holds for every codeword whose port has
+nothing left at the output, and for a full codeword behind one only under
+the condition above, but not for a short or cut codeword that ends less than
+25 cycles after an errored one of its port. This is a deviation that the
+customer must accept or reject, with ``108 + w`` as the figure for sizing the
+MAC's reassembly buffer.
 
 The eop hold-back does not touch the first block. In about 97% of codewords
 the 66 bits after the codeword lie in the same slot and arrive within three
@@ -479,6 +779,30 @@ against 4 for a full codeword. A shortened codeword that needs an engine
 therefore reaches about 93 cycles and misses the limit until the rebuild
 overlaps the parity blocks. A cut codeword is closed
 when its tail ends and leaves without decoding.
+
+The latency figure (slice register 0x011) stamps a codeword six cycles before
+its record, which is exact for a full codeword. A shortened codeword is
+recorded only after its rebuild, so its figure reads low by the rebuild's
+extra cycles, six in the testbench's measurement at the pins. A shortened
+codeword through an idle engine then takes about 84 cycles from its
+delimiter, three over the bound, and the register reads 78. The sign-off
+goal on the register can therefore pass while this case fails, so the
+testbench measures the latency at the MAC pins as well. The figure is
+counted in 8 bits, modulo 256, so a codeword later than 255 cycles would
+read low. The derivations above stay below 120 cycles for the codewords it
+counts.
+
+Two more points of the count are deviations from the requirement's wording
+"a codeword's last word entering a slice", for the customer to accept:
+
+* A shortened codeword is counted from its end delimiter, because only the
+  delimiter shows that it was shortened. When its last parity block ends a
+  slot, the delimiter comes in the port's next slot, which must fill or see
+  its tail end (up to 300 cycles) and then wait for its turn (up to a
+  rotation), so from the last parity word the latency can reach about
+  ``300 + 264 + 84``, some 650 cycles.
+* A cut codeword is counted from the last word of the slot that ended its
+  tail, since the cut is known only then.
 
 
 Timing
@@ -960,3 +1284,96 @@ The cell counts at synthesis are 134,988 (slice), 49,478 (staging) and
 6,470 (top's own logic). The latency, slot gap and line rate are measured by
 the testbench through the slices' status registers, and the idle ratio from
 its idle and sustained runs (``make idle-ratio``).
+
+The back end changes after the freeze for the reasons below. Figures before
+the change come from the RTL of commit 2720b95.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Called for by
+   * - first blocks within their deadline first, each group in record
+       order, three-word write queues at the buffer macros
+     - the latency goal (``bench_latency_cycles``, at most 81):
+       ``sustained`` with seed 5 reads 91
+   * - started codewords served fewest blocks left first
+     - the listed miss ``opening_alike``: slice 1 finds no free buffer slot
+       and port 10 loses a codeword
+   * - over the backlog the longest-waiting codeword skips, not the new one,
+       also with fewer than two free buffer slots; limit reset to 4 with one
+       engine (2 with two), limit in force at most that
+     - the slot count in Buffer slots and the backlog limit, and the
+       testbench's ``backlog`` run, which loses codewords on every slice
+   * - save buffer with an entry for every codeword that can wait beyond the
+       start register, so that only the backlog rule sends an errored
+       codeword past the engines
+     - top control survivor 108, whose skip below the limit the interface
+       did not describe
+
+The RTL of these changes was run as follows, in the four-state simulator
+(``make bench`` and the same command with ``+seed=5``), with the slice at one
+engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - RTL of 2720b95
+     - Changed RTL
+   * - ``sustained``, seed 1
+     - pass, ``latency_cycles`` 80
+     - pass, 79
+   * - ``sustained``, seed 5
+     - pass, 91
+     - pass, 91
+   * - ``opening_alike``
+     - fail, 42 mismatches (port 10)
+     - pass
+   * - the other eleven sign-off runs
+     - pass
+     - pass, except ``ring_counters``, which reads the backlog limit's old
+       reset value 6 where the register now reads 4
+   * - ``backlog`` (testbench branch)
+     - fail, codewords lost on every slice
+     - pass, no codeword lost, 159 of 2,216 past the engines
+   * - ``latency_order`` (testbench branch)
+     - fail, 32 mismatches
+     - fail, 32 mismatches (short followers, section Latency)
+   * - ``make xprop``
+     - pass
+     - pass, 1,792 checks
+   * - back-end unit testbench
+     - pass
+     - pass with the new order and skip checks, 545,471 checks
+
+Synthesis of the changed slice gives 140,335 cells against 134,988 (4.0%
+more, 23,310 registers against 22,727), from the second save entry, the
+three-word queues, the blocks-left matrix and the deadline flags. At
+placement the worst setup slack is +18.6 ps, on a receive-side path, and
+no back-end path is among the worst. The listed misses ``short_grants`` and
+``in_step_gap`` fail as before and belong to the request path.
+
+The design review's findings on these sections are taken in above. These
+items stay open, each with its figure:
+
+* A short or cut codeword that ends less than 25 cycles after an errored
+  codeword of its port cannot leave within 81 cycles, up to ``108 + w``
+  (section Latency). The customer must accept this or change the
+  requirement.
+* A shortened codeword through an idle engine takes about 84 cycles from its
+  delimiter, because of the receive side's rebuild, and the latency register
+  reads it 6 cycles low.
+* Counting a shortened codeword from its delimiter and a cut codeword from
+  its tail's end are deviations from the requirement's wording.
+* A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
+  erasure write meets its loading, and with two engines when two verdicts
+  or two loads meet.
+* Held-back last blocks, rebuild jobs and the output's share of the buffer
+  slots are measured, not derived. The free-slot condition keeps the runs
+  above from losing a codeword, but no bound shows that it always will.
+* That no first block at its deadline waits for a buffer macro is not
+  proved. A probe saw no first block wait for a full queue in eight runs,
+  and the testbench does not check it.
