@@ -143,12 +143,14 @@ module gavial_fec_tb;
 
   // latency of a codeword behind one of its port that went through the engine
   localparam int LATENCY_LIMIT = 81;
-  localparam int ENGINE_CHAIN = 77;               // last word to first block through an idle engine
+  localparam int ENGINE_CHAIN = 78;               // last word to first block through an idle engine
+  localparam int BACKLOG_DEFAULT = 4;             // reset value and ceiling with one engine
   bit pair_checks_on;
   int previous_codeword[PORTS];
   int previous_chain[PORTS];
   longint previous_first_cycle[PORTS];
   longint previous_end_word[PORTS];
+  longint previous_last_cycle[PORTS];
   int pairs_checked;
   longint pair_latency_max;
 
@@ -339,7 +341,8 @@ module gavial_fec_tb;
   // Two codewords that end in one slot reach the slice one word a cycle apart, so the second one's
   // latency is the first one's plus the distance of their first blocks at mac_* less that of their
   // end words. A first codeword through the engine takes at least ENGINE_CHAIN, and one more cycle
-  // for each further word of eight erasures that the engine reads back.
+  // for each further word of eight erasures that the engine reads back. The second one's first
+  // block must also follow the first one's last block within two cycles.
   function automatic void check_pair(int port, fec_expected_block expected);
     longint latency;
     if (previous_codeword[port] == expected.codeword - 1 && previous_chain[port] > 0 && expected.bypass
@@ -352,6 +355,11 @@ module gavial_fec_tb;
       if (latency > LATENCY_LIMIT)
         fail($sformatf("port %0d codeword %0d: at least %0d cycles to its first block, %0d words behind codeword %0d of the engine",
                        port, expected.codeword, latency, expected.end_word - previous_end_word[port], expected.codeword - 1));
+      // With no other codeword on the slice nothing cuts in, and only a one-block codeword waits for
+      // the event gap behind the last block ahead.
+      if (core_cycle - previous_last_cycle[port] > (expected.last ? 4 : 2))
+        fail($sformatf("port %0d codeword %0d: first block %0d cycles after the last block of the one ahead", port,
+                       expected.codeword, core_cycle - previous_last_cycle[port]));
     end
     previous_codeword[port] = expected.codeword;
     previous_chain[port] = expected.bypass ? 0 : ENGINE_CHAIN + (expected.erasures > 0 ? (expected.erasures - 1) / 8 : 0);
@@ -431,6 +439,7 @@ module gavial_fec_tb;
       if (latency < latency_min) latency_min = latency;
       if (expected.bypass && latency > bypass_latency_max) bypass_latency_max = latency;
     end
+    if (expected.last) previous_last_cycle[port] = core_cycle;
     if (expected.last && !codeword_damaged[port]) delivered_codewords++;
   endfunction
 
@@ -1201,7 +1210,7 @@ module gavial_fec_tb;
       close_grant(p, 4);
     end
     drain(20000);
-    set_slice(1, 3, 6);
+    set_slice(1, 3, BACKLOG_DEFAULT);
     check_all_counters(0);
   endtask
 
@@ -1339,7 +1348,7 @@ module gavial_fec_tb;
     int defaults[5];
 
     // register map
-    defaults = '{1, 6, 3, 6, 0};
+    defaults = '{1, 6, 3, BACKLOG_DEFAULT, 0};
     for (int s = 0; s < SLICES; s++)
       for (int index = 0; index < 5; index++) expect_register(slice_register(s, index), defaults[index]);
     expect_register(16'h1000, all_ports_mask());
@@ -1961,6 +1970,7 @@ module gavial_fec_tb;
     for (int s = 0; s < SLICES; s++) begin
       ring_read(slice_register(s, 3), value);
       $display("slice %0d: backlog limit %0d, %0d codewords past the engine", s, value, skipped_codewords[s]);
+      if (value != BACKLOG_DEFAULT) fail($sformatf("slice %0d backlog limit reads %0d, not its reset value", s, value));
       skipped += skipped_codewords[s];
     end
     $display("traffic %0d cycles, %0d codewords sent, %0d errored, %0d past the engine", traffic_cycles, sent, errored,
@@ -2042,6 +2052,7 @@ module gavial_fec_tb;
       codeword_skipped[p] = 0;
       previous_codeword[p] = -2;
       previous_chain[p] = 0;
+      previous_last_cycle[p] = 0;
       counter_offset_known[p] = 1;
       refill_target[p] = 0;
       refill_done[p] = 1;
