@@ -1476,10 +1476,10 @@ module gavial_fec_tb;
     end
 
     // slot gap of two ports whose slots fill two words apart
-    // Both grants stay open and the lines never end, so every slot is full. The second credit comes
-    // after the first slot has started and long before it ends, which leaves one idle cycle. The
-    // ports run for some 18 slots, so that a port whose slots are offered early drifts into a
-    // credit that comes too late.
+    // Both grants stay open and the lines never end, so every slot is full. Port 1's slot is ready
+    // in its banks two words after port 0's, long before port 0's slot has been read, so the gap
+    // counts and must be exactly one idle cycle. The ports run for some 18 slots, so that a port
+    // whose slots are offered at the wrong word count drifts out of that case.
     for (int s = 0; s < SLICES; s++) begin
       int p;
       p = 8 * s;
@@ -1798,8 +1798,9 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
-  // Two ports of each slice in step with full slots: the second request goes out before the first
-  // slot's first word, and the slot gap figure does not count the idle cycle between them.
+  // SLOT GAP FIGURE: a gap counts only when the next slot was ready in its banks before the last
+  // word of the slot ahead was read. One port alone never gives such a gap, and two ports in step
+  // with full slots give one in every rotation, of exactly one idle cycle.
   task automatic test_in_step_gap();
     bit [31:0] value;
 

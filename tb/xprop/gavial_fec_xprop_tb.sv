@@ -89,7 +89,7 @@ module gavial_fec_xprop_tb;
   // The probe names the partitions' own control outputs, in the RTL's or the netlist's
   // instance names.
   wire [3:0] evt_valid;
-  wire [3:0] request_valid;
+  wire [3:0] next_valid;
   wire [3:0] read_valid;
   wire [3:0] read_first;
   wire [3:0] read_last;
@@ -97,7 +97,7 @@ module gavial_fec_xprop_tb;
 
   gavial_fec_xprop_probe probe (
     .evt_valid(evt_valid),
-    .request_valid(request_valid),
+    .next_valid(next_valid),
     .read_valid(read_valid),
     .read_first(read_first),
     .read_last(read_last),
@@ -164,7 +164,7 @@ module gavial_fec_xprop_tb;
                   $sformatf("%b %b", mac_port[5 * s +: 5], mac_header[2 * s +: 2]), "core", core_cycle);
       end
       if ($isunknown(evt_valid)) unknown("slice evt_valid", $sformatf("%b", evt_valid), "core", core_cycle);
-      if ($isunknown(request_valid)) unknown("slice stg_req_valid", $sformatf("%b", request_valid), "core", core_cycle);
+      if ($isunknown(next_valid)) unknown("staging stg_next_valid", $sformatf("%b", next_valid), "core", core_cycle);
       if ($isunknown(read_valid)) unknown("staging stg_rd_valid", $sformatf("%b", read_valid), "core", core_cycle);
       if ($isunknown(read_first)) unknown("staging stg_rd_first", $sformatf("%b", read_first), "core", core_cycle);
       if ($isunknown(read_last)) unknown("staging stg_rd_last", $sformatf("%b", read_last), "core", core_cycle);
