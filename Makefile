@@ -201,7 +201,8 @@ BENCH_FILES = $(ALL_RTL) $(MACRO_MODELS) $(BENCH_MODELS) tb/$(BENCH_TOP).sv
 BENCH_INCLUDE = rtl/include
 # The clock gate wrapper instantiates a kit cell, which takes the kit's model.
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-TESTS = sustained idle delimiters shortened_eob extremes miscorrect grants ring_counters mpcp resets reset_crossing random_start
+TESTS = sustained idle delimiters shortened_eob extremes miscorrect grants ring_counters mpcp resets reset_crossing random_start \
+	short_grants in_step_gap opening_alike backlog
 TEST ?= $(TESTS)
 BENCH_DIR ?= build/bench
 

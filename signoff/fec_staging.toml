@@ -104,3 +104,13 @@ scheme = "qualified"
 from = ["u_ring.overflow_held"]
 to = ["u_ring.overflow_flags"]
 reason = "the overflow flags are held in clk_core and taken into clk_ring only after their synchronized toggle"
+
+# BENCH RUNS BEYOND THE TWELVE
+# The bench takes twelve runs at most, so the runs added once the RTL passed
+# them stand here. They count for coverage and mutants.
+[[extra_bench]]
+top = "gavial_fec_tb"
+files = ["rtl/top/*.v", "rtl/slice/*.v", "tb/gavial_fec_model_pkg.sv", "tb/gavial_fec_model_check.sv", "tb/gavial_fec_tb.sv"]
+inc = ["rtl/include"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_grants", "+test=in_step_gap", "+test=opening_alike", "+test=backlog"]

@@ -104,3 +104,13 @@ scheme = "other"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan data reaches only the scan inputs of the chains, which scan_en, held at 0 in this mode, does not select"
+
+# BENCH RUNS BEYOND THE TWELVE
+# The bench takes twelve runs at most, so the runs added once the RTL passed
+# them stand here. They count for coverage and mutants.
+[[extra_bench]]
+top = "gavial_fec_tb"
+files = ["tb/gavial_fec_model_pkg.sv", "tb/gavial_fec_model_check.sv", "tb/gavial_fec_tb.sv"]
+inc = ["rtl/include"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_grants", "+test=in_step_gap", "+test=opening_alike", "+test=backlog"]

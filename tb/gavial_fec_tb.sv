@@ -1497,7 +1497,7 @@ module gavial_fec_tb;
       ring_read(slice_register(s, 'h010), value);
       if (value != 1) fail($sformatf("slice %0d slot gap reads %0d with two ports two words apart", s, value));
       ring_read(slice_register(s, 'h011), value);
-      if (value < 9 || value > 81) fail($sformatf("slice %0d latency reads %0d after codewords that bypass the engines", s, value));
+      if (value < 9 || value > LATENCY_LIMIT) fail($sformatf("slice %0d latency reads %0d after codewords that bypass the engines", s, value));
     end
 
     // one codeword with errors and no erasure on each slice alone, through the engine's whole chain
@@ -1516,7 +1516,7 @@ module gavial_fec_tb;
     drain(20000);
     for (int s = 0; s < SLICES; s++) begin
       ring_read(slice_register(s, 'h011), value);
-      if (value < 77 || value > 81) fail($sformatf("slice %0d latency reads %0d after one codeword through an idle engine", s, value));
+      if (value < ENGINE_CHAIN || value > LATENCY_LIMIT) fail($sformatf("slice %0d latency reads %0d after one codeword through an idle engine", s, value));
     end
     for (int s = 0; s < SLICES; s++)
       for (int q = 8 * s; q < 8 * s + 2; q++) begin
