@@ -92,10 +92,12 @@ within one quantum of either. Stamps are not judged for 250 ns after a load
 (a slot stamped before it may hold the delimiter), nor between
 ``rst_ref_n`` and the next load.
 
-One engine takes an errored codeword every 33 cycles, and once six codewords
-wait, the backlog limit sends a new one past the engine with error headers.
-Which codewords that hits depends on timing that the model does not follow, so
-every run but ``backlog`` keeps the engines below it. The mixed profile makes exactly 7
+One engine takes an errored codeword every 33 cycles. Once four codewords wait
+(the backlog limit's reset value and ceiling with one engine), or fewer than
+two buffer slots are free while one waits, the codeword that has waited
+longest goes past the engine with error headers. Which codewords that hits
+depends on timing that the model does not follow, so every run but
+``backlog`` keeps the engines below it. The mixed profile makes exactly 7
 codewords in every 100 clean, at even spacing, which loads an engine at about
 95% in ``sustained``. Runs that end codewords on many ports at once use a
 sparse profile, which gives the mixed errors to every third codeword of a port
@@ -196,6 +198,27 @@ Runs
        three resets at their minimum length, traffic with the sparse profile
        on every port, and every counter must read exactly the model's count.
      -
+   * - ``short_grants``
+     - Full load, and local port 1 of every slice gives a one-word grant
+       right after a whole tail, so that a slot sees a second close. The
+       overflow flags must read 0 and every counter must match.
+     - N5
+   * - ``in_step_gap``
+     - One port alone on every slice with full slots, where the slot gap
+       figure must read 0, then two ports of every slice in step with full
+       slots, where it must read 1.
+     -
+   * - ``opening_alike``
+     - ``shortened_eob`` with every slice paced like slice 0 from the start,
+       which fills the buffer slots of every slice in the opening bursts.
+     -
+   * - ``backlog``
+     - Every port at line rate for 67 rotations with the default backlog
+       limit, bursts of 2 to 4 codewords of which 80% end shortened, and
+       correctable errors in every codeword, about one codeword per 31
+       cycles for each slice. Each codeword may leave corrected or past the
+       engine, as given below.
+     -
 
 A reset is asserted just after an edge of its own clock and held for exactly
 its minimum length: 64 ``clk_core`` cycles, 8 ``clk_ring`` cycles, 8
@@ -211,82 +234,24 @@ them new traffic, and later compares the difference with the model.
 
 In ``ring_counters`` the status figures are checked as follows. Local ports 0
 and 1 of every slice send with their grants open and no end, port 1 two words
-behind port 0, so every slot is full and port 1's credit arrives after port
-0's slot has started and long before it ends. After about 18 slots of each
-port the slot gap figure must read exactly 1, the idle cycle that the
-interface leaves between two slots when the second request is in time. The
-latency figure must then read 9 to 81 cycles, because a codeword that bypasses
-the engines leaves in cycle 9 at the earliest (Gavial-FEC specification,
-section Latency) and the interface allows at most 81. After a second clear,
-one codeword with four symbol errors and no erasure goes to each slice alone,
-and the figure must read 77 to 81, since the engine's chain alone takes 77
-cycles.
+behind port 0, so every slot is full and port 1's slot is ready in its banks
+long before port 0's slot has been read. After about 18 slots of each port
+the slot gap figure must read exactly 1, the one idle cycle that the
+interface leaves between two slots when the second one was ready before the
+first one's last word was read. The latency figure must then read 9 to 81
+cycles, because a codeword that bypasses the engines leaves in cycle 9 at the
+earliest (Gavial-FEC specification, section Latency) and the interface allows
+at most 81. After a second clear, one codeword with four symbol errors and no
+erasure goes to each slice alone, and the figure must read 78 to 81, since
+the engine's chain alone takes 78 cycles.
 
-Five more runs fail on the frozen RTL. They are not among the sign-off runs
-and stay in the bench as listed misses (``make bench TEST=NAME``). The results
-of ``latency_order`` and ``backlog`` below were taken with the bench of
-d46b40b in the four-state simulator.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 50 32
-
-   * - Run
-     - What it does
-     - Result on the RTL of a2428ee
-   * - ``short_grants``
-     - Full load, and local port 1 of every slice gives a one-word grant
-       right after a whole tail, so that a slot sees a second close. The
-       interface loses no word at line rate.
-     - overflow flags read ``02020202`` (ports 1, 9, 17 and 25), no block
-       wrong
-   * - ``in_step_gap``
-     - Two ports of every slice in step with full slots. The second request
-       goes out before the first slot's first word, and the interface counts
-       a gap when a slot was requested as the last word came.
-     - slot gap figure 0 on every slice instead of 1
-   * - ``opening_alike``
-     - ``shortened_eob`` with every slice paced like slice 0 from the start.
-     - slice 1 finds no free buffer slot and port 10 loses a codeword (41
-       or 42 mismatches from core cycle 1393)
-   * - ``latency_order``
-     - Every port's grant open with full slots. In each of six rounds one
-       port of every slice sends an errored full codeword (0, 4, 8, 12, 20
-       or 27 erasures) and a clean shortened codeword behind it, both
-       ending in one slot. Every length from 1 to 24 blocks comes once. The clean codeword waits for all
-       blocks of the first one.
-     - 32 failures: the latency figure reads 83 to 95 in 14 of its 24
-       readings (port 0, one block: 95), and the pin bound gives 83 to 100
-       cycles for 18 of the 24 clean codewords
-   * - ``backlog``
-     - Every port at line rate for 67 rotations with the default backlog
-       limit, bursts of 2 to 4 codewords of which 80% end shortened, and
-       correctable errors in every codeword, about one codeword per 31
-       cycles for each slice.
-     - every slice runs out of free buffer slots and loses codewords, so
-       that later blocks of those ports compare against the wrong codeword
-       (31,626 mismatches, 777 of 2,216 codewords delivered)
-
-``latency_order`` checks each codeword that waited for no engine in two ways.
-The slice's latency figure is cleared before a round and read after it, and
-must read 77 to 81, since the round's only codewords are one through an idle
-engine and the clean one behind it. The bench also bounds the clean
-codeword's latency from the MAC pins alone. The two codewords reach the slice
-one word a cycle apart because they end in one slot, so the second one's
-latency is the first one's plus the distance of their first blocks at
-``mac_*``, less the distance of their end words. The first one takes at least
-the engine's chain (77 cycles, one more for each further word of eight
-erasures), and the bound must stay within 81. Lead words put the errored
-codeword's last word at the start of a slot, counted in captured words from
-the port's first, so that the structure of every round is the same for every
-seed.
-
-On a2428ee a probe outside the repository read the slice's ``stg_rd_*`` and
-``mac_*`` pins in the same run. The clean codewords took 77 to 101 cycles, 19
-of them over 81, and the codewords through the engine took 78 to 81. The latency figure reads 6 cycles less than the pins give for
-every shortened codeword (95 for 101 on port 0), because the slice counts a
-shortened codeword from its record and not from the end delimiter's last
-word. The pin bound catches that case as well.
+``in_step_gap`` reads the slot gap figure twice. One port alone on a slice
+fills its next slot 268 cycles after the last, long after that slot's last
+word was read, so no gap counts and the figure must read 0. It is read while
+the port's slots are still full, because the tail after a close ends a few
+words into a new slot while the full slot ahead of it may still stream, and
+that gap counts. After a clear, two ports in step give a counted gap in every
+rotation, and the figure must read exactly 1.
 
 ``backlog`` accepts either outcome for every codeword. When the first block
 of a codeword that the model corrects leaves with error headers and its
@@ -294,9 +259,64 @@ payload as received, the whole codeword must leave that way, and the model's
 counts of its port move by one codeword from corrected to uncorrectable (and
 its symbols from the symbol count). At the end the overflow flags must read
 0, every expected block must have left, every counter must match, at least 60
-rotations of traffic must have passed, and every slice must have sent at
-least one codeword past the engine. The run prints each slice's backlog limit
-and its count of codewords sent past the engine.
+rotations of traffic must have passed, every slice's backlog limit must read
+its reset value of 4, and every slice must have sent at least one codeword
+past the engine, so that the load did reach the limit. The run prints each
+slice's count of codewords sent past the engine.
+
+One run stays in the bench as a listed miss (``make bench TEST=latency_order``).
+It is not among the sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Run
+     - What it does
+     - Result on the RTL of db5c66b
+   * - ``latency_order``
+     - Every port's grant open with full slots. In each of six rounds one
+       port of every slice sends an errored full codeword (0, 4, 8, 12, 20
+       or 27 erasures) and a clean shortened codeword behind it, both
+       ending in one slot. Every length from 1 to 24 blocks comes once. The
+       clean codeword waits for all blocks of the first one.
+     - 33 failures: the latency figure reads 83 to 95 in 14 of its 24
+       readings (port 0, one block behind: 95), and the pin bound gives 82
+       to 101 cycles for 19 of the 24 clean codewords
+
+The requirement allows at most 81 cycles with an engine free, and the clean
+codeword needs no engine. Gavial-FEC interface (section MAC streams) now
+leaves out a codeword whose port still has an earlier codeword to send, and
+says that behind an errored codeword that ended less than 25 cycles before
+it the count exceeds 81. The run keeps the requirement's bound, so it fails
+until that question is settled. ``sustained`` with seed 5 is the same case
+in random traffic and reads ``latency_cycles 91`` on db5c66b.
+
+``latency_order`` checks each codeword that waited for no engine in two ways.
+The slice's latency figure is cleared before a round and read after it, and
+must read 78 to 81, since the round's only codewords are one through an idle
+engine and the clean one behind it. The bench also bounds the clean
+codeword's latency from the MAC pins alone. The two codewords reach the slice
+one word a cycle apart because they end in one slot, so the second one's
+latency is the first one's plus the distance of their first blocks at
+``mac_*``, less the distance of their end words. The first one takes at least
+the engine's chain (78 cycles, one more for each further word of eight
+erasures), and the bound must stay within 81. On the quiet slice the clean
+codeword's first block must also follow the last block ahead within two
+cycles, or four for a one-block codeword, whose first block is a last block
+and waits for the event gap. Lead words put the errored
+codeword's last word at the start of a slot, counted in captured words from
+the port's first, so that the structure of every round is the same for every
+seed.
+
+On a2428ee and again on db5c66b a probe outside the repository read the
+slice's ``stg_rd_*`` and ``mac_*`` pins in the same run. The clean codewords
+took 77 to 101 cycles, 19 of them over 81, and the codewords through the
+engine took 78 to 81. The latency figure reads 6 cycles less than the pins
+give for every shortened codeword (95 for 101 on port 0), because the slice
+counts a shortened codeword from six cycles before its record, as the
+interface now says for register 0x011. The pin bound does not rest on the
+figure.
 
 Figures
 -------
@@ -344,7 +364,7 @@ edge, for 1,672 core and 120 ring cycles, and fails on any unknown value of:
   ``mac_header`` of a valid block
 * ``ring_out_valid``, ``ring_out_ack`` and ``ring_out_write``, and
   ``ring_out_addr`` of a returned frame
-* the slices' ``evt_valid`` and ``stg_req_valid`` and the staging's
+* the slices' ``evt_valid`` and the staging's ``stg_next_valid``,
   ``stg_rd_valid``, ``stg_rd_first``, ``stg_rd_last`` and ``stg_slot_ready``
 
 A probe module names the partition pins. ``tb/xprop`` holds one for the RTL
@@ -373,94 +393,115 @@ too.
 Results
 -------
 
-With the RTL and testbench of commit eadf240 every run passes in the
-four-state simulator. The bench's traffic is the same in every simulator, and
-Verilator gives the same results on the RTL of 3c4cf26.
+The RTL of db5c66b joins the back end's new output order and backlog rule
+with the staging's announced slot stream. With the bench of bd1cbf2 in the
+four-state simulator, every run passes apart from ``sustained`` and the
+listed miss. Seconds are wall time of ``make bench TEST=NAME`` on a shared
+machine.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 26 12 10 52
 
    * - Run
      - Result
      - Seconds
      - Figures
    * - ``sustained``
-     - pass
-     - 8
-     - 1,114 codewords, stamps within -1 to 1 quanta of the counter,
-       latency 97 to 633 cycles (506 without an engine)
+     - fail
+     - 8.3
+     - 30 mismatches, all of port 2's codeword 15, which left past the engine
+       with error headers (27 blocks, then port 2's three counters off by
+       that codeword). 1,114 codewords, 1,113 delivered, stamps within -1
+       to 1 quanta
    * - ``idle``
      - pass
-     - 2
+     - 2.1
      -
    * - ``delimiters``
      - pass
-     - 4
+     - 4.9
      -
    * - ``shortened_eob``
      - pass
-     - 4
+     - 4.6
      -
    * - ``extremes``
      - pass
-     - 6
+     - 4.3
      -
    * - ``miscorrect``
      - pass
-     - 4
+     - 2.5
      -
    * - ``grants``
      - pass
-     - 7
+     - 3.7
      -
    * - ``ring_counters``
      - pass
-     - 4
+     - 4.1
      -
    * - ``mpcp``
      - pass
-     - 3
+     - 2.0
      -
    * - ``resets``
      - pass
-     - 9
+     - 4.2
      -
    * - ``reset_crossing``
      - pass
-     - 9
+     - 4.0
      -
    * - ``random_start``
      - pass
-     - 7
+     - 2.8
      -
-   * - ``xprop`` (RTL)
+   * - ``short_grants``
      - pass
-     - 1.9
-     - 632 blocks and 24 events per stream, 1,792 checks
-   * - ``xprop`` (placed netlists)
-     - pass
-     - 9.5
-     - the same traffic and checks
-   * - ``scan-fec_slice``
-     - pass
-     - 2.2
-     - 16 chains, up to 1,285 flops
-   * - ``scan-fec_staging``
+     - 3.4
+     - overflow flags 0
+   * - ``in_step_gap``
      - pass
      - 1.6
-     - 12 chains, up to 1,413 flops
-   * - ``scan-gavial_fec``
+     - slot gap figure 0 with one port alone, 1 with two in step
+   * - ``opening_alike``
      - pass
-     - 1.2
-     - 4 chains, up to 808 flops (6.3 s and 80 chains with the partitions)
+     - 3.8
+     - 592 codewords delivered
+   * - ``backlog``
+     - pass
+     - 6.9
+     - 18,028 cycles of traffic, 2,216 codewords, 161 past the engine (41,
+       40, 40 and 40 by slice), none lost
+   * - ``latency_order``
+     - fail
+     - 6.0
+     - listed miss, see above
+   * - ``xprop`` (RTL)
+     - pass
+     - 1.3
+     - 632 blocks and 24 events per stream, 1,792 checks
 
-The sustained run printed ``latency_cycles 80``, ``slot_gap_cycles 6`` and
-``line_rate_pct 100``. The slot gap is over the specification's 1, which the
-bench reports but does not fail on. ``sustained`` and ``grants`` also pass
-with seeds 2 to 5 on the RTL of 3c4cf26. The netlist runs used netlists
-written from the placed databases of the same day, whose RTL was older. The
-sign-off command's own bench check was not run.
+``sustained`` printed ``latency_cycles 83``, ``slot_gap_cycles 1`` and
+``line_rate_pct 99``. Its one codeword past the engine came from the back
+end's free-slot rule: a probe of slice 0 outside the repository saw, at core
+cycle 4991, 3 codewords waiting (below the limit of 4) and one of the 16
+buffer slots free. Eight slots were receiving, four held errored codewords
+that had not yet passed the engine, one was streaming and one held a last
+block back for its tail. On each branch alone the run passes (back end:
+``latency_cycles 79``, ``slot_gap_cycles 6``; link: ``latency_cycles 80``,
+``slot_gap_cycles 1``). With seed 5 on db5c66b ``sustained`` passes and reads
+``latency_cycles 91``, ``slot_gap_cycles 1`` and ``line_rate_pct 100``.
+
+The scan runs and the netlist run of ``xprop`` were not repeated on this RTL.
+Their last results are those of eadf240 and the placed netlists of that day:
+``xprop`` on the placed netlists passed (9.5 s), ``scan-fec_slice`` passed
+with 16 chains of up to 1,285 flops, ``scan-fec_staging`` with 12 chains of
+up to 1,413 flops, and ``scan-gavial_fec`` with 4 chains of up to 808 flops
+(80 chains with the partitions). The sign-off command's own bench check was
+not run.
 
 Every check was seen to fail on a bad input:
 
@@ -468,20 +509,27 @@ Every check was seen to fail on a bad input:
   stamp on every block of a burst (24,307 stamp mismatches in ``sustained``).
   Against a behavioural stand-in built from the model with one bit of
   ``mac_header`` inverted, ``delimiters`` failed with 5,419 block mismatches.
-* ``xprop`` fails on a copy of the slice scheduler without the reset of its
-  ``free_in`` count (6,677 unknown values, ``stg_req_valid`` first at core
-  cycle 339), and on a copy of the slice output without the reset of its free
-  slot mask, where no unknown value reaches a pin but no block leaves.
+* ``xprop`` fails on a copy of the slice scheduler of eadf240 without the
+  reset of its ``free_in`` count (6,677 unknown values, the slice's request
+  first at core cycle 339), and on a copy of the slice output without the
+  reset of its free slot mask, where no unknown value reaches a pin but no
+  block leaves.
 * ``scan-fec_staging`` fails on a netlist whose 700th flop of chain 3 has its
   scan input tied to 0 (127 of 256 bits wrong at ``scan_out[3]``).
-* ``latency_order`` fails on the RTL of a2428ee, whose output stage lets a
-  ready codeword wait for every block of its port's codeword ahead.
+* ``latency_order`` fails on the RTL of a2428ee and of db5c66b, in both of
+  which a ready codeword waits for every block of its port's codeword ahead.
 * ``backlog`` fails on the RTL of a2428ee, and more widely on a copy outside
   the repository with the backlog limit's reset value at 15 in the ring node
   and the settings capture (596 of 2,216 codewords delivered, no codeword
   sent past the engine, against 777 and 19 with the limit at 6). A copy with
   the reset value at 5 fails as well (1,386 delivered, 66 sent past the
-  engine), since the buffer slots still run out.
+  engine), since the buffer slots still run out. On copies of db5c66b it
+  fails with the reset value at 15 alone, where the limit in force stays 4
+  (the limit reads 15), with the ceiling of 4 lifted as well (codewords lost,
+  2,175 of 2,216 delivered), and with the free-slot rule also removed (596
+  delivered).
+* ``in_step_gap`` fails on a copy of db5c66b whose slot gap figure counts
+  every gap (the lone ports read 236, the ports in step 1,688).
 
 Not covered
 -----------
@@ -494,6 +542,14 @@ Not covered
   blocks of other ports that cut in. ``latency_order`` covers a clean
   codeword behind an errored one of its own port on an otherwise quiet
   slice.
+* The latency of a shortened codeword measured from its end delimiter on
+  traffic other than ``latency_order``. Elsewhere the bench reads the slice
+  figure, which counts a shortened codeword from six cycles before its
+  record.
+* A codeword that finds no free buffer slot. The interface says it is not
+  stored, and every run fails on its missing blocks, but no run has been
+  found that reaches the case on db5c66b. The check that no first block
+  waits for a full buffer write queue is inside the slice and is not made.
 * ``rst_ref_n`` between a slot's first word and its read. Stamps are not
   judged until the next load has settled.
 * Counters past 32 bits. The bench checks the snapshot half only at small
