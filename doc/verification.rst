@@ -495,6 +495,13 @@ block back for its tail. On each branch alone the run passes (back end:
 ``slot_gap_cycles 1``). With seed 5 on db5c66b ``sustained`` passes and reads
 ``latency_cycles 91``, ``slot_gap_cycles 1`` and ``line_rate_pct 100``.
 
+Verilator, built from the bench of b2395c3 (which differs only in the lower
+bound of ``ring_counters``' latency check, 77 instead of 78), gives the same
+results on this RTL, with the same figures, the same 161 codewords past the
+engine in ``backlog`` and the same pairs in ``latency_order``. There the
+twelve sign-off runs took 15.8 s together and the four runs added to them
+6.7 s.
+
 The scan runs and the netlist run of ``xprop`` were not repeated on this RTL.
 Their last results are those of eadf240 and the placed netlists of that day:
 ``xprop`` on the placed netlists passed (9.5 s), ``scan-fec_slice`` passed
