@@ -394,7 +394,8 @@ Results
 -------
 
 The RTL of db5c66b joins the back end's new output order and backlog rule
-with the staging's announced slot stream. With the bench of bd1cbf2 in the
+with the staging's announced slot stream. The later merges up to 3711b31
+change no RTL. With the bench of bd1cbf2 in the
 four-state simulator, every run passes apart from ``sustained`` and the
 listed miss. Seconds are wall time of ``make bench TEST=NAME`` on a shared
 machine.
