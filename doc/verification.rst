@@ -508,8 +508,13 @@ Their last results are those of eadf240 and the placed netlists of that day:
 ``xprop`` on the placed netlists passed (9.5 s), ``scan-fec_slice`` passed
 with 16 chains of up to 1,285 flops, ``scan-fec_staging`` with 12 chains of
 up to 1,413 flops, and ``scan-gavial_fec`` with 4 chains of up to 808 flops
-(80 chains with the partitions). The sign-off command's own bench check was
-not run.
+(80 chains with the partitions).
+
+The sign-off command's bench check of the top (``signoff run
+signoff/gavial_fec.toml --only bench``) on 3711b31 reads FAIL, 16 of 17 items
+passed in 141 s. It runs the twelve runs of the design file, and the one that
+fails is ``sustained``, with the same first mismatch. Its coverage and mutant
+checks, which also take the four added runs, were not run.
 
 Every check was seen to fail on a bad input:
 
