@@ -622,11 +622,11 @@ Partition ports
 
 Every partition port is registered on its own side. An input is captured in a
 register before any logic, and an output is driven straight from a register.
-The staging's PHY inputs are the one exception. There ``phy_valid``,
-``phy_grant`` and the port's state form the data enable of the intake
-register in the same cycle, so that a word is taken in its own cycle. No
-clock-gate enable depends on a PHY pin, because a gate's clock arrives
-earlier than the registers' mean from which the pins' budget counts.
+The staging's PHY inputs follow the same rule. The intake register takes
+``phy_data`` and the time in every cycle with no enable, and ``phy_valid``
+and ``phy_grant`` in registers of their own, so every PHY pin meets only a
+register's data pin. Whether a word is used is decided a cycle later from
+the registered valid and grant.
 
 ``fec_staging``
 ~~~~~~~~~~~~~~~
