@@ -92,10 +92,12 @@ Intake
 
 The staging captures a port's word when ``phy_valid`` is set and the port's
 grant is open or its tail is running. The tail lasts 33 words, or 300 cycles
-when fewer words come. Each captured word goes straight from the pins into
-one of three queue entries of its port, each under its own clock gate, and
-from there into the port's current slot. Outside grant and tail no entry is
-clocked.
+when fewer words come. Every PHY pin is registered in every cycle, with no
+enable, so that the pins meet only register data pins. A cycle later the
+registered valid and grant decide whether the word is captured, and a
+captured word goes into one of three queue entries of its port, each under
+its own clock gate, and from there into the port's current slot. Outside
+grant and tail no entry is clocked.
 
 Slot banks
 ~~~~~~~~~~
