@@ -422,12 +422,12 @@ flat-timing: $(FLAT_INPUTS)
 clock-report: THREADS = $(CHECK_THREADS)
 clock-report: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS_DIR)/clocks
-	@failed=0; for level in $(LEVELS) chip; do for corner in slow typical fast; do \
-		LEVEL=$$level CORNER=$$corner BUILD_ROOT=$(BUILD_ROOT) NETLISTS=$(CHECKS_DIR)/netlist SPEFS=$(CHECKS_DIR)/spef \
-		REPORT=$(CHECKS_DIR)/clocks/$${level}_$$corner.rpt THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/report_clocks.tcl \
-		> $(CHECKS_DIR)/logs/clocks_$${level}_$$corner.log 2>&1 || failed=1; \
-		cat $(CHECKS_DIR)/clocks/$${level}_$$corner.rpt; grep '^clocks .*FAIL' $(CHECKS_DIR)/logs/clocks_$${level}_$$corner.log; \
-	done; done; exit $$failed
+	@failed=0; for level in $(LEVELS) chip; do for mode in $(CHECK_MODES); do for corner in slow typical fast; do \
+		LEVEL=$$level CORNER=$$corner MODE=$$mode BUILD_ROOT=$(BUILD_ROOT) NETLISTS=$(CHECKS_DIR)/netlist SPEFS=$(CHECKS_DIR)/spef \
+		REPORT=$(CHECKS_DIR)/clocks/$${level}_$${mode}_$$corner.rpt THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/report_clocks.tcl \
+		> $(CHECKS_DIR)/logs/clocks_$${level}_$${mode}_$$corner.log 2>&1 || failed=1; \
+		cat $(CHECKS_DIR)/clocks/$${level}_$${mode}_$$corner.rpt; grep '^clocks .*FAIL' $(CHECKS_DIR)/logs/clocks_$${level}_$${mode}_$$corner.log; \
+	done; done; done; exit $$failed
 
 # TOP IR DROP
 # The top's whole grid from the chip grid's feed points through its M7, M6 and M5

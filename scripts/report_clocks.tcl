@@ -1,5 +1,6 @@
 set level $::env(LEVEL)
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set_thread_count $::env(THREADS)
 
 # DESIGN
@@ -7,7 +8,7 @@ set_thread_count $::env(THREADS)
 # their abstract views. The chip is read flat, with every partition's netlist.
 if {$level eq "chip"} {
   source scripts/flat_design.tcl
-  set sdc constraints/gavial_fec.func.sdc
+  set sdc constraints/gavial_fec.$mode.sdc
 } else {
   source flow/lib/kit.tcl
   read_kit_liberty $corner
@@ -17,12 +18,12 @@ if {$level eq "chip"} {
     read_liberty $::env(BUILD_ROOT)/$name/abstract/${name}_$corner.lib
   }
   read_spef $::env(SPEFS)/$level.spef
-  set sdc constraints/$level.func.sdc
+  set sdc constraints/$level.$mode.sdc
 }
 if {[info exists ::env(SDC)]} {
   set sdc $::env(SDC)
 }
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -83,7 +84,7 @@ proc port_registers {sinks} {
 # INSERTION DELAY AND SKEW
 set failures {}
 set report [open $::env(REPORT) w]
-puts $report "clocks of $level at the $corner corner, func mode (ps)"
+puts $report "clocks of $level at the $corner corner, $mode mode (ps)"
 puts $report [format "%-8s %7s %8s %8s %8s %8s %7s %8s" clock sinks min mean max skew ports spread]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -140,7 +141,7 @@ set channel [open $::env(REPORT)]
 puts -nonewline [read $channel]
 close $channel
 foreach failure $failures {
-  puts "clocks $level $corner: FAIL, $failure"
+  puts "clocks $level $mode $corner: FAIL, $failure"
 }
 if {[llength $failures]} {
   exit 1
