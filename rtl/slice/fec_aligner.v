@@ -25,7 +25,7 @@ module fec_aligner (
 
   // buffer slots
   input free_valid,
-  input [3:0] free_slot,
+  input [4:0] free_slot,
   output reg alloc,
 
   // classified block, to the transcoder and the shortened-codeword unit
@@ -33,7 +33,7 @@ module fec_aligner (
   output class_block,           // data or parity block of an open codeword
   output [2:0] class_port,
   output [4:0] class_position,
-  output [3:0] class_slot,
+  output [4:0] class_slot,
   output class_start,
   output class_short,           // end delimiter after a shortened codeword
   output [4:0] class_short_blocks,
@@ -53,14 +53,14 @@ module fec_aligner (
 
   // erasure positions
   output reg era_valid,
-  output [3:0] era_slot,
+  output [4:0] era_slot,
   output reg [1:0] era_index,
   output reg [63:0] era_data,
 
   // codeword close, one stage ahead of the syndrome result
   output reg close_full,
   output reg close_cut,
-  output [3:0] close_slot,
+  output [4:0] close_slot,
   output reg [2:0] close_port,
   output reg [4:0] close_erasures,
   output reg [4:0] close_blocks,
@@ -70,7 +70,7 @@ module fec_aligner (
 
   // eop release
   output reg tail_valid,
-  output [3:0] tail_slot,
+  output [4:0] tail_slot,
   output reg tail_eop
 );
 
@@ -194,7 +194,7 @@ module fec_aligner (
   end
 
   // Burst state of a port, packed for the port array.
-  localparam integer STATE_WIDTH = 116;
+  localparam integer STATE_WIDTH = 118;
   reg [STATE_WIDTH-1:0] burst_state [0:7];
   reg [STATE_WIDTH-1:0] state;
   reg [2:0] state_port;
@@ -203,26 +203,26 @@ module fec_aligner (
   wire [4:0] state_position = state[5:1];       // next block, 31 between codewords
   wire state_sop = state[6];                    // next codeword starts the burst
   wire [31:0] state_stamp = state[38:7];
-  wire [3:0] state_slot = state[42:39];
-  wire state_codeword_sop = state[43];
-  wire [4:0] state_count = state[48:44];
-  wire [55:0] state_entries = state[104:49];    // pending erasure positions
-  wire state_tail_pending = state[105];
-  wire [3:0] state_tail_slot = state[109:106];
-  wire [3:0] state_hints = state[113:110];      // hints of the last four blocks
-  wire state_last_late = state[114];
-  wire state_dropped = state[115];              // the open codeword found no free slot
+  wire [4:0] state_slot = state[43:39];
+  wire state_codeword_sop = state[44];
+  wire [4:0] state_count = state[49:45];
+  wire [55:0] state_entries = state[105:50];    // pending erasure positions
+  wire state_tail_pending = state[106];
+  wire [4:0] state_tail_slot = state[111:107];
+  wire [3:0] state_hints = state[115:112];      // hints of the last four blocks
+  wire state_last_late = state[116];
+  wire state_dropped = state[117];              // the open codeword found no free slot
 
   reg mode_next;
   reg [4:0] position_next;
   reg sop_next;
   reg [31:0] stamp_next;
-  reg [3:0] slot_next;
+  reg [4:0] slot_next;
   reg codeword_sop_next;
   reg [4:0] count_next;
   reg [55:0] entries_next;
   reg tail_pending_next;
-  reg [3:0] tail_slot_next;
+  reg [4:0] tail_slot_next;
   reg [3:0] hints_next;
   reg last_late_next;
   reg dropped_next;
@@ -239,9 +239,9 @@ module fec_aligner (
   reg end_accepted;
   reg release_valid;
   reg release_eop;
-  reg [3:0] release_slot;
+  reg [4:0] release_slot;
   reg defer_valid;
-  reg [3:0] defer_slot;
+  reg [4:0] defer_slot;
   reg release_fresh;            // slot_now is that of a codeword started here
   reg defer_fresh;
   reg entry_write;
@@ -257,9 +257,9 @@ module fec_aligner (
   integer entry_slot;
 
   reg deferred_valid;           // second eop release of a cycle, sent a cycle late
-  reg [3:0] deferred_slot;
+  reg [4:0] deferred_slot;
 
-  wire [3:0] slot_now = alloc ? free_slot : state_slot;
+  wire [4:0] slot_now = alloc ? free_slot : state_slot;
   wire header_invalid = (block[1:0] == 2'b00) | (block[1:0] == 2'b11);
 
   always @(*) begin
@@ -290,7 +290,7 @@ module fec_aligner (
     release_eop = 1'b0;
     release_slot = state_tail_slot;
     defer_valid = 1'b0;
-    defer_slot = 4'd0;
+    defer_slot = 5'd0;
     release_fresh = 1'b0;
     defer_fresh = 1'b0;
     entry_write = 1'b0;
@@ -481,9 +481,9 @@ module fec_aligner (
   // A codeword that starts in the word where the tail ends is cut at once,
   // before its slot is allocated in the next cycle. Its close, erasure and
   // release slots are then taken from free_slot in the allocation cycle.
-  reg [3:0] era_slot_held;
-  reg [3:0] close_slot_held;
-  reg [3:0] tail_slot_held;
+  reg [4:0] era_slot_held;
+  reg [4:0] close_slot_held;
+  reg [4:0] tail_slot_held;
   reg tail_fresh;
   reg deferred_fresh;
 

@@ -11,21 +11,21 @@ module fec_backend #(
     input                 [3:0] set_backlog_limit,
 
     output                      free_valid,
-    output                [3:0] free_slot,
+    output                [4:0] free_slot,
     input                       alloc,
 
     input                       pay_valid,
-    input                 [3:0] pay_slot,
+    input                 [4:0] pay_slot,
     input                 [4:0] pay_index,
     input                [63:0] pay_data,
 
     input                       era_valid,
-    input                 [3:0] era_slot,
+    input                 [4:0] era_slot,
     input                 [1:0] era_index,
     input                [63:0] era_data,
 
     input                       cw_valid,
-    input                 [3:0] cw_slot,
+    input                 [4:0] cw_slot,
     input                 [2:0] cw_port,
     input               [255:0] cw_syndromes,
     input                       cw_zero,
@@ -37,7 +37,7 @@ module fec_backend #(
     input                       cw_cut,
 
     input                       cw_tail_valid,
-    input                 [3:0] cw_tail_slot,
+    input                 [4:0] cw_tail_slot,
     input                       cw_tail_eop,
 
     output                      mac_valid,
@@ -64,7 +64,7 @@ module fec_backend #(
 
 // DISPATCH
 wire                          record_valid;
-wire                    [3:0] record_slot;
+wire                    [4:0] record_slot;
 wire                    [2:0] record_port;
 wire                          record_sop;
 wire                   [31:0] record_time;
@@ -76,20 +76,20 @@ wire                          record_timed;
 wire                          late_start_valid;
 wire                          drop_valid;
 wire                          free_few;
-wire                    [3:0] drop_slot;
-wire                    [3:0] late_start_slot;
+wire                    [4:0] drop_slot;
+wire                    [4:0] late_start_slot;
 
 wire     [DECODE_ENGINES-1:0] start_valid;
 wire     [DECODE_ENGINES-1:0] start_ready;
 wire     [DECODE_ENGINES-1:0] start_ready_next;
-wire                    [3:0] start_tag;
+wire                    [4:0] start_tag;
 wire                  [255:0] start_syndromes;
 wire                    [4:0] start_erasure_count;
 wire                  [215:0] start_erasures;
 
 wire     [DECODE_ENGINES-1:0] result_valid;
 wire     [DECODE_ENGINES-1:0] result_ready;
-wire   [4*DECODE_ENGINES-1:0] result_tag;
+wire   [5*DECODE_ENGINES-1:0] result_tag;
 wire     [DECODE_ENGINES-1:0] result_uncorrectable;
 wire   [6*DECODE_ENGINES-1:0] result_symbols;
 wire   [2*DECODE_ENGINES-1:0] result_list;
@@ -168,7 +168,7 @@ generate
             .start_erasures       (start_erasures),
             .result_valid         (result_valid[g]),
             .result_ready         (result_ready[g]),
-            .result_tag           (result_tag[4 * g +: 4]),
+            .result_tag           (result_tag[5 * g +: 5]),
             .result_uncorrectable (result_uncorrectable[g]),
             .result_symbols       (result_symbols[6 * g +: 6]),
             .result_list          (result_list[2 * g +: 2]),

@@ -4,7 +4,7 @@ module fec_codeword_buffer (
     input             rst_n,
 
     input             pay_valid,
-    input       [3:0] pay_slot,
+    input       [4:0] pay_slot,
     input       [4:0] pay_index,
     input      [63:0] pay_data,
 
@@ -16,14 +16,14 @@ module fec_codeword_buffer (
 
     output      [1:0] queue_busy,
     output      [1:0] queue_full,
-    output reg [15:0] write_pending,
+    output reg [17:0] write_pending,
     output            active
 );
 
 integer m;
 integer k;
 
-// Word j of slot s sits in macro j[0] at address {s, j[4:1]}. A read always
+// Word j of slot s sits in macro j[0] at address 14 s + j[4:1]. A read always
 // wins its macro, and a write that meets one waits in the macro's queue of
 // three words. Reads are registered here and reach the macros one cycle
 // after the request. A stream read is asked for only when its macro's queue
@@ -49,6 +49,7 @@ end
 
 // INPUT REGISTER
 reg        pay_hold;
+reg  [4:0] pay_hold_slot;
 reg  [7:0] pay_address;
 reg        pay_macro;
 reg [63:0] pay_word;
@@ -58,7 +59,8 @@ always @(posedge clk) begin
         pay_hold <= 1'b0;
     else
         pay_hold <= pay_valid;
-    pay_address <= {pay_slot, pay_index[4:1]};
+    pay_hold_slot <= pay_slot;
+    pay_address <= 8'd14 * {3'd0, pay_slot} + {4'd0, pay_index[4:1]};
     pay_macro <= pay_index[0];
     pay_word <= pay_data;
 end
@@ -67,6 +69,7 @@ end
 reg  [1:0] queue_count [0:1];
 reg  [1:0] queue_head [0:1];
 reg  [7:0] queue_address [0:1][0:2];
+reg  [4:0] queue_slot [0:1][0:2];
 reg [63:0] queue_word [0:1][0:2];
 reg  [1:0] queue_count_next [0:1];
 reg  [1:0] queue_tail [0:1];
@@ -131,6 +134,7 @@ always @(posedge clk) begin
         end
         if (enqueue[m]) begin
             queue_address[m][queue_tail[m]] <= pay_address;
+            queue_slot[m][queue_tail[m]] <= pay_hold_slot;
             queue_word[m][queue_tail[m]] <= pay_word;
         end
     end
@@ -185,17 +189,17 @@ assign queue_full = (read_macro & full_reading) | (~read_macro & full_idle);
 // last write reached its macro.
 always @(posedge clk) begin
     if (!rst_n) begin
-        write_pending <= 16'd0;
+        write_pending <= 18'd0;
     end else begin
-        write_pending <= 16'd0;
+        write_pending <= 18'd0;
         if (pay_valid)
             write_pending[pay_slot] <= 1'b1;
         if (pay_hold)
-            write_pending[pay_address[7:4]] <= 1'b1;
+            write_pending[pay_hold_slot] <= 1'b1;
         for (m = 0; m < 2; m = m + 1) begin
             for (k = 0; k < 3; k = k + 1) begin
                 if (entry_used[m][k])
-                    write_pending[queue_address[m][k][7:4]] <= 1'b1;
+                    write_pending[queue_slot[m][k]] <= 1'b1;
             end
         end
     end

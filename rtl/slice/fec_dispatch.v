@@ -10,12 +10,12 @@ module fec_dispatch #(
     input                           free_few,
 
     input                           era_valid,
-    input                     [3:0] era_slot,
+    input                     [4:0] era_slot,
     input                     [1:0] era_index,
     input                    [63:0] era_data,
 
     input                           cw_valid,
-    input                     [3:0] cw_slot,
+    input                     [4:0] cw_slot,
     input                     [2:0] cw_port,
     input                   [255:0] cw_syndromes,
     input                           cw_zero,
@@ -27,7 +27,7 @@ module fec_dispatch #(
     input                           cw_cut,
 
     output reg                      record_valid,
-    output reg                [3:0] record_slot,
+    output reg                [4:0] record_slot,
     output reg                [2:0] record_port,
     output reg                      record_sop,
     output reg               [31:0] record_time,
@@ -37,14 +37,14 @@ module fec_dispatch #(
     output reg                      record_uncorrectable,
     output reg                      record_timed,
     output reg                      drop_valid,
-    output reg                [3:0] drop_slot,
+    output reg                [4:0] drop_slot,
     output reg                      late_start_valid,
-    output reg                [3:0] late_start_slot,
+    output reg                [4:0] late_start_slot,
 
     output reg [DECODE_ENGINES-1:0] start_valid,
     input      [DECODE_ENGINES-1:0] start_ready,
     input      [DECODE_ENGINES-1:0] start_ready_next,
-    output reg                [3:0] start_tag,
+    output reg                [4:0] start_tag,
     output reg              [255:0] start_syndromes,
     output reg                [4:0] start_erasure_count,
     output                  [215:0] start_erasures,
@@ -65,7 +65,7 @@ localparam SAVE_DEPTH = LIMIT_MAX > 3 ? LIMIT_MAX - 1 : 2;
 
 // CODEWORD END REGISTER
 reg         end_valid;
-reg   [3:0] end_slot;
+reg   [4:0] end_slot;
 reg   [2:0] end_port;
 reg         end_zero;
 reg   [4:0] end_erasures;
@@ -112,7 +112,7 @@ always @(posedge clk) begin
         erasure_seen <= erasure_seen || era_valid;
     end
     if (era_valid) begin
-        erasure_address <= {era_slot, 1'b0, era_index};
+        erasure_address <= {era_slot, era_index};
         erasure_data <= era_data;
     end
 end
@@ -120,7 +120,7 @@ end
 // WAIT QUEUE
 // Slots of errored codewords that wait for an engine, in arrival order, with
 // their raw erasure counts. Their syndromes wait in the erasure store.
-reg  [3:0] queue_slot [0:15];
+reg  [4:0] queue_slot [0:15];
 reg  [4:0] queue_erasures [0:15];
 reg  [3:0] queue_head;
 reg  [3:0] queue_tail;
@@ -198,20 +198,22 @@ assign     pop = start_state == START_EMPTY && queue_count != 5'd0;
 wire [4:0] direct_count = hints_used ? end_erasures : 5'd0;
 wire [4:0] pop_count = hints_used ? queue_erasures[queue_head] : 5'd0;
 wire [4:0] plan_count = plan_direct ? direct_count : pop_count;
-wire [3:0] plan_slot = plan_direct ? end_slot : queue_slot[queue_head];
+wire [4:0] plan_slot = plan_direct ? end_slot : queue_slot[queue_head];
 wire [5:0] plan_rounded = {1'b0, plan_count} + 6'd7;
 wire [2:0] plan_words = plan_rounded[5:3];
 wire [1:0] plan_last_word = plan_words[1:0] - 2'd1;
-wire       plan_kept = erasure_seen && plan_words != 3'd0 && erasure_address == {plan_slot, 1'b0, plan_last_word};
+wire       plan_kept = erasure_seen && plan_words != 3'd0 && erasure_address == {plan_slot, plan_last_word};
 wire [2:0] plan_reads = plan_words - {2'd0, plan_kept};
 
-reg  [3:0] load_slot;
+reg  [4:0] load_slot;
+reg  [2:0] load_position;
 reg  [2:0] load_syndrome_words;
 reg  [2:0] load_erasure_words;
 reg  [2:0] load_syndrome_next;
 reg  [2:0] load_erasure_next;
 
-reg  [3:0] current_slot;
+reg  [4:0] current_slot;
+reg  [2:0] current_position;
 reg  [2:0] current_syndrome_words;
 reg  [2:0] current_erasure_words;
 reg  [2:0] current_syndrome_next;
@@ -221,12 +223,14 @@ reg        current_active;
 always @* begin
     current_active = start_state == START_LOAD || plan_direct || pop;
     current_slot = load_slot;
+    current_position = load_position;
     current_syndrome_words = load_syndrome_words;
     current_erasure_words = load_erasure_words;
     current_syndrome_next = load_syndrome_next;
     current_erasure_next = load_erasure_next;
     if (start_state == START_EMPTY) begin
         current_slot = plan_slot;
+        current_position = queue_head[2:0];
         current_syndrome_words = plan_direct ? 3'd0 : 3'd4;
         current_erasure_words = plan_reads;
         current_syndrome_next = 3'd0;
@@ -235,12 +239,16 @@ always @* begin
 end
 
 // ERASURE STORE PORT
-// Word {slot, 0, n} holds erasure word n, word {slot, 1, n} syndrome word n of
-// a waiting codeword. Erasure writes from the receive side always go first.
+// Word {slot, n} (words 0 to 71) holds erasure word n of a buffer slot, and
+// word {2'b11, entry[2:0], n} syndrome word n of the codeword in queue entry
+// entry. Eighteen slots leave no room for syndromes per slot. An area is
+// written again only eight saves later, after its load has finished, because
+// at most the backlog limit waits. Erasure writes from the receive side always
+// go first.
 reg  [1:0] save_index;
 reg  [1:0] save_head;
 reg  [1:0] save_tail;
-reg  [3:0] save_slot [0:SAVE_DEPTH-1];
+reg  [4:0] save_slot [0:SAVE_DEPTH-1];
 reg  [4:0] save_erasures [0:SAVE_DEPTH-1];
 reg [255:0] save_syndromes [0:SAVE_DEPTH-1];
 
@@ -271,13 +279,13 @@ always @* begin
     ram_address = erasure_address;
     ram_write_data = erasure_data;
     if (!erasure_valid && save_write) begin
-        ram_address = {save_slot[save_read], 1'b1, save_index};
+        ram_address = {2'b11, queue_tail[2:0], save_index};
         ram_write_data = save_syndromes[save_read][64 * save_index +: 64];
     end else if (!erasure_valid) begin
         if (syndrome_read)
-            ram_address = {current_slot, 1'b1, current_syndrome_next[1:0]};
+            ram_address = {2'b11, current_position, current_syndrome_next[1:0]};
         else
-            ram_address = {current_slot, 1'b0, current_erasure_next[1:0]};
+            ram_address = {current_slot, current_erasure_next[1:0]};
     end
 end
 
@@ -378,6 +386,7 @@ always @(posedge clk) begin
         start_tag <= plan_slot;
         start_erasure_count <= plan_count;
         load_slot <= plan_slot;
+        load_position <= queue_head[2:0];
         load_syndrome_words <= current_syndrome_words;
         load_erasure_words <= current_erasure_words;
         for (word = 0; word < 4; word = word + 1)

@@ -6,14 +6,14 @@ module fec_engine (
     input          start_valid,
     output         start_ready,
     output         start_ready_next,
-    input    [3:0] start_tag,
+    input    [4:0] start_tag,
     input  [255:0] start_syndromes,
     input    [4:0] start_erasure_count,
     input  [215:0] start_erasures,
 
     output         result_valid,
     input          result_ready,
-    output   [3:0] result_tag,
+    output   [4:0] result_tag,
     output         result_uncorrectable,
     output   [5:0] result_symbols,
     output   [1:0] result_list,
@@ -26,7 +26,7 @@ module fec_engine (
 
 // SOLVER
 wire         solution_valid;
-wire   [3:0] solution_tag;
+wire   [4:0] solution_tag;
 wire [263:0] solution_locator;
 wire [255:0] solution_evaluator;
 wire   [5:0] solution_length;

@@ -6,7 +6,7 @@ module fec_engine_lists (
     output            allocate_ready,
     output            allocate_ready_next,
     input             allocate,
-    input       [3:0] allocate_tag,
+    input       [4:0] allocate_tag,
     input       [5:0] allocate_length,
     input             allocate_excess,
     output      [1:0] allocate_list,
@@ -26,7 +26,7 @@ module fec_engine_lists (
 
     output reg        result_valid,
     input             result_ready,
-    output reg  [3:0] result_tag,
+    output reg  [4:0] result_tag,
     output reg        result_uncorrectable,
     output reg  [5:0] result_symbols,
     output reg  [1:0] result_list,
@@ -51,7 +51,7 @@ reg [LISTS-1:0] taken;
 reg       [1:0] write_pointer;
 reg       [1:0] show_pointer;
 
-reg [3:0] tag [0:LISTS-1];
+reg [4:0] tag [0:LISTS-1];
 reg [5:0] length [0:LISTS-1];
 reg       excess [0:LISTS-1];
 reg       uncorrectable [0:LISTS-1];

@@ -6,7 +6,7 @@ module fec_engine_solver (
     input            start_valid,
     output reg       start_ready,
     output           start_ready_next,
-    input    [3:0]   start_tag,
+    input    [4:0]   start_tag,
     input  [255:0]   start_syndromes,
     input    [4:0]   start_erasure_count,
     input  [215:0]   start_erasures,
@@ -14,7 +14,7 @@ module fec_engine_solver (
     output           solution_valid,
     input            solution_taken,
     input            solution_taken_next,  // search and a list free in the next cycle
-    output   [3:0]   solution_tag,
+    output   [4:0]   solution_tag,
     output [263:0]   solution_locator,    // Lambda_j in bits 8j+7:8j
     output [255:0]   solution_evaluator,  // high half of Lambda*S, coefficient i in bits 8i+7:8i
     output   [5:0]   solution_length,
@@ -38,7 +38,7 @@ reg [5:0] iteration;
 reg [4:0] erasures_left;
 reg       erasure_step;
 reg [4:0] erasure_count;
-reg [3:0] tag;
+reg [4:0] tag;
 
 wire handoff = solution_valid && solution_taken;
 wire load = start_valid && start_ready;

@@ -7,21 +7,21 @@ module fec_output #(
     input                       [1:0] slice_id,
 
     output reg                        free_valid,
-    output reg                  [3:0] free_slot,
+    output reg                  [4:0] free_slot,
     output reg                        free_few,
     input                             alloc,
 
     input                             pay_valid,
-    input                       [3:0] pay_slot,
+    input                       [4:0] pay_slot,
     input                       [4:0] pay_index,
     input                      [63:0] pay_data,
 
     input                             cw_tail_valid,
-    input                       [3:0] cw_tail_slot,
+    input                       [4:0] cw_tail_slot,
     input                             cw_tail_eop,
 
     input                             record_valid,
-    input                       [3:0] record_slot,
+    input                       [4:0] record_slot,
     input                       [2:0] record_port,
     input                             record_sop,
     input                      [31:0] record_time,
@@ -31,13 +31,13 @@ module fec_output #(
     input                             record_uncorrectable,
     input                             record_timed,
     input                             late_start_valid,
-    input                       [3:0] late_start_slot,
+    input                       [4:0] late_start_slot,
     input                             drop_valid,
-    input                       [3:0] drop_slot,
+    input                       [4:0] drop_slot,
 
     input        [DECODE_ENGINES-1:0] result_valid,
     output reg   [DECODE_ENGINES-1:0] result_ready,
-    input      [4*DECODE_ENGINES-1:0] result_tag,
+    input      [5*DECODE_ENGINES-1:0] result_tag,
     input        [DECODE_ENGINES-1:0] result_uncorrectable,
     input      [6*DECODE_ENGINES-1:0] result_symbols,
     input      [2*DECODE_ENGINES-1:0] result_list,
@@ -72,31 +72,33 @@ integer s;
 integer t;
 integer e;
 
+localparam SLOTS = 18;
+
 // SLOT STATE
-reg [15:0] slot_known;       // verdict known, ready for output
-reg [15:0] slot_uncorrectable;
-reg [15:0] slot_masked;      // corrections come from an engine's list
-reg [15:0] slot_engine;
-reg [15:0] slot_tail;        // the 66 bits after the codeword were seen
-reg [15:0] slot_eop;
-reg [15:0] slot_sop;
-reg [15:0] slot_late;
-reg [15:0] slot_head;        // oldest codeword of its port
-reg [15:0] slot_has_next;
-reg [15:0] slot_started;     // first block sent
-reg [15:0] slot_fetched;     // last block's masks are in the port's held mask
-reg [15:0] slot_fetching;    // that copy is on its way
-reg [15:0] slot_at_last;     // next block is the last data block
-reg  [3:0] slot_next [0:15];
-reg  [1:0] slot_list [0:15];     // the engine's list with its masks
-reg  [2:0] slot_port [0:15];
-reg  [4:0] slot_block [0:15];
-reg  [4:0] slot_word [0:15];     // word read by the next block, slot_block + 1
-reg  [4:0] slot_last_block [0:15];
-reg  [5:0] slot_symbols [0:15];
-reg [31:0] slot_time [0:15];
-reg [15:0] slot_timed;       // counted in the latency figure
-reg  [7:0] slot_stamp [0:15];
+reg [SLOTS-1:0] slot_known;       // verdict known, ready for output
+reg [SLOTS-1:0] slot_uncorrectable;
+reg [SLOTS-1:0] slot_masked;      // corrections come from an engine's list
+reg [SLOTS-1:0] slot_engine;
+reg [SLOTS-1:0] slot_tail;        // the 66 bits after the codeword were seen
+reg [SLOTS-1:0] slot_eop;
+reg [SLOTS-1:0] slot_sop;
+reg [SLOTS-1:0] slot_late;
+reg [SLOTS-1:0] slot_head;        // oldest codeword of its port
+reg [SLOTS-1:0] slot_has_next;
+reg [SLOTS-1:0] slot_started;     // first block sent
+reg [SLOTS-1:0] slot_fetched;     // last block's masks are in the port's held mask
+reg [SLOTS-1:0] slot_fetching;    // that copy is on its way
+reg [SLOTS-1:0] slot_at_last;     // next block is the last data block
+reg  [4:0] slot_next [0:SLOTS-1];
+reg  [1:0] slot_list [0:SLOTS-1];     // the engine's list with its masks
+reg  [2:0] slot_port [0:SLOTS-1];
+reg  [4:0] slot_block [0:SLOTS-1];
+reg  [4:0] slot_word [0:SLOTS-1];     // word read by the next block, slot_block + 1
+reg  [4:0] slot_last_block [0:SLOTS-1];
+reg  [5:0] slot_symbols [0:SLOTS-1];
+reg [31:0] slot_time [0:SLOTS-1];
+reg [SLOTS-1:0] slot_timed;       // counted in the latency figure
+reg  [7:0] slot_stamp [0:SLOTS-1];
 reg  [7:0] cycle_count;
 
 // record_older[s][t]: s was recorded before t.
@@ -104,14 +106,14 @@ reg  [7:0] cycle_count;
 // its deadline and t is not, or both are in the same group and s is older.
 // shorter[s][t]: s had fewer blocks left than t in the cycle before (or as
 // many, with s < t).
-reg [15:0] record_older [0:15];
-reg [15:0] first_before [0:15];
-reg [15:0] shorter [0:15];
-reg [15:0] slot_overdue;     // first block past its deadline, 72 cycles after the record
+reg [SLOTS-1:0] record_older [0:SLOTS-1];
+reg [SLOTS-1:0] first_before [0:SLOTS-1];
+reg [SLOTS-1:0] shorter [0:SLOTS-1];
+reg [SLOTS-1:0] slot_overdue;     // first block past its deadline, 72 cycles after the record
 
-reg  [3:0] port_tail_slot [0:7];
+reg  [4:0] port_tail_slot [0:7];
 reg  [7:0] port_tail_valid;
-reg [15:0] slot_port_tail;   // last recorded codeword of its port, not finished
+reg [SLOTS-1:0] slot_port_tail;   // last recorded codeword of its port, not finished
 
 // CODEWORD BUFFER
 reg         read_even;
@@ -121,7 +123,7 @@ wire [63:0] read_even_data;
 wire [63:0] read_odd_data;
 wire  [1:0] queue_busy;
 wire  [1:0] queue_full;
-wire [15:0] write_pending;
+wire [SLOTS-1:0] write_pending;
 wire        buffer_active;
 
 fec_codeword_buffer u_buffer (
@@ -143,31 +145,31 @@ fec_codeword_buffer u_buffer (
 );
 
 // FREE LIST
-reg [15:0] free_mask;
-reg [15:0] free_mask_next;
-reg [15:0] alloc_onehot;
-reg [15:0] finish_onehot_hold;
-reg  [3:0] first_free;
-reg [15:0] free_any;
-reg [15:0] free_many;
+reg [SLOTS-1:0] free_mask;
+reg [SLOTS-1:0] free_mask_next;
+reg [SLOTS-1:0] alloc_onehot;
+reg [SLOTS-1:0] finish_onehot_hold;
+reg  [4:0] first_free;
+reg [31:0] free_any;        // slots padded to 32 for the tree
+reg [31:0] free_many;
 integer    width;
 
 always @* begin
-    alloc_onehot = 16'd0;
+    alloc_onehot = {SLOTS{1'b0}};
     if (alloc && free_valid)
         alloc_onehot[free_slot] = 1'b1;
     free_mask_next = (free_mask & ~alloc_onehot) | finish_onehot_hold;
-    first_free = 4'd0;
-    for (s = 15; s >= 0; s = s - 1) begin
+    first_free = 5'd0;
+    for (s = SLOTS - 1; s >= 0; s = s - 1) begin
         if (free_mask_next[s])
-            first_free = s[3:0];
+            first_free = s[4:0];
     end
 
-    // Two or more free slots, counted in a tree over 2, 4, 8 and 16 slots
-    free_any = free_mask_next;
-    free_many = 16'd0;
-    for (width = 1; width < 16; width = width * 2) begin
-        for (s = 0; s < 16; s = s + 2 * width) begin
+    // Two or more free slots, counted in a tree over 2, 4, 8, 16 and 32 slots
+    free_any = {{32 - SLOTS{1'b0}}, free_mask_next};
+    free_many = 32'd0;
+    for (width = 1; width < 32; width = width * 2) begin
+        for (s = 0; s < 32; s = s + 2 * width) begin
             free_many[s] = free_many[s] || free_many[s + width] || (free_any[s] && free_any[s + width]);
             free_any[s] = free_any[s] || free_any[s + width];
         end
@@ -176,9 +178,9 @@ end
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        free_mask <= 16'hFFFF;
+        free_mask <= {SLOTS{1'b1}};
         free_valid <= 1'b0;
-        free_slot <= 4'd0;
+        free_slot <= 5'd0;
         free_few <= 1'b0;
     end else begin
         free_mask <= free_mask_next;
@@ -203,21 +205,21 @@ reg   [DECODE_ENGINES-1:0] done_streamed;
 reg   [DECODE_ENGINES-1:0] fetch_read;
 reg [2*DECODE_ENGINES-1:0] fetch_read_list;
 reg                 [63:0] mask_first [0:4*DECODE_ENGINES-1];
-reg                 [15:0] take_onehot;
-reg                 [15:0] take_correctable;
-reg                 [15:0] take_engine;
-reg                  [5:0] take_symbols [0:15];
-reg                  [1:0] take_list [0:15];
+reg                 [SLOTS-1:0] take_onehot;
+reg                 [SLOTS-1:0] take_correctable;
+reg                 [SLOTS-1:0] take_engine;
+reg                  [5:0] take_symbols [0:SLOTS-1];
+reg                  [1:0] take_list [0:SLOTS-1];
 reg                  [3:0] held_lists;
 reg [4*DECODE_ENGINES-1:0] held_next;
 reg [4*DECODE_ENGINES-1:0] release_next;
 reg                  [1:0] read_list;
 
 always @* begin
-    take_onehot = 16'd0;
-    take_correctable = 16'd0;
-    take_engine = 16'd0;
-    for (s = 0; s < 16; s = s + 1) begin
+    take_onehot = {SLOTS{1'b0}};
+    take_correctable = {SLOTS{1'b0}};
+    take_engine = {SLOTS{1'b0}};
+    for (s = 0; s < SLOTS; s = s + 1) begin
         take_symbols[s] = 6'd0;
         take_list[s] = 2'd0;
     end
@@ -229,11 +231,11 @@ always @* begin
                   && held_lists != 4'b1110 && held_lists != 4'b1111;
         result_ready[e] = take[e];
         if (take[e]) begin
-            take_onehot[result_tag[4 * e +: 4]] = 1'b1;
-            take_correctable[result_tag[4 * e +: 4]] = !result_uncorrectable[e];
-            take_engine[result_tag[4 * e +: 4]] = e != 0;
-            take_symbols[result_tag[4 * e +: 4]] = result_symbols[6 * e +: 6];
-            take_list[result_tag[4 * e +: 4]] = result_list[2 * e +: 2];
+            take_onehot[result_tag[5 * e +: 5]] = 1'b1;
+            take_correctable[result_tag[5 * e +: 5]] = !result_uncorrectable[e];
+            take_engine[result_tag[5 * e +: 5]] = e != 0;
+            take_symbols[result_tag[5 * e +: 5]] = result_symbols[6 * e +: 6];
+            take_list[result_tag[5 * e +: 5]] = result_list[2 * e +: 2];
         end
 
         held_next[4 * e +: 4] = held[4 * e +: 4] & ~result_release[4 * e +: 4];
@@ -280,24 +282,26 @@ end
 // so the search starts from registers.
 reg  [1:0] event_gap;
 reg        gap_clear;       // no last block in the three cycles before
-reg [15:0] tail_held;       // next block is the last one and its tail is not known
-reg [15:0] held_back;       // next block is the last one and may not leave yet
-reg [15:0] held_back_next;
-reg [15:0] first_ready;     // head of its port, verdict known, not started, tail known if needed
-reg [15:0] first_waiting;
-reg [15:0] first_pick;
+reg [SLOTS-1:0] tail_held;       // next block is the last one and its tail is not known
+reg [SLOTS-1:0] held_back;       // next block is the last one and may not leave yet
+reg [SLOTS-1:0] held_back_next;
+reg [SLOTS-1:0] first_ready;     // head of its port, verdict known, not started, tail known if needed
+reg [SLOTS-1:0] first_waiting;
+reg [SLOTS-1:0] first_pick;
 reg        first_any;
 reg        queue_room;
-reg [15:0] stream_candidate;
-reg [15:0] stream_choice;
-reg [15:0] stream_pick;
-reg [15:0] issue_onehot;
-reg [15:0] finish_onehot;
+reg [SLOTS-1:0] stream_candidate;
+reg [SLOTS-1:0] stream_choice;
+reg [SLOTS-1:0] stream_pick;
+reg [SLOTS-1:0] issue_onehot;
+reg [SLOTS-1:0] finish_onehot;
 reg        issue_valid;
 reg        issue_first;
-reg  [3:0] issue_slot;
+reg  [4:0] issue_slot;
 reg  [4:0] issue_block;
 reg  [4:0] issue_word;
+reg  [7:0] issue_address;
+reg  [7:0] slot_address [0:SLOTS-1];
 reg        issue_last;
 reg        issue_masked;
 reg        issue_engine;
@@ -306,13 +310,13 @@ reg        issue_stored;
 
 always @* begin
     first_waiting = first_ready & ~held_back & ~write_pending;
-    first_any = first_waiting != 16'd0;
+    first_any = first_waiting != {SLOTS{1'b0}};
     queue_room = queue_full == 2'b00;
     stream_candidate = slot_started & ~held_back;
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
         first_pick[s] = first_waiting[s] && queue_room;
         stream_choice[s] = stream_candidate[s];
-        for (t = 0; t < 16; t = t + 1) begin
+        for (t = 0; t < SLOTS; t = t + 1) begin
             if (first_waiting[t] && first_before[t][s])
                 first_pick[s] = 1'b0;
             if (stream_candidate[t] && shorter[t][s])
@@ -323,19 +327,23 @@ always @* begin
     issue_first = first_any && queue_room;
     issue_onehot = first_any ? first_pick : stream_pick;
     finish_onehot = issue_onehot & slot_at_last;
-    issue_valid = first_any ? queue_room : stream_pick != 16'd0;
+    issue_valid = first_any ? queue_room : stream_pick != {SLOTS{1'b0}};
 
-    issue_slot = 4'd0;
+    issue_slot = 5'd0;
     issue_block = 5'd0;
     issue_word = 5'd0;
+    issue_address = 8'd0;
     issue_last = 1'b0;
     issue_masked = 1'b0;
     issue_engine = 1'b0;
     issue_list = 2'd0;
     issue_stored = 1'b0;
-    for (s = 0; s < 16; s = s + 1) begin
+    // Each slot's buffer address is summed from its registers, ahead of the choice.
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        slot_address[s] = 8'd14 * s[7:0] + {4'd0, slot_word[s][4:1]};
         if (issue_onehot[s]) begin
-            issue_slot = issue_slot | s[3:0];
+            issue_slot = issue_slot | s[4:0];
+            issue_address = issue_address | slot_address[s];
             issue_block = issue_block | slot_block[s];
             issue_word = issue_word | slot_word[s];
             issue_last = issue_last | slot_at_last[s];
@@ -349,7 +357,7 @@ always @* begin
     // The first block reads words 0 and 1, one from each macro.
     read_even = issue_valid && (issue_first || !issue_word[0]);
     read_odd = issue_valid && (issue_first || issue_word[0]);
-    read_address = {issue_slot, issue_word[4:1]};
+    read_address = issue_address;
 
 end
 
@@ -362,42 +370,42 @@ end
 // so the port's held mask is free by then. Each engine copies one list at a
 // time, the lowest slot first, and a block that reads the same engine's
 // masks in that cycle goes first.
-reg                [15:0] fetch_pick;
-reg                [15:0] fetch_taken;
+reg                [SLOTS-1:0] fetch_pick;
+reg                [SLOTS-1:0] fetch_taken;
 reg  [DECODE_ENGINES-1:0] fetch_valid;
 reg  [5*DECODE_ENGINES-1:0] fetch_word;
-reg  [4*DECODE_ENGINES-1:0] fetch_slot;
+reg  [5*DECODE_ENGINES-1:0] fetch_slot;
 reg  [3*DECODE_ENGINES-1:0] fetch_port;
 reg  [2*DECODE_ENGINES-1:0] fetch_list;
 reg  [DECODE_ENGINES-1:0] fetch_single;
 reg  [DECODE_ENGINES-1:0] fetch_blocked;
-reg                [15:0] fetch_first;     // lowest slot that copies on this engine
+reg                [SLOTS-1:0] fetch_first;     // lowest slot that copies on this engine
 reg                       fetch_lower;
 
 always @* begin
     fetch_pick = tail_held & slot_head & slot_masked & ~slot_fetched;
-    fetch_taken = 16'd0;
+    fetch_taken = {SLOTS{1'b0}};
     fetch_valid = {DECODE_ENGINES{1'b0}};
     fetch_word = {5*DECODE_ENGINES{1'b0}};
-    fetch_slot = {4*DECODE_ENGINES{1'b0}};
+    fetch_slot = {5*DECODE_ENGINES{1'b0}};
     fetch_port = {3*DECODE_ENGINES{1'b0}};
     fetch_list = {2*DECODE_ENGINES{1'b0}};
     fetch_single = {DECODE_ENGINES{1'b0}};
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         fetch_blocked[e] = 1'b0;
-        for (s = 0; s < 16; s = s + 1) begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
             if (issue_onehot[s] && slot_masked[s] && !slot_fetched[s] && slot_engine[s] == (e != 0))
                 fetch_blocked[e] = 1'b1;
         end
         fetch_lower = 1'b0;
-        for (s = 0; s < 16; s = s + 1) begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
             fetch_first[s] = fetch_pick[s] && slot_engine[s] == (e != 0) && !fetch_lower;
             fetch_lower = fetch_lower || fetch_first[s];
         end
-        for (s = 15; s >= 0; s = s - 1) begin
+        for (s = SLOTS - 1; s >= 0; s = s - 1) begin
             if (fetch_pick[s] && slot_engine[s] == (e != 0)) begin
                 fetch_word[5 * e +: 5] = slot_word[s];
-                fetch_slot[4 * e +: 4] = s[3:0];
+                fetch_slot[5 * e +: 5] = s[4:0];
                 fetch_port[3 * e +: 3] = slot_port[s];
                 fetch_list[2 * e +: 2] = slot_list[s];
                 fetch_single[e] = slot_last_block[s] == 5'd0;
@@ -413,9 +421,9 @@ end
 // in the third cycle after the fetch.
 reg  [DECODE_ENGINES-1:0] fetch_request;
 reg  [DECODE_ENGINES-1:0] fetch_land;
-reg  [4*DECODE_ENGINES-1:0] fetch_request_slot;
-reg  [4*DECODE_ENGINES-1:0] fetch_read_slot;
-reg  [4*DECODE_ENGINES-1:0] fetch_land_slot;
+reg  [5*DECODE_ENGINES-1:0] fetch_request_slot;
+reg  [5*DECODE_ENGINES-1:0] fetch_read_slot;
+reg  [5*DECODE_ENGINES-1:0] fetch_land_slot;
 reg  [3*DECODE_ENGINES-1:0] fetch_request_port;
 reg  [3*DECODE_ENGINES-1:0] fetch_read_port;
 reg  [3*DECODE_ENGINES-1:0] fetch_land_port;
@@ -486,15 +494,15 @@ always @(posedge clk) begin
 end
 
 // Last blocks, and so events, are at least four cycles apart.
-wire gap_clear_next = finish_onehot == 16'd0 && event_gap <= 2'd1;
+wire gap_clear_next = finish_onehot == {SLOTS{1'b0}} && event_gap <= 2'd1;
 
 always @(posedge clk) begin
     if (!rst_n) begin
         event_gap <= 2'd0;
         gap_clear <= 1'b1;
-        finish_onehot_hold <= 16'd0;
+        finish_onehot_hold <= {SLOTS{1'b0}};
     end else begin
-        if (finish_onehot != 16'd0)
+        if (finish_onehot != {SLOTS{1'b0}})
             event_gap <= 2'd3;
         else if (event_gap != 2'd0)
             event_gap <= event_gap - 2'd1;
@@ -504,81 +512,81 @@ always @(posedge clk) begin
 end
 
 // SLOT AND PORT UPDATE
-reg [15:0] record_onehot;
-reg [15:0] record_known_onehot;
-reg [15:0] known_now;
+reg [SLOTS-1:0] record_onehot;
+reg [SLOTS-1:0] record_known_onehot;
+reg [SLOTS-1:0] known_now;
 reg  [7:0] record_port_onehot;
 reg  [7:0] finish_port;
-reg [15:0] port_tail_onehot [0:7];
-reg [15:0] record_tail;
-reg [15:0] port_tail_next;
-reg [15:0] link_head;
-reg [15:0] untimed_link;
-reg [15:0] has_next_before;  // slot_has_next of the cycle before
+reg [SLOTS-1:0] port_tail_onehot [0:7];
+reg [SLOTS-1:0] record_tail;
+reg [SLOTS-1:0] port_tail_next;
+reg [SLOTS-1:0] link_head;
+reg [SLOTS-1:0] untimed_link;
+reg [SLOTS-1:0] has_next_before;  // slot_has_next of the cycle before
 reg        record_to_empty;
-reg [15:0] known_next;
-reg [15:0] tail_now;
-reg [15:0] tail_next;
-reg [15:0] head_next;
-reg [15:0] started_next;
-reg [15:0] at_last_next;
-reg [15:0] tail_held_next;
-reg [15:0] fetching_next;
-reg [15:0] first_ready_next;
-reg [15:0] fetch_landed;
+reg [SLOTS-1:0] known_next;
+reg [SLOTS-1:0] tail_now;
+reg [SLOTS-1:0] tail_next;
+reg [SLOTS-1:0] head_next;
+reg [SLOTS-1:0] started_next;
+reg [SLOTS-1:0] at_last_next;
+reg [SLOTS-1:0] tail_held_next;
+reg [SLOTS-1:0] fetching_next;
+reg [SLOTS-1:0] first_ready_next;
+reg [SLOTS-1:0] fetch_landed;
 
 always @* begin
-    fetch_landed = 16'd0;
+    fetch_landed = {SLOTS{1'b0}};
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         if (fetch_land[e])
-            fetch_landed[fetch_land_slot[4 * e +: 4]] = 1'b1;
+            fetch_landed[fetch_land_slot[5 * e +: 5]] = 1'b1;
     end
 
-    record_onehot = 16'd0;
+    record_onehot = {SLOTS{1'b0}};
     record_port_onehot = 8'd0;
     if (record_valid) begin
         record_onehot[record_slot] = 1'b1;
         record_port_onehot[record_port] = 1'b1;
     end
-    record_known_onehot = record_known ? record_onehot : 16'd0;
+    record_known_onehot = record_known ? record_onehot : {SLOTS{1'b0}};
     known_now = record_known_onehot | take_onehot;
 
     // The finishing codeword is the last of its port when it is the port's tail.
     for (t = 0; t < 8; t = t + 1) begin
-        port_tail_onehot[t] = 16'd0;
+        port_tail_onehot[t] = {SLOTS{1'b0}};
         if (port_tail_valid[t])
             port_tail_onehot[t][port_tail_slot[t]] = 1'b1;
-        finish_port[t] = (finish_onehot & port_tail_onehot[t]) != 16'd0;
+        finish_port[t] = (finish_onehot & port_tail_onehot[t]) != {SLOTS{1'b0}};
     end
     // The record's port is compared at every slot, rather than its tail
     // slot looked up, to keep the record off the arbiter's path.
-    for (s = 0; s < 16; s = s + 1)
+    for (s = 0; s < SLOTS; s = s + 1)
         record_tail[s] = slot_port_tail[s] && slot_port[s] == record_port;
-    record_to_empty = !port_tail_valid[record_port] || (finish_onehot & record_tail) != 16'd0;
+    record_to_empty = !port_tail_valid[record_port] || (finish_onehot & record_tail) != {SLOTS{1'b0}};
 
-    link_head = 16'd0;
-    for (s = 0; s < 16; s = s + 1) begin
+    link_head = {SLOTS{1'b0}};
+    for (s = 0; s < SLOTS; s = s + 1) begin
         if (finish_onehot[s] && slot_has_next[s])
             link_head[slot_next[s]] = 1'b1;
     end
 
     // Taken from the finish a cycle late, to keep the arbiter off this path.
-    untimed_link = 16'd0;
-    for (s = 0; s < 16; s = s + 1) begin
+    untimed_link = {SLOTS{1'b0}};
+    for (s = 0; s < SLOTS; s = s + 1) begin
         if (finish_onehot_hold[s] && has_next_before[s] && !slot_timed[s])
             untimed_link[slot_next[s]] = 1'b1;
     end
     if (record_valid && record_to_empty)
         link_head[record_slot] = 1'b1;
-    port_tail_next = (slot_port_tail & ~finish_onehot & ~(record_valid ? record_tail : 16'd0)) | record_onehot;
+    port_tail_next = (slot_port_tail & ~finish_onehot & ~(record_valid ? record_tail : {SLOTS{1'b0}})) | record_onehot;
 
     known_next = (slot_known & ~alloc_onehot) | known_now;
-    for (s = 0; s < 16; s = s + 1)
-        tail_now[s] = cw_tail_valid && cw_tail_slot == s[3:0];
+    for (s = 0; s < SLOTS; s = s + 1)
+        tail_now[s] = cw_tail_valid && cw_tail_slot == s[4:0];
     tail_next = (slot_tail & ~alloc_onehot) | tail_now;
     head_next = (slot_head & ~finish_onehot) | link_head;
     started_next = (slot_started | first_pick) & ~finish_onehot & ~alloc_onehot;
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
         at_last_next[s] = slot_at_last[s];
         if (record_onehot[s])
             at_last_next[s] = record_blocks == 5'd1;
@@ -587,7 +595,7 @@ always @* begin
     end
     tail_held_next = at_last_next & ~tail_next;
     fetching_next = (slot_fetching | fetch_taken) & ~fetch_landed;
-    held_back_next = tail_held_next | fetching_next | (at_last_next & {16{!gap_clear_next}});
+    held_back_next = tail_held_next | fetching_next | (at_last_next & {SLOTS{!gap_clear_next}});
 
     // A codeword that becomes head behind a finishing one is left out here
     // and counted one cycle later, to keep the arbiter off this path.
@@ -598,19 +606,19 @@ end
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        slot_known <= 16'd0;
-        slot_tail <= 16'd0;
-        slot_head <= 16'd0;
-        slot_has_next <= 16'd0;
-        slot_started <= 16'd0;
-        slot_at_last <= 16'd0;
-        tail_held <= 16'd0;
-        held_back <= 16'd0;
-        first_ready <= 16'd0;
+        slot_known <= {SLOTS{1'b0}};
+        slot_tail <= {SLOTS{1'b0}};
+        slot_head <= {SLOTS{1'b0}};
+        slot_has_next <= {SLOTS{1'b0}};
+        slot_started <= {SLOTS{1'b0}};
+        slot_at_last <= {SLOTS{1'b0}};
+        tail_held <= {SLOTS{1'b0}};
+        held_back <= {SLOTS{1'b0}};
+        first_ready <= {SLOTS{1'b0}};
         port_tail_valid <= 8'd0;
-        slot_port_tail <= 16'd0;
-        slot_fetched <= 16'd0;
-        slot_fetching <= 16'd0;
+        slot_port_tail <= {SLOTS{1'b0}};
+        slot_fetched <= {SLOTS{1'b0}};
+        slot_fetching <= {SLOTS{1'b0}};
     end else begin
         slot_known <= known_next;
         slot_tail <= tail_next;
@@ -623,7 +631,7 @@ always @(posedge clk) begin
         first_ready <= first_ready_next;
         slot_fetched <= (slot_fetched | fetch_taken) & ~alloc_onehot;
         slot_fetching <= fetching_next;
-        for (s = 0; s < 16; s = s + 1) begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
             if (alloc_onehot[s])
                 slot_has_next[s] <= 1'b0;
         end
@@ -640,7 +648,7 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
         if (record_onehot[s]) begin
             slot_port[s] <= record_port;
             slot_sop[s] <= record_sop;
@@ -663,7 +671,7 @@ always @(posedge clk) begin
             slot_block[s] <= slot_word[s];
             slot_word[s] <= slot_word[s] + 5'd1;
         end
-        if (cw_tail_valid && cw_tail_slot == s[3:0])
+        if (cw_tail_valid && cw_tail_slot == s[4:0])
             slot_eop[s] <= cw_tail_eop;
     end
     if (record_valid && port_tail_valid[record_port])
@@ -671,11 +679,11 @@ always @(posedge clk) begin
     has_next_before <= slot_has_next;
     // A codeword that follows one of its port that waited for an engine
     // waits too, so it leaves the latency figure when that one finishes.
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
         if (record_onehot[s]) begin
             slot_timed[s] <= record_timed;
             slot_stamp[s] <= cycle_count;
-        end else if ((late_start_valid && late_start_slot == s[3:0]) || (drop_valid && drop_slot == s[3:0])) begin
+        end else if ((late_start_valid && late_start_slot == s[4:0]) || (drop_valid && drop_slot == s[4:0])) begin
             slot_timed[s] <= 1'b0;
         end else if (untimed_link[s]) begin
             slot_timed[s] <= 1'b0;
@@ -688,18 +696,18 @@ end
 // AGE MATRICES AND DEADLINES
 // first_before takes the deadline groups into the record order and is
 // registered from the next state of both.
-reg [15:0] record_older_next [0:15];
-reg [15:0] overdue_next;
-reg  [4:0] blocks_left [0:15];
-reg  [7:0] since_record [0:15];
+reg [SLOTS-1:0] record_older_next [0:SLOTS-1];
+reg [SLOTS-1:0] overdue_next;
+reg  [4:0] blocks_left [0:SLOTS-1];
+reg  [7:0] since_record [0:SLOTS-1];
 
 always @* begin
-    for (s = 0; s < 16; s = s + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
         blocks_left[s] = slot_last_block[s] - slot_block[s];
         since_record[s] = cycle_count - slot_stamp[s];
         // Sticky, since the stamp difference wraps after 256 cycles.
         overdue_next[s] = rst_n && !record_onehot[s] && (slot_overdue[s] || since_record[s] >= 8'd71);
-        for (t = 0; t < 16; t = t + 1) begin
+        for (t = 0; t < SLOTS; t = t + 1) begin
             record_older_next[s][t] = record_older[s][t];
             if (record_onehot[s])
                 record_older_next[s][t] = 1'b0;
@@ -710,8 +718,8 @@ always @* begin
 end
 
 always @(posedge clk) begin
-    for (s = 0; s < 16; s = s + 1) begin
-        for (t = 0; t < 16; t = t + 1) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        for (t = 0; t < SLOTS; t = t + 1) begin
             record_older[s][t] <= record_older_next[s][t];
             first_before[s][t] <= overdue_next[s] ? overdue_next[t] && record_older_next[s][t]
                                                   : overdue_next[t] || record_older_next[s][t];
@@ -725,7 +733,7 @@ end
 reg        request_valid;
 reg        request_first;
 reg        request_last;
-reg  [3:0] request_slot;
+reg  [4:0] request_slot;
 reg  [4:0] request_block;
 reg        request_new_odd;
 reg        request_masked;
@@ -753,7 +761,7 @@ end
 reg        read_valid;
 reg        read_first;
 reg        read_last;
-reg  [3:0] read_slot;
+reg  [4:0] read_slot;
 reg  [4:0] read_block;
 reg        read_new_odd;
 reg        read_masked;
@@ -914,7 +922,7 @@ always @(posedge clk) begin
     evt_late <= group_late;
 end
 
-assign active = free_mask != 16'hFFFF || buffer_active || request_valid || read_valid || group_valid || mac_valid || evt_valid
+assign active = free_mask != {SLOTS{1'b1}} || buffer_active || request_valid || read_valid || group_valid || mac_valid || evt_valid
                 || event_gap != 2'd0
                 || held != {4*DECODE_ENGINES{1'b0}} || result_release != {4*DECODE_ENGINES{1'b0}};
 

@@ -25,24 +25,24 @@ module fec_receive (
 
   // buffer slots
   input free_valid,
-  input [3:0] free_slot,
+  input [4:0] free_slot,
   output alloc,
 
   // payload words
   output pay_valid,
-  output [3:0] pay_slot,
+  output [4:0] pay_slot,
   output [4:0] pay_index,
   output [63:0] pay_data,
 
   // erasure positions
   output era_valid,
-  output [3:0] era_slot,
+  output [4:0] era_slot,
   output [1:0] era_index,
   output [63:0] era_data,
 
   // codeword end
   output cw_valid,
-  output [3:0] cw_slot,
+  output [4:0] cw_slot,
   output [2:0] cw_port,
   output [255:0] cw_syndromes,
   output cw_zero,
@@ -53,7 +53,7 @@ module fec_receive (
   output cw_late,
   output cw_cut,
   output cw_tail_valid,
-  output [3:0] cw_tail_slot,
+  output [4:0] cw_tail_slot,
   output cw_tail_eop
 );
 
@@ -208,7 +208,7 @@ module fec_receive (
   wire class_block;
   wire [2:0] class_port;
   wire [4:0] class_position;
-  wire [3:0] class_slot;
+  wire [4:0] class_slot;
   wire class_start;
   wire class_short;
   wire short_full;
@@ -228,7 +228,7 @@ module fec_receive (
   wire class_word_valid;
   wire close_full;
   wire close_cut;
-  wire [3:0] close_slot;
+  wire [4:0] close_slot;
   wire [2:0] close_port;
   wire [4:0] close_erasures;
   wire [4:0] close_blocks;
@@ -236,7 +236,7 @@ module fec_receive (
   wire [31:0] close_time;
   wire close_late;
   wire release_valid;
-  wire [3:0] release_slot;
+  wire [4:0] release_slot;
   wire release_eop;
 
   fec_aligner u_aligner (
@@ -346,7 +346,7 @@ module fec_receive (
   wire [255:0] accumulator_value;
   wire short_valid;
   wire [2:0] short_port;
-  wire [3:0] short_slot;
+  wire [4:0] short_slot;
   wire [255:0] short_syndromes;
   wire [4:0] short_erasures;
   wire [4:0] short_blocks;
@@ -355,7 +355,7 @@ module fec_receive (
   wire short_late;
   wire short_accept;
   wire short_release_valid;
-  wire [3:0] short_release_slot;
+  wire [4:0] short_release_slot;
   wire short_release_accept;
 
   fec_syndrome u_syndrome (

@@ -8,7 +8,7 @@ module fec_shortened (
   input short_valid,
   output short_full,             // no place for another job
   input [2:0] short_port,
-  input [3:0] short_slot,
+  input [4:0] short_slot,
   input [4:0] short_blocks,
   input [4:0] short_erasures,
   input short_sop,
@@ -23,7 +23,7 @@ module fec_shortened (
   // result
   output result_valid,
   output [2:0] result_port,
-  output [3:0] result_slot,
+  output [4:0] result_slot,
   output [255:0] result_syndromes,
   output [4:0] result_erasures,
   output [4:0] result_blocks,
@@ -32,7 +32,7 @@ module fec_shortened (
   output result_late,
   input result_accept,
   output release_valid,
-  output [3:0] release_slot,
+  output [4:0] release_slot,
   input release_accept
 );
 
@@ -41,7 +41,7 @@ module fec_shortened (
   localparam integer JOBS = 3;
   reg [1:0] job_count;
   reg [2:0] job_port [0:JOBS-1];
-  reg [3:0] job_slot [0:JOBS-1];
+  reg [4:0] job_slot [0:JOBS-1];
   reg [4:0] job_blocks [0:JOBS-1];
   reg [4:0] job_erasures [0:JOBS-1];
   reg job_sop [0:JOBS-1];
@@ -303,7 +303,7 @@ module fec_shortened (
   end
 
   reg [2:0] back_port;
-  reg [3:0] back_slot;
+  reg [4:0] back_slot;
   reg [255:0] back_syndromes;
   reg [4:0] back_erasures;
   reg [4:0] back_blocks;

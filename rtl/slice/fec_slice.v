@@ -127,18 +127,18 @@ fec_settings_capture #(
 
 // RECEIVE TO BACK END
 wire         free_valid;
-wire   [3:0] free_slot;
+wire   [4:0] free_slot;
 wire         alloc;
 wire         pay_valid;
-wire   [3:0] pay_slot;
+wire   [4:0] pay_slot;
 wire   [4:0] pay_index;
 wire  [63:0] pay_data;
 wire         era_valid;
-wire   [3:0] era_slot;
+wire   [4:0] era_slot;
 wire   [1:0] era_index;
 wire  [63:0] era_data;
 wire         cw_valid;
-wire   [3:0] cw_slot;
+wire   [4:0] cw_slot;
 wire   [2:0] cw_port;
 wire [255:0] cw_syndromes;
 wire         cw_zero;
@@ -149,7 +149,7 @@ wire  [31:0] cw_time;
 wire         cw_late;
 wire         cw_cut;
 wire         cw_tail_valid;
-wire   [3:0] cw_tail_slot;
+wire   [4:0] cw_tail_slot;
 wire         cw_tail_eop;
 
 wire                      backend_active;

@@ -28,7 +28,7 @@ module fec_syndrome (
   // codeword close
   input close_full,
   input close_cut,
-  input [3:0] close_slot,
+  input [4:0] close_slot,
   input [2:0] close_port,
   input [4:0] close_erasures,
   input [4:0] close_blocks,
@@ -38,13 +38,13 @@ module fec_syndrome (
 
   // eop release
   input release_valid,
-  input [3:0] release_slot,
+  input [4:0] release_slot,
   input release_eop,
 
   // shortened codewords
   output [255:0] accumulator_value,
   input short_valid,
-  input [3:0] short_slot,
+  input [4:0] short_slot,
   input [2:0] short_port,
   input [255:0] short_syndromes,
   input [4:0] short_erasures,
@@ -54,12 +54,12 @@ module fec_syndrome (
   input short_late,
   output short_accept,
   input short_release_valid,
-  input [3:0] short_release_slot,
+  input [4:0] short_release_slot,
   output short_release_accept,
 
   // codeword end
   output reg cw_valid,
-  output reg [3:0] cw_slot,
+  output reg [4:0] cw_slot,
   output reg [2:0] cw_port,
   output reg [255:0] cw_syndromes,
   output reg cw_zero,
@@ -70,7 +70,7 @@ module fec_syndrome (
   output reg cw_late,
   output reg cw_cut,
   output reg cw_tail_valid,
-  output reg [3:0] cw_tail_slot,
+  output reg [4:0] cw_tail_slot,
   output reg cw_tail_eop
 );
 

@@ -8,7 +8,7 @@ module fec_transcoder (
   input class_candidate,
   input class_block,
   input [4:0] class_position,
-  input [3:0] class_slot,
+  input [4:0] class_slot,
   input class_start,
   input class_short,
   input [4:0] class_short_blocks,
@@ -30,9 +30,9 @@ module fec_transcoder (
   output reg [255:0] feed_values,
 
   // payload words
-  input [3:0] free_slot,
+  input [4:0] free_slot,
   output reg pay_valid,
-  output reg [3:0] pay_slot,
+  output reg [4:0] pay_slot,
   output reg [4:0] pay_index,
   output reg [63:0] pay_data
 );
@@ -109,13 +109,13 @@ module fec_transcoder (
   // the port searches again or the slot's idle cycle leaves the port free.
   reg word_valid;
   reg word_new;
-  reg [3:0] word_slot;
+  reg [4:0] word_slot;
   reg [4:0] word_index;
   reg [63:0] word_data;
   reg held_valid;
   reg held_fresh;                // its codeword started a cycle ago and takes free_slot now
   reg held_short;
-  reg [3:0] held_slot;
+  reg [4:0] held_slot;
   reg [4:0] held_index;
   reg [63:0] held_short_word;
   reg [26:0] held_cut_word;

@@ -108,15 +108,15 @@ fec_status u_status (
 // BACK END
 reg          alloc = 1'b0;
 reg          pay_valid = 1'b0;
-reg    [3:0] pay_slot = 4'd0;
+reg    [4:0] pay_slot = 5'd0;
 reg    [4:0] pay_index = 5'd0;
 reg   [63:0] pay_data = 64'd0;
 reg          era_valid = 1'b0;
-reg    [3:0] era_slot = 4'd0;
+reg    [4:0] era_slot = 5'd0;
 reg    [1:0] era_index = 2'd0;
 reg   [63:0] era_data = 64'd0;
 reg          cw_valid = 1'b0;
-reg    [3:0] cw_slot = 4'd0;
+reg    [4:0] cw_slot = 5'd0;
 reg    [2:0] cw_port = 3'd0;
 reg  [255:0] cw_syndromes = 256'd0;
 reg          cw_zero = 1'b0;
@@ -127,11 +127,11 @@ reg   [31:0] cw_time = 32'd0;
 reg          cw_late = 1'b0;
 reg          cw_cut = 1'b0;
 reg          cw_tail_valid = 1'b0;
-reg    [3:0] cw_tail_slot = 4'd0;
+reg    [4:0] cw_tail_slot = 5'd0;
 reg          cw_tail_eop = 1'b0;
 
 wire         free_valid;
-wire   [3:0] free_slot;
+wire   [4:0] free_slot;
 wire         mac_valid;
 wire   [4:0] mac_port;
 wire         mac_sop;
@@ -246,7 +246,7 @@ end
 // The back end frees a buffer slot as soon as the last block is read, before
 // that block is at mac_, so the testbench keeps its codewords under their own
 // numbers and maps each buffer slot to the codeword that holds it.
-int        codeword_of_slot [0:15];
+int        codeword_of_slot [0:17];
 int        slot_of_codeword [0:255];
 int        next_codeword = 0;
 
@@ -741,7 +741,7 @@ always @(negedge clk_core) begin
             end
             if (u_backend.result_valid[e] && u_backend.result_ready[e]) begin
                 int slot;
-                slot = codeword_of_slot[u_backend.result_tag[4 * e +: 4]];
+                slot = codeword_of_slot[u_backend.result_tag[5 * e +: 5]];
                 slot_ready_cycle[slot] = cycle;
                 check(u_backend.result_uncorrectable[e] == !correctable(slot, slot_hints[slot]),
                       $sformatf("slot %0d verdict %0d, expected %0d", slot, u_backend.result_uncorrectable[e], !correctable(slot, slot_hints[slot])));
@@ -804,7 +804,7 @@ end
 // stream keeps each queue at one word and two first blocks fit behind it.
 always @(negedge clk_core) begin
     if (rst_core_n)
-        check(u_backend.u_output.first_waiting == 16'd0 || u_backend.u_output.queue_full == 2'b00,
+        check(u_backend.u_output.first_waiting == 18'd0 || u_backend.u_output.queue_full == 2'b00,
               "a ready first block waits for a full write queue");
 end
 
@@ -814,20 +814,20 @@ end
 // what the state it stands for gives in the same cycle.
 always @(negedge clk_core) begin
     if (rst_core_n) begin
-        bit [15:0] held;
-        bit [15:0] tails;
+        bit [17:0] held;
+        bit [17:0] tails;
         bit [1:0] full;
         bit [1:0] busy;
         held = u_backend.u_output.tail_held | u_backend.u_output.slot_fetching
-               | (u_backend.u_output.slot_at_last & {16{!u_backend.u_output.gap_clear}});
+               | (u_backend.u_output.slot_at_last & {18{!u_backend.u_output.gap_clear}});
         check(u_backend.u_output.held_back == held, "registered held-back mask");
-        tails = 16'd0;
+        tails = 18'd0;
         for (int p = 0; p < 8; p++)
             if (u_backend.u_output.port_tail_valid[p])
                 tails[u_backend.u_output.port_tail_slot[p]] = 1'b1;
         check(u_backend.u_output.slot_port_tail == tails, "registered port tails");
-        for (int t = 0; t < 16; t++) begin
-            for (int s = 0; s < 16; s++) begin
+        for (int t = 0; t < 18; t++) begin
+            for (int s = 0; s < 18; s++) begin
                 bit late_t;
                 bit late_s;
                 bit older;
