@@ -119,11 +119,12 @@ end
 
 // WAIT QUEUE
 // Slots of errored codewords that wait for an engine, in arrival order, with
-// their raw erasure counts. Their syndromes wait in the erasure store.
-reg  [4:0] queue_slot [0:15];
-reg  [4:0] queue_erasures [0:15];
-reg  [3:0] queue_head;
-reg  [3:0] queue_tail;
+// their raw erasure counts. Their syndromes wait in the erasure store, under
+// the queue entry. Eight entries hold the largest backlog limit.
+reg  [4:0] queue_slot [0:7];
+reg  [4:0] queue_erasures [0:7];
+reg  [2:0] queue_head;
+reg  [2:0] queue_tail;
 reg  [4:0] queue_count;
 
 // SAVE BUFFER STATE
@@ -153,7 +154,7 @@ wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + 
 wire       errored = !end_zero && !end_cut;
 wire       over = errored && (waiting >= {2'd0, limit} || (free_few && waiting != 6'd0));
 wire       drop = end_valid && over && limit >= 4'd2 && queue_count > {4'd0, pop};
-wire [3:0] drop_index = queue_head + {3'd0, pop};
+wire [2:0] drop_index = queue_head + {2'd0, pop};
 wire       skip = over && !drop;
 wire       decode = end_valid && errored && !skip;
 wire       direct = decode && start_state == START_EMPTY && queue_count == 5'd0;
@@ -230,7 +231,7 @@ always @* begin
     current_erasure_next = load_erasure_next;
     if (start_state == START_EMPTY) begin
         current_slot = plan_slot;
-        current_position = queue_head[2:0];
+        current_position = queue_head;
         current_syndrome_words = plan_direct ? 3'd0 : 3'd4;
         current_erasure_words = plan_reads;
         current_syndrome_next = 3'd0;
@@ -240,8 +241,8 @@ end
 
 // ERASURE STORE PORT
 // Word {slot, n} (words 0 to 71) holds erasure word n of a buffer slot, and
-// word {2'b11, entry[2:0], n} syndrome word n of the codeword in queue entry
-// entry. Eighteen slots leave no room for syndromes per slot. An area is
+// word {2'b11, entry, n} syndrome word n of the codeword in queue entry
+// entry. Eighteen slots leave no room for syndromes per slot. An entry is
 // written again only eight saves later, after its load has finished, because
 // at most the backlog limit waits. Erasure writes from the receive side always
 // go first.
@@ -279,7 +280,7 @@ always @* begin
     ram_address = erasure_address;
     ram_write_data = erasure_data;
     if (!erasure_valid && save_write) begin
-        ram_address = {2'b11, queue_tail[2:0], save_index};
+        ram_address = {2'b11, queue_tail, save_index};
         ram_write_data = save_syndromes[save_read][64 * save_index +: 64];
     end else if (!erasure_valid) begin
         if (syndrome_read)
@@ -326,13 +327,13 @@ end
 // QUEUE UPDATE
 always @(posedge clk) begin
     if (!rst_n) begin
-        queue_head <= 4'd0;
-        queue_tail <= 4'd0;
+        queue_head <= 3'd0;
+        queue_tail <= 3'd0;
         queue_count <= 5'd0;
     end else begin
         if (save_done)
-            queue_tail <= queue_tail + 4'd1;
-        queue_head <= queue_head + {3'd0, pop} + {3'd0, drop};
+            queue_tail <= queue_tail + 3'd1;
+        queue_head <= queue_head + {2'd0, pop} + {2'd0, drop};
         queue_count <= queue_count + {4'd0, save_done} - {4'd0, pop} - {4'd0, drop};
     end
     if (save_done) begin
@@ -386,7 +387,7 @@ always @(posedge clk) begin
         start_tag <= plan_slot;
         start_erasure_count <= plan_count;
         load_slot <= plan_slot;
-        load_position <= queue_head[2:0];
+        load_position <= queue_head;
         load_syndrome_words <= current_syndrome_words;
         load_erasure_words <= current_erasure_words;
         for (word = 0; word < 4; word = word + 1)

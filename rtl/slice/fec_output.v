@@ -106,9 +106,35 @@ reg  [7:0] cycle_count;
 // its deadline and t is not, or both are in the same group and s is older.
 // shorter[s][t]: s had fewer blocks left than t in the cycle before (or as
 // many, with s < t).
+// Each relation is strict and total over the slots in use, so only the pairs
+// with s < t are registered and the rest is their complement. The diagonal
+// is 0.
 reg [SLOTS-1:0] record_older [0:SLOTS-1];
 reg [SLOTS-1:0] first_before [0:SLOTS-1];
 reg [SLOTS-1:0] shorter [0:SLOTS-1];
+reg [SLOTS-1:0] older_kept [0:SLOTS-1];
+reg [SLOTS-1:0] before_kept [0:SLOTS-1];
+reg [SLOTS-1:0] shorter_kept [0:SLOTS-1];
+
+always @* begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        for (t = 0; t < SLOTS; t = t + 1) begin
+            if (s < t) begin
+                record_older[s][t] = older_kept[s][t];
+                first_before[s][t] = before_kept[s][t];
+                shorter[s][t] = shorter_kept[s][t];
+            end else if (s > t) begin
+                record_older[s][t] = !older_kept[t][s];
+                first_before[s][t] = !before_kept[t][s];
+                shorter[s][t] = !shorter_kept[t][s];
+            end else begin
+                record_older[s][t] = 1'b0;
+                first_before[s][t] = 1'b0;
+                shorter[s][t] = 1'b0;
+            end
+        end
+    end
+end
 reg [SLOTS-1:0] slot_overdue;     // first block past its deadline, 72 cycles after the record
 
 reg  [4:0] port_tail_slot [0:7];
@@ -719,11 +745,11 @@ end
 
 always @(posedge clk) begin
     for (s = 0; s < SLOTS; s = s + 1) begin
-        for (t = 0; t < SLOTS; t = t + 1) begin
-            record_older[s][t] <= record_older_next[s][t];
-            first_before[s][t] <= overdue_next[s] ? overdue_next[t] && record_older_next[s][t]
-                                                  : overdue_next[t] || record_older_next[s][t];
-            shorter[s][t] <= blocks_left[s] < blocks_left[t] || (blocks_left[s] == blocks_left[t] && s < t);
+        for (t = s + 1; t < SLOTS; t = t + 1) begin
+            older_kept[s][t] <= record_older_next[s][t];
+            before_kept[s][t] <= overdue_next[s] ? overdue_next[t] && record_older_next[s][t]
+                                                 : overdue_next[t] || record_older_next[s][t];
+            shorter_kept[s][t] <= blocks_left[s] <= blocks_left[t];
         end
     end
     slot_overdue <= overdue_next;
