@@ -831,6 +831,11 @@ always @(negedge clk_core) begin
                 bit late_t;
                 bit late_s;
                 bit older;
+                // A pair with a slot not yet recorded since power-up is unknown
+                // in a four-state simulator, and no first block reads it.
+                if ($isunknown({u_backend.u_output.first_before[t][s], u_backend.u_output.record_older[t][s],
+                                u_backend.u_output.slot_overdue[t], u_backend.u_output.slot_overdue[s]}))
+                    continue;
                 late_t = u_backend.u_output.slot_overdue[t];
                 late_s = u_backend.u_output.slot_overdue[s];
                 older = u_backend.u_output.record_older[t][s];
