@@ -424,7 +424,7 @@ right behind one with 25 to 27 erasures.
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an engine.
 An errored codeword that ends is over the backlog when the waiting count has
-reached the slice's backlog limit, or when fewer than two of the slice's 16
+reached the slice's backlog limit, or when fewer than two of the slice's 18
 codeword buffer slots are free and at least one codeword waits. The codeword
 that has waited longest, other than the one next in line for an engine and
 those whose syndromes are still being saved, then skips the engines instead,

@@ -283,14 +283,20 @@ and the hints of the last four blocks are dropped from the erasure count.
 Codeword buffer
 ~~~~~~~~~~~~~~~
 
-The buffer has 16 slots of 32 words in the two 256x64, interleaved by word
-(word ``j`` of slot ``n`` in macro ``j mod 2`` at address ``{n, j[4:1]}``). The
-write stream and the read stream then each find a free macro every cycle. A
-read always goes first, and a write that meets one waits in its macro's queue
-of three words. A stream block does not read a macro whose queue would then
-hold two words, so only first blocks, which read both macros, take a queue
-past one word. A slot is taken at a codeword's first data block and freed
-when its last block has left.
+The buffer has 18 slots of 28 words in the two 256x64, interleaved by word
+(word ``j`` of slot ``n`` in macro ``j mod 2`` at address ``14 n + j[4:1]``).
+A codeword has 28 payload words, so a slot needs no more, and the slots take
+252 of each macro's 256 words. The write stream and the read stream each find
+a free macro every cycle. A read always goes first, and a write that meets
+one waits in its macro's queue of three words. A stream block does not read a
+macro whose queue would then hold two words, so only first blocks, which read
+both macros, take a queue past one word. A slot is taken at a codeword's
+first data block and freed when its last block has left.
+
+The write side forms the address in its input register from the registered
+slot number. The read side sums each slot's address from that slot's own
+registers beside the arbitration and selects it with the winner, so neither
+adder lies on a critical path.
 
 Dispatch and engines
 ~~~~~~~~~~~~~~~~~~~~
@@ -300,9 +306,12 @@ through a start register to a ready engine, the one with fewer codewords in
 flight (a list still held by the output counts), with its syndromes and
 the erasure words read from the 128x64 (one word per eight erasures). An
 errored codeword that finds the start register taken waits in a queue of
-buffer slots, and its syndromes are saved in the upper half of the 128x64
-meanwhile (word ``{slot, 1, n}`` beside erasure word ``{slot, 0, n}``). The
-receive side's erasure writes always go first at that SRAM. An engine is a
+buffer slots, and its syndromes are saved in the 128x64 meanwhile. The
+erasure words of buffer slot ``s`` are words ``4 s`` to ``4 s + 3`` (words 0
+to 71). The syndrome words of the codeword in entry ``q`` of the wait queue,
+which has eight entries, are words ``96 + 4 q`` to ``99 + 4 q``. At most four
+codewords wait, so an entry is saved again only after its load has finished.
+The receive side's erasure writes always go first at that SRAM. An engine is a
 reformulated inversionless Berlekamp-Massey solver (32 iterations, one per
 cycle, the erasure locator folded in first) followed by a Chien search and
 Forney evaluator that take eight positions a cycle in transmission order.
@@ -391,7 +400,7 @@ may send. The stream takes one block a cycle, chosen in this order:
 
 The first rule keeps every first block inside the latency chain. The second
 finishes first the codeword that frees its buffer slot soonest, which keeps
-the output's share of the 16 slots small (section Buffer slots and the
+the output's share of the 18 slots small (section Buffer slots and the
 backlog limit). We also tried giving the stream first to a started codeword
 that a later one of its port waits for. That made ``opening_alike`` lose 11
 codewords for want of a slot, against 2 with the oldest started codeword
@@ -566,7 +575,7 @@ by:
 * a codeword whose last block is held back for its tail, until the port's
   next slot
 
-With eight ports receiving, everything else must fit in eight slots whenever
+With eight ports receiving, everything else must fit in ten slots whenever
 a port starts a codeword.
 
 We used to count a single codeword at the output, which gave ``11 + limit``.
@@ -590,8 +599,9 @@ started codewords and their followers still had to send would fit in three
 codewords if the shortest were served first, against the five that held them.
 The second arbitration rule serves the codeword with the fewest blocks left.
 
-In a sustained overload the waiting codewords are the large term. At the
-moment a port starts a codeword, with one engine, the slots go to:
+At the sustained load of one engine (full codewords, 93% of them errored,
+the ``sustained`` run) the waiting codewords are the large term. At the
+moment a port starts a codeword the slots go to:
 
 .. list-table::
    :header-rows: 1
@@ -606,37 +616,63 @@ moment a port starts a codeword, with one engine, the slots go to:
    * - solvers and Chien searches
      - 2
      - 4
-   * - one codeword streaming out
-     - 1
-     - 1
-   * - the last skipped codeword, leaving
-     - 1
-     - 1
    * - waiting codewords, start register included
      - 4
      - 2
+   * - one codeword streaming out
+     - 1
+     - 1
+   * - a last block held back for its tail
+     - 1
+     - 1
+   * - free, so that the free-slot condition does not act
+     - 2
+     - 2
    * - total
-     - 16
-     - 16
+     - 18
+     - 18
 
-This gives the reset values 4 and 2. The table leaves out three holders that
-the limit cannot bound:
+A port whose last block is held for its tail has no open codeword, so the
+held block stands in for that port's receiving slot until its next slot
+arrives. It still needs its own line, because the port's next codeword can
+start before the block leaves. Sustained reaches three waiting codewords
+before a codeword end and four after it, without crossing the limit.
 
-* shortened codewords waiting for their rebuild while their port's next
-  codeword is already open, up to three
-* codewords whose last block is held back for its tail, until the port's
-  next slot arrives and then the stream, up to about 268 + 264 cycles
-* codewords at the output beyond the one streaming, which ``opening_alike``
-  shows at six with no codeword waiting for the engine
+The buffer had 16 slots of 32 words. The same sum then came to 16 of 16
+with a held block and 15 without, so the free-slot condition, which asks for
+two free slots, fired at the sustained load and skipped codewords below the
+limit. With the slot stream that sends each ready slot after one idle cycle,
+``sustained`` failed on seed 1 (slice 0, cycle 4991: eight receiving, two
+in the engine, three waiting, one streaming and one held, 30 mismatches) and
+on seed 2 (slice 1 from cycle 2189, no held block). The free count at a
+codeword end is the same in those states as in the ``backlog`` states where
+the condition is needed. A skip frees its slot only 30 to 130 cycles later,
+so the condition cannot wait to tell them apart. On copies of the RTL of
+commit 0bb2fb1 we removed the condition, lowered its threshold to one free slot, required it
+at two errored ends in a row or for 16 or 33 cycles, and counted slots held
+for a tail as free. Each rule either skipped in ``sustained`` or lost 1 to 8
+codewords in ``backlog`` seeds 1 to 3, and the condition as it stood also
+lost 2 and 1 codewords in seeds 2 and 3.
 
-So the limit keeps an overload from taking the slots, but does not by itself
-keep the total at 16. Whether the rest fits is measured on the RTL with an
-assertion on a free slot at every codeword start (section Status of the
-figures). With one rebuild job pending at the limit the count is 17, and
-the ``backlog`` run below shows that this is reached. A limit of 3 would
-cover one rebuild job, but the sign-off run ``extremes`` reaches four waiting
-codewords and would then skip a codeword that its model expects corrected,
-so the reset value stays at 4.
+A codeword has 28 payload words, so the two macros hold 18 slots of 28
+words, and the two slots gained are the condition's margin. We kept the
+condition (fewer than two free slots and at least one codeword waiting) and
+the reset value of the limit, 4 with one engine and 2 with two, which is
+also the most the limit register can set. The sum above then never leaves
+fewer than two free at the sustained load, so only an overload reaches the
+condition. A limit of 3 would not do. The sign-off run ``extremes`` reaches
+four waiting codewords and would then skip a codeword that its model
+expects corrected. A higher limit would let the waiting codewords take the
+condition's margin.
+
+The table leaves out holders that the limit cannot bound. They are
+shortened codewords waiting for their rebuild while their port's next
+codeword is already open (up to three), last blocks held for their tail on
+more than one port, and codewords at the output beyond the one streaming,
+which ``opening_alike`` shows at six with no codeword waiting for the
+engine. They meet the waiting codewords only under overload, where the
+free-slot condition makes room by skipping, so the total is measured on the
+RTL rather than derived (section Status of the figures).
 
 A skipped codeword that is the oldest waiting one has no earlier codeword of
 its port in the queue behind the start register. It waits at most for one
@@ -683,6 +719,62 @@ have been needed there, while ``extremes`` needs four. The free-slot
 condition settles both: it skips only when the slots run short, which no
 sign-off run reaches with a codeword waiting. In ``backlog`` 159 of 2,216
 codewords went past the engines (41, 39, 39 and 40 on slices 0 to 3).
+
+The 18-slot buffer (RTL of commit 7624078, the limit at its reset value 4)
+was run in the four-state simulator against the 16-slot RTL of commit
+3eff943, with the bench's seed given by ``+seed``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - 16 slots (3eff943)
+     - 18 slots (7624078)
+   * - ``sustained``, seed 1
+     - fail, 30 mismatches, ``line_rate_pct`` 99, ``latency_cycles`` 83
+     - pass, ``line_rate_pct`` 100, ``latency_cycles`` 83
+   * - ``sustained``, seed 2
+     - fail, 110 mismatches, ``line_rate_pct`` 99
+     - pass, ``line_rate_pct`` 100, ``latency_cycles`` 80
+   * - ``sustained``, seeds 3 to 5
+     - pass, ``latency_cycles`` 80, 79 and 91
+     - pass, ``latency_cycles`` 80, 79 and 91
+   * - ``backlog``, seeds 1 to 3
+     - pass, then fail with 1,886 and 298 mismatches (161, 150 and 169
+       codewords past the engines)
+     - pass, 147, 138 and 152 codewords past the engines
+   * - ``opening_alike``, seeds 1 and 2
+     - not run
+     - pass
+   * - the other runs of ``make bench`` (seed 1)
+     - not run
+     - pass
+   * - ``latency_order``
+     - fail, 33 mismatches
+     - fail, 33 mismatches, the same figures
+   * - ``make xprop``
+     - not run
+     - pass, 1,792 checks
+   * - back-end unit testbench, one engine
+     - fail on the first-block order check of slots not yet recorded
+     - pass, 19,477,029 checks (commit 03b6a99, which skips such pairs)
+
+Every ``sustained`` run keeps its line rate at 18 slots with no codeword
+past the engine, and the latency figures are unchanged. The latency goal of
+81 cycles is still missed on seeds 1 and 5, as it was before.
+
+The wider slot state costs little area because the output stage registers
+only the pairs above the diagonal of its three order matrices (each relation
+is strict and total, so the other half is its complement) and the wait queue
+shrank from 16 entries to eight. Synthesis of the slice gives 140,695 cells
+against 140,445 at commit 3eff943. At placement the worst setup slack is
++21.5 ps, in the engine's Chien search, against +20.8 ps, and the output
+stage's worst is +44.1 ps. Without the two savings the slice had 143,044
+cells (commit 8dfa0af). The floorplan then shrank its core to keep the die
+under the ceiling of 47,100 um2, placement utilization rose from 54.3% to
+55.7%, and the worst slack fell to +11.6 ps on receive-side and engine
+paths that the change does not touch.
 
 Slot release
 ~~~~~~~~~~~~
