@@ -1767,12 +1767,13 @@ module gavial_fec_tb;
     drain(5000);
   endtask
 
-  // MISSES
-  // Runs that fail on the present RTL and are not among the sign-off runs.
+  // RUNS BEYOND THE TWELVE
+  // The design file takes twelve runs, so these stand in the sign-off configuration's extra bench,
+  // or as listed misses while the RTL fails them.
 
   // Local port 1 of every slice: a grant of one word right after a whole tail, so that a slot sees
   // a second close while the other ports keep the slice busy. The interface loses no word at line
-  // rate, but the staging sets the overflow flags of these ports.
+  // rate, so the overflow flags must stay 0.
   task automatic test_short_grants();
     open_all_grants();
     foreach (line[p]) begin
@@ -2021,7 +2022,7 @@ module gavial_fec_tb;
       "latency_order": test_latency_order();
       "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
-      // slice 0: slice 1 finds no free buffer slot in the opening bursts and loses a codeword
+      // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
         foreach (pace[p]) pace[p] = ((p % 8) * 37) % LINE_CYCLES;
         test_shortened_eob();
