@@ -37,19 +37,18 @@ module fec_engine_lists (
     input       [3:0] result_release
 );
 
-// Lists are filled and shown in turn. A shown list is taken by the output,
-// which reads its masks by list number and frees it with result_release, in
-// any order. The output keeps a list until its codeword's last block has
-// left, which can take two solver turns when the stream is shared, and may
-// keep three, so that the search never waits for a list in steady state.
+// A hand-off takes the lowest free list. Results are shown from a queue of
+// list numbers in hand-off order, which is the search's order, and the output
+// reads masks by list number and frees lists in any order. The output keeps a
+// list until its codeword's last block has left and may keep three, so the
+// search waits for a list only when all four are held.
 localparam integer LISTS = 4;
 
 // LIST STATE
 reg [LISTS-1:0] allocated;
 reg [LISTS-1:0] finished;
-reg [LISTS-1:0] taken;
-reg       [1:0] write_pointer;
-reg       [1:0] show_pointer;
+reg       [1:0] order [0:LISTS-1];  // untaken lists, oldest first
+reg       [2:0] queued;
 
 reg [3:0] tag [0:LISTS-1];
 reg [5:0] length [0:LISTS-1];
@@ -57,60 +56,74 @@ reg       excess [0:LISTS-1];
 reg       uncorrectable [0:LISTS-1];
 reg [5:0] symbols [0:LISTS-1];
 
-wire [1:0] write_pointer_after = write_pointer + 2'd1;
-wire [1:0] show_pointer_after = show_pointer + 2'd1;
+// FREE LIST PICK
+reg [1:0] free_list;
 
-assign allocate_ready = !allocated[write_pointer];
-assign allocate_list = write_pointer;
+always @* begin
+    casez (allocated)
+        4'b???0: free_list = 2'd0;
+        4'b??01: free_list = 2'd1;
+        4'b?011: free_list = 2'd2;
+        default: free_list = 2'd3;
+    endcase
+end
+
+assign allocate_ready = !(&allocated);
+assign allocate_list = free_list;
 
 // VERDICT
 wire verdict_uncorrectable = excess[verdict_list] || (root_total != length[verdict_list]);
 
 // NEXT STATE
 wire accept = result_valid && result_ready;
+wire [2:0] queued_left = queued - {2'd0, accept};
 
 reg [LISTS-1:0] allocated_next;
 reg [LISTS-1:0] finished_next;
-reg [LISTS-1:0] taken_next;
-reg       [1:0] show_pointer_next;
+reg       [1:0] order_next [0:LISTS-1];
+reg       [1:0] show_next;
+integer         position;
 
 always @* begin
     allocated_next = allocated & ~result_release;
     finished_next = finished;
-    taken_next = taken & ~result_release;
-    show_pointer_next = show_pointer;
     if (allocate) begin
-        allocated_next[write_pointer] = 1'b1;
-        finished_next[write_pointer] = 1'b0;
-        taken_next[write_pointer] = 1'b0;
+        allocated_next[free_list] = 1'b1;
+        finished_next[free_list] = 1'b0;
     end
     if (verdict_valid)
         finished_next[verdict_list] = 1'b1;
-    if (accept) begin
-        taken_next[show_pointer] = 1'b1;
-        show_pointer_next = show_pointer_after;
+
+    for (position = 0; position < LISTS; position = position + 1) begin
+        if (accept && position < LISTS - 1)
+            order_next[position] = order[position + 1];
+        else
+            order_next[position] = order[position];
+        if (allocate && queued_left == position[2:0])
+            order_next[position] = free_list;
     end
+
+    // A list handed off into an empty queue is not finished yet, so the head
+    // needs no allocate term.
+    show_next = accept ? order[1] : order[0];
 end
 
-assign allocate_ready_next = !allocated_next[allocate ? write_pointer_after : write_pointer];
+assign allocate_ready_next = !(&allocated_next);
 
 always @(posedge clk_core) begin
     if (!rst_core_n) begin
         allocated <= {LISTS{1'b0}};
         finished <= {LISTS{1'b0}};
-        taken <= {LISTS{1'b0}};
-        write_pointer <= 2'd0;
-        show_pointer <= 2'd0;
+        queued <= 3'd0;
         result_valid <= 1'b0;
     end else begin
         allocated <= allocated_next;
         finished <= finished_next;
-        taken <= taken_next;
-        if (allocate)
-            write_pointer <= write_pointer_after;
-        show_pointer <= show_pointer_next;
-        result_valid <= allocated_next[show_pointer_next] && finished_next[show_pointer_next] && !taken_next[show_pointer_next];
+        queued <= queued_left + {2'd0, allocate};
+        result_valid <= (queued_left != 3'd0) && finished_next[show_next];
     end
+    for (position = 0; position < LISTS; position = position + 1)
+        order[position] <= order_next[position];
 end
 
 // LIST INFORMATION
@@ -127,9 +140,9 @@ end
 
 always @(posedge clk_core) begin
     if (allocate) begin
-        tag[write_pointer] <= allocate_tag;
-        length[write_pointer] <= allocate_length;
-        excess[write_pointer] <= allocate_excess;
+        tag[free_list] <= allocate_tag;
+        length[free_list] <= allocate_length;
+        excess[free_list] <= allocate_excess;
     end
     if (verdict_valid) begin
         uncorrectable[verdict_list] <= verdict_uncorrectable;
@@ -143,15 +156,15 @@ end
 // The verdict of the shown list is taken straight from the search so that
 // result_valid and the result rise together.
 always @(posedge clk_core) begin
-    result_tag <= tag[show_pointer_next];
-    result_list <= show_pointer_next;
-    result_first_mask <= first_mask[show_pointer_next];
-    if (verdict_valid && verdict_list == show_pointer_next) begin
+    result_tag <= tag[show_next];
+    result_list <= show_next;
+    result_first_mask <= first_mask[show_next];
+    if (verdict_valid && verdict_list == show_next) begin
         result_uncorrectable <= verdict_uncorrectable;
         result_symbols <= verdict_uncorrectable ? 6'd0 : symbol_total;
     end else begin
-        result_uncorrectable <= uncorrectable[show_pointer_next];
-        result_symbols <= symbols[show_pointer_next];
+        result_uncorrectable <= uncorrectable[show_next];
+        result_symbols <= symbols[show_next];
     end
 end
 
