@@ -292,7 +292,7 @@ def build(seed):
     rng = random.Random(seed)
     cases = []
 
-    # checks: bit 0 latency, bit 1 start interval
+    # checks: bit 0 latency, bit 1 start interval, bit 2 list kept past the next one
     def add(errors, erasures, erased_errors=None, schedule=(20, 0, 0), checks=1,
             error_positions=None):
         cases.append((make_case(rng, errors, erasures, erased_errors, error_positions),
@@ -365,6 +365,13 @@ def build(seed):
         errors = rng.randint(0, (34 - erasures) // 2)
         add(errors, erasures, schedule=(rng.randint(0, 40), rng.randint(0, 50), rng.randint(0, 50)),
             checks=0)
+
+    # Back to back with every other list kept until the next one is freed, so
+    # that lists are freed out of turn and hand-offs take them out of turn
+    for index in range(40):
+        erasures = rng.choice([0, 0, 9, 27])
+        add(rng.randint(0, (32 - erasures) // 2), erasures,
+            schedule=(0, 0, rng.randint(0, 2)), checks=4 if index % 2 == 0 else 0)
     return cases
 
 

@@ -89,6 +89,7 @@ always @(posedge clk_core) cycle <= cycle + 1;
 integer solver_waits = 0;
 integer results_held = 0;
 integer verdicts_at_release = 0;
+integer handoffs_past_held = 0;
 
 always @(posedge clk_core) begin
     if (u_engine.u_solver.solution_valid && !u_engine.handoff)
@@ -97,6 +98,32 @@ always @(posedge clk_core) begin
         results_held <= results_held + 1;
     if (u_engine.verdict_valid && result_release != 4'd0)
         verdicts_at_release <= verdicts_at_release + 1;
+end
+
+// LIST MODEL
+// A list is busy from its hand-off to its release. A solution may wait with
+// the search free only when all four are busy.
+reg [3:0] list_busy = 4'd0;
+reg [1:0] last_list = 2'd3;
+
+always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+        list_busy <= 4'd0;
+        last_list <= 2'd3;
+    end else begin
+        if (u_engine.handoff) begin
+            if (list_busy[u_engine.list])
+                fail(-1, $sformatf("hand-off into list %0d, which is held", u_engine.list));
+            if (list_busy[last_list + 2'd1])
+                handoffs_past_held <= handoffs_past_held + 1;
+            last_list <= u_engine.list;
+        end
+        if (u_engine.u_solver.solution_valid && u_engine.search_free && !u_engine.handoff
+                && list_busy != 4'hF)
+            fail(-1, $sformatf("a solution waits with lists %b held", list_busy));
+        list_busy <= (list_busy & ~result_release)
+                     | ({3'd0, u_engine.handoff} << u_engine.list);
+    end
 end
 
 task automatic fail(input integer vector, input string what);
@@ -178,6 +205,9 @@ initial begin : receiver
     reg [527:0] idle_delta;
     reg [263:0] idle_locator;
     reg [255:0] idle_evaluator;
+    integer kept_vector;
+    reg [1:0] kept_list;
+    kept_vector = -1;
     @(posedge rst_core_n);
     for (vector = 0; vector < vector_count; vector = vector + 1) begin
         record = vectors[vector];
@@ -233,13 +263,33 @@ initial begin : receiver
                 fail(vector, "the taken list is still shown after the handshake");
             check_masks(vector);
             repeat (done) @(negedge clk_core);
-            result_release[mask_list] = 1'b1;
+            if (record[CHECKS_AT + 2] && kept_vector < 0) begin
+                kept_vector = vector;
+                kept_list = mask_list;
+            end else begin
+                result_release[mask_list] = 1'b1;
+                @(negedge clk_core);
+                result_release = 4'd0;
+            end
+        end
+
+        // kept list: its masks must be intact when it is freed after the next one
+        if (kept_vector >= 0 && kept_vector != vector) begin
+            mask_list = kept_list;
+            check_masks(kept_vector);
+            result_release[kept_list] = 1'b1;
             @(negedge clk_core);
             result_release = 4'd0;
+            kept_vector = -1;
         end
         tests_run = tests_run + 1;
         if (failures != failures_before)
             failed_vectors = failed_vectors + 1;
+    end
+    if (kept_vector >= 0) begin
+        result_release[kept_list] = 1'b1;
+        @(negedge clk_core);
+        result_release = 4'd0;
     end
 
     // RESET DURING A DECODE
@@ -313,6 +363,8 @@ initial begin : receiver
         fail(vector_count, "no solution ever waited for a free list");
     if (verdicts_at_release == 0)
         fail(vector_count, "no verdict came as a list was freed");
+    if (handoffs_past_held == 0)
+        fail(vector_count, "no hand-off passed a held list that was next in turn");
     if (failures != failures_before)
         failed_vectors = failed_vectors + 1;
     tests_run = tests_run + 1;
@@ -322,6 +374,7 @@ initial begin : receiver
              interval_min, interval_max, INTERVAL_LIMIT);
     $display("engine: solutions waited for a list %0d cycles, results held back %0d cycles, %0d verdicts as a list was freed",
              solver_waits, results_held, verdicts_at_release);
+    $display("engine: %0d hand-offs passed a held list that was next in turn", handoffs_past_held);
     $display("engine: %0d passed, %0d failed", tests_run - failed_vectors, failed_vectors);
     if (failures != 0 || tests_run != vector_count + 3 || vector_count == 0)
         $error("engine unit test failed");
