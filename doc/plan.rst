@@ -316,6 +316,16 @@ codeword is loaded in its predecessor's hand-off cycle. Error values go to
 one of four correction lists per engine, because the verdict is known only
 after all 255 positions and the output may still hold three earlier lists.
 
+A hand-off takes the lowest-numbered free list. The output frees lists in
+any order, so the engine keeps a queue of list numbers in hand-off order and
+shows the results, with their first masks, from its head. Results therefore
+leave in the search's order, and the search waits for a list only when all
+four are held. The lists were first filled in turn, and then the search also
+waited whenever the next list in turn was held. In ``sustained`` (seed 1,
+commit 6acf107) a codeword waited five cycles in this way, for a list whose
+codeword's stream the output had passed over for 150 cycles, while two other
+lists were free, and it reached 83 cycles.
+
 Errored codewords wait for an engine in arrival order. An errored codeword
 that ends is over the backlog when the number waiting, the start register
 included, has reached the backlog limit, or when fewer than two buffer slots
@@ -818,6 +828,9 @@ at the output when it becomes ready, with one engine.
    * - hold-back of the port's previous codeword
      - 0
      - 81
+   * - wait for a correction list
+     - 0
+     - 81
 
 * A first block issued in cycle ``i`` reaches the output register in cycle
   ``i + 4``, so a full codeword's first block makes 81 cycles when it issues
@@ -844,6 +857,11 @@ at the output when it becomes ready, with one engine.
   which are the first bits of the next codeword and arrive before that one
   ends. The previous codeword has then left, or the codeword is not in this
   case.
+* A hand-off waits for a correction list only when all four of the
+  engine's lists are held (section Dispatch and engines). A probe in the
+  simulator on commit ca6f3e7 found such a wait in ``sustained`` seed 2
+  only, seven cycles on slice 1 shortly after codewords there had been
+  skipped for want of buffer slots, and none in seeds 1 and 3 to 5.
 * The erasure store serves the receive side's erasure writes before an
   engine's reads. An erasure write in one of the three read cycles of a
   codeword with 25 to 27 erasures delays its engine by a cycle, and that
