@@ -28,13 +28,13 @@ always #370 clk_core = !clk_core;
 reg          start_valid = 1'b0;
 wire         start_ready;
 wire         start_ready_next;
-reg    [3:0] start_tag = 4'd0;
+reg    [4:0] start_tag = 5'd0;
 reg  [255:0] start_syndromes = 256'd0;
 reg    [4:0] start_erasure_count = 5'd0;
 reg  [215:0] start_erasures = 216'd0;
 wire         result_valid;
 reg          result_ready = 1'b0;
-wire   [3:0] result_tag;
+wire   [4:0] result_tag;
 wire         result_uncorrectable;
 wire   [5:0] result_symbols;
 wire   [1:0] result_list;
@@ -169,7 +169,7 @@ initial begin : driver
         gap = {16'd0, record[GAP_AT +: 16]};
         repeat (gap) @(negedge clk_core);
         start_valid = 1'b1;
-        start_tag = record[TAG_AT +: 4];
+        start_tag = {1'b0, record[TAG_AT +: 4]};
         start_syndromes = record[SYNDROMES_AT +: 256];
         start_erasure_count = record[COUNT_AT +: 5];
         start_erasures = record[ERASURES_AT +: 216];
@@ -244,7 +244,7 @@ initial begin : receiver
         mask_list = result_list;
         if (!expected_uncorrectable && result_first_mask !== record[MASKS_AT +: 64])
             fail(vector, $sformatf("first mask %h, expected %h", result_first_mask, record[MASKS_AT +: 64]));
-        if (result_tag !== record[TAG_AT +: 4])
+        if (result_tag !== {1'b0, record[TAG_AT +: 4]})
             fail(vector, $sformatf("tag %0d, expected %0d", result_tag, record[TAG_AT +: 4]));
         if (result_uncorrectable !== expected_uncorrectable)
             fail(vector, $sformatf("uncorrectable %b, expected %b", result_uncorrectable,
@@ -299,7 +299,7 @@ initial begin : receiver
     if (result_valid !== 1'b0)
         fail(vector_count, "result_valid set with no codeword left");
     record = vectors[RESET_VECTOR];
-    start_tag = record[TAG_AT +: 4];
+    start_tag = {1'b0, record[TAG_AT +: 4]};
     start_syndromes = record[SYNDROMES_AT +: 256];
     start_erasure_count = record[COUNT_AT +: 5];
     start_erasures = record[ERASURES_AT +: 216];
@@ -327,7 +327,7 @@ initial begin : receiver
         fail(vector_count, $sformatf("latency %0d cycles after reset", cycle - start_cycle[RESET_VECTOR]));
     result_ready = 1'b1;
     mask_list = result_list;
-    if (result_tag !== record[TAG_AT +: 4] || result_uncorrectable !== record[UNCORRECTABLE_AT]
+    if (result_tag !== {1'b0, record[TAG_AT +: 4]} || result_uncorrectable !== record[UNCORRECTABLE_AT]
             || result_symbols !== record[SYMBOLS_AT +: 6])
         fail(vector_count, "wrong result after reset");
     @(negedge clk_core);
