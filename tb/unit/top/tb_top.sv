@@ -477,7 +477,7 @@ module tb_top;
     ring_expect(1'b0, 16'h4000, 32'd0, 1'b1, 32'd1);
     ring_expect(1'b0, 16'h5001, 32'd0, 1'b1, 32'd6);
     ring_expect(1'b0, 16'h6002, 32'd0, 1'b1, 32'd3);
-    ring_expect(1'b0, 16'h7003, 32'd0, 1'b1, 32'd6);
+    ring_expect(1'b0, 16'h7003, 32'd0, 1'b1, 32'd4);
     ring_expect(1'b0, 16'h2000, 32'h1234_5678, 1'b0, 32'd0);
     ring_expect(1'b1, 16'h3001, 32'h8765_4321, 1'b0, 32'd0);
     ring_expect(1'b0, 16'h0200, 32'h0bad_0bad, 1'b0, 32'd0);
