@@ -1542,44 +1542,62 @@ and 49,478 before), and setup slack after routing of +2.0 ps and +5.4 ps. The
 outlines, cell counts and figures below are those of the frozen RTL until
 the changed RTL has been signed off.
 
-The outlines come from the final pass of run 07 (commit c18750f,
-which holds that RTL), at full size with scan, clock trees and routing. Run 08
-and run 09 kept those outlines and that RTL, and changed only the flow (the
-partitions' timing views, the top's clock balance, an ECO stage on the routed
-databases and the band of rows under the staging, which moves the slices up
-inside the same die). The routed utilization of run 09 is 54.7% (slice) and
-56.1% (staging).
+The outlines below are those of run 12, the layout of the changed RTL
+(commit d1b3a45) at full size with scan, clock trees, routing and the ECO
+stage. They follow from the synthesized netlists as before, with allowances
+measured on the earlier passes:
 
-The outlines follow from the cell areas of that pass: the slice's core holds
-its scan netlist's cells grown by 10% at 56% utilization plus its four SRAMs,
-the staging's grown by 20% at 54% over four slice pitches, and the die is
-twice as wide as high with 10.368 um channels between the partitions.
+* The slice's core holds its scan netlist's cells grown by 8% at 56%
+  utilization, plus its four SRAMs, 1.375 times as high as wide. The die
+  never exceeds the specification's ceiling of 47,100 um2. Should the netlist
+  need more, rows come off the top and the utilization rises.
+* The staging is four slice pitches wide. Its core holds the scan netlist's
+  cells grown by 30% at 54%, plus the sixteen banks, and grows a row at a
+  time. The PHY pins now meet only register data pins and take hold buffers,
+  which the larger allowance covers. The die stays on the 2.16 um grid, so
+  that the banks' pins at the core's north edge stay on the M4 tracks, and
+  the south margin (at least 0.54 um) takes up the difference. The die never
+  exceeds the ceiling of 31,500 um2.
+* The top is twice as wide as high, with 10.368 um channels between the
+  partitions and eight rows under the staging for the PHY inputs' port
+  buffers. Its ceiling is 312,000 um2.
+
+Utilization is the standard-cell area, taps included and fillers left out,
+over the core less the macro footprints. The routed bounds are 0.5 points
+above and 2 points below the target, and the layout check holds CI's routed
+designs to them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 22 22 18 16 22
 
    * - Level
      - Die (um)
      - die_area_um2
+     - Ceiling
      - Utilization (routed)
    * - ``fec_slice``
-     - 184.464 x 252.720
-     - 46,618
-     - 54.7%
+     - 185.760 x 252.720
+     - 46,945
+     - 47,100
+     - 56.2% (target 56%)
    * - ``fec_staging``
-     - 779.328 x 38.880
-     - 30,300
-     - 53.1%
+     - 784.512 x 38.880
+     - 30,502
+     - 31,500
+     - 52.2% (target 54%)
    * - ``gavial_fec``
-     - 783.648 x 393.120
-     - 308,068
+     - 788.832 x 395.280
+     - 311,809
+     - 312,000
      - (partitions and top band)
 
-The cell counts at synthesis are 134,988 (slice), 49,478 (staging) and
-6,470 (top's own logic). The latency, slot gap and line rate are measured by
-the testbench through the slices' status registers, and the idle ratio from
-its idle and sustained runs (``make idle-ratio``).
+The cell counts at synthesis are 140,640 (slice), 48,883 (staging) and 6,457
+(top's own logic). Before the changes (run 07) they were 134,988, 49,478 and
+6,470, and the routed utilization of run 09 was 54.7% and 56.1%. The
+latency, slot gap and line rate are measured by the testbench through the
+slices' status registers, and the idle ratio from its idle and sustained runs
+(``make idle-ratio``).
 
 The back end changes after the freeze for the reasons below. Figures before
 the change come from the RTL of commit 2720b95.
@@ -1607,6 +1625,23 @@ the change come from the RTL of commit 2720b95.
        codeword past the engines
      - top control survivor 108, whose skip below the limit the interface
        did not describe
+   * - the output arbitration's order and hold-back state registered a
+       cycle ahead, with no change of behaviour
+     - the first layout of the changed back end: setup -87 ps from the
+       buffer's macro select to the output's slot head
+   * - eighteen buffer slots of 28 words in place of sixteen of 32, and the
+       erasure store laid out for them (section Codeword buffer)
+     - ``sustained`` seeds 1 and 2 on the merged link and back end: the
+       free-slot rule sent a codeword past the engine below the limit
+       (line rate 99%), and ``backlog`` seeds 2 and 3 lost codewords
+   * - a hand-off takes any free correction list (section Dispatch and
+       engines)
+     - ``sustained`` seed 1 reads 83 cycles: a codeword's solution waited
+       five cycles for the list next in turn while two others were free
+   * - the staging's PHY pins registered every cycle with no enable
+       (section Intake)
+     - the top's sign-off hold of +1.8 ps at ``phy_valid[29]`` (run 10) and
+       the staging's PHY paths 13 ps inside their setup budget (run 09)
 
 The RTL of these changes was run as follows, in the four-state simulator
 (``make bench`` and the same command with ``+seed=5``), with the slice at one
