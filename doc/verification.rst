@@ -393,12 +393,13 @@ too.
 Results
 -------
 
-The RTL of db5c66b joins the back end's new output order and backlog rule
-with the staging's announced slot stream. The later merges up to 3711b31
-change no RTL. With the bench of bd1cbf2 in the
-four-state simulator, every run passes apart from ``sustained`` and the
-listed miss. Seconds are wall time of ``make bench TEST=NAME`` on a shared
-machine.
+The RTL of d1b3a45 joins the back end's new output order and backlog rule,
+its eighteen buffer slots and the engine's correction lists taken in any free
+order with the staging's announced slot stream. With the bench of 3eff943
+(the same runs and checks as below) in the four-state simulator every run
+passes apart from the listed miss ``latency_order``. The seconds are wall
+time of ``make bench TEST=NAME`` on a shared machine, measured on db5c66b,
+whose ``sustained`` still failed (see below).
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +410,11 @@ machine.
      - Seconds
      - Figures
    * - ``sustained``
-     - fail
+     - pass
      - 8.3
-     - 30 mismatches, all of port 2's codeword 15, which left past the engine
-       with error headers (27 blocks, then port 2's three counters off by
-       that codeword). 1,114 codewords, 1,113 delivered, stamps within -1
-       to 1 quanta
+     - 1,114 codewords, all delivered, stamps within -1 to 1 quanta;
+       ``latency_cycles`` 79, ``slot_gap_cycles`` 1, ``line_rate_pct`` 100.
+       Seeds 2 to 5 pass with 80, 80, 79 and 91 cycles
    * - ``idle``
      - pass
      - 2.1
@@ -485,16 +485,16 @@ machine.
      - 1.3
      - 632 blocks and 24 events per stream, 1,792 checks
 
-``sustained`` printed ``latency_cycles 83``, ``slot_gap_cycles 1`` and
-``line_rate_pct 99``. Its one codeword past the engine came from the back
-end's free-slot rule: a probe of slice 0 outside the repository saw, at core
-cycle 4991, 3 codewords waiting (below the limit of 4) and one of the 16
-buffer slots free. Eight slots were receiving, four held errored codewords
-that had not yet passed the engine, one was streaming and one held a last
-block back for its tail. On each branch alone the run passes (back end:
-``latency_cycles 79``, ``slot_gap_cycles 6``; link: ``latency_cycles 80``,
-``slot_gap_cycles 1``). With seed 5 on db5c66b ``sustained`` passes and reads
-``latency_cycles 91``, ``slot_gap_cycles 1`` and ``line_rate_pct 100``.
+On db5c66b, before the eighteen buffer slots and the correction-list
+change, ``sustained`` failed with 30 mismatches: port 2's codeword 15 left past
+the engine with error headers, because the back end's free-slot rule fired with
+three codewords waiting (below the limit of 4) and one of the then 16 buffer
+slots free, and it printed ``latency_cycles 83`` from a solution that waited
+five cycles for the correction list next in turn. Seed 5 reads 91 cycles on
+every RTL since a2428ee: a clean codeword of five blocks behind an errored
+full codeword of its own port, the case that ``latency_order`` makes directed.
+``backlog`` passes with seeds 1 to 3 on d1b3a45 (seeds 2 and 3 lost codewords
+on db5c66b).
 
 Verilator, built from the bench of b2395c3 (which differs only in the lower
 bound of ``ring_counters``' latency check, 77 instead of 78), gives the same
@@ -503,12 +503,11 @@ engine in ``backlog`` and the same pairs in ``latency_order``. There the
 twelve sign-off runs took 15.8 s together and the four runs added to them
 6.7 s.
 
-The scan runs and the netlist run of ``xprop`` were not repeated on this RTL.
-Their last results are those of eadf240 and the placed netlists of that day:
-``xprop`` on the placed netlists passed (9.5 s), ``scan-fec_slice`` passed
-with 16 chains of up to 1,285 flops, ``scan-fec_staging`` with 12 chains of
-up to 1,413 flops, and ``scan-gavial_fec`` with 4 chains of up to 808 flops
-(80 chains with the partitions).
+On the final netlists of run 12 (d1b3a45, without fillers and taps) the
+netlist run of ``xprop`` passes with 1,792 checks, and the scan shift passes
+for the slice's 16 chains (up to 1,556 flops), the staging's 12 (up to 1,475)
+and all 80 chains through the top's pins with the partitions' netlists,
+20,480 bits.
 
 The sign-off command's bench check of the top (``signoff run
 signoff/gavial_fec.toml --only bench``) on 3711b31 reads FAIL, 16 of 17 items
