@@ -287,3 +287,31 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_registered_inputs.rst``, ``04_first_bench.rst``, ``05_bench_review.rst``, ``06_first_routing.rst``, ``07_final_pass.rst``,
 ``08_partition_views.rst``, ``09_eco_stage.rst``, ``10_top_signoff.rst``,
 ``11_link_stream.rst``.
+   * - 12
+     - fec_slice
+     - ECO stage and finish, changed RTL (d1b3a45)
+     - +1.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 161,448 cells, 56.2%, die 185.8 x 252.7 um
+   * - 12
+     - fec_staging
+     - ECO stage and finish, changed RTL (d1b3a45)
+     - +12.3
+     - 0
+     - +19.8
+     - 0
+     - 0
+     - 79,624 cells, 52.2%, die 784.5 x 38.9 um
+   * - 12
+     - gavial_fec
+     - ECO stage and finish, changed RTL (d1b3a45); flat timing +7.8 ps
+       setup, +11.3 ps hold
+     - +10.2
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 30,960 cells, die 788.8 x 395.3 um
