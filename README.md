@@ -11,47 +11,49 @@ partition `fec_slice`, which is hardened once and placed four times.
 
 ![Routed top level: four slices above the staging strip](doc/images/gavial_fec.png)
 
-**Status: both partitions are signed off; the top is not.**
-The RTL is frozen at a2428ee. Every level has been taken to GDS at full size
-with scan, clock trees, routing and an ECO stage on the routed database
-(run 09, all levels at 13e9d2d), and the testbench passes all twelve
-sign-off runs. `fec_slice` and `fec_staging` each pass their whole sign-off run (SIGNOFF
-PASS, run 09). The top's whole run after theirs (run 10) reads SIGNOFF OPEN:
-26 checks pass, DRC, LVS, slack and levels among them, and three items are
-open, each listed in `signoff/pending` with its figure and cause. They are
-the slot-gap goal, a known RTL miss, and two checks that the sign-off
-command cannot judge on this design (IR drop and placement legality).
-The staging-slice link has since changed (commit fc6a68a, for the slot gap
-and a word loss): the testbench passes on it and run 11 took both
-partitions through layout to the ECO stage, but it has not been through
-sign-off.
+**Status: the changed RTL is laid out at every level; no level is signed off on it yet.**
+The RTL was frozen at a2428ee and then changed at the causes of the listed
+misses: the staging now picks each next slot (slot gap 1 cycle), no word or
+codeword is lost in `short_grants`, `opening_alike` and `backlog`, the slice
+has eighteen buffer slots and a deadline-first output order, and the PHY pins
+are registered before any logic. The reasons are in the specification's
+status section and in `runs/12_closure_rtl.rst`. On that RTL (d1b3a45) all
+sixteen bench runs pass, and run 12 took every level to GDS with no router
+marker. The slice's whole sign-off run reads SIGNOFF FAIL on one check,
+`mutants` (25 of 30 caught, the bar is 26), with every other check passing;
+better tests for its survivors are listed as open. The staging's run and the
+top's run on this RTL are listed below as they stand. Run 09 and run 10 hold
+the last sign-off of the frozen RTL (both partitions SIGNOFF PASS, the top
+SIGNOFF OPEN).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`). Runs 08
-and 09 changed only the flow after run 07, so the RTL, the cell counts and
-the outlines are those of run 07.
+Figures come from the runs named in the last column (see `runs/`). Run 12
+laid out the changed RTL of d1b3a45 at every level. Where its sign-off has
+not yet judged a figure, the figure is the router's or the project's own
+check's, and says so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +3.5 ps, staging +12.3 ps, top +5.4 ps | run 09 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.1 ps, staging +2.9 ps, top +1.8 ps | run 09 |
-| Flat timing, chip | no negative slack | +1.3 ps setup (inside a slice; worst PHY input +1.8 ps), +11.0 ps hold, both modes | run 09 |
-| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 134,988 / 49,478 / 6,470 | run 07 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +0.3 ps (on the `stg_rd_open_time` input path); router: staging +12.3 ps, top +10.2 ps | run 12 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.3 ps; router: staging +19.8 ps, top +12.9 ps | run 12 |
+| Flat timing, chip | no negative slack | +7.8 ps setup (inside a slice; worst PHY input +42.8 ps), +11.3 ps hold, both modes | run 12 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2 (185.760 x 252.720, 784.512 x 38.880 and 788.832 x 395.280 um) | run 12 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 56.2% / 52.2% (routed) | run 12 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 140,640 / 48,883 / 6,457 | run 12 |
 | `DECODE_ENGINES` | 1 to 2 | 1 | run 01 |
-| Utilization, slice / staging | 56% / 54% | 54.7% / 56.1% (routed) | run 09 |
-| SLVT share | at most 35% | 11.9% / 6.9% / 0.7% of cells (routed) | run 09 |
-| Routing | no overflow, no marker | 0 markers at every level; DRC and LVS pass at every level | run 09 |
-| Clock skew, port registers | within 30 ps of the mean | chip port registers within 21.5 ps (SS) and 18.6 ps (FF) of the chip's mean | run 09 |
-| Latency, last word in to first block out | at most 81 cycles | 80 cycles (seed 1); 91 with another seed, behind a slow codeword of the same port (open) | runs 05 and 08 |
-| Slot gap | at most 1 cycle | 1 cycle with the staging-chosen slot stream (testbench of fc6a68a, not yet through sign-off); 6 cycles on the frozen RTL | run 08, fc6a68a |
-| Line rate | 100% | 100% | run 09 |
-| Idle standard-cell power | at most 15% of full load | 0.93% | run 09 |
-| Static IR drop | 1% per partition, 2% top | staging 0.46%, slice 0.37% (run 09); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (the sign-off's own top figure is open, see below) | run 10 |
-| Equivalence, final netlist against RTL | proved | proved at every level | run 09 |
-| Testbench | all runs pass | 12 of 12; coverage passes at every level (slice 99.5% lines and 99.3% branches, staging 96.5% and 97.5%, top 99.1% and 99.1%) | run 09 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 26 of 30 and 14 of 20, staging 26 of 30 and 15 of 20, slice 26 of 30 and 17 of 20 | run 09 |
-| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits | run 09 |
+| SLVT share | at most 35% | 12.3% / 6.0% / 1.0% of cells (routed) | run 12 |
+| Routing | no overflow, no marker | 0 router markers at every level; the slice's DRC and LVS pass | run 12 |
+| Clock skew, port registers | within 30 ps of the mean | chip port registers within 23.1 ps (SS), 20.9 ps (TT) and 20.7 ps (FF) of the chip's mean, in func and shift mode (`make clock-report`) | run 12 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1); seeds 2 to 4 read 80, 80 and 79; seed 5 reads 91, a clean codeword behind an errored one of its own port, which no output order can bring within 81 (open, with the customer; `latency_order` is a listed miss) | run 12 |
+| Slot gap | at most 1 cycle | 1 cycle | run 12 |
+| Line rate | 100% | 100%; no word or codeword lost in `short_grants`, `opening_alike` and `backlog` | run 12 |
+| Idle standard-cell power | at most 15% of full load | 1.10% | run 12 |
+| Static IR drop | 1% per partition, 2% top | slice 0.37% (run 12); staging 0.46% (run 09); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (run 10; the sign-off's own top figure is open, see below) | runs 09 to 12 |
+| Equivalence, final netlist against RTL | proved | slice proved (run 12); staging and top proved on the frozen RTL (run 09) | runs 09, 12 |
+| Testbench | all runs pass | 16 of 16 (the twelve and four added runs); coverage of the slice 99.5% lines and 99.3% branches | run 12 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 25 of 30 (fails) and 15 of 20 | run 12 |
+| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits | run 12 |
 
 Whole sign-off runs (`runs/signoff.csv` holds their figures):
 
