@@ -1643,9 +1643,11 @@ the change come from the RTL of commit 2720b95.
      - the top's sign-off hold of +1.8 ps at ``phy_valid[29]`` (run 10) and
        the staging's PHY paths 13 ps inside their setup budget (run 09)
 
-The RTL of these changes was run as follows, in the four-state simulator
-(``make bench`` and the same command with ``+seed=5``), with the slice at one
-engine.
+The back end's first version of these changes (commit 38ac2f5, before the
+link was merged, before the eighteen slots and before the change of the
+correction lists) was run as follows, in the four-state simulator (``make
+bench`` and the same command with ``+seed=5``), with the slice at one engine.
+The merged RTL of d1b3a45 passes every run but ``latency_order`` (run 12).
 
 .. list-table::
    :header-rows: 1
@@ -1667,10 +1669,10 @@ engine.
      - pass
      - pass, except ``ring_counters``, which reads the backlog limit's old
        reset value 6 where the register now reads 4
-   * - ``backlog`` (testbench branch)
+   * - ``backlog``
      - fail, codewords lost on every slice
      - pass, no codeword lost, 159 of 2,216 past the engines
-   * - ``latency_order`` (testbench branch)
+   * - ``latency_order``
      - fail, 32 mismatches
      - fail, 32 mismatches (short followers, section Latency)
    * - ``make xprop``
@@ -1681,12 +1683,13 @@ engine.
      - 643,420 checks pass, one fails (82 cycles, see below); before the
        first-block check was added, 545,471 passed and none failed
 
-Synthesis of the changed slice gives 140,335 cells against 134,988 (4.0%
+Synthesis of that slice gave 140,335 cells against 134,988 (4.0%
 more, 23,310 registers against 22,727), from the second save entry, the
 three-word queues, the blocks-left matrix and the deadline flags. At
 placement the worst setup slack is +18.6 ps, on a receive-side path, and
 no back-end path is among the worst. The listed misses ``short_grants`` and
-``in_step_gap`` fail as before and belong to the request path.
+``in_step_gap`` failed there as before and belonged to the request path,
+which the link change mended.
 
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:
