@@ -114,3 +114,58 @@ crossing between levels +46.3 ps of setup and +39.0 ps of hold.
 * Scan shift on the final netlists: the slice's 16 chains, the staging's 12,
   and all 80 through the top's pins with the partitions' netlists, 20,480
   bits, chains of up to 1,556 flops.
+
+Sign-off
+--------
+
+Whole runs of both partitions with ``--record`` and four jobs, one after the
+other (two side by side had stopped the machine's memory at 41 of 47 GB, so
+the first start of both was stopped and the slice's run made again alone).
+Lines from the reports::
+
+  fec_slice:   PASS  slack        36 of 36 items passed
+  fec_slice:   PASS  drc          3 of 3 items passed
+  fec_slice:   PASS  bench        16 of 16 items passed
+  fec_slice:   FAIL  mutants      1 of 2 items passed
+               fail all: 83.333 % (at least 85), 25 of 30 caught
+  SIGNOFF FAIL fec_slice (not signed off): 27 passed; failed: mutants
+
+  fec_staging: PASS  slack        36 of 36 items passed
+  fec_staging: PASS  drc          3 of 3 items passed
+  fec_staging: FAIL  mutants      1 of 2 items passed
+               fail all: 83.333 % (at least 85), 25 of 30 caught
+  SIGNOFF FAIL fec_staging (not signed off): 27 passed; failed: mutants
+
+=========== ========== ========= ======== ======== ============ ==========
+Level       Setup (ps) Hold (ps) Power    IR drop  Mutants      Coverage
+                                                   (all, ctrl)  (lines,
+                                                                branches)
+=========== ========== ========= ======== ======== ============ ==========
+fec_slice   +0.3       +10.3     38.2 mW  0.37%    25/30, 16/20 99.5%,
+                                                                99.3%
+fec_staging +5.5       +13.4     67.9 mW  0.38%    25/30, 16/20 97.2%,
+                                                                97.0%
+=========== ========== ========= ======== ======== ============ ==========
+
+Every other check passes at both levels, equivalence, LVS, clocks,
+electrical, gate simulation and the die-area goal among them. The slice's
+worst setup path runs from the input pin ``stg_rd_open_time[16]`` to its
+register, which is inside its budget by 0.3 ps; the router read +1.4 ps. The
+staging's worst is a port's queue count into a group's root clock gate.
+
+The mutant draws are new, since the RTL changed, and both partitions miss
+the bar by one mutant. The survivors are listed in ``signoff/pending`` and in
+the verification plan's Not covered. At the slice, checks that read the
+settings crossing and the root clock gates inside each slice catch survivors
+20 and 29 in copies of the RTL, but such checks have not yet been shown to
+run on the netlists that the sign-off also simulates, so they are not in the
+bench.
+
+Not run
+-------
+
+* The top's whole sign-off run on these layouts. It takes about four hours,
+  and the partitions' runs must come first. The top's ``ir`` and
+  ``placement`` rows still stand from run 10, and its stand-ins were not run
+  again on run 12's top.
+* The mutant checks again with better tests, and the control survivors.

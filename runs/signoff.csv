@@ -1,36 +1,36 @@
 name,figure,value
-fec_slice,bench_latency_cycles,80
+fec_slice,bench_latency_cycles,79
 fec_slice,bench_line_rate_pct,100
-fec_slice,bench_slot_gap_cycles,6
-fec_slice,cell_area_um2,22521.8
-fec_slice,core_area_um2,44747.8
-fec_slice,die_area_um2,46617.7
+fec_slice,bench_slot_gap_cycles,1
+fec_slice,cell_area_um2,23317.5
+fec_slice,core_area_um2,45069.7
+fec_slice,die_area_um2,46945.3
 fec_slice,excepted_endpoints,180
 fec_slice,exceptions,14
-fec_slice,hold_slack_ns,0.01011
+fec_slice,hold_slack_ns,0.010286
 fec_slice,max_delays_ns,10.7407
 fec_slice,period_ns,0.7407
-fec_slice,power_mw,37.8591
-fec_slice,setup_slack_ns,0.003515
-fec_slice,synth_cells,134988
-fec_slice,timed_endpoints,92188
-fec_slice,wire_length_um,1.01276e+06
-fec_staging,bench_latency_cycles,80
+fec_slice,power_mw,38.2149
+fec_slice,setup_slack_ns,0.000273
+fec_slice,synth_cells,140640
+fec_slice,timed_endpoints,95336
+fec_slice,wire_length_um,1.06186e+06
+fec_staging,bench_latency_cycles,79
 fec_staging,bench_line_rate_pct,100
-fec_staging,bench_slot_gap_cycles,6
-fec_staging,cell_area_um2,11691.5
-fec_staging,core_area_um2,26784.3
-fec_staging,die_area_um2,30300.3
+fec_staging,bench_slot_gap_cycles,1
+fec_staging,cell_area_um2,11628.8
+fec_staging,core_area_um2,28227.3
+fec_staging,die_area_um2,30501.8
 fec_staging,excepted_endpoints,294
 fec_staging,exceptions,12
-fec_staging,hold_slack_ns,0.00294
+fec_staging,hold_slack_ns,0.013434
 fec_staging,max_delays_ns,10.7407
 fec_staging,period_ns,0.7407
-fec_staging,power_mw,67.3545
-fec_staging,setup_slack_ns,0.012327
-fec_staging,synth_cells,49478
+fec_staging,power_mw,67.9439
+fec_staging,setup_slack_ns,0.005494
+fec_staging,synth_cells,48883
 fec_staging,timed_endpoints,69632
-fec_staging,wire_length_um,726458
+fec_staging,wire_length_um,702665
 gavial_fec,bench_latency_cycles,80
 gavial_fec,bench_line_rate_pct,100
 gavial_fec,bench_slot_gap_cycles,6

@@ -9,6 +9,5 @@ repository root with::
 
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
-and likewise for ``fec_staging`` and ``gavial_fec``. The current pictures show
-the routed layouts of run 09 (all three levels laid out at 13e9d2d). The
-slice's layout is the same as in run 08, so its picture was not drawn again.
+and likewise for ``fec_staging`` and ``gavial_fec``. The current pictures show the routed layouts of run 12 (the changed RTL of
+d1b3a45, all three levels laid out at that commit).

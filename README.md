@@ -19,10 +19,10 @@ has eighteen buffer slots and a deadline-first output order, and the PHY pins
 are registered before any logic. The reasons are in the specification's
 status section and in `runs/12_closure_rtl.rst`. On that RTL (d1b3a45) all
 sixteen bench runs pass, and run 12 took every level to GDS with no router
-marker. The slice's whole sign-off run reads SIGNOFF FAIL on one check,
+marker. Both partitions' whole sign-off runs read SIGNOFF FAIL on one check each,
 `mutants` (25 of 30 caught, the bar is 26), with every other check passing;
-better tests for its survivors are listed as open. The staging's run and the
-top's run on this RTL are listed below as they stand. Run 09 and run 10 hold
+the survivors are listed as open. The top has not been through sign-off on
+this RTL. Run 09 and run 10 hold
 the last sign-off of the frozen RTL (both partitions SIGNOFF PASS, the top
 SIGNOFF OPEN).
 
@@ -35,35 +35,38 @@ check's, and says so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +0.3 ps (on the `stg_rd_open_time` input path); router: staging +12.3 ps, top +10.2 ps | run 12 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.3 ps; router: staging +19.8 ps, top +12.9 ps | run 12 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +0.3 ps (on the `stg_rd_open_time` input path), staging +5.5 ps; router: top +10.2 ps | run 12 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.3 ps, staging +13.4 ps; router: top +12.9 ps | run 12 |
 | Flat timing, chip | no negative slack | +7.8 ps setup (inside a slice; worst PHY input +42.8 ps), +11.3 ps hold, both modes | run 12 |
 | Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2 (185.760 x 252.720, 784.512 x 38.880 and 788.832 x 395.280 um) | run 12 |
 | Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 56.2% / 52.2% (routed) | run 12 |
 | Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 140,640 / 48,883 / 6,457 | run 12 |
 | `DECODE_ENGINES` | 1 to 2 | 1 | run 01 |
 | SLVT share | at most 35% | 12.3% / 6.0% / 1.0% of cells (routed) | run 12 |
-| Routing | no overflow, no marker | 0 router markers at every level; the slice's DRC and LVS pass | run 12 |
+| Routing | no overflow, no marker | 0 router markers at every level; DRC and LVS pass at both partitions | run 12 |
 | Clock skew, port registers | within 30 ps of the mean | chip port registers within 23.1 ps (SS), 20.9 ps (TT) and 20.7 ps (FF) of the chip's mean, in func and shift mode (`make clock-report`) | run 12 |
 | Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1); seeds 2 to 4 read 80, 80 and 79; seed 5 reads 91, a clean codeword behind an errored one of its own port, which no output order can bring within 81 (open, with the customer; `latency_order` is a listed miss) | run 12 |
 | Slot gap | at most 1 cycle | 1 cycle | run 12 |
 | Line rate | 100% | 100%; no word or codeword lost in `short_grants`, `opening_alike` and `backlog` | run 12 |
 | Idle standard-cell power | at most 15% of full load | 1.10% | run 12 |
-| Static IR drop | 1% per partition, 2% top | slice 0.37% (run 12); staging 0.46% (run 09); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (run 10; the sign-off's own top figure is open, see below) | runs 09 to 12 |
-| Equivalence, final netlist against RTL | proved | slice proved (run 12); staging and top proved on the frozen RTL (run 09) | runs 09, 12 |
-| Testbench | all runs pass | 16 of 16 (the twelve and four added runs); coverage of the slice 99.5% lines and 99.3% branches | run 12 |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 25 of 30 (fails) and 15 of 20 | run 12 |
+| Static IR drop | 1% per partition, 2% top | slice 0.37%, staging 0.38% (run 12); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (run 10; the sign-off's own top figure is open, see below) | runs 09 to 12 |
+| Equivalence, final netlist against RTL | proved | both partitions proved (run 12); the top on the frozen RTL (run 09) | runs 09, 12 |
+| Testbench | all runs pass | 16 of 16 (the twelve and four added runs); coverage: slice 99.5% lines and 99.3% branches, staging 97.2% and 97.0% | run 12 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice and staging 25 of 30 (fail, listed) and 16 of 20 each; top not run on the changed RTL | run 12 |
 | Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits | run 12 |
 
 Whole sign-off runs (`runs/signoff.csv` holds their figures):
 
-* `fec_staging`: SIGNOFF PASS, 27 checks (run 09).
-* `fec_slice`: SIGNOFF PASS, 27 checks (run 09; its layout is the same as in run 08).
-* `gavial_fec`: SIGNOFF OPEN (run 10, on run 09's layouts after the
-  partitions' runs). 26 checks pass, DRC, LVS, slack (+5.4 ps setup, +1.8 ps
-  hold), electrical, clocks, mutants and levels among them. Open: the goal
-  `bench_slot_gap_cycles` (6 against 1, the RTL's slot-gap miss), and `ir`
-  and `placement` with `tool:` reasons (below).
+* `fec_slice`: SIGNOFF FAIL on the changed RTL (run 12): 27 checks pass,
+  slack (+0.3 ps setup, +10.3 ps hold), DRC, LVS, equivalence, clocks,
+  electrical and the die-area goal among them; `mutants` catches 25 of 30
+  against 26. Listed in `signoff/pending`.
+* `fec_staging`: SIGNOFF FAIL on the changed RTL (run 12): 27 checks pass,
+  slack +5.5 ps and +13.4 ps; `mutants` catches 25 of 30 against 26. Listed.
+* `gavial_fec`: not run on the changed RTL. On the frozen RTL (run 10) it
+  read SIGNOFF OPEN with the two `tool:` rows below and the slot-gap goal,
+  which the changed RTL meets in its bench (1 cycle).
+* On the frozen RTL (run 09) both partitions read SIGNOFF PASS.
 
 Open items that the sign-off command cannot judge on this design stand in
 `signoff/pending` with a reason that starts with `tool:`, each with the
