@@ -578,6 +578,39 @@ Not covered
 Mutant survivors
 ----------------
 
+The sign-off mutant checks of run 12 (RTL of d1b3a45) drew new mutants,
+since the RTL changed. Both partitions catch 25 of 30 over all modules, one
+under the bar of 26, and 16 of 20 in control logic. Their survivors are
+listed in ``signoff/pending``:
+
+* ``fec_slice``: 4 (a constant bit of the codeword buffer's write-queue
+  head), 19 (the read condition of the slot gap figure), 20 (the settings
+  capture's toggle compare inverted), 28 (the settings toggle's second
+  synchronizer stage inverted), 29 (the back end's activity term of its root
+  gate); control 92, 101, 104, 106.
+* ``fec_staging``: 2 (the reset value of a bank's round-robin pointer), 9, 16,
+  18 and 26 (terms of a port's table, grant tracking and close logic);
+  control 94, 96, 106, 108.
+
+On copies of the RTL we looked at the slice's five. Mutant 28 inverts both
+readers of the synchronized toggle, so the inversions cancel; the
+equivalence tool proved the mutated settings capture equal to the real one,
+with unreset registers matched at power-up. Mutant 19 changes the slot gap
+figure only in cycles where it is not read, because a counted gap always
+ends after exactly one idle cycle; a copy that recorded the figure never
+saw it above 1 in 8,476 counted gaps over the sixteen runs. Mutants 20 and
+29 change no pin. Two checks inside each slice catch them: one that the
+core's copy of the settings word changes only after the ring side has held
+that word for two samples, which mutant 20 breaks in ``ring_counters`` and
+five other runs, and one that every root clock gate of the slices stays shut
+in ``idle``, which mutant 29 breaks in every cycle. These checks read signals
+inside the slice, and it is not yet shown that they run on the netlists that
+the sign-off also simulates, so they are not in the bench yet. Mutant 4 was
+not caught, and which of its three readings the draw changed is not known.
+The staging's survivors and the control survivors were not looked at.
+
+The earlier checks follow.
+
 The last sign-off mutant checks (RTL frozen at a2428ee) left 8 survivors of
 30 in the draw over all modules at the top (bar 26), 10 of 20 in control
 logic at the top (bar 14) and 8 of 30 over all modules of ``fec_slice`` (bar
