@@ -315,3 +315,21 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - 30,960 cells, die 788.8 x 395.3 um
+   * - 12
+     - fec_slice
+     - whole sign-off of the changed RTL, SIGNOFF FAIL (mutants 25 of 30)
+     - +0.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - die 46,945 um2
+   * - 12
+     - fec_staging
+     - whole sign-off of the changed RTL, SIGNOFF FAIL (mutants 25 of 30)
+     - +5.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - die 30,502 um2
