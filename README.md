@@ -139,6 +139,14 @@ GDS), `make bench TEST=NAME`, `make xprop` (the unknown-state run),
 `make placement-top` (the stand-ins for the two `tool:` rows), `make
 power-sources` (the top's feed points for the drop check), `make signoff-early`, and
 `make signoff` (the whole sign-off, outside CI).
+Revision B, the two functional ECOs of the slice, has targets of its own:
+`make rtl-eco_a` and `rtl-eco_b` (patched copies of the RTL and bench from
+`eco/`), `slice-eco_a` and `slice-eco_b` (the ECO scripts on the routed slice),
+`equiv-slice-eco_a` and `-eco_b`, `eco-cells-eco_a` and `-eco_b` (added and
+moved cells against 1%), `eco-bench` (the directed tests of both ECOs) and
+`signoff-slice-eco`. They were tried on run 09's slice; the patches are not
+yet carried to the changed RTL (the fec_slice hunk of `eco/b.patch` no longer
+applies).
 `build/` may be a link to a cache folder; it starts empty.
 
 ## Where things are
