@@ -161,6 +161,13 @@ settings crossing and the root clock gates inside each slice catch survivors
 run on the netlists that the sign-off also simulates, so they are not in the
 bench.
 
+At the top, CI's bench step (the sign-off command's lock, design, bench,
+coverage and mutant checks of ``gavial_fec``) on the same RTL passes bench
+(17 of 17) and coverage (99.2% lines, 99.0% branches), and its mutant check
+catches 25 of 30 against 26 and 13 of 20 in control against 14. Its
+survivors are listed in ``signoff/pending`` with the CI step that carries
+them.
+
 Not run
 -------
 

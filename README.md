@@ -52,7 +52,7 @@ check's, and says so.
 | Static IR drop | 1% per partition, 2% top | slice 0.37%, staging 0.38% (run 12); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (run 10; the sign-off's own top figure is open, see below) | runs 09 to 12 |
 | Equivalence, final netlist against RTL | proved | both partitions proved (run 12); the top on the frozen RTL (run 09) | runs 09, 12 |
 | Testbench | all runs pass | 16 of 16 (the twelve and four added runs); coverage: slice 99.5% lines and 99.3% branches, staging 97.2% and 97.0% | run 12 |
-| Mutants | 26 of 30, and 14 of 20 in control | slice and staging 25 of 30 (fail, listed) and 16 of 20 each (run 12); top 25 of 30 and 13 of 20 (fail, listed; CI's bench step on c626066's RTL) | run 12, CI |
+| Mutants | 26 of 30, and 14 of 20 in control | slice and staging 25 of 30 (fail, listed) and 16 of 20 each (run 12); top 25 of 30 and 13 of 20 (fail, listed; CI's bench step on the RTL of d1b3a45) | run 12, CI |
 | Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits | run 12 |
 
 Whole sign-off runs (`runs/signoff.csv` holds their figures):
