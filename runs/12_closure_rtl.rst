@@ -165,8 +165,8 @@ At the top, CI's bench step (the sign-off command's lock, design, bench,
 coverage and mutant checks of ``gavial_fec``) on the same RTL passes bench
 (17 of 17) and coverage (99.2% lines, 99.0% branches), and its mutant check
 catches 25 of 30 against 26 and 13 of 20 in control against 14. Its
-survivors are listed in ``signoff/pending`` with the CI step that carries
-them.
+survivors are listed in ``signoff/pending``, and with that row the step
+reads OPEN and passes in CI.
 
 Not run
 -------
