@@ -9,7 +9,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: FORCE all bench eco-bench signoff-early ci signoff clean
+.PHONY: FORCE all bench eco-bench signoff-early ci signoff clean handoff
 
 LEVELS = fec_slice fec_staging gavial_fec
 PARTITIONS = fec_slice fec_staging
@@ -600,3 +600,114 @@ SIGNOFF_ECO_CHECKS ?= design,frozen,equiv
 signoff-slice-eco: $(BUILD_ROOT)/fec_slice-eco_b/finish.gds $(BUILD_ROOT)/fec_slice-eco_b/synth/netlist.v
 	signoff run signoff/fec_slice-eco.toml -D start=$(ECO_START) --only $(SIGNOFF_ECO_CHECKS) \
 		--out $(BUILD_ROOT)/signoff_slice_eco -j $(CHECK_THREADS)
+
+# HAND-OFF VIEWS
+# The delivered views of every level of revision A, and of revision B's slice and
+# top once ECO (b) has finished. The views are built in a tree of links to each
+# revision's final layouts, so these rules read the layouts by date and never ask
+# for a new one. Revision B's top is revision A's layout with the new slice in it.
+HANDOFF_DIR ?= $(BUILD_ROOT)/handoff
+HANDOFF_LAYOUTS ?= $(BUILD_ROOT)/handoff_layouts
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_REVISIONS ?= A $(if $(wildcard $(BUILD_ROOT)/fec_slice-eco_b/finish.odb),B)
+$(HANDOFF_DIR)/% $(HANDOFF_LAYOUTS)/%: THREADS = $(CHECK_THREADS)
+
+handoff_levels_A = $(LEVELS)
+handoff_levels_B = fec_slice gavial_fec
+layout_A_fec_slice = $(BUILD_ROOT)/fec_slice
+layout_A_fec_staging = $(BUILD_ROOT)/fec_staging
+layout_A_gavial_fec = $(BUILD_ROOT)/gavial_fec
+layout_B_fec_slice = $(BUILD_ROOT)/fec_slice-eco_b
+layout_B_fec_staging = $(BUILD_ROOT)/fec_staging
+layout_B_gavial_fec = $(BUILD_ROOT)/gavial_fec
+handoff_links_B_gavial_fec = finish.odb finish.def finish.v
+
+handoff_views = $(1).lef $(1).v.gz $(1).gds.gz $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef.gz) \
+	$(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+handoff_files = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(handoff_levels_$(revision)), \
+	$(addprefix $(HANDOFF_DIR)/$(revision)/$(level)/,$(call handoff_views,$(level)))))
+
+# LINKS TO THE LAYOUTS
+define handoff_link
+$(HANDOFF_LAYOUTS)/$(1)/$(2)/$(3):
+	@test -f $(layout_$(1)_$(2))/$(3) || { echo "no $(layout_$(1)_$(2))/$(3)"; exit 1; }
+	@mkdir -p $$(@D)
+	ln -sfn $(abspath $(layout_$(1)_$(2)))/$(3) $$@
+endef
+$(foreach revision,A B,$(foreach level,$(LEVELS),$(foreach file,$(or $(handoff_links_$(revision)_$(level)),finish.odb finish.def finish.v finish.gds), \
+	$(eval $(call handoff_link,$(revision),$(level),$(file))))))
+
+# Revision B's top is streamed out again around the new slice, straight into its
+# compressed view.
+handoff_b = $(HANDOFF_LAYOUTS)/B
+$(HANDOFF_DIR)/B/gavial_fec/gavial_fec.gds.gz: $(handoff_b)/gavial_fec/finish.def scripts/merge_gds.py \
+		$(foreach part,$(PARTITIONS),$(handoff_b)/$(part)/finish.gds $(handoff_b)/$(part)/abstract/done)
+	@mkdir -p $(@D) $(handoff_b)/gavial_fec/logs
+	$(PYTHON) scripts/merge_gds.py $(GDS_INPUTS) \
+		$(foreach part,$(PARTITIONS),--lef $(handoff_b)/$(part)/abstract/$(part).lef --gds $(handoff_b)/$(part)/finish.gds) \
+		$< $@ > $(handoff_b)/gavial_fec/logs/gds.log 2>&1 || { tail -20 $(handoff_b)/gavial_fec/logs/gds.log; exit 1; }
+
+# VIEWS OF ONE LEVEL
+# The LEF and Liberty views come from the abstract step on the final database, each
+# corner in a session of its own. The top's views take its partitions' views of the
+# same revision. The kit's extraction rules hold one process corner, so the SPEF of
+# every corner is the same extraction, and its files are links to one.
+define handoff_level
+handoff_blocks_$(1)_$(2) = $(if $(filter gavial_fec,$(2)),$(foreach part,$(PARTITIONS),$(HANDOFF_LAYOUTS)/$(1)/$(part)/abstract/done))
+
+$(HANDOFF_LAYOUTS)/$(1)/$(2)/abstract/done: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.odb flow/scripts/abstract.tcl $(FLOW_LIB) \
+		$(sort $(wildcard flow/$(2)/*)) constraints/$(2).func.sdc $$(handoff_blocks_$(1)_$(2))
+	@echo "abstract views of $(2), revision $(1)"
+	@mkdir -p $$(@D) $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs
+	LEVEL=$(2) BUILD=$(HANDOFF_LAYOUTS)/$(1)/$(2) THREADS=$$(THREADS) ABSTRACT_STAGE=finish $$(PNR_RUN) flow/scripts/abstract.tcl \
+		> $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/abstract.log 2>&1 || { tail -20 $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/abstract.log; exit 1; }
+	touch $$@
+
+$(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.spef.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.odb scripts/extract_spef.tcl
+	@echo "extraction of $(2), revision $(1)"
+	@mkdir -p $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs
+	LEVEL=$(2) BUILD=$(HANDOFF_LAYOUTS)/$(1)/$(2) SPEF=$$(basename $$@) THREADS=$$(THREADS) $$(PNR_RUN) scripts/extract_spef.tcl \
+		> $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/spef.log 2>&1 || { tail -20 $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/spef.log; exit 1; }
+	gzip -f $$(basename $$@)
+
+ifneq ($(1)/$(2),B/gavial_fec)
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).gds.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.gds
+	@mkdir -p $$(@D)
+	gzip -c $$< > $$@
+endif
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).v.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.v
+	@mkdir -p $$(@D)
+	gzip -c $$< > $$@
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.spef.gz
+	@mkdir -p $$(@D)
+	ln -f $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).lef: $(HANDOFF_LAYOUTS)/$(1)/$(2)/abstract/done
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_LAYOUTS)/$(1)/$(2)/abstract/$(2).lef $$@
+
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.lib: $(HANDOFF_LAYOUTS)/$(1)/$(2)/abstract/done
+	@mkdir -p $$(@D)
+	cp $(HANDOFF_LAYOUTS)/$(1)/$(2)/abstract/$(2)_$$*.lib $$@
+
+# Each mode's SDC is written with the port budgets as numbers, then read back alone
+# in a new session, which must find the working SDC's slacks.
+$(HANDOFF_DIR)/$(1)/$(2)/$(2).%.sdc: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.odb $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.spef.gz \
+		constraints/$(2).%.sdc scripts/handoff_sdc.tcl $$(handoff_blocks_$(1)_$(2))
+	@echo "$$* SDC of $(2), revision $(1)"
+	@mkdir -p $$(@D) $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs
+	for step in write check; do \
+		STEP=$$$$step LEVEL=$(2) BUILD=$(HANDOFF_LAYOUTS)/$(1)/$(2) MODE=$$* OUT=$$@ SLACKS=$(HANDOFF_LAYOUTS)/$(1)/$(2)/$$*.slacks \
+		THREADS=$$(THREADS) $$(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/sdc_$$*_$$$$step.log 2>&1 \
+		|| { tail -20 $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/sdc_$$*_$$$$step.log; exit 1; }; done
+	@grep '^handoff: ' $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/sdc_$$*_check.log | tail -1
+endef
+$(foreach revision,A B,$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+
+handoff: $(handoff_files)
+	@$(if $(filter B,$(HANDOFF_REVISIONS)),true,echo "revision B: no $(BUILD_ROOT)/fec_slice-eco_b/finish.odb, so revision A only")
+	@for revision in $(HANDOFF_REVISIONS); do (cd $(HANDOFF_DIR)/$$revision && sha256sum */* > SHA256SUMS); done
+	@cd $(HANDOFF_DIR) && ls -l $(patsubst $(HANDOFF_DIR)/%,%,$(handoff_files)) | awk '{printf "%12d  %s\n", $$5, $$9}'
