@@ -669,17 +669,17 @@ $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.spef.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish
 	@mkdir -p $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs
 	LEVEL=$(2) BUILD=$(HANDOFF_LAYOUTS)/$(1)/$(2) SPEF=$$(basename $$@) THREADS=$$(THREADS) $$(PNR_RUN) scripts/extract_spef.tcl \
 		> $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/spef.log 2>&1 || { tail -20 $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/spef.log; exit 1; }
-	gzip -f $$(basename $$@)
+	gzip -n -f $$(basename $$@)
 
 ifneq ($(1)/$(2),B/gavial_fec)
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.gds
 	@mkdir -p $$(@D)
-	gzip -c $$< > $$@
+	gzip -n -c $$< > $$@
 endif
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).v.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.v
 	@mkdir -p $$(@D)
-	gzip -c $$< > $$@
+	gzip -n -c $$< > $$@
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.spef.gz
 	@mkdir -p $$(@D)
