@@ -26,6 +26,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # PORT DRIVERS AND LOADS
 set_load 10 [all_outputs]
+# The timing view gives each output pin the cells' 320 ps slew limit, which the
+# top judges. Without a limit of its own a port net was left unbuffered over
+# 335 um (ring_out_data, run 12) and reached the pin at 692 ps.
+set_max_transition 320 [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
 # CLK_CORE INTERFACES
