@@ -1,8 +1,8 @@
 diff --git a/rtl/slice/fec_output.v b/rtl/slice/fec_output.v
-index 7c6e448..60d122f 100644
+index 36a171a..3a5fe24 100644
 --- a/rtl/slice/fec_output.v
 +++ b/rtl/slice/fec_output.v
-@@ -821,7 +821,7 @@ always @(posedge clk) begin
+@@ -938,7 +938,7 @@ always @(posedge clk) begin
      mac_port <= {slice_id, group_port};
      mac_sop <= group_first && group_sop;
      mac_eop <= group_last && group_eop;
@@ -12,10 +12,10 @@ index 7c6e448..60d122f 100644
      mac_time <= (group_first && group_sop) ? group_time : 32'd0;
      evt_port <= group_port;
 diff --git a/tb/gavial_fec_model_pkg.sv b/tb/gavial_fec_model_pkg.sv
-index 80cef87..9c49e21 100644
+index 918fa15..c8f8f24 100644
 --- a/tb/gavial_fec_model_pkg.sv
 +++ b/tb/gavial_fec_model_pkg.sv
-@@ -864,7 +864,7 @@ package gavial_fec_model_pkg;
+@@ -874,7 +874,7 @@ package gavial_fec_model_pkg;
            expected_block.header = HEADER_ERROR;
            expected_block.data = open_block[b][65:2];
          end else begin

@@ -1,8 +1,8 @@
 diff --git a/rtl/slice/fec_slice.v b/rtl/slice/fec_slice.v
-index 2b40633..cdd8c35 100644
+index 8bab06d..3e84987 100644
 --- a/rtl/slice/fec_slice.v
 +++ b/rtl/slice/fec_slice.v
-@@ -85,6 +85,10 @@ wire  [3:0] set_end_threshold;
+@@ -87,6 +87,10 @@ wire  [3:0] set_end_threshold;
  wire  [3:0] set_backlog_limit;
  wire [31:0] set_spare;
  
@@ -10,10 +10,10 @@ index 2b40633..cdd8c35 100644
 +wire        set_ignore_hints = set_spare[0];
 +wire        set_hints_used = set_use_hints && !set_ignore_hints;
 +
- fec_ring_node u_ring_node (
-     .clk_ring        (clk_ring),
-     .rst_ring_n      (ring_reset_n),
-@@ -341,7 +345,7 @@ fec_backend #(
+ fec_ring_node #(
+     .BACKLOG_RESET (BACKLOG_RESET)
+ ) u_ring_node (
+@@ -365,7 +369,7 @@ fec_backend #(
      .clk_engine        (clk_engine),
      .rst_n             (core_reset_n),
      .slice_id          (core_slice_id),
@@ -23,10 +23,10 @@ index 2b40633..cdd8c35 100644
      .free_valid        (free_valid),
      .free_slot         (free_slot),
 diff --git a/tb/gavial_fec_model_pkg.sv b/tb/gavial_fec_model_pkg.sv
-index 9c49e21..d543361 100644
+index c8f8f24..7693b42 100644
 --- a/tb/gavial_fec_model_pkg.sv
 +++ b/tb/gavial_fec_model_pkg.sv
-@@ -626,6 +626,7 @@ package gavial_fec_model_pkg;
+@@ -631,6 +631,7 @@ package gavial_fec_model_pkg;
      int burst_threshold;
      int end_threshold;
      bit use_hints;
@@ -34,7 +34,7 @@ index 9c49e21..d543361 100644
      bit skip_engines;               // backlog limit 0: every errored codeword passes the engines by
  
      bit locked;
-@@ -667,6 +668,7 @@ package gavial_fec_model_pkg;
+@@ -672,6 +673,7 @@ package gavial_fec_model_pkg;
        burst_threshold = 6;
        end_threshold = 3;
        use_hints = 1;
@@ -42,7 +42,7 @@ index 9c49e21..d543361 100644
        skip_engines = 0;
        codewords = 0;
        clear_counters();
-@@ -843,7 +845,7 @@ package gavial_fec_model_pkg;
+@@ -852,7 +854,7 @@ package gavial_fec_model_pkg;
          payload_symbols(open_block, data_blocks, received);
          for (int j = 0; j < PARITY_SYMBOLS; j++)
            received.value[DATA_SYMBOLS + j] = parity_symbol(open_block[data_blocks + j / 8], j % 8);
@@ -52,10 +52,10 @@ index 9c49e21..d543361 100644
              if (header_invalid(open_block[b])) erasure.push_back(erasure_symbol(b));
          decoding = rs_decode(received, erasure);
 diff --git a/tb/gavial_fec_tb.sv b/tb/gavial_fec_tb.sv
-index ea03eeb..a1713aa 100644
+index 650a45b..30f2e07 100644
 --- a/tb/gavial_fec_tb.sv
 +++ b/tb/gavial_fec_tb.sv
-@@ -460,6 +460,7 @@ module gavial_fec_tb;
+@@ -526,6 +526,7 @@ module gavial_fec_tb;
          1: receiver[p].burst_threshold = value & 15;
          2: receiver[p].end_threshold = value & 15;
          3: receiver[p].skip_engines = (value & 15) == 0;
@@ -63,7 +63,7 @@ index ea03eeb..a1713aa 100644
          default: ;
        endcase
      end
-@@ -468,6 +469,7 @@ module gavial_fec_tb;
+@@ -534,6 +535,7 @@ module gavial_fec_tb;
    function automatic void default_settings();
      foreach (receiver[p]) begin
        receiver[p].use_hints = 1;

@@ -1,6 +1,8 @@
+diff --git a/tb/gavial_fec_tb.sv b/tb/gavial_fec_tb.sv
+index 9b9cc89..6f1c6c0 100644
 --- a/tb/gavial_fec_tb.sv
 +++ b/tb/gavial_fec_tb.sv
-@@ -1760,6 +1760,7 @@
+@@ -2007,6 +2007,7 @@ module gavial_fec_tb;
  
    // REVISION B
    `include "eco/late_codewords.svh"
@@ -8,11 +10,11 @@
  
    task automatic run_test();
      case (test_name)
-@@ -1776,6 +1777,7 @@
+@@ -2023,6 +2024,7 @@ module gavial_fec_tb;
        "reset_crossing": test_reset_crossing();
        "random_start": test_random_start();
        "late_codewords": test_late_codewords();
 +      "ignore_hints": test_ignore_hints();
        "short_grants": test_short_grants();
        "in_step_gap": test_in_step_gap();
-       // the run of shortened_eob, whose name has the same length, with every slice paced like
+       "latency_order": test_latency_order();
