@@ -13,13 +13,14 @@ set neighbour [dict get $registers u_settings.captured\[45\]]
 lassign [inst_center $neighbour] x y
 
 # CAPTURE ENABLE AND RESET
-# They are read from the capture logic of captured[45], another bit that resets to 0.
+# The enable is read from the capture logic of captured[45], another bit that resets to 0.
 # The hold term is the and-or gate with the refresh flop's inverted output in each of
 # its products (no capture while refresh is low and the toggle has not moved), and
-# its inverter gives the enable. The reset is the net common to every product of the
-# gate that drives captured[45].
+# its inverter gives the enable. The refresh flop loads the core reset itself, so the
+# new flop's reset is an inverted copy on the way there, the one nearest the spares.
 set cone [input_cone [$neighbour findITerm D] 3]
-set refresh_n [pin_net [dict get $registers u_settings.refresh] QN]
+set refresh [dict get $registers u_settings.refresh]
+set refresh_n [pin_net $refresh QN]
 set hold NULL
 foreach inst $cone {
   if {![regexp {^AO[0-9]+x} [[$inst getMaster] getName]]} {
@@ -54,26 +55,34 @@ if {$enable eq "NULL"} {
   error "eco_b: no inverter of the hold term [$hold getName]"
 }
 
-set products {}
-foreach iterm [[driver_of [pin_net $neighbour D]] getITerms] {
-  if {[$iterm isInputSignal]} {
-    dict lappend products [string index [[$iterm getMTerm] getName] 0] [$iterm getNet]
+set reset_n NULL
+set best_distance 1e9
+set net [pin_net $refresh D]
+set polarity 1
+while {1} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    break
   }
-}
-set reset_n [lsort -unique [lindex [dict values $products] 0]]
-dict for {group nets} $products {
-  set common {}
-  foreach net $reset_n {
-    if {$net in $nets} {
-      lappend common $net
+  if {!$polarity} {
+    lassign [inst_center $driver] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set reset_n $net
+      set best_distance $distance
     }
   }
-  set reset_n $common
+  if {![regexp {^(INV|BUF)} [[$driver getMaster] getName] -> kind]} {
+    break
+  }
+  if {$kind eq "INV"} {
+    set polarity [expr {!$polarity}]
+  }
+  set net [pin_net $driver A]
 }
-if {[llength $reset_n] != 1} {
-  error "eco_b: no single reset net at [$neighbour getName]/D"
+if {$reset_n eq "NULL"} {
+  error "eco_b: no inverted core reset ahead of [$refresh getName]/D"
 }
-set reset_n [lindex $reset_n 0]
 puts "eco_b: hold [$hold getName], enable [$enable getName], reset [$reset_n getName]"
 
 # CAPTURE FLOP
@@ -136,10 +145,30 @@ puts "eco_b: [$flop getName] in chain $index after [$neighbour getName], now [ex
 
 # HINTS AT DISPATCH
 # use_hints leaves the capture flop inverted and passes inverters on its way to
-# dispatch. The scan link from captured[0] runs through the same inverters, so they
-# stay, and each logic reader takes the gated value of its own polarity instead:
-# use_hints AND NOT ignore_hints from an AND2, or its inverse from a NAND2.
+# dispatch. Inverters that also carry a scan link or feed the capture logic stay where
+# they are, and each reader behind them takes the gated value of its own polarity
+# instead: use_hints AND NOT ignore_hints from an AND2, or its inverse from a NAND2. An
+# inverter that leads to dispatch logic alone is gated as one reader.
 set use_cone [input_cone [$use_flop findITerm D] 3]
+
+proc logic_only {net cone} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst in $cone || [[$iterm getMTerm] getName] eq "SI" || [is_flop $inst]} {
+      return 0
+    }
+    if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && ![logic_only [[output_iterm $inst] getNet] $cone]} {
+      return 0
+    }
+    incr count
+  }
+  return [expr {$count > 0 && ![llength [$net getBTerms]]}]
+}
+
 set use_net NULL
 set readers {1 {} 0 {}}
 set queue [list [pin_net $use_flop QN] 0]
@@ -151,7 +180,7 @@ while {[llength $queue]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(INV|BUF)} $master -> kind]} {
+    if {[regexp {^(INV|BUF)} $master -> kind] && ![logic_only [[output_iterm $inst] getNet] $use_cone]} {
       set next_polarity [expr {$kind eq "INV" ? !$polarity : $polarity}]
       lappend queue [[output_iterm $inst] getNet] $next_polarity
       if {$next_polarity && $use_net eq "NULL"} {
@@ -168,16 +197,24 @@ if {$use_net eq "NULL" || ![llength [concat {*}[dict values $readers]]]} {
 
 set gated {}
 set gates {}
+set reader_nets {}
 foreach {polarity master name} {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_ASAP7_75t_R eco_b_hints_used_n} {
   set loads [dict get $readers $polarity]
   if {![llength $loads]} {
     continue
   }
-  lassign [inst_center [[lindex $loads 0] getInst]] rx ry
+  set rx 0.0
+  set ry 0.0
+  foreach iterm $loads {
+    lassign [inst_center [$iterm getInst]] lx ly
+    set rx [expr {$rx + $lx / [llength $loads]}]
+    set ry [expr {$ry + $ly / [llength $loads]}]
+  }
   lassign [take_spare {ring_segment solver_init} $master $rx $ry] gate gate_tie
   set net [odb::dbNet_create [block] $name]
   connect_pins $gate [list A $use_net B $ignore_n Y $net]
   foreach iterm $loads {
+    lappend reader_nets [[$iterm getNet] getName]
     move_load $iterm $net
   }
   lappend gated $net $gate_tie
@@ -192,5 +229,5 @@ foreach {net tie} $gated {
   lappend nets $net
   lappend ties $tie
 }
-route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $ties]
+route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $ties $reader_nets]
 write_revision

@@ -66,6 +66,71 @@ proc input_cone {iterm depth} {
   return $cells
 }
 
+# Nets that carry a flop's value through buffers and inverters, each with its polarity
+# (1 where it equals the flop's value). The walk starts at the inverted output and does
+# not pass the cells in STOPS.
+proc value_nets {flop stops} {
+  set found {}
+  set queue [list [pin_net $flop QN] 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue net polarity]
+    if {[dict exists $found $net]} {
+      continue
+    }
+    dict set found $net $polarity
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || $inst in $stops
+          || ![regexp {^(INV|BUF)} [[$inst getMaster] getName] -> kind]} {
+        continue
+      }
+      lappend queue [[output_iterm $inst] getNet] [expr {$kind eq "INV" ? !$polarity : $polarity}]
+    }
+  }
+  return $found
+}
+
+# The net of NETS (from value_nets) with POLARITY whose driver is nearest to X Y, and
+# that distance
+proc nearest_net {nets polarity x y} {
+  set best NULL
+  set best_distance 1e9
+  dict for {net value} $nets {
+    if {$value != $polarity} {
+      continue
+    }
+    lassign [inst_center [driver_of $net]] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The input pin at which a value enters the buffers and inverters that only lead to ITERM
+proc private_source {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [load_count $net] != 1 || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return $iterm
+    }
+    set iterm [$driver findITerm A]
+  }
+}
+
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -140,28 +205,6 @@ proc connect_pins {inst pins} {
 proc move_load {iterm net} {
   puts "revision B: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$iterm getNet] getName] to [$net getName]"
   attach $iterm $net
-}
-
-# Readers of NET among CELLS, each of whose outputs must stay inside CELLS or reach
-# only the pins in ENDS
-proc readers_in {net cells ends} {
-  set readers {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$inst ni $cells} {
-      continue
-    }
-    foreach load [[[output_iterm $inst] getNet] getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      if {[$load getInst] ni $cells && $load ni $ends} {
-        error "revision B: [$inst getName] reads [$net getName] and also drives [[$load getInst] getName]"
-      }
-    }
-    lappend readers $iterm
-  }
-  return $readers
 }
 
 # LEGALIZATION
