@@ -18,20 +18,19 @@ gds = "build/fec_slice-eco_b/finish.gds"
 start = "$start/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
 except = [
-  "spare_header_select_21",      # ECO (a): spare AND2 of the inverted uncorrectable and late flags
-  "_239961_",                    # ECO (a): mac_header[1] gate, reads that AND2
-  "rebuffer12359",               # ECO (a): inverter ahead of the mac_header[0] gate, reads that AND2
-  "spare_ring_segment_27",       # ECO (b): spare scan flop, renamed as the register it becomes
-  "u_settings.captured*13*",     # ECO (b): that flop as captured[13], a new sink of clknet_leaf_13_clk_core
+  "spare_header_select_23",      # ECO (a): spare OR2 of the uncorrectable and late flags
+  "_244261_",                    # ECO (a): mac_header[0] gate, reads that OR2
+  "rebuffer18540",               # ECO (a): inverter ahead of the mac_header[1] gate, reads that OR2
+  "spare_ring_segment_25",       # ECO (b): spare scan flop, renamed as the register it becomes
+  "u_settings.captured*13*",     # ECO (b): that flop as captured[13], a new sink of clknet_leaf_11_clk_core
   "spare_ring_segment_9",        # ECO (b): spare AOI22, the capture multiplexer of that flop
-  "spare_ring_segment_21",       # ECO (b): spare AND2, its synchronous reset
-  "spare_ring_segment_2",        # ECO (b): spare NAND2 of use_hints and the inverted ignore_hints
-  "_229874_",                    # ECO (b): dispatch gates that read the inverted use_hints, now that NAND2
-  "_229891_",
-  "_236618_",
-  "_244234_",
-  "remap20306",
-  "u_status.refresh_count*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 11
+  "spare_ring_segment_20",       # ECO (b): spare AND2, its synchronous reset
+  "spare_ring_segment_21",       # ECO (b): spare AND2 of use_hints and the inverted ignore_hints
+  "_184816_",                    # ECO (b): dispatch gates that read use_hints, now that AND2
+  "_207976_",
+  "_223517_",
+  "rebuffer14193",               # ECO (b): inverter to the dispatch gates that read the inverted use_hints, now on that AND2
+  "u_settings.captured*46*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 10
 ]
 reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it; every listed cell is reconnected in place"
 
@@ -47,12 +46,12 @@ sdc = ["constraints/fec_slice.shift.sdc"]
 # A link port has 229 ps of the clk_core period inside the partition, and
 # 490 ps outside it for the far side's own 229 ps and 261 ps of top wiring.
 [[timing.port]]
-name = ["rst_core_n", "stg_slot_ready*", "stg_rd_*"]
+name = ["rst_core_n", "stg_slot_ready*", "stg_next_*", "stg_rd_*"]
 modes = ["func"]
 input_ns = [0.0, 0.49]
 
 [[timing.port]]
-name = ["stg_req_*", "mac_*", "evt_*"]
+name = ["mac_*", "evt_*"]
 modes = ["func"]
 output_ns = [0.0, 0.49]
 
@@ -131,3 +130,11 @@ scheme = "qualified"
 from = ["u_status.status_word"]
 to = ["u_ring_node.latency", "u_ring_node.slot_gap"]
 reason = "the status word is held in clk_core and taken into clk_ring only after its synchronized toggle"
+
+# BENCH RUNS BEYOND THE TWELVE
+[[extra_bench]]
+top = "gavial_fec_tb"
+files = ["build/rtl-eco_b/rtl/top/*.v", "build/rtl-eco_b/rtl/staging/*.v", "build/rtl-eco_b/tb/gavial_fec_model_pkg.sv", "build/rtl-eco_b/tb/gavial_fec_model_check.sv", "build/rtl-eco_b/tb/gavial_fec_tb.sv"]
+inc = ["rtl/include"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_grants", "+test=in_step_gap", "+test=opening_alike", "+test=backlog"]
