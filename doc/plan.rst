@@ -1737,11 +1737,20 @@ In the output stage the header select becomes
     mac_header <= (group_uncorrectable || group_late) ? 2'b00 : ...
 
 ``group_late`` is already registered beside ``group_uncorrectable`` in the
-regroup stage, and feeds ``evt_late``, so the change is one gate. In the
-routed slice both header flops read the inverted ``group_uncorrectable``
-(the scan flops have only QN). A spare AND2 of the header select cluster
-takes both inverted flags, and the two header gates read its output
-instead. No event and no counter changes.
+regroup stage, and feeds ``evt_late``, so the change is one gate. In run 12's
+slice the uncorrectable flag reaches the header select through six buffers
+and inverters, and the last net of that chain also feeds the event
+registers. The NOR2 of ``mac_header[0]`` reads that net directly, and the
+AND2 of ``mac_header[1]`` reads it through an inverter of its own. A spare
+OR2 of the header select cluster takes the flag from that net and the late
+flag from the inverter ahead of ``evt_late``, and the NOR2 and the inverter
+read the OR2 instead. No event and no counter changes.
+
+The script finds the readers by tracing each header gate's inputs back
+through inverters that lead nowhere else. It then takes an OR2 of both flags
+or a NAND2 of both inverted flags, whichever has its inputs nearer the header
+flops, so it does not depend on how synthesis and repair have buffered the
+flags.
 
 ECO (b), ignoring hints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1762,29 +1771,42 @@ the captured spare word (bit 13 of the settings word). Dispatch, where every
 hint reaches the solver, is not edited. In the routed slice the change takes
 four spares:
 
-* a scan flop as ``captured[13]``, clocked from the leaf of the other
-  captured settings and stitched into their scan chain behind
-  ``captured[45]``. It takes the register's name, so that equivalence
-  checking pairs it with the RTL's register
+* a scan flop as ``captured[13]``, clocked from the leaf of ``captured[45]``,
+  another captured setting, and stitched into its scan chain right behind
+  it. The flop takes the register's name, so that equivalence checking
+  pairs it with the RTL's register
 * an AOI22 as the capture enable's multiplexer, fed from the flop's and the
   ring register's inverted outputs and the existing enable and hold nets
-* an AND2 with the core reset for the flop's synchronous reset to 0
-* a NAND2 of ``use_hints`` and the flop's inverted output, which the
-  dispatch gates that read the inverted ``use_hints`` then read
+* an AND2 with the inverted core reset for the flop's synchronous reset to 0
+* an AND2 of ``use_hints`` and the flop's inverted output, which the
+  dispatch logic then reads in place of ``use_hints``
 
-The two inverters that carry ``use_hints`` from its capture flop to dispatch
-also carry the scan link from ``captured[0]`` to ``captured[12]``, so they
-are left alone and their logic readers are moved behind the NAND2. The new
-flop samples the ring register only after the settings toggle has passed its
-synchronizer, exactly as the other captured bits do. Review finding R7 is
-therefore met with no synchronizer and no flop outside the scan chains.
+In run 12 the capture logic of the settings uses the core reset active high,
+so no net of it carries the inverted reset. The script takes the inverted
+copy that lies on the reset's way from the ``core_reset_n`` register to the
+refresh flop, the one nearest the spares.
+
+``use_hints`` leaves its capture flop through one inverter. That inverter
+feeds three dispatch gates, the capture logic of ``captured[0]``, an
+inverter that carries the scan link to ``captured[11]``, and an inverter
+that feeds four dispatch gates of the other polarity. The capture logic and
+the scan link stay where they are. The three gates and the second inverter
+read the AND2 instead, so one spare serves both polarities. A first version
+gave the four gates a NAND2 of their own, which the script found 40 um from
+the AND2 in the other cluster. The flop then drove both gates, and the path
+from it to the erasure store's enable missed setup by 65.0 ps.
+
+The new flop samples the ring register only after the settings toggle has
+passed its synchronizer, exactly as the other captured bits do. Review
+finding R7 is therefore met with no synchronizer and no flop outside the
+scan chains.
 
 Limits and flow
 ~~~~~~~~~~~~~~~
 
 At most 1% of the routed slice's cells may be added or moved, both ECOs
-together. The run 09 slice has 151,268 cells besides its macros, taps and
-fillers, so the limit is 1,512. Spares count as reconnected, not as added,
+together. Run 12's slice has 156,702 cells besides its macros, taps and
+fillers, so the limit is 1,567. Spares count as reconnected, not as added,
 when they are used in place. Every new flop must be clocked from a leaf net
 of the existing tree and sit in an existing scan chain between two flops that
 were neighbours before.
@@ -1797,14 +1819,13 @@ written as database, DEF, netlist and GDS. Each ECO's netlist is proved
 equal to its patched RTL, (a) against RTL A + a and (b) against RTL A + a +
 b.
 
-Trial on run 09's slice
-~~~~~~~~~~~~~~~~~~~~~~~
+Results on run 12's slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The closed slice does not exist yet, so we ran both ECOs on run 09's finished
-slice (``ECO_START`` set to that build) with the scripts of commit f7eab3d,
-ECO (b) on top of ECO (a). Slack is the flow's own report after extraction,
-at the slow corner for setup and the fast one for hold. Run 09 read +1.3 ps
-and +9.8 ps there.
+Both ECOs were run on run 12's closed slice (``ECO_START`` set to that
+build), ECO (b) on top of ECO (a). The figures below are those of run 12's
+slice, revision B of 18835e7. Slack is the flow's own report after extraction, at the slow corner for
+setup and the fast one for hold. Run 12 read +1.4 ps and +11.0 ps there.
 
 .. list-table::
    :header-rows: 1
@@ -1814,47 +1835,80 @@ and +9.8 ps there.
      - ECO (a)
      - ECO (a) and (b)
    * - spares used
-     - 1 (AND2)
-     - 5 (and a scan flop, an AOI22, an AND2 and a NAND2)
+     - 1 (OR2)
+     - 5 (the OR2, a scan flop, an AOI22 and two AND2s)
    * - cells added, moved, removed
      - 0, 0, 0
-     - 0, 0, 0 (limit 1,512)
+     - 0, 0, 0 (limit 1,567)
    * - cells reconnected in place
      - 3
-     - 13
+     - 12
    * - new flops
      - 0
-     - 1, on ``clknet_leaf_13_clk_core``, chain 11 after ``captured[45]``
-       (1,504 flops)
+     - 1, on ``clknet_leaf_11_clk_core``, chain 10 after ``captured[45]``
+       (1,556 flops)
    * - router markers, wiring faults
      - 0, 0
      - 0, 0
    * - setup, hold slack
-     - +1.3 ps, +9.8 ps
-     - +1.3 ps, +9.8 ps
+     - +1.4 ps, +11.0 ps
+     - +1.4 ps, +11.0 ps
    * - scan shift of the netlist, 16 chains
      - pass
      - pass
    * - equivalence with the patched RTL
      - proved against RTL A + a
      - proved against RTL A + a + b
-   * - sign-off checks design, crossings, equiv, frozen
+   * - sign-off checks design, frozen, equiv, electrical
      -
-     - pass (SIGNOFF PARTIAL, the other checks not run)
-   * - sign-off checks slack, electrical
+     - pass (SIGNOFF FAIL on slack, the other checks not run)
+   * - sign-off check slack
      -
-     - pass, setup +3.5 ps and hold +10.1 ps as in run 09's sign-off
+     - fail, setup -0.03 ps on the ``stg_rd_open_time[16]`` input, hold
+       +10.2 ps
 
-The scan shift of an earlier ECO (b) failed 80 of 256 bits of chain 11. It
-had gated the inverter that carries ``use_hints`` to dispatch, and that
-inverter also carries the scan link from ``captured[0]`` to ``captured[12]``.
-The script now gates the logic readers behind the inverters instead. Under
-the spare's own name the new flop left the equivalence search open after 13
-minutes, and with the register's name it was proved in about one.
+Two controls show that the checks see the changes. The scan shift of ECO
+(b)'s netlist with ECO (a)'s chain list fails 129 of 256 bits of chain 10.
+Run 12's unchanged netlist is not proved equal to RTL A + a: the equivalence
+check names ``evt_late`` among the points that differ and stops
+inconclusive after 14 minutes, where the ECO netlists are proved in about
+one.
 
-The bench's ``grants`` and ``extremes`` runs pass on RTL B with the patched
-model. We have not run the whole sign-off of revision B (DRC, LVS, power,
-routing and the rest), nor the directed tests of the two ECOs, which are
-still to be written. The cells named in the sign-off configuration's
-``[frozen]`` table are those of run 09, and the closed slice will give
-others (the ECO scripts print the cells they change).
+The sign-off's slack check fails by 0.03 ps on a path that neither ECO
+touches, from the ``stg_rd_open_time[16]`` input to
+``u_receive.word_open_time[16]``. Run 12's own sign-off read +0.27 ps on the
+same path. The input's budget counts from the register whose clock arrival
+lies nearest the mean, and the run on revision B picked a register that
+arrives 0.2 ps later. The receive side's clock also arrives 0.1 ps earlier,
+its root net's load having changed by 0.06 fF. The miss is open. It can be
+closed by a timing change on that input path, which the ECOs do not
+include, and it needs another sign-off run.
+
+The directed tests ran with ``make eco-bench`` on the patches of 2b5b047
+(simulator, seed 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - RTL
+     - ``late_codewords``
+     - ``ignore_hints``
+     - the sixteen bench runs
+   * - A
+     - fail, 956 blocks with data headers
+     - fail, 1,080 blocks and 4 counters
+     -
+   * - A + a
+     - pass
+     - fail, as on A
+     - 16 pass
+   * - A + a + b
+     - pass
+     - pass
+     - 16 pass
+
+We have not run the rest of revision B's sign-off (DRC, LVS, crossings,
+power, drop, routing and the others), nor the top's flat timing with the
+revision B slice. The sign-off's bench of RTL B does not include the two
+directed tests, since they come with the bench patches of ``eco/``.
