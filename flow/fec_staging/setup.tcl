@@ -1,7 +1,7 @@
 # OUTLINE
 # The width is four slice pitches; the height follows from the area.
 set utilization 0.54
-set growth 0.30                  ;# clock tree, repair, taps and the PHY inputs' hold buffers over the scan netlist
+set growth 0.26                  ;# clock tree, repair, taps and hold buffers over the scan netlist (0.25 routed, run 13)
 set intake_band 8.64             ;# rows south of the banks for the intake registers
 set south_margin 0.54            ;# at least, between the die's south edge and the core
 set die_area_limit 31500         ;# um2, the specification's ceiling
