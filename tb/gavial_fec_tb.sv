@@ -1334,9 +1334,54 @@ module gavial_fec_tb;
       close_grant(p, 4);
     end
     drain(25000);
+
+    // GRANTS REOPENED INSIDE A TAIL
+    // Every port starts from an empty slot. In the first two rounds a tail runs over a slot
+    // boundary and the next grant opens four words into the new slot, so its close moves the
+    // slot's close index. Each round takes three slots, so the two rounds make that move in
+    // both slots of the table. In the last rounds a slot is sealed twice, first by a second
+    // open and then by a second close. Only two ports of a group take part at a time, so that
+    // the stream has taken the port's other slot well before each seal.
+    for (int round = 0; round < 2; round++) begin
+      foreach (line[p]) reopen_grant(p, LINE_WORDS - 2, 6);
+      drain(25000);
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      foreach (line[p]) begin
+        if (p % 4 != quarter) continue;
+        // The short grant carries no burst. Its first word ends the tail in the next slot,
+        // which the slice then reads as ending with that slot's last word.
+        line[p].set_grant(1);
+        line[p].add_idle_words(2);
+        line[p].set_grant(0);
+        line[p].add_idle_words(3);
+        line[p].set_grant(1);
+        line[p].add_idle_words(2);
+        close_grant(p, 4);
+        reopen_grant(p, LINE_WORDS + 20, 3);
+      end
+      drain(25000);
+    end
     check_overflow();
     check_all_counters(0);
   endtask
+
+  // A grant of the given length, a tail of the given number of words, and a grant that opens
+  // inside that tail and closes right after its burst delimiter, so that its codeword and end
+  // delimiter arrive in the new tail.
+  function automatic void reopen_grant(int p, int grant_words, int tail_words);
+    line[p].set_grant(1);
+    line[p].add_idle_words(grant_words);
+    line[p].set_grant(0);
+    line[p].add_idle_words(tail_words);
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), 0);
+    line[p].add_delimiter(0);
+    line[p].grant_after_next_bit(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_end(0);
+    line[p].add_idle_words(TAIL_WORDS + 4);
+  endfunction
 
   // RING AND COUNTERS: register map, counters read while they count, clears, port enable, overflow
   task automatic test_ring_counters();
@@ -1668,6 +1713,7 @@ module gavial_fec_tb;
       close_grant(p, 4);
     end
     drain(20000);
+
     check_counters(check_ports, 1);
     check_overflow();
   endtask
