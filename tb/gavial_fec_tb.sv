@@ -1714,6 +1714,29 @@ module gavial_fec_tb;
     end
     drain(20000);
 
+    // SETTINGS HELD THROUGH A LONG RING RESET
+    // The reset above left every settings toggle high, and one write takes it low again. A ring
+    // reset then clears the settings without a toggle, so the core keeps the written threshold
+    // until the node announces the defaults after the release. A delimiter with four errors,
+    // sent and found while the ring is held in reset, must be ignored.
+    for (int s = 0; s < SLICES; s++) set_slice(s, 1, 2);
+    fork
+      ring_reset(200);
+      begin
+        repeat (10) @(posedge clk_ring);
+        for (int s = 0; s < SLICES; s++) begin
+          int p;
+          p = 8 * s + 4;
+          line[p].set_grant(1);
+          add_burst(p, random.range(0, 63), 0, 1, DATA_BLOCKS, LIGHT, 4, 0);
+          add_burst(p, random.range(0, 63), 1, 1, DATA_BLOCKS, LIGHT, 2, 0);
+          line[p].add_idle_words(1);
+          close_grant(p, 4);
+        end
+      end
+    join
+    for (int s = 0; s < SLICES; s++) expect_register(slice_register(s, 1), 6);
+    drain(20000);
     check_counters(check_ports, 1);
     check_overflow();
   endtask
