@@ -889,6 +889,12 @@ module gavial_fec_tb;
     if (latency_max < latency_register + 1 || bypass_latency_max > latency_register + 1 + 2 * LINE_CYCLES + 64)
       fail($sformatf("slice latency %0d does not fit PHY to MAC latency %0d (%0d without an engine)", latency_register,
                      latency_max, bypass_latency_max));
+
+    // LATENCY TARGET
+    // The slices' figure leaves out codewords that waited for an engine and those behind them on
+    // their port, so it must meet the target here.
+    if (latency_register > LATENCY_LIMIT)
+      fail($sformatf("slice latency %0d above the target of %0d cycles", latency_register, LATENCY_LIMIT));
     $display("FIGURE latency_cycles %0d", latency_register);
     $display("FIGURE slot_gap_cycles %0d", gap_register);
     $display("FIGURE line_rate_pct %0d", sent > 0 ? (100 * delivered_codewords) / sent : 0);
