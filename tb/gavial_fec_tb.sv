@@ -889,6 +889,12 @@ module gavial_fec_tb;
     if (latency_max < latency_register + 1 || bypass_latency_max > latency_register + 1 + 2 * LINE_CYCLES + 64)
       fail($sformatf("slice latency %0d does not fit PHY to MAC latency %0d (%0d without an engine)", latency_register,
                      latency_max, bypass_latency_max));
+
+    // LATENCY TARGET
+    // The slices' figure leaves out codewords that waited for an engine and those behind them on
+    // their port, so it must meet the target here.
+    if (latency_register > LATENCY_LIMIT)
+      fail($sformatf("slice latency %0d above the target of %0d cycles", latency_register, LATENCY_LIMIT));
     $display("FIGURE latency_cycles %0d", latency_register);
     $display("FIGURE slot_gap_cycles %0d", gap_register);
     $display("FIGURE line_rate_pct %0d", sent > 0 ? (100 * delivered_codewords) / sent : 0);
@@ -1334,9 +1340,54 @@ module gavial_fec_tb;
       close_grant(p, 4);
     end
     drain(25000);
+
+    // GRANTS REOPENED INSIDE A TAIL
+    // Every port starts from an empty slot. In the first two rounds a tail runs over a slot
+    // boundary and the next grant opens four words into the new slot, so its close moves the
+    // slot's close index. Each round takes three slots, so the two rounds make that move in
+    // both slots of the table. In the last rounds a slot is sealed twice, first by a second
+    // open and then by a second close. Only two ports of a group take part at a time, so that
+    // the stream has taken the port's other slot well before each seal.
+    for (int round = 0; round < 2; round++) begin
+      foreach (line[p]) reopen_grant(p, LINE_WORDS - 2, 6);
+      drain(25000);
+    end
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      foreach (line[p]) begin
+        if (p % 4 != quarter) continue;
+        // The short grant carries no burst. Its first word ends the tail in the next slot,
+        // which the slice then reads as ending with that slot's last word.
+        line[p].set_grant(1);
+        line[p].add_idle_words(2);
+        line[p].set_grant(0);
+        line[p].add_idle_words(3);
+        line[p].set_grant(1);
+        line[p].add_idle_words(2);
+        close_grant(p, 4);
+        reopen_grant(p, LINE_WORDS + 20, 3);
+      end
+      drain(25000);
+    end
     check_overflow();
     check_all_counters(0);
   endtask
+
+  // A grant of the given length, a tail of the given number of words, and a grant that opens
+  // inside that tail and closes right after its burst delimiter, so that its codeword and end
+  // delimiter arrive in the new tail.
+  function automatic void reopen_grant(int p, int grant_words, int tail_words);
+    line[p].set_grant(1);
+    line[p].add_idle_words(grant_words);
+    line[p].set_grant(0);
+    line[p].add_idle_words(tail_words);
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), 0);
+    line[p].add_delimiter(0);
+    line[p].grant_after_next_bit(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_end(0);
+    line[p].add_idle_words(TAIL_WORDS + 4);
+  endfunction
 
   // RING AND COUNTERS: register map, counters read while they count, clears, port enable, overflow
   task automatic test_ring_counters();
@@ -1667,6 +1718,30 @@ module gavial_fec_tb;
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
+    drain(20000);
+
+    // SETTINGS HELD THROUGH A LONG RING RESET
+    // The reset above left every settings toggle high, and one write takes it low again. A ring
+    // reset then clears the settings without a toggle, so the core keeps the written threshold
+    // until the node announces the defaults after the release. A delimiter with four errors,
+    // sent and found while the ring is held in reset, must be ignored.
+    for (int s = 0; s < SLICES; s++) set_slice(s, 1, 2);
+    fork
+      ring_reset(200);
+      begin
+        repeat (10) @(posedge clk_ring);
+        for (int s = 0; s < SLICES; s++) begin
+          int p;
+          p = 8 * s + 4;
+          line[p].set_grant(1);
+          add_burst(p, random.range(0, 63), 0, 1, DATA_BLOCKS, LIGHT, 4, 0);
+          add_burst(p, random.range(0, 63), 1, 1, DATA_BLOCKS, LIGHT, 2, 0);
+          line[p].add_idle_words(1);
+          close_grant(p, 4);
+        end
+      end
+    join
+    for (int s = 0; s < SLICES; s++) expect_register(slice_register(s, 1), 6);
     drain(20000);
     check_counters(check_ports, 1);
     check_overflow();
