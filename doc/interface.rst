@@ -1032,6 +1032,15 @@ Reset of one domain alone
   core follows within the crossing time. Traffic goes on with the default
   settings. The overflow flags and both status figures are cleared. The
   error counters keep their values.
+* When the core takes up the defaults after a ring reset depends on the
+  settings toggle. The ring side announces its word once after each release
+  of the ring reset and once for every write to the slice's registers
+  (settings and the two status clears). Each announce inverts the toggle,
+  and a ring reset returns it to 0. After an odd number of announces since
+  the last release the toggle is at 1, and the core takes the defaults within
+  the crossing time of the reset's assertion. After an even number the
+  toggle is already at 0, so the core keeps the settings in force through the
+  reset and takes the defaults with the first announce after the release.
 * ``rst_ref_n`` sets the MPCP time counter to 0, and it counts on from there
   until the next ``tref_load``. The core sees the new time within three
   ``clk_ref`` cycles of the release. Stamps made in the meantime use that
