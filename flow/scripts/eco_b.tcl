@@ -230,4 +230,12 @@ foreach {net tie} $gated {
   lappend ties $tie
 }
 route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $ties $reader_nets]
+
+# INPUT MARGIN
+# Revision A closed stg_rd_open_time[16] with +0.3 ps in the sign-off, and the sign-off
+# reads that path about 2 ps lower than the flow does. Its hold buffers are swapped to
+# faster cells in place until the flow reads 10 ps, with hold held to the routed margin.
+extract_for_timing $kit_dir/rcx_patterns.rules
+read_port_budgets
+speed_up_input "stg_rd_open_time\[16\]" 10 $routed_hold_margin
 write_revision

@@ -257,3 +257,58 @@ proc write_revision {} {
   report_utilization $build/reports/finish.util
   report_cell_counts $build/reports/finish.cells
 }
+
+# INPUT PATHS
+# The buffers in line from a port to the register it feeds, the port buffer first
+proc port_buffers {port} {
+  set buffers {}
+  set net [[[block] findBTerm $port] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+      return $buffers
+    }
+    lappend buffers [lindex $loads 0]
+    set net [[output_iterm [lindex $loads 0]] getNet]
+  }
+}
+
+proc port_slack {port path_delay corner} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay $path_delay -corner $corner]
+  return [get_property [lindex $paths 0] slack]
+}
+
+# The hold buffers behind a port's own buffer take the next faster threshold voltage of the
+# same size, one at a time from the port, until setup at the slow corner reaches SETUP_TARGET
+# (ps). A swap that leaves less than HOLD_MARGIN of hold slack at the fast corner is undone.
+# The cells keep their places and wires, since the flavours differ only in the implant.
+proc speed_up_input {port setup_target hold_margin} {
+  global kit_vts
+  set swapped {}
+  foreach inst [lrange [port_buffers $port] 1 end] {
+    if {[port_slack $port max slow] >= $setup_target} {
+      break
+    }
+    set master [$inst getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> base vt]
+        || [set next [lsearch $kit_vts $vt]] < 0 || $next + 1 >= [llength $kit_vts]} {
+      continue
+    }
+    set faster [[ord::get_db] findMaster $base[lindex $kit_vts $next+1]]
+    $inst swapMaster $faster
+    if {[port_slack $port min fast] < $hold_margin} {
+      $inst swapMaster $master
+      break
+    }
+    lappend swapped $inst
+    puts "revision B: [$inst getName] on $port from [$master getName] to [$faster getName]"
+  }
+  puts [format "revision B: %s setup %.1f ps (slow), hold %.1f ps (fast)" $port \
+          [port_slack $port max slow] [port_slack $port min fast]]
+  return $swapped
+}
