@@ -12,8 +12,9 @@ gds = "build/fec_slice-eco_b/finish.gds"
 
 # FROZEN LAYOUT
 # Revision B is judged against revision A's finished slice. Both ECOs only reconnect
-# existing cells, spares among them, so no cell may move and the tree keeps its cells
-# and places. Every cell whose pins changed is listed:
+# existing cells, spares among them, and one hold buffer changes flavour, so no cell may
+# move and the tree keeps its cells and places. Every cell whose pins or master changed
+# is listed:
 [frozen]
 start = "$start/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
@@ -31,8 +32,9 @@ except = [
   "_223517_",
   "rebuffer14193",               # ECO (b): inverter to the dispatch gates that read the inverted use_hints, now on that AND2
   "u_settings.captured*46*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 10
+  "hold28296",                   # input margin: hold buffer of stg_rd_open_time[16], BUFx4 RVT swapped to LVT in place
 ]
-reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it; every listed cell is reconnected in place"
+reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it, and one hold buffer on the stg_rd_open_time[16] input takes the faster flavour for setup margin; every listed cell is reconnected or swapped in place"
 
 [[mode]]
 name = "func"
