@@ -1801,6 +1801,27 @@ passed its synchronizer, exactly as the other captured bits do. Review
 finding R7 is therefore met with no synchronizer and no flop outside the
 scan chains.
 
+Input margin
+~~~~~~~~~~~~
+
+Revision A closed the ``stg_rd_open_time[16]`` input to
+``u_receive.word_open_time[16]`` with +0.27 ps of setup slack in its own
+sign-off (run 12). The first sign-off run of revision B read -0.03 ps on the
+same path, though neither ECO touches it. Its budget counts from the
+``clk_core`` register whose clock arrival lies nearest the mean, and on
+revision B that register arrives 0.2 ps later. The receive side's clock also
+arrives 0.1 ps earlier, its root net's load having changed by 0.06 fF.
+
+The path is the port buffer and three hold buffers (BUFx4, RVT), about 40 ps
+each at the slow corner, and it had 18.7 ps of hold slack at the fast corner
+in the flow. So the last step of ECO (b) swaps the hold buffers behind the
+port buffer, one at a time from the port, to the LVT cell of the same size
+until the flow reads 10 ps of setup. A swap that would leave less than the
+routed hold margin (10 ps) at the fast corner is undone. The flavours differ
+only in the implant layer, so the cell keeps its place, pins and wires, and
+nothing is routed again. The flow reads about 2 ps more on this path than
+the sign-off does, so the 10 ps target leaves about 8 ps in the sign-off.
+
 Limits and flow
 ~~~~~~~~~~~~~~~
 
@@ -1814,8 +1835,9 @@ were neighbours before.
 Each ECO starts from the finished slice of the revision before it (ECO (b)
 from ECO (a)), keeps every existing cell where it is, reconnects spares,
 legalizes only new or changed cells, and routes again only the nets whose
-pins changed. The clock tree is not built again. The result is extracted and
-written as database, DEF, netlist and GDS. Each ECO's netlist is proved
+pins changed. The clock tree is not built again. The input margin step
+follows ECO (b)'s routing. The result is extracted and written as database,
+DEF, netlist and GDS. Each ECO's netlist is proved
 equal to its patched RTL, (a) against RTL A + a and (b) against RTL A + a +
 b.
 
@@ -1824,7 +1846,7 @@ Results on run 12's slice
 
 Both ECOs were run on run 12's closed slice (``ECO_START`` set to that
 build), ECO (b) on top of ECO (a). The figures below are those of run 12's
-slice, revision B of 18835e7. Slack is the flow's own report after extraction, at the slow corner for
+slice, revision B of 162a6f7. Slack is the flow's own report after extraction, at the slow corner for
 setup and the fast one for hold. Run 12 read +1.4 ps and +11.0 ps there.
 
 .. list-table::
@@ -1843,6 +1865,9 @@ setup and the fast one for hold. Run 12 read +1.4 ps and +11.0 ps there.
    * - cells reconnected in place
      - 3
      - 12
+   * - cells swapped in place
+     - 0
+     - 1 (``hold28296``, BUFx4 RVT to LVT)
    * - new flops
      - 0
      - 1, on ``clknet_leaf_11_clk_core``, chain 10 after ``captured[45]``
@@ -1853,19 +1878,24 @@ setup and the fast one for hold. Run 12 read +1.4 ps and +11.0 ps there.
    * - setup, hold slack
      - +1.4 ps, +11.0 ps
      - +1.4 ps, +11.0 ps
+   * - ``stg_rd_open_time[16]`` setup, hold slack
+     -
+     - +12.3 ps, +16.1 ps (+1.7 ps, +18.7 ps before the swap)
    * - scan shift of the netlist, 16 chains
      - pass
      - pass
    * - equivalence with the patched RTL
      - proved against RTL A + a
      - proved against RTL A + a + b
-   * - sign-off checks design, frozen, equiv, electrical
+   * - sign-off checks design, frozen, equiv, slack, electrical
      -
-     - pass (SIGNOFF FAIL on slack, the other checks not run)
-   * - sign-off check slack
+     - pass (SIGNOFF PARTIAL, the other checks not run)
+   * - sign-off slack, setup and hold
      -
-     - fail, setup -0.03 ps on the ``stg_rd_open_time[16]`` input, hold
-       +10.2 ps
+     - +0.3 ps (``stg_rd_data[33]`` input), +10.2 ps
+   * - sign-off slack of ``stg_rd_open_time[16]``
+     -
+     - +10.5 ps setup (slow), +15.5 ps hold (fast)
 
 Two controls show that the checks see the changes. The scan shift of ECO
 (b)'s netlist with ECO (a)'s chain list fails 129 of 256 bits of chain 10.
@@ -1874,15 +1904,13 @@ check names ``evt_late`` among the points that differ and stops
 inconclusive after 14 minutes, where the ECO netlists are proved in about
 one.
 
-The sign-off's slack check fails by 0.03 ps on a path that neither ECO
-touches, from the ``stg_rd_open_time[16]`` input to
-``u_receive.word_open_time[16]``. Run 12's own sign-off read +0.27 ps on the
-same path. The input's budget counts from the register whose clock arrival
-lies nearest the mean, and the run on revision B picked a register that
-arrives 0.2 ps later. The receive side's clock also arrives 0.1 ps earlier,
-its root net's load having changed by 0.06 fF. The miss is open. It can be
-closed by a timing change on that input path, which the ECOs do not
-include, and it needs another sign-off run.
+Before the input margin step the sign-off's slack check failed by 0.03 ps
+on ``stg_rd_open_time[16]`` (revision B of 18835e7). With the one swapped
+hold buffer the path reads +10.5 ps. The sign-off's worst setup slack is now
++0.3 ps, on the ``stg_rd_data[33]`` input. Several other link inputs
+(``stg_rd_time[3]``, ``stg_rd_open_time[26]``, ``[31]`` and ``[23]``) read
+under +1 ps as well. The flow reads 88 input ports under 12 ps of setup
+slack, so these have no margin of their own yet.
 
 The directed tests ran with ``make eco-bench`` on the patches of 2b5b047
 (simulator, seed 1).

@@ -144,15 +144,18 @@ Revision B, the two functional ECOs of the slice, has targets of its own:
 `eco/`), `slice-eco_a` and `slice-eco_b` (the ECO scripts on the routed slice),
 `equiv-slice-eco_a` and `-eco_b`, `eco-cells-eco_a` and `-eco_b` (added and
 moved cells against 1%), `eco-bench` (the directed tests of both ECOs) and
-`signoff-slice-eco`. On run 12's slice (revision B of 18835e7) the two ECOs
+`signoff-slice-eco`. On run 12's slice (revision B of 162a6f7) the two ECOs
 take five spares, add or move no cell against a limit of 1,567, and keep the
-flow's slack at +1.4 ps setup and +11.0 ps hold. Both netlists are proved
-equal to their patched RTL, and the scan shift passes with the new flop in
-chain 10. The directed tests `late_codewords` and `ignore_hints` pass on RTL
-A + a + b with the sixteen bench runs, and fail on RTL A. The sign-off's
-partial run passes `design`, `frozen`, `equiv` and `electrical` and fails
-`slack` by 0.03 ps on the `stg_rd_open_time[16]` input, a path that the ECOs
-do not touch and that read +0.27 ps on revision A (open; see the
+flow's slack at +1.4 ps setup and +11.0 ps hold. ECO (b)'s script then swaps
+one hold buffer on the `stg_rd_open_time[16]` input from RVT to LVT in place,
+since revision A left that input with too little setup margin for the
+sign-off. Both netlists are proved equal to their patched RTL, and the scan
+shift passes with the new flop in chain 10. The directed tests
+`late_codewords` and `ignore_hints` pass on RTL A + a + b with the sixteen
+bench runs, and fail on RTL A (patches of 2b5b047). The sign-off's partial
+run passes `design`, `frozen`, `equiv`, `slack` and `electrical`, with +0.3 ps
+setup (the `stg_rd_data[33]` input) and +10.2 ps hold. The
+`stg_rd_open_time[16]` input reads +10.5 ps there, up from -0.03 ps (see the
 specification, section Revision B).
 `build/` may be a link to a cache folder; it starts empty.
 
