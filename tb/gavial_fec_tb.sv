@@ -104,6 +104,8 @@ module gavial_fec_tb;
   longint captured[PORTS];
   int reopen_in_tail;
   bit refill_on;
+  bit hush[PORTS];                                // no idle words once the line is empty
+  bit grant_lead[PORTS];                          // the grant rises before the word that opens it
 
   // core reset bookkeeping, in cycles of clk_core
   bit core_accepting;
@@ -317,7 +319,9 @@ module gavial_fec_tb;
       // A burst's last bits may still wait for the rest of their word, so the word is finished
       // with idle bits before the line runs dry. Otherwise a random word would cut in.
       if (line[p].queued() == 0 && line[p].bit_offset() > 0) line[p].finish_word();
+      if (hush[p] && line[p].queued() == 0) send = 0;
       grant = grant_level[p];
+      if (grant_lead[p] && line[p].queued() > 0 && line[p].grant[0]) grant = 1;
       if (send) begin
         if (line[p].queued() > 0) begin
           data = line[p].word.pop_front();
@@ -1334,8 +1338,117 @@ module gavial_fec_tb;
       close_grant(p, 4);
     end
     drain(25000);
+    grant_edges();
     check_overflow();
     check_all_counters(0);
+  endtask
+
+  // GRANT EDGES
+  // Each round starts every port in an empty slot with one of three shapes, and the grant rises in
+  // the cycle after the port's last word, ahead of the word that opens it.
+  // * timeout: a burst with no end delimiter, a tail of fewer than 33 words and silence, so the
+  //   tail ends by the timeout, in half the rounds with its last word at the end of a slot
+  // * reopen: the same burst, then a grant that reopens inside the tail, twice, the first time in
+  //   half the rounds right after a slot's last word
+  // * refill: a whole tail that ends at word 28 to 30 of a slot and a burst right behind it, whose
+  //   grant fills that slot and closes one to three words into the next, so the closing slot waits
+  //   behind a ready one
+  // The last rounds put the ports of each slice in step, so that their ready slots queue for the
+  // stream and are taken while the next words wait to be written.
+  localparam int EDGE_ROUNDS = 6;
+
+  function automatic int edge_words(int p, longint start);
+    line[p].finish_word();
+    return int'(line[p].words_made - start);
+  endfunction
+
+  function automatic void edge_timeout(int p, bit slot_end);
+    longint start;
+    int words;
+    start = line[p].words_made;
+    line[p].set_grant(1);
+    add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, -1);
+    words = edge_words(p, start);
+    line[p].set_grant(0);
+    line[p].add_idle_words(slot_end ? LINE_WORDS - words % LINE_WORDS : random.range(1, 24));
+    hush[p] = 1;
+  endfunction
+
+  // The first burst is a whole codeword, so the reopen never falls in the slot in which the grant
+  // opened. There the reopen word seals that slot and its tail end goes to the next slot, which
+  // the slice takes as a tail that ends with the next slot's last word. The lengths may come from
+  // a generator of their own, so that ports in step reopen together.
+  function automatic void edge_reopen(int p, bit slot_end, int reopens = 2, fec_random draw = null);
+    longint start;
+    int words;
+    if (draw == null) draw = random;
+    start = line[p].words_made;
+    line[p].set_grant(1);
+    add_burst(p, draw.range(0, 63), 0, 1, DATA_BLOCKS, SPARSE, 0, -1);
+    for (int n = 0; n < reopens; n++) begin
+      words = edge_words(p, start);
+      line[p].set_grant(0);
+      line[p].add_idle_words(slot_end && n == 0 ? LINE_WORDS - words % LINE_WORDS : draw.range(1, 24));
+      line[p].set_grant(1);
+      add_burst(p, draw.range(0, 63), 0, 2, draw.range(1, DATA_BLOCKS), SPARSE, 0, n == reopens - 1 ? 0 : -1);
+    end
+    line[p].add_idle_words(1);
+    close_grant(p, 4);
+  endfunction
+
+  // The refill runs three times: the second time a slot later, so that the closing slot is each
+  // one of the port's pair once, and the third time with a burst left open and the tail's last
+  // word at the slot's end.
+  function automatic void edge_refill(int p);
+    longint start;
+    int words;
+    int position;
+    for (int n = 0; n < 3; n++) begin
+      start = line[p].words_made;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, n == 2 ? -1 : 0);
+      words = edge_words(p, start);
+      position = n == 2 ? LINE_WORDS - 1 : random.range(28, 30);
+      line[p].add_idle_words((position - words % LINE_WORDS + LINE_WORDS) % LINE_WORDS + (n == 1 ? LINE_WORDS : 0));
+      close_grant(p, 0);
+      line[p].set_grant(1);
+      line[p].grant_edge_word.push_back(line[p].words_made + LINE_WORDS - 1 - position + random.range(1, 3));
+      line[p].grant_edge_value.push_back(0);
+      add_burst(p, random.range(0, 63), 0, 1, random.range(1, 20), SPARSE, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+      line[p].add_idle_words(TAIL_WORDS * 2);
+    end
+  endfunction
+
+  task automatic grant_edges();
+    foreach (grant_lead[p]) grant_lead[p] = 1;
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      foreach (line[p]) begin
+        case ((p + round) % 3)
+          0: edge_timeout(p, (p / 3 + round) % 2 == 0);
+          1: edge_reopen(p, (p / 3 + round) % 2 == 0);
+          default: edge_refill(p);
+        endcase
+      end
+      drain(25000);
+      foreach (hush[p]) hush[p] = 0;
+    end
+
+    // the ports of each slice in step, so that their slots wait for the stream in turn
+    foreach (pace[p]) pace[p] = pace[p - p % 8];
+    for (int round = 0; round < 4; round++) begin
+      longint lengths;
+      lengths = random.next();
+      foreach (line[p]) begin
+        fec_random draw;
+        draw = new(lengths);
+        if (round < 2) edge_refill(p);
+        else edge_reopen(p, 0, 4, draw);
+      end
+      drain(25000);
+    end
+    foreach (grant_lead[p]) grant_lead[p] = 0;
   endtask
 
   // RING AND COUNTERS: register map, counters read while they count, clears, port enable, overflow
@@ -2049,6 +2162,8 @@ module gavial_fec_tb;
       tail_count[p] = 0;
       tail_start[p] = 0;
       port_enabled[p] = 1;
+      hush[p] = 0;
+      grant_lead[p] = 0;
       captured[p] = 0;
       codeword_damaged[p] = 0;
       codeword_skipped[p] = 0;
