@@ -1355,7 +1355,7 @@ module gavial_fec_tb;
   //   behind a ready one
   // The last rounds put the ports of each slice in step, so that their ready slots queue for the
   // stream and are taken while the next words wait to be written.
-  localparam int EDGE_ROUNDS = 6;
+  localparam int EDGE_ROUNDS = 9;
 
   function automatic int edge_words(int p, longint start);
     line[p].finish_word();
@@ -1437,13 +1437,13 @@ module gavial_fec_tb;
 
     // the ports of each slice in step, so that their slots wait for the stream in turn
     foreach (pace[p]) pace[p] = pace[p - p % 8];
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 8; round++) begin
       longint lengths;
       lengths = random.next();
       foreach (line[p]) begin
         fec_random draw;
         draw = new(lengths);
-        if (round < 2) edge_refill(p);
+        if (round % 2 == 0) edge_refill(p);
         else edge_reopen(p, 0, 4, draw);
       end
       drain(25000);
