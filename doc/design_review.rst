@@ -223,8 +223,13 @@ with the change of the slice's back end. The findings on the link are below.
        gives no grant pattern.
      - serious
      - Stated as the condition for no loss at line rate, to be agreed with
-       the customer. Without such reopens no slot seals.
-     - open (customer)
+       the customer. Without such reopens no slot seals. The mutant tests
+       of run 13 found two more outcomes of reopens inside a tail, both
+       listed in the verification plan: a burst on the grant after a seal
+       by a second open is cut, and a grant that closes and reopens inside
+       its tail in the same slot ends the burst a few words late. The
+       interface's Slots section does not allow either.
+     - open (customer, and two RTL faults)
    * - N7
      - The staging's root gate enable leaves out tail words and the first
        word of a grant.
