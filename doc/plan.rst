@@ -1552,11 +1552,13 @@ measured on the earlier passes:
   never exceeds the specification's ceiling of 47,100 um2. Should the netlist
   need more, rows come off the top and the utilization rises.
 * The staging is four slice pitches wide. Its core holds the scan netlist's
-  cells grown by 30% at 54%, plus the sixteen banks, and grows a row at a
-  time. The PHY pins now meet only register data pins and take hold buffers,
-  which the larger allowance covers. The die stays on the 2.16 um grid, so
+  cells grown by 26% at 54%, plus the sixteen banks, and grows a row at a
+  time. Routing added 25% in run 13, with the PHY inputs' hold buffers and
+  the buffers of the output nets. The die stays on the 2.16 um grid, so
   that the banks' pins at the core's north edge stay on the M4 tracks, and
-  the south margin (at least 0.54 um) takes up the difference. The die never
+  the south margin (at least 0.54 um, 1.35 um in run 13) takes up the
+  difference. Every output of the staging has a slew limit of 320 ps in its
+  SDC, the limit that its timing view gives the pin at the top. The die never
   exceeds the ceiling of 31,500 um2.
 * The top is twice as wide as high, with 10.368 um channels between the
   partitions and eight rows under the staging for the PHY inputs' port
@@ -1585,15 +1587,16 @@ designs to them.
      - 784.512 x 38.880
      - 30,502
      - 31,500
-     - 52.2% (target 54%)
+     - 53.3% (target 54%)
    * - ``gavial_fec``
      - 788.832 x 395.280
      - 311,809
      - 312,000
      - (partitions and top band)
 
-The cell counts at synthesis are 140,640 (slice), 48,883 (staging) and 6,457
-(top's own logic). Before the changes (run 07) they were 134,988, 49,478 and
+The table gives run 13's layouts (the slice's is run 12's). The cell counts
+at synthesis are 140,640 (slice), 48,883 (staging) and 6,457 (top's own
+logic). Before the changes (run 07) they were 134,988, 49,478 and
 6,470, and the routed utilization of run 09 was 54.7% and 56.1%. The
 latency, slot gap and line rate are measured by the testbench through the
 slices' status registers, and the idle ratio from its idle and sustained runs
@@ -1691,9 +1694,21 @@ no back-end path is among the worst. The listed misses ``short_grants`` and
 ``in_step_gap`` failed there as before and belonged to the request path,
 which the link change mended.
 
+Run 13 changed no RTL. The top's sign-off on run 12 failed ``electrical``
+on 24 staging outputs (``ring_out_data`` up to 692 ps against 320 ps, driven
+over 335 um of unbuffered wire), so the staging's SDC limits the slew of its
+outputs, and the staging's growth allowance went from 30% to 26%, since its
+first rebuild with the limit read 51.6% routed utilization. The mutant tests
+of run 13 found two faults of the RTL with grants that reopen inside a tail
+(verification plan, Mutant survivors). They are not mended, since a change
+would take every level through layout and sign-off again.
+
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:
 
+* A burst on the grant that follows a seal by a second open is cut, and a
+  grant that closes and reopens inside its tail in the same slot ends the
+  burst a few words late (design review N6).
 * A short or cut codeword that ends less than 25 cycles after an errored
   codeword of its port cannot leave within 81 cycles, up to ``108 + w``
   (section Latency). The customer must accept this or change the
