@@ -333,3 +333,62 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - die 30,502 um2
+   * - 13
+     - gavial_fec
+     - whole sign-off on run 12's layouts, stopped: electrical (24 staging
+       outputs up to 692 ps), stale drop feed points, DRC on a full disk
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 13
+     - fec_staging
+     - ECO stage and finish with an output slew limit; first with growth
+       0.30 (51.6%, under the window), then 0.26
+     - +9.9
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 78,379 cells, 53.3%, die 784.5 x 38.9 um
+   * - 13
+     - gavial_fec
+     - ECO stage and finish; flat timing +7.8 ps setup, +10.0 ps hold
+     - +19.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 30,597 cells, die 788.8 x 395.3 um
+   * - 13
+     - gavial_fec
+     - whole sign-off, SIGNOFF FAIL (levels: partitions not yet run on its
+       build); mutants alone with the new bench 27 of 30, 16 of 20
+     - +24.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - die 311,809 um2
+   * - 13
+     - fec_staging
+     - whole sign-off, SIGNOFF PASS (mutants 28 of 30, 19 of 20); a first
+       run failed on its stale pending row
+     - +1.6
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - die 30,502 um2
+   * - 13
+     - fec_slice
+     - whole sign-off of run 12's layout with the new bench, SIGNOFF FAIL
+       on its stale pending row only (mutants 26 of 30, 16 of 20)
+     - +0.3
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - die 46,945 um2

@@ -18,32 +18,32 @@ fec_slice,wire_length_um,1.06186e+06
 fec_staging,bench_latency_cycles,79
 fec_staging,bench_line_rate_pct,100
 fec_staging,bench_slot_gap_cycles,1
-fec_staging,cell_area_um2,11628.8
-fec_staging,core_area_um2,28227.3
+fec_staging,cell_area_um2,11533.3
+fec_staging,core_area_um2,27595.4
 fec_staging,die_area_um2,30501.8
 fec_staging,excepted_endpoints,294
 fec_staging,exceptions,12
-fec_staging,hold_slack_ns,0.013434
+fec_staging,hold_slack_ns,0.006288
 fec_staging,max_delays_ns,10.7407
 fec_staging,period_ns,0.7407
-fec_staging,power_mw,67.9439
-fec_staging,setup_slack_ns,0.005494
+fec_staging,power_mw,68.0911
+fec_staging,setup_slack_ns,0.001634
 fec_staging,synth_cells,48883
 fec_staging,timed_endpoints,69632
-fec_staging,wire_length_um,702665
-gavial_fec,bench_latency_cycles,80
+fec_staging,wire_length_um,707680
+gavial_fec,bench_latency_cycles,79
 gavial_fec,bench_line_rate_pct,100
-gavial_fec,bench_slot_gap_cycles,6
-gavial_fec,cell_area_um2,1997.85
-gavial_fec,core_area_um2,303003
-gavial_fec,die_area_um2,308068
+gavial_fec,bench_slot_gap_cycles,1
+gavial_fec,cell_area_um2,1849.31
+gavial_fec,core_area_um2,306713
+gavial_fec,die_area_um2,311810
 gavial_fec,excepted_endpoints,950
 gavial_fec,exceptions,26
-gavial_fec,hold_slack_ns,0.001814
+gavial_fec,hold_slack_ns,0.009433
 gavial_fec,max_delays_ns,17.1407
 gavial_fec,period_ns,0.7407
-gavial_fec,power_mw,224.542
-gavial_fec,setup_slack_ns,0.005368
-gavial_fec,synth_cells,6470
-gavial_fec,timed_endpoints,15787
-gavial_fec,wire_length_um,287980
+gavial_fec,power_mw,5.63944
+gavial_fec,setup_slack_ns,0.024708
+gavial_fec,synth_cells,6457
+gavial_fec,timed_endpoints,15739
+gavial_fec,wire_length_um,295819

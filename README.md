@@ -11,61 +11,60 @@ partition `fec_slice`, which is hardened once and placed four times.
 
 ![Routed top level: four slices above the staging strip](doc/images/gavial_fec.png)
 
-**Status: the changed RTL is laid out at every level; no level is signed off on it yet.**
+**Status: the staging is signed off on the changed RTL; the slice and the top are not yet.**
 The RTL was frozen at a2428ee and then changed at the causes of the listed
-misses: the staging now picks each next slot (slot gap 1 cycle), no word or
+misses: the staging picks each next slot (slot gap 1 cycle), no word or
 codeword is lost in `short_grants`, `opening_alike` and `backlog`, the slice
 has eighteen buffer slots and a deadline-first output order, and the PHY pins
-are registered before any logic. The reasons are in the specification's
-status section and in `runs/12_closure_rtl.rst`. On that RTL (d1b3a45) all
-sixteen bench runs pass, and run 12 took every level to GDS with no router
-marker. Both partitions' whole sign-off runs read SIGNOFF FAIL on one check each,
-`mutants` (25 of 30 caught, the bar is 26), with every other check passing;
-the survivors are listed as open. The top has not been through sign-off on
-this RTL. Run 09 and run 10 hold
-the last sign-off of the frozen RTL (both partitions SIGNOFF PASS, the top
-SIGNOFF OPEN).
+are registered before any logic (RTL of d1b3a45, `runs/12_closure_rtl.rst`).
+Run 13 kept that RTL, gave the staging's outputs a slew limit that the top's
+sign-off called for, and added the bench stimulus that catches the mutant
+survivors (`runs/13_staging_outputs.rst`). In run 13 `fec_staging` reads SIGNOFF PASS. `fec_slice` passes every check and meets the mutant bar (26 of 30), but its run failed on a stale row of `signoff/pending` and was not repeated. The top passes every check but `levels`, which needs both partitions' runs on the same build first, and two open rows (placement legality, a `tool:` row, and the mutant check with the bench of run 12).
 
 ## Targets and results
 
-Figures come from the runs named in the last column (see `runs/`). Run 12
-laid out the changed RTL of d1b3a45 at every level. Where its sign-off has
-not yet judged a figure, the figure is the router's or the project's own
-check's, and says so.
+Figures come from the runs named in the last column (see `runs/`). Run 13
+holds the layouts of the staging and the top on the RTL of d1b3a45 and the
+slice of run 12, which it did not change. Where the sign-off has not judged a
+figure, the figure is the router's or the project's own check's, and says so.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +0.3 ps (on the `stg_rd_open_time` input path), staging +5.5 ps; router: top +10.2 ps | run 12 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.3 ps, staging +13.4 ps; router: top +12.9 ps | run 12 |
-| Flat timing, chip | no negative slack | +7.8 ps setup (inside a slice; worst PHY input +42.8 ps), +11.3 ps hold, both modes | run 12 |
-| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2 (185.760 x 252.720, 784.512 x 38.880 and 788.832 x 395.280 um) | run 12 |
-| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 56.2% / 52.2% (routed) | run 12 |
-| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 140,640 / 48,883 / 6,457 | run 12 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +0.3 ps (the `stg_rd_open_time[16]` input), staging +1.6 ps, top +24.7 ps | run 13 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.3 ps, staging +6.3 ps, top +9.4 ps | run 13 |
+| Flat timing, chip | no negative slack | +7.8 ps setup (inside a slice), +10.0 ps hold, both modes; crossings between levels +83.4 ps setup and +48.3 ps hold (`make flat-timing`) | run 13 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2 (185.760 x 252.720, 784.512 x 38.880 and 788.832 x 395.280 um) | runs 12, 13 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 56.2% / 53.3% (routed) | runs 12, 13 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 140,640 / 48,883 / 6,457 | runs 12, 13 |
 | `DECODE_ENGINES` | 1 to 2 | 1 | run 01 |
-| SLVT share | at most 35% | 12.3% / 6.0% / 1.0% of cells (routed) | run 12 |
-| Routing | no overflow, no marker | 0 router markers at every level; DRC and LVS pass at both partitions | run 12 |
-| Clock skew, port registers | within 30 ps of the mean | chip port registers within 23.1 ps (SS), 20.9 ps (TT) and 20.7 ps (FF) of the chip's mean, in func and shift mode (`make clock-report`) | run 12 |
-| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1); seeds 2 to 4 read 80, 80 and 79; seed 5 reads 91, a clean codeword behind an errored one of its own port, which no output order can bring within 81 (open, with the customer; `latency_order` is a listed miss) | run 12 |
-| Slot gap | at most 1 cycle | 1 cycle | run 12 |
-| Line rate | 100% | 100%; no word or codeword lost in `short_grants`, `opening_alike` and `backlog` | run 12 |
-| Idle standard-cell power | at most 15% of full load | 1.10% | run 12 |
-| Static IR drop | 1% per partition, 2% top | slice 0.37%, staging 0.38% (run 12); top 1.50% at worst over its whole grid by `make ir-top`, 0.42% in the PHY band (run 10; the sign-off's own top figure is open, see below) | runs 09 to 12 |
-| Equivalence, final netlist against RTL | proved | both partitions proved (run 12); the top on the frozen RTL (run 09) | runs 09, 12 |
-| Testbench | all runs pass | 16 of 16 (the twelve and four added runs); coverage: slice 99.5% lines and 99.3% branches, staging 97.2% and 97.0% | run 12 |
-| Mutants | 26 of 30, and 14 of 20 in control | slice and staging 25 of 30 (fail, listed) and 16 of 20 each (run 12); top 25 of 30 and 13 of 20 (fail, listed; CI's bench step on the RTL of d1b3a45) | run 12, CI |
-| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits | run 12 |
+| SLVT share | at most 35% | 12.3% / 6.3% / 0.7% of cells (routed) | runs 12, 13 |
+| Routing | no overflow, no marker | 0 router markers at every level; DRC and LVS pass at every level in sign-off | run 13 |
+| Clock skew, port registers | within 30 ps of the mean | chip port registers within 20.9 ps (SS), 17.6 ps (TT) and 20.1 ps (FF) of the chip's mean, in func and shift mode (`make clock-report`) | run 13 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, now checked in `sustained`); seeds 2 to 4 read 80, 80 and 79; seed 5 reads 91, a clean codeword behind an errored one of its own port, which no output order can bring within 81 (open, with the customer; `latency_order` is a listed miss) | runs 12, 13 |
+| Slot gap | at most 1 cycle | 1 cycle | run 13 |
+| Line rate | 100% | 100%; no word or codeword lost in `short_grants`, `opening_alike` and `backlog` | run 13 |
+| Idle standard-cell power | at most 15% of full load | 1.10% (`make idle-ratio`) | run 13 |
+| Static IR drop | 1% per partition, 2% top | slice 0.37% (run 12, same layout), staging passes (run 13); top open: `make ir-top` read 1.50% at worst on run 10's layouts; run 13's top run drew no partition current, so its 0.78% does not count | run 13 |
+| Equivalence, final netlist against RTL | proved | every level proved in sign-off | run 13 |
+| Testbench | all runs pass | 16 of 16; coverage: slice 99.5% lines and 99.3% branches, staging 100% and 100% | run 13 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 and 16 of 20, staging 28 of 30 and 19 of 20, top 27 of 30 and 16 of 20 (run of the mutant check alone with the bench of run 13) | run 13 |
+| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits | run 13 |
 
 Whole sign-off runs (`runs/signoff.csv` holds their figures):
 
-* `fec_slice`: SIGNOFF FAIL on the changed RTL (run 12): 27 checks pass,
-  slack (+0.3 ps setup, +10.3 ps hold), DRC, LVS, equivalence, clocks,
-  electrical and the die-area goal among them; `mutants` catches 25 of 30
-  against 26. Listed in `signoff/pending`.
-* `fec_staging`: SIGNOFF FAIL on the changed RTL (run 12): 27 checks pass,
-  slack +5.5 ps and +13.4 ps; `mutants` catches 25 of 30 against 26. Listed.
-* `gavial_fec`: not run on the changed RTL. On the frozen RTL (run 10) it
-  read SIGNOFF OPEN with the two `tool:` rows below and the slot-gap goal,
-  which the changed RTL meets in its bench (1 cycle).
+* `fec_staging`: SIGNOFF PASS on run 13 (28 checks), slack +1.6 ps setup
+  and +6.3 ps hold, mutants 28 of 30 and 19 of 20, coverage 100%.
+* `fec_slice`: SIGNOFF FAIL on run 13, on one item: `mutants` catches 26 of
+  30 (the bar) and 16 of 20, but the run still had the row of its run 12
+  miss in `signoff/pending`, and a listed row under which nothing fails is a
+  failure. The row is gone; the run was not repeated. Every other check
+  passes (+0.3 ps setup, +10.3 ps hold, DRC, LVS, equivalence, clocks,
+  electrical, IR).
+* `gavial_fec`: SIGNOFF FAIL on run 13, on `levels` alone, since the top ran
+  before its partitions' runs on the same build. Every other check passes
+  but the two open rows: placement legality (`tool:`, below) and `mutants`,
+  which ran with the bench of run 12. The mutant check alone with the bench
+  of run 13 passes: 27 of 30 and 16 of 20.
 * On the frozen RTL (run 09) both partitions read SIGNOFF PASS.
 
 Open items that the sign-off command cannot judge on this design stand in
@@ -76,7 +75,9 @@ project's own check that stands in for it:
   current on one node at the partition's centre. In run 10, fed at the chip
   grid's points every 20 um, that gave the staging's centre 8.98% (VDD) and
   7.79% (VSS), and a retry with sign-off 1.6d on the run 10 layouts read the
-  same. `make ir-top` stands in. It solves the top's whole grid from the same
+  same. Run 13's top run passed the check (0.78%), but with no partition run
+  on its build the partitions drew no current, so the row stays until a run
+  with them. `make ir-top` stands in. It solves the top's whole grid from the same
   feed points through the M7, M6 and M5 straps and the stacked cuts down to
   the M1 and M2 rails. The top's cells and SRAM draw the sign-off's power per
   instance at their places, and each partition draws its own run's power
@@ -84,8 +85,11 @@ project's own check that stands in for it:
   cuts onto the partitions' pins, and reads the same drop at those pins.
 * Placement legality at the top. The check's grid counts rows instead of
   spanning them, and stops with no verdict since the staging spans the whole
-  core above the PHY band's rows. The retry on the run 10 layouts stopped
-  the same way (row 1,401 of 1,290), while the check's other items passed.
+  core above the PHY band's rows. The retries on the run 10 and run 12
+  layouts stopped the same way (rows 1,401 of 1,290 and 1,427 of 1,298), and
+  run 13's as well, while the check's other items passed. On run 13's top
+  `make placement-top` finds 2,776,218 instances placed and legal, 13.61 um
+  from a tap at worst.
   `make placement-top` covers what the check covers: `check_placement`, a
   count of unplaced instances, and the distance from every standard cell to
   a tap along each of its wells, which it shares with the row on that side.
