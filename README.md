@@ -19,7 +19,12 @@ has eighteen buffer slots and a deadline-first output order, and the PHY pins
 are registered before any logic (RTL of d1b3a45, `runs/12_closure_rtl.rst`).
 Run 13 kept that RTL, gave the staging's outputs a slew limit that the top's
 sign-off called for, and added the bench stimulus that catches the mutant
-survivors (`runs/13_staging_outputs.rst`). In run 13 `fec_staging` reads SIGNOFF PASS. `fec_slice` passes every check and meets the mutant bar (26 of 30), but its run failed on a stale row of `signoff/pending` and was not repeated. The top passes every check but `levels`, which needs both partitions' runs on the same build first, and two open rows (placement legality, a `tool:` row, and the mutant check with the bench of run 12).
+survivors (`runs/13_staging_outputs.rst`). In run 13 `fec_staging` reads
+SIGNOFF PASS. `fec_slice` passes every check and meets the mutant bar (26 of
+30), but its run failed on a stale row of `signoff/pending` and was not
+repeated. The top passes every check but `levels`, which needs both
+partitions' runs on the same build first, and two open rows (placement
+legality, a `tool:` row, and the mutant check with the bench of run 12).
 
 ## Targets and results
 
