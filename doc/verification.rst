@@ -704,8 +704,8 @@ stimulus avoids them, each with a comment:
   same slot seals the slot and carries the tail's end into the next slot at
   open index 0, so the old burst ends a few words late.
 
-The figures for each level come from the whole sign-off runs of run 13
-(``runs/13_staging_outputs.rst``).
+The figures for each level come from the sign-off runs of run 13, whose
+record is in ``runs/``.
 
 The earlier checks follow.
 
