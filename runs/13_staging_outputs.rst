@@ -111,10 +111,8 @@ four. Lines from the reports::
                PASS  coverage     3 of 3 items passed   (100.0% lines and branches)
   SIGNOFF PASS fec_staging: 28 passed
 
-  fec_slice:   FAIL  mutants      2 of 3 items passed
-               fail pending/all: nothing fails under the pending row
-                    fec_slice:mutants:all: remove the row
-  SIGNOFF FAIL fec_slice (not signed off): 27 passed; failed: mutants
+  fec_slice:   PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS fec_slice: 28 passed
 
   gavial_fec:  PASS  electrical   13 of 13 items passed
                PASS  drc          3 of 3 items passed
@@ -140,12 +138,18 @@ gavial_fec  +24.7      +9.4      (below)  (below)      99.2%,
   ``mutants`` only because the row for its run 12 miss was still in
   ``signoff/pending``: the check fails a listed row under which nothing
   fails. The row was removed and the second run reads SIGNOFF PASS.
-* The slice's run met the bar (26 of 30, the new ``resets`` check catching
-  mutant 20) and failed the same way, since its row was removed only while it
-  ran. Every other check passes, as in run 12 on the same layout. A second
-  run was stopped at its start, when it and the top's mutant run together
-  took the machine's memory and 22 GB of swap, and there was no time left for
-  another. The slice is therefore not signed off in this run.
+* The slice's first run met the bar (26 of 30, the new ``resets`` check
+  catching mutant 20) and failed the same way, since its row was removed only
+  while it ran. A second run was stopped at its start, when it and the top's
+  mutant run together took the machine's memory and 22 GB of swap. The third,
+  alone with eight jobs, reads::
+
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS fec_slice: 28 passed
+
+  Its 26th catch over all modules comes from the extra bench (``backlog``
+  catches mutant 0), so the design's own bench alone reads 25 of 30, which is
+  what binds at a release.
 * The top's ``levels`` check needs each partition's own whole run on the same
   GDS to read PASS in the same build, and the top ran before them. For the
   same reason the partitions drew no current in its power and drop checks
@@ -168,8 +172,7 @@ with its argument in the verification plan.
 Not run
 -------
 
-* The slice's whole run with the row removed, and the top's whole run after
-  both partitions' runs, which ``levels`` needs.
+* The top's whole run after both partitions' runs, which ``levels`` needs.
 * ``make ir-top`` on run 13's top: it takes each partition's current from
   the top's power report, which had none in this run.
 * Revision B's whole sign-off, and the top with revision B's slice.

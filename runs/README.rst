@@ -384,8 +384,9 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - die 30,502 um2
    * - 13
      - fec_slice
-     - whole sign-off of run 12's layout with the new bench, SIGNOFF FAIL
-       on its stale pending row only (mutants 26 of 30, 16 of 20)
+     - whole sign-off of run 12's layout with the new bench, SIGNOFF PASS
+       (mutants 26 of 30, 16 of 20); a first run failed on its stale
+       pending row
      - +0.3
      - 0
      - +10.3

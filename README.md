@@ -11,7 +11,7 @@ partition `fec_slice`, which is hardened once and placed four times.
 
 ![Routed top level: four slices above the staging strip](doc/images/gavial_fec.png)
 
-**Status: the staging is signed off on the changed RTL; the slice and the top are not yet.**
+**Status: both partitions are signed off on the changed RTL; the top is not yet.**
 The RTL was frozen at a2428ee and then changed at the causes of the listed
 misses: the staging picks each next slot (slot gap 1 cycle), no word or
 codeword is lost in `short_grants`, `opening_alike` and `backlog`, the slice
@@ -20,9 +20,7 @@ are registered before any logic (RTL of d1b3a45, `runs/12_closure_rtl.rst`).
 Run 13 kept that RTL, gave the staging's outputs a slew limit that the top's
 sign-off called for, and added the bench stimulus that catches the mutant
 survivors (`runs/13_staging_outputs.rst`). In run 13 `fec_staging` reads
-SIGNOFF PASS. `fec_slice` passes every check and meets the mutant bar (26 of
-30), but its run failed on a stale row of `signoff/pending` and was not
-repeated. The top passes every check but `levels`, which needs both
+SIGNOFF PASS, and so does `fec_slice` (26 of 30 mutants, the bar). The top passes every check but `levels`, which needs both
 partitions' runs on the same build first, and two open rows (placement
 legality, a `tool:` row, and the mutant check with the bench of run 12).
 
@@ -59,12 +57,11 @@ Whole sign-off runs (`runs/signoff.csv` holds their figures):
 
 * `fec_staging`: SIGNOFF PASS on run 13 (28 checks), slack +1.6 ps setup
   and +6.3 ps hold, mutants 28 of 30 and 19 of 20, coverage 100%.
-* `fec_slice`: SIGNOFF FAIL on run 13, on one item: `mutants` catches 26 of
-  30 (the bar) and 16 of 20, but the run still had the row of its run 12
-  miss in `signoff/pending`, and a listed row under which nothing fails is a
-  failure. The row is gone; the run was not repeated. Every other check
-  passes (+0.3 ps setup, +10.3 ps hold, DRC, LVS, equivalence, clocks,
-  electrical, IR).
+* `fec_slice`: SIGNOFF PASS on run 13 (28 checks), +0.3 ps setup and +10.3
+  ps hold, mutants 26 of 30 and 16 of 20. Its first run on the same layout
+  failed only because the row of its run 12 miss was still in
+  `signoff/pending`, and a listed row under which nothing fails is a
+  failure.
 * `gavial_fec`: SIGNOFF FAIL on run 13, on `levels` alone, since the top ran
   before its partitions' runs on the same build. Every other check passes
   but the two open rows: placement legality (`tool:`, below) and `mutants`,
