@@ -50,7 +50,7 @@ figure, the figure is the router's or the project's own check's, and says so.
 | Static IR drop | 1% per partition, 2% top | slice 0.37% (run 12, same layout), staging passes (run 13); top open: `make ir-top` read 1.50% at worst on run 10's layouts; run 13's top run drew no partition current, so its 0.78% does not count | run 13 |
 | Equivalence, final netlist against RTL | proved | every level proved in sign-off | run 13 |
 | Testbench | all runs pass | 16 of 16; coverage: slice 99.5% lines and 99.3% branches, staging 100% and 100% | run 13 |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 and 16 of 20, staging 28 of 30 and 19 of 20, top 27 of 30 and 16 of 20 (run of the mutant check alone with the bench of run 13) | run 13 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 (25 by the design's own bench, which binds at a release) and 16 of 20, staging 28 of 30 and 19 of 20, top 27 of 30 and 16 of 20 (run of the mutant check alone with the bench of run 13) | run 13 |
 | Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits | run 13 |
 
 Whole sign-off runs (`runs/signoff.csv` holds their figures):
