@@ -329,11 +329,22 @@ signoff-early: $(addprefix early-,$(LEVELS))
 layout: FORCE
 	$(MAKE) --no-print-directory ABSTRACT_STAGE=finish $(foreach level,$(LEVELS),$(BUILD_ROOT)/$(level)/finish.gds)
 
-# A whole run judges one level at a time, the partitions first. The slice's
-# run is the largest, and takes 4 jobs to stay within memory.
+# Every level of both revisions to GDS, then each sign-off configuration whole, one at
+# a time and the partitions before their top (the slice's run takes 4 jobs to stay
+# within memory), then the project's own checks of both revisions. Every step runs,
+# and the target fails at the end if any step failed. SIGNOFF_FLAGS=--release judges
+# the release bars.
 SIGNOFF_JOBS = 4
+OWN_CHECKS_A = flat-timing clock-report idle-ratio scan-chip placement-top ir-top vt-share
+OWN_CHECKS_B = flat-timing idle-ratio scan-chip eco-cells-eco_b equiv-slice-eco_a equiv-slice-eco_b scan-slice-eco_b eco-bench
 signoff: layout
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || exit 1; done
+	@failed=; \
+	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
+	$(MAKE) --no-print-directory signoff-slice-eco || failed="$$failed fec_slice-eco"; \
+	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed gavial_fec-eco"; \
+	for check in $(OWN_CHECKS_A); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(OWN_CHECKS_B); do $(MAKE) --no-print-directory CHECK_REVISION=B $$check || failed="$$failed $$check(B)"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every sign-off run and own check passed"
 
 # CI
 # Each step leaves NAME.pass or NAME.fail beside its log. A step whose
@@ -383,29 +394,42 @@ clean:
 # CHECKS OF THE FINAL LAYOUT
 # Every level's parasitics are extracted again from its final database. These
 # targets check the files' dates themselves, and never ask for a new layout.
-CHECKS_DIR ?= $(BUILD_ROOT)/checks
+# CHECK_REVISION=B judges revision B, the top with the slice after both ECOs, in a
+# folder of its own.
+CHECK_REVISION ?= A
+CHECKS_DIR ?= $(BUILD_ROOT)/checks$(if $(filter B,$(CHECK_REVISION)),-B)
+check_layout = $(or $(layout_$(CHECK_REVISION)_$(1)),$(error CHECK_REVISION is A or B))
 CHECK_MODES = func shift
 CHECK_CORNERS = slow fast
 CHECK_SDC_DIR ?= constraints
 $(CHECKS_DIR)/%: THREADS = $(CHECK_THREADS)
 
 $(CHECKS_DIR)/spef/%.spef: FORCE
-	@test -f $(BUILD_ROOT)/$*/finish.odb || { echo "no $(BUILD_ROOT)/$*/finish.odb"; exit 1; }
+	@test -f $(call check_layout,$*)/finish.odb || { echo "no $(call check_layout,$*)/finish.odb"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/logs
-	@if [ ! $@ -nt $(BUILD_ROOT)/$*/finish.odb ] || [ ! $@ -nt scripts/extract_spef.tcl ]; then \
+	@if [ ! $@ -nt $(call check_layout,$*)/finish.odb ] || [ ! $@ -nt scripts/extract_spef.tcl ]; then \
 		echo "extraction of $*"; \
-		LEVEL=$* BUILD=$(BUILD_ROOT)/$* SPEF=$@ THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/extract_spef.tcl \
+		LEVEL=$* BUILD=$(call check_layout,$*) SPEF=$@ THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/extract_spef.tcl \
 			> $(CHECKS_DIR)/logs/spef_$*.log 2>&1 || { tail -20 $(CHECKS_DIR)/logs/spef_$*.log; rm -f $@; exit 1; }; fi
 
 # Fillers and taps connect nothing. Left out, they spare the timer 3.4 million
 # instances.
 $(CHECKS_DIR)/netlist/%.v: FORCE
-	@test -f $(BUILD_ROOT)/$*/finish.v || { echo "no $(BUILD_ROOT)/$*/finish.v"; exit 1; }
+	@test -f $(call check_layout,$*)/finish.v || { echo "no $(call check_layout,$*)/finish.v"; exit 1; }
 	@mkdir -p $(@D)
-	@if [ ! $@ -nt $(BUILD_ROOT)/$*/finish.v ]; then \
-		grep -vE '^ [A-Za-z0-9_]+ [^ ]+ \(\);$$' $(BUILD_ROOT)/$*/finish.v > $@ || { rm -f $@; exit 1; }; fi
+	@if [ ! $@ -nt $(call check_layout,$*)/finish.v ]; then \
+		grep -vE '^ [A-Za-z0-9_]+ [^ ]+ \(\);$$' $(call check_layout,$*)/finish.v > $@ || { rm -f $@; exit 1; }; fi
 
 FLAT_INPUTS = $(foreach level,$(LEVELS),$(CHECKS_DIR)/spef/$(level).spef $(CHECKS_DIR)/netlist/$(level).v)
+
+# Every chain of the chip through the top's pins, on the final netlists of the
+# revision's levels: each slice's chain 0 at the top's scan pins 0, 16, 32 and 48,
+# the staging's at 64.
+scan-chip: $(foreach level,$(LEVELS),$(CHECKS_DIR)/netlist/$(level).v)
+	$(MAKE) --no-print-directory scan-gavial_fec SCAN_NETLIST=$(CHECKS_DIR)/netlist/gavial_fec.v \
+		SCAN_PARTS="$(foreach part,$(PARTITIONS),$(CHECKS_DIR)/netlist/$(part).v)" \
+		SCAN_CHAINS=$(call check_layout,gavial_fec)/scan_chains.txt SCAN_DIR=$(CHECKS_DIR)/scan \
+		SCAN_PART_CHAINS="$(foreach pin,0 16 32 48,$(call check_layout,fec_slice)/scan_chains.txt@$(pin)) $(call check_layout,fec_staging)/scan_chains.txt@64"
 
 # All four sessions run before the verdict, so that every figure is printed.
 flat-timing: THREADS = $(CHECK_THREADS)
@@ -494,9 +518,12 @@ ACTIVITY_FROM = 3000
 ACTIVITY_CYCLES = 2000
 IDLE_RATIO_LIMIT_PCT = 15
 
-$(CHECKS_DIR)/activity/%.vcd: FORCE
+# Revision B's activity comes from its own RTL copy (make rtl-eco_b).
+activity_files = $(if $(filter B,$(CHECK_REVISION)),$(patsubst rtl/%,$(BUILD_ROOT)/rtl-eco_b/rtl/%,$(patsubst tb/%,$(BUILD_ROOT)/rtl-eco_b/tb/%,$(BENCH_FILES))),$(BENCH_FILES))
+
+$(CHECKS_DIR)/activity/%.vcd: FORCE $(if $(filter B,$(CHECK_REVISION)),$(BUILD_ROOT)/rtl-eco_b/done)
 	@mkdir -p $(@D)
-	-$(SIM_RUN) $(SIM_ACTIVITY_OPTIONS) $(BENCH_FILES) scripts/activity_window.sv +test=$* \
+	-$(SIM_RUN) $(SIM_ACTIVITY_OPTIONS) $(activity_files) scripts/activity_window.sv +test=$* \
 		+activity_from=$(ACTIVITY_FROM) +activity_cycles=$(ACTIVITY_CYCLES) +activity_file=$@ > $(@D)/$*.log 2>&1
 	@grep -q '^ACTIVITY to cycle' $(@D)/$*.log || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/$*.log
@@ -595,11 +622,23 @@ $(addprefix eco-cells-,$(ECOS)): eco-cells-%: $(BUILD_ROOT)/fec_slice-%/finish.d
 	$(PYTHON) scripts/check_eco_cells.py --limit-pct $(ECO_CELL_LIMIT_PCT) --chains $(ECO_START)/scan_chains.txt \
 		$(ECO_START)/finish.def $<
 
-# Revision B's sign-off configuration judges the slice after both ECOs.
-SIGNOFF_ECO_CHECKS ?= design,frozen,equiv
+# Revision B's sign-off: the slice after both ECOs, then the top around it, each whole
+# into build/signoff like revision A's levels (the top's levels check reads the slice's
+# run there). With SIGNOFF_ECO_CHECKS a partial run writes to a folder of its own. Both
+# configurations take the ECOs' directed runs from the bench tree of make eco-bench.
+SIGNOFF_ECO_CHECKS ?=
+signoff_eco_only = $(if $(SIGNOFF_ECO_CHECKS),--only $(SIGNOFF_ECO_CHECKS) --out $(BUILD_ROOT)/signoff_$(1)_partial)
+ECO_SIGNOFF_BENCH = $(BUILD_ROOT)/eco_bench/eco_b/tree/done
+
 signoff-slice-eco: $(BUILD_ROOT)/fec_slice-eco_b/finish.gds $(BUILD_ROOT)/fec_slice-eco_b/synth/netlist.v
-	signoff run signoff/fec_slice-eco.toml -D start=$(ECO_START) --only $(SIGNOFF_ECO_CHECKS) \
-		--out $(BUILD_ROOT)/signoff_slice_eco -j $(CHECK_THREADS)
+	$(MAKE) --no-print-directory ECO_RTL=eco_b $(ECO_SIGNOFF_BENCH)
+	signoff run signoff/fec_slice-eco.toml -D start=$(ECO_START) $(call signoff_eco_only,slice_eco) \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco: $$(HANDOFF_LAYOUTS)/B/gavial_fec/finish.gds $$(HANDOFF_LAYOUTS)/B/fec_slice/abstract/done \
+		$(BUILD_ROOT)/rtl-eco_b/done
+	$(MAKE) --no-print-directory ECO_RTL=eco_b $(ECO_SIGNOFF_BENCH)
+	signoff run signoff/gavial_fec-eco.toml $(call signoff_eco_only,top_eco) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS
 # The delivered views of every level of revision A, and of revision B's slice and
@@ -638,15 +677,15 @@ endef
 $(foreach revision,A B,$(foreach level,$(LEVELS),$(foreach file,$(or $(handoff_links_$(revision)_$(level)),finish.odb finish.def finish.v finish.gds), \
 	$(eval $(call handoff_link,$(revision),$(level),$(file))))))
 
-# Revision B's top is streamed out again around the new slice, straight into its
-# compressed view.
+# Revision B's top is streamed out again around the new slice. Its sign-off reads that
+# GDS, and the hand-off compresses it.
 handoff_b = $(HANDOFF_LAYOUTS)/B
-$(HANDOFF_DIR)/B/gavial_fec/gavial_fec.gds.gz: $(handoff_b)/gavial_fec/finish.def scripts/merge_gds.py \
+$(handoff_b)/gavial_fec/finish.gds: $(handoff_b)/gavial_fec/finish.def scripts/merge_gds.py \
 		$(foreach part,$(PARTITIONS),$(handoff_b)/$(part)/finish.gds $(handoff_b)/$(part)/abstract/done)
-	@mkdir -p $(@D) $(handoff_b)/gavial_fec/logs
+	@mkdir -p $(@D)/logs
 	$(PYTHON) scripts/merge_gds.py $(GDS_INPUTS) \
 		$(foreach part,$(PARTITIONS),--lef $(handoff_b)/$(part)/abstract/$(part).lef --gds $(handoff_b)/$(part)/finish.gds) \
-		$< $@ > $(handoff_b)/gavial_fec/logs/gds.log 2>&1 || { tail -20 $(handoff_b)/gavial_fec/logs/gds.log; exit 1; }
+		$< $@ > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
 # VIEWS OF ONE LEVEL
 # The LEF and Liberty views come from the abstract step on the final database, each
@@ -671,11 +710,9 @@ $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.spef.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish
 		> $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/spef.log 2>&1 || { tail -20 $(HANDOFF_LAYOUTS)/$(1)/$(2)/logs/spef.log; exit 1; }
 	gzip -n -f $$(basename $$@)
 
-ifneq ($(1)/$(2),B/gavial_fec)
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.gds
 	@mkdir -p $$(@D)
 	gzip -n -c $$< > $$@
-endif
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(2).v.gz: $(HANDOFF_LAYOUTS)/$(1)/$(2)/finish.v
 	@mkdir -p $$(@D)

@@ -140,3 +140,12 @@ files = ["build/rtl-eco_b/rtl/top/*.v", "build/rtl-eco_b/rtl/staging/*.v", "buil
 inc = ["rtl/include"]
 timescale = "1ns/1ps"
 plusargs = ["+test=short_grants", "+test=in_step_gap", "+test=opening_alike", "+test=backlog"]
+
+# The ECOs' directed runs, in the bench tree of make eco-bench (the revision B copy
+# with the bench's own patches of eco/ on top)
+[[extra_bench]]
+top = "gavial_fec_tb"
+files = ["build/rtl-eco_b/rtl/top/*.v", "build/rtl-eco_b/rtl/staging/*.v", "build/eco_bench/eco_b/tree/tb/gavial_fec_model_pkg.sv", "build/eco_bench/eco_b/tree/tb/gavial_fec_model_check.sv", "build/eco_bench/eco_b/tree/tb/gavial_fec_tb.sv"]
+inc = ["rtl/include", "build/eco_bench/eco_b/tree/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=late_codewords", "+test=ignore_hints"]

@@ -143,14 +143,19 @@ GDS), `make bench TEST=NAME`, `make xprop` (the unknown-state run),
 `make scan-LEVEL` (the scan shift run), `make flat-timing`,
 `make clock-report`, `make idle-ratio`, `make vt-share`, `make ir-pins`, `make ir-top` and
 `make placement-top` (the stand-ins for the two `tool:` rows), `make
-power-sources` (the top's feed points for the drop check), `make signoff-early`, and
-`make signoff` (the whole sign-off, outside CI).
+power-sources` (the top's feed points for the drop check), `make signoff-early`, `make scan-chip`
+(every chain through the top's pins on the final netlists), and `make signoff`
+(outside CI: every level of both revisions to GDS, each sign-off configuration
+whole, then the own checks of both revisions; `CHECK_REVISION=B` points
+`flat-timing`, `idle-ratio` and `scan-chip` at revision B).
 Revision B, the two functional ECOs of the slice, has targets of its own:
 `make rtl-eco_a` and `rtl-eco_b` (patched copies of the RTL and bench from
 `eco/`), `slice-eco_a` and `slice-eco_b` (the ECO scripts on the routed slice),
 `equiv-slice-eco_a` and `-eco_b`, `eco-cells-eco_a` and `-eco_b` (added and
-moved cells against 1%), `eco-bench` (the directed tests of both ECOs) and
-`signoff-slice-eco`. On run 12's slice (revision B of 162a6f7) the two ECOs
+moved cells against 1%), `eco-bench` (the directed tests of both ECOs),
+`signoff-slice-eco` and `signoff-top-eco` (revision B's whole sign-off runs,
+`signoff/fec_slice-eco.toml` and `signoff/gavial_fec-eco.toml`;
+`SIGNOFF_ECO_CHECKS` makes a partial run). On run 12's slice (revision B of 162a6f7) the two ECOs
 take five spares, add or move no cell against a limit of 1,567, and keep the
 flow's slack at +1.4 ps setup and +11.0 ps hold. ECO (b)'s script then swaps
 one hold buffer on the `stg_rd_open_time[16]` input from RVT to LVT in place,
