@@ -78,7 +78,8 @@ synth-%: $(BUILD_ROOT)/%/synth/netlist.v
 	@true
 
 # LAYOUT
-# Each stage script reads the previous stage's database and writes its own.
+# Each stage script reads the previous stage's database and writes its own. A stage
+# that keeps the previous database copies it with its date, so the new one is touched.
 STAGES = floorplan place cts groute route eco finish
 FLOW_STAGES = $(foreach stage,$(STAGES),$(if $(wildcard flow/scripts/$(stage).tcl),$(stage)))
 
@@ -109,6 +110,7 @@ $$(call per_level,$(1).odb): $(BUILD_ROOT)/%/$(1).odb: $(BUILD_ROOT)/%/$(1).sum
 	LEVEL=$$* BUILD=$$(BUILD) THREADS=$$(THREADS) $$(PNR_RUN) flow/scripts/$(1).tcl > $$(BUILD)/logs/$(1).log 2>&1 \
 		|| { tail -20 $$(BUILD)/logs/$(1).log; exit 1; }
 	@test -f $$@ || { echo "flow/scripts/$(1).tcl wrote no $$@"; exit 1; }
+	@touch $$@
 
 $$(call per_level,$(1).def): $(BUILD_ROOT)/%/$(1).def: $(BUILD_ROOT)/%/$(1).odb
 	@test -f $$@ || { echo "flow/scripts/$(1).tcl wrote no $$@"; exit 1; }
