@@ -1258,6 +1258,30 @@ module gavial_fec_tb;
     all_pacing(1);
     drain(20000);
     check_all_counters(0);
+    overload(2000);
+  endtask
+
+  // OVERLOAD
+  // Every port at line rate with every codeword errored, so that the engines fall behind and
+  // the output buffers fill. Codewords then pass the engines at the backlog limit or when the
+  // buffer has fewer than two free slots. A slot the buffer never frees shows up here as a
+  // dropped codeword.
+  task automatic overload(int words);
+    foreach (line[p]) begin
+      line[p].set_grant(1);
+      refill_target[p] = int'(line[p].words_made) + words;
+      refill_done[p] = 0;
+    end
+    refill_profile = ERRORED;
+    skips_allowed = 1;
+    refill_on = 1;
+    all_pacing(1);
+    while (!lines_empty() || !refill_finished()) @(posedge clk_core);
+    refill_on = 0;
+    drain(20000);
+    skips_allowed = 0;
+    check_overflow();
+    check_all_counters(0);
   endtask
 
   // GRANTS: close and quick reopen at full load, late and cut codewords
