@@ -338,7 +338,7 @@ layout: FORCE
 # the release bars.
 SIGNOFF_JOBS = 4
 OWN_CHECKS_A = flat-timing clock-report idle-ratio scan-chip placement-top ir-top vt-share
-OWN_CHECKS_B = flat-timing idle-ratio scan-chip eco-cells-eco_b equiv-slice-eco_a equiv-slice-eco_b scan-slice-eco_b eco-bench
+OWN_CHECKS_B = flat-timing idle-ratio scan-chip ir-top eco-cells-eco_b equiv-slice-eco_a equiv-slice-eco_b scan-slice-eco_b eco-bench
 signoff: layout
 	@failed=; \
 	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
@@ -465,11 +465,17 @@ clock-report: $(FLAT_INPUTS)
 SCIPY = scipy==1.17.1
 IR_SOURCES ?= signoff/gavial_fec.sources.toml
 IR_TOP_LIMIT = 2.0
+# With CHECK_REVISION=B the power comes from revision B's runs.
+signoff_run_A_fec_slice = fec_slice
+signoff_run_B_fec_slice = fec_slice-eco
+signoff_run_B_gavial_fec = gavial_fec-eco
+signoff_report = $(SIGNOFF_DIR)/$(or $(signoff_run_$(CHECK_REVISION)_$(1)),$(1))
+
 ir-top:
 	$(PYTHON) -m pip install --quiet --disable-pip-version-check $(SCIPY)
 	$(PYTHON) scripts/check_ir_top.py $(BUILD_ROOT)/gavial_fec/finish.def --sources $(IR_SOURCES) \
-		$(foreach part,$(PARTITIONS),--partition $(part)=$(BUILD_ROOT)/$(part)/abstract/$(part).lef:$(SIGNOFF_DIR)/$(part)/report.json) \
-		--top-report $(SIGNOFF_DIR)/gavial_fec/report.json --instances $(SIGNOFF_DIR)/gavial_fec/power/instances.tsv \
+		$(foreach part,$(PARTITIONS),--partition $(part)=$(BUILD_ROOT)/$(part)/abstract/$(part).lef:$(call signoff_report,$(part))/report.json) \
+		--top-report $(call signoff_report,gavial_fec)/report.json --instances $(call signoff_report,gavial_fec)/power/instances.tsv \
 		--limits signoff/gavial_fec.limits.toml $(foreach vt,$(KIT_VTS),--lef $(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach sram,$(SRAMS),--lef $(KIT_DIR)/lef/$(sram).lef) --band-below u_staging \
 		--rc $(KIT_DIR)/setRC.tcl --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --limit $(IR_TOP_LIMIT)

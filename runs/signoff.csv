@@ -42,7 +42,7 @@ gavial_fec,exceptions,26
 gavial_fec,hold_slack_ns,0.009433
 gavial_fec,max_delays_ns,17.1407
 gavial_fec,period_ns,0.7407
-gavial_fec,power_mw,5.63944
+gavial_fec,power_mw,226.59
 gavial_fec,setup_slack_ns,0.024708
 gavial_fec,synth_cells,6457
 gavial_fec,timed_endpoints,15739
