@@ -602,6 +602,13 @@ simulator passes all sixteen runs on the real RTL with it.
 * ``sustained`` holds the slices' latency figure to the 81-cycle target. It
   reads 79 with the sign-off's seed. Seed 5 reads 91 and fails it, which is
   the listed miss ``latency_order``.
+* ``miscorrect`` ends with an overload: every port at line rate with every
+  codeword errored for 2,000 more words a port, the load of ``backlog``,
+  with skips past the engines allowed in that part alone. It comes after the
+  run's own checks, so the random draws before it are unchanged. It brings a
+  full output buffer into the design's own twelve runs, where before only
+  the extra run ``backlog`` had one. ``miscorrect`` now simulates 62 us
+  instead of 25 us.
 
 .. list-table:: Survivors of the d1b3a45 draws
    :header-rows: 1
@@ -662,6 +669,12 @@ simulator passes all sixteen runs on the real RTL with it.
      - not caught: it changes only which waiting word bank 2 of slice 0
        writes first, so only the MAC timing moves
    * - ``fec_slice``
+     - 0, control 105
+     - caught by ``backlog`` (an extra run) and, since the overload, by
+       ``miscorrect``: with slot 6 never freed the buffer holds 17 codewords,
+       and in the overload slice 2 drops one of port 18's. The overload at
+       1,200 words a port did not catch it, 1,600 and 2,000 did
+   * - ``fec_slice``
      - 20
      - caught by ``resets``, as top survivor 24
    * - ``fec_slice``
@@ -674,7 +687,8 @@ simulator passes all sixteen runs on the real RTL with it.
      - no output change, argued: the figure differs only inside a gap of two
        or more idle cycles, and the staging always leaves one. 8,626 counted
        gaps in the sixteen runs and 61,722 in runs of other seeds never met
-       the mutant's condition
+       the mutant's condition, nor did 14,801 in the sixteen runs with the
+       overload
    * - ``fec_slice``
      - 29
      - not caught: the dispatch unit is never busy while the output stage
@@ -689,8 +703,22 @@ simulator passes all sixteen runs on the real RTL with it.
      - not caught, argued only: the back end's clock gate closes seven
        cycles after activity ends and then stays open
    * - ``fec_slice``
-     - control 92, 104, 106
-     - not looked at
+     - control 92
+     - not caught: it changes behaviour only when a prefetch is wanted, no
+       swap comes and the landing register is full, which a copy of the RTL
+       with a probe never met in the sixteen runs with the overload. Not
+       proved unreachable
+   * - ``fec_slice``
+     - control 104
+     - no output change, argued only: a codeword whose tail is cut after its
+       last payload word also writes the held cut word, at index 27 and with
+       the data already written there
+   * - ``fec_slice``
+     - control 106
+     - not caught: the slice never skips an errored codeword below the
+       backlog limit for want of two free slots, and decodes it instead. The
+       real design skips 5 in the overload and 8 in ``backlog``, and both
+       allow skips since the model cannot tell which codewords skip
 
 The mutant tests found two faults of the RTL, both with grants that reopen
 inside a tail (design review N6). They stay in the design, and the new
@@ -705,7 +733,12 @@ stimulus avoids them, each with a comment:
   open index 0, so the old burst ends a few words late.
 
 The figures for each level come from the sign-off runs of run 13, whose
-record is in ``runs/``.
+record is in ``runs/``. The overload in ``miscorrect`` came after them. It
+was tried on every mutant that those runs caught at the three levels, in
+Verilator builds of the sign-off's mutated designs, and lost none. With it
+the slice's own twelve runs catch 26 of 30 and 16 of 20 there, and the top's
+own runs also catch top control mutant 104. The sign-off runs of revision B
+in run 14 use this bench.
 
 The earlier checks follow.
 
