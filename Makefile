@@ -333,20 +333,32 @@ layout: FORCE
 
 # Every level of both revisions to GDS, then each sign-off configuration whole, one at
 # a time and the partitions before their top (the slice's run takes 4 jobs to stay
-# within memory), then the project's own checks of both revisions. Every step runs,
-# and the target fails at the end if any step failed. SIGNOFF_FLAGS=--release judges
-# the release bars.
+# within memory), then the project's own checks of both revisions. Each step leaves
+# its log and STEP.pass, STEP.open (sign-off with only listed rows open) or STEP.fail
+# in SIGNOFF_STEPS_DIR, and a run that was cut short goes on at the first step without
+# a result. Every step runs, and the target fails at the end if any step failed.
+# SIGNOFF_FLAGS=--release judges the release bars.
 SIGNOFF_JOBS = 4
+SIGNOFF_STEPS_DIR = $(BUILD_ROOT)/signoff_steps
 OWN_CHECKS_A = flat-timing clock-report idle-ratio scan-chip placement-top ir-top vt-share
 OWN_CHECKS_B = flat-timing idle-ratio scan-chip ir-top eco-cells-eco_b equiv-slice-eco_a equiv-slice-eco_b scan-slice-eco_b eco-bench
+SIGNOFF_STEPS = $(addprefix signoff-run-,$(LEVELS)) signoff-slice-eco signoff-top-eco $(OWN_CHECKS_A) $(addsuffix @B,$(OWN_CHECKS_B))
+
+signoff-run-%: FORCE
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 signoff: layout
-	@failed=; \
-	for level in $(LEVELS); do signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
-	$(MAKE) --no-print-directory signoff-slice-eco || failed="$$failed fec_slice-eco"; \
-	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed gavial_fec-eco"; \
-	for check in $(OWN_CHECKS_A); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	for check in $(OWN_CHECKS_B); do $(MAKE) --no-print-directory CHECK_REVISION=B $$check || failed="$$failed $$check(B)"; done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every sign-off run and own check passed"
+	@mkdir -p $(SIGNOFF_STEPS_DIR); failed=; cd $(SIGNOFF_STEPS_DIR); \
+	for step in $(SIGNOFF_STEPS); do \
+		if [ ! -e $$step.pass ] && [ ! -e $$step.open ] && [ ! -e $$step.fail ]; then \
+			target=$${step%@B}; revision=A; [ "$$target" = "$$step" ] || revision=B; \
+			$(MAKE) --no-print-directory -C $(CURDIR) CHECK_REVISION=$$revision $$target > $$step.log 2>&1; status=$$?; \
+			if grep -q '^SIGNOFF OPEN' $$step.log; then result=open; elif [ $$status = 0 ]; then result=pass; else result=fail; fi; \
+			touch $$step.$$result; fi; \
+		result=$$(ls $$step.pass $$step.open $$step.fail 2> /dev/null | sed 's/.*\.//'); echo "$$result $$step"; \
+		[ "$$result" != fail ] || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; echo "every sign-off run and own check passed or is listed"
 
 # CI
 # Each step leaves NAME.pass or NAME.fail beside its log. A step whose

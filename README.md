@@ -146,8 +146,9 @@ GDS), `make bench TEST=NAME`, `make xprop` (the unknown-state run),
 power-sources` (the top's feed points for the drop check), `make signoff-early`, `make scan-chip`
 (every chain through the top's pins on the final netlists), and `make signoff`
 (outside CI: every level of both revisions to GDS, each sign-off configuration
-whole, then the own checks of both revisions; `CHECK_REVISION=B` points
-`flat-timing`, `idle-ratio` and `scan-chip` at revision B).
+whole, then the own checks of both revisions, each step's log and result in
+`build/signoff_steps`, where a run that was cut short goes on; `CHECK_REVISION=B`
+points `flat-timing`, `idle-ratio`, `scan-chip` and `ir-top` at revision B).
 Revision B, the two functional ECOs of the slice, has targets of its own:
 `make rtl-eco_a` and `rtl-eco_b` (patched copies of the RTL and bench from
 `eco/`), `slice-eco_a` and `slice-eco_b` (the ECO scripts on the routed slice),
