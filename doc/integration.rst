@@ -8,7 +8,7 @@ the sizes, clocking and floorplan in Gavial-FEC specification.
 Block as delivered
 ------------------
 
-The block is a hard macro of 788.832 x 395.280 um (311,809 um2, run 12),
+The block is a hard macro of 788.832 x 395.280 um (311,809 um2, runs 12 and 13),
 routed on M1 to M7, with its supply straps on M7 at a 10.8 um pitch. The
 staging (784.512 x 38.880 um) lies along the south edge above eight rows of
 PHY port buffers, and the four slices (185.760 x 252.720 um each) stand in a
@@ -81,8 +81,10 @@ every level and mode of both revisions it gave the same worst and total
 slack, and the same worst slack from the inputs and to the outputs, for
 setup and hold, as the working SDC in ``constraints/`` (to 0.01 ps).
 
-The top's views of run 12 (``make handoff`` at c51d88c) show the corners
-apart. The figures are at the smallest slew and load of each table.
+``make handoff`` was run again on run 13's layouts (run 14, with revision B
+on run 12's slice): 55 views of both revisions, each SDC read back alone with
+the working SDC's slacks. The top's views of run 12 (``make handoff`` at
+c51d88c) show the corners apart. The figures are at the smallest slew and load of each table.
 
 .. list-table::
    :header-rows: 1

@@ -1703,6 +1703,13 @@ of run 13 found two faults of the RTL with grants that reopen inside a tail
 (verification plan, Mutant survivors). They are not mended, since a change
 would take every level through layout and sign-off again.
 
+Run 14 changed no RTL and no layout. The top's whole run after both
+partitions' runs on the same build passed ``levels`` and every check but
+the two with ``tool:`` rows (the top's drop and its placement legality).
+``miscorrect`` ends with an overload of errored codewords, which the
+slice's mutant 0 called for (verification plan, Mutant survivors), and
+revision B was signed off at the slice and at the top (section Revision B).
+
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:
 
@@ -1951,7 +1958,12 @@ The directed tests ran with ``make eco-bench`` on the patches of 2b5b047
      - pass
      - 16 pass
 
-We have not run the rest of revision B's sign-off (DRC, LVS, crossings,
-power, drop, routing and the others), nor the top's flat timing with the
-revision B slice. The sign-off's bench of RTL B does not include the two
-directed tests, since they come with the bench patches of ``eco/``.
+Revision B's whole sign-off (run 14) uses configurations of its own for
+the slice and for the top around it, whose benches add the two directed
+tests from the bench tree of ``make eco-bench``. The slice reads SIGNOFF
+PASS (29 checks, +0.3 ps setup, +10.2 ps hold, mutants 26 of 30 by the
+design's own runs). The top reads SIGNOFF OPEN with the same figures as
+revision A's top, on the two items with ``tool:`` rows alone. Flat timing of
+the chip with the revision B slice reads +7.8 ps setup and +10.0 ps hold in
+both modes, the idle ratio 1.10%, and the scan shift passes every chain
+through the top's pins with the new flop in chain 10 of each slice.

@@ -393,3 +393,34 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - die 46,945 um2
+   * - 14
+     - gavial_fec
+     - whole sign-off after both partitions' runs, SIGNOFF OPEN on the two
+       ``tool:`` rows alone (drop 6.76%/8.72% at one node, ``make ir-top``
+       1.02%/1.13%; legality no verdict); levels pass
+     - +24.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - die 311,809 um2
+   * - 14
+     - fec_slice-eco
+     - revision B's slice, whole sign-off, SIGNOFF PASS (frozen, equiv,
+       mutants 26 of 30 by its own runs)
+     - +0.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - die 46,945 um2
+   * - 14
+     - gavial_fec-eco
+     - revision B's top, whole sign-off, SIGNOFF OPEN on the same two
+       ``tool:`` rows; flat timing +7.8/+10.0 ps, idle 1.10%, scan 80 chains
+     - +24.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - die 311,809 um2

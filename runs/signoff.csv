@@ -15,6 +15,22 @@ fec_slice,setup_slack_ns,0.000273
 fec_slice,synth_cells,140640
 fec_slice,timed_endpoints,95336
 fec_slice,wire_length_um,1.06186e+06
+fec_slice-eco,bench_latency_cycles,79
+fec_slice-eco,bench_line_rate_pct,100
+fec_slice-eco,bench_slot_gap_cycles,1
+fec_slice-eco,cell_area_um2,23317.5
+fec_slice-eco,core_area_um2,45069.7
+fec_slice-eco,die_area_um2,46945.3
+fec_slice-eco,excepted_endpoints,184
+fec_slice-eco,exceptions,14
+fec_slice-eco,hold_slack_ns,0.010231
+fec_slice-eco,max_delays_ns,10.7407
+fec_slice-eco,period_ns,0.7407
+fec_slice-eco,power_mw,38.2178
+fec_slice-eco,setup_slack_ns,0.000322
+fec_slice-eco,synth_cells,141356
+fec_slice-eco,timed_endpoints,95340
+fec_slice-eco,wire_length_um,1.06204e+06
 fec_staging,bench_latency_cycles,79
 fec_staging,bench_line_rate_pct,100
 fec_staging,bench_slot_gap_cycles,1
@@ -47,3 +63,19 @@ gavial_fec,setup_slack_ns,0.024708
 gavial_fec,synth_cells,6457
 gavial_fec,timed_endpoints,15739
 gavial_fec,wire_length_um,295819
+gavial_fec-eco,bench_latency_cycles,79
+gavial_fec-eco,bench_line_rate_pct,100
+gavial_fec-eco,bench_slot_gap_cycles,1
+gavial_fec-eco,cell_area_um2,1849.31
+gavial_fec-eco,core_area_um2,306713
+gavial_fec-eco,die_area_um2,311810
+gavial_fec-eco,excepted_endpoints,950
+gavial_fec-eco,exceptions,26
+gavial_fec-eco,hold_slack_ns,0.009433
+gavial_fec-eco,max_delays_ns,17.1407
+gavial_fec-eco,period_ns,0.7407
+gavial_fec-eco,power_mw,226.602
+gavial_fec-eco,setup_slack_ns,0.024708
+gavial_fec-eco,synth_cells,6457
+gavial_fec-eco,timed_endpoints,15739
+gavial_fec-eco,wire_length_um,295819
