@@ -424,3 +424,15 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - die 311,809 um2
+   * - 15
+     - all
+     - ``make signoff`` from a clean checkout of fa545c0, first part: layouts
+       and ECOs byte-identical to runs 12 to 14; slice and staging SIGNOFF
+       PASS, top SIGNOFF OPEN on its two ``tool:`` rows; stopped in the
+       fourth step (revision B's slice)
+     - +24.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 

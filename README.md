@@ -18,9 +18,11 @@ the decoder ignore erasure hints (specification, section Revision B).
 PASS. The top of each revision reads SIGNOFF OPEN: every check passes but
 two whose rows in `signoff/pending` start with `tool:` (the top's drop and
 its placement legality, below), and the project's own checks that stand in
-for them pass. The clean `make signoff`
-run from an empty build, which a release needs, has not been made, so there
-is no release yet. Function misses that stay open are listed below the
+for them pass. The clean `make signoff` run from an empty build, which a
+release needs, has made its first three steps (run 15: the layouts and ECOs
+came out byte for byte as recorded, and revision A's three sign-off runs
+repeated the verdicts above) and goes on from the fourth, so there is no
+release yet. Function misses that stay open are listed below the
 table.
 
 ## Targets and results
