@@ -1734,12 +1734,30 @@ items stay open, each with its figure:
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.
-* With that check added, the unit testbench's traffic changes (its random
-  draws follow the number of processes), and its phase with held last
-  blocks then reads 82 cycles for one codeword through an idle engine, on
-  the RTL of 2720b95 as well. The unit run fails on this one check. We have
-  not yet traced the extra cycle, and the erasure store case above is the
-  likely one.
+* The back end's unit testbench fails one check with one engine: its phase
+  with held last blocks reads 82 cycles on seed 4 (seeds 1 to 3 and 5 to 8
+  read 81; RTL of d1b3a45, Verilator build of ``tb/unit/backend/run.sh``
+  at commit bd2cabe). The codeword is port 2's, errored, with 26 erasures
+  and 27 blocks. Its erasure-list load
+  was stalled a cycle by a receive-side erasure write of the port's next
+  codeword, which is the erasure store case above, but the one engine was
+  busy until that same cycle with another codeword's 33-cycle solver turn.
+  The engine start therefore came at the same cycle with or without the
+  stall. The codeword did wait for an engine, yet the start register counts
+  only cycles spent ready, so the wait that overlaps the load is missed and
+  the codeword stays in the latency figure (register 0x011 also reads 82).
+  This is a fault of the figure's rule, not of the output order. A copy of
+  the dispatch that lets receive writes queue behind a direct load's reads
+  passed seeds 1 to 8 at 81, because the codeword then counts as a late
+  start, but it was not taken into the design.
+* The unit testbench's receive model writes a port's erasure words six input
+  words apart, while the receive side's aligner writes one every eight
+  hints (read in the RTL, not simulated), so the collision above may be
+  closer than the slice can make it.
+* With two engines (``DECODE_ENGINES`` = 2, which the design accepts but
+  does not build) the same phase reads 92 to 100 cycles on seeds 1 to 3,
+  against the 82 cycles, and three more where two loads meet, that the
+  section Latency gives for two engines. This has not been traced.
 
 Revision B
 ----------
