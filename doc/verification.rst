@@ -318,6 +318,14 @@ counts a shortened codeword from six cycles before its record, as the
 interface now says for register 0x011. The pin bound does not rest on the
 figure.
 
+The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
+run either, and one of its checks fails. Its phase with held last blocks
+requires at most 81 cycles for every codeword that the latency figure
+counts. On the RTL of d1b3a45 with one engine it reads 82 on seed 4 and 81
+on seeds 1 to 3 and 5 to 8. With two engines it reads 92 to 100 on seeds 1
+to 3. Gavial-FEC specification, section Status of the figures, gives the
+cause of the first and lists the second as not traced.
+
 Figures
 -------
 
