@@ -1709,6 +1709,9 @@ the two with ``tool:`` rows (the top's drop and its placement legality).
 ``miscorrect`` ends with an overload of errored codewords, which the
 slice's mutant 0 called for (verification plan, Mutant survivors), and
 revision B was signed off at the slice and at the top (section Revision B).
+Run 15, a ``make signoff`` run from a clean checkout of fa545c0, rebuilt every
+layout of both revisions byte for byte and read the same verdicts and
+figures. It is the run of release 1.0.
 
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:

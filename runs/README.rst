@@ -426,10 +426,10 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - die 311,809 um2
    * - 15
      - all
-     - ``make signoff`` from a clean checkout of fa545c0, first part: layouts
-       and ECOs byte-identical to runs 12 to 14; slice and staging SIGNOFF
-       PASS, top SIGNOFF OPEN on its two ``tool:`` rows; stopped in the
-       fourth step (revision B's slice)
+     - ``make signoff`` from a clean checkout of fa545c0 (the release run, in
+       two parts): layouts and ECOs byte-identical to runs 12 to 14; slice,
+       staging and revision B's slice SIGNOFF PASS, both tops SIGNOFF OPEN on
+       their two ``tool:`` rows; every own check of both revisions passes
      - +24.7
      - 0
      - +9.4

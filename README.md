@@ -14,16 +14,16 @@ the decoder ignore erasure hints (specification, section Revision B).
 
 ![Routed top level: four slices above the staging strip](doc/images/gavial_fec.png)
 
-**Status.** Both partitions of revision A and revision B's slice read SIGNOFF
-PASS. The top of each revision reads SIGNOFF OPEN: every check passes but
-two whose rows in `signoff/pending` start with `tool:` (the top's drop and
-its placement legality, below), and the project's own checks that stand in
-for them pass. The clean `make signoff` run from an empty build, which a
-release needs, has made its first three steps (run 15: the layouts and ECOs
-came out byte for byte as recorded, and revision A's three sign-off runs
-repeated the verdicts above) and goes on from the fourth, so there is no
-release yet. Function misses that stay open are listed below the
-table.
+**Status: release 1.0.** Every figure below comes from the layouts of
+commit fa545c0 and was measured again by run 15, a `make signoff` run from a
+clean checkout of that commit with an empty build, which rebuilt every level
+of both revisions to GDS byte for byte as recorded (`runs/15_clean_signoff.rst`).
+Signed off, with SIGNOFF PASS: both partitions of revision A (`fec_slice` and
+`fec_staging`) and revision B's slice (`fec_slice-eco`). Not signed off: the
+top of each revision reads SIGNOFF OPEN. Every check passes there but two
+whose rows in `signoff/pending` start with `tool:` (the top's drop and its
+placement legality, below), and the project's own checks that stand in for
+them pass. Function items that stay open are listed below the table.
 
 ## Targets and results
 
@@ -34,41 +34,42 @@ the staging and the top of run 13 (constraints of 3515db4, outline of
 4de09e0). Sign-off runs: revision A's partitions at ef6bbc9 (run 13), its
 top at 50a9a0b and revision B at 6cb2403 (run 14). Where the sign-off has
 not judged a figure, it is the project's own check's or the router's, and
-says so.
+says so. Run 15 (the clean `make signoff` of fa545c0) measured every figure
+of the tables again, with the same values.
 
 | Target | Limit | Revision B | Revision A, where it differs | Run |
 |---|---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +0.3 ps (the `stg_rd_data[33]` input), staging +1.6 ps, top +24.7 ps | slice +0.3 ps (the `stg_rd_open_time[16]` input) | 13, 14 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.2 ps, staging +6.3 ps, top +9.4 ps | slice +10.3 ps | 13, 14 |
-| Flat timing, chip | no negative slack | +7.8 ps setup (inside a slice), +10.0 ps hold, both modes; crossings between levels +83.3 ps setup and +48.3 ps hold (`make flat-timing`) | crossings +83.4 ps setup | 13, 14 |
-| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2 (185.760 x 252.720, 784.512 x 38.880 and 788.832 x 395.280 um) | | 12, 13 |
-| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 56.2% / 53.3% (routed) | | 12, 13 |
-| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 141,356 / 48,883 / 6,457 | slice 140,640 | 12, 13, 14 |
-| ECO cells added or moved | at most 1% of the slice's routed cells (1,567) | 0 added or moved, 12 reconnected, five spares; the new flop on an existing clock leaf and chain (`make eco-cells-eco_b`) | | 12 |
+| Core clock at SS, setup | 740.7 ps | sign-off slack: slice +0.3 ps (the `stg_rd_data[33]` input), staging +1.6 ps, top +24.7 ps | slice +0.3 ps (the `stg_rd_open_time[16]` input) | 13, 14, 15 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | sign-off: slice +10.2 ps, staging +6.3 ps, top +9.4 ps | slice +10.3 ps | 13, 14, 15 |
+| Flat timing, chip | no negative slack | +7.8 ps setup (inside a slice), +10.0 ps hold, both modes; crossings between levels +83.3 ps setup and +48.3 ps hold (`make flat-timing`) | crossings +83.4 ps setup | 13, 14, 15 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2 (185.760 x 252.720, 784.512 x 38.880 and 788.832 x 395.280 um) | | 12, 13, 15 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 56.2% / 53.3% (routed) | | 12, 13, 15 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 141,356 / 48,883 / 6,457 | slice 140,640 | 12, 13, 14, 15 |
+| ECO cells added or moved | at most 1% of the slice's routed cells (1,567) | 0 added or moved, 12 reconnected, five spares; the new flop on an existing clock leaf and chain (`make eco-cells-eco_b`) | | 12, 15 |
 | `DECODE_ENGINES` | 1 to 2 | 1 | | 01 |
-| SLVT share | at most 35% | 12.3% / 6.3% / 0.7% of cells (routed) | | 12, 13 |
-| Routing | no overflow, no marker | 0 router markers at every level; DRC and LVS pass at every level of both revisions in sign-off | | 13, 14 |
-| Clock skew, port registers | within 30 ps of the mean | sign-off: within 11.3 ps at the top (SS); chip port registers within 20.9 ps (SS), 17.6 ps (TT) and 20.1 ps (FF) of the chip's mean in func and shift mode (`make clock-report`, revision A) | | 13, 14 |
-| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, checked in `sustained`); seeds 2 to 4 read 80, 80 and 79; seed 5 reads 91, a clean codeword behind an errored one of its own port, which no output order can bring within 81 (open, with the customer; `latency_order` is a listed miss) | | 12, 13 |
-| Slot gap | at most 1 cycle | 1 cycle | | 13, 14 |
-| Line rate | 100% | 100%; no word or codeword lost in `short_grants`, `opening_alike` and `backlog` | | 13, 14 |
-| Idle standard-cell power | at most 15% of full load | 1.10% (idle 18.21 mW, sustained 1,392.20 mW; `make idle-ratio`) | | 13, 14 |
-| Power, sustained traffic | | sign-off: slice 38.2 mW, staging 68.1 mW, top 226.6 mW with its partitions | | 13, 14 |
-| Static IR drop | 1% per partition, 2% top | slice 0.37%, staging 0.46% (sign-off); top: sign-off open (`tool:`), `make ir-top` 1.02% VDD and 1.13% VSS at the SRAM's cuts, 0.42% in the PHY band, 0.47% at the partitions' pins | the same | 13, 14 |
-| Equivalence, final netlist against RTL | proved | every level proved in sign-off; both ECO netlists proved against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`) | | 12, 13, 14 |
-| Testbench | all runs pass | 16 of 16 and the ECOs' `late_codewords` and `ignore_hints`; coverage: slice 99.53% lines and 99.29% branches, top 99.66% and 99.50% | slice 99.5% and 99.3% (run 13), staging 100% and 100% | 13, 14 |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 by its own runs alone and 16 of 20; top 27 of 30 and 16 of 20 (90% and 80% by its own runs) | slice 26 of 30 (25 by its own runs); staging 28 of 30 and 19 of 20; top the same | 13, 14 |
-| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits, with the ECO's flop in chain 10 of each slice (`make scan-chip`) | | 13, 14 |
+| SLVT share | at most 35% | 12.3% / 6.3% / 0.7% of cells (routed) | | 12, 13, 15 |
+| Routing | no overflow, no marker | 0 router markers at every level; DRC and LVS pass at every level of both revisions in sign-off | | 13, 14, 15 |
+| Clock skew, port registers | within 30 ps of the mean | sign-off: within 11.3 ps at the top (SS); chip port registers within 20.9 ps (SS), 17.6 ps (TT) and 20.1 ps (FF) of the chip's mean in func and shift mode (`make clock-report`, revision A) | | 13, 14, 15 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, checked in `sustained`); seeds 2 to 4 read 80, 80 and 79; seed 5 reads 91, a clean codeword behind an errored one of its own port, which no output order can bring within 81 (open, with the customer; `latency_order` is a listed miss) | | 12, 13, 15 |
+| Slot gap | at most 1 cycle | 1 cycle | | 13, 14, 15 |
+| Line rate | 100% | 100%; no word or codeword lost in `short_grants`, `opening_alike` and `backlog` | | 13, 14, 15 |
+| Idle standard-cell power | at most 15% of full load | 1.10% (idle 18.21 mW, sustained 1,392.20 mW; `make idle-ratio`) | | 13, 14, 15 |
+| Power, sustained traffic | | sign-off: slice 38.2 mW, staging 68.1 mW, top 226.6 mW with its partitions | | 13, 14, 15 |
+| Static IR drop | 1% per partition, 2% top | slice 0.37%, staging 0.46% (sign-off); top: sign-off open (`tool:`), `make ir-top` 1.02% VDD and 1.13% VSS at the SRAM's cuts, 0.42% in the PHY band, 0.47% at the partitions' pins | the same | 13, 14, 15 |
+| Equivalence, final netlist against RTL | proved | every level proved in sign-off; both ECO netlists proved against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`) | | 12, 13, 14, 15 |
+| Testbench | all runs pass | 16 of 16 and the ECOs' `late_codewords` and `ignore_hints`; coverage: slice 99.53% lines and 99.29% branches, top 99.66% and 99.50% | staging 100% and 100%; slice the same in run 15 | 13, 14, 15 |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 26 of 30 by its own runs alone and 16 of 20; top 27 of 30 and 16 of 20 (90% and 80% by its own runs) | staging 28 of 30 and 19 of 20; slice (run 15, 25 by its own runs in run 13) and top the same | 13, 14, 15 |
+| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits, with the ECO's flop in chain 10 of each slice (`make scan-chip`) | | 13, 14, 15 |
 
 Whole sign-off runs (`runs/signoff.csv` holds their figures):
 
 | Configuration | Verdict | Checks | Open | Run |
 |---|---|---|---|---|
-| `fec_slice` (A) | SIGNOFF PASS | 28 passed | | 13 |
-| `fec_staging` (A, B) | SIGNOFF PASS | 28 passed | | 13 |
-| `gavial_fec` (A) | SIGNOFF OPEN | 27 passed | placement, ir (`tool:`) | 14 |
-| `fec_slice-eco` (B) | SIGNOFF PASS | 29 passed | | 14 |
-| `gavial_fec-eco` (B) | SIGNOFF OPEN | 27 passed | placement, ir (`tool:`) | 14 |
+| `fec_slice` (A) | SIGNOFF PASS | 28 passed | | 13, 15 |
+| `fec_staging` (A, B) | SIGNOFF PASS | 28 passed | | 13, 15 |
+| `gavial_fec` (A) | SIGNOFF OPEN | 27 passed | placement, ir (`tool:`) | 14, 15 |
+| `fec_slice-eco` (B) | SIGNOFF PASS | 29 passed | | 14, 15 |
+| `gavial_fec-eco` (B) | SIGNOFF OPEN | 27 passed | placement, ir (`tool:`) | 14, 15 |
 
 Open function items, each with its cause in the specification or the
 verification plan:
@@ -103,7 +104,7 @@ project's own check that stands in for it:
   cuts onto the partitions' pins.
 * Placement legality at the top. The check's grid counts rows instead of
   spanning them, and stops with no verdict since the staging spans the whole
-  core above the PHY band's rows (row 1,442 of 1,298 in run 14, as in runs
+  core above the PHY band's rows (row 1,442 of 1,298 in runs 14 and 15, as in runs
   10 and 12). `make placement-top` covers what the check covers:
   `check_placement`, a count of unplaced instances, and the distance from
   every standard cell to a tap along each of its wells. On run 13's top it
