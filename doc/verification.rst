@@ -264,8 +264,9 @@ its reset value of 4, and every slice must have sent at least one codeword
 past the engine, so that the load did reach the limit. The run prints each
 slice's count of codewords sent past the engine.
 
-One run stays in the bench as a listed miss (``make bench TEST=latency_order``).
-It is not among the sign-off runs.
+Two runs stay in the bench as listed misses (``make bench
+TEST=latency_order`` and ``TEST=grant_reopen``). Neither is among the
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -273,16 +274,30 @@ It is not among the sign-off runs.
 
    * - Run
      - What it does
-     - Result on the RTL of db5c66b
+     - Result
    * - ``latency_order``
      - Every port's grant open with full slots. In each of six rounds one
        port of every slice sends an errored full codeword (0, 4, 8, 12, 20
        or 27 erasures) and a clean shortened codeword behind it, both
        ending in one slot. Every length from 1 to 24 blocks comes once. The
        clean codeword waits for all blocks of the first one.
-     - 33 failures: the latency figure reads 83 to 95 in 14 of its 24
-       readings (port 0, one block behind: 95), and the pin bound gives 82
-       to 101 cycles for 19 of the 24 clean codewords
+     - RTL of db5c66b, 33 failures: the latency figure reads 83 to 95 in
+       14 of its 24 readings (port 0, one block behind: 95), and the pin
+       bound gives 82 to 101 cycles for 19 of the 24 clean codewords
+   * - ``grant_reopen``
+     - Two rounds, each on two ports of every slice. A grant opens in an
+       empty slot, closes and reopens inside its tail in the same slot,
+       and the new grant carries a burst whose codeword and end delimiter
+       come in the new tail. In round A the first grant has no burst, and
+       a port in step fills a slot that is ready with the reopen word, so
+       the stream takes the new slot late. In round B the first grant has
+       3 to 6 blocks of a codeword, which the reopen cuts.
+     - RTL of d1b3a45, 71 failures. Round A (47): on ports 0, 4, ..., 28
+       the codeword leaves as a cut codeword of one or two blocks, its 27
+       data blocks never leave, and the corrected and symbol counters read
+       0 and the uncorrectable counter 1. Round B (24): on ports 2, 6, ...,
+       30 the cut codeword leaves two more blocks, the last with
+       ``mac_eop``
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now
@@ -317,6 +332,20 @@ give for every shortened codeword (95 for 101 on port 0), because the slice
 counts a shortened codeword from six cycles before its record, as the
 interface now says for register 0x011. The pin bound does not rest on the
 figure.
+
+``grant_reopen`` shows the two reopen faults of the mutant tests (section
+Mutant survivors), which the interface's Slots section does not allow. In
+both rounds the reopen word seals the first slot and starts the next one
+with an open at index 0 and the tail's end, and the slice ends the tail
+with that slot's last word. In round A that slot holds the new grant's
+first four or five words, so the codeword is cut after one or two blocks. In
+round B it holds the new grant's two or three words, which the old
+codeword takes as further blocks. The interface gives the tail's end to
+the first slot, as the model does. A probe outside the repository read the
+staging's slot table and the slice's tail end on ports 0 and 2. Each
+round run alone fails the same way on all eight of its ports, and seeds 2
+to 4 give 69 to 71 failures. The run takes about 3 s in the four-state
+simulator.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
@@ -581,7 +610,8 @@ Not covered
   them after every core reset, so the bench reads them again after such a
   reset and checks only what comes after.
 * A grant that reopens inside a tail. The model ends the burst at the first
-  word of the new grant, and the runs avoid the case.
+  word of the new grant, and the sign-off runs avoid the two cases in which
+  the RTL does not (``grant_reopen``).
 
 Mutant survivors
 ----------------
@@ -729,8 +759,9 @@ simulator passes all sixteen runs on the real RTL with it.
        allow skips since the model cannot tell which codewords skip
 
 The mutant tests found two faults of the RTL, both with grants that reopen
-inside a tail (design review N6). They stay in the design, and the new
-stimulus avoids them, each with a comment:
+inside a tail (design review N6). They stay in the design. The sign-off
+stimulus avoids them, each with a comment, and the listed miss
+``grant_reopen`` exercises both:
 
 * A grant that follows a seal by a second open and carries a burst has that
   burst cut. Its reopen word ends the tail in a new slot at open index 0, the

@@ -2147,6 +2147,84 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // GRANT REOPEN: a grant that closes and reopens inside its tail in the slot in which it opened
+  // The reopen word is the slot's second open and seals it. The new grant carries a burst and
+  // closes the given number of words after the one with the codeword's first bit, so the rest of
+  // the codeword and the end delimiter come in the new tail and the codeword must leave whole.
+  // In round A the first grant has no burst. A port in step beside each one fills a slot that is
+  // ready with the reopen word, so the stream takes the next slot only after the delimiter has
+  // been found there. In round B the first grant has a few blocks of a codeword, which the reopen
+  // must cut. Two ports of every slice take part in a round.
+  function automatic void reopen_with_burst(int p, int grant_words);
+    fec_codeword codeword;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), 0);
+    line[p].add_delimiter(0);
+    line[p].grant_edge_word.push_back(line[p].words_made + 1 + grant_words);
+    line[p].grant_edge_value.push_back(0);
+    codeword = random_codeword(random, DATA_BLOCKS);
+    apply_profile(codeword, LIGHT, p);
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    line[p].add_idle_words(TAIL_WORDS + 4);
+  endfunction
+
+  task automatic test_grant_reopen();
+    string name;
+    string list;
+    int ports[$];
+    int earlier_failures;
+    int earlier_kinds[3];
+    all_pacing(1);
+    for (int round = 0; round < 2; round++) begin
+      name = round == 0 ? "A" : "B";
+      ports.delete();
+      list = "";
+      foreach (line[p]) begin
+        if (p % 4 != 2 * round) continue;
+        ports.push_back(p);
+        list = {list, $sformatf(" %0d", p)};
+        if (round == 0) begin
+          // the neighbour's first slot becomes ready with word 32, the reopen word of port p
+          pace[p + 1] = pace[p];
+          line[p + 1].set_grant(1);
+          line[p + 1].add_idle_words(LINE_WORDS + 8);
+          close_grant(p + 1, 4);
+          line[p].add_idle_words(LINE_WORDS - 5);
+          line[p].set_grant(1);
+          line[p].add_idle_words(2);
+          line[p].set_grant(0);
+          line[p].add_idle_words(3);
+          reopen_with_burst(p, 2);
+        end else begin
+          line[p].set_grant(1);
+          line[p].lead_to_offset(random.range(0, 63), 0);
+          line[p].add_delimiter(0);
+          line[p].add_random_bits(66 * random.range(3, 6));
+          line[p].set_grant(0);
+          line[p].add_idle_words(random.range(2, 6));
+          reopen_with_burst(p, 0);
+        end
+      end
+      // each round prints its own first ten mismatches of each kind
+      earlier_failures = failures;
+      earlier_kinds = failures_of;
+      foreach (failures_of[kind]) failures_of[kind] = 0;
+      if (round == 0)
+        $display("round A at cycle %0d, ports%s: a grant of 2 words, a tail of 3, then a burst on a grant of 4 or 5 words, beside a full slot of the next port",
+                 core_cycle, list);
+      else
+        $display("round B at cycle %0d, ports%s: 3 to 6 blocks of a codeword, a tail of 2 to 6 words, then a burst on a grant of 2 or 3 words",
+                 core_cycle, list);
+      drain(25000);
+      check_overflow();
+      check_counters(ports, 0);
+      $display("round %s: %0d mismatches (%0d blocks, %0d stamps, %0d others)", name, failures - earlier_failures,
+               failures_of[BLOCK], failures_of[STAMP], failures_of[OTHER]);
+      foreach (failures_of[kind]) failures_of[kind] += earlier_kinds[kind];
+    end
+  endtask
+
   // BACKLOG: every codeword errored on every port, with the default backlog limit
   // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
   // depends on timing that the model does not follow, so each codeword may leave either way.
@@ -2232,6 +2310,7 @@ module gavial_fec_tb;
       "short_grants": test_short_grants();
       "in_step_gap": test_in_step_gap();
       "latency_order": test_latency_order();
+      "grant_reopen": test_grant_reopen();
       "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
