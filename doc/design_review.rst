@@ -228,7 +228,8 @@ with the change of the slice's back end. The findings on the link are below.
        listed in the verification plan: a burst on the grant after a seal
        by a second open is cut, and a grant that closes and reopens inside
        its tail in the same slot ends the burst a few words late. The
-       interface's Slots section does not allow either.
+       interface's Slots section does not allow either, and the listed
+       miss ``grant_reopen`` of the testbench shows both.
      - open (customer, and two RTL faults)
    * - N7
      - The staging's root gate enable leaves out tail words and the first
