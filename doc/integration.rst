@@ -83,7 +83,8 @@ setup and hold, as the working SDC in ``constraints/`` (to 0.01 ps).
 
 ``make handoff`` was run again on run 13's layouts (run 14, with revision B
 on run 12's slice): 55 views of both revisions, each SDC read back alone with
-the working SDC's slacks. The top's views of run 12 (``make handoff`` at
+the working SDC's slacks. Run 15, in the build of the clean ``make
+signoff`` run of release 1.0, gave the same 55 files byte for byte. The top's views of run 12 (``make handoff`` at
 c51d88c) show the corners apart. The figures are at the smallest slew and load of each table.
 
 .. list-table::

@@ -128,7 +128,8 @@ Hand-off views
 --------------
 
 ``make handoff`` built all views of revision A (three levels) and revision B
-(slice and top) from these layouts: 55 files, 0.80 GB. Each delivered SDC
+(slice and top) from these layouts: 55 files, 476 MB (0.80 GB was first
+given here, the size of the layouts' working folder beside them). Each delivered SDC
 read back alone with the working SDC's slacks, for both modes at every
 level of both revisions.
 

@@ -109,6 +109,14 @@ the committed ones, so that file is unchanged.
 Every figure above equals the recorded one of runs 13 and 14 on the same
 layouts, which is what an unchanged checkout must give.
 
+Hand-off views
+--------------
+
+``make handoff`` ran afterwards in the same build (7 min 33 s). It wrote the
+55 views of both revisions (476 MB), and every delivered SDC read back alone
+with the working SDC's slacks. The checksum lists of both revisions equal
+those of run 14, so every view is byte for byte the same.
+
 Open
 ----
 
