@@ -12,6 +12,9 @@ check_placement
 # CHECKS
 set wiring_faults [wiring_faults]
 puts "finish: $wiring_faults wiring faults"
+if {$wiring_faults != 0} {
+  error "finish: $wiring_faults wiring faults"
+}
 
 # Extraction drops the router's patches, so the database is written first.
 write_db $build/finish.odb
