@@ -189,7 +189,7 @@ check-%: $$(if $$(filter place,$$(CI_STAGES)),$(BUILD_ROOT)/%/$$(CI_LAST).def)
 	LEVEL=$* BUILD=$(BUILD) STAGE=$(CI_LAST) $(LAYOUT_CHECK)
 
 # SLACK CHECK
-# Negative setup slack at the CI flow's last stage fails unless it is listed.
+# Negative setup or hold slack at the CI flow's last stage fails unless it is listed.
 SLACK_CHECK = scripts/check_slack
 
 slack-%: $$(if $$(CI_LAST),$(BUILD_ROOT)/%/$$(CI_LAST).def)
