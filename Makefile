@@ -537,6 +537,9 @@ placement-top:
 ACTIVITY_FROM = 3000
 ACTIVITY_CYCLES = 2000
 IDLE_RATIO_LIMIT_PCT = 15
+# The limit stands at the slow corner (SS, 0.63 V, 100 C). The SRAMs have a
+# typical view only, so their power in the reports is an estimate.
+IDLE_CORNER = slow
 
 # Revision B's activity comes from its own RTL copy (make rtl-eco_b).
 activity_files = $(if $(filter B,$(CHECK_REVISION)),$(patsubst rtl/%,$(BUILD_ROOT)/rtl-eco_b/rtl/%,$(patsubst tb/%,$(BUILD_ROOT)/rtl-eco_b/tb/%,$(BENCH_FILES))),$(BENCH_FILES))
@@ -553,13 +556,13 @@ $(CHECKS_DIR)/activity/%.txt: $(CHECKS_DIR)/activity/%.vcd scripts/vcd_activity.
 
 $(CHECKS_DIR)/power/%.rpt: $(CHECKS_DIR)/activity/%.txt scripts/workload_power.tcl $(FLAT_INPUTS)
 	@mkdir -p $(@D) $(CHECKS_DIR)/logs
-	CORNER=typical NETLISTS=$(CHECKS_DIR)/netlist SPEFS=$(CHECKS_DIR)/spef SDC=constraints/gavial_fec.func.sdc \
+	CORNER=$(IDLE_CORNER) NETLISTS=$(CHECKS_DIR)/netlist SPEFS=$(CHECKS_DIR)/spef SDC=constraints/gavial_fec.func.sdc \
 		ACTIVITY=$< REPORT=$@ THREADS=$(CHECK_THREADS) $(PNR_RUN) scripts/workload_power.tcl \
 		> $(CHECKS_DIR)/logs/power_$*.log 2>&1 || { tail -20 $(CHECKS_DIR)/logs/power_$*.log; rm -f $@; exit 1; }
 
 idle-ratio: THREADS = $(CHECK_THREADS)
 idle-ratio: $(CHECKS_DIR)/power/idle.rpt $(CHECKS_DIR)/power/sustained.rpt
-	$(PYTHON) scripts/idle_ratio.py --limit-pct $(IDLE_RATIO_LIMIT_PCT) $^
+	$(PYTHON) scripts/idle_ratio.py --corner $(IDLE_CORNER) --limit-pct $(IDLE_RATIO_LIMIT_PCT) $^
 
 # REVISION B
 # The slice's two ECOs on its frozen layout. The RTL of each is a copy of rtl/ and tb/

@@ -87,6 +87,7 @@ foreach cell [get_cells -hierarchical *] {
 
 # POWER
 sta::redirect_file_begin $::env(REPORT)
+puts "corner: $::env(CORNER)"
 report_power -digits 4
 report_activity_annotation
 foreach kind {ports registers gates macro_pins} {
