@@ -964,7 +964,7 @@ synchronous reset. Only the synchronizers use an asynchronous reset.
      - 3
      - 3
    * - staging
-     - 4
+     - 6
      - 3
      -
    * - slices

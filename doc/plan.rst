@@ -1415,13 +1415,15 @@ Resets
 
 Each reset is synchronized at the top and reaches its domain as a registered
 synchronous reset, pipelined as far as distance needs. The core reset passes
-a register near the synchronizer and one near each partition's pin, and the
-slice registers it once more (its receive side twice), so the slices are
-released two cycles after the top's own logic and their receive side three. No ASAP7 scan flop has an asynchronous reset, so only
-the synchronizers use one. Synchronizer flops stay out of the scan chains.
-The minimum lengths, what a reset of one domain
-alone does and how the ports behave during reset are given in Gavial-FEC
-interface, section Resets.
+a register near the synchronizer and one near each partition's pin. The
+staging registers it twice more, so its ports are released three cycles after
+the top's own logic. The slice registers it once more (its receive side
+twice), so the slices are released two cycles after the top's own logic and
+their receive side three. No ASAP7 scan flop has an asynchronous reset, so
+only the synchronizers use one. Synchronizer flops stay out of the scan
+chains. The minimum lengths, what a reset of one domain alone does and how
+the ports behave during reset are given in Gavial-FEC interface, section
+Resets.
 
 
 Scan
