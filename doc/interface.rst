@@ -1051,12 +1051,14 @@ Resets together
 
 Any two or all three resets together act as each alone, and the order of
 release is free. The error counters are the one exception. After a core
-reset the top clears them when the ring domain has not seen a completed clear
-since its own reset, which is the case at power-up or after both resets. The
-clear writes all 128 words, one every second cycle, and takes about 260
-``clk_core`` cycles after the release. Events wait in their queues and ring
-accesses to the counters wait until it is done. No other SRAM content is read
-before it has been written after a reset.
+reset the top clears them only when ``rst_ring_n`` was asserted while the
+core was in reset, or released less than three ``clk_ring`` cycles before the
+core reset began, as at power-up. A ring reset and a core reset further apart
+act as each alone and keep the counters. The clear writes all 128 words, one
+every second cycle, and takes about 260 ``clk_core`` cycles after the release.
+Events wait in their queues and ring accesses to the counters wait until it
+is done. No other SRAM content is read before it has been written after a
+reset.
 
 
 Concurrent requests
