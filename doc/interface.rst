@@ -314,7 +314,8 @@ in-grant bit (2,045 more bits) and the end-of-burst delimiter behind it (66
 bits) arrive after the grant closed. A cycle with ``phy_grant`` at 1 during a
 tail opens a new grant and ends the tail. Words outside a grant and its tail
 are ignored, and so are all words of a port whose bit in the staging's port
-enable mask is 0.
+enable mask is 0. Only captured words count toward the tail's 33, so the
+words of a disabled port do not.
 
 A port's words arrive at line rate (10.3125 Gb/s, 32 words in 268 core
 cycles), so ``phy_valid`` of one port is set at most once in any eight
