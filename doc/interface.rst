@@ -353,9 +353,9 @@ A codeword that is still open when the tail ends is cut. It leaves with error
 headers and is counted as uncorrectable. The burst's last block, whether it
 belongs to a cut codeword or to the last complete one, carries ``mac_eop``.
 
-A codeword whose last block arrives after the grant closed (in a tail word) is
-late. It is counted in the late counter and otherwise decoded as usual. A cut
-codeword always counts as late.
+A codeword is late when the word that holds the last bit of its last block is
+a tail word. It is counted in the late counter and otherwise decoded as usual.
+A cut codeword always counts as late.
 
 
 MAC streams
