@@ -457,10 +457,13 @@ grant in it. The counter can be read on the ring
 at the top's register 0x100.
 
 The stamp of a burst is the slot's first-word time, or the new grant's time
-when the delimiter lies after the slot's open index, plus
+when the delimiter lies at or after the slot's open index, plus
 ``(offset * 25) >> 6`` quanta, where ``offset`` is the delimiter word's
-distance in words from that first word. A word lasts 6.206 ns or 0.388
-quanta.
+distance in words from that first word. When a delimiter starts in the last
+two words of a slot and its window completes in the port's next slot, the
+stamp uses that slot's first-word time and the delimiter word's negative
+offset (-1 or -2), which subtracts one quantum. A word lasts 6.206 ns or
+0.388 quanta.
 
 
 Register ring
