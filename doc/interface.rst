@@ -851,8 +851,10 @@ recorded with the grant's first tail word and an open with the new grant's
 first word, so the two indices always differ. A slot whose first word is a
 tail word records a close at index 0. When such a slot has seen its tail end
 and then a new grant's first word, a close that follows moves the close index
-to that close. Any other second close or open seals the slot, which makes it
-ready and starts the other slot with the word that sealed it.
+to that close. Any other second close or open seals the slot, and so does a
+close after the slot's tail has ended, other than the moved close of a slot
+that started in a tail. Sealing makes the slot ready and starts the other
+slot with the word that sealed it.
 
 A tail can end with no tail word of its own, when a grant reopens before the
 next word or when the timeout runs out. The end then belongs to the slot that
