@@ -559,6 +559,8 @@ Staging registers (node 1)
 Slice registers (node ``4+s``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Bits that a register does not name read 0 and are ignored on write.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 20 14 54
