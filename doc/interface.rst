@@ -1032,9 +1032,10 @@ Reset of one domain alone
   counters keep their values. The ring settings and the port enable mask keep
   their values in the ring domain, and the core takes them up again right
   after the release. The core also takes the present MPCP time at once. Both
-  status figures return to 0 with the next status word. A ring access that
-  waits for the core during the reset returns with ``ack`` at 1 and data 0,
-  and a counter clear sent then is not performed.
+  status figures return to 0 with the next status word. A read that waits for
+  the core during the reset returns with ``ack`` at 1 and data 0, and a write
+  with ``ack`` at 1 and its data unchanged. A counter clear sent then is not
+  performed.
 * ``rst_ring_n`` drops any frame on the ring, so the host must send it again.
   Every setting and the port enable mask return to their defaults, and the
   core follows within the crossing time. Traffic goes on with the default
