@@ -314,7 +314,8 @@ in-grant bit (2,045 more bits) and the end-of-burst delimiter behind it (66
 bits) arrive after the grant closed. A cycle with ``phy_grant`` at 1 during a
 tail opens a new grant and ends the tail. Words outside a grant and its tail
 are ignored, and so are all words of a port whose bit in the staging's port
-enable mask is 0.
+enable mask is 0. Only captured words count toward the tail's 33, so the
+words of a disabled port do not.
 
 A port's words arrive at line rate (10.3125 Gb/s, 32 words in 268 core
 cycles), so ``phy_valid`` of one port is set at most once in any eight
@@ -352,9 +353,9 @@ A codeword that is still open when the tail ends is cut. It leaves with error
 headers and is counted as uncorrectable. The burst's last block, whether it
 belongs to a cut codeword or to the last complete one, carries ``mac_eop``.
 
-A codeword whose last block arrives after the grant closed (in a tail word) is
-late. It is counted in the late counter and otherwise decoded as usual. A cut
-codeword always counts as late.
+A codeword is late when the word that holds the last bit of its last block is
+a tail word. It is counted in the late counter and otherwise decoded as usual.
+A cut codeword always counts as late.
 
 
 MAC streams
@@ -456,10 +457,13 @@ grant in it. The counter can be read on the ring
 at the top's register 0x100.
 
 The stamp of a burst is the slot's first-word time, or the new grant's time
-when the delimiter lies after the slot's open index, plus
+when the delimiter lies at or after the slot's open index, plus
 ``(offset * 25) >> 6`` quanta, where ``offset`` is the delimiter word's
-distance in words from that first word. A word lasts 6.206 ns or 0.388
-quanta.
+distance in words from that first word. When a delimiter starts in the last
+two words of a slot and its window completes in the port's next slot, the
+stamp uses that slot's first-word time and the delimiter word's negative
+offset (-1 or -2), which subtracts one quantum. A word lasts 6.206 ns or
+0.388 quanta.
 
 
 Register ring
@@ -554,6 +558,8 @@ Staging registers (node 1)
 
 Slice registers (node ``4+s``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits that a register does not name read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -847,8 +853,10 @@ recorded with the grant's first tail word and an open with the new grant's
 first word, so the two indices always differ. A slot whose first word is a
 tail word records a close at index 0. When such a slot has seen its tail end
 and then a new grant's first word, a close that follows moves the close index
-to that close. Any other second close or open seals the slot, which makes it
-ready and starts the other slot with the word that sealed it.
+to that close. Any other second close or open seals the slot, and so does a
+close after the slot's tail has ended, other than the moved close of a slot
+that started in a tail. Sealing makes the slot ready and starts the other
+slot with the word that sealed it.
 
 A tail can end with no tail word of its own, when a grant reopens before the
 next word or when the timeout runs out. The end then belongs to the slot that
@@ -964,7 +972,7 @@ synchronous reset. Only the synchronizers use an asynchronous reset.
      - 3
      - 3
    * - staging
-     - 4
+     - 6
      - 3
      -
    * - slices
@@ -1024,9 +1032,10 @@ Reset of one domain alone
   counters keep their values. The ring settings and the port enable mask keep
   their values in the ring domain, and the core takes them up again right
   after the release. The core also takes the present MPCP time at once. Both
-  status figures return to 0 with the next status word. A ring access that
-  waits for the core during the reset returns with ``ack`` at 1 and data 0,
-  and a counter clear sent then is not performed.
+  status figures return to 0 with the next status word. A read that waits for
+  the core during the reset returns with ``ack`` at 1 and data 0, and a write
+  with ``ack`` at 1 and its data unchanged. A counter clear sent then is not
+  performed.
 * ``rst_ring_n`` drops any frame on the ring, so the host must send it again.
   Every setting and the port enable mask return to their defaults, and the
   core follows within the crossing time. Traffic goes on with the default
@@ -1051,12 +1060,14 @@ Resets together
 
 Any two or all three resets together act as each alone, and the order of
 release is free. The error counters are the one exception. After a core
-reset the top clears them when the ring domain has not seen a completed clear
-since its own reset, which is the case at power-up or after both resets. The
-clear writes all 128 words, one every second cycle, and takes about 260
-``clk_core`` cycles after the release. Events wait in their queues and ring
-accesses to the counters wait until it is done. No other SRAM content is read
-before it has been written after a reset.
+reset the top clears them only when ``rst_ring_n`` was asserted while the
+core was in reset, or released less than three ``clk_ring`` cycles before the
+core reset began, as at power-up. A ring reset and a core reset further apart
+act as each alone and keep the counters. The clear writes all 128 words, one
+every second cycle, and takes about 260 ``clk_core`` cycles after the release.
+Events wait in their queues and ring accesses to the counters wait until it
+is done. No other SRAM content is read before it has been written after a
+reset.
 
 
 Concurrent requests
