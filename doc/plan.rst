@@ -1389,7 +1389,9 @@ Power
 
 With no grant open the standard-cell power must stay at or below 15% of its
 value at full load. Both figures come from testbench activity, the idle run
-and the sustained run. Idle clock trees alone would break the ratio, which is
+and the sustained run, and are taken at the slow corner (SS, 0.63 V, 100 C),
+where the limit stands. The SRAMs have a typical view only, so their power
+is an estimate and stays out of the ratio. Idle clock trees alone would break the ratio, which is
 why the root gates above exist. With every gate closed, what still runs is
 the trunk up to the gates, the core side of the time crossing, the ring and
 MPCP domains, and leakage.
@@ -1988,5 +1990,5 @@ PASS (29 checks, +0.3 ps setup, +10.2 ps hold, mutants 26 of 30 by the
 design's own runs). The top reads SIGNOFF OPEN with the same figures as
 revision A's top, on the two items with ``tool:`` rows alone. Flat timing of
 the chip with the revision B slice reads +7.8 ps setup and +10.0 ps hold in
-both modes, the idle ratio 1.10%, and the scan shift passes every chain
+both modes, the idle ratio 2.00% at the slow corner (run 16), and the scan shift passes every chain
 through the top's pins with the new flop in chain 10 of each slice.

@@ -436,3 +436,14 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - 
+   * - 16
+     - all
+     - release layouts rebuilt (599 s): idle ratio at the slow corner 2.00%
+       for both revisions; slack check fails on a report with negative hold;
+       finish stops on a database with an open
+     - +19.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 

@@ -35,7 +35,8 @@ the staging and the top of run 13 (constraints of 3515db4, outline of
 top at 50a9a0b and revision B at 6cb2403 (run 14). Where the sign-off has
 not judged a figure, it is the project's own check's or the router's, and
 says so. Run 15 (the clean `make signoff` of fa545c0) measured every figure
-of the tables again, with the same values.
+of the tables again, with the same values. The idle ratio is run 16's, at the
+slow corner on the same layouts rebuilt.
 
 | Target | Limit | Revision B | Revision A, where it differs | Run |
 |---|---|---|---|---|
@@ -53,7 +54,7 @@ of the tables again, with the same values.
 | Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, checked in `sustained`); seeds 2 to 4 read 80, 80 and 79; seed 5 reads 91, a clean codeword behind an errored one of its own port, which no output order can bring within 81 (open, with the customer; `latency_order` is a listed miss) | | 12, 13, 15 |
 | Slot gap | at most 1 cycle | 1 cycle | | 13, 14, 15 |
 | Line rate | 100% | 100%; no word or codeword lost in `short_grants`, `opening_alike` and `backlog` | | 13, 14, 15 |
-| Idle standard-cell power | at most 15% of full load | 1.10% (idle 18.21 mW, sustained 1,392.20 mW; `make idle-ratio`) | | 13, 14, 15 |
+| Idle standard-cell power, SS | at most 15% of full load | 2.00% at the slow corner (standard cells: idle 21.69 mW, sustained 1,084.77 mW; `make idle-ratio`); the SRAMs' 4.25 and 126.23 mW come from typical-only models, an estimate, and stay out of the ratio | idle 21.68 mW | 16 |
 | Power, sustained traffic | | sign-off: slice 38.2 mW, staging 68.1 mW, top 226.6 mW with its partitions | | 13, 14, 15 |
 | Static IR drop | 1% per partition, 2% top | slice 0.37%, staging 0.46% (sign-off); top: sign-off open (`tool:`), `make ir-top` 1.02% VDD and 1.13% VSS at the SRAM's cuts, 0.42% in the PHY band, 0.47% at the partitions' pins | the same | 13, 14, 15 |
 | Equivalence, final netlist against RTL | proved | every level proved in sign-off; both ECO netlists proved against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`) | | 12, 13, 14, 15 |
@@ -141,7 +142,7 @@ checks at every level and its `mutants` check at the top, synthesis and the
 layout flow at full size through detailed routing, equivalence of the routed
 netlist against the RTL, the early sign-off check on each routed DEF, the
 layout check `scripts/check_floorplan` and the slack check
-`scripts/check_slack`. A failing step passes only where `signoff/pending`
+`scripts/check_slack` (setup and hold). A failing step passes only where `signoff/pending`
 lists it.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and the later
