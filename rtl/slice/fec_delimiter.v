@@ -5,6 +5,7 @@ module fec_delimiter (
   input word_valid,                 // input register stage
   input [2:0] word_port,
   input word_last,
+  input word_tail_stop,             // the port's tail ended with this word
   input [63:0] word_data,
   input pending_valid,              // next slot's port, once requested
   input [2:0] pending_port,
@@ -80,7 +81,11 @@ module fec_delimiter (
         history_port <= pending_port;
       else if (word_valid)
         history_port <= word_port;
-      if (word_valid & (history_count[word_port] != 2'd2))
+      // Words before a tail's end are not the neighbours of the next
+      // captured word, so the port's window starts again after it.
+      if (word_valid & word_tail_stop)
+        history_count[word_port] <= 2'd0;
+      else if (word_valid & (history_count[word_port] != 2'd2))
         history_count[word_port] <= history_count[word_port] + 2'd1;
     end
   end
@@ -145,7 +150,8 @@ module fec_delimiter (
     end
   end
 
-  // A port's first two words after reset have no full window behind them.
+  // A port's first two words after reset or a tail's end have no full
+  // window behind them.
   always @(posedge clk_core) begin
     if (!rst_core_n)
       found <= 1'b0;

@@ -191,6 +191,7 @@ module fec_receive (
     .word_valid      (word_valid),
     .word_port       (word_port),
     .word_last       (word_last),
+    .word_tail_stop  (tail_stop),
     .word_data       (word_data),
     .pending_valid   (pending_valid),
     .pending_port    (pending_port),
