@@ -4,9 +4,12 @@ module fec_delimiter (
   input rst_core_n,
   input word_valid,                 // input register stage
   input [2:0] word_port,
+  input word_first,
   input word_last,
   input word_tail_stop,             // the port's tail ended with this word
   input [63:0] word_data,
+  input next_valid,                 // announcement, registered
+  input [2:0] next_port,
   input pending_valid,              // next slot's port, once requested
   input [2:0] pending_port,
   input [3:0] burst_threshold,
@@ -51,15 +54,45 @@ module fec_delimiter (
   reg [1:0] history_count [0:7];    // words seen since reset, up to two
   reg [2:0] history_port;
 
+  // SLOT AFTER THE PENDING ONE
+  // A copy of the slot queue's second entry. After a one-word slot the
+  // pending port moves on only in the idle cycle, too late for that cycle's
+  // window, so the following port's history is loaded with the word itself.
+  reg following_valid;
+  reg [2:0] following_port;
+
+  wire first_arrives = word_valid & word_first;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      following_valid <= 1'b0;
+      following_port <= 3'd0;
+    end
+    else if (pending_valid & ~first_arrives) begin
+      if (next_valid) begin
+        following_valid <= 1'b1;
+        following_port <= next_port;
+      end
+    end
+    else if (following_valid) begin
+      following_valid <= next_valid;
+      following_port <= next_port;
+    end
+  end
+
   wire current_done = ~word_valid | word_last;
   wire [2:0] stream_port = word_valid ? word_port : history_port;
   wire load_next = pending_valid & current_done & (pending_port != stream_port);
-  wire [127:0] next_history = history[pending_port];
+  wire load_early = first_arrives & word_last & following_valid & (following_port != word_port);
+  // In a slot's first word the pending port is that slot's own, so only the
+  // following port can be loaded then, and the read port needs no more.
+  wire [2:0] load_port = first_arrives ? following_port : pending_port;
+  wire [127:0] next_history = history[load_port];
 
   always @(posedge clk_core) begin
     if (word_valid)
       history[word_port] <= {word_data, previous_word};
-    if (load_next) begin
+    if (load_early | load_next) begin
       previous_word <= next_history[127:64];
       earlier_word <= next_history[63:0];
     end
@@ -77,8 +110,8 @@ module fec_delimiter (
         history_count[port] <= 2'd0;
     end
     else begin
-      if (load_next)
-        history_port <= pending_port;
+      if (load_early | load_next)
+        history_port <= load_port;
       else if (word_valid)
         history_port <= word_port;
       // Words before a tail's end are not the neighbours of the next
