@@ -520,7 +520,8 @@ module fec_aligner (
     close_erasures <= short_cut ? short_erasures : count_next;
     close_blocks <= full_close ? 5'd27 : cut_blocks;
     close_sop <= codeword_sop_next;
-    close_time <= state_stamp;
+    // A burst cut in the word of its lock has its stamp only in stamp_next.
+    close_time <= stamp_next;
     close_late <= full_close ? block_late : 1'b1;
     tail_slot_held <= release_valid ? release_slot : (deferred_fresh ? free_slot : deferred_slot);
     tail_eop <= release_valid ? release_eop : 1'b1;
