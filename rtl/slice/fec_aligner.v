@@ -21,7 +21,6 @@ module fec_aligner (
   input [5:0] found_offset,
   output reg [65:0] block,
   input end_found,
-  input short_full,             // no place to rebuild a shortened codeword
 
   // buffer slots
   input free_valid,
@@ -232,7 +231,6 @@ module fec_aligner (
   reg parity_block;
   reg start_codeword;
   reg short_close;
-  reg short_cut;
   reg full_close;
   reg cut_close;
   reg [4:0] cut_blocks;
@@ -281,7 +279,6 @@ module fec_aligner (
     parity_block = 1'b0;
     start_codeword = 1'b0;
     short_close = 1'b0;
-    short_cut = 1'b0;
     full_close = 1'b0;
     cut_close = 1'b0;
     cut_blocks = 5'd0;
@@ -349,18 +346,11 @@ module fec_aligner (
 
       if (!end_accepted) begin
         if (end_found & (position >= 5'd5)) begin
-          short_close = ~short_full & ~dropped_next;
-          short_cut = short_full & ~dropped_next;
+          short_close = ~dropped_next;
           end_accepted = 1'b1;
           mode_next = 1'b0;
           short_erasures = count_next - hints_next[0] - hints_next[1] - hints_next[2] - hints_next[3];
           close_write = (count_next[2:0] != 3'd0) & ~dropped_next;
-          cut_blocks = position - 5'd4;
-          if (short_full & ~dropped_next) begin
-            release_valid = 1'b1;
-            release_eop = 1'b1;
-            release_slot = slot_now;
-          end
         end
         else if (position <= 5'd26) begin
           data_block = 1'b1;
@@ -450,7 +440,7 @@ module fec_aligner (
   assign class_position = position;
   assign class_slot = slot_now;
   assign class_start = start_codeword;
-  assign class_short = short_close | short_cut;
+  assign class_short = short_close;
   assign class_short_blocks = position - 5'd4;
   assign class_short_erasures = short_erasures;
   assign class_short_sop = state_codeword_sop;
@@ -506,7 +496,7 @@ module fec_aligner (
       alloc <= start_codeword & free_valid;
       era_valid <= entry_write | close_write;
       close_full <= full_close;
-      close_cut <= cut_close | short_cut;
+      close_cut <= cut_close;
       tail_valid <= release_valid | deferred_valid;
       tail_fresh <= release_valid & release_fresh;
       deferred_valid <= defer_valid;
@@ -517,7 +507,7 @@ module fec_aligner (
     era_data <= entry_write ? entry_data : {8'd0, entries_next};
     close_slot_held <= slot_now;
     close_port <= block_port;
-    close_erasures <= short_cut ? short_erasures : count_next;
+    close_erasures <= count_next;
     close_blocks <= full_close ? 5'd27 : cut_blocks;
     close_sop <= codeword_sop_next;
     // A burst cut in the word of its lock has its stamp only in stamp_next.

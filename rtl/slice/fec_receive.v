@@ -215,7 +215,6 @@ module fec_receive (
   wire [4:0] class_slot;
   wire class_start;
   wire class_short;
-  wire short_full;
   wire [4:0] class_short_blocks;
   wire [4:0] class_short_erasures;
   wire class_short_sop;
@@ -261,7 +260,6 @@ module fec_receive (
     .found_offset         (found_offset),
     .block                (block),
     .end_found            (end_found),
-    .short_full           (short_full),
     .free_valid           (free_valid),
     .free_slot            (free_slot),
     .alloc                (alloc),
@@ -426,7 +424,6 @@ module fec_receive (
     .rst_core_n        (reset_n),
     .short_possible    (class_candidate & (class_position >= 5'd5)),
     .short_valid       (class_short),
-    .short_full        (short_full),
     .short_port        (class_port),
     .short_slot        (class_slot),
     .short_blocks      (class_short_blocks),

@@ -6,7 +6,6 @@ module fec_shortened (
   // end delimiter after a shortened codeword, block stage
   input short_possible,          // a block where it could be, before the check
   input short_valid,
-  output short_full,             // no place for another job
   input [2:0] short_port,
   input [4:0] short_slot,
   input [4:0] short_blocks,
@@ -37,9 +36,13 @@ module fec_shortened (
 );
 
   // JOBS
-  // Waiting jobs in arrival order; the one in place 0 is worked on.
-  localparam integer JOBS = 3;
-  reg [1:0] job_count;
+  // Waiting jobs in arrival order; the one in place 0 is worked on. End
+  // delimiters come at least two cycles apart, and those of one port at
+  // least seven of its words apart, against one job per six cycles here.
+  // At most five jobs are held when another arrives, so there is no full
+  // queue to handle.
+  localparam integer JOBS = 6;
+  reg [2:0] job_count;
   reg [2:0] job_port [0:JOBS-1];
   reg [4:0] job_slot [0:JOBS-1];
   reg [4:0] job_blocks [0:JOBS-1];
@@ -52,29 +55,25 @@ module fec_shortened (
   reg [255:0] job_running [0:JOBS-1];
   reg job_ready [0:JOBS-1];      // running syndromes taken
   reg capture_pending;
-  reg [1:0] capture_place;
+  reg [2:0] capture_place;
 
   wire job_done;
-  wire [1:0] count_after_done = job_count - {1'b0, job_done};
-  wire take = short_valid & ~short_full;
-  wire [1:0] take_place = count_after_done;
-  wire [1:0] capture_target = capture_place - {1'b0, job_done};
-
-  // A full queue is known from registers, so the aligner can close the
-  // codeword as cut in the same cycle instead.
-  assign short_full = job_count == JOBS;
+  wire [2:0] count_after_done = job_count - {2'b00, job_done};
+  wire take = short_valid;
+  wire [2:0] take_place = count_after_done;
+  wire [2:0] capture_target = capture_place - {2'b00, job_done};
 
   integer place;
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
-      job_count <= 2'd0;
+      job_count <= 3'd0;
       for (place = 0; place < JOBS; place = place + 1)
         job_ready[place] <= 1'b0;
       capture_pending <= 1'b0;
-      capture_place <= 2'd0;
+      capture_place <= 3'd0;
     end
     else begin
-      job_count <= count_after_done + {1'b0, take};
+      job_count <= count_after_done + {2'b00, take};
       if (job_done) begin
         for (place = 0; place < JOBS - 1; place = place + 1)
           job_ready[place] <= job_ready[place + 1];
@@ -98,8 +97,6 @@ module fec_shortened (
   // (A xor R) times alpha^(F i) xor P, where F carries the data state over the
   // zero words and the parity steps (223 - 8k for k up to 23, then 24, 16, 8).
   // The front takes six cycles a job and the back two, and they overlap.
-  // Three jobs can wait; a codeword whose end delimiter finds them all waiting
-  // is closed as cut.
 
   // GF(2^8) CONSTANTS
   function [7:0] gf_power;
@@ -155,7 +152,7 @@ module fec_shortened (
   reg back_result;               // 1: result waiting, 0: release waiting
 
   wire [4:0] blocks = job_blocks[0];
-  wire start = ~front_busy & (job_count != 2'd0);
+  wire start = ~front_busy & (job_count != 3'd0);
   wire evaluate = start | (front_busy & (front_step <= 3'd3));
   wire [1:0] step = start ? 2'd0 : front_step[1:0];
   wire handoff = front_busy & (front_step == 3'd5) & job_ready[0] & ~back_busy;
@@ -359,7 +356,7 @@ module fec_shortened (
     end
     // Written for every block where the delimiter could be, so that the late
     // check only sets the job count.
-    if (short_possible & ~short_full & (count_after_done != JOBS)) begin
+    if (short_possible & (count_after_done != JOBS)) begin
       job_port[take_place] <= short_port;
       job_slot[take_place] <= short_slot;
       job_blocks[take_place] <= short_blocks;
