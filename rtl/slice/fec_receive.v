@@ -190,8 +190,12 @@ module fec_receive (
     .rst_core_n      (reset_n),
     .word_valid      (word_valid),
     .word_port       (word_port),
+    .word_first      (word_first),
     .word_last       (word_last),
+    .word_tail_stop  (tail_stop),
     .word_data       (word_data),
+    .next_valid      (next_valid),
+    .next_port       (next_port),
     .pending_valid   (pending_valid),
     .pending_port    (pending_port),
     .burst_threshold (burst_threshold),
@@ -211,7 +215,6 @@ module fec_receive (
   wire [4:0] class_slot;
   wire class_start;
   wire class_short;
-  wire short_full;
   wire [4:0] class_short_blocks;
   wire [4:0] class_short_erasures;
   wire class_short_sop;
@@ -257,7 +260,6 @@ module fec_receive (
     .found_offset         (found_offset),
     .block                (block),
     .end_found            (end_found),
-    .short_full           (short_full),
     .free_valid           (free_valid),
     .free_slot            (free_slot),
     .alloc                (alloc),
@@ -422,7 +424,6 @@ module fec_receive (
     .rst_core_n        (reset_n),
     .short_possible    (class_candidate & (class_position >= 5'd5)),
     .short_valid       (class_short),
-    .short_full        (short_full),
     .short_port        (class_port),
     .short_slot        (class_slot),
     .short_blocks      (class_short_blocks),
