@@ -139,7 +139,7 @@ reg [SLOTS-1:0] slot_overdue;     // first block past its deadline, 72 cycles af
 
 reg  [4:0] port_tail_slot [0:7];
 reg  [7:0] port_tail_valid;
-reg [SLOTS-1:0] slot_port_tail;   // last recorded codeword of its port, not finished
+reg [SLOTS-1:0] slot_port_tail;   // last linked codeword of its port, not finished
 
 // CODEWORD BUFFER
 reg         read_even;
@@ -537,19 +537,129 @@ always @(posedge clk) begin
     end
 end
 
-// SLOT AND PORT UPDATE
+// START ORDER
+// A shortened codeword is recorded only after its rebuild, so a later
+// codeword of its port (a cut one) can be recorded first. Codewords are
+// therefore linked in the order their slots were taken, and a record stays
+// unlinked while a codeword taken before it has ended and is not recorded.
+// That end shows when the receive side writes word k (k >= 1) of the
+// shortened codeword again, after its parity blocks went in as words k to
+// k + 3. Its port is not known then, so a codeword of another port may wait
+// too, at most for the rebuild queue.
 reg [SLOTS-1:0] record_onehot;
+reg [SLOTS-1:0] pay_onehot;
+reg [SLOTS-1:0] pay_rewrite;
+reg  [4:0] slot_last_word [0:SLOTS-1];
+reg [SLOTS-1:0] slot_unrecorded;  // taken by the receive side, not yet recorded
+reg [SLOTS-1:0] slot_ended;       // unrecorded, its end seen
+reg [SLOTS-1:0] ended_next;
+reg [SLOTS-1:0] slot_blocked;     // an ended codeword that started before it waits for its record
+reg [SLOTS-1:0] blocked_next;
+reg [SLOTS-1:0] slot_unlinked;    // recorded, not yet linked to its port
+
+// start_older[s][t]: s was taken before t, kept above the diagonal only
+reg [SLOTS-1:0] start_older [0:SLOTS-1];
+reg [SLOTS-1:0] start_kept [0:SLOTS-1];
+
+always @* begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        pay_onehot[s] = pay_valid && pay_slot == s[4:0];
+        pay_rewrite[s] = pay_onehot[s] && pay_index != 5'd0 && pay_index < slot_last_word[s];
+        for (t = 0; t < SLOTS; t = t + 1) begin
+            if (s < t)
+                start_older[s][t] = start_kept[s][t];
+            else if (s > t)
+                start_older[s][t] = !start_kept[t][s];
+            else
+                start_older[s][t] = 1'b0;
+        end
+    end
+    ended_next = (slot_ended | (pay_rewrite & slot_unrecorded)) & ~record_onehot & ~alloc_onehot;
+    for (t = 0; t < SLOTS; t = t + 1) begin
+        blocked_next[t] = 1'b0;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            if (slot_ended[s] && start_older[s][t])
+                blocked_next[t] = 1'b1;
+        end
+    end
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        slot_unrecorded <= {SLOTS{1'b0}};
+        slot_ended <= {SLOTS{1'b0}};
+        slot_blocked <= {SLOTS{1'b0}};
+    end else begin
+        slot_unrecorded <= (slot_unrecorded | alloc_onehot) & ~record_onehot;
+        slot_ended <= ended_next;
+        slot_blocked <= blocked_next;
+    end
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        if (pay_onehot[s])
+            slot_last_word[s] <= pay_index;
+        for (t = s + 1; t < SLOTS; t = t + 1) begin
+            if (alloc_onehot[t])
+                start_kept[s][t] <= 1'b1;
+            else if (alloc_onehot[s])
+                start_kept[s][t] <= 1'b0;
+        end
+    end
+end
+
+// Unlinked codewords go first, the oldest record first, one a cycle.
+reg [SLOTS-1:0] relink_candidate;
+reg [SLOTS-1:0] relink_choice;
+reg        relink_valid;
+reg  [4:0] relink_slot;
+reg  [2:0] relink_port;
+reg [SLOTS-1:0] relink_onehot;
+
+always @* begin
+    relink_candidate = slot_unlinked & ~slot_blocked & ~relink_onehot;
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        relink_choice[s] = relink_candidate[s];
+        for (t = 0; t < SLOTS; t = t + 1) begin
+            if (relink_candidate[t] && record_older[t][s])
+                relink_choice[s] = 1'b0;
+        end
+    end
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        relink_valid <= 1'b0;
+        relink_onehot <= {SLOTS{1'b0}};
+    end else begin
+        relink_valid <= relink_candidate != {SLOTS{1'b0}};
+        relink_onehot <= relink_choice;
+    end
+    relink_slot <= 5'd0;
+    relink_port <= 3'd0;
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        if (relink_choice[s]) begin
+            relink_slot <= s[4:0];
+            relink_port <= slot_port[s];
+        end
+    end
+end
+
+// SLOT AND PORT UPDATE
 reg [SLOTS-1:0] record_known_onehot;
 reg [SLOTS-1:0] known_now;
-reg  [7:0] record_port_onehot;
+reg        record_linked;     // linked in its record cycle
+reg        link_valid;
+reg  [4:0] link_slot;
+reg  [2:0] link_port;
+reg [SLOTS-1:0] link_onehot;
+reg  [7:0] link_port_onehot;
 reg  [7:0] finish_port;
 reg [SLOTS-1:0] port_tail_onehot [0:7];
-reg [SLOTS-1:0] record_tail;
+reg [SLOTS-1:0] link_tail;
 reg [SLOTS-1:0] port_tail_next;
 reg [SLOTS-1:0] link_head;
 reg [SLOTS-1:0] untimed_link;
 reg [SLOTS-1:0] has_next_before;  // slot_has_next of the cycle before
-reg        record_to_empty;
+reg        link_to_empty;
 reg [SLOTS-1:0] known_next;
 reg [SLOTS-1:0] tail_now;
 reg [SLOTS-1:0] tail_next;
@@ -569,11 +679,17 @@ always @* begin
     end
 
     record_onehot = {SLOTS{1'b0}};
-    record_port_onehot = 8'd0;
-    if (record_valid) begin
+    if (record_valid)
         record_onehot[record_slot] = 1'b1;
-        record_port_onehot[record_port] = 1'b1;
-    end
+    record_linked = record_valid && !relink_valid && slot_unlinked == {SLOTS{1'b0}}
+                    && (record_onehot & slot_blocked) == {SLOTS{1'b0}};
+    link_valid = relink_valid || record_linked;
+    link_slot = relink_valid ? relink_slot : record_slot;
+    link_port = relink_valid ? relink_port : record_port;
+    link_onehot = relink_valid ? relink_onehot : (record_linked ? record_onehot : {SLOTS{1'b0}});
+    link_port_onehot = 8'd0;
+    if (link_valid)
+        link_port_onehot[link_port] = 1'b1;
     record_known_onehot = record_known ? record_onehot : {SLOTS{1'b0}};
     known_now = record_known_onehot | take_onehot;
 
@@ -584,11 +700,11 @@ always @* begin
             port_tail_onehot[t][port_tail_slot[t]] = 1'b1;
         finish_port[t] = (finish_onehot & port_tail_onehot[t]) != {SLOTS{1'b0}};
     end
-    // The record's port is compared at every slot, rather than its tail
-    // slot looked up, to keep the record off the arbiter's path.
+    // The linked port is compared at every slot, rather than its tail
+    // slot looked up, to keep the link off the arbiter's path.
     for (s = 0; s < SLOTS; s = s + 1)
-        record_tail[s] = slot_port_tail[s] && slot_port[s] == record_port;
-    record_to_empty = !port_tail_valid[record_port] || (finish_onehot & record_tail) != {SLOTS{1'b0}};
+        link_tail[s] = slot_port_tail[s] && slot_port[s] == link_port;
+    link_to_empty = !port_tail_valid[link_port] || (finish_onehot & link_tail) != {SLOTS{1'b0}};
 
     link_head = {SLOTS{1'b0}};
     for (s = 0; s < SLOTS; s = s + 1) begin
@@ -602,9 +718,9 @@ always @* begin
         if (finish_onehot_hold[s] && has_next_before[s] && !slot_timed[s])
             untimed_link[slot_next[s]] = 1'b1;
     end
-    if (record_valid && record_to_empty)
-        link_head[record_slot] = 1'b1;
-    port_tail_next = (slot_port_tail & ~finish_onehot & ~(record_valid ? record_tail : {SLOTS{1'b0}})) | record_onehot;
+    if (link_valid && link_to_empty)
+        link_head[link_slot] = 1'b1;
+    port_tail_next = (slot_port_tail & ~finish_onehot & ~(link_valid ? link_tail : {SLOTS{1'b0}})) | link_onehot;
 
     known_next = (slot_known & ~alloc_onehot) | known_now;
     for (s = 0; s < SLOTS; s = s + 1)
@@ -626,8 +742,8 @@ always @* begin
     // A codeword that becomes head behind a finishing one is left out here
     // and counted one cycle later, to keep the arbiter off this path.
     first_ready_next = slot_head & ~finish_onehot & known_next & ~started_next & ~tail_held_next;
-    if (record_valid && !port_tail_valid[record_port])
-        first_ready_next[record_slot] = known_next[record_slot] && !tail_held_next[record_slot];
+    if (link_valid && !port_tail_valid[link_port])
+        first_ready_next[link_slot] = known_next[link_slot] && !tail_held_next[link_slot];
 end
 
 always @(posedge clk) begin
@@ -645,6 +761,7 @@ always @(posedge clk) begin
         slot_port_tail <= {SLOTS{1'b0}};
         slot_fetched <= {SLOTS{1'b0}};
         slot_fetching <= {SLOTS{1'b0}};
+        slot_unlinked <= {SLOTS{1'b0}};
     end else begin
         slot_known <= known_next;
         slot_tail <= tail_next;
@@ -657,15 +774,16 @@ always @(posedge clk) begin
         first_ready <= first_ready_next;
         slot_fetched <= (slot_fetched | fetch_taken) & ~alloc_onehot;
         slot_fetching <= fetching_next;
+        slot_unlinked <= (slot_unlinked | (record_onehot & ~link_onehot)) & ~(relink_valid ? relink_onehot : {SLOTS{1'b0}});
         for (s = 0; s < SLOTS; s = s + 1) begin
             if (alloc_onehot[s])
                 slot_has_next[s] <= 1'b0;
         end
         // A finishing tail may take the link too; it is cleared at its next alloc.
-        if (record_valid && port_tail_valid[record_port])
-            slot_has_next[port_tail_slot[record_port]] <= 1'b1;
+        if (link_valid && port_tail_valid[link_port])
+            slot_has_next[port_tail_slot[link_port]] <= 1'b1;
         for (t = 0; t < 8; t = t + 1) begin
-            if (record_port_onehot[t])
+            if (link_port_onehot[t])
                 port_tail_valid[t] <= 1'b1;
             else if (finish_port[t])
                 port_tail_valid[t] <= 1'b0;
@@ -700,8 +818,8 @@ always @(posedge clk) begin
         if (cw_tail_valid && cw_tail_slot == s[4:0])
             slot_eop[s] <= cw_tail_eop;
     end
-    if (record_valid && port_tail_valid[record_port])
-        slot_next[port_tail_slot[record_port]] <= record_slot;
+    if (link_valid && port_tail_valid[link_port])
+        slot_next[port_tail_slot[link_port]] <= link_slot;
     has_next_before <= slot_has_next;
     // A codeword that follows one of its port that waited for an engine
     // waits too, so it leaves the latency figure when that one finishes.
@@ -715,8 +833,8 @@ always @(posedge clk) begin
             slot_timed[s] <= 1'b0;
         end
     end
-    if (record_valid)
-        port_tail_slot[record_port] <= record_slot;
+    if (link_valid)
+        port_tail_slot[link_port] <= link_slot;
 end
 
 // AGE MATRICES AND DEADLINES
