@@ -264,9 +264,10 @@ its reset value of 4, and every slice must have sent at least one codeword
 past the engine, so that the load did reach the limit. The run prints each
 slice's count of codewords sent past the engine.
 
-Two runs stay in the bench as listed misses (``make bench
-TEST=latency_order`` and ``TEST=grant_reopen``). Neither is among the
-sign-off runs.
+The runs below stay in the bench as listed misses (``make bench
+TEST=NAME``). None of them is among the sign-off runs. The runs from
+``cut_order`` on fail on the RTL of 7151a30, each for a fault of the RTL
+that it shows, and must pass once that fault is mended.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +299,18 @@ sign-off runs.
        0 and the uncorrectable counter 1. Round B (24): on ports 2, 6, ...,
        30 the cut codeword leaves two more blocks, the last with
        ``mac_eop``
+   * - ``cut_order``
+     - Eight rounds, each on two ports of every slice, so every port
+       twice. A burst ends in a full codeword and a shortened one of 1 to
+       26 blocks, clean or with light errors, and a second burst starts 0
+       to 130 bits after its end delimiter. The grant closes so that the
+       tail ends one to four blocks into the second burst, whose first
+       codeword is cut. The shortened codeword's blocks must leave ahead
+       of the cut ones.
+     - RTL of 7151a30, 798 failures, all block mismatches, 86 to 136 in
+       every round. The first (port 0, cycle 684) is the cut block, with
+       header 00, ``mac_sop`` and ``mac_eop``, where the shortened
+       codeword's first block was due
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now
@@ -346,6 +359,11 @@ staging's slot table and the slice's tail end on ports 0 and 2. Each
 round run alone fails the same way on all eight of its ports, and seeds 2
 to 4 give 69 to 71 failures. The run takes about 3 s in the four-state
 simulator.
+
+``cut_order`` places the grant's close from the planned bit positions, so
+that the tail's 33rd word holds the last bit of the cut codeword's last whole
+block, one to four blocks after the second burst delimiter. Every round must
+cut exactly one codeword on each of its ports, as the model counts them.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks

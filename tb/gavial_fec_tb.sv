@@ -2273,6 +2273,60 @@ module gavial_fec_tb;
       if (skipped_codewords[s] == 0) fail($sformatf("slice %0d sent no codeword past the engine, the load never reached the limit", s));
   endtask
 
+  // CUT ORDER: a burst that ends in a shortened codeword, and a second burst right behind it
+  // whose first codeword is cut when the tail ends one to four blocks into it. The grant closes
+  // so that the tail's 33rd word holds the last bit of the cut codeword's last whole block. The
+  // shortened codeword's blocks must leave ahead of the cut one. Two ports of every slice take
+  // part in a round, every port twice.
+  function automatic void cut_behind_shortened(int p, int blocks, int gap_bits, int cut_blocks, bit errored);
+    fec_codeword codeword;
+    longint start_bit;
+    longint last_bit;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), random.range(0, 1));
+    start_bit = line[p].words_made * 64 + line[p].bit_offset();
+    last_bit = start_bit + 66 + 2046 + 66 * (blocks + PARITY_BLOCKS) + 66 + gap_bits + 66 + 66 * cut_blocks - 1;
+    line[p].grant_edge_word.push_back(last_bit / 64 - TAIL_WORDS + 1);
+    line[p].grant_edge_value.push_back(0);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    codeword = random_codeword(random, blocks);
+    if (errored) codeword.inject(random, random.range(1, 4), random.range(0, blocks < 2 ? blocks : 2));
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    line[p].add_random_bits(gap_bits);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_idle_words(2);
+  endfunction
+
+  task automatic test_cut_order();
+    int blocks;
+    int cut_blocks;
+    int cuts;
+    int earlier_failures;
+    all_pacing(1);
+    for (int round = 0; round < 8; round++) begin
+      earlier_failures = failures;
+      foreach (line[p]) begin
+        if (p % 4 != round % 4) continue;
+        blocks = 1 + (11 * (8 * (round / 4) + p / 4) + 5 * round) % 26;
+        cut_blocks = 1 + (p / 4 + round) % 4;
+        cut_behind_shortened(p, blocks, random.range(0, 130), cut_blocks, (p / 4 + round) % 2 == 1);
+      end
+      drain(20000);
+      $display("round %0d, ports %0d, %0d, ... %0d: %0d mismatches", round, round % 4, round % 4 + 4, round % 4 + 28,
+               failures - earlier_failures);
+    end
+
+    // every round cut exactly one codeword on each of its ports
+    cuts = 0;
+    foreach (receiver[p]) cuts += receiver[p].cut_codewords;
+    if (cuts != 2 * PORTS) fail($sformatf("%0d codewords cut, %0d planned", cuts, 2 * PORTS));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -2312,6 +2366,7 @@ module gavial_fec_tb;
       "latency_order": test_latency_order();
       "grant_reopen": test_grant_reopen();
       "backlog": test_backlog();
+      "cut_order": test_cut_order();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
