@@ -311,6 +311,19 @@ that it shows, and must pass once that fault is mended.
        every round. The first (port 0, cycle 684) is the cut block, with
        header 00, ``mac_sop`` and ``mac_eop``, where the shortened
        codeword's first block was due
+   * - ``rebuild_load``
+     - The eight ports of every slice in step, six rounds. Every port
+       sends a clean full codeword and a clean shortened one of 1 to 26
+       blocks, and the grant closes so that the tail's 33rd word holds
+       the end delimiter's last bit at word 0, 1 or 2 of a slot. The
+       eight short slots then follow each other with one idle cycle.
+       Every codeword must leave with its own headers, and counter 2 must
+       stay at 0.
+     - RTL of 7151a30, 580 failures, 81 to 130 in every round: 552 block
+       mismatches and 28 counters. The first (port 31, cycle 1381) is a
+       block of a shortened codeword with header 00 and its data as
+       sent, where 10 was due. Counter 2 of ports 0 to 7 reads 1 to 4
+       for 0
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now
@@ -364,6 +377,14 @@ simulator.
 that the tail's 33rd word holds the last bit of the cut codeword's last whole
 block, one to four blocks after the second burst delimiter. Every round must
 cut exactly one codeword on each of its ports, as the model counts them.
+
+In ``rebuild_load`` each port starts its grant in an empty slot, so the end
+delimiter's word is word 96, 97 or 98 of the grant and the short slot holds
+one to three words. The full slots ahead of them are ready together and take
+264 cycles to stream, and the short slots become ready meanwhile, so the
+interface's rule for ready slots gives one idle cycle between them. Eight end
+delimiters then reach a slice within 16 to 32 cycles. The run also requires
+the model to count one shortened and no cut codeword per port and round.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks

@@ -2327,6 +2327,60 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // REBUILD LOAD: eight end delimiters of shortened codewords on one slice within a few cycles
+  // The eight ports of every slice run in step. Each round every port opens a grant in an empty
+  // slot and sends a clean full codeword and a clean shortened one whose end delimiter has its
+  // last bit in word 96 to 98 of the grant. The grant closes so that the tail's 33rd word is that
+  // word, so the end delimiter lies in a slot of one to three words. The eight short slots are
+  // ready while the full slots ahead of them stream, and then follow each other with one idle
+  // cycle.
+  localparam int SHORT_SLOT_WORD = 3 * LINE_WORDS;
+
+  function automatic void end_in_short_slot(int p, int position, int blocks);
+    longint base;
+    longint end_word;
+    longint start_bit;
+    int length;
+    line[p].set_grant(1);
+    line[p].finish_word();
+    base = line[p].words_made;
+    end_word = SHORT_SLOT_WORD + position;
+    length = 66 + 2046 + 66 * (blocks + PARITY_BLOCKS) + 66;
+    start_bit = end_word * 64 + random.range(0, 63) - (length - 1);
+    line[p].grant_edge_word.push_back(base + end_word - TAIL_WORDS + 1);
+    line[p].grant_edge_value.push_back(0);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_codeword(random_codeword(random, blocks));
+    line[p].add_end(0);
+    line[p].add_idle_words(4);
+  endfunction
+
+  task automatic test_rebuild_load();
+    int earlier_failures;
+    int shortened;
+    foreach (pace[p]) pace[p] = pace[p - p % 8];
+    all_pacing(1);
+    for (int round = 0; round < 6; round++) begin
+      earlier_failures = failures;
+      foreach (line[p]) end_in_short_slot(p, (round + p / 8) % 3, 1 + (3 * (p % 8) + 5 * round + p / 8) % 26);
+      drain(20000);
+      $display("round %0d, short slots of %0d, %0d, %0d and %0d words: %0d mismatches", round, round % 3 + 1,
+               (round + 1) % 3 + 1, (round + 2) % 3 + 1, round % 3 + 1, failures - earlier_failures);
+    end
+
+    // every round ended one shortened codeword on each port, and none of them was cut
+    shortened = 0;
+    foreach (receiver[p]) begin
+      shortened += receiver[p].shortened_codewords;
+      if (receiver[p].cut_codewords != 0) fail($sformatf("port %0d: the model cut %0d codewords", p, receiver[p].cut_codewords));
+    end
+    if (shortened != 6 * PORTS) fail($sformatf("%0d shortened codewords, %0d planned", shortened, 6 * PORTS));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -2367,6 +2421,7 @@ module gavial_fec_tb;
       "grant_reopen": test_grant_reopen();
       "backlog": test_backlog();
       "cut_order": test_cut_order();
+      "rebuild_load": test_rebuild_load();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
