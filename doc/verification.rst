@@ -324,6 +324,20 @@ that it shows, and must pass once that fault is mended.
        block of a shortened codeword with header 00 and its data as
        sent, where 10 was due. Counter 2 of ports 0 to 7 reads 1 to 4
        for 0
+   * - ``short_overload``
+     - Every port sends one grant of 60 bursts back to back with no gap,
+       each one shortened codeword of one data block with 1 to 3 symbol
+       errors, about 4,000 cycles of traffic. Each codeword may leave
+       corrected or past the engine, as in ``backlog``, and its block
+       must carry ``mac_sop`` and ``mac_eop``. Every expected block must
+       leave, every counter must match, and every slice must send at
+       least one codeword past the engine.
+     - RTL of 7151a30, 2,864 failures (1,373 blocks, 1,363 stamps, 128
+       others). From cycle 1048 on codewords are lost. The first failure
+       is a block of port 18 with header 00 and data other than that of
+       codeword 6, which was due, and each port's later blocks then
+       mismatch. The ten ports listed end with 1 to 9 blocks that never
+       left
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now

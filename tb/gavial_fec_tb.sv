@@ -2381,6 +2381,55 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // SHORT OVERLOAD: back-to-back bursts of one errored one-block codeword on every port
+  // Each burst is seven blocks on the line (delimiter, data block, four parity blocks, end
+  // delimiter), about one errored codeword end every eight cycles on each slice against one engine
+  // that takes one every 33. The backlog limit and the free-slot condition must absorb the load
+  // by skips. Each codeword may leave corrected or past the engine, as in the backlog run, but
+  // every burst must leave its block with mac_sop and mac_eop.
+  localparam int SHORT_BURSTS = 60;
+
+  task automatic test_short_overload();
+    fec_codeword codeword;
+    longint start;
+    longint traffic_cycles;
+    int skipped;
+    open_all_grants();
+    foreach (line[p]) begin
+      line[p].lead_to_offset(random.range(0, 63), random.range(0, 3));
+      for (int n = 0; n < SHORT_BURSTS; n++) begin
+        line[p].add_delimiter(0);
+        codeword = random_codeword(random, 1);
+        codeword.inject(random, random.range(1, 3), 0);
+        line[p].add_codeword(codeword);
+        line[p].add_end(0);
+      end
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    skips_allowed = 1;
+    all_pacing(1);
+    start = core_cycle;
+    while (!lines_empty()) @(posedge clk_core);
+    traffic_cycles = core_cycle - start;
+    drain(20000);
+    skips_allowed = 0;
+
+    check_overflow();
+    check_all_counters(0);
+    foreach (receiver[p])
+      if (receiver[p].shortened_codewords != SHORT_BURSTS || receiver[p].cut_codewords != 0)
+        fail($sformatf("port %0d: the model ended %0d shortened and %0d cut codewords, %0d bursts sent", p,
+                       receiver[p].shortened_codewords, receiver[p].cut_codewords, SHORT_BURSTS));
+    skipped = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      $display("slice %0d: %0d codewords past the engine", s, skipped_codewords[s]);
+      skipped += skipped_codewords[s];
+      if (skipped_codewords[s] == 0) fail($sformatf("slice %0d sent no codeword past the engine, the load never reached the limit", s));
+    end
+    $display("traffic %0d cycles, %0d bursts, %0d past the engine", traffic_cycles, PORTS * SHORT_BURSTS, skipped);
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -2422,6 +2471,7 @@ module gavial_fec_tb;
       "backlog": test_backlog();
       "cut_order": test_cut_order();
       "rebuild_load": test_rebuild_load();
+      "short_overload": test_short_overload();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
