@@ -338,6 +338,16 @@ that it shows, and must pass once that fault is mended.
        codeword 6, which was due, and each port's later blocks then
        mismatch. The ten ports listed end with 1 to 9 blocks that never
        left
+   * - ``ring_mask_reset``
+     - Four rounds. Staging register 0x000 is written with 0x0000FFFF
+       and then 0x00FFFFFF, ``rst_ring_n`` is held low for 8, 9, 10 or 11
+       cycles, and the mask must then read 0xFFFFFFFF. Every port then
+       sends a burst of two codewords, which must leave, and every
+       counter must match at the end.
+     - RTL of 7151a30, 48 failures: in every round ports 24 to 31 send
+       no block (the first, at cycle 7231, is port 24 with 29 expected
+       blocks that never left), and 16 counters differ at the end. The
+       mask reads 0xFFFFFFFF every time
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now
@@ -399,6 +409,10 @@ one to three words. The full slots ahead of them are ready together and take
 interface's rule for ready slots gives one idle cycle between them. Eight end
 delimiters then reach a slice within 16 to 32 cycles. The run also requires
 the model to count one shortened and no cut codeword per port and round.
+
+A copy of the RTL outside the repository, whose staging ring node announces
+the mask once after each release of the ring reset, passes
+``ring_mask_reset``.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks

@@ -2430,6 +2430,37 @@ module gavial_fec_tb;
     $display("traffic %0d cycles, %0d bursts, %0d past the engine", traffic_cycles, PORTS * SHORT_BURSTS, skipped);
   endtask
 
+  // RING MASK RESET: two mask writes, which leave the mask's toggle where a ring reset puts it,
+  // then a ring reset of 8 to 11 cycles. Every port must be enabled again and decode its burst.
+  task automatic write_port_mask(bit [31:0] mask);
+    ring_write(16'h1000, mask);
+    foreach (port_enabled[p]) port_enabled[p] = mask[p];
+  endtask
+
+  task automatic test_ring_mask_reset();
+    int earlier_failures;
+    all_pacing(1);
+    for (int length = RING_RESET_CYCLES; length < RING_RESET_CYCLES + 4; length++) begin
+      earlier_failures = failures;
+      write_port_mask(32'h0000_FFFF);
+      write_port_mask(32'h00FF_FFFF);
+      ring_reset(length);
+      foreach (port_enabled[p]) port_enabled[p] = 1;
+      expect_register(16'h1000, all_ports_mask());
+      repeat (100) core_edge();
+      foreach (line[p]) begin
+        line[p].set_grant(1);
+        add_burst(p, random.range(0, 63), random.range(0, 1), 2, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+        line[p].add_idle_words(1);
+        close_grant(p, 4);
+      end
+      drain(6000);
+      check_overflow();
+      $display("ring reset of %0d cycles after two mask writes: %0d mismatches", length, failures - earlier_failures);
+    end
+    check_all_counters(0);
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -2472,6 +2503,7 @@ module gavial_fec_tb;
       "cut_order": test_cut_order();
       "rebuild_load": test_rebuild_load();
       "short_overload": test_short_overload();
+      "ring_mask_reset": test_ring_mask_reset();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
