@@ -348,6 +348,17 @@ that it shows, and must pass once that fault is mended.
        no block (the first, at cycle 7231, is port 24 with 29 expected
        blocks that never left), and 16 counters differ at the end. The
        mask reads 0xFFFFFFFF every time
+   * - ``ring_flags_reset``
+     - Eight rounds. A few ports of every slice are driven in every cycle
+       for 80 cycles, so that they drop words, the traffic ends, and the
+       overflow flags must be set on those ports only. ``rst_ring_n`` is
+       then held low for 8, 8, 9, 9, 10, 10, 11 and 11 cycles, and the
+       flags must read 0 right after it and 400 core cycles later. A
+       write of ones clears what is left.
+     - RTL of 7151a30, 8 failures, two in each of rounds 0, 2, 4 and 6,
+       where the flags read as before the reset and stay so. The first,
+       at cycle 2009, reads 080c0620 after a reset of 8 cycles. Rounds
+       1, 3, 5 and 7 pass
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now
@@ -413,6 +424,16 @@ the model to count one shortened and no cut codeword per port and round.
 A copy of the RTL outside the repository, whose staging ring node announces
 the mask once after each release of the ring reset, passes
 ``ring_mask_reset``.
+
+Which rounds of ``ring_flags_reset`` fail depends on the state of the flag
+word's toggle at the reset, which every overflow moves. The rounds alternate
+between the two states on 7151a30, so each reset length comes once in each.
+The same copy of the RTL, with the flag acknowledge also following the
+synchronized toggle during the ring reset, passes ``ring_flags_reset``.
+
+The five runs from ``cut_order`` on take 2 to 8 s each in the four-state
+simulator. They were not run in Verilator, whose lint pass over the bench
+finds nothing in them.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks

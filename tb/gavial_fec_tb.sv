@@ -2461,6 +2461,55 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // RING FLAGS RESET: overflow flags set by overdriven ports, then a ring reset of 8 to 11 cycles
+  // once the traffic has ended. The flags must read 0 right after the reset and stay 0. Each round
+  // overdrives a few ports of every slice in every cycle for 80 cycles, so that their write
+  // queues overrun, and clears what is left after the check. Each reset length is used in two
+  // rounds in a row, which leave the core's flag toggle in both states.
+  task automatic test_ring_flags_reset();
+    bit [31:0] driven[4];
+    bit [31:0] value;
+    int earlier_failures;
+    int length;
+    driven = '{32'h080C_0620, 32'h0301_8040, 32'h4020_1003, 32'h1480_2108};
+    all_pacing(1);
+    for (int round = 0; round < 8; round++) begin
+      earlier_failures = failures;
+      length = RING_RESET_CYCLES + round / 2;
+      foreach (line[p]) begin
+        if (!driven[round % 4][p]) continue;
+        line[p].set_grant(1);
+        line[p].add_idle_words(100);
+      end
+      for (int n = 0; n < 80; n++) begin
+        core_edge();
+        foreach (pace[p]) if (driven[round % 4][p]) pace[p] = LINE_CYCLES;
+      end
+      foreach (line[p]) begin
+        if (!driven[round % 4][p]) continue;
+        pace[p] = 0;
+        line[p].set_grant(0);
+        line[p].add_idle_words(TAIL_WORDS + 2);
+      end
+      drain(20000);
+
+      // the flags must show overflow, and on overdriven ports only
+      ring_read(16'h1001, value);
+      if (value == 0 || (value & ~driven[round % 4]) != 0)
+        fail($sformatf("overflow flags read %h after overdriving ports %h", value, driven[round % 4]));
+      ring_reset(length);
+      ring_read(16'h1001, value);
+      if (value != 0) fail($sformatf("overflow flags read %h after a ring reset of %0d cycles", value, length));
+      repeat (400) core_edge();
+      ring_read(16'h1001, value);
+      if (value != 0) fail($sformatf("overflow flags read %h 400 cycles after a ring reset", value));
+      ring_write(16'h1001, 32'hFFFF_FFFF);
+      check_overflow();
+      $display("round %0d, ports %h overdriven, ring reset of %0d cycles: %0d mismatches", round, driven[round % 4],
+               length, failures - earlier_failures);
+    end
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -2504,6 +2553,7 @@ module gavial_fec_tb;
       "rebuild_load": test_rebuild_load();
       "short_overload": test_short_overload();
       "ring_mask_reset": test_ring_mask_reset();
+      "ring_flags_reset": test_ring_flags_reset();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
