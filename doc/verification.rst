@@ -330,14 +330,14 @@ that it shows, and must pass once that fault is mended.
        errors, about 4,000 cycles of traffic. Each codeword may leave
        corrected or past the engine, as in ``backlog``, and its block
        must carry ``mac_sop`` and ``mac_eop``. Every expected block must
-       leave, every counter must match, and every slice must send at
-       least one codeword past the engine.
-     - RTL of 7151a30, 2,864 failures (1,373 blocks, 1,363 stamps, 128
+       leave, no counter may read above the model's count, and every
+       slice must send at least one codeword past the engine.
+     - RTL of 7151a30, 2,800 failures (1,373 blocks, 1,363 stamps, 64
        others). From cycle 1048 on codewords are lost. The first failure
        is a block of port 18 with header 00 and data other than that of
        codeword 6, which was due, and each port's later blocks then
        mismatch. The ten ports listed end with 1 to 9 blocks that never
-       left
+       left, and counter 2 of every port reads above the model's count
    * - ``ring_mask_reset``
      - Four rounds. Staging register 0x000 is written with 0x0000FFFF
        and then 0x00FFFFFF, ``rst_ring_n`` is held low for 8, 9, 10 or 11
@@ -420,6 +420,15 @@ one to three words. The full slots ahead of them are ready together and take
 interface's rule for ready slots gives one idle cycle between them. Eight end
 delimiters then reach a slice within 16 to 32 cycles. The run also requires
 the model to count one shortened and no cut codeword per port and round.
+
+``short_overload`` cannot compare the counters exactly. The four slices end
+a codeword about every two cycles, which is more than the counter unit
+serves, and the interface lets an event that finds its slice's queue full go
+uncounted (design review N18). A probe outside the repository counted 271
+such events on 7151a30. So each counter must read at most the model's
+count, and counter 3 must stay at 0 because no codeword is late. On 7151a30
+the lost codewords put every port's later blocks out of step with the model,
+which then cannot tell the skipped ones, and counter 2 reads above its count.
 
 A copy of the RTL outside the repository, whose staging ring node announces
 the mask once after each release of the ring reset, passes

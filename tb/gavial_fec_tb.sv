@@ -2386,13 +2386,15 @@ module gavial_fec_tb;
   // delimiter), about one errored codeword end every eight cycles on each slice against one engine
   // that takes one every 33. The backlog limit and the free-slot condition must absorb the load
   // by skips. Each codeword may leave corrected or past the engine, as in the backlog run, but
-  // every burst must leave its block with mac_sop and mac_eop.
+  // every burst must leave its block with mac_sop and mac_eop, and none may be lost.
   localparam int SHORT_BURSTS = 60;
 
   task automatic test_short_overload();
     fec_codeword codeword;
     longint start;
     longint traffic_cycles;
+    longint value;
+    longint shortfall;
     int skipped;
     open_all_grants();
     foreach (line[p]) begin
@@ -2416,7 +2418,21 @@ module gavial_fec_tb;
     skips_allowed = 0;
 
     check_overflow();
-    check_all_counters(0);
+
+    // counters no higher than the model's
+    // Four slices end a codeword about every two cycles, more than the counter unit serves, and
+    // the interface lets an event that finds its queue full go uncounted. No codeword here is
+    // late, so counter 3 must stay at 0.
+    shortfall = 0;
+    foreach (receiver[p])
+      for (int counter = 0; counter < 4; counter++) begin
+        read_counter(p, counter, 0, value);
+        if (value > model_counter(p, counter))
+          fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
+        else shortfall += model_counter(p, counter) - value;
+      end
+    $display("counters below the model's counts by %0d in all", shortfall);
+
     foreach (receiver[p])
       if (receiver[p].shortened_codewords != SHORT_BURSTS || receiver[p].cut_codewords != 0)
         fail($sformatf("port %0d: the model ended %0d shortened and %0d cut codewords, %0d bursts sent", p,
