@@ -419,7 +419,9 @@ one to three words. The full slots ahead of them are ready together and take
 264 cycles to stream, and the short slots become ready meanwhile, so the
 interface's rule for ready slots gives one idle cycle between them. Eight end
 delimiters then reach a slice within 16 to 32 cycles. The run also requires
-the model to count one shortened and no cut codeword per port and round.
+the model to count one shortened and no cut codeword per port and round. A
+copy of the RTL outside the repository whose shortened-codeword unit has
+eight rebuild jobs instead of three passes it.
 
 ``short_overload`` cannot compare the counters exactly. The four slices end
 a codeword about every two cycles, which is more than the counter unit
