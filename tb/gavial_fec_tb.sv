@@ -2330,8 +2330,8 @@ module gavial_fec_tb;
   // REBUILD LOAD: eight end delimiters of shortened codewords on one slice within a few cycles
   // The eight ports of every slice run in step. Each round every port opens a grant in an empty
   // slot and sends a clean full codeword and a clean shortened one whose end delimiter has its
-  // last bit in word 96 to 98 of the grant. The grant closes so that the tail's 33rd word is that
-  // word, so the end delimiter lies in a slot of one to three words. The eight short slots are
+  // last bit in word 96, 97 or 98 counted from the grant's first word. The grant closes so that
+  // the tail's 33rd word is that word, so the end delimiter lies in a slot of one to three words. The eight short slots are
   // ready while the full slots ahead of them stream, and then follow each other with one idle
   // cycle.
   localparam int SHORT_SLOT_WORD = 3 * LINE_WORDS;
