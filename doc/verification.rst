@@ -413,9 +413,9 @@ that the tail's 33rd word holds the last bit of the cut codeword's last whole
 block, one to four blocks after the second burst delimiter. Every round must
 cut exactly one codeword on each of its ports, as the model counts them.
 
-In ``rebuild_load`` each port starts its grant in an empty slot, so the end
-delimiter's word is word 96, 97 or 98 of the grant and the short slot holds
-one to three words. The full slots ahead of them are ready together and take
+In ``rebuild_load`` each port starts its grant in an empty slot, and the end
+delimiter's last bit lies in word 96, 97 or 98 counted from the grant's first
+word, so the short slot holds one to three words. The full slots ahead of them are ready together and take
 264 cycles to stream, and the short slots become ready meanwhile, so the
 interface's rule for ready slots gives one idle cycle between them. Eight end
 delimiters then reach a slice within 16 to 32 cycles. The run also requires
@@ -432,15 +432,15 @@ count, and counter 3 must stay at 0 because no codeword is late. On 7151a30
 the lost codewords put every port's later blocks out of step with the model,
 which then cannot tell the skipped ones, and counter 2 reads above its count.
 
-A copy of the RTL outside the repository, whose staging ring node announces
-the mask once after each release of the ring reset, passes
-``ring_mask_reset``.
-
 Which rounds of ``ring_flags_reset`` fail depends on the state of the flag
-word's toggle at the reset, which every overflow moves. The rounds alternate
-between the two states on 7151a30, so each reset length comes once in each.
-The same copy of the RTL, with the flag acknowledge also following the
-synchronized toggle during the ring reset, passes ``ring_flags_reset``.
+word's toggle at the reset, which every overflow moves. On 7151a30 the
+rounds alternate between the two states, and each reset length is used in
+two rounds in a row, so every length meets both.
+
+A copy of the RTL outside the repository, whose staging ring node announces
+the mask once after each release of the ring reset and lets the flag
+acknowledge follow the synchronized toggle during that reset, passes
+``ring_mask_reset`` and ``ring_flags_reset``.
 
 The five runs from ``cut_order`` on take 2 to 8 s each in the four-state
 simulator. They were not run in Verilator, whose lint pass over the bench
