@@ -443,7 +443,9 @@ acknowledge follow the synchronized toggle during that reset, passes
 ``ring_mask_reset`` and ``ring_flags_reset``.
 
 The five runs from ``cut_order`` on take 2 to 8 s each in the four-state
-simulator. They were not run in Verilator, whose lint pass over the bench
+simulator. With ``+seed=2`` each of them fails on 7151a30 too (730, 580,
+2,593, 49 and 8 failures), and the copies of the RTL named above pass
+``rebuild_load`` and both ring runs with seeds 1 and 2. They were not run in Verilator, whose lint pass over the bench
 finds nothing in them.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
