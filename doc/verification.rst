@@ -445,9 +445,10 @@ acknowledge follow the synchronized toggle during that reset, passes
 The five runs from ``cut_order`` on take 2 to 8 s each in the four-state
 simulator. With ``+seed=2`` each of them fails on 7151a30 too (730, 580,
 2,593, 49 and 8 failures), and the copies of the RTL named above pass
-``rebuild_load`` and both ring runs with seeds 1 and 2. In a Verilator build of the bench (seed 1) they fail on 7151a30
-as well, with 862, 580, 2,722, 50 and 8 failures, and take 4 to 13 s each.
-The RTL copies were not run in Verilator.
+``rebuild_load`` and both ring runs with seeds 1 and 2. In a Verilator
+build of the bench (seed 1) the five runs fail on 7151a30 as well, with 862,
+580, 2,722, 50 and 8 failures, and take 4 to 13 s each. The RTL copies were
+not run in Verilator.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
