@@ -264,9 +264,10 @@ its reset value of 4, and every slice must have sent at least one codeword
 past the engine, so that the load did reach the limit. The run prints each
 slice's count of codewords sent past the engine.
 
-Two runs stay in the bench as listed misses (``make bench
-TEST=latency_order`` and ``TEST=grant_reopen``). Neither is among the
-sign-off runs.
+The runs below stay in the bench as listed misses (``make bench
+TEST=NAME``). None of them is among the sign-off runs. The runs from
+``cut_order`` on fail on the RTL of 7151a30, each for a fault of the RTL
+that it shows, and must pass once that fault is mended.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +299,66 @@ sign-off runs.
        0 and the uncorrectable counter 1. Round B (24): on ports 2, 6, ...,
        30 the cut codeword leaves two more blocks, the last with
        ``mac_eop``
+   * - ``cut_order``
+     - Eight rounds, each on two ports of every slice, so every port
+       twice. A burst ends in a full codeword and a shortened one of 1 to
+       26 blocks, clean or with light errors, and a second burst starts 0
+       to 130 bits after its end delimiter. The grant closes so that the
+       tail ends one to four blocks into the second burst, whose first
+       codeword is cut. The shortened codeword's blocks must leave ahead
+       of the cut ones.
+     - RTL of 7151a30, 798 failures, all block mismatches, 86 to 136 in
+       every round. The first (port 0, cycle 684) is the cut block, with
+       header 00, ``mac_sop`` and ``mac_eop``, where the shortened
+       codeword's first block was due
+   * - ``rebuild_load``
+     - The eight ports of every slice in step, six rounds. Every port
+       sends a clean full codeword and a clean shortened one of 1 to 26
+       blocks, and the grant closes so that the tail's 33rd word holds
+       the end delimiter's last bit at word 0, 1 or 2 of a slot. The
+       eight short slots then follow each other with one idle cycle.
+       Every codeword must leave with its own headers, and counter 2 must
+       stay at 0.
+     - RTL of 7151a30, 580 failures, 81 to 130 in every round: 552 block
+       mismatches and 28 counters. The first (port 31, cycle 1381) is a
+       block of a shortened codeword with header 00 and its data as
+       sent, where 10 was due. Counter 2 of ports 0 to 7 reads 1 to 4
+       for 0
+   * - ``short_overload``
+     - Every port sends one grant of 60 bursts back to back with no gap,
+       each one shortened codeword of one data block with 1 to 3 symbol
+       errors, about 4,000 cycles of traffic. Each codeword may leave
+       corrected or past the engine, as in ``backlog``, and its block
+       must carry ``mac_sop`` and ``mac_eop``. Every expected block must
+       leave, no counter may read above the model's count, and every
+       slice must send at least one codeword past the engine.
+     - RTL of 7151a30, 2,800 failures (1,373 blocks, 1,363 stamps, 64
+       others). From cycle 1048 on codewords are lost. The first failure
+       is a block of port 18 with header 00 and data other than that of
+       codeword 6, which was due, and each port's later blocks then
+       mismatch. The ten ports listed end with 1 to 9 blocks that never
+       left, and counter 2 of every port reads above the model's count
+   * - ``ring_mask_reset``
+     - Four rounds. Staging register 0x000 is written with 0x0000FFFF
+       and then 0x00FFFFFF, ``rst_ring_n`` is held low for 8, 9, 10 or 11
+       cycles, and the mask must then read 0xFFFFFFFF. Every port then
+       sends a burst of two codewords, which must leave, and every
+       counter must match at the end.
+     - RTL of 7151a30, 48 failures: in every round ports 24 to 31 send
+       no block (the first, at cycle 7231, is port 24 with 29 expected
+       blocks that never left), and 16 counters differ at the end. The
+       mask reads 0xFFFFFFFF every time
+   * - ``ring_flags_reset``
+     - Eight rounds. A few ports of every slice are driven in every cycle
+       for 80 cycles, so that they drop words, the traffic ends, and the
+       overflow flags must be set on those ports only. ``rst_ring_n`` is
+       then held low for 8, 8, 9, 9, 10, 10, 11 and 11 cycles, and the
+       flags must read 0 right after it and 400 core cycles later. A
+       write of ones clears what is left.
+     - RTL of 7151a30, 8 failures, two in each of rounds 0, 2, 4 and 6,
+       where the flags read as before the reset and stay so. The first,
+       at cycle 2009, reads 080c0620 after a reset of 8 cycles. Rounds
+       1, 3, 5 and 7 pass
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now
@@ -346,6 +407,48 @@ staging's slot table and the slice's tail end on ports 0 and 2. Each
 round run alone fails the same way on all eight of its ports, and seeds 2
 to 4 give 69 to 71 failures. The run takes about 3 s in the four-state
 simulator.
+
+``cut_order`` places the grant's close from the planned bit positions, so
+that the tail's 33rd word holds the last bit of the cut codeword's last whole
+block, one to four blocks after the second burst delimiter. Every round must
+cut exactly one codeword on each of its ports, as the model counts them.
+
+In ``rebuild_load`` each port starts its grant in an empty slot, and the end
+delimiter's last bit lies in word 96, 97 or 98 counted from the grant's first
+word, so the short slot holds one to three words. The full slots ahead of them are ready together and take
+264 cycles to stream, and the short slots become ready meanwhile, so the
+interface's rule for ready slots gives one idle cycle between them. Eight end
+delimiters then reach a slice within 16 to 32 cycles. The run also requires
+the model to count one shortened and no cut codeword per port and round. A
+copy of the RTL outside the repository whose shortened-codeword unit has
+eight rebuild jobs instead of three passes it.
+
+``short_overload`` cannot compare the counters exactly. The four slices end
+a codeword about every two cycles, which is more than the counter unit
+serves, and the interface lets an event that finds its slice's queue full go
+uncounted (design review N18). A probe outside the repository counted 271
+such events on 7151a30. So each counter must read at most the model's
+count, and counter 3 must stay at 0 because no codeword is late. On 7151a30
+the lost codewords put every port's later blocks out of step with the model,
+which then cannot tell the skipped ones, and counter 2 reads above its count.
+
+Which rounds of ``ring_flags_reset`` fail depends on the state of the flag
+word's toggle at the reset, which every overflow moves. On 7151a30 the
+rounds alternate between the two states, and each reset length is used in
+two rounds in a row, so every length meets both.
+
+A copy of the RTL outside the repository, whose staging ring node announces
+the mask once after each release of the ring reset and lets the flag
+acknowledge follow the synchronized toggle during that reset, passes
+``ring_mask_reset`` and ``ring_flags_reset``.
+
+The five runs from ``cut_order`` on take 2 to 8 s each in the four-state
+simulator. With ``+seed=2`` each of them fails on 7151a30 too (730, 580,
+2,593, 49 and 8 failures), and the copies of the RTL named above pass
+``rebuild_load`` and both ring runs with seeds 1 and 2. In a Verilator
+build of the bench (seed 1) the five runs fail on 7151a30 as well, with 862,
+580, 2,722, 50 and 8 failures, and take 4 to 13 s each. The RTL copies were
+not run in Verilator.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks

@@ -2273,6 +2273,259 @@ module gavial_fec_tb;
       if (skipped_codewords[s] == 0) fail($sformatf("slice %0d sent no codeword past the engine, the load never reached the limit", s));
   endtask
 
+  // CUT ORDER: a burst that ends in a shortened codeword, and a second burst right behind it
+  // whose first codeword is cut when the tail ends one to four blocks into it. The grant closes
+  // so that the tail's 33rd word holds the last bit of the cut codeword's last whole block. The
+  // shortened codeword's blocks must leave ahead of the cut one. Two ports of every slice take
+  // part in a round, every port twice.
+  function automatic void cut_behind_shortened(int p, int blocks, int gap_bits, int cut_blocks, bit errored);
+    fec_codeword codeword;
+    longint start_bit;
+    longint last_bit;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), random.range(0, 1));
+    start_bit = line[p].words_made * 64 + line[p].bit_offset();
+    last_bit = start_bit + 66 + 2046 + 66 * (blocks + PARITY_BLOCKS) + 66 + gap_bits + 66 + 66 * cut_blocks - 1;
+    line[p].grant_edge_word.push_back(last_bit / 64 - TAIL_WORDS + 1);
+    line[p].grant_edge_value.push_back(0);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    codeword = random_codeword(random, blocks);
+    if (errored) codeword.inject(random, random.range(1, 4), random.range(0, blocks < 2 ? blocks : 2));
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    line[p].add_random_bits(gap_bits);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_idle_words(2);
+  endfunction
+
+  task automatic test_cut_order();
+    int blocks;
+    int cut_blocks;
+    int cuts;
+    int earlier_failures;
+    all_pacing(1);
+    for (int round = 0; round < 8; round++) begin
+      earlier_failures = failures;
+      foreach (line[p]) begin
+        if (p % 4 != round % 4) continue;
+        blocks = 1 + (11 * (8 * (round / 4) + p / 4) + 5 * round) % 26;
+        cut_blocks = 1 + (p / 4 + round) % 4;
+        cut_behind_shortened(p, blocks, random.range(0, 130), cut_blocks, (p / 4 + round) % 2 == 1);
+      end
+      drain(20000);
+      $display("round %0d, ports %0d, %0d, ... %0d: %0d mismatches", round, round % 4, round % 4 + 4, round % 4 + 28,
+               failures - earlier_failures);
+    end
+
+    // every round cut exactly one codeword on each of its ports
+    cuts = 0;
+    foreach (receiver[p]) cuts += receiver[p].cut_codewords;
+    if (cuts != 2 * PORTS) fail($sformatf("%0d codewords cut, %0d planned", cuts, 2 * PORTS));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // REBUILD LOAD: eight end delimiters of shortened codewords on one slice within a few cycles
+  // The eight ports of every slice run in step. Each round every port opens a grant in an empty
+  // slot and sends a clean full codeword and a clean shortened one whose end delimiter has its
+  // last bit in word 96, 97 or 98 counted from the grant's first word. The grant closes so that
+  // the tail's 33rd word is that word, so the end delimiter lies in a slot of one to three words. The eight short slots are
+  // ready while the full slots ahead of them stream, and then follow each other with one idle
+  // cycle.
+  localparam int SHORT_SLOT_WORD = 3 * LINE_WORDS;
+
+  function automatic void end_in_short_slot(int p, int position, int blocks);
+    longint base;
+    longint end_word;
+    longint start_bit;
+    int length;
+    line[p].set_grant(1);
+    line[p].finish_word();
+    base = line[p].words_made;
+    end_word = SHORT_SLOT_WORD + position;
+    length = 66 + 2046 + 66 * (blocks + PARITY_BLOCKS) + 66;
+    start_bit = end_word * 64 + random.range(0, 63) - (length - 1);
+    line[p].grant_edge_word.push_back(base + end_word - TAIL_WORDS + 1);
+    line[p].grant_edge_value.push_back(0);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_codeword(random_codeword(random, blocks));
+    line[p].add_end(0);
+    line[p].add_idle_words(4);
+  endfunction
+
+  task automatic test_rebuild_load();
+    int earlier_failures;
+    int shortened;
+    foreach (pace[p]) pace[p] = pace[p - p % 8];
+    all_pacing(1);
+    for (int round = 0; round < 6; round++) begin
+      earlier_failures = failures;
+      foreach (line[p]) end_in_short_slot(p, (round + p / 8) % 3, 1 + (3 * (p % 8) + 5 * round + p / 8) % 26);
+      drain(20000);
+      $display("round %0d, short slots of %0d, %0d, %0d and %0d words: %0d mismatches", round, round % 3 + 1,
+               (round + 1) % 3 + 1, (round + 2) % 3 + 1, round % 3 + 1, failures - earlier_failures);
+    end
+
+    // every round ended one shortened codeword on each port, and none of them was cut
+    shortened = 0;
+    foreach (receiver[p]) begin
+      shortened += receiver[p].shortened_codewords;
+      if (receiver[p].cut_codewords != 0) fail($sformatf("port %0d: the model cut %0d codewords", p, receiver[p].cut_codewords));
+    end
+    if (shortened != 6 * PORTS) fail($sformatf("%0d shortened codewords, %0d planned", shortened, 6 * PORTS));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // SHORT OVERLOAD: back-to-back bursts of one errored one-block codeword on every port
+  // Each burst is seven blocks on the line (delimiter, data block, four parity blocks, end
+  // delimiter), about one errored codeword end every eight cycles on each slice against one engine
+  // that takes one every 33. The backlog limit and the free-slot condition must absorb the load
+  // by skips. Each codeword may leave corrected or past the engine, as in the backlog run, but
+  // every burst must leave its block with mac_sop and mac_eop, and none may be lost.
+  localparam int SHORT_BURSTS = 60;
+
+  task automatic test_short_overload();
+    fec_codeword codeword;
+    longint start;
+    longint traffic_cycles;
+    longint value;
+    longint shortfall;
+    int skipped;
+    open_all_grants();
+    foreach (line[p]) begin
+      line[p].lead_to_offset(random.range(0, 63), random.range(0, 3));
+      for (int n = 0; n < SHORT_BURSTS; n++) begin
+        line[p].add_delimiter(0);
+        codeword = random_codeword(random, 1);
+        codeword.inject(random, random.range(1, 3), 0);
+        line[p].add_codeword(codeword);
+        line[p].add_end(0);
+      end
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    skips_allowed = 1;
+    all_pacing(1);
+    start = core_cycle;
+    while (!lines_empty()) @(posedge clk_core);
+    traffic_cycles = core_cycle - start;
+    drain(20000);
+    skips_allowed = 0;
+
+    check_overflow();
+
+    // counters no higher than the model's
+    // Four slices end a codeword about every two cycles, more than the counter unit serves, and
+    // the interface lets an event that finds its queue full go uncounted. No codeword here is
+    // late, so counter 3 must stay at 0.
+    shortfall = 0;
+    foreach (receiver[p])
+      for (int counter = 0; counter < 4; counter++) begin
+        read_counter(p, counter, 0, value);
+        if (value > model_counter(p, counter))
+          fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
+        else shortfall += model_counter(p, counter) - value;
+      end
+    $display("counters below the model's counts by %0d in all", shortfall);
+
+    foreach (receiver[p])
+      if (receiver[p].shortened_codewords != SHORT_BURSTS || receiver[p].cut_codewords != 0)
+        fail($sformatf("port %0d: the model ended %0d shortened and %0d cut codewords, %0d bursts sent", p,
+                       receiver[p].shortened_codewords, receiver[p].cut_codewords, SHORT_BURSTS));
+    skipped = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      $display("slice %0d: %0d codewords past the engine", s, skipped_codewords[s]);
+      skipped += skipped_codewords[s];
+      if (skipped_codewords[s] == 0) fail($sformatf("slice %0d sent no codeword past the engine, the load never reached the limit", s));
+    end
+    $display("traffic %0d cycles, %0d bursts, %0d past the engine", traffic_cycles, PORTS * SHORT_BURSTS, skipped);
+  endtask
+
+  // RING MASK RESET: two mask writes, which leave the mask's toggle where a ring reset puts it,
+  // then a ring reset of 8 to 11 cycles. Every port must be enabled again and decode its burst.
+  task automatic write_port_mask(bit [31:0] mask);
+    ring_write(16'h1000, mask);
+    foreach (port_enabled[p]) port_enabled[p] = mask[p];
+  endtask
+
+  task automatic test_ring_mask_reset();
+    int earlier_failures;
+    all_pacing(1);
+    for (int length = RING_RESET_CYCLES; length < RING_RESET_CYCLES + 4; length++) begin
+      earlier_failures = failures;
+      write_port_mask(32'h0000_FFFF);
+      write_port_mask(32'h00FF_FFFF);
+      ring_reset(length);
+      foreach (port_enabled[p]) port_enabled[p] = 1;
+      expect_register(16'h1000, all_ports_mask());
+      repeat (100) core_edge();
+      foreach (line[p]) begin
+        line[p].set_grant(1);
+        add_burst(p, random.range(0, 63), random.range(0, 1), 2, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+        line[p].add_idle_words(1);
+        close_grant(p, 4);
+      end
+      drain(6000);
+      check_overflow();
+      $display("ring reset of %0d cycles after two mask writes: %0d mismatches", length, failures - earlier_failures);
+    end
+    check_all_counters(0);
+  endtask
+
+  // RING FLAGS RESET: overflow flags set by overdriven ports, then a ring reset of 8 to 11 cycles
+  // once the traffic has ended. The flags must read 0 right after the reset and stay 0. Each round
+  // overdrives a few ports of every slice in every cycle for 80 cycles, so that their write
+  // queues overrun, and clears what is left after the check. Each reset length is used in two
+  // rounds in a row, which leave the core's flag toggle in both states.
+  task automatic test_ring_flags_reset();
+    bit [31:0] driven[4];
+    bit [31:0] value;
+    int earlier_failures;
+    int length;
+    driven = '{32'h080C_0620, 32'h0301_8040, 32'h4020_1003, 32'h1480_2108};
+    all_pacing(1);
+    for (int round = 0; round < 8; round++) begin
+      earlier_failures = failures;
+      length = RING_RESET_CYCLES + round / 2;
+      foreach (line[p]) begin
+        if (!driven[round % 4][p]) continue;
+        line[p].set_grant(1);
+        line[p].add_idle_words(100);
+      end
+      for (int n = 0; n < 80; n++) begin
+        core_edge();
+        foreach (pace[p]) if (driven[round % 4][p]) pace[p] = LINE_CYCLES;
+      end
+      foreach (line[p]) begin
+        if (!driven[round % 4][p]) continue;
+        pace[p] = 0;
+        line[p].set_grant(0);
+        line[p].add_idle_words(TAIL_WORDS + 2);
+      end
+      drain(20000);
+
+      // the flags must show overflow, and on overdriven ports only
+      ring_read(16'h1001, value);
+      if (value == 0 || (value & ~driven[round % 4]) != 0)
+        fail($sformatf("overflow flags read %h after overdriving ports %h", value, driven[round % 4]));
+      ring_reset(length);
+      ring_read(16'h1001, value);
+      if (value != 0) fail($sformatf("overflow flags read %h after a ring reset of %0d cycles", value, length));
+      repeat (400) core_edge();
+      ring_read(16'h1001, value);
+      if (value != 0) fail($sformatf("overflow flags read %h 400 cycles after a ring reset", value));
+      ring_write(16'h1001, 32'hFFFF_FFFF);
+      check_overflow();
+      $display("round %0d, ports %h overdriven, ring reset of %0d cycles: %0d mismatches", round, driven[round % 4],
+               length, failures - earlier_failures);
+    end
+  endtask
+
   // RANDOM START: resets at their minimum length from whatever state the design woke in
   task automatic test_random_start();
     int offset;
@@ -2312,6 +2565,11 @@ module gavial_fec_tb;
       "latency_order": test_latency_order();
       "grant_reopen": test_grant_reopen();
       "backlog": test_backlog();
+      "cut_order": test_cut_order();
+      "rebuild_load": test_rebuild_load();
+      "short_overload": test_short_overload();
+      "ring_mask_reset": test_ring_mask_reset();
+      "ring_flags_reset": test_ring_flags_reset();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
