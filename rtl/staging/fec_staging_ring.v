@@ -94,9 +94,14 @@ module fec_staging_ring (
   // side always captures a settled word. The core takes it within three of
   // its cycles of the toggle, long before the frame that wrote it has passed
   // the slices back to the host.
+  //
+  // The word is also sent once after each release of the ring reset. The
+  // reset returns the toggle to 0, so after an even number of sends no edge
+  // would reach the core, which would keep the old mask.
   reg [31:0] mask_held;
   reg mask_toggle;
   reg mask_ack;
+  reg mask_announce;
   wire mask_toggle_core;
   wire mask_ack_ring;
 
@@ -104,10 +109,12 @@ module fec_staging_ring (
     if (!rst_ring_n) begin
       mask_held <= 32'hffff_ffff;
       mask_toggle <= 1'b0;
+      mask_announce <= 1'b1;
     end
-    else if ((mask_toggle == mask_ack_ring) & (mask_held != enable_mask)) begin
+    else if ((mask_toggle == mask_ack_ring) & ((mask_held != enable_mask) | mask_announce)) begin
       mask_held <= enable_mask;
       mask_toggle <= ~mask_toggle;
+      mask_announce <= 1'b0;
     end
   end
 
