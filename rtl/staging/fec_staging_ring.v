@@ -178,11 +178,11 @@ module fec_staging_ring (
   wire overflow_new = overflow_toggle_ring != overflow_ack;
   assign overflow_arrived = overflow_new ? overflow_held : 32'd0;
 
+  // The acknowledge follows the toggle in ring reset too. Reset to 0 it would
+  // differ from a core toggle left at 1, and the last held word would be
+  // taken again after the release.
   always @(posedge clk_ring) begin
-    if (!rst_ring_n)
-      overflow_ack <= 1'b0;
-    else
-      overflow_ack <= overflow_toggle_ring;
+    overflow_ack <= overflow_toggle_ring;
   end
 
   fec_sync_bit u_overflow_ack_sync (
