@@ -89,8 +89,9 @@ module fec_staging_port (
   wire take_tail = take & ~grant_held;
   wire [5:0] tail_count = grant_last ? 6'd0 : tail_words;
   wire [8:0] cycle_count = grant_last ? 9'd0 : tail_cycles;
-  wire tail_full = take_tail & (tail_count == TAIL_WORDS - 6'd1);
-  wire tail_expired = in_tail & ~take_tail & (cycle_count == TAIL_CYCLES - 9'd1);
+  wire last_cycle = cycle_count == TAIL_CYCLES - 9'd1;
+  wire tail_full = take_tail & ((tail_count == TAIL_WORDS - 6'd1) | last_cycle);
+  wire tail_expired = in_tail & ~take_tail & last_cycle;
   wire first_grant = take & grant_held & ~(grant_last & grant_taken);
   wire first_tail = take_tail & (tail_count == 6'd0);
   wire reopen_running = (grant_held & ~grant_last & tail_open) | (grant_held & grant_last & reopened);
