@@ -195,7 +195,6 @@ module fec_staging_port (
   wire head_first_grant = head_flags[2];
   wire head_tail_last = head_flags[3];
   wire head_reopen = head_flags[6];
-  wire head_tail_end = head_tail_last | head_reopen;
   wire [1:0] head_age = time_low[1:0] - head_flags[5:4];
 
   // SLOT TABLE
@@ -261,7 +260,13 @@ module fec_staging_port (
   // its last word: by a reopen word, whose tail end then goes to the full
   // slot, or by the timeout. A slot already taken could not record that end.
   wire held_release = write_grant & (words == 6'd0) & held[other];
-  wire end_here = head_tail_end & ~(held_release & head_reopen);
+
+  // A reopen word ends the tail with the word before it. When the reopen word
+  // starts a slot, that word is the last one of the other slot, which takes
+  // the end: a full slot when the word releases it, a slot that the reopen
+  // word sealed at the seal.
+  wire end_here = head_tail_last | (head_reopen & (words != 6'd0));
+  wire seal_end = seal & head_reopen;
   wire commit_full = write_grant & ~ready[fill] & (words == 6'd31) & end_here;
   wire hold_full = write_grant & ~ready[fill] & (words == 6'd31) & ~end_here;
   wire commit_end = write_grant & ~ready[fill] & (words != 6'd31) & end_here;
@@ -319,6 +324,11 @@ module fec_staging_port (
       if (held_release & head_reopen)
         tail_end[other] <= 1'b1;
 
+      // A slot that already ends a leading tail at its open index keeps that
+      // end and takes this one by moving its close past its last word.
+      if (seal_end & ~close_movable)
+        tail_end[fill] <= 1'b1;
+
       if (timeout_apply & timeout_fill)
         tail_end[fill] <= 1'b1;
       if (timeout_apply & timeout_other)
@@ -361,6 +371,8 @@ module fec_staging_port (
       open_age[fill] <= head_age;
     end
     if (write_grant & head_tail & (head_first_tail | (words == 6'd0)))
+      close_index[fill] <= words[4:0];
+    if (seal_end & close_movable)
       close_index[fill] <= words[4:0];
   end
 
