@@ -82,7 +82,6 @@ module fec_staging_port (
   reg reopened;                     // the open grant began inside a tail
   reg [5:0] tail_words;
   reg [8:0] tail_cycles;
-  reg timeout_pending;
 
   wire in_tail = ~grant_held & (grant_last | tail_open);
   wire take = valid_held & port_enable & (grant_held | grant_last | tail_open);
@@ -97,8 +96,10 @@ module fec_staging_port (
   wire reopen_running = (grant_held & ~grant_last & tail_open) | (grant_held & grant_last & reopened);
   wire reopen_word = first_grant & reopen_running;
 
-  wire queue_empty;
-  wire timeout_apply;
+  // A tail that ends with no word of its own: by the timeout, or by a reopen
+  // whose grant closes again before its first word, which would otherwise
+  // carry the end.
+  wire tail_stop = tail_expired | (grant_last & ~grant_held & reopened);
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -108,7 +109,6 @@ module fec_staging_port (
       tail_open <= 1'b0;
       tail_words <= 6'd0;
       tail_cycles <= 9'd0;
-      timeout_pending <= 1'b0;
     end
     else begin
       grant_last <= grant_held;
@@ -117,7 +117,6 @@ module fec_staging_port (
       tail_open <= in_tail & ~tail_full & ~tail_expired;
       tail_words <= tail_count + {5'd0, take_tail};
       tail_cycles <= cycle_count + 9'd1;
-      timeout_pending <= (timeout_pending & ~timeout_apply) | tail_expired;
     end
   end
 
@@ -176,6 +175,24 @@ module fec_staging_port (
   end
 
   wire head_valid = queued != 2'd0;
+
+  // QUEUED TAIL ENDS
+  // A tail end with no word of its own follows the newest queued word, so it
+  // is kept with that entry and taken with its write. With the queue empty it
+  // goes straight to the slot that holds the port's last word.
+  reg [2:0] entry_end;
+  wire [1:0] newest = (write_pointer == 2'd0) ? 2'd2 : write_pointer - 2'd1;
+  wire [2:0] end_store = {3{store}} & {write_pointer == 2'd2, write_pointer == 2'd1, write_pointer == 2'd0};
+  wire [2:0] end_mark = {3{tail_stop & head_valid}} & {newest == 2'd2, newest == 2'd1, newest == 2'd0};
+  wire stop_direct = tail_stop & ~head_valid;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      entry_end <= 3'b000;
+    else
+      entry_end <= (entry_end & ~end_store) | end_mark;
+  end
+
   // The bank takes a word in the cycle after its write was granted. The entry
   // keeps it for that cycle, since a full queue takes no new word.
   reg [1:0] data_pointer;
@@ -188,19 +205,23 @@ module fec_staging_port (
   wire [6:0] head_flags = read_pointer[1] ? entry_flags[20:14] : (read_pointer[0] ? entry_flags[13:7] : entry_flags[6:0]);
 
   assign overflow = take & full;
-  assign queue_empty = ~head_valid;
 
   wire head_tail = head_flags[0];
   wire head_first_tail = head_flags[1];
   wire head_first_grant = head_flags[2];
   wire head_tail_last = head_flags[3];
   wire head_reopen = head_flags[6];
+  wire head_entry_end = read_pointer[1] ? entry_end[2] : (read_pointer[0] ? entry_end[1] : entry_end[0]);
   wire [1:0] head_age = time_low[1:0] - head_flags[5:4];
+
+  // The head is followed by a tail end: its own, one queued behind it, or one
+  // in this cycle when it is the only word queued.
+  wire head_end = head_tail_last | head_entry_end | (tail_stop & (queued == 2'd1));
 
   // SLOT TABLE
   reg fill;
   reg [5:0] count [0:1];
-  reg [1:0] ready;
+  reg [1:0] ready;                  // offered to the stream, pulsed once
   reg [1:0] frozen;
   reg [1:0] sealed;
   reg [1:0] close_valid;
@@ -208,8 +229,8 @@ module fec_staging_port (
   reg [1:0] open_valid;
   reg [4:0] open_index [0:1];
   reg [1:0] tail_end;
-  reg [1:0] held;                   // full, waiting for the port's next word or tail end
-  reg commit_late;
+  reg [1:0] held;                   // holds the port's last word, whose tail end is not yet known
+  reg [1:0] two_grants;             // does not start in a tail and holds words before and after an open
   reg [8:0] slot_time [0:1];        // era and low bits of the time at the write
   reg [1:0] time_age [0:1];
   reg [8:0] open_time [0:1];
@@ -219,6 +240,7 @@ module fec_staging_port (
   wire [5:0] words = count[fill];
   wire fill_closed = words[5] | sealed[fill] | frozen[fill];
   wire other_waiting = ready[other] & ~frozen[other];
+  wire other_free = frozen[other] | (count[other] == 6'd0);
 
   // A slot records one close and one open. A second one of either, or a tail
   // after the slot's tail ended, seals the slot and starts the next.
@@ -227,8 +249,23 @@ module fec_staging_port (
   // tail's words. Once that tail has ended and a new grant has opened, the
   // words before the open index are known to be tail words, so a close of the
   // new grant moves the close index instead of sealing.
-  wire close_movable = close_valid[fill] & (close_index[fill] == 5'd0) & open_valid[fill] & tail_end[fill];
-  wire conflict = (words != 6'd0) & ((head_first_tail & (close_valid[fill] | tail_end[fill]) & ~close_movable) | (head_first_grant & open_valid[fill]));
+  //
+  // The slice reads a tail end at the word before the open index, or at the
+  // slot's last word, and both only when the close lies after the open. A
+  // slot that ends a tail at its open index records a later tail end with no
+  // word of its own by moving its close past its last word, so it takes the
+  // new grant's words only up to index 30. In a slot that does not start in
+  // a tail that move also marks the words before the first close as tail
+  // words. A new grant's first word therefore seals such a slot when the
+  // other slot is free, and else the slot is sealed once it is. Only a tail
+  // end that comes before that still takes the move. An offered slot takes
+  // no more words.
+  wire fill_leading = close_valid[fill] & (close_index[fill] == 5'd0);
+  wire close_movable = fill_leading & open_valid[fill] & tail_end[fill];
+  wire conflict = (words != 6'd0) & (ready[fill]
+    | (head_first_tail & (close_valid[fill] | tail_end[fill]) & ~close_movable)
+    | (head_first_grant & (open_valid[fill] | (~fill_leading & other_free)))
+    | (~head_tail & (words == 6'd31) & (head_first_grant | (open_valid[fill] & (open_index[fill] != 5'd0)))));
 
   wire table_free = ~accept & ~write_hold;
 
@@ -248,36 +285,32 @@ module fec_staging_port (
   end
 
   assign write_request = request_q & ~accept;
-  wire seal = head_valid & ~fill_closed & conflict & table_free;
-  wire switch_fill = fill_closed & ~other_waiting & ~held[other] & ~accept;
-  assign timeout_apply = timeout_pending & queue_empty & ~accept;
-  wire timeout_fill = (words != 6'd0) & ~frozen[fill];
-  wire timeout_other = (words == 6'd0) & (other_waiting | held[other]);
+  wire seal_word = head_valid & ~fill_closed & conflict & table_free;
+  wire seal = seal_word | (~fill_closed & table_free & two_grants[fill] & other_free);
+  wire switch_fill = fill_closed & other_free & ~accept;
 
-  // FULL SLOT HOLD
-  // A slot filled by a word that does not end the tail becomes ready only with
-  // the port's next word or the tail's end, since a tail may end right after
-  // its last word: by a reopen word, whose tail end then goes to the full
-  // slot, or by the timeout. A slot already taken could not record that end.
-  wire held_release = write_grant & (words == 6'd0) & held[other];
+  // TAIL ENDS
+  // A tail end goes to the slot that holds the port's last word, which is
+  // not offered while it is held. The slot's close moves past its last word
+  // when the slot already ends a tail at its open index. A reopen word ends
+  // the tail with the word before it: at the open index of its own slot, or
+  // in the slot that it seals or that it follows when full.
+  wire movable_0 = (close_valid[0] & (close_index[0] == 5'd0) & open_valid[0] & tail_end[0]) | two_grants[0];
+  wire movable_1 = (close_valid[1] & (close_index[1] == 5'd0) & open_valid[1] & tail_end[1]) | two_grants[1];
+  wire movable_other = fill ? movable_0 : movable_1;
+  wire movable_fill = fill ? movable_1 : movable_0;
+  wire end_other = write_grant & head_reopen & (words == 6'd0) & held[other];
+  wire move_after = head_end & ~head_tail & (close_movable | two_grants[fill] | (head_first_grant & (words != 6'd0)));
 
-  // A reopen word ends the tail with the word before it. When the reopen word
-  // starts a slot, that word is the last one of the other slot, which takes
-  // the end: a full slot when the word releases it, a slot that the reopen
-  // word sealed at the seal.
-  wire end_here = head_tail_last | (head_reopen & (words != 6'd0));
-  wire seal_end = seal & head_reopen;
-  wire commit_full = write_grant & ~ready[fill] & (words == 6'd31) & end_here;
-  wire hold_full = write_grant & ~ready[fill] & (words == 6'd31) & ~end_here;
-  wire commit_end = write_grant & ~ready[fill] & (words != 6'd31) & end_here;
-
-  // When the word that releases a held slot also ends the tail in the next
-  // slot, that slot is made ready a cycle late, so that a port never sends two
-  // ready pulses at once.
-  wire commit_ready = commit_full | (commit_end & ~held_release) | (commit_late & ~ready[fill]);
-  wire seal_ready = seal & ~ready[fill];
-  wire timeout_ready = timeout_apply & timeout_fill & ~ready[fill];
-  wire timeout_release = timeout_apply & timeout_other & held[other];
+  // OFFER
+  // A slot is offered once it is sealed, full or ends a tail, and its last
+  // word's tail end is known. The fill slot waits until the other slot is
+  // taken or empty, so that the older one goes first and a port never sends
+  // two ready pulses at once.
+  wire settled_0 = (count[0] != 6'd0) & ~held[0] & ~ready[0] & ~frozen[0] & (sealed[0] | tail_end[0] | count[0][5]);
+  wire settled_1 = (count[1] != 6'd0) & ~held[1] & ~ready[1] & ~frozen[1] & (sealed[1] | tail_end[1] | count[1][5]);
+  wire offer_other = fill ? settled_0 : settled_1;
+  wire offer_fill = (fill ? settled_1 : settled_0) & other_free & ~head_valid;
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
@@ -291,48 +324,61 @@ module fec_staging_port (
       open_valid <= 2'b00;
       tail_end <= 2'b00;
       held <= 2'b00;
-      commit_late <= 1'b0;
+      two_grants <= 2'b00;
     end
     else begin
-      commit_late <= commit_end & held_release;
-
       if (write_grant) begin
         count[fill] <= words + 6'd1;
-        if (head_tail & (head_first_tail | (words == 6'd0)))
+        if ((head_tail & (head_first_tail | (words == 6'd0))) | move_after)
           close_valid[fill] <= 1'b1;
+        if (head_first_grant & (words != 6'd0) & ~fill_leading)
+          two_grants[fill] <= 1'b1;
         if (head_first_grant)
           open_valid[fill] <= 1'b1;
-        if (end_here)
+        if (head_end | (head_reopen & (words != 6'd0)))
           tail_end[fill] <= 1'b1;
         else if (head_first_tail & close_movable)
           tail_end[fill] <= 1'b0;
-      end
-
-      if (commit_ready | seal_ready | timeout_ready)
-        ready[fill] <= 1'b1;
-      if (seal)
-        sealed[fill] <= 1'b1;
-      if (hold_full)
-        held[fill] <= 1'b1;
-      if (timeout_apply & timeout_fill)
-        held[fill] <= 1'b0;
-
-      if (held_release | timeout_release) begin
-        ready[other] <= 1'b1;
+        held[fill] <= ~head_end;
         held[other] <= 1'b0;
       end
-      if (held_release & head_reopen)
-        tail_end[other] <= 1'b1;
 
-      // A slot that already ends a leading tail at its open index keeps that
-      // end and takes this one by moving its close past its last word.
-      if (seal_end & ~close_movable)
-        tail_end[fill] <= 1'b1;
-
-      if (timeout_apply & timeout_fill)
-        tail_end[fill] <= 1'b1;
-      if (timeout_apply & timeout_other)
+      if (end_other & ~movable_other)
         tail_end[other] <= 1'b1;
+      if (end_other & movable_other)
+        close_valid[other] <= 1'b1;
+
+      if (stop_direct & held[0]) begin
+        held[0] <= 1'b0;
+        if (~movable_0)
+          tail_end[0] <= 1'b1;
+        else
+          close_valid[0] <= 1'b1;
+      end
+      if (stop_direct & held[1]) begin
+        held[1] <= 1'b0;
+        if (~movable_1)
+          tail_end[1] <= 1'b1;
+        else
+          close_valid[1] <= 1'b1;
+      end
+
+      if (offer_fill)
+        ready[fill] <= 1'b1;
+      if (offer_other)
+        ready[other] <= 1'b1;
+      if (seal)
+        sealed[fill] <= 1'b1;
+
+      // The word that seals the slot is the port's next word, so the slot's
+      // last word gets no later tail end. A reopen word ends the tail here.
+      if (seal_word) begin
+        held[fill] <= 1'b0;
+        if (head_reopen & movable_fill)
+          close_valid[fill] <= 1'b1;
+        else if (head_reopen)
+          tail_end[fill] <= 1'b1;
+      end
 
       if (accept & accept_valid)
         frozen[accept_slot] <= 1'b1;
@@ -347,6 +393,7 @@ module fec_staging_port (
         open_valid[other] <= 1'b0;
         tail_end[other] <= 1'b0;
         held[other] <= 1'b0;
+        two_grants[other] <= 1'b0;
       end
     end
   end
@@ -372,8 +419,16 @@ module fec_staging_port (
     end
     if (write_grant & head_tail & (head_first_tail | (words == 6'd0)))
       close_index[fill] <= words[4:0];
-    if (seal_end & close_movable)
+    if (write_grant & move_after)
+      close_index[fill] <= words[4:0] + 5'd1;
+    if (end_other & movable_other)
+      close_index[other] <= count[other][4:0];
+    if (seal_word & head_reopen & movable_fill)
       close_index[fill] <= words[4:0];
+    if (stop_direct & held[0] & movable_0)
+      close_index[0] <= count[0][4:0];
+    if (stop_direct & held[1] & movable_1)
+      close_index[1] <= count[1][4:0];
   end
 
   assign write_bank = bank_q;
@@ -382,27 +437,29 @@ module fec_staging_port (
   assign fill_slot = fill;
   assign fill_count = words;
 
-  assign slot_ready = commit_ready | seal_ready | timeout_ready | held_release | timeout_release;
+  assign slot_ready = offer_fill | offer_other;
 
-  // A fill slot can close, or the other slot become free, only by a write, a
-  // seal or an accepted request, so the cycle after one of them is enough to
-  // let the slot switch take place. An accepted request keeps the group's
-  // stream busy in that cycle anyway.
+  // A fill slot can close, the other slot become free or a slot be offered
+  // only by a write, a seal, a tail end or an accepted request, so the cycle
+  // after one of them is enough to let the switch or the offer take place.
+  // An accepted request keeps the group's stream busy in that cycle anyway.
   reg kick;
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
       kick <= 1'b0;
     else
-      kick <= write_grant | seal;
+      kick <= write_grant | seal | stop_direct;
   end
 
-  assign busy = grant_held | grant_last | tail_open | timeout_pending | head_valid | kick;
+  assign busy = grant_held | grant_last | tail_open | head_valid | kick;
 
   // REQUEST
-  // When both slots wait, the one that is not being filled is the older.
-  // tail_end marks the slot in which the tail ended: at the word before the
-  // open index when a new grant's words follow, else at the slot's last word.
+  // A port offers one slot at a time, the older one first. tail_end marks
+  // the slot in which a tail ended: at the word before the open index when
+  // the open lies after the close, else at the slot's last word. A close
+  // after a nonzero open index ends the slot's leading tail at the word
+  // before the open index in any case.
   assign accept_valid = other_waiting | (ready[fill] & ~frozen[fill]);
   assign accept_slot = other_waiting ? other : fill;
   assign accept_count = count[accept_slot];
