@@ -89,8 +89,6 @@ reg [SLOTS-1:0] slot_started;     // first block sent
 reg [SLOTS-1:0] slot_fetched;     // last block's masks are in the port's held mask
 reg [SLOTS-1:0] slot_fetching;    // that copy is on its way
 reg [SLOTS-1:0] slot_at_last;     // next block is the last data block
-reg [SLOTS-1:0] slot_passed;      // sent past the engines here, its result or queue drop still to come
-reg [SLOTS-1:0] slot_parked;      // finished while passed, freed when that comes
 reg  [4:0] slot_next [0:SLOTS-1];
 reg  [1:0] slot_list [0:SLOTS-1];     // the engine's list with its masks
 reg  [2:0] slot_port [0:SLOTS-1];
@@ -186,7 +184,7 @@ always @* begin
     alloc_onehot = {SLOTS{1'b0}};
     if (alloc && free_valid)
         alloc_onehot[free_slot] = 1'b1;
-    free_mask_next = (free_mask & ~alloc_onehot) | (finish_onehot_hold & ~slot_passed) | (slot_parked & ~slot_passed);
+    free_mask_next = (free_mask & ~alloc_onehot) | finish_onehot_hold;
     first_free = 5'd0;
     for (s = SLOTS - 1; s >= 0; s = s - 1) begin
         if (free_mask_next[s])
@@ -233,7 +231,6 @@ reg   [DECODE_ENGINES-1:0] done_streamed;
 reg   [DECODE_ENGINES-1:0] fetch_read;
 reg [2*DECODE_ENGINES-1:0] fetch_read_list;
 reg                 [63:0] mask_first [0:4*DECODE_ENGINES-1];
-reg                 [SLOTS-1:0] take_hit;
 reg                 [SLOTS-1:0] take_onehot;
 reg                 [SLOTS-1:0] take_correctable;
 reg                 [SLOTS-1:0] take_engine;
@@ -245,7 +242,7 @@ reg [4*DECODE_ENGINES-1:0] release_next;
 reg                  [1:0] read_list;
 
 always @* begin
-    take_hit = {SLOTS{1'b0}};
+    take_onehot = {SLOTS{1'b0}};
     take_correctable = {SLOTS{1'b0}};
     take_engine = {SLOTS{1'b0}};
     for (s = 0; s < SLOTS; s = s + 1) begin
@@ -253,14 +250,14 @@ always @* begin
         take_list[s] = 2'd0;
     end
     if (drop_valid)
-        take_hit[drop_slot] = 1'b1;
+        take_onehot[drop_slot] = 1'b1;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         held_lists = held[4 * e +: 4];
         take[e] = result_valid[e] && held_lists != 4'b0111 && held_lists != 4'b1011 && held_lists != 4'b1101
                   && held_lists != 4'b1110 && held_lists != 4'b1111;
         result_ready[e] = take[e];
         if (take[e]) begin
-            take_hit[result_tag[5 * e +: 5]] = 1'b1;
+            take_onehot[result_tag[5 * e +: 5]] = 1'b1;
             take_correctable[result_tag[5 * e +: 5]] = !result_uncorrectable[e];
             take_engine[result_tag[5 * e +: 5]] = e != 0;
             take_symbols[result_tag[5 * e +: 5]] = result_symbols[6 * e +: 6];
@@ -278,8 +275,6 @@ always @* begin
         if (fetch_read[e])
             release_next[4 * e + fetch_read_list[2 * e +: 2]] = 1'b1;
     end
-    // The result or drop of a codeword passed here changes nothing.
-    take_onehot = take_hit & ~slot_passed;
 end
 
 always @(posedge clk) begin
@@ -294,7 +289,7 @@ always @(posedge clk) begin
         if (!rst_n)
             done_unused[e] <= 1'b0;
         else
-            done_unused[e] <= take[e] && (result_uncorrectable[e] || slot_passed[result_tag[5 * e +: 5]]);
+            done_unused[e] <= take[e] && result_uncorrectable[e];
         unused_list[2 * e +: 2] <= result_list[2 * e +: 2];
         if (take[e] && !result_uncorrectable[e])
             mask_first[4 * e + result_list[2 * e +: 2]] <= result_first_mask[64 * e +: 64];
@@ -648,29 +643,6 @@ always @(posedge clk) begin
     end
 end
 
-// PASS UNDER SLOT PRESSURE
-// With fewer than two slots free, an undecided codeword that has a later
-// codeword of its port linked behind it leaves with error headers, so that
-// the later ones need not wait for its verdict. The dispatch still drops it or
-// the engine still decodes it, and the slot, which is its tag, stays taken
-// until that happens.
-reg [SLOTS-1:0] pass_onehot;
-
-always @* begin
-    pass_onehot = {SLOTS{free_few}} & ~free_mask & ~slot_unrecorded & ~slot_unlinked & ~slot_known
-                  & ~slot_port_tail & ~take_hit;
-end
-
-always @(posedge clk) begin
-    if (!rst_n) begin
-        slot_passed <= {SLOTS{1'b0}};
-        slot_parked <= {SLOTS{1'b0}};
-    end else begin
-        slot_passed <= (slot_passed & ~take_hit) | pass_onehot;
-        slot_parked <= (slot_parked | finish_onehot_hold) & slot_passed;
-    end
-end
-
 // SLOT AND PORT UPDATE
 reg [SLOTS-1:0] record_known_onehot;
 reg [SLOTS-1:0] known_now;
@@ -719,7 +691,7 @@ always @* begin
     if (link_valid)
         link_port_onehot[link_port] = 1'b1;
     record_known_onehot = record_known ? record_onehot : {SLOTS{1'b0}};
-    known_now = record_known_onehot | take_onehot | pass_onehot;
+    known_now = record_known_onehot | take_onehot;
 
     // The finishing codeword is the last of its port when it is the port's tail.
     for (t = 0; t < 8; t = t + 1) begin
@@ -839,10 +811,6 @@ always @(posedge clk) begin
             slot_engine[s] <= take_engine[s];
             slot_list[s] <= take_list[s];
             slot_symbols[s] <= take_symbols[s];
-        end else if (pass_onehot[s]) begin
-            slot_uncorrectable[s] <= 1'b1;
-            slot_masked[s] <= 1'b0;
-            slot_symbols[s] <= 6'd0;
         end else if (issue_onehot[s]) begin
             slot_block[s] <= slot_word[s];
             slot_word[s] <= slot_word[s] + 5'd1;
@@ -859,7 +827,7 @@ always @(posedge clk) begin
         if (record_onehot[s]) begin
             slot_timed[s] <= record_timed;
             slot_stamp[s] <= cycle_count;
-        end else if ((late_start_valid && late_start_slot == s[4:0]) || (drop_valid && drop_slot == s[4:0]) || pass_onehot[s]) begin
+        end else if ((late_start_valid && late_start_slot == s[4:0]) || (drop_valid && drop_slot == s[4:0])) begin
             slot_timed[s] <= 1'b0;
         end else if (untimed_link[s]) begin
             slot_timed[s] <= 1'b0;
