@@ -341,7 +341,10 @@ reset.
   When it is found the port locks at that offset, the lowest one when several
   match. The next block is the first data block of the burst's first
   codeword, unless it is the end-of-burst delimiter, which ends an empty
-  burst from which nothing leaves.
+  burst from which nothing leaves. After a tail's end the search starts
+  afresh with the port's next captured word, so no delimiter is found across
+  a tail's end. A burst delimiter that ends in a tail's last word is not
+  found either, unless it ends in that word's first bit.
 * Locked, the slice cuts 66-bit blocks at the locked offset. Every 31 blocks
   form a codeword. After each codeword's fourth parity block, and after
   every block that could be the fourth parity block of a shortened codeword,

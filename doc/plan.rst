@@ -258,6 +258,11 @@ offsets, payload matches it about once a second per port. At one offset, 27
 block positions per codeword and threshold 3, a false match comes about once
 in 10^7 seconds per port.
 
+Each port counts its words seen up to two, and a window is counted only
+when both of its full words are among them. Reset and the word that ends a
+port's tail clear the count, so the window starts again with the first word
+captured after the tail and never spans a tail's end.
+
 Transcode, syndromes and erasure hints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
