@@ -191,7 +191,7 @@ slot N+1's first syndrome update.
    * - 5
      -
      - N's last word in the input register; correlator history of N+1
-       loaded in cycle 5 or 6; syndrome read when N has two words
+       loaded; syndrome read when N has two words
    * - 6
      - N+1's word 0 at the pins
      - idle cycle at the input register; syndrome read when N has one word
@@ -209,6 +209,13 @@ slot N+1's first syndrome update.
    * - 10
      -
      - N+1's first syndrome update
+
+In the idle cycle the correlators count the window over the last two words
+of N+1's port, which ends with the first bit of N+1's word 0, so that port's
+history must be loaded in cycle 5. After a slot of one word N+1 is the next
+port only from cycle 6. The delimiter unit therefore keeps a copy of the
+second queued announcement, and when a slot's first word is also its last
+it loads that port's history with the word.
 
 The syndrome SRAM is single-ported, and the swap both writes the leaving
 port back and empties the landing register. The read for the next port is
