@@ -358,8 +358,11 @@ are not settled and stay open here and in the specification.
      - The three-job rebuild limit sends shortened codewords past decoding,
        and the rebuild's length is not given.
      - minor
-     - Not changed in this pass.
-     - open
+     - The rebuild holds six jobs and hands one off every six cycles. Section
+       Latency shows that at most five are held when a delimiter arrives, so
+       no shortened codeword is closed as cut, and it gives the wait of up
+       to 30 cycles behind earlier jobs.
+     - testbench ``rebuild_load``
    * - N21
      - The backlog limit written while codewords wait, its read-back above
        the reset value, and ties between engines are not stated.

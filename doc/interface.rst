@@ -410,7 +410,10 @@ when an engine is free or the codeword needs no decoding, and no earlier
 codeword of its port still has blocks to send when it is ready. The top's
 MAC stage adds one cycle to the pins. For a shortened codeword the count
 starts at the last word of the end-of-burst delimiter behind it, and for a
-cut codeword at the last word of the slot that ended the tail. A codeword
+cut codeword at the last word of the slot that ended the tail. A shortened
+codeword that needs decoding exceeds 81, because its record waits for the
+rebuild of its syndromes: it takes about 84 cycles with no other rebuild
+ahead of it, and up to about 114 behind five. A codeword
 whose port still has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
@@ -434,8 +437,9 @@ that has waited longest, other than the one next in line for an engine and
 those whose syndromes are still being saved, then skips the engines instead,
 and the new one waits at the end of the line. When there is none, the new one
 skips. A skipped codeword leaves with error headers and is counted as
-uncorrectable. No other errored codeword skips the engines, apart from a
-shortened codeword that the receive side closes as cut. The limit in force is
+uncorrectable. No other errored codeword skips the engines. A shortened
+codeword always finds a place for its syndrome rebuild, so it is never
+closed as cut for want of one. The limit in force is
 the value of slice register 0x003, but never more than 4 with one decode
 engine (2 with two), which is also its reset value. The decision is made from
 the waiting count before the changes of its own cycle, the cycle after the
@@ -612,8 +616,8 @@ Bits that a register does not name read 0 and are ignored on write.
        register, over codewords that bypassed the engines or started in one
        without waiting. A shortened codeword is counted from six cycles
        before its record, which follows its rebuild, so its figure is lower
-       than the count under MAC streams by the rebuild's extra cycles. The
-       count is taken modulo 256.
+       than the count under MAC streams by the rebuild's extra cycles and
+       its wait behind earlier rebuild jobs. The count is taken modulo 256.
 
 Settings live in ``clk_ring`` registers and cross to ``clk_core`` as one held
 word with a synchronized toggle. A written setting is in force in

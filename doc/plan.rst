@@ -363,10 +363,10 @@ earlier codeword of its port in the queue and would hold its slot for as long,
 while the oldest one waits at most for the codewords in the start register and
 the engine (section Buffer slots and the backlog limit). The free-slot
 condition acts before the receive side runs out of slots, which it cannot wait
-for. No other condition in the back end sends an errored codeword past the
-engines. The receive side closes a shortened codeword as cut when three
-rebuild jobs are waiting, and a cut codeword leaves with error headers and is
-counted as uncorrectable and late.
+for. No other condition sends an errored codeword past the engines. The
+receive side's syndrome rebuild holds six shortened codewords, more than any
+traffic brings (section Latency), so none is closed as cut for want of a
+place.
 
 The limit in force is the register's value, but at most the reset value,
 which is 4 with one engine and 2 with two. A codeword that waits beyond the
@@ -589,7 +589,7 @@ cannot wait for one, so a codeword that finds none is lost. The slots are held
 by:
 
 * codewords being received, one per port, and shortened codewords closed but
-  still waiting for their syndrome rebuild (up to three)
+  still waiting for their syndrome rebuild (up to six, section Latency)
 * errored codewords waiting for an engine, the start register included, at
   most the backlog limit
 * one codeword in each engine's solver and one in its Chien search
@@ -691,7 +691,7 @@ condition's margin.
 
 The table leaves out holders that the limit cannot bound. They are
 shortened codewords waiting for their rebuild while their port's next
-codeword is already open (up to three), last blocks held for their tail on
+codeword is already open (up to six), last blocks held for their tail on
 more than one port, and codewords at the output beyond the one streaming,
 which ``opening_alike`` shows at six with no codeword waiting for the
 engine. They meet the waiting codewords only under overload, where the
@@ -1034,23 +1034,73 @@ A shortened codeword can be closed only once the end delimiter behind it has
 been accepted, one or two words after its last parity word, and its latency
 is counted from the delimiter's last word. Its syndromes are then rebuilt
 from the running syndromes, the last four groups fed and the gearbox residue,
-because the parity blocks went in as data. Three rebuild jobs can wait, and
-a shortened codeword whose delimiter finds them all waiting is closed as cut.
-Before the rebuild's last change the receive side's unit testbench saw the
-codeword end up to 21 or 22 cycles after the last parity word,
-against 4 for a full codeword. A shortened codeword that needs an engine
+because the parity blocks went in as data. Before the rebuild's last change
+the receive side's unit testbench saw the codeword end up to 21 or 22 cycles
+after the last parity word, against 4 for a full codeword. A shortened codeword that needs an engine
 therefore reaches about 93 cycles and misses the limit until the rebuild
 overlaps the parity blocks. A cut codeword is closed
 when its tail ends and leaves without decoding.
 
+The rebuild hands off one job every six cycles and holds six jobs in
+arrival order. End delimiters of shortened codewords reach it at least two
+cycles apart, because slots are separated by an idle cycle. Two of one port
+are at least seven of its words apart, because a burst delimiter, one data
+block, four parity blocks and the end delimiter take 462 bits, and each of
+those words takes a cycle of the slice's input that no other port shares.
+With the idle cycles between the ports' slots, ``N`` delimiters of the eight
+ports span at least ``L = max(2N - 1, 7N - 41)`` cycles. The ``k``-th job
+after a delimiter that finds the rebuild idle is handed off ``6k`` cycles
+after it, so after the ``N``-th delimiter at most ``N - floor((L - 1) / 6)``
+jobs are held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Delimiters ``N``
+     - Span ``L`` (cycles)
+     - Jobs held after the last
+   * - 7
+     - 13
+     - 5
+   * - 8
+     - 15
+     - 6
+   * - 9
+     - 22
+     - 6
+   * - 10
+     - 29
+     - 6
+   * - 11
+     - 36
+     - 6
+   * - 12
+     - 43
+     - 5
+
+Every other ``N`` gives five or fewer, so at most five jobs are held when a
+delimiter arrives, and six places are always enough. The worst case is eight
+one-word slots of the eight ports sent one after another. The rebuild's
+result waits only for a codeword close of the receive side, and its release
+only for an eop release. A run of these long enough to delay a hand-off
+needs one-word slots that release a held block and cut a codeword, and such
+slots take the place of delimiters.
+
+Each job ahead of a shortened codeword delays its record by up to six
+cycles, at most 30 cycles with five ahead (28 in the case of eight one-word
+slots).
+
 The latency figure (slice register 0x011) stamps a codeword six cycles before
 its record, which is exact for a full codeword. A shortened codeword is
 recorded only after its rebuild, so its figure reads low by the rebuild's
-extra cycles, six in the testbench's measurement at the pins. A shortened
-codeword through an idle engine then takes about 84 cycles from its
-delimiter, three over the bound, and the register reads 78. The sign-off
-goal on the register can therefore pass while this case fails, so the
-testbench measures the latency at the MAC pins as well. The figure is
+extra cycles, six in the testbench's measurement at the pins, and by any
+wait behind earlier rebuild jobs. A shortened codeword with no job ahead of
+it takes about 84 cycles from its delimiter through an idle engine, three
+over the bound, and the register reads 78. The sign-off goal on the register
+can therefore pass while this case fails, so the testbench measures the
+latency at the MAC pins as well. With five jobs ahead the codeword takes
+about 114 cycles, and the register still reads 78. The figure is
 counted in 8 bits, modulo 256, so a codeword later than 255 cycles would
 read low. The derivations above stay below 120 cycles for the codewords it
 counts.
@@ -1740,8 +1790,9 @@ items stay open, each with its figure:
   (section Latency). The customer must accept this or change the
   requirement.
 * A shortened codeword through an idle engine takes about 84 cycles from its
-  delimiter, because of the receive side's rebuild, and the latency register
-  reads it 6 cycles low.
+  delimiter, because of the receive side's rebuild, and up to about 114
+  behind five rebuild jobs. The latency register reads it low by the
+  rebuild's 6 cycles and the wait for earlier jobs.
 * Counting a shortened codeword from its delimiter and a cut codeword from
   its tail's end are deviations from the requirement's wording.
 * A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
