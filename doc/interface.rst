@@ -390,7 +390,11 @@ order of priority:
    cycle counting as 0) go first, then the others, and within each group the
    one recorded first. The record comes six cycles after a full or cut
    codeword's last word at the ``stg_`` input register, and after the
-   rebuild for a shortened codeword.
+   rebuild for a shortened codeword. A codeword recorded while a shortened
+   codeword of any port that started before it waits for its rebuild is
+   held until that one has been recorded, and held codewords are then
+   released one a cycle. A port's codewords therefore leave in the order
+   they started.
 2. the next block of a started codeword, the one with the fewest blocks
    left, the lower buffer slot among equals (this order may lag one cycle
    behind the counts)

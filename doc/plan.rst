@@ -434,6 +434,22 @@ reads both macros of the buffer, and each macro's write queue holds three
 words, so a first block waits for a macro only when a queue already holds
 two.
 
+A port's codewords are linked in the order their buffer slots were taken,
+which is the order in which they started. The record order can differ,
+because a shortened codeword is recorded only after its rebuild, while a cut
+codeword of its port right behind it is recorded as soon as its tail ends.
+The output keeps the order of slot takes in an order matrix of its own and
+marks a codeword that has ended but is not yet recorded. It sees that end
+when the receive side writes word ``k`` of a shortened codeword again after
+its parity blocks went in as words ``k`` to ``k + 3``. A record stays
+unlinked while a codeword taken before it carries the mark or another record
+is unlinked, and unlinked records are linked one a cycle, the oldest record
+first. The marked codeword's port is not known before its record, so a
+record of any port may wait, at most until that codeword's rebuild and the
+jobs ahead of it are done (section Latency). A held codeword that needs an
+engine gets its verdict later than that, and one that needs none still
+leaves within 81 cycles.
+
 Each codeword's last data block is held back until the 66 bits after the
 codeword have been seen or the tail has ended, so that it can carry the
 burst's end. The masks of a held-back last block are copied
