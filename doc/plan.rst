@@ -349,8 +349,7 @@ lists were free, and it reached 83 cycles.
 
 Errored codewords wait for an engine in arrival order. An errored codeword
 that ends is over the backlog when the number waiting, the start register
-included, has reached the backlog limit, or when fewer than two buffer slots
-are free and at least one codeword waits. It then takes the place of the
+included, has reached the backlog limit. It then takes the place of the
 oldest waiting codeword whose syndromes are already stored in the 128x64,
 other than the one next in line for an engine. That codeword leaves the queue,
 skips the engines, leaves with error headers and is counted as uncorrectable,
@@ -361,12 +360,23 @@ the newest matters for the buffer slots, because a skipped codeword must still
 wait for every earlier codeword of its port. The newest one usually has an
 earlier codeword of its port in the queue and would hold its slot for as long,
 while the oldest one waits at most for the codewords in the start register and
-the engine (section Buffer slots and the backlog limit). The free-slot
-condition acts before the receive side runs out of slots, which it cannot wait
-for. No other condition sends an errored codeword past the engines. The
-receive side's syndrome rebuild holds six shortened codewords, more than any
-traffic brings (section Latency), so none is closed as cut for want of a
-place.
+the engine (section Buffer slots and the backlog limit).
+
+The receive side cannot wait for a buffer slot, so while fewer than two are
+free the back end makes room at once. Every errored codeword that ends
+skips, and in every cycle, whether a codeword ends or not, the dispatch
+drops the oldest waiting codeword whose syndromes are stored, other than the
+next in line. A skip frees nothing while the skipped codeword waits for an
+earlier one of its port, so the output also stops waiting for the verdict of
+every codeword that has a later codeword of its port linked behind it. Such a codeword is ready at once with
+error headers and is counted as uncorrectable. Its slot, which is its tag
+for the engine, stays taken after its last block has left until the
+dispatch drops it or its result comes, and that result is discarded. With
+two or more slots free only the backlog rule acts.
+
+No other condition sends an errored codeword past the engines. The receive
+side's syndrome rebuild holds six shortened codewords, more than any traffic
+brings (section Latency), so none is closed as cut for want of a place.
 
 The limit in force is the register's value, but at most the reset value,
 which is 4 with one engine and 2 with two. A codeword that waits beyond the
@@ -696,9 +706,9 @@ lost 2 and 1 codewords in seeds 2 and 3.
 
 A codeword has 28 payload words, so the two macros hold 18 slots of 28
 words, and the two slots gained are the condition's margin. We kept the
-condition (fewer than two free slots and at least one codeword waiting) and
-the reset value of the limit, 4 with one engine and 2 with two, which is
-also the most the limit register can set. The sum above then never leaves
+condition (fewer than two free slots) and the reset value of the limit, 4
+with one engine and 2 with two, which is also the most the limit register
+can set. The sum above then never leaves
 fewer than two free at the sustained load, so only an overload reaches the
 condition. A limit of 3 would not do. The sign-off run ``extremes`` reaches
 four waiting codewords and would then skip a codeword that its model
@@ -711,8 +721,24 @@ codeword is already open (up to six), last blocks held for their tail on
 more than one port, and codewords at the output beyond the one streaming,
 which ``opening_alike`` shows at six with no codeword waiting for the
 engine. They meet the waiting codewords only under overload, where the
-free-slot condition makes room by skipping, so the total is measured on the
-RTL rather than derived (section Status of the figures).
+free-slot condition makes room (section Dispatch and engines). Once fewer
+than two slots are free, the waiting codewords are dropped one a cycle and
+every undecided codeword with a later one of its port behind it is made
+ready with error headers, so within a few cycles the slots are held by:
+
+* the eight codewords being received
+* shortened codewords waiting for their rebuild, up to six
+* the start register and the engine's stages, whose codewords keep their
+  slots until their results come, and saves still under way
+* last blocks held for their tail
+* ``K`` known codewords that wait only for the stream
+
+Nothing in the design bounds ``K``. Every ready codeword waits for the one
+stream, which sends one block a cycle and a last block at most every four
+cycles, while the receive side starts codewords whatever the stream's
+backlog. So 18 slots cannot be shown to cover every legal traffic, and the
+total is measured on the RTL (section Status of the figures). A guarantee
+needs more slots or an output rule that bounds ``K``.
 
 A skipped codeword that is the oldest waiting one has no earlier codeword of
 its port in the queue behind the start register. It waits at most for one
@@ -1814,9 +1840,18 @@ items stay open, each with its figure:
 * A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
-* Held-back last blocks, rebuild jobs and the output's share of the buffer
-  slots are measured, not derived. The free-slot condition keeps the runs
-  above from losing a codeword, but no bound shows that it always will.
+* The 18 buffer slots are not shown to cover every legal traffic (section
+  Buffer slots and the backlog limit). The known codewords that wait only
+  for the stream have no bound in the design, so a guarantee needs more
+  slots or an output rule that bounds them. The testbench's
+  ``short_overload`` run, the overload of one-block shortened codewords
+  worked out under Throughput, has four codeword starts that find no free
+  slot with seed 1 on the RTL of commit 1ff1fbd (three on slice 3 and
+  one on slice 0, counted by a probe outside the repository, 215
+  mismatches), and passes with seeds 2 and 3. A scratch bench outside the
+  repository with bursts of one errored codeword of 1 to 27 data blocks on
+  every port lost 4, 4 and 13 codewords with seeds 1 to 3 on the RTL of
+  commit 166f531.
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.
