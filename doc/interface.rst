@@ -415,10 +415,10 @@ codeword of its port still has blocks to send when it is ready. The top's
 MAC stage adds one cycle to the pins. For a shortened codeword the count
 starts at the last word of the end-of-burst delimiter behind it, and for a
 cut codeword at the last word of the slot that ended the tail. A shortened
-codeword that needs decoding exceeds 81, because its record waits for the
-rebuild of its syndromes: it takes about 84 cycles with no other rebuild
-ahead of it, and up to about 114 behind five. A codeword
-whose port still has an earlier codeword to send leaves its first block at
+codeword that needs decoding takes longer, because its record waits for the
+rebuild of its syndromes. It takes about 84 cycles with no other rebuild job
+ahead of it, and up to about 114 behind five. A codeword whose port still
+has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
 A one-block codeword's first block is also a last block, so it may wait two
@@ -448,10 +448,10 @@ errored codeword leaves without a verdict. A shortened codeword always finds
 a place for its syndrome rebuild, so it is never closed as cut for want of
 one. The limit in force is the value of slice register 0x003, but never more
 than 4 with one decode engine (2 with two), which is also its reset value.
-The decision is made from
-the waiting count before the changes of its own cycle, the cycle after the
-codeword's end. With a limit of 0 every new errored codeword skips and
-codewords already waiting stay, and with a limit of 1 the new one skips.
+The decision is made from the waiting count before the changes of its own
+cycle, the cycle after the codeword's end. With a limit of 0 every new
+errored codeword skips and codewords already waiting stay, and with a limit
+of 1 the new one skips.
 
 A codeword that finds no free buffer slot in the slice is not stored. None
 of its blocks leave, no event is sent and no counter counts it, and if it was
