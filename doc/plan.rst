@@ -368,11 +368,12 @@ skips, and in every cycle, whether a codeword ends or not, the dispatch
 drops the oldest waiting codeword whose syndromes are stored, other than the
 next in line. A skip frees nothing while the skipped codeword waits for an
 earlier one of its port, so the output also stops waiting for the verdict of
-every codeword that has a later codeword of its port linked behind it. Such a codeword is ready at once with
-error headers and is counted as uncorrectable. Its slot, which is its tag
-for the engine, stays taken after its last block has left until the
-dispatch drops it or its result comes, and that result is discarded. With
-two or more slots free only the backlog rule acts.
+every codeword that has a later codeword of its port linked behind it. Such
+a codeword is ready at once with error headers and is counted as
+uncorrectable. Its slot, which is its tag for the engine, stays taken after
+its last block has left until the dispatch drops it or its result comes, and
+that result is discarded. With two or more slots free only the backlog rule
+acts.
 
 No other condition sends an errored codeword past the engines. The receive
 side's syndrome rebuild holds six shortened codewords, more than any traffic
@@ -456,9 +457,7 @@ unlinked while a codeword taken before it carries the mark or another record
 is unlinked, and unlinked records are linked one a cycle, the oldest record
 first. The marked codeword's port is not known before its record, so a
 record of any port may wait, at most until that codeword's rebuild and the
-jobs ahead of it are done (section Latency). A held codeword that needs an
-engine gets its verdict later than that, and one that needs none still
-leaves within 81 cycles.
+jobs ahead of it are done (section Latency).
 
 Each codeword's last data block is held back until the 66 bits after the
 codeword have been seen or the tail has ended, so that it can carry the
@@ -708,9 +707,8 @@ A codeword has 28 payload words, so the two macros hold 18 slots of 28
 words, and the two slots gained are the condition's margin. We kept the
 condition (fewer than two free slots) and the reset value of the limit, 4
 with one engine and 2 with two, which is also the most the limit register
-can set. The sum above then never leaves
-fewer than two free at the sustained load, so only an overload reaches the
-condition. A limit of 3 would not do. The sign-off run ``extremes`` reaches
+can set. The sum above then never leaves fewer than two free at the
+sustained load, so only an overload reaches the condition. A limit of 3 would not do. The sign-off run ``extremes`` reaches
 four waiting codewords and would then skip a codeword that its model
 expects corrected. A higher limit would let the waiting codewords take the
 condition's margin.
@@ -1078,10 +1076,10 @@ is counted from the delimiter's last word. Its syndromes are then rebuilt
 from the running syndromes, the last four groups fed and the gearbox residue,
 because the parity blocks went in as data. Before the rebuild's last change
 the receive side's unit testbench saw the codeword end up to 21 or 22 cycles
-after the last parity word, against 4 for a full codeword. A shortened codeword that needs an engine
-therefore reaches about 93 cycles and misses the limit until the rebuild
-overlaps the parity blocks. A cut codeword is closed
-when its tail ends and leaves without decoding.
+after the last parity word, against 4 for a full codeword. A shortened
+codeword that needs an engine therefore reaches about 93 cycles and misses
+the limit until the rebuild overlaps the parity blocks. A cut codeword is
+closed when its tail ends and leaves without decoding.
 
 The rebuild hands off one job every six cycles and holds six jobs in
 arrival order. End delimiters of shortened codewords reach it at least two
