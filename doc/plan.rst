@@ -614,7 +614,8 @@ cannot wait for one, so a codeword that finds none is lost. The slots are held
 by:
 
 * codewords being received, one per port, and shortened codewords closed but
-  still waiting for their syndrome rebuild (up to six, section Latency)
+  still waiting for their syndrome rebuild (up to six in its queue, section
+  Latency, and one whose rebuilt syndromes are being taken)
 * errored codewords waiting for an engine, the start register included, at
   most the backlog limit
 * one codeword in each engine's solver and one in its Chien search
@@ -725,7 +726,8 @@ every undecided codeword with a later one of its port behind it is made
 ready with error headers, so within a few cycles the slots are held by:
 
 * the eight codewords being received
-* shortened codewords waiting for their rebuild, up to six
+* shortened codewords waiting for their rebuild, up to six and one being
+  taken
 * the start register and the engine's stages, whose codewords keep their
   slots until their results come, and saves still under way
 * last blocks held for their tail
