@@ -341,7 +341,10 @@ reset.
   When it is found the port locks at that offset, the lowest one when several
   match. The next block is the first data block of the burst's first
   codeword, unless it is the end-of-burst delimiter, which ends an empty
-  burst from which nothing leaves.
+  burst from which nothing leaves. After a tail's end the search starts
+  afresh with the port's next captured word, so no delimiter is found across
+  a tail's end. A burst delimiter that ends in a tail's last word is not
+  found either, unless it ends in that word's first bit.
 * Locked, the slice cuts 66-bit blocks at the locked offset. Every 31 blocks
   form a codeword. After each codeword's fourth parity block, and after
   every block that could be the fourth parity block of a shortened codeword,
@@ -387,7 +390,11 @@ order of priority:
    cycle counting as 0) go first, then the others, and within each group the
    one recorded first. The record comes six cycles after a full or cut
    codeword's last word at the ``stg_`` input register, and after the
-   rebuild for a shortened codeword.
+   rebuild for a shortened codeword. A codeword recorded while a shortened
+   codeword of any port that started before it waits for its rebuild is
+   held until that one has been recorded, and held codewords are then
+   released one a cycle. A port's codewords therefore leave in the order
+   they started.
 2. the next block of a started codeword, the one with the fewest blocks
    left, the lower buffer slot among equals (this order may lag one cycle
    behind the counts)
@@ -407,8 +414,11 @@ when an engine is free or the codeword needs no decoding, and no earlier
 codeword of its port still has blocks to send when it is ready. The top's
 MAC stage adds one cycle to the pins. For a shortened codeword the count
 starts at the last word of the end-of-burst delimiter behind it, and for a
-cut codeword at the last word of the slot that ended the tail. A codeword
-whose port still has an earlier codeword to send leaves its first block at
+cut codeword at the last word of the slot that ended the tail. A shortened
+codeword that needs decoding takes longer, because its record waits for the
+rebuild of its syndromes. It takes about 84 cycles with no other rebuild job
+ahead of it, and up to about 114 behind five. A codeword whose port still
+has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
 A one-block codeword's first block is also a last block, so it may wait two
@@ -424,25 +434,31 @@ right behind one with 25 to 27 erasures.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an engine.
-An errored codeword that ends is over the backlog when the waiting count has
-reached the slice's backlog limit, or when fewer than two of the slice's 18
-codeword buffer slots are free and at least one codeword waits. The codeword
-that has waited longest, other than the one next in line for an engine and
-those whose syndromes are still being saved, then skips the engines instead,
-and the new one waits at the end of the line. When there is none, the new one
-skips. A skipped codeword leaves with error headers and is counted as
-uncorrectable. No other errored codeword skips the engines, apart from a
-shortened codeword that the receive side closes as cut. The limit in force is
-the value of slice register 0x003, but never more than 4 with one decode
-engine (2 with two), which is also its reset value. The decision is made from
-the waiting count before the changes of its own cycle, the cycle after the
-codeword's end. With a limit of 0 every new errored codeword skips and
-codewords already waiting stay, and with a limit of 1 the new one skips.
+An errored codeword that ends when the waiting count has reached the slice's
+backlog limit makes the codeword that has waited longest, other than the one
+next in line for an engine and those whose syndromes are still being saved,
+skip the engines, and the new one waits at the end of the line. When there is
+none, the new one skips. While fewer than two of the slice's 18 codeword
+buffer slots are free, every errored codeword that ends skips, one waiting
+codeword other than the next in line skips in every cycle, and a codeword
+still waiting for its verdict that has a later codeword of its port behind it
+leaves without the verdict. A skipped codeword, and one that leaves without
+its verdict, carries error headers and is counted as uncorrectable. No other
+errored codeword leaves without a verdict. A shortened codeword always finds
+a place for its syndrome rebuild, so it is never closed as cut for want of
+one. The limit in force is the value of slice register 0x003, but never more
+than 4 with one decode engine (2 with two), which is also its reset value.
+The decision is made from the waiting count before the changes of its own
+cycle, the cycle after the codeword's end. With a limit of 0 every new
+errored codeword skips and codewords already waiting stay, and with a limit
+of 1 the new one skips.
 
 A codeword that finds no free buffer slot in the slice is not stored. None
 of its blocks leave, no event is sent and no counter counts it, and if it was
-its burst's last codeword the burst ends without ``mac_eop``. The design is
-sized to avoid this, and a testbench run treats it as a failure.
+its burst's last codeword the burst ends without ``mac_eop``. The slots are
+not shown to cover all traffic, since known codewords that wait for the
+stream can fill them (Gavial-FEC specification, section Buffer slots and the
+backlog limit). A testbench run treats a lost codeword as a failure.
 
 
 Time reference
@@ -609,8 +625,8 @@ Bits that a register does not name read 0 and are ignored on write.
        register, over codewords that bypassed the engines or started in one
        without waiting. A shortened codeword is counted from six cycles
        before its record, which follows its rebuild, so its figure is lower
-       than the count under MAC streams by the rebuild's extra cycles. The
-       count is taken modulo 256.
+       than the count under MAC streams by the rebuild's extra cycles and
+       its wait behind earlier rebuild jobs. The count is taken modulo 256.
 
 Settings live in ``clk_ring`` registers and cross to ``clk_core`` as one held
 word with a synchronized toggle. A written setting is in force in
@@ -1117,10 +1133,14 @@ Concurrent requests
        in the same group of rule 1 under MAC streams, and the other follows
        in the next cycle.
    * - An errored codeword ends when the waiting count has reached the
-       backlog limit, or with fewer than two buffer slots free
+       backlog limit
      - The longest-waiting codeword other than the next in line and those
        still being saved skips the engines, and the new one waits. With
        none, the new one skips.
+   * - An errored codeword ends with fewer than two buffer slots free
+     - The new one skips, whatever the waiting count. Waiting codewords
+       other than the next in line skip one a cycle while the slots stay
+       short.
    * - Backlog limit written while codewords wait
      - The new limit applies from the next backlog decision. Codewords
        already waiting stay in the line, even above a lowered limit.

@@ -191,7 +191,7 @@ slot N+1's first syndrome update.
    * - 5
      -
      - N's last word in the input register; correlator history of N+1
-       loaded in cycle 5 or 6; syndrome read when N has two words
+       loaded; syndrome read when N has two words
    * - 6
      - N+1's word 0 at the pins
      - idle cycle at the input register; syndrome read when N has one word
@@ -209,6 +209,13 @@ slot N+1's first syndrome update.
    * - 10
      -
      - N+1's first syndrome update
+
+In the idle cycle the correlators count the window over the last two words
+of N+1's port, which ends with the first bit of N+1's word 0, so that port's
+history must be loaded in cycle 5. After a slot of one word N+1 is the next
+port only from cycle 6. The delimiter unit therefore keeps a copy of the
+second queued announcement, and when a slot's first word is also its last
+it loads that port's history with the word.
 
 The syndrome SRAM is single-ported, and the swap both writes the leaving
 port back and empties the landing register. The read for the next port is
@@ -257,6 +264,11 @@ Accepting the end delimiter only there matters. With threshold 8 at all 64
 offsets, payload matches it about once a second per port. At one offset, 27
 block positions per codeword and threshold 3, a false match comes about once
 in 10^7 seconds per port.
+
+Each port counts its words seen up to two, and a window is counted only
+when both of its full words are among them. Reset and the word that ends a
+port's tail clear the count, so the window starts again with the first word
+captured after the tail and never spans a tail's end.
 
 Transcode, syndromes and erasure hints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,8 +349,7 @@ lists were free, and it reached 83 cycles.
 
 Errored codewords wait for an engine in arrival order. An errored codeword
 that ends is over the backlog when the number waiting, the start register
-included, has reached the backlog limit, or when fewer than two buffer slots
-are free and at least one codeword waits. It then takes the place of the
+included, has reached the backlog limit. It then takes the place of the
 oldest waiting codeword whose syndromes are already stored in the 128x64,
 other than the one next in line for an engine. That codeword leaves the queue,
 skips the engines, leaves with error headers and is counted as uncorrectable,
@@ -349,12 +360,24 @@ the newest matters for the buffer slots, because a skipped codeword must still
 wait for every earlier codeword of its port. The newest one usually has an
 earlier codeword of its port in the queue and would hold its slot for as long,
 while the oldest one waits at most for the codewords in the start register and
-the engine (section Buffer slots and the backlog limit). The free-slot
-condition acts before the receive side runs out of slots, which it cannot wait
-for. No other condition in the back end sends an errored codeword past the
-engines. The receive side closes a shortened codeword as cut when three
-rebuild jobs are waiting, and a cut codeword leaves with error headers and is
-counted as uncorrectable and late.
+the engine (section Buffer slots and the backlog limit).
+
+The receive side cannot wait for a buffer slot, so while fewer than two are
+free the back end makes room at once. Every errored codeword that ends
+skips, and in every cycle, whether a codeword ends or not, the dispatch
+drops the oldest waiting codeword whose syndromes are stored, other than the
+next in line. A skip frees nothing while the skipped codeword waits for an
+earlier one of its port, so the output also stops waiting for the verdict of
+every codeword that has a later codeword of its port linked behind it. Such
+a codeword is ready at once with error headers and is counted as
+uncorrectable. Its slot, which is its tag for the engine, stays taken after
+its last block has left until the dispatch drops it or its result comes, and
+that result is discarded. With two or more slots free only the backlog rule
+acts.
+
+No other condition sends an errored codeword past the engines. The receive
+side's syndrome rebuild holds six shortened codewords, more than any traffic
+brings (section Latency), so none is closed as cut for want of a place.
 
 The limit in force is the register's value, but at most the reset value,
 which is 4 with one engine and 2 with two. A codeword that waits beyond the
@@ -421,6 +444,20 @@ latency case of section Latency, so the rule was dropped. A first block
 reads both macros of the buffer, and each macro's write queue holds three
 words, so a first block waits for a macro only when a queue already holds
 two.
+
+A port's codewords are linked in the order their buffer slots were taken,
+which is the order in which they started. The record order can differ,
+because a shortened codeword is recorded only after its rebuild, while a cut
+codeword of its port right behind it is recorded as soon as its tail ends.
+The output keeps the order of slot takes in an order matrix of its own and
+marks a codeword that has ended but is not yet recorded. It sees that end
+when the receive side writes word ``k`` of a shortened codeword again after
+its parity blocks went in as words ``k`` to ``k + 3``. A record stays
+unlinked while a codeword taken before it carries the mark or another record
+is unlinked, and unlinked records are linked one a cycle, the oldest record
+first. The marked codeword's port is not known before its record, so a
+record of any port may wait, at most until that codeword's rebuild and the
+jobs ahead of it are done (section Latency).
 
 Each codeword's last data block is held back until the 66 bits after the
 codeword have been seen or the tail has ended, so that it can carry the
@@ -577,7 +614,8 @@ cannot wait for one, so a codeword that finds none is lost. The slots are held
 by:
 
 * codewords being received, one per port, and shortened codewords closed but
-  still waiting for their syndrome rebuild (up to three)
+  still waiting for their syndrome rebuild (up to six in its queue, section
+  Latency, and one whose rebuilt syndromes are being taken)
 * errored codewords waiting for an engine, the start register included, at
   most the backlog limit
 * one codeword in each engine's solver and one in its Chien search
@@ -668,23 +706,39 @@ lost 2 and 1 codewords in seeds 2 and 3.
 
 A codeword has 28 payload words, so the two macros hold 18 slots of 28
 words, and the two slots gained are the condition's margin. We kept the
-condition (fewer than two free slots and at least one codeword waiting) and
-the reset value of the limit, 4 with one engine and 2 with two, which is
-also the most the limit register can set. The sum above then never leaves
-fewer than two free at the sustained load, so only an overload reaches the
-condition. A limit of 3 would not do. The sign-off run ``extremes`` reaches
+condition (fewer than two free slots) and the reset value of the limit, 4
+with one engine and 2 with two, which is also the most the limit register
+can set. The sum above then never leaves fewer than two free at the
+sustained load, so only an overload reaches the condition. A limit of 3 would not do. The sign-off run ``extremes`` reaches
 four waiting codewords and would then skip a codeword that its model
 expects corrected. A higher limit would let the waiting codewords take the
 condition's margin.
 
 The table leaves out holders that the limit cannot bound. They are
 shortened codewords waiting for their rebuild while their port's next
-codeword is already open (up to three), last blocks held for their tail on
+codeword is already open (up to six), last blocks held for their tail on
 more than one port, and codewords at the output beyond the one streaming,
 which ``opening_alike`` shows at six with no codeword waiting for the
 engine. They meet the waiting codewords only under overload, where the
-free-slot condition makes room by skipping, so the total is measured on the
-RTL rather than derived (section Status of the figures).
+free-slot condition makes room (section Dispatch and engines). Once fewer
+than two slots are free, the waiting codewords are dropped one a cycle and
+every undecided codeword with a later one of its port behind it is made
+ready with error headers, so within a few cycles the slots are held by:
+
+* the eight codewords being received
+* shortened codewords waiting for their rebuild, up to six and one being
+  taken
+* the start register and the engine's stages, whose codewords keep their
+  slots until their results come, and saves still under way
+* last blocks held for their tail
+* ``K`` known codewords that wait only for the stream
+
+Nothing in the design bounds ``K``. Every ready codeword waits for the one
+stream, which sends one block a cycle and a last block at most every four
+cycles, while the receive side starts codewords whatever the stream's
+backlog. So 18 slots cannot be shown to cover every legal traffic, and the
+total is measured on the RTL (section Status of the figures). A guarantee
+needs more slots or an output rule that bounds ``K``.
 
 A skipped codeword that is the oldest waiting one has no earlier codeword of
 its port in the queue behind the start register. It waits at most for one
@@ -1022,23 +1076,73 @@ A shortened codeword can be closed only once the end delimiter behind it has
 been accepted, one or two words after its last parity word, and its latency
 is counted from the delimiter's last word. Its syndromes are then rebuilt
 from the running syndromes, the last four groups fed and the gearbox residue,
-because the parity blocks went in as data. Three rebuild jobs can wait, and
-a shortened codeword whose delimiter finds them all waiting is closed as cut.
-Before the rebuild's last change the receive side's unit testbench saw the
-codeword end up to 21 or 22 cycles after the last parity word,
-against 4 for a full codeword. A shortened codeword that needs an engine
-therefore reaches about 93 cycles and misses the limit until the rebuild
-overlaps the parity blocks. A cut codeword is closed
-when its tail ends and leaves without decoding.
+because the parity blocks went in as data. Before the rebuild's last change
+the receive side's unit testbench saw the codeword end up to 21 or 22 cycles
+after the last parity word, against 4 for a full codeword. A shortened
+codeword that needs an engine therefore reaches about 93 cycles and misses
+the limit until the rebuild overlaps the parity blocks. A cut codeword is
+closed when its tail ends and leaves without decoding.
+
+The rebuild hands off one job every six cycles and holds six jobs in
+arrival order. End delimiters of shortened codewords reach it at least two
+cycles apart, because slots are separated by an idle cycle. Two of one port
+are at least seven of its words apart, because a burst delimiter, one data
+block, four parity blocks and the end delimiter take 462 bits, and each of
+those words takes a cycle of the slice's input that no other port shares.
+With the idle cycles between the ports' slots, ``N`` delimiters of the eight
+ports span at least ``L = max(2N - 1, 7N - 41)`` cycles. The ``k``-th job
+after a delimiter that finds the rebuild idle is handed off ``6k`` cycles
+after it, so after the ``N``-th delimiter at most ``N - floor((L - 1) / 6)``
+jobs are held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Delimiters ``N``
+     - Span ``L`` (cycles)
+     - Jobs held after the last
+   * - 7
+     - 13
+     - 5
+   * - 8
+     - 15
+     - 6
+   * - 9
+     - 22
+     - 6
+   * - 10
+     - 29
+     - 6
+   * - 11
+     - 36
+     - 6
+   * - 12
+     - 43
+     - 5
+
+Every other ``N`` gives five or fewer, so at most five jobs are held when a
+delimiter arrives, and six places are always enough. The worst case is eight
+one-word slots of the eight ports sent one after another. The rebuild's
+result waits only for a codeword close of the receive side, and its release
+only for an eop release. A run of these long enough to delay a hand-off
+needs one-word slots that release a held block and cut a codeword, and such
+slots take the place of delimiters.
+
+Each job ahead of a shortened codeword delays its record by up to six
+cycles, at most 30 cycles with five ahead (28 in the case of eight one-word
+slots).
 
 The latency figure (slice register 0x011) stamps a codeword six cycles before
 its record, which is exact for a full codeword. A shortened codeword is
 recorded only after its rebuild, so its figure reads low by the rebuild's
-extra cycles, six in the testbench's measurement at the pins. A shortened
-codeword through an idle engine then takes about 84 cycles from its
-delimiter, three over the bound, and the register reads 78. The sign-off
-goal on the register can therefore pass while this case fails, so the
-testbench measures the latency at the MAC pins as well. The figure is
+extra cycles, six in the testbench's measurement at the pins, and by any
+wait behind earlier rebuild jobs. A shortened codeword with no job ahead of
+it takes about 84 cycles from its delimiter through an idle engine, three
+over the bound, and the register reads 78. The sign-off goal on the register
+can therefore pass while this case fails, so the testbench measures the
+latency at the MAC pins as well. With five jobs ahead the codeword takes
+about 114 cycles, and the register still reads 78. The figure is
 counted in 8 bits, modulo 256, so a codeword later than 255 cycles would
 read low. The derivations above stay below 120 cycles for the codewords it
 counts.
@@ -1728,16 +1832,26 @@ items stay open, each with its figure:
   (section Latency). The customer must accept this or change the
   requirement.
 * A shortened codeword through an idle engine takes about 84 cycles from its
-  delimiter, because of the receive side's rebuild, and the latency register
-  reads it 6 cycles low.
+  delimiter, because of the receive side's rebuild, and up to about 114
+  behind five rebuild jobs. The latency register reads it low by the
+  rebuild's 6 cycles and the wait for earlier jobs.
 * Counting a shortened codeword from its delimiter and a cut codeword from
   its tail's end are deviations from the requirement's wording.
 * A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
-* Held-back last blocks, rebuild jobs and the output's share of the buffer
-  slots are measured, not derived. The free-slot condition keeps the runs
-  above from losing a codeword, but no bound shows that it always will.
+* The 18 buffer slots are not shown to cover every legal traffic (section
+  Buffer slots and the backlog limit). The known codewords that wait only
+  for the stream have no bound in the design, so a guarantee needs more
+  slots or an output rule that bounds them. The testbench's
+  ``short_overload`` run, the overload of one-block shortened codewords
+  worked out under Throughput, has four codeword starts that find no free
+  slot with seed 1 on the RTL of commit 1ff1fbd (three on slice 3 and
+  one on slice 0, counted by a probe outside the repository, 215
+  mismatches), and passes with seeds 2 and 3. A scratch bench outside the
+  repository with bursts of one errored codeword of 1 to 27 data blocks on
+  every port lost 4, 4 and 13 codewords with seeds 1 to 3 on the RTL of
+  commit 166f531.
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.
