@@ -439,12 +439,10 @@ backlog limit makes the codeword that has waited longest, other than the one
 next in line for an engine and those whose syndromes are still being saved,
 skip the engines, and the new one waits at the end of the line. When there is
 none, the new one skips. While fewer than two of the slice's 18 codeword
-buffer slots are free, every errored codeword that ends skips, one waiting
-codeword other than the next in line skips in every cycle, and a codeword
-still waiting for its verdict that has a later codeword of its port behind it
-leaves without the verdict. A skipped codeword, and one that leaves without
-its verdict, carries error headers and is counted as uncorrectable. No other
-errored codeword leaves without a verdict. A shortened codeword always finds
+buffer slots are free, every errored codeword that ends skips, and one
+waiting codeword other than the next in line skips in every cycle. A skipped
+codeword carries error headers and is counted as uncorrectable. No other
+errored codeword skips the engines. A shortened codeword always finds
 a place for its syndrome rebuild, so it is never closed as cut for want of
 one. The limit in force is the value of slice register 0x003, but never more
 than 4 with one decode engine (2 with two), which is also its reset value.

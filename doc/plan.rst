@@ -367,13 +367,9 @@ free the back end makes room at once. Every errored codeword that ends
 skips, and in every cycle, whether a codeword ends or not, the dispatch
 drops the oldest waiting codeword whose syndromes are stored, other than the
 next in line. A skip frees nothing while the skipped codeword waits for an
-earlier one of its port, so the output also stops waiting for the verdict of
-every codeword that has a later codeword of its port linked behind it. Such
-a codeword is ready at once with error headers and is counted as
-uncorrectable. Its slot, which is its tag for the engine, stays taken after
-its last block has left until the dispatch drops it or its result comes, and
-that result is discarded. With two or more slots free only the backlog rule
-acts.
+earlier one of its port, so under an overload the slots can still run out
+(section Buffer slots and the backlog limit). With two or more slots free
+only the backlog rule acts.
 
 No other condition sends an errored codeword past the engines. The receive
 side's syndrome rebuild holds six shortened codewords, more than any traffic
@@ -721,11 +717,12 @@ more than one port, and codewords at the output beyond the one streaming,
 which ``opening_alike`` shows at six with no codeword waiting for the
 engine. They meet the waiting codewords only under overload, where the
 free-slot condition makes room (section Dispatch and engines). Once fewer
-than two slots are free, the waiting codewords are dropped one a cycle and
-every undecided codeword with a later one of its port behind it is made
-ready with error headers, so within a few cycles the slots are held by:
+than two slots are free, the waiting codewords are dropped one a cycle, and
+within a few cycles the slots are held by:
 
 * the eight codewords being received
+* skipped and known codewords that wait for an undecided earlier codeword of
+  their port
 * shortened codewords waiting for their rebuild, up to six and one being
   taken
 * the start register and the engine's stages, whose codewords keep their
@@ -738,7 +735,8 @@ stream, which sends one block a cycle and a last block at most every four
 cycles, while the receive side starts codewords whatever the stream's
 backlog. So 18 slots cannot be shown to cover every legal traffic, and the
 total is measured on the RTL (section Status of the figures). A guarantee
-needs more slots or an output rule that bounds ``K``.
+needs more slots, or an output rule that bounds ``K`` and the codewords held
+behind an undecided one of their port.
 
 A skipped codeword that is the oldest waiting one has no earlier codeword of
 its port in the queue behind the start register. It waits at most for one
@@ -1841,17 +1839,17 @@ items stay open, each with its figure:
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
 * The 18 buffer slots are not shown to cover every legal traffic (section
-  Buffer slots and the backlog limit). The known codewords that wait only
-  for the stream have no bound in the design, so a guarantee needs more
-  slots or an output rule that bounds them. The testbench's
+  Buffer slots and the backlog limit). Skipped codewords that wait for an
+  undecided earlier one of their port, and the known codewords that wait
+  only for the stream, have no bound in the design, so a guarantee needs
+  more slots or an output rule that bounds them. The testbench's
   ``short_overload`` run, the overload of one-block shortened codewords
-  worked out under Throughput, has four codeword starts that find no free
-  slot with seed 1 on the RTL of commit 1ff1fbd (three on slice 3 and
-  one on slice 0, counted by a probe outside the repository, 215
-  mismatches), and passes with seeds 2 and 3. A scratch bench outside the
-  repository with bursts of one errored codeword of 1 to 27 data blocks on
-  every port lost 4, 4 and 13 codewords with seeds 1 to 3 on the RTL of
-  commit 166f531.
+  worked out under Throughput, fails with 1,615 mismatches on seed 1 (RTL
+  of cd5b78d, 1,093 of 1,920 codewords delivered, ten ports with blocks that
+  never left), against 2,800 on the RTL before the free-slot change. An
+  output rule that made such undecided codewords ready with error headers
+  removed most of the losses, but then ``grants`` skipped a codeword that
+  must be corrected, so it is not in the design.
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.
