@@ -29,3 +29,21 @@ proc route_faults {report} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Nets named in the wiring check's full listing, one fault a line ending in
+# "NET LAYER (x, y)"
+proc wiring_fault_nets {} {
+  tee -variable listing -quiet {check_wiring -verbose}
+  set count [check_wiring]
+  set nets {}
+  foreach line [split $listing \n] {
+    if {[regexp {(\S+) (\S+) \([-0-9.]+, [-0-9.]+\)\s*$} $line -> net layer]} {
+      lappend nets $net
+    }
+  }
+  if {$count > 0 && [llength $nets] == 0} {
+    error "wiring_fault_nets: $count faults and no net read from the listing"
+  }
+  puts "wiring faults: $count on [llength [lsort -unique $nets]] nets"
+  return [lsort -unique $nets]
+}
