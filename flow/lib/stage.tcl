@@ -74,6 +74,10 @@ proc wiring_faults {} {
   error "wiring_faults: no check of opens and shorts in the database without the layout tool's own"
 }
 
+proc wiring_fault_nets {} {
+  error "wiring_fault_nets: no check of opens and shorts in the database without the layout tool's own"
+}
+
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -21,6 +21,11 @@ if {[llength $hard_blocks]} {
   lappend nets {*}[remove_hold_buffers]
 }
 
+# WIRING FAULTS
+# Repair's incremental routes can leave a loop or a dead end on a net, which
+# the finish stage refuses, so such a net is routed again from its guides.
+lappend nets {*}[wiring_fault_nets]
+
 if {[llength $nets] == 0} {
   global_route -end_incremental
   foreach file {route.odb route.def reports/route.timing reports/route.clock reports/route.util reports/route.cells} {
