@@ -5,6 +5,10 @@
 lassign [netlist_areas] cells macros count
 set core_area [core_area_for $cells $macros]
 set core_width [snap_up [expr {sqrt($core_area / $aspect)}] $plan_step_x]
+set widest [snap_down [expr {$die_width_limit - 2 * $core_margin}] $plan_step_x]
+if {$core_width > $widest} {
+  set core_width $widest
+}
 set core_height [snap_up [expr {$core_area / $core_width}] $plan_step_y]
 
 # The die never exceeds its ceiling. Should the netlist need more, rows come off the top

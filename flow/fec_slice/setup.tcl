@@ -3,6 +3,9 @@ set utilization 0.56
 set growth 0.08                  ;# clock tree, repair and taps over the scan netlist
 set die_area_limit 47100         ;# um2, the specification's ceiling
 set aspect 1.375                 ;# height over width
+# Four slice pitches make the staging's width and the top's, which is twice as wide
+# as high under its ceiling of 312,000 um2: a die of 185.76 um is the widest that fits.
+set die_width_limit 185.76       ;# um
 
 # LAYERS
 set signal_layers M2-M6
