@@ -2225,6 +2225,134 @@ module gavial_fec_tb;
     end
   endtask
 
+  // TAIL ENDS
+  // Helpers of the runs on tail ends and grants that reopen in a tail.
+
+  function automatic bit ports_sent(int ports[$]);
+    foreach (ports[i]) if (line[ports[i]].queued() > 0) return 0;
+    return 1;
+  endfunction
+
+  // Each part of a run prints its own first ten mismatches of each kind and its count at the end.
+  int part_failures;
+  int part_kinds[3];
+
+  function automatic void begin_part(string text);
+    part_failures = failures;
+    part_kinds = failures_of;
+    foreach (failures_of[kind]) failures_of[kind] = 0;
+    $display("%s, from cycle %0d", text, core_cycle);
+  endfunction
+
+  function automatic void end_part(string name);
+    $display("%s: %0d mismatches (%0d blocks, %0d stamps, %0d others)", name, failures - part_failures,
+             failures_of[BLOCK], failures_of[STAMP], failures_of[OTHER]);
+    foreach (failures_of[kind]) failures_of[kind] += part_kinds[kind];
+  endfunction
+
+  // TAIL DELIMITER: a burst delimiter whose last bit is in a tail's last captured word
+  // Such a delimiter makes an empty burst at most, and the next grant's burst must be found
+  // afresh. First on every port the tail ends with its 33rd word, the delimiter starting in word
+  // 32 (word 31 at bit 63 on port 2). Then the tails end by the timeout: the PHY stops right
+  // after the delimiter, which starts in the last in-grant word or in a tail word. On local ports
+  // 4 to 7 the port is disabled after the delimiter and sends the rest of the burst while its
+  // tail runs out, and is enabled again before the next grant.
+  task automatic test_tail_delimiter();
+    int offset;
+    int words;
+    int disabled[$];
+    bit [31:0] mask;
+    longint started;
+
+    begin_part("33rd word: every port, a delimiter ending in the tail's last word, then a grant with a burst");
+    open_all_grants();
+    foreach (line[p]) begin
+      if (p % 2 == 0) add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      line[p].add_idle_words(1);
+      line[p].set_grant(0);
+      if (p == 2) begin
+        line[p].add_idle_words(TAIL_WORDS - 3);
+        line[p].add_random_bits(63);
+      end else begin
+        offset = p == 0 ? 0 : (p == 1 ? 62 : random.range(0, 62));
+        line[p].add_idle_words(TAIL_WORDS - 2);
+        line[p].add_random_bits(offset);
+      end
+      line[p].add_delimiter(0);
+      line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+      line[p].add_end(0);
+      line[p].add_idle_words(4);
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 2, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+    end_part("33rd word");
+
+    // timeout ends, every port in step so that the disabled ports close together
+    begin_part("timeout: 1 to 6 tail words on local ports 0 to 3, 1 to 3 and a disable on local ports 4 to 7");
+    foreach (pace[p]) pace[p] = pace[0];
+    mask = all_ports_mask();
+    foreach (line[p]) begin
+      longint start;
+      start = line[p].words_made;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      line[p].add_idle_words(start + 40 - line[p].words_made);
+      words = p % 8 < 4 ? 1 + (p / 8 + 4 * (p % 4)) % 6 : 1 + p % 3;
+      offset = random.range(0, 62);
+      if (words == 1) begin
+        line[p].lead_to_offset(offset, 0);
+        line[p].grant_after_next_bit(0);
+      end else begin
+        line[p].set_grant(0);
+        line[p].add_idle_words(words - 2);
+        line[p].add_random_bits(offset);
+      end
+      line[p].add_delimiter(0);
+      line[p].finish_word();
+      hush[p] = 1;
+      if (p % 8 >= 4) begin
+        disabled.push_back(p);
+        mask[p] = 0;
+      end
+    end
+    started = core_cycle;
+    while (!ports_sent(disabled) && core_cycle - started < 2000) core_edge();
+    ring_write(16'h1000, mask);
+    $display("ports 4 to 7 of every slice disabled %0d cycles after the close of port 4", core_cycle - tail_start[4]);
+    foreach (disabled[i]) begin
+      int p;
+      p = disabled[i];
+      port_enabled[p] = 0;
+      if (!tail_active[p])
+        fail($sformatf("port %0d: tail over before the port was disabled, %0d cycles after the close", p,
+                       core_cycle - tail_start[p]));
+      hush[p] = 0;
+      line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+      line[p].add_end(0);
+    end
+    repeat (TAIL_TIMEOUT + 20) core_edge();
+    ring_write(16'h1000, all_ports_mask());
+    foreach (line[p]) begin
+      if (tail_active[p]) fail($sformatf("port %0d: tail still open, not ended by the timeout", p));
+      port_enabled[p] = 1;
+      hush[p] = 0;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 2, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+    end_part("timeout");
+  endtask
+
   // BACKLOG: every codeword errored on every port, with the default backlog limit
   // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
   // depends on timing that the model does not follow, so each codeword may leave either way.
@@ -2311,6 +2439,7 @@ module gavial_fec_tb;
       "in_step_gap": test_in_step_gap();
       "latency_order": test_latency_order();
       "grant_reopen": test_grant_reopen();
+      "tail_delimiter": test_tail_delimiter();
       "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
