@@ -2353,6 +2353,76 @@ module gavial_fec_tb;
     end_part("timeout");
   endtask
 
+  // ONE WORD SLOT: a port's slot ends with a burst delimiter, and the slot just before its next
+  // slot has one word
+  // Three ports of each slice run in step from fresh slots, counted in words w from the start.
+  // * local port x: grant from w = 33 on, full slots that are ready at w = 65, 97, ...
+  // * local port x + 1: a grant of 32 words from w = 32 and a whole tail, whose 33rd word at w = 96
+  //   is alone in its slot
+  // * local port x + 2: grant from w = d on, with a burst delimiter in the last two words of its
+  //   second slot, whose next slot is ready at w = 96 + d
+  // The stream takes the full slot of port x + 1 at w = 96, then that of port x, then the one-word
+  // slot and then port x + 2's, in the round-robin order, when d lies in the right few words. The
+  // runs sweep d from 3 to 10 over the four slices and two rounds (x = 0, then x = 3).
+  task automatic test_one_word_slot();
+    fec_codeword codeword;
+    int ports[$];
+    int lead;
+    for (int round = 0; round < 2; round++) begin
+      begin_part($sformatf("round %0d: local ports %0d to %0d, port %0d with d = %0d to %0d over slices 0 to 3", round + 1,
+                           3 * round, 3 * round + 2, 3 * round + 2, 3 + SLICES * round, 6 + SLICES * round));
+      ports.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        int x;
+        x = 8 * s + 3 * round;
+        lead = 3 + SLICES * round + s;
+        for (int q = x; q < x + 3; q++) begin
+          pace[q] = pace[x];
+          ports.push_back(q);
+        end
+        line[x].add_idle_words(33);
+        line[x].idle_grant = 1;
+        line[x].set_grant(1);
+        line[x + 1].add_idle_words(32);
+        line[x + 1].set_grant(1);
+        line[x + 1].add_idle_words(32);
+        close_grant(x + 1, 8);
+        line[x + 2].add_idle_words(lead);
+        line[x + 2].idle_grant = 1;
+        line[x + 2].set_grant(1);
+        line[x + 2].add_idle_words(LINE_WORDS + 30);
+        line[x + 2].add_random_bits(s + round == 0 ? 0 : (s == 3 && round == 1 ? 62 : random.range(0, 62)));
+        line[x + 2].add_delimiter(0);
+        codeword = random_codeword(random, DATA_BLOCKS);
+        apply_profile(codeword, LIGHT, x + 2);
+        line[x + 2].add_codeword(codeword);
+        line[x + 2].add_codeword(random_codeword(random, random.range(1, DATA_BLOCKS)));
+        line[x + 2].add_end(0);
+        add_burst(x + 2, random.range(0, 63), 1, 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+        line[x + 2].add_idle_words(1);
+      end
+      all_pacing(1);
+      while (!lines_empty()) core_edge();
+      foreach (ports[i]) begin
+        if (line[ports[i]].idle_grant) begin
+          line[ports[i]].idle_grant = 0;
+          close_grant(ports[i], 4);
+        end
+      end
+      drain(20000);
+      foreach (ports[i]) begin
+        int p;
+        p = ports[i];
+        if (p % 8 == 2 + 3 * round && receiver[p].bursts != 2)
+          fail($sformatf("port %0d: the model found %0d bursts, 2 sent", p, receiver[p].bursts));
+      end
+      check_counters(ports, 0);
+      end_part($sformatf("round %0d", round + 1));
+    end
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // BACKLOG: every codeword errored on every port, with the default backlog limit
   // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
   // depends on timing that the model does not follow, so each codeword may leave either way.
@@ -2440,6 +2510,7 @@ module gavial_fec_tb;
       "latency_order": test_latency_order();
       "grant_reopen": test_grant_reopen();
       "tail_delimiter": test_tail_delimiter();
+      "one_word_slot": test_one_word_slot();
       "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
