@@ -2250,6 +2250,24 @@ module gavial_fec_tb;
     foreach (failures_of[kind]) failures_of[kind] += part_kinds[kind];
   endfunction
 
+  // The model's cut codewords of each port since the mark. A run that is built to cut codewords
+  // checks this, so that a mistake in its timing cannot leave the case out unseen.
+  int cut_mark[PORTS];
+
+  function automatic void mark_cuts();
+    foreach (receiver[p]) cut_mark[p] = receiver[p].cut_codewords;
+  endfunction
+
+  function automatic void expect_cuts(int ports[$], int cuts);
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      if (receiver[p].cut_codewords - cut_mark[p] != cuts)
+        fail($sformatf("port %0d: the model cut %0d codewords, the run is built for %0d", p,
+                       receiver[p].cut_codewords - cut_mark[p], cuts));
+    end
+  endfunction
+
   // TAIL DELIMITER: a burst delimiter whose last bit is in a tail's last captured word
   // Such a delimiter makes an empty burst at most, and the next grant's burst must be found
   // afresh. First on every port the tail ends with its 33rd word, the delimiter starting in word
@@ -2423,6 +2441,59 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // CUT STAMP: a one-block burst cut in the word of its lock
+  // The burst delimiter starts at bit 0 to 60 of the tail's third-last captured word, so that the
+  // block behind it ends in the last one. On even ports the tail ends with its 33rd word, on odd
+  // ports the PHY stops there and the tail ends by the timeout. Three ports in four send a burst in
+  // the grant first, so a stale stamp is that burst's, and the fourth has had no burst. Every grant
+  // has 40 to 47 words, which keeps the delimiter out of the last two words of a slot.
+  task automatic test_cut_stamp();
+    int words;
+    int offset;
+    int ports[$];
+    longint started;
+    // the time is settled before the first delimiter, so that every stamp is judged
+    repeat (400) core_edge();
+    open_all_grants();
+    mark_cuts();
+    foreach (line[p]) begin
+      ports.push_back(p);
+      if (p % 4 != 3) add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      line[p].add_idle_words(40 + p % 8 - line[p].words_made);
+      offset = p < 2 ? 60 * p : random.range(0, 60);
+      words = p % 2 == 0 ? TAIL_WORDS : 3 + (p / 2) % 8;
+      line[p].set_grant(0);
+      line[p].add_idle_words(words - 3);
+      line[p].add_random_bits(offset);
+      line[p].add_delimiter(0);
+      line[p].add_bits(random_block(random), 66);
+      if (p % 2 == 0) begin
+        line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+        line[p].add_end(0);
+      end else begin
+        line[p].finish_word();
+        hush[p] = 1;
+      end
+    end
+    all_pacing(1);
+    started = core_cycle;
+    while (!lines_empty() && core_cycle - started < 20000) core_edge();
+    repeat (TAIL_TIMEOUT + 20) core_edge();
+    expect_cuts(ports, 1);
+
+    // the next grant's burst
+    foreach (line[p]) begin
+      hush[p] = 0;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // BACKLOG: every codeword errored on every port, with the default backlog limit
   // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
   // depends on timing that the model does not follow, so each codeword may leave either way.
@@ -2511,6 +2582,7 @@ module gavial_fec_tb;
       "grant_reopen": test_grant_reopen();
       "tail_delimiter": test_tail_delimiter();
       "one_word_slot": test_one_word_slot();
+      "cut_stamp": test_cut_stamp();
       "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
