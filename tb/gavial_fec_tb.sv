@@ -2494,6 +2494,79 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // TAIL CYCLE 299: a tail word in the last cycle of the timeout
+  // The grant closes inside a burst's second codeword. After 1 to 29 tail words the PHY pauses,
+  // sends the next word exactly 299 cycles after the close (the close cycle counting as 0) and goes
+  // on at line rate outside any grant with the rest of the codeword and its end delimiter. The
+  // tail ends with the word of cycle 299, so the codeword is cut there, and the next grant's burst
+  // is found afresh. Two ports of every slice, one after the other in each slice.
+  task automatic test_tail_cycle_299();
+    int ports[$];
+    int pause_after[$];
+    int step[PORTS];
+    int done;
+    longint started;
+    fec_codeword codeword;
+    ports = '{0, 9, 18, 27, 4, 13, 22, 31};
+    repeat (400) core_edge();
+    mark_cuts();
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      pause_after.push_back(1 + 4 * i);
+      step[p] = 0;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, DATA_BLOCKS, SPARSE, 0, -1);
+      line[p].grant_after_next_bit(0);
+      codeword = random_codeword(random, DATA_BLOCKS);
+      apply_profile(codeword, LIGHT, p);
+      line[p].add_codeword(codeword);
+      line[p].add_end(0);
+      line[p].add_idle_words(4);
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+
+    // The word goes out from the pacing one cycle after it is set up, and is sampled one cycle
+    // later, so it is set up 297 cycles after the close.
+    done = 0;
+    started = core_cycle;
+    while (done < ports.size() && core_cycle - started < 20000) begin
+      core_edge();
+      foreach (ports[i]) begin
+        int p;
+        p = ports[i];
+        if (step[p] == 0 && tail_active[p] && tail_count[p] >= pause_after[i]) begin
+          if (tail_count[p] != pause_after[i]) fail($sformatf("port %0d: %0d tail words before the pause", p, tail_count[p]));
+          pace_on[p] = 0;
+          step[p] = 1;
+        end else if (step[p] == 1 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 3) begin
+          pace[p] = LINE_CYCLES - LINE_WORDS;
+          pace_on[p] = 1;
+          step[p] = 2;
+        end else if (step[p] == 1 && core_cycle > tail_start[p] + TAIL_TIMEOUT - 3) begin
+          fail($sformatf("port %0d: word of cycle 299 missed", p));
+          step[p] = 3;
+          done++;
+        end else if (step[p] == 2 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 1) begin
+          // the word is staged for cycle 299, and the tail has run out for cycle 300
+          if (tail_count[p] != pause_after[i] + 1 || tail_active[p])
+            fail($sformatf("port %0d: %0d tail words, tail open %b after cycle 299", p, tail_count[p], tail_active[p]));
+          step[p] = 3;
+          done++;
+        end
+      end
+    end
+    if (done < ports.size()) fail($sformatf("%0d ports never reached cycle 299 of their tail", ports.size() - done));
+    drain(20000);
+    expect_cuts(ports, 1);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // BACKLOG: every codeword errored on every port, with the default backlog limit
   // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
   // depends on timing that the model does not follow, so each codeword may leave either way.
@@ -2583,6 +2656,7 @@ module gavial_fec_tb;
       "tail_delimiter": test_tail_delimiter();
       "one_word_slot": test_one_word_slot();
       "cut_stamp": test_cut_stamp();
+      "tail_cycle_299": test_tail_cycle_299();
       "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
