@@ -106,6 +106,7 @@ module gavial_fec_tb;
   bit refill_on;
   bit hush[PORTS];                                // no idle words once the line is empty
   bit grant_lead[PORTS];                          // the grant rises before the word that opens it
+  bit grant_fall[PORTS];                          // the grant falls in a cycle with no word
 
   // core reset bookkeeping, in cycles of clk_core
   bit core_accepting;
@@ -322,6 +323,7 @@ module gavial_fec_tb;
       if (hush[p] && line[p].queued() == 0) send = 0;
       grant = grant_level[p];
       if (grant_lead[p] && line[p].queued() > 0 && line[p].grant[0]) grant = 1;
+      if (grant_fall[p] && !send) grant = 0;
       if (send) begin
         if (line[p].queued() > 0) begin
           data = line[p].word.pop_front();
@@ -2228,6 +2230,16 @@ module gavial_fec_tb;
   // TAIL ENDS
   // Helpers of the runs on tail ends and grants that reopen in a tail.
 
+  // Drop the queued words of a port beyond the given count of words made, so that the line stops there.
+  function automatic void end_line_at(int p, longint words);
+    line[p].finish_word();
+    while (line[p].words_made > words && line[p].queued() > 0) begin
+      void'(line[p].word.pop_back());
+      void'(line[p].grant.pop_back());
+      line[p].words_made--;
+    end
+  endfunction
+
   function automatic bit ports_sent(int ports[$]);
     foreach (ports[i]) if (line[ports[i]].queued() > 0) return 0;
     return 1;
@@ -2567,6 +2579,125 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // TIMEOUT END: a tail that ends by the timeout in a slot that already holds a tail's end
+  // One port of a slice is tested while three ports beside it keep their grants open, in step, so
+  // that their full slots are ready a word before the tested port's slot and the stream takes that
+  // slot only some hundred cycles later. Until then the slot keeps taking the port's words.
+  // * whole tail: 64 words of grant, a 33-word tail whose last word is word 0 of a slot, and a
+  //   new grant right behind it whose burst is one shortened codeword
+  // * reopen: 42 words of grant, 3 tail words, and a grant that reopens with such a burst
+  // The new grant closes 3 or 4 words after it opened, inside the codeword. Then 1 or 2 tail
+  // words come, or none, so that the grant falls in a cycle without a word. The PHY pauses and
+  // the tail ends by the timeout, which must cut the codeword. 450 to 550 cycles after the last
+  // word the next grant opens with a burst.
+  localparam int REOPEN_GRANT = 42;
+
+  function automatic void timeout_setup(int p, bit reopen, int lead, int grant_words, int tail_words);
+    longint open_word;
+    fec_codeword codeword;
+    if (reopen) line[p].add_idle_words(LINE_WORDS * 2 - (REOPEN_GRANT + 3) + 1);
+    else line[p].add_idle_words(1);
+    open_word = line[p].words_made;
+    line[p].set_grant(1);
+    add_burst(p, random.range(0, 63), 0, 1, reopen ? 8 : DATA_BLOCKS, CLEAN, 0, 0);
+    line[p].add_idle_words(open_word + (reopen ? REOPEN_GRANT : 2 * LINE_WORDS) - line[p].words_made);
+    line[p].set_grant(0);
+    line[p].add_idle_words(reopen ? 3 : TAIL_WORDS);
+    open_word = line[p].words_made;
+    line[p].set_grant(1);
+    line[p].grant_edge_word.push_back(open_word + grant_words);
+    line[p].grant_edge_value.push_back(0);
+    line[p].lead_to_offset(random.range(0, 60), lead);
+    line[p].add_delimiter(0);
+    codeword = random_codeword(random, random.range(1, 3));
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    end_line_at(p, open_word + grant_words + tail_words);
+    hush[p] = 1;
+    $display("port %0d: %s, %0d data blocks, delimiter in word %0d of %0d grant words, %0d tail words", p,
+             reopen ? "reopen" : "whole tail", codeword.data_blocks, lead + 1, grant_words, tail_words);
+  endfunction
+
+  task automatic test_timeout_end();
+    int tested[$];
+    int neighbours[$];
+    int step[PORTS];
+    int done;
+    int wait_cycles[PORTS];
+    longint last_word[PORTS];
+    longint started;
+    mark_cuts();
+    for (int round = 0; round < 2; round++) begin
+      begin_part($sformatf("round %0d: local port %0d of every slice beside ports %0d to %0d", round + 1,
+                           round == 0 ? 7 : 3, round == 0 ? 4 : 0, round == 0 ? 6 : 2));
+      tested.delete();
+      neighbours.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        int p;
+        int kind;
+        p = 8 * s + (round == 0 ? 7 : 3);
+        tested.push_back(p);
+        for (int q = p - 3; q < p; q++) begin
+          neighbours.push_back(q);
+          pace[q] = pace[p];
+          line[q].idle_grant = 1;
+          line[q].set_grant(1);
+          add_burst(q, random.range(0, 63), 0, 1, DATA_BLOCKS, CLEAN, 0, 0);
+        end
+        // whole tail with 1 or 2 tail words, reopen with none, whole tail with none
+        // The grant and tail words hold at least three words from the delimiter's word on, so that
+        // a block follows the delimiter.
+        kind = (s + round) % 4;
+        case (kind)
+          0: timeout_setup(p, 0, round, 3, 1);
+          1: timeout_setup(p, 0, 1 - round, 4, 2);
+          2: timeout_setup(p, 1, round, 3 + round, 0);
+          default: timeout_setup(p, 0, 0, 3 + round, 0);
+        endcase
+        step[p] = 0;
+        wait_cycles[p] = random.range(450, 550);
+      end
+      all_pacing(1);
+
+      // the grant falls in the first cycle after the last word, the next grant after the pause
+      done = 0;
+      started = core_cycle;
+      while (done < tested.size() && core_cycle - started < 20000) begin
+        core_edge();
+        foreach (tested[i]) begin
+          int p;
+          p = tested[i];
+          if (step[p] == 0 && line[p].queued() == 0) begin
+            grant_fall[p] = 1;
+            last_word[p] = core_cycle;
+            step[p] = 1;
+          end else if (step[p] == 1 && core_cycle - last_word[p] >= wait_cycles[p]) begin
+            if (tail_active[p]) fail($sformatf("port %0d: tail still open %0d cycles after the last word", p, wait_cycles[p]));
+            grant_fall[p] = 0;
+            hush[p] = 0;
+            line[p].set_grant(1);
+            add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+            line[p].add_idle_words(1);
+            close_grant(p, 4);
+            step[p] = 2;
+            done++;
+          end
+        end
+      end
+      if (done < tested.size()) fail($sformatf("%0d tested ports never sent their last word", tested.size() - done));
+      foreach (neighbours[i]) begin
+        line[neighbours[i]].idle_grant = 0;
+        close_grant(neighbours[i], 4);
+      end
+      drain(20000);
+      expect_cuts(tested, 1);
+      check_counters(tested, 0);
+      end_part($sformatf("round %0d", round + 1));
+    end
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // BACKLOG: every codeword errored on every port, with the default backlog limit
   // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
   // depends on timing that the model does not follow, so each codeword may leave either way.
@@ -2657,6 +2788,7 @@ module gavial_fec_tb;
       "one_word_slot": test_one_word_slot();
       "cut_stamp": test_cut_stamp();
       "tail_cycle_299": test_tail_cycle_299();
+      "timeout_end": test_timeout_end();
       "backlog": test_backlog();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
@@ -2688,6 +2820,7 @@ module gavial_fec_tb;
       port_enabled[p] = 1;
       hush[p] = 0;
       grant_lead[p] = 0;
+      grant_fall[p] = 0;
       captured[p] = 0;
       codeword_damaged[p] = 0;
       codeword_skipped[p] = 0;
