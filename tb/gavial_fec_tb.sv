@@ -2171,6 +2171,36 @@ module gavial_fec_tb;
     line[p].add_idle_words(TAIL_WORDS + 4);
   endfunction
 
+  // A burst of one codeword whose grant closes one to four blocks before the codeword's end, a
+  // tail of the given number of words, and a new grant with a burst whose delimiter starts in the
+  // reopen word or the next. The old burst's bits after the reopen are not sent.
+  function automatic void reopen_after(int p, int tail_words, int lead);
+    fec_codeword codeword;
+    longint close_word;
+    int blocks;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), 0);
+    line[p].add_delimiter(0);
+    codeword = random_codeword(random, random.range(1, DATA_BLOCKS));
+    apply_profile(codeword, LIGHT, p);
+    blocks = codeword.block.size() - random.range(1, 4);
+    for (int b = 0; b < codeword.block.size(); b++) begin
+      if (b == blocks) begin
+        line[p].grant_after_next_bit(0);
+        close_word = line[p].words_made + 1;
+      end
+      line[p].add_bits(codeword.block[b], 66);
+    end
+    line[p].add_end(0);
+    line[p].finish_word();
+    if (line[p].words_made < close_word + tail_words) line[p].add_idle_words(close_word + tail_words - line[p].words_made);
+    end_line_at(p, close_word + tail_words);
+    line[p].set_grant(1);
+    add_burst(p, random.range(0, 63), lead, 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
+    line[p].add_idle_words(1);
+    close_grant(p, 4);
+  endfunction
+
   task automatic test_grant_reopen();
     string name;
     string list;
@@ -2224,6 +2254,27 @@ module gavial_fec_tb;
       $display("round %s: %0d mismatches (%0d blocks, %0d stamps, %0d others)", name, failures - earlier_failures,
                failures_of[BLOCK], failures_of[STAMP], failures_of[OTHER]);
       foreach (failures_of[kind]) failures_of[kind] += earlier_kinds[kind];
+    end
+
+    // Round C, in four parts on local ports 1 and 5 of every slice: a burst whose grant closes one
+    // to four blocks before the end of its codeword, and a grant that reopens 1 to 32 words later
+    // with a new burst whose delimiter starts in the reopen word or the next. Where the old burst
+    // has not ended in the tail, the reopen cuts its codeword.
+    for (int part = 0; part < 4; part++) begin
+      ports.delete();
+      list = "";
+      foreach (line[p]) begin
+        if (p % 4 != 1) continue;
+        ports.push_back(p);
+        list = {list, $sformatf(" %0d", p)};
+        reopen_after(p, 1 + 8 * part + p / 4, (p / 4 + part) % 2);
+      end
+      begin_part($sformatf("round C%0d, ports%s: reopen %0d to %0d words after the close", part, list, 1 + 8 * part,
+                           8 + 8 * part));
+      drain(6000);
+      check_overflow();
+      check_counters(ports, 0);
+      end_part($sformatf("round C%0d", part));
     end
   endtask
 
