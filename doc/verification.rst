@@ -264,9 +264,10 @@ its reset value of 4, and every slice must have sent at least one codeword
 past the engine, so that the load did reach the limit. The run prints each
 slice's count of codewords sent past the engine.
 
-Two runs stay in the bench as listed misses (``make bench
-TEST=latency_order`` and ``TEST=grant_reopen``). Neither is among the
-sign-off runs.
+Eight runs stay in the bench as listed misses (``make bench TEST=NAME``
+with the names below). None is among the sign-off runs. The six after
+``latency_order`` are directed at faults of tail ends, slot boundaries and
+reopened grants, and pass once the RTL follows the interface there.
 
 .. list-table::
    :header-rows: 1
@@ -285,19 +286,69 @@ sign-off runs.
        14 of its 24 readings (port 0, one block behind: 95), and the pin
        bound gives 82 to 101 cycles for 19 of the 24 clean codewords
    * - ``grant_reopen``
-     - Two rounds, each on two ports of every slice. A grant opens in an
-       empty slot, closes and reopens inside its tail in the same slot,
+     - Rounds A and B, each on two ports of every slice. A grant opens in
+       an empty slot, closes and reopens inside its tail in the same slot,
        and the new grant carries a burst whose codeword and end delimiter
        come in the new tail. In round A the first grant has no burst, and
        a port in step fills a slot that is ready with the reopen word, so
        the stream takes the new slot late. In round B the first grant has
        3 to 6 blocks of a codeword, which the reopen cuts.
+       Round C, in four parts on ports 1, 5, ..., 29, closes a burst's
+       grant one to four blocks before its codeword ends and reopens it
+       after a tail of 1 to 32 words, each length once, with a new burst
+       whose delimiter starts in the reopen word or the next.
      - RTL of d1b3a45, 71 failures. Round A (47): on ports 0, 4, ..., 28
        the codeword leaves as a cut codeword of one or two blocks, its 27
        data blocks never leave, and the corrected and symbol counters read
        0 and the uncorrectable counter 1. Round B (24): on ports 2, 6, ...,
        30 the cut codeword leaves two more blocks, the last with
-       ``mac_eop``
+       ``mac_eop``. RTL of 7151a30 with round C, 151 failures: rounds A
+       and B as before, and round C 80 (37, 12, 19 and 12 in its parts),
+       with cut codewords longer than received, a one-block burst with the
+       old stamp and new bursts that never leave
+   * - ``tail_delimiter``
+     - A burst delimiter that ends in a tail's last captured word, on every
+       port with the tail's 33rd word, then in the last word before the
+       timeout with the PHY silent behind it, and on local ports 4 to 7
+       with the port disabled after the delimiter while the rest of the
+       burst passes. The next grant's clean burst must be found afresh.
+     - RTL of 7151a30, 4,897 failures (33rd word 2,391, timeout 2,506): the
+       next grant's first word locks the port on the stale delimiter, its
+       burst leaves with header 00 at the old offset and its own codewords
+       never leave
+   * - ``one_word_slot``
+     - Three ports of every slice in step: full slots, a 33rd tail word
+       alone in its slot, and a port whose delimiter starts in word 30 of
+       its second slot. That port's grant opens 3 to 10 words after the
+       others, one value per slice and round, which sweeps the order in
+       which the stream takes the three slots.
+     - RTL of 7151a30, 80 failures: with leads of 5 to 8 words (ports 18,
+       26, 5 and 13) the delimiter is never found and the whole burst is
+       lost, while the port's next burst is decoded
+   * - ``cut_stamp``
+     - On every port a delimiter that starts at bit 0 to 60 of the tail's
+       third-last word, so that one whole block follows it in the last
+       word, and the tail ends with its 33rd word or by the timeout. Three
+       ports in four have sent a burst before.
+     - RTL of 7151a30, 32 failures, one stamp on every port: the cut block
+       is right, but ``mac_time`` is the previous burst's stamp, or 0
+   * - ``tail_cycle_299``
+     - On two ports of every slice the grant closes inside a codeword, and
+       after 1 to 29 tail words the PHY sends a word exactly in cycle 299
+       after the close, then goes on at line rate outside any grant with
+       the rest of the codeword.
+     - RTL of 7151a30, 250 failures: on all eight ports the later words are
+       taken, and the codeword is decoded instead of cut
+   * - ``timeout_end``
+     - One port of every slice, beside three ports in step that keep the
+       stream busy, starts a slot with the 33rd word of a tail, or ends a
+       tail in it by reopening, and its new grant closes inside a shortened
+       codeword of 1 to 3 data blocks with 2, 1 or no tail words behind it.
+       The tail must end by the timeout and cut the codeword. Two rounds.
+     - RTL of 7151a30, 389 failures: on seven of the eight ports the
+       codeword is not cut, runs on into the next grant without
+       ``mac_eop`` and garbles its burst, and on port 23 the cut codeword
+       carries the previous burst's stamp
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword needs no engine. Gavial-FEC interface (section MAC streams) now
@@ -344,8 +395,9 @@ codeword takes as further blocks. The interface gives the tail's end to
 the first slot, as the model does. A probe outside the repository read the
 staging's slot table and the slice's tail end on ports 0 and 2. Each
 round run alone fails the same way on all eight of its ports, and seeds 2
-to 4 give 69 to 71 failures. The run takes about 3 s in the four-state
-simulator.
+to 4 give 69 to 71 failures. Round C drains each part for 6,000 cycles, so
+the failing run stays inside the watchdog, and the run takes about 6 s in
+the four-state simulator on 7151a30.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
