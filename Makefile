@@ -204,7 +204,9 @@ BENCH_INCLUDE = rtl/include
 # The clock gate wrapper instantiates a kit cell, which takes the kit's model.
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TESTS = sustained idle delimiters shortened_eob extremes miscorrect grants ring_counters mpcp resets reset_crossing random_start \
-	short_grants in_step_gap opening_alike backlog
+	short_grants in_step_gap opening_alike backlog \
+	grant_reopen tail_delimiter one_word_slot cut_stamp tail_cycle_299 timeout_end cut_order rebuild_load ring_mask_reset \
+	ring_flags_reset
 TEST ?= $(TESTS)
 BENCH_DIR ?= build/bench
 
@@ -385,6 +387,7 @@ ci_stage_before_eco = route
 
 CI_STEPS =
 $(foreach level,$(LEVELS),$(eval $(call ci_step,bench-$(level))))
+$(eval $(call ci_step,bench))
 $(foreach level,$(LEVELS),$(eval $(call ci_step,synth-$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(CI_STAGES),$(eval $(call ci_step,$(stage)-$(level),$(call ci_previous,$(stage),$(level))))))
 $(if $(CI_STAGE),$(foreach part,$(PARTITIONS),$(eval $(call ci_step,abstract-$(part),$(CI_STAGE)-$(part)))))

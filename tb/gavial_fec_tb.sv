@@ -106,6 +106,7 @@ module gavial_fec_tb;
   bit refill_on;
   bit hush[PORTS];                                // no idle words once the line is empty
   bit grant_lead[PORTS];                          // the grant rises before the word that opens it
+  bit grant_fall[PORTS];                          // the grant falls in a cycle with no word
 
   // core reset bookkeeping, in cycles of clk_core
   bit core_accepting;
@@ -322,6 +323,7 @@ module gavial_fec_tb;
       if (hush[p] && line[p].queued() == 0) send = 0;
       grant = grant_level[p];
       if (grant_lead[p] && line[p].queued() > 0 && line[p].grant[0]) grant = 1;
+      if (grant_fall[p] && !send) grant = 0;
       if (send) begin
         if (line[p].queued() > 0) begin
           data = line[p].word.pop_front();
@@ -2169,6 +2171,36 @@ module gavial_fec_tb;
     line[p].add_idle_words(TAIL_WORDS + 4);
   endfunction
 
+  // A burst of one codeword whose grant closes one to four blocks before the codeword's end, a
+  // tail of the given number of words, and a new grant with a burst whose delimiter starts in the
+  // reopen word or the next. The old burst's bits after the reopen are not sent.
+  function automatic void reopen_after(int p, int tail_words, int lead);
+    fec_codeword codeword;
+    longint close_word;
+    int blocks;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), 0);
+    line[p].add_delimiter(0);
+    codeword = random_codeword(random, random.range(1, DATA_BLOCKS));
+    apply_profile(codeword, LIGHT, p);
+    blocks = codeword.block.size() - random.range(1, 4);
+    for (int b = 0; b < codeword.block.size(); b++) begin
+      if (b == blocks) begin
+        line[p].grant_after_next_bit(0);
+        close_word = line[p].words_made + 1;
+      end
+      line[p].add_bits(codeword.block[b], 66);
+    end
+    line[p].add_end(0);
+    line[p].finish_word();
+    if (line[p].words_made < close_word + tail_words) line[p].add_idle_words(close_word + tail_words - line[p].words_made);
+    end_line_at(p, close_word + tail_words);
+    line[p].set_grant(1);
+    add_burst(p, random.range(0, 63), lead, 1, random.range(1, DATA_BLOCKS), LIGHT, 0, 0);
+    line[p].add_idle_words(1);
+    close_grant(p, 4);
+  endfunction
+
   task automatic test_grant_reopen();
     string name;
     string list;
@@ -2223,6 +2255,498 @@ module gavial_fec_tb;
                failures_of[BLOCK], failures_of[STAMP], failures_of[OTHER]);
       foreach (failures_of[kind]) failures_of[kind] += earlier_kinds[kind];
     end
+
+    // Round C, in four parts on local ports 1 and 5 of every slice: a burst whose grant closes one
+    // to four blocks before the end of its codeword, and a grant that reopens 1 to 32 words later
+    // with a new burst whose delimiter starts in the reopen word or the next. Where the old burst
+    // has not ended in the tail, the reopen cuts its codeword.
+    for (int part = 0; part < 4; part++) begin
+      ports.delete();
+      list = "";
+      foreach (line[p]) begin
+        if (p % 4 != 1) continue;
+        ports.push_back(p);
+        list = {list, $sformatf(" %0d", p)};
+        reopen_after(p, 1 + 8 * part + p / 4, (p / 4 + part) % 2);
+      end
+      begin_part($sformatf("round C%0d, ports%s: reopen %0d to %0d words after the close", part, list, 1 + 8 * part,
+                           8 + 8 * part));
+      drain(6000);
+      check_overflow();
+      check_counters(ports, 0);
+      end_part($sformatf("round C%0d", part));
+    end
+  endtask
+
+  // TAIL ENDS
+  // Helpers of the runs on tail ends and grants that reopen in a tail.
+
+  // Drop the queued words of a port beyond the given count of words made, so that the line stops there.
+  function automatic void end_line_at(int p, longint words);
+    line[p].finish_word();
+    while (line[p].words_made > words && line[p].queued() > 0) begin
+      void'(line[p].word.pop_back());
+      void'(line[p].grant.pop_back());
+      line[p].words_made--;
+    end
+  endfunction
+
+  function automatic bit ports_sent(int ports[$]);
+    foreach (ports[i]) if (line[ports[i]].queued() > 0) return 0;
+    return 1;
+  endfunction
+
+  // Each part of a run prints its own first ten mismatches of each kind and its count at the end.
+  int part_failures;
+  int part_kinds[3];
+
+  function automatic void begin_part(string text);
+    part_failures = failures;
+    part_kinds = failures_of;
+    foreach (failures_of[kind]) failures_of[kind] = 0;
+    $display("%s, from cycle %0d", text, core_cycle);
+  endfunction
+
+  function automatic void end_part(string name);
+    $display("%s: %0d mismatches (%0d blocks, %0d stamps, %0d others)", name, failures - part_failures,
+             failures_of[BLOCK], failures_of[STAMP], failures_of[OTHER]);
+    foreach (failures_of[kind]) failures_of[kind] += part_kinds[kind];
+  endfunction
+
+  // The model's cut codewords of each port since the mark. A run that is built to cut codewords
+  // checks this, so that a mistake in its timing cannot leave the case out unseen.
+  int cut_mark[PORTS];
+
+  function automatic void mark_cuts();
+    foreach (receiver[p]) cut_mark[p] = receiver[p].cut_codewords;
+  endfunction
+
+  function automatic void expect_cuts(int ports[$], int cuts);
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      if (receiver[p].cut_codewords - cut_mark[p] != cuts)
+        fail($sformatf("port %0d: the model cut %0d codewords, the run is built for %0d", p,
+                       receiver[p].cut_codewords - cut_mark[p], cuts));
+    end
+  endfunction
+
+  // TAIL DELIMITER: a burst delimiter whose last bit is in a tail's last captured word
+  // Such a delimiter makes an empty burst at most, and the next grant's burst must be found
+  // afresh. First on every port the tail ends with its 33rd word, the delimiter starting in word
+  // 32 (word 31 at bit 63 on port 2). Then the tails end by the timeout: the PHY stops right
+  // after the delimiter, which starts in the last in-grant word or in a tail word. On local ports
+  // 4 to 7 the port is disabled after the delimiter and sends the rest of the burst while its
+  // tail runs out, and is enabled again before the next grant.
+  task automatic test_tail_delimiter();
+    int offset;
+    int words;
+    int disabled[$];
+    bit [31:0] mask;
+    longint started;
+
+    begin_part("33rd word: every port, a delimiter ending in the tail's last word, then a grant with a burst");
+    open_all_grants();
+    foreach (line[p]) begin
+      if (p % 2 == 0) add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      line[p].add_idle_words(1);
+      line[p].set_grant(0);
+      if (p == 2) begin
+        line[p].add_idle_words(TAIL_WORDS - 3);
+        line[p].add_random_bits(63);
+      end else begin
+        offset = p == 0 ? 0 : (p == 1 ? 62 : random.range(0, 62));
+        line[p].add_idle_words(TAIL_WORDS - 2);
+        line[p].add_random_bits(offset);
+      end
+      line[p].add_delimiter(0);
+      line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+      line[p].add_end(0);
+      line[p].add_idle_words(4);
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 2, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+    end_part("33rd word");
+
+    // timeout ends, every port in step so that the disabled ports close together
+    begin_part("timeout: 1 to 6 tail words on local ports 0 to 3, 1 to 3 and a disable on local ports 4 to 7");
+    foreach (pace[p]) pace[p] = pace[0];
+    mask = all_ports_mask();
+    foreach (line[p]) begin
+      longint start;
+      start = line[p].words_made;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      line[p].add_idle_words(start + 40 - line[p].words_made);
+      words = p % 8 < 4 ? 1 + (p / 8 + 4 * (p % 4)) % 6 : 1 + p % 3;
+      offset = random.range(0, 62);
+      if (words == 1) begin
+        line[p].lead_to_offset(offset, 0);
+        line[p].grant_after_next_bit(0);
+      end else begin
+        line[p].set_grant(0);
+        line[p].add_idle_words(words - 2);
+        line[p].add_random_bits(offset);
+      end
+      line[p].add_delimiter(0);
+      line[p].finish_word();
+      hush[p] = 1;
+      if (p % 8 >= 4) begin
+        disabled.push_back(p);
+        mask[p] = 0;
+      end
+    end
+    started = core_cycle;
+    while (!ports_sent(disabled) && core_cycle - started < 2000) core_edge();
+    ring_write(16'h1000, mask);
+    $display("ports 4 to 7 of every slice disabled %0d cycles after the close of port 4", core_cycle - tail_start[4]);
+    foreach (disabled[i]) begin
+      int p;
+      p = disabled[i];
+      port_enabled[p] = 0;
+      if (!tail_active[p])
+        fail($sformatf("port %0d: tail over before the port was disabled, %0d cycles after the close", p,
+                       core_cycle - tail_start[p]));
+      hush[p] = 0;
+      line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+      line[p].add_end(0);
+    end
+    repeat (TAIL_TIMEOUT + 20) core_edge();
+    ring_write(16'h1000, all_ports_mask());
+    foreach (line[p]) begin
+      if (tail_active[p]) fail($sformatf("port %0d: tail still open, not ended by the timeout", p));
+      port_enabled[p] = 1;
+      hush[p] = 0;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 2, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+    end_part("timeout");
+  endtask
+
+  // ONE WORD SLOT: a port's slot ends with a burst delimiter, and the slot just before its next
+  // slot has one word
+  // Three ports of each slice run in step from fresh slots, counted in words w from the start.
+  // * local port x: grant from w = 33 on, full slots that are ready at w = 65, 97, ...
+  // * local port x + 1: a grant of 32 words from w = 32 and a whole tail, whose 33rd word at w = 96
+  //   is alone in its slot
+  // * local port x + 2: grant from w = d on, with a burst delimiter in the last two words of its
+  //   second slot, whose next slot is ready at w = 96 + d
+  // The stream takes the full slot of port x + 1 at w = 96, then that of port x, then the one-word
+  // slot and then port x + 2's, in the round-robin order, when d lies in the right few words. The
+  // runs sweep d from 3 to 10 over the four slices and two rounds (x = 0, then x = 3).
+  task automatic test_one_word_slot();
+    fec_codeword codeword;
+    int ports[$];
+    int lead;
+    for (int round = 0; round < 2; round++) begin
+      begin_part($sformatf("round %0d: local ports %0d to %0d, port %0d with d = %0d to %0d over slices 0 to 3", round + 1,
+                           3 * round, 3 * round + 2, 3 * round + 2, 3 + SLICES * round, 6 + SLICES * round));
+      ports.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        int x;
+        x = 8 * s + 3 * round;
+        lead = 3 + SLICES * round + s;
+        for (int q = x; q < x + 3; q++) begin
+          pace[q] = pace[x];
+          ports.push_back(q);
+        end
+        line[x].add_idle_words(33);
+        line[x].idle_grant = 1;
+        line[x].set_grant(1);
+        line[x + 1].add_idle_words(32);
+        line[x + 1].set_grant(1);
+        line[x + 1].add_idle_words(32);
+        close_grant(x + 1, 8);
+        line[x + 2].add_idle_words(lead);
+        line[x + 2].idle_grant = 1;
+        line[x + 2].set_grant(1);
+        line[x + 2].add_idle_words(LINE_WORDS + 30);
+        line[x + 2].add_random_bits(s + round == 0 ? 0 : (s == 3 && round == 1 ? 62 : random.range(0, 62)));
+        line[x + 2].add_delimiter(0);
+        codeword = random_codeword(random, DATA_BLOCKS);
+        apply_profile(codeword, LIGHT, x + 2);
+        line[x + 2].add_codeword(codeword);
+        line[x + 2].add_codeword(random_codeword(random, random.range(1, DATA_BLOCKS)));
+        line[x + 2].add_end(0);
+        add_burst(x + 2, random.range(0, 63), 1, 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+        line[x + 2].add_idle_words(1);
+      end
+      all_pacing(1);
+      while (!lines_empty()) core_edge();
+      foreach (ports[i]) begin
+        if (line[ports[i]].idle_grant) begin
+          line[ports[i]].idle_grant = 0;
+          close_grant(ports[i], 4);
+        end
+      end
+      drain(20000);
+      foreach (ports[i]) begin
+        int p;
+        p = ports[i];
+        if (p % 8 == 2 + 3 * round && receiver[p].bursts != 2)
+          fail($sformatf("port %0d: the model found %0d bursts, 2 sent", p, receiver[p].bursts));
+      end
+      check_counters(ports, 0);
+      end_part($sformatf("round %0d", round + 1));
+    end
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // CUT STAMP: a one-block burst cut in the word of its lock
+  // The burst delimiter starts at bit 0 to 60 of the tail's third-last captured word, so that the
+  // block behind it ends in the last one. On even ports the tail ends with its 33rd word, on odd
+  // ports the PHY stops there and the tail ends by the timeout. Three ports in four send a burst in
+  // the grant first, so a stale stamp is that burst's, and the fourth has had no burst. Every grant
+  // has 40 to 47 words, which keeps the delimiter out of the last two words of a slot.
+  task automatic test_cut_stamp();
+    int words;
+    int offset;
+    int ports[$];
+    longint started;
+    // the time is settled before the first delimiter, so that every stamp is judged
+    repeat (400) core_edge();
+    open_all_grants();
+    mark_cuts();
+    foreach (line[p]) begin
+      ports.push_back(p);
+      if (p % 4 != 3) add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
+      line[p].add_idle_words(40 + p % 8 - line[p].words_made);
+      offset = p < 2 ? 60 * p : random.range(0, 60);
+      words = p % 2 == 0 ? TAIL_WORDS : 3 + (p / 2) % 8;
+      line[p].set_grant(0);
+      line[p].add_idle_words(words - 3);
+      line[p].add_random_bits(offset);
+      line[p].add_delimiter(0);
+      line[p].add_bits(random_block(random), 66);
+      if (p % 2 == 0) begin
+        line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+        line[p].add_end(0);
+      end else begin
+        line[p].finish_word();
+        hush[p] = 1;
+      end
+    end
+    all_pacing(1);
+    started = core_cycle;
+    while (!lines_empty() && core_cycle - started < 20000) core_edge();
+    repeat (TAIL_TIMEOUT + 20) core_edge();
+    expect_cuts(ports, 1);
+
+    // the next grant's burst
+    foreach (line[p]) begin
+      hush[p] = 0;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // TAIL CYCLE 299: a tail word in the last cycle of the timeout
+  // The grant closes inside a burst's second codeword. After 1 to 29 tail words the PHY pauses,
+  // sends the next word exactly 299 cycles after the close (the close cycle counting as 0) and goes
+  // on at line rate outside any grant with the rest of the codeword and its end delimiter. The
+  // tail ends with the word of cycle 299, so the codeword is cut there, and the next grant's burst
+  // is found afresh. Two ports of every slice, one after the other in each slice.
+  task automatic test_tail_cycle_299();
+    int ports[$];
+    int pause_after[$];
+    int step[PORTS];
+    int done;
+    longint started;
+    fec_codeword codeword;
+    ports = '{0, 9, 18, 27, 4, 13, 22, 31};
+    repeat (400) core_edge();
+    mark_cuts();
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      pause_after.push_back(1 + 4 * i);
+      step[p] = 0;
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, DATA_BLOCKS, SPARSE, 0, -1);
+      line[p].grant_after_next_bit(0);
+      codeword = random_codeword(random, DATA_BLOCKS);
+      apply_profile(codeword, LIGHT, p);
+      line[p].add_codeword(codeword);
+      line[p].add_end(0);
+      line[p].add_idle_words(4);
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+
+    // The word goes out from the pacing one cycle after it is set up, and is sampled one cycle
+    // later, so it is set up 297 cycles after the close.
+    done = 0;
+    started = core_cycle;
+    while (done < ports.size() && core_cycle - started < 20000) begin
+      core_edge();
+      foreach (ports[i]) begin
+        int p;
+        p = ports[i];
+        if (step[p] == 0 && tail_active[p] && tail_count[p] >= pause_after[i]) begin
+          if (tail_count[p] != pause_after[i]) fail($sformatf("port %0d: %0d tail words before the pause", p, tail_count[p]));
+          pace_on[p] = 0;
+          step[p] = 1;
+        end else if (step[p] == 1 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 3) begin
+          pace[p] = LINE_CYCLES - LINE_WORDS;
+          pace_on[p] = 1;
+          step[p] = 2;
+        end else if (step[p] == 1 && core_cycle > tail_start[p] + TAIL_TIMEOUT - 3) begin
+          fail($sformatf("port %0d: word of cycle 299 missed", p));
+          step[p] = 3;
+          done++;
+        end else if (step[p] == 2 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 1) begin
+          // the word is staged for cycle 299, and the tail has run out for cycle 300
+          if (tail_count[p] != pause_after[i] + 1 || tail_active[p])
+            fail($sformatf("port %0d: %0d tail words, tail open %b after cycle 299", p, tail_count[p], tail_active[p]));
+          step[p] = 3;
+          done++;
+        end
+      end
+    end
+    if (done < ports.size()) fail($sformatf("%0d ports never reached cycle 299 of their tail", ports.size() - done));
+    drain(20000);
+    expect_cuts(ports, 1);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // TIMEOUT END: a tail that ends by the timeout in a slot that already holds a tail's end
+  // One port of a slice is tested while three ports beside it keep their grants open, in step, so
+  // that their full slots are ready a word before the tested port's slot and the stream takes that
+  // slot only some hundred cycles later. Until then the slot keeps taking the port's words.
+  // * whole tail: 64 words of grant, a 33-word tail whose last word is word 0 of a slot, and a
+  //   new grant right behind it whose burst is one shortened codeword
+  // * reopen: 42 words of grant, 3 tail words, and a grant that reopens with such a burst
+  // The new grant closes 3 or 4 words after it opened, inside the codeword. Then 1 or 2 tail
+  // words come, or none, so that the grant falls in a cycle without a word. The PHY pauses and
+  // the tail ends by the timeout, which must cut the codeword. 450 to 550 cycles after the last
+  // word the next grant opens with a burst.
+  localparam int REOPEN_GRANT = 42;
+
+  function automatic void timeout_setup(int p, bit reopen, int lead, int grant_words, int tail_words);
+    longint open_word;
+    fec_codeword codeword;
+    if (reopen) line[p].add_idle_words(LINE_WORDS * 2 - (REOPEN_GRANT + 3) + 1);
+    else line[p].add_idle_words(1);
+    open_word = line[p].words_made;
+    line[p].set_grant(1);
+    add_burst(p, random.range(0, 63), 0, 1, reopen ? 8 : DATA_BLOCKS, CLEAN, 0, 0);
+    line[p].add_idle_words(open_word + (reopen ? REOPEN_GRANT : 2 * LINE_WORDS) - line[p].words_made);
+    line[p].set_grant(0);
+    line[p].add_idle_words(reopen ? 3 : TAIL_WORDS);
+    open_word = line[p].words_made;
+    line[p].set_grant(1);
+    line[p].grant_edge_word.push_back(open_word + grant_words);
+    line[p].grant_edge_value.push_back(0);
+    line[p].lead_to_offset(random.range(0, 60), lead);
+    line[p].add_delimiter(0);
+    codeword = random_codeword(random, random.range(1, 3));
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    end_line_at(p, open_word + grant_words + tail_words);
+    hush[p] = 1;
+    $display("port %0d: %s, %0d data blocks, delimiter in word %0d of %0d grant words, %0d tail words", p,
+             reopen ? "reopen" : "whole tail", codeword.data_blocks, lead + 1, grant_words, tail_words);
+  endfunction
+
+  task automatic test_timeout_end();
+    int tested[$];
+    int neighbours[$];
+    int step[PORTS];
+    int done;
+    int wait_cycles[PORTS];
+    longint last_word[PORTS];
+    longint started;
+    mark_cuts();
+    for (int round = 0; round < 2; round++) begin
+      begin_part($sformatf("round %0d: local port %0d of every slice beside ports %0d to %0d", round + 1,
+                           round == 0 ? 7 : 3, round == 0 ? 4 : 0, round == 0 ? 6 : 2));
+      tested.delete();
+      neighbours.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        int p;
+        int kind;
+        p = 8 * s + (round == 0 ? 7 : 3);
+        tested.push_back(p);
+        for (int q = p - 3; q < p; q++) begin
+          neighbours.push_back(q);
+          pace[q] = pace[p];
+          line[q].idle_grant = 1;
+          line[q].set_grant(1);
+          add_burst(q, random.range(0, 63), 0, 1, DATA_BLOCKS, CLEAN, 0, 0);
+        end
+        // whole tail with 1 or 2 tail words, reopen with none, whole tail with none
+        // The grant and tail words hold at least three words from the delimiter's word on, so that
+        // a block follows the delimiter.
+        kind = (s + round) % 4;
+        case (kind)
+          0: timeout_setup(p, 0, round, 3, 1);
+          1: timeout_setup(p, 0, 1 - round, 4, 2);
+          2: timeout_setup(p, 1, round, 3 + round, 0);
+          default: timeout_setup(p, 0, 0, 3 + round, 0);
+        endcase
+        step[p] = 0;
+        wait_cycles[p] = random.range(450, 550);
+      end
+      all_pacing(1);
+
+      // the grant falls in the first cycle after the last word, the next grant after the pause
+      done = 0;
+      started = core_cycle;
+      while (done < tested.size() && core_cycle - started < 20000) begin
+        core_edge();
+        foreach (tested[i]) begin
+          int p;
+          p = tested[i];
+          if (step[p] == 0 && line[p].queued() == 0) begin
+            grant_fall[p] = 1;
+            last_word[p] = core_cycle;
+            step[p] = 1;
+          end else if (step[p] == 1 && core_cycle - last_word[p] >= wait_cycles[p]) begin
+            if (tail_active[p]) fail($sformatf("port %0d: tail still open %0d cycles after the last word", p, wait_cycles[p]));
+            grant_fall[p] = 0;
+            hush[p] = 0;
+            line[p].set_grant(1);
+            add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+            line[p].add_idle_words(1);
+            close_grant(p, 4);
+            step[p] = 2;
+            done++;
+          end
+        end
+      end
+      if (done < tested.size()) fail($sformatf("%0d tested ports never sent their last word", tested.size() - done));
+      foreach (neighbours[i]) begin
+        line[neighbours[i]].idle_grant = 0;
+        close_grant(neighbours[i], 4);
+      end
+      drain(20000);
+      expect_cuts(tested, 1);
+      check_counters(tested, 0);
+      end_part($sformatf("round %0d", round + 1));
+    end
+    check_overflow();
+    check_all_counters(0);
   endtask
 
   // BACKLOG: every codeword errored on every port, with the default backlog limit
@@ -2564,6 +3088,11 @@ module gavial_fec_tb;
       "in_step_gap": test_in_step_gap();
       "latency_order": test_latency_order();
       "grant_reopen": test_grant_reopen();
+      "tail_delimiter": test_tail_delimiter();
+      "one_word_slot": test_one_word_slot();
+      "cut_stamp": test_cut_stamp();
+      "tail_cycle_299": test_tail_cycle_299();
+      "timeout_end": test_timeout_end();
       "backlog": test_backlog();
       "cut_order": test_cut_order();
       "rebuild_load": test_rebuild_load();
@@ -2600,6 +3129,7 @@ module gavial_fec_tb;
       port_enabled[p] = 1;
       hush[p] = 0;
       grant_lead[p] = 0;
+      grant_fall[p] = 0;
       captured[p] = 0;
       codeword_damaged[p] = 0;
       codeword_skipped[p] = 0;
