@@ -136,6 +136,7 @@ module tb_staging;
     logic first_grant;
     logic tail_last;
     logic timeout_last;
+    logic reopen_last;
     logic reopen;
     logic [31:0] time_value;
   } expected_word_t;
@@ -182,13 +183,21 @@ module tb_staging;
         cycle_count = model_grant_last[port] ? 0 : model_tail_cycles[port];
         // a grant that rises while the tail runs ends the tail at its first word
         reopen_running = grant && ((!model_grant_last[port] && model_tail_open[port]) || (model_grant_last[port] && model_reopened[port]));
+        // A reopen ends the tail with no word of its own, so the end goes to
+        // the port's last word even when the grant closes again before a word.
+        if (grant && !model_grant_last[port] && model_tail_open[port] && expected[port].size() != 0) begin
+          word = expected[port][expected[port].size() - 1];
+          word.reopen_last = 1'b1;
+          expected[port][expected[port].size() - 1] = word;
+        end
         if (take) begin
           word.data = phy_data[64 * port +: 64];
           word.tail = !grant;
           word.first_tail = !grant && tail_count == 0;
           word.first_grant = grant && !(model_grant_last[port] && model_grant_taken[port]);
-          word.tail_last = !grant && tail_count == TAIL_WORDS - 1;
+          word.tail_last = !grant && (tail_count == TAIL_WORDS - 1 || cycle_count == TAIL_CYCLES - 1);
           word.timeout_last = 1'b0;
+          word.reopen_last = 1'b0;
           word.reopen = word.first_grant && reopen_running;
           word.time_value = time_sampled;
           expected[port].push_back(word);
@@ -201,7 +210,7 @@ module tb_staging;
         end
         model_grant_taken[port] = grant && ((model_grant_last[port] && model_grant_taken[port]) || take);
         model_reopened[port] = reopen_running && !take;
-        model_tail_open[port] = in_tail && !(take && !grant && tail_count == TAIL_WORDS - 1) && !(in_tail && !(take && !grant) && cycle_count == TAIL_CYCLES - 1);
+        model_tail_open[port] = in_tail && !(take && !grant && tail_count == TAIL_WORDS - 1) && cycle_count != TAIL_CYCLES - 1;
         model_tail_words[port] = tail_count + ((take && !grant) ? 1 : 0);
         model_tail_cycles[port] = cycle_count + 1;
         model_grant_last[port] = grant;
@@ -253,7 +262,8 @@ module tb_staging;
   integer sealed_slots = 0;
   integer reopen_slots = 0;
   integer moved_slots = 0;
-  integer held_reopens = 0;         // full slots that took the next slot's reopen
+  integer held_reopens = 0;         // full slots given the end of a reopen in the next slot
+  integer sealed_reopens = 0;       // slots sealed by a reopen word and given its end
   integer held_timeouts = 0;        // full slots that took a timeout with no word after them
   integer words_delivered = 0;
 
@@ -446,17 +456,11 @@ module tb_staging;
   // SLOT CHECK
   // A slot records its first close and its first open. A slot that starts in
   // a tail instead records the close of a grant that opens after that tail's
-  // end. A tail end is kept by the slot of the word it follows: the tail's last
-  // word, the last word before a timeout, or the word before a reopen. The one
-  // exception is a reopen that starts a slot after a slot that filled up
-  // without a tail end, whose end the staging gives to that full slot.
-  reg reopen_claimed [0:PORTS-1];
-
-  initial begin
-    for (integer port = 0; port < PORTS; port = port + 1)
-      reopen_claimed[port] = 1'b0;
-  end
-
+  // end. A tail end belongs to the slot that holds the word it follows: the
+  // tail's last word, the last word before a timeout, or the last word before
+  // a reopen, also when the reopen word seals that slot or follows it full.
+  // With the tail end flag, the end lies at word o - 1 when the grant
+  // reopened in the slot, else at the slot's last word.
   task automatic check_slot(input integer port, input expected_word_t words [$], input [5:0] count, input [5:0] close_field,
                             input [5:0] open_field, input [31:0] time_value, input [31:0] open_time_value, input tail_end);
     logic close_valid;
@@ -467,10 +471,11 @@ module tb_staging;
     integer closes;
     integer opens;
     logic moved;
-    logic held;
-    logic end_seen;
+    logic reopened;
     logic has_reopen;
+    integer ends;
     integer end_index;
+    integer end_position;
     integer ends_after;
     begin
       close_valid = 1'b0;
@@ -514,31 +519,31 @@ module tb_staging;
         fail($sformatf("port %0d: open time %0d, expected %0d", port, open_time_value, words[open_index].time_value));
 
       // tail ends kept by this slot, those before a moved close left out
-      end_seen = 1'b0;
+      ends = 0;
+      end_index = -1;
       ends_after = moved ? close_index : 0;
-      for (integer index = 0; index < words.size(); index = index + 1) begin
-        end_index = -1;
-        if (words[index].tail_last || words[index].timeout_last)
+      for (integer index = ends_after; index < words.size(); index = index + 1)
+        if (words[index].tail_last || words[index].timeout_last || words[index].reopen_last) begin
+          ends = ends + 1;
           end_index = index;
-        if (words[index].reopen && !(index == 0 && reopen_claimed[port]))
-          end_index = index - 1;
-        if (end_index >= ends_after || (end_index == -1 && words[index].reopen && index == 0 && !reopen_claimed[port]))
-          end_seen = 1'b1;
-      end
-      held = count == 6'd32 && !end_seen && !(moved || (open_valid && open_index != 0 && has_reopen));
-      for (integer index = 0; index < words.size(); index = index + 1)
-        if (words[index].tail_last || words[index].timeout_last || words[index].reopen)
-          held = 1'b0;
-      reopen_claimed[port] = 1'b0;
-      if (held && expected[port].size() != 0 && expected[port][0].reopen) begin
-        end_seen = 1'b1;
-        reopen_claimed[port] = 1'b1;
-        held_reopens = held_reopens + 1;
+        end
+      reopened = open_valid && open_index != 0 && (!close_valid || close_index < open_index);
+      end_position = reopened ? open_index - 1 : words.size() - 1;
+      if ((ends != 0) != tail_end)
+        fail($sformatf("port %0d: tail_end %0b, expected %0b", port, tail_end, ends != 0));
+      else if (ends > 1)
+        fail($sformatf("port %0d: slot holds %0d tail ends", port, ends));
+      else if (tail_end && end_index != end_position)
+        fail($sformatf("port %0d: tail end read at word %0d, expected at word %0d", port, end_position, end_index));
+
+      if (words.size() != 0 && words[words.size() - 1].reopen_last) begin
+        if (count == 6'd32)
+          held_reopens = held_reopens + 1;
+        else if (expected[port].size() != 0 && expected[port][0].reopen)
+          sealed_reopens = sealed_reopens + 1;
       end
       if (count == 6'd32 && words[31].timeout_last && !words[31].tail_last)
         held_timeouts = held_timeouts + 1;
-      if (end_seen != tail_end)
-        fail($sformatf("port %0d: tail_end %0b, expected %0b", port, tail_end, end_seen));
       if (has_reopen) begin
         reopen_slots = reopen_slots + 1;
         $display("port %0d: tail ended by a new grant at index %0d", port, open_index);
@@ -656,7 +661,17 @@ module tb_staging;
     set_grant(6, 1'b0);
     wait_cycles(100);
     hold_stream(0, 1'b0);
-    wait_cycles(400);
+
+    // port 7: a short grant closes and reopens inside its tail, so that the
+    // reopen word is the slot's second open and seals it
+    set_grant(7, 1'b1);
+    wait_cycles(4 * 9);
+    set_grant(7, 1'b0);
+    wait_cycles(4 * 9);
+    set_grant(7, 1'b1);
+    wait_cycles(4 * 9);
+    set_grant(7, 1'b0);
+    wait_cycles(400 - 3 * 4 * 9);
 
     // full load on all ports
     grant_plan = 32'hffff_ffff;
@@ -721,8 +736,15 @@ module tb_staging;
     // before the next word, which starts the next slot as a reopen
     begin
       integer sent;
-      while (!(dut.g_group[1].u_group.g_port[1].u_port.words == 6'd31 && dut.g_group[1].u_group.g_port[1].u_port.queued == 2'd0))
+      integer waited;
+      waited = 0;
+      while (!(dut.g_group[1].u_group.g_port[1].u_port.words == 6'd31 && dut.g_group[1].u_group.g_port[1].u_port.queued == 2'd0)
+             && waited < 2000) begin
         @(posedge clk_core);
+        waited = waited + 1;
+      end
+      if (waited == 2000)
+        fail("port 9: no slot reached 31 words with an empty queue");
       sent = sequence_number[9];
       while (sequence_number[9] == sent)
         @(posedge clk_core);
@@ -737,8 +759,15 @@ module tb_staging;
     // the grant closes, so the tail ends by its timeout with no word after it
     begin
       integer sent;
-      while (!(dut.g_group[1].u_group.g_port[2].u_port.words == 6'd31 && dut.g_group[1].u_group.g_port[2].u_port.queued == 2'd0))
+      integer waited;
+      waited = 0;
+      while (!(dut.g_group[1].u_group.g_port[2].u_port.words == 6'd31 && dut.g_group[1].u_group.g_port[2].u_port.queued == 2'd0)
+             && waited < 2000) begin
         @(posedge clk_core);
+        waited = waited + 1;
+      end
+      if (waited == 2000)
+        fail("port 10: no slot reached 31 words with an empty queue");
       sent = sequence_number[10];
       while (sequence_number[10] == sent)
         @(posedge clk_core);
@@ -820,11 +849,11 @@ module tb_staging;
     if (gap_checks == 0 || short_gap_checks == 0)
       fail("no slot gap measured");
     if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0
-        || moved_slots == 0 || held_reopens == 0 || held_timeouts == 0)
+        || moved_slots == 0 || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0)
       fail("a slot case was not reached");
     $display("captured %0d words, delivered %0d words in %0d slots", captured_words, words_delivered, slots_delivered);
-    $display("reopened tails %0d, most words queued at a port %0d, full slots given a reopen's tail end %0d, a timeout's %0d",
-             reopen_slots, most_queued, held_reopens, held_timeouts);
+    $display("reopened tails %0d, most words queued at a port %0d, full slots given a reopen's tail end %0d, a timeout's %0d, sealed slots given a reopen's %0d",
+             reopen_slots, most_queued, held_reopens, held_timeouts, sealed_reopens);
     $display("short slots %0d, sealed %0d, moved closes %0d, tail ends %0d, opens %0d, closes %0d, late slots %0d, gap checks %0d (%0d after a short slot)",
              short_slots, sealed_slots, moved_slots, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
     if (errors != 0)
