@@ -308,24 +308,26 @@ PHY input
 The staging captures a port's word when ``phy_valid`` is set and either the
 grant window is open or the port is within its tail. The grant closes in the
 first cycle with ``phy_grant`` at 0 after a cycle with it at 1, and the tail
-starts there. The tail ends after 33 words, or 300 cycles after the grant
-closed if fewer words came. It lets a codeword that starts in the last
-in-grant bit (2,045 more bits) and the end-of-burst delimiter behind it (66
-bits) arrive after the grant closed. A cycle with ``phy_grant`` at 1 during a
-tail opens a new grant and ends the tail. Words outside a grant and its tail
-are ignored, and so are all words of a port whose bit in the staging's port
-enable mask is 0. Only captured words count toward the tail's 33, so the
-words of a disabled port do not.
+starts there. The tail ends with its 33rd word or with cycle 299 after the
+close (the close cycle counting as 0), whichever comes first, and a word
+taken in cycle 299 is the tail's last. It lets a codeword that starts in the
+last in-grant bit (2,045 more bits) and the end-of-burst delimiter behind it
+(66 bits) arrive after the grant closed. A cycle with ``phy_grant`` at 1
+during a tail opens a new grant and ends the tail. Words outside a grant and
+its tail are ignored, and so are all words of a port whose bit in the
+staging's port enable mask is 0. Only captured words count toward the tail's
+33, so the words of a disabled port do not.
 
 A port's words arrive at line rate (10.3125 Gb/s, 32 words in 268 core
 cycles), so ``phy_valid`` of one port is set at most once in any eight
 consecutive cycles. At that rate no word is lost as long as no grant reopens
 inside its tail, so that every tail holds its 33 words. A grant that reopens
-inside its tail and then closes or reopens again within 32 words seals a
-slot (see Staging-slice link) while the port's other slot may still wait for
-the stream, and at full load words can then be lost. A port can hold three
-words on their way to its slot. A word that arrives when all three are taken
-is dropped, and the port's overflow flag is set.
+inside its tail seals a slot (see Staging-slice link) when it reopens again
+within 32 words, or when it reopens in a slot that does not start in a tail.
+A seal while the port's other slot still waits for the stream can lose words
+at full load. A port can hold three words on their way to its slot. A word
+that arrives when all three are taken is dropped, and the port's overflow
+flag is set.
 
 The decoder needs no gap between the bursts of one port. Words between bursts
 are ignored while the port searches for the next burst delimiter.
@@ -854,13 +856,13 @@ Slots
 ~~~~~
 
 A port has two slots of 32 words. A slot becomes ready when it is sealed,
-when its port's tail ends in it, or when it is full and the port's next word
-has been written to the other slot or the tail has ended. A ready slot that
-is not full keeps taking the port's words, those of a new grant included,
-until the staging takes it for the stream, so that a grant that closes and
-reopens quickly cannot use up both slots. A word that is still queued when
-its slot is taken goes to the port's other slot. ``stg_slot_ready`` pulses
-once per slot, in the first cycle in which the staging may take it.
+full or holds its port's tail end, and not before the tail end after its
+last word is known. A port offers one slot at a time, the older first. A
+slot that is not yet ready keeps taking the port's words, those of a new
+grant included, so that a grant that closes and reopens quickly cannot use
+up both slots. A ready slot takes no more words, and the port's next word
+seals it and goes to the other slot. ``stg_slot_ready`` pulses once per
+slot, in the first cycle in which the staging may take it.
 
 A slot records at most one grant close and one grant open. A close is
 recorded with the grant's first tail word and an open with the new grant's
@@ -869,14 +871,22 @@ tail word records a close at index 0. When such a slot has seen its tail end
 and then a new grant's first word, a close that follows moves the close index
 to that close. Any other second close or open seals the slot, and so does a
 close after the slot's tail has ended, other than the moved close of a slot
-that started in a tail. Sealing makes the slot ready and starts the other
-slot with the word that sealed it.
+that started in a tail. A new grant's first word seals a slot that does not
+start in a tail when the other slot is free. Otherwise that slot takes the
+new grant's words and is sealed once the other slot has been taken. A slot
+that holds words ahead of a new grant's first word takes that grant's words
+only up to index 30. The word that seals a slot starts the other slot.
 
-A tail can end with no tail word of its own, when a grant reopens before the
-next word or when the timeout runs out. The end then belongs to the slot that
-holds the port's last word. When that slot is full, it is not ready before
-the end is known, so it can always carry it. A reopen word that follows a
-full slot records only its open in the next slot.
+A tail can end with no tail word of its own: when a grant reopens before the
+next word, when a reopened grant closes again before its first word, or when
+the timeout runs out. The end then belongs to the slot that holds the port's
+last word, which is not ready before that end is known. A reopen word that
+starts a slot records only its open there. A slot that already ends a tail
+at word ``o - 1`` takes a later end by moving its close index to its word
+count (``c`` may equal the count), so that it ends tails at ``o - 1`` and at
+its last word. A slot that does not start in a tail and took a new grant's
+first word while the other slot waited takes a later end in the same way,
+and its words before its first close then read as tail words.
 
 For word ``i`` of a slot with close index ``c`` and open index ``o``:
 
@@ -898,7 +908,7 @@ Stream
   picks a ready slot, that of the next port after the last one picked, in
   every cycle in which it issues the bank read of a slot's last word, and in
   every cycle in which it issues no read while no picked slot waits to
-  start. A port with two ready slots gives the older one first.
+  start. A port has at most one ready slot.
 * The staging takes (freezes) the picked slot in the next cycle. A frozen
   slot may be filled again while it streams, but a word is written only to a
   position that the stream has already read.
@@ -1051,10 +1061,12 @@ Reset of one domain alone
   with ``ack`` at 1 and its data unchanged. A counter clear sent then is not
   performed.
 * ``rst_ring_n`` drops any frame on the ring, so the host must send it again.
-  Every setting and the port enable mask return to their defaults, and the
-  core follows within the crossing time. Traffic goes on with the default
-  settings. The overflow flags and both status figures are cleared. The
-  error counters keep their values.
+  Every setting and the port enable mask return to their defaults. The
+  staging sends the mask to the core once after each release of the reset,
+  so the core enables every port again within the crossing time. Traffic
+  goes on with the default settings. The overflow flags and both status
+  figures are cleared, and the flags read 0 after the reset until a word is
+  dropped again. The error counters keep their values.
 * When the core takes up the defaults after a ring reset depends on the
   settings toggle. The ring side announces its word once after each release
   of the ring reset and once for every write to the slice's registers
