@@ -91,8 +91,9 @@ Intake
 ~~~~~~
 
 The staging captures a port's word when ``phy_valid`` is set and the port's
-grant is open or its tail is running. The tail lasts 33 words, or 300 cycles
-when fewer words come. Every PHY pin is registered in every cycle, with no
+grant is open or its tail is running. The tail ends with its 33rd word or
+in cycle 299 after the close (the close cycle counting as 0), whichever
+comes first. Every PHY pin is registered in every cycle, with no
 enable, so that the pins meet only register data pins. A cycle later the
 registered valid and grant decide whether the word is captured, and a
 captured word goes into one of three queue entries of its port, each under
@@ -112,21 +113,29 @@ records one close and one open. A slot whose first word lies in a tail
 records a close at index 0. When such a slot has seen its tail end and a new
 grant's first word, a close that follows moves the close index instead of
 sealing the slot (see Slot release). Any other second close or open seals
-the slot and starts the other one. A slot is ready when it is sealed, when
-its port's tail has ended in it, or when it is full and the port's next word
-has been written or the tail has ended. A ready slot that is not full keeps
-taking words until the stream takes it. Words still queued when a slot is
-frozen go to the port's other slot, which is free then because the older of
-two ready slots is always taken first.
+the slot and starts the other one. A new grant's first word seals a slot
+that does not start in a tail when the other slot is free, and else that
+slot is sealed once the other slot has been taken. A slot is ready when it
+is sealed, full or holds its port's tail end, once the tail end after its
+last word is known. A port offers one slot at a time, the older first, and
+a ready slot takes no more words. The port's next word seals it and goes to
+the other slot, which is free then because the port offers a slot only once
+its other slot has been taken or is empty.
 
-A full slot waits for the port's next word because a tail can end right
-after the slot's last word. The next word may be the reopen word of a grant
-that closed after that last word, or the tail may end by its 300-cycle
-timeout with no word after it. In both cases the tail end belongs to the
-full slot, and a slot already taken could no longer record it. Holding the
-slot puts the tail end into it (a reopen word then records only its open in
-the new slot). At line rate this delays the slot by one word. At a bank a read always wins, and a write
-waits in its port's queue. Each bank serves the ports that target it in
+A slot that holds the port's last word waits because a tail can end right
+after that word. The next word may be the reopen word of a grant that closed
+after it, a reopened grant may close again before its first word, or the
+tail may end by its 300-cycle timeout with no word after it. In each case
+the tail end belongs to that slot, and a slot already taken could no longer
+record it. An end with no word of its own is kept with the newest queued
+word, or goes to the held slot at once when the queue is empty. A reopen
+word that starts a slot records only its open there. A slot that already
+ends a tail at its open index takes a later end by moving its close index to
+its word count, which the slice reads as a second end at the slot's last
+word. To keep that possible, a slot that holds words ahead of a new grant's
+first word takes that grant's words only up to index 30. At line rate the
+hold delays a full slot by one word. At a bank a read always wins, and a
+write waits in its port's queue. Each bank serves the ports that target it in
 round-robin order.
 
 Scheduler
@@ -137,8 +146,8 @@ eight ports, which looks at the ports' registered ready flags when no chosen
 slot waits to start and no read is due after the present cycle. That is the
 cycle in which the read of a slot's last word is issued, and every cycle
 that issues no read while nothing waits. The chooser picks the next port
-after the last one picked that has a ready slot, and a port with both slots
-ready gives the older one first. In the next cycle the staging takes the
+after the last one picked that has a ready slot, and a port has at most one
+ready slot. In the next cycle the staging takes the
 chosen slot: it is frozen, its table is copied into one of two entries that
 travel with the stream, and its port is registered for ``stg_next_port``.
 Its first word is read in the cycle after that. A slot that was ready when
@@ -848,38 +857,34 @@ port's other slot needs 268 cycles to fill. A slot that is being streamed may
 already be refilled, one word behind the read, so a slot is in effect free as
 soon as the read has passed each of its words. That leaves the four cycles of
 the rotation margin plus the queue's three words. A grant that closes and
-reopens quickly cannot take both slots, because the short ready slot keeps
-taking the new grant's words.
+reopens quickly cannot take both slots, because the slot that holds the
+port's last word is not ready and keeps taking the new grant's words.
 
 A seal is the one case in which a port can run out of slots. Its other slot
 may have become ready just before and wait up to a rotation for the chooser,
 while the head word of the sealed slot's successor waits with it. The queue
 holds three words, about 25 cycles at line rate, and further words are
-dropped. One common sequence used to seal:
+dropped.
 
-* A tail of 33 words always runs past the end of the slot in which its grant
-  closed, so the next slot starts in the tail and records its close at index
-  0.
-* A short grant that comes right after the tail (one word in the
-  ``short_grants`` run) records its open in that slot, and its close was a
-  second close, which sealed the slot.
-* The port's other slot, full and ready a few words earlier, was still
-  waiting, and the overflow flag was set three words later.
-
-The slot now records that grant's close by moving its close index, because
-the words before the open index are known to be tail words once the tail
-has ended in the slot. This slot never seals.
+A tail of 33 words always runs past the end of the slot in which its grant
+closed, so the next slot starts in the tail and records its close at index
+0. A short grant right after the tail (one word in the ``short_grants`` run)
+records its open in that slot, and the slot records that grant's close by
+moving its close index, because the words before the open index are known
+to be tail words once the tail has ended in the slot. That slot does not
+seal.
 
 Without a reopen inside a tail, every tail holds its 33 words, which is
 more than a slot, so no slot sees more than a leading tail, its end, one
-open and one close. Seals then never happen. They remain for a second open,
-and for a second close after a close at a nonzero index. Both need a grant
-that reopens inside its tail and closes or reopens again within 32 words,
-or at less than line rate a tail that ends by its timeout. The interface
-states the absence of reopens inside a tail as the condition for no loss at
-line rate. It has to be agreed with the customer, since the requirement
-names no grant pattern (see Gavial-FEC design review). A port that breaks it
-at full load may lose words, and its overflow flag shows it.
+open and one close, and no slot seals by a second open or a second close.
+Such seals need a grant that reopens inside its tail, or at less than line
+rate a tail that ends by its timeout. A new grant's first word in a slot
+that does not start in a tail seals that slot only while the other slot is
+free, so that seal alone holds up no word. The interface states the
+absence of reopens inside a tail as the condition for no loss at line rate.
+It has to be agreed with the customer, since the requirement names no grant
+pattern (see Gavial-FEC design review). A port that breaks it at full load
+may lose words, and its overflow flag shows it.
 
 Latency
 -------
