@@ -71,9 +71,9 @@ run.
        a short second one, so a new grant soon after finds no slot and loses
        up to 30 words. Slot release had about four cycles of margin.
      - serious
-     - A ready short slot keeps taking words until it is selected, a slot is
-       freed when its last word leaves its bank, and the write queue depth is
-       derived from the worst case.
+     - A slot that is not ready keeps taking words, those of a new grant
+       included, a slot is freed when its last word leaves its bank, and the
+       write queue depth is derived from the worst case.
      - testbench ``grants`` at full load on all ports (line rate 100%)
    * - R7
      - ECO (b) needs a new crossing. A synchronizer per bit is a non-scan
@@ -196,9 +196,9 @@ with the change of the slice's back end. The findings on the link are below.
        slot can carry.
      - serious
      - A close is recorded only with a tail word and an open with a grant
-       word, so the indices never meet. A full slot becomes ready only once
-       the port's next word or tail end is known, so the end of an empty
-       tail goes into it.
+       word, so the indices never meet. A slot that holds the port's last
+       word becomes ready only once the port's next word or tail end is
+       known, so the end of an empty tail goes into it.
      - staging unit testbench (port 9: the grant falls after the word that
        fills a slot and rises before the next), not at the pins
    * - N4
@@ -206,31 +206,36 @@ with the change of the slice's back end. The findings on the link are below.
        the stream already took. No slot carries the end, and the cut
        codeword keeps its buffer slot until the next grant.
      - serious
-     - Fixed by the same hold of a full slot as N3, which is then marked
-       with the tail end by the timeout.
+     - Fixed by the same hold as N3, and the slot is then marked with the
+       tail end by the timeout.
      - staging unit testbench (port 10: the PHY stops after the word that
        fills a slot and the tail times out), not at the pins
    * - N5
      - Words queued for a slot when it is frozen have no stated place.
      - minor
-     - They go to the port's other slot, which is free then because the
-       older of two ready slots is always taken first.
+     - An offered slot takes no more words, and they go to the port's other
+       slot, which is free then because a port offers one slot at a time,
+       the older first.
      - testbench ``short_grants`` and ``grants`` (no word lost, order
        checked per port)
    * - N6
-     - A grant that reopens inside its tail and closes again within 32
-       words seals a slot, and at full load words are lost. The requirement
-       gives no grant pattern.
+     - A grant that reopens inside its tail can seal a slot while the
+       port's other slot waits, and at full load words are lost. The
+       requirement gives no grant pattern.
      - serious
      - Stated as the condition for no loss at line rate, to be agreed with
-       the customer. Without such reopens no slot seals. The mutant tests
-       of run 13 found two more outcomes of reopens inside a tail, both
-       listed in the verification plan: a burst on the grant after a seal
-       by a second open is cut, and a grant that closes and reopens inside
-       its tail in the same slot ends the burst a few words late. The
-       interface's Slots section does not allow either, and the listed
-       miss ``grant_reopen`` of the testbench shows both.
-     - open (customer, and two RTL faults)
+       the customer. Every tail end, also one with no word of its own or
+       carried by a reopen word that seals a slot, goes to the slot that
+       holds the port's last word, which is not offered before that end is
+       known. Two weaknesses stay. A slot that does not start in a tail and
+       takes a new grant's open while the other slot waits reads its words
+       before its first close as tail words when that grant closes with no
+       tail word, which miscounts late codewords, and removing it needs a
+       second tail-end bit on the link. The new seals and the longer hold
+       raise the words dropped under reopen-heavy full load.
+     - testbench ``grant_reopen``, ``timeout_end`` and ``tail_cycle_299``;
+       open (customer, and the two weaknesses, figures in the
+       specification's Status of the figures)
    * - N7
      - The staging's root gate enable leaves out tail words and the first
        word of a grant.
