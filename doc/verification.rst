@@ -219,6 +219,131 @@ Runs
        cycles for each slice. Each codeword may leave corrected or past the
        engine, as given below.
      -
+   * - ``tail_delimiter``
+     - A burst delimiter that ends in a tail's last captured word, on every
+       port with the tail's 33rd word, then in the last word before the
+       timeout with the PHY silent behind it, and on local ports 4 to 7
+       with the port disabled after the delimiter while the rest of the
+       burst passes. The next grant's clean burst must be found afresh.
+       Fails on the RTL of 7151a30 with 4,897 failures (33rd word 2,391,
+       timeout 2,506): the next grant's first word locks the port on the
+       stale delimiter, its burst leaves with header 00 at the old offset
+       and its own codewords never leave. Passes on a3f4518.
+     -
+   * - ``one_word_slot``
+     - Three ports of every slice in step: full slots, a 33rd tail word
+       alone in its slot, and a port whose delimiter starts in word 30 of
+       its second slot. That port's grant opens 3 to 10 words after the
+       others, one value per slice and round, which sweeps the order in
+       which the stream takes the three slots. Fails on the RTL of 7151a30
+       with 80 failures: with leads of 5 to 8 words (ports 18, 26, 5 and
+       13) the delimiter is never found and the whole burst is lost, while
+       the port's next burst is decoded. Passes on a3f4518.
+     -
+   * - ``cut_stamp``
+     - On every port a delimiter that starts at bit 0 to 60 of the tail's
+       third-last word, so that one whole block follows it in the last
+       word, and the tail ends with its 33rd word or by the timeout. Three
+       ports in four have sent a burst before. Fails on the RTL of 7151a30
+       with 32 failures, one stamp on every port: the cut block is right,
+       but ``mac_time`` is the previous burst's stamp, or 0. Passes on
+       a3f4518.
+     -
+   * - ``tail_cycle_299``
+     - On two ports of every slice the grant closes inside a codeword, and
+       after 1 to 29 tail words the PHY sends a word exactly in cycle 299
+       after the close, then goes on at line rate outside any grant with
+       the rest of the codeword, which must be cut. Fails on the RTL of
+       7151a30 with 250 failures: on all eight ports the later words are
+       taken, and the codeword is decoded instead of cut. Passes on
+       a3f4518.
+     - N6
+   * - ``timeout_end``
+     - One port of every slice, beside three ports in step that keep the
+       stream busy, starts a slot with the 33rd word of a tail, or ends a
+       tail in it by reopening, and its new grant closes inside a shortened
+       codeword of 1 to 3 data blocks with 2, 1 or no tail words behind it.
+       The tail must end by the timeout and cut the codeword. Two rounds.
+       Fails on the RTL of 7151a30 with 389 failures: on seven of the
+       eight ports the codeword is not cut, runs on into the next grant
+       without ``mac_eop`` and garbles its burst, and on port 23 the cut
+       codeword carries the previous burst's stamp. Passes on a3f4518.
+     - N6
+   * - ``grant_reopen``
+     - Rounds A and B, each on two ports of every slice. A grant opens in
+       an empty slot, closes and reopens inside its tail in the same slot,
+       and the new grant carries a burst whose codeword and end delimiter
+       come in the new tail. In round A the first grant has no burst, and
+       a port in step fills a slot that is ready with the reopen word, so
+       the stream takes the new slot late. In round B the first grant has
+       3 to 6 blocks of a codeword, which the reopen cuts. Round C, in four
+       parts on ports 1, 5, ..., 29, closes a burst's grant one to four
+       blocks before its codeword ends and reopens it after a tail of 1 to
+       32 words, each length once, with a new burst whose delimiter starts
+       in the reopen word or the next. Fails on the RTL of 7151a30 with 151
+       failures. Round A (47): on ports 0, 4, ..., 28 the codeword leaves
+       as a cut codeword of one or two blocks, its 27 data blocks never
+       leave, and the corrected and symbol counters read 0 and the
+       uncorrectable counter 1. Round B (24): on ports 2, 6, ..., 30 the cut
+       codeword leaves two more blocks, the last with ``mac_eop``. Round C
+       (80, that is 37, 12, 19 and 12 in its parts): cut codewords longer
+       than received, a one-block burst with the old stamp and new bursts
+       that never leave. Passes on a3f4518.
+     - N6
+   * - ``cut_order``
+     - Eight rounds, each on two ports of every slice, so every port
+       twice. A burst ends in a full codeword and a shortened one of 1 to
+       26 blocks, clean or with light errors, and a second burst starts 0
+       to 130 bits after its end delimiter. The grant closes so that the
+       tail ends one to four blocks into the second burst, whose first
+       codeword is cut. The shortened codeword's blocks must leave ahead
+       of the cut ones. Fails on the RTL of 7151a30 with 798 failures, all
+       block mismatches, 86 to 136 in every round. The first (port 0, cycle
+       684) is the cut block, with header 00, ``mac_sop`` and ``mac_eop``,
+       where the shortened codeword's first block was due. Passes on
+       a3f4518.
+     -
+   * - ``rebuild_load``
+     - The eight ports of every slice in step, six rounds. Every port
+       sends a clean full codeword and a clean shortened one of 1 to 26
+       blocks, and the grant closes so that the tail's 33rd word holds
+       the end delimiter's last bit at word 0, 1 or 2 of a slot. The
+       eight short slots then follow each other with one idle cycle.
+       Every codeword must leave with its own headers, and counter 2 must
+       stay at 0. Fails on the RTL of 7151a30 with 580 failures, 81 to 130
+       in every round: 552 block mismatches and 28 counters. The first
+       (port 31, cycle 1381) is a block of a shortened codeword with header
+       00 and its data as sent, where 10 was due. Counter 2 of ports 0 to 7
+       reads 1 to 4 for 0. Passes on a3f4518.
+     -
+   * - ``ring_mask_reset``
+     - Four rounds. Staging register 0x000 is written with 0x0000FFFF
+       and then 0x00FFFFFF, ``rst_ring_n`` is held low for 8, 9, 10 or 11
+       cycles, and the mask must then read 0xFFFFFFFF. Every port then
+       sends a burst of two codewords, which must leave, and every
+       counter must match at the end. Fails on the RTL of 7151a30 with 48
+       failures: in every round ports 24 to 31 send no block (the first,
+       at cycle 7231, is port 24 with 29 expected blocks that never left),
+       and 16 counters differ at the end. The mask reads 0xFFFFFFFF every
+       time. Passes on a3f4518.
+     -
+   * - ``ring_flags_reset``
+     - Eight rounds. A few ports of every slice are driven in every cycle
+       for 80 cycles, so that they drop words, the traffic ends, and the
+       overflow flags must be set on those ports only. ``rst_ring_n`` is
+       then held low for 8, 8, 9, 9, 10, 10, 11 and 11 cycles, and the
+       flags must read 0 right after it and 400 core cycles later. A
+       write of ones clears what is left. Fails on the RTL of 7151a30 with
+       8 failures, two in each of rounds 0, 2, 4 and 6, where the flags
+       read as before the reset and stay so. The first, at cycle 2009,
+       reads 080c0620 after a reset of 8 cycles. Rounds 1, 3, 5 and 7
+       pass. Passes on a3f4518.
+     -
+
+The first twelve runs are the sign-off runs, unchanged. ``make bench`` runs
+the sixteen runs from ``sustained`` to ``backlog`` and the ten directed runs
+from ``tail_delimiter`` on, and CI runs ``make bench`` as a step of its own.
+The directed runs are not sign-off runs.
 
 A reset is asserted just after an edge of its own clock and held for exactly
 its minimum length: 64 ``clk_core`` cycles, 8 ``clk_ring`` cycles, 8
@@ -264,10 +389,40 @@ its reset value of 4, and every slice must have sent at least one codeword
 past the engine, so that the load did reach the limit. The run prints each
 slice's count of codewords sent past the engine.
 
-The runs below stay in the bench as listed misses (``make bench
-TEST=NAME``). None of them is among the sign-off runs. The runs from
-``cut_order`` on fail on the RTL of 7151a30, each for a fault of the RTL
-that it shows, and must pass once that fault is mended.
+``grant_reopen`` makes the two reopen cases of the mutant tests (section
+Mutant survivors). In rounds A and B the reopen word seals the first slot,
+and the tail's end must go to that slot, as the interface and the model
+give it. On 7151a30 the reopen word started the next slot with an open at
+index 0 and the tail's end, and the slice ended the tail with that slot's
+last word, which a probe outside the repository read on ports 0 and 2. In
+round A that slot held the new grant's first four or five words, so the
+codeword was cut after one or two blocks, and in round B its two or three
+words were taken as further blocks of the old codeword. Round C drains each
+part for 6,000 cycles, so that a failing run stays inside the watchdog, and
+the run takes about 6 s in the four-state simulator.
+
+``cut_order`` places the grant's close from the planned bit positions, so
+that the tail's 33rd word holds the last bit of the cut codeword's last whole
+block, one to four blocks after the second burst delimiter. Every round must
+cut exactly one codeword on each of its ports, as the model counts them.
+
+In ``rebuild_load`` each port starts its grant in an empty slot, and the end
+delimiter's last bit lies in word 96, 97 or 98 counted from the grant's first
+word, so the short slot holds one to three words. The full slots ahead of
+them are ready together and take 264 cycles to stream, and the short slots
+become ready meanwhile, so the interface's rule for ready slots gives one
+idle cycle between them. Eight end delimiters then reach a slice within 16
+to 32 cycles. The run also requires the model to count one shortened and no
+cut codeword per port and round.
+
+On 7151a30, which rounds of ``ring_flags_reset`` fail depends on the state
+of the flag word's toggle at the reset, which every overflow moves. The
+rounds alternate between the two states, and each reset length is used in
+two rounds in a row, so every length meets both.
+
+Two runs stay in the bench as listed misses. They are not in ``make
+bench``'s list and not among the sign-off runs, and run with ``make bench
+TEST=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -282,98 +437,9 @@ that it shows, and must pass once that fault is mended.
        or 27 erasures) and a clean shortened codeword behind it, both
        ending in one slot. Every length from 1 to 24 blocks comes once. The
        clean codeword waits for all blocks of the first one.
-     - RTL of db5c66b, 33 failures: the latency figure reads 83 to 95 in
-       14 of its 24 readings (port 0, one block behind: 95), and the pin
-       bound gives 82 to 101 cycles for 19 of the 24 clean codewords
-   * - ``grant_reopen``
-     - Rounds A and B, each on two ports of every slice. A grant opens in
-       an empty slot, closes and reopens inside its tail in the same slot,
-       and the new grant carries a burst whose codeword and end delimiter
-       come in the new tail. In round A the first grant has no burst, and
-       a port in step fills a slot that is ready with the reopen word, so
-       the stream takes the new slot late. In round B the first grant has
-       3 to 6 blocks of a codeword, which the reopen cuts.
-       Round C, in four parts on ports 1, 5, ..., 29, closes a burst's
-       grant one to four blocks before its codeword ends and reopens it
-       after a tail of 1 to 32 words, each length once, with a new burst
-       whose delimiter starts in the reopen word or the next.
-     - RTL of d1b3a45, 71 failures. Round A (47): on ports 0, 4, ..., 28
-       the codeword leaves as a cut codeword of one or two blocks, its 27
-       data blocks never leave, and the corrected and symbol counters read
-       0 and the uncorrectable counter 1. Round B (24): on ports 2, 6, ...,
-       30 the cut codeword leaves two more blocks, the last with
-       ``mac_eop``. RTL of 7151a30 with round C, 151 failures: rounds A
-       and B as before, and round C 80 (37, 12, 19 and 12 in its parts),
-       with cut codewords longer than received, a one-block burst with the
-       old stamp and new bursts that never leave
-   * - ``tail_delimiter``
-     - A burst delimiter that ends in a tail's last captured word, on every
-       port with the tail's 33rd word, then in the last word before the
-       timeout with the PHY silent behind it, and on local ports 4 to 7
-       with the port disabled after the delimiter while the rest of the
-       burst passes. The next grant's clean burst must be found afresh.
-     - RTL of 7151a30, 4,897 failures (33rd word 2,391, timeout 2,506): the
-       next grant's first word locks the port on the stale delimiter, its
-       burst leaves with header 00 at the old offset and its own codewords
-       never leave
-   * - ``one_word_slot``
-     - Three ports of every slice in step: full slots, a 33rd tail word
-       alone in its slot, and a port whose delimiter starts in word 30 of
-       its second slot. That port's grant opens 3 to 10 words after the
-       others, one value per slice and round, which sweeps the order in
-       which the stream takes the three slots.
-     - RTL of 7151a30, 80 failures: with leads of 5 to 8 words (ports 18,
-       26, 5 and 13) the delimiter is never found and the whole burst is
-       lost, while the port's next burst is decoded
-   * - ``cut_stamp``
-     - On every port a delimiter that starts at bit 0 to 60 of the tail's
-       third-last word, so that one whole block follows it in the last
-       word, and the tail ends with its 33rd word or by the timeout. Three
-       ports in four have sent a burst before.
-     - RTL of 7151a30, 32 failures, one stamp on every port: the cut block
-       is right, but ``mac_time`` is the previous burst's stamp, or 0
-   * - ``tail_cycle_299``
-     - On two ports of every slice the grant closes inside a codeword, and
-       after 1 to 29 tail words the PHY sends a word exactly in cycle 299
-       after the close, then goes on at line rate outside any grant with
-       the rest of the codeword.
-     - RTL of 7151a30, 250 failures: on all eight ports the later words are
-       taken, and the codeword is decoded instead of cut
-   * - ``timeout_end``
-     - One port of every slice, beside three ports in step that keep the
-       stream busy, starts a slot with the 33rd word of a tail, or ends a
-       tail in it by reopening, and its new grant closes inside a shortened
-       codeword of 1 to 3 data blocks with 2, 1 or no tail words behind it.
-       The tail must end by the timeout and cut the codeword. Two rounds.
-     - RTL of 7151a30, 389 failures: on seven of the eight ports the
-       codeword is not cut, runs on into the next grant without
-       ``mac_eop`` and garbles its burst, and on port 23 the cut codeword
-       carries the previous burst's stamp
-   * - ``cut_order``
-     - Eight rounds, each on two ports of every slice, so every port
-       twice. A burst ends in a full codeword and a shortened one of 1 to
-       26 blocks, clean or with light errors, and a second burst starts 0
-       to 130 bits after its end delimiter. The grant closes so that the
-       tail ends one to four blocks into the second burst, whose first
-       codeword is cut. The shortened codeword's blocks must leave ahead
-       of the cut ones.
-     - RTL of 7151a30, 798 failures, all block mismatches, 86 to 136 in
-       every round. The first (port 0, cycle 684) is the cut block, with
-       header 00, ``mac_sop`` and ``mac_eop``, where the shortened
-       codeword's first block was due
-   * - ``rebuild_load``
-     - The eight ports of every slice in step, six rounds. Every port
-       sends a clean full codeword and a clean shortened one of 1 to 26
-       blocks, and the grant closes so that the tail's 33rd word holds
-       the end delimiter's last bit at word 0, 1 or 2 of a slot. The
-       eight short slots then follow each other with one idle cycle.
-       Every codeword must leave with its own headers, and counter 2 must
-       stay at 0.
-     - RTL of 7151a30, 580 failures, 81 to 130 in every round: 552 block
-       mismatches and 28 counters. The first (port 31, cycle 1381) is a
-       block of a shortened codeword with header 00 and its data as
-       sent, where 10 was due. Counter 2 of ports 0 to 7 reads 1 to 4
-       for 0
+     - RTL of a3f4518, 33 mismatches: the latency figure reads 83 to 95
+       in 14 of its 24 readings (port 0, one block behind: 95), and the
+       pin bound gives 82 to 101 cycles for 19 of the 24 clean codewords
    * - ``short_overload``
      - Every port sends one grant of 60 bursts back to back with no gap,
        each one shortened codeword of one data block with 1 to 3 symbol
@@ -382,39 +448,19 @@ that it shows, and must pass once that fault is mended.
        must carry ``mac_sop`` and ``mac_eop``. Every expected block must
        leave, no counter may read above the model's count, and every
        slice must send at least one codeword past the engine.
-     - RTL of 7151a30, 2,800 failures (1,373 blocks, 1,363 stamps, 64
-       others). From cycle 1048 on codewords are lost. The first failure
-       is a block of port 18 with header 00 and data other than that of
-       codeword 6, which was due, and each port's later blocks then
-       mismatch. The ten ports listed end with 1 to 9 blocks that never
-       left, and counter 2 of every port reads above the model's count
-   * - ``ring_mask_reset``
-     - Four rounds. Staging register 0x000 is written with 0x0000FFFF
-       and then 0x00FFFFFF, ``rst_ring_n`` is held low for 8, 9, 10 or 11
-       cycles, and the mask must then read 0xFFFFFFFF. Every port then
-       sends a burst of two codewords, which must leave, and every
-       counter must match at the end.
-     - RTL of 7151a30, 48 failures: in every round ports 24 to 31 send
-       no block (the first, at cycle 7231, is port 24 with 29 expected
-       blocks that never left), and 16 counters differ at the end. The
-       mask reads 0xFFFFFFFF every time
-   * - ``ring_flags_reset``
-     - Eight rounds. A few ports of every slice are driven in every cycle
-       for 80 cycles, so that they drop words, the traffic ends, and the
-       overflow flags must be set on those ports only. ``rst_ring_n`` is
-       then held low for 8, 8, 9, 9, 10, 10, 11 and 11 cycles, and the
-       flags must read 0 right after it and 400 core cycles later. A
-       write of ones clears what is left.
-     - RTL of 7151a30, 8 failures, two in each of rounds 0, 2, 4 and 6,
-       where the flags read as before the reset and stay so. The first,
-       at cycle 2009, reads 080c0620 after a reset of 8 cycles. Rounds
-       1, 3, 5 and 7 pass
+     - RTL of a3f4518, 1,615 mismatches (789 blocks, 785 stamps, 41
+       others), 1,093 of 1,920 codewords delivered. The first (cycle
+       1183) is a block of port 6's codeword 5 with data other than that
+       due, and later blocks of the port mismatch as well. The ten ports
+       listed end with 1 to 4 blocks that never left. This is the open
+       slot-bound item of Gavial-FEC specification, section Status of the
+       figures
 
 The requirement allows at most 81 cycles with an engine free, and the clean
-codeword needs no engine. Gavial-FEC interface (section MAC streams) now
-leaves out a codeword whose port still has an earlier codeword to send, and
-says that behind an errored codeword that ended less than 25 cycles before
-it the count exceeds 81. The run keeps the requirement's bound, so it fails
+codeword of ``latency_order`` needs no engine. Gavial-FEC interface (section
+MAC streams) now leaves out a codeword whose port still has an earlier
+codeword to send, and says that behind an errored codeword that ended less
+than 25 cycles before it the count exceeds 81. The run keeps the requirement's bound, so it fails
 until that question is settled. ``sustained`` with seed 5 is the same case
 in random traffic and reads ``latency_cycles 91`` on db5c66b.
 
@@ -444,62 +490,21 @@ counts a shortened codeword from six cycles before its record, as the
 interface now says for register 0x011. The pin bound does not rest on the
 figure.
 
-``grant_reopen`` shows the two reopen faults of the mutant tests (section
-Mutant survivors), which the interface's Slots section does not allow. In
-both rounds the reopen word seals the first slot and starts the next one
-with an open at index 0 and the tail's end, and the slice ends the tail
-with that slot's last word. In round A that slot holds the new grant's
-first four or five words, so the codeword is cut after one or two blocks. In
-round B it holds the new grant's two or three words, which the old
-codeword takes as further blocks. The interface gives the tail's end to
-the first slot, as the model does. A probe outside the repository read the
-staging's slot table and the slice's tail end on ports 0 and 2. Each
-round run alone fails the same way on all eight of its ports, and seeds 2
-to 4 give 69 to 71 failures. Round C drains each part for 6,000 cycles, so
-the failing run stays inside the watchdog, and the run takes about 6 s in
-the four-state simulator on 7151a30.
-
-``cut_order`` places the grant's close from the planned bit positions, so
-that the tail's 33rd word holds the last bit of the cut codeword's last whole
-block, one to four blocks after the second burst delimiter. Every round must
-cut exactly one codeword on each of its ports, as the model counts them.
-
-In ``rebuild_load`` each port starts its grant in an empty slot, and the end
-delimiter's last bit lies in word 96, 97 or 98 counted from the grant's first
-word, so the short slot holds one to three words. The full slots ahead of them are ready together and take
-264 cycles to stream, and the short slots become ready meanwhile, so the
-interface's rule for ready slots gives one idle cycle between them. Eight end
-delimiters then reach a slice within 16 to 32 cycles. The run also requires
-the model to count one shortened and no cut codeword per port and round. A
-copy of the RTL outside the repository whose shortened-codeword unit has
-eight rebuild jobs instead of three passes it.
-
 ``short_overload`` cannot compare the counters exactly. The four slices end
 a codeword about every two cycles, which is more than the counter unit
 serves, and the interface lets an event that finds its slice's queue full go
 uncounted (design review N18). A probe outside the repository counted 271
 such events on 7151a30. So each counter must read at most the model's
-count, and counter 3 must stay at 0 because no codeword is late. On 7151a30
-the lost codewords put every port's later blocks out of step with the model,
-which then cannot tell the skipped ones, and counter 2 reads above its count.
+count, and counter 3 must stay at 0 because no codeword is late. On
+a3f4518 the lost codewords put the ports' later blocks out of step with the
+model, and the counters read 2,200 below its counts in all.
 
-Which rounds of ``ring_flags_reset`` fail depends on the state of the flag
-word's toggle at the reset, which every overflow moves. On 7151a30 the
-rounds alternate between the two states, and each reset length is used in
-two rounds in a row, so every length meets both.
-
-A copy of the RTL outside the repository, whose staging ring node announces
-the mask once after each release of the ring reset and lets the flag
-acknowledge follow the synchronized toggle during that reset, passes
-``ring_mask_reset`` and ``ring_flags_reset``.
-
-The five runs from ``cut_order`` on take 2 to 8 s each in the four-state
-simulator. With ``+seed=2`` each of them fails on 7151a30 too (730, 580,
-2,593, 49 and 8 failures), and the copies of the RTL named above pass
-``rebuild_load`` and both ring runs with seeds 1 and 2. In a Verilator
-build of the bench (seed 1) the five runs fail on 7151a30 as well, with 862,
-580, 2,722, 50 and 8 failures, and take 4 to 13 s each. The RTL copies were
-not run in Verilator.
+``cut_order``, ``rebuild_load``, ``short_overload`` and the two ring runs
+take 2 to 8 s each in the four-state simulator. With ``+seed=2`` they fail
+on 7151a30 too (730, 580, 2,593, 49 and 8 failures), and in a Verilator
+build of the bench (seed 1) with 862, 580, 2,722, 50 and 8 failures, taking
+4 to 13 s each. On a3f4518 the directed runs were run with seed 1 in the
+four-state simulator only.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
@@ -583,6 +588,10 @@ too.
 
 Results
 -------
+
+On a3f4518 ``make bench`` (seed 1, four-state simulator) passes all 26 runs,
+the sixteen runs from ``sustained`` to ``backlog`` and the ten directed
+runs. The listed misses fail with the counts given in section Runs.
 
 The RTL of d1b3a45 joins the back end's new output order and backlog rule,
 its eighteen buffer slots and the engine's correction lists taken in any free
@@ -763,9 +772,10 @@ Not covered
   Gavial-FEC interface says both that they keep them and that the top clears
   them after every core reset, so the bench reads them again after such a
   reset and checks only what comes after.
-* A grant that reopens inside a tail. The model ends the burst at the first
-  word of the new grant, and the sign-off runs avoid the two cases in which
-  the RTL does not (``grant_reopen``).
+* A slot that does not start in a tail and takes a new grant's open while
+  the other slot waits, where that grant then closes with no tail word, and
+  reopen-heavy traffic at full load. No run makes either, and both are open
+  points of Gavial-FEC specification, section Status of the figures.
 
 Mutant survivors
 ----------------
@@ -912,18 +922,19 @@ simulator passes all sixteen runs on the real RTL with it.
        real design skips 5 in the overload and 8 in ``backlog``, and both
        allow skips since the model cannot tell which codewords skip
 
-The mutant tests found two faults of the RTL, both with grants that reopen
-inside a tail (design review N6). They stay in the design. The sign-off
-stimulus avoids them, each with a comment, and the listed miss
-``grant_reopen`` exercises both:
+The mutant tests found two faults of the RTL of d1b3a45, both with grants
+that reopen inside a tail (design review N6):
 
-* A grant that follows a seal by a second open and carries a burst has that
-  burst cut. Its reopen word ends the tail in a new slot at open index 0, the
-  slice reads that as a tail that ends at the slot's last word, and the
-  codeword is lost.
-* A grant that opens in a slot, closes and reopens inside its tail in the
-  same slot seals the slot and carries the tail's end into the next slot at
-  open index 0, so the old burst ends a few words late.
+* A grant that followed a seal by a second open and carried a burst had that
+  burst cut. Its reopen word ended the tail in a new slot at open index 0,
+  which the slice read as a tail that ends at the slot's last word.
+* A grant that opened in a slot, closed and reopened inside its tail in the
+  same slot sealed the slot and carried the tail's end into the next slot at
+  open index 0, so the old burst ended a few words late.
+
+The staging of a3f4518 gives the tail end to the sealed slot in both, and
+``grant_reopen``, which makes both, passes there. The sign-off run
+``grants`` reopens grants inside a tail but reaches neither case.
 
 The figures for each level come from the sign-off runs of run 13, whose
 record is in ``runs/``. The overload in ``miscorrect`` came after them. It
