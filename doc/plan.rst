@@ -1862,8 +1862,8 @@ items stay open, each with its figure:
   more slots or an output rule that bounds them. The testbench's
   ``short_overload`` run, the overload of one-block shortened codewords
   worked out under Throughput, fails with 1,615 mismatches on seed 1 (RTL
-  of cd5b78d, 1,093 of 1,920 codewords delivered, ten ports with blocks that
-  never left), against 2,800 on the RTL before the free-slot change. An
+  of cd5b78d and of a3f4518, 1,093 of 1,920 codewords delivered, ten ports
+  with blocks that never left), against 2,800 on the RTL of 7151a30. An
   output rule that made such undecided codewords ready with error headers
   removed most of the losses, but then ``grants`` skipped a codeword that
   must be corrected, so it is not in the design.
