@@ -119,8 +119,8 @@ slot is sealed once the other slot has been taken. A slot is ready when it
 is sealed, full or holds its port's tail end, once the tail end after its
 last word is known. A port offers one slot at a time, the older first, and
 a ready slot takes no more words. The port's next word seals it and goes to
-the other slot, which is free then because the port offers a slot only once
-its other slot has been taken or is empty.
+the other slot, which is free then because a port offers the slot it fills
+only once its other slot has been taken or is empty.
 
 A slot that holds the port's last word waits because a tail can end right
 after that word. The next word may be the reopen word of a grant that closed
@@ -130,13 +130,13 @@ the tail end belongs to that slot, and a slot already taken could no longer
 record it. An end with no word of its own is kept with the newest queued
 word, or goes to the held slot at once when the queue is empty. A reopen
 word that starts a slot records only its open there. A slot that already
-ends a tail at its open index takes a later end by moving its close index to
-its word count, which the slice reads as a second end at the slot's last
-word. To keep that possible, a slot that holds words ahead of a new grant's
-first word takes that grant's words only up to index 30. At line rate the
-hold delays a full slot by one word. At a bank a read always wins, and a
-write waits in its port's queue. Each bank serves the ports that target it in
-round-robin order.
+ends a tail at the word before its open index takes a later end by moving
+its close index to its word count, which the slice reads as a second end at
+the slot's last word. To keep that possible, a slot that holds words ahead
+of a new grant's first word takes that grant's words only up to index 30.
+At line rate the hold delays a full slot by one word. At a bank a read
+always wins, and a write waits in its port's queue. Each bank serves the
+ports that target it in round-robin order.
 
 Scheduler
 ~~~~~~~~~
