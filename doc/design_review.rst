@@ -231,7 +231,8 @@ with the change of the slice's back end. The findings on the link are below.
        takes a new grant's open while the other slot waits reads its words
        before its first close as tail words when that grant closes with no
        tail word, which miscounts late codewords, and removing it needs a
-       second tail-end bit on the link. The new seals and the longer hold
+       second tail-end bit on the link. The seals of slots that do not
+       start in a tail and the hold of a slot until its tail end is known
        raise the words dropped under reopen-heavy full load.
      - testbench ``grant_reopen``, ``timeout_end`` and ``tail_cycle_299``;
        open (customer, and the two weaknesses, figures in the
