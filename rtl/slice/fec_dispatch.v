@@ -146,19 +146,16 @@ reg [1:0] start_state;
 // leaves the queue and skips the engines, and the new one takes its place.
 // The next in line is the start register's codeword, or the queue head when
 // the start register is loaded from it in this cycle. With fewer than two
-// buffer slots free every new errored codeword skips, and one waiting codeword
-// other than the next in line skips in every cycle, because the receive side
-// cannot wait for a slot.
+// buffer slots free the same happens below the limit, because the receive
+// side cannot wait for a slot and the waiting codewords hold the most.
 wire       pop;
 wire [3:0] limit = set_backlog_limit > LIMIT_MAX ? LIMIT_MAX : set_backlog_limit;
 wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + {4'd0, save_count};
 wire       errored = !end_zero && !end_cut;
-wire       over = errored && waiting >= {2'd0, limit};
-wire       drop_end = end_valid && over && !free_few && limit >= 4'd2 && queue_count > {4'd0, pop};
-wire       drop_short = free_few && queue_count > {4'd0, pop};
-wire       drop = drop_end || drop_short;
+wire       over = errored && (waiting >= {2'd0, limit} || (free_few && waiting != 6'd0));
+wire       drop = end_valid && over && limit >= 4'd2 && queue_count > {4'd0, pop};
 wire [2:0] drop_index = queue_head + {2'd0, pop};
-wire       skip = errored && (free_few || (over && !drop_end));
+wire       skip = over && !drop;
 wire       decode = end_valid && errored && !skip;
 wire       direct = decode && start_state == START_EMPTY && queue_count == 5'd0;
 wire       save = decode && !direct;
