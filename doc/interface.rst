@@ -436,15 +436,14 @@ right behind one with 25 to 27 erasures.
 
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an engine.
-An errored codeword that ends when the waiting count has reached the slice's
-backlog limit makes the codeword that has waited longest, other than the one
-next in line for an engine and those whose syndromes are still being saved,
-skip the engines, and the new one waits at the end of the line. When there is
-none, the new one skips. While fewer than two of the slice's 18 codeword
-buffer slots are free, every errored codeword that ends skips, and one
-waiting codeword other than the next in line skips in every cycle. A skipped
-codeword carries error headers and is counted as uncorrectable. No other
-errored codeword skips the engines. A shortened codeword always finds
+An errored codeword that ends is over the backlog when the waiting count has
+reached the slice's backlog limit, or when fewer than two of the slice's 18
+codeword buffer slots are free and at least one codeword waits. The codeword
+that has waited longest, other than the one next in line for an engine and
+those whose syndromes are still being saved, then skips the engines instead,
+and the new one waits at the end of the line. When there is none, the new one
+skips. A skipped codeword leaves with error headers and is counted as
+uncorrectable. No other errored codeword skips the engines. A shortened codeword always finds
 a place for its syndrome rebuild, so it is never closed as cut for want of
 one. The limit in force is the value of slice register 0x003, but never more
 than 4 with one decode engine (2 with two), which is also its reset value.
@@ -1143,14 +1142,10 @@ Concurrent requests
        in the same group of rule 1 under MAC streams, and the other follows
        in the next cycle.
    * - An errored codeword ends when the waiting count has reached the
-       backlog limit
+       backlog limit, or with fewer than two buffer slots free
      - The longest-waiting codeword other than the next in line and those
        still being saved skips the engines, and the new one waits. With
        none, the new one skips.
-   * - An errored codeword ends with fewer than two buffer slots free
-     - The new one skips, whatever the waiting count. Waiting codewords
-       other than the next in line skip one a cycle while the slots stay
-       short.
    * - Backlog limit written while codewords wait
      - The new limit applies from the next backlog decision. Codewords
        already waiting stay in the line, even above a lowered limit.

@@ -358,7 +358,8 @@ lists were free, and it reached 83 cycles.
 
 Errored codewords wait for an engine in arrival order. An errored codeword
 that ends is over the backlog when the number waiting, the start register
-included, has reached the backlog limit. It then takes the place of the
+included, has reached the backlog limit, or when fewer than two buffer slots
+are free and at least one codeword waits. It then takes the place of the
 oldest waiting codeword whose syndromes are already stored in the 128x64,
 other than the one next in line for an engine. That codeword leaves the queue,
 skips the engines, leaves with error headers and is counted as uncorrectable,
@@ -371,14 +372,10 @@ earlier codeword of its port in the queue and would hold its slot for as long,
 while the oldest one waits at most for the codewords in the start register and
 the engine (section Buffer slots and the backlog limit).
 
-The receive side cannot wait for a buffer slot, so while fewer than two are
-free the back end makes room at once. Every errored codeword that ends
-skips, and in every cycle, whether a codeword ends or not, the dispatch
-drops the oldest waiting codeword whose syndromes are stored, other than the
-next in line. A skip frees nothing while the skipped codeword waits for an
-earlier one of its port, so under an overload the slots can still run out
-(section Buffer slots and the backlog limit). With two or more slots free
-only the backlog rule acts.
+The free-slot condition acts before the receive side runs out of slots,
+which it cannot wait for. A skip frees nothing while the skipped codeword
+waits for an earlier one of its port, so under an overload the slots can
+still run out (section Buffer slots and the backlog limit).
 
 No other condition sends an errored codeword past the engines. The receive
 side's syndrome rebuild holds six shortened codewords, more than any traffic
@@ -726,8 +723,8 @@ more than one port, and codewords at the output beyond the one streaming,
 which ``opening_alike`` shows at six with no codeword waiting for the
 engine. They meet the waiting codewords only under overload, where the
 free-slot condition makes room (section Dispatch and engines). Once fewer
-than two slots are free, the waiting codewords are dropped one a cycle, and
-within a few cycles the slots are held by:
+than two slots are free, each errored codeword that ends makes a waiting one
+skip, and the slots are then held by:
 
 * the eight codewords being received
 * skipped and known codewords that wait for an undecided earlier codeword of
@@ -1861,12 +1858,14 @@ items stay open, each with its figure:
   only for the stream, have no bound in the design, so a guarantee needs
   more slots or an output rule that bounds them. The testbench's
   ``short_overload`` run, the overload of one-block shortened codewords
-  worked out under Throughput, fails with 1,615 mismatches on seed 1 (RTL
-  of cd5b78d and of a3f4518, 1,093 of 1,920 codewords delivered, ten ports
-  with blocks that never left), against 2,800 on the RTL of 7151a30. An
-  output rule that made such undecided codewords ready with error headers
-  removed most of the losses, but then ``grants`` skipped a codeword that
-  must be corrected, so it is not in the design.
+  worked out under Throughput, fails with 2,800 mismatches on seed 1, as on
+  release 1.0: codeword starts find no slot from about cycle 1,050. Two
+  rules were tried on the RTL and taken out again. Skipping every new
+  errored codeword and dropping one waiting codeword a cycle while fewer than
+  two slots were free cut the run to 1,615 mismatches, and also making
+  every undecided codeword with a later one of its port ready at once with
+  error headers cut it to 215, but each made ``grants`` skip a codeword that
+  must be corrected (the first only in the two-state run of the sign-off).
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.

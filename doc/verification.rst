@@ -448,13 +448,11 @@ TEST=NAME``.
        must carry ``mac_sop`` and ``mac_eop``. Every expected block must
        leave, no counter may read above the model's count, and every
        slice must send at least one codeword past the engine.
-     - RTL of a3f4518, 1,615 mismatches (789 blocks, 785 stamps, 41
-       others), 1,093 of 1,920 codewords delivered. The first (cycle
-       1183) is a block of port 6's codeword 5 with data other than that
-       due, and later blocks of the port mismatch as well. The ten ports
-       listed end with 1 to 4 blocks that never left. This is the open
-       slot-bound item of Gavial-FEC specification, section Status of the
-       figures
+     - RTL of 23b1669, 2,800 mismatches (1,373 blocks, 1,363 stamps, 64
+       others), as on 7151a30. The first (cycle 1049) is port 18's
+       codeword 6 with another codeword's block, and the ports listed end
+       with blocks that never left. This is the open slot-bound item of
+       Gavial-FEC specification, section Status of the figures
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword of ``latency_order`` needs no engine. Gavial-FEC interface (section
