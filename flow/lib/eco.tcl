@@ -180,3 +180,43 @@ proc trim_block_clocks {clocks cell tolerance} {
   }
   return $nets
 }
+
+# LATE CAPTURES
+# A register that misses setup at the slow corner by a little, with its clock early
+# against the launching register's, gets a buffer of CELL ahead of its clock pin, where
+# the paths it launches keep TARGET (ps) of setup beyond the buffer's delay and the paths
+# into it keep HOLD_MARGIN (ps) of hold at the fast corner. At most LIMIT registers.
+proc delay_late_captures {target hold_margin cell limit} {
+  set nets {}
+  set delay_guess 20.0
+  set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack \
+               -group_path_count $limit -endpoint_path_count 1]
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$slack >= $target} {
+      break
+    }
+    set pin [get_property $path endpoint]
+    set inst [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin] || ![get_property $inst is_sequential]} {
+      continue
+    }
+    set out [lindex [find_timing_paths -from $inst -path_delay max -corner slow -sort_by_slack] 0]
+    set hold [lindex [find_timing_paths -to $pin -path_delay min -corner fast -sort_by_slack] 0]
+    set out_slack [expr {$out eq "" ? 1e9 : [get_property $out slack]}]
+    set hold_slack [expr {$hold eq "" ? 1e9 : [get_property $hold slack]}]
+    if {$out_slack < $target + $delay_guess || $hold_slack < $hold_margin + $delay_guess} {
+      puts [format "eco: %s misses by %.1f ps, kept (launches %.1f ps, hold %.1f ps)" \
+              [get_full_name $inst] $slack $out_slack $hold_slack]
+      continue
+    }
+    lappend nets [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+    insert_buffer -buffer_cell $cell -load_pins $clock_pin -buffer_name late_capture_delay \
+      -net_name late_capture_delay
+    lappend nets [[[sta::sta_to_db_pin $clock_pin] getNet] getName]
+    puts [format "eco: %s misses by %.1f ps, clock delayed (launches %.1f ps, hold %.1f ps)" \
+            [get_full_name $inst] $slack $out_slack $hold_slack]
+  }
+  return $nets
+}

@@ -21,6 +21,11 @@ if {[llength $hard_blocks]} {
   lappend nets {*}[remove_hold_buffers]
 }
 
+# LATE CAPTURES
+# The slice's feed registers of the transcoder missed setup by up to 0.7 ps after
+# routing, with their clocks 40 ps earlier than the aligner's, which launches them.
+lappend nets {*}[delay_late_captures $setup_margin $routed_hold_margin $port_delay_cell 20]
+
 # WIRING FAULTS
 # Repair's incremental routes can leave a loop or a dead end on a net, which
 # the finish stage refuses, so such a net is routed again from its guides.
