@@ -10,6 +10,6 @@ repository root with::
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
 and likewise for ``fec_staging`` and ``gavial_fec``. The pictures show the
-routed layouts of the RTL of d1b3a45: the slice of run 12, which run 13 kept
-unchanged, and the staging and the top of run 13. Revision B changes five
-cells of the slice and no place, so its picture would not differ.
+routed layouts of run 17, the RTL of 23b1669 with the flow of 30df4a3.
+Revision B changes a few cells of the slice and no place, so its picture
+would not differ.
