@@ -1650,6 +1650,19 @@ and 49,478 before), and setup slack after routing of +2.0 ps and +5.4 ps. The
 outlines, cell counts and figures below are those of the frozen RTL until
 the changed RTL has been signed off.
 
+The RTL of 23b1669 mends the faults that the directed runs of the
+verification plan show at tail ends, slot boundaries, shortened codewords,
+port order and ring resets. Run 17 laid it out with release 1.0's outlines:
+149,351 cells at synthesis in the slice and 52,053 in the staging, and the
+flow's slack at the end +5.0 ps and +14.3 ps setup, +11.8 ps and +15.8 ps
+hold. The slice's routed utilization is 59.7%, over its bound, since its die
+is at its own ceiling and at the widest that the top's ceiling allows. The
+chip's port registers of ``clk_core`` lie up to 34.4 ps from the chip's mean
+at SS (``make clock-report``), over the 30 ps window: the staging's intake
+registers are late, and the top's ECO stage had only one delay buffer ahead
+of the staging's clock pin to take out. The outlines and figures below are
+release 1.0's.
+
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
 stage. They follow from the synthesized netlists as before, with allowances
