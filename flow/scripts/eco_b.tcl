@@ -237,5 +237,34 @@ route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie
 # faster cells in place until the flow reads 10 ps, with hold held to the routed margin.
 extract_for_timing $kit_dir/rcx_patterns.rules
 read_port_budgets
+
+# NEW FLAG'S PATHS
+# The spares are RVT, and the new flag fans out through the gates to the dispatch's read
+# logic. Where that misses the setup margin, the flop and the gates take SLVT in place,
+# unless hold at the fast corner then falls below its routed margin.
+proc flag_slack {flop} {
+  set path [find_timing_paths -from [get_cells [$flop getName]] -path_delay max -corner slow -sort_by_slack]
+  return [get_property [lindex $path 0] slack]
+}
+if {[flag_slack $flop] < $setup_margin} {
+  set swaps {}
+  foreach inst [concat [list $flop] $gates] {
+    set master [$inst getMaster]
+    regexp {^(.*_ASAP7_75t_)[A-Z]+$} [$master getName] -> base
+    $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+    lappend swaps $inst $master
+  }
+  set hold [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0] slack]
+  if {$hold < $routed_hold_margin} {
+    foreach {inst master} $swaps {
+      $inst swapMaster $master
+    }
+  }
+  foreach {inst master} $swaps {
+    puts "eco_b: [$inst getName] [$master getName] to [[$inst getMaster] getName]"
+  }
+}
+puts [format "eco_b: the new flag's worst setup %.1f ps (slow)" [flag_slack $flop]]
+
 speed_up_input "stg_rd_open_time\[16\]" 10 $routed_hold_margin
 write_revision
