@@ -1821,7 +1821,7 @@ over 335 um of unbuffered wire), so the staging's SDC limits the slew of its
 outputs, and the staging's growth allowance went from 30% to 26%, since its
 first rebuild with the limit read 51.6% routed utilization. The mutant tests
 of run 13 found two faults of the RTL with grants that reopen inside a tail
-(verification plan, Mutant survivors). The staging of a3f4518 gives the tail
+(verification plan, Mutant survivors). The staging of 23b1669 gives the tail
 end to the slot that holds the port's last word in both (section Slot
 release), and ``grant_reopen`` passes on it.
 
@@ -1843,12 +1843,12 @@ items stay open, each with its figure:
   with no tail word, its tail end arrives, but the moved close makes the
   slot's words before its first close read as tail words, so late codewords
   are miscounted (13 words over 8 seeds of a link stimulus of the staging
-  outside the repository, staging of a3f4518). Removing it needs a second
+  outside the repository, staging of 23b1669). Removing it needs a second
   tail-end bit on the link, one for an end at word ``o - 1`` and one for an
   end at the slot's last word (design review N6).
 * The seals of slots that do not start in a tail and the hold of a slot
   until its tail end is known raise the words dropped under reopen-heavy
-  full load, from 19 on the staging of 2061f55 to 82 on that of a3f4518 in
+  full load, from 19 on the staging of 2061f55 to 82 on that of 23b1669 in
   the same stimulus. No testbench run makes this traffic, and ``short_grants``
   and ``backlog``, which check the overflow flags at full load, read them 0
   (design review N6).

@@ -228,7 +228,7 @@ Runs
        Fails on the RTL of 7151a30 with 4,897 failures (33rd word 2,391,
        timeout 2,506): the next grant's first word locks the port on the
        stale delimiter, its burst leaves with header 00 at the old offset
-       and its own codewords never leave. Passes on a3f4518.
+       and its own codewords never leave. Passes on 23b1669.
      -
    * - ``one_word_slot``
      - Three ports of every slice in step: full slots, a 33rd tail word
@@ -238,7 +238,7 @@ Runs
        which the stream takes the three slots. Fails on the RTL of 7151a30
        with 80 failures: with leads of 5 to 8 words (ports 18, 26, 5 and
        13) the delimiter is never found and the whole burst is lost, while
-       the port's next burst is decoded. Passes on a3f4518.
+       the port's next burst is decoded. Passes on 23b1669.
      -
    * - ``cut_stamp``
      - On every port a delimiter that starts at bit 0 to 60 of the tail's
@@ -247,7 +247,7 @@ Runs
        ports in four have sent a burst before. Fails on the RTL of 7151a30
        with 32 failures, one stamp on every port: the cut block is right,
        but ``mac_time`` is the previous burst's stamp, or 0. Passes on
-       a3f4518.
+       23b1669.
      -
    * - ``tail_cycle_299``
      - On two ports of every slice the grant closes inside a codeword, and
@@ -256,7 +256,7 @@ Runs
        the rest of the codeword, which must be cut. Fails on the RTL of
        7151a30 with 250 failures: on all eight ports the later words are
        taken, and the codeword is decoded instead of cut. Passes on
-       a3f4518.
+       23b1669.
      - N6
    * - ``timeout_end``
      - One port of every slice, beside three ports in step that keep the
@@ -267,7 +267,7 @@ Runs
        Fails on the RTL of 7151a30 with 389 failures: on seven of the
        eight ports the codeword is not cut, runs on into the next grant
        without ``mac_eop`` and garbles its burst, and on port 23 the cut
-       codeword carries the previous burst's stamp. Passes on a3f4518.
+       codeword carries the previous burst's stamp. Passes on 23b1669.
      - N6
    * - ``grant_reopen``
      - Rounds A and B, each on two ports of every slice. A grant opens in
@@ -288,7 +288,7 @@ Runs
        codeword leaves two more blocks, the last with ``mac_eop``. Round C
        (80, that is 37, 12, 19 and 12 in its parts): cut codewords longer
        than received, a one-block burst with the old stamp and new bursts
-       that never leave. Passes on a3f4518.
+       that never leave. Passes on 23b1669.
      - N6
    * - ``cut_order``
      - Eight rounds, each on two ports of every slice, so every port
@@ -301,7 +301,7 @@ Runs
        block mismatches, 86 to 136 in every round. The first (port 0, cycle
        684) is the cut block, with header 00, ``mac_sop`` and ``mac_eop``,
        where the shortened codeword's first block was due. Passes on
-       a3f4518.
+       23b1669.
      -
    * - ``rebuild_load``
      - The eight ports of every slice in step, six rounds. Every port
@@ -314,7 +314,7 @@ Runs
        in every round: 552 block mismatches and 28 counters. The first
        (port 31, cycle 1381) is a block of a shortened codeword with header
        00 and its data as sent, where 10 was due. Counter 2 of ports 0 to 7
-       reads 1 to 4 for 0. Passes on a3f4518.
+       reads 1 to 4 for 0. Passes on 23b1669.
      -
    * - ``ring_mask_reset``
      - Four rounds. Staging register 0x000 is written with 0x0000FFFF
@@ -325,7 +325,7 @@ Runs
        failures: in every round ports 24 to 31 send no block (the first,
        at cycle 7231, is port 24 with 29 expected blocks that never left),
        and 16 counters differ at the end. The mask reads 0xFFFFFFFF every
-       time. Passes on a3f4518.
+       time. Passes on 23b1669.
      -
    * - ``ring_flags_reset``
      - Eight rounds. A few ports of every slice are driven in every cycle
@@ -337,13 +337,14 @@ Runs
        8 failures, two in each of rounds 0, 2, 4 and 6, where the flags
        read as before the reset and stay so. The first, at cycle 2009,
        reads 080c0620 after a reset of 8 cycles. Rounds 1, 3, 5 and 7
-       pass. Passes on a3f4518.
+       pass. Passes on 23b1669.
      -
 
-The first twelve runs are the sign-off runs, unchanged. ``make bench`` runs
-the sixteen runs from ``sustained`` to ``backlog`` and the ten directed runs
-from ``tail_delimiter`` on, and CI runs ``make bench`` as a step of its own.
-The directed runs are not sign-off runs.
+The sign-off runs are the first twelve and the ten directed runs, 22 in all,
+in the sign-off configuration of each level of revision A. The
+configurations of revision B keep the first twelve. ``make bench`` runs the
+sixteen runs from ``sustained`` to ``backlog`` and the ten directed runs, and
+CI runs ``make bench`` as a step of its own.
 
 A reset is asserted just after an edge of its own clock and held for exactly
 its minimum length: 64 ``clk_core`` cycles, 8 ``clk_ring`` cycles, 8
@@ -437,7 +438,7 @@ TEST=NAME``.
        or 27 erasures) and a clean shortened codeword behind it, both
        ending in one slot. Every length from 1 to 24 blocks comes once. The
        clean codeword waits for all blocks of the first one.
-     - RTL of a3f4518, 33 mismatches: the latency figure reads 83 to 95
+     - RTL of 23b1669, 33 mismatches: the latency figure reads 83 to 95
        in 14 of its 24 readings (port 0, one block behind: 95), and the
        pin bound gives 82 to 101 cycles for 19 of the 24 clean codewords
    * - ``short_overload``
@@ -494,15 +495,16 @@ serves, and the interface lets an event that finds its slice's queue full go
 uncounted (design review N18). A probe outside the repository counted 271
 such events on 7151a30. So each counter must read at most the model's
 count, and counter 3 must stay at 0 because no codeword is late. On
-a3f4518 the lost codewords put the ports' later blocks out of step with the
-model, and the counters read 2,200 below its counts in all.
+23b1669 the lost codewords put the ports' later blocks out of step with the
+model.
 
 ``cut_order``, ``rebuild_load``, ``short_overload`` and the two ring runs
 take 2 to 8 s each in the four-state simulator. With ``+seed=2`` they fail
 on 7151a30 too (730, 580, 2,593, 49 and 8 failures), and in a Verilator
 build of the bench (seed 1) with 862, 580, 2,722, 50 and 8 failures, taking
-4 to 13 s each. On a3f4518 the directed runs were run with seed 1 in the
-four-state simulator only.
+4 to 13 s each. On 23b1669 the directed runs pass with seed 1 in the
+four-state simulator (``make bench``) and in the sign-off's Verilator runs
+of run 17.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
@@ -587,9 +589,14 @@ too.
 Results
 -------
 
-On a3f4518 ``make bench`` (seed 1, four-state simulator) passes all 26 runs,
+On 23b1669 ``make bench`` (seed 1, four-state simulator) passes all 26 runs,
 the sixteen runs from ``sustained`` to ``backlog`` and the ten directed
-runs. The listed misses fail with the counts given in section Runs.
+runs. The listed misses fail with the counts given in section Runs. Before the
+directed runs joined the sign-off runs, the slice's mutant check caught 24 of
+30 (run 17): its two new survivors, a data bit of the rebuild queue's third
+place stuck at 1 and the boundary window's following port inverted, pass the
+twelve runs and fail ``rebuild_load`` (56 mismatches) and ``one_word_slot``
+(37) on copies of the RTL.
 
 The RTL of d1b3a45 joins the back end's new output order and backlog rule,
 its eighteen buffer slots and the engine's correction lists taken in any free
@@ -930,7 +937,7 @@ that reopen inside a tail (design review N6):
   same slot sealed the slot and carried the tail's end into the next slot at
   open index 0, so the old burst ended a few words late.
 
-The staging of a3f4518 gives the tail end to the sealed slot in both, and
+The staging of 23b1669 gives the tail end to the sealed slot in both, and
 ``grant_reopen``, which makes both, passes there. The sign-off run
 ``grants`` reopens grants inside a tail but reaches neither case.
 
