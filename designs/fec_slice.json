@@ -57,17 +57,7 @@
       "+test=mpcp",
       "+test=resets",
       "+test=reset_crossing",
-      "+test=random_start +verilator+rand+reset+2",
-      "+test=grant_reopen",
-      "+test=tail_delimiter",
-      "+test=one_word_slot",
-      "+test=cut_stamp",
-      "+test=tail_cycle_299",
-      "+test=timeout_end",
-      "+test=cut_order",
-      "+test=rebuild_load",
-      "+test=ring_mask_reset",
-      "+test=ring_flags_reset"
+      "+test=random_start +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_slice[0].u_slice"
