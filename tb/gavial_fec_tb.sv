@@ -2449,6 +2449,8 @@ module gavial_fec_tb;
     fec_codeword codeword;
     int ports[$];
     int lead;
+    int bursts_before[PORTS];
+    foreach (receiver[p]) bursts_before[p] = receiver[p].bursts;
     for (int round = 0; round < 2; round++) begin
       begin_part($sformatf("round %0d: local ports %0d to %0d, port %0d with d = %0d to %0d over slices 0 to 3", round + 1,
                            3 * round, 3 * round + 2, 3 * round + 2, 3 + SLICES * round, 6 + SLICES * round));
@@ -2494,8 +2496,8 @@ module gavial_fec_tb;
       foreach (ports[i]) begin
         int p;
         p = ports[i];
-        if (p % 8 == 2 + 3 * round && receiver[p].bursts != 2)
-          fail($sformatf("port %0d: the model found %0d bursts, 2 sent", p, receiver[p].bursts));
+        if (p % 8 == 2 + 3 * round && receiver[p].bursts - bursts_before[p] != 2)
+          fail($sformatf("port %0d: the model found %0d bursts, 2 sent", p, receiver[p].bursts - bursts_before[p]));
       end
       check_counters(ports, 0);
       end_part($sformatf("round %0d", round + 1));
@@ -2884,6 +2886,12 @@ module gavial_fec_tb;
   task automatic test_rebuild_load();
     int earlier_failures;
     int shortened;
+    int shortened_before[PORTS];
+    int cut_before[PORTS];
+    foreach (receiver[p]) begin
+      shortened_before[p] = receiver[p].shortened_codewords;
+      cut_before[p] = receiver[p].cut_codewords;
+    end
     foreach (pace[p]) pace[p] = pace[p - p % 8];
     all_pacing(1);
     for (int round = 0; round < 6; round++) begin
@@ -2897,8 +2905,9 @@ module gavial_fec_tb;
     // every round ended one shortened codeword on each port, and none of them was cut
     shortened = 0;
     foreach (receiver[p]) begin
-      shortened += receiver[p].shortened_codewords;
-      if (receiver[p].cut_codewords != 0) fail($sformatf("port %0d: the model cut %0d codewords", p, receiver[p].cut_codewords));
+      shortened += receiver[p].shortened_codewords - shortened_before[p];
+      if (receiver[p].cut_codewords != cut_before[p])
+        fail($sformatf("port %0d: the model cut %0d codewords", p, receiver[p].cut_codewords - cut_before[p]));
     end
     if (shortened != 6 * PORTS) fail($sformatf("%0d shortened codewords, %0d planned", shortened, 6 * PORTS));
     check_overflow();
@@ -3074,14 +3083,26 @@ module gavial_fec_tb;
     case (test_name)
       "sustained": test_sustained();
       "idle": test_idle();
-      "delimiters": test_delimiters();
-      "shortened_eob": test_shortened_eob();
+      // Sign-off runs carry the directed runs on after their own stimulus, since the
+      // sign-off takes at most twelve runs.
+      "delimiters": begin
+        test_delimiters();
+        test_one_word_slot();
+      end
+      "shortened_eob": begin
+        test_shortened_eob();
+        test_rebuild_load();
+      end
       "extremes": test_extremes();
       "miscorrect": test_miscorrect();
       "grants": test_grants();
       "ring_counters": test_ring_counters();
       "mpcp": test_mpcp();
-      "resets": test_resets();
+      "resets": begin
+        test_resets();
+        test_ring_mask_reset();
+        test_ring_flags_reset();
+      end
       "reset_crossing": test_reset_crossing();
       "random_start": test_random_start();
       "short_grants": test_short_grants();
