@@ -340,11 +340,14 @@ Runs
        pass. Passes on 23b1669.
      -
 
-The sign-off runs are the first twelve and the ten directed runs, 22 in all,
-in the sign-off configuration of each level of revision A. The
-configurations of revision B keep the first twelve. ``make bench`` runs the
-sixteen runs from ``sustained`` to ``backlog`` and the ten directed runs, and
-CI runs ``make bench`` as a step of its own.
+The first twelve runs are the sign-off runs, since the sign-off takes at
+most twelve. Three of them carry on with directed runs after their own
+stimulus: ``delimiters`` with ``one_word_slot``, ``shortened_eob`` with
+``rebuild_load``, and ``resets`` with ``ring_mask_reset`` and
+``ring_flags_reset``. A directed run counts the bursts and codewords that it
+checks from its own start. ``make bench`` runs the sixteen runs from
+``sustained`` to ``backlog`` and the ten directed runs on their own, and CI
+runs ``make bench`` as a step of its own.
 
 A reset is asserted just after an edge of its own clock and held for exactly
 its minimum length: 64 ``clk_core`` cycles, 8 ``clk_ring`` cycles, 8
@@ -592,8 +595,8 @@ Results
 On 23b1669 ``make bench`` (seed 1, four-state simulator) passes all 26 runs,
 the sixteen runs from ``sustained`` to ``backlog`` and the ten directed
 runs. The listed misses fail with the counts given in section Runs. Before the
-directed runs joined the sign-off runs, the slice's mutant check caught 24 of
-30 (run 17): its two new survivors, a data bit of the rebuild queue's third
+directed runs were carried by sign-off runs, the slice's mutant check caught
+24 of 30 (run 17): its two new survivors, a data bit of the rebuild queue's third
 place stuck at 1 and the boundary window's following port inverted, pass the
 twelve runs and fail ``rebuild_load`` (56 mismatches) and ``one_word_slot``
 (37) on copies of the RTL.
