@@ -506,8 +506,8 @@ take 2 to 8 s each in the four-state simulator. With ``+seed=2`` they fail
 on 7151a30 too (730, 580, 2,593, 49 and 8 failures), and in a Verilator
 build of the bench (seed 1) with 862, 580, 2,722, 50 and 8 failures, taking
 4 to 13 s each. On 23b1669 the directed runs pass with seed 1 in the
-four-state simulator (``make bench``) and in the sign-off's Verilator runs
-of run 17.
+four-state simulator (``make bench``), and those that sign-off runs carry
+pass in the sign-off's Verilator runs of run 17.
 
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
