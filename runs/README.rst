@@ -447,3 +447,33 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - 
+   * - 17
+     - fec_slice
+     - mended RTL of 23b1669, layout to GDS with release 1.0's outline;
+       ECO stage delays twenty late capture clocks; revision B's ECOs on it
+     - +5.0
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 149,351 cells at synthesis, 59.7%
+   * - 17
+     - fec_staging
+     - mended RTL, layout to GDS; ECO stage routes again the nets of the
+       wiring check's faults
+     - +14.3
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 52,053 cells at synthesis, 53.3%
+   * - 17
+     - gavial_fec
+     - layout to GDS around the mended partitions; flat timing +5.3 / +8.3
+       ps; clock report over its window (34.4 ps); idle 2.19% at SS
+     - +40.6
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - die 311,809 um2

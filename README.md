@@ -14,21 +14,79 @@ the decoder ignore erasure hints (specification, section Revision B).
 
 ![Routed top level: four slices above the staging strip](doc/images/gavial_fec.png)
 
-**Status: release 1.0.** Every figure below comes from the layouts of
-commit fa545c0 and was measured again by run 15, a `make signoff` run from a
-clean checkout of that commit with an empty build, which rebuilt every level
-of both revisions to GDS byte for byte as recorded (`runs/15_clean_signoff.rst`).
-Signed off, with SIGNOFF PASS: both partitions of revision A (`fec_slice` and
-`fec_staging`) and revision B's slice (`fec_slice-eco`). Not signed off: the
-top of each revision reads SIGNOFF OPEN. Every check passes there but two
-whose rows in `signoff/pending` start with `tool:` (the top's drop and its
-placement legality, below), and the project's own checks that stand in for
-them pass. Function items that stay open are listed below the table.
+**Status.** Release 1.0 (tag `release-1.0`) is signed off on the layouts
+of commit fa545c0, as run 15 recorded (`runs/15_clean_signoff.rst`): both
+partitions of revision A and revision B's slice read SIGNOFF PASS, and each
+top reads SIGNOFF OPEN only on two rows of `signoff/pending` that start with
+`tool:`, whose stand-ins pass. Since then the RTL of both partitions has
+been mended for faults under legal input at tail ends, slot boundaries,
+shortened codewords and ring resets, each with a directed testbench run, and
+every level has been laid out again from it (`runs/17_mended_rtl.rst`). The
+next section gives what has been measured on the mended design so far; the
+tables after it are release 1.0's.
+
+## The mended design
+
+Run 17 laid out the RTL of 23b1669 with the flow of 064c630 at every level,
+and revision B's two ECOs on its slice. The outlines are release 1.0's.
+
+| Target | Limit | Mended design | Run |
+|---|---|---|---|
+| Core clock at SS, setup | 740.7 ps | flow (run 17): slice +5.0 ps, staging +14.3 ps, top +40.6 ps; the sign-off's figures follow below where its runs have ended | 17 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | flow (run 17): slice +11.8 ps, staging +15.8 ps, top +10.1 ps | 17 |
+| Flat timing, chip | no negative slack | +5.3 ps setup and +8.3 ps hold in func mode, +4,409.3 ps and +8.3 ps in shift mode (`make flat-timing`) | 17 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 17 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 59.7% / 53.3% (routed); the slice is over its bound (below) | 17 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 149,351 / 52,053 / 6,457 | 17 |
+| SLVT share | at most 35% | 12.3% / 7.2% / 0.6% of cells (routed, `make vt-share`) | 17 |
+| Routing | no overflow, no marker | 0 router markers and 0 wiring faults at every level | 17 |
+| Clock skew, port registers | within 30 ps of the mean | not met: the chip's port registers lie up to 34.4 ps from the chip's mean of `clk_core` at SS (`make clock-report`, the staging's intake registers) | 17 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 17 |
+| Slot gap | at most 1 cycle | 1 cycle | 17 |
+| Line rate | 100% | 100% in `sustained`; `short_overload` loses codewords (below) | 17 |
+| Testbench | all runs pass | the sixteen earlier runs and the ten directed runs pass in `make bench` (seed 1); the listed misses `latency_order` and `short_overload` fail (below) | 17 |
+| Idle standard-cell power, SS | at most 15% of full load | 2.19% at the slow corner (standard cells: idle 22.29 mW, sustained 1,019.52 mW; `make idle-ratio`); the SRAMs' 4.25 and 126.58 mW come from typical-only models | 17 |
+| ECO cells, revision B | at most 1% of the slice's routed cells (1,671) | 1 added (the spare flop, renamed and given SLVT), none moved, 1 resized in place, 21 reconnected; the new flop on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +5.0 ps setup and +11.8 ps hold after both ECOs | 17 |
+| Equivalence | proved | every level's ECO-stage netlist against the RTL (`make equiv-LEVEL`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`) | 17 |
+| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`) | 17 |
+| Placement, top | legal, taps within 30 um | 2,769,936 instances placed, `check_placement` clean, 13.07 um from a tap at worst (`make placement-top`) | 17 |
+
+Whole sign-off runs of the mended design: none has ended yet; the tables
+below are release 1.0's.
+
+Open items of the mended design, each with its cause in the specification,
+the verification plan or `signoff/pending`:
+
+* Latency: a short or cut codeword that ends less than 25 cycles after an
+  errored codeword of its own port cannot leave within 81 cycles, since a
+  port's blocks leave in order one a cycle (up to `108 + w`, specification,
+  section Latency). The customer must accept this or change the requirement.
+* Buffer slots: the 18 slots are not shown to cover every legal traffic. The
+  testbench's `short_overload` run, one-block shortened errored codewords
+  back to back on every port, loses codewords (2,800 mismatches, the listed
+  miss). Two rules that made room under slot pressure cut the losses but
+  made `grants` skip a codeword that must be corrected, and were taken out
+  (specification, section Status of the figures).
+* Slice utilization: 59.7% against 56% (0.5 over). The mends added about
+  1,330 um2 of cells (the six-place rebuild queue and the output's links in
+  order of arrival), and the die is held at 185.76 x 252.72 um by its own
+  ceiling and by the top's, which four slice pitches must fit. It routes
+  with no marker (row `check-fec_slice` of `signoff/pending`).
+* Port register skew: the staging's intake registers lie 34.4 ps from the
+  chip's mean at SS against 30 ps. The top's ECO stage removed the one delay
+  buffer ahead of the staging's clock pin and had no more to remove.
+* The staging's slot table: a slot that does not start in a tail and takes a
+  new grant while the other slot waits for the stream reads its words before
+  its first close as tail words, and reopen-heavy traffic at full load drops
+  more words than before (specification, section Status of the figures).
+* The further latency cases and the points that are measured but not
+  derived, listed in the specification, section Status of the figures.
 
 ## Targets and results
 
-Revision B's figures are measured on run 12's slice after both ECOs, in the
-top of run 13 (run 14); revision A's stand beside them where they differ.
+These are release 1.0's figures. Revision B's are measured on run 12's slice
+after both ECOs, in the top of run 13 (run 14); revision A's stand beside
+them where they differ.
 Layouts: the slice of run 12 (RTL d1b3a45), kept byte for byte in run 13;
 the staging and the top of run 13 (constraints of 3515db4, outline of
 4de09e0). Sign-off runs: revision A's partitions at ef6bbc9 (run 13), its
@@ -71,22 +129,6 @@ Whole sign-off runs (`runs/signoff.csv` holds their figures):
 | `gavial_fec` (A) | SIGNOFF OPEN | 27 passed | placement, ir (`tool:`) | 14, 15 |
 | `fec_slice-eco` (B) | SIGNOFF PASS | 29 passed | | 14, 15 |
 | `gavial_fec-eco` (B) | SIGNOFF OPEN | 27 passed | placement, ir (`tool:`) | 14, 15 |
-
-Open function items, each with its cause in the specification or the
-verification plan:
-
-* Latency: a short or cut codeword that ends less than 25 cycles after an
-  errored codeword of its own port cannot leave within 81 cycles, since a
-  port's blocks leave in order one a cycle (up to `108 + w`, specification,
-  section Latency). The customer must accept this or change the requirement.
-* Two faults of the RTL with grants that reopen inside a tail (design review
-  N6): a burst on the grant after a seal by a second open is cut, and a
-  grant that closes and reopens inside its tail in the same slot ends the
-  burst a few words late. The requirement gives no grant pattern. They are
-  not mended, since a change would take every level through layout and
-  sign-off again.
-* The further latency cases and the points that are measured but not
-  derived, listed in the specification, section Status of the figures.
 
 Items that the sign-off command cannot judge on this design stand in
 `signoff/pending` with a reason that starts with `tool:`, each with the
@@ -164,16 +206,19 @@ Revision B, the two functional ECOs of the slice, has targets of its own:
 moved cells against 1%), `eco-bench` (the directed tests of both ECOs),
 `signoff-slice-eco` and `signoff-top-eco` (revision B's whole sign-off runs,
 `signoff/fec_slice-eco.toml` and `signoff/gavial_fec-eco.toml`;
-`SIGNOFF_ECO_CHECKS` makes a partial run). On run 12's slice the two ECOs
-take five spares, add or move no cell against a limit of 1,567, and keep the
-flow's slack at +1.4 ps setup and +11.0 ps hold. ECO (b)'s script then swaps
-one hold buffer on the `stg_rd_open_time[16]` input from RVT to LVT in place,
-since revision A left that input with too little setup margin for the
-sign-off. Both netlists are proved equal to their patched RTL, and the scan
-shift passes with the new flop in chain 10. The directed tests
-`late_codewords` and `ignore_hints` pass on RTL A + a + b with the sixteen
-bench runs, and fail on RTL A (patches of 2b5b047). Revision B's whole
-sign-off runs are recorded in `runs/14_revision_b.rst`.
+`SIGNOFF_ECO_CHECKS` makes a partial run). On run 17's slice the two ECOs
+take their spares and add or move one cell (the spare flop, counted as added
+since it is renamed and given SLVT) against a limit of 1,671. Where the new
+flag misses the setup margin, ECO (b)'s script gives the new flop and its
+gates SLVT in place (run 17: from -11.1 ps to +80.1 ps on the flag), and
+where the `stg_rd_open_time[16]` input reads less than 10 ps it swaps that
+input's hold buffers to faster cells (release 1.0's slice; run 17's reads
++15.9 ps and swaps none). The flow's slack after both ECOs is +5.0 ps setup
+and +11.8 ps hold. Both netlists are proved equal to their patched RTL. The
+directed tests `late_codewords` and `ignore_hints` pass on the mended RTL
+with both ECOs' patches and fail on it without them (run 17).
+Revision B's whole sign-off runs are recorded in `runs/14_revision_b.rst`
+for release 1.0; on run 17's layouts they have not been run.
 `build/` may be a link to a cache folder; it starts empty.
 
 ## Where things are
