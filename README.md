@@ -180,12 +180,13 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's `lock`, `design`, `bench` and `coverage`
-checks at every level and its `mutants` check at the top, synthesis and the
-layout flow at full size through detailed routing, equivalence of the routed
-netlist against the RTL, the early sign-off check on each routed DEF, the
-layout check `scripts/check_floorplan` and the slack check
-`scripts/check_slack` (setup and hold). A failing step passes only where `signoff/pending`
-lists it.
+checks at every level and its `mutants` check at the top, `make bench` (the
+sixteen testbench runs and the ten directed runs in the simulator), synthesis
+and the layout flow at full size through detailed routing, equivalence of the
+routed netlist against the RTL, the early sign-off check on each routed DEF,
+the layout check `scripts/check_floorplan` and the slack check
+`scripts/check_slack` (setup and hold). A failing step passes only where
+`signoff/pending` lists it.
 
 Other targets: `make synth-LEVEL`, `make place-LEVEL` (and the later
 stages `cts`, `groute`, `route`, `eco`, `finish`), `make layout` (every level to
