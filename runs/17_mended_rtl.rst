@@ -164,3 +164,26 @@ partition's clock pin against the top's own registers. It found the staging
 of the staging and added three ahead of slice 3. The staging had no second
 buffer to take out, and its intake registers stay late against the chip's
 mean, which the four slices set.
+
+Sign-off
+--------
+
+``make signoff-run-fec_slice SIGNOFF_JOBS=6`` on these layouts passed 21
+checks before the end of the working session stopped it at 5,465 s: lock,
+size, design, structure, crossings, equiv, grid, lvs, bench (16 of 16), placement,
+coverage, rtl, electrical, parasitics, slack (36 of 36), corners, power,
+gatesim, macros, ir and drc. The mutants and timing checks had not ended,
+so the run gave no verdict. An earlier whole run on the same slice with the
+twelve runs alone failed only its mutants (24 of 30, see above) among the
+checks that had ended.
+
+A staging run and the top's bench check started beside it were stopped by a
+guard when the machine's free memory fell under 2.5 and 4 GB. The staging's,
+the tops' and revision B's whole runs were not made.
+
+Open
+----
+
+* The sign-off runs above.
+* The port register skew and the slice's utilization.
+* ``short_overload``: the buffer slots under overload.

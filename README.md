@@ -51,8 +51,16 @@ and revision B's two ECOs on its slice. The outlines are release 1.0's.
 | Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`) | 17 |
 | Placement, top | legal, taps within 30 um | 2,769,936 instances placed, `check_placement` clean, 13.07 um from a tap at worst (`make placement-top`) | 17 |
 
-Whole sign-off runs of the mended design: none has ended yet; the tables
-below are release 1.0's.
+Sign-off of the mended design: the slice's whole run (`make
+signoff-run-fec_slice`, six jobs, run 17) passed 21 checks before the
+session's end stopped it: lock, size, design, structure, crossings, equiv,
+grid, lvs, bench (16 of 16 items), placement, coverage, rtl, electrical,
+parasitics, slack (36 of 36 items), corners, power, gatesim, macros, ir and
+drc. Its mutants and timing checks had not ended, so it has no verdict and
+is not signed off. The staging's, the top's and revision B's whole runs
+have not been made on these layouts: only one run fits the machine's memory
+at a time, and two started beside the slice's were stopped when memory ran
+short. The tables below are release 1.0's.
 
 Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
@@ -79,6 +87,8 @@ the verification plan or `signoff/pending`:
   new grant while the other slot waits for the stream reads its words before
   its first close as tail words, and reopen-heavy traffic at full load drops
   more words than before (specification, section Status of the figures).
+* Sign-off: the slice's run has no verdict yet (above), and the staging,
+  both tops and revision B's slice are to be signed off on these layouts.
 * The further latency cases and the points that are measured but not
   derived, listed in the specification, section Status of the figures.
 
