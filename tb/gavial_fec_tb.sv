@@ -2518,13 +2518,15 @@ module gavial_fec_tb;
     int ports[$];
     longint started;
     // the time is settled before the first delimiter, so that every stamp is judged
+    longint base[PORTS];
     repeat (400) core_edge();
+    foreach (line[p]) base[p] = line[p].words_made;
     open_all_grants();
     mark_cuts();
     foreach (line[p]) begin
       ports.push_back(p);
       if (p % 4 != 3) add_burst(p, random.range(0, 63), 0, 1, random.range(1, DATA_BLOCKS), SPARSE, 0, 0);
-      line[p].add_idle_words(40 + p % 8 - line[p].words_made);
+      line[p].add_idle_words(base[p] + 40 + p % 8 - line[p].words_made);
       offset = p < 2 ? 60 * p : random.range(0, 60);
       words = p % 2 == 0 ? TAIL_WORDS : 3 + (p / 2) % 8;
       line[p].set_grant(0);
@@ -2628,6 +2630,80 @@ module gavial_fec_tb;
     if (done < ports.size()) fail($sformatf("%0d ports never reached cycle 299 of their tail", ports.size() - done));
     drain(20000);
     expect_cuts(ports, 1);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // TIMEOUT WRITE: a tail's last word still queued for its bank when the tail runs out
+  // As in TAIL CYCLE 299, but the word after the pause comes 1 to 4 cycles before cycle 299, one
+  // gap a round, and nothing follows it in the tail. The word reaches its bank in about the cycle
+  // in which the timeout ends the tail, so the end must go with that word's write. The codeword
+  // is cut with the word.
+  task automatic test_timeout_write();
+    int ports[$];
+    int pause_after[$];
+    int step[PORTS];
+    int done;
+    longint started;
+    fec_codeword codeword;
+    ports = '{0, 9, 18, 27, 4, 13, 22, 31};
+    for (int early = 1; early <= 4; early++) begin
+      begin_part($sformatf("round %0d: the last tail word %0d cycles before cycle 299", early, early));
+      repeat (400) core_edge();
+      mark_cuts();
+      pause_after.delete();
+      foreach (ports[i]) begin
+        int p;
+        p = ports[i];
+        pause_after.push_back(1 + 4 * i);
+        step[p] = 0;
+        line[p].set_grant(1);
+        add_burst(p, random.range(0, 63), random.range(0, 1), 1, DATA_BLOCKS, SPARSE, 0, -1);
+        line[p].grant_after_next_bit(0);
+        codeword = random_codeword(random, DATA_BLOCKS);
+        apply_profile(codeword, LIGHT, p);
+        line[p].add_codeword(codeword);
+        line[p].add_end(0);
+        line[p].add_idle_words(4);
+        line[p].set_grant(1);
+        add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+        line[p].add_idle_words(1);
+        close_grant(p, 4);
+      end
+      all_pacing(1);
+
+      done = 0;
+      started = core_cycle;
+      while (done < ports.size() && core_cycle - started < 20000) begin
+        core_edge();
+        foreach (ports[i]) begin
+          int p;
+          p = ports[i];
+          if (step[p] == 0 && tail_active[p] && tail_count[p] >= pause_after[i]) begin
+            if (tail_count[p] != pause_after[i]) fail($sformatf("port %0d: %0d tail words before the pause", p, tail_count[p]));
+            pace_on[p] = 0;
+            step[p] = 1;
+          end else if (step[p] == 1 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 3 - early) begin
+            pace[p] = LINE_CYCLES - LINE_WORDS;
+            pace_on[p] = 1;
+            step[p] = 2;
+          end else if (step[p] == 1 && core_cycle > tail_start[p] + TAIL_TIMEOUT - 3 - early) begin
+            fail($sformatf("port %0d: word of cycle %0d missed", p, TAIL_TIMEOUT - 1 - early));
+            step[p] = 3;
+            done++;
+          end else if (step[p] == 2 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 1) begin
+            if (tail_count[p] != pause_after[i] + 1 || tail_active[p])
+              fail($sformatf("port %0d: %0d tail words, tail open %b after cycle 299", p, tail_count[p], tail_active[p]));
+            step[p] = 3;
+            done++;
+          end
+        end
+      end
+      if (done < ports.size()) fail($sformatf("%0d ports never reached cycle 299 of their tail", ports.size() - done));
+      drain(20000);
+      expect_cuts(ports, 1);
+      end_part($sformatf("round %0d", early));
+    end
     check_overflow();
     check_all_counters(0);
   endtask
@@ -3093,17 +3169,34 @@ module gavial_fec_tb;
         test_shortened_eob();
         test_rebuild_load();
       end
-      "extremes": test_extremes();
-      "miscorrect": test_miscorrect();
+      "extremes": begin
+        test_extremes();
+        test_tail_cycle_299();
+        test_timeout_write();
+        test_timeout_end();
+      end
+      "miscorrect": begin
+        test_miscorrect();
+        test_cut_order();
+      end
       "grants": test_grants();
-      "ring_counters": test_ring_counters();
-      "mpcp": test_mpcp();
+      "ring_counters": begin
+        test_ring_counters();
+        test_cut_stamp();
+      end
+      "mpcp": begin
+        test_mpcp();
+        test_grant_reopen();
+      end
       "resets": begin
         test_resets();
         test_ring_mask_reset();
         test_ring_flags_reset();
       end
-      "reset_crossing": test_reset_crossing();
+      "reset_crossing": begin
+        test_reset_crossing();
+        test_tail_delimiter();
+      end
       "random_start": test_random_start();
       "short_grants": test_short_grants();
       "in_step_gap": test_in_step_gap();
@@ -3114,6 +3207,7 @@ module gavial_fec_tb;
       "cut_stamp": test_cut_stamp();
       "tail_cycle_299": test_tail_cycle_299();
       "timeout_end": test_timeout_end();
+      "timeout_write": test_timeout_write();
       "backlog": test_backlog();
       "cut_order": test_cut_order();
       "rebuild_load": test_rebuild_load();
