@@ -258,6 +258,15 @@ Runs
        taken, and the codeword is decoded instead of cut. Passes on
        23b1669.
      - N6
+   * - ``timeout_write``
+     - The ports of ``tail_cycle_299``, but the word after the pause comes
+       1 to 4 cycles before cycle 299, one gap in each of four rounds, and
+       is the tail's last. It reaches its bank about when the timeout ends
+       the tail, so the end must go with its write, and the codeword must
+       be cut. Passes on 256af05 in the four-state simulator and in
+       Verilator. Not run on 7151a30. Catches the staging's mutant that
+       drops a tail end in the cycle of the only queued word's write.
+     -
    * - ``timeout_end``
      - One port of every slice, beside three ports in step that keep the
        stream busy, starts a slot with the 33rd word of a tail, or ends a
@@ -341,13 +350,24 @@ Runs
      -
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
-most twelve. Three of them carry on with directed runs after their own
-stimulus: ``delimiters`` with ``one_word_slot``, ``shortened_eob`` with
-``rebuild_load``, and ``resets`` with ``ring_mask_reset`` and
-``ring_flags_reset``. A directed run counts the bursts and codewords that it
-checks from its own start. ``make bench`` runs the sixteen runs from
-``sustained`` to ``backlog`` and the ten directed runs on their own, and CI
-runs ``make bench`` as a step of its own.
+most twelve. Eight of them carry on with the directed runs after their own
+stimulus, as listed below. A directed run counts the bursts, codewords and
+words that it checks from its own start. ``make bench`` runs the sixteen runs
+from ``sustained`` to ``backlog`` and the eleven directed runs on their own,
+and CI runs ``make bench`` as a step of its own.
+
+==================  ===================================================
+Sign-off run        Directed runs that follow it
+==================  ===================================================
+``delimiters``      ``one_word_slot``
+``shortened_eob``   ``rebuild_load``
+``extremes``        ``tail_cycle_299``, ``timeout_write``, ``timeout_end``
+``miscorrect``      ``cut_order``
+``ring_counters``   ``cut_stamp``
+``mpcp``            ``grant_reopen``
+``resets``          ``ring_mask_reset``, ``ring_flags_reset``
+``reset_crossing``  ``tail_delimiter``
+==================  ===================================================
 
 A reset is asserted just after an edge of its own clock and held for exactly
 its minimum length: 64 ``clk_core`` cycles, 8 ``clk_ring`` cycles, 8
@@ -592,8 +612,8 @@ too.
 Results
 -------
 
-On 23b1669 ``make bench`` (seed 1, four-state simulator) passes all 26 runs,
-the sixteen runs from ``sustained`` to ``backlog`` and the ten directed
+On ad56e3c ``make bench`` (seed 1, four-state simulator) passes all 27 runs,
+the sixteen runs from ``sustained`` to ``backlog`` and the eleven directed
 runs. The listed misses fail with the counts given in section Runs. Before the
 directed runs were carried by sign-off runs, the slice's mutant check caught
 24 of 30 (run 17): its two new survivors, a data bit of the rebuild queue's third
@@ -787,6 +807,33 @@ Not covered
 
 Mutant survivors
 ----------------
+
+The draws on the RTL of 23b1669 differ from the earlier ones where the
+staging's slot table and the output's links were rewritten. The top's check
+in CI on the bench of 451e2f0 caught 26 of 30 over all modules (survivors
+1, 7, 15 and 28) and 13 of 20 in control logic, one under the bar of 14. Its
+control survivors were 91, 97, 105 and 109 in the output of slices 0 and 2,
+104 in an engine's correction lists of slice 1, and two in the staging: 106
+inverts the term that seals a slot holding two grants (port 20), and 107
+drops a tail end that comes in the cycle in which the port's only queued
+word is written to its bank (port 18).
+
+The bench now lets five more sign-off runs carry the six other directed
+runs, and adds ``timeout_write``. In a Verilator build of the sign-off's
+mutated top with this bench, every sign-off run passed with no mutant on,
+also with random initial values. ``timeout_write`` and ``extremes``, which
+carries it, catch 107 (port 18's codeword leaves with header 00 and the
+next grant's words). Survivors 1, 91, 97, 104, 105, 106 and 109 pass all
+twelve runs there. So the top's own runs catch 14 of 20 in control logic, at
+the bar, by this count.
+
+Survivor 106 was read in the RTL and not simulated further. With the term
+inverted, the port seals its fill slot whenever the other slot is free and
+the fill slot holds no two grants, so its slots carry one word each under
+light load. The slice handles such slots by design, so no output changes,
+and only the group's clock gate stays open. The bench sees the pins alone,
+and the gatesim runs use the same bench on netlists, where the gate's
+enable has no name, so this is left as a listed weakness.
 
 The sign-off's mutant checks drew new mutants on the RTL of d1b3a45. With
 the bench of run 12 every level caught 25 of 30 over all modules, one under

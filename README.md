@@ -44,7 +44,7 @@ and revision B's two ECOs on its slice. The outlines are release 1.0's.
 | Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 17 |
 | Slot gap | at most 1 cycle | 1 cycle | 17 |
 | Line rate | 100% | 100% in `sustained`; `short_overload` loses codewords (below) | 17 |
-| Testbench | all runs pass | the sixteen earlier runs and the ten directed runs pass in `make bench` (seed 1); the listed misses `latency_order` and `short_overload` fail (below) | 17 |
+| Testbench | all runs pass | the sixteen earlier runs and the eleven directed runs pass in `make bench` (seed 1); the listed misses `latency_order` and `short_overload` fail (below) | 18 |
 | Idle standard-cell power, SS | at most 15% of full load | 2.19% at the slow corner (standard cells: idle 22.29 mW, sustained 1,019.52 mW; `make idle-ratio`); the SRAMs' 4.25 and 126.58 mW come from typical-only models | 17 |
 | ECO cells, revision B | at most 1% of the slice's routed cells (1,671) | 1 added (the spare flop, renamed and given SLVT), none moved, 1 resized in place, 21 reconnected; the new flop on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +5.0 ps setup and +11.8 ps hold after both ECOs | 17 |
 | Equivalence | proved | every level's ECO-stage netlist against the RTL (`make equiv-LEVEL`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`) | 17 |
@@ -191,7 +191,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's `lock`, `design`, `bench` and `coverage`
 checks at every level and its `mutants` check at the top, `make bench` (the
-sixteen testbench runs and the ten directed runs in the simulator), synthesis
+sixteen testbench runs and the eleven directed runs in the simulator), synthesis
 and the layout flow at full size through detailed routing, equivalence of the
 routed netlist against the RTL, the early sign-off check on each routed DEF,
 the layout check `scripts/check_floorplan` and the slack check
