@@ -2,19 +2,19 @@ name,figure,value
 fec_slice,bench_latency_cycles,79
 fec_slice,bench_line_rate_pct,100
 fec_slice,bench_slot_gap_cycles,1
-fec_slice,cell_area_um2,23317.5
+fec_slice,cell_area_um2,24796.3
 fec_slice,core_area_um2,45069.7
 fec_slice,die_area_um2,46945.3
 fec_slice,excepted_endpoints,180
 fec_slice,exceptions,14
-fec_slice,hold_slack_ns,0.010286
+fec_slice,hold_slack_ns,0.009216
 fec_slice,max_delays_ns,10.7407
 fec_slice,period_ns,0.7407
-fec_slice,power_mw,38.2149
-fec_slice,setup_slack_ns,0.000273
-fec_slice,synth_cells,140640
-fec_slice,timed_endpoints,95336
-fec_slice,wire_length_um,1.06186e+06
+fec_slice,power_mw,39.3852
+fec_slice,setup_slack_ns,0.006327
+fec_slice,synth_cells,149351
+fec_slice,timed_endpoints,103832
+fec_slice,wire_length_um,1.11221e+06
 fec_slice-eco,bench_latency_cycles,79
 fec_slice-eco,bench_line_rate_pct,100
 fec_slice-eco,bench_slot_gap_cycles,1
