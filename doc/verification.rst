@@ -827,6 +827,34 @@ next grant's words). Survivors 1, 91, 97, 104, 105, 106 and 109 pass all
 twelve runs there. So the top's own runs catch 14 of 20 in control logic, at
 the bar, by this count.
 
+The staging's own check on run 17's layout (run 18, the bench of 256af05)
+caught 23 of 30 over all modules, under the bar of 26, and 16 of 20 in
+control logic. Its survivors over all modules were read in the RTL and not
+yet simulated one by one:
+
+* 2, the reset value of a bank's round-robin pointer (group 0, bank 2). It
+  changes only which port of the group is served first after a reset.
+* 7, bit 4 of the open index read as 0 in the conflict of a slot with 31
+  words (port 4). It differs only when that slot's open is at index 16.
+* 10, the accepted request left out of ``table_free`` (port 26), so a word
+  can be written in the cycle in which the stream takes the port's slot.
+* 14, the newest entry named as 0 instead of 2 when the write pointer is 0
+  (port 10). A tail end with no word of its own then marks the wrong queued
+  word when three words have passed through the queue.
+* 18, entry 1's tail end mark never cleared by a new word (port 0). A later
+  word in that entry would carry a stale tail end.
+* 24, the two-grants flag of a slot set instead of cleared when the fill
+  moves to it (port 18).
+* 26, the two-grants term forced in the seal (port 22), so the port seals
+  its slot after one word while the other slot is free, as top survivor 106.
+
+Survivors 14 and 18 need a tail end with no word of its own while two or
+three words are queued for their bank, on the named port and queue entry,
+and 10 and 24 need the stream to take a slot in the cycle of a write or a
+slot switch. None of the twelve runs makes these on those ports. Better runs
+for them are the next step, and until then the staging's sign-off fails on
+its mutant bar.
+
 Survivor 106 was read in the RTL and not simulated further. With the term
 inverted, the port seals its fill slot whenever the other slot is free and
 the fill slot holds no two grants, so its slots carry one word each under
