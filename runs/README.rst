@@ -477,3 +477,23 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - die 311,809 um2
+   * - 18
+     - fec_slice
+     - sign-off of run 17's layout with the bench of 256af05: SIGNOFF PASS,
+       28 checks; mutants 26 of 30 and 16 of 20
+     - +6.3
+     - 0
+     - +9.2
+     - \-
+     - 0
+     - 149,351 cells at synthesis
+   * - 18
+     - fec_staging
+     - sign-off of run 17's layout with the bench of 256af05: SIGNOFF FAIL
+       on mutants alone (23 of 30 against 26), 27 checks pass
+     - +2.6
+     - 0
+     - +13.7
+     - \-
+     - 0
+     - 52,053 cells at synthesis

@@ -34,19 +34,19 @@ fec_slice-eco,wire_length_um,1.06204e+06
 fec_staging,bench_latency_cycles,79
 fec_staging,bench_line_rate_pct,100
 fec_staging,bench_slot_gap_cycles,1
-fec_staging,cell_area_um2,11533.3
-fec_staging,core_area_um2,27595.4
+fec_staging,cell_area_um2,11874.4
+fec_staging,core_area_um2,28227.3
 fec_staging,die_area_um2,30501.8
 fec_staging,excepted_endpoints,294
 fec_staging,exceptions,12
-fec_staging,hold_slack_ns,0.006288
+fec_staging,hold_slack_ns,0.013668
 fec_staging,max_delays_ns,10.7407
 fec_staging,period_ns,0.7407
-fec_staging,power_mw,68.0911
-fec_staging,setup_slack_ns,0.001634
-fec_staging,synth_cells,48883
-fec_staging,timed_endpoints,69632
-fec_staging,wire_length_um,707680
+fec_staging,power_mw,67.9469
+fec_staging,setup_slack_ns,0.002627
+fec_staging,synth_cells,52053
+fec_staging,timed_endpoints,70020
+fec_staging,wire_length_um,717917
 gavial_fec,bench_latency_cycles,79
 gavial_fec,bench_line_rate_pct,100
 gavial_fec,bench_slot_gap_cycles,1

@@ -22,8 +22,9 @@ top reads SIGNOFF OPEN only on two rows of `signoff/pending` that start with
 been mended for faults under legal input at tail ends, slot boundaries,
 shortened codewords and ring resets, each with a directed testbench run, and
 every level has been laid out again from it (`runs/17_mended_rtl.rst`). The
-next section gives what has been measured on the mended design so far; the
-tables after it are release 1.0's.
+next section gives what has been measured on the mended design so far: the
+slice is signed off on its new layout, and the staging's run fails only its
+mutant bar (run 18). The tables after it are release 1.0's.
 
 ## The mended design
 
@@ -51,16 +52,17 @@ and revision B's two ECOs on its slice. The outlines are release 1.0's.
 | Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`) | 17 |
 | Placement, top | legal, taps within 30 um | 2,769,936 instances placed, `check_placement` clean, 13.07 um from a tap at worst (`make placement-top`) | 17 |
 
-Sign-off of the mended design: the slice's whole run (`make
-signoff-run-fec_slice`, six jobs, run 17) passed 21 checks before the
-session's end stopped it: lock, size, design, structure, crossings, equiv,
-grid, lvs, bench (16 of 16 items), placement, coverage, rtl, electrical,
-parasitics, slack (36 of 36 items), corners, power, gatesim, macros, ir and
-drc. Its mutants and timing checks had not ended, so it has no verdict and
-is not signed off. The staging's, the top's and revision B's whole runs
-have not been made on these layouts: only one run fits the machine's memory
-at a time, and two started beside the slice's were stopped when memory ran
-short. The tables below are release 1.0's.
+Sign-off of the mended design (run 18, `runs/18_partition_signoff.rst`, on
+run 17's layouts with the bench of 256af05):
+
+| Run | Verdict | Notes |
+|---|---|---|
+| `fec_slice` | SIGNOFF PASS, 28 checks | +6.3 ps setup, +9.2 ps hold; mutants 26 of 30 and 16 of 20; lines 99.8%, branches 99.7% |
+| `fec_staging` | SIGNOFF FAIL on mutants alone, 27 checks pass | mutants 23 of 30 (bar 26) and 16 of 20; +2.6 ps setup, +13.7 ps hold; lines 97.9%, branches 97.9% |
+| `gavial_fec`, revision B | not run | the top's run takes over two hours alone and follows its partitions' runs |
+
+Only one sign-off run fits the machine's memory at a time (the slice's run
+alone reached 43.2 GB of 47). The tables below are release 1.0's.
 
 Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
@@ -87,8 +89,14 @@ the verification plan or `signoff/pending`:
   new grant while the other slot waits for the stream reads its words before
   its first close as tail words, and reopen-heavy traffic at full load drops
   more words than before (specification, section Status of the figures).
-* Sign-off: the slice's run has no verdict yet (above), and the staging,
-  both tops and revision B's slice are to be signed off on these layouts.
+* Sign-off: the staging's run fails its mutant bar, 23 of 30 against 26.
+  Seven survivors in the rewritten slot table and write queue need runs
+  that reach them on their ports (verification plan, Mutant survivors).
+  Both tops and revision B's slice are still to be signed off on these
+  layouts.
+* Top mutants: by a probe on the sign-off's mutated top, the top's own runs
+  catch 14 of 20 in control logic, exactly the bar. Survivor 106 makes a
+  port seal its slot after one word, which the pins do not show.
 * The further latency cases and the points that are measured but not
   derived, listed in the specification, section Status of the figures.
 
