@@ -1660,8 +1660,9 @@ is at its own ceiling and at the widest that the top's ceiling allows. The
 chip's port registers of ``clk_core`` lie up to 34.4 ps from the chip's mean
 at SS (``make clock-report``), over the 30 ps window: the staging's intake
 registers are late, and the top's ECO stage had only one delay buffer ahead
-of the staging's clock pin to take out. The outlines and figures below are
-release 1.0's.
+of the staging's clock pin to take out. On that layout the slice's sign-off
+passes and the staging's fails its mutant bar alone, 23 of 30 against 26
+(run 18). The outlines and figures below are release 1.0's.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
