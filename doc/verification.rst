@@ -825,7 +825,16 @@ also with random initial values. ``timeout_write`` and ``extremes``, which
 carries it, catch 107 (port 18's codeword leaves with header 00 and the
 next grant's words). Survivors 1, 91, 97, 104, 105, 106 and 109 pass all
 twelve runs there. So the top's own runs catch 14 of 20 in control logic, at
-the bar, by this count.
+the bar, by this count. The whole check then ran again with this bench (run
+18, ``make bench-gavial_fec``) and read 14 of 20 in control logic but 25 of
+30 over all modules: survivor 0, a lane compare of slice 1's correction mask
+stuck at 0 (``fec_engine_lists``, the mask read), passes every run, and the
+check's proof on the whole top stopped when the machine ran out of memory,
+so no survivor was tried for equivalence. Whether CI's earlier run counted
+mutant 0 as caught or as proved is not known, since its log shows only its
+last lines. Survivor 0 drops one correction entry of one lane in one list
+slot, so it needs a codeword with that many corrections in slice 1. The
+step is listed in ``signoff/pending`` until a run reaches it.
 
 The staging's own check on run 17's layout (run 18, the bench of 256af05)
 caught 23 of 30 over all modules, under the bar of 26, and 16 of 20 in

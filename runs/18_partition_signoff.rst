@@ -51,7 +51,26 @@ So the top's own runs catch 26 of 30 and 14 of 20 by this count, each at its
 bar. Survivor 106 only makes a port seal its slot after one word while the
 other slot is free, which the slice takes by design. It is listed in the
 verification plan, section Mutant survivors, as a weakness that the pins do
-not show. The top's whole mutant check was not run again in this run.
+not show.
+
+The whole check then ran with this bench (``make bench-gavial_fec
+CHECK_THREADS=10``, 2,013 s), after the partitions' runs:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 661 s
+   PASS  coverage     3 of 3 items passed, 750 s
+   FAIL  mutants      1 of 2 items passed, 1613 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for equivalence: yosys exited with -9: ...
+           note: control: 70.0% by the design's own bench alone, which is what binds at a release
+
+Control logic now meets its bar. Over all modules survivor 0 (a lane compare
+of slice 1's correction mask stuck at 0) passes every run, and the proof
+that could set it aside was killed when the machine's memory ran out (48.3
+GB in use at 11:58). CI's earlier log shows only its last fifteen lines, so
+whether it counted mutant 0 the same way is not known. The step is listed in
+``signoff/pending`` as ``bench-gavial_fec`` until a run reaches survivor 0.
 
 ``make bench`` passes all 27 runs on ad56e3c (seed 1, four-state simulator):
 the sixteen earlier runs and the eleven directed runs.

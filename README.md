@@ -94,9 +94,11 @@ the verification plan or `signoff/pending`:
   that reach them on their ports (verification plan, Mutant survivors).
   Both tops and revision B's slice are still to be signed off on these
   layouts.
-* Top mutants: by a probe on the sign-off's mutated top, the top's own runs
-  catch 14 of 20 in control logic, exactly the bar. Survivor 106 makes a
-  port seal its slot after one word, which the pins do not show.
+* Top mutants: the top's check reads 25 of 30 over all modules against 26
+  and 14 of 20 in control logic, exactly the bar (run 18). Survivor 0 drops
+  one correction entry in slice 1 and no run reaches it, and survivor 106
+  makes a port seal its slot after one word, which the pins do not show
+  (row `bench-gavial_fec` of `signoff/pending`).
 * The further latency cases and the points that are measured but not
   derived, listed in the specification, section Status of the figures.
 
