@@ -227,15 +227,14 @@ with the change of the slice's back end. The findings on the link are below.
        the customer. Every tail end, also one with no word of its own or
        carried by a reopen word that seals a slot, goes to the slot that
        holds the port's last word, which is not offered before that end is
-       known. Two weaknesses stay. A slot that does not start in a tail and
-       takes a new grant's open while the other slot waits reads its words
-       before its first close as tail words when that grant closes with no
-       tail word, which miscounts late codewords, and removing it needs a
-       second tail-end bit on the link. The seals of slots that do not
+       known. The slice ends a tail at the word before every nonzero open
+       index by itself, so the link's one tail-end bit marks only an end at
+       a slot's last word, and a slot that takes a second grant keeps its
+       tail words. One weakness stays. The seals of slots that do not
        start in a tail and the hold of a slot until its tail end is known
        raise the words dropped under reopen-heavy full load.
      - testbench ``grant_reopen``, ``timeout_end`` and ``tail_cycle_299``;
-       open (customer, and the two weaknesses, figures in the
+       open (customer, and the weakness, figures in the
        specification's Status of the figures)
    * - N7
      - The staging's root gate enable leaves out tail words and the first

@@ -848,8 +848,7 @@ staging to the slice only. The staging packs the four links into its
      - MPCP time of the new grant's first word, with ``stg_rd_first``
    * - ``stg_rd_tail_end``
      - 1
-     - a tail ended in this slot at the point given below, with
-       ``stg_rd_first``
+     - a tail ended with the slot's last word, with ``stg_rd_first``
 
 Slots
 ~~~~~
@@ -880,12 +879,12 @@ A tail can end with no tail word of its own: when a grant reopens before the
 next word, when a reopened grant closes again before its first word, or when
 the timeout runs out. The end then belongs to the slot that holds the port's
 last word, which is not ready before that end is known. A reopen word that
-starts a slot records only its open there. A slot that already ends a tail
-at word ``o - 1`` takes a later end by moving its close index to its word
-count (``c`` may equal the count), so that it ends tails at ``o - 1`` and at
-its last word. A slot that does not start in a tail and took a new grant's
-first word while the other slot waited takes a later end in the same way,
-and its words before its first close then read as tail words.
+starts a slot records only its open there. A slot that starts in a tail and
+already ends it at word ``o - 1`` takes a later end by moving its close index
+to its word count (``c`` may equal the count). A slot that does not start in
+a tail and took a new grant's first word while the other slot waited keeps
+its indices and takes a later end with ``stg_rd_tail_end`` alone, so its
+tail words stay those of its first close.
 
 For word ``i`` of a slot with close index ``c`` and open index ``o``:
 
@@ -897,8 +896,10 @@ For word ``i`` of a slot with close index ``c`` and open index ``o``:
 * Word ``i`` is a tail word when it lies in the leading tail above, or when
   the close is valid, ``i >= c``, and not both the grant reopened and
   ``i >= o``.
-* With ``stg_rd_tail_end`` at 1, a tail ends with word ``o - 1`` when the
-  grant reopened in the slot, else with the slot's last word.
+* A tail ends with word ``o - 1`` whenever the open is valid and ``o > 0``,
+  because a new grant's first word inside a slot always follows a tail's
+  end. With ``stg_rd_tail_end`` at 1, a tail also ends with the slot's last
+  word.
 
 Stream
 ~~~~~~

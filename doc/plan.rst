@@ -1839,14 +1839,6 @@ figures. It is the run of release 1.0.
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:
 
-* A slot that does not start in a tail can take a new grant's open while the
-  port's other slot still waits for the stream. When that grant then closes
-  with no tail word, its tail end arrives, but the moved close makes the
-  slot's words before its first close read as tail words, so late codewords
-  are miscounted (13 words over 8 seeds of a link stimulus of the staging
-  outside the repository, staging of 23b1669). Removing it needs a second
-  tail-end bit on the link, one for an end at word ``o - 1`` and one for an
-  end at the slot's last word (design review N6).
 * The seals of slots that do not start in a tail and the hold of a slot
   until its tail end is known raise the words dropped under reopen-heavy
   full load, from 19 on the staging of 2061f55 to 82 on that of 23b1669 in

@@ -160,11 +160,11 @@ module fec_receive (
   wire grant_reopened = slot_reopened & ~before_open;
   wire word_late = (close_now[5] & (word_index >= close_now[4:0]) & ~grant_reopened) | (slot_lead & before_open);
 
-  // A slot whose grant opened again after the close keeps taking the new
-  // grant's words, so its tail ended with the word before the open index and
-  // not with the slot's last word. The leading tail of a slot ends there too,
-  // and tail_end then marks a later tail that ends with the last word.
-  wire tail_stop = (tail_end_now & (slot_reopened ? at_open : word_last)) | (slot_lead & at_open);
+  // A new grant's first word at a nonzero index always follows a tail's end,
+  // so a tail ends with the word before the open index. tail_end marks a
+  // later tail that ends with the slot's last word.
+  wire open_inside = open_now[5] & (open_now[4:0] != 5'd0);
+  wire tail_stop = (open_inside & at_open) | (tail_end_now & word_last);
 
   // A delimiter found at this word started two words back.
   wire signed [6:0] delimiter_index = {2'b00, word_index} - 7'sd2;

@@ -231,6 +231,7 @@ module fec_staging_port (
   reg [1:0] tail_end;
   reg [1:0] held;                   // holds the port's last word, whose tail end is not yet known
   reg [1:0] two_grants;             // does not start in a tail and holds words before and after an open
+  reg [1:0] late_end;               // two_grants slot: a later tail ended with its last word
   reg [8:0] slot_time [0:1];        // era and low bits of the time at the write
   reg [1:0] time_age [0:1];
   reg [8:0] open_time [0:1];
@@ -250,16 +251,15 @@ module fec_staging_port (
   // words before the open index are known to be tail words, so a close of the
   // new grant moves the close index instead of sealing.
   //
-  // The slice reads a tail end at the word before the open index, or at the
-  // slot's last word, and both only when the close lies after the open. A
-  // slot that ends a tail at its open index records a later tail end with no
-  // word of its own by moving its close past its last word, so it takes the
-  // new grant's words only up to index 30. In a slot that does not start in
-  // a tail that move also marks the words before the first close as tail
-  // words. A new grant's first word therefore seals such a slot when the
-  // other slot is free, and else the slot is sealed once it is. Only a tail
-  // end that comes before that still takes the move. An offered slot takes
-  // no more words.
+  // The slice reads a tail end at the word before a nonzero open index in
+  // every slot, and the tail end flag as a later end at the slot's last word.
+  // A slot that starts in a tail records that later end by moving its close
+  // past its last word, so it takes the new grant's words only up to index
+  // 30. A slot that does not start in a tail keeps its close, since a move
+  // would turn its first words into tail words, and sets late_end instead.
+  // A new grant's first word seals such a slot when the other slot is free,
+  // and else the slot takes the grant's words and is sealed once the other
+  // slot is free. An offered slot takes no more words.
   wire fill_leading = close_valid[fill] & (close_index[fill] == 5'd0);
   wire close_movable = fill_leading & open_valid[fill] & tail_end[fill];
   wire conflict = (words != 6'd0) & (ready[fill]
@@ -299,8 +299,10 @@ module fec_staging_port (
   wire movable_1 = (close_valid[1] & (close_index[1] == 5'd0) & open_valid[1] & tail_end[1]) | two_grants[1];
   wire movable_other = fill ? movable_0 : movable_1;
   wire movable_fill = fill ? movable_1 : movable_0;
+  wire two_grants_other = fill ? two_grants[0] : two_grants[1];
   wire end_other = write_grant & head_reopen & (words == 6'd0) & held[other];
-  wire move_after = head_end & ~head_tail & (close_movable | two_grants[fill] | (head_first_grant & (words != 6'd0)));
+  wire move_after = head_end & ~head_tail & (close_movable | (head_first_grant & (words != 6'd0) & fill_leading));
+  wire late_after = head_end & ~head_tail & (two_grants[fill] | (head_first_grant & (words != 6'd0) & ~fill_leading));
 
   // OFFER
   // A slot is offered once it is sealed, full or ends a tail, and its last
@@ -325,6 +327,7 @@ module fec_staging_port (
       tail_end <= 2'b00;
       held <= 2'b00;
       two_grants <= 2'b00;
+      late_end <= 2'b00;
     end
     else begin
       if (write_grant) begin
@@ -335,6 +338,8 @@ module fec_staging_port (
           two_grants[fill] <= 1'b1;
         if (head_first_grant)
           open_valid[fill] <= 1'b1;
+        if (late_after)
+          late_end[fill] <= 1'b1;
         if (head_end | (head_reopen & (words != 6'd0)))
           tail_end[fill] <= 1'b1;
         else if (head_first_tail & close_movable)
@@ -345,13 +350,17 @@ module fec_staging_port (
 
       if (end_other & ~movable_other)
         tail_end[other] <= 1'b1;
-      if (end_other & movable_other)
+      if (end_other & movable_other & ~two_grants_other)
         close_valid[other] <= 1'b1;
+      if (end_other & two_grants_other)
+        late_end[other] <= 1'b1;
 
       if (stop_direct & held[0]) begin
         held[0] <= 1'b0;
         if (~movable_0)
           tail_end[0] <= 1'b1;
+        else if (two_grants[0])
+          late_end[0] <= 1'b1;
         else
           close_valid[0] <= 1'b1;
       end
@@ -359,6 +368,8 @@ module fec_staging_port (
         held[1] <= 1'b0;
         if (~movable_1)
           tail_end[1] <= 1'b1;
+        else if (two_grants[1])
+          late_end[1] <= 1'b1;
         else
           close_valid[1] <= 1'b1;
       end
@@ -374,7 +385,9 @@ module fec_staging_port (
       // last word gets no later tail end. A reopen word ends the tail here.
       if (seal_word) begin
         held[fill] <= 1'b0;
-        if (head_reopen & movable_fill)
+        if (head_reopen & two_grants[fill])
+          late_end[fill] <= 1'b1;
+        else if (head_reopen & movable_fill)
           close_valid[fill] <= 1'b1;
         else if (head_reopen)
           tail_end[fill] <= 1'b1;
@@ -394,6 +407,7 @@ module fec_staging_port (
         tail_end[other] <= 1'b0;
         held[other] <= 1'b0;
         two_grants[other] <= 1'b0;
+        late_end[other] <= 1'b0;
       end
     end
   end
@@ -421,13 +435,13 @@ module fec_staging_port (
       close_index[fill] <= words[4:0];
     if (write_grant & move_after)
       close_index[fill] <= words[4:0] + 5'd1;
-    if (end_other & movable_other)
+    if (end_other & movable_other & ~two_grants_other)
       close_index[other] <= count[other][4:0];
-    if (seal_word & head_reopen & movable_fill)
+    if (seal_word & head_reopen & movable_fill & ~two_grants[fill])
       close_index[fill] <= words[4:0];
-    if (stop_direct & held[0] & movable_0)
+    if (stop_direct & held[0] & movable_0 & ~two_grants[0])
       close_index[0] <= count[0][4:0];
-    if (stop_direct & held[1] & movable_1)
+    if (stop_direct & held[1] & movable_1 & ~two_grants[1])
       close_index[1] <= count[1][4:0];
   end
 
@@ -455,11 +469,12 @@ module fec_staging_port (
   assign busy = grant_held | grant_last | tail_open | head_valid | kick;
 
   // REQUEST
-  // A port offers one slot at a time, the older one first. tail_end marks
-  // the slot in which a tail ended: at the word before the open index when
-  // the open lies after the close, else at the slot's last word. A close
-  // after a nonzero open index ends the slot's leading tail at the word
-  // before the open index in any case.
+  // A port offers one slot at a time, the older one first. The slice ends a
+  // tail at the word before a nonzero open index by itself, so the flag sent
+  // marks only a tail end at the slot's last word. A slot that starts in a
+  // tail and has its close still at index 0 ended that tail before its open.
+  wire [1:0] lead_open = close_valid & open_valid & {close_index[1] == 5'd0, close_index[0] == 5'd0};
+  wire [1:0] last_end = (two_grants & late_end) | (~two_grants & tail_end & ~lead_open);
   assign accept_valid = other_waiting | (ready[fill] & ~frozen[fill]);
   assign accept_slot = other_waiting ? other : fill;
   assign accept_count = count[accept_slot];
@@ -469,6 +484,6 @@ module fec_staging_port (
   assign accept_time_age = time_age[accept_slot];
   assign accept_open_time = open_time[accept_slot];
   assign accept_open_age = open_age[accept_slot];
-  assign accept_tail_end = tail_end[accept_slot];
+  assign accept_tail_end = last_end[accept_slot];
 
 endmodule

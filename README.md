@@ -85,10 +85,8 @@ the verification plan or `signoff/pending`:
 * Port register skew: the staging's intake registers lie 34.4 ps from the
   chip's mean at SS against 30 ps. The top's ECO stage removed the one delay
   buffer ahead of the staging's clock pin and had no more to remove.
-* The staging's slot table: a slot that does not start in a tail and takes a
-  new grant while the other slot waits for the stream reads its words before
-  its first close as tail words, and reopen-heavy traffic at full load drops
-  more words than before (specification, section Status of the figures).
+* The staging's slot table: reopen-heavy traffic at full load drops more
+  words than before (specification, section Status of the figures).
 * Sign-off: the staging's run fails its mutant bar, 23 of 30 against 26.
   Seven survivors in the rewritten slot table and write queue need runs
   that reach them on their ports (verification plan, Mutant survivors).
