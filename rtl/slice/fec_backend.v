@@ -13,6 +13,7 @@ module fec_backend #(
     output                      free_valid,
     output                [4:0] free_slot,
     input                       alloc,
+    input                 [2:0] alloc_port,
 
     input                       pay_valid,
     input                 [4:0] pay_slot,
@@ -192,6 +193,7 @@ fec_output #(
     .free_slot            (free_slot),
     .free_few             (free_few),
     .alloc                (alloc),
+    .alloc_port           (alloc_port),
     .pay_valid            (pay_valid),
     .pay_slot             (pay_slot),
     .pay_index            (pay_index),

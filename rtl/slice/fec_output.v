@@ -10,6 +10,7 @@ module fec_output #(
     output reg                  [4:0] free_slot,
     output reg                        free_few,
     input                             alloc,
+    input                       [2:0] alloc_port,
 
     input                             pay_valid,
     input                       [4:0] pay_slot,
@@ -539,46 +540,68 @@ end
 
 // START ORDER
 // A shortened codeword is recorded only after its rebuild, so a later
-// codeword of its port (a cut one) can be recorded first. Codewords are
-// therefore linked in the order their slots were taken, and a record stays
-// unlinked while a codeword taken before it has ended and is not recorded.
-// That end shows when the receive side writes word k (k >= 1) of the
-// shortened codeword again, after its parity blocks went in as words k to
-// k + 3. Its port is not known then, so a codeword of another port may wait
-// too, at most for the rebuild queue.
+// codeword of its port (a cut one) can be recorded first. A port's codewords
+// are therefore linked in the order their slots were taken. A codeword is
+// blocked while one of its port taken before it has ended and is not
+// recorded, or is recorded and not linked, and its record then stays
+// unlinked. That end shows when the receive side writes word k (k >= 1) of
+// the shortened codeword again, after its parity blocks went in as words k
+// to k + 3. The port comes with the alloc, since the record is too late.
 reg [SLOTS-1:0] record_onehot;
 reg [SLOTS-1:0] pay_onehot;
 reg [SLOTS-1:0] pay_rewrite;
 reg  [4:0] slot_last_word [0:SLOTS-1];
+reg  [2:0] slot_start_port [0:SLOTS-1];
 reg [SLOTS-1:0] slot_unrecorded;  // taken by the receive side, not yet recorded
 reg [SLOTS-1:0] slot_ended;       // unrecorded, its end seen
 reg [SLOTS-1:0] ended_next;
-reg [SLOTS-1:0] slot_blocked;     // an ended codeword that started before it waits for its record
+reg [SLOTS-1:0] slot_blocked;     // a codeword of its port that started before it is ended or unlinked
 reg [SLOTS-1:0] blocked_next;
 reg [SLOTS-1:0] slot_unlinked;    // recorded, not yet linked to its port
+reg [SLOTS-1:0] unlinked_early;   // unlinked in the next cycle if the relink links
+reg [SLOTS-1:0] relink_candidate;
+reg [SLOTS-1:0] relink_choice;
+reg        relink_valid;
+reg        relink_deferred;       // a record takes the link instead
+reg  [4:0] relink_slot;
+reg  [2:0] relink_port;
+reg [SLOTS-1:0] relink_onehot;
 
-// start_older[s][t]: s was taken before t, kept above the diagonal only
+// start_older[s][t]: s was taken before t. same_port[s][t]: s and t were
+// taken for the same port. Both are kept above the diagonal only.
 reg [SLOTS-1:0] start_older [0:SLOTS-1];
 reg [SLOTS-1:0] start_kept [0:SLOTS-1];
+reg [SLOTS-1:0] same_port [0:SLOTS-1];
+reg [SLOTS-1:0] same_kept [0:SLOTS-1];
 
 always @* begin
     for (s = 0; s < SLOTS; s = s + 1) begin
         pay_onehot[s] = pay_valid && pay_slot == s[4:0];
         pay_rewrite[s] = pay_onehot[s] && pay_index != 5'd0 && pay_index < slot_last_word[s];
         for (t = 0; t < SLOTS; t = t + 1) begin
-            if (s < t)
+            if (s < t) begin
                 start_older[s][t] = start_kept[s][t];
-            else if (s > t)
+                same_port[s][t] = same_kept[s][t];
+            end else if (s > t) begin
                 start_older[s][t] = !start_kept[t][s];
-            else
+                same_port[s][t] = same_kept[t][s];
+            end else begin
                 start_older[s][t] = 1'b0;
+                same_port[s][t] = 1'b1;
+            end
         end
     end
     ended_next = (slot_ended | (pay_rewrite & slot_unrecorded)) & ~record_onehot & ~alloc_onehot;
+
+    // Taken from the next state, so that a block follows the marks and links
+    // without a lag. The relink is taken as done to keep the record's link
+    // off the matrix. When a record defers it, the blocks of this cycle are
+    // kept, so others may be released a cycle late.
+    unlinked_early = (slot_unlinked & ~relink_onehot) | (record_onehot & slot_blocked);
     for (t = 0; t < SLOTS; t = t + 1) begin
-        blocked_next[t] = 1'b0;
+        blocked_next[t] = relink_deferred && slot_blocked[t];
         for (s = 0; s < SLOTS; s = s + 1) begin
-            if (slot_ended[s] && start_older[s][t])
+            if ((ended_next[s] || unlinked_early[s]) && start_older[s][t] && same_port[s][t])
                 blocked_next[t] = 1'b1;
         end
     end
@@ -597,29 +620,30 @@ always @(posedge clk) begin
     for (s = 0; s < SLOTS; s = s + 1) begin
         if (pay_onehot[s])
             slot_last_word[s] <= pay_index;
+        if (alloc_onehot[s])
+            slot_start_port[s] <= alloc_port;
         for (t = s + 1; t < SLOTS; t = t + 1) begin
-            if (alloc_onehot[t])
+            if (alloc_onehot[t]) begin
                 start_kept[s][t] <= 1'b1;
-            else if (alloc_onehot[s])
+                same_kept[s][t] <= slot_start_port[s] == alloc_port;
+            end else if (alloc_onehot[s]) begin
                 start_kept[s][t] <= 1'b0;
+                same_kept[s][t] <= slot_start_port[t] == alloc_port;
+            end
         end
     end
 end
 
-// Unlinked codewords go first, the oldest record first, one a cycle.
-reg [SLOTS-1:0] relink_candidate;
-reg [SLOTS-1:0] relink_choice;
-reg        relink_valid;
-reg  [4:0] relink_slot;
-reg  [2:0] relink_port;
-reg [SLOTS-1:0] relink_onehot;
-
+// Unlinked codewords are linked one a cycle, in the order their slots were
+// taken, and only the oldest unlinked one of a port can be unblocked. A
+// record that may link at once goes first, and the relink then stays in its
+// register for the next cycle.
 always @* begin
     relink_candidate = slot_unlinked & ~slot_blocked & ~relink_onehot;
     for (s = 0; s < SLOTS; s = s + 1) begin
         relink_choice[s] = relink_candidate[s];
         for (t = 0; t < SLOTS; t = t + 1) begin
-            if (relink_candidate[t] && record_older[t][s])
+            if (relink_candidate[t] && start_older[t][s])
                 relink_choice[s] = 1'b0;
         end
     end
@@ -629,16 +653,18 @@ always @(posedge clk) begin
     if (!rst_n) begin
         relink_valid <= 1'b0;
         relink_onehot <= {SLOTS{1'b0}};
-    end else begin
+    end else if (!relink_deferred) begin
         relink_valid <= relink_candidate != {SLOTS{1'b0}};
         relink_onehot <= relink_choice;
     end
-    relink_slot <= 5'd0;
-    relink_port <= 3'd0;
-    for (s = 0; s < SLOTS; s = s + 1) begin
-        if (relink_choice[s]) begin
-            relink_slot <= s[4:0];
-            relink_port <= slot_port[s];
+    if (!relink_deferred) begin
+        relink_slot <= 5'd0;
+        relink_port <= 3'd0;
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            if (relink_choice[s]) begin
+                relink_slot <= s[4:0];
+                relink_port <= slot_port[s];
+            end
         end
     end
 end
@@ -681,12 +707,12 @@ always @* begin
     record_onehot = {SLOTS{1'b0}};
     if (record_valid)
         record_onehot[record_slot] = 1'b1;
-    record_linked = record_valid && !relink_valid && slot_unlinked == {SLOTS{1'b0}}
-                    && (record_onehot & slot_blocked) == {SLOTS{1'b0}};
-    link_valid = relink_valid || record_linked;
-    link_slot = relink_valid ? relink_slot : record_slot;
-    link_port = relink_valid ? relink_port : record_port;
-    link_onehot = relink_valid ? relink_onehot : (record_linked ? record_onehot : {SLOTS{1'b0}});
+    record_linked = record_valid && (record_onehot & slot_blocked) == {SLOTS{1'b0}};
+    relink_deferred = relink_valid && record_linked;
+    link_valid = record_linked || relink_valid;
+    link_slot = record_linked ? record_slot : relink_slot;
+    link_port = record_linked ? record_port : relink_port;
+    link_onehot = record_linked ? record_onehot : relink_onehot;
     link_port_onehot = 8'd0;
     if (link_valid)
         link_port_onehot[link_port] = 1'b1;
@@ -774,7 +800,7 @@ always @(posedge clk) begin
         first_ready <= first_ready_next;
         slot_fetched <= (slot_fetched | fetch_taken) & ~alloc_onehot;
         slot_fetching <= fetching_next;
-        slot_unlinked <= (slot_unlinked | (record_onehot & ~link_onehot)) & ~(relink_valid ? relink_onehot : {SLOTS{1'b0}});
+        slot_unlinked <= (slot_unlinked | record_onehot) & ~link_onehot;
         for (s = 0; s < SLOTS; s = s + 1) begin
             if (alloc_onehot[s])
                 slot_has_next[s] <= 1'b0;

@@ -27,6 +27,7 @@ module fec_receive (
   input free_valid,
   input [4:0] free_slot,
   output alloc,
+  output [2:0] alloc_port,
 
   // payload words
   output pay_valid,
@@ -301,6 +302,10 @@ module fec_receive (
     .tail_slot            (release_slot),
     .tail_eop             (release_eop)
   );
+
+  // close_port is loaded from the block's port in every cycle, so with alloc
+  // it holds the port of the codeword that takes the slot.
+  assign alloc_port = close_port;
 
   // ======================================================================
   // TRANSCODING

@@ -129,6 +129,7 @@ fec_settings_capture #(
 wire         free_valid;
 wire   [4:0] free_slot;
 wire         alloc;
+wire   [2:0] alloc_port;
 wire         pay_valid;
 wire   [4:0] pay_slot;
 wire   [4:0] pay_index;
@@ -333,6 +334,7 @@ fec_receive u_receive (
     .free_valid          (free_valid),
     .free_slot           (free_slot),
     .alloc               (alloc),
+    .alloc_port          (alloc_port),
     .pay_valid           (pay_valid),
     .pay_slot            (pay_slot),
     .pay_index           (pay_index),
@@ -370,6 +372,7 @@ fec_backend #(
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .alloc             (alloc),
+    .alloc_port        (alloc_port),
     .pay_valid         (pay_valid),
     .pay_slot          (pay_slot),
     .pay_index         (pay_index),
