@@ -393,10 +393,12 @@ order of priority:
    one recorded first. The record comes six cycles after a full or cut
    codeword's last word at the ``stg_`` input register, and after the
    rebuild for a shortened codeword. A codeword recorded while a shortened
-   codeword of any port that started before it waits for its rebuild is
-   held until that one has been recorded, and held codewords are then
-   released one a cycle. A port's codewords therefore leave in the order
-   they started.
+   codeword of its own port that started before it waits for its rebuild is
+   held until that one has been recorded, and so is a codeword recorded
+   while an earlier one of its port is held. Held codewords are released
+   one a cycle in the order they started, and a codeword that is not held
+   is released at its record and never waits for them. A port's codewords
+   therefore leave in the order they started.
 2. the next block of a started codeword, the one with the fewest blocks
    left, the lower buffer slot among equals (this order may lag one cycle
    behind the counts)
@@ -424,7 +426,9 @@ has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
 A one-block codeword's first block is also a last block, so it may wait two
-more cycles for the event gap behind the block ahead.
+more cycles for the event gap behind the block ahead. A held codeword may
+leave one cycle later for every codeword of another port that is released,
+held or not, between the codeword ahead of it and itself.
 Behind a full codeword ``P`` of its port that ended ``d`` cycles before it
 (31 or more in one slot), the count is ``L_P + 28 + w - d``, where ``L_P``
 is ``P``'s count and ``w`` the cycles in which ``P``'s blocks gave way to

@@ -451,15 +451,40 @@ A port's codewords are linked in the order their buffer slots were taken,
 which is the order in which they started. The record order can differ,
 because a shortened codeword is recorded only after its rebuild, while a cut
 codeword of its port right behind it is recorded as soon as its tail ends.
-The output keeps the order of slot takes in an order matrix of its own and
-marks a codeword that has ended but is not yet recorded. It sees that end
-when the receive side writes word ``k`` of a shortened codeword again after
-its parity blocks went in as words ``k`` to ``k + 3``. A record stays
-unlinked while a codeword taken before it carries the mark or another record
-is unlinked, and unlinked records are linked one a cycle, the oldest record
-first. The marked codeword's port is not known before its record, so a
-record of any port may wait, at most until that codeword's rebuild and the
-jobs ahead of it are done (section Latency).
+The receive side gives the port of a codeword with its slot's take, and the
+output keeps the order of slot takes and the pairs of slots taken for one
+port in two matrices of its own, both written at the take. It marks a
+codeword that has ended but is not yet recorded, which it sees when the
+receive side writes word ``k`` of a shortened codeword again after its
+parity blocks went in as words ``k`` to ``k + 3``. A codeword is blocked
+while a codeword of its own port taken before it carries the mark or is
+recorded and not yet linked, and a blocked record stays unlinked. The block
+is registered from the next state, so it lifts in the cycle after the
+codeword ahead has been linked. Unlinked records are linked one a cycle in
+the order their slots were taken, and only the oldest unlinked record of a
+port can be unblocked. A record that is not blocked is linked in its record cycle, and a
+relink due in that cycle waits for the next one.
+
+The wait of a record ``R`` of port ``p`` follows from these rules. ``R``
+waits only while an earlier codeword ``P`` of ``p`` is unrecorded or
+unlinked. With ``P`` linked in cycle ``c``, ``R`` is chosen in ``c + 1`` and
+linked in ``c + 2``. It comes later only by one cycle for each of the ``n``
+codewords of other ports linked in between. These are held records that
+started before ``R`` and are chosen first, and records linked at once, each
+of which makes a relink due in its cycle wait and keeps the blocks of its
+cycle for one cycle more. Only one held record of each port is a candidate
+at a time, so at most seven of the first kind are ahead of ``R`` at once.
+Since a record that is not blocked is linked at once, every such wait starts
+at a shortened codeword of ``p`` that waits for its rebuild. ``R`` therefore
+waits at most until that rebuild and the jobs ahead of it are done (up to 30
+cycles for five jobs, section Latency), and then ``2 + n`` cycles for itself
+and for each held record of ``p`` between them. A record with nothing of its
+port ahead is never blocked and is linked in its record cycle, so the
+81-cycle bound does not depend on other ports. ``P``'s last block leaves in
+``c + 1`` at the earliest, so with ``n = 0``, ``R`` still sends its first
+block within two cycles of that block (section Latency). Otherwise it may
+come up to ``n`` cycles later, and only when ``P`` has left before ``R`` is
+linked.
 
 Each codeword's last data block is held back until the 66 bits after the
 codeword have been seen or the tail has ended, so that it can carry the
@@ -1863,6 +1888,16 @@ items stay open, each with its figure:
   rebuild's 6 cycles and the wait for earlier jobs.
 * Counting a shortened codeword from its delimiter and a cut codeword from
   its tail's end are deviations from the requirement's wording.
+* A codeword held behind a shortened codeword of its port can send its
+  first block more than two cycles after the last block of the codeword
+  ahead of it, by up to a cycle for every codeword of another port linked
+  between the two (section Correction and output). The codeword ahead must
+  then leave all its blocks within that many cycles of its link, so it
+  needs no decoding and has few blocks. A probe of the links in
+  ``cut_order``, ``rebuild_load``, ``shortened_eob``, ``backlog``,
+  ``sustained`` and ``opening_alike`` (seed 1), and in a stimulus outside
+  the repository with cut codewords behind shortened ones on all 32 ports at
+  once (seeds 1 to 4), found no such case.
 * A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
