@@ -157,6 +157,25 @@ module gavial_fec_tb;
   int pairs_checked;
   longint pair_latency_max;
 
+  // first block of a codeword behind the last block of the one ahead of it on its port
+  bit follow_checks_on;
+  int follow_pairs[PORTS][$];                     // codewords whose follow bound a run checks
+  int follow_checked;
+  int follow_missed;
+  longint follow_excess_max;
+  longint stream_firsts[SLICES];                  // first blocks sent so far
+  longint stream_last_block[SLICES];              // cycle of the latest last block
+  longint firsts_since_last[SLICES][$];           // cycles of first blocks since then
+  int ahead_codeword[PORTS];                      // the port's latest codeword that has left
+  longint ahead_last[PORTS];
+  longint ahead_firsts[PORTS];
+  int ahead_wait[PORTS];
+  int first_codeword[PORTS];                      // the port's latest codeword that has started
+  longint first_cycle[PORTS];
+  longint first_count[PORTS];
+  longint first_end_word[PORTS];
+  longint port_block[PORTS];                      // cycle of the port's latest block
+
   // FAILURES
   // The first ten of each kind are printed, and callers ask quiet() before they format a message.
   localparam int OTHER = 0;
@@ -373,6 +392,93 @@ module gavial_fec_tb;
     previous_end_word[port] = expected.end_word;
   endfunction
 
+  // FOLLOW BOUND
+  // Checked for the codewords C that a run lists, each behind a codeword P of its port whose end
+  // delimiter came D words before C's in the same slot. All cycles are those of the MAC pins.
+  // * When C's verdict is known while P still has blocks to send, C's first block comes at most
+  //   L + 2 + K + W, and two cycles more when C has one block, where L is P's last block, K the
+  //   number of first blocks of other codewords in between and W the wait of P's last block for
+  //   the event gap.
+  // * Otherwise C leaves as P did after its own verdict. Rebuilds are served in arrival order, six
+  //   cycles each (Gavial-FEC interface, MAC streams: about 84 cycles with no rebuild ahead, 114
+  //   behind five), so C's verdict comes at most max(6, D) cycles after P's, and its first block
+  //   at most F + max(6, D) + 1 + J, and three cycles more when C has one block, where F is P's
+  //   first block and J the number of first blocks of other codewords in between. The one cycle
+  //   lets C's record be released a cycle behind another codeword's.
+  // The pins do not show which case holds, so C is held to the larger bound. W counts the cycles
+  // that carried no first block, from the one after P's block before the last (for a one-block P,
+  // after the stream's previous last block) up to the third after that previous last block. A
+  // one-block C is also allowed four cycles after the stream's last block before it, plus the first
+  // blocks that left from the fourth on.
+  function automatic void check_follow(int s, int port, fec_expected_block expected);
+    longint follow;
+    longint own;
+    longint gap;
+    longint bound;
+    longint late_cut_ins;
+    longint distance;
+    if (ahead_codeword[port] != expected.codeword - 1 || first_codeword[port] != expected.codeword - 1) begin
+      fail($sformatf("port %0d codeword %0d: no codeword of its port ahead of it to follow", port, expected.codeword));
+      return;
+    end
+    follow = ahead_last[port] + 2 + (stream_firsts[s] - ahead_firsts[port]) + ahead_wait[port] + (expected.last ? 2 : 0);
+    distance = expected.end_word - first_end_word[port];
+    own = first_cycle[port] + (distance > 6 ? distance : 6) + 1 + (stream_firsts[s] - first_count[port]) + (expected.last ? 3 : 0);
+    gap = 0;
+    if (expected.last) begin
+      late_cut_ins = 0;
+      for (int i = 0; i < firsts_since_last[s].size(); i++) if (firsts_since_last[s][i] >= stream_last_block[s] + 4) late_cut_ins++;
+      gap = stream_last_block[s] + 4 + late_cut_ins;
+    end
+    bound = follow > own ? follow : own;
+    if (gap > bound) bound = gap;
+    follow_checked++;
+    if (core_cycle - bound > follow_excess_max) follow_excess_max = core_cycle - bound;
+    if (core_cycle > bound) begin
+      follow_missed++;
+      if (!quiet(OTHER))
+        fail($sformatf("port %0d codeword %0d: first block %0d cycles after the last block ahead (%0d cut in, gap wait %0d) and %0d after its first, bounds %0d and %0d",
+                       port, expected.codeword, core_cycle - ahead_last[port], stream_firsts[s] - ahead_firsts[port],
+                       ahead_wait[port], core_cycle - first_cycle[port], follow - ahead_last[port], own - first_cycle[port]));
+    end
+  endfunction
+
+  function automatic void follow_block(int s, int port, fec_expected_block expected);
+    int wait_cycles;
+    longint from;
+    longint to;
+    bit taken;
+    if (expected.first) begin
+      if (follow_checks_on && follow_pairs[port].size() > 0 && follow_pairs[port][0] == expected.codeword) begin
+        void'(follow_pairs[port].pop_front());
+        check_follow(s, port, expected);
+      end
+      stream_firsts[s]++;
+      first_codeword[port] = expected.codeword;
+      first_cycle[port] = core_cycle;
+      first_count[port] = stream_firsts[s];
+      first_end_word[port] = expected.end_word;
+      if (!expected.last) firsts_since_last[s].push_back(core_cycle);
+    end
+    if (expected.last) begin
+      from = expected.first || port_block[port] < stream_last_block[s] ? stream_last_block[s] + 1 : port_block[port] + 1;
+      to = stream_last_block[s] + 3 < core_cycle - 1 ? stream_last_block[s] + 3 : core_cycle - 1;
+      wait_cycles = 0;
+      for (longint cycle = from; cycle <= to; cycle++) begin
+        taken = 0;
+        for (int i = 0; i < firsts_since_last[s].size(); i++) if (firsts_since_last[s][i] == cycle) taken = 1;
+        if (!taken) wait_cycles++;
+      end
+      ahead_codeword[port] = expected.codeword;
+      ahead_last[port] = core_cycle;
+      ahead_firsts[port] = stream_firsts[s];
+      ahead_wait[port] = wait_cycles;
+      stream_last_block[s] = core_cycle;
+      firsts_since_last[s].delete();
+    end
+    port_block[port] = core_cycle;
+  endfunction
+
   function automatic void check_stream(int s);
     fec_expected_block expected;
     bit [4:0] port;
@@ -445,6 +551,7 @@ module gavial_fec_tb;
       if (latency < latency_min) latency_min = latency;
       if (expected.bypass && latency > bypass_latency_max) bypass_latency_max = latency;
     end
+    follow_block(s, port, expected);
     if (expected.last) previous_last_cycle[port] = core_cycle;
     if (expected.last && !codeword_damaged[port]) delivered_codewords++;
   endfunction
@@ -3251,6 +3358,15 @@ module gavial_fec_tb;
       previous_codeword[p] = -2;
       previous_chain[p] = 0;
       previous_last_cycle[p] = 0;
+      ahead_codeword[p] = -2;
+      ahead_last[p] = 0;
+      ahead_firsts[p] = 0;
+      ahead_wait[p] = 0;
+      first_codeword[p] = -2;
+      first_cycle[p] = 0;
+      first_count[p] = 0;
+      first_end_word[p] = 0;
+      port_block[p] = 0;
       counter_offset_known[p] = 1;
       refill_target[p] = 0;
       refill_done[p] = 1;
@@ -3264,6 +3380,14 @@ module gavial_fec_tb;
     pairs_checked = 0;
     pair_latency_max = 0;
     foreach (skipped_codewords[s]) skipped_codewords[s] = 0;
+    follow_checks_on = 0;
+    follow_checked = 0;
+    follow_missed = 0;
+    follow_excess_max = -1000;
+    foreach (stream_firsts[s]) begin
+      stream_firsts[s] = 0;
+      stream_last_block[s] = -100;
+    end
     core_accepting = 0;
     quiet_until = 0;
     blackout_from = 64'h7FFF_FFFF_FFFF_FFFF;
