@@ -3097,6 +3097,171 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // REOPEN LATE TAIL: a grant that reopens inside a tail, in the slot where the burst ended
+  // Local ports 0 to 3 of every slice keep their grants open in step, so that their full slots are
+  // ready a word ahead of those of ports 4 to 7 and the stream takes the tested slots only some
+  // hundred cycles later. Each of ports 4 to 7 then sends, over and over:
+  // * G1: a grant that opens with a new slot and fills two or three slots and four to seven words of
+  //   the next slot X, with a burst whose shortened last codeword and end delimiter end in X
+  // * none, one or two tail words, and a grant G2 of one to three words that reopens in that tail
+  // * silence of 320 cycles or more, until the busy ports' next slot starts, so the tail of G2 ends
+  //   by the timeout with no word of its own
+  // The reopen word reaches X while the slot ahead still waits for the stream, so X takes G2's words
+  // and later the end by the timeout. The words of X in G1 stay in-grant words, and the codeword
+  // that ended there is not late.
+  localparam int REOPEN_ROUNDS = 6;
+  localparam int REOPEN_PAUSE = 320;
+
+  // G1, its tail and G2, with the codeword ends placed in words of X
+  function automatic void reopen_round(int p, int round, output int tail_words, output int grant_words);
+    fec_codeword codeword;
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    int local_port;
+    int slots;
+    int words;
+    int blocks;
+    int end_word;
+    local_port = p % 8 - 4;
+    slots = 2 + (round + local_port + p / 8) % 2;
+    words = 4 + (round + 2 * local_port + p / 8) % 4;
+    tail_words = (round + local_port + 2 * (p / 8)) % 3;
+    grant_words = 1 + (2 * round + local_port + p / 8) % 3;
+    blocks = 18 + (5 * round + 3 * local_port + p / 8) % 9;
+    end_word = words - 1 - (round + local_port) % 2;
+
+    // the end delimiter's last bit in word end_word of X, the codeword's in the word before at most
+    line[p].finish_word();
+    base = line[p].words_made;
+    end_bit = (LINE_WORDS * slots + end_word) * 64 + random.range(0, 63);
+    start_bit = end_bit + 1 - (66 + (slots - 1) * 2046 + 66 * (blocks + PARITY_BLOCKS) + 66);
+    line[p].set_grant(1);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    for (int c = 0; c < slots - 1; c++) begin
+      codeword = random_codeword(random, DATA_BLOCKS);
+      apply_profile(codeword, SPARSE, p);
+      line[p].add_codeword(codeword);
+    end
+    codeword = random_codeword(random, blocks);
+    if (round % 3 == 1) apply_profile(codeword, LIGHT, p);
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    line[p].finish_word();
+    line[p].add_idle_words(int'(base + LINE_WORDS * slots + words - line[p].words_made));
+    if (line[p].words_made != base + LINE_WORDS * slots + words)
+      fail($sformatf("port %0d: G1 of %0d words, %0d planned", p, line[p].words_made - base, LINE_WORDS * slots + words));
+
+    line[p].set_grant(0);
+    line[p].add_idle_words(tail_words);
+    line[p].set_grant(1);
+    line[p].add_idle_words(grant_words);
+    line[p].set_grant(0);
+    $display("port %0d round %0d: %0d slots and %0d words of X, codeword of %0d blocks and end delimiter in word %0d, %0d tail words, G2 of %0d",
+             p, round, slots, words, blocks, end_word, tail_words, grant_words);
+  endfunction
+
+  task automatic test_reopen_late_tail();
+    int tested[$];
+    int step[PORTS];
+    int round[PORTS];
+    int tail_words[PORTS];
+    int grant_words[PORTS];
+    longint last_word[PORTS];
+    longint busy_base[SLICES];
+    int late_before[PORTS];
+    int shortened_before[PORTS];
+    int cut_before[PORTS];
+    int done;
+    longint started;
+
+    begin_part("busy local ports 0 to 3, grants reopened in the tail of ports 4 to 7");
+    foreach (line[p]) begin
+      pace[p] = pace[p - p % 8];
+      if (p % 8 < 4) begin
+        line[p].idle_grant = 1;
+        line[p].set_grant(1);
+      end else begin
+        tested.push_back(p);
+        hush[p] = 1;
+        grant_fall[p] = 1;
+        step[p] = 0;
+        round[p] = 0;
+        last_word[p] = core_cycle - REOPEN_PAUSE;
+        late_before[p] = receiver[p].late;
+        shortened_before[p] = receiver[p].shortened_codewords;
+        cut_before[p] = receiver[p].cut_codewords;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) busy_base[s] = captured[8 * s];
+    all_pacing(1);
+
+    // G1 opens with the busy ports' second word of a slot. The grant falls in the cycles with no
+    // word from G1's last word on, rises with G2's first word and falls again after G2.
+    done = 0;
+    started = core_cycle;
+    while (done < tested.size() && core_cycle - started < 40000) begin
+      core_edge();
+      foreach (tested[i]) begin
+        int p;
+        p = tested[i];
+        case (step[p])
+          0: if (core_cycle - last_word[p] >= REOPEN_PAUSE && (captured[p - p % 8] - busy_base[p / 8]) % LINE_WORDS == 1) begin
+            reopen_round(p, round[p], tail_words[p], grant_words[p]);
+            hush[p] = 0;
+            grant_fall[p] = 0;
+            step[p] = 1;
+          end
+          1: if (line[p].queued() == tail_words[p] + grant_words[p]) begin
+            grant_fall[p] = 1;
+            step[p] = 2;
+          end
+          2: if (line[p].queued() == grant_words[p] - 1) begin
+            grant_fall[p] = 0;
+            step[p] = 3;
+          end
+          default: ;
+        endcase
+        if (step[p] == 3 && line[p].queued() == 0) begin
+          grant_fall[p] = 1;
+          hush[p] = 1;
+          last_word[p] = core_cycle;
+          round[p]++;
+          step[p] = round[p] == REOPEN_ROUNDS ? 4 : 0;
+          if (step[p] == 4) done++;
+        end
+      end
+    end
+    if (done < tested.size()) fail($sformatf("%0d tested ports did not finish their rounds", tested.size() - done));
+    repeat (TAIL_TIMEOUT + 20) core_edge();
+    foreach (line[p]) begin
+      if (p % 8 < 4) begin
+        line[p].idle_grant = 0;
+        close_grant(p, 4);
+      end else begin
+        if (tail_active[p]) fail($sformatf("port %0d: tail still open after the timeout", p));
+        hush[p] = 0;
+        grant_fall[p] = 0;
+      end
+    end
+    drain(20000);
+
+    // every round ended one shortened codeword in time on each tested port
+    foreach (tested[i]) begin
+      int p;
+      p = tested[i];
+      if (receiver[p].late != late_before[p] || receiver[p].cut_codewords != cut_before[p]
+          || receiver[p].shortened_codewords - shortened_before[p] != REOPEN_ROUNDS)
+        fail($sformatf("port %0d: the model ended %0d late, %0d cut and %0d shortened codewords, the run is built for 0, 0 and %0d",
+                       p, receiver[p].late - late_before[p], receiver[p].cut_codewords - cut_before[p],
+                       receiver[p].shortened_codewords - shortened_before[p], REOPEN_ROUNDS));
+    end
+    check_overflow();
+    check_all_counters(0);
+    end_part("reopen_late_tail");
+  endtask
+
   // SHORT OVERLOAD: back-to-back bursts of one errored one-block codeword on every port
   // Each burst is seven blocks on the line (delimiter, data block, four parity blocks, end
   // delimiter), about one errored codeword end every eight cycles on each slice against one engine
@@ -3318,6 +3483,7 @@ module gavial_fec_tb;
       "backlog": test_backlog();
       "cut_order": test_cut_order();
       "rebuild_load": test_rebuild_load();
+      "reopen_late_tail": test_reopen_late_tail();
       "short_overload": test_short_overload();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
