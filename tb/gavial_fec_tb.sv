@@ -3262,6 +3262,167 @@ module gavial_fec_tb;
     end_part("reopen_late_tail");
   endtask
 
+  // START ORDER HOLD: two shortened codewords of every port in one short slot, and sixteen rebuilds
+  // The eight ports of every slice run in step, each from a new slot. In slots 1 and 2 a grant
+  // carries a burst that ends in a shortened codeword P of one to three data blocks, whose first
+  // block lies in slot 2. The grant closes with word 0 of slot 3, and P's last bits and its end
+  // delimiter come in the first two or three words of slot 3, which are tail words. The next word
+  // reopens the grant for one word, with a burst delimiter in it, and the tail words after the
+  // close (a moved close) hold a shortened codeword C of one or two data blocks and its end
+  // delimiter. The PHY then falls silent, and the tail ends by the timeout after the slot's last
+  // word, so the eight third slots of a slice reach it back to back and sixteen end delimiters
+  // arrive within about a hundred cycles. Every C is checked against the follow bound. In the last
+  // four rounds one port of every slice sends instead a clean full codeword that ends in its third
+  // slot, so that it ends while the rebuilds run with nothing of its port ahead, and the latency
+  // figure of every round must stay within 81 cycles.
+  localparam int HOLD_ROUNDS = 12;
+  localparam int HOLD_PLAIN_ROUNDS = 8;
+
+  function automatic void hold_slots(int p, int round);
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    int local_port;
+    int tail_words;
+    int first_blocks;
+    int second_blocks;
+    int full;
+    int words;
+    int length;
+    int offset;
+    local_port = p % 8;
+    tail_words = 2 + (round + local_port + p / 8) % 2;
+    first_blocks = 1 + (round + 2 * local_port + p / 8) % 3;
+    second_blocks = (round + local_port + 3 * (p / 8)) % 3 == 0 ? 2 : 1;
+    full = (round + local_port) % 2;
+    words = tail_words + 8 + second_blocks - 1;
+    if (words < 10) words = 10;
+    if (words < 12 && (round + local_port + p / 8) % 3 == 1) words++;
+    length = 66 + 66 * (second_blocks + PARITY_BLOCKS) + 66;
+    offset = random.range(0, (words - tail_words) * 64 - length > 63 ? 63 : (words - tail_words) * 64 - length);
+
+    // the grant's words, the tail of slot 3 from word 0, the reopen word and the moved close
+    line[p].finish_word();
+    base = line[p].words_made;
+    line[p].set_grant(1);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS);
+    line[p].grant_edge_value.push_back(0);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS + tail_words);
+    line[p].grant_edge_value.push_back(1);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS + tail_words + 1);
+    line[p].grant_edge_value.push_back(0);
+
+    // P's end delimiter ends in the last tail word before the reopen, P itself in slot 3
+    end_bit = (2 * LINE_WORDS + tail_words - 1) * 64 + random.range(2, 63);
+    start_bit = end_bit + 1 - (66 + full * 2046 + 66 * (first_blocks + PARITY_BLOCKS) + 66);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    if (full) line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_codeword(random_codeword(random, first_blocks));
+    line[p].add_end(0);
+    line[p].finish_word();
+    if (line[p].words_made != base + 2 * LINE_WORDS + tail_words)
+      fail($sformatf("port %0d: P ends in word %0d, %0d planned", p, line[p].words_made - base - 1, 2 * LINE_WORDS + tail_words - 1));
+
+    // C from the reopen word on
+    line[p].add_random_bits(offset);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, second_blocks));
+    line[p].add_end(0);
+    line[p].finish_word();
+    line[p].add_idle_words(int'(base + 2 * LINE_WORDS + words - line[p].words_made));
+    if (line[p].words_made != base + 2 * LINE_WORDS + words)
+      fail($sformatf("port %0d: slot 3 of %0d words, %0d planned", p, line[p].words_made - base - 2 * LINE_WORDS, words));
+    hush[p] = 1;
+    follow_pairs[p].push_back(receiver[p].codewords + full + 1);
+    $display("port %0d round %0d: P of %0d blocks behind %0d full, %0d tail words, C of %0d blocks, slot 3 of %0d words",
+             p, round, first_blocks, full, tail_words, second_blocks, words);
+  endfunction
+
+  // A clean full codeword, alone in its burst, whose last bits and end delimiter come in the first
+  // two or three words of slot 3 as P's do, so that its slot streams among the third slots.
+  function automatic void hold_full(int p, int round);
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    int tail_words;
+    int words;
+    tail_words = 2 + round % 2;
+    words = 10 + round % 3;
+    line[p].finish_word();
+    base = line[p].words_made;
+    line[p].set_grant(1);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS);
+    line[p].grant_edge_value.push_back(0);
+    end_bit = (2 * LINE_WORDS + tail_words - 1) * 64 + random.range(2, 63);
+    start_bit = end_bit + 1 - (66 + 2046 + 66);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_end(0);
+    line[p].finish_word();
+    line[p].add_idle_words(int'(base + 2 * LINE_WORDS + words - line[p].words_made));
+    hush[p] = 1;
+    $display("port %0d round %0d: a full codeword ending in tail word %0d of slot 3, slot 3 of %0d words", p, round,
+             tail_words - 1, words);
+  endfunction
+
+  task automatic test_start_order_hold();
+    bit [31:0] value;
+    int shortened_before[PORTS];
+    int cut_before[PORTS];
+    int planned[PORTS];
+    int pairs;
+    pairs = 0;
+    foreach (receiver[p]) begin
+      shortened_before[p] = receiver[p].shortened_codewords;
+      cut_before[p] = receiver[p].cut_codewords;
+      planned[p] = 0;
+    end
+    foreach (pace[p]) pace[p] = pace[p - p % 8];
+    all_pacing(1);
+    follow_checks_on = 1;
+    for (int round = 0; round < HOLD_ROUNDS; round++) begin
+      int full_port[SLICES];
+      begin_part($sformatf("round %0d", round));
+      for (int s = 0; s < SLICES; s++) ring_write(slice_register(s, 'h011), 0);
+      for (int s = 0; s < SLICES; s++) full_port[s] = round < HOLD_PLAIN_ROUNDS ? -1 : 8 * s + (2 * round + s) % 8;
+      foreach (line[p]) begin
+        if (p == full_port[p / 8]) hold_full(p, round);
+        else begin
+          hold_slots(p, round);
+          planned[p] += 2;
+          pairs++;
+        end
+      end
+      drain(20000);
+      foreach (hush[p]) hush[p] = 0;
+
+      // the status word reaches the ring node every 128 cycles
+      repeat (300) core_edge();
+      for (int s = 0; s < SLICES; s++) begin
+        ring_read(slice_register(s, 'h011), value);
+        $display("round %0d slice %0d: latency figure %0d", round, s, value);
+        if (value > LATENCY_LIMIT) fail($sformatf("slice %0d latency reads %0d, above %0d", s, value, LATENCY_LIMIT));
+      end
+      end_part($sformatf("round %0d", round));
+    end
+    follow_checks_on = 0;
+
+    begin_part("final checks");
+    foreach (receiver[p])
+      if (receiver[p].shortened_codewords - shortened_before[p] != planned[p] || receiver[p].cut_codewords != cut_before[p])
+        fail($sformatf("port %0d: the model ended %0d shortened and %0d cut codewords, %0d and 0 planned", p,
+                       receiver[p].shortened_codewords - shortened_before[p], receiver[p].cut_codewords - cut_before[p],
+                       planned[p]));
+    $display("follow bound checked on %0d codewords, %0d over it, the latest first block %0d cycles from its bound",
+             follow_checked, follow_missed, follow_excess_max);
+    if (follow_checked != pairs) fail($sformatf("follow bound checked on %0d codewords, %0d planned", follow_checked, pairs));
+    check_overflow();
+    check_all_counters(0);
+    end_part("final checks");
+  endtask
+
   // SHORT OVERLOAD: back-to-back bursts of one errored one-block codeword on every port
   // Each burst is seven blocks on the line (delimiter, data block, four parity blocks, end
   // delimiter), about one errored codeword end every eight cycles on each slice against one engine
@@ -3484,6 +3645,7 @@ module gavial_fec_tb;
       "cut_order": test_cut_order();
       "rebuild_load": test_rebuild_load();
       "reopen_late_tail": test_reopen_late_tail();
+      "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
