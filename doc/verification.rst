@@ -348,13 +348,45 @@ Runs
        reads 080c0620 after a reset of 8 cycles. Rounds 1, 3, 5 and 7
        pass. Passes on 23b1669.
      -
+   * - ``reopen_late_tail``
+     - Local ports 0 to 3 of every slice keep their grants open in step,
+       which keeps the stream busy, and ports 4 to 7 send six rounds each.
+       A grant opens with a new slot and fills two or three slots and 4 to
+       7 words of the next one, in which its burst's shortened last
+       codeword (18 to 26 blocks) and end delimiter end. After 0, 1 or 2
+       tail words a grant of 1 to 3 words reopens in the tail, and the PHY
+       then stays silent for at least 320 cycles, so that this tail ends by
+       the timeout. The codeword ended in words of the grant and must not
+       be late. Fails on the RTL of a5b516c with 16 mismatches: counter 3
+       reads 6 for 0 on each of the 16 ports (the first at cycle 13590,
+       port 4), so all 96 codewords were counted late. Their blocks leave
+       with data headers, as revision A gives a late codeword.
+     -
+   * - ``start_order_hold``
+     - The eight ports of every slice in step, twelve rounds. Each port
+       ends a burst with a shortened codeword P of 1 to 3 blocks that
+       starts in the port's second slot, and P's last words and end
+       delimiter are the first two or three words of the third slot, all
+       tail words. A one-word grant then reopens in that tail, and the
+       tail after its close holds a burst of one shortened codeword C of
+       one or two blocks. The tail ends by the timeout after the slot's 10
+       to 12 words, so sixteen end delimiters reach a slice within about
+       100 cycles. In the last four rounds one port of every slice sends a
+       clean full codeword instead, ending in its third slot. Every C must
+       meet the follow bound given below, and the latency figure must stay
+       within 81 cycles. Fails on the RTL of a5b516c with 125 mismatches, 7
+       to 14 in every round. The first (cycle 2039, port 0) is a one-block
+       C whose first block leaves 18 cycles after P's, where the bounds
+       give 6 and 11.
+     -
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Eight of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the sixteen runs
-from ``sustained`` to ``backlog`` and the eleven directed runs on their own,
-and CI runs ``make bench`` as a step of its own.
+from ``sustained`` to ``backlog`` and the thirteen directed runs on their own,
+and CI runs ``make bench`` as a step of its own. ``reopen_late_tail`` and
+``start_order_hold`` fail on a5b516c, so ``make bench`` fails there.
 
 ==================  ===================================================
 Sign-off run        Directed runs that follow it
@@ -438,6 +470,40 @@ become ready meanwhile, so the interface's rule for ready slots gives one
 idle cycle between them. Eight end delimiters then reach a slice within 16
 to 32 cycles. The run also requires the model to count one shortened and no
 cut codeword per port and round.
+
+``reopen_late_tail`` needs the slot ahead of the reopened one to wait for
+the stream when the reopen word arrives, which is why the busy ports are
+there. Each tested grant opens with the busy ports' second word of a slot, so
+the tested slots are ready a word after theirs and are taken last. Without
+the busy ports the run counts only some of the codewords late on a5b516c.
+The alignment counts the busy ports' words from the run's start, so the run
+is meant to be run on its own.
+
+``start_order_hold`` checks each C from the MAC pins against the larger of
+two bounds, since the pins do not show when C's verdict was known.
+
+* If C's verdict is known while P still has blocks to send, its first block
+  comes at most 2 cycles after P's last block, plus one cycle for every
+  first block of another codeword in between, plus the wait of P's last
+  block for the event gap, and 2 cycles more for a one-block C. The wait is
+  the number of cycles that carried no first block from the one after P's
+  block before the last up to the third after the stream's previous last
+  block.
+* Otherwise C leaves as P did after its own verdict. Rebuilds are served in
+  arrival order, six cycles each (about 84 cycles with no rebuild ahead and
+  114 behind five), so C's verdict comes at most max(6, D) cycles after P's,
+  with D the words between their end delimiters. C's first block then comes
+  at most max(6, D) + 1 cycles after P's first block, plus the first blocks
+  of other codewords in between, and 3 cycles more for a one-block C.
+
+A one-block C may also leave four cycles after the stream's last block before
+it, plus the first blocks from then on. On a5b516c every miss is a C that
+waits for the rebuild of another port's P, which started before it, and
+Gavial-FEC interface (section MAC streams, rule 1) still words the hold for a
+codeword of any port. A copy of that RTL without the hold, tried outside the
+repository, passes the run with seeds 1 to 3 (the closest first block one
+cycle inside its bound), and its latency figure reads 11 or 12 where
+a5b516c reads 20 to 23.
 
 On 7151a30, which rounds of ``ring_flags_reset`` fail depends on the state
 of the flag word's toggle at the reset, which every overflow moves. The
