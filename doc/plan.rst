@@ -1897,7 +1897,9 @@ items stay open, each with its figure:
   ``cut_order``, ``rebuild_load``, ``shortened_eob``, ``backlog``,
   ``sustained`` and ``opening_alike`` (seed 1), and in a stimulus outside
   the repository with cut codewords behind shortened ones on all 32 ports at
-  once (seeds 1 to 4), found no such case.
+  once (seeds 1 to 4), found no such case. ``start_order_hold`` (seed 1)
+  checks the follow bound on 368 codewords and finds the latest first block
+  one cycle inside it.
 * A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
