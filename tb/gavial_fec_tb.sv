@@ -157,6 +157,25 @@ module gavial_fec_tb;
   int pairs_checked;
   longint pair_latency_max;
 
+  // first block of a codeword behind the last block of the one ahead of it on its port
+  bit follow_checks_on;
+  int follow_pairs[PORTS][$];                     // codewords whose follow bound a run checks
+  int follow_checked;
+  int follow_missed;
+  longint follow_excess_max;
+  longint stream_firsts[SLICES];                  // first blocks sent so far
+  longint stream_last_block[SLICES];              // cycle of the latest last block
+  longint firsts_since_last[SLICES][$];           // cycles of first blocks since then
+  int ahead_codeword[PORTS];                      // the port's latest codeword that has left
+  longint ahead_last[PORTS];
+  longint ahead_firsts[PORTS];
+  int ahead_wait[PORTS];
+  int first_codeword[PORTS];                      // the port's latest codeword that has started
+  longint first_cycle[PORTS];
+  longint first_count[PORTS];
+  longint first_end_word[PORTS];
+  longint port_block[PORTS];                      // cycle of the port's latest block
+
   // FAILURES
   // The first ten of each kind are printed, and callers ask quiet() before they format a message.
   localparam int OTHER = 0;
@@ -373,6 +392,93 @@ module gavial_fec_tb;
     previous_end_word[port] = expected.end_word;
   endfunction
 
+  // FOLLOW BOUND
+  // Checked for the codewords C that a run lists, each behind a codeword P of its port whose end
+  // delimiter came D words before C's in the same slot. All cycles are those of the MAC pins.
+  // * When C's verdict is known while P still has blocks to send, C's first block comes at most
+  //   L + 2 + K + W, and two cycles more when C has one block, where L is P's last block, K the
+  //   number of first blocks of other codewords in between and W the wait of P's last block for
+  //   the event gap.
+  // * Otherwise C leaves as P did after its own verdict. Rebuilds are served in arrival order, six
+  //   cycles each (Gavial-FEC interface, MAC streams: about 84 cycles with no rebuild ahead, 114
+  //   behind five), so C's verdict comes at most max(6, D) cycles after P's, and its first block
+  //   at most F + max(6, D) + 1 + J, and three cycles more when C has one block, where F is P's
+  //   first block and J the number of first blocks of other codewords in between. The one cycle
+  //   lets C's record be released a cycle behind another codeword's.
+  // The pins do not show which case holds, so C is held to the larger bound. W counts the cycles
+  // that carried no first block, from the one after P's block before the last (for a one-block P,
+  // after the stream's previous last block) up to the third after that previous last block. A
+  // one-block C is also allowed four cycles after the stream's last block before it, plus the first
+  // blocks that left from the fourth on.
+  function automatic void check_follow(int s, int port, fec_expected_block expected);
+    longint follow;
+    longint own;
+    longint gap;
+    longint bound;
+    longint late_cut_ins;
+    longint distance;
+    if (ahead_codeword[port] != expected.codeword - 1 || first_codeword[port] != expected.codeword - 1) begin
+      fail($sformatf("port %0d codeword %0d: no codeword of its port ahead of it to follow", port, expected.codeword));
+      return;
+    end
+    follow = ahead_last[port] + 2 + (stream_firsts[s] - ahead_firsts[port]) + ahead_wait[port] + (expected.last ? 2 : 0);
+    distance = expected.end_word - first_end_word[port];
+    own = first_cycle[port] + (distance > 6 ? distance : 6) + 1 + (stream_firsts[s] - first_count[port]) + (expected.last ? 3 : 0);
+    gap = 0;
+    if (expected.last) begin
+      late_cut_ins = 0;
+      for (int i = 0; i < firsts_since_last[s].size(); i++) if (firsts_since_last[s][i] >= stream_last_block[s] + 4) late_cut_ins++;
+      gap = stream_last_block[s] + 4 + late_cut_ins;
+    end
+    bound = follow > own ? follow : own;
+    if (gap > bound) bound = gap;
+    follow_checked++;
+    if (core_cycle - bound > follow_excess_max) follow_excess_max = core_cycle - bound;
+    if (core_cycle > bound) begin
+      follow_missed++;
+      if (!quiet(OTHER))
+        fail($sformatf("port %0d codeword %0d: first block %0d cycles after the last block ahead (%0d cut in, gap wait %0d) and %0d after its first, bounds %0d and %0d",
+                       port, expected.codeword, core_cycle - ahead_last[port], stream_firsts[s] - ahead_firsts[port],
+                       ahead_wait[port], core_cycle - first_cycle[port], follow - ahead_last[port], own - first_cycle[port]));
+    end
+  endfunction
+
+  function automatic void follow_block(int s, int port, fec_expected_block expected);
+    int wait_cycles;
+    longint from;
+    longint to;
+    bit taken;
+    if (expected.first) begin
+      if (follow_checks_on && follow_pairs[port].size() > 0 && follow_pairs[port][0] == expected.codeword) begin
+        void'(follow_pairs[port].pop_front());
+        check_follow(s, port, expected);
+      end
+      stream_firsts[s]++;
+      first_codeword[port] = expected.codeword;
+      first_cycle[port] = core_cycle;
+      first_count[port] = stream_firsts[s];
+      first_end_word[port] = expected.end_word;
+      if (!expected.last) firsts_since_last[s].push_back(core_cycle);
+    end
+    if (expected.last) begin
+      from = expected.first || port_block[port] < stream_last_block[s] ? stream_last_block[s] + 1 : port_block[port] + 1;
+      to = stream_last_block[s] + 3 < core_cycle - 1 ? stream_last_block[s] + 3 : core_cycle - 1;
+      wait_cycles = 0;
+      for (longint cycle = from; cycle <= to; cycle++) begin
+        taken = 0;
+        for (int i = 0; i < firsts_since_last[s].size(); i++) if (firsts_since_last[s][i] == cycle) taken = 1;
+        if (!taken) wait_cycles++;
+      end
+      ahead_codeword[port] = expected.codeword;
+      ahead_last[port] = core_cycle;
+      ahead_firsts[port] = stream_firsts[s];
+      ahead_wait[port] = wait_cycles;
+      stream_last_block[s] = core_cycle;
+      firsts_since_last[s].delete();
+    end
+    port_block[port] = core_cycle;
+  endfunction
+
   function automatic void check_stream(int s);
     fec_expected_block expected;
     bit [4:0] port;
@@ -445,6 +551,7 @@ module gavial_fec_tb;
       if (latency < latency_min) latency_min = latency;
       if (expected.bypass && latency > bypass_latency_max) bypass_latency_max = latency;
     end
+    follow_block(s, port, expected);
     if (expected.last) previous_last_cycle[port] = core_cycle;
     if (expected.last && !codeword_damaged[port]) delivered_codewords++;
   endfunction
@@ -2990,6 +3097,332 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // REOPEN LATE TAIL: a grant that reopens inside a tail, in the slot where the burst ended
+  // Local ports 0 to 3 of every slice keep their grants open in step, so that their full slots are
+  // ready a word ahead of those of ports 4 to 7 and the stream takes the tested slots only some
+  // hundred cycles later. Each of ports 4 to 7 then sends, over and over:
+  // * G1: a grant that opens with a new slot and fills two or three slots and four to seven words of
+  //   the next slot X, with a burst whose shortened last codeword and end delimiter end in X
+  // * none, one or two tail words, and a grant G2 of one to three words that reopens in that tail
+  // * silence of 320 cycles or more, until the busy ports' next slot starts, so the tail of G2 ends
+  //   by the timeout with no word of its own
+  // The reopen word reaches X while the slot ahead still waits for the stream, so X takes G2's words
+  // and later the end by the timeout. The words of X in G1 stay in-grant words, and the codeword
+  // that ended there is not late.
+  localparam int REOPEN_ROUNDS = 6;
+  localparam int REOPEN_PAUSE = 320;
+
+  // G1, its tail and G2, with the codeword ends placed in words of X
+  function automatic void reopen_round(int p, int round, output int tail_words, output int grant_words);
+    fec_codeword codeword;
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    int local_port;
+    int slots;
+    int words;
+    int blocks;
+    int end_word;
+    local_port = p % 8 - 4;
+    slots = 2 + (round + local_port + p / 8) % 2;
+    words = 4 + (round + 2 * local_port + p / 8) % 4;
+    tail_words = (round + local_port + 2 * (p / 8)) % 3;
+    grant_words = 1 + (2 * round + local_port + p / 8) % 3;
+    blocks = 18 + (5 * round + 3 * local_port + p / 8) % 9;
+    end_word = words - 1 - (round + local_port) % 2;
+
+    // the end delimiter's last bit in word end_word of X, the codeword's in the word before at most
+    line[p].finish_word();
+    base = line[p].words_made;
+    end_bit = (LINE_WORDS * slots + end_word) * 64 + random.range(0, 63);
+    start_bit = end_bit + 1 - (66 + (slots - 1) * 2046 + 66 * (blocks + PARITY_BLOCKS) + 66);
+    line[p].set_grant(1);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    for (int c = 0; c < slots - 1; c++) begin
+      codeword = random_codeword(random, DATA_BLOCKS);
+      apply_profile(codeword, SPARSE, p);
+      line[p].add_codeword(codeword);
+    end
+    codeword = random_codeword(random, blocks);
+    if (round % 3 == 1) apply_profile(codeword, LIGHT, p);
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    line[p].finish_word();
+    line[p].add_idle_words(int'(base + LINE_WORDS * slots + words - line[p].words_made));
+    if (line[p].words_made != base + LINE_WORDS * slots + words)
+      fail($sformatf("port %0d: G1 of %0d words, %0d planned", p, line[p].words_made - base, LINE_WORDS * slots + words));
+
+    line[p].set_grant(0);
+    line[p].add_idle_words(tail_words);
+    line[p].set_grant(1);
+    line[p].add_idle_words(grant_words);
+    line[p].set_grant(0);
+    $display("port %0d round %0d: %0d slots and %0d words of X, codeword of %0d blocks and end delimiter in word %0d, %0d tail words, G2 of %0d",
+             p, round, slots, words, blocks, end_word, tail_words, grant_words);
+  endfunction
+
+  task automatic test_reopen_late_tail();
+    int tested[$];
+    int step[PORTS];
+    int round[PORTS];
+    int tail_words[PORTS];
+    int grant_words[PORTS];
+    longint last_word[PORTS];
+    longint busy_base[SLICES];
+    int late_before[PORTS];
+    int shortened_before[PORTS];
+    int cut_before[PORTS];
+    int done;
+    longint started;
+
+    begin_part("busy local ports 0 to 3, grants reopened in the tail of ports 4 to 7");
+    foreach (line[p]) begin
+      pace[p] = pace[p - p % 8];
+      if (p % 8 < 4) begin
+        line[p].idle_grant = 1;
+        line[p].set_grant(1);
+      end else begin
+        tested.push_back(p);
+        hush[p] = 1;
+        grant_fall[p] = 1;
+        step[p] = 0;
+        round[p] = 0;
+        last_word[p] = core_cycle - REOPEN_PAUSE;
+        late_before[p] = receiver[p].late;
+        shortened_before[p] = receiver[p].shortened_codewords;
+        cut_before[p] = receiver[p].cut_codewords;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) busy_base[s] = captured[8 * s];
+    all_pacing(1);
+
+    // G1 opens with the busy ports' second word of a slot. The grant falls in the cycles with no
+    // word from G1's last word on, rises with G2's first word and falls again after G2.
+    done = 0;
+    started = core_cycle;
+    while (done < tested.size() && core_cycle - started < 40000) begin
+      core_edge();
+      foreach (tested[i]) begin
+        int p;
+        p = tested[i];
+        case (step[p])
+          0: if (core_cycle - last_word[p] >= REOPEN_PAUSE && (captured[p - p % 8] - busy_base[p / 8]) % LINE_WORDS == 1) begin
+            reopen_round(p, round[p], tail_words[p], grant_words[p]);
+            hush[p] = 0;
+            grant_fall[p] = 0;
+            step[p] = 1;
+          end
+          1: if (line[p].queued() == tail_words[p] + grant_words[p]) begin
+            grant_fall[p] = 1;
+            step[p] = 2;
+          end
+          2: if (line[p].queued() == grant_words[p] - 1) begin
+            grant_fall[p] = 0;
+            step[p] = 3;
+          end
+          default: ;
+        endcase
+        if (step[p] == 3 && line[p].queued() == 0) begin
+          grant_fall[p] = 1;
+          hush[p] = 1;
+          last_word[p] = core_cycle;
+          round[p]++;
+          step[p] = round[p] == REOPEN_ROUNDS ? 4 : 0;
+          if (step[p] == 4) done++;
+        end
+      end
+    end
+    if (done < tested.size()) fail($sformatf("%0d tested ports did not finish their rounds", tested.size() - done));
+    repeat (TAIL_TIMEOUT + 20) core_edge();
+    foreach (line[p]) begin
+      if (p % 8 < 4) begin
+        line[p].idle_grant = 0;
+        close_grant(p, 4);
+      end else begin
+        if (tail_active[p]) fail($sformatf("port %0d: tail still open after the timeout", p));
+        hush[p] = 0;
+        grant_fall[p] = 0;
+      end
+    end
+    drain(20000);
+
+    // every round ended one shortened codeword in time on each tested port
+    foreach (tested[i]) begin
+      int p;
+      p = tested[i];
+      if (receiver[p].late != late_before[p] || receiver[p].cut_codewords != cut_before[p]
+          || receiver[p].shortened_codewords - shortened_before[p] != REOPEN_ROUNDS)
+        fail($sformatf("port %0d: the model ended %0d late, %0d cut and %0d shortened codewords, the run is built for 0, 0 and %0d",
+                       p, receiver[p].late - late_before[p], receiver[p].cut_codewords - cut_before[p],
+                       receiver[p].shortened_codewords - shortened_before[p], REOPEN_ROUNDS));
+    end
+    check_overflow();
+    check_all_counters(0);
+    end_part("reopen_late_tail");
+  endtask
+
+  // START ORDER HOLD: two shortened codewords of every port in one short slot, and sixteen rebuilds
+  // The eight ports of every slice run in step, each from a new slot. In slots 1 and 2 a grant
+  // carries a burst that ends in a shortened codeword P of one to three data blocks, whose first
+  // block lies in slot 2. The grant closes with word 0 of slot 3, and P's last bits and its end
+  // delimiter come in the first two or three words of slot 3, which are tail words. The next word
+  // reopens the grant for one word, with a burst delimiter in it, and the tail words after the
+  // close (a moved close) hold a shortened codeword C of one or two data blocks and its end
+  // delimiter. The PHY then falls silent, and the tail ends by the timeout after the slot's last
+  // word, so the eight third slots of a slice reach it back to back and sixteen end delimiters
+  // arrive within about a hundred cycles. Every C is checked against the follow bound. In the last
+  // four rounds one port of every slice sends instead a clean full codeword that ends in its third
+  // slot, so that it ends while the rebuilds run with nothing of its port ahead, and the latency
+  // figure of every round must stay within 81 cycles.
+  localparam int HOLD_ROUNDS = 12;
+  localparam int HOLD_PLAIN_ROUNDS = 8;
+
+  function automatic void hold_slots(int p, int round);
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    int local_port;
+    int tail_words;
+    int first_blocks;
+    int second_blocks;
+    int full;
+    int words;
+    int length;
+    int offset;
+    local_port = p % 8;
+    tail_words = 2 + (round + local_port + p / 8) % 2;
+    first_blocks = 1 + (round + 2 * local_port + p / 8) % 3;
+    second_blocks = (round + local_port + 3 * (p / 8)) % 3 == 0 ? 2 : 1;
+    full = (round + local_port) % 2;
+    words = tail_words + 8 + second_blocks - 1;
+    if (words < 10) words = 10;
+    if (words < 12 && (round + local_port + p / 8) % 3 == 1) words++;
+    length = 66 + 66 * (second_blocks + PARITY_BLOCKS) + 66;
+    offset = random.range(0, (words - tail_words) * 64 - length > 63 ? 63 : (words - tail_words) * 64 - length);
+
+    // the grant's words, the tail of slot 3 from word 0, the reopen word and the moved close
+    line[p].finish_word();
+    base = line[p].words_made;
+    line[p].set_grant(1);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS);
+    line[p].grant_edge_value.push_back(0);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS + tail_words);
+    line[p].grant_edge_value.push_back(1);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS + tail_words + 1);
+    line[p].grant_edge_value.push_back(0);
+
+    // P's end delimiter ends in the last tail word before the reopen, P itself in slot 3
+    end_bit = (2 * LINE_WORDS + tail_words - 1) * 64 + random.range(2, 63);
+    start_bit = end_bit + 1 - (66 + full * 2046 + 66 * (first_blocks + PARITY_BLOCKS) + 66);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    if (full) line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_codeword(random_codeword(random, first_blocks));
+    line[p].add_end(0);
+    line[p].finish_word();
+    if (line[p].words_made != base + 2 * LINE_WORDS + tail_words)
+      fail($sformatf("port %0d: P ends in word %0d, %0d planned", p, line[p].words_made - base - 1, 2 * LINE_WORDS + tail_words - 1));
+
+    // C from the reopen word on
+    line[p].add_random_bits(offset);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, second_blocks));
+    line[p].add_end(0);
+    line[p].finish_word();
+    line[p].add_idle_words(int'(base + 2 * LINE_WORDS + words - line[p].words_made));
+    if (line[p].words_made != base + 2 * LINE_WORDS + words)
+      fail($sformatf("port %0d: slot 3 of %0d words, %0d planned", p, line[p].words_made - base - 2 * LINE_WORDS, words));
+    hush[p] = 1;
+    follow_pairs[p].push_back(receiver[p].codewords + full + 1);
+    $display("port %0d round %0d: P of %0d blocks behind %0d full, %0d tail words, C of %0d blocks, slot 3 of %0d words",
+             p, round, first_blocks, full, tail_words, second_blocks, words);
+  endfunction
+
+  // A clean full codeword, alone in its burst, whose last bits and end delimiter come in the first
+  // two or three words of slot 3 as P's do, so that its slot streams among the third slots.
+  function automatic void hold_full(int p, int round);
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    int tail_words;
+    int words;
+    tail_words = 2 + round % 2;
+    words = 10 + round % 3;
+    line[p].finish_word();
+    base = line[p].words_made;
+    line[p].set_grant(1);
+    line[p].grant_edge_word.push_back(base + 2 * LINE_WORDS);
+    line[p].grant_edge_value.push_back(0);
+    end_bit = (2 * LINE_WORDS + tail_words - 1) * 64 + random.range(2, 63);
+    start_bit = end_bit + 1 - (66 + 2046 + 66);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_end(0);
+    line[p].finish_word();
+    line[p].add_idle_words(int'(base + 2 * LINE_WORDS + words - line[p].words_made));
+    hush[p] = 1;
+    $display("port %0d round %0d: a full codeword ending in tail word %0d of slot 3, slot 3 of %0d words", p, round,
+             tail_words - 1, words);
+  endfunction
+
+  task automatic test_start_order_hold();
+    bit [31:0] value;
+    int shortened_before[PORTS];
+    int cut_before[PORTS];
+    int planned[PORTS];
+    int pairs;
+    pairs = 0;
+    foreach (receiver[p]) begin
+      shortened_before[p] = receiver[p].shortened_codewords;
+      cut_before[p] = receiver[p].cut_codewords;
+      planned[p] = 0;
+    end
+    foreach (pace[p]) pace[p] = pace[p - p % 8];
+    all_pacing(1);
+    follow_checks_on = 1;
+    for (int round = 0; round < HOLD_ROUNDS; round++) begin
+      int full_port[SLICES];
+      begin_part($sformatf("round %0d", round));
+      for (int s = 0; s < SLICES; s++) ring_write(slice_register(s, 'h011), 0);
+      for (int s = 0; s < SLICES; s++) full_port[s] = round < HOLD_PLAIN_ROUNDS ? -1 : 8 * s + (2 * round + s) % 8;
+      foreach (line[p]) begin
+        if (p == full_port[p / 8]) hold_full(p, round);
+        else begin
+          hold_slots(p, round);
+          planned[p] += 2;
+          pairs++;
+        end
+      end
+      drain(20000);
+      foreach (hush[p]) hush[p] = 0;
+
+      // the status word reaches the ring node every 128 cycles
+      repeat (300) core_edge();
+      for (int s = 0; s < SLICES; s++) begin
+        ring_read(slice_register(s, 'h011), value);
+        $display("round %0d slice %0d: latency figure %0d", round, s, value);
+        if (value > LATENCY_LIMIT) fail($sformatf("slice %0d latency reads %0d, above %0d", s, value, LATENCY_LIMIT));
+      end
+      end_part($sformatf("round %0d", round));
+    end
+    follow_checks_on = 0;
+
+    begin_part("final checks");
+    foreach (receiver[p])
+      if (receiver[p].shortened_codewords - shortened_before[p] != planned[p] || receiver[p].cut_codewords != cut_before[p])
+        fail($sformatf("port %0d: the model ended %0d shortened and %0d cut codewords, %0d and 0 planned", p,
+                       receiver[p].shortened_codewords - shortened_before[p], receiver[p].cut_codewords - cut_before[p],
+                       planned[p]));
+    $display("follow bound checked on %0d codewords, %0d over it, the latest first block %0d cycles from its bound",
+             follow_checked, follow_missed, follow_excess_max);
+    if (follow_checked != pairs) fail($sformatf("follow bound checked on %0d codewords, %0d planned", follow_checked, pairs));
+    check_overflow();
+    check_all_counters(0);
+    end_part("final checks");
+  endtask
+
   // SHORT OVERLOAD: back-to-back bursts of one errored one-block codeword on every port
   // Each burst is seven blocks on the line (delimiter, data block, four parity blocks, end
   // delimiter), about one errored codeword end every eight cycles on each slice against one engine
@@ -3211,6 +3644,8 @@ module gavial_fec_tb;
       "backlog": test_backlog();
       "cut_order": test_cut_order();
       "rebuild_load": test_rebuild_load();
+      "reopen_late_tail": test_reopen_late_tail();
+      "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
@@ -3251,6 +3686,15 @@ module gavial_fec_tb;
       previous_codeword[p] = -2;
       previous_chain[p] = 0;
       previous_last_cycle[p] = 0;
+      ahead_codeword[p] = -2;
+      ahead_last[p] = 0;
+      ahead_firsts[p] = 0;
+      ahead_wait[p] = 0;
+      first_codeword[p] = -2;
+      first_cycle[p] = 0;
+      first_count[p] = 0;
+      first_end_word[p] = 0;
+      port_block[p] = 0;
       counter_offset_known[p] = 1;
       refill_target[p] = 0;
       refill_done[p] = 1;
@@ -3264,6 +3708,14 @@ module gavial_fec_tb;
     pairs_checked = 0;
     pair_latency_max = 0;
     foreach (skipped_codewords[s]) skipped_codewords[s] = 0;
+    follow_checks_on = 0;
+    follow_checked = 0;
+    follow_missed = 0;
+    follow_excess_max = -1000;
+    foreach (stream_firsts[s]) begin
+      stream_firsts[s] = 0;
+      stream_last_block[s] = -100;
+    end
     core_accepting = 0;
     quiet_until = 0;
     blackout_from = 64'h7FFF_FFFF_FFFF_FFFF;
