@@ -107,6 +107,7 @@ fec_status u_status (
 
 // BACK END
 reg          alloc = 1'b0;
+reg    [2:0] alloc_port = 3'd0;
 reg          pay_valid = 1'b0;
 reg    [4:0] pay_slot = 5'd0;
 reg    [4:0] pay_index = 5'd0;
@@ -160,6 +161,7 @@ fec_backend #(
     .free_valid        (free_valid),
     .free_slot         (free_slot),
     .alloc             (alloc),
+    .alloc_port        (alloc_port),
     .pay_valid         (pay_valid),
     .pay_slot          (pay_slot),
     .pay_index         (pay_index),
@@ -640,6 +642,7 @@ task automatic drive_receive(int now);
             slot = make_codeword(free_slot, p, blocks, cut, sop, last && $urandom_range(0, 3) == 0, set_use_hints);
             slot_eop[slot] = last;
             alloc = 1'b1;
+            alloc_port = p;
             port_slot[p] = slot;
             port_word[p] = 0;
             port_length[p] = cut ? word_count[slot] : ((blocks + 4) * 66 + 63) / 64;
