@@ -38,8 +38,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # (the far partition's own 229 ps and 261 ps of top wiring).
 set core [at_mean_arrival clk_core]
 
+# The reset and the time bus come from single registers of the top, over top
+# wiring only. The chip of run 17 read at most 278 ps from the mean clock
+# arrival to these pins (the reset, 36 ps of it the register's late clock), so
+# they get 380 ps, and the staging's capture registers the rest.
 set link_inputs [get_ports {rst_core_n mpcp_time*}]
-set_input_delay {*}$core -max 490 $link_inputs
+set_input_delay {*}$core -max 380 $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 
 set link_outputs [get_ports {stg_slot_ready* stg_next_* stg_rd_*}]

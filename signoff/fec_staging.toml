@@ -18,6 +18,8 @@ sdc = ["constraints/fec_staging.shift.sdc"]
 # The PHY pins get the top's 300 ps and 60 ps of top port buffer and wire.
 # A link port has 229 ps of the clk_core period inside the partition, and
 # 490 ps outside it for the far side's own 229 ps and 261 ps of top wiring.
+# The reset and the time bus come from registers of the top over top wiring
+# only, and get 380 ps (constraints, clk_core interfaces).
 [[timing.port]]
 name = ["phy_*"]
 modes = ["func"]
@@ -26,7 +28,7 @@ input_ns = [0.0, 0.36]
 [[timing.port]]
 name = ["rst_core_n", "mpcp_time*"]
 modes = ["func"]
-input_ns = [0.0, 0.49]
+input_ns = [0.0, 0.38]
 
 [[timing.port]]
 name = ["stg_slot_ready*", "stg_next_*", "stg_rd_*"]
