@@ -49,6 +49,8 @@ proc set_kit_parasitics {} {
 }
 
 proc set_kit_dont_use {} {
-  # DFFHQx4 has no scan twin, and the xp and x1p sizes crowd pin access.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* DFFASRHQN*}
+  # DFFHQx4 has no scan twin, and the xp and x1p sizes crowd pin access. The DC clock
+  # gates need about 20 ps more enable setup than the plain ones of the same drive,
+  # which the root gates' enables from far ports could not spare (staging, run 19).
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* DFFASRHQN* ICGx*DC_ASAP7*}
 }
