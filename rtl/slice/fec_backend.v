@@ -76,6 +76,7 @@ wire                          record_timed;
 wire                          late_start_valid;
 wire                          drop_valid;
 wire                          free_few;
+wire                          shed;
 wire                    [4:0] drop_slot;
 wire                    [4:0] late_start_slot;
 
@@ -110,6 +111,7 @@ fec_dispatch #(
     .set_use_hints        (set_use_hints),
     .set_backlog_limit    (set_backlog_limit),
     .free_few             (free_few),
+    .shed                 (shed),
     .era_valid            (era_valid),
     .era_slot             (era_slot),
     .era_index            (era_index),
@@ -213,6 +215,7 @@ fec_output #(
     .late_start_slot      (late_start_slot),
     .drop_valid           (drop_valid),
     .drop_slot            (drop_slot),
+    .shed                 (shed),
     .result_valid         (result_valid),
     .result_ready         (result_ready),
     .result_tag           (result_tag),

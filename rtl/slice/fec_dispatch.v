@@ -8,6 +8,7 @@ module fec_dispatch #(
     input                           set_use_hints,
     input                     [3:0] set_backlog_limit,
     input                           free_few,
+    output reg                      shed,
 
     input                           era_valid,
     input                     [4:0] era_slot,
@@ -148,17 +149,37 @@ reg [1:0] start_state;
 // the start register is loaded from it in this cycle. With fewer than two
 // buffer slots free the same happens below the limit, because the receive
 // side cannot wait for a slot and the waiting codewords hold the most.
+// While shedding, every errored codeword skips and the queue is dropped from
+// its head, one codeword a cycle.
 wire       pop;
 wire [3:0] limit = set_backlog_limit > LIMIT_MAX ? LIMIT_MAX : set_backlog_limit;
 wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + {4'd0, save_count};
 wire       errored = !end_zero && !end_cut;
-wire       over = errored && (waiting >= {2'd0, limit} || (free_few && waiting != 6'd0));
-wire       drop = end_valid && over && limit >= 4'd2 && queue_count > {4'd0, pop};
+wire       at_limit = waiting >= {2'd0, limit};
+wire       over = errored && (at_limit || (free_few && waiting != 6'd0));
+wire       drop_over = end_valid && over && !shed && limit >= 4'd2 && queue_count > {4'd0, pop};
+wire       drop_shed = shed && queue_count != 5'd0;
+wire       drop = drop_over || drop_shed;
 wire [2:0] drop_index = queue_head + {2'd0, pop};
-wire       skip = over && !drop;
+wire       skip = errored && (shed || (over && !drop_over));
 wire       decode = end_valid && errored && !skip;
 wire       direct = decode && start_state == START_EMPTY && queue_count == 5'd0;
 wire       save = decode && !direct;
+
+// SHEDDING
+// An errored codeword that finds the limit reached starts it, with a limit of
+// 2 or more, and it lasts until no codeword waits. No codeword enters the
+// start register meanwhile, and the output sends ahead every undecided
+// codeword that has a later one of its port behind it, so that no decided
+// codeword keeps a buffer slot behind one that waits for an engine.
+always @(posedge clk) begin
+    if (!rst_n)
+        shed <= 1'b0;
+    else if (end_valid && errored && at_limit && limit >= 4'd2)
+        shed <= 1'b1;
+    else if (waiting == 6'd0)
+        shed <= 1'b0;
+end
 
 // CODEWORD RECORD TO THE OUTPUT STAGE
 always @(posedge clk) begin
@@ -195,7 +216,7 @@ wire hints_used = set_use_hints;
 // erasure store). Reads begin in the cycle the plan is made.
 wire       plan_direct = start_state == START_EMPTY && direct;
 // A direct start needs an empty queue, so a pop never meets one.
-assign     pop = start_state == START_EMPTY && queue_count != 5'd0;
+assign     pop = !shed && start_state == START_EMPTY && queue_count != 5'd0;
 wire [4:0] direct_count = hints_used ? end_erasures : 5'd0;
 wire [4:0] pop_count = hints_used ? queue_erasures[queue_head] : 5'd0;
 wire [4:0] plan_count = plan_direct ? direct_count : pop_count;

@@ -34,6 +34,7 @@ module fec_output #(
     input                       [4:0] late_start_slot,
     input                             drop_valid,
     input                       [4:0] drop_slot,
+    input                             shed,
 
     input        [DECODE_ENGINES-1:0] result_valid,
     output reg   [DECODE_ENGINES-1:0] result_ready,
@@ -89,6 +90,8 @@ reg [SLOTS-1:0] slot_started;     // first block sent
 reg [SLOTS-1:0] slot_fetched;     // last block's masks are in the port's held mask
 reg [SLOTS-1:0] slot_fetching;    // that copy is on its way
 reg [SLOTS-1:0] slot_at_last;     // next block is the last data block
+reg [SLOTS-1:0] slot_passed;      // sent ahead undecided, its result or queue drop still to come
+reg [SLOTS-1:0] slot_parked;      // finished while passed, freed when that comes
 reg  [4:0] slot_next [0:SLOTS-1];
 reg  [1:0] slot_list [0:SLOTS-1];     // the engine's list with its masks
 reg  [2:0] slot_port [0:SLOTS-1];
@@ -184,7 +187,7 @@ always @* begin
     alloc_onehot = {SLOTS{1'b0}};
     if (alloc && free_valid)
         alloc_onehot[free_slot] = 1'b1;
-    free_mask_next = (free_mask & ~alloc_onehot) | finish_onehot_hold;
+    free_mask_next = (free_mask & ~alloc_onehot) | ((finish_onehot_hold | slot_parked) & ~slot_passed);
     first_free = 5'd0;
     for (s = SLOTS - 1; s >= 0; s = s - 1) begin
         if (free_mask_next[s])
@@ -231,6 +234,7 @@ reg   [DECODE_ENGINES-1:0] done_streamed;
 reg   [DECODE_ENGINES-1:0] fetch_read;
 reg [2*DECODE_ENGINES-1:0] fetch_read_list;
 reg                 [63:0] mask_first [0:4*DECODE_ENGINES-1];
+reg                 [SLOTS-1:0] take_hit;
 reg                 [SLOTS-1:0] take_onehot;
 reg                 [SLOTS-1:0] take_correctable;
 reg                 [SLOTS-1:0] take_engine;
@@ -242,7 +246,7 @@ reg [4*DECODE_ENGINES-1:0] release_next;
 reg                  [1:0] read_list;
 
 always @* begin
-    take_onehot = {SLOTS{1'b0}};
+    take_hit = {SLOTS{1'b0}};
     take_correctable = {SLOTS{1'b0}};
     take_engine = {SLOTS{1'b0}};
     for (s = 0; s < SLOTS; s = s + 1) begin
@@ -250,14 +254,14 @@ always @* begin
         take_list[s] = 2'd0;
     end
     if (drop_valid)
-        take_onehot[drop_slot] = 1'b1;
+        take_hit[drop_slot] = 1'b1;
     for (e = 0; e < DECODE_ENGINES; e = e + 1) begin
         held_lists = held[4 * e +: 4];
         take[e] = result_valid[e] && held_lists != 4'b0111 && held_lists != 4'b1011 && held_lists != 4'b1101
                   && held_lists != 4'b1110 && held_lists != 4'b1111;
         result_ready[e] = take[e];
         if (take[e]) begin
-            take_onehot[result_tag[5 * e +: 5]] = 1'b1;
+            take_hit[result_tag[5 * e +: 5]] = 1'b1;
             take_correctable[result_tag[5 * e +: 5]] = !result_uncorrectable[e];
             take_engine[result_tag[5 * e +: 5]] = e != 0;
             take_symbols[result_tag[5 * e +: 5]] = result_symbols[6 * e +: 6];
@@ -289,7 +293,7 @@ always @(posedge clk) begin
         if (!rst_n)
             done_unused[e] <= 1'b0;
         else
-            done_unused[e] <= take[e] && result_uncorrectable[e];
+            done_unused[e] <= take[e] && (result_uncorrectable[e] || slot_passed[result_tag[5 * e +: 5]]);
         unused_list[2 * e +: 2] <= result_list[2 * e +: 2];
         if (take[e] && !result_uncorrectable[e])
             mask_first[4 * e + result_list[2 * e +: 2]] <= result_first_mask[64 * e +: 64];
@@ -643,6 +647,28 @@ always @(posedge clk) begin
     end
 end
 
+// PASS WHILE SHEDDING
+// A pass decides like an uncorrectable result, and the result or drop of a
+// passed codeword changes nothing. The slot is the codeword's engine tag, so
+// a passed codeword that has left keeps it until that result or drop comes.
+reg [SLOTS-1:0] pass_onehot;
+
+always @* begin
+    pass_onehot = {SLOTS{shed}} & ~free_mask & ~slot_unrecorded & ~slot_unlinked & ~slot_known
+                  & ~slot_port_tail & ~take_hit;
+    take_onehot = (take_hit & ~slot_passed) | pass_onehot;
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        slot_passed <= {SLOTS{1'b0}};
+        slot_parked <= {SLOTS{1'b0}};
+    end else begin
+        slot_passed <= (slot_passed & ~take_hit) | pass_onehot;
+        slot_parked <= (slot_parked | finish_onehot_hold) & slot_passed;
+    end
+end
+
 // SLOT AND PORT UPDATE
 reg [SLOTS-1:0] record_known_onehot;
 reg [SLOTS-1:0] known_now;
@@ -827,7 +853,7 @@ always @(posedge clk) begin
         if (record_onehot[s]) begin
             slot_timed[s] <= record_timed;
             slot_stamp[s] <= cycle_count;
-        end else if ((late_start_valid && late_start_slot == s[4:0]) || (drop_valid && drop_slot == s[4:0])) begin
+        end else if ((late_start_valid && late_start_slot == s[4:0]) || (drop_valid && drop_slot == s[4:0]) || pass_onehot[s]) begin
             slot_timed[s] <= 1'b0;
         end else if (untimed_link[s]) begin
             slot_timed[s] <= 1'b0;
