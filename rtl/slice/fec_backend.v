@@ -77,6 +77,7 @@ wire                          late_start_valid;
 wire                          drop_valid;
 wire                          free_few;
 wire                          shed;
+wire                          undecided;
 wire                    [4:0] drop_slot;
 wire                    [4:0] late_start_slot;
 
@@ -112,6 +113,7 @@ fec_dispatch #(
     .set_backlog_limit    (set_backlog_limit),
     .free_few             (free_few),
     .shed                 (shed),
+    .undecided            (undecided),
     .era_valid            (era_valid),
     .era_slot             (era_slot),
     .era_index            (era_index),
@@ -216,6 +218,7 @@ fec_output #(
     .drop_valid           (drop_valid),
     .drop_slot            (drop_slot),
     .shed                 (shed),
+    .undecided            (undecided),
     .result_valid         (result_valid),
     .result_ready         (result_ready),
     .result_tag           (result_tag),

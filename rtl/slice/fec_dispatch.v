@@ -9,6 +9,7 @@ module fec_dispatch #(
     input                     [3:0] set_backlog_limit,
     input                           free_few,
     output reg                      shed,
+    input                           undecided,
 
     input                           era_valid,
     input                     [4:0] era_slot,
@@ -168,16 +169,17 @@ wire       save = decode && !direct;
 
 // SHEDDING
 // An errored codeword that finds the limit reached starts it, with a limit of
-// 2 or more, and it lasts until no codeword waits. No codeword enters the
-// start register meanwhile, and the output sends ahead every undecided
-// codeword that has a later one of its port behind it, so that no decided
-// codeword keeps a buffer slot behind one that waits for an engine.
+// 2 or more, and it lasts until no codeword waits and every recorded codeword
+// has its verdict. No codeword enters the start register meanwhile, and the
+// output sends ahead every undecided codeword that has a later one of its
+// port behind it, so that no decided codeword keeps a buffer slot behind one
+// that waits for an engine.
 always @(posedge clk) begin
     if (!rst_n)
         shed <= 1'b0;
     else if (end_valid && errored && at_limit && limit >= 4'd2)
         shed <= 1'b1;
-    else if (waiting == 6'd0)
+    else if (waiting == 6'd0 && !undecided)
         shed <= 1'b0;
 end
 

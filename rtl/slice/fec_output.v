@@ -35,6 +35,7 @@ module fec_output #(
     input                             drop_valid,
     input                       [4:0] drop_slot,
     input                             shed,
+    output reg                        undecided,
 
     input        [DECODE_ENGINES-1:0] result_valid,
     output reg   [DECODE_ENGINES-1:0] result_ready,
@@ -663,9 +664,11 @@ always @(posedge clk) begin
     if (!rst_n) begin
         slot_passed <= {SLOTS{1'b0}};
         slot_parked <= {SLOTS{1'b0}};
+        undecided <= 1'b0;
     end else begin
         slot_passed <= (slot_passed & ~take_hit) | pass_onehot;
         slot_parked <= (slot_parked | finish_onehot_hold) & slot_passed;
+        undecided <= (~free_mask & ~slot_unrecorded & ~slot_known) != {SLOTS{1'b0}};
     end
 end
 
