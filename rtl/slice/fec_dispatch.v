@@ -158,12 +158,13 @@ wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + 
 wire       errored = !end_zero && !end_cut;
 wire       at_limit = waiting >= {2'd0, limit};
 wire       over = errored && (at_limit || (free_few && waiting != 6'd0));
-wire       drop_over = end_valid && over && !shed && limit >= 4'd2 && queue_count > {4'd0, pop};
+wire       drop_limit = end_valid && over && limit >= 4'd2 && queue_count > {4'd0, pop};
 wire       drop_shed = shed && queue_count != 5'd0;
-wire       drop = drop_over || drop_shed;
+wire       drop = shed ? drop_shed : drop_limit;
 wire [2:0] drop_index = queue_head + {2'd0, pop};
-wire       skip = errored && (shed || (over && !drop_over));
-wire       decode = end_valid && errored && !skip;
+wire       skip_limit = over && !drop_limit;
+wire       skip = shed ? errored : skip_limit;
+wire       decode = end_valid && errored && !shed && !skip_limit;
 wire       direct = decode && start_state == START_EMPTY && queue_count == 5'd0;
 wire       save = decode && !direct;
 
