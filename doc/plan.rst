@@ -547,8 +547,11 @@ ports end a codeword every 7.5 cycles against one engine turn of 33, an
 overload of about 4.4 times. The testbench's ``backlog`` run (bursts of 2 to
 4 codewords, 80% ending shortened, about one codeword in 31 cycles per
 slice) overloads one engine by about 6%. In such an overload the waiting
-count reaches the limit, and from then on the longest-waiting codeword skips
-at every further errored end until the load falls. With the 36-cycle turn
+count reaches the limit and the slice sheds load (section Buffer slots and
+the backlog limit). Every errored codeword that ends skips and the waiting
+ones are dropped until the engine has given its verdicts, and then the queue
+fills again. ``backlog`` sends 260 of its 2,216 codewords past the engine
+(seed 1), and ``short_overload`` 1,877 of 1,920. With the 36-cycle turn
 of the requirement full codewords alone would overload one engine at 93%
 errored codewords, which is the case the backlog limit was added for. Two
 engines halve every load above.
@@ -719,30 +722,125 @@ condition's margin.
 The table leaves out holders that the limit cannot bound. They are
 shortened codewords waiting for their rebuild while their port's next
 codeword is already open (up to six), last blocks held for their tail on
-more than one port, and codewords at the output beyond the one streaming,
-which ``opening_alike`` shows at six with no codeword waiting for the
-engine. They meet the waiting codewords only under overload, where the
-free-slot condition makes room (section Dispatch and engines). Once fewer
-than two slots are free, each errored codeword that ends makes a waiting one
-skip, and the slots are then held by:
+more than one port, and decided codewords at the output beyond the one
+streaming, which ``opening_alike`` shows at six with no codeword waiting for
+the engine. Under an overload the worst of them are decided codewords that
+wait behind an undecided codeword of their port, because a skip frees
+nothing until the skipped codeword's blocks may leave. When slice 0 ran out
+in ``short_overload`` on release 1.0, its 18 slots held eight
+codewords being received, two in the engine, three waiting and five decided
+at the output, four of them behind an earlier codeword of their port.
 
-* the eight codewords being received
-* skipped and known codewords that wait for an undecided earlier codeword of
-  their port
-* shortened codewords waiting for their rebuild, up to six and one being
-  taken
-* the start register and the engine's stages, whose codewords keep their
-  slots until their results come, and saves still under way
-* last blocks held for their tail
-* ``K`` known codewords that wait only for the stream
+The slice therefore sheds load. An errored codeword that finds the waiting
+count at the limit, with a limit of 2 or more, starts the shedding, and it
+lasts until no codeword waits and every recorded codeword has its verdict.
+While it lasts:
 
-Nothing in the design bounds ``K``. Every ready codeword waits for the one
-stream, which sends one block a cycle and a last block at most every four
-cycles, while the receive side starts codewords whatever the stream's
-backlog. So 18 slots cannot be shown to cover every legal traffic, and the
-total is measured on the RTL (section Status of the figures). A guarantee
-needs more slots, or an output rule that bounds ``K`` and the codewords held
-behind an undecided one of their port.
+* every errored codeword that ends skips,
+* the wait queue is dropped from its head, one codeword a cycle, and no
+  codeword enters the start register, so at most the start register's
+  codeword and the two in the engine still wait for a verdict,
+* the output sends ahead every undecided codeword that has a later codeword
+  of its port linked behind it. It leaves with error headers and counts as
+  uncorrectable. Its slot is its engine tag, so the slot is freed only when
+  the engine's result or the queue drop for it has come, and that result is
+  discarded.
+
+While the slice sheds, a decided codeword therefore never waits behind an
+undecided one of its port. Shedding starts only where the limit already
+sends a codeword past the engines, so traffic that never reaches the limit
+is decided as before. The free-slot condition still drops or skips as
+before, but it starts no shedding. ``grants`` meets it once per slice with
+only the start register loaded, where the codeword that skips is
+uncorrectable anyway, and shedding would then send ahead codewords that its
+model expects corrected.
+
+Ending the shedding once the queue was empty was not enough. On a copy of
+``short_overload`` outside the repository with bursts of 1 to 27 data blocks
+(seeds 1 to 9), the codewords that ended after the start register's codeword
+had entered the engine waited behind the engine's two again, and seeds 4 and
+8 lost codewords. With the end above none did.
+
+We derive the bound for the overload worked out under Throughput: bursts of
+one shortened codeword of one data block back to back on every port, every
+codeword errored, one engine and the limit at 4. It rests on four facts:
+
+* A burst is 462 bits, so a port's codeword starts and end delimiters are
+  at least seven words apart, and so at least seven cycles of the slice's
+  input. The slots are full, and the slots of two ports are separated by
+  an idle cycle.
+* The rebuild hands off one job every six cycles (section Latency), so the
+  codewords are recorded, and end at the dispatch, at least six cycles
+  apart.
+* A one-block codeword's block is both its first and its last, so the stream
+  finishes one such codeword every four cycles while a decided head may
+  send, and no faster.
+* Between two shedding phases the queue fills from empty, which takes the
+  five errored ends up to the one that finds the limit, at least 24 cycles.
+
+When a port starts a codeword, the slots then go to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Holder
+     - At most
+   * - codewords being received, one per other port
+     - 7
+   * - ended and not yet recorded: the port's own previous codeword, and the
+       last one of the port whose slot came before
+     - 2
+   * - recorded and not yet left: waiting, in the engine or decided at the
+       output
+     - 7
+   * - total
+     - 16
+
+Outside shedding no codeword of this traffic skips by the limit. At most
+four wait, start register included, two are in the engine, and the decided
+codewords at the output are the engine's verdicts, one every 33 cycles, and
+what the last shedding left. These drain at one codeword every four cycles
+while the queue refills for at least 24 cycles, so at most one is left when
+four wait. The errored codeword that then finds four waiting starts the
+shedding. It joins the third line at its record as it leaves the second, so
+the two lines together do not grow. While the slice sheds, the third line
+does not grow either. No codeword enters the queue or the start register, a
+record adds a decided codeword at most every six cycles, and the stream
+takes one every four, since no decided codeword waits behind an undecided
+one. A codeword sent ahead from the engine leaves at once but keeps its slot
+until its verdict, and counts in the line until then. The free-slot
+condition can still act after a start that leaves one slot free. It moves a
+waiting codeword to the output and lets one more errored codeword wait below
+the limit, which adds one to the total, 17. At least one slot is therefore
+free at every start. With two engines the limit of 2 and the four codewords
+in the engines give the same seven.
+
+On the RTL of 1dc23b8 ``short_overload`` reaches 16 slots at a start on
+seeds 1 to 3, nine of them not yet recorded, five decided at the output and
+two sent ahead from the engine, and it sends 1,877, 1,875 and 1,877 of its
+1,920 codewords past the engine. The engine gives about 110 verdicts per
+slice, but nearly every codeword it takes has a later codeword of its port
+behind it before its verdict and is sent ahead, so only 43 codewords leave
+corrected on seed 1.
+
+The bound does not cover every legal traffic. Two holders have no bound in
+the design:
+
+* Decided codewords that wait only for the stream. With longer bursts the
+  stream's backlog holds several started codewords with many blocks left.
+  The copy of ``short_overload`` with 1 to 27 data blocks reaches 17 slots at
+  a start on seven of its nine seeds, with two to six started codewords at
+  the output, and loses none.
+* Codewords that need no engine and follow an undecided codeword of their
+  port in traffic that never reaches the limit. ``grants`` reaches 17 slots
+  at a start with no codeword waiting for an engine (seed 1): eight not yet
+  recorded, two in the engine, three started codewords and four behind an
+  earlier codeword of their port, one of them behind one in the engine.
+
+Shedding cannot help in the second case, since ``grants`` must not skip. A
+guarantee for every traffic needs more slots, or an output rule that bounds
+the stream's backlog.
 
 A skipped codeword that is the oldest waiting one has no earlier codeword of
 its port in the queue behind the start register. It waits at most for one
@@ -1867,19 +1965,25 @@ items stay open, each with its figure:
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
 * The 18 buffer slots are not shown to cover every legal traffic (section
-  Buffer slots and the backlog limit). Skipped codewords that wait for an
-  undecided earlier one of their port, and the known codewords that wait
-  only for the stream, have no bound in the design, so a guarantee needs
-  more slots or an output rule that bounds them. The testbench's
-  ``short_overload`` run, the overload of one-block shortened codewords
-  worked out under Throughput, fails with 2,800 mismatches on seed 1, as on
-  release 1.0: codeword starts find no slot from about cycle 1,050. Two
-  rules were tried on the RTL and taken out again. Skipping every new
-  errored codeword and dropping one waiting codeword a cycle while fewer than
-  two slots were free cut the run to 1,615 mismatches, and also making
-  every undecided codeword with a later one of its port ready at once with
-  error headers cut it to 215, but each made ``grants`` skip a codeword that
-  must be corrected (the first only in the two-state run of the sign-off).
+  Buffer slots and the backlog limit). With shedding, which starts at the
+  first skip by the backlog limit, no decided codeword waits behind an
+  undecided one of its port, and the overload of one-block bursts on every
+  port holds at most 17 slots at a codeword start. Decided codewords that wait
+  only for the stream, and codewords that need no engine behind one that does
+  in traffic below the limit, still have no bound: a copy of
+  ``short_overload`` with bursts of 1 to 27 data blocks and the run ``grants``
+  both reach 17 slots at a start. ``short_overload`` passes on seeds 1 to 3,
+  in the four-state simulator and with a random two-state start, where
+  release 1.0 and 23b1669 failed with 2,800 mismatches on seed 1. Two earlier
+  rules were tried on the RTL and taken out again. Skipping every new errored
+  codeword and dropping one waiting codeword a cycle while fewer than two
+  slots were free cut the run to 1,615 mismatches, and also making every
+  undecided codeword with a later one of its port ready at once with error
+  headers cut it to 215, but each made ``grants`` skip a codeword that must be
+  corrected (the first only in the two-state run of the sign-off). Both acted
+  on the free-slot condition, which ``grants`` meets. Shedding sends 260 of
+  ``backlog``'s 2,216 codewords past the engine (seed 1), where the limit
+  alone sent 145.
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.
