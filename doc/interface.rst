@@ -442,22 +442,45 @@ codeword buffer slots are free and at least one codeword waits. The codeword
 that has waited longest, other than the one next in line for an engine and
 those whose syndromes are still being saved, then skips the engines instead,
 and the new one waits at the end of the line. When there is none, the new one
-skips. A skipped codeword leaves with error headers and is counted as
-uncorrectable. No other errored codeword skips the engines. A shortened codeword always finds
+skips.
+
+With a limit of 2 or more, an errored codeword that finds the waiting count
+at the limit also makes the slice shed load. Shedding lasts until no codeword
+waits and every recorded codeword has its verdict. While the slice sheds:
+
+* every errored codeword that ends skips,
+* the codewords waiting behind the start register skip, one a cycle in
+  arrival order, and none enters it, so the start register's codeword is
+  the last to enter an engine,
+* a codeword without its verdict, in the start register or an engine, skips
+  as soon as a later codeword of its port has been recorded, and released
+  if it was held (rule 1 above). An engine's verdict for it is then
+  ignored.
+
+A skipped codeword leaves with error headers and is counted as
+uncorrectable. A port's codewords still leave in the order they started, and
+a skip only brings forward the codewords behind it. No other errored
+codeword skips the engines. A shortened codeword always finds
 a place for its syndrome rebuild, so it is never closed as cut for want of
 one. The limit in force is the value of slice register 0x003, but never more
 than 4 with one decode engine (2 with two), which is also its reset value.
 The decision is made from the waiting count before the changes of its own
 cycle, the cycle after the codeword's end. With a limit of 0 every new
 errored codeword skips and codewords already waiting stay, and with a limit
-of 1 the new one skips.
+of 1 the new one skips. Neither starts shedding. A limit lowered to 2 or
+more and to at most the waiting count starts it at the next errored
+codeword's end, and the codewords waiting behind the start register then
+skip.
 
 A codeword that finds no free buffer slot in the slice is not stored. None
 of its blocks leave, no event is sent and no counter counts it, and if it was
-its burst's last codeword the burst ends without ``mac_eop``. The slots are
-not shown to cover all traffic, since known codewords that wait for the
-stream can fill them (Gavial-FEC specification, section Buffer slots and the
-backlog limit). A testbench run treats a lost codeword as a failure.
+its burst's last codeword the burst ends without ``mac_eop``. With shedding
+the slots cover back-to-back bursts of one shortened codeword of one data
+block on every port. They are not shown to cover all traffic, since decided
+codewords that wait for the stream, and codewords that need no decoding
+behind one that does below the limit, can fill them (Gavial-FEC
+specification, section Buffer slots and the backlog limit). A testbench run
+treats a lost codeword as a failure.
 
 
 Time reference
