@@ -472,11 +472,13 @@ TEST=NAME``.
        must carry ``mac_sop`` and ``mac_eop``. Every expected block must
        leave, no counter may read above the model's count, and every
        slice must send at least one codeword past the engine.
-     - RTL of 23b1669, 2,800 mismatches (1,373 blocks, 1,363 stamps, 64
-       others), as on 7151a30. The first (cycle 1049) is port 18's
-       codeword 6 with another codeword's block, and the ports listed end
-       with blocks that never left. This is the open slot-bound item of
-       Gavial-FEC specification, section Status of the figures
+     - RTL of 1dc23b8, pass on seeds 1 to 3 in the four-state simulator
+       and with a random two-state start, 1,877, 1,875 and 1,877 codewords
+       past the engine. On 23b1669, as on 7151a30, 2,800 mismatches (1,373
+       blocks, 1,363 stamps, 64 others): from cycle 1049 codeword starts
+       found no free buffer slot, and the ports listed ended with blocks
+       that never left (Gavial-FEC specification, section Buffer slots and
+       the backlog limit)
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword of ``latency_order`` needs no engine. Gavial-FEC interface (section
@@ -519,7 +521,8 @@ uncounted (design review N18). A probe outside the repository counted 271
 such events on 7151a30. So each counter must read at most the model's
 count, and counter 3 must stay at 0 because no codeword is late. On
 23b1669 the lost codewords put the ports' later blocks out of step with the
-model.
+model. On 1dc23b8 the counters read 121 below the model's counts in all
+(seed 1).
 
 ``cut_order``, ``rebuild_load``, ``short_overload`` and the two ring runs
 take 2 to 8 s each in the four-state simulator. With ``+seed=2`` they fail
