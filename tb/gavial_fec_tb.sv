@@ -3423,27 +3423,31 @@ module gavial_fec_tb;
     end_part("final checks");
   endtask
 
-  // SHORT OVERLOAD: back-to-back bursts of one errored one-block codeword on every port
-  // Each burst is seven blocks on the line (delimiter, data block, four parity blocks, end
-  // delimiter), about one errored codeword end every eight cycles on each slice against one engine
-  // that takes one every 33. The backlog limit and the free-slot condition must absorb the load
-  // by skips. Each codeword may leave corrected or past the engine, as in the backlog run, but
-  // every burst must leave its block with mac_sop and mac_eop, and none may be lost.
-  localparam int SHORT_BURSTS = 60;
-
-  task automatic test_short_overload();
+  // BURST OVERLOAD
+  // Every port sends one grant of bursts back to back with no gap, each burst one codeword with 1 to
+  // 3 symbol errors. The backlog limit and the shedding must absorb the load by skips. Each
+  // codeword may leave corrected or past the engine, as in the backlog run, but every burst must
+  // leave all its blocks with mac_sop and mac_eop, and none may be lost.
+  task automatic burst_overload(int bursts, bit mixed_lengths);
     fec_codeword codeword;
     longint start;
     longint traffic_cycles;
     longint value;
     longint shortfall;
+    int blocks;
+    int full[PORTS];
+    int full_total;
     int skipped;
     open_all_grants();
     foreach (line[p]) begin
+      full[p] = 0;
       line[p].lead_to_offset(random.range(0, 63), random.range(0, 3));
-      for (int n = 0; n < SHORT_BURSTS; n++) begin
+      for (int n = 0; n < bursts; n++) begin
+        blocks = 1;
+        if (mixed_lengths) blocks = random.chance(10) ? DATA_BLOCKS : random.range(1, DATA_BLOCKS - 1);
+        if (blocks == DATA_BLOCKS) full[p]++;
         line[p].add_delimiter(0);
-        codeword = random_codeword(random, 1);
+        codeword = random_codeword(random, blocks);
         codeword.inject(random, random.range(1, 3), 0);
         line[p].add_codeword(codeword);
         line[p].add_end(0);
@@ -3461,31 +3465,60 @@ module gavial_fec_tb;
 
     check_overflow();
 
-    // counters no higher than the model's
-    // Four slices end a codeword about every two cycles, more than the counter unit serves, and
-    // the interface lets an event that finds its queue full go uncounted. No codeword here is
-    // late, so counter 3 must stay at 0.
-    shortfall = 0;
-    foreach (receiver[p])
-      for (int counter = 0; counter < 4; counter++) begin
-        read_counter(p, counter, 0, value);
-        if (value > model_counter(p, counter))
-          fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
-        else shortfall += model_counter(p, counter) - value;
-      end
-    $display("counters below the model's counts by %0d in all", shortfall);
+    // counters
+    // With one-block bursts four slices end codewords faster than the counter unit serves, and the
+    // interface lets an event that finds its queue full go uncounted, so there a counter may only
+    // read below the model's count. No codeword here is late, so counter 3 must stay at 0. Longer
+    // bursts end a codeword about every six cycles over the four slices, against at most two
+    // counter operations of two cycles each per event, so the queues stay short and every counter
+    // must match.
+    if (mixed_lengths) check_all_counters(0);
+    else begin
+      shortfall = 0;
+      foreach (receiver[p])
+        for (int counter = 0; counter < 4; counter++) begin
+          read_counter(p, counter, 0, value);
+          if (value > model_counter(p, counter))
+            fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
+          else shortfall += model_counter(p, counter) - value;
+        end
+      $display("counters below the model's counts by %0d in all", shortfall);
+    end
 
     foreach (receiver[p])
-      if (receiver[p].shortened_codewords != SHORT_BURSTS || receiver[p].cut_codewords != 0)
-        fail($sformatf("port %0d: the model ended %0d shortened and %0d cut codewords, %0d bursts sent", p,
-                       receiver[p].shortened_codewords, receiver[p].cut_codewords, SHORT_BURSTS));
+      if (receiver[p].codewords != bursts || receiver[p].shortened_codewords != bursts - full[p]
+          || receiver[p].cut_codewords != 0)
+        fail($sformatf("port %0d: the model ended %0d codewords, %0d shortened and %0d cut, for %0d bursts with %0d full codewords",
+                       p, receiver[p].codewords, receiver[p].shortened_codewords, receiver[p].cut_codewords, bursts, full[p]));
     skipped = 0;
     for (int s = 0; s < SLICES; s++) begin
       $display("slice %0d: %0d codewords past the engine", s, skipped_codewords[s]);
       skipped += skipped_codewords[s];
       if (skipped_codewords[s] == 0) fail($sformatf("slice %0d sent no codeword past the engine, the load never reached the limit", s));
     end
-    $display("traffic %0d cycles, %0d bursts, %0d past the engine", traffic_cycles, PORTS * SHORT_BURSTS, skipped);
+    full_total = 0;
+    foreach (full[p]) full_total += full[p];
+    $display("traffic %0d cycles, %0d bursts, %0d of them full codewords, %0d past the engine", traffic_cycles,
+             PORTS * bursts, full_total, skipped);
+  endtask
+
+  // SHORT OVERLOAD: every burst one shortened codeword of one data block
+  // Each burst is seven blocks on the line (delimiter, data block, four parity blocks, end
+  // delimiter), about one errored codeword end every eight cycles on each slice against one engine
+  // that takes one every 33.
+  localparam int SHORT_BURSTS = 60;
+
+  task automatic test_short_overload();
+    burst_overload(SHORT_BURSTS, 0);
+  endtask
+
+  // MIXED OVERLOAD: bursts of 1 to 27 data blocks, one in ten a full codeword
+  // About 21 words a burst, so each slice ends an errored codeword about every 23 cycles, and the
+  // stream's backlog holds started codewords with many blocks left beside the waiting ones.
+  localparam int MIXED_BURSTS = 100;
+
+  task automatic test_mixed_overload();
+    burst_overload(MIXED_BURSTS, 1);
   endtask
 
   // RING MASK RESET: two mask writes, which leave the mask's toggle where a ring reset puts it,
@@ -3647,6 +3680,7 @@ module gavial_fec_tb;
       "reopen_late_tail": test_reopen_late_tail();
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
+      "mixed_overload": test_mixed_overload();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
