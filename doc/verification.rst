@@ -379,6 +379,26 @@ Runs
        C whose first block leaves 18 cycles after P's, where the bounds
        give 6 and 11.
      -
+   * - ``mixed_overload``
+     - Every port sends one grant of 100 bursts back to back with no gap,
+       each one codeword with 1 to 3 symbol errors. About one burst in ten
+       is a full codeword of 27 data blocks and the others are shortened to
+       1 to 26, about 19,600 cycles of traffic. Codewords may leave past the
+       engine as in ``short_overload``, every slice must send at least one
+       that way, and every expected block must leave.
+       Every counter must match the model, because at about one codeword
+       end every six cycles over the four slices the event queues stay
+       short (at most two entries, read by a probe outside the repository).
+       Passes on the RTL of c99a6b3 on seeds 1 to 3, in the four-state
+       simulator and with a random two-state start, with 1,417, 1,406 and
+       1,397 of 3,200 codewords past the engine. The same probe saw at most
+       17 of the 18 buffer slots held by other codewords at a codeword
+       start (seeds 1 and 2) and 16 on seed 3. Fails on 23b1669 with 5,054
+       mismatches on seed 1, from a lost codeword of port 17 at cycle 5185.
+       On c35aa2a, whose shedding ended once no codeword waited, seed 1
+       fails with 1,148 mismatches (port 10, cycle 5927) and seeds 2 and 3
+       pass.
+     -
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Eight of them carry on with the directed runs after their own
