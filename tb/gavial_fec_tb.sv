@@ -3624,7 +3624,10 @@ module gavial_fec_tb;
   task automatic run_test();
     case (test_name)
       "sustained": test_sustained();
-      "idle": test_idle();
+      "idle": begin
+        test_idle();
+        test_start_order_hold();
+      end
       // Sign-off runs carry the directed runs on after their own stimulus, since the
       // sign-off takes at most twelve runs.
       "delimiters": begin
@@ -3645,7 +3648,10 @@ module gavial_fec_tb;
         test_miscorrect();
         test_cut_order();
       end
-      "grants": test_grants();
+      "grants": begin
+        test_grants();
+        test_reopen_late_tail();
+      end
       "ring_counters": begin
         test_ring_counters();
         test_cut_stamp();
