@@ -56,7 +56,9 @@ if {$enable eq "NULL"} {
 }
 
 set reset_n NULL
+set reset NULL
 set best_distance 1e9
+set reset_distance 1e9
 set net [pin_net $refresh D]
 set polarity 1
 while {1} {
@@ -64,13 +66,15 @@ while {1} {
   if {$driver eq "NULL"} {
     break
   }
-  if {!$polarity} {
-    lassign [inst_center $driver] rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $best_distance} {
-      set reset_n $net
-      set best_distance $distance
-    }
+  lassign [inst_center $driver] rx ry
+  set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+  if {!$polarity && $distance < $best_distance} {
+    set reset_n $net
+    set best_distance $distance
+  }
+  if {$polarity && $distance < $reset_distance} {
+    set reset $net
+    set reset_distance $distance
   }
   if {![regexp {^(INV|BUF)} [[$driver getMaster] getName] -> kind]} {
     break
@@ -80,8 +84,21 @@ while {1} {
   }
   set net [pin_net $driver A]
 }
+
+# Where the reset reaches the refresh flop in its active-high polarity alone (the
+# slice's registered reset drives it through buffers from its QN), a spare inverter
+# makes the active-low copy from the chain's net nearest the spares.
+set invert {}
+set invert_nets {}
 if {$reset_n eq "NULL"} {
-  error "eco_b: no inverted core reset ahead of [$refresh getName]/D"
+  if {$reset eq "NULL"} {
+    error "eco_b: no core reset ahead of [$refresh getName]/D"
+  }
+  lassign [take_spare ring_segment INVx1_ASAP7_75t_R $x $y] invert invert_tie
+  set reset_n [odb::dbNet_create [block] eco_b_reset_n]
+  connect_pins $invert [list A $reset Y $reset_n]
+  set invert [list $invert]
+  set invert_nets [list [$reset getName] $invert_tie]
 }
 puts "eco_b: hold [$hold getName], enable [$enable getName], reset [$reset_n getName]"
 
@@ -222,14 +239,14 @@ foreach {polarity master name} {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_
 }
 
 # ROUTE
-legalize_only [concat [list $flop $select $clear] $gates]
+legalize_only [concat [list $flop $select $clear] $invert $gates]
 set nets [list $hold $enable $reset_n $spare_n $ignore_n $capture_select $capture_d $clock_leaf $scan_enable \
             $link $use_net]
 foreach {net tie} $gated {
   lappend nets $net
   lappend ties $tie
 }
-route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $ties $reader_nets]
+route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $ties $reader_nets $invert_nets]
 
 # INPUT MARGIN
 # Revision A closed stg_rd_open_time[16] with +0.3 ps in the sign-off, and the sign-off
