@@ -1173,7 +1173,8 @@ Concurrent requests
        backlog limit, or with fewer than two buffer slots free
      - The longest-waiting codeword other than the next in line and those
        still being saved skips the engines, and the new one waits. With
-       none, the new one skips.
+       none, the new one skips. At the limit, with a limit of 2 or more,
+       the slice then sheds load as given under MAC streams.
    * - Backlog limit written while codewords wait
      - The new limit applies from the next backlog decision. Codewords
        already waiting stay in the line, even above a lowered limit.

@@ -374,8 +374,12 @@ the engine (section Buffer slots and the backlog limit).
 
 The free-slot condition acts before the receive side runs out of slots,
 which it cannot wait for. A skip frees nothing while the skipped codeword
-waits for an earlier one of its port, so under an overload the slots can
-still run out (section Buffer slots and the backlog limit).
+waits for an earlier one of its port, so a skip by the limit (with a limit
+of 2 or more) also starts shedding: every errored codeword that ends skips,
+the queue is dropped from its head one codeword a cycle, and the output
+sends ahead every undecided codeword with a later one of its port behind
+it, until no codeword waits and every recorded codeword has its verdict
+(section Buffer slots and the backlog limit).
 
 No other condition sends an errored codeword past the engines. The receive
 side's syndrome rebuild holds six shortened codewords, more than any traffic
@@ -1999,19 +2003,12 @@ items stay open, each with its figure:
   undecided one of its port, and the overload of one-block bursts on every
   port holds at most 17 slots at a codeword start. Decided codewords that wait
   only for the stream, and codewords that need no engine behind one that does
-  in traffic below the limit, still have no bound: a copy of
-  ``short_overload`` with bursts of 1 to 27 data blocks and the run ``grants``
-  both reach 17 slots at a start. ``short_overload`` passes on seeds 1 to 3,
-  in the four-state simulator and with a random two-state start, where
-  release 1.0 and 23b1669 failed with 2,800 mismatches on seed 1. Two earlier
-  rules were tried on the RTL and taken out again. Skipping every new errored
-  codeword and dropping one waiting codeword a cycle while fewer than two
-  slots were free cut the run to 1,615 mismatches, and also making every
-  undecided codeword with a later one of its port ready at once with error
-  headers cut it to 215, but each made ``grants`` skip a codeword that must be
-  corrected (the first only in the two-state run of the sign-off). Both acted
-  on the free-slot condition, which ``grants`` meets. Shedding sends 260 of
-  ``backlog``'s 2,216 codewords past the engine (seed 1), where the limit
+  in traffic below the limit, still have no bound. ``mixed_overload``, the
+  same overload with bursts of 1 to 27 data blocks, and ``grants`` both reach
+  17 slots at a start (read by a probe outside the repository).
+  ``short_overload`` and ``mixed_overload`` pass on seeds 1 to 3, in the
+  four-state simulator and with a random two-state start. Shedding sends 260
+  of ``backlog``'s 2,216 codewords past the engine (seed 1), where the limit
   alone sent 145.
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,

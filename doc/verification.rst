@@ -360,7 +360,10 @@ Runs
        be late. Fails on the RTL of a5b516c with 16 mismatches: counter 3
        reads 6 for 0 on each of the 16 ports (the first at cycle 13590,
        port 4), so all 96 codewords were counted late. Their blocks leave
-       with data headers, as revision A gives a late codeword.
+       with data headers, as revision A gives a late codeword. Passes on
+       c9b75a5 and later, on its own and after ``grants``, and in the
+       revision B bench (``make eco-bench``), where a late codeword would
+       leave with error headers.
      -
    * - ``start_order_hold``
      - The eight ports of every slice in step, twelve rounds. Each port
@@ -377,7 +380,25 @@ Runs
        within 81 cycles. Fails on the RTL of a5b516c with 125 mismatches, 7
        to 14 in every round. The first (cycle 2039, port 0) is a one-block
        C whose first block leaves 18 cycles after P's, where the bounds
-       give 6 and 11.
+       give 6 and 11. Passes on 13d0d2b and later, on its own and after
+       ``idle``, with its latest first block one cycle inside its bound and
+       the latency figure at 11 or 12; after ``idle`` on c9b75a5 it fails
+       with the same 125.
+     -
+   * - ``short_overload``
+     - Every port sends one grant of 60 bursts back to back with no gap,
+       each one shortened codeword of one data block with 1 to 3 symbol
+       errors, about 4,000 cycles of traffic. Each codeword may leave
+       corrected or past the engine, as in ``backlog``, and its block
+       must carry ``mac_sop`` and ``mac_eop``. Every expected block must
+       leave, no counter may read above the model's count, and every
+       slice must send at least one codeword past the engine.
+       Fails on 23b1669, as on 7151a30, with 2,800 mismatches (1,373
+       blocks, 1,363 stamps, 64 others): from cycle 1049 codeword starts
+       found no free buffer slot. Passes on the RTL of 1dc23b8 on seeds 1
+       to 3, in the four-state simulator and with a random two-state
+       start, with 1,877, 1,875 and 1,877 of 1,920 codewords past the
+       engine.
      -
    * - ``mixed_overload``
      - Every port sends one grant of 100 bursts back to back with no gap,
@@ -401,12 +422,12 @@ Runs
      -
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
-most twelve. Eight of them carry on with the directed runs after their own
+most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the sixteen runs
-from ``sustained`` to ``backlog`` and the thirteen directed runs on their own,
-and CI runs ``make bench`` as a step of its own. ``reopen_late_tail`` and
-``start_order_hold`` fail on a5b516c, so ``make bench`` fails there.
+from ``sustained`` to ``backlog`` and the fifteen directed runs on their own,
+and CI runs ``make bench`` as a step of its own. ``short_overload`` and
+``mixed_overload`` run only there, so they never run in Verilator.
 
 ==================  ===================================================
 Sign-off run        Directed runs that follow it
@@ -417,6 +438,8 @@ Sign-off run        Directed runs that follow it
 ``miscorrect``      ``cut_order``
 ``ring_counters``   ``cut_stamp``
 ``mpcp``            ``grant_reopen``
+``idle``            ``start_order_hold``
+``grants``          ``reopen_late_tail``
 ``resets``          ``ring_mask_reset``, ``ring_flags_reset``
 ``reset_crossing``  ``tail_delimiter``
 ==================  ===================================================
@@ -496,8 +519,9 @@ the stream when the reopen word arrives, which is why the busy ports are
 there. Each tested grant opens with the busy ports' second word of a slot, so
 the tested slots are ready a word after theirs and are taken last. Without
 the busy ports the run counts only some of the codewords late on a5b516c.
-The alignment counts the busy ports' words from the run's start, so the run
-is meant to be run on its own.
+The alignment counts the busy ports' words from the run's start. After
+``grants`` it still finds the fault: with a5b516c's staging port and slot
+reading on the receive side, ``grants`` fails with the same 16 ports.
 
 ``start_order_hold`` checks each C from the MAC pins against the larger of
 two bounds, since the pins do not show when C's verdict was known.
@@ -530,9 +554,9 @@ of the flag word's toggle at the reset, which every overflow moves. The
 rounds alternate between the two states, and each reset length is used in
 two rounds in a row, so every length meets both.
 
-Two runs stay in the bench as listed misses. They are not in ``make
-bench``'s list and not among the sign-off runs, and run with ``make bench
-TEST=NAME``.
+One run stays in the bench as a listed miss. It is not in ``make bench``'s
+list and not among the sign-off runs, and runs with ``make bench
+TEST=latency_order``.
 
 .. list-table::
    :header-rows: 1
@@ -550,21 +574,7 @@ TEST=NAME``.
      - RTL of 23b1669, 33 mismatches: the latency figure reads 83 to 95
        in 14 of its 24 readings (port 0, one block behind: 95), and the
        pin bound gives 82 to 101 cycles for 19 of the 24 clean codewords
-   * - ``short_overload``
-     - Every port sends one grant of 60 bursts back to back with no gap,
-       each one shortened codeword of one data block with 1 to 3 symbol
-       errors, about 4,000 cycles of traffic. Each codeword may leave
-       corrected or past the engine, as in ``backlog``, and its block
-       must carry ``mac_sop`` and ``mac_eop``. Every expected block must
-       leave, no counter may read above the model's count, and every
-       slice must send at least one codeword past the engine.
-     - RTL of 1dc23b8, pass on seeds 1 to 3 in the four-state simulator
-       and with a random two-state start, 1,877, 1,875 and 1,877 codewords
-       past the engine. On 23b1669, as on 7151a30, 2,800 mismatches (1,373
-       blocks, 1,363 stamps, 64 others): from cycle 1049 codeword starts
-       found no free buffer slot, and the ports listed ended with blocks
-       that never left (Gavial-FEC specification, section Buffer slots and
-       the backlog limit)
+
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword of ``latency_order`` needs no engine. Gavial-FEC interface (section
