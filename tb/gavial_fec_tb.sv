@@ -107,6 +107,9 @@ module gavial_fec_tb;
   bit hush[PORTS];                                // no idle words once the line is empty
   bit grant_lead[PORTS];                          // the grant rises before the word that opens it
   bit grant_fall[PORTS];                          // the grant falls in a cycle with no word
+  bit grant_pulse[PORTS];                         // one cycle of grant with no word
+  int pulse_after[PORTS];                         // tail words before that cycle, -1 outside a tail
+  bit pulse_at_word[PORTS];                       // the pulse comes just ahead of a word, else at once
 
   // core reset bookkeeping, in cycles of clk_core
   bit core_accepting;
@@ -324,6 +327,12 @@ module gavial_fec_tb;
       grant = grant_level[p];
       if (grant_lead[p] && line[p].queued() > 0 && line[p].grant[0]) grant = 1;
       if (grant_fall[p] && !send) grant = 0;
+      // A pulse ahead of a word waits for the cycle before the one in which the pacing sends.
+      if (grant_pulse[p] && !send && (pulse_after[p] < 0 || (tail_active[p] && tail_count[p] >= pulse_after[p]))
+          && (!pulse_at_word[p] || (pace_on[p] && pace[p] + LINE_WORDS >= LINE_CYCLES && line[p].queued() > 0))) begin
+        grant = 1;
+        grant_pulse[p] = 0;
+      end
       if (send) begin
         if (line[p].queued() > 0) begin
           data = line[p].word.pop_front();
@@ -2827,6 +2836,319 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // SILENT END: tails that end with no word of their own, from an empty slot on every port
+  // * late: a shortened codeword whose last blocks and end delimiter come in the tail, up to three
+  //   idle tail words and silence. The timeout then ends a tail whose close lies inside the slot,
+  //   and the codeword is late. Each round takes one slot, so two rounds use both slots of a port.
+  // * reopen: a grant of one or two whole slots, a tail in the next slot and a grant that reopens
+  //   with a burst, falls in a cycle with no word after a few words and is followed by silence. The
+  //   timeout ends that grant's tail in a slot that starts in a tail, and cuts the codeword. In the
+  //   first round the tail and the reopened grant have 16 words each, so that the grant's last word
+  //   is index 31 of that slot, one more than such a slot takes. The other rounds stay inside the
+  //   slot, after one and after two whole slots, which puts it in each slot of the pair once.
+  // * pulse: a grant closes inside a codeword, and after one or two tail words the grant is up for
+  //   one cycle with no word, just ahead of the next tail word. That ends the tail and cuts the
+  //   codeword, and the rest of the burst comes in a new tail.
+  function automatic void late_then_silence(int p);
+    fec_codeword codeword;
+    int blocks;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), random.range(0, 1));
+    line[p].add_delimiter(0);
+    codeword = random_codeword(random, random.range(4, 10));
+    apply_profile(codeword, LIGHT, p);
+    blocks = codeword.block.size() - random.range(1, 3);
+    for (int b = 0; b < codeword.block.size(); b++) begin
+      if (b == blocks) line[p].grant_after_next_bit(0);
+      line[p].add_bits(codeword.block[b], 66);
+    end
+    line[p].add_end(0);
+    line[p].add_idle_words(random.range(0, 3));
+    hush[p] = 1;
+  endfunction
+
+  function automatic void reopen_then_silence(int p, int grant_words, int tail_words, int open_words);
+    longint open_word;
+    line[p].set_grant(1);
+    line[p].add_idle_words(grant_words);
+    line[p].set_grant(0);
+    line[p].add_idle_words(tail_words);
+    open_word = line[p].words_made;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 60), 0);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+    line[p].add_end(0);
+    end_line_at(p, open_word + open_words);
+    hush[p] = 1;
+  endfunction
+
+  function automatic void pulse_in_tail(int p);
+    fec_codeword codeword;
+    int blocks;
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), random.range(0, 1));
+    line[p].add_delimiter(0);
+    codeword = random_codeword(random, random.range(6, 12));
+    apply_profile(codeword, LIGHT, p);
+    // at least three blocks after the grant's last word, so that the codeword is open at the pulse
+    blocks = codeword.block.size() - random.range(3, 6);
+    for (int b = 0; b < codeword.block.size(); b++) begin
+      if (b == blocks) line[p].grant_after_next_bit(0);
+      line[p].add_bits(codeword.block[b], 66);
+    end
+    line[p].add_end(0);
+    line[p].add_idle_words(TAIL_WORDS + 4);
+    pulse_after[p] = random.range(1, 2);
+    pulse_at_word[p] = 1;
+    grant_pulse[p] = 1;
+  endfunction
+
+  task automatic test_silent_end();
+    int ports[$];
+    int tail_words;
+    longint started;
+    foreach (line[p]) ports.push_back(p);
+    repeat (400) core_edge();
+    all_pacing(1);
+
+    mark_cuts();
+    for (int round = 0; round < 2; round++) begin
+      begin_part($sformatf("late round %0d: a late shortened codeword, then silence", round + 1));
+      foreach (line[p]) late_then_silence(p);
+      drain(20000);
+      foreach (hush[p]) hush[p] = 0;
+      end_part($sformatf("late round %0d", round + 1));
+    end
+    expect_cuts(ports, 0);
+
+    for (int round = 0; round < 3; round++) begin
+      begin_part($sformatf("reopen round %0d: %s", round + 1,
+                           round == 0 ? "a tail of 16 words and 16 reopened grant words after one slot"
+                                      : $sformatf("a reopened grant inside the slot after %0d whole slots", round)));
+      mark_cuts();
+      foreach (line[p]) begin
+        tail_words = random.range(1, 20);
+        if (round == 0) reopen_then_silence(p, LINE_WORDS, 16, 16);
+        else reopen_then_silence(p, LINE_WORDS * round, tail_words, random.range(3, LINE_WORDS - 1 - tail_words));
+      end
+      started = core_cycle;
+      while (!lines_empty() && core_cycle - started < 20000) begin
+        core_edge();
+        foreach (line[p]) if (line[p].queued() == 0) grant_fall[p] = 1;
+      end
+      drain(20000);
+      foreach (line[p]) begin
+        grant_fall[p] = 0;
+        hush[p] = 0;
+      end
+      expect_cuts(ports, 1);
+      end_part($sformatf("reopen round %0d", round + 1));
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      begin_part($sformatf("pulse round %0d: one cycle of grant with no word after one or two tail words", round + 1));
+      mark_cuts();
+      foreach (line[p]) pulse_in_tail(p);
+      drain(20000);
+      foreach (line[p]) begin
+        if (grant_pulse[p]) fail($sformatf("port %0d: no cycle for the pulse", p));
+        grant_pulse[p] = 0;
+      end
+      expect_cuts(ports, 1);
+      end_part($sformatf("pulse round %0d", round + 1));
+    end
+
+    // a last burst, found afresh
+    foreach (line[p]) begin
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // QUEUED END: a tail ends with no word of its own while the port's last word still waits for
+  // its bank
+  // The eight ports of a slice run in step with equal word counts, so that their words go to the
+  // same bank in the same cycles, and one port of each slice is a cycle ahead of the others, which
+  // then wait for the bank behind it in turn.
+  // * timeout: as in TIMEOUT WRITE the grant closes inside a burst's second codeword, the PHY
+  //   pauses after a few tail words and sends one more word a cycle before cycle 299, so that the
+  //   word is still queued when the timeout ends the tail. The number of tail words puts the last
+  //   word into queue entry 0, 1 and 2 over three rounds, counted in captured words since the
+  //   run's start (the queue's count where no core reset came before), and the three rounds run
+  //   twice with another port ahead.
+  // * pulse: a grant that reopens for one or two words with a burst delimiter in its first, falls,
+  //   is up for one more cycle with no word and falls again. That ends the tail while the reopened
+  //   grant's last word may still wait for its bank. With one word the round starts with a grant
+  //   of one cycle with no word, so that the tail ahead of the reopen starts a slot, and the rest
+  //   of the burst comes in a new tail. With two words the grant ahead fills one or two slots and
+  //   one or two words more, one or two tail words follow, the slot ahead of the reopen is still
+  //   waiting for the stream, and the PHY is silent after the pulse. Those rounds take two and
+  //   three slots in turn, so that the reopen falls in each slot of a port's pair.
+  function automatic void pulse_after_reopen(int p, int grant_words, int tail_words, int open_words, int offset,
+                                             output longint last_word);
+    if (grant_words > 0) begin
+      line[p].set_grant(1);
+      line[p].add_idle_words(grant_words);
+    end
+    line[p].set_grant(0);
+    line[p].add_idle_words(tail_words);
+    line[p].set_grant(1);
+    last_word = line[p].words_made + open_words;
+    if (open_words == 1) begin
+      line[p].grant_edge_word.push_back(last_word);
+      line[p].grant_edge_value.push_back(0);
+    end
+    // the offset is at most 62, so that two words hold the whole delimiter
+    line[p].lead_to_offset(offset, 0);
+    line[p].add_delimiter(0);
+    if (open_words == 1) begin
+      line[p].add_codeword(random_codeword(random, 4));
+      line[p].add_end(0);
+    end
+    line[p].set_grant(0);
+    hush[p] = 1;
+  endfunction
+
+  task automatic test_queued_end();
+    int ports[$];
+    int early[PORTS];
+    int pause_after[PORTS];
+    int step[PORTS];
+    int done;
+    int offset;
+    int grant_words;
+    int ahead;
+    int entry;
+    longint started;
+    fec_codeword codeword;
+    foreach (line[p]) ports.push_back(p);
+    repeat (400) core_edge();
+    all_pacing(1);
+    for (int round = 0; round < 6; round++) begin
+      ahead = round < 3 ? 0 : 4;
+      entry = round % 3;
+      begin_part($sformatf("timeout round %0d: the last tail word in queue entry %0d, local port %0d a cycle ahead",
+                           round + 1, entry, ahead));
+      mark_cuts();
+      foreach (pace[p]) pace[p] = pace[p - p % 8];
+      offset = random.range(0, 63);
+      foreach (line[p]) begin
+        line[p].set_grant(1);
+        line[p].lead_to_offset(offset, 1);
+        line[p].add_delimiter(0);
+        codeword = random_codeword(random, DATA_BLOCKS);
+        apply_profile(codeword, SPARSE, p);
+        line[p].add_codeword(codeword);
+        line[p].grant_after_next_bit(0);
+        line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+        line[p].add_end(0);
+        line[p].add_idle_words(4);
+        // the last word is the queue's word captured + grant words + pause_after, counted from 0
+        grant_words = 0;
+        while (line[p].grant[grant_words]) grant_words++;
+        pause_after[p] = 1 + ((entry - int'((captured[p] + grant_words + 1) % 3)) % 3 + 3) % 3;
+        early[p] = p % 8 == ahead ? 2 : 1;
+        step[p] = 0;
+      end
+
+      done = 0;
+      started = core_cycle;
+      while (done < PORTS && core_cycle - started < 20000) begin
+        core_edge();
+        foreach (line[p]) begin
+          if (step[p] == 0 && tail_active[p] && tail_count[p] >= pause_after[p]) begin
+            if (tail_count[p] != pause_after[p]) fail($sformatf("port %0d: %0d tail words before the pause", p, tail_count[p]));
+            pace_on[p] = 0;
+            step[p] = 1;
+          end else if (step[p] == 1 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 3 - early[p]) begin
+            pace[p] = LINE_CYCLES - LINE_WORDS;
+            pace_on[p] = 1;
+            step[p] = 2;
+          end else if (step[p] == 1 && core_cycle > tail_start[p] + TAIL_TIMEOUT - 3 - early[p]) begin
+            fail($sformatf("port %0d: word of cycle %0d missed", p, TAIL_TIMEOUT - 1 - early[p]));
+            step[p] = 3;
+            done++;
+          end else if (step[p] == 2 && core_cycle == tail_start[p] + TAIL_TIMEOUT - 1) begin
+            if (tail_count[p] != pause_after[p] + 1 || tail_active[p])
+              fail($sformatf("port %0d: %0d tail words, tail open %b after cycle 299", p, tail_count[p], tail_active[p]));
+            step[p] = 3;
+            done++;
+          end
+        end
+      end
+      if (done < PORTS) fail($sformatf("%0d ports never reached cycle 299 of their tail", PORTS - done));
+      drain(20000);
+      expect_cuts(ports, 1);
+      end_part($sformatf("timeout round %0d", round + 1));
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      longint sent_last[PORTS];
+      int tail_words;
+      int open_words;
+      ahead = round == 1 || round >= 4 ? 4 : 0;
+      open_words = round < 2 ? 1 : 2;
+      grant_words = round < 2 ? 0 : LINE_WORDS * (1 + round % 2) + random.range(1, 2);
+      tail_words = round < 2 ? random.range(1, 20) : random.range(1, 2);
+      begin_part($sformatf("pulse round %0d: a grant of %0d words, %0d tail words, %0d reopened, local port %0d ahead",
+                           round + 1, grant_words, tail_words, open_words, ahead));
+      mark_cuts();
+      foreach (pace[p]) pace[p] = p % 8 == ahead ? LINE_WORDS : 0;
+      offset = random.range(0, 62);
+      foreach (line[p]) begin
+        pulse_after_reopen(p, grant_words, tail_words, open_words, offset, sent_last[p]);
+        if (grant_words == 0) begin
+          grant_fall[p] = 1;
+          pulse_after[p] = -1;
+          pulse_at_word[p] = 0;
+          grant_pulse[p] = 1;
+        end
+        step[p] = 0;
+      end
+      done = 0;
+      started = core_cycle;
+      while (done < PORTS && core_cycle - started < 20000) begin
+        core_edge();
+        foreach (line[p])
+          if (step[p] == 0 && line[p].words_made - line[p].queued() >= sent_last[p]) begin
+            grant_fall[p] = 1;
+            pulse_after[p] = 0;
+            pulse_at_word[p] = 0;
+            grant_pulse[p] = 1;
+            step[p] = 1;
+            done++;
+          end
+      end
+      if (done < PORTS) fail($sformatf("%0d ports never sent their reopened grant", PORTS - done));
+      drain(20000);
+      foreach (line[p]) begin
+        if (grant_pulse[p]) fail($sformatf("port %0d: no cycle for the pulse", p));
+        grant_pulse[p] = 0;
+        grant_fall[p] = 0;
+        hush[p] = 0;
+      end
+      expect_cuts(ports, 0);
+      end_part($sformatf("pulse round %0d", round + 1));
+    end
+
+    // a last burst, found afresh
+    foreach (line[p]) begin
+      line[p].set_grant(1);
+      add_burst(p, random.range(0, 63), random.range(0, 1), 1, random.range(1, DATA_BLOCKS), CLEAN, 0, 0);
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    drain(20000);
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // BACKLOG: every codeword errored on every port, with the default backlog limit
   // One engine falls behind, and the limit sends codewords past it with error headers. Which ones
   // depends on timing that the model does not follow, so each codeword may leave either way.
@@ -3158,9 +3480,13 @@ module gavial_fec_tb;
   task automatic run_test();
     case (test_name)
       "sustained": test_sustained();
-      "idle": test_idle();
       // Sign-off runs carry the directed runs on after their own stimulus, since the
       // sign-off takes at most twelve runs.
+      "idle": begin
+        test_idle();
+        test_silent_end();
+        test_queued_end();
+      end
       "delimiters": begin
         test_delimiters();
         test_one_word_slot();
@@ -3214,6 +3540,8 @@ module gavial_fec_tb;
       "short_overload": test_short_overload();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
+      "silent_end": test_silent_end();
+      "queued_end": test_queued_end();
       // the run of shortened_eob, whose name has the same length, with every slice paced like
       // slice 0, which fills the buffer slots of every slice in the opening bursts
       "opening_alike": begin
@@ -3245,6 +3573,9 @@ module gavial_fec_tb;
       hush[p] = 0;
       grant_lead[p] = 0;
       grant_fall[p] = 0;
+      grant_pulse[p] = 0;
+      pulse_after[p] = 0;
+      pulse_at_word[p] = 0;
       captured[p] = 0;
       codeword_damaged[p] = 0;
       codeword_skipped[p] = 0;
