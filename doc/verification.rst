@@ -348,17 +348,43 @@ Runs
        reads 080c0620 after a reset of 8 cycles. Rounds 1, 3, 5 and 7
        pass. Passes on 23b1669.
      -
+   * - ``silent_end``
+     - Tails that end with no word of their own, every port from an empty
+       slot. Two rounds of a late shortened codeword with silence behind
+       it, so that the timeout ends a tail whose close lies inside the
+       slot. Three rounds of a grant that reopens in a slot that starts in
+       a tail, carries a burst and falls after 3 to 30 words with silence
+       behind it, the first with 16 tail and 16 reopened words, so that
+       the reopened grant's last word is index 31 of that slot. The
+       timeout must cut the codeword. Two rounds of a one-cycle grant with
+       no word, one or two tail words after a close inside a codeword and
+       just ahead of the next tail word, which must cut the codeword.
+       Passes on c9b75a5.
+     -
+   * - ``queued_end``
+     - The eight ports of every slice in step, one of them a cycle ahead.
+       Six rounds in which the tail's last word comes a cycle before cycle
+       299, in queue entry 0, 1 and 2 in turn, so that the timeout ends
+       the tail while that word waits for its bank, and the codeword must
+       be cut. Six rounds in which a grant reopens for one or two words,
+       with a burst delimiter in the first, and a one-cycle grant with no
+       word right after its close ends the tail while the last word may
+       still wait. With two words the slot ahead still waits for the
+       stream. Nothing of those bursts may leave, and the overflow flags
+       must read 0. Passes on c9b75a5.
+     -
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
-most twelve. Eight of them carry on with the directed runs after their own
+most twelve. Nine of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the sixteen runs
-from ``sustained`` to ``backlog`` and the eleven directed runs on their own,
+from ``sustained`` to ``backlog`` and the thirteen directed runs on their own,
 and CI runs ``make bench`` as a step of its own.
 
 ==================  ===================================================
 Sign-off run        Directed runs that follow it
 ==================  ===================================================
+``idle``            ``silent_end``, ``queued_end``
 ``delimiters``      ``one_word_slot``
 ``shortened_eob``   ``rebuild_load``
 ``extremes``        ``tail_cycle_299``, ``timeout_write``, ``timeout_end``
@@ -838,31 +864,177 @@ step is listed in ``signoff/pending`` until a run reaches it.
 
 The staging's own check on run 17's layout (run 18, the bench of 256af05)
 caught 23 of 30 over all modules, under the bar of 26, and 16 of 20 in
-control logic. Its survivors over all modules were read in the RTL and not
-yet simulated one by one:
+control logic. On c9b75a5, which adds the ``late_end`` flag of a slot that
+takes a second grant, the check alone (``--only mutants``, the bench of
+c9b75a5) caught 24 of 30 over all modules, with the survivors of run 18 but
+for 24, which ``grants`` now catches. In control logic it caught 12 of 20,
+under the bar of 14.
 
-* 2, the reset value of a bank's round-robin pointer (group 0, bank 2). It
-  changes only which port of the group is served first after a reset.
-* 7, bit 4 of the open index read as 0 in the conflict of a slot with 31
-  words (port 4). It differs only when that slot's open is at index 16.
-* 10, the accepted request left out of ``table_free`` (port 26), so a word
-  can be written in the cycle in which the stream takes the port's slot.
-* 14, the newest entry named as 0 instead of 2 when the write pointer is 0
-  (port 10). A tail end with no word of its own then marks the wrong queued
-  word when three words have passed through the queue.
-* 18, entry 1's tail end mark never cleared by a new word (port 0). A later
-  word in that entry would carry a stale tail end.
-* 24, the two-grants flag of a slot set instead of cleared when the fill
-  moves to it (port 18).
-* 26, the two-grants term forced in the seal (port 22), so the port seals
-  its slot after one word while the other slot is free, as top survivor 106.
+The bench now adds ``silent_end`` and ``queued_end``, carried by ``idle``
+(section Runs). Their rounds were aimed at the survivors of that draw, and
+each catch below was first seen in a Verilator build of the check's own
+mutated design with this bench, where ``idle`` and both runs pass with no
+mutant on. The check then passes with the same draw:
 
-Survivors 14 and 18 need a tail end with no word of its own while two or
-three words are queued for their bank, on the named port and queue entry,
-and 10 and 24 need the stream to take a slot in the cycle of a write or a
-slot switch. None of the twelve runs makes these on those ports. Better runs
-for them are the next step, and until then the staging's sign-off fails on
-its mutant bar.
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 996 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+
+=============================  ==============  =================
+Bench                          All (bar 26)    Control (bar 14)
+=============================  ==============  =================
+c9b75a5                        24 of 30        12 of 20
+with the two new runs          28 of 30        18 of 20
+=============================  ==============  =================
+
+.. list-table:: Staging survivors of the c9b75a5 draw
+   :header-rows: 1
+   :widths: 8 10 32 50
+
+   * - No.
+     - Port
+     - Change
+     - Outcome
+   * - 7
+     - 4
+     - bit 4 of the open index read as 0 in the conflict of a slot with
+       31 words
+     - caught by ``silent_end``, first reopen round. The slot that starts
+       in a tail takes the reopened grant's word at index 31, the
+       timeout's end moves the close to the count of 32, which wraps to
+       0, and the slice misses the tail end, so the cut codeword never
+       leaves
+   * - 14
+     - 10
+     - the newest queue entry named as 0 instead of 2
+     - caught by ``queued_end``, timeout rounds with the last word in
+       entry 2. The end marks entry 0, the slot stays held, and the cut
+       codeword never leaves
+   * - 18
+     - 0
+     - entry 1's end mark kept for one cycle only (``~end_store`` bit 1
+       stuck at 0)
+     - caught by ``queued_end``, timeout round with the last word in
+       entry 1 while local port 4 is ahead, where port 0's word is written
+       fourth
+   * - 26
+     - 22
+     - the two-grants term forced in the seal
+     - caught by ``queued_end``, pulse rounds with one word. The port
+       seals its slot whenever the other slot is free, so two of its
+       short slots wait for the stream behind the seven ports in step, and
+       its queue overflows (flags read 0x00400000)
+   * - 94
+     - 5
+     - ``fill_leading`` inverted in ``move_after``
+     - caught by ``queued_end``, first pulse round. The end is known when
+       the one-word grant's word is written, its close is not moved, and
+       the delimiter in that word completes across the missed end into a
+       burst that the model does not have
+   * - 95
+     - 16
+     - ``~grant_held`` inverted in the end of a reopened grant that closes
+       with no word
+     - caught by ``silent_end``, pulse rounds. The one-cycle grant no
+       longer ends the tail, and the cut codeword runs on and is decoded
+   * - 102
+     - 20
+     - ``close_movable`` stuck at 1
+     - caught by ``silent_end``, pulse rounds. The first word of the new
+       tail no longer seals the slot, the close moves to it and the tail
+       end is cleared, so the cut codeword runs on
+   * - 104
+     - 30
+     - the close move of slot 1 dropped when an end with no word reaches
+       a held slot directly
+     - caught by ``silent_end``, third reopen round, which puts the
+       reopen in slot 1 of port 30. The cut codeword never leaves
+   * - 105
+     - 18
+     - ``two_grants[0]`` stuck at 0 in ``late_after``
+     - caught by ``queued_end``, fifth pulse round, where slot 0 of port
+       18 took the reopened grant while slot 1 waited for the stream. The
+       later end is lost, and the next round's words complete a burst
+   * - 109
+     - 4
+     - ``movable_0`` stuck at 1 in the close move of slot 0
+     - caught by ``silent_end``, late rounds. The timeout moves slot 0's
+       close past its last word, and counter 3 reads one late codeword
+       less
+   * - 2
+     - group 0, bank 2
+     - bit 0 of the reset value of the bank's round-robin pointer
+     - not caught, performance only (below)
+   * - 10
+     - 26
+     - the accepted request left out of ``table_free``
+     - not caught, no output change, argued below
+   * - 99
+     - 24
+     - ``grant_held`` stuck at 0 in the end of a reopened grant that
+       closes with no word
+     - not caught, no output change, argued below
+   * - 103
+     - 14
+     - ``two_grants[0]`` stuck at 1 in ``two_grants_other``
+     - not caught, no output change unless the port has dropped a word,
+       argued below
+
+Survivor 2 starts bank 2 of group 0 with port 1 first after a reset instead
+of port 0. The pointer only orders the requests of the group's ports to that
+bank. Every port's words still go in order to its own rows, and a waiting
+word still has at most the seven other ports ahead of it, so no queue
+overflows that would not overflow anyway. Only the cycles of writes move,
+and with them the cycles in which slots become ready and leave. Where the
+cycle of a write decides between a seal and a second grant in one slot, both
+give the slice the same words and tail ends (survivor 10).
+
+Survivor 10 lets port 26 request a write, or seal, in the cycle in which the
+stream takes one of its slots, one cycle earlier than the RTL does.
+
+* When the taken slot is the fill slot, that slot is ready, which already
+  blocks a write. A seal, or the end of a reopen recorded by it, then
+  changes only flags of a slot that the group copied in that same cycle, and
+  a ready slot already has its tail end, so the reopen's end is one already
+  recorded.
+* When the taken slot is the other one, the only term of the decision that
+  the take changes is ``other_free``. So a new grant's first word that the
+  RTL would seal out one cycle later goes into the fill slot as its second
+  grant, which is then sealed once the other slot is free. Gavial-FEC
+  interface (section Slots) allows both, and the slice reads the same tail
+  words, the same tail end at word ``o - 1`` and the same later end from
+  either. The stamp of a delimiter that then starts in one slot and is found
+  in the next is rebuilt from the next slot's time, within the quantum that
+  the interface allows. In every other case only the cycle of a write or a
+  seal moves.
+
+Survivor 99 also ends the tail of port 24 in every cycle in which a grant
+that reopened inside the tail is up for a second cycle or more with no word.
+That grant ends the tail anyway, with its first word, which is a reopen
+word, or with its close, whose end the mutant keeps, and both ends lie after
+the port's last word. The mutant records the same end earlier. The later
+recording then finds ``held`` cleared and the close index already at the
+count, and writes the same values again. Where the earlier end let the slot
+be offered before the reopen word came, that word starts the next slot with
+its open at index 0 instead of taking index ``o`` of the same slot. The
+slice reads both as a tail that ends with word ``o - 1`` and a grant whose
+words follow it, with the same stamps.
+
+Survivor 103 reads slot 0 of port 14 as holding two grants whenever slot 1 is
+the fill slot, in the paths by which a reopen word that starts the fill slot
+ends the tail in the other slot. It then sets slot 0's ``late_end``, which is
+read only for a slot with two grants, and slot 0 cannot become one before
+the switch that clears the flag. It also drops the move of slot 0's close to
+its count, which is needed only for a slot that starts in a tail, has an
+open, ends that tail and still holds the port's last word while it is not
+the fill slot. Such a slot never leaves the fill position while it holds
+that word. Its in-grant word at index 31 seals it and a seal clears
+``held``, the first word of its next tail moves its close off 0, and a
+reopen word seals it. A tail word that is not the tail's first can reach it
+only when that first word was dropped at a full queue, and the model does
+not follow the RTL after a drop.
 
 Survivor 106 was read in the RTL and not simulated further. With the term
 inverted, the port seals its fill slot whenever the other slot is free and
