@@ -3358,6 +3358,37 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // CUT ORDER, WIDE: the bursts of cut_order on half the ports of every slice at once, then in six
+  // rounds with clean codewords on all eight, so that up to eight shortened codewords of a slice
+  // wait for their rebuilds together while their ports' cut codewords are recorded, and the
+  // buffer slots they take reach the upper half of the eighteen.
+  task automatic test_cut_order_wide();
+    int blocks;
+    int cuts;
+    int cut_before;
+    int earlier_failures;
+    cut_before = 0;
+    foreach (receiver[p]) cut_before += receiver[p].cut_codewords;
+    all_pacing(1);
+    for (int round = 0; round < 12; round++) begin
+      earlier_failures = failures;
+      foreach (line[p]) begin
+        if (round < 6 && p % 2 != round % 2) continue;
+        blocks = 1 + (7 * p + 5 * round) % 20;
+        cut_behind_shortened(p, blocks, random.range(0, 130), 1 + (p + round) % 4, round < 6 && (p + round / 2) % 2 == 1);
+      end
+      drain(20000);
+      $display("wide round %0d: %0d mismatches", round, failures - earlier_failures);
+    end
+
+    // every round cut exactly one codeword on each of its ports
+    cuts = -cut_before;
+    foreach (receiver[p]) cuts += receiver[p].cut_codewords;
+    if (cuts != 9 * PORTS) fail($sformatf("%0d codewords cut, %0d planned", cuts, 9 * PORTS));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // REBUILD LOAD: eight end delimiters of shortened codewords on one slice within a few cycles
   // The eight ports of every slice run in step. Each round every port opens a grant in an empty
   // slot and sends a clean full codeword and a clean shortened one whose end delimiter has its
@@ -3971,6 +4002,7 @@ module gavial_fec_tb;
       "miscorrect": begin
         test_miscorrect();
         test_cut_order();
+        test_cut_order_wide();
       end
       "grants": begin
         test_grants();
@@ -4006,6 +4038,7 @@ module gavial_fec_tb;
       "timeout_write": test_timeout_write();
       "backlog": test_backlog();
       "cut_order": test_cut_order();
+      "cut_order_wide": test_cut_order_wide();
       "rebuild_load": test_rebuild_load();
       "reopen_late_tail": test_reopen_late_tail();
       "start_order_hold": test_start_order_hold();
