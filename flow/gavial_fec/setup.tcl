@@ -47,12 +47,13 @@ set port_skew_tolerance 10
 # REPAIR
 # Hold is repaired at the fast corner with a margin for the flat timing at the top,
 # which reads hold inside a block a few ps worse than the block alone. After routing
-# the margin is 15 ps: the flat timing's mean arrival, taken over every register of
-# the chip, read the MAC output ports' hold 11 ps below the top's own (run 19,
-# mac_data[244] at -0.7 ps).
+# the margin is 27 ps: the flat timing's mean arrival, taken over every register of
+# the chip, lies 12 ps later at the fast corner than the top's own registers' mean,
+# and read the MAC output ports' hold 16 ps below the top's flow (run 19,
+# mac_data[244] at -0.7 ps). The MAC ports keep 130 ps of setup or more there.
 set setup_margin 5
 set hold_margin 10
-set routed_hold_margin 15
+set routed_hold_margin 27
 
 # ECO
 # Inputs that repair still took into logic get a buffer again on the routed database.
