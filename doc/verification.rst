@@ -1143,6 +1143,39 @@ and only the group's clock gate stays open. The bench sees the pins alone,
 and the gatesim runs use the same bench on netlists, where the gate's
 enable has no name, so this is left as a listed weakness.
 
+The slice's sign-off run of run 19 (the RTL of d81d50b's slice, the bench of
+4c28ce6) caught 25 of 30 over all modules, one under the bar of 26, and 16 of
+20 in control logic. Survivors 4, 19, 28 and 29 are those of run 18, and in
+control logic 92, 103, 105 and 107 survive.
+
+* Survivor 1 reads the same-port bits of buffer slot 11 in place of slot 9's
+  in the start-order hold, for every slot above 9. A codeword in slot 10 is
+  then held or not by the power-up value of a bit that is never written, and
+  one in slot 12 or above by whether slots 11 and it hold the same port. A
+  cut codeword of a port can then be linked ahead of its port's shortened
+  codeword in slot 9 while that one waits for its rebuild. ``cut_order``
+  takes two ports of a slice a round and keeps to the lower slots.
+  ``cut_order_wide`` fills up to sixteen slots a slice. Run on its own on the
+  sign-off's mutated slice it fails with mutant 1 on in the four-state
+  simulator (133,360 mismatches, from round 7) and with one of two random
+  two-state starts (8 mismatches), and passes with it off. Carried by
+  ``miscorrect`` it passes with mutant 1 on, since the slots that its rounds
+  take follow from the run before it. So the survivor is reached only by
+  chance, and a run that places a shortened codeword in slot 9 and its
+  port's cut codeword in slot 12 or above is still to be written.
+* Survivor 19 lets the largest slot gap follow the running count in every
+  cycle of a gap instead of taking it at the next slot's first word. The
+  count only grows during a gap, so the figure reaches the same value at
+  that first word, and differs only for a status read that falls inside a
+  gap. Read in the RTL, not proved.
+* Survivor 28 inverts the second stage of the settings toggle's
+  synchronizer. The capture compares the synchronized toggle with its own
+  copy of the cycle before, which the inversion leaves unchanged, and the
+  word is taken after reset in any case. Read in the RTL, not proved.
+* Survivors 4 and 29 were not analysed: 4 reads the other macro's queue head
+  in the codeword buffer's write-queue occupancy, and 29 inverts the
+  dispatch's term in the back end's clock-gate activity.
+
 The sign-off's mutant checks drew new mutants on the RTL of d1b3a45. With
 the bench of run 12 every level caught 25 of 30 over all modules, one under
 the bar of 26. The bench of run 13 adds stimulus to three sign-off runs, and

@@ -497,3 +497,34 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - \-
      - 0
      - 52,053 cells at synthesis
+   * - 19
+     - fec_staging
+     - RTL of d81d50b (tail ends of slots with two grants); reset and time
+       bus budget 380 ps; no DC clock gates; layout to GDS
+     - +12.9
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 52,984 cells at synthesis, 54.1%
+   * - 19
+     - fec_slice
+     - RTL of d81d50b (per-port start order, load shedding); layout to GDS;
+       sign-off: SIGNOFF FAIL on mutants alone (25 of 30 against 26), 27
+       checks pass
+     - +8.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 151,189 cells at synthesis, 60.1%
+   * - 19
+     - gavial_fec
+     - layout to GDS around run 19's partitions, hold margin 27 ps after
+       routing; flat timing +12.9 / +6.8 ps; clock report 21.5 ps of 30
+     - +38.7
+     - 0
+     - +27.0
+     - 0
+     - 0
+     - die 311,809 um2

@@ -10,6 +10,6 @@ repository root with::
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
 and likewise for ``fec_staging`` and ``gavial_fec``. The pictures show the
-routed layouts of run 17, the RTL of 23b1669 with the flow of 30df4a3.
+routed layouts of run 19, the RTL of d81d50b with the flow of a42630a.
 Revision B changes a few cells of the slice and no place, so its picture
 would not differ.
