@@ -1777,19 +1777,17 @@ and 49,478 before), and setup slack after routing of +2.0 ps and +5.4 ps. The
 outlines, cell counts and figures below are those of the frozen RTL until
 the changed RTL has been signed off.
 
-The RTL of 23b1669 mends the faults that the directed runs of the
+The RTL of d81d50b mends the faults that the directed runs of the
 verification plan show at tail ends, slot boundaries, shortened codewords,
-port order and ring resets. Run 17 laid it out with release 1.0's outlines:
-149,351 cells at synthesis in the slice and 52,053 in the staging, and the
-flow's slack at the end +5.0 ps and +14.3 ps setup, +11.8 ps and +15.8 ps
-hold. The slice's routed utilization is 59.7%, over its bound, since its die
-is at its own ceiling and at the widest that the top's ceiling allows. The
-chip's port registers of ``clk_core`` lie up to 34.4 ps from the chip's mean
-at SS (``make clock-report``), over the 30 ps window: the staging's intake
-registers are late, and the top's ECO stage had only one delay buffer ahead
-of the staging's clock pin to take out. On that layout the slice's sign-off
-passes and the staging's fails its mutant bar alone, 23 of 30 against 26
-(run 18). The outlines and figures below are release 1.0's.
+the start order, overload and ring resets. Run 19 laid it out with release
+1.0's outlines: 151,189 cells at synthesis in the slice and 52,984 in the
+staging, and the flow's slack at the end +8.1 ps and +12.9 ps setup, +9.5 ps
+and +20.0 ps hold. The slice's routed utilization is 60.1%, over its bound,
+since its die is at its own ceiling and at the widest that the top's ceiling
+allows. The chip's port registers of ``clk_core`` lie within 21.5 ps of the
+chip's mean at SS (``make clock-report``). The staging's sign-off passes, and
+the slice's fails its mutant bar alone, 25 of 30 against 26 (run 19). The outlines and
+figures below are release 1.0's.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO

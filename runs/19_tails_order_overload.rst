@@ -115,6 +115,8 @@ Check                         Result
                               lie within 21.5 ps of its mean of 518.5 ps at
                               SS (window 30 ps)
 ``make vt-share``             SLVT 13.8% / 6.8% / 0.7%
+``make idle-ratio``           2.28% at the slow corner (standard cells: idle
+                              23.18 mW, sustained 1,018.27 mW)
 ============================= ===============================================
 
 With the top's first layout of this run (hold margin 10 ps, then 15 ps after
@@ -129,3 +131,64 @@ Run 17's clock report failed at 34.4 ps, at the staging's intake registers.
 The top's ECO stage now found the staging 31.5 ps late against the top's
 registers and took out its one delay buffer, as before, and the new
 staging's intake registers lie within the window.
+
+Sign-off
+--------
+
+The partitions' runs were made one after the other, each with ``--record``,
+which renews its rows of ``runs/signoff.csv``.
+
+``make signoff-run-fec_slice SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` (bench
+of 4c28ce6, 4,101 s) fails its mutant check alone:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2000 s
+   PASS  bench        16 of 16 items passed, 2460 s
+   FAIL  mutants      1 of 2 items passed, 3694 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+   PASS  routing      6 of 6 items passed, 4101 s
+   SIGNOFF FAIL fec_slice (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff-run-fec_staging SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+(bench of d81d50b, about 2,880 s):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 1506 s
+   PASS  mutants      2 of 2 items passed, 2019 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS fec_staging: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================ ============== ============== ============== ==============
+Figure                           Slice, run 18  Slice, run 19  Staging, 18    Staging, 19
+================================ ============== ============== ============== ==============
+Setup slack, SS                  +6.3 ps        +7.2 ps        +2.6 ps        +22.0 ps
+Hold slack                       +9.2 ps        +8.0 ps        +13.7 ps       +15.7 ps
+Cells at synthesis (sign-off)    149,351        151,189        52,053         52,856
+Power                            39.4 mW        39.3 mW        67.9 mW        68.3 mW
+Lines / branches covered         99.8% / 99.7%  99.8% / 99.7%  97.9% / 97.9%  97.0% / 97.1%
+Mutants, all / control           26 / 16       25 / 16        23 / 16        28 / 18
+================================ ============== ============== ============== ==============
+
+The slice's survivors are 1, 4, 19, 28 and 29, and 92, 103, 105 and 107 in
+control logic. Survivor 1 lies in the new per-port hold and reads slot 11's
+same-port bits for slot 9. ``cut_order_wide`` (d137f73) reaches it on its
+own run in the four-state simulator and with one of two random two-state
+starts, but not when carried by ``miscorrect``, so the slice's mutant bar is
+not shown on the bench that the run gives now (verification plan, Mutant
+survivors). The staging's survivors are 2 and 10, and 99 and 103 in control
+logic, each argued in the verification plan.
+
+Not run
+-------
+
+* The tops' and revision B's slice's whole sign-off runs. The top's takes
+  over two hours alone and its levels check needs both partitions to pass.
+  The top's two ``tool:`` rows were not tried again with it.
+* The top's mutant check over all modules (``make bench-gavial_fec``) on this
+  RTL.
+* ``make placement-top`` and ``make ir-top`` on these layouts.
+* A second whole run of the slice with ``cut_order_wide``.

@@ -2,19 +2,19 @@ name,figure,value
 fec_slice,bench_latency_cycles,79
 fec_slice,bench_line_rate_pct,100
 fec_slice,bench_slot_gap_cycles,1
-fec_slice,cell_area_um2,24796.3
+fec_slice,cell_area_um2,24956
 fec_slice,core_area_um2,45069.7
 fec_slice,die_area_um2,46945.3
 fec_slice,excepted_endpoints,180
 fec_slice,exceptions,14
-fec_slice,hold_slack_ns,0.009216
+fec_slice,hold_slack_ns,0.008025
 fec_slice,max_delays_ns,10.7407
 fec_slice,period_ns,0.7407
-fec_slice,power_mw,39.3852
-fec_slice,setup_slack_ns,0.006327
-fec_slice,synth_cells,149351
-fec_slice,timed_endpoints,103832
-fec_slice,wire_length_um,1.11221e+06
+fec_slice,power_mw,39.32
+fec_slice,setup_slack_ns,0.007237
+fec_slice,synth_cells,151189
+fec_slice,timed_endpoints,104812
+fec_slice,wire_length_um,1.12911e+06
 fec_slice-eco,bench_latency_cycles,79
 fec_slice-eco,bench_line_rate_pct,100
 fec_slice-eco,bench_slot_gap_cycles,1
@@ -34,19 +34,19 @@ fec_slice-eco,wire_length_um,1.06204e+06
 fec_staging,bench_latency_cycles,79
 fec_staging,bench_line_rate_pct,100
 fec_staging,bench_slot_gap_cycles,1
-fec_staging,cell_area_um2,11874.4
+fec_staging,cell_area_um2,12036.9
 fec_staging,core_area_um2,28227.3
 fec_staging,die_area_um2,30501.8
 fec_staging,excepted_endpoints,294
 fec_staging,exceptions,12
-fec_staging,hold_slack_ns,0.013668
+fec_staging,hold_slack_ns,0.015692
 fec_staging,max_delays_ns,10.7407
 fec_staging,period_ns,0.7407
-fec_staging,power_mw,67.9469
-fec_staging,setup_slack_ns,0.002627
-fec_staging,synth_cells,52053
-fec_staging,timed_endpoints,70020
-fec_staging,wire_length_um,717917
+fec_staging,power_mw,68.2625
+fec_staging,setup_slack_ns,0.022048
+fec_staging,synth_cells,52856
+fec_staging,timed_endpoints,70276
+fec_staging,wire_length_um,738681
 gavial_fec,bench_latency_cycles,79
 gavial_fec,bench_line_rate_pct,100
 gavial_fec,bench_slot_gap_cycles,1

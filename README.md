@@ -20,83 +20,73 @@ partitions of revision A and revision B's slice read SIGNOFF PASS, and each
 top reads SIGNOFF OPEN only on two rows of `signoff/pending` that start with
 `tool:`, whose stand-ins pass. Since then the RTL of both partitions has
 been mended for faults under legal input at tail ends, slot boundaries,
-shortened codewords and ring resets, each with a directed testbench run, and
-every level has been laid out again from it (`runs/17_mended_rtl.rst`). The
-next section gives what has been measured on the mended design so far: the
-slice is signed off on its new layout, and the staging's run fails only its
-mutant bar (run 18). The tables after it are release 1.0's.
+shortened codewords, the start order, overload and ring resets, each with a
+directed testbench run, and every level has been laid out again from it
+(`runs/17_mended_rtl.rst`, `runs/19_tails_order_overload.rst`). The next
+section gives what has been measured on the mended design. The tables after
+it are release 1.0's.
 
 ## The mended design
 
-Run 17 laid out the RTL of 23b1669 with the flow of 064c630 at every level,
-and revision B's two ECOs on its slice. The outlines are release 1.0's.
+Run 19 laid out the RTL of d81d50b at every level, and revision B's two ECOs
+on its slice. The outlines are release 1.0's.
 
 | Target | Limit | Mended design | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | flow (run 17): slice +5.0 ps, staging +14.3 ps, top +40.6 ps; the sign-off's figures follow below where its runs have ended | 17 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | flow (run 17): slice +11.8 ps, staging +15.8 ps, top +10.1 ps | 17 |
-| Flat timing, chip | no negative slack | +5.3 ps setup and +8.3 ps hold in func mode, +4,409.3 ps and +8.3 ps in shift mode (`make flat-timing`) | 17 |
-| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 17 |
-| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 59.7% / 53.3% (routed); the slice is over its bound (below) | 17 |
-| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 149,351 / 52,053 / 6,457 | 17 |
-| SLVT share | at most 35% | 12.3% / 7.2% / 0.6% of cells (routed, `make vt-share`) | 17 |
-| Routing | no overflow, no marker | 0 router markers and 0 wiring faults at every level | 17 |
-| Clock skew, port registers | within 30 ps of the mean | not met: the chip's port registers lie up to 34.4 ps from the chip's mean of `clk_core` at SS (`make clock-report`, the staging's intake registers) | 17 |
-| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 17 |
-| Slot gap | at most 1 cycle | 1 cycle | 17 |
-| Line rate | 100% | 100% in `sustained`; `short_overload` loses codewords (below) | 17 |
-| Testbench | all runs pass | the sixteen earlier runs and the eleven directed runs pass in `make bench` (seed 1); the listed misses `latency_order` and `short_overload` fail (below) | 18 |
-| Idle standard-cell power, SS | at most 15% of full load | 2.19% at the slow corner (standard cells: idle 22.29 mW, sustained 1,019.52 mW; `make idle-ratio`); the SRAMs' 4.25 and 126.58 mW come from typical-only models | 17 |
-| ECO cells, revision B | at most 1% of the slice's routed cells (1,671) | 1 added (the spare flop, renamed and given SLVT), none moved, 1 resized in place, 21 reconnected; the new flop on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +5.0 ps setup and +11.8 ps hold after both ECOs | 17 |
-| Equivalence | proved | every level's ECO-stage netlist against the RTL (`make equiv-LEVEL`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`) | 17 |
-| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`) | 17 |
-| Placement, top | legal, taps within 30 um | 2,769,936 instances placed, `check_placement` clean, 13.07 um from a tap at worst (`make placement-top`) | 17 |
+| Core clock at SS, setup | 740.7 ps | flow: slice +8.1 ps, staging +12.9 ps, top +38.7 ps; sign-off's slack check: slice +7.2 ps, staging +22.0 ps | 19 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +9.5 ps, staging +20.0 ps, top +27.0 ps; sign-off's slack check: slice +8.0 ps, staging +15.7 ps | 19 |
+| Flat timing, chip | no negative slack | +12.9 ps setup and +6.8 ps hold in func mode, +4,412.7 ps and +6.8 ps in shift mode (`make flat-timing`) | 19 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 19 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 60.1% / 54.1% (routed); the slice is over its bound (below) | 19 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 151,189 / 52,984 / 6,457 | 19 |
+| SLVT share | at most 35% | 13.8% / 6.8% / 0.7% of cells (routed, `make vt-share`) | 19 |
+| Routing | no overflow, no marker | 0 router markers and 0 wiring faults at every level | 19 |
+| Clock skew, port registers | within 30 ps of the mean | the chip's `clk_core` port registers lie within 21.5 ps of its mean of 518.5 ps at SS (`make clock-report`) | 19 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 19 |
+| Slot gap | at most 1 cycle | 1 cycle | 19 |
+| Line rate | 100% | 100% in `sustained`; `short_overload` and `mixed_overload` lose no codeword | 19 |
+| Testbench | all runs pass | all 33 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 19 |
+| Idle standard-cell power, SS | at most 15% of full load | 2.28% at the slow corner (standard cells: idle 23.18 mW, sustained 1,018.27 mW; `make idle-ratio`); the SRAMs' 4.25 and 127.03 mW come from typical-only models | 19 |
+| ECO cells, revision B | at most 1% of the slice's routed cells (1,678) | 0 added or moved, the new flop (a spare, renamed) on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +8.1 ps setup and +9.5 ps hold after both ECOs | 19 |
+| Equivalence | proved | the staging's and the top's ECO-stage netlists against the RTL (`make equiv-LEVEL`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); the slice's final netlist in its sign-off run | 19 |
 
-Sign-off of the mended design (run 18, `runs/18_partition_signoff.rst`, on
-run 17's layouts with the bench of 256af05):
+Sign-off of the mended design (run 19, on run 19's layouts, `runs/19_tails_order_overload.rst`):
 
 | Run | Verdict | Notes |
 |---|---|---|
-| `fec_slice` | SIGNOFF PASS, 28 checks | +6.3 ps setup, +9.2 ps hold; mutants 26 of 30 and 16 of 20; lines 99.8%, branches 99.7% |
-| `fec_staging` | SIGNOFF FAIL on mutants alone, 27 checks pass | mutants 23 of 30 (bar 26) and 16 of 20; +2.6 ps setup, +13.7 ps hold; lines 97.9%, branches 97.9% |
-| `gavial_fec`, revision B | not run | the top's run takes over two hours alone and follows its partitions' runs |
-
-Only one sign-off run fits the machine's memory at a time (the slice's run
-alone reached 43.2 GB of 47). The tables below are release 1.0's.
+| `fec_slice` | SIGNOFF FAIL on mutants alone, 27 checks pass | +7.2 ps setup, +8.0 ps hold; mutants 25 of 30 (bar 26) and 16 of 20; lines 99.8%, branches 99.7%; bench of 4c28ce6 |
+| `fec_staging` | SIGNOFF PASS, 28 checks | +22.0 ps setup, +15.7 ps hold; mutants 28 of 30 and 18 of 20; lines 97.0%, branches 97.1%; bench of d81d50b |
+| `gavial_fec`, `fec_slice-eco`, `gavial_fec-eco` | not run | each takes one to over two hours alone, and only one sign-off run fits the machine's memory at a time |
 
 Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
 
+* Sign-off: the slice's run fails its mutant bar, 25 of 30 against 26.
+  Survivor 1 reads the wrong slot's same-port bits in the output's
+  start-order hold for slots above 9, and the new run `cut_order_wide`
+  reaches it only by chance (verification plan, Mutant survivors). The tops
+  of both revisions and revision B's slice have no sign-off run on these
+  layouts. The top's placement check and its drop were not measured again
+  either.
 * Latency: a short or cut codeword that ends less than 25 cycles after an
   errored codeword of its own port cannot leave within 81 cycles, since a
   port's blocks leave in order one a cycle (up to `108 + w`, specification,
   section Latency). The customer must accept this or change the requirement.
-* Buffer slots: the 18 slots are not shown to cover every legal traffic. The
-  testbench's `short_overload` run, one-block shortened errored codewords
-  back to back on every port, loses codewords (2,800 mismatches, the listed
-  miss). Two rules that made room under slot pressure cut the losses but
-  made `grants` skip a codeword that must be corrected, and were taken out
-  (specification, section Status of the figures).
-* Slice utilization: 59.7% against 56% (0.5 over). The mends added about
-  1,330 um2 of cells (the six-place rebuild queue and the output's links in
-  order of arrival), and the die is held at 185.76 x 252.72 um by its own
-  ceiling and by the top's, which four slice pitches must fit. It routes
-  with no marker (row `check-fec_slice` of `signoff/pending`).
-* Port register skew: the staging's intake registers lie 34.4 ps from the
-  chip's mean at SS against 30 ps. The top's ECO stage removed the one delay
-  buffer ahead of the staging's clock pin and had no more to remove.
+* Buffer slots: with the load shedding at the backlog limit, the overload of
+  one-block bursts on every port is shown to leave a slot free at every
+  codeword start. Decided codewords that wait only for the stream, and
+  codewords that need no engine behind one that does below the limit, still
+  have no bound: `mixed_overload` and `grants` reach 17 of the 18 slots at a
+  start with no loss (specification, section Status of the figures).
+* Slice utilization: 60.1% against 56% (0.5 over). The mends added about
+  10,500 cells since release 1.0, and the die is held at 185.76 x 252.72 um
+  by its own ceiling and by the top's, which four slice pitches must fit.
+  It routes with no marker (row `check-fec_slice` of `signoff/pending`).
 * The staging's slot table: reopen-heavy traffic at full load drops more
   words than before (specification, section Status of the figures).
-* Sign-off: the staging's run fails its mutant bar, 23 of 30 against 26.
-  Seven survivors in the rewritten slot table and write queue need runs
-  that reach them on their ports (verification plan, Mutant survivors).
-  Both tops and revision B's slice are still to be signed off on these
-  layouts.
-* Top mutants: the top's check reads 25 of 30 over all modules against 26
-  and 14 of 20 in control logic, exactly the bar (run 18). Survivor 0 drops
-  one correction entry in slice 1 and no run reaches it, and survivor 106
-  makes a port seal its slot after one word, which the pins do not show
-  (row `bench-gavial_fec` of `signoff/pending`).
+* Top mutants: the top's check over all modules read 25 of 30 against 26
+  in run 18 and has not been run on this RTL, whose draw differs (row
+  `bench-gavial_fec` of `signoff/pending`).
 * The further latency cases and the points that are measured but not
   derived, listed in the specification, section Status of the figures.
 
