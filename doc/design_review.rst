@@ -233,8 +233,9 @@ with the change of the slice's back end. The findings on the link are below.
        tail words. One weakness stays. The seals of slots that do not
        start in a tail and the hold of a slot until its tail end is known
        raise the words dropped under reopen-heavy full load.
-     - testbench ``grant_reopen``, ``timeout_end`` and ``tail_cycle_299``;
-       open (customer, and the weakness, figures in the
+     - testbench ``grant_reopen``, ``timeout_end``, ``tail_cycle_299``,
+       ``reopen_late_tail``, ``silent_end`` and ``queued_end``; open
+       (customer, and the weakness, figures in the
        specification's Status of the figures)
    * - N7
      - The staging's root gate enable leaves out tail words and the first
@@ -334,11 +335,14 @@ are not settled and stay open here and in the specification.
        output's share and held-back codewords, and a codeword that finds no
        slot has no stated outcome.
      - serious
-     - Section Buffer slots and the backlog limit counts every holder and
-       names the three that the limit cannot bound. A codeword that finds no
-       slot is lost and is a sizing fault. Whether the rest always fits is
-       measured, not proved.
-     - testbench ``backlog``, ``opening_alike`` and ``sustained``
+     - Section Buffer slots and the backlog limit counts every holder. A
+       codeword that finds no slot is lost and is a sizing fault. A skip by
+       the limit starts load shedding, under which no decided codeword waits
+       behind an undecided one of its port, and the overload of one-block
+       bursts on every port is shown to leave a slot free. Decided codewords
+       that wait only for the stream are measured, not bounded.
+     - testbench ``backlog``, ``opening_alike``, ``sustained``,
+       ``short_overload`` and ``mixed_overload``
    * - N17
      - The throughput table used 268/264 the wrong way round and a 34-cycle
        turn.

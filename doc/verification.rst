@@ -737,9 +737,11 @@ too.
 Results
 -------
 
-On ad56e3c ``make bench`` (seed 1, four-state simulator) passes all 27 runs,
-the sixteen runs from ``sustained`` to ``backlog`` and the eleven directed
-runs. The listed misses fail with the counts given in section Runs. Before the
+On d81d50b ``make bench`` (seed 1, four-state simulator) passes all 33 runs,
+the sixteen runs from ``sustained`` to ``backlog`` and the seventeen directed
+runs, and ``cut_order_wide`` (d137f73) passes on its own and after
+``miscorrect``. The listed miss fails with the count given in section Runs.
+Before the
 directed runs were carried by sign-off runs, the slice's mutant check caught
 24 of 30 (run 17): its two new survivors, a data bit of the rebuild queue's third
 place stuck at 1 and the boundary window's following port inverted, pass the

@@ -45,7 +45,7 @@ on its slice. The outlines are release 1.0's.
 | Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 19 |
 | Slot gap | at most 1 cycle | 1 cycle | 19 |
 | Line rate | 100% | 100% in `sustained`; `short_overload` and `mixed_overload` lose no codeword | 19 |
-| Testbench | all runs pass | all 33 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 19 |
+| Testbench | all runs pass | the 33 runs of `make bench` on d81d50b pass (seed 1), and `cut_order_wide`, added in d137f73, passes on its own and after `miscorrect`; the listed miss `latency_order` fails (below) | 19 |
 | Idle standard-cell power, SS | at most 15% of full load | 2.28% at the slow corner (standard cells: idle 23.18 mW, sustained 1,018.27 mW; `make idle-ratio`); the SRAMs' 4.25 and 127.03 mW come from typical-only models | 19 |
 | ECO cells, revision B | at most 1% of the slice's routed cells (1,678) | 0 added or moved, the new flop (a spare, renamed) on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +8.1 ps setup and +9.5 ps hold after both ECOs | 19 |
 | Equivalence | proved | the staging's and the top's ECO-stage netlists against the RTL (`make equiv-LEVEL`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); the slice's final netlist in its sign-off run | 19 |
@@ -189,7 +189,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's `lock`, `design`, `bench` and `coverage`
 checks at every level and its `mutants` check at the top, `make bench` (the
-sixteen testbench runs and the eleven directed runs in the simulator), synthesis
+sixteen testbench runs and the eighteen directed runs in the simulator), synthesis
 and the layout flow at full size through detailed routing, equivalence of the
 routed netlist against the RTL, the early sign-off check on each routed DEF,
 the layout check `scripts/check_floorplan` and the slack check
