@@ -784,11 +784,11 @@ only the start register loaded, where the codeword that skips is
 uncorrectable anyway, and shedding would then send ahead codewords that its
 model expects corrected.
 
-Ending the shedding once the queue was empty was not enough. On a copy of
-``short_overload`` outside the repository with bursts of 1 to 27 data blocks
-(seeds 1 to 9), the codewords that ended after the start register's codeword
-had entered the engine waited behind the engine's two again, and seeds 4 and
-8 lost codewords. With the end above none did.
+Ending the shedding once the queue is empty is not enough. The codewords
+that end after the start register's codeword has entered the engine then
+wait behind the engine's two again, and ``mixed_overload`` (bursts of 1 to 27
+data blocks) loses codewords on seed 1 with that end. With the end above it
+loses none.
 
 We derive the bound for the overload worked out under Throughput: bursts of
 one shortened codeword of one data block back to back on every port, every
@@ -858,9 +858,8 @@ the design:
 
 * Decided codewords that wait only for the stream. With longer bursts the
   stream's backlog holds several started codewords with many blocks left.
-  The copy of ``short_overload`` with 1 to 27 data blocks reaches 17 slots at
-  a start on seven of its nine seeds, with two to six started codewords at
-  the output, and loses none.
+  ``mixed_overload``, with bursts of 1 to 27 data blocks, reaches 17 slots at
+  a start on seeds 1 and 2 (16 on seed 3), and loses none.
 * Codewords that need no engine and follow an undecided codeword of their
   port in traffic that never reaches the limit. ``grants`` reaches 17 slots
   at a start with no codeword waiting for an engine (seed 1): eight not yet
