@@ -1145,8 +1145,8 @@ and only the group's clock gate stays open. The bench sees the pins alone,
 and the gatesim runs use the same bench on netlists, where the gate's
 enable has no name, so this is left as a listed weakness.
 
-The slice's sign-off run of run 19 (the RTL of d81d50b's slice, the bench of
-4c28ce6) caught 25 of 30 over all modules, one under the bar of 26, and 16 of
+The slice's sign-off run of run 19 (the RTL and the testbench of d81d50b)
+caught 25 of 30 over all modules, one under the bar of 26, and 16 of
 20 in control logic. Survivors 4, 19, 28 and 29 are those of run 18, and in
 control logic 92, 103, 105 and 107 survive.
 

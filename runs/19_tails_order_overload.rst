@@ -136,10 +136,14 @@ Sign-off
 --------
 
 The partitions' runs were made one after the other, each with ``--record``,
-which renews its rows of ``runs/signoff.csv``.
+which renews its rows of ``runs/signoff.csv``. The testbench was committed
+anew while each run went on, and each report lists the one that it read:
+d81d50b's for the slice (the runs of ``idle`` with ``silent_end`` and
+``queued_end``) and d137f73's for the staging (``cut_order_wide`` after
+``miscorrect`` as well).
 
-``make signoff-run-fec_slice SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` (bench
-of 4c28ce6, 4,101 s) fails its mutant check alone:
+``make signoff-run-fec_slice SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record``
+(4,101 s) fails its mutant check alone:
 
 .. code-block:: text
 
@@ -152,7 +156,7 @@ of 4c28ce6, 4,101 s) fails its mutant check alone:
    SIGNOFF FAIL fec_slice (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``make signoff-run-fec_staging SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
-(bench of d81d50b, about 2,880 s):
+(about 2,880 s):
 
 .. code-block:: text
 

@@ -54,8 +54,8 @@ Sign-off of the mended design (run 19, on run 19's layouts, `runs/19_tails_order
 
 | Run | Verdict | Notes |
 |---|---|---|
-| `fec_slice` | SIGNOFF FAIL on mutants alone, 27 checks pass | +7.2 ps setup, +8.0 ps hold; mutants 25 of 30 (bar 26) and 16 of 20; lines 99.8%, branches 99.7%; bench of 4c28ce6 |
-| `fec_staging` | SIGNOFF PASS, 28 checks | +22.0 ps setup, +15.7 ps hold; mutants 28 of 30 and 18 of 20; lines 97.0%, branches 97.1%; bench of d81d50b |
+| `fec_slice` | SIGNOFF FAIL on mutants alone, 27 checks pass | +7.2 ps setup, +8.0 ps hold; mutants 25 of 30 (bar 26) and 16 of 20; lines 99.8%, branches 99.7%; testbench of d81d50b |
+| `fec_staging` | SIGNOFF PASS, 28 checks | +22.0 ps setup, +15.7 ps hold; mutants 28 of 30 and 18 of 20; lines 97.0%, branches 97.1%; testbench of d137f73 |
 | `gavial_fec`, `fec_slice-eco`, `gavial_fec-eco` | not run | each takes one to over two hours alone, and only one sign-off run fits the machine's memory at a time |
 
 Open items of the mended design, each with its cause in the specification,
