@@ -186,13 +186,21 @@ not shown on the bench that the run gives now (verification plan, Mutant
 survivors). The staging's survivors are 2 and 10, and 99 and 103 in control
 logic, each argued in the verification plan.
 
+The top's bench, coverage and mutant checks ran in a local run of CI on
+7c995e2 (``make bench-gavial_fec``, four jobs beside the other CI steps): the
+bench passes 17 of 17, lines 99.4% and branches 99.3%, and the mutant check
+passes with 26 of 30 over all modules and 16 of 20 in control logic. Its
+survivors are 0, 7, 15 and 28, and 102, 104, 105 and 109 in control logic;
+the equivalence proof for them stopped when yosys ran out of memory. The row
+``bench-gavial_fec`` of ``signoff/pending``, which run 18 needed, is taken
+out. That CI run read 38 steps passed, 0 failed and one listed miss
+(``check-fec_slice``, the slice's utilization).
+
 Not run
 -------
 
 * The tops' and revision B's slice's whole sign-off runs. The top's takes
   over two hours alone and its levels check needs both partitions to pass.
   The top's two ``tool:`` rows were not tried again with it.
-* The top's mutant check over all modules (``make bench-gavial_fec``) on this
-  RTL.
 * ``make placement-top`` and ``make ir-top`` on these layouts.
 * A second whole run of the slice with ``cut_order_wide``.

@@ -84,9 +84,10 @@ the verification plan or `signoff/pending`:
   It routes with no marker (row `check-fec_slice` of `signoff/pending`).
 * The staging's slot table: reopen-heavy traffic at full load drops more
   words than before (specification, section Status of the figures).
-* Top mutants: the top's check over all modules read 25 of 30 against 26
-  in run 18 and has not been run on this RTL, whose draw differs (row
-  `bench-gavial_fec` of `signoff/pending`).
+* Top mutants: the top's check (`make bench-gavial_fec` in a local run of
+  CI on 7c995e2) catches 26 of 30 over all modules and 16 of 20 in control
+  logic, each at or over its bar, but its equivalence proof for the
+  survivors ran out of memory, so none was set aside.
 * The further latency cases and the points that are measured but not
   derived, listed in the specification, section Status of the figures.
 
