@@ -938,7 +938,7 @@ Mutant survivors
 The draws on the RTL of 23b1669 differ from the earlier ones where the
 staging's slot table and the output's links were rewritten. The top's
 figures below are those of that RTL. On the RTL of d81d50b, with the bench of
-7c995e2, ``make bench-gavial_fec`` catches 26 of 30 over all modules and 16 of
+71852e6, ``make bench-gavial_fec`` catches 26 of 30 over all modules and 16 of
 20 in control logic, and the check passes. Its survivors are 0 (the lane
 compare of slice 1's correction mask, as before), 7, 15 and 28, and 102,
 104, 105 and 109 in control logic. Its proof on the whole top was again

@@ -187,7 +187,7 @@ survivors). The staging's survivors are 2 and 10, and 99 and 103 in control
 logic, each argued in the verification plan.
 
 The top's bench, coverage and mutant checks ran in a local run of CI on
-7c995e2 (``make bench-gavial_fec``, four jobs beside the other CI steps): the
+71852e6 (``make bench-gavial_fec``, four jobs beside the other CI steps): the
 bench passes 17 of 17, lines 99.4% and branches 99.3%, and the mutant check
 passes with 26 of 30 over all modules and 16 of 20 in control logic. Its
 survivors are 0, 7, 15 and 28, and 102, 104, 105 and 109 in control logic;

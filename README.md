@@ -85,7 +85,7 @@ the verification plan or `signoff/pending`:
 * The staging's slot table: reopen-heavy traffic at full load drops more
   words than before (specification, section Status of the figures).
 * Top mutants: the top's check (`make bench-gavial_fec` in a local run of
-  CI on 7c995e2) catches 26 of 30 over all modules and 16 of 20 in control
+  CI on 71852e6) catches 26 of 30 over all modules and 16 of 20 in control
   logic, each at or over its bar, but its equivalence proof for the
   survivors ran out of memory, so none was set aside.
 * The further latency cases and the points that are measured but not
