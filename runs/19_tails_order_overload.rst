@@ -117,6 +117,11 @@ Check                         Result
 ``make vt-share``             SLVT 13.8% / 6.8% / 0.7%
 ``make idle-ratio``           2.28% at the slow corner (standard cells: idle
                               23.18 mW, sustained 1,018.27 mW)
+``make scan-chip``            80 chains, 20,480 bits, 1,714 flops in the
+                              longest
+``make placement-top``        2,770,089 instances, none unplaced,
+                              check_placement clean, 13.23 um from a tap at
+                              worst
 ============================= ===============================================
 
 With the top's first layout of this run (hold margin 10 ps, then 15 ps after
@@ -202,5 +207,5 @@ Not run
 * The tops' and revision B's slice's whole sign-off runs. The top's takes
   over two hours alone and its levels check needs both partitions to pass.
   The top's two ``tool:`` rows were not tried again with it.
-* ``make placement-top`` and ``make ir-top`` on these layouts.
+* ``make ir-top`` on these layouts, which reads the top's sign-off power.
 * A second whole run of the slice with ``cut_order_wide``.

@@ -48,6 +48,8 @@ on its slice. The outlines are release 1.0's.
 | Testbench | all runs pass | the 33 runs of `make bench` on d81d50b pass (seed 1), and `cut_order_wide`, added in d137f73, passes on its own and after `miscorrect`; the listed miss `latency_order` fails (below) | 19 |
 | Idle standard-cell power, SS | at most 15% of full load | 2.28% at the slow corner (standard cells: idle 23.18 mW, sustained 1,018.27 mW; `make idle-ratio`); the SRAMs' 4.25 and 127.03 mW come from typical-only models | 19 |
 | ECO cells, revision B | at most 1% of the slice's routed cells (1,678) | 0 added or moved, the new flop (a spare, renamed) on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +8.1 ps setup and +9.5 ps hold after both ECOs | 19 |
+| Placement, top | legal, taps within 30 um | 2,770,089 instances placed, `check_placement` clean, 13.23 um from a tap at worst (`make placement-top`) | 19 |
+| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`) | 19 |
 | Equivalence | proved | the staging's and the top's ECO-stage netlists against the RTL (`make equiv-LEVEL`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); the slice's final netlist in its sign-off run | 19 |
 
 Sign-off of the mended design (run 19, on run 19's layouts, `runs/19_tails_order_overload.rst`):
@@ -66,8 +68,8 @@ the verification plan or `signoff/pending`:
   start-order hold for slots above 9, and the new run `cut_order_wide`
   reaches it only by chance (verification plan, Mutant survivors). The tops
   of both revisions and revision B's slice have no sign-off run on these
-  layouts. The top's placement check and its drop were not measured again
-  either.
+  layouts, and the top's drop (`make ir-top`, which reads the top's
+  sign-off power) was not measured again.
 * Latency: a short or cut codeword that ends less than 25 cycles after an
   errored codeword of its own port cannot leave within 81 cycles, since a
   port's blocks leave in order one a cycle (up to `108 + w`, specification,
