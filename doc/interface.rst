@@ -426,7 +426,8 @@ has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.
 A one-block codeword's first block is also a last block, so it may wait two
-more cycles for the event gap behind the block ahead. A held codeword may
+more cycles for the event gap behind the block ahead, and three more for every
+first block that cuts in and is itself a last block. A held codeword may
 leave one cycle later for every codeword of another port that is released,
 held or not, between the codeword ahead of it and itself.
 Behind a full codeword ``P`` of its port that ended ``d`` cycles before it
