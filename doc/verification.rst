@@ -420,6 +420,25 @@ Runs
        fails with 1,148 mismatches (port 10, cycle 5927) and seeds 2 and 3
        pass.
      -
+   * - ``follow_slots``
+     - Every port sends one grant of 200 bursts back to back with no gap,
+       each one shortened codeword of one data block. Every fifth burst of
+       a port, at a random phase per port, carries 1 to 3 symbol errors and
+       the others none, and then the same is sent with every sixth burst
+       errored. A slice ends an errored codeword about every 38 cycles (45
+       in the second pattern), so the waiting count stays below the backlog
+       limit. Every codeword must leave with its data and headers, and only
+       errored ones may go past the engine. A first block that belongs to a
+       later codeword of its port counts each codeword ahead of it as lost,
+       one failure each, and the port's later blocks are compared from
+       there. No counter may read above the model's count. Fails on the RTL
+       of c68518f, where codeword starts find no free buffer slot and the
+       first loss shows at cycle 998 to 1,195. Seed 1 loses 72 codewords in
+       the first pattern and 28 in the second, seed 2 loses 36 and 21, seed
+       3 33 and 32, and seed 4 47 and 8. No codeword goes past the engine.
+       The run takes about 18 s in the four-state simulator. It has not yet
+       been run on RTL with a mend.
+     -
 
    * - ``silent_end``
      - Tails that end with no word of their own, every port from an empty
@@ -451,9 +470,10 @@ The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the sixteen runs
-from ``sustained`` to ``backlog`` and the seventeen directed runs on their
-own, and CI runs ``make bench`` as a step of its own. ``short_overload`` and
-``mixed_overload`` run only there, so they never run in Verilator.
+from ``sustained`` to ``backlog`` and the nineteen directed runs on their
+own, and CI runs ``make bench`` as a step of its own. ``short_overload``,
+``mixed_overload`` and ``follow_slots`` run only there, so they never run in
+Verilator.
 
 ==================  ===================================================
 Sign-off run        Directed runs that follow it

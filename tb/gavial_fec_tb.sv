@@ -513,6 +513,7 @@ module gavial_fec_tb;
       if (!quiet(BLOCK)) fail($sformatf("port %0d: unexpected block header %b data %h sop %b eop %b", port, header, data, mac_sop[s], mac_eop[s]), BLOCK);
       return;
     end
+    drop_lost(s, port, header, data);
     expected = receiver[port].expected.pop_front();
     if (expected.first) begin
       codeword_damaged[port] = 0;
@@ -3874,6 +3875,139 @@ module gavial_fec_tb;
     burst_overload(MIXED_BURSTS, 1);
   endtask
 
+  // FOLLOW SLOTS: clean one-block bursts behind an errored one of their port, below the backlog limit
+  // Every port sends one grant of bursts back to back with no gap, each one shortened codeword of
+  // one data block, and one burst in five (then one in six) carries 1 to 3 symbol errors, at a
+  // random phase per port. A slice ends an errored codeword about every 38 cycles (45), under the
+  // engine's turn of 33, so the waiting count stays below the limit. The clean codewords behind an
+  // errored one of their port start before its verdict and wait for it in buffer slots.
+  localparam int FOLLOW_BURSTS = 200;
+  localparam int FOLLOW_WAIT = 2000;              // cycles after the last word for the last block
+  longint follow_shortfall;                       // counters below the model's counts, earlier patterns
+
+  // LOST CODEWORDS
+  // A codeword that finds no free buffer slot never leaves. A first block that matches a later
+  // codeword of its port counts the codewords ahead of it as lost and drops them, so that the
+  // port's later blocks are still compared one by one.
+  bit loss_checks_on;
+  int lost_codewords[SLICES];
+
+  function automatic void drop_lost(int s, int port, bit [1:0] header, bit [63:0] data);
+    int next;
+    if (!loss_checks_on) return;
+    next = 0;
+    if (data !== receiver[port].expected[0].data && data !== receiver[port].expected[0].raw_data)
+      for (int i = 1; i < receiver[port].expected.size() && next == 0; i++)
+        if (receiver[port].expected[i].first
+            && (data === receiver[port].expected[i].data || data === receiver[port].expected[i].raw_data)) next = i;
+    for (int i = 0; i < next; i++)
+      if (receiver[port].expected[i].first) begin
+        lost_codewords[s]++;
+        if (!quiet(OTHER)) fail($sformatf("port %0d codeword %0d lost, codeword %0d leaves in its place", port,
+                                          receiver[port].expected[i].codeword, receiver[port].expected[next].codeword));
+      end
+    repeat (next) void'(receiver[port].expected.pop_front());
+
+    // The backlog limit sends only errored codewords past the engines.
+    if (receiver[port].expected[0].first && receiver[port].expected[0].bypass && header === HEADER_ERROR
+        && !quiet(OTHER))
+      fail($sformatf("port %0d codeword %0d needs no decoding and leaves with error headers", port,
+                     receiver[port].expected[0].codeword));
+  endfunction
+
+  task automatic follow_pattern(int period, int bursts);
+    fec_codeword codeword;
+    int phase;
+    int codeword_mark[PORTS];
+    int errored[PORTS];
+    int skip_mark[SLICES];
+    longint start;
+    longint value;
+    longint shortfall;
+    int lost;
+    int skipped;
+
+    begin_part($sformatf("follow_slots, errors in one burst in %0d", period));
+    foreach (lost_codewords[s]) lost_codewords[s] = 0;
+    skip_mark = skipped_codewords;
+    open_all_grants();
+    foreach (line[p]) begin
+      codeword_mark[p] = receiver[p].codewords;
+      errored[p] = 0;
+      phase = random.range(0, period - 1);
+      line[p].lead_to_offset(random.range(0, 63), random.range(0, 3));
+      for (int n = 0; n < bursts; n++) begin
+        line[p].add_delimiter(0);
+        codeword = random_codeword(random, 1);
+        if ((n + phase) % period == 0) begin
+          codeword.inject(random, random.range(1, 3), 0);
+          errored[p]++;
+        end
+        line[p].add_codeword(codeword);
+        line[p].add_end(0);
+      end
+      line[p].add_idle_words(1);
+      close_grant(p, 4);
+    end
+    skips_allowed = 1;
+    loss_checks_on = 1;
+    all_pacing(1);
+    start = core_cycle;
+    while (!lines_empty()) @(posedge clk_core);
+    $display("traffic %0d cycles, %0d bursts", core_cycle - start, PORTS * bursts);
+
+    // codewords at the end that never left
+    start = core_cycle;
+    while (expected_left() > 0 && core_cycle - start < FOLLOW_WAIT) @(posedge clk_core);
+    foreach (receiver[p]) begin
+      foreach (receiver[p].expected[i])
+        if (receiver[p].expected[i].first) begin
+          lost_codewords[p / 8]++;
+          if (!quiet(OTHER)) fail($sformatf("port %0d codeword %0d lost, nothing behind it", p, receiver[p].expected[i].codeword));
+        end
+      receiver[p].expected.delete();
+    end
+    drain(20000);
+    skips_allowed = 0;
+    loss_checks_on = 0;
+
+    check_overflow();
+
+    // counters
+    // Events may still be dropped at a full queue (Gavial-FEC interface, Events), which the run
+    // counter_rate covers, so here a counter may only read below the model's count.
+    shortfall = -follow_shortfall;
+    foreach (receiver[p])
+      for (int counter = 0; counter < 4; counter++) begin
+        read_counter(p, counter, 0, value);
+        if (value > model_counter(p, counter))
+          fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
+        else shortfall += model_counter(p, counter) - value;
+      end
+
+    follow_shortfall += shortfall;
+
+    foreach (receiver[p])
+      if (receiver[p].codewords - codeword_mark[p] != bursts || receiver[p].cut_codewords != 0)
+        fail($sformatf("port %0d: the model ended %0d codewords and cut %0d for %0d bursts", p,
+                       receiver[p].codewords - codeword_mark[p], receiver[p].cut_codewords, bursts));
+    lost = 0;
+    skipped = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      $display("slice %0d: %0d codewords lost, %0d past the engine", s, lost_codewords[s], skipped_codewords[s] - skip_mark[s]);
+      lost += lost_codewords[s];
+      skipped += skipped_codewords[s] - skip_mark[s];
+    end
+    $display("%0d codewords lost and %0d past the engine of %0d, %0d errored, counters below the model's counts by %0d in all",
+             lost, skipped, PORTS * bursts, errored.sum(), shortfall);
+    end_part($sformatf("follow_slots, one in %0d", period));
+  endtask
+
+  task automatic test_follow_slots();
+    follow_pattern(5, FOLLOW_BURSTS);
+    follow_pattern(6, FOLLOW_BURSTS);
+  endtask
+
   // RING MASK RESET: two mask writes, which leave the mask's toggle where a ring reset puts it,
   // then a ring reset of 8 to 11 cycles. Every port must be enabled again and decode its burst.
   task automatic write_port_mask(bit [31:0] mask);
@@ -4044,6 +4178,7 @@ module gavial_fec_tb;
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
+      "follow_slots": test_follow_slots();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
       "silent_end": test_silent_end();
