@@ -439,6 +439,21 @@ Runs
        The run takes about 18 s in the four-state simulator. It has not yet
        been run on RTL with a mend.
      -
+   * - ``counter_rate``
+     - The traffic of ``short_overload`` (60 bursts on every port), with
+       every counter read exactly. The four slices bring an event about
+       every 1.9 cycles. Once every block has left and the events have
+       drained, each port's four counters must read the counts of the
+       codewords that left, with every codeword that went past the engine
+       counted in counter 2 and not in counters 0 and 1. Fails on the RTL
+       of c68518f, where events are dropped at full queues. On seed 1, 45
+       of the 128 counters read low (27 of counter 2, 91 below in all,
+       port 0 reads 58 for 59, and 9 each of counters 0 and 1, 10 and 20
+       below), on seed 2 44 (100 below in counter 2) and on seed 3 44 (108
+       below). Counter 3 reads 0 as it must. The run takes about 10 s in
+       the four-state simulator. It has not yet been run on RTL with a
+       mend.
+     -
 
    * - ``silent_end``
      - Tails that end with no word of their own, every port from an empty
@@ -470,10 +485,10 @@ The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the sixteen runs
-from ``sustained`` to ``backlog`` and the nineteen directed runs on their
+from ``sustained`` to ``backlog`` and the twenty directed runs on their
 own, and CI runs ``make bench`` as a step of its own. ``short_overload``,
-``mixed_overload`` and ``follow_slots`` run only there, so they never run in
-Verilator.
+``mixed_overload``, ``follow_slots`` and ``counter_rate`` run only there, so
+they never run in Verilator.
 
 ==================  ===================================================
 Sign-off run        Directed runs that follow it

@@ -4008,6 +4008,37 @@ module gavial_fec_tb;
     follow_pattern(6, FOLLOW_BURSTS);
   endtask
 
+  // COUNTER RATE: the traffic of short_overload, with every counter read against the model
+  // Each slice ends a codeword about every 7.5 cycles, so the four slices bring an event about
+  // every 1.9 cycles, each with one to three counter operations. Every event must be counted, so
+  // once the blocks have left and the events have drained every counter must read the model's
+  // count, with the codewords sent past the engine moved to counter 2.
+  localparam int COUNTER_BURSTS = 60;
+
+  task automatic test_counter_rate();
+    longint value;
+    longint expected;
+    longint below[4];
+    int wrong[4];
+    burst_overload(COUNTER_BURSTS, 0);
+    foreach (below[counter]) begin
+      below[counter] = 0;
+      wrong[counter] = 0;
+    end
+    foreach (receiver[p])
+      for (int counter = 0; counter < 4; counter++) begin
+        read_counter(p, counter, 0, value);
+        expected = model_counter(p, counter);
+        if (value != expected) begin
+          wrong[counter]++;
+          below[counter] += expected - value;
+          fail($sformatf("port %0d counter %0d reads %0d, the codewords that left give %0d", p, counter, value, expected));
+        end
+      end
+    for (int counter = 0; counter < 4; counter++)
+      $display("counter %0d: %0d ports wrong, %0d below the model's counts in all", counter, wrong[counter], below[counter]);
+  endtask
+
   // RING MASK RESET: two mask writes, which leave the mask's toggle where a ring reset puts it,
   // then a ring reset of 8 to 11 cycles. Every port must be enabled again and decode its burst.
   task automatic write_port_mask(bit [31:0] mask);
@@ -4179,6 +4210,7 @@ module gavial_fec_tb;
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
       "follow_slots": test_follow_slots();
+      "counter_rate": test_counter_rate();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
       "silent_end": test_silent_end();
