@@ -436,8 +436,12 @@ Runs
        first loss shows at cycle 998 to 1,195. Seed 1 loses 72 codewords in
        the first pattern and 28 in the second, seed 2 loses 36 and 21, seed
        3 33 and 32, and seed 4 47 and 8. No codeword goes past the engine.
-       The run takes about 18 s in the four-state simulator. It has not yet
-       been run on RTL with a mend.
+       Passes on 1256097 (seeds 1 and 2), alone and merged with 7fa122a
+       (seeds 1 to 3), where 552 to 559 of the 1,280 errored codewords of
+       the first pattern and 397 to 428 of the 1,063 to 1,070 of the
+       second go past the engine. The run accepts any errored codeword past
+       the engine, so it does not bound that share. It takes about 18 s in
+       the four-state simulator.
      -
    * - ``counter_rate``
      - The traffic of ``short_overload`` (60 bursts on every port), with
