@@ -1,4 +1,4 @@
-// Error counters of the 32 ports, updated read-modify-write in one 128x64.
+// Error counters of the 32 ports: pending counts in flops, folded into one 128x64.
 module fec_counters (
   input clk_core,
   input rst_core_n,
@@ -42,6 +42,12 @@ module fec_counters (
 
   wire request_pending = request_core != request_seen;
 
+  // A core reset that keeps the counters (see the clear after reset) leaves
+  // the event input, the pending counts and the operations under way
+  // running. The slices see the reset a few cycles after the top, and an
+  // operation under way may hold a pending count, so no event is lost.
+  wire reset_with_clear = ~rst_core_n & ~valid_core;
+
   // ROOT CLOCK GATE
   wire unit_clk;
   wire unit_busy;
@@ -58,7 +64,7 @@ module fec_counters (
   reg [47:0] event_word;
 
   always @(posedge unit_clk) begin
-    if (!rst_core_n)
+    if (reset_with_clear)
       event_valid <= 4'd0;
     else
       event_valid <= evt_valid;
@@ -74,178 +80,121 @@ module fec_counters (
     end
   endgenerate
 
-  // EVENT QUEUES
-  wire [3:0] head_valid;
-  wire [47:0] head_event;
-  wire [3:0] pop;
-
-  generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : g_queue
-      fec_event_queue u_queue (
-        .clk(unit_clk),
-        .rst_n(rst_core_n),
-        .push(event_valid[slice]),
-        .push_event(event_word[12 * slice +: 12]),
-        .pop(pop[slice]),
-        .head_valid(head_valid[slice]),
-        .head_event(head_event[12 * slice +: 12])
-      );
-    end
-  endgenerate
-
   // CLEAR AFTER RESET
   // The counters are cleared after a core reset unless the ring side reports
   // that they were cleared since its own reset, so a core reset alone keeps
-  // them and power-up starts them from zero.
+  // them and power-up starts them from zero. The pending counts are cleared
+  // with the counters, up to the cycle that makes the choice.
   reg [2:0] settle;
   reg clearing;
-  reg [6:0] clear_address;
+  reg [6:0] sweep_address;
+  wire clear_pending = ~settle[2] & ~valid_core;
+
+  // PENDING COUNTS
+  // Every event is added to its port's pending counts in the cycle after it
+  // arrives. A sweep folds the counts into the memory, one counter every
+  // second cycle, so a count gathers at most 269 cycles of events, 68 of one
+  // port. Seven bits hold 127.
+  localparam COUNT_BITS = 7;
+  localparam SYMBOL_BITS = 12;
+
+  reg [5:0] stage_valid;
+  reg [6:0] stage_address [0:5];
+  reg [5:0] stage_clear;
+  reg [5:0] stage_write;
+  reg [5:0] stage_reply;
+
+  // A memory operation takes its counter's pending count in its bank read
+  // cycle and leaves it at zero, so that an event of that cycle is kept for
+  // the next sweep.
+  wire take_pending = stage_valid[1] & stage_write[1];
+  wire [127:0] pending_nonzero;
+  wire [128 * SYMBOL_BITS - 1:0] pending_all;
+
+  genvar port;
+  generate
+    for (port = 0; port < 32; port = port + 1) begin : g_port
+      wire [11:0] event_bits = event_word[12 * (port / 8) +: 12];
+      wire hit = event_valid[port / 8] & (event_bits[11:9] == port % 8);
+      wire [3:0] taken = {4{take_pending & (stage_address[1][6:2] == port)}} & (4'd1 << stage_address[1][1:0]);
+      reg [COUNT_BITS - 1:0] corrected;
+      reg [SYMBOL_BITS - 1:0] symbols;
+      reg [COUNT_BITS - 1:0] uncorrectable;
+      reg [COUNT_BITS - 1:0] late;
+
+      always @(posedge unit_clk) begin
+        if (clear_pending) begin
+          corrected <= {COUNT_BITS{1'b0}};
+          symbols <= {SYMBOL_BITS{1'b0}};
+          uncorrectable <= {COUNT_BITS{1'b0}};
+          late <= {COUNT_BITS{1'b0}};
+        end
+        else begin
+          corrected <= (taken[0] ? {COUNT_BITS{1'b0}} : corrected) + {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[8]};
+          symbols <= (taken[1] ? {SYMBOL_BITS{1'b0}} : symbols) + {{(SYMBOL_BITS - 6){1'b0}}, {6{hit}} & event_bits[7:2]};
+          uncorrectable <= (taken[2] ? {COUNT_BITS{1'b0}} : uncorrectable) + {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[1]};
+          late <= (taken[3] ? {COUNT_BITS{1'b0}} : late) + {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[0]};
+        end
+      end
+
+      assign pending_all[SYMBOL_BITS * 4 * port +: 4 * SYMBOL_BITS] = {{(SYMBOL_BITS - COUNT_BITS){1'b0}}, late,
+                                                                       {(SYMBOL_BITS - COUNT_BITS){1'b0}}, uncorrectable,
+                                                                       symbols,
+                                                                       {(SYMBOL_BITS - COUNT_BITS){1'b0}}, corrected};
+      assign pending_nonzero[4 * port +: 4] = {late != 0, uncorrectable != 0, symbols != 0, corrected != 0};
+    end
+  endgenerate
 
   // OPERATION CHOICE
   // One operation every second cycle: a read on even cycles, the write-back
-  // of the operation two slots earlier on odd cycles. The odd cycle chooses
-  // the queue and takes its head apart into registers: the first counter it
-  // still needs and whether that is its last. The even cycle issues it. A
-  // head can change at the end of the odd cycle only if it was absent or
-  // wanted nothing, so the chosen head is still the one taken apart.
+  // of the operation two slots earlier on odd cycles. The odd cycle sees a
+  // ring request and looks up the sweep's counter, so that the even cycle
+  // issues from flops. A request that arrives in the even cycle waits for
+  // the next slot. The clear after reset is the first sweep, and a slot with
+  // no ring request moves the sweep on by one counter, which is updated only
+  // when its count is not zero.
   reg phase;
-  reg [3:0] done_ops [0:3];         // counters already updated for each queue head
-  reg [1:0] turn;
-
-  // A ring request is also seen in the odd cycle, so that the even cycle's
-  // issue and queue pops start from flops. A request that arrives in the
-  // even cycle waits for the next slot.
   reg request_ready;
+  reg sweep_ready;
 
   always @(posedge unit_clk) begin
-    if (!rst_core_n)
+    if (!rst_core_n) begin
       request_ready <= 1'b0;
-    else
+      sweep_ready <= 1'b0;
+    end
+    else begin
       request_ready <= phase & request_pending;
+      sweep_ready <= phase & settle[2] & pending_nonzero[sweep_address];
+    end
   end
 
   wire issue_slot = ~phase & settle[2];
   wire take_clear = issue_slot & clearing;
   wire take_request = issue_slot & ~clearing & request_ready;
-  wire take_event_slot = issue_slot & ~clearing & ~request_ready;
-
-  // odd cycle: each head apart, and the round robin from the queue after
-  // the last one served
-  wire [3:0] head_any;
-  reg [3:0] choice;
-  reg [3:0] chosen_queue;
-  reg [3:0] ready_last;
-  reg [7:0] ready_counter;
-
-  generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : g_head
-      wire [11:0] event_bits = head_event[12 * slice +: 12];
-      wire [3:0] wanted = {event_bits[0], event_bits[1], event_bits[7:2] != 6'd0, event_bits[8]};
-      wire [3:0] left = wanted & ~done_ops[slice];
-
-      assign head_any[slice] = head_valid[slice] & (left != 4'd0);
-
-      always @(posedge unit_clk) begin
-        if (phase) begin
-          ready_last[slice] <= (left & (left - 4'd1)) == 4'd0;
-          ready_counter[2 * slice +: 2] <= left[0] ? 2'd0 : (left[1] ? 2'd1 : (left[2] ? 2'd2 : 2'd3));
-        end
-      end
-    end
-  endgenerate
-
-  integer step;
-  integer queue_index;
-
-  always @(*) begin
-    choice = 4'd0;
-    for (step = 3; step >= 0; step = step - 1) begin
-      queue_index = ({30'd0, turn} + step) % 4;
-      if (head_any[queue_index])
-        choice = 4'd1 << queue_index;
-    end
-  end
-
-  always @(posedge unit_clk) begin
-    if (!rst_core_n)
-      chosen_queue <= 4'd0;
-    else if (phase)
-      chosen_queue <= choice;
-  end
-
-  // even cycle: the chosen head's operation
-  reg [1:0] chosen_counter;
-  reg [11:0] chosen_event;
-  reg chosen_finished;
-
-  always @(*) begin
-    chosen_counter = 2'd0;
-    chosen_event = 12'd0;
-    chosen_finished = 1'b0;
-    for (step = 0; step < 4; step = step + 1) begin
-      chosen_counter = chosen_counter | ({2{chosen_queue[step]}} & ready_counter[2 * step +: 2]);
-      chosen_event = chosen_event | ({12{chosen_queue[step]}} & head_event[12 * step +: 12]);
-      chosen_finished = chosen_finished | (chosen_queue[step] & ready_last[step]);
-    end
-  end
-
-  wire [1:0] chosen_slice = {chosen_queue[3] | chosen_queue[2], chosen_queue[3] | chosen_queue[1]};
-  wire [3:0] chosen_bit = 4'd1 << chosen_counter;
-  wire take_event = take_event_slot & (chosen_queue != 4'd0);
-
-  // An event with nothing to count leaves its queue at once.
-  wire [3:0] empty_head;
-  generate
-    for (slice = 0; slice < 4; slice = slice + 1) begin : g_empty
-      assign empty_head[slice] = head_valid[slice] & ~head_event[12 * slice + 8] & (head_event[12 * slice + 2 +: 6] == 6'd0) & ~head_event[12 * slice + 1] & ~head_event[12 * slice];
-    end
-  endgenerate
-
-  assign pop = empty_head | ({4{take_event & chosen_finished}} & chosen_queue);
+  wire take_visit = issue_slot & ~clearing & ~request_ready;
+  wire take_flush = take_visit & sweep_ready;
 
   always @(posedge unit_clk) begin
     if (!rst_core_n) begin
       phase <= 1'b0;
-      turn <= 2'd0;
-      done_ops[0] <= 4'd0;
-      done_ops[1] <= 4'd0;
-      done_ops[2] <= 4'd0;
-      done_ops[3] <= 4'd0;
-    end
-    else begin
-      phase <= ~phase;
-      if (take_event) begin
-        if (chosen_finished) begin
-          done_ops[chosen_slice] <= 4'd0;
-          turn <= chosen_slice + 2'd1;
-        end
-        else begin
-          done_ops[chosen_slice] <= done_ops[chosen_slice] | chosen_bit;
-        end
-      end
-    end
-  end
-
-  always @(posedge unit_clk) begin
-    if (!rst_core_n) begin
       settle <= 3'd0;
       clearing <= 1'b0;
-      clear_address <= 7'd0;
+      sweep_address <= 7'd0;
       clear_done <= 1'b0;
     end
     else begin
+      phase <= ~phase;
       if (~settle[2])
         settle <= settle + 3'd1;
       if (settle == 3'd3) begin
         clearing <= ~valid_core;
         clear_done <= valid_core;
       end
-      if (take_clear) begin
-        clear_address <= clear_address + 7'd1;
-        if (clear_address == 7'd127) begin
-          clearing <= 1'b0;
-          clear_done <= 1'b1;
-        end
+      if (take_clear | take_visit)
+        sweep_address <= sweep_address + 7'd1;
+      if (take_clear & (sweep_address == 7'd127)) begin
+        clearing <= 1'b0;
+        clear_done <= 1'b1;
       end
     end
   end
@@ -253,43 +202,45 @@ module fec_counters (
   // OPERATION PIPELINE
   // Issue, bank read, landing, low half add, high half carry, write-back. The
   // two operations before the one in the low half add have not yet been
-  // written, so their results are taken through a bypass.
-  reg [5:0] stage_valid;
-  reg [6:0] stage_address [0:5];
-  reg [5:0] stage_increment [0:5];
-  reg [5:0] stage_clear;
-  reg [5:0] stage_write;
-  reg [5:0] stage_reply;
-
-  wire [6:0] issue_address = take_clear ? clear_address : (take_request ? request_address : {chosen_slice, chosen_event[11:9], chosen_counter});
-  wire [5:0] issue_increment = (chosen_counter == 2'd1) ? chosen_event[7:2] : 6'd1;
-  wire issue_memory = take_clear | take_event | (take_request & (request_kind != KIND_TIME));
+  // written, so their results are taken through a bypass. A ring read also
+  // writes its counter back with the pending count added, and a ring clear
+  // drops the pending count.
+  wire [6:0] issue_address = take_request ? request_address : sweep_address;
+  wire issue_memory = take_clear | take_flush | (take_request & (request_kind != KIND_TIME));
+  integer step;
 
   always @(posedge unit_clk) begin
-    if (!rst_core_n) begin
+    if (reset_with_clear)
       stage_valid <= 6'd0;
-      request_seen <= request_core;
-    end
-    else begin
+    else
       stage_valid <= {stage_valid[4:0], issue_memory};
-      if (take_request)
-        request_seen <= request_core;
-    end
+  end
+
+  always @(posedge unit_clk) begin
+    if (!rst_core_n)
+      request_seen <= request_core;
+    else if (take_request)
+      request_seen <= request_core;
   end
 
   always @(posedge unit_clk) begin
     stage_address[0] <= issue_address;
-    stage_increment[0] <= take_event ? issue_increment : 6'd0;
     stage_clear[0] <= take_clear | (take_request & (request_kind == KIND_CLEAR));
-    stage_write[0] <= take_clear | take_event | (take_request & (request_kind == KIND_CLEAR));
+    stage_write[0] <= issue_memory;
     stage_reply[0] <= take_request;
     for (step = 1; step < 6; step = step + 1) begin
       stage_address[step] <= stage_address[step - 1];
-      stage_increment[step] <= stage_increment[step - 1];
       stage_clear[step] <= stage_clear[step - 1];
       stage_write[step] <= stage_write[step - 1];
       stage_reply[step] <= stage_reply[step - 1];
     end
+  end
+
+  reg [SYMBOL_BITS - 1:0] increment;
+  wire ring_clear = stage_reply[1] & stage_clear[1];
+
+  always @(posedge unit_clk) begin
+    increment <= ring_clear ? {SYMBOL_BITS{1'b0}} : pending_all[SYMBOL_BITS * stage_address[1] +: SYMBOL_BITS];
   end
 
   // counter memory
@@ -306,7 +257,7 @@ module fec_counters (
   wire write_back = stage_valid[4] & stage_write[4];
 
   always @(posedge unit_clk) begin
-    if (!rst_core_n) begin
+    if (reset_with_clear) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
     end
@@ -353,23 +304,18 @@ module fec_counters (
   end
 
   wire [63:0] current = near_hit ? bypass_near : (far_hit ? bypass_far : landing);
+  wire [63:0] base = stage_clear[2] ? 64'd0 : current;
 
   always @(posedge unit_clk) begin
-    if (stage_clear[2]) begin
-      low_sum <= 33'd0;
-      high_value <= 32'd0;
-    end
-    else begin
-      low_sum <= {1'b0, current[31:0]} + {27'd0, stage_increment[2]};
-      high_value <= current[63:32];
-    end
+    low_sum <= {1'b0, base[31:0]} + {{(33 - SYMBOL_BITS){1'b0}}, increment};
+    high_value <= base[63:32];
     result <= {high_value + {31'd0, low_sum[32]}, low_sum[31:0]};
   end
 
   // The result of the operation leaving the high half add becomes the near
   // bypass, the previous near one the far bypass.
   always @(posedge unit_clk) begin
-    if (!rst_core_n) begin
+    if (reset_with_clear) begin
       bypass_near_valid <= 1'b0;
       bypass_far_valid <= 1'b0;
     end
@@ -408,6 +354,6 @@ module fec_counters (
     end
   end
 
-  assign unit_busy = (|evt_valid) | (|event_valid) | (|head_valid) | (|stage_valid) | request_pending | (request_core != reply_toggle) | clearing | ~settle[2] | memory_enable;
+  assign unit_busy = (|evt_valid) | (|event_valid) | (|pending_nonzero) | (|stage_valid) | request_pending | (request_core != reply_toggle) | clearing | ~settle[2] | memory_enable;
 
 endmodule

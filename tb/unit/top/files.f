@@ -13,7 +13,6 @@ rtl/staging/fec_staging_group.v
 rtl/staging/fec_staging_ring.v
 rtl/staging/fec_staging.v
 rtl/top/fec_time_base.v
-rtl/top/fec_event_queue.v
 rtl/top/fec_counters.v
 rtl/top/fec_top_ring.v
 rtl/top/gavial_fec.v
