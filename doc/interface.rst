@@ -988,9 +988,8 @@ cycles.
      - 1
      - the codeword's last block arrived after the grant closed
 
-The top keeps a queue of eight events per slice and updates the counters of
-port ``{slice, evt_port}`` from it. An event that finds its queue full is not
-counted.
+The top adds every event to the counters of port ``{slice, evt_port}`` in
+the cycle after it arrives, at any rate that the event gap allows.
 
 
 Scan
@@ -1081,9 +1080,10 @@ Reset of one domain alone
   drops the words it holds, every port returns to search, the buffers are
   freed and the MAC streams go invalid within three cycles. A burst in
   progress ends without ``mac_eop``, and the MAC must discard it. The error
-  counters keep their values. The ring settings and the port enable mask keep
-  their values in the ring domain, and the core takes them up again right
-  after the release. The core also takes the present MPCP time at once. Both
+  counters keep their values and count every event sent before the slices
+  entered reset. The ring settings and the port enable mask keep their values
+  in the ring domain, and the core takes them up again right after the
+  release. The core also takes the present MPCP time at once. Both
   status figures return to 0 with the next status word. A read that waits for
   the core during the reset returns with ``ack`` at 1 and data 0, and a write
   with ``ack`` at 1 and its data unchanged. A counter clear sent then is not
@@ -1119,9 +1119,9 @@ core was in reset, or released less than three ``clk_ring`` cycles before the
 core reset began, as at power-up. A ring reset and a core reset further apart
 act as each alone and keep the counters. The clear writes all 128 words, one
 every second cycle, and takes about 260 ``clk_core`` cycles after the release.
-Events wait in their queues and ring accesses to the counters wait until it
-is done. No other SRAM content is read before it has been written after a
-reset.
+Events that arrive meanwhile are counted, and ring accesses to the counters
+wait until it is done. No other SRAM content is read before it has been
+written after a reset.
 
 
 Concurrent requests
@@ -1133,21 +1133,22 @@ Concurrent requests
 
    * - Requests that meet
      - Outcome
-   * - Two counter events for one counter in consecutive cycles
-     - Both are counted. The second update takes the first one's result
-       through a bypass, so no increment is lost.
+   * - Counter events of all four slices, at any rate
+     - Every event is counted. It is added to its port's pending counts in
+       the cycle after it arrives, and the SRAM takes a counter's pending
+       count later in one update.
    * - Counter event and ring read of that counter
-     - The read returns the value either before or after the update, never a
+     - The read returns the value either before or after the event, never a
        mix. Half 0 and its snapshot come from one read, so the two halves
        always belong together.
    * - Counter event and ring write (clear) of that counter
-     - The clear is ordered with the updates. The counter ends at 0, or at the
-       update's increment if the update comes after the clear. The old value
+     - The clear is ordered with the events. The counter ends at 0, or at the
+       event's increment if the event comes after the clear. The old value
        never returns.
-   * - Counter events, ring accesses and the clear after reset
-     - The clear after reset goes first, then a ring access, then events. The
-       four event queues are served in turn, one counter operation every
-       second cycle.
+   * - Counter updates, ring accesses and the clear after reset
+     - The clear after reset goes first, then a ring access, then the sweep
+       that takes the pending counts into the SRAM, one counter every second
+       cycle. Events are never held back.
    * - Slot write and slot read in one bank
      - The read goes first and the write waits in its port's write queue.
        Every word of a slot is in its bank before the stream reads it. A
