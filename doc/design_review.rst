@@ -353,8 +353,12 @@ are not settled and stay open here and in the specification.
      - With shortened codewords a slice can end more than eight codewords
        a rotation, and the event queues and the counter unit may then fill.
      - serious
-     - Not changed in this pass.
-     - open
+     - The queues are gone. Every event is added to its port's pending
+       counts in flops in the cycle after it arrives, and a sweep folds the
+       counts into the SRAM. Section Top derives the event rate and shows
+       that a count gathers at most 68 events of a port, against the 127 it
+       holds.
+     - testbench ``counter_rate``
    * - N19
      - The counter pipeline may read and write its single-port SRAM in the
        same cycle.

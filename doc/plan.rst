@@ -508,19 +508,54 @@ Top
 The MPCP time counter runs on ``clk_ref``. A held copy crosses to
 ``clk_core`` by a toggle-qualified capture, with no acknowledge because the
 copy changes at most once every 6.4 ns and is taken within three core cycles,
-and goes to the staging. The error counters (32 ports, four 64-bit counters
-each, exactly the 128 words of the 128x64) are updated read-modify-write from
-one event queue per slice. The counter unit runs one operation every second
-cycle through a six-stage pipeline (issue, read, landing, low half add, high
-half carry, write-back). The two operations ahead of one in the add stage are
-not yet written, so their results reach it through two bypass registers.
-The register ring enters and leaves at the top and passes the top node, the
-staging and slices 0 to 3. Four MAC stage registers, each behind its own
-root gate, take each slice's stream to the north pins.
+and goes to the staging. The register ring enters and leaves at the top and
+passes the top node, the staging and slices 0 to 3. Four MAC stage registers,
+each behind its own root gate, take each slice's stream to the north pins.
 
-An event queue holds eight events. A slice ends at most eight codewords in a
-rotation, and eight events from every slice, at most three counter
-operations each, are served in 192 cycles, well inside the next rotation.
+The error counters (32 ports, four 64-bit counters each, exactly the 128
+words of the 128x64) are kept in two parts. Each counter has a pending count
+in flops, which takes every event of its port in the cycle after the event
+arrives, and the SRAM word holds the rest. A sweep visits the 128 counters in
+turn, one slot of two cycles each, and folds every pending count that is not
+zero into its word. The fold runs through a six-stage pipeline (issue, read,
+landing, low half add, high half carry, write-back). It takes the pending
+count in its read cycle and leaves zero, so an event of that cycle waits for
+the next sweep. The two operations ahead of one in the add stage are not yet
+written, so their results reach it through two bypass registers. The clear
+after reset is the first sweep and writes each pending count over zero. A
+ring access takes a slot ahead of the sweep. A read folds its counter's
+pending count and returns the sum, and a clear drops it.
+
+We size the pending counts from the highest event rate of legal traffic. A
+slice sends at most one event in four cycles (Gavial-FEC interface, section
+Events), so the four slices bring at most one event a cycle, and each event
+moves at most three counters (0, 1 and 3, or 2 and 3). Legal traffic comes
+close to this. In the overload of one-block bursts on every port (section
+Throughput) each slice ends a codeword about every 7.5 cycles, so the four
+bring an event about every 1.9 cycles, and codewords that waited in the
+buffer leave at the event gap.
+The SRAM makes one read-modify-write every second cycle, fewer than even one
+update per event at that rate, so no queue in front of it could keep up. With
+the pending counts it only has to reach every counter before its count
+overflows.
+
+A pending count gathers the events from one visit's look-up to the next
+visit's capture:
+
+* A sweep is 128 slots of two cycles, 256 cycles.
+* Each ring access takes a slot. The top node sends a request only after the
+  answer to the one before has crossed back through its two-stage
+  synchronizer, so requests are at least four ``clk_ring`` cycles (54 core
+  cycles) apart and at most five fall into one sweep, 10 cycles.
+* A visit looks its count up three cycles before it takes it.
+
+A count therefore gathers the events of at most 269 cycles, at most 68 events
+of one port at the event gap. Counters 0, 2 and 3 add at most 68 in that time
+and counter 1 at most 2,176 (32 symbols an event). The pending counts are 7
+bits wide (127) and 12 bits for counter 1 (4,095), 1,056 flops in all. They
+hold 127 events of a port, 1.87 times the bound, so a sweep could take 239
+cycles longer before a count overflowed. The unit's clock runs while any
+pending count is not zero, at most one sweep after the last event.
 
 
 Throughput
@@ -573,7 +608,9 @@ codewords are shorter than full ones. A burst of one shortened codeword with
 one data block is seven blocks on the line (delimiter, data block, four
 parity blocks, end delimiter), about 60 cycles of a port, so eight such
 ports end a codeword every 7.5 cycles against one engine turn of 33, an
-overload of about 4.4 times. The testbench's ``backlog`` run (bursts of 2 to
+overload of about 4.4 times. The four slices then end a codeword about every
+1.9 cycles, more counter updates than the counter SRAM can make one at a time,
+so the top gathers them in pending counts first (section Top). The testbench's ``backlog`` run (bursts of 2 to
 4 codewords, 80% ending shortened, about one codeword in 31 cycles per
 slice) overloads one engine by about 6%. In such an overload the waiting
 count reaches the limit and the slice sheds load (section Buffer slots and
@@ -619,9 +656,10 @@ engines halve every load above.
      - 216 of 268
      - 81%
    * - error counter 128x64 (top)
-     - 32 events, at most three read-modify-writes each
-     - 192 of 268
-     - 72%
+     - one sweep of 128 read-modify-writes and five ring accesses, against
+       the 508 cycles of events that the pending counts hold
+     - 266 of 508
+     - 52%
 
 Within a slot a bank is read every fourth cycle, because the stream rotates
 over the four banks. After a slot whose last word lies in bank 0 (1, 5, 9
@@ -1609,7 +1647,8 @@ adds register-level gates below them.
      - its stream is valid at the stage's input or output
    * - top
      - counter unit
-     - an event, a ring access or the clear after reset is under way
+     - an event, a ring access or the clear after reset is under way, or a
+       pending count is not zero
 
 The ring and MPCP domains run all the time and are small.
 
@@ -1689,7 +1728,7 @@ declares its scan ports in the RTL.
      - 2
      - 1
      - 1
-     - about 1,500 core flops
+     - about 2,200 core flops
 
 The top's 80 scan ports hold the slices' 64 chains, the staging's 12 and its
 own four. Shifting a chain of 2,000 flops at 100 MHz takes 20 us.
@@ -1787,6 +1826,15 @@ allows. The chip's port registers of ``clk_core`` lie within 21.5 ps of the
 chip's mean at SS (``make clock-report``). The staging's sign-off passes, and
 the slice's fails its mutant bar alone, 25 of 30 against 26 (run 19). The outlines and
 figures below are release 1.0's.
+
+The RTL of 9de0316 replaces the top's event queues, which dropped events
+when short codewords ended on every port, by the pending counts of section
+Top. ``counter_rate`` fails on the RTL of d81d50b with 45 counters low and
+passes on 9de0316 (seeds 1 to 3). Synthesis of the top on 9de0316 (``make
+synth-gavial_fec``) gives 10,611 cells and 2,649 registers for its own logic,
+against 6,457 and 2,104, and its estimate meets the clock with 2 ps to spare,
+as before. The synthesized netlist is proved equivalent to the RTL. This top
+has not been laid out.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
