@@ -406,16 +406,14 @@ Runs
        is a full codeword of 27 data blocks and the others are shortened to
        1 to 26, about 19,600 cycles of traffic. Codewords may leave past the
        engine as in ``short_overload``, every slice must send at least one
-       that way, and every expected block must leave.
-       Every counter must match the model, because at about one codeword
-       end every six cycles over the four slices the event queues stay
-       short (at most two entries, read by a probe outside the repository).
-       Passes on the RTL of c99a6b3 on seeds 1 to 3, in the four-state
-       simulator and with a random two-state start, with 1,417, 1,406 and
-       1,397 of 3,200 codewords past the engine. The same probe saw at most
-       17 of the 18 buffer slots held by other codewords at a codeword
-       start (seeds 1 and 2) and 16 on seed 3. Fails on 23b1669 with 5,054
-       mismatches on seed 1, from a lost codeword of port 17 at cycle 5185.
+       that way, and every expected block must leave. Every counter must
+       match the model. Passes on the RTL of c99a6b3 on seeds 1 to 3, in the
+       four-state simulator and with a random two-state start, with 1,417,
+       1,406 and 1,397 of 3,200 codewords past the engine. A probe outside
+       the repository saw at most 17 of the 18 buffer slots held by other
+       codewords at a codeword start (seeds 1 and 2) and 16 on seed 3.
+       Fails on 23b1669 with 5,054 mismatches on seed 1, from a lost
+       codeword of port 17 at cycle 5185.
        On c35aa2a, whose shedding ended once no codeword waited, seed 1
        fails with 1,148 mismatches (port 10, cycle 5927) and seeds 2 and 3
        pass.
@@ -450,9 +448,9 @@ Runs
        of the 128 counters read low (27 of counter 2, 91 below in all,
        port 0 reads 58 for 59, and 9 each of counters 0 and 1, 10 and 20
        below), on seed 2 44 (100 below in counter 2) and on seed 3 44 (108
-       below). Counter 3 reads 0 as it must. The run takes about 10 s in
-       the four-state simulator. It has not yet been run on RTL with a
-       mend.
+       below). Counter 3 reads 0 as it must. Passes on the RTL of 9de0316
+       on seeds 1 to 3. The run takes about 10 s in the four-state
+       simulator.
      -
 
    * - ``silent_end``
@@ -671,15 +669,11 @@ counts a shortened codeword from six cycles before its record, as the
 interface now says for register 0x011. The pin bound does not rest on the
 figure.
 
-``short_overload`` cannot compare the counters exactly. The four slices end
-a codeword about every two cycles, which is more than the counter unit
-serves, and the interface lets an event that finds its slice's queue full go
-uncounted (design review N18). A probe outside the repository counted 271
-such events on 7151a30. So each counter must read at most the model's
-count, and counter 3 must stay at 0 because no codeword is late. On
-23b1669 the lost codewords put the ports' later blocks out of step with the
-model. On 1dc23b8 the counters read 121 below the model's counts in all
-(seed 1).
+``short_overload`` checks only that no counter reads above the model's
+count, and ``counter_rate`` sends the same traffic and compares every
+counter exactly. The four slices end a codeword about every two cycles, and
+the top adds every event to its pending counts (specification, section
+Top).
 
 ``cut_order``, ``rebuild_load``, ``short_overload`` and the two ring runs
 take 2 to 8 s each in the four-state simulator. With ``+seed=2`` they fail
@@ -776,11 +770,16 @@ On d81d50b ``make bench`` (seed 1, four-state simulator) passes all 33 runs,
 the sixteen runs from ``sustained`` to ``backlog`` and the seventeen directed
 runs, and ``cut_order_wide`` (d137f73) passes on its own and after
 ``miscorrect``. The listed miss fails with the count given in section Runs.
-Before the
-directed runs were carried by sign-off runs, the slice's mutant check caught
-24 of 30 (run 17): its two new survivors, a data bit of the rebuild queue's third
-place stuck at 1 and the boundary window's following port inverted, pass the
-twelve runs and fail ``rebuild_load`` (56 mismatches) and ``one_word_slot``
+On 9de0316, whose top gathers the events in pending counts, ``make bench``
+with the bench of 23df7a3 passes 35 of its 36 runs. ``follow_slots`` fails
+with 72 and 28 lost codewords, as on c68518f, since the buffer slots are not
+changed there. ``latency_order`` fails with 33 mismatches and ``make xprop``
+passes (1,792 checks).
+
+Before the directed runs were carried by sign-off runs, the slice's mutant
+check caught 24 of 30 (run 17): its two new survivors, a data bit of the
+rebuild queue's third place stuck at 1 and the boundary window's following
+port inverted, pass the twelve runs and fail ``rebuild_load`` (56 mismatches) and ``one_word_slot``
 (37) on copies of the RTL.
 
 The RTL of d1b3a45 joins the back end's new output order and backlog rule,
