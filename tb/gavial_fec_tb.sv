@@ -3820,12 +3820,9 @@ module gavial_fec_tb;
     check_overflow();
 
     // counters
-    // With one-block bursts four slices end codewords faster than the counter unit serves, and the
-    // interface lets an event that finds its queue full go uncounted, so there a counter may only
-    // read below the model's count. No codeword here is late, so counter 3 must stay at 0. Longer
-    // bursts end a codeword about every six cycles over the four slices, against at most two
-    // counter operations of two cycles each per event, so the queues stay short and every counter
-    // must match.
+    // With one-block bursts a counter here may only read below the model's count, and counter_rate
+    // compares the same traffic exactly. No codeword here is late, so counter 3 must stay at 0.
+    // With longer bursts every counter must match.
     if (mixed_lengths) check_all_counters(0);
     else begin
       shortfall = 0;
@@ -3974,8 +3971,8 @@ module gavial_fec_tb;
     check_overflow();
 
     // counters
-    // Events may still be dropped at a full queue (Gavial-FEC interface, Events), which the run
-    // counter_rate covers, so here a counter may only read below the model's count.
+    // counter_rate compares the counters exactly, so here a counter may only read below the
+    // model's count.
     shortfall = -follow_shortfall;
     foreach (receiver[p])
       for (int counter = 0; counter < 4; counter++) begin
