@@ -533,11 +533,10 @@ moves at most three counters (0, 1 and 3, or 2 and 3). Legal traffic comes
 close to this. In the overload of one-block bursts on every port (section
 Throughput) each slice ends a codeword about every 7.5 cycles, so the four
 bring an event about every 1.9 cycles, and codewords that waited in the
-buffer leave at the event gap.
-The SRAM makes one read-modify-write every second cycle, fewer than even one
-update per event at that rate, so no queue in front of it could keep up. With
-the pending counts it only has to reach every counter before its count
-overflows.
+buffer leave at the event gap. The SRAM makes one read-modify-write every
+second cycle, fewer than even one update per event at that rate, so no queue
+in front of it could keep up. With the pending counts it only has to reach
+every counter before its count overflows.
 
 A pending count gathers the events from one visit's look-up to the next
 visit's capture:
@@ -608,9 +607,7 @@ codewords are shorter than full ones. A burst of one shortened codeword with
 one data block is seven blocks on the line (delimiter, data block, four
 parity blocks, end delimiter), about 60 cycles of a port, so eight such
 ports end a codeword every 7.5 cycles against one engine turn of 33, an
-overload of about 4.4 times. The four slices then end a codeword about every
-1.9 cycles, more counter updates than the counter SRAM can make one at a time,
-so the top gathers them in pending counts first (section Top). The testbench's ``backlog`` run (bursts of 2 to
+overload of about 4.4 times. The testbench's ``backlog`` run (bursts of 2 to
 4 codewords, 80% ending shortened, about one codeword in 31 cycles per
 slice) overloads one engine by about 6%. In such an overload the waiting
 count reaches the limit and the slice sheds load (section Buffer slots and
@@ -621,6 +618,10 @@ fills again. ``backlog`` sends 260 of its 2,216 codewords past the engine
 of the requirement full codewords alone would overload one engine at 93%
 errored codewords, which is the case the backlog limit was added for. Two
 engines halve every load above.
+
+In the overload of one-block bursts the four slices end a codeword about
+every 1.9 cycles, more counter updates than the counter SRAM can make one at a
+time, so the top gathers them in pending counts first (section Top).
 
 .. list-table::
    :header-rows: 1
