@@ -774,7 +774,11 @@ On 9de0316, whose top gathers the events in pending counts, ``make bench``
 with the bench of 23df7a3 passes 35 of its 36 runs. ``follow_slots`` fails
 with 72 and 28 lost codewords, as on c68518f, since the buffer slots are not
 changed there. ``latency_order`` fails with 33 mismatches and ``make xprop``
-passes (1,792 checks).
+passes (1,792 checks). The top's bench and coverage checks of the sign-off
+command (``make bench-gavial_fec`` without its mutant check) pass there, 17
+of 17 runs with lines at 99.3% and branches at 99.2%, and no line or branch
+of the counter unit is left uncovered. The top's mutant check was not run on
+this RTL.
 
 Before the directed runs were carried by sign-off runs, the slice's mutant
 check caught 24 of 30 (run 17): its two new survivors, a data bit of the
