@@ -60,22 +60,29 @@ module fec_counters (
   );
 
   // EVENT INPUT
+  // The port of each event is taken apart into one bit per port on the way
+  // in, so that the pending counts' adders start from flops.
   reg [3:0] event_valid;
-  reg [47:0] event_word;
-
-  always @(posedge unit_clk) begin
-    if (reset_with_clear)
-      event_valid <= 4'd0;
-    else
-      event_valid <= evt_valid;
-  end
+  reg [31:0] event_port;
+  reg [35:0] event_word;
 
   genvar slice;
   generate
     for (slice = 0; slice < 4; slice = slice + 1) begin : g_input
       always @(posedge unit_clk) begin
+        if (reset_with_clear) begin
+          event_valid[slice] <= 1'b0;
+          event_port[8 * slice +: 8] <= 8'd0;
+        end
+        else begin
+          event_valid[slice] <= evt_valid[slice];
+          event_port[8 * slice +: 8] <= {8{evt_valid[slice]}} & (8'd1 << evt_port[3 * slice +: 3]);
+        end
+      end
+
+      always @(posedge unit_clk) begin
         if (evt_valid[slice])
-          event_word[12 * slice +: 12] <= {evt_port[3 * slice +: 3], evt_corrected[slice], evt_symbols[6 * slice +: 6], evt_uncorrectable[slice], evt_late[slice]};
+          event_word[9 * slice +: 9] <= {evt_corrected[slice], evt_symbols[6 * slice +: 6], evt_uncorrectable[slice], evt_late[slice]};
       end
     end
   endgenerate
@@ -106,17 +113,27 @@ module fec_counters (
 
   // A memory operation takes its counter's pending count in its bank read
   // cycle and leaves it at zero, so that an event of that cycle is kept for
-  // the next sweep.
-  wire take_pending = stage_valid[1] & stage_write[1];
+  // the next sweep. The port and counter it takes are decoded a cycle ahead.
+  reg [31:0] take_port;
+  reg [3:0] take_counter;
   wire [127:0] pending_nonzero;
   wire [128 * SYMBOL_BITS - 1:0] pending_all;
+
+  always @(posedge unit_clk) begin
+    take_port <= {32{stage_valid[0] & stage_write[0]}} & (32'd1 << stage_address[0][6:2]);
+    take_counter <= 4'd1 << stage_address[0][1:0];
+  end
 
   genvar port;
   generate
     for (port = 0; port < 32; port = port + 1) begin : g_port
-      wire [11:0] event_bits = event_word[12 * (port / 8) +: 12];
-      wire hit = event_valid[port / 8] & (event_bits[11:9] == port % 8);
-      wire [3:0] taken = {4{take_pending & (stage_address[1][6:2] == port)}} & (4'd1 << stage_address[1][1:0]);
+      wire [8:0] event_bits = event_word[9 * (port / 8) +: 9];
+      wire hit = event_port[port];
+      wire [3:0] taken = {4{take_port[port]}} & take_counter;
+      wire [COUNT_BITS - 1:0] add_corrected = {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[8]};
+      wire [SYMBOL_BITS - 1:0] add_symbols = {{(SYMBOL_BITS - 6){1'b0}}, {6{hit}} & event_bits[7:2]};
+      wire [COUNT_BITS - 1:0] add_uncorrectable = {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[1]};
+      wire [COUNT_BITS - 1:0] add_late = {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[0]};
       reg [COUNT_BITS - 1:0] corrected;
       reg [SYMBOL_BITS - 1:0] symbols;
       reg [COUNT_BITS - 1:0] uncorrectable;
@@ -130,10 +147,10 @@ module fec_counters (
           late <= {COUNT_BITS{1'b0}};
         end
         else begin
-          corrected <= (taken[0] ? {COUNT_BITS{1'b0}} : corrected) + {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[8]};
-          symbols <= (taken[1] ? {SYMBOL_BITS{1'b0}} : symbols) + {{(SYMBOL_BITS - 6){1'b0}}, {6{hit}} & event_bits[7:2]};
-          uncorrectable <= (taken[2] ? {COUNT_BITS{1'b0}} : uncorrectable) + {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[1]};
-          late <= (taken[3] ? {COUNT_BITS{1'b0}} : late) + {{(COUNT_BITS - 1){1'b0}}, hit & event_bits[0]};
+          corrected <= taken[0] ? add_corrected : corrected + add_corrected;
+          symbols <= taken[1] ? add_symbols : symbols + add_symbols;
+          uncorrectable <= taken[2] ? add_uncorrectable : uncorrectable + add_uncorrectable;
+          late <= taken[3] ? add_late : late + add_late;
         end
       end
 
@@ -354,6 +371,17 @@ module fec_counters (
     end
   end
 
-  assign unit_busy = (|evt_valid) | (|event_valid) | (|pending_nonzero) | (|stage_valid) | request_pending | (request_core != reply_toggle) | clearing | ~settle[2] | memory_enable;
+  // The clock gate sees the pending counts through a register, so that the
+  // wide OR stays off the late path from the slices' evt_valid. An event
+  // keeps the gate open for the cycle in which that register catches up.
+  reg event_seen;
+  reg pending_any;
+
+  always @(posedge unit_clk) begin
+    event_seen <= |event_valid;
+    pending_any <= |pending_nonzero;
+  end
+
+  assign unit_busy = (|evt_valid) | (|event_valid) | event_seen | pending_any | (|stage_valid) | request_pending | (request_core != reply_toggle) | clearing | ~settle[2] | memory_enable;
 
 endmodule
