@@ -1828,14 +1828,14 @@ chip's mean at SS (``make clock-report``). The staging's sign-off passes, and
 the slice's fails its mutant bar alone, 25 of 30 against 26 (run 19). The outlines and
 figures below are release 1.0's.
 
-The RTL of 9de0316 replaces the top's event queues, which dropped events
+The RTL of 1458177 replaces the top's event queues, which dropped events
 when short codewords ended on every port, by the pending counts of section
 Top. ``counter_rate`` fails on the RTL of d81d50b with 45 counters low and
-passes on 9de0316 (seeds 1 to 3). Synthesis of the top on 9de0316 (``make
-synth-gavial_fec``) gives 10,611 cells and 2,649 registers for its own logic,
-against 6,457 and 2,104, and its estimate meets the clock with 2 ps to spare,
-as before. The synthesized netlist is proved equivalent to the RTL. This top
-has not been laid out.
+passes on 1458177 (seeds 1 to 3). Synthesis of the top on 1458177 (``make
+synth-gavial_fec``) gives 10,390 cells and 2,707 registers for its own logic,
+against 6,457 and 2,104, and its estimate meets the clock with 4 ps to
+spare. The synthesized netlist is proved equivalent to the RTL. This top has
+not been laid out.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO

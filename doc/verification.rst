@@ -448,7 +448,7 @@ Runs
        of the 128 counters read low (27 of counter 2, 91 below in all,
        port 0 reads 58 for 59, and 9 each of counters 0 and 1, 10 and 20
        below), on seed 2 44 (100 below in counter 2) and on seed 3 44 (108
-       below). Counter 3 reads 0 as it must. Passes on the RTL of 9de0316
+       below). Counter 3 reads 0 as it must. Passes on the RTL of 1458177
        on seeds 1 to 3. The run takes about 10 s in the four-state
        simulator.
      -
@@ -770,13 +770,13 @@ On d81d50b ``make bench`` (seed 1, four-state simulator) passes all 33 runs,
 the sixteen runs from ``sustained`` to ``backlog`` and the seventeen directed
 runs, and ``cut_order_wide`` (d137f73) passes on its own and after
 ``miscorrect``. The listed miss fails with the count given in section Runs.
-On 9de0316, whose top gathers the events in pending counts, ``make bench``
-with the bench of 23df7a3 passes 35 of its 36 runs. ``follow_slots`` fails
+On 1458177, whose top gathers the events in pending counts, ``make bench``
+with the bench of 4baa303 passes 35 of its 36 runs. ``follow_slots`` fails
 with 72 and 28 lost codewords, as on c68518f, since the buffer slots are not
 changed there. ``latency_order`` fails with 33 mismatches and ``make xprop``
 passes (1,792 checks). The top's bench and coverage checks of the sign-off
 command (``make bench-gavial_fec`` without its mutant check) pass there, 17
-of 17 runs with lines at 99.3% and branches at 99.2%, and no line or branch
+of 17 runs with lines at 99.4% and branches at 99.2%, and no line or branch
 of the counter unit is left uncovered. The top's mutant check was not run on
 this RTL.
 
