@@ -79,6 +79,7 @@ wire                          drop_valid;
 wire                          free_few;
 wire                          shed;
 wire                          undecided;
+wire                   [17:0] passed;
 wire                    [4:0] drop_slot;
 wire                    [4:0] late_start_slot;
 
@@ -115,6 +116,7 @@ fec_dispatch #(
     .free_few             (free_few),
     .shed                 (shed),
     .undecided            (undecided),
+    .passed               (passed),
     .era_valid            (era_valid),
     .era_slot             (era_slot),
     .era_index            (era_index),
@@ -221,6 +223,7 @@ fec_output #(
     .drop_slot            (drop_slot),
     .shed                 (shed),
     .undecided            (undecided),
+    .passed               (passed),
     .result_valid         (result_valid),
     .result_ready         (result_ready),
     .result_tag           (result_tag),

@@ -10,6 +10,7 @@ module fec_dispatch #(
     input                           free_few,
     output reg                      shed,
     input                           undecided,
+    input                    [17:0] passed,
 
     input                           era_valid,
     input                     [4:0] era_slot,
@@ -58,6 +59,7 @@ module fec_dispatch #(
 
 integer e;
 integer word;
+integer entry;
 
 // The backlog limit in force is at most 4 with one engine and 2 with two, what
 // the buffer slots can hold. Every codeword that waits beyond the start
@@ -125,6 +127,8 @@ end
 // the queue entry. Eight entries hold the largest backlog limit.
 reg  [4:0] queue_slot [0:7];
 reg  [4:0] queue_erasures [0:7];
+reg  [7:0] queue_passed;    // sent ahead by the output stage
+wire [31:0] passed_slots = {14'd0, passed};
 reg  [2:0] queue_head;
 reg  [2:0] queue_tail;
 reg  [4:0] queue_count;
@@ -151,7 +155,9 @@ reg [1:0] start_state;
 // buffer slots free the same happens below the limit, because the receive
 // side cannot wait for a slot and the waiting codewords hold the most.
 // While shedding, every errored codeword skips and the queue is dropped from
-// its head, one codeword a cycle.
+// its head, one codeword a cycle. A codeword that the output stage has sent
+// ahead is dropped when it reaches the head, instead of entering the start
+// register.
 wire       pop;
 wire [3:0] limit = set_backlog_limit > LIMIT_MAX ? LIMIT_MAX : set_backlog_limit;
 wire [5:0] waiting = {1'b0, queue_count} + {5'd0, start_state != START_EMPTY} + {4'd0, save_count};
@@ -160,7 +166,8 @@ wire       at_limit = waiting >= {2'd0, limit};
 wire       over = errored && (at_limit || (free_few && waiting != 6'd0));
 wire       drop_limit = end_valid && over && limit >= 4'd2 && queue_count > {4'd0, pop};
 wire       drop_shed = shed && queue_count != 5'd0;
-wire       drop = shed ? drop_shed : drop_limit;
+wire       drop_passed = queue_count != 5'd0 && queue_passed[queue_head];
+wire       drop = shed ? drop_shed : drop_limit || drop_passed;
 wire [2:0] drop_index = queue_head + {2'd0, pop};
 wire       skip_limit = over && !drop_limit;
 wire       skip = shed ? errored : skip_limit;
@@ -219,7 +226,7 @@ wire hints_used = set_use_hints;
 // erasure store). Reads begin in the cycle the plan is made.
 wire       plan_direct = start_state == START_EMPTY && direct;
 // A direct start needs an empty queue, so a pop never meets one.
-assign     pop = !shed && start_state == START_EMPTY && queue_count != 5'd0;
+assign     pop = !shed && start_state == START_EMPTY && queue_count != 5'd0 && !queue_passed[queue_head];
 wire [4:0] direct_count = hints_used ? end_erasures : 5'd0;
 wire [4:0] pop_count = hints_used ? queue_erasures[queue_head] : 5'd0;
 wire [4:0] plan_count = plan_direct ? direct_count : pop_count;
@@ -364,6 +371,10 @@ always @(posedge clk) begin
         queue_slot[queue_tail] <= save_slot[save_read];
         queue_erasures[queue_tail] <= save_erasures[save_read];
     end
+    for (entry = 0; entry < 8; entry = entry + 1)
+        queue_passed[entry] <= passed_slots[queue_slot[entry]];
+    if (save_done)
+        queue_passed[queue_tail] <= passed_slots[save_slot[save_read]];
 end
 
 // START REGISTER

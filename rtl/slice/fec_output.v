@@ -37,6 +37,7 @@ module fec_output #(
     input                       [4:0] drop_slot,
     input                             shed,
     output reg                        undecided,
+    output                     [17:0] passed,
 
     input        [DECODE_ENGINES-1:0] result_valid,
     output reg   [DECODE_ENGINES-1:0] result_ready,
@@ -674,15 +675,65 @@ always @(posedge clk) begin
     end
 end
 
-// PASS WHILE SHEDDING
-// A pass decides like an uncorrectable result, and the result or drop of a
-// passed codeword changes nothing. The slot is the codeword's engine tag, so
-// a passed codeword that has left keeps it until that result or drop comes.
+// DECIDED FOLLOWERS
+// followers_over[s]: at least FOLLOWERS_PASS decided codewords of s's port,
+// taken after s, hold buffer slots. followers_crowded[s]: at least
+// FOLLOWERS_CROWDED do. Both and the free count are registered, so a pass
+// starts from flops and lags the slot state by one cycle.
+localparam FOLLOWERS_PASS = 3;
+localparam FOLLOWERS_CROWDED = 2;
+localparam CROWDED_FREE = 3;
+
+reg [SLOTS-1:0] decided_after [0:SLOTS-1];
+reg  [4:0] follower_count [0:SLOTS-1];
+reg [SLOTS-1:0] followers_over;
+reg [SLOTS-1:0] followers_crowded;
+reg  [4:0] free_count;
+reg        crowded;           // at most CROWDED_FREE buffer slots free
+
+always @* begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        follower_count[s] = 5'd0;
+        for (t = 0; t < SLOTS; t = t + 1) begin
+            decided_after[s][t] = !free_mask[t] && slot_known[t] && start_older[s][t] && same_port[s][t];
+            follower_count[s] = follower_count[s] + {4'd0, decided_after[s][t]};
+        end
+    end
+    free_count = 5'd0;
+    for (s = 0; s < SLOTS; s = s + 1)
+        free_count = free_count + {4'd0, free_mask[s]};
+end
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        followers_over <= {SLOTS{1'b0}};
+        followers_crowded <= {SLOTS{1'b0}};
+        crowded <= 1'b0;
+    end else begin
+        for (s = 0; s < SLOTS; s = s + 1) begin
+            followers_over[s] <= follower_count[s] >= FOLLOWERS_PASS;
+            followers_crowded[s] <= follower_count[s] >= FOLLOWERS_CROWDED;
+        end
+        crowded <= free_count <= CROWDED_FREE;
+    end
+end
+
+// PASS
+// A recorded and linked codeword without its verdict is sent ahead while the
+// slice sheds and a later codeword of its port is linked behind it, and at any
+// time once its decided followers reach FOLLOWERS_PASS, or FOLLOWERS_CROWDED
+// while the slice is crowded. That holds for a waiting codeword, the start
+// register's and an engine's alike, since decided codewords behind any of
+// them hold buffer slots until its verdict. A pass decides like an
+// uncorrectable result, and the result or drop of a passed codeword changes
+// nothing. The slot is the codeword's engine tag, so a passed codeword that
+// has left keeps it until that result or drop comes. The dispatch drops a
+// passed codeword when it reaches the head of the wait queue.
 reg [SLOTS-1:0] pass_onehot;
 
 always @* begin
-    pass_onehot = {SLOTS{shed}} & ~free_mask & ~slot_unrecorded & ~slot_unlinked & ~slot_known
-                  & ~slot_port_tail & ~take_hit;
+    pass_onehot = (({SLOTS{shed}} & ~slot_port_tail) | followers_over | ({SLOTS{crowded}} & followers_crowded))
+                  & ~free_mask & ~slot_unrecorded & ~slot_unlinked & ~slot_known & ~take_hit;
     take_onehot = (take_hit & ~slot_passed) | pass_onehot;
 end
 
@@ -697,6 +748,8 @@ always @(posedge clk) begin
         undecided <= (~free_mask & ~slot_unrecorded & ~slot_known) != {SLOTS{1'b0}};
     end
 end
+
+assign passed = slot_passed;
 
 // SLOT AND PORT UPDATE
 reg [SLOTS-1:0] record_known_onehot;
