@@ -59,7 +59,6 @@ module fec_dispatch #(
 
 integer e;
 integer word;
-integer entry;
 
 // The backlog limit in force is at most 4 with one engine and 2 with two, what
 // the buffer slots can hold. Every codeword that waits beyond the start
@@ -127,11 +126,18 @@ end
 // the queue entry. Eight entries hold the largest backlog limit.
 reg  [4:0] queue_slot [0:7];
 reg  [4:0] queue_erasures [0:7];
-reg  [7:0] queue_passed;    // sent ahead by the output stage
-wire [31:0] passed_slots = {14'd0, passed};
 reg  [2:0] queue_head;
 reg  [2:0] queue_tail;
 reg  [4:0] queue_count;
+
+// The head's pass flag is registered, so that the pop decision starts from
+// flops. It is trusted only when the head entry has not changed since the
+// flag was taken, and a pop of a passed codeword in the cycle after a change
+// costs only an engine turn whose result is discarded.
+wire [31:0] passed_slots = {14'd0, passed};
+reg        head_passed;
+reg        head_settled;
+wire       head_sent_ahead = head_passed && head_settled;
 
 // SAVE BUFFER STATE
 // Codewords wait here for their syndromes to be written to the erasure store,
@@ -166,7 +172,7 @@ wire       at_limit = waiting >= {2'd0, limit};
 wire       over = errored && (at_limit || (free_few && waiting != 6'd0));
 wire       drop_limit = end_valid && over && limit >= 4'd2 && queue_count > {4'd0, pop};
 wire       drop_shed = shed && queue_count != 5'd0;
-wire       drop_passed = queue_count != 5'd0 && queue_passed[queue_head];
+wire       drop_passed = queue_count != 5'd0 && head_sent_ahead;
 wire       drop = shed ? drop_shed : drop_limit || drop_passed;
 wire [2:0] drop_index = queue_head + {2'd0, pop};
 wire       skip_limit = over && !drop_limit;
@@ -226,7 +232,7 @@ wire hints_used = set_use_hints;
 // erasure store). Reads begin in the cycle the plan is made.
 wire       plan_direct = start_state == START_EMPTY && direct;
 // A direct start needs an empty queue, so a pop never meets one.
-assign     pop = !shed && start_state == START_EMPTY && queue_count != 5'd0 && !queue_passed[queue_head];
+assign     pop = !shed && start_state == START_EMPTY && queue_count != 5'd0 && !head_sent_ahead;
 wire [4:0] direct_count = hints_used ? end_erasures : 5'd0;
 wire [4:0] pop_count = hints_used ? queue_erasures[queue_head] : 5'd0;
 wire [4:0] plan_count = plan_direct ? direct_count : pop_count;
@@ -371,10 +377,14 @@ always @(posedge clk) begin
         queue_slot[queue_tail] <= save_slot[save_read];
         queue_erasures[queue_tail] <= save_erasures[save_read];
     end
-    for (entry = 0; entry < 8; entry = entry + 1)
-        queue_passed[entry] <= passed_slots[queue_slot[entry]];
-    if (save_done)
-        queue_passed[queue_tail] <= passed_slots[save_slot[save_read]];
+end
+
+always @(posedge clk) begin
+    if (!rst_n)
+        head_settled <= 1'b0;
+    else
+        head_settled <= !pop && !drop && !(save_done && queue_tail == queue_head);
+    head_passed <= passed_slots[queue_slot[queue_head]];
 end
 
 // START REGISTER
