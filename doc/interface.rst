@@ -462,6 +462,17 @@ waits and every recorded codeword has its verdict. While the slice sheds:
   if it was held (rule 1 above). An engine's verdict for it is then
   ignored.
 
+At any waiting count, a codeword without its verdict also skips when
+decided codewords of its own port that started after it hold buffer slots:
+three of them, or two while at most three of the 18 slots are free. A
+decided codeword is one whose verdict is known or that needs no decoding.
+This holds for a waiting codeword, the start register's and an engine's
+alike, once it has been released if it was held (rule 1 above), and the
+skip takes effect two cycles after the condition arises. A
+waiting codeword that skips this way leaves the line when it reaches its
+head, and an engine's verdict for one that was already in an engine is
+ignored.
+
 A skipped codeword leaves with error headers and is counted as
 uncorrectable. A port's codewords still leave in the order they started, and
 a skip only brings forward the codewords behind it. No other errored
@@ -480,12 +491,15 @@ skip.
 A codeword that finds no free buffer slot in the slice is not stored. None
 of its blocks leave, no event is sent and no counter counts it, and if it was
 its burst's last codeword the burst ends without ``mac_eop``. With shedding
-the slots cover back-to-back bursts of one shortened codeword of one data
-block on every port. They are not shown to cover all traffic, since decided
-codewords that wait for the stream, and codewords that need no decoding
-behind one that does below the limit, can fill them (Gavial-FEC
-specification, section Buffer slots and the backlog limit). A testbench run
-treats a lost codeword as a failure.
+the slots are shown to cover back-to-back bursts of one shortened codeword of
+one data block on every port. Below the limit the skip for decided
+codewords keeps slots free in the same bursts with one in five or six
+errored, which is measured but not derived. The slots are not shown to
+cover all traffic, because decided codewords that wait only for the stream
+have no bound and up to two decided codewords may still wait behind each
+codeword without its verdict (Gavial-FEC specification, section Buffer
+slots and the backlog limit). A testbench run treats a lost codeword as a
+failure.
 
 
 Time reference
@@ -1176,6 +1190,11 @@ Concurrent requests
        still being saved skips the engines, and the new one waits. With
        none, the new one skips. At the limit, with a limit of 2 or more,
        the slice then sheds load as given under MAC streams.
+   * - A waiting codeword skips for its decided followers and reaches the
+       head of the line
+     - It leaves the line instead of entering the start register. If it
+       became the head in the cycle before, it may still enter the start
+       register and an engine, whose verdict for it is then ignored.
    * - Backlog limit written while codewords wait
      - The new limit applies from the next backlog decision. Codewords
        already waiting stay in the line, even above a lowered limit.

@@ -381,6 +381,15 @@ sends ahead every undecided codeword with a later one of its port behind
 it, until no codeword waits and every recorded codeword has its verdict
 (section Buffer slots and the backlog limit).
 
+At any waiting count the output also sends ahead an undecided codeword that
+holds enough decided codewords of its port behind it (section Buffer slots
+and the backlog limit). The dispatch drops such a codeword from the queue
+when it reaches the head, instead of loading it. Whether the head was sent
+ahead is read from a flag registered from the head's slot, and the flag is
+trusted only when the head entry has not changed since it was taken, so
+that the pop decision starts from flops. A sent-ahead codeword popped in
+the cycle after a change takes an engine turn, and its result is discarded.
+
 No other condition sends an errored codeword past the engines. The receive
 side's syndrome rebuild holds six shortened codewords, more than any traffic
 brings (section Latency), so none is closed as cut for want of a place.
@@ -777,10 +786,9 @@ While it lasts:
 
 While the slice sheds, a decided codeword therefore never waits behind an
 undecided one of its port. Shedding starts only where the limit already
-sends a codeword past the engines, so traffic that never reaches the limit
-is decided as before. The free-slot condition still drops or skips as
-before, but it starts no shedding. ``grants`` meets it once per slice with
-only the start register loaded, where the codeword that skips is
+sends a codeword past the engines. The free-slot condition still drops or
+skips as before, but it starts no shedding. ``grants`` meets it once per
+slice with only the start register loaded, where the codeword that skips is
 uncorrectable anyway, and shedding would then send ahead codewords that its
 model expects corrected.
 
@@ -789,6 +797,32 @@ that end after the start register's codeword has entered the engine then
 wait behind the engine's two again, and ``mixed_overload`` (bursts of 1 to 27
 data blocks) loses codewords on seed 1 with that end. With the end above it
 loses none.
+
+Below the limit the decided codewords behind an undecided one of their port
+are bounded by a count of their own. For every recorded and linked codeword
+without its verdict, the output counts the decided codewords of its port
+that started after it and hold slots. It sends the codeword ahead, as
+shedding does, when the count reaches three, or two while at most three
+slots are free. The rule covers a waiting codeword, the start register's
+and the engine's alike, because an engine's verdict may still be up to 66
+cycles away while the port's next one-block codewords start seven words
+apart in its slot. The count, the free count and the comparisons are
+registered, so a pass starts from flops and comes two cycles after the
+state that calls for it. Without the rule, in the traffic of
+``follow_slots`` (one-block bursts back to back on every port, one in five
+or six errored, below the limit), an errored codeword holds up to four
+clean followers of its port until its verdict, and codeword starts find no
+free slot from about cycle 1,000.
+
+A lower threshold would send ahead codewords that the runs with every
+codeword decoded expect corrected. Without the rule a probe of ``grants``,
+``idle``, ``queued_end``, ``opening_alike``, ``shortened_eob`` and
+``delimiters`` (seeds 1 to 5) finds at most two decided followers behind
+one codeword, and two only with four or more slots free (``opening_alike``
+seed 2 with four). ``grants`` holds one follower behind an undecided
+codeword with no slot free, and ``idle`` and ``queued_end`` with two. With a
+crowded threshold of four slots ``opening_alike`` seed 2 sends ahead a
+codeword that its model expects corrected, so the threshold is three.
 
 We derive the bound for the overload worked out under Throughput: bursts of
 one shortened codeword of one data block back to back on every port, every
@@ -853,22 +887,70 @@ slice, but nearly every codeword it takes has a later codeword of its port
 behind it before its verdict and is sent ahead, so only 43 codewords leave
 corrected on seed 1.
 
-The bound does not cover every legal traffic. Two holders have no bound in
-the design:
+For every legal traffic the mended rules bound each holder on its own, at a
+codeword start of port ``p`` with one engine and the limit at 4:
 
-* Decided codewords that wait only for the stream. With longer bursts the
-  stream's backlog holds several started codewords with many blocks left.
-  ``mixed_overload``, with bursts of 1 to 27 data blocks, reaches 17 slots at
-  a start on seeds 1 and 2 (16 on seed 3), and loses none.
-* Codewords that need no engine and follow an undecided codeword of their
-  port in traffic that never reaches the limit. ``grants`` reaches 17 slots
-  at a start with no codeword waiting for an engine (seed 1): eight not yet
-  recorded, two in the engine, three started codewords and four behind an
-  earlier codeword of their port, one of them behind one in the engine.
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
 
-Shedding cannot help in the second case, since ``grants`` must not skip. A
-guarantee for every traffic needs more slots, or an output rule that bounds
-the stream's backlog.
+   * - Holder
+     - At most
+     - Bounded by
+   * - codewords being received, one per other port
+     - 7
+     - one open codeword per port
+   * - shortened codewords closed and waiting for their rebuild, the one
+       whose rebuilt syndromes are being taken, and a full or cut codeword
+       between its end and its record
+     - 8
+     - six places in the rebuild (section Latency)
+   * - errored codewords waiting, start register included
+     - 4
+     - the backlog limit
+   * - codewords in the engine's solver and Chien search
+     - 2
+     - one engine
+   * - decided codewords behind an undecided codeword of their port
+     - 2 per undecided codeword, 1 while at most three slots are free, 0
+       while the slice sheds
+     - the pass above, plus the codewords decided in the two cycles it
+       takes to act
+   * - decided codewords that wait only for the stream
+     - no bound
+     -
+
+With two engines the limit of 2 and the four codewords in the engines give
+the same six undecided codewords. The first five lines alone reach 7 + 8 +
+4 + 2 + 6 = 27 slots with at most three free, against the 17 that other
+codewords may hold at a start. The mended rules therefore still give no
+bound that covers every legal traffic, and three holders are the reason:
+
+* Decided codewords that wait only for the stream. These are started
+  codewords with blocks left, ready heads, codewords behind a decided or
+  sent-ahead codeword of their port, and last blocks held for their tail.
+  Nothing in the design limits how many there are. The stream ends at most
+  one codeword every four cycles (the event gap), and a verdict, a pass or
+  the link of a rebuilt codeword can make several ready at once.
+* One or two decided codewords behind each of up to six undecided
+  codewords. Passing at one follower would remove them, but ``grants``,
+  ``idle`` and ``queued_end`` hold one follower behind an undecided codeword
+  with at most two slots free, and their models expect that codeword
+  corrected.
+* Shortened codewords waiting for their rebuild while their ports' next
+  codewords are already open. The rebuild holds up to six, and the receive
+  side can neither refuse nor delay a codeword start.
+
+Only a traffic that bounds these holders itself, as the overload above
+does, is covered by a derivation. For the rest we have measured the fewest
+free slots at a codeword start with a probe outside the repository, on the
+RTL with the pass (seed 1 unless given). ``follow_slots`` keeps at least two
+free on seeds 1 to 4 (16 held by other codewords), ``short_overload`` and
+``backlog`` two, and ``mixed_overload`` and ``grants`` one (17 held, seeds
+1 to 5 for ``grants``). No run loses a codeword. A guarantee for every
+traffic needs more slots, an output rule that bounds the stream's backlog,
+or a pass at one decided follower, which the corrections that the runs
+above expect rule out.
 
 A skipped codeword that is the oldest waiting one has no earlier codeword of
 its port in the queue behind the start register. It waits at most for one
@@ -1788,6 +1870,12 @@ chip's mean at SS (``make clock-report``). The staging's sign-off passes, and
 the slice's fails its mutant bar alone, 25 of 30 against 26 (run 19). The outlines and
 figures below are release 1.0's.
 
+The RTL of f7afd62 adds the pass of an undecided codeword for its decided
+followers (section Buffer slots and the backlog limit). Synthesis of the
+slice gives 152,513 cells and 25,924 registers against 151,189 and 25,885
+without it. It has not been laid out or signed off, so the slice's slack and
+utilization above are run 19's, on the RTL without the pass.
+
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
 stage. They follow from the synthesized netlists as before, with allowances
@@ -1995,18 +2083,21 @@ items stay open, each with its figure:
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
 * The 18 buffer slots are not shown to cover every legal traffic (section
-  Buffer slots and the backlog limit). With shedding, which starts at the
-  first skip by the backlog limit, no decided codeword waits behind an
-  undecided one of its port, and the overload of one-block bursts on every
-  port holds at most 17 slots at a codeword start. Decided codewords that wait
-  only for the stream, and codewords that need no engine behind one that does
-  in traffic below the limit, still have no bound. ``mixed_overload``, the
-  same overload with bursts of 1 to 27 data blocks, and ``grants`` both reach
-  17 slots at a start (read by a probe outside the repository).
-  ``short_overload`` and ``mixed_overload`` pass on seeds 1 to 3, in the
-  four-state simulator and with a random two-state start. Shedding sends 260
-  of ``backlog``'s 2,216 codewords past the engine (seed 1), where the limit
-  alone sent 145.
+  Buffer slots and the backlog limit). Shedding at the limit and the pass of
+  an undecided codeword with three decided followers of its port, or two
+  with at most three slots free, leave decided codewords that wait only for
+  the stream, up to two decided followers behind each undecided codeword
+  and the rebuild's backlog without a common bound. The overload of
+  one-block bursts on every port is derived to hold at most 17 slots at a
+  codeword start. ``follow_slots`` (seeds 1 to 4), ``short_overload`` and
+  ``backlog`` held at most 16 and ``mixed_overload`` and ``grants`` 17 on
+  the RTL with the pass (read by a probe outside the repository), and none
+  lost a codeword. ``short_overload`` and ``mixed_overload`` pass on seeds 1
+  to 3 in the four-state simulator on f7afd62 (16 and 17 held), with the
+  same codewords past the engine as without the pass to within ten. The
+  pass sends 559 of ``follow_slots``' 1,280 errored codewords past the
+  engine with one burst in five errored and 417 of 1,068 with one in six
+  (seed 1), and shedding sends 260 of ``backlog``'s 2,216 (seed 1).
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.

@@ -95,9 +95,15 @@ within one quantum of either. Stamps are not judged for 250 ns after a load
 One engine takes an errored codeword every 33 cycles. Once four codewords wait
 (the backlog limit's reset value and ceiling with one engine), or fewer than
 two buffer slots are free while one waits, the codeword that has waited
-longest goes past the engine with error headers. Which codewords that hits
-depends on timing that the model does not follow, so every run but
-``backlog`` keeps the engines below it. The mixed profile makes exactly 7
+longest goes past the engine with error headers. A codeword without its
+verdict also goes past the engine once three decided codewords of its port
+wait behind it, or two with at most three slots free. Which codewords that
+hits depends on timing that the model does not follow, so every run but
+``backlog``, the overload runs and ``follow_slots`` keeps the engines below
+both. A probe
+outside the repository found at most two decided codewords behind one
+without its verdict in those runs, and two only with four or more slots
+free (seeds 1 to 5). The mixed profile makes exactly 7
 codewords in every 100 clean, at even spacing, which loads an engine at about
 95% in ``sustained``. Runs that end codewords on many ports at once use a
 sparse profile, which gives the mixed errors to every third codeword of a port
@@ -436,8 +442,11 @@ Runs
        first loss shows at cycle 998 to 1,195. Seed 1 loses 72 codewords in
        the first pattern and 28 in the second, seed 2 loses 36 and 21, seed
        3 33 and 32, and seed 4 47 and 8. No codeword goes past the engine.
-       The run takes about 18 s in the four-state simulator. It has not yet
-       been run on RTL with a mend.
+       Passes on the RTL of f7afd62 on seeds 1 to 4 with no codeword lost.
+       The pass for decided followers sends 559, 553, 552 and 525 of the
+       1,280 errored codewords past the engine in the first pattern and
+       417, 428, 397 and 414 of about 1,068 in the second. The run takes
+       about 18 s in the four-state simulator.
      -
 
    * - ``silent_end``
@@ -757,10 +766,14 @@ too.
 Results
 -------
 
-On d81d50b ``make bench`` (seed 1, four-state simulator) passes all 33 runs,
-the sixteen runs from ``sustained`` to ``backlog`` and the seventeen directed
-runs, and ``cut_order_wide`` (d137f73) passes on its own and after
-``miscorrect``. The listed miss fails with the count given in section Runs.
+On f7afd62 ``make bench`` (seed 1, four-state simulator) passes all 35 runs,
+the sixteen runs from ``sustained`` to ``backlog`` and the nineteen directed
+runs, and the listed miss fails with the count given in section Runs. On
+d81d50b, which had neither the pass for decided followers nor
+``follow_slots``, ``make bench`` passed its 33 runs, and ``cut_order_wide``
+(d137f73) passes on its own and after ``miscorrect``. ``make eco-bench`` passes
+``late_codewords`` and ``ignore_hints`` on f7afd62 with both ECO patches,
+which apply with offsets only, and ``make xprop`` passes with 1,792 checks.
 Before the
 directed runs were carried by sign-off runs, the slice's mutant check caught
 24 of 30 (run 17): its two new survivors, a data bit of the rebuild queue's third
@@ -933,10 +946,11 @@ Not covered
   traffic other than ``latency_order``. Elsewhere the bench reads the slice
   figure, which counts a shortened codeword from six cycles before its
   record.
-* A codeword that finds no free buffer slot. The interface says it is not
-  stored, and every run fails on its missing blocks, but no run has been
-  found that reaches the case on db5c66b. The check that no first block
-  waits for a full buffer write queue is inside the slice and is not made.
+* Traffic other than the bench's that fills the buffer slots. Only
+  ``follow_slots`` counts lost codewords one by one, and it reaches the case
+  only on RTL without the pass for decided followers. The check that no
+  first block waits for a full buffer write queue is inside the slice and
+  is not made.
 * ``rst_ref_n`` between a slot's first word and its read. Stamps are not
   judged until the next load has settled.
 * Counters past 32 bits. The bench checks the snapshot half only at small

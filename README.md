@@ -74,12 +74,21 @@ the verification plan or `signoff/pending`:
   errored codeword of its own port cannot leave within 81 cycles, since a
   port's blocks leave in order one a cycle (up to `108 + w`, specification,
   section Latency). The customer must accept this or change the requirement.
-* Buffer slots: with the load shedding at the backlog limit, the overload of
-  one-block bursts on every port is shown to leave a slot free at every
-  codeword start. Decided codewords that wait only for the stream, and
-  codewords that need no engine behind one that does below the limit, still
-  have no bound: `mixed_overload` and `grants` reach 17 of the 18 slots at a
-  start with no loss (specification, section Status of the figures).
+* Buffer slots: the slice sheds load at the backlog limit and, below it,
+  sends ahead a codeword without its verdict once three decided codewords of
+  its port wait behind it, or two with at most three slots free. The
+  overload of one-block bursts on every port is shown to leave a slot free
+  at every codeword start, and `follow_slots` loses no codeword, but no
+  bound covers every traffic: decided codewords that wait only for the
+  stream, up to two decided followers behind each undecided codeword and
+  the rebuild's backlog have no common bound. `mixed_overload` and `grants`
+  reach 17 of the 18 slots at a start with no loss. The pass costs
+  corrections: `follow_slots` sends 559 of 1,280 errored codewords past the
+  engine (specification, sections Buffer slots and the backlog limit and
+  Status of the figures).
+* The RTL with the pass (f7afd62) has been synthesized (152,513 slice cells
+  against 151,189) but not laid out or signed off, so the slice's layout
+  figures are run 19's.
 * Slice utilization: 60.1% against 56% (0.5 over). The mends added about
   10,500 cells since release 1.0, and the die is held at 185.76 x 252.72 um
   by its own ceiling and by the top's, which four slice pitches must fit.
@@ -192,7 +201,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's `lock`, `design`, `bench` and `coverage`
 checks at every level and its `mutants` check at the top, `make bench` (the
-sixteen testbench runs and the eighteen directed runs in the simulator), synthesis
+sixteen testbench runs and the nineteen directed runs in the simulator), synthesis
 and the layout flow at full size through detailed routing, equivalence of the
 routed netlist against the RTL, the early sign-off check on each routed DEF,
 the layout check `scripts/check_floorplan` and the slack check
