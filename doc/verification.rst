@@ -442,11 +442,12 @@ Runs
        first loss shows at cycle 998 to 1,195. Seed 1 loses 72 codewords in
        the first pattern and 28 in the second, seed 2 loses 36 and 21, seed
        3 33 and 32, and seed 4 47 and 8. No codeword goes past the engine.
-       Passes on the RTL of f7afd62 on seeds 1 to 4 with no codeword lost.
-       The pass for decided followers sends 559, 553, 552 and 525 of the
-       1,280 errored codewords past the engine in the first pattern and
-       417, 428, 397 and 414 of about 1,068 in the second. The run takes
-       about 18 s in the four-state simulator.
+       Passes on 1256097 (seeds 1 and 2), alone and merged with 7fa122a
+       (seeds 1 to 3), where 552 to 559 of the 1,280 errored codewords of
+       the first pattern and 397 to 428 of the 1,063 to 1,070 of the
+       second go past the engine. The run accepts any errored codeword past
+       the engine, so it does not bound that share. It takes about 18 s in
+       the four-state simulator.
      -
 
    * - ``silent_end``
@@ -768,7 +769,10 @@ Results
 
 On f7afd62 ``make bench`` (seed 1, four-state simulator) passes all 35 runs,
 the sixteen runs from ``sustained`` to ``backlog`` and the nineteen directed
-runs, and the listed miss fails with the count given in section Runs. On
+runs, and the listed miss fails with the count given in section Runs.
+``follow_slots`` passes there on seeds 1 to 4 with no codeword lost, and
+559, 553, 552 and 525 of the 1,280 errored codewords of its first pattern
+and 417, 428, 397 and 414 of its second go past the engine. On
 d81d50b, which had neither the pass for decided followers nor
 ``follow_slots``, ``make bench`` passed its 33 runs, and ``cut_order_wide``
 (d137f73) passes on its own and after ``miscorrect``. ``make eco-bench`` passes
