@@ -676,10 +676,8 @@ always @(posedge clk) begin
 end
 
 // DECIDED FOLLOWERS
-// followers_over[s]: at least FOLLOWERS_PASS decided codewords of s's port,
-// taken after s, hold buffer slots. followers_crowded[s]: at least
-// FOLLOWERS_CROWDED do. Both and the free count are registered, so a pass
-// starts from flops and lags the slot state by one cycle.
+// Decided codewords of each slot's port taken after it, counted against two
+// thresholds and registered with the free count, so a pass starts from flops.
 localparam FOLLOWERS_PASS = 3;
 localparam FOLLOWERS_CROWDED = 2;
 localparam CROWDED_FREE = 3;
@@ -719,16 +717,12 @@ always @(posedge clk) begin
 end
 
 // PASS
-// A recorded and linked codeword without its verdict is sent ahead while the
-// slice sheds and a later codeword of its port is linked behind it, and at any
-// time once its decided followers reach FOLLOWERS_PASS, or FOLLOWERS_CROWDED
-// while the slice is crowded. That holds for a waiting codeword, the start
-// register's and an engine's alike, since decided codewords behind any of
-// them hold buffer slots until its verdict. A pass decides like an
+// While shedding, an undecided codeword is sent ahead once a later one of its
+// port is linked behind it, and at any time once its decided followers reach
+// FOLLOWERS_PASS, or FOLLOWERS_CROWDED while crowded. A pass decides like an
 // uncorrectable result, and the result or drop of a passed codeword changes
 // nothing. The slot is the codeword's engine tag, so a passed codeword that
-// has left keeps it until that result or drop comes. The dispatch drops a
-// passed codeword when it reaches the head of the wait queue.
+// has left keeps it until that result or drop comes.
 reg [SLOTS-1:0] pass_onehot;
 
 always @* begin
