@@ -95,9 +95,15 @@ within one quantum of either. Stamps are not judged for 250 ns after a load
 One engine takes an errored codeword every 33 cycles. Once four codewords wait
 (the backlog limit's reset value and ceiling with one engine), or fewer than
 two buffer slots are free while one waits, the codeword that has waited
-longest goes past the engine with error headers. Which codewords that hits
-depends on timing that the model does not follow, so every run but
-``backlog`` keeps the engines below it. The mixed profile makes exactly 7
+longest goes past the engine with error headers. A codeword without its
+verdict also goes past the engine once three decided codewords of its port
+wait behind it, or two with at most three slots free. Which codewords that
+hits depends on timing that the model does not follow, so every run but
+``backlog``, the overload runs and ``follow_slots`` keeps the engines below
+both. A probe
+outside the repository found at most two decided codewords behind one
+without its verdict in those runs, and two only with four or more slots
+free (seeds 1 to 5). The mixed profile makes exactly 7
 codewords in every 100 clean, at even spacing, which loads an engine at about
 95% in ``sustained``. Runs that end codewords on many ports at once use a
 sparse profile, which gives the mixed errors to every third codeword of a port
@@ -770,19 +776,17 @@ too.
 Results
 -------
 
-On d81d50b ``make bench`` (seed 1, four-state simulator) passes all 33 runs,
-the sixteen runs from ``sustained`` to ``backlog`` and the seventeen directed
-runs, and ``cut_order_wide`` (d137f73) passes on its own and after
-``miscorrect``. The listed miss fails with the count given in section Runs.
-On 1458177, whose top gathers the events in pending counts, ``make bench``
-with the bench of 4baa303 passes 35 of its 36 runs. ``follow_slots`` fails
-with 72 and 28 lost codewords, as on c68518f, since the buffer slots are not
-changed there. ``latency_order`` fails with 33 mismatches and ``make xprop``
-passes (1,792 checks). The top's bench and coverage checks of the sign-off
-command (``make bench-gavial_fec`` without its mutant check) pass there, 17
-of 17 runs with lines at 99.4% and branches at 99.2%, and no line or branch
-of the counter unit is left uncovered. The top's mutant check was not run on
-this RTL.
+On d81d50b ``make bench`` (seed 1, four-state simulator) passed all 33 runs,
+and ``cut_order_wide`` (d137f73) passes on its own and after ``miscorrect``.
+On 1458177 alone ``make bench`` passed 35 of its 36
+runs, ``follow_slots`` failing with 72 and 28 lost codewords, and the top's
+bench and coverage checks of the sign-off command passed 17 of 17 runs with
+lines at 99.4% and branches at 99.2%. On f7afd62 alone ``make bench`` passed
+its 35 runs, and ``follow_slots`` passes on seeds 1 to 4 with no codeword
+lost, while 559, 553, 552 and 525 of the 1,280 errored codewords of its first
+pattern and 417, 428, 397 and 414 of its second go past the engine. ``make
+eco-bench`` passes ``late_codewords`` and ``ignore_hints`` there, and ``make
+xprop`` passes with 1,792 checks on both.
 
 Before the directed runs were carried by sign-off runs, the slice's mutant
 check caught 24 of 30 (run 17): its two new survivors, a data bit of the
@@ -955,10 +959,11 @@ Not covered
   traffic other than ``latency_order``. Elsewhere the bench reads the slice
   figure, which counts a shortened codeword from six cycles before its
   record.
-* A codeword that finds no free buffer slot. The interface says it is not
-  stored, and every run fails on its missing blocks, but no run has been
-  found that reaches the case on db5c66b. The check that no first block
-  waits for a full buffer write queue is inside the slice and is not made.
+* Traffic other than the bench's that fills the buffer slots. Only
+  ``follow_slots`` counts lost codewords one by one, and it reaches the case
+  only on RTL without the pass for decided followers. The check that no
+  first block waits for a full buffer write queue is inside the slice and
+  is not made.
 * ``rst_ref_n`` between a slot's first word and its read. Stamps are not
   judged until the next load has settled.
 * Counters past 32 bits. The bench checks the snapshot half only at small
