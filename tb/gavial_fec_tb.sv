@@ -3615,6 +3615,185 @@ module gavial_fec_tb;
     end_part("reopen_late_tail");
   endtask
 
+  // REOPEN TWICE: a grant that reopens inside its tail, closes and reopens again inside the new tail
+  // Local ports 0 to 3 of every slice keep their grants open with bursts, which keeps the stream
+  // busy. Ports 4 to 7 repeat three grants. G1 fills two or three slots and 4 to 7 words more, and
+  // its burst ends in the grant. G2 reopens after 0 to 2 tail words and takes 1 to 24 words. G3
+  // opens 9 to 120 cycles after G2's close with no tail word in between, carries the next burst
+  // and is the next round's G1. The slot that took G2's first word then sees a second open while
+  // the slot ahead of it may still wait for the stream, and no word may be dropped.
+  localparam int TWICE_ROUNDS = 10;
+
+  function automatic void twice_burst(int p, bit light, output int grant_words);
+    fec_codeword codeword;
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    int slots;
+    int blocks;
+    slots = random.range(2, 3);
+    grant_words = LINE_WORDS * slots + random.range(4, 7);
+    blocks = random.range(1, DATA_BLOCKS);
+
+    // the end delimiter's last bit in one of the grant's last two words
+    line[p].finish_word();
+    base = line[p].words_made;
+    end_bit = longint'(grant_words - 1 - random.range(0, 1)) * 64 + random.range(0, 63);
+    start_bit = end_bit + 1 - (66 + (slots - 1) * 2046 + 66 * (blocks + PARITY_BLOCKS) + 66);
+    line[p].set_grant(1);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    for (int c = 0; c < slots - 1; c++) begin
+      codeword = random_codeword(random, DATA_BLOCKS);
+      apply_profile(codeword, SPARSE, p);
+      line[p].add_codeword(codeword);
+    end
+    codeword = random_codeword(random, blocks);
+    apply_profile(codeword, light ? LIGHT : SPARSE, p);
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    line[p].finish_word();
+    line[p].add_idle_words(int'(base + grant_words - line[p].words_made));
+  endfunction
+
+  task automatic test_reopen_twice();
+    int tested[$];
+    int step[PORTS];
+    int round[PORTS];
+    int first_words[PORTS];
+    int tail_words[PORTS];
+    int reopen_words[PORTS];
+    string shape[PORTS];
+    int queued_at_open[PORTS];
+    longint open_at[PORTS];
+    int bursts_before[PORTS];
+    int late_before[PORTS];
+    int cut_before[PORTS];
+    int gap;
+    int gap_min;
+    int gap_max;
+    int done;
+    longint started;
+    bit [31:0] flags;
+
+    begin_part("busy local ports 0 to 3, grants reopened twice on ports 4 to 7");
+    refill_profile = SPARSE;
+    foreach (line[p]) begin
+      if (p % 8 < 4) begin
+        line[p].set_grant(1);
+        refill_target[p] = int'(line[p].words_made) + 1000000;
+        refill_done[p] = 0;
+      end else begin
+        tested.push_back(p);
+        refill_done[p] = 1;
+        hush[p] = 1;
+        step[p] = 0;
+        round[p] = 0;
+        open_at[p] = core_cycle;
+        bursts_before[p] = receiver[p].bursts;
+        late_before[p] = receiver[p].late;
+        cut_before[p] = receiver[p].cut_codewords;
+      end
+    end
+    refill_on = 1;
+    all_pacing(1);
+
+    // The grant falls in the cycle after G1's last word and after G2's last word, and rises with
+    // the first word of G2 and of G3.
+    done = 0;
+    gap_min = TAIL_TIMEOUT;
+    gap_max = 0;
+    started = core_cycle;
+    while (done < tested.size() && core_cycle - started < 60000) begin
+      core_edge();
+      foreach (tested[i]) begin
+        int p;
+        p = tested[i];
+        case (step[p])
+          0: if (core_cycle >= open_at[p]) begin
+            twice_burst(p, round[p] % 3 == 1, first_words[p]);
+            if (round[p] == TWICE_ROUNDS) begin
+              line[p].add_idle_words(1);
+              close_grant(p, 4);
+            end else begin
+              tail_words[p] = random.range(0, 2);
+              reopen_words[p] = random.range(1, 24);
+              line[p].set_grant(0);
+              line[p].add_idle_words(tail_words[p]);
+              line[p].set_grant(1);
+              line[p].add_idle_words(reopen_words[p]);
+            end
+            queued_at_open[p] = line[p].queued();
+            grant_fall[p] = 0;
+            step[p] = 1;
+          end
+          1: if (line[p].queued() < queued_at_open[p]) begin
+            if (round[p] > 0) begin
+              gap = int'(core_cycle + 1 - tail_start[p]);
+              $display("%s, G3 %0d cycles after its close", shape[p], gap);
+              if (gap < gap_min) gap_min = gap;
+              if (gap > gap_max) gap_max = gap;
+              if (tail_count[p] != 0 || gap < 9 || gap > 120)
+                fail($sformatf("port %0d round %0d: G3 after %0d tail words and %0d cycles, the run is built for none and 9 to 120",
+                               p, round[p] - 1, tail_count[p], gap));
+            end
+            if (round[p] == TWICE_ROUNDS) begin
+              step[p] = 5;
+              done++;
+            end else begin
+              step[p] = 2;
+            end
+          end
+          2: if (line[p].queued() == tail_words[p] + reopen_words[p]) begin
+            grant_fall[p] = 1;
+            step[p] = 3;
+          end
+          3: if (line[p].queued() == reopen_words[p] - 1) begin
+            if (tail_count[p] != tail_words[p])
+              fail($sformatf("port %0d round %0d: G2 after %0d tail words, %0d planned", p, round[p], tail_count[p],
+                             tail_words[p]));
+            grant_fall[p] = 0;
+            step[p] = 4;
+          end
+          4: if (line[p].queued() == 0) begin
+            grant_fall[p] = 1;
+            open_at[p] = core_cycle + random.range(9, 112);
+            shape[p] = $sformatf("port %0d round %0d: G1 of %0d words, %0d tail words, G2 of %0d words", p, round[p],
+                                 first_words[p], tail_words[p], reopen_words[p]);
+            round[p]++;
+            step[p] = 0;
+          end
+          default: ;
+        endcase
+      end
+    end
+    if (done < tested.size()) fail($sformatf("%0d tested ports did not finish their rounds", tested.size() - done));
+    foreach (line[p]) if (p % 8 < 4) refill_target[p] = 0;
+    drain(20000);
+    refill_on = 0;
+    refill_profile = MIXED;
+    foreach (tested[i]) begin
+      hush[tested[i]] = 0;
+      grant_fall[tested[i]] = 0;
+    end
+    $display("G3 opened %0d to %0d cycles after the close of G2", gap_min, gap_max);
+
+    // every burst found and ended by its end delimiter in the grant
+    foreach (tested[i]) begin
+      int p;
+      p = tested[i];
+      if (receiver[p].bursts - bursts_before[p] != TWICE_ROUNDS + 1 || receiver[p].late != late_before[p]
+          || receiver[p].cut_codewords != cut_before[p])
+        fail($sformatf("port %0d: the model found %0d bursts and ended %0d late and %0d cut codewords, the run is built for %0d, 0 and 0",
+                       p, receiver[p].bursts - bursts_before[p], receiver[p].late - late_before[p],
+                       receiver[p].cut_codewords - cut_before[p], TWICE_ROUNDS + 1));
+    end
+    ring_read(16'h1001, flags);
+    if (flags != 0) fail($sformatf("overflow flags %h: words dropped on %0d ports", flags, $countones(flags)));
+    check_all_counters(0);
+    end_part("reopen_twice");
+  endtask
+
   // START ORDER HOLD: two shortened codewords of every port in one short slot, and sixteen rebuilds
   // The eight ports of every slice run in step, each from a new slot. In slots 1 and 2 a grant
   // carries a burst that ends in a shortened codeword P of one to three data blocks, whose first
@@ -4041,6 +4220,7 @@ module gavial_fec_tb;
       "cut_order_wide": test_cut_order_wide();
       "rebuild_load": test_rebuild_load();
       "reopen_late_tail": test_reopen_late_tail();
+      "reopen_twice": test_reopen_twice();
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
