@@ -365,6 +365,23 @@ Runs
        revision B bench (``make eco-bench``), where a late codeword would
        leave with error headers.
      -
+   * - ``reopen_twice``
+     - Local ports 0 to 3 of every slice keep their grants open with bursts
+       at line rate, and ports 4 to 7 run ten rounds each. A grant G1 fills
+       two or three slots and 4 to 7 words more, and its burst ends in the
+       grant. After 0 to 2 tail words a grant G2 reopens for 1 to 24 words.
+       The next grant opens 9 to 120 cycles after G2's close, before any
+       tail word, and carries the next round's burst as its G1. The
+       overflow flags must read 0, the model must find all eleven bursts of
+       every tested port with no late or cut codeword, and every block and
+       counter must match. Fails on the RTL of c68518f on seeds 1 to 3 with
+       1,874, 1,112 and 1,854 mismatches. The overflow flags of 15, 12 and
+       13 of the 16 tested ports are set, and on 7, 3 and 6 of them blocks
+       of later bursts never leave. The first mismatch (seed 1, cycle 2597,
+       port 20) is the first block of the port's second burst, with wrong
+       data. The run takes about 12 s in the four-state simulator. It has
+       not yet been run on RTL with a mend.
+     -
    * - ``start_order_hold``
      - The eight ports of every slice in step, twelve rounds. Each port
        ends a burst with a shortened codeword P of 1 to 3 blocks that
@@ -548,6 +565,18 @@ the busy ports the run counts only some of the codewords late on a5b516c.
 The alignment counts the busy ports' words from the run's start. After
 ``grants`` it still finds the fault: with a5b516c's staging port and slot
 reading on the receive side, ``grants`` fails with the same 16 ports.
+
+In ``reopen_twice`` the grant falls in the cycle after G1's last word and
+after G2's last word, and the PHY stays silent until the next grant's first
+word. The slot that G2's first word starts takes the next grant's first word
+as a second open while the slot ahead of it may still wait for the stream,
+behind the busy ports' full slots. The run checks for every round that the
+tail ahead of G2 held the planned words and that the next grant opened
+with no tail word 9 to 120 cycles after G2's close (14 to 117 on seeds 1 to
+3). With G2 at 24 words and the next grant 200 to 276 cycles after G2's
+close, so that the slot ahead has been taken, a copy of the run passes on
+c68518f, which shows that the model and the generator agree with the RTL
+where no word is dropped. The run is not carried by a sign-off run.
 
 ``start_order_hold`` checks each C from the MAC pins against the larger of
 two bounds, since the pins do not show when C's verdict was known.
