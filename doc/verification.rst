@@ -379,8 +379,10 @@ Runs
        13 of the 16 tested ports are set, and on 7, 3 and 6 of them blocks
        of later bursts never leave. The first mismatch (seed 1, cycle 2597,
        port 20) is the first block of the port's second burst, with wrong
-       data. The run takes about 12 s in the four-state simulator. It has
-       not yet been run on RTL with a mend.
+       data. Passes on the RTL of 053bfcd on seeds 1 to 3, where slot words
+       carry their own tail flags, and ``grant_reopen``, ``short_grants``,
+       ``grants`` and ``reopen_late_tail`` pass there too (seed 1). The run
+       takes about 12 s in the four-state simulator.
      -
    * - ``start_order_hold``
      - The eight ports of every slice in step, twelve rounds. Each port
