@@ -232,11 +232,14 @@ with the change of the slice's back end. The findings on the link are below.
        a slot's last word, and a slot that takes a second grant keeps its
        tail words. One weakness stays. The seals of slots that do not
        start in a tail and the hold of a slot until its tail end is known
-       raise the words dropped under reopen-heavy full load.
+       raise the words dropped under reopen-heavy full load. Covering every
+       grant pattern takes two flags for each slot position, which were
+       built and measured and do not fit the staging's outline
+       (specification, section Slot release).
      - testbench ``grant_reopen``, ``timeout_end``, ``tail_cycle_299``,
-       ``reopen_late_tail``, ``silent_end`` and ``queued_end``; open
-       (customer, and the weakness, figures in the
-       specification's Status of the figures)
+       ``reopen_late_tail``, ``silent_end`` and ``queued_end``;
+       ``reopen_twice`` is a listed miss; open (customer, or area for the
+       flags)
    * - N7
      - The staging's root gate enable leaves out tail words and the first
        word of a grant.

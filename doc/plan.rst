@@ -1128,7 +1128,30 @@ free, so that seal alone holds up no word. The interface states the
 absence of reopens inside a tail as the condition for no loss at line rate.
 It has to be agreed with the customer, since the requirement names no grant
 pattern (see Gavial-FEC design review). A port that breaks it at full load
-may lose words, and its overflow flag shows it.
+may lose words, and its overflow flag shows it. The ``reopen_twice`` run
+(a listed miss of the verification plan) drops words on 12 to 15 of its 16
+tested ports.
+
+No rule over one close and one open per slot covers every grant pattern,
+because a grant may close and reopen between any two words at line rate and
+the slice must still see each tail end. A slot that never seals early needs
+two flags for each of its positions, whether the word is a tail word and
+whether a tail ended before it, so 4,096 flags for the 64 slots. We built
+that mend (``doc/slot_flags.patch``, which applies to the RTL of effd159).
+Each new grant's first word then goes to the position that the word
+times since the slot's first word give, so positions follow time and the
+link's open fields go, and a slot seals early only once 32 word times have
+passed. ``reopen_twice`` passes on it (seeds 1 to 3), with ``make bench``,
+``make xprop`` and both ECO patches. It costs the staging 16,475 um2 of
+cell area at synthesis against 14,018 (73,768 cells against 52,856). A trial
+placement in the staging's outline read 67.6% utilization, and a trial of
+an earlier, larger copy (16,917 um2) reached 69.4% at global route, with 24%
+of the die over its routing capacity and -175 ps of setup slack on the
+groups' root clock gates. The outline cannot grow, since the staging's die
+goal is 31,500 um2 and the top is at its own ceiling, so the mend does not
+fit the staging's targets. Either the customer accepts a grant condition
+(no second reopen inside a tail within 32 words) or the staging gets area
+for the flags.
 
 Latency
 -------
@@ -2103,9 +2126,10 @@ items stay open, each with its figure:
 * The seals of slots that do not start in a tail and the hold of a slot
   until its tail end is known raise the words dropped under reopen-heavy
   full load, from 19 on the staging of 2061f55 to 82 on that of 23b1669 in
-  the same stimulus. No testbench run makes this traffic, and ``short_grants``
-  and ``backlog``, which check the overflow flags at full load, read them 0
-  (design review N6).
+  the same stimulus. ``reopen_twice`` (a listed miss) drops words on 12 to 15
+  of its 16 tested ports. The per-word tail flags that cover every grant
+  pattern cost 2,460 um2 of staging cells and do not fit its outline (section
+  Slot release, design review N6).
 * A short or cut codeword that ends less than 25 cycles after an errored
   codeword of its port cannot leave within 81 cycles, up to ``108 + w``
   (section Latency). The customer must accept this or change the

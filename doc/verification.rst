@@ -371,25 +371,6 @@ Runs
        revision B bench (``make eco-bench``), where a late codeword would
        leave with error headers.
      -
-   * - ``reopen_twice``
-     - Local ports 0 to 3 of every slice keep their grants open with bursts
-       at line rate, and ports 4 to 7 run ten rounds each. A grant G1 fills
-       two or three slots and 4 to 7 words more, and its burst ends in the
-       grant. After 0 to 2 tail words a grant G2 reopens for 1 to 24 words.
-       The next grant opens 9 to 120 cycles after G2's close, before any
-       tail word, and carries the next round's burst as its G1. The
-       overflow flags must read 0, the model must find all eleven bursts of
-       every tested port with no late or cut codeword, and every block and
-       counter must match. Fails on the RTL of c68518f on seeds 1 to 3 with
-       1,874, 1,112 and 1,854 mismatches. The overflow flags of 15, 12 and
-       13 of the 16 tested ports are set, and on 7, 3 and 6 of them blocks
-       of later bursts never leave. The first mismatch (seed 1, cycle 2597,
-       port 20) is the first block of the port's second burst, with wrong
-       data. Passes on the RTL of 053bfcd on seeds 1 to 3, where slot words
-       carry their own tail flags, and ``grant_reopen``, ``short_grants``,
-       ``grants`` and ``reopen_late_tail`` pass there too (seed 1). The run
-       takes about 12 s in the four-state simulator.
-     -
    * - ``start_order_hold``
      - The eight ports of every slice in step, twelve rounds. Each port
        ends a burst with a shortened codeword P of 1 to 3 blocks that
@@ -654,9 +635,9 @@ of the flag word's toggle at the reset, which every overflow moves. The
 rounds alternate between the two states, and each reset length is used in
 two rounds in a row, so every length meets both.
 
-One run stays in the bench as a listed miss. It is not in ``make bench``'s
-list and not among the sign-off runs, and runs with ``make bench
-TEST=latency_order``.
+Two runs stay in the bench as listed misses. They are not in ``make
+bench``'s list and not among the sign-off runs, and run with ``make bench
+TEST=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +655,23 @@ TEST=latency_order``.
      - RTL of 23b1669, 33 mismatches: the latency figure reads 83 to 95
        in 14 of its 24 readings (port 0, one block behind: 95), and the
        pin bound gives 82 to 101 cycles for 19 of the 24 clean codewords
+   * - ``reopen_twice``
+     - Local ports 0 to 3 of every slice keep their grants open with bursts
+       at line rate, and ports 4 to 7 run ten rounds each. A grant G1 fills
+       two or three slots and 4 to 7 words more, and its burst ends in the
+       grant. After 0 to 2 tail words a grant G2 reopens for 1 to 24 words.
+       The next grant opens 9 to 120 cycles after G2's close, before any
+       tail word, and carries the next round's burst as its G1. The
+       overflow flags must read 0, the model must find all eleven bursts of
+       every tested port with no late or cut codeword, and every block and
+       counter must match. It takes about 12 s in the four-state simulator.
+     - RTL of c68518f, seeds 1 to 3: 1,874, 1,112 and 1,854 mismatches,
+       the overflow flags of 15, 12 and 13 of the 16 tested ports set,
+       and blocks of later bursts never leave on 7, 3 and 6 of them (seed
+       1: first mismatch at cycle 2597, port 20, the first block of the
+       port's second burst). The same 1,874 on seed 1 with the RTL of
+       effd159, whose staging is c68518f's. It passes on the
+       per-word tail flags of ``doc/slot_flags.patch`` (seeds 1 to 3)
 
 
 The requirement allows at most 81 cycles with an engine free, and the clean

@@ -93,8 +93,12 @@ the verification plan or `signoff/pending`:
   10,500 cells since release 1.0, and the die is held at 185.76 x 252.72 um
   by its own ceiling and by the top's, which four slice pitches must fit.
   It routes with no marker (row `check-fec_slice` of `signoff/pending`).
-* The staging's slot table: reopen-heavy traffic at full load drops more
-  words than before (specification, section Status of the figures).
+* The staging's slot table: a grant that reopens inside its tail twice
+  within a slot, while the port's other slot waits for the stream, drops
+  words at full load (`reopen_twice`, a listed miss: 1,874 mismatches on
+  seed 1). The per-word tail flags that cover every grant pattern
+  (`doc/slot_flags.patch`) pass it, but cost 2,460 um2 of staging cells and
+  do not fit the staging's outline (specification, section Slot release).
 * Top mutants: the top's check (`make bench-gavial_fec` in a local run of
   CI on 71852e6) catches 26 of 30 over all modules and 16 of 20 in control
   logic, each at or over its bar, but its equivalence proof for the
