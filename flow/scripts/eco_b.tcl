@@ -208,8 +208,20 @@ while {[llength $queue]} {
     }
   }
 }
+
+# Where the capture flop's QN reaches dispatch through buffers alone, a spare inverter
+# beside the flop gives the active-high copy that the gates take.
+if {$use_net eq "NULL" && [llength [dict get $readers 0]]} {
+  lassign [inst_center $use_flop] ux uy
+  lassign [take_spare {ring_segment solver_init} INVx1_ASAP7_75t_R $ux $uy] use_invert use_invert_tie
+  set use_net [odb::dbNet_create [block] eco_b_use_hints]
+  connect_pins $use_invert [list A [pin_net $use_flop QN] Y $use_net]
+  lappend invert $use_invert
+  lappend invert_nets [[pin_net $use_flop QN] getName] $use_invert_tie
+  puts "eco_b: [$use_invert getName] inverts use_hints beside its flop"
+}
 if {$use_net eq "NULL" || ![llength [concat {*}[dict values $readers]]]} {
-  error "eco_b: use_hints does not reach dispatch through inverters"
+  error "eco_b: use_hints does not reach dispatch"
 }
 
 set gated {}
