@@ -1004,9 +1004,20 @@ Not covered
   them after every core reset, so the bench reads them again after such a
   reset and checks only what comes after.
 * A slot that does not start in a tail and takes a new grant's open while
-  the other slot waits, where that grant then closes with no tail word, and
-  reopen-heavy traffic at full load. No run makes either, and both are open
-  points of Gavial-FEC specification, section Status of the figures.
+  the other slot waits, where that grant then closes with no tail word.
+  Reopen-heavy traffic at full load is made by ``reopen_twice``, a listed
+  miss.
+* Backlog skips in ``grants``. The run allows no codeword past the engines
+  and relies on its sparse error profile to give errors to at most three of
+  any eight ports in step. The profile picks codewords by their serial
+  number, which differs from port to port after the run's first part, so
+  the premise does not hold. On bench seed 6 six of slice 2's eight late
+  codewords of the first late round carry errors, the sixth finds the
+  waiting count at the limit of 4, and three codewords that the model
+  expects corrected go past the engines as the interface's backlog rule
+  says (99 mismatches from cycle 8239, port 22; the same on the RTL of
+  53b80f2). Seeds 1 to 5 pass, and the sign-off runs use seed 1. The fault
+  is the run's and not the design's.
 
 Mutant survivors
 ----------------
