@@ -3390,6 +3390,91 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // OTHER PORT HOLD: a decided codeword of one port is not held behind the rebuild of another's
+  // Run from reset, since the buffer slots below follow from the stream order that the reset
+  // leaves. The eight ports of every slice open their grants in step. Each sends a clean full
+  // codeword F alone in its burst, from slot 2 to word 64, and a burst with one shortened codeword
+  // S that lies in reception across slot 3 and the short slot that its tail ends. The Fs take
+  // buffer slots 0 to 7, local port 0's S slot 8, and each later S the slot of the F ahead of it.
+  // Local port 7 first sends a clean codeword of four blocks in slot 3, so that its S of eight
+  // blocks finds slots 0 to 8 taken and is placed in slot 9. The short slots stream in port order:
+  // * local ports 0 to 3: S has two errors, so that it then waits for the engine, and ports 0 to 2
+  //   follow it with a codeword cut after one block, which take slots 6, 7 and 10
+  // * local port 4: P (its S, in slot 3) ends, then a shortened codeword C of two blocks, which is
+  //   placed in slot 11
+  // * local ports 5 to 7: S ends in a short slot of one word
+  // Rebuilds are served in arrival order, so C's verdict comes while port 7's S waits for its
+  // rebuild behind two more. C must then follow P within the follow bound.
+  task automatic test_other_port_hold();
+    int q;
+    longint base;
+    longint end_bit;
+    longint cut_bit;
+    fec_codeword codeword;
+    int checked_before;
+    checked_before = follow_checked;
+    drain(20000);
+    all_pacing(1);
+    follow_checks_on = 1;
+    foreach (pace[p]) pace[p] = ((p / 8) * 67) % LINE_CYCLES;
+    foreach (line[p]) begin
+      q = p % 8;
+      line[p].set_grant(1);
+      line[p].finish_word();
+      base = line[p].words_made;
+
+      // the tail ends with S's end delimiter, C's first block or C's end delimiter
+      end_bit = 3 * LINE_WORDS * 64 + 8 + 6 * q;
+      cut_bit = q < 3 ? end_bit + 66 + 66 : q == 4 ? end_bit + 528 : end_bit;
+      line[p].grant_edge_word.push_back(base + cut_bit / 64 - TAIL_WORDS + 1);
+      line[p].grant_edge_value.push_back(0);
+
+      // F, its last bit in word 64
+      line[p].lead_to_offset((64 * 64 + 20 - 2112 + 1) % 64, (64 * 64 + 20 - 2112 + 1) / 64);
+      line[p].add_delimiter(0);
+      line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+      line[p].add_end(0);
+      if (q == 7) begin
+        line[p].add_random_bits(int'(70 * 64 - burst_bit(p, base)));
+        line[p].add_delimiter(0);
+        line[p].add_codeword(random_codeword(random, 4));
+        line[p].add_end(0);
+      end
+
+      // S
+      codeword = random_codeword(random, q == 7 ? 8 : 1);
+      if (q < 4) codeword.inject(random, 2, 0);
+      line[p].add_random_bits(int'(end_bit + 1 - 66 * (q == 7 ? 14 : 7) - burst_bit(p, base)));
+      line[p].add_delimiter(0);
+      line[p].add_codeword(codeword);
+      line[p].add_end(0);
+      if (q < 3) begin
+        line[p].add_delimiter(0);
+        line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
+      end
+      if (q == 4) begin
+        line[p].add_delimiter(0);
+        line[p].add_codeword(random_codeword(random, 2));
+        line[p].add_end(0);
+        follow_pairs[p].push_back(receiver[p].codewords + 2);
+      end
+      line[p].add_idle_words(2);
+    end
+    drain(20000);
+    follow_checks_on = 0;
+
+    $display("follow bound checked on %0d codewords, %0d over it, the latest first block %0d cycles from its bound",
+             follow_checked - checked_before, follow_missed, follow_excess_max);
+    if (follow_checked - checked_before != SLICES)
+      fail($sformatf("follow bound checked on %0d codewords, %0d planned", follow_checked - checked_before, SLICES));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  function automatic longint burst_bit(int p, longint base);
+    return (line[p].words_made - base) * 64 + line[p].bit_offset();
+  endfunction
+
   // REBUILD LOAD: eight end delimiters of shortened codewords on one slice within a few cycles
   // The eight ports of every slice run in step. Each round every port opens a grant in an empty
   // slot and sends a clean full codeword and a clean shortened one whose end delimiter has its
@@ -4380,6 +4465,7 @@ module gavial_fec_tb;
       "backlog": test_backlog();
       "cut_order": test_cut_order();
       "cut_order_wide": test_cut_order_wide();
+      "other_port_hold": test_other_port_hold();
       "rebuild_load": test_rebuild_load();
       "reopen_late_tail": test_reopen_late_tail();
       "reopen_twice": test_reopen_twice();
