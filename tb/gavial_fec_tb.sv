@@ -3400,11 +3400,13 @@ module gavial_fec_tb;
   // blocks finds slots 0 to 8 taken and is placed in slot 9. The short slots stream in port order:
   // * local ports 0 to 3: S has two errors, so that it then waits for the engine, and ports 0 to 2
   //   follow it with a codeword cut after one block, which take slots 6, 7 and 10
-  // * local port 4: P (its S, in slot 3) ends, then a shortened codeword C of two blocks, which is
-  //   placed in slot 11
-  // * local ports 5 to 7: S ends in a short slot of one word
-  // Rebuilds are served in arrival order, so C's verdict comes while port 7's S waits for its
-  // rebuild behind two more. C must then follow P within the follow bound.
+  // * local port 4: P (its S, in slot 3) ends, then on slices 0 and 1 a shortened codeword C of two
+  //   blocks, which is placed in slot 11
+  // * local ports 5 to 7: S ends in a short slot of one word, and on slices 2 and 3 port 7 follows
+  //   it with a codeword cut after one block, which is placed in slot 11
+  // Rebuilds are served in arrival order, so the codeword in slot 11 has its verdict while port 7's
+  // S waits for its rebuild. On slices 0 and 1, C must then follow P within the follow bound, and
+  // on slices 2 and 3 the cut codeword must wait for port 7's S.
   task automatic test_other_port_hold();
     int q;
     longint base;
@@ -3412,6 +3414,7 @@ module gavial_fec_tb;
     longint cut_bit;
     fec_codeword codeword;
     int checked_before;
+    bit same;
     checked_before = follow_checked;
     drain(20000);
     all_pacing(1);
@@ -3425,7 +3428,8 @@ module gavial_fec_tb;
 
       // the tail ends with S's end delimiter, C's first block or C's end delimiter
       end_bit = 3 * LINE_WORDS * 64 + 8 + 6 * q;
-      cut_bit = q < 3 ? end_bit + 66 + 66 : q == 4 ? end_bit + 528 : end_bit;
+      same = p / 8 >= 2;
+      cut_bit = q < 3 || (same && q == 7) ? end_bit + 66 + 66 : q == 4 && !same ? end_bit + 528 : end_bit;
       line[p].grant_edge_word.push_back(base + cut_bit / 64 - TAIL_WORDS + 1);
       line[p].grant_edge_value.push_back(0);
 
@@ -3448,11 +3452,11 @@ module gavial_fec_tb;
       line[p].add_delimiter(0);
       line[p].add_codeword(codeword);
       line[p].add_end(0);
-      if (q < 3) begin
+      if (q < 3 || (same && q == 7)) begin
         line[p].add_delimiter(0);
         line[p].add_codeword(random_codeword(random, DATA_BLOCKS));
       end
-      if (q == 4) begin
+      if (q == 4 && !same) begin
         line[p].add_delimiter(0);
         line[p].add_codeword(random_codeword(random, 2));
         line[p].add_end(0);
@@ -3465,8 +3469,8 @@ module gavial_fec_tb;
 
     $display("follow bound checked on %0d codewords, %0d over it, the latest first block %0d cycles from its bound",
              follow_checked - checked_before, follow_missed, follow_excess_max);
-    if (follow_checked - checked_before != SLICES)
-      fail($sformatf("follow bound checked on %0d codewords, %0d planned", follow_checked - checked_before, SLICES));
+    if (follow_checked - checked_before != 2)
+      fail($sformatf("follow bound checked on %0d codewords, 2 planned", follow_checked - checked_before));
     check_overflow();
     check_all_counters(0);
   endtask
