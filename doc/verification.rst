@@ -225,6 +225,23 @@ Runs
        cycles for each slice. Each codeword may leave corrected or past the
        engine, as given below.
      -
+   * - ``other_port_hold``
+     - Runs from reset, the eight ports of every slice in step. Every port
+       sends a clean full codeword alone in its burst, which takes one of
+       buffer slots 0 to 7, and a shortened codeword S that lies across its
+       third slot and the short slot that its tail ends. Local port 7 sends
+       a clean codeword of four blocks ahead of its S, so that its S of
+       eight blocks is placed in slot 9. The short slots stream in port
+       order. Local ports 0 to 3 end an S with two errors, and ports 0 to 2
+       follow it with a codeword cut after one block. On slices 0 and 1,
+       port 4 ends its S (P below) and a shortened codeword C of two blocks,
+       which is placed in slot 11, and C must meet the follow bound of
+       ``start_order_hold``. On slices 2 and 3, port 7 follows its S with a
+       codeword cut after one block, which is placed in slot 11 and must
+       leave after that S. Both codewords in slot 11 have their verdicts
+       while port 7's S still waits for its rebuild. Catches mutant 1 of the
+       slice's check (section Mutant survivors).
+     -
    * - ``tail_delimiter``
      - A burst delimiter that ends in a tail's last captured word, on every
        port with the tail's 33rd word, then in the last word before the
@@ -492,8 +509,8 @@ Runs
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
-words that it checks from its own start. ``make bench`` runs the sixteen runs
-from ``sustained`` to ``backlog`` and the twenty directed runs on their
+words that it checks from its own start. ``make bench`` runs the seventeen runs
+from ``sustained`` to ``other_port_hold`` and the twenty directed runs on their
 own, and CI runs ``make bench`` as a step of its own. ``short_overload``,
 ``mixed_overload``, ``follow_slots`` and ``counter_rate`` run only there, so
 they never run in Verilator.
@@ -1244,21 +1261,43 @@ caught 25 of 30 over all modules, one under the bar of 26, and 16 of
 20 in control logic. Survivors 4, 19, 28 and 29 are those of run 18, and in
 control logic 92, 103, 105 and 107 survive.
 
-* Survivor 1 reads the same-port bits of buffer slot 11 in place of slot 9's
-  in the start-order hold, for every slot above 9. A codeword in slot 10 is
-  then held or not by the power-up value of a bit that is never written, and
-  one in slot 12 or above by whether slots 11 and it hold the same port. A
-  cut codeword of a port can then be linked ahead of its port's shortened
-  codeword in slot 9 while that one waits for its rebuild. ``cut_order``
-  takes two ports of a slice a round and keeps to the lower slots.
-  ``cut_order_wide`` fills up to sixteen slots a slice. Run on its own on the
-  sign-off's mutated slice it fails with mutant 1 on in the four-state
-  simulator (133,360 mismatches, from round 7) and with one of two random
-  two-state starts (8 mismatches), and passes with it off. Carried by
-  ``miscorrect`` it passes with mutant 1 on, since the slots that its rounds
-  take follow from the run before it. So the survivor is reached only by
-  chance, and a run that places a shortened codeword in slot 9 and its
-  port's cut codeword in slot 12 or above is still to be written.
+* Survivor 1 changes a single read of the start-order hold. In the check's
+  netlist, bit 11 of slot 9's same-port row is read from row 11, whose bit
+  11 is never written, so whether the codewords in slots 9 and 11 count as
+  one port's follows the power-up value of that bit. With the bit at 1, a
+  codeword of any port in slot 11 that was taken after the one in slot 9 is
+  held while that one waits for its rebuild. With the bit at 0, a later
+  codeword of slot 9's own port in slot 11 is not held. The check's mutant
+  runs start every flop at 1 (``+verilator+seed+1`` and
+  ``+verilator+rand+reset+1`` in their command lines). ``cut_order_wide``
+  reaches such a pair only by chance: on its own it fails in the four-state
+  simulator, where the bit is unknown, and with one of two random two-state
+  starts, and carried by ``miscorrect`` it passes. ``other_port_hold``
+  builds both cases (section Runs), with the slots placed by its timing
+  from reset, which a probe of the buffer's allocations outside the
+  repository confirmed on every slice. On slices 0 and 1, port 4's C has its
+  verdict 18 cycles before port 7's S in slot 9 is rebuilt, and with the bit
+  at 1 its first block leaves 26 cycles after P's, where the follow bound
+  gives 12. On slices 2 and 3, with the bit at 0, port 7's cut codeword
+  leaves ahead of its S. The run was tried on the check's own mutated slice
+  with the bench of abda8d2, with bench seeds 1 to 3 where noted:
+
+  ==============================================  ====================  ========
+  Simulator and start state                       Mutant 1              None
+  ==============================================  ====================  ========
+  Verilator, every flop at 1 (the check's setup)  not run               not run
+  Four-state simulator                            fails, 111            passes
+  Two-state, every flop at 1, seeds 1 to 3        fails, 2              passes
+  Two-state, every flop at 0, seeds 1 to 3        fails, 20             passes
+  Two-state, random starts 1, 2 and 3             fails, 12, 20 and 1   passes
+  ==============================================  ====================  ========
+
+  In the four-state simulator the unknown bit stops the errored codewords
+  of every slice, whose blocks never leave. The run takes 2.7 s in the
+  four-state simulator, and it passes in the revision B bench (``make
+  eco-bench``) and with ECO A alone. It has not been run in Verilator, so
+  the catch in the check's own simulator is still to be seen in the check's
+  next run.
 * Survivor 19 lets the largest slot gap follow the running count in every
   cycle of a gap instead of taking it at the next slot's first word. The
   count only grows during a gap, so the figure reaches the same value at
