@@ -1144,8 +1144,10 @@ link's open fields go, and a slot seals early only once 32 word times have
 passed. ``reopen_twice`` passes on it (seeds 1 to 3), with ``make bench``,
 ``make xprop`` and both ECO patches. It costs the staging 16,475 um2 of
 cell area at synthesis against 14,018 (73,768 cells against 52,856). A trial
-placement in the staging's outline read 67.6% utilization, and a trial of
-an earlier, larger copy (16,917 um2) reached 69.4% at global route, with 24%
+placement in the staging's outline read 67.6% density in the area that the
+SRAMs leave free (57.4% without the mend), and a trial of
+an earlier, larger copy (16,917 um2) reached 69.4% utilization at global
+route (53.0% without the mend), with 24%
 of the die over its routing capacity and -175 ps of setup slack on the
 groups' root clock gates. The outline cannot grow, since the staging's die
 goal is 31,500 um2 and the top is at its own ceiling, so the mend does not
