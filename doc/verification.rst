@@ -822,17 +822,17 @@ too.
 Results
 -------
 
-On d81d50b ``make bench`` (seed 1, four-state simulator) passed all 33 runs,
-and ``cut_order_wide`` (d137f73) passes on its own and after ``miscorrect``.
-On 1458177 alone ``make bench`` passed 35 of its 36
-runs, ``follow_slots`` failing with 72 and 28 lost codewords, and the top's
-bench and coverage checks of the sign-off command passed 17 of 17 runs with
-lines at 99.4% and branches at 99.2%. On f7afd62 alone ``make bench`` passed
-its 35 runs, and ``follow_slots`` passes on seeds 1 to 4 with no codeword
-lost, while 559, 553, 552 and 525 of the 1,280 errored codewords of its first
-pattern and 417, 428, 397 and 414 of its second go past the engine. ``make
-eco-bench`` passes ``late_codewords`` and ``ignore_hints`` there, and ``make
-xprop`` passes with 1,792 checks on both.
+On 468acb9 ``make bench`` (seed 1, four-state simulator) passes all 37 runs,
+``follow_slots``, ``counter_rate`` and ``other_port_hold`` among them. The
+listed misses fail as given in section Runs. ``follow_slots`` passes on
+seeds 1 to 8 with no codeword lost, while 559, 553, 552 and 525 of the 1,280
+errored codewords of its first pattern and 417, 428, 397 and 414 of its
+second go past the engine (seeds 1 to 4). ``counter_rate`` passes on seeds 1
+to 3. ``make eco-bench`` passes ``late_codewords`` and ``ignore_hints``,
+and ``make xprop`` passes with 1,792 checks. The top's bench, coverage and
+mutant checks of the sign-off command (``make bench-gavial_fec``, tree of
+65eb342) pass 17 of 17 runs with lines at 99.4% and branches at 99.2%, and
+26 of 30 mutants over all modules and 16 of 20 in control logic.
 
 Before the directed runs were carried by sign-off runs, the slice's mutant
 check caught 24 of 30 (run 17): its two new survivors, a data bit of the
