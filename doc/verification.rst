@@ -1041,13 +1041,16 @@ Mutant survivors
 
 The draws on the RTL of 23b1669 differ from the earlier ones where the
 staging's slot table and the output's links were rewritten. The top's
-figures below are those of that RTL. On the RTL of d81d50b, with the bench of
-71852e6, ``make bench-gavial_fec`` catches 26 of 30 over all modules and 16 of
-20 in control logic, and the check passes. Its survivors are 0 (the lane
-compare of slice 1's correction mask, as before), 7, 15 and 28, and 102,
-104, 105 and 109 in control logic. Its proof on the whole top was again
-stopped for want of memory, so no survivor was tried for equivalence. The
-top's check
+figures below are those of that RTL. On the merged RTL of run 20, with the
+bench of 65eb342, ``make bench-gavial_fec`` catches 26 of 30 over all modules
+and 16 of 20 in control logic, and the check passes. Its survivors are 0 (the
+lane compare of slice 1's correction mask, as before), 7, 15 and 28, and 97
+(a term of the dispatch's drop of passed codewords), 103 (a staging port's
+fill slot stuck at 0 in the choice of its two-grant flag), 105 and 106 in
+control logic. Its proof on the whole top was again stopped for want of
+memory (yosys killed), so no survivor was tried for equivalence. On
+d81d50b the same check caught 26 and 16, with 102, 104, 105 and 109 in
+control logic. The top's check
 in CI on the bench of 451e2f0 caught 26 of 30 over all modules (survivors
 1, 7, 15 and 28) and 13 of 20 in control logic, one under the bar of 14. Its
 control survivors were 91, 97, 105 and 109 in the output of slices 0 and 2,
