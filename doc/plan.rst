@@ -1923,32 +1923,22 @@ and 49,478 before), and setup slack after routing of +2.0 ps and +5.4 ps. The
 outlines, cell counts and figures below are those of the frozen RTL until
 the changed RTL has been signed off.
 
-The RTL of d81d50b mends the faults that the directed runs of the
+The RTL of f52f856 mends the faults that the directed runs of the
 verification plan show at tail ends, slot boundaries, shortened codewords,
-the start order, overload and ring resets. Run 19 laid it out with release
-1.0's outlines: 151,189 cells at synthesis in the slice and 52,984 in the
-staging, and the flow's slack at the end +8.1 ps and +12.9 ps setup, +9.5 ps
-and +20.0 ps hold. The slice's routed utilization is 60.1%, over its bound,
+the start order, overload, buffer slots below the backlog limit, the error
+counters' event rate and ring resets. Run 20 laid it out with release 1.0's
+outlines: 152,513 cells at synthesis in the slice, 52,984 in the staging
+(whose RTL and layout are run 19's) and 10,390 in the top, and the flow's
+slack at the end +3.3 ps, +12.9 ps and +28.8 ps setup, +10.5 ps, +20.0 ps
+and +28.0 ps hold. The slice's routed utilization is 60.4%, over its bound,
 since its die is at its own ceiling and at the widest that the top's ceiling
-allows. The chip's port registers of ``clk_core`` lie within 21.5 ps of the
-chip's mean at SS (``make clock-report``). The staging's sign-off passes, and
-the slice's fails its mutant bar alone, 25 of 30 against 26 (run 19). The outlines and
-figures below are release 1.0's.
-
-The RTL of 1458177 replaces the top's event queues, which dropped events
-when short codewords ended on every port, by the pending counts of section
-Top. ``counter_rate`` fails on the RTL of d81d50b with 45 counters low and
-passes on 1458177 (seeds 1 to 3). Synthesis of the top on 1458177 (``make
-synth-gavial_fec``) gives 10,390 cells and 2,707 registers for its own logic,
-against 6,457 and 2,104, and its estimate meets the clock with 4 ps to
-spare. The synthesized netlist is proved equivalent to the RTL. This top has
-not been laid out.
-
-The RTL of f7afd62 adds the pass of an undecided codeword for its decided
-followers (section Buffer slots and the backlog limit). Synthesis of the
-slice gives 152,513 cells and 25,924 registers against 151,189 and 25,885
-without it. It has not been laid out or signed off, so the slice's slack and
-utilization above are run 19's, on the RTL without the pass.
+allows. Flat timing reads +6.2 ps setup and +11.4 ps hold, and the chip's
+port registers of ``clk_core`` lie within 20.8 ps of the chip's mean at SS
+(``make clock-report``). The slice's sign-off passes (run 20, +2.9 ps setup,
++6.9 ps hold), and so does the staging's on the same RTL and layout (run 19).
+The pending counts of section Top add 3,900 cells to the top, whose tree
+and layout take them with the same outline. The outlines and figures below
+are release 1.0's.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO

@@ -142,3 +142,46 @@ run 19 (1, 4, 19, 28 and 29). Survivor 1 changes only the same-port bit of
 slots 9 and 11, which is read from a row that is never written.
 ``other_port_hold`` (65db099, abda8d2), a sign-off bench run of every level,
 places the codewords so that the mutant fails with that bit at 1 and at 0.
+
+``make signoff-run-fec_slice SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on the
+RTL and bench of f52f856 (5,400 s) passes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 2202 s
+   PASS  slack        36 of 36 items passed, 3181 s
+   PASS  mutants      2 of 2 items passed, 4416 s
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   PASS  routing      6 of 6 items passed, 5396 s
+   SIGNOFF PASS fec_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+================================ ============== ==============
+Figure                           Slice, run 19  Slice, run 20
+================================ ============== ==============
+Setup slack, SS                  +7.2 ps        +2.9 ps
+Hold slack                       +8.0 ps        +6.9 ps
+Cells at synthesis (sign-off)    151,189        152,513
+Power                            39.3 mW        39.3 mW
+Static drop                      0.37%          0.37%
+Lines / branches covered         99.8% / 99.7%  99.8% / 99.7%
+Mutants, all / control           25 / 16        26 / 16
+================================ ============== ==============
+
+The mutants are caught with ``other_port_hold`` among the runs beyond the
+twelve. The twelve runs alone catch 25, which the release bar would judge.
+The survivors are 4, 19, 28 and 29, and 92, 103, 105 and 107 in control
+logic.
+
+The staging's RTL and layout are run 19's, whose sign-off passed with the
+bench of d137f73. It was not run again with this bench. The tops of both
+revisions and revision B's slice have no sign-off run on these layouts, and
+``make ir-top``, which reads the top's sign-off power, was not run.
+
+Not run or not checked
+----------------------
+
+* The whole sign-off of ``gavial_fec``, ``fec_slice-eco`` and
+  ``gavial_fec-eco``, and ``make ir-top``.
+* The staging's sign-off with this bench.
+* The per-word slot flags beyond a trial layout: no sign-off, no mutant
+  check, and revision B's ECO (b) script does not yet fit their link.

@@ -528,3 +528,33 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - die 311,809 um2
+   * - 20
+     - fec_slice
+     - layout to GDS of the pass for decided followers; sign-off PASS
+       (+2.9 / +6.9 ps, mutants 26 of 30)
+     - +3.3
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 152,513 cells at synthesis, 60.4%
+   * - 20
+     - fec_staging
+     - trial layouts of the per-word slot flags, stopped at placement and
+       at detailed routing; not kept
+     - -174.6 (global route)
+     - -4,989.9
+     - -1.3
+     - 24% of the die over capacity
+     - -
+     - 77,753 cells at synthesis, 69.4% at global route
+   * - 20
+     - gavial_fec
+     - layout to GDS with the pending counts; flat timing +6.2 / +11.4 ps;
+       clock report 20.8 ps of 30
+     - +28.8
+     - 0
+     - +28.0
+     - 0
+     - 0
+     - 10,390 cells at synthesis

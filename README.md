@@ -18,58 +18,60 @@ the decoder ignore erasure hints (specification, section Revision B).
 of commit fa545c0, as run 15 recorded (`runs/15_clean_signoff.rst`): both
 partitions of revision A and revision B's slice read SIGNOFF PASS, and each
 top reads SIGNOFF OPEN only on two rows of `signoff/pending` that start with
-`tool:`, whose stand-ins pass. Since then the RTL of both partitions has
-been mended for faults under legal input at tail ends, slot boundaries,
-shortened codewords, the start order, overload and ring resets, each with a
-directed testbench run, and every level has been laid out again from it
-(`runs/17_mended_rtl.rst`, `runs/19_tails_order_overload.rst`). The next
+`tool:`, whose stand-ins pass. Since then the RTL of both partitions and of
+the top has been mended for faults under legal input at tail ends, slot
+boundaries, shortened codewords, the start order, overload, buffer slots
+below the backlog limit, the error counters' event rate and ring resets,
+each with a directed testbench run, and every level has been laid out again from it
+(`runs/17_mended_rtl.rst`, `runs/19_tails_order_overload.rst`,
+`runs/20_followers_counters.rst`). The next
 section gives what has been measured on the mended design. The tables after
 it are release 1.0's.
 
 ## The mended design
 
-Run 19 laid out the RTL of d81d50b at every level, and revision B's two ECOs
-on its slice. The outlines are release 1.0's.
+Run 20 laid out the RTL of f52f856 at every level, and revision B's two ECOs
+on its slice. The staging's RTL and layout are run 19's. The outlines are
+release 1.0's.
 
 | Target | Limit | Mended design | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | flow: slice +8.1 ps, staging +12.9 ps, top +38.7 ps; sign-off's slack check: slice +7.2 ps, staging +22.0 ps | 19 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +9.5 ps, staging +20.0 ps, top +27.0 ps; sign-off's slack check: slice +8.0 ps, staging +15.7 ps | 19 |
-| Flat timing, chip | no negative slack | +12.9 ps setup and +6.8 ps hold in func mode, +4,412.7 ps and +6.8 ps in shift mode (`make flat-timing`) | 19 |
-| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 19 |
-| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 60.1% / 54.1% (routed); the slice is over its bound (below) | 19 |
-| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 151,189 / 52,984 / 6,457 | 19 |
-| SLVT share | at most 35% | 13.8% / 6.8% / 0.7% of cells (routed, `make vt-share`) | 19 |
-| Routing | no overflow, no marker | 0 router markers and 0 wiring faults at every level | 19 |
-| Clock skew, port registers | within 30 ps of the mean | the chip's `clk_core` port registers lie within 21.5 ps of its mean of 518.5 ps at SS (`make clock-report`) | 19 |
-| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 19 |
-| Slot gap | at most 1 cycle | 1 cycle | 19 |
-| Line rate | 100% | 100% in `sustained`; `short_overload` and `mixed_overload` lose no codeword | 19 |
-| Testbench | all runs pass | the 33 runs of `make bench` on d81d50b pass (seed 1), and `cut_order_wide`, added in d137f73, passes on its own and after `miscorrect`; the listed miss `latency_order` fails (below) | 19 |
-| Idle standard-cell power, SS | at most 15% of full load | 2.28% at the slow corner (standard cells: idle 23.18 mW, sustained 1,018.27 mW; `make idle-ratio`); the SRAMs' 4.25 and 127.03 mW come from typical-only models | 19 |
-| ECO cells, revision B | at most 1% of the slice's routed cells (1,678) | 0 added or moved, the new flop (a spare, renamed) on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +8.1 ps setup and +9.5 ps hold after both ECOs | 19 |
-| Placement, top | legal, taps within 30 um | 2,770,089 instances placed, `check_placement` clean, 13.23 um from a tap at worst (`make placement-top`) | 19 |
-| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`) | 19 |
-| Equivalence | proved | the staging's and the top's ECO-stage netlists against the RTL (`make equiv-LEVEL`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); the slice's final netlist in its sign-off run | 19 |
+| Core clock at SS, setup | 740.7 ps | flow: slice +3.3 ps, staging +12.9 ps (run 19), top +28.8 ps; sign-off's slack check: slice +2.9 ps, staging +22.0 ps (run 19) | 20 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +10.5 ps, staging +20.0 ps (run 19), top +28.0 ps; sign-off's slack check: slice +6.9 ps, staging +15.7 ps (run 19) | 20 |
+| Flat timing, chip | no negative slack | +6.2 ps setup and +11.4 ps hold in func mode, +4,416.2 ps and +11.4 ps in shift mode (`make flat-timing`) | 20 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 20 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 60.4% / 54.1% (routed); the slice is over its bound (below) | 20 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 152,513 / 52,984 / 10,390 | 20 |
+| SLVT share | at most 35% | 11.5% / 6.8% / 1.1% of cells (routed, `make vt-share`) | 20 |
+| Routing | no overflow, no marker | 0 router markers and 0 wiring faults at every level | 20 |
+| Clock skew, port registers | within 30 ps of the mean | the chip's `clk_core` port registers lie within 20.8 ps of its mean of 519.6 ps at SS, 26.2 ps at FF (`make clock-report`) | 20 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 20 |
+| Slot gap | at most 1 cycle | 1 cycle | 20 |
+| Line rate | 100% | 100% in `sustained`; `short_overload`, `mixed_overload` and `follow_slots` lose no codeword | 20 |
+| Testbench | all runs pass | the 37 runs of `make bench` pass (seed 1); the listed misses `latency_order` and `reopen_twice` fail (below) | 20 |
+| Idle standard-cell power, SS | at most 15% of full load | 2.08% at the slow corner (standard cells: idle 21.92 mW, sustained 1,055.48 mW; `make idle-ratio`); the SRAMs' 4.25 and 127.52 mW come from typical-only models | 20 |
+| ECO cells, revision B | at most 1% of the slice's routed cells (1,689) | 1 added (the spare flop, renamed), none moved, the new flop on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +3.3 ps setup and +10.2 ps hold after both ECOs | 20 |
+| Placement, top | legal, taps within 30 um | 2,753,433 instances placed, `check_placement` clean, 13.07 um from a tap at worst (`make placement-top`) | 20 |
+| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`); revision B's slice 16 chains, 4,096 bits | 20 |
+| Equivalence | proved | the top's ECO-stage netlist against the RTL (`make equiv-gavial_fec`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); the slice's final netlist in its sign-off run; the staging's as in run 19 | 20 |
 
-Sign-off of the mended design (run 19, on run 19's layouts, `runs/19_tails_order_overload.rst`):
+Sign-off of the mended design (`runs/20_followers_counters.rst`):
 
 | Run | Verdict | Notes |
 |---|---|---|
-| `fec_slice` | SIGNOFF FAIL on mutants alone, 27 checks pass | +7.2 ps setup, +8.0 ps hold; mutants 25 of 30 (bar 26) and 16 of 20; lines 99.8%, branches 99.7%; testbench of d81d50b |
-| `fec_staging` | SIGNOFF PASS, 28 checks | +22.0 ps setup, +15.7 ps hold; mutants 28 of 30 and 18 of 20; lines 97.0%, branches 97.1%; testbench of d137f73 |
-| `gavial_fec`, `fec_slice-eco`, `gavial_fec-eco` | not run | each takes one to over two hours alone, and only one sign-off run fits the machine's memory at a time |
+| `fec_slice` | SIGNOFF PASS, 28 checks | +2.9 ps setup, +6.9 ps hold; mutants 26 of 30 (bar 26, with `other_port_hold`; 25 by the twelve runs alone) and 16 of 20; lines 99.8%, branches 99.7%; drop 0.37%; 39.3 mW |
+| `fec_staging` | SIGNOFF PASS, 28 checks (run 19, on the same RTL and layout) | +22.0 ps setup, +15.7 ps hold; mutants 28 of 30 and 18 of 20; lines 97.0%, branches 97.1%; testbench of d137f73, not run again with this bench |
+| `gavial_fec` | bench, coverage and mutant checks only (`make bench-gavial_fec`) | 17 of 17 runs, lines 99.4%, branches 99.2%, mutants 26 of 30 and 16 of 20; the whole run was not made |
+| `fec_slice-eco`, `gavial_fec-eco` | not run | each takes one to over two hours alone, and only one sign-off run fits the machine's memory at a time |
 
 Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
 
-* Sign-off: the slice's run fails its mutant bar, 25 of 30 against 26.
-  Survivor 1 reads the wrong slot's same-port bits in the output's
-  start-order hold for slots above 9, and the new run `cut_order_wide`
-  reaches it only by chance (verification plan, Mutant survivors). The tops
-  of both revisions and revision B's slice have no sign-off run on these
-  layouts, and the top's drop (`make ir-top`, which reads the top's
-  sign-off power) was not measured again.
+* Sign-off: the tops of both revisions and revision B's slice have no
+  sign-off run on these layouts, the staging's run is run 19's with the
+  bench of that time, and the top's drop (`make ir-top`, which reads the
+  top's sign-off power) was not measured again. The top's two `tool:` rows
+  fail as before when tried again (`signoff/pending`).
 * Latency: a short or cut codeword that ends less than 25 cycles after an
   errored codeword of its own port cannot leave within 81 cycles, since a
   port's blocks leave in order one a cycle (up to `108 + w`, specification,
@@ -86,11 +88,8 @@ the verification plan or `signoff/pending`:
   corrections: `follow_slots` sends 559 of 1,280 errored codewords past the
   engine (specification, sections Buffer slots and the backlog limit and
   Status of the figures).
-* The RTL with the pass (f7afd62) has been synthesized (152,513 slice cells
-  against 151,189) but not laid out or signed off, so the slice's layout
-  figures are run 19's.
-* Slice utilization: 60.1% against 56% (0.5 over). The mends added about
-  10,500 cells since release 1.0, and the die is held at 185.76 x 252.72 um
+* Slice utilization: 60.4% against 56% (0.5 over). The mends added about
+  11,900 cells since release 1.0, and the die is held at 185.76 x 252.72 um
   by its own ceiling and by the top's, which four slice pitches must fit.
   It routes with no marker (row `check-fec_slice` of `signoff/pending`).
 * The staging's slot table: a grant that reopens inside its tail twice
@@ -99,10 +98,14 @@ the verification plan or `signoff/pending`:
   seed 1). The per-word tail flags that cover every grant pattern
   (`doc/slot_flags.patch`) pass it, but cost 2,460 um2 of staging cells and
   do not fit the staging's outline (specification, section Slot release).
-* Top mutants: the top's check (`make bench-gavial_fec` in a local run of
-  CI on 71852e6) catches 26 of 30 over all modules and 16 of 20 in control
-  logic, each at or over its bar, but its equivalence proof for the
-  survivors ran out of memory, so none was set aside.
+* Top mutants: the top's check (`make bench-gavial_fec`, run 20) catches 26
+  of 30 over all modules and 16 of 20 in control logic, each at or over its
+  bar, but its equivalence proof for the survivors ran out of memory, so
+  none was set aside.
+* `grants` fails on bench seed 6 (99 mismatches): its error profile lets
+  six of eight ports in step carry errors, and three codewords go past the
+  engines by the backlog rule, which the run does not allow. The fault is
+  the run's (verification plan, Not covered); seeds 1 to 5 pass.
 * The further latency cases and the points that are measured but not
   derived, listed in the specification, section Status of the figures.
 
