@@ -1149,7 +1149,8 @@ SRAMs leave free (57.4% without the mend), and a trial of
 an earlier, larger copy (16,917 um2) reached 69.4% utilization at global
 route (53.0% without the mend), with 24%
 of the die over its routing capacity and -175 ps of setup slack on the
-groups' root clock gates. The outline cannot grow, since the staging's die
+groups' root clock gates. The patch itself reached 66.4% and -128 ps at
+global route. The outline cannot grow, since the staging's die
 goal is 31,500 um2 and the top is at its own ceiling, so the mend does not
 fit the staging's targets. Either the customer accepts a grant condition
 (no second reopen inside a tail within 32 words) or the staging gets area

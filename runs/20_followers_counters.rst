@@ -61,7 +61,10 @@ A trial layout of the earlier lean copy (16,917 um2) reached 69.4% at global
 route (utilization, 53.0% without the mend) with 24% of the die over its
 routing capacity (137% at the worst gcell)
 and -174.6 ps of setup slack, on a port's queue count into its group's root
-clock gate. The staging's die goal is 31,500 um2 and the top is at its own
+clock gate. The final lean patch, laid out in the same way from a clean
+build, reached -127.6 ps (TNS -6.0 ns) at global route at 66.4%
+utilization, on a group's overflow flag into the same clock gate's enable,
+after -34.2 ps at the clock tree. The staging's die goal is 31,500 um2 and the top is at its own
 ceiling, so the outline cannot grow, and the mend stays out of the layout as
 ``doc/slot_flags.patch`` (it applies to effd159). ``reopen_twice`` is a listed
 miss. Revision B's ECO (b) script names the link pin ``stg_rd_open_time[16]``,
