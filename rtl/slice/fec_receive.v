@@ -12,10 +12,8 @@ module fec_receive (
   input stg_rd_last,
   input [63:0] stg_rd_data,
   input [2:0] stg_rd_port,
-  input [5:0] stg_rd_close,
-  input [5:0] stg_rd_open,
+  input stg_rd_tail,
   input [31:0] stg_rd_time,
-  input [31:0] stg_rd_open_time,
   input stg_rd_tail_end,
 
   // settings
@@ -68,10 +66,8 @@ module fec_receive (
   reg word_last;
   reg [63:0] word_data;
   reg [2:0] word_port;
-  reg [5:0] word_close;
-  reg [5:0] word_open;
+  reg word_tail;
   reg [31:0] word_time;
-  reg [31:0] word_open_time;
   reg word_tail_end;
   reg reset_n;                   // rst_core_n, registered once for its fan-out
   reg [3:0] burst_threshold;     // settings, held a cycle for their fan-out
@@ -94,37 +90,23 @@ module fec_receive (
     word_last <= stg_rd_last;
     word_data <= stg_rd_data;
     word_port <= stg_rd_port;
-    word_close <= stg_rd_close;
-    word_open <= stg_rd_open;
+    word_tail <= stg_rd_tail;
     word_time <= stg_rd_time;
-    word_open_time <= stg_rd_open_time;
     word_tail_end <= stg_rd_tail_end;
   end
 
   // SLOT INFORMATION
   // Valid with the first word, then held for the rest of the slot.
   reg [4:0] index_count;
-  reg [5:0] slot_close;
-  reg [5:0] slot_open;
   reg [31:0] slot_time;
-  reg [31:0] slot_open_time;
-  reg slot_tail_end;
 
   wire [4:0] word_index = word_first ? 5'd0 : index_count;
-  wire [5:0] close_now = word_first ? word_close : slot_close;
-  wire [5:0] open_now = word_first ? word_open : slot_open;
   wire [31:0] time_now = word_first ? word_time : slot_time;
-  wire [31:0] open_time_now = word_first ? word_open_time : slot_open_time;
-  wire tail_end_now = word_first ? word_tail_end : slot_tail_end;
 
   always @(posedge clk_core) begin
     if (word_valid) begin
       index_count <= word_index + 5'd1;
-      slot_close <= close_now;
-      slot_open <= open_now;
       slot_time <= time_now;
-      slot_open_time <= open_time_now;
-      slot_tail_end <= tail_end_now;
     end
   end
 
@@ -151,30 +133,18 @@ module fec_receive (
   // ======================================================================
   // WORD TIMING
   // ======================================================================
-  // Tail word: at or after the close index, unless a later grant opened.
-  // A close beyond a nonzero open index is a new grant's close in a slot that
-  // started in a tail, and the words before the open are that tail's.
-  wire slot_reopened = open_now[5] & (open_now[4:0] > close_now[4:0]);
-  wire slot_lead = open_now[5] & close_now[5] & (open_now[4:0] != 5'd0) & (close_now[4:0] > open_now[4:0]);
-  wire before_open = word_index < open_now[4:0];
-  wire at_open = word_index + 5'd1 == open_now[4:0];
-  wire grant_reopened = slot_reopened & ~before_open;
-  wire word_late = (close_now[5] & (word_index >= close_now[4:0]) & ~grant_reopened) | (slot_lead & before_open);
+  // Each word comes with its own flags: a tail word, and a word that ends a
+  // tail.
+  wire word_late = word_tail;
+  wire tail_stop = word_tail_end;
 
-  // A new grant's first word at a nonzero index always follows a tail's end,
-  // so a tail ends with the word before the open index. tail_end marks a
-  // later tail that ends with the slot's last word.
-  wire open_inside = open_now[5] & (open_now[4:0] != 5'd0);
-  wire tail_stop = (open_inside & at_open) | (tail_end_now & word_last);
-
-  // A delimiter found at this word started two words back.
+  // A delimiter found at this word started two words back. Positions
+  // follow time from the slot's first word, so its index is its offset.
   wire signed [6:0] delimiter_index = {2'b00, word_index} - 7'sd2;
   // The sum is taken in the aligner's cut stage.
-  wire in_new_grant = open_now[5] & (delimiter_index >= $signed({2'b00, open_now[4:0]}));
-  wire signed [6:0] delimiter_offset = in_new_grant ? delimiter_index - $signed({2'b00, open_now[4:0]}) : delimiter_index;
-  wire signed [12:0] offset_scaled = delimiter_offset * 7'sd25;
+  wire signed [12:0] offset_scaled = delimiter_index * 7'sd25;
   wire signed [12:0] offset_quanta = offset_scaled >>> 6;
-  wire [31:0] stamp_base = in_new_grant ? open_time_now : time_now;
+  wire [31:0] stamp_base = time_now;
 
   // ======================================================================
   // DELIMITERS AND ALIGNMENT

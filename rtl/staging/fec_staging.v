@@ -16,10 +16,8 @@ module fec_staging (
   output [3:0] stg_rd_last,
   output [255:0] stg_rd_data,
   output [11:0] stg_rd_port,
-  output [23:0] stg_rd_close,
-  output [23:0] stg_rd_open,
+  output [3:0] stg_rd_tail,
   output [127:0] stg_rd_time,
-  output [127:0] stg_rd_open_time,
   output [3:0] stg_rd_tail_end,
   input ring_in_valid,
   input ring_in_write,
@@ -79,10 +77,8 @@ module fec_staging (
         .stg_rd_last(stg_rd_last[group]),
         .stg_rd_data(stg_rd_data[64 * group +: 64]),
         .stg_rd_port(stg_rd_port[3 * group +: 3]),
-        .stg_rd_close(stg_rd_close[6 * group +: 6]),
-        .stg_rd_open(stg_rd_open[6 * group +: 6]),
+        .stg_rd_tail(stg_rd_tail[group]),
         .stg_rd_time(stg_rd_time[32 * group +: 32]),
-        .stg_rd_open_time(stg_rd_open_time[32 * group +: 32]),
         .stg_rd_tail_end(stg_rd_tail_end[group]),
         .overflow(overflow_events[8 * group +: 8])
       );

@@ -16,10 +16,8 @@ module fec_staging_group (
   output reg stg_rd_last,
   output reg [63:0] stg_rd_data,
   output reg [2:0] stg_rd_port,
-  output reg [5:0] stg_rd_close,
-  output reg [5:0] stg_rd_open,
+  output reg stg_rd_tail,
   output reg [31:0] stg_rd_time,
-  output reg [31:0] stg_rd_open_time,
   output reg stg_rd_tail_end,
   output reg [7:0] overflow
 );
@@ -36,12 +34,16 @@ module fec_staging_group (
   reg [31:0] old_time;
   reg time_era;
 
-  wire [31:0] time_step = time_now - group_time;
-  wire time_load = time_step[31:1] != 31'd0;
+  // The step is found by two compares rather than a subtraction, which
+  // left the time input's path to old_time too long once placed.
+  wire [31:0] group_next = group_time + 32'd1;
+  wire time_held = time_now == group_time;
+  wire time_stepped = time_now == group_next;
+  wire time_load = ~time_held & ~time_stepped;
 
   always @(posedge clk_core) begin
     group_time <= time_now;
-    old_time <= time_load ? group_time : old_time + {31'd0, time_step[0]};
+    old_time <= time_load ? group_time : old_time + {31'd0, time_stepped};
   end
 
   always @(posedge clk_core) begin
@@ -68,6 +70,14 @@ module fec_staging_group (
   );
 
   // PORTS
+  // The stream reads a word's flags from its port a cycle after the bank
+  // read is issued, from the registered slot and position, and picks the
+  // port's registered flags a cycle later. A word ends a tail when the next
+  // position follows a tail end, or, for the slot's last word, when the
+  // slot says so.
+  reg tag_slot;
+  reg [4:0] tag_index;
+  reg [4:0] tag_next;
   wire [7:0] write_hold;
   wire [7:0] write_grant;
   wire [7:0] write_request;
@@ -80,13 +90,11 @@ module fec_staging_group (
   wire [7:0] accept_valid;
   wire [7:0] accept_slot;
   wire [47:0] accept_count;
-  wire [47:0] accept_close;
-  wire [47:0] accept_open;
+  wire [7:0] accept_last_end;
   wire [71:0] accept_time;
   wire [15:0] accept_time_age;
-  wire [71:0] accept_open_time;
-  wire [15:0] accept_open_age;
-  wire [7:0] accept_tail_end;
+  wire [7:0] read_tail;
+  wire [7:0] read_tail_end;
   wire [7:0] slot_ready;
   wire [7:0] port_overflow;
 
@@ -111,17 +119,18 @@ module fec_staging_group (
         .write_data(write_data[64 * port + 63:64 * port]),
         .fill_slot(fill_slot[port]),
         .fill_count(fill_count[6 * port + 5:6 * port]),
+        .read_slot(tag_slot),
+        .read_index(tag_index),
+        .read_next(tag_next),
+        .read_tail(read_tail[port]),
+        .read_tail_end(read_tail_end[port]),
         .accept(accept[port]),
         .accept_valid(accept_valid[port]),
         .accept_slot(accept_slot[port]),
         .accept_count(accept_count[6 * port + 5:6 * port]),
-        .accept_close(accept_close[6 * port + 5:6 * port]),
-        .accept_open(accept_open[6 * port + 5:6 * port]),
+        .accept_last_end(accept_last_end[port]),
         .accept_time(accept_time[9 * port + 8:9 * port]),
         .accept_time_age(accept_time_age[2 * port + 1:2 * port]),
-        .accept_open_time(accept_open_time[9 * port + 8:9 * port]),
-        .accept_open_age(accept_open_age[2 * port + 1:2 * port]),
-        .accept_tail_end(accept_tail_end[port]),
         .slot_ready(slot_ready[port]),
         .overflow(port_overflow[port]),
         .busy(port_busy[port])
@@ -196,36 +205,24 @@ module fec_staging_group (
   wire accept_go = chosen_valid & accept_valid[chosen_port];
   wire chosen_slot = accept_slot[chosen_port];
   wire [5:0] chosen_count = accept_count[6 * chosen_port +: 6];
-  wire [5:0] chosen_close = accept_close[6 * chosen_port +: 6];
-  wire [5:0] chosen_open = accept_open[6 * chosen_port +: 6];
+  wire chosen_last_end = accept_last_end[chosen_port];
   wire [8:0] chosen_time = accept_time[9 * chosen_port +: 9];
   wire [1:0] chosen_time_age = accept_time_age[2 * chosen_port +: 2];
-  wire [8:0] chosen_open_time = accept_open_time[9 * chosen_port +: 9];
-  wire [1:0] chosen_open_age = accept_open_age[2 * chosen_port +: 2];
-  wire chosen_tail_end = accept_tail_end[chosen_port];
 
   // Per-slot information of two taken slots. Takes are at least two cycles
   // apart, so an entry is written again at the earliest in the cycle in which
   // its slot's first word leaves.
   reg accept_entry;
   reg start_entry;
-  reg [5:0] meta_close [0:1];
-  reg [5:0] meta_open [0:1];
   reg [8:0] meta_time [0:1];
   reg [1:0] meta_time_age [0:1];
-  reg [8:0] meta_open_time [0:1];
-  reg [1:0] meta_open_age [0:1];
-  reg meta_tail_end [0:1];
+  reg meta_last_end [0:1];
 
   always @(posedge group_clk) begin
     if (accept_go) begin
-      meta_close[accept_entry] <= chosen_close[5] ? chosen_close : 6'd0;
-      meta_open[accept_entry] <= chosen_open[5] ? chosen_open : 6'd0;
       meta_time[accept_entry] <= chosen_time;
       meta_time_age[accept_entry] <= chosen_time_age;
-      meta_open_time[accept_entry] <= chosen_open_time;
-      meta_open_age[accept_entry] <= chosen_open_age;
-      meta_tail_end[accept_entry] <= chosen_tail_end;
+      meta_last_end[accept_entry] <= chosen_last_end;
     end
   end
 
@@ -238,7 +235,9 @@ module fec_staging_group (
   wire issue = start | current_active;
   wire [1:0] issue_bank = start ? 2'd0 : current_index[1:0];
   wire [2:0] issue_port = start ? pending_port : current_port;
-  wire [3:0] issue_row = start ? {pending_slot, 3'd0} : {current_slot, current_index[4:2]};
+  wire issue_slot = start ? pending_slot : current_slot;
+  wire [4:0] issue_index = start ? 5'd0 : current_index;
+  wire [3:0] issue_row = {issue_slot, issue_index[4:2]};
   wire issue_last = start ? (pending_last == 5'd0) : (current_index == current_last);
 
   always @(posedge group_clk) begin
@@ -395,6 +394,8 @@ module fec_staging_group (
   reg [2:0] tag_last;
   reg [2:0] tag_entry;
   reg [2:0] tag_port [0:2];
+  reg tag_tail;
+  reg tag_tail_end;
   reg [63:0] landing [0:3];
 
   always @(posedge group_clk) begin
@@ -410,6 +411,11 @@ module fec_staging_group (
     tag_last[0] <= issue_last;
     tag_entry[0] <= start_entry;
     tag_port[0] <= issue_port;
+    tag_slot <= issue_slot;
+    tag_index <= issue_index;
+    tag_next <= issue_index + 5'd1;
+    tag_tail <= read_tail[tag_port[1]];
+    tag_tail_end <= read_tail_end[tag_port[1]];
     tag_bank[1] <= tag_bank[0];
     tag_first[1] <= tag_first[0];
     tag_last[1] <= tag_last[0];
@@ -443,22 +449,19 @@ module fec_staging_group (
   wire output_first = tag_valid[2] & tag_first[2];
   wire rebuild_first = tag_valid[1] & tag_first[1];
   wire [8:0] slot_mark = meta_time[tag_entry[1]];
-  wire [8:0] open_mark = meta_open_time[tag_entry[1]];
   wire [31:0] slot_now = (slot_mark[8] == time_era) ? group_time : old_time;
-  wire [31:0] open_now = (open_mark[8] == time_era) ? group_time : old_time;
   wire [7:0] time_since = slot_now[7:0] - slot_mark[7:0];
-  wire [7:0] open_since = open_now[7:0] - open_mark[7:0];
   reg [31:0] rebuild_time;
-  reg [31:0] rebuild_open_time;
   reg [8:0] time_back;
-  reg [8:0] open_back;
+  reg slot_last_end;
 
+  // The entry may be taken again once the slot's first word has left, so the
+  // last word's end is copied with the first word.
   always @(posedge group_clk) begin
     if (rebuild_first) begin
       rebuild_time <= slot_now;
-      rebuild_open_time <= open_now;
+      slot_last_end <= meta_last_end[tag_entry[1]];
       time_back <= {1'b0, time_since} + {7'd0, meta_time_age[tag_entry[1]]};
-      open_back <= {1'b0, open_since} + {7'd0, meta_open_age[tag_entry[1]]};
     end
   end
 
@@ -467,11 +470,15 @@ module fec_staging_group (
       stg_rd_valid <= 1'b0;
       stg_rd_first <= 1'b0;
       stg_rd_last <= 1'b0;
+      stg_rd_tail <= 1'b0;
+      stg_rd_tail_end <= 1'b0;
     end
     else begin
       stg_rd_valid <= tag_valid[2];
       stg_rd_first <= output_first;
       stg_rd_last <= tag_valid[2] & tag_last[2];
+      stg_rd_tail <= tag_valid[2] & tag_tail;
+      stg_rd_tail_end <= tag_valid[2] & (tag_last[2] ? slot_last_end : tag_tail_end);
     end
   end
 
@@ -479,11 +486,7 @@ module fec_staging_group (
     stg_rd_data <= landing[tag_bank[2]];
     stg_rd_port <= tag_port[2];
     if (output_first) begin
-      stg_rd_close <= meta_close[tag_entry[2]];
-      stg_rd_open <= meta_open[tag_entry[2]];
       stg_rd_time <= rebuild_time - {23'd0, time_back};
-      stg_rd_open_time <= meta_open[tag_entry[2]][5] ? rebuild_open_time - {23'd0, open_back} : 32'd0;
-      stg_rd_tail_end <= meta_tail_end[tag_entry[2]];
     end
   end
 

@@ -16,18 +16,19 @@ module fec_staging_port (
   output [3:0] write_row,           // {slot, word[4:2]}
   output [63:0] write_data,         // word granted in the previous cycle
   output fill_slot,
-  output [5:0] fill_count,
+  output [5:0] fill_count,         // position of the next write
+  input read_slot,                  // word that the stream reads, a cycle after its issue
+  input [4:0] read_index,
+  input [4:0] read_next,            // the position after it
+  output reg read_tail,             // a cycle later: the word is a tail word
+  output reg read_tail_end,         // and the next position follows a tail end
   input accept,                     // freeze the oldest ready slot for the stream
   output accept_valid,
   output accept_slot,
   output [5:0] accept_count,
-  output [5:0] accept_close,
-  output [5:0] accept_open,
+  output accept_last_end,           // a tail ends with the slot's last word
   output [8:0] accept_time,
   output [1:0] accept_time_age,
-  output [8:0] accept_open_time,
-  output [1:0] accept_open_age,
-  output accept_tail_end,
   output slot_ready,
   output overflow,
   output busy                       // keeps the group's clock running
@@ -92,7 +93,6 @@ module fec_staging_port (
   wire tail_full = take_tail & ((tail_count == TAIL_WORDS - 6'd1) | last_cycle);
   wire tail_expired = in_tail & ~take_tail & last_cycle;
   wire first_grant = take & grant_held & ~(grant_last & grant_taken);
-  wire first_tail = take_tail & (tail_count == 6'd0);
   wire reopen_running = (grant_held & ~grant_last & tail_open) | (grant_held & grant_last & reopened);
   wire reopen_word = first_grant & reopen_running;
 
@@ -120,6 +120,34 @@ module fec_staging_port (
     end
   end
 
+  // WORD TIMES
+  // Counts the line-rate word times (32 in 268 cycles) that pass between two
+  // captured words. The count restarts half a word time into the cycle of
+  // each word, so a word on the line-rate pace lands between two steps and
+  // the count is exact. It runs on the free clock and stops once saturated.
+  reg [8:0] pace;
+  reg [5:0] pace_slots;
+
+  wire [9:0] pace_sum = {1'b0, pace} + 10'd32;
+  wire pace_step = pace_sum >= 10'd268;
+  wire [5:0] slots_now = pace_slots + {5'd0, pace_step};
+  wire [4:0] skipped = slots_now[5] ? 5'd31 : ((slots_now == 6'd0) ? 5'd0 : slots_now[4:0] - 5'd1);
+
+  always @(posedge clk_intake) begin
+    if (!rst_core_n) begin
+      pace <= 9'd134;
+      pace_slots <= 6'd32;
+    end
+    else if (take) begin
+      pace <= 9'd134;
+      pace_slots <= 6'd0;
+    end
+    else if (!pace_slots[5]) begin
+      pace <= pace_step ? pace_sum[8:0] - 9'd268 : pace_sum[8:0];
+      pace_slots <= slots_now;
+    end
+  end
+
   // WRITE QUEUE
   // Three entries, each loaded from the intake under its own clock gate, so
   // that a word never moves before it is written to its bank. A head
@@ -127,7 +155,7 @@ module fec_staging_port (
   // each with a read in between), and a port's words are at least 8 cycles
   // apart, so at most two words queue behind a waiting head.
   wire [191:0] entry_data;
-  wire [20:0] entry_flags;          // per entry {reopen, time[1:0], tail_last, first_grant, first_tail, tail}
+  wire [32:0] entry_flags;          // per entry {skipped[4:0], reopen, time[1:0], tail_last, first_grant, tail}
   reg [1:0] write_pointer;
   reg [1:0] read_pointer;
   reg [1:0] queued;
@@ -140,7 +168,7 @@ module fec_staging_port (
     for (entry = 0; entry < 3; entry = entry + 1) begin : g_entry
       wire entry_clk;
       reg [63:0] data;
-      reg [6:0] flags;
+      reg [10:0] flags;
 
       fec_clock_gate u_gate (
         .clk(clk_core),
@@ -151,11 +179,11 @@ module fec_staging_port (
 
       always @(posedge entry_clk) begin
         data <= intake_data;
-        flags <= {reopen_word, intake_time, tail_full, first_grant, first_tail, ~grant_held};
+        flags <= {skipped, reopen_word, intake_time, tail_full, first_grant, ~grant_held};
       end
 
       assign entry_data[64 * entry +: 64] = data;
-      assign entry_flags[7 * entry +: 7] = flags;
+      assign entry_flags[11 * entry +: 11] = flags;
     end
   endgenerate
 
@@ -202,40 +230,40 @@ module fec_staging_port (
   end
 
   wire [63:0] written_data = data_pointer[1] ? entry_data[191:128] : (data_pointer[0] ? entry_data[127:64] : entry_data[63:0]);
-  wire [6:0] head_flags = read_pointer[1] ? entry_flags[20:14] : (read_pointer[0] ? entry_flags[13:7] : entry_flags[6:0]);
+  wire [10:0] head_flags = read_pointer[1] ? entry_flags[32:22] : (read_pointer[0] ? entry_flags[21:11] : entry_flags[10:0]);
 
   assign overflow = take & full;
 
   wire head_tail = head_flags[0];
-  wire head_first_tail = head_flags[1];
-  wire head_first_grant = head_flags[2];
-  wire head_tail_last = head_flags[3];
-  wire head_reopen = head_flags[6];
+  wire head_first_grant = head_flags[1];
+  wire head_tail_last = head_flags[2];
+  wire head_reopen = head_flags[5];
+  wire [4:0] head_skipped = head_flags[10:6];
   wire head_entry_end = read_pointer[1] ? entry_end[2] : (read_pointer[0] ? entry_end[1] : entry_end[0]);
-  wire [1:0] head_age = time_low[1:0] - head_flags[5:4];
+  wire [1:0] head_age = time_low[1:0] - head_flags[4:3];
 
   // The head is followed by a tail end: its own, one queued behind it, or one
   // in this cycle when it is the only word queued.
   wire head_end = head_tail_last | head_entry_end | (tail_stop & (queued == 2'd1));
 
   // SLOT TABLE
+  // Every position of a slot keeps two flags, whether it is a tail word and
+  // whether a tail ends with it, so that a slot takes any number of closes
+  // and opens. Positions follow time from the slot's first word, whose time
+  // is the only one kept.
   reg fill;
   reg [5:0] count [0:1];
   reg [1:0] ready;                  // offered to the stream, pulsed once
   reg [1:0] frozen;
   reg [1:0] sealed;
-  reg [1:0] close_valid;
-  reg [4:0] close_index [0:1];
-  reg [1:0] open_valid;
-  reg [4:0] open_index [0:1];
-  reg [1:0] tail_end;
   reg [1:0] held;                   // holds the port's last word, whose tail end is not yet known
-  reg [1:0] two_grants;             // does not start in a tail and holds words before and after an open
-  reg [1:0] late_end;               // two_grants slot: a later tail ended with its last word
+  reg [1:0] tail_end;               // holds a tail end
+  reg [1:0] last_end;               // a tail ends with its last word
+  reg [1:0] opened;                 // holds a new grant's first word
   reg [8:0] slot_time [0:1];        // era and low bits of the time at the write
   reg [1:0] time_age [0:1];
-  reg [8:0] open_time [0:1];
-  reg [1:0] open_age [0:1];
+  wire [31:0] tail_word [0:1];      // per position: a tail word
+  wire [31:0] after_end [0:1];      // per position: a tail ended with the position before
 
   wire other = ~fill;
   wire [5:0] words = count[fill];
@@ -243,72 +271,70 @@ module fec_staging_port (
   wire other_waiting = ready[other] & ~frozen[other];
   wire other_free = frozen[other] | (count[other] == 6'd0);
 
-  // A slot records one close and one open. A second one of either, or a tail
-  // after the slot's tail ended, seals the slot and starts the next.
-  //
-  // A slot that starts in a tail holds a close at index 0 that only marks the
-  // tail's words. Once that tail has ended and a new grant has opened, the
-  // words before the open index are known to be tail words, so a close of the
-  // new grant moves the close index instead of sealing.
-  //
-  // The slice reads a tail end at the word before a nonzero open index in
-  // every slot, and the tail end flag as a later end at the slot's last word.
-  // A slot that starts in a tail records that later end by moving its close
-  // past its last word, so it takes the new grant's words only up to index
-  // 30. A slot that does not start in a tail keeps its close, since a move
-  // would turn its first words into tail words, and sets late_end instead.
-  // A new grant's first word seals such a slot when the other slot is free,
-  // and else the slot takes the grant's words and is sealed once the other
-  // slot is free. An offered slot takes no more words.
-  wire fill_leading = close_valid[fill] & (close_index[fill] == 5'd0);
-  wire close_movable = fill_leading & open_valid[fill] & tail_end[fill];
+  // A new grant's first word seals the slot when the other slot is free,
+  // unless it is the first one in a slot that starts in a tail. Otherwise
+  // the slot takes it at the line-rate word time at which it arrived,
+  // counted from the slot's first word, and each position skipped ends a
+  // tail. The word times that the words in between skipped are owed until
+  // then. One that would land past the slot's end seals it. A ready slot
+  // takes no more words.
+  reg [5:0] owed;
+
+  // The count and the owed times are added ahead of the head's own skipped
+  // times, which come late through the queue's read multiplexer.
+  wire catch_up = head_first_grant & (words != 6'd0);
+  wire [6:0] lag = {1'b0, owed} + {2'b00, head_skipped};
+  wire [6:0] owed_position = {1'b0, words} + {1'b0, owed};
+  wire [6:0] target_sum = catch_up ? owed_position + {2'b00, head_skipped} : {1'b0, words};
+  wire past_end = target_sum[6] | target_sum[5];
+  wire [5:0] target = past_end ? 6'd32 : target_sum[5:0];
   wire conflict = (words != 6'd0) & (ready[fill]
-    | (head_first_tail & (close_valid[fill] | tail_end[fill]) & ~close_movable)
-    | (head_first_grant & (open_valid[fill] | (~fill_leading & other_free)))
-    | (~head_tail & (words == 6'd31) & (head_first_grant | (open_valid[fill] & (open_index[fill] != 5'd0)))));
+    | (head_first_grant & other_free & (opened[fill] | ~tail_word[fill][0]))
+    | past_end);
 
   wire table_free = ~accept & ~write_hold;
 
-  // The write request is registered so that the banks' arbitration starts
-  // from flops. A port is therefore not asked again in the cycle after a
-  // write or after its slot was frozen, when the registered view is one step
-  // old; its words are at least eight cycles apart, so nothing is lost.
+  // The write request and its position are registered so that the banks'
+  // arbitration and the flag writes start from flops. A port is therefore
+  // not asked again in the cycle after a write or after its slot was frozen,
+  // when the registered view is one step old; its words are at least eight
+  // cycles apart, so nothing is lost. Between a request and its grant the
+  // head, the count and the fill slot stay as they were, so the registered
+  // position is the grant's.
   reg request_q;
-  reg [1:0] bank_q;
+  reg [4:0] position_q;
+  reg catch_up_q;
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
       request_q <= 1'b0;
     else
       request_q <= head_valid & ~fill_closed & ~conflict & table_free & ~write_grant;
-    bank_q <= words[1:0];
+    position_q <= target[4:0];
+    catch_up_q <= catch_up;
   end
 
   assign write_request = request_q & ~accept;
-  wire seal_word = head_valid & ~fill_closed & conflict & table_free;
-  wire seal = seal_word | (~fill_closed & table_free & two_grants[fill] & other_free);
+  wire seal_word = head_valid & ~fill_closed & conflict & table_free & ~write_grant;
   wire switch_fill = fill_closed & other_free & ~accept;
 
   // TAIL ENDS
   // A tail end goes to the slot that holds the port's last word, which is
-  // not offered while it is held. The slot's close moves past its last word
-  // when the slot already ends a tail at its open index. A reopen word ends
-  // the tail with the word before it: at the open index of its own slot, or
-  // in the slot that it seals or that it follows when full.
-  wire movable_0 = (close_valid[0] & (close_index[0] == 5'd0) & open_valid[0] & tail_end[0]) | two_grants[0];
-  wire movable_1 = (close_valid[1] & (close_index[1] == 5'd0) & open_valid[1] & tail_end[1]) | two_grants[1];
-  wire movable_other = fill ? movable_0 : movable_1;
-  wire movable_fill = fill ? movable_1 : movable_0;
-  wire two_grants_other = fill ? two_grants[0] : two_grants[1];
+  // not offered while it is held: with that word's write, as a queued end,
+  // or straight to its flags when nothing is queued. A reopen word ends the
+  // tail with the word before it, in its own slot or in the slot that it
+  // seals or follows.
+  wire reopen_after = head_reopen & (words != 6'd0);
   wire end_other = write_grant & head_reopen & (words == 6'd0) & held[other];
-  wire move_after = head_end & ~head_tail & (close_movable | (head_first_grant & (words != 6'd0) & fill_leading));
-  wire late_after = head_end & ~head_tail & (two_grants[fill] | (head_first_grant & (words != 6'd0) & ~fill_leading));
+
+  wire end_last_0 = (end_other & fill) | (stop_direct & held[0]) | (seal_word & head_reopen & ~fill);
+  wire end_last_1 = (end_other & ~fill) | (stop_direct & held[1]) | (seal_word & head_reopen & fill);
 
   // OFFER
-  // A slot is offered once it is sealed, full or ends a tail, and its last
-  // word's tail end is known. The fill slot waits until the other slot is
-  // taken or empty, so that the older one goes first and a port never sends
-  // two ready pulses at once.
+  // A slot is offered once it is sealed, full or holds a tail end, and its
+  // last word's tail end is known. The fill slot waits until the other slot
+  // is taken or empty, so that the older one goes first and a port never
+  // sends two ready pulses at once.
   wire settled_0 = (count[0] != 6'd0) & ~held[0] & ~ready[0] & ~frozen[0] & (sealed[0] | tail_end[0] | count[0][5]);
   wire settled_1 = (count[1] != 6'd0) & ~held[1] & ~ready[1] & ~frozen[1] & (sealed[1] | tail_end[1] | count[1][5]);
   wire offer_other = fill ? settled_0 : settled_1;
@@ -322,75 +348,51 @@ module fec_staging_port (
       ready <= 2'b00;
       frozen <= 2'b00;
       sealed <= 2'b00;
-      close_valid <= 2'b00;
-      open_valid <= 2'b00;
-      tail_end <= 2'b00;
       held <= 2'b00;
-      two_grants <= 2'b00;
-      late_end <= 2'b00;
+      tail_end <= 2'b00;
+      last_end <= 2'b00;
+      opened <= 2'b00;
+      owed <= 6'd0;
     end
     else begin
       if (write_grant) begin
-        count[fill] <= words + 6'd1;
-        if ((head_tail & (head_first_tail | (words == 6'd0))) | move_after)
-          close_valid[fill] <= 1'b1;
-        if (head_first_grant & (words != 6'd0) & ~fill_leading)
-          two_grants[fill] <= 1'b1;
+        count[fill] <= {1'b0, position_q} + 6'd1;
+        if (head_first_grant | (words == 6'd0))
+          owed <= 6'd0;
+        else
+          owed <= (lag[6] | lag[5]) ? 6'd32 : lag[5:0];
         if (head_first_grant)
-          open_valid[fill] <= 1'b1;
-        if (late_after)
-          late_end[fill] <= 1'b1;
-        if (head_end | (head_reopen & (words != 6'd0)))
+          opened[fill] <= 1'b1;
+        if (head_end | reopen_after)
           tail_end[fill] <= 1'b1;
-        else if (head_first_tail & close_movable)
-          tail_end[fill] <= 1'b0;
+        last_end[fill] <= head_end;
         held[fill] <= ~head_end;
         held[other] <= 1'b0;
       end
 
-      if (end_other & ~movable_other)
-        tail_end[other] <= 1'b1;
-      if (end_other & movable_other & ~two_grants_other)
-        close_valid[other] <= 1'b1;
-      if (end_other & two_grants_other)
-        late_end[other] <= 1'b1;
-
-      if (stop_direct & held[0]) begin
+      if (end_last_0) begin
+        tail_end[0] <= 1'b1;
+        last_end[0] <= 1'b1;
+      end
+      if (end_last_1) begin
+        tail_end[1] <= 1'b1;
+        last_end[1] <= 1'b1;
+      end
+      if (stop_direct & held[0])
         held[0] <= 1'b0;
-        if (~movable_0)
-          tail_end[0] <= 1'b1;
-        else if (two_grants[0])
-          late_end[0] <= 1'b1;
-        else
-          close_valid[0] <= 1'b1;
-      end
-      if (stop_direct & held[1]) begin
+      if (stop_direct & held[1])
         held[1] <= 1'b0;
-        if (~movable_1)
-          tail_end[1] <= 1'b1;
-        else if (two_grants[1])
-          late_end[1] <= 1'b1;
-        else
-          close_valid[1] <= 1'b1;
-      end
 
       if (offer_fill)
         ready[fill] <= 1'b1;
       if (offer_other)
         ready[other] <= 1'b1;
-      if (seal)
-        sealed[fill] <= 1'b1;
 
       // The word that seals the slot is the port's next word, so the slot's
-      // last word gets no later tail end. A reopen word ends the tail here.
+      // last word gets no later tail end.
       if (seal_word) begin
+        sealed[fill] <= 1'b1;
         held[fill] <= 1'b0;
-        if (head_reopen & two_grants[fill])
-          late_end[fill] <= 1'b1;
-        else if (head_reopen & movable_fill)
-          close_valid[fill] <= 1'b1;
-        else if (head_reopen)
-          tail_end[fill] <= 1'b1;
       end
 
       if (accept & accept_valid)
@@ -402,54 +404,84 @@ module fec_staging_port (
         ready[other] <= 1'b0;
         frozen[other] <= 1'b0;
         sealed[other] <= 1'b0;
-        close_valid[other] <= 1'b0;
-        open_valid[other] <= 1'b0;
-        tail_end[other] <= 1'b0;
         held[other] <= 1'b0;
-        two_grants[other] <= 1'b0;
-        late_end[other] <= 1'b0;
+        tail_end[other] <= 1'b0;
+        last_end[other] <= 1'b0;
+        opened[other] <= 1'b0;
+        owed <= 6'd0;
       end
     end
   end
 
-  // Indices and times need no reset, their valid flags cover them.
-  //
-  // The times are not enabled by the bank's grant, which arrives late. They
-  // follow the head while it waits for its bank, as long as the slot is empty
-  // or has no open yet, and so hold the values of the write when it comes. A
-  // slot is never offered while it is empty, and an open time only with its
-  // valid flag, so the values in between are never used.
-  wire open_waiting = head_valid & head_first_grant & ~open_valid[fill];
+  // WORD FLAGS
+  // One decoder per port serves both slots. A write sets the flags at its
+  // position and, for a new grant's first word that catches up, at the
+  // positions it skips. A position keeps whether the position before it
+  // ends a tail, so that a tail end is written with the next word, and the
+  // end at a slot's last word is kept with the slot. No reset: the stream
+  // reads only positions below a slot's count, and every one of them is
+  // written first. A refilled slot is written only behind the read, skipped
+  // positions included.
+  wire write_0 = write_grant & ~fill;
+  wire write_1 = write_grant & fill;
 
+  // A new grant's first word that catches up always follows a tail end. A
+  // tail word can follow one too, when a grant opened and closed with no
+  // word in between, so the slot's own end is taken as well.
+  wire end_before = last_end[fill] | head_reopen | catch_up_q;
+
+  genvar position;
+  generate
+    for (position = 0; position < 32; position = position + 1) begin : g_position
+      wire here = position_q == position;
+      wire skip = catch_up_q & (words[4:0] <= position) & (position_q > position);
+      wire written = here | skip;
+      reg tail_0;
+      reg tail_1;
+      reg after_0;
+      reg after_1;
+
+      always @(posedge clk_core) begin
+        if (write_0 & written) begin
+          tail_0 <= here & head_tail;
+          after_0 <= skip | end_before;
+        end
+        if (write_1 & written) begin
+          tail_1 <= here & head_tail;
+          after_1 <= skip | end_before;
+        end
+      end
+
+      assign tail_word[0][position] = tail_0;
+      assign tail_word[1][position] = tail_1;
+      assign after_end[0][position] = after_0;
+      assign after_end[1][position] = after_1;
+    end
+  endgenerate
+
+  // The flags read are registered here, so that the group's choice of port
+  // takes a cycle of its own.
+  always @(posedge clk_core) begin
+    read_tail <= tail_word[read_slot][read_index];
+    read_tail_end <= after_end[read_slot][read_next];
+  end
+
+  // The time needs no reset. It is not enabled by the bank's grant, which
+  // arrives late, but follows the head while the slot is empty, and so holds
+  // the values of the first write when it comes. A slot is never offered
+  // while it is empty.
   always @(posedge clk_core) begin
     if (words == 6'd0) begin
       slot_time[fill] <= time_low;
       time_age[fill] <= head_age;
     end
-    if (open_waiting) begin
-      open_index[fill] <= words[4:0];
-      open_time[fill] <= time_low;
-      open_age[fill] <= head_age;
-    end
-    if (write_grant & head_tail & (head_first_tail | (words == 6'd0)))
-      close_index[fill] <= words[4:0];
-    if (write_grant & move_after)
-      close_index[fill] <= words[4:0] + 5'd1;
-    if (end_other & movable_other & ~two_grants_other)
-      close_index[other] <= count[other][4:0];
-    if (seal_word & head_reopen & movable_fill & ~two_grants[fill])
-      close_index[fill] <= words[4:0];
-    if (stop_direct & held[0] & movable_0 & ~two_grants[0])
-      close_index[0] <= count[0][4:0];
-    if (stop_direct & held[1] & movable_1 & ~two_grants[1])
-      close_index[1] <= count[1][4:0];
   end
 
-  assign write_bank = bank_q;
-  assign write_row = {fill, words[4:2]};
+  assign write_bank = position_q[1:0];
+  assign write_row = {fill, position_q[4:2]};
   assign write_data = written_data;
   assign fill_slot = fill;
-  assign fill_count = words;
+  assign fill_count = target;
 
   assign slot_ready = offer_fill | offer_other;
 
@@ -463,27 +495,18 @@ module fec_staging_port (
     if (!rst_core_n)
       kick <= 1'b0;
     else
-      kick <= write_grant | seal | stop_direct;
+      kick <= write_grant | seal_word | stop_direct;
   end
 
   assign busy = grant_held | grant_last | tail_open | head_valid | kick;
 
   // REQUEST
-  // A port offers one slot at a time, the older one first. The slice ends a
-  // tail at the word before a nonzero open index by itself, so the flag sent
-  // marks only a tail end at the slot's last word. A slot that starts in a
-  // tail and has its close still at index 0 ended that tail before its open.
-  wire [1:0] lead_open = close_valid & open_valid & {close_index[1] == 5'd0, close_index[0] == 5'd0};
-  wire [1:0] last_end = (two_grants & late_end) | (~two_grants & tail_end & ~lead_open);
+  // A port offers one slot at a time, the older one first.
   assign accept_valid = other_waiting | (ready[fill] & ~frozen[fill]);
   assign accept_slot = other_waiting ? other : fill;
   assign accept_count = count[accept_slot];
-  assign accept_close = {close_valid[accept_slot], close_index[accept_slot]};
-  assign accept_open = {open_valid[accept_slot], open_index[accept_slot]};
+  assign accept_last_end = last_end[accept_slot];
   assign accept_time = slot_time[accept_slot];
   assign accept_time_age = time_age[accept_slot];
-  assign accept_open_time = open_time[accept_slot];
-  assign accept_open_age = open_age[accept_slot];
-  assign accept_tail_end = last_end[accept_slot];
 
 endmodule

@@ -119,10 +119,8 @@ module gavial_fec (
   wire [3:0] stg_rd_last;
   wire [255:0] stg_rd_data;
   wire [11:0] stg_rd_port;
-  wire [23:0] stg_rd_close;
-  wire [23:0] stg_rd_open;
+  wire [3:0] stg_rd_tail;
   wire [127:0] stg_rd_time;
-  wire [127:0] stg_rd_open_time;
   wire [3:0] stg_rd_tail_end;
 
   // ring segments: 0 top node to staging, 1 staging to slice 0, ... 5 slice 3 to exit
@@ -149,10 +147,8 @@ module gavial_fec (
     .stg_rd_last(stg_rd_last),
     .stg_rd_data(stg_rd_data),
     .stg_rd_port(stg_rd_port),
-    .stg_rd_close(stg_rd_close),
-    .stg_rd_open(stg_rd_open),
+    .stg_rd_tail(stg_rd_tail),
     .stg_rd_time(stg_rd_time),
-    .stg_rd_open_time(stg_rd_open_time),
     .stg_rd_tail_end(stg_rd_tail_end),
     .ring_in_valid(segment_valid[0]),
     .ring_in_write(segment_write[0]),
@@ -201,10 +197,8 @@ module gavial_fec (
         .stg_rd_last(stg_rd_last[slice]),
         .stg_rd_data(stg_rd_data[64 * slice +: 64]),
         .stg_rd_port(stg_rd_port[3 * slice +: 3]),
-        .stg_rd_close(stg_rd_close[6 * slice +: 6]),
-        .stg_rd_open(stg_rd_open[6 * slice +: 6]),
+        .stg_rd_tail(stg_rd_tail[slice]),
         .stg_rd_time(stg_rd_time[32 * slice +: 32]),
-        .stg_rd_open_time(stg_rd_open_time[32 * slice +: 32]),
         .stg_rd_tail_end(stg_rd_tail_end[slice]),
         .mac_valid(slice_mac_valid[slice]),
         .mac_port(slice_mac_port[5 * slice +: 5]),

@@ -31,10 +31,8 @@ module tb_fec_receive;
   reg stg_rd_last;
   reg [63:0] stg_rd_data;
   reg [2:0] stg_rd_port;
-  reg [5:0] stg_rd_close;
-  reg [5:0] stg_rd_open;
+  reg stg_rd_tail;
   reg [31:0] stg_rd_time;
-  reg [31:0] stg_rd_open_time;
   reg stg_rd_tail_end;
   wire free_valid;
   wire [3:0] free_slot;
@@ -73,10 +71,8 @@ module tb_fec_receive;
     .stg_rd_last         (stg_rd_last),
     .stg_rd_data         (stg_rd_data),
     .stg_rd_port         (stg_rd_port),
-    .stg_rd_close        (stg_rd_close),
-    .stg_rd_open         (stg_rd_open),
+    .stg_rd_tail         (stg_rd_tail),
     .stg_rd_time         (stg_rd_time),
-    .stg_rd_open_time    (stg_rd_open_time),
     .stg_rd_tail_end     (stg_rd_tail_end),
     .set_burst_threshold (4'd6),
     .set_end_threshold   (4'd3),
@@ -276,6 +272,8 @@ module tb_fec_receive;
         stg_rd_last <= line_last[READ_DELAY - 2];
         stg_rd_data <= words[word_number];
         stg_rd_port <= p[2:0];
+        stg_rd_tail <= word_number - port_base[p] >= port_close[p];
+        stg_rd_tail_end <= word_number - port_base[p] + 1 == port_length[p];
         drive_cycle[word_number] = cycle;
         if (line_first[READ_DELAY - 2]) begin
           if (slots_streamed > 0 && cycle == last_drive + 2)
@@ -284,13 +282,6 @@ module tb_fec_receive;
           if (line_count[READ_DELAY - 2] < 5)
             short_slots = short_slots + 1;
           stg_rd_time <= TIME_ORIGIN + ((line_start[READ_DELAY - 2] * 25) >> 6);
-          stg_rd_open <= 6'd0;
-          stg_rd_open_time <= 32'd0;
-          if (port_close[p] < line_start[READ_DELAY - 2] + line_count[READ_DELAY - 2])
-            stg_rd_close <= {1'b1, (port_close[p] > line_start[READ_DELAY - 2]) ? 5'(port_close[p] - line_start[READ_DELAY - 2]) : 5'd0};
-          else
-            stg_rd_close <= 6'd0;
-          stg_rd_tail_end <= line_start[READ_DELAY - 2] + line_count[READ_DELAY - 2] == port_length[p];
         end
         if (line_last[READ_DELAY - 2])
           last_drive = cycle;

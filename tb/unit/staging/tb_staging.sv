@@ -31,10 +31,8 @@ module tb_staging;
   wire [3:0] stg_rd_last;
   wire [255:0] stg_rd_data;
   wire [11:0] stg_rd_port;
-  wire [23:0] stg_rd_close;
-  wire [23:0] stg_rd_open;
+  wire [3:0] stg_rd_tail;
   wire [127:0] stg_rd_time;
-  wire [127:0] stg_rd_open_time;
   wire [3:0] stg_rd_tail_end;
   reg ring_in_valid = 1'b0;
   reg ring_in_write = 1'b0;
@@ -65,10 +63,8 @@ module tb_staging;
     .stg_rd_last(stg_rd_last),
     .stg_rd_data(stg_rd_data),
     .stg_rd_port(stg_rd_port),
-    .stg_rd_close(stg_rd_close),
-    .stg_rd_open(stg_rd_open),
+    .stg_rd_tail(stg_rd_tail),
     .stg_rd_time(stg_rd_time),
-    .stg_rd_open_time(stg_rd_open_time),
     .stg_rd_tail_end(stg_rd_tail_end),
     .ring_in_valid(ring_in_valid),
     .ring_in_write(ring_in_write),
@@ -139,6 +135,7 @@ module tb_staging;
     logic reopen_last;
     logic reopen;
     logic [31:0] time_value;
+    logic [31:0] cycle_value;
   } expected_word_t;
 
   expected_word_t expected [PORTS][$];
@@ -200,6 +197,7 @@ module tb_staging;
           word.reopen_last = 1'b0;
           word.reopen = word.first_grant && reopen_running;
           word.time_value = time_sampled;
+          word.cycle_value = 32'(cycle);
           expected[port].push_back(word);
           captured_words = captured_words + 1;
         end
@@ -261,7 +259,7 @@ module tb_staging;
   integer close_slots = 0;
   integer sealed_slots = 0;
   integer reopen_slots = 0;
-  integer moved_slots = 0;
+  integer skipped_positions = 0;  // line-rate positions skipped ahead of a later new grant
   integer held_reopens = 0;         // full slots given the end of a reopen in the next slot
   integer sealed_reopens = 0;       // slots sealed by a reopen word and given its end
   integer held_timeouts = 0;        // full slots that took a timeout with no word after them
@@ -281,10 +279,8 @@ module tb_staging;
       reg in_last = 1'b0;
       reg [63:0] in_data;
       reg [2:0] in_port;
-      reg [5:0] in_close;
-      reg [5:0] in_open;
+      reg in_tail;
       reg [31:0] in_time;
-      reg [31:0] in_open_time;
       reg in_tail_end;
       reg [7:0] in_ready = 8'd0;
       reg in_next_valid = 1'b0;
@@ -302,11 +298,13 @@ module tb_staging;
       reg in_slot = 1'b0;
       expected_word_t slot_words [$];
       reg [5:0] slot_count;
-      reg [5:0] slot_close;
-      reg [5:0] slot_open;
       reg [31:0] slot_time;
-      reg [31:0] slot_open_time;
-      reg slot_tail_end;
+      reg previous_end;
+      // line-rate position of the next word, as the staging counts it
+      integer owed_times;
+      integer next_position;
+      integer skipped_times;
+      logic [31:0] previous_capture;
 
       always @(posedge clk_core) begin
         in_valid <= stg_rd_valid[group];
@@ -314,10 +312,8 @@ module tb_staging;
         in_last <= stg_rd_last[group];
         in_data <= stg_rd_data[64 * group +: 64];
         in_port <= stg_rd_port[3 * group +: 3];
-        in_close <= stg_rd_close[6 * group +: 6];
-        in_open <= stg_rd_open[6 * group +: 6];
+        in_tail <= stg_rd_tail[group];
         in_time <= stg_rd_time[32 * group +: 32];
-        in_open_time <= stg_rd_open_time[32 * group +: 32];
         in_tail_end <= stg_rd_tail_end[group];
         in_ready <= rst_core_n ? stg_slot_ready[8 * group +: 8] : 8'd0;
         in_next_valid <= rst_core_n ? stg_next_valid[group] : 1'b0;
@@ -389,11 +385,9 @@ module tb_staging;
             in_slot = 1'b1;
             word_index = 0;
             slot_port = 8 * group + in_port;
-            slot_close = in_close;
-            slot_open = in_open;
             slot_time = in_time;
-            slot_open_time = in_open_time;
-            slot_tail_end = in_tail_end;
+            previous_end = 1'b0;
+            owed_times = 0;
             first_word_cycle = cycle;
             slot_words.delete();
           end
@@ -405,7 +399,14 @@ module tb_staging;
               fail($sformatf("group %0d: stream not one word a cycle", group));
             if (8 * group + in_port != slot_port)
               fail($sformatf("group %0d: port changed inside a slot", group));
-            if (expected[slot_port].size() == 0) begin
+            // A later new grant's first word in a slot takes the line-rate
+            // position at which it came, and the positions skipped ahead of it
+            // follow a tail end and end a tail each.
+            if (in_tail_end && !in_tail && previous_end && expected[slot_port].size() != 0
+                && expected[slot_port][0].first_grant && expected[slot_port][0].data != in_data) begin
+              skipped_positions = skipped_positions + 1;
+            end
+            else if (expected[slot_port].size() == 0) begin
               if (!lossy[slot_port])
                 fail($sformatf("port %0d: unexpected word %h", slot_port, in_data));
             end
@@ -416,8 +417,35 @@ module tb_staging;
                 want = expected[slot_port].pop_front();
               if (want.data != in_data)
                 fail($sformatf("port %0d: word %h, expected %h", slot_port, in_data, want.data));
+              else if (!lossy[slot_port] && (in_tail != want.tail
+                       || in_tail_end != (want.tail_last | want.timeout_last | want.reopen_last)))
+                fail($sformatf("port %0d: word %0d of the slot with tail %0b and tail end %0b, expected %0b and %0b", slot_port,
+                               word_index, in_tail, in_tail_end, want.tail, want.tail_last | want.timeout_last | want.reopen_last));
+              // Positions follow time from the slot's first word. A word
+              // takes the next position, and a new grant's first word also
+              // the word times that it and the words since the last such
+              // word skipped.
+              if (slot_words.size() == 0) begin
+                next_position = 0;
+                owed_times = 0;
+              end
+              else begin
+                skipped_times = skipped_since(previous_capture, want.cycle_value);
+                if (want.first_grant) begin
+                  next_position = next_position + owed_times + skipped_times;
+                  owed_times = 0;
+                end
+                else begin
+                  owed_times = (owed_times + skipped_times > 32) ? 32 : owed_times + skipped_times;
+                end
+              end
+              if (want.data == in_data && !lossy[slot_port] && word_index != next_position)
+                fail($sformatf("port %0d: word %h at position %0d, expected %0d", slot_port, in_data, word_index, next_position));
+              next_position = word_index + 1;
+              previous_capture = want.cycle_value;
               slot_words.push_back(want);
             end
+            previous_end = in_tail_end;
             words_delivered = words_delivered + 1;
             word_index = word_index + 1;
           end
@@ -430,7 +458,7 @@ module tb_staging;
             if (word_index > 32)
               fail($sformatf("port %0d: slot of %0d words", slot_port, word_index));
             if (!lossy[slot_port])
-              check_slot(slot_port, slot_words, slot_count, slot_close, slot_open, slot_time, slot_open_time, slot_tail_end);
+              check_slot(slot_port, slot_words, slot_count, slot_time);
           end
         end
       end
@@ -453,88 +481,56 @@ module tb_staging;
     end
   endgenerate
 
-  // SLOT CHECK
-  // A slot records its first close and its first open. A slot that starts in
-  // a tail instead records the close of a grant that opens after that tail's
-  // end. A tail end belongs to the slot that holds the word it follows: the
-  // tail's last word, the last word before a timeout, or the last word before
-  // a reopen, also when the reopen word seals that slot or follows it full.
-  // With the tail end flag, the end lies at word o - 1 when the grant
-  // reopened in the slot, else at the slot's last word.
-  task automatic check_slot(input integer port, input expected_word_t words [$], input [5:0] count, input [5:0] close_field,
-                            input [5:0] open_field, input [31:0] time_value, input [31:0] open_time_value, input tail_end);
-    logic close_valid;
-    logic open_valid;
-    integer close_index;
-    integer second_close;
-    integer open_index;
-    integer closes;
-    integer opens;
-    logic moved;
-    logic reopened;
-    logic has_reopen;
-    integer ends;
-    integer end_index;
-    integer end_position;
-    integer ends_after;
+  // WORD TIMES
+  // The staging counts the line-rate word times (32 in 268 cycles) between
+  // two captured words from half a word time into the first, up to 32. The
+  // times past the first one are skipped positions.
+  function automatic integer skipped_since(input [31:0] previous_capture, input [31:0] capture);
+    integer times;
     begin
-      close_valid = 1'b0;
+      times = (134 + 32 * 32'(capture - previous_capture)) / 268;
+      if (times > 32)
+        times = 32;
+      return (times == 0) ? 0 : times - 1;
+    end
+  endfunction
+
+  // SLOT CHECK
+  // Every word's tail and tail-end flags are checked as it arrives. A slot
+  // gives the time of its first word. A tail end belongs to the slot that
+  // holds the word it follows: the tail's last word, the last word before a
+  // timeout, or the last word before a reopen, also when the reopen word
+  // seals that slot or follows it full.
+  task automatic check_slot(input integer port, input expected_word_t words [$], input [5:0] count, input [31:0] time_value);
+    logic open_valid;
+    integer open_index;
+    logic has_reopen;
+    logic has_end;
+    logic has_close;
+    logic has_finish;
+    begin
       open_valid = 1'b0;
-      close_index = 0;
-      second_close = 0;
       open_index = 0;
-      closes = 0;
-      opens = 0;
       has_reopen = 1'b0;
+      has_end = 1'b0;
+      has_close = 1'b0;
+      has_finish = 1'b0;
       for (integer index = 0; index < words.size(); index = index + 1) begin
-        if (words[index].tail && (words[index].first_tail || index == 0)) begin
-          if (!close_valid)
-            close_index = index;
-          else if (closes == 1)
-            second_close = index;
-          close_valid = 1'b1;
-          closes = closes + 1;
-        end
-        if (words[index].first_grant) begin
-          if (!open_valid)
-            open_index = index;
+        if (words[index].first_grant && !open_valid) begin
+          open_index = index;
           open_valid = 1'b1;
-          opens = opens + 1;
         end
         if (words[index].reopen)
           has_reopen = 1'b1;
+        if (words[index].tail_last || words[index].timeout_last || words[index].reopen_last)
+          has_end = 1'b1;
+        if (index != 0 && words[index].tail && words[index].first_tail)
+          has_close = 1'b1;
+        if (words[index].tail_last || words[index].timeout_last)
+          has_finish = 1'b1;
       end
-      moved = closes == 2 && close_index == 0 && opens == 1 && open_index < second_close;
-      if ((closes > 1 && !moved) || opens > 1)
-        fail($sformatf("port %0d: slot holds %0d closes and %0d opens", port, closes, opens));
-      if (moved)
-        close_index = second_close;
-      if (close_field[5] != close_valid || (close_valid && close_field[4:0] != close_index[4:0]))
-        fail($sformatf("port %0d: close %b, expected %0b/%0d", port, close_field, close_valid, close_index));
-      if (open_field[5] != open_valid || (open_valid && open_field[4:0] != open_index[4:0]))
-        fail($sformatf("port %0d: open %b, expected %0b/%0d", port, open_field, open_valid, open_index));
       if (words.size() != 0 && time_value != words[0].time_value)
         fail($sformatf("port %0d: slot time %0d, expected %0d", port, time_value, words[0].time_value));
-      if (open_valid && open_time_value != words[open_index].time_value)
-        fail($sformatf("port %0d: open time %0d, expected %0d", port, open_time_value, words[open_index].time_value));
-
-      // tail ends kept by this slot, those before a moved close left out
-      ends = 0;
-      end_index = -1;
-      ends_after = moved ? close_index : 0;
-      for (integer index = ends_after; index < words.size(); index = index + 1)
-        if (words[index].tail_last || words[index].timeout_last || words[index].reopen_last) begin
-          ends = ends + 1;
-          end_index = index;
-        end
-      reopened = open_valid && open_index != 0 && (!close_valid || close_index < open_index);
-      end_position = reopened ? open_index - 1 : words.size() - 1;
-      if ((ends != 0) != tail_end)
-        fail($sformatf("port %0d: tail_end %0b, expected %0b", port, tail_end, ends != 0));
-      else if (ends > 1)
-        fail($sformatf("port %0d: slot holds %0d tail ends", port, ends));
-      else if (tail_end && end_index != end_position)
-        fail($sformatf("port %0d: tail end read at word %0d, expected at word %0d", port, end_position, end_index));
 
       if (words.size() != 0 && words[words.size() - 1].reopen_last) begin
         if (count == 6'd32)
@@ -550,22 +546,15 @@ module tb_staging;
       end
       if (count != 6'd32)
         short_slots = short_slots + 1;
-      if (tail_end)
+      if (has_end)
         tail_end_slots = tail_end_slots + 1;
       if (open_valid && open_index != 0)
         open_slots = open_slots + 1;
-      if (close_valid && close_index != 0)
+      if (has_close)
         close_slots = close_slots + 1;
-      if (moved)
-        moved_slots = moved_slots + 1;
-      // a sealed slot is short, and the close or open that sealed it starts the next slot
-      end_index = 0;
-      for (integer index = 0; index < words.size(); index = index + 1)
-        if (words[index].tail_last || words[index].timeout_last)
-          end_index = 1;
-      if (count != 6'd32 && end_index == 0 && expected[port].size() != 0)
-        if (expected[port][0].first_tail || expected[port][0].first_grant)
-          sealed_slots = sealed_slots + 1;
+      // a sealed slot is short, and the new grant that sealed it starts the next slot
+      if (count != 6'd32 && !has_finish && expected[port].size() != 0 && expected[port][0].first_grant)
+        sealed_slots = sealed_slots + 1;
     end
   endtask
 
@@ -849,13 +838,13 @@ module tb_staging;
     if (gap_checks == 0 || short_gap_checks == 0)
       fail("no slot gap measured");
     if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0
-        || moved_slots == 0 || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0)
+        || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0)
       fail("a slot case was not reached");
     $display("captured %0d words, delivered %0d words in %0d slots", captured_words, words_delivered, slots_delivered);
     $display("reopened tails %0d, most words queued at a port %0d, full slots given a reopen's tail end %0d, a timeout's %0d, sealed slots given a reopen's %0d",
              reopen_slots, most_queued, held_reopens, held_timeouts, sealed_reopens);
-    $display("short slots %0d, sealed %0d, moved closes %0d, tail ends %0d, opens %0d, closes %0d, late slots %0d, gap checks %0d (%0d after a short slot)",
-             short_slots, sealed_slots, moved_slots, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
+    $display("short slots %0d, sealed %0d, skipped positions %0d, tail ends %0d, opens %0d, closes %0d, late slots %0d, gap checks %0d (%0d after a short slot)",
+             short_slots, sealed_slots, skipped_positions, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
     if (errors != 0)
       $fatal(1, "tb_staging FAILED with %0d errors", errors);
     $display("tb_staging PASSED");
