@@ -261,9 +261,10 @@ foreach {net tie} $gated {
 route_changed_nets [concat [lmap net $nets {$net getName}] $flop_tie $select_tie $clear_tie $ties $reader_nets $invert_nets]
 
 # INPUT MARGIN
-# Revision A closed stg_rd_open_time[16] with +0.3 ps in the sign-off, and the sign-off
-# reads that path about 2 ps lower than the flow does. Its hold buffers are swapped to
-# faster cells in place until the flow reads 10 ps, with hold held to the routed margin.
+# The sign-off reads the link inputs' paths about 2 ps lower than the flow does. The link
+# input with the least setup slack at the slow corner, where the flow reads it under
+# 10 ps, has its hold buffers swapped to faster cells in place until the flow reads 10 ps,
+# with hold held to the routed margin.
 extract_for_timing $kit_dir/rcx_patterns.rules
 read_port_budgets
 
@@ -295,5 +296,19 @@ if {[flag_slack $flop] < $setup_margin} {
 }
 puts [format "eco_b: the new flag's worst setup %.1f ps (slow)" [flag_slack $flop]]
 
-speed_up_input "stg_rd_open_time\[16\]" 10 $routed_hold_margin
+set weakest_input {}
+set weakest_slack 1e9
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [string match stg_rd_* [$bterm getName]]} {
+    set slack [port_slack [$bterm getName] max slow]
+    if {$slack < $weakest_slack} {
+      set weakest_input [$bterm getName]
+      set weakest_slack $slack
+    }
+  }
+}
+puts [format "eco_b: weakest link input %s, setup %.1f ps (slow)" $weakest_input $weakest_slack]
+if {$weakest_slack < 10} {
+  speed_up_input $weakest_input 10 $routed_hold_margin
+}
 write_revision
