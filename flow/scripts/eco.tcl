@@ -62,6 +62,18 @@ detailed_route -output_drc $build/reports/eco.drc -verbose 0
 extract_for_timing $kit_dir/rcx_patterns.rules
 read_port_budgets
 repair_routed $kit_dir/rcx_patterns.rules $setup_margin $routed_hold_margin
+
+# The repair's own routes can leave a loop as well, which finish would refuse.
+for {set round 0} {$round < 3} {incr round} {
+  set fault_nets [wiring_fault_nets]
+  if {![llength $fault_nets]} {
+    break
+  }
+  global_route -start_incremental
+  drop_wires $fault_nets
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco.drc -verbose 0
+}
 set routed_faults [route_faults $build/reports/eco.drc]
 puts "eco: $routed_faults router markers left"
 if {$routed_faults > 0} {
