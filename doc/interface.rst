@@ -320,14 +320,10 @@ staging's port enable mask is 0. Only captured words count toward the tail's
 
 A port's words arrive at line rate (10.3125 Gb/s, 32 words in 268 core
 cycles), so ``phy_valid`` of one port is set at most once in any eight
-consecutive cycles. At that rate no word is lost as long as no grant reopens
-inside its tail, so that every tail holds its 33 words. A grant that reopens
-inside its tail seals a slot (see Staging-slice link) when it reopens again
-within 32 words, or when it reopens in a slot that does not start in a tail.
-A seal while the port's other slot still waits for the stream can lose words
-at full load. A port can hold three words on their way to its slot. A word
-that arrives when all three are taken is dropped, and the port's overflow
-flag is set.
+consecutive cycles. At that rate no word is lost, whatever the pattern of
+grants, closes and reopens (see Staging-slice link). A port can hold three
+words on their way to its slot. A word that arrives when all three are taken
+is dropped, and the port's overflow flag is set.
 
 The decoder needs no gap between the bursts of one port. Words between bursts
 are ignored while the port searches for the next burst delimiter.
@@ -509,15 +505,14 @@ The MPCP time counter runs on ``clk_ref`` and counts 16 ns quanta, two steps
 every five cycles. When ``tref_load`` is set in a cycle, the counter holds
 ``tref_time`` from the second edge after it and counts on from there. A held
 copy of the counter crosses to ``clk_core`` for the staging, which stamps
-every slot with the time of its first word and of the first word of a new
-grant in it. The counter can be read on the ring
-at the top's register 0x100.
+every slot with the time of its first word. The counter can be read on the
+ring at the top's register 0x100.
 
-The stamp of a burst is the slot's first-word time, or the new grant's time
-when the delimiter lies at or after the slot's open index, plus
+The stamp of a burst is the slot's first-word time plus
 ``(offset * 25) >> 6`` quanta, where ``offset`` is the delimiter word's
-distance in words from that first word. When a delimiter starts in the last
-two words of a slot and its window completes in the port's next slot, the
+position in the slot, which counts word times from the first word (see
+Staging-slice link). When a delimiter starts in the last two words of a
+slot and its window completes in the port's next slot, the
 stamp uses that slot's first-word time and the delimiter word's negative
 offset (-1 or -2), which subtracts one quantum. A word lasts 6.206 ns or
 0.388 quanta.
@@ -873,75 +868,58 @@ staging to the slice only. The staging packs the four links into its
    * - ``stg_rd_port``
      - 3
      - port of the slot
-   * - ``stg_rd_close``
-     - 6
-     - bit 5: a grant closed in this slot or before it, bits 4:0: index of
-       its first tail word in the slot (0 when the slot starts in a tail),
-       with ``stg_rd_first``
-   * - ``stg_rd_open``
-     - 6
-     - bit 5: a new grant's words start in this slot, bits 4:0: their first
-       index, with ``stg_rd_first``
+   * - ``stg_rd_tail``
+     - 1
+     - the word is a tail word
    * - ``stg_rd_time``
      - 32
      - MPCP time of word 0, with ``stg_rd_first``
-   * - ``stg_rd_open_time``
-     - 32
-     - MPCP time of the new grant's first word, with ``stg_rd_first``
    * - ``stg_rd_tail_end``
      - 1
-     - a tail ended with the slot's last word, with ``stg_rd_first``
+     - a tail ends with this word
 
 Slots
 ~~~~~
 
-A port has two slots of 32 words. A slot becomes ready when it is sealed,
-full or holds its port's tail end, and not before the tail end after its
-last word is known. A port offers one slot at a time, the older first. A
-slot that is not yet ready keeps taking the port's words, those of a new
-grant included, so that a grant that closes and reopens quickly cannot use
-up both slots. A ready slot takes no more words, and the port's next word
-seals it and goes to the other slot. ``stg_slot_ready`` pulses once per
-slot, in the first cycle in which the staging may take it.
+A port has two slots of 32 positions. A slot becomes ready when it is
+sealed, full or holds a tail end, and not before the tail end after its last
+word is known. A port offers one slot at a time, the older first. A slot
+that is not yet ready keeps taking the port's words, those of a new grant
+included, so that a grant that closes and reopens quickly cannot use up both
+slots. A ready slot takes no more words, and the port's next word seals it
+and goes to the other slot. ``stg_slot_ready`` pulses once per slot, in the
+first cycle in which the staging may take it.
 
-A slot records at most one grant close and one grant open. A close is
-recorded with the grant's first tail word and an open with the new grant's
-first word, so the two indices always differ. A slot whose first word is a
-tail word records a close at index 0. When such a slot has seen its tail end
-and then a new grant's first word, a close that follows moves the close index
-to that close. Any other second close or open seals the slot, and so does a
-close after the slot's tail has ended, other than the moved close of a slot
-that started in a tail. A new grant's first word seals a slot that does not
-start in a tail when the other slot is free. Otherwise that slot takes the
-new grant's words and is sealed once the other slot has been taken. A slot
-that holds words ahead of a new grant's first word takes that grant's words
-only up to index 30. The word that seals a slot starts the other slot.
+Positions follow time. A slot's first word takes position 0, and its MPCP
+time is the only one that the slot keeps. A new grant's first word takes the
+position of its word time counted from the slot's first word, and every
+other word the position after the word before it. Two consecutive captured
+words of a port ``d`` cycles apart are ``floor((134 + 32 d) / 268)`` word
+times apart, which is exact for words on the line-rate pace, and these add
+up from the slot's first word. A position that a new grant's first word
+skips holds no word of the port. It is streamed like the others as a word
+that is not a tail word and ends a tail, and its data has no meaning.
 
-A tail can end with no tail word of its own: when a grant reopens before the
-next word, when a reopened grant closes again before its first word, or when
-the timeout runs out. The end then belongs to the slot that holds the port's
-last word, which is not ready before that end is known. A reopen word that
-starts a slot records only its open there. A slot that starts in a tail and
-already ends it at word ``o - 1`` takes a later end by moving its close index
-to its word count (``c`` may equal the count). A slot that does not start in
-a tail and took a new grant's first word while the other slot waited keeps
-its indices and takes a later end with ``stg_rd_tail_end`` alone, so its
-tail words stay those of its first close.
+A slot that is not yet ready seals in two more cases, and the word that
+seals it starts the other slot at position 0:
 
-For word ``i`` of a slot with close index ``c`` and open index ``o``:
+* A new grant's first word comes while the other slot is free (taken by the
+  stream or empty), unless the slot starts in a tail and has taken no new
+  grant yet.
+* A new grant's first word would take position 32 or later. On the line-rate
+  pace that word comes no earlier than the 33rd word of a grant that fills
+  the slot.
 
-* The slot starts in a tail when the open is valid, ``o > 0``, the close is
-  valid and ``c > o``. Its words before ``o`` are tail words, and that tail
-  ends with word ``o - 1``.
-* The grant reopened in the slot when the open is valid, ``o > 0``, and the
-  close is either not valid or ``c < o``.
-* Word ``i`` is a tail word when it lies in the leading tail above, or when
-  the close is valid, ``i >= c``, and not both the grant reopened and
-  ``i >= o``.
-* A tail ends with word ``o - 1`` whenever the open is valid and ``o > 0``,
-  because a new grant's first word inside a slot always follows a tail's
-  end. With ``stg_rd_tail_end`` at 1, a tail also ends with the slot's last
-  word.
+A slot thus takes any number of closes and opens. Each word carries its own
+flags, ``stg_rd_tail`` for a tail word and ``stg_rd_tail_end`` for a word
+with which a tail ends. A tail ends with its last captured word (its 33rd
+word or the word taken in cycle 299), or with the port's last word before
+the end when the tail ends with no word of its own: a grant reopens before
+the next word, a reopened grant closes again before its first word, or the
+timeout runs out. The position before a new grant's first word therefore
+always ends a tail. A slot that holds the port's last word is not ready
+before the tail end after that word is known, so the end is sent with that
+word in whichever slot holds it.
 
 Stream
 ~~~~~~
