@@ -106,16 +106,15 @@ Slot banks
 Each slice owns a group of four 128x64 banks for its eight ports, two slots
 of 32 words per port. Word ``w`` of a slot is written to bank ``w mod 4`` at
 address ``{port[2:0], slot, w[4:2]}`` through an 8-to-4 write crossbar per
-group. The staging keeps for each slot its word count, the index where the
-grant closed, the index and MPCP time where a new grant's words begin, the
-MPCP time of its first word and whether the port's tail ended in it. A slot
-records one close and one open. A slot whose first word lies in a tail
-records a close at index 0. When such a slot has seen its tail end and a new
-grant's first word, a close that follows moves the close index instead of
-sealing the slot (see Slot release). Any other second close or open seals
-the slot and starts the other one. A new grant's first word seals a slot
-that does not start in a tail when the other slot is free, and else that
-slot is sealed once the other slot has been taken. A slot is ready when it
+group. The staging keeps for each slot its word count, the MPCP time of its
+first word and whether it holds a tail end, and for each of its 32 positions
+two flags: whether the word there is a tail word and whether a tail ended
+with the position before. Positions follow time, so a new grant's first word
+goes to the position of its line-rate word time counted from the slot's
+first word, and a slot takes any number of closes and opens (see Slot
+release). A new grant's first word seals a slot when the other slot is
+free, unless the slot starts in a tail and has taken no new grant yet, or
+when its position would lie past the slot's end. A slot is ready when it
 is sealed, full or holds its port's tail end, once the tail end after its
 last word is known. A port offers one slot at a time, the older first, and
 a ready slot takes no more words. The port's next word seals it and goes to
@@ -128,15 +127,11 @@ after it, a reopened grant may close again before its first word, or the
 tail may end by its 300-cycle timeout with no word after it. In each case
 the tail end belongs to that slot, and a slot already taken could no longer
 record it. An end with no word of its own is kept with the newest queued
-word, or goes to the held slot at once when the queue is empty. A reopen
-word that starts a slot records only its open there. A slot that already
-ends a tail at the word before its open index takes a later end by moving
-its close index to its word count, which the slice reads as a second end at
-the slot's last word. To keep that possible, a slot that holds words ahead
-of a new grant's first word takes that grant's words only up to index 30.
-At line rate the hold delays a full slot by one word. At a bank a read
-always wins, and a write waits in its port's queue. Each bank serves the
-ports that target it in round-robin order.
+word, or goes to the held slot at once when the queue is empty. It is
+written with the next position's flags, or kept with the slot when it
+follows the slot's last word. At line rate the hold delays a full slot by
+one word. At a bank a read always wins, and a write waits in its port's
+queue. Each bank serves the ports that target it in round-robin order.
 
 Scheduler
 ~~~~~~~~~
@@ -148,8 +143,10 @@ cycle in which the read of a slot's last word is issued, and every cycle
 that issues no read while nothing waits. The chooser picks the next port
 after the last one picked that has a ready slot, and a port has at most one
 ready slot. In the next cycle the staging takes the
-chosen slot: it is frozen, its table is copied into one of two entries that
-travel with the stream, and its port is registered for ``stg_next_port``.
+chosen slot: it is frozen, its first-word time and whether a tail ends with
+its last word are copied into one of two entries that travel with the
+stream, and its port is registered for ``stg_next_port``. Each word's two flags are read from its
+port a cycle after the word's bank read is issued.
 Its first word is read in the cycle after that. A slot that was ready when
 the last read of the slot before it was issued therefore follows that slot's
 last word after exactly one idle cycle, whatever the length of either slot.
@@ -1104,57 +1101,63 @@ the rotation margin plus the queue's three words. A grant that closes and
 reopens quickly cannot take both slots, because the slot that holds the
 port's last word is not ready and keeps taking the new grant's words.
 
-A seal is the one case in which a port can run out of slots. Its other slot
-may have become ready just before and wait up to a rotation for the chooser,
-while the head word of the sealed slot's successor waits with it. The queue
-holds three words, about 25 cycles at line rate, and further words are
-dropped.
+A grant may close and reopen between any two words at line rate, and the
+slice must still see each tail end. Each position of a slot therefore keeps
+two flags of its own, whether its word is a tail word and whether a tail
+ended with the position before, and a slot takes any number of closes and
+opens. Positions follow time. Each port counts line-rate word times on a
+free-running pace counter (32 in 268 cycles), restarted half a word time
+into each captured word, so a word on the line-rate pace lands between two
+steps and the count is exact. A new grant's first word goes to the position
+of its word time counted from the slot's first word, and any other word to
+the position after the word before it. The word times that those words skip
+are owed until the next new grant's first word takes them up. A position
+skipped that way holds no word, ends a tail and is streamed like the
+others. A tail end clears the delimiter search's word count, so no
+delimiter is found across it. A slot keeps only its first word's time,
+since a delimiter's position gives its offset from that time.
 
-A tail of 33 words always runs past the end of the slot in which its grant
-closed, so the next slot starts in the tail and records its close at index
-0. A short grant right after the tail (one word in the ``short_grants`` run)
-records its open in that slot, and the slot records that grant's close by
-moving its close index, because the words before the open index are known
-to be tail words once the tail has ended in the slot. That slot does not
-seal.
+A seal is the one case in which a port's words can wait for a slot, and the
+fill slot seals in three cases:
 
-Without a reopen inside a tail, every tail holds its 33 words, which is
-more than a slot, so no slot sees more than a leading tail, its end, one
-open and one close, and no slot seals by a second open or a second close.
-Such seals need a grant that reopens inside its tail, or at less than line
-rate a tail that ends by its timeout. A new grant's first word in a slot
-that does not start in a tail seals that slot only while the other slot is
-free, so that seal alone holds up no word. The interface states the
-absence of reopens inside a tail as the condition for no loss at line rate.
-It has to be agreed with the customer, since the requirement names no grant
-pattern (see Gavial-FEC design review). A port that breaks it at full load
-may lose words, and its overflow flag shows it. The ``reopen_twice`` run
-(a listed miss of the verification plan) drops words on 12 to 15 of its 16
-tested ports.
+* It is ready. A port offers the slot that it fills only once its other
+  slot has been taken or is empty, so the next word goes into the other
+  slot at once.
+* A new grant's first word comes while the other slot is free, and the
+  slot does not start in a tail or has already taken a new grant. The
+  other slot is free, so again no word waits.
+* A new grant's first word would land past the slot's end. Its position is
+  its word time, and the words before it never run ahead of theirs, so 32
+  word times have passed since the slot's first word. A port's words come
+  on the line-rate pace, so that word comes no earlier than the 33rd word
+  of a grant that fills the slot. It finds the other slot as that word
+  would, which is the full slot of the first paragraph, with the rotation's
+  four cycles and the queue's three words to spare.
 
-No rule over one close and one open per slot covers every grant pattern,
-because a grant may close and reopen between any two words at line rate and
-the slice must still see each tail end. A slot that never seals early needs
-two flags for each of its positions, whether the word is a tail word and
-whether a tail ended before it, so 4,096 flags for the 64 slots. We built
-that mend (``doc/slot_flags.patch``, which applies to the RTL of effd159).
-Each new grant's first word then goes to the position that the word
-times since the slot's first word give, so positions follow time and the
-link's open fields go, and a slot seals early only once 32 word times have
-passed. ``reopen_twice`` passes on it (seeds 1 to 3), with ``make bench``,
-``make xprop`` and both ECO patches. It costs the staging 16,475 um2 of
-cell area at synthesis against 14,018 (73,768 cells against 52,856). A trial
-placement in the staging's outline read 67.6% density in the area that the
-SRAMs leave free (57.4% without the mend), and a trial of
-an earlier, larger copy (16,917 um2) reached 69.4% utilization at global
-route (53.0% without the mend), with 24%
-of the die over its routing capacity and -175 ps of setup slack on the
-groups' root clock gates. The patch itself reached 66.4% and -128 ps at
-global route. The outline cannot grow, since the staging's die
-goal is 31,500 um2 and the top is at its own ceiling, so the mend does not
-fit the staging's targets. Either the customer accepts a grant condition
-(no second reopen inside a tail within 32 words) or the staging gets area
-for the flags.
+At line rate a port's words therefore find room for every pattern of
+grants, closes and reopens, and the interface states no grant condition. A
+tail of 33 words runs past the end of the slot in which its grant closed,
+so the next slot starts in a tail. A short grant right after that tail (one
+word in the ``short_grants`` run) is that slot's first new grant and does
+not seal it.
+
+The flags are two per position, for 32 positions, two slots and 32 ports,
+4,096 in all. Each port writes them through one position decoder for both
+slots, and a new grant's first word that catches up also writes the
+positions that it skips. As scan flops (0.365 um² each)
+the flags alone take about 1,500 um². With the pace counters, their
+decoders and the read selection, synthesis of the staging (RTL of 7bdc970)
+gives 73,768 cells and 16,475 um² of cell area, against 52,856 cells and
+14,018 um² on the RTL before.
+
+In a trial layout of that RTL the staging reads 65.8% utilization at global
+route against its target of 54%, with -7.3 ps of worst setup slack there
+once each group's root gate is placed beside its group (section Clocking).
+The die stays at 784.512 x 38.880 um. Its width is four slice pitches, which
+the top's ceiling holds, and one more row on the 2.16 um grid (41.040 um)
+would give 32,196 um², above the staging's ceiling of 31,500 um². These
+are the trial's figures at global route, and the staging is not signed off
+on this RTL.
 
 Latency
 -------
@@ -1726,7 +1729,12 @@ fixed on the receiving side.
 
 Root clock gates sit next to each partition's clock pin, one per unit, so
 that only the short trunk from the pin runs while a unit is idle. Synthesis
-adds register-level gates below them.
+adds register-level gates below them. The staging's group gates are placed
+beside their groups instead. Its clock pin lies in the middle of the strip,
+and a gate held there drives a gated trunk to the far groups, so that a far
+group's enable has the period less about 450 ps of gated tree. In the trial
+layout with the slot flags (section Slot release) that read -127.6 ps at
+global route, against -7.3 ps with the gates beside their groups.
 
 .. list-table::
    :header-rows: 1
@@ -1907,9 +1915,8 @@ for the changes to the staging-slice link described above:
        cleared by the first word of the first of two requests, so a slot
        requested second was not counted.
    * - ``short_grants`` (overflow flags ``02020202``)
-     - A slot that starts in a tail moves its close index to a later close
-       instead of sealing (section Slot release), and the slice reads such a
-       slot's leading tail from its open index.
+     - A slot that starts in a tail takes its first new grant, and that
+       grant's close, instead of sealing (section Slot release).
    * - none at the pins (design review of the link, a tail end right after
        a full slot; the staging unit testbench's ports 9 and 10)
      - A full slot becomes ready only with the port's next word or its tail
@@ -1940,6 +1947,13 @@ port registers of ``clk_core`` lie within 20.8 ps of the chip's mean at SS
 The pending counts of section Top add 3,900 cells to the top, whose tree
 and layout take them with the same outline. The outlines and figures below
 are release 1.0's.
+
+The RTL of 7bdc970 gives each slot position its own tail flags (section Slot
+release), and ``reopen_twice`` passes on it. ``make bench`` passes its 38
+runs (seed 1), the revision B bench (``make eco-bench ECO_TEST=all``) its
+40, and the staging and receive unit testbenches pass. Run 20's layouts are
+of the RTL before it, and its staging has been laid out only in a trial to
+global route.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
@@ -2116,13 +2130,11 @@ figures. It is the run of release 1.0.
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:
 
-* The seals of slots that do not start in a tail and the hold of a slot
-  until its tail end is known raise the words dropped under reopen-heavy
-  full load, from 19 on the staging of 2061f55 to 82 on that of 23b1669 in
-  the same stimulus. ``reopen_twice`` (a listed miss) drops words on 12 to 15
-  of its 16 tested ports. The per-word tail flags that cover every grant
-  pattern cost 2,460 um2 of staging cells and do not fit its outline (section
-  Slot release, design review N6).
+* The slot flags of 7bdc970 take the staging to 65.8% utilization at
+  global route in a trial layout, against its target of 54%, and its
+  outline cannot grow (section Slot release). The worst setup slack there
+  is -7.3 ps. The staging has no sign-off run on this RTL, and the idle
+  ratio has not been measured with its group gates beside their groups.
 * A short or cut codeword that ends less than 25 cycles after an errored
   codeword of its port cannot leave within 81 cycles, up to ``108 + w``
   (section Latency). The customer must accept this or change the
@@ -2277,23 +2289,26 @@ scan chains.
 Input margin
 ~~~~~~~~~~~~
 
-Revision A closed the ``stg_rd_open_time[16]`` input to
-``u_receive.word_open_time[16]`` with +0.27 ps of setup slack in its own
-sign-off (run 12). The first sign-off run of revision B read -0.03 ps on the
-same path, though neither ECO touches it. Its budget counts from the
+Revision A closed its weakest link input, ``stg_rd_open_time[16]`` of the
+link of that time, with +0.27 ps of setup slack in its own sign-off (run
+12). The first sign-off run of revision B read -0.03 ps on the same path,
+though neither ECO touches it. Its budget counts from the
 ``clk_core`` register whose clock arrival lies nearest the mean, and on
 revision B that register arrives 0.2 ps later. The receive side's clock also
 arrives 0.1 ps earlier, its root net's load having changed by 0.06 fF.
 
-The path is the port buffer and three hold buffers (BUFx4, RVT), about 40 ps
-each at the slow corner, and it had 18.7 ps of hold slack at the fast corner
-in the flow. So the last step of ECO (b) swaps the hold buffers behind the
-port buffer, one at a time from the port, to the LVT cell of the same size
-until the flow reads 10 ps of setup. A swap that would leave less than the
-routed hold margin (10 ps) at the fast corner is undone. The flavours differ
-only in the implant layer, so the cell keeps its place, pins and wires, and
-nothing is routed again. The flow reads about 2 ps more on this path than
-the sign-off does, so the 10 ps target leaves about 8 ps in the sign-off.
+The path was the port buffer and three hold buffers (BUFx4, RVT), about 40
+ps each at the slow corner, and it had 18.7 ps of hold slack at the fast
+corner in the flow. So the last step of ECO (b) takes the link input
+(``stg_rd_*``) with the least setup slack at the slow corner in the layout
+at hand, and where the flow reads it under 10 ps, swaps the hold buffers
+behind its port buffer, one at a time from the port, to the LVT cell of the
+same size until the flow reads 10 ps of setup. A swap that would leave less
+than the routed hold margin (10 ps) at the fast corner is undone. The
+flavours differ only in the implant layer, so the cell keeps its place, pins
+and wires, and nothing is routed again. The flow reads about 2 ps more on
+the link inputs' paths than the sign-off does, so the 10 ps target leaves
+about 8 ps in the sign-off.
 
 Limits and flow
 ~~~~~~~~~~~~~~~
