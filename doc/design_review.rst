@@ -195,10 +195,11 @@ with the change of the slice's back end. The findings on the link are below.
        slot boundary: close and open at one index, or a tail end that no
        slot can carry.
      - serious
-     - A close is recorded only with a tail word and an open with a grant
-       word, so the indices never meet. A slot that holds the port's last
-       word becomes ready only once the port's next word or tail end is
-       known, so the end of an empty tail goes into it.
+     - Every slot position keeps its own tail and tail-end flags, so a
+       close and an open between two words mark the word before the open as
+       the end of an empty tail. A slot that holds the port's last word
+       becomes ready only once the port's next word or tail end is known, so
+       the end of an empty tail goes into it.
      - staging unit testbench (port 9: the grant falls after the word that
        fills a slot and rises before the next), not at the pins
    * - N4
@@ -223,23 +224,22 @@ with the change of the slice's back end. The findings on the link are below.
        port's other slot waits, and at full load words are lost. The
        requirement gives no grant pattern.
      - serious
-     - Stated as the condition for no loss at line rate, to be agreed with
-       the customer. Every tail end, also one with no word of its own or
-       carried by a reopen word that seals a slot, goes to the slot that
-       holds the port's last word, which is not offered before that end is
-       known. The slice ends a tail at the word before every nonzero open
-       index by itself, so the link's one tail-end bit marks only an end at
-       a slot's last word, and a slot that takes a second grant keeps its
-       tail words. One weakness stays. The seals of slots that do not
-       start in a tail and the hold of a slot until its tail end is known
-       raise the words dropped under reopen-heavy full load. Covering every
-       grant pattern takes two flags for each slot position, which were
-       built and measured and do not fit the staging's outline
-       (specification, section Slot release).
+     - Every slot position keeps a tail flag and a tail-end flag, which the
+       link sends with each word, so a slot takes any number of closes and
+       opens. A new grant's first word takes the position of its line-rate
+       word time, so a slot seals early only when the other slot is free or
+       32 word times have passed, and at line rate no word waits longer
+       than behind a full slot (specification, section Slot release). No
+       grant condition is needed. Every tail end, also one with no word of
+       its own or carried by a reopen word that seals a slot, goes to the
+       slot that holds the port's last word, which is not offered before
+       that end is known. The flags take the staging over its utilization
+       target, an item that the specification keeps open (section Status
+       of the figures).
      - testbench ``grant_reopen``, ``timeout_end``, ``tail_cycle_299``,
-       ``reopen_late_tail``, ``silent_end`` and ``queued_end``;
-       ``reopen_twice`` is a listed miss; open (customer, or area for the
-       flags)
+       ``reopen_late_tail``, ``silent_end``, ``queued_end`` and
+       ``reopen_twice``; staging unit testbench (each word's flags and
+       position)
    * - N7
      - The staging's root gate enable leaves out tail words and the first
        word of a grant.
