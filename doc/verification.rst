@@ -206,8 +206,9 @@ Runs
      -
    * - ``short_grants``
      - Full load, and local port 1 of every slice gives a one-word grant
-       right after a whole tail, so that a slot sees a second close. The
-       overflow flags must read 0 and every counter must match.
+       right after a whole tail, so that a slot that starts in a tail takes
+       a new grant and its close. The overflow flags must read 0 and every
+       counter must match.
      - N5
    * - ``in_step_gap``
      - One port alone on every slice with full slots, where the slot gap
@@ -505,15 +506,33 @@ Runs
        stream. Nothing of those bursts may leave, and the overflow flags
        must read 0. Passes on c9b75a5.
      -
+   * - ``reopen_twice``
+     - Local ports 0 to 3 of every slice keep their grants open with bursts
+       at line rate, and ports 4 to 7 run ten rounds each. A grant G1 fills
+       two or three slots and 4 to 7 words more, and its burst ends in the
+       grant. After 0 to 2 tail words a grant G2 reopens for 1 to 24 words.
+       The next grant opens 9 to 120 cycles after G2's close, before any
+       tail word, and carries the next round's burst as its G1. The
+       overflow flags must read 0, the model must find all eleven bursts of
+       every tested port with no late or cut codeword, and every block and
+       counter must match. Fails on the RTL of c68518f with 1,874, 1,112
+       and 1,854 mismatches on seeds 1 to 3, and with the same 1,874 on
+       seed 1 on effd159, whose staging is the same: the overflow flags of
+       15, 12 and 13 of the 16 tested ports are set, and blocks of later
+       bursts never leave on 7, 3 and 6 of them (seed 1: first mismatch at
+       cycle 2597, port 20, the first block of the port's second burst).
+       Passes on 7bdc970 (seed 1). It takes about 12 s in the four-state
+       simulator.
+     - N6
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the seventeen runs
-from ``sustained`` to ``other_port_hold`` and the twenty directed runs on their
-own, and CI runs ``make bench`` as a step of its own. ``short_overload``,
-``mixed_overload``, ``follow_slots`` and ``counter_rate`` run only there, so
-they never run in Verilator.
+from ``sustained`` to ``other_port_hold`` and the twenty-one directed runs on
+their own, and CI runs ``make bench`` as a step of its own.
+``short_overload``, ``mixed_overload``, ``follow_slots``, ``counter_rate``
+and ``reopen_twice`` run only there, so they never run in Verilator.
 
 ==================  ===================================================
 Sign-off run        Directed runs that follow it
@@ -612,14 +631,11 @@ reading on the receive side, ``grants`` fails with the same 16 ports.
 In ``reopen_twice`` the grant falls in the cycle after G1's last word and
 after G2's last word, and the PHY stays silent until the next grant's first
 word. The slot that G2's first word starts takes the next grant's first word
-as a second open while the slot ahead of it may still wait for the stream,
-behind the busy ports' full slots. The run checks for every round that the
-tail ahead of G2 held the planned words and that the next grant opened
-with no tail word 9 to 120 cycles after G2's close (14 to 117 on seeds 1 to
-3). With G2 at 24 words and the next grant 200 to 276 cycles after G2's
-close, so that the slot ahead has been taken, a copy of the run passes on
-c68518f, which shows that the model and the generator agree with the RTL
-where no word is dropped. The run is not carried by a sign-off run.
+at the position of its word time, past the silent word times, while the
+slot ahead of it may still wait for the stream behind the busy ports' full
+slots. The run checks for every round that the tail ahead of G2 held the
+planned words and that the next grant opened with no tail word 9 to 120
+cycles after G2's close (14 to 116 on 7bdc970, seed 1).
 
 ``start_order_hold`` checks each C from the MAC pins against the larger of
 two bounds, since the pins do not show when C's verdict was known.
@@ -652,9 +668,9 @@ of the flag word's toggle at the reset, which every overflow moves. The
 rounds alternate between the two states, and each reset length is used in
 two rounds in a row, so every length meets both.
 
-Two runs stay in the bench as listed misses. They are not in ``make
-bench``'s list and not among the sign-off runs, and run with ``make bench
-TEST=NAME``.
+One run stays in the bench as a listed miss. It is not in ``make bench``'s
+list and not among the sign-off runs, and runs with ``make bench
+TEST=latency_order``.
 
 .. list-table::
    :header-rows: 1
@@ -672,24 +688,6 @@ TEST=NAME``.
      - RTL of 23b1669, 33 mismatches: the latency figure reads 83 to 95
        in 14 of its 24 readings (port 0, one block behind: 95), and the
        pin bound gives 82 to 101 cycles for 19 of the 24 clean codewords
-   * - ``reopen_twice``
-     - Local ports 0 to 3 of every slice keep their grants open with bursts
-       at line rate, and ports 4 to 7 run ten rounds each. A grant G1 fills
-       two or three slots and 4 to 7 words more, and its burst ends in the
-       grant. After 0 to 2 tail words a grant G2 reopens for 1 to 24 words.
-       The next grant opens 9 to 120 cycles after G2's close, before any
-       tail word, and carries the next round's burst as its G1. The
-       overflow flags must read 0, the model must find all eleven bursts of
-       every tested port with no late or cut codeword, and every block and
-       counter must match. It takes about 12 s in the four-state simulator.
-     - RTL of c68518f, seeds 1 to 3: 1,874, 1,112 and 1,854 mismatches,
-       the overflow flags of 15, 12 and 13 of the 16 tested ports set,
-       and blocks of later bursts never leave on 7, 3 and 6 of them (seed
-       1: first mismatch at cycle 2597, port 20, the first block of the
-       port's second burst). The same 1,874 on seed 1 with the RTL of
-       effd159, whose staging is c68518f's. It passes on the
-       per-word tail flags of ``doc/slot_flags.patch`` (seeds 1 to 3)
-
 
 The requirement allows at most 81 cycles with an engine free, and the clean
 codeword of ``latency_order`` needs no engine. Gavial-FEC interface (section
@@ -821,6 +819,11 @@ too.
 
 Results
 -------
+
+On 7bdc970 ``make bench`` (seed 1, four-state simulator) passes all 38 runs,
+``reopen_twice`` among them, the revision B bench (``make eco-bench
+ECO_TEST=all``) passes its 40, and the staging and receive unit testbenches
+pass. The figures below are those of earlier RTL.
 
 On 468acb9 ``make bench`` (seed 1, four-state simulator) passes all 37 runs,
 ``follow_slots``, ``counter_rate`` and ``other_port_hold`` among them. The
@@ -1020,10 +1023,14 @@ Not covered
   Gavial-FEC interface says both that they keep them and that the top clears
   them after every core reset, so the bench reads them again after such a
   reset and checks only what comes after.
-* A slot that does not start in a tail and takes a new grant's open while
-  the other slot waits, where that grant then closes with no tail word.
-  Reopen-heavy traffic at full load is made by ``reopen_twice``, a listed
-  miss.
+* A new grant's first word that would land past a slot's end while the
+  port's other slot still waits for the stream. Gavial-FEC specification
+  (section Slot release) derives that at line rate this never holds up a
+  word longer than a full slot does, and no run checks it directly. In
+  ``reopen_twice`` and ``grants`` on 7bdc970 (seed 1) a probe outside the
+  repository counted 213 and 743 seals, 17 and 2 of them by a word that
+  would land past the slot's end, every one with the other slot free, and
+  no word that waited for the other slot.
 * Backlog skips in ``grants``. The run allows no codeword past the engines
   and relies on its sparse error profile to give errors to at most three of
   any eight ports in step. The profile picks codewords by their serial
@@ -1038,6 +1045,11 @@ Not covered
 
 Mutant survivors
 ----------------
+
+Every draw below was made on RTL before 7bdc970, whose per-position slot
+flags replace the close and open indices and the two-grant and late-end
+flags of the staging's slot table. What is said below of those belongs to
+the RTL of each draw.
 
 The draws on the RTL of 23b1669 differ from the earlier ones where the
 staging's slot table and the output's links were rewritten. The top's
@@ -1203,61 +1215,61 @@ bank. Every port's words still go in order to its own rows, and a waiting
 word still has at most the seven other ports ahead of it, so no queue
 overflows that would not overflow anyway. Only the cycles of writes move,
 and with them the cycles in which slots become ready and leave. Where the
-cycle of a write decides between a seal and a second grant in one slot, both
-give the slice the same words and tail ends (survivor 10).
+cycle of a write decided between a seal and a second grant in one slot,
+both gave the slice the same words and tail ends (survivor 10).
 
 Survivor 10 lets port 26 request a write, or seal, in the cycle in which the
 stream takes one of its slots, one cycle earlier than the RTL does.
 
-* When the taken slot is the fill slot, that slot is ready, which already
-  blocks a write. A seal, or the end of a reopen recorded by it, then
-  changes only flags of a slot that the group copied in that same cycle, and
-  a ready slot already has its tail end, so the reopen's end is one already
-  recorded.
-* When the taken slot is the other one, the only term of the decision that
-  the take changes is ``other_free``. So a new grant's first word that the
-  RTL would seal out one cycle later goes into the fill slot as its second
-  grant, which is then sealed once the other slot is free. Gavial-FEC
-  interface (section Slots) allows both, and the slice reads the same tail
-  words, the same tail end at word ``o - 1`` and the same later end from
-  either. The stamp of a delimiter that then starts in one slot and is found
-  in the next is rebuilt from the next slot's time, within the quantum that
-  the interface allows. In every other case only the cycle of a write or a
-  seal moves.
+* When the taken slot was the fill slot, that slot was ready, which already
+  blocked a write. A seal, or the end of a reopen recorded by it, then
+  changed only flags of a slot that the group copied in that same cycle,
+  and a ready slot already had its tail end, so the reopen's end was one
+  already recorded.
+* When the taken slot was the other one, the only term of the decision that
+  the take changed was ``other_free``. So a new grant's first word that the
+  RTL would seal out one cycle later went into the fill slot as its second
+  grant, which was then sealed once the other slot was free. The interface
+  of that RTL allowed both, and the slice read the same tail words, the
+  same tail end at word ``o - 1`` and the same later end from either. The
+  stamp of a delimiter that then started in one slot and was found in the
+  next was rebuilt from the next slot's time, within the quantum that the
+  interface allows. In every other case only the cycle of a write or a
+  seal moved.
 
-Survivor 99 also ends the tail of port 24 in every cycle in which a grant
-that reopened inside the tail is up for a second cycle or more with no word.
-That grant ends the tail anyway, with its first word, which is a reopen
-word, or with its close, whose end the mutant keeps, and both ends lie after
-the port's last word. The mutant records the same end earlier. The later
-recording then finds ``held`` cleared and the close index already at the
-count, and writes the same values again. Where the earlier end let the slot
-be offered before the reopen word came, that word starts the next slot with
-its open at index 0 instead of taking index ``o`` of the same slot. The
-slice reads both as a tail that ends with word ``o - 1`` and a grant whose
-words follow it, with the same stamps.
+Survivor 99 also ended the tail of port 24 in every cycle in which a grant
+that reopened inside the tail was up for a second cycle or more with no
+word. That grant ended the tail anyway, with its first word, which is a
+reopen word, or with its close, whose end the mutant kept, and both ends lie
+after the port's last word. The mutant recorded the same end earlier. The
+later recording then found ``held`` cleared and the close index already at
+the count, and wrote the same values again. Where the earlier end let the
+slot be offered before the reopen word came, that word started the next
+slot with its open at index 0 instead of taking index ``o`` of the same
+slot. The slice read both as a tail that ends with word ``o - 1`` and a
+grant whose words follow it, with the same stamps.
 
-Survivor 103 reads slot 0 of port 14 as holding two grants whenever slot 1 is
-the fill slot, in the paths by which a reopen word that starts the fill slot
-ends the tail in the other slot. It then sets slot 0's ``late_end``, which is
-read only for a slot with two grants, and slot 0 cannot become one before
-the switch that clears the flag. It also drops the move of slot 0's close to
-its count, which is needed only for a slot that starts in a tail, has an
-open, ends that tail and still holds the port's last word while it is not
-the fill slot. Such a slot never leaves the fill position while it holds
-that word. Its in-grant word at index 31 seals it and a seal clears
-``held``, the first word of its next tail moves its close off 0, and a
-reopen word seals it. A tail word that is not the tail's first can reach it
-only when that first word was dropped at a full queue, and the model does
-not follow the RTL after a drop.
+Survivor 103 read slot 0 of port 14 as holding two grants whenever slot 1
+was the fill slot, in the paths by which a reopen word that starts the fill
+slot ends the tail in the other slot. It then set slot 0's ``late_end``,
+which was read only for a slot with two grants, and slot 0 could not become
+one before the switch that cleared the flag. It also dropped the move of
+slot 0's close to its count, which was needed only for a slot that started
+in a tail, had an open, ended that tail and still held the port's last word
+while it was not the fill slot. Such a slot never left the fill position
+while it held that word. Its in-grant word at index 31 sealed it and a seal
+cleared ``held``, the first word of its next tail moved its close off 0,
+and a reopen word sealed it. A tail word that is not the tail's first could
+reach it only when that first word was dropped at a full queue, and the
+model does not follow the RTL after a drop.
 
 Survivor 106 was read in the RTL and not simulated further. With the term
-inverted, the port seals its fill slot whenever the other slot is free and
-the fill slot holds no two grants, so its slots carry one word each under
-light load. The slice handles such slots by design, so no output changes,
-and only the group's clock gate stays open. The bench sees the pins alone,
-and the gatesim runs use the same bench on netlists, where the gate's
-enable has no name, so this is left as a listed weakness.
+inverted, the port sealed its fill slot whenever the other slot was free
+and the fill slot held no two grants, so its slots carried one word each
+under light load. The slice handles such slots by design, so no output
+changed, and only the group's clock gate stayed open. The bench sees the
+pins alone, and the gatesim runs use the same bench on netlists, where the
+gate's enable has no name, so this was left as a listed weakness.
 
 The slice's sign-off run of run 19 (the RTL and the testbench of d81d50b)
 caught 25 of 30 over all modules, one under the bar of 26, and 16 of
@@ -1328,9 +1340,8 @@ simulator passes all sixteen runs on the real RTL with it.
   inside a tail, also right after a slot's last word, grants that rise a
   cycle ahead of their first word, refills that close one to three words
   into the next slot while the full slot waits, and the eight ports of each
-  slice in step. Then grants reopen inside a tail across a slot boundary, so
-  that the close index moves in both slots, and slots are sealed by a second
-  open and by a second close.
+  slice in step. Then grants reopen inside a tail across a slot boundary in
+  both slots of the table, and slots see a second open and a second close.
 * ``resets`` writes a burst threshold of 2 to every slice, which leaves the
   settings toggle at 0, and holds a ring reset for 200 ring cycles while a
   delimiter with four errors arrives. The core must keep the threshold of 2
