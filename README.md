@@ -92,12 +92,15 @@ the verification plan or `signoff/pending`:
   11,900 cells since release 1.0, and the die is held at 185.76 x 252.72 um
   by its own ceiling and by the top's, which four slice pitches must fit.
   It routes with no marker (row `check-fec_slice` of `signoff/pending`).
-* The staging's slot table: a grant that reopens inside its tail twice
-  within a slot, while the port's other slot waits for the stream, drops
-  words at full load (`reopen_twice`, a listed miss: 1,874 mismatches on
-  seed 1). The per-word tail flags that cover every grant pattern
-  (`doc/slot_flags.patch`) pass it, but cost 2,460 um2 of staging cells and
-  do not fit the staging's outline (specification, section Slot release).
+* The staging's slot flags: since 7bdc970 every slot position keeps a tail
+  flag and a tail-end flag, so a port's words find room at line rate under
+  every grant pattern, and `reopen_twice` passes among the 38 runs of `make
+  bench` (seed 1). The flags take the staging to 73,768 cells and
+  16,475 um2 at synthesis (52,856 and 14,018 before) and, in a trial
+  layout, to 65.8% utilization at global route against its 54% target, with
+  -7.3 ps of setup slack there, in an outline that cannot grow
+  (specification, section Slot release). The staging is not signed off on
+  this RTL.
 * Top mutants: the top's check (`make bench-gavial_fec`, run 20) catches 26
   of 30 over all modules and 16 of 20 in control logic, each at or over its
   bar, but its equivalence proof for the survivors ran out of memory, so
@@ -239,9 +242,10 @@ take their spares and add or move one cell (the spare flop, counted as added
 since it is renamed and given SLVT) against a limit of 1,671. Where the new
 flag misses the setup margin, ECO (b)'s script gives the new flop and its
 gates SLVT in place (run 17: from -11.1 ps to +80.1 ps on the flag), and
-where the `stg_rd_open_time[16]` input reads less than 10 ps it swaps that
-input's hold buffers to faster cells (release 1.0's slice; run 17's reads
-+15.9 ps and swaps none). The flow's slack after both ECOs is +5.0 ps setup
+where the link input with the least setup slack reads less than 10 ps it
+swaps that input's hold buffers to faster cells (on release 1.0's slice
+`stg_rd_open_time[16]`, an input of the link of that time; run 17's read
++15.9 ps and swapped none). The flow's slack after both ECOs is +5.0 ps setup
 and +11.8 ps hold. Both netlists are proved equal to their patched RTL. The
 directed tests `late_codewords` and `ignore_hints` pass on the mended RTL
 with both ECOs' patches and fail on it without them (run 17).
