@@ -1105,10 +1105,10 @@ A grant may close and reopen between any two words at line rate, and the
 slice must still see each tail end. Each position of a slot therefore keeps
 two flags of its own, whether its word is a tail word and whether a tail
 ended with the position before, and a slot takes any number of closes and
-opens. Positions follow time. Each port counts line-rate word times on a
-free-running pace counter (32 in 268 cycles), restarted half a word time
-into each captured word, so a word on the line-rate pace lands between two
-steps and the count is exact. A new grant's first word goes to the position
+opens. Positions follow time. Each port counts line-rate word times (32 in
+268 cycles) on a pace counter that runs on the ungated clock, restarts half
+a word time into each captured word and stops at 32, so a word on the
+line-rate pace lands between two steps and the count is exact. A new grant's first word goes to the position
 of its word time counted from the slot's first word, and any other word to
 the position after the word before it. The word times that those words skip
 are owed until the next new grant's first word takes them up. A position
