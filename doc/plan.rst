@@ -1146,9 +1146,10 @@ The flags are two per position, for 32 positions, two slots and 32 ports,
 slots, and a new grant's first word that catches up also writes the
 positions that it skips. As scan flops (0.365 um² each)
 the flags alone take about 1,500 um². With the pace counters, their
-decoders and the read selection, synthesis of the staging (RTL of 7bdc970)
-gives 73,768 cells and 16,475 um² of cell area, against 52,856 cells and
-14,018 um² on the RTL before.
+decoders and the read selection, synthesis of the staging (RTL of 7bdc970,
+measured in run 20 on the same staging RTL) gives 73,768 cells and
+16,475 um² of cell area, against 52,856 cells and 14,018 um² on the RTL of
+c68518f.
 
 In a trial layout of that RTL the staging reads 65.8% utilization at global
 route against its target of 54%, with -7.3 ps of worst setup slack there

@@ -96,7 +96,7 @@ the verification plan or `signoff/pending`:
   flag and a tail-end flag, so a port's words find room at line rate under
   every grant pattern, and `reopen_twice` passes among the 38 runs of `make
   bench` (seed 1). The flags take the staging to 73,768 cells and
-  16,475 um2 at synthesis (52,856 and 14,018 before) and, in a trial
+  16,475 um2 at synthesis (run 20; 52,856 and 14,018 before) and, in a trial
   layout, to 65.8% utilization at global route against its 54% target, with
   -7.3 ps of setup slack there, in an outline that cannot grow
   (specification, section Slot release). The staging is not signed off on
