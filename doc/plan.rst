@@ -1106,16 +1106,16 @@ slice must still see each tail end. Each position of a slot therefore keeps
 two flags of its own, whether its word is a tail word and whether a tail
 ended with the position before, and a slot takes any number of closes and
 opens. Positions follow time. Each port counts line-rate word times (32 in
-268 cycles) on a pace counter that runs on the ungated clock, restarts half
-a word time into each captured word and stops at 32, so a word on the
-line-rate pace lands between two steps and the count is exact. A new grant's first word goes to the position
-of its word time counted from the slot's first word, and any other word to
-the position after the word before it. The word times that those words skip
-are owed until the next new grant's first word takes them up. A position
-skipped that way holds no word, ends a tail and is streamed like the
-others. A tail end clears the delimiter search's word count, so no
-delimiter is found across it. A slot keeps only its first word's time,
-since a delimiter's position gives its offset from that time.
+268 cycles) on a pace counter that runs on the ungated clock, restarts half a
+word time into each captured word and stops at 32, so a word on the line-rate
+pace lands between two steps and the count is exact. A new grant's first word
+goes to the position of its word time counted from the slot's first word, and
+any other word to the position after the word before it. The word times that
+those words skip are owed until the next new grant's first word takes them
+up. A position skipped that way holds no word, ends a tail and is streamed
+like the others. A tail end clears the delimiter search's word count, so no
+delimiter is found across it. A slot keeps only its first word's time, since
+a delimiter's position gives its offset from that time.
 
 A seal is the one case in which a port's words can wait for a slot, and the
 fill slot seals in three cases:
@@ -1143,13 +1143,12 @@ not seal it.
 
 The flags are two per position, for 32 positions, two slots and 32 ports,
 4,096 in all. Each port writes them through one position decoder for both
-slots, and a new grant's first word that catches up also writes the
-positions that it skips. As scan flops (0.365 um² each)
-the flags alone take about 1,500 um². With the pace counters, their
-decoders and the read selection, synthesis of the staging (RTL of 7bdc970,
-measured in run 20 on the same staging RTL) gives 73,768 cells and
-16,475 um² of cell area, against 52,856 cells and 14,018 um² on the RTL of
-c68518f.
+slots, and a new grant's first word that catches up also writes the positions
+that it skips. As scan flops (0.365 um² each) the flags alone take about
+1,500 um². With the pace counters, the flags' decoders and the read
+selection, synthesis of the staging (RTL of 7bdc970, measured in run 20 on
+the same staging RTL) gives 73,768 cells and 16,475 um² of cell area, against
+52,856 cells and 14,018 um² on the RTL of c68518f.
 
 In a trial layout of that RTL the staging reads 65.8% utilization at global
 route against its target of 54%, with -7.3 ps of worst setup slack there
