@@ -1491,11 +1491,11 @@ module gavial_fec_tb;
 
     // GRANTS REOPENED INSIDE A TAIL
     // Every port starts from an empty slot. In the first two rounds a tail runs over a slot
-    // boundary and the next grant opens four words into the new slot, so its close moves the
-    // slot's close index. Each round takes three slots, so the two rounds make that move in
-    // both slots of the table. In the last rounds a slot is sealed twice, first by a second
-    // open and then by a second close. Only two ports of a group take part at a time, so that
-    // the stream has taken the port's other slot well before each seal.
+    // boundary and the next grant opens four words into the new slot, so that slot holds tail
+    // words and then the new grant's words. Each round takes three slots, so the two rounds do
+    // that in both slots of the table. In the last rounds a slot holds several closes and
+    // opens. Only two ports of a group take part at a time, so that the stream has taken the
+    // port's other slot well before a new grant can seal one.
     for (int round = 0; round < 2; round++) begin
       foreach (line[p]) reopen_grant(p, LINE_WORDS - 2, 6);
       drain(25000);
@@ -1552,8 +1552,8 @@ module gavial_fec_tb;
   endfunction
 
   // The first burst is a whole codeword, so the reopen never falls in the slot in which the grant
-  // opened. There the reopen word seals that slot and its tail end goes to the next slot, which
-  // the slice takes as a tail that ends with the next slot's last word. The lengths may come from
+  // opened. The reopen word may seal the slot that holds the tail, and the tail then ends with
+  // that slot's last word. The lengths may come from
   // a generator of their own, so that ports in step reopen together.
   function automatic void edge_reopen(int p, bit slot_end, int reopens = 2, fec_random draw = null);
     longint start;
@@ -2102,8 +2102,8 @@ module gavial_fec_tb;
   // The design file takes twelve runs, so these stand in the sign-off configuration's extra bench,
   // or as listed misses while the RTL fails them.
 
-  // Local port 1 of every slice: a grant of one word right after a whole tail, so that a slot sees
-  // a second close while the other ports keep the slice busy. The interface loses no word at line
+  // Local port 1 of every slice: a grant of one word right after a whole tail, so that a slot
+  // holds two closes while the other ports keep the slice busy. The interface loses no word at line
   // rate, so the overflow flags must stay 0.
   task automatic test_short_grants();
     open_all_grants();
@@ -2267,7 +2267,7 @@ module gavial_fec_tb;
   endtask
 
   // GRANT REOPEN: a grant that closes and reopens inside its tail in the slot in which it opened
-  // The reopen word is the slot's second open and seals it. The new grant carries a burst and
+  // The reopen word may seal the slot or follow the tail in it. The new grant carries a burst and
   // closes the given number of words after the one with the codeword's first bit, so the rest of
   // the codeword and the end delimiter come in the new tail and the codeword must leave whole.
   // In round A the first grant has no burst. A port in step beside each one fills a slot that is
@@ -3710,7 +3710,7 @@ module gavial_fec_tb;
   // busy. Ports 4 to 7 repeat three grants. G1 fills two or three slots and 4 to 7 words more, and
   // its burst ends in the grant. G2 reopens after 0 to 2 tail words and takes 1 to 24 words. G3
   // opens 9 to 120 cycles after G2's close with no tail word in between, carries the next burst
-  // and is the next round's G1. The slot that took G2's first word then sees a second open while
+  // and is the next round's G1. The slot that took G2's first word then takes G3's open while
   // the slot ahead of it may still wait for the stream, and no word may be dropped.
   localparam int TWICE_ROUNDS = 10;
 
@@ -3889,8 +3889,8 @@ module gavial_fec_tb;
   // carries a burst that ends in a shortened codeword P of one to three data blocks, whose first
   // block lies in slot 2. The grant closes with word 0 of slot 3, and P's last bits and its end
   // delimiter come in the first two or three words of slot 3, which are tail words. The next word
-  // reopens the grant for one word, with a burst delimiter in it, and the tail words after the
-  // close (a moved close) hold a shortened codeword C of one or two data blocks and its end
+  // reopens the grant for one word, with a burst delimiter in it, and the tail words after its
+  // close hold a shortened codeword C of one or two data blocks and its end
   // delimiter. The PHY then falls silent, and the tail ends by the timeout after the slot's last
   // word, so the eight third slots of a slice reach it back to back and sixteen end delimiters
   // arrive within about a hundred cycles. Every C is checked against the follow bound. In the last
@@ -3923,7 +3923,7 @@ module gavial_fec_tb;
     length = 66 + 66 * (second_blocks + PARITY_BLOCKS) + 66;
     offset = random.range(0, (words - tail_words) * 64 - length > 63 ? 63 : (words - tail_words) * 64 - length);
 
-    // the grant's words, the tail of slot 3 from word 0, the reopen word and the moved close
+    // the grant's words, the tail of slot 3 from word 0, the reopen word and its close
     line[p].finish_word();
     base = line[p].words_made;
     line[p].set_grant(1);

@@ -639,7 +639,7 @@ module tb_staging;
     ring_expect(1'b0, 16'h4000, 32'd0, 1'b0, 32'd0);
 
     // port 6 alone: close, reopen inside the tail, close again while group 0's
-    // stream is held, so that the slot is sealed while the other slot is free
+    // stream is held, so that one slot holds two closes and an open
     set_grant(6, 1'b1);
     wait_cycles(400);
     hold_stream(0, 1'b1);
@@ -652,7 +652,7 @@ module tb_staging;
     hold_stream(0, 1'b0);
 
     // port 7: a short grant closes and reopens inside its tail, so that the
-    // reopen word is the slot's second open and seals it
+    // reopen word is the second open of the port's first grant
     set_grant(7, 1'b1);
     wait_cycles(4 * 9);
     set_grant(7, 1'b0);
