@@ -209,15 +209,31 @@ while {[llength $queue]} {
   }
 }
 
-# Where the capture flop's QN reaches dispatch through buffers alone, a spare inverter
-# beside the flop gives the active-high copy that the gates take.
-if {$use_net eq "NULL" && [llength [dict get $readers 0]]} {
+# Where the capture flop's QN reaches dispatch through buffers alone, the readers of
+# that inverted copy take QN OR ignore_hints from a spare OR2, so that use_hints passes
+# one gate, and a spare inverter beside the new flop gives ignore_hints. Should such a
+# flop also have active-high readers, a spare inverter beside it gives their copy.
+set flag_cells [list $flop]
+set or_readers 0
+if {$use_net eq "NULL" && [llength [dict get $readers 0]] && ![llength [dict get $readers 1]]} {
+  lassign [inst_center $flop] fx fy
+  lassign [take_spare {ring_segment solver_init} INVx1_ASAP7_75t_R $fx $fy] ignore_invert ignore_invert_tie
+  set ignore_net [odb::dbNet_create [block] eco_b_ignore_hints]
+  connect_pins $ignore_invert [list A $ignore_n Y $ignore_net]
+  lappend invert $ignore_invert
+  lappend invert_nets [$ignore_net getName] $ignore_invert_tie
+  lappend flag_cells $ignore_invert
+  set use_net [pin_net $use_flop QN]
+  set or_readers 1
+  puts "eco_b: [$ignore_invert getName] gives ignore_hints beside its flop, OR2 readers of use_hints' QN"
+} elseif {$use_net eq "NULL" && [llength [dict get $readers 0]]} {
   lassign [inst_center $use_flop] ux uy
   lassign [take_spare {ring_segment solver_init} INVx1_ASAP7_75t_R $ux $uy] use_invert use_invert_tie
   set use_net [odb::dbNet_create [block] eco_b_use_hints]
   connect_pins $use_invert [list A [pin_net $use_flop QN] Y $use_net]
   lappend invert $use_invert
   lappend invert_nets [[pin_net $use_flop QN] getName] $use_invert_tie
+  lappend flag_cells $use_invert
   puts "eco_b: [$use_invert getName] inverts use_hints beside its flop"
 }
 if {$use_net eq "NULL" || ![llength [concat {*}[dict values $readers]]]} {
@@ -227,7 +243,11 @@ if {$use_net eq "NULL" || ![llength [concat {*}[dict values $readers]]]} {
 set gated {}
 set gates {}
 set reader_nets {}
-foreach {polarity master name} {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_ASAP7_75t_R eco_b_hints_used_n} {
+set gate_kinds {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_ASAP7_75t_R eco_b_hints_used_n}
+if {$or_readers} {
+  set gate_kinds {0 OR2x2_ASAP7_75t_R eco_b_hints_used_n}
+}
+foreach {polarity master name} $gate_kinds {
   set loads [dict get $readers $polarity]
   if {![llength $loads]} {
     continue
@@ -241,7 +261,11 @@ foreach {polarity master name} {1 AND2x2_ASAP7_75t_R eco_b_hints_used 0 NAND2x1_
   }
   lassign [take_spare {ring_segment solver_init} $master $rx $ry] gate gate_tie
   set net [odb::dbNet_create [block] $name]
-  connect_pins $gate [list A $use_net B $ignore_n Y $net]
+  if {$or_readers} {
+    connect_pins $gate [list A $use_net B $ignore_net Y $net]
+  } else {
+    connect_pins $gate [list A $use_net B $ignore_n Y $net]
+  }
   foreach iterm $loads {
     lappend reader_nets [[$iterm getNet] getName]
     move_load $iterm $net
@@ -269,16 +293,21 @@ extract_for_timing $kit_dir/rcx_patterns.rules
 read_port_budgets
 
 # NEW FLAG'S PATHS
-# The spares are RVT, and the new flag fans out through the gates to the dispatch's read
-# logic. Where that misses the setup margin, the flop and the gates take SLVT in place,
-# unless hold at the fast corner then falls below its routed margin.
-proc flag_slack {flop} {
-  set path [find_timing_paths -from [get_cells [$flop getName]] -path_delay max -corner slow -sort_by_slack]
-  return [get_property [lindex $path 0] slack]
+# The spares are RVT, and both flags reach the dispatch's read logic through them.
+# Where that misses the setup margin, the new cells take SLVT in place, unless hold at
+# the fast corner then falls below its routed margin.
+proc flag_slack {flops} {
+  set worst 1e9
+  foreach flop $flops {
+    set path [find_timing_paths -from [get_cells [$flop getName]] -path_delay max -corner slow -sort_by_slack]
+    set worst [expr {min($worst, [get_property [lindex $path 0] slack])}]
+  }
+  return $worst
 }
-if {[flag_slack $flop] < $setup_margin} {
+set flag_flops [list $flop $use_flop]
+if {[flag_slack $flag_flops] < $setup_margin} {
   set swaps {}
-  foreach inst [concat [list $flop] $gates] {
+  foreach inst [concat $flag_cells $gates] {
     set master [$inst getMaster]
     regexp {^(.*_ASAP7_75t_)[A-Z]+$} [$master getName] -> base
     $inst swapMaster [[ord::get_db] findMaster ${base}SL]
@@ -294,7 +323,7 @@ if {[flag_slack $flop] < $setup_margin} {
     puts "eco_b: [$inst getName] [$master getName] to [[$inst getMaster] getName]"
   }
 }
-puts [format "eco_b: the new flag's worst setup %.1f ps (slow)" [flag_slack $flop]]
+puts [format "eco_b: the flags' worst setup through the new gates %.1f ps (slow)" [flag_slack $flag_flops]]
 
 set weakest_input {}
 set weakest_slack 1e9
