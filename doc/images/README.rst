@@ -9,9 +9,7 @@ repository root with::
 
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
-and likewise for ``fec_staging`` and ``gavial_fec``. The slice's and the
-top's pictures show the routed layouts of run 20, the RTL of f52f856 with the
-flow of 3294d55. The staging's shows its layout of run 19, which run 20
-kept, since its RTL did not change.
+and likewise for ``fec_staging`` and ``gavial_fec``. They show the routed
+layouts of run 21, the RTL of 7bdc970 with the flow of 566cf72.
 Revision B changes a few cells of the slice and no place, so its picture
 would not differ.

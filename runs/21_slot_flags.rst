@@ -1,0 +1,74 @@
+Run 21: per-position slot flags laid out
+========================================
+
+A grant that reopened inside its tail a second time within 32 words sealed a
+staging slot while the port's other slot still waited for the stream, and
+the port's next words were dropped (``reopen_twice``: 1,874 mismatches on
+seed 1 with the RTL of c68518f). The mend that covers every grant pattern
+keeps two flags for each position of each slot, and was left out of run 20's
+layout because it did not close in the staging's outline. This run lays it
+out at every level, and revision B's ECOs on the new slice.
+
+RTL (7bdc970). Each of the 64 positions of a port keeps a tail flag and a
+tail-end flag, 4,096 flags in all. A new grant's first word takes the
+position of its line-rate word time, counted from the slot's first word, and
+each position skipped ends a tail. A slot seals early only when the other
+slot is free or when a position would land past its end, which takes 32 word
+times, so at line rate the other slot has been taken by then. The link
+carries a tail flag with every word, and its close, open and open-time
+fields are gone. ``reopen_twice`` joins ``make bench`` and passes, with the
+other 37 runs (seed 1), and revision B's bench passes its 40 runs.
+
+============================= =========== ============
+Staging                       run 20      run 21
+============================= =========== ============
+cells at synthesis            52,984      73,768
+routed utilization            54.1%       66.7%
+setup at global route         -33.6 ps    -7.3 ps
+setup after the ECO stage     +12.9 ps    +12.3 ps
+hold after the ECO stage      +20.0 ps    +10.6 ps
+============================= =========== ============
+
+Root clock gates. The first layout of the flags reached -127.6 ps at global
+route (TNS -6.0 ns), every failing endpoint a group's root clock gate::
+
+  g_group[0].u_group.g_port[6].u_port.frozen[1] -> g_group[0].u_group.u_root_gate.u_cell
+    clock network delay (propagated)   502.7 (launch)    71.7 (gate)
+    data arrival 881.5, required 753.9, slack -127.6
+
+The flow held the four gates in a box at the clock pin, in the middle of the
+784 um strip, so a far group's enable ran the strip back to its gate through
+a dozen repeaters, and the gate had the period less about 430 ps of gated
+tree below it. The placer now puts each gate beside its group
+(``flow/fec_staging/clock.tcl``). The gates' clock arrives 178 ps into the
+tree instead of 67 ps, and the same netlist reached -7.3 ps at global route.
+The ungated trunk to the four gates runs while the staging idles.
+
+ECO stage. The hold repair after the staging's detailed route left one loop
+on a scan-enable net, which the finish stage refused. The ECO stage now
+routes nets with wiring faults again after its repair as well, up to three
+rounds (``flow/scripts/eco.tcl``); one round cleared it.
+
+Revision B. ECO (b) found use_hints reaching the dispatch only as its
+flop's QN, and gave it a spare inverter 35 um away ahead of the NAND2 gate:
+-7.4 ps at finish, from ``u_settings.captured[0]`` to
+``u_dispatch.load_erasure_next[2]``. Those readers now take QN OR
+ignore_hints from a spare OR2, and the inverter sits on the new flag's side
+beside its flop, so use_hints passes one gate. The flags' worst setup through
+the new gates is +37.2 ps, and the slice reads +3.6 ps after both ECOs. The
+input-margin step now picks the weakest link input of the layout at hand
+(``stg_rd_data[19]``, +2.0 ps, taken to +19.4 ps by two hold buffers in the
+faster flavour), since the open-time input that it named is gone.
+
+================= ============== ============== ============ ============
+Level             setup (flow)   hold (flow)    utilization  cells (syn)
+================= ============== ============== ============ ============
+fec_slice         +2.0 ps        +11.4 ps       60.3%        152,324
+fec_staging       +12.3 ps       +10.6 ps       66.7%        73,768
+gavial_fec        +37.7 ps       +27.2 ps                    10,519
+fec_slice, rev B  +3.6 ps        +11.4 ps       60.3%
+================= ============== ============== ============ ============
+
+Every level routes with 0 router markers and 0 wiring faults. The staging's
+utilization is over its bound (``check-fec_staging`` in ``signoff/pending``):
+the next row of the die on its grid would exceed its ceiling.
