@@ -12,29 +12,30 @@ gds = "build/fec_slice-eco_b/finish.gds"
 
 # FROZEN LAYOUT
 # Revision B is judged against revision A's finished slice. Both ECOs only reconnect
-# existing cells, spares among them, and one hold buffer changes flavour, so no cell may
+# existing cells, spares among them, and two hold buffers change flavour, so no cell may
 # move and the tree keeps its cells and places. Every cell whose pins or master changed
 # is listed:
 [frozen]
 start = "$start/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
 except = [
-  "spare_header_select_23",      # ECO (a): spare OR2 of the uncorrectable and late flags
-  "_244261_",                    # ECO (a): mac_header[0] gate, reads that OR2
-  "rebuffer18540",               # ECO (a): inverter ahead of the mac_header[1] gate, reads that OR2
-  "spare_ring_segment_25",       # ECO (b): spare scan flop, renamed as the register it becomes
-  "u_settings.captured*13*",     # ECO (b): that flop as captured[13], a new sink of clknet_leaf_11_clk_core
+  "spare_header_select_22",      # ECO (a): spare OR2 of the uncorrectable and late flags
+  "spare_header_select_7",       # ECO (a): spare NOR2 of the same flags
+  "_273163_",                    # ECO (a): header select gates, each now reading one of those spares
+  "_273164_",
+  "spare_ring_segment_26",       # ECO (b): spare scan flop, renamed as the register it becomes
+  "u_settings.captured*13*",     # ECO (b): that flop as captured[13], a new sink of clknet_leaf_7_clk_core
   "spare_ring_segment_9",        # ECO (b): spare AOI22, the capture multiplexer of that flop
   "spare_ring_segment_20",       # ECO (b): spare AND2, its synchronous reset
-  "spare_ring_segment_21",       # ECO (b): spare AND2 of use_hints and the inverted ignore_hints
-  "_184816_",                    # ECO (b): dispatch gates that read use_hints, now that AND2
-  "_207976_",
-  "_223517_",
-  "rebuffer14193",               # ECO (b): inverter to the dispatch gates that read the inverted use_hints, now on that AND2
-  "u_settings.captured*46*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 10
-  "hold28296",                   # input margin: hold buffer of stg_rd_open_time[16], BUFx4 RVT swapped to LVT in place
+  "spare_ring_segment_14",       # ECO (b): spare inverter beside that flop, ignore_hints, SLVT in place
+  "spare_ring_segment_22",       # ECO (b): spare OR2 of use_hints' QN and ignore_hints, SLVT in place
+  "_166227_",                    # ECO (b): dispatch gates that read use_hints' QN, now that OR2
+  "_191543_",
+  "u_status.gap_largest*4*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 10 (the pattern also covers gap_largest[14], which no ECO touches)
+  "hold66278",                   # input margin: hold buffers of stg_rd_data[19], RVT swapped to LVT in place
+  "hold56139",
 ]
-reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it, and one hold buffer on the stg_rd_open_time[16] input takes the faster flavour for setup margin; every listed cell is reconnected or swapped in place"
+reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it, and two hold buffers on the stg_rd_data[19] input take the faster flavour for setup margin; every listed cell is reconnected or swapped in place"
 
 [[mode]]
 name = "func"
