@@ -186,6 +186,15 @@ proc trim_block_clocks {clocks cell tolerance} {
 # against the launching register's, gets a buffer of CELL ahead of its clock pin, where
 # the paths it launches keep TARGET (ps) of setup beyond the buffer's delay and the paths
 # into it keep HOLD_MARGIN (ps) of hold at the fast corner. At most LIMIT registers.
+# Registers on port paths keep their clocks, which the port registers' window around the
+# mean binds, and are left to the routed repair.
+proc on_port_path {path inst} {
+  if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    return 1
+  }
+  return [expr {[llength [find_timing_paths -from $inst -to [all_outputs] -path_delay max -corner slow]] > 0}]
+}
+
 proc delay_late_captures {target hold_margin cell limit} {
   set nets {}
   set delay_guess 20.0
@@ -200,6 +209,10 @@ proc delay_late_captures {target hold_margin cell limit} {
     set inst [get_cells -of_objects $pin]
     set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
     if {![llength $clock_pin] || ![get_property $inst is_sequential]} {
+      continue
+    }
+    if {[on_port_path $path $inst]} {
+      puts [format "eco: %s misses by %.1f ps, kept (port register)" [get_full_name $inst] $slack]
       continue
     }
     set out [lindex [find_timing_paths -from $inst -path_delay max -corner slow -sort_by_slack] 0]

@@ -31,7 +31,11 @@ lappend nets {*}[delay_late_captures $setup_margin $routed_hold_margin $port_del
 # the finish stage refuses, so such a net is routed again from its guides.
 lappend nets {*}[wiring_fault_nets]
 
-if {[llength $nets] == 0} {
+# With no edit, the routed database stands where it keeps the margins. Otherwise the
+# routed repair below runs, with or without edits.
+set routed_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set routed_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+if {[llength $nets] == 0 && $routed_setup >= $setup_margin && $routed_hold >= $routed_hold_margin} {
   global_route -end_incremental
   foreach file {route.odb route.def reports/route.timing reports/route.clock reports/route.util reports/route.cells} {
     file copy -force $build/$file $build/[string map {route eco} $file]
