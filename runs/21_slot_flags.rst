@@ -26,7 +26,7 @@ cells at synthesis            52,984      73,768
 routed utilization            54.1%       66.7%
 setup at global route         -33.6 ps    -7.3 ps
 setup after the ECO stage     +12.9 ps    +12.3 ps
-hold after the ECO stage      +20.0 ps    +10.6 ps
+hold after the ECO stage      +20.0 ps    +19.5 ps
 ============================= =========== ============
 
 Root clock gates. The first layout of the flags reached -127.6 ps at global
@@ -49,6 +49,20 @@ on a scan-enable net, which the finish stage refused. The ECO stage now
 routes nets with wiring faults again after its repair as well, up to three
 rounds (``flow/scripts/eco.tcl``); one round cleared it.
 
+The ECO stage's late captures then put a delay buffer ahead of the clock
+pins of 14 PHY intake registers of group 1, whose setup lay under the 12 ps
+margin (4.5 to 9.7 ps). ``make clock-report`` failed on it::
+
+  clocks chip func slow: FAIL, clk_core port registers up to 38.8 ps from the mean of 537.9 ps (window 30 ps)
+  farthest port register u_staging/g_group[1].u_group.g_port[5].u_port.intake_data[24]$_DFF_P_/CLK at 576.7
+
+Registers on port paths now keep their clocks and are left to the routed
+repair, which the ECO stage also runs when it has no edit but the routed
+database misses a margin (the slice, which no longer delays its
+``core_reset_n`` register, would otherwise have kept -0.1 ps on
+``stg_rd_port[0]``). The chip's port registers then lie within 26.7 ps of
+the mean at SS, 24.2 ps at TT and 24.3 ps at FF.
+
 Revision B. ECO (b) found use_hints reaching the dispatch only as its
 flop's QN, and gave it a spare inverter 35 um away ahead of the NAND2 gate:
 -7.4 ps at finish, from ``u_settings.captured[0]`` to
@@ -64,8 +78,8 @@ faster flavour), since the open-time input that it named is gone.
 Level             setup (flow)   hold (flow)    utilization  cells (syn)
 ================= ============== ============== ============ ============
 fec_slice         +2.0 ps        +11.4 ps       60.3%        152,324
-fec_staging       +12.3 ps       +10.6 ps       66.7%        73,768
-gavial_fec        +37.7 ps       +27.2 ps                    10,519
+fec_staging       +12.3 ps       +19.5 ps       66.7%        73,768
+gavial_fec        +22.8 ps       +27.2 ps                    10,519
 fec_slice, rev B  +3.6 ps        +11.4 ps       60.3%
 ================= ============== ============== ============ ============
 
