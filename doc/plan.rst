@@ -1150,14 +1150,13 @@ selection, synthesis of the staging (RTL of 7bdc970, measured in run 20 on
 the same staging RTL) gives 73,768 cells and 16,475 um² of cell area, against
 52,856 cells and 14,018 um² on the RTL of c68518f.
 
-In a trial layout of that RTL the staging reads 65.8% utilization at global
-route against its target of 54%, with -7.3 ps of worst setup slack there
-once each group's root gate is placed beside its group (section Clocking).
-The die stays at 784.512 x 38.880 um. Its width is four slice pitches, which
-the top's ceiling holds, and one more row on the 2.16 um grid (41.040 um)
-would give 32,196 um², above the staging's ceiling of 31,500 um². These
-are the trial's figures at global route, and the staging is not signed off
-on this RTL.
+Run 21 lays out that RTL. The staging reads 66.7% routed utilization
+against its target of 54%, with +12.3 ps of setup and +19.5 ps of hold in
+the flow once each group's root gate is placed beside its group (section
+Clocking). The die stays at 784.512 x 38.880 um. Its width is four slice
+pitches, which the top's ceiling holds, and one more row on the 2.16 um grid
+(41.040 um) would give 32,196 um², above the staging's ceiling of
+31,500 um².
 
 Latency
 -------
@@ -1732,9 +1731,9 @@ that only the short trunk from the pin runs while a unit is idle. Synthesis
 adds register-level gates below them. The staging's group gates are placed
 beside their groups instead. Its clock pin lies in the middle of the strip,
 and a gate held there drives a gated trunk to the far groups, so that a far
-group's enable has the period less about 450 ps of gated tree. In the trial
-layout with the slot flags (section Slot release) that read -127.6 ps at
-global route, against -7.3 ps with the gates beside their groups.
+group's enable has the period less about 450 ps of gated tree. With the
+slot flags (section Slot release) that read -127.6 ps at global route,
+against -7.3 ps with the gates beside their groups (run 21).
 
 .. list-table::
    :header-rows: 1
@@ -1951,9 +1950,14 @@ are release 1.0's.
 The RTL of 7bdc970 gives each slot position its own tail flags (section Slot
 release), and ``reopen_twice`` passes on it. ``make bench`` passes its 38
 runs (seed 1), the revision B bench (``make eco-bench ECO_TEST=all``) its
-40, and the staging and receive unit testbenches pass. Run 20's layouts are
-of the RTL before it, and its staging has been laid out only in a trial to
-global route.
+40, and the staging and receive unit testbenches pass. Run 21 laid it out
+at every level with release 1.0's outlines: 152,324 cells at synthesis in
+the slice, 73,768 in the staging and 10,519 in the top, and the flow's slack
+at the end +2.0 ps, +12.3 ps and +22.8 ps setup, +11.4 ps, +19.5 ps and
++27.2 ps hold. The routed utilization is 60.3% in the slice and 66.7% in the
+staging, both over their bounds. Flat timing reads +6.0 ps setup and
++11.3 ps hold, and the chip's port registers of ``clk_core`` lie within
+26.7 ps of the chip's mean at SS (``make clock-report``).
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
@@ -2130,11 +2134,9 @@ figures. It is the run of release 1.0.
 The design review's findings on these sections are taken in above. These
 items stay open, each with its figure:
 
-* The slot flags of 7bdc970 take the staging to 65.8% utilization at
-  global route in a trial layout, against its target of 54%, and its
-  outline cannot grow (section Slot release). The worst setup slack there
-  is -7.3 ps. The staging has no sign-off run on this RTL, and the idle
-  ratio has not been measured with its group gates beside their groups.
+* The slot flags of 7bdc970 take the staging to 66.7% routed utilization
+  in run 21, against its target of 54%, and its outline cannot grow
+  (section Slot release).
 * A short or cut codeword that ends less than 25 cycles after an errored
   codeword of its port cannot leave within 81 cycles, up to ``108 + w``
   (section Latency). The customer must accept this or change the
