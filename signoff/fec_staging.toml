@@ -1,5 +1,8 @@
 include = "signoff/fec_staging.limits.toml"
 design = "designs/fec_staging.json"
+# The constraint audit of the staging with its slot flags (106,000 cells) ran past
+# the default time-out of an hour (run 21).
+patience = 3
 
 [files]
 synth = "build/fec_staging/synth/netlist.v"
