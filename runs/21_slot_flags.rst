@@ -86,3 +86,34 @@ fec_slice, rev B  +3.6 ps        +11.4 ps       60.3%
 Every level routes with 0 router markers and 0 wiring faults. The staging's
 utilization is over its bound (``check-fec_staging`` in ``signoff/pending``):
 the next row of the die on its grid would exceed its ceiling.
+
+Sign-off
+--------
+
+``make signoff-run-fec_staging SIGNOFF_JOBS=7 SIGNOFF_FLAGS=--record``
+(7,843 s) read SIGNOFF FAIL with 23 checks passed::
+
+  FAIL  mutants      1 of 2 items passed, 5719 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+  ERROR sdc          0 of 1 items passed, 7843 s
+          error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+  (exceptions, constrained and clocks: the same run)
+  figures: ... setup_slack_ns=0.006034 hold_slack_ns=0.012912 power_mw=70.917
+
+The checks that passed give +6.0 ps setup and +12.9 ps hold, 100% of lines
+and 99.4% of branches, 17 of 20 control mutants, 0.38% of drop, 70.9 mW, and
+DRC, LVS and equivalence clean. The survivors of the draw over all modules
+are 0 (a skipped-word count at a zero count, port 10), 2 (a bank's
+arbitration pointer, group 0), 11 (the table's accept term, port 26), 24
+(position 24's flag write taken at position 26, port 28) and 29 (slot 1's
+opened flag, port 7): the new slot logic gives the draw targets that the
+bench does not yet reach, and one more must be caught. The constraint audit
+of the bigger netlist ran past its hour while the machine also ran the own
+checks; the staging's configuration now has a patience of 3. The run's
+figures were not kept in ``runs/signoff.csv``.
+
+The slice's whole run (``SIGNOFF_JOBS=12``) was stopped after 12 minutes,
+with 6 checks passed and 44 GB in use, to give the machine to the top's
+bench, coverage and mutant check (``make bench-gavial_fec``), which the new
+staging RTL changes and which CI runs. The slice, the tops and revision B
+have no sign-off run on these layouts.

@@ -10,6 +10,6 @@ repository root with::
     LEVEL=fec_slice QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_images.tcl
 
 and likewise for ``fec_staging`` and ``gavial_fec``. They show the routed
-layouts of run 21, the RTL of 7bdc970 with the flow of 566cf72.
+layouts of run 21, the RTL of 7bdc970 with the flow of 4717631.
 Revision B changes a few cells of the slice and no place, so its picture
 would not differ.
