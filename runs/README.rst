@@ -558,3 +558,43 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - 10,390 cells at synthesis
+   * - 21
+     - fec_staging
+     - the per-position slot flags at global route, root gates held at the
+       clock pin
+     - -127.6
+     - -5,995.7
+     - +2.8
+     - -
+     - -
+     - 73,768 cells at synthesis, 66.4% at global route
+   * - 21
+     - fec_staging
+     - layout to GDS with the group gates beside their groups; sign-off
+       FAIL (mutants 25 of 30, constraint audit past its hour)
+     - +12.3
+     - 0
+     - +19.5
+     - 0
+     - 0
+     - 73,768 cells at synthesis, 66.7%
+   * - 21
+     - fec_slice
+     - layout to GDS with the link's per-word tail flag; revision B +3.6 /
+       +11.4 ps after both ECOs
+     - +2.0
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 152,324 cells at synthesis, 60.3%
+   * - 21
+     - gavial_fec
+     - layout to GDS; flat timing +6.0 / +11.3 ps; clock report 26.7 ps of
+       30; bench, coverage and mutants 26 of 30
+     - +22.8
+     - 0
+     - +27.2
+     - 0
+     - 0
+     - 10,519 cells at synthesis
