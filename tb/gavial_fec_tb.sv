@@ -3884,6 +3884,99 @@ module gavial_fec_tb;
     end_part("reopen_twice");
   endtask
 
+  // REUSED SLOT: a slot refilled over the flags of a reopen
+  // Each port first fills a slot with a grant of 32 words, so that the next slot starts with 26
+  // tail words, and the grant reopens there for three words from position 26. The first of them
+  // ends the tail, so positions 24 to 28 are written with a tail end or behind one. After silence
+  // the port fills the first slot again and 26 words of the second, all in a grant, with a full
+  // codeword whose last block ends in position 24 and whose end delimiter ends in position 25. A
+  // flag of the first use left at position 24 ends the burst with position 23 and cuts the
+  // codeword.
+  localparam int REUSE_TAIL_WORDS = 26;
+  localparam int REUSE_OPEN_WORDS = 3;
+  localparam int REUSE_LAST_POSITION = 25;
+
+  function automatic void reopen_in_second_slot(int p);
+    line[p].set_grant(1);
+    line[p].add_idle_words(LINE_WORDS);
+    line[p].set_grant(0);
+    line[p].add_idle_words(REUSE_TAIL_WORDS);
+    line[p].set_grant(1);
+    line[p].add_idle_words(REUSE_OPEN_WORDS);
+    hush[p] = 1;
+  endfunction
+
+  function automatic void refill_to_position(int p);
+    longint base;
+    longint end_bit;
+    longint start_bit;
+    fec_codeword codeword;
+    line[p].set_grant(1);
+    line[p].finish_word();
+    base = line[p].words_made;
+
+    // the end delimiter ends at bit 2 to 63 of the last word, the codeword one block earlier
+    end_bit = longint'(LINE_WORDS + REUSE_LAST_POSITION) * 64 + random.range(2, 63);
+    start_bit = end_bit + 1 - (66 + 2046 + 66);
+    line[p].lead_to_offset(int'(start_bit % 64), int'(start_bit / 64));
+    line[p].add_delimiter(0);
+    codeword = random_codeword(random, DATA_BLOCKS);
+    apply_profile(codeword, LIGHT, p);
+    line[p].add_codeword(codeword);
+    line[p].add_end(0);
+    line[p].finish_word();
+    if (line[p].words_made != base + LINE_WORDS + REUSE_LAST_POSITION + 1)
+      fail($sformatf("port %0d: %0d words sent, %0d planned", p, line[p].words_made - base,
+                     LINE_WORDS + REUSE_LAST_POSITION + 1));
+    hush[p] = 1;
+  endfunction
+
+  // Run the lines out with silence behind them, the grant falling once a line is empty.
+  task automatic run_to_silence();
+    longint started;
+    started = core_cycle;
+    while (!lines_empty() && core_cycle - started < 20000) begin
+      core_edge();
+      foreach (line[p]) if (line[p].queued() == 0) grant_fall[p] = 1;
+    end
+    drain(20000);
+    foreach (line[p]) begin
+      grant_fall[p] = 0;
+      hush[p] = 0;
+    end
+  endtask
+
+  task automatic test_reused_slot();
+    int ports[$];
+    int reopens_before;
+    int bursts_before[PORTS];
+    foreach (line[p]) ports.push_back(p);
+    repeat (400) core_edge();
+    all_pacing(1);
+
+    begin_part($sformatf("first use: %0d grant words, %0d tail words, a reopen of %0d words", LINE_WORDS,
+                         REUSE_TAIL_WORDS, REUSE_OPEN_WORDS));
+    reopens_before = reopen_in_tail;
+    foreach (line[p]) reopen_in_second_slot(p);
+    run_to_silence();
+    if (reopen_in_tail - reopens_before != PORTS)
+      fail($sformatf("%0d grants reopened in a tail, the run is built for %0d", reopen_in_tail - reopens_before, PORTS));
+    end_part("first use");
+
+    begin_part($sformatf("refill: a full codeword ending in position %0d of the second slot", REUSE_LAST_POSITION - 1));
+    mark_cuts();
+    foreach (receiver[p]) bursts_before[p] = receiver[p].bursts;
+    foreach (line[p]) refill_to_position(p);
+    run_to_silence();
+    expect_cuts(ports, 0);
+    foreach (receiver[p])
+      if (receiver[p].bursts - bursts_before[p] != 1)
+        fail($sformatf("port %0d: the model found %0d bursts, 1 sent", p, receiver[p].bursts - bursts_before[p]));
+    check_overflow();
+    check_all_counters(0);
+    end_part("refill");
+  endtask
+
   // START ORDER HOLD: two shortened codewords of every port in one short slot, and sixteen rebuilds
   // The eight ports of every slice run in step, each from a new slot. In slots 1 and 2 a grant
   // carries a burst that ends in a shortened codeword P of one to three data blocks, whose first
@@ -4473,6 +4566,7 @@ module gavial_fec_tb;
       "rebuild_load": test_rebuild_load();
       "reopen_late_tail": test_reopen_late_tail();
       "reopen_twice": test_reopen_twice();
+      "reused_slot": test_reused_slot();
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
