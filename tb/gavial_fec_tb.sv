@@ -3977,6 +3977,74 @@ module gavial_fec_tb;
     end_part("refill");
   endtask
 
+  // SECOND OPEN: two grants opened in a slot that starts in a tail
+  // Each port fills a slot with a grant of 32 words, so that the next slot starts with two tail
+  // words. A grant G2 reopens there with a shortened codeword of one or two blocks and its end
+  // delimiter, closes, and after two more tail words a grant G3 reopens for 24 words. G3's first
+  // word is the second new grant of the slot, so it must seal the slot. A slot that keeps taking
+  // G3's words is not offered before it is full, about 150 cycles later. Only local ports 3 and 7
+  // run, so that the full slots ahead are taken by the stream before G3 opens, and the other slot
+  // is free for the seal. The two rounds put G2 in each slot of a port's pair once.
+  localparam int SECOND_OPEN_ROUNDS = 2;
+  localparam int SECOND_OPEN_GAP_WORDS = 2;
+  localparam int SECOND_OPEN_WORDS = 24;
+
+  // G3's first word comes three word times (26 cycles) after G2's end word, and a shortened
+  // codeword takes at most 114 cycles from a ready slot to the MAC pins behind five rebuilds.
+  localparam int SECOND_OPEN_LATENCY = 26 + 114;
+
+  function automatic void open_twice_in_tail(int p);
+    line[p].set_grant(1);
+    line[p].add_idle_words(LINE_WORDS);
+    line[p].set_grant(0);
+    line[p].add_idle_words(SECOND_OPEN_GAP_WORDS);
+    line[p].set_grant(1);
+    add_burst(p, random.range(0, 63), 0, 1, random.range(1, 2), CLEAN, 0, 0);
+    line[p].set_grant(0);
+    line[p].add_idle_words(SECOND_OPEN_GAP_WORDS);
+    line[p].set_grant(1);
+    line[p].add_idle_words(SECOND_OPEN_WORDS);
+    hush[p] = 1;
+  endfunction
+
+  task automatic test_second_open();
+    int ports[$];
+    int reopens_before;
+    int bursts_before[PORTS];
+    longint latency_before;
+    foreach (line[p]) if (p % 4 == 3) ports.push_back(p);
+    repeat (400) core_edge();
+    all_pacing(1);
+
+    for (int round = 0; round < SECOND_OPEN_ROUNDS; round++) begin
+      begin_part($sformatf("round %0d: G2 after %0d tail words, G3 after %0d more", round + 1, SECOND_OPEN_GAP_WORDS,
+                           SECOND_OPEN_GAP_WORDS));
+      mark_cuts();
+      reopens_before = reopen_in_tail;
+      foreach (receiver[p]) bursts_before[p] = receiver[p].bursts;
+      latency_before = latency_max;
+      latency_max = 0;
+      foreach (ports[i]) open_twice_in_tail(ports[i]);
+      run_to_silence();
+      $display("round %0d: latency at most %0d cycles", round + 1, latency_max);
+      if (latency_max > SECOND_OPEN_LATENCY)
+        fail($sformatf("round %0d: a codeword left %0d cycles after its end word, the bound is %0d", round + 1,
+                       latency_max, SECOND_OPEN_LATENCY));
+      if (latency_before > latency_max) latency_max = latency_before;
+      if (reopen_in_tail - reopens_before != 2 * ports.size())
+        fail($sformatf("%0d grants reopened in a tail, the run is built for %0d", reopen_in_tail - reopens_before,
+                       2 * ports.size()));
+      expect_cuts(ports, 0);
+      foreach (ports[i])
+        if (receiver[ports[i]].bursts - bursts_before[ports[i]] != 1)
+          fail($sformatf("port %0d: the model found %0d bursts, 1 sent", ports[i],
+                         receiver[ports[i]].bursts - bursts_before[ports[i]]));
+      end_part($sformatf("round %0d", round + 1));
+    end
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // START ORDER HOLD: two shortened codewords of every port in one short slot, and sixteen rebuilds
   // The eight ports of every slice run in step, each from a new slot. In slots 1 and 2 a grant
   // carries a burst that ends in a shortened codeword P of one to three data blocks, whose first
@@ -4567,6 +4635,7 @@ module gavial_fec_tb;
       "reopen_late_tail": test_reopen_late_tail();
       "reopen_twice": test_reopen_twice();
       "reused_slot": test_reused_slot();
+      "second_open": test_second_open();
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
