@@ -524,13 +524,38 @@ Runs
        Passes on 7bdc970 (seed 1). It takes about 12 s in the four-state
        simulator.
      - N6
+   * - ``reused_slot``
+     - Every port fills a slot with a grant of 32 words, so that the next
+       slot starts with 26 tail words. The grant reopens there at position
+       26 for three words and falls, and the timeout ends the tail. The
+       port then fills the first slot again and 26 words of the second, all
+       in a grant, with a full codeword whose last block ends in position
+       24 and whose end delimiter ends in position 25. The model must find
+       one burst on every port and no cut codeword. Catches mutant 24 of
+       the staging's run 21 draw (section Mutant survivors), whose stale
+       tail end at position 24 cuts the codeword. Passes on 3163e8c (seeds
+       1 to 3) and on the revision B bench.
+     -
+   * - ``second_open``
+     - Local ports 3 and 7 of every slice, two rounds. A grant fills a slot
+       with 32 words, so that the next slot starts with two tail words. A
+       grant G2 reopens there with a shortened codeword of one or two
+       blocks and its end delimiter, two tail words follow, and a grant G3
+       reopens for 24 words. G3's first word is the slot's second new
+       grant and must seal it, so every codeword must leave within 140
+       cycles of its end word (three word times to G3's first word, and
+       114 cycles behind five rebuilds). The RTL of 84ee8cf gives 74 to 75
+       cycles on seeds 1 to 3, and the run passes on the revision B bench.
+       Catches mutant 29 of the staging's run 21 draw.
+     -
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the seventeen runs
-from ``sustained`` to ``other_port_hold`` and the twenty-one directed runs on
-their own, and CI runs ``make bench`` as a step of its own.
+from ``sustained`` to ``other_port_hold`` and the twenty-three directed runs on
+their own, and CI runs ``make bench`` as a step of its own. ``reused_slot``
+and ``second_open`` are also extra runs of every sign-off configuration.
 ``short_overload``, ``mixed_overload``, ``follow_slots``, ``counter_rate``
 and ``reopen_twice`` run only there, so they never run in Verilator.
 
@@ -1045,6 +1070,63 @@ Not covered
 
 Mutant survivors
 ----------------
+
+The staging's check on run 21's layout caught 25 of 30 over all modules,
+under the bar of 26, with no survivor proved equivalent. Its survivors are
+0, 2, 11, 24 and 29. The bench now adds ``reused_slot`` and ``second_open``
+(section Runs), aimed at 24 and 29. Each was tried in the four-state
+simulator in two ways, on seeds 1 to 3 where noted:
+
+* on a copy of ``fec_staging_port`` outside the repository that carries the
+  single mutation in the one port that the draw names, and
+* on the check's own mutated netlist of the staging, with the mutant chosen
+  by its ``+signoff_mutant`` plusarg as in the check's command lines.
+
+.. list-table:: Staging survivors of the run 21 draw
+   :header-rows: 1
+   :widths: 8 8 34 50
+
+   * - No.
+     - Port
+     - Change
+     - Outcome
+   * - 24
+     - 28
+     - position 24's flags written at position 26's write, never at its own
+     - caught by ``reused_slot``. The flags of the slot's earlier use stay
+       at position 24, and their tail end cuts the codeword after position
+       23: 31 mismatches (27 blocks, 4 counters), all on port 28, on the
+       RTL copy (seeds 1 to 3) and on the netlist (seed 1)
+   * - 29
+     - 7
+     - slot 1's opened flag never set
+     - caught by ``second_open``. G3's first word does not seal slot 1,
+       which takes G3's words until it is full, and G2's codeword leaves
+       223 to 231 cycles after its end word against the bound of 140: 1
+       mismatch on the RTL copy (seeds 1 to 3) and on the netlist (seed 1)
+   * - 11
+     - 26
+     - ``accept`` read as 0 in the port's table-free term
+     - not caught. No run was built for it
+   * - 0, 2
+     - 10, group 0
+     - the skip count's zero compare stuck at 0, bit 0 of bank 2's
+       arbitration pointer inverted
+     - not looked at
+
+The netlist in the four-state simulator gives one stamp mismatch
+(``mac_time`` 0) for every burst also with no mutant on, 32 in
+``reused_slot`` and 16 in ``second_open``, so only its block and counter
+mismatches were read there. The check builds the netlist in Verilator. The
+check itself was not run again, so the figure with the two new runs is the
+count expected from the runs above.
+
+=====================  ==================================
+Bench                  All (bar 26)
+=====================  ==================================
+run 21                 25 of 30
+with the two new runs  27 of 30, not yet run by the check
+=====================  ==================================
 
 Every draw below was made on RTL before 7bdc970, whose per-position slot
 flags replace the close and open indices and the two-grant and late-end
