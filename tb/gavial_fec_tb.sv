@@ -3887,11 +3887,11 @@ module gavial_fec_tb;
   // REUSED SLOT: a slot refilled over the flags of a reopen
   // Each port first fills a slot with a grant of 32 words, so that the next slot starts with 26
   // tail words, and the grant reopens there for three words from position 26. The first of them
-  // ends the tail, so positions 24 to 28 are written with a tail end or behind one. After silence
-  // the port fills the first slot again and 26 words of the second, all in a grant, with a full
-  // codeword whose last block ends in position 24 and whose end delimiter ends in position 25. A
-  // flag of the first use left at position 24 ends the burst with position 23 and cuts the
-  // codeword.
+  // ends the tail, so position 26 follows a tail end, and positions 24 and 25 hold tail words.
+  // After silence the port fills the first slot again and 26 words of the second, all in a grant,
+  // with a full codeword whose last block ends in position 24 and whose end delimiter ends in
+  // position 25. A flag of the first use left at a position up to 25 marks a tail word or ends the
+  // burst early and cuts the codeword.
   localparam int REUSE_TAIL_WORDS = 26;
   localparam int REUSE_OPEN_WORDS = 3;
   localparam int REUSE_LAST_POSITION = 25;
