@@ -107,7 +107,11 @@ are 0 (a skipped-word count at a zero count, port 10), 2 (a bank's
 arbitration pointer, group 0), 11 (the table's accept term, port 26), 24
 (position 24's flag write taken at position 26, port 28) and 29 (slot 1's
 opened flag, port 7): the new slot logic gives the draw targets that the
-bench does not yet reach, and one more must be caught. The constraint audit
+bench did not reach, and one more must be caught. Two directed runs now
+catch 24 and 29 on the mutated netlist (``reused_slot``: 31 mismatches on
+mutant 24; ``second_open``: the codeword's exit held to 223 to 231 cycles
+against 140 on mutant 29) and pass on the RTL; the staging's whole run has
+not been made again with them. The constraint audit
 of the bigger netlist ran past its hour while the machine also ran the own
 checks; the staging's configuration now has a patience of 3. The run's
 figures were not kept in ``runs/signoff.csv``.

@@ -66,7 +66,10 @@ Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
 
 * Sign-off: the staging's run fails its mutant bar by one mutant and left
-  its constraint audit without a verdict (above), and the slice, the tops
+  its constraint audit without a verdict (above). The directed runs
+  `reused_slot` and `second_open` since catch that draw's mutants 24 and 29
+  when each is applied alone (verification plan), but the staging's whole
+  run has not been made again, and the slice, the tops
   of both revisions and revision B's slice have no sign-off run on these
   layouts.
   The top's drop (`make ir-top`, which reads the top's sign-off power) was
