@@ -846,7 +846,8 @@ Results
 -------
 
 On 7bdc970 ``make bench`` (seed 1, four-state simulator) passes all 38 runs,
-``reopen_twice`` among them, the revision B bench (``make eco-bench
+``reopen_twice`` among them, and with ``reused_slot`` and ``second_open``
+all 40 (commit f220dfc); the revision B bench (``make eco-bench
 ECO_TEST=all``) passes its 40, and the staging and receive unit testbenches
 pass. The figures below are those of earlier RTL.
 

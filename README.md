@@ -47,7 +47,7 @@ and revision B's two ECOs on its slice. The outlines are release 1.0's.
 | Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 21 |
 | Slot gap | at most 1 cycle | 1 cycle | 21 |
 | Line rate | 100% | 100% in `sustained`; `short_overload`, `mixed_overload` and `follow_slots` lose no codeword, and `reopen_twice` drops no word | 21 |
-| Testbench | all runs pass | the 38 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 21 |
+| Testbench | all runs pass | the 40 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 21 |
 | Idle standard-cell power, SS | at most 15% of full load | 1.91% at the slow corner (standard cells: idle 22.32 mW, sustained 1,168.96 mW; `make idle-ratio`); the SRAMs' 4.25 and 127.44 mW come from typical-only models | 21 |
 | ECO cells, revision B | at most 1% of the slice's routed cells (1,686) | 1 added (the spare flop, renamed), none moved, the new flop on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +3.6 ps setup and +11.4 ps hold after both ECOs | 21 |
 | Placement, top | legal, taps within 30 um | 2,752,569 instances placed, `check_placement` clean, 13.07 um from a tap at worst (`make placement-top`) | 21 |
@@ -213,7 +213,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's `lock`, `design`, `bench` and `coverage`
 checks at every level and its `mutants` check at the top, `make bench` (the
-seventeen testbench runs and the twenty-one directed runs in the simulator), synthesis
+seventeen testbench runs and the twenty-three directed runs in the simulator), synthesis
 and the layout flow at full size through detailed routing, equivalence of the
 routed netlist against the RTL, the early sign-off check on each routed DEF,
 the layout check `scripts/check_floorplan` and the slack check
