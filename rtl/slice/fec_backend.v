@@ -87,6 +87,7 @@ wire     [DECODE_ENGINES-1:0] start_valid;
 wire     [DECODE_ENGINES-1:0] start_ready;
 wire     [DECODE_ENGINES-1:0] start_ready_next;
 wire                    [4:0] start_tag;
+wire                    [4:0] start_blocks;
 wire                  [255:0] start_syndromes;
 wire                    [4:0] start_erasure_count;
 wire                  [215:0] start_erasures;
@@ -150,6 +151,7 @@ fec_dispatch #(
     .start_ready          (start_ready),
     .start_ready_next     (start_ready_next),
     .start_tag            (start_tag),
+    .start_blocks         (start_blocks),
     .start_syndromes      (start_syndromes),
     .start_erasure_count  (start_erasure_count),
     .start_erasures       (start_erasures),
@@ -170,6 +172,7 @@ generate
             .start_ready          (start_ready[g]),
             .start_ready_next     (start_ready_next[g]),
             .start_tag            (start_tag),
+            .start_blocks         (start_blocks),
             .start_syndromes      (start_syndromes),
             .start_erasure_count  (start_erasure_count),
             .start_erasures       (start_erasures),

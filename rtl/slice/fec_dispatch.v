@@ -48,6 +48,7 @@ module fec_dispatch #(
     input      [DECODE_ENGINES-1:0] start_ready,
     input      [DECODE_ENGINES-1:0] start_ready_next,
     output reg                [4:0] start_tag,
+    output reg                [4:0] start_blocks,
     output reg              [255:0] start_syndromes,
     output reg                [4:0] start_erasure_count,
     output                  [215:0] start_erasures,
@@ -126,6 +127,7 @@ end
 // the queue entry. Eight entries hold the largest backlog limit.
 reg  [4:0] queue_slot [0:7];
 reg  [4:0] queue_erasures [0:7];
+reg  [4:0] queue_blocks [0:7];
 reg  [2:0] queue_head;
 reg  [2:0] queue_tail;
 reg  [4:0] queue_count;
@@ -237,6 +239,7 @@ wire [4:0] direct_count = hints_used ? end_erasures : 5'd0;
 wire [4:0] pop_count = hints_used ? queue_erasures[queue_head] : 5'd0;
 wire [4:0] plan_count = plan_direct ? direct_count : pop_count;
 wire [4:0] plan_slot = plan_direct ? end_slot : queue_slot[queue_head];
+wire [4:0] plan_blocks = plan_direct ? end_blocks : queue_blocks[queue_head];
 wire [5:0] plan_rounded = {1'b0, plan_count} + 6'd7;
 wire [2:0] plan_words = plan_rounded[5:3];
 wire [1:0] plan_last_word = plan_words[1:0] - 2'd1;
@@ -288,6 +291,7 @@ reg  [1:0] save_head;
 reg  [1:0] save_tail;
 reg  [4:0] save_slot [0:SAVE_DEPTH-1];
 reg  [4:0] save_erasures [0:SAVE_DEPTH-1];
+reg  [4:0] save_blocks [0:SAVE_DEPTH-1];
 reg [255:0] save_syndromes [0:SAVE_DEPTH-1];
 
 // The head never passes the last entry. The bound is spelled out so that no
@@ -357,6 +361,7 @@ always @(posedge clk) begin
     if (save) begin
         save_slot[save_tail] <= end_slot;
         save_erasures[save_tail] <= end_erasures;
+        save_blocks[save_tail] <= end_blocks;
         save_syndromes[save_tail] <= end_syndromes;
     end
 end
@@ -376,6 +381,7 @@ always @(posedge clk) begin
     if (save_done) begin
         queue_slot[queue_tail] <= save_slot[save_read];
         queue_erasures[queue_tail] <= save_erasures[save_read];
+        queue_blocks[queue_tail] <= save_blocks[save_read];
     end
 end
 
@@ -430,6 +436,7 @@ end
 always @(posedge clk) begin
     if (plan_direct || pop) begin
         start_tag <= plan_slot;
+        start_blocks <= plan_blocks;
         start_erasure_count <= plan_count;
         load_slot <= plan_slot;
         load_position <= queue_head;

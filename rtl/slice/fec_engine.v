@@ -7,6 +7,7 @@ module fec_engine (
     output         start_ready,
     output         start_ready_next,
     input    [4:0] start_tag,
+    input    [4:0] start_blocks,
     input  [255:0] start_syndromes,
     input    [4:0] start_erasure_count,
     input  [215:0] start_erasures,
@@ -54,6 +55,15 @@ fec_engine_solver u_solver (
     .solution_excess     (solution_excess)
 );
 
+// The solver takes a new codeword at the hand-off at the earliest, so its
+// block count waits here beside it.
+reg [4:0] solver_blocks;
+
+always @(posedge clk_core) begin
+    if (start_valid && start_ready)
+        solver_blocks <= start_blocks;
+end
+
 // HAND-OFF
 // The solution moves on once the search registers and a list are both free.
 // Whether they will be free in the next cycle is known a cycle ahead, which
@@ -89,6 +99,7 @@ fec_engine_chien u_chien (
     .load_locator   (solution_locator),
     .load_evaluator (solution_evaluator),
     .load_list      (list),
+    .load_blocks    (solver_blocks),
     .write_enable   (write_enable),
     .write_list     (write_list),
     .write_word     (write_word),

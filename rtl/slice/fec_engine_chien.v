@@ -9,6 +9,7 @@ module fec_engine_chien (
     input      [263:0] load_locator,
     input      [255:0] load_evaluator,
     input        [1:0] load_list,
+    input        [4:0] load_blocks,
 
     output             write_enable,
     output       [1:0] write_list,
@@ -30,9 +31,22 @@ module fec_engine_chien (
 // is folded into the evaluator exponents, so value = Omega~(x) / Lambda_odd(x).
 
 // SEARCH CONTROL
+// A shortened codeword of k data blocks holds its data in groups 0 to k and
+// zeros from there to its parity, which starts in lane 7 of group 27. The
+// search jumps from group k to group 27, from a copy of the polynomials
+// stepped to group 27 at the load. Group k counts only its first ceil(k/8)
+// lanes and group 27 only lane 7, so a root at a zero position is never
+// found and leaves the codeword uncorrectable.
 reg       active;
 reg [4:0] group;
 reg [1:0] list;
+reg       shortened;
+reg [4:0] last_data_group;
+reg [7:0] last_lanes;            // lanes of the last data group that hold data
+
+wire [2:0] data_lanes = {1'b0, load_blocks[4:3]} + {2'b00, load_blocks[2:0] != 3'd0};
+wire       jump = active && shortened && group == last_data_group;
+wire [7:0] lanes_searched = jump ? last_lanes : (shortened && group == 5'd27) ? 8'h80 : 8'hFF;
 
 assign free = !active || (group == 5'd31);
 assign free_next = !load && (!active || group[4:1] == 4'hF);
@@ -50,6 +64,11 @@ always @(posedge clk_core) begin
     if (load) begin
         group <= 5'd0;
         list <= load_list;
+        shortened <= load_blocks < 5'd27;
+        last_data_group <= load_blocks;
+        last_lanes <= ~(8'hFF << data_lanes);
+    end else if (jump) begin
+        group <= 5'd27;
     end else if (active) begin
         group <= group + 5'd1;
     end
@@ -59,6 +78,8 @@ end
 // They are cleared once the search is over, so an idle engine does not toggle.
 reg [263:0] locator;
 reg [255:0] evaluator;
+reg [263:0] parity_locator;
+reg [255:0] parity_evaluator;
 
 genvar term;
 genvar lane;
@@ -67,32 +88,60 @@ generate
     for (term = 0; term < 33; term = term + 1) begin : g_locator_step
         wire [7:0] stepped;
 
+        wire [7:0] parity_start;
+
         fec_gf_power_multiply #(.EXPONENT(8 * term)) u_step (
             .value   (locator[8*term +: 8]),
             .product (stepped)
         );
 
+        fec_gf_power_multiply #(.EXPONENT(216 * term)) u_parity (
+            .value   (load_locator[8*term +: 8]),
+            .product (parity_start)
+        );
+
         always @(posedge clk_core) begin
             if (load)
                 locator[8*term +: 8] <= load_locator[8*term +: 8];
+            else if (jump)
+                locator[8*term +: 8] <= parity_locator[8*term +: 8];
             else
                 locator[8*term +: 8] <= stepped & {8{active}};
+        end
+
+        always @(posedge clk_core) begin
+            if (load)
+                parity_locator[8*term +: 8] <= parity_start;
         end
     end
 
     for (term = 0; term < 32; term = term + 1) begin : g_evaluator_step
         wire [7:0] stepped;
 
+        wire [7:0] parity_start;
+
         fec_gf_power_multiply #(.EXPONENT(8 * (term + 32))) u_step (
             .value   (evaluator[8*term +: 8]),
             .product (stepped)
         );
 
+        fec_gf_power_multiply #(.EXPONENT(216 * (term + 32))) u_parity (
+            .value   (load_evaluator[8*term +: 8]),
+            .product (parity_start)
+        );
+
         always @(posedge clk_core) begin
             if (load)
                 evaluator[8*term +: 8] <= load_evaluator[8*term +: 8];
+            else if (jump)
+                evaluator[8*term +: 8] <= parity_evaluator[8*term +: 8];
             else
                 evaluator[8*term +: 8] <= stepped & {8{active}};
+        end
+
+        always @(posedge clk_core) begin
+            if (load)
+                parity_evaluator[8*term +: 8] <= parity_start;
         end
     end
 endgenerate
@@ -145,9 +194,9 @@ generate
 
         // position 255 does not exist
         if (lane == 7) begin : g_last
-            assign lane_root[lane] = (even_sum == odd_sum) && (group != 5'd31);
+            assign lane_root[lane] = (even_sum == odd_sum) && (group != 5'd31) && lanes_searched[lane];
         end else begin : g_other
-            assign lane_root[lane] = (even_sum == odd_sum);
+            assign lane_root[lane] = (even_sum == odd_sum) && lanes_searched[lane];
         end
     end
 endgenerate

@@ -676,15 +676,13 @@ always @(posedge clk) begin
 end
 
 // DECIDED FOLLOWERS
-// Decided codewords of each slot's port taken after it, counted against two
-// thresholds and registered with the free count, so a pass starts from flops.
-localparam FOLLOWERS_PASS = 3;
+// Decided codewords of each slot's port taken after it, counted against the
+// threshold and registered with the free count, so a pass starts from flops.
 localparam FOLLOWERS_CROWDED = 2;
-localparam CROWDED_FREE = 3;
+localparam CROWDED_FREE = 1;
 
 reg [SLOTS-1:0] decided_after [0:SLOTS-1];
 reg  [4:0] follower_count [0:SLOTS-1];
-reg [SLOTS-1:0] followers_over;
 reg [SLOTS-1:0] followers_crowded;
 reg  [4:0] free_count;
 reg        crowded;           // at most CROWDED_FREE buffer slots free
@@ -704,29 +702,27 @@ end
 
 always @(posedge clk) begin
     if (!rst_n) begin
-        followers_over <= {SLOTS{1'b0}};
         followers_crowded <= {SLOTS{1'b0}};
         crowded <= 1'b0;
     end else begin
-        for (s = 0; s < SLOTS; s = s + 1) begin
-            followers_over[s] <= follower_count[s] >= FOLLOWERS_PASS;
+        for (s = 0; s < SLOTS; s = s + 1)
             followers_crowded[s] <= follower_count[s] >= FOLLOWERS_CROWDED;
-        end
         crowded <= free_count <= CROWDED_FREE;
     end
 end
 
 // PASS
 // While shedding, an undecided codeword is sent ahead once a later one of its
-// port is linked behind it, and at any time once its decided followers reach
-// FOLLOWERS_PASS, or FOLLOWERS_CROWDED while crowded. A pass decides like an
-// uncorrectable result, and the result or drop of a passed codeword changes
-// nothing. The slot is the codeword's engine tag, so a passed codeword that
-// has left keeps it until that result or drop comes.
+// port is linked behind it. With at most CROWDED_FREE slots free it is also
+// sent ahead once FOLLOWERS_CROWDED decided codewords of its port wait behind
+// it, because only a pass frees their slots before the verdict. A pass
+// decides like an uncorrectable result, and the result or drop of a passed
+// codeword changes nothing. The slot is the codeword's engine tag, so a
+// passed codeword that has left keeps it until that result or drop comes.
 reg [SLOTS-1:0] pass_onehot;
 
 always @* begin
-    pass_onehot = (({SLOTS{shed}} & ~slot_port_tail) | followers_over | ({SLOTS{crowded}} & followers_crowded))
+    pass_onehot = (({SLOTS{shed}} & ~slot_port_tail) | ({SLOTS{crowded}} & followers_crowded))
                   & ~free_mask & ~slot_unrecorded & ~slot_unlinked & ~slot_known & ~take_hit;
     take_onehot = (take_hit & ~slot_passed) | pass_onehot;
 end

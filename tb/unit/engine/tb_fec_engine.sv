@@ -29,6 +29,7 @@ reg          start_valid = 1'b0;
 wire         start_ready;
 wire         start_ready_next;
 reg    [4:0] start_tag = 5'd0;
+reg    [4:0] start_blocks = 5'd27;     // the vectors are full codewords
 reg  [255:0] start_syndromes = 256'd0;
 reg    [4:0] start_erasure_count = 5'd0;
 reg  [215:0] start_erasures = 216'd0;
@@ -51,6 +52,7 @@ fec_engine u_engine (
     .start_ready          (start_ready),
     .start_ready_next     (start_ready_next),
     .start_tag            (start_tag),
+    .start_blocks         (start_blocks),
     .start_syndromes      (start_syndromes),
     .start_erasure_count  (start_erasure_count),
     .start_erasures       (start_erasures),
