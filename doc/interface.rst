@@ -149,7 +149,11 @@ way to the solver, and with it at 0 the decoder corrects errors only.
 
 A codeword is corrected when ``2*errors + erasures <= 32`` and the number of
 roots found by the Chien search equals the degree of the errata locator.
-Otherwise it is uncorrectable.
+Otherwise it is uncorrectable. For a shortened codeword of ``k`` data blocks
+the search covers only its data symbols 0 to ``ceil(65k/8) - 1`` and its
+parity symbols 223 to 254, so a root at one of its zero positions is never
+found and leaves the codeword uncorrectable. A full codeword is searched at
+all 255 positions.
 
 
 Top-level ports
