@@ -462,13 +462,13 @@ waits and every recorded codeword has its verdict. While the slice sheds:
   if it was held (rule 1 above). An engine's verdict for it is then
   ignored.
 
-At any waiting count, a codeword without its verdict also skips when
-decided codewords of its own port that started after it hold buffer slots:
-three of them, or two while at most three of the 18 slots are free. A
-decided codeword is one whose verdict is known or that needs no decoding.
-This holds for a waiting codeword, the start register's and an engine's
-alike, once it has been released if it was held (rule 1 above), and the
-skip takes effect two cycles after the condition arises. A
+While at most one of the 18 buffer slots is free, a codeword without its
+verdict also skips when two decided codewords of its own port that started
+after it hold buffer slots. A decided codeword is one whose verdict is known
+or that needs no decoding. This holds for a waiting codeword, the start
+register's and an engine's alike, once it has been released if it was held
+(rule 1 above), and the skip takes effect two cycles after the condition
+arises. With two or more slots free no codeword skips for this reason. A
 waiting codeword that skips this way leaves the line when it reaches its
 head, and an engine's verdict for one that was already in an engine is
 ignored.
@@ -500,6 +500,14 @@ have no bound and up to two decided codewords may still wait behind each
 codeword without its verdict (Gavial-FEC specification, section Buffer
 slots and the backlog limit). A testbench run treats a lost codeword as a
 failure.
+
+In those bursts the 18 slots do not hold every codeword until its verdict.
+Each port keeps one slot for the codeword that its slot of 32 words ends
+in, for the 231 cycles until its next slot, and a port's decided codewords
+keep theirs while an earlier one of the port waits for its verdict. So some
+correctable codewords leave with error headers below the backlog limit (54
+of 1,280 errored codewords and 21 of 1,068 in ``follow_slots``, seed 1).
+This is a fault of the design, not an allowed outcome.
 
 
 Time reference
