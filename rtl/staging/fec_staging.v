@@ -19,6 +19,7 @@ module fec_staging (
   output [3:0] stg_rd_tail,
   output [127:0] stg_rd_time,
   output [3:0] stg_rd_tail_end,
+  output [3:0] stg_rd_rebase,
   input ring_in_valid,
   input ring_in_write,
   input ring_in_ack,
@@ -80,6 +81,7 @@ module fec_staging (
         .stg_rd_tail(stg_rd_tail[group]),
         .stg_rd_time(stg_rd_time[32 * group +: 32]),
         .stg_rd_tail_end(stg_rd_tail_end[group]),
+        .stg_rd_rebase(stg_rd_rebase[group]),
         .overflow(overflow_events[8 * group +: 8])
       );
     end

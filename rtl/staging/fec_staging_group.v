@@ -19,6 +19,7 @@ module fec_staging_group (
   output reg stg_rd_tail,
   output reg [31:0] stg_rd_time,
   output reg stg_rd_tail_end,
+  output reg stg_rd_rebase,
   output reg [7:0] overflow
 );
 
@@ -27,9 +28,11 @@ module fec_staging_group (
   // bits. It runs on the ungated clock, so it is current when the group wakes.
   //
   // A time load shows as a step other than 0 or 1. It toggles the era that
-  // every slot keeps with its times, and old_time carries the time of the
-  // era before on, so that a slot filled before a load and read after it is
-  // stamped in the time it was filled in. One load per slot is covered.
+  // every word and slot keeps with its times, and old_time carries the time
+  // of the era before on, so that a slot filled before a load and read after
+  // it is stamped in the time it was filled in, and its words captured after
+  // the load in the new time. One load per slot is covered, from its first
+  // word's capture to its last read.
   reg [31:0] group_time;
   reg [31:0] old_time;
   reg time_era;
@@ -93,6 +96,7 @@ module fec_staging_group (
   wire [7:0] accept_last_end;
   wire [71:0] accept_time;
   wire [15:0] accept_time_age;
+  wire [39:0] accept_rebase;
   wire [7:0] read_tail;
   wire [7:0] read_tail_end;
   wire [7:0] slot_ready;
@@ -111,6 +115,7 @@ module fec_staging_group (
         .phy_data(phy_data[64 * port + 63:64 * port]),
         .port_enable(port_enable[port]),
         .time_low({time_era, group_time[7:0]}),
+        .old_low(old_time[7:0]),
         .write_hold(write_hold[port]),
         .write_grant(write_grant[port]),
         .write_request(write_request[port]),
@@ -131,6 +136,7 @@ module fec_staging_group (
         .accept_last_end(accept_last_end[port]),
         .accept_time(accept_time[9 * port + 8:9 * port]),
         .accept_time_age(accept_time_age[2 * port + 1:2 * port]),
+        .accept_rebase(accept_rebase[5 * port + 4:5 * port]),
         .slot_ready(slot_ready[port]),
         .overflow(port_overflow[port]),
         .busy(port_busy[port])
@@ -171,6 +177,7 @@ module fec_staging_group (
   reg current_slot;
   reg [4:0] current_index;          // next word to read
   reg [4:0] current_last;
+  reg [4:0] current_rebase;         // position of the first word of the next era, 0 for none
   reg stream_idle;                  // no read in the previous cycle
 
   wire slot_ends = pending_valid ? (stream_idle & (pending_last == 5'd0)) : ~(current_active & (current_index != current_last));
@@ -208,6 +215,7 @@ module fec_staging_group (
   wire chosen_last_end = accept_last_end[chosen_port];
   wire [8:0] chosen_time = accept_time[9 * chosen_port +: 9];
   wire [1:0] chosen_time_age = accept_time_age[2 * chosen_port +: 2];
+  wire [4:0] chosen_rebase = accept_rebase[5 * chosen_port +: 5];
 
   // Per-slot information of two taken slots. Takes are at least two cycles
   // apart, so an entry is written again at the earliest in the cycle in which
@@ -217,12 +225,14 @@ module fec_staging_group (
   reg [8:0] meta_time [0:1];
   reg [1:0] meta_time_age [0:1];
   reg meta_last_end [0:1];
+  reg [4:0] meta_rebase [0:1];
 
   always @(posedge group_clk) begin
     if (accept_go) begin
       meta_time[accept_entry] <= chosen_time;
       meta_time_age[accept_entry] <= chosen_time_age;
       meta_last_end[accept_entry] <= chosen_last_end;
+      meta_rebase[accept_entry] <= chosen_rebase;
     end
   end
 
@@ -239,6 +249,7 @@ module fec_staging_group (
   wire [4:0] issue_index = start ? 5'd0 : current_index;
   wire [3:0] issue_row = {issue_slot, issue_index[4:2]};
   wire issue_last = start ? (pending_last == 5'd0) : (current_index == current_last);
+  wire issue_rebase = current_active & (current_index == current_rebase);
 
   always @(posedge group_clk) begin
     if (!rst_core_n) begin
@@ -266,6 +277,7 @@ module fec_staging_group (
       current_port <= pending_port;
       current_slot <= pending_slot;
       current_last <= pending_last;
+      current_rebase <= meta_rebase[start_entry];
       current_index <= 5'd1;
     end
     else if (current_active) begin
@@ -394,6 +406,7 @@ module fec_staging_group (
   reg [2:0] tag_last;
   reg [2:0] tag_entry;
   reg [2:0] tag_port [0:2];
+  reg [2:0] tag_rebase;
   reg tag_tail;
   reg tag_tail_end;
   reg [63:0] landing [0:3];
@@ -411,6 +424,7 @@ module fec_staging_group (
     tag_last[0] <= issue_last;
     tag_entry[0] <= start_entry;
     tag_port[0] <= issue_port;
+    tag_rebase <= {tag_rebase[1:0], issue_rebase};
     tag_slot <= issue_slot;
     tag_index <= issue_index;
     tag_next <= issue_index + 5'd1;
@@ -446,12 +460,19 @@ module fec_staging_group (
   //
   // The distances back are taken a cycle ahead, with the time of that cycle,
   // and the subtraction follows in the output cycle.
+  //
+  // A slot whose words span a time load sends stg_rd_rebase with its first
+  // word of the new era, and with it the first-word time in the new era. The
+  // two eras' times run on together, so that is the present time of the new
+  // era, taken with the first word's rebuild, less the same distance back.
   wire output_first = tag_valid[2] & tag_first[2];
+  wire output_rebase = tag_valid[2] & tag_rebase[2];
   wire rebuild_first = tag_valid[1] & tag_first[1];
   wire [8:0] slot_mark = meta_time[tag_entry[1]];
   wire [31:0] slot_now = (slot_mark[8] == time_era) ? group_time : old_time;
   wire [7:0] time_since = slot_now[7:0] - slot_mark[7:0];
   reg [31:0] rebuild_time;
+  reg [31:0] rebase_time;
   reg [8:0] time_back;
   reg slot_last_end;
 
@@ -460,6 +481,7 @@ module fec_staging_group (
   always @(posedge group_clk) begin
     if (rebuild_first) begin
       rebuild_time <= slot_now;
+      rebase_time <= group_time;
       slot_last_end <= meta_last_end[tag_entry[1]];
       time_back <= {1'b0, time_since} + {7'd0, meta_time_age[tag_entry[1]]};
     end
@@ -472,6 +494,7 @@ module fec_staging_group (
       stg_rd_last <= 1'b0;
       stg_rd_tail <= 1'b0;
       stg_rd_tail_end <= 1'b0;
+      stg_rd_rebase <= 1'b0;
     end
     else begin
       stg_rd_valid <= tag_valid[2];
@@ -479,14 +502,15 @@ module fec_staging_group (
       stg_rd_last <= tag_valid[2] & tag_last[2];
       stg_rd_tail <= tag_valid[2] & tag_tail;
       stg_rd_tail_end <= tag_valid[2] & (tag_last[2] ? slot_last_end : tag_tail_end);
+      stg_rd_rebase <= output_rebase;
     end
   end
 
   always @(posedge group_clk) begin
     stg_rd_data <= landing[tag_bank[2]];
     stg_rd_port <= tag_port[2];
-    if (output_first) begin
-      stg_rd_time <= rebuild_time - {23'd0, time_back};
+    if (output_first | output_rebase) begin
+      stg_rd_time <= (output_first ? rebuild_time : rebase_time) - {23'd0, time_back};
     end
   end
 

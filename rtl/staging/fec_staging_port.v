@@ -9,6 +9,7 @@ module fec_staging_port (
   input [63:0] phy_data,
   input port_enable,
   input [8:0] time_low,             // {era, time[7:0]}
+  input [7:0] old_low,              // time of the era before, low bits
   input write_hold,                 // table is busy or the fill slot is still being read
   input write_grant,
   output write_request,
@@ -29,6 +30,7 @@ module fec_staging_port (
   output accept_last_end,           // a tail ends with the slot's last word
   output [8:0] accept_time,
   output [1:0] accept_time_age,
+  output [4:0] accept_rebase,       // first word of the next era, 0 for none
   output slot_ready,
   output overflow,
   output busy                       // keeps the group's clock running
@@ -70,12 +72,12 @@ module fec_staging_port (
   end
 
   reg [63:0] intake_data;
-  reg [1:0] intake_time;            // capture time, low bits
+  reg [2:0] intake_time;            // capture era and time, low bits
 
   // The time is taken with the word so that the stamps keep the pin cycle.
   always @(posedge clk_intake) begin
     intake_data <= phy_data;
-    intake_time <= time_low[1:0];
+    intake_time <= {time_low[8], time_low[1:0]};
   end
 
   // TAIL AND GRANT TRACKING
@@ -155,7 +157,7 @@ module fec_staging_port (
   // each with a read in between), and a port's words are at least 8 cycles
   // apart, so at most two words queue behind a waiting head.
   wire [191:0] entry_data;
-  wire [32:0] entry_flags;          // per entry {skipped[4:0], reopen, time[1:0], tail_last, first_grant, tail}
+  wire [35:0] entry_flags;          // per entry {era, skipped[4:0], reopen, time[1:0], tail_last, first_grant, tail}
   reg [1:0] write_pointer;
   reg [1:0] read_pointer;
   reg [1:0] queued;
@@ -168,7 +170,7 @@ module fec_staging_port (
     for (entry = 0; entry < 3; entry = entry + 1) begin : g_entry
       wire entry_clk;
       reg [63:0] data;
-      reg [10:0] flags;
+      reg [11:0] flags;
 
       fec_clock_gate u_gate (
         .clk(clk_core),
@@ -179,11 +181,11 @@ module fec_staging_port (
 
       always @(posedge entry_clk) begin
         data <= intake_data;
-        flags <= {skipped, reopen_word, intake_time, tail_full, first_grant, ~grant_held};
+        flags <= {intake_time[2], skipped, reopen_word, intake_time[1:0], tail_full, first_grant, ~grant_held};
       end
 
       assign entry_data[64 * entry +: 64] = data;
-      assign entry_flags[11 * entry +: 11] = flags;
+      assign entry_flags[12 * entry +: 12] = flags;
     end
   endgenerate
 
@@ -230,7 +232,7 @@ module fec_staging_port (
   end
 
   wire [63:0] written_data = data_pointer[1] ? entry_data[191:128] : (data_pointer[0] ? entry_data[127:64] : entry_data[63:0]);
-  wire [10:0] head_flags = read_pointer[1] ? entry_flags[32:22] : (read_pointer[0] ? entry_flags[21:11] : entry_flags[10:0]);
+  wire [11:0] head_flags = read_pointer[1] ? entry_flags[35:24] : (read_pointer[0] ? entry_flags[23:12] : entry_flags[11:0]);
 
   assign overflow = take & full;
 
@@ -239,8 +241,13 @@ module fec_staging_port (
   wire head_tail_last = head_flags[2];
   wire head_reopen = head_flags[5];
   wire [4:0] head_skipped = head_flags[10:6];
+  wire head_era = head_flags[11];
   wire head_entry_end = read_pointer[1] ? entry_end[2] : (read_pointer[0] ? entry_end[1] : entry_end[0]);
-  wire [1:0] head_age = time_low[1:0] - head_flags[4:3];
+
+  // A word captured before a time load and written after it takes the time
+  // of its own era.
+  wire [8:0] head_time = (head_era == time_low[8]) ? time_low : {head_era, old_low};
+  wire [1:0] head_age = head_time[1:0] - head_flags[4:3];
 
   // The head is followed by a tail end: its own, one queued behind it, or one
   // in this cycle when it is the only word queued.
@@ -249,8 +256,9 @@ module fec_staging_port (
   // SLOT TABLE
   // Every position of a slot keeps two flags, whether it is a tail word and
   // whether a tail ends with it, so that a slot takes any number of closes
-  // and opens. Positions follow time from the slot's first word, whose time
-  // is the only one kept.
+  // and opens. Positions follow time from the slot's first word. The slot
+  // keeps that word's time and the position of its first word of a later
+  // era, so one time load per slot is covered.
   reg fill;
   reg [5:0] count [0:1];
   reg [1:0] ready;                  // offered to the stream, pulsed once
@@ -260,8 +268,9 @@ module fec_staging_port (
   reg [1:0] tail_end;               // holds a tail end
   reg [1:0] last_end;               // a tail ends with its last word
   reg [1:0] opened;                 // holds a new grant's first word
-  reg [8:0] slot_time [0:1];        // era and low bits of the time at the write
+  reg [8:0] slot_time [0:1];        // first word's capture era, and that era's time at its write
   reg [1:0] time_age [0:1];
+  reg [4:0] rebase [0:1];           // position of the first word of the next era, 0 for none
   wire [31:0] tail_word [0:1];      // per position: a tail word
   wire [31:0] after_end [0:1];      // per position: a tail ended with the position before
 
@@ -472,8 +481,12 @@ module fec_staging_port (
   // while it is empty.
   always @(posedge clk_core) begin
     if (words == 6'd0) begin
-      slot_time[fill] <= time_low;
+      slot_time[fill] <= head_time;
       time_age[fill] <= head_age;
+      rebase[fill] <= 5'd0;
+    end
+    else if (write_grant & (rebase[fill] == 5'd0) & (head_era != slot_time[fill][8])) begin
+      rebase[fill] <= position_q;
     end
   end
 
@@ -508,5 +521,6 @@ module fec_staging_port (
   assign accept_last_end = last_end[accept_slot];
   assign accept_time = slot_time[accept_slot];
   assign accept_time_age = time_age[accept_slot];
+  assign accept_rebase = rebase[accept_slot];
 
 endmodule

@@ -34,6 +34,7 @@ module tb_staging;
   wire [3:0] stg_rd_tail;
   wire [127:0] stg_rd_time;
   wire [3:0] stg_rd_tail_end;
+  wire [3:0] stg_rd_rebase;
   reg ring_in_valid = 1'b0;
   reg ring_in_write = 1'b0;
   reg ring_in_ack = 1'b0;
@@ -66,6 +67,7 @@ module tb_staging;
     .stg_rd_tail(stg_rd_tail),
     .stg_rd_time(stg_rd_time),
     .stg_rd_tail_end(stg_rd_tail_end),
+    .stg_rd_rebase(stg_rd_rebase),
     .ring_in_valid(ring_in_valid),
     .ring_in_write(ring_in_write),
     .ring_in_ack(ring_in_ack),
@@ -134,6 +136,7 @@ module tb_staging;
     logic timeout_last;
     logic reopen_last;
     logic reopen;
+    logic era;
     logic [31:0] time_value;
     logic [31:0] cycle_value;
   } expected_word_t;
@@ -148,6 +151,10 @@ module tb_staging;
   // the staging's time registers lag the pins by two cycles
   reg [31:0] time_sampled = 32'd0;
   reg [31:0] time_previous = 32'd0;
+  // A step other than 0 or 1 is a time load. It starts a new era, whose
+  // times lie era_delta ahead of those of the era before.
+  reg era_sampled = 1'b0;
+  reg [31:0] era_delta = 32'd0;
   integer captured_words = 0;
 
   initial begin
@@ -196,6 +203,7 @@ module tb_staging;
           word.timeout_last = 1'b0;
           word.reopen_last = 1'b0;
           word.reopen = word.first_grant && reopen_running;
+          word.era = era_sampled;
           word.time_value = time_sampled;
           word.cycle_value = 32'(cycle);
           expected[port].push_back(word);
@@ -213,6 +221,10 @@ module tb_staging;
         model_tail_cycles[port] = cycle_count + 1;
         model_grant_last[port] = grant;
       end
+    end
+    if (time_previous != time_sampled && time_previous != time_sampled + 32'd1) begin
+      era_sampled = ~era_sampled;
+      era_delta = time_previous - time_sampled;
     end
     time_sampled = time_previous;
     time_previous = mpcp_time;
@@ -264,6 +276,7 @@ module tb_staging;
   integer sealed_reopens = 0;       // slots sealed by a reopen word and given its end
   integer held_timeouts = 0;        // full slots that took a timeout with no word after them
   integer words_delivered = 0;
+  integer rebased_slots = 0;        // slots whose words span a time load
 
   initial begin
     for (integer port = 0; port < PORTS; port = port + 1)
@@ -282,6 +295,7 @@ module tb_staging;
       reg in_tail;
       reg [31:0] in_time;
       reg in_tail_end;
+      reg in_rebase;
       reg [7:0] in_ready = 8'd0;
       reg in_next_valid = 1'b0;
       reg [2:0] in_next_port;
@@ -300,6 +314,11 @@ module tb_staging;
       reg [5:0] slot_count;
       reg [31:0] slot_time;
       reg previous_end;
+      // the first word of a later era than the slot's first word carries
+      // the rebase flag and the first-word time in that era
+      reg slot_era;
+      reg slot_rebased;
+      logic rebase_due;
       // line-rate position of the next word, as the staging counts it
       integer owed_times;
       integer next_position;
@@ -315,6 +334,7 @@ module tb_staging;
         in_tail <= stg_rd_tail[group];
         in_time <= stg_rd_time[32 * group +: 32];
         in_tail_end <= stg_rd_tail_end[group];
+        in_rebase <= stg_rd_rebase[group];
         in_ready <= rst_core_n ? stg_slot_ready[8 * group +: 8] : 8'd0;
         in_next_valid <= rst_core_n ? stg_next_valid[group] : 1'b0;
         in_next_port <= stg_next_port[3 * group +: 3];
@@ -395,6 +415,7 @@ module tb_staging;
             fail($sformatf("group %0d: word outside a slot", group));
           end
           else begin
+            rebase_due = 1'b0;
             if (cycle - first_word_cycle != word_index)
               fail($sformatf("group %0d: stream not one word a cycle", group));
             if (8 * group + in_port != slot_port)
@@ -441,9 +462,26 @@ module tb_staging;
               end
               if (want.data == in_data && !lossy[slot_port] && word_index != next_position)
                 fail($sformatf("port %0d: word %h at position %0d, expected %0d", slot_port, in_data, word_index, next_position));
+              if (slot_words.size() == 0) begin
+                slot_era = want.era;
+                slot_rebased = 1'b0;
+              end
+              else if (want.era != slot_era && !slot_rebased) begin
+                rebase_due = 1'b1;
+                slot_rebased = 1'b1;
+              end
               next_position = word_index + 1;
               previous_capture = want.cycle_value;
               slot_words.push_back(want);
+            end
+            if (!lossy[slot_port]) begin
+              if (in_rebase != rebase_due)
+                fail($sformatf("port %0d: word %0d of the slot with rebase %0b, expected %0b", slot_port, word_index, in_rebase, rebase_due));
+              else if (rebase_due) begin
+                rebased_slots = rebased_slots + 1;
+                if (in_time != slot_time + era_delta)
+                  fail($sformatf("port %0d: rebase time %0d at word %0d, expected %0d", slot_port, in_time, word_index, slot_time + era_delta));
+              end
             end
             previous_end = in_tail_end;
             words_delivered = words_delivered + 1;
@@ -838,13 +876,14 @@ module tb_staging;
     if (gap_checks == 0 || short_gap_checks == 0)
       fail("no slot gap measured");
     if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0
-        || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0)
+        || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0 || rebased_slots == 0)
       fail("a slot case was not reached");
     $display("captured %0d words, delivered %0d words in %0d slots", captured_words, words_delivered, slots_delivered);
     $display("reopened tails %0d, most words queued at a port %0d, full slots given a reopen's tail end %0d, a timeout's %0d, sealed slots given a reopen's %0d",
              reopen_slots, most_queued, held_reopens, held_timeouts, sealed_reopens);
     $display("short slots %0d, sealed %0d, skipped positions %0d, tail ends %0d, opens %0d, closes %0d, late slots %0d, gap checks %0d (%0d after a short slot)",
              short_slots, sealed_slots, skipped_positions, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
+    $display("slots across a time load %0d", rebased_slots);
     if (errors != 0)
       $fatal(1, "tb_staging FAILED with %0d errors", errors);
     $display("tb_staging PASSED");
