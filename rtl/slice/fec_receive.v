@@ -15,6 +15,7 @@ module fec_receive (
   input stg_rd_tail,
   input [31:0] stg_rd_time,
   input stg_rd_tail_end,
+  input stg_rd_rebase,
 
   // settings
   input [3:0] set_burst_threshold,
@@ -69,6 +70,7 @@ module fec_receive (
   reg word_tail;
   reg [31:0] word_time;
   reg word_tail_end;
+  reg word_rebase;
   reg reset_n;                   // rst_core_n, registered once for its fan-out
   reg [3:0] burst_threshold;     // settings, held a cycle for their fan-out
   reg [3:0] end_threshold;
@@ -93,20 +95,30 @@ module fec_receive (
     word_tail <= stg_rd_tail;
     word_time <= stg_rd_time;
     word_tail_end <= stg_rd_tail_end;
+    word_rebase <= stg_rd_rebase;
   end
 
   // SLOT INFORMATION
   // Valid with the first word, then held for the rest of the slot.
+  //
+  // After a time load inside the slot, the staging sends the first-word time
+  // in the new era with the first word captured after the load, and holds it
+  // to the slot's end. A delimiter takes that time once it starts at or after
+  // that word, two words after it arrived.
   reg [4:0] index_count;
   reg [31:0] slot_time;
+  reg rebase_seen;                  // the previous word carried the new era's time
+  reg rebase_reached;
 
   wire [4:0] word_index = word_first ? 5'd0 : index_count;
-  wire [31:0] time_now = word_first ? word_time : slot_time;
+  wire [31:0] time_now = (word_first | rebase_reached) ? word_time : slot_time;
 
   always @(posedge clk_core) begin
     if (word_valid) begin
       index_count <= word_index + 5'd1;
       slot_time <= time_now;
+      rebase_seen <= word_rebase;
+      rebase_reached <= ~word_first & (rebase_reached | rebase_seen);
     end
   end
 

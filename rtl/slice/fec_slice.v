@@ -19,6 +19,7 @@ module fec_slice #(
     input          stg_rd_tail,
     input   [31:0] stg_rd_time,
     input          stg_rd_tail_end,
+    input          stg_rd_rebase,
 
     output         mac_valid,
     output   [4:0] mac_port,
@@ -324,6 +325,7 @@ fec_receive u_receive (
     .stg_rd_tail         (stg_rd_tail),
     .stg_rd_time         (stg_rd_time),
     .stg_rd_tail_end     (stg_rd_tail_end),
+    .stg_rd_rebase       (stg_rd_rebase),
     .set_burst_threshold (set_burst_threshold),
     .set_end_threshold   (set_end_threshold),
     .set_use_hints       (set_use_hints),

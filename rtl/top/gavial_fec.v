@@ -122,6 +122,7 @@ module gavial_fec (
   wire [3:0] stg_rd_tail;
   wire [127:0] stg_rd_time;
   wire [3:0] stg_rd_tail_end;
+  wire [3:0] stg_rd_rebase;
 
   // ring segments: 0 top node to staging, 1 staging to slice 0, ... 5 slice 3 to exit
   wire [5:0] segment_valid;
@@ -150,6 +151,7 @@ module gavial_fec (
     .stg_rd_tail(stg_rd_tail),
     .stg_rd_time(stg_rd_time),
     .stg_rd_tail_end(stg_rd_tail_end),
+    .stg_rd_rebase(stg_rd_rebase),
     .ring_in_valid(segment_valid[0]),
     .ring_in_write(segment_write[0]),
     .ring_in_ack(segment_ack[0]),
@@ -200,6 +202,7 @@ module gavial_fec (
         .stg_rd_tail(stg_rd_tail[slice]),
         .stg_rd_time(stg_rd_time[32 * slice +: 32]),
         .stg_rd_tail_end(stg_rd_tail_end[slice]),
+        .stg_rd_rebase(stg_rd_rebase[slice]),
         .mac_valid(slice_mac_valid[slice]),
         .mac_port(slice_mac_port[5 * slice +: 5]),
         .mac_sop(slice_mac_sop[slice]),

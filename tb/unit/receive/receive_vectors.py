@@ -7,6 +7,8 @@ import random
 BURST_DELIMITER = 0x6BF8D812D858E4AB
 END_DELIMITER = 0x4BE64B7E9C522D06
 TIME_ORIGIN = 0x1000
+TIME_LOAD_STEP = 0x30000000
+NO_LOAD = 0x7FFFFFFF
 WORD_RATE = 9          # cycles per word of one port
 RECORD_BITS = 2400
 
@@ -211,7 +213,7 @@ def port_stream(rng, port, plan):
     return words, records
 
 
-def pack(record, close_word):
+def pack(record, close_word, load_word):
     value = record["port"]
     value |= record["end_word"] << 3
     value |= record["kind"] << 16
@@ -219,6 +221,8 @@ def pack(record, close_word):
     value |= len(record["erasures"]) << 23
     value |= int(record["sop"]) << 28
     truth = TIME_ORIGIN + (record["delimiter_word"] * 25) // 64
+    if record["delimiter_word"] >= load_word:
+        truth += TIME_LOAD_STEP
     value |= truth << 29
     late = record["kind"] == 2 or record["last_word"] >= close_word
     value |= int(late) << 61
@@ -307,6 +311,19 @@ def main():
         streams[1] += [0] * padding
         streams[0] += [0] * max(0, len(streams[1]) + 96 - len(streams[0]))
 
+    # A time load inside a slot on every port but the last, up to two words
+    # before or after a burst delimiter. Slots start at multiples of 32
+    # words, and the load never falls at a slot's start, where a delimiter
+    # in the slot before would take the new era's time.
+    for port, words in enumerate(streams):
+        plans[port]["load_word"] = NO_LOAD
+        starts = [r["delimiter_word"] for r in records if r["port"] == port and r["sop"]]
+        if port < 7 and starts:
+            load = max(1, rng.choice(starts) + rng.randint(-2, 2))
+            if load % 32 == 0:
+                load += 1
+            plans[port]["load_word"] = load
+
     with open(arguments.out + "/words.hex", "w") as handle:
         for words in streams:
             for word in words:
@@ -315,13 +332,13 @@ def main():
         base = 0
         for port, words in enumerate(streams):
             close_word = plans[port]["close_word"]
-            handle.write("%08x%08x%08x\n" % (base, len(words), close_word))
+            handle.write("%08x%08x%08x%08x\n" % (base, len(words), close_word, plans[port]["load_word"]))
             base += len(words)
     order = sorted(records, key=lambda r: (r["port"], r["end_word"]))
     with open(arguments.out + "/expect.hex", "w") as handle:
         for record in order:
             close_word = plans[record["port"]]["close_word"]
-            handle.write("%0600x\n" % pack(record, close_word))
+            handle.write("%0600x\n" % pack(record, close_word, plans[record["port"]]["load_word"]))
     print("%d words, %d codewords" % (sum(len(s) for s in streams), len(order)))
 
 

@@ -6,15 +6,17 @@ module tb_fec_receive;
   localparam integer MAX_RECORDS = 1024;
   localparam integer WORD_RATE = 9;
   localparam [31:0] TIME_ORIGIN = 32'h1000;
+  localparam [31:0] TIME_LOAD_STEP = 32'h3000_0000;   // new era's times, ahead of the old
   localparam integer SHORT_LATENCY = 10;   // cycles from the end delimiter's last word
 
   reg [63:0] words [0:MAX_WORDS-1];
-  reg [95:0] port_table [0:7];
+  reg [127:0] port_table [0:7];
   reg [2399:0] expect_table [0:MAX_RECORDS-1];
   integer record_count;
   integer port_base [0:7];
   integer port_length [0:7];
   integer port_close [0:7];
+  integer port_load [0:7];       // first word of the port in the new era
 
   // CLOCK AND RESET
   reg clk = 1'b0;
@@ -34,6 +36,7 @@ module tb_fec_receive;
   reg stg_rd_tail;
   reg [31:0] stg_rd_time;
   reg stg_rd_tail_end;
+  reg stg_rd_rebase;
   wire free_valid;
   wire [3:0] free_slot;
   wire alloc;
@@ -74,6 +77,7 @@ module tb_fec_receive;
     .stg_rd_tail         (stg_rd_tail),
     .stg_rd_time         (stg_rd_time),
     .stg_rd_tail_end     (stg_rd_tail_end),
+    .stg_rd_rebase       (stg_rd_rebase),
     .set_burst_threshold (4'd6),
     .set_end_threshold   (4'd3),
     .set_use_hints       (1'b1),
@@ -264,6 +268,7 @@ module tb_fec_receive;
       stg_rd_valid <= 1'b0;
       stg_rd_first <= 1'b0;
       stg_rd_last <= 1'b0;
+      stg_rd_rebase <= 1'b0;
       if (line_valid[READ_DELAY - 2]) begin
         p = line_port[READ_DELAY - 2];
         word_number = line_word[READ_DELAY - 2];
@@ -281,7 +286,14 @@ module tb_fec_receive;
           slots_streamed = slots_streamed + 1;
           if (line_count[READ_DELAY - 2] < 5)
             short_slots = short_slots + 1;
-          stg_rd_time <= TIME_ORIGIN + ((line_start[READ_DELAY - 2] * 25) >> 6);
+          stg_rd_time <= TIME_ORIGIN + ((line_start[READ_DELAY - 2] * 25) >> 6)
+                         + ((line_start[READ_DELAY - 2] >= port_load[p]) ? TIME_LOAD_STEP : 32'd0);
+        end
+        // The staging sends the first-word time in the new era with the
+        // slot's first word of that era, and holds it to the slot's end.
+        else if (word_number - port_base[p] == port_load[p]) begin
+          stg_rd_rebase <= 1'b1;
+          stg_rd_time <= TIME_ORIGIN + ((line_start[READ_DELAY - 2] * 25) >> 6) + TIME_LOAD_STEP;
         end
         if (line_last[READ_DELAY - 2])
           last_drive = cycle;
@@ -495,9 +507,10 @@ module tb_fec_receive;
     while (record_count < MAX_RECORDS && expect_table[record_count] !== {2400{1'b1}})
       record_count = record_count + 1;
     for (p = 0; p < 8; p = p + 1) begin
-      port_base[p] = port_table[p][95:64];
-      port_length[p] = port_table[p][63:32];
-      port_close[p] = port_table[p][31:0];
+      port_base[p] = port_table[p][127:96];
+      port_length[p] = port_table[p][95:64];
+      port_close[p] = port_table[p][63:32];
+      port_load[p] = port_table[p][31:0];
       arrived[p] = 0;
       assigned[p] = 0;
       ready_number[p] = 0;
