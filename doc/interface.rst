@@ -504,18 +504,37 @@ Time reference
 The MPCP time counter runs on ``clk_ref`` and counts 16 ns quanta, two steps
 every five cycles. When ``tref_load`` is set in a cycle, the counter holds
 ``tref_time`` from the second edge after it and counts on from there. A held
-copy of the counter crosses to ``clk_core`` for the staging, which stamps
-every slot with the time of its first word. The counter can be read on the
-ring at the top's register 0x100.
+copy of the counter crosses to ``clk_core`` for the staging, which takes the
+time with every word it captures. The counter can be read on the ring at the
+top's register 0x100.
 
-The stamp of a burst is the slot's first-word time plus
-``(offset * 25) >> 6`` quanta, where ``offset`` is the delimiter word's
-position in the slot, which counts word times from the first word (see
-Staging-slice link). When a delimiter starts in the last two words of a
-slot and its window completes in the port's next slot, the
-stamp uses that slot's first-word time and the delimiter word's negative
-offset (-1 or -2), which subtracts one quantum. A word lasts 6.206 ns or
-0.388 quanta.
+The staging sees a load as a step of its time other than 0 or 1, which
+starts a new era. The load reaches the staging's intake about 12 ns after
+the counter holds ``tref_time`` (one ``clk_ref`` cycle for the held copy,
+the synchronizer and four core registers), so words at ``phy_data`` in that
+time are stamped in the era before. A slot keeps the time of its first word
+in that word's era, and the position of its first word of a later era. The
+staging sends that word with ``stg_rd_rebase`` and with the slot's
+first-word time in the new era, which is the first-word time plus the
+difference between the new time and the old time counted on.
+
+The stamp of a burst is the base time of its slot plus ``(offset * 25) >> 6``
+quanta, where ``offset`` is the delimiter word's position in the slot, which
+counts word times from the first word (see Staging-slice link). The base
+time is the slot's first-word time, or its first-word time in the new era
+when the delimiter word lies at or after the word sent with
+``stg_rd_rebase``. A slot filled before a load and read after it is thus
+stamped in the era it was filled in. When a delimiter starts in the last two
+words of a slot and its window completes in the port's next slot, the stamp
+uses that slot's base time and the delimiter word's negative offset (-1 or
+-2), which subtracts one quantum. A load between such a delimiter word and
+the next slot's first word gives the stamp the new era, and the delimiter
+word then lies less than two word times (12.4 ns) ahead of the load. A word
+lasts 6.206 ns or 0.388 quanta.
+
+The staging covers one load per slot, between the capture of its first word
+and the read of its last word. A second load in that span gives the slot's
+stamps the wrong era.
 
 
 Register ring
@@ -873,10 +892,15 @@ staging to the slice only. The staging packs the four links into its
      - the word is a tail word
    * - ``stg_rd_time``
      - 32
-     - MPCP time of word 0, with ``stg_rd_first``
+     - MPCP time of word 0, with ``stg_rd_first``, and the same time in the
+       new era with ``stg_rd_rebase`` (see Time reference), held until the
+       next of them
    * - ``stg_rd_tail_end``
      - 1
      - a tail ends with this word
+   * - ``stg_rd_rebase``
+     - 1
+     - the slot's first word captured after a time load
 
 Slots
 ~~~~~
@@ -890,15 +914,16 @@ slots. A ready slot takes no more words, and the port's next word seals it
 and goes to the other slot. ``stg_slot_ready`` pulses once per slot, in the
 first cycle in which the staging may take it.
 
-Positions follow time. A slot's first word takes position 0, and its MPCP
-time is the only one that the slot keeps. A new grant's first word takes the
-position of its word time counted from the slot's first word, and every
-other word the position after the word before it. Two consecutive captured
-words of a port ``d`` cycles apart are ``floor((134 + 32 d) / 268)`` word
-times apart, which is exact for words on the line-rate pace, and these add
-up from the slot's first word. A position that a new grant's first word
-skips holds no word of the port. It is streamed like the others as a word
-that is not a tail word and ends a tail, and its data has no meaning.
+Positions follow time. A slot's first word takes position 0, and the slot
+keeps its MPCP time and the position of its first word of a later era (see
+Time reference). A new grant's first word takes the position of its word
+time counted from the slot's first word, and every other word the position
+after the word before it. Two consecutive captured words of a port ``d``
+cycles apart are ``floor((134 + 32 d) / 268)`` word times apart, which is
+exact for words on the line-rate pace, and these add up from the slot's
+first word. A position that a new grant's first word skips holds no word of
+the port. It is streamed like the others as a word that is not a tail word
+and ends a tail, and its data has no meaning.
 
 A slot that is not yet ready seals in two more cases, and the word that
 seals it starts the other slot at position 0:
