@@ -277,7 +277,7 @@ module fec_staging_group (
       current_port <= pending_port;
       current_slot <= pending_slot;
       current_last <= pending_last;
-      current_rebase <= meta_rebase[start_entry];
+      current_rebase <= meta_rebase[start_entry] - 5'd1;
       current_index <= 5'd1;
     end
     else if (current_active) begin

@@ -30,7 +30,7 @@ module fec_staging_port (
   output accept_last_end,           // a tail ends with the slot's last word
   output [8:0] accept_time,
   output [1:0] accept_time_age,
-  output [4:0] accept_rebase,       // first word of the next era, 0 for none
+  output [4:0] accept_rebase,       // count after the first word of the next era, modulo 32, 1 for none
   output slot_ready,
   output overflow,
   output busy                       // keeps the group's clock running
@@ -270,7 +270,7 @@ module fec_staging_port (
   reg [1:0] opened;                 // holds a new grant's first word
   reg [8:0] slot_time [0:1];        // first word's capture era, and that era's time at its write
   reg [1:0] time_age [0:1];
-  reg [4:0] rebase [0:1];           // position of the first word of the next era, 0 for none
+  reg [4:0] rebase [0:1];           // count after the first word of the next era, modulo 32, 1 for none
   wire [31:0] tail_word [0:1];      // per position: a tail word
   wire [31:0] after_end [0:1];      // per position: a tail ended with the position before
 
@@ -479,14 +479,26 @@ module fec_staging_port (
   // arrives late, but follows the head while the slot is empty, and so holds
   // the values of the first write when it comes. A slot is never offered
   // while it is empty.
+  //
+  // The first word of a later era is likewise recorded without the grant,
+  // as the count in the cycle after its write, which is at least two cycles
+  // before the slot can be taken. A first word is never recorded, so a count
+  // of 1 stands for none, and the group subtracts the 1.
+  reg written_era;                  // era of the last word written
+
+  always @(posedge clk_core) begin
+    if (write_grant)
+      written_era <= head_era;
+  end
+
   always @(posedge clk_core) begin
     if (words == 6'd0) begin
       slot_time[fill] <= head_time;
       time_age[fill] <= head_age;
-      rebase[fill] <= 5'd0;
+      rebase[fill] <= 5'd1;
     end
-    else if (write_grant & (rebase[fill] == 5'd0) & (head_era != slot_time[fill][8])) begin
-      rebase[fill] <= position_q;
+    else if ((rebase[fill] == 5'd1) & (written_era != slot_time[fill][8])) begin
+      rebase[fill] <= words[4:0];
     end
   end
 
