@@ -291,9 +291,11 @@ are not settled and stay open here and in the specification.
      - serious
      - The interface now says where register 0x011 starts for a shortened
        codeword. The testbench measures latency at the MAC pins as well as
-       through the register.
-     - testbench ``latency_order`` (pin bound per codeword); the 84 cycles
-       stay open
+       through the register. The Chien search of a shortened codeword now
+       skips its zero positions, which brings ``k`` data blocks to about
+       ``58 + k`` cycles (derived, not measured at the pins).
+     - testbench ``latency_order`` (pin bound per codeword); 24 to 26 data
+       blocks stay up to three cycles over
    * - N11
      - A short or cut codeword behind an errored codeword of its port
        misses 81 cycles in ordinary traffic (up to ``108 + w``).

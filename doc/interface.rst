@@ -420,8 +420,11 @@ MAC stage adds one cycle to the pins. For a shortened codeword the count
 starts at the last word of the end-of-burst delimiter behind it, and for a
 cut codeword at the last word of the slot that ended the tail. A shortened
 codeword that needs decoding takes longer, because its record waits for the
-rebuild of its syndromes. It takes about 84 cycles with no other rebuild job
-ahead of it, and up to about 114 behind five. A codeword whose port still
+rebuild of its syndromes, but its Chien search takes ``26 - k`` cycles less
+than a full codeword's when it has ``k`` data blocks. It takes about
+``58 + k`` cycles with no other rebuild job ahead of it, and up to about
+``88 + k`` behind five, so a shortened codeword of 24 to 26 data blocks can
+exceed 81 cycles by up to three. A codeword whose port still
 has an earlier codeword to send leaves its first block at
 most two cycles after that codeword's last block, plus one cycle for every
 first block that cuts in and the wait of that last block for the event gap.

@@ -337,6 +337,13 @@ The receive side's erasure writes always go first at that SRAM. An engine is a
 reformulated inversionless Berlekamp-Massey solver (32 iterations, one per
 cycle, the erasure locator folded in first) followed by a Chien search and
 Forney evaluator that take eight positions a cycle in transmission order.
+A shortened codeword of ``k`` data blocks is searched in groups 0 to ``k``
+and 27 to 31 only, because its positions in between are zeros. The search
+jumps from group ``k`` to group 27 from a copy of the polynomials stepped to
+group 27 at the load (520 flops and 65 constant multipliers an engine), so
+it takes ``k + 6`` cycles against 32, and the lanes of groups ``k`` and 27
+that hold zeros are not counted, so a root there leaves the codeword
+uncorrectable. The block count travels with the codeword from the dispatch.
 With erasures the errata locator reaches degree 32, so the solver has 65
 processing elements (a degree-32 locator and a degree-31 evaluator) and the
 search is sized alike. The two stages are pipelined, so an engine takes an
@@ -840,30 +847,41 @@ data blocks) loses codewords on seed 1 with that end. With the end above it
 loses none.
 
 Below the limit the decided codewords behind an undecided one of their port
-are bounded by a count of their own. For every recorded and linked codeword
-without its verdict, the output counts the decided codewords of its port
-that started after it and hold slots. It sends the codeword ahead, as
-shedding does, when the count reaches three, or two while at most three
-slots are free. The rule covers a waiting codeword, the start register's
-and the engine's alike, because an engine's verdict may still be up to 66
-cycles away while the port's next one-block codewords start seven words
-apart in its slot. The count, the free count and the comparisons are
-registered, so a pass starts from flops and comes two cycles after the
-state that calls for it. Without the rule, in the traffic of
-``follow_slots`` (one-block bursts back to back on every port, one in five
-or six errored, below the limit), an errored codeword holds up to four
-clean followers of its port until its verdict, and codeword starts find no
-free slot from about cycle 1,000.
+hold slots until its verdict. For every recorded and linked codeword without
+its verdict, the output counts the decided codewords of its port that
+started after it and hold slots. While at most one slot is free it sends the
+codeword ahead, as shedding does, once that count reaches two. The rule
+covers a waiting codeword, the start register's and the engine's alike. The
+count, the free count and the comparisons are registered, so a pass starts
+from flops and comes two cycles after the state that calls for it. With two
+or more slots free nothing is sent ahead, so an errored codeword with
+decided followers close behind it is corrected whenever the buffer has room.
+An earlier rule also passed at three followers with any number of slots
+free. In one-block bursts three followers come within about 25 cycles of an
+errored codeword's end, long before its verdict, so that rule sent
+correctable codewords past idle engines (``errored_leader``).
 
-A lower threshold would send ahead codewords that the runs with every
-codeword decoded expect corrected. Without the rule a probe of ``grants``,
-``idle``, ``queued_end``, ``opening_alike``, ``shortened_eob`` and
-``delimiters`` (seeds 1 to 5) finds at most two decided followers behind
-one codeword, and two only with four or more slots free (``opening_alike``
-seed 2 with four). ``grants`` holds one follower behind an undecided
-codeword with no slot free, and ``idle`` and ``queued_end`` with two. With a
-crowded threshold of four slots ``opening_alike`` seed 2 sends ahead a
-codeword that its model expects corrected, so the threshold is three.
+Two changes shortened the wait that the rule has to cover. The Chien search
+of a shortened codeword of ``k`` data blocks now covers groups 0 to ``k``
+and 27 to 31 only (section Dispatch and engines), ``k + 6`` cycles against
+32, so a one-block codeword's verdict comes 25 cycles sooner. In
+``follow_slots`` the time from a codeword's record to its verdict fell from
+72 to 47 cycles on average (seed 1, probe outside the repository).
+
+The slots still do not cover ``follow_slots`` without passes. At the peaks,
+measured with the same probe, about nine slots are held on the receive side
+(one per port for the codeword that its slot of 32 words ended in, which
+waits 231 cycles for the port's next slot, and those not yet recorded), two
+by undecided codewords and seven by decided codewords behind them. Each
+codeword holds a whole slot of 28 words, though a one-block codeword writes
+at most five. With the two changes ``follow_slots`` loses no codeword and
+sends 54 of 1,280 errored codewords past the engine with one in five errored
+and 21 of 1,068 with one in six (seed 1), against 559 and 417 with the
+earlier rule. Without the pass it loses two codewords and skips 57 by the
+free-slot condition of the limit. ``follow_corrected``, the same traffic with
+every skip counted as a failure, fails. Holding every codeword until its
+verdict needs more codewords in flight than slots, for example records that
+take a buffer half of 14 words for a short codeword. That is not built.
 
 We derive the bound for the overload worked out under Throughput: bursts of
 one shortened codeword of one data block back to back on every port, every
@@ -953,8 +971,8 @@ codeword start of port ``p`` with one engine and the limit at 4:
      - 2
      - one engine
    * - decided codewords behind an undecided codeword of their port
-     - 2 per undecided codeword, 1 while at most three slots are free, 0
-       while the slice sheds
+     - 1 per undecided codeword while at most one slot is free, 0 while
+       the slice sheds, otherwise no bound
      - the pass above, plus the codewords decided in the two cycles it
        takes to act
    * - decided codewords that wait only for the stream
@@ -973,11 +991,11 @@ bound that covers every legal traffic, and three holders are the reason:
   Nothing in the design limits how many there are. The stream ends at most
   one codeword every four cycles (the event gap), and a verdict, a pass or
   the link of a rebuilt codeword can make several ready at once.
-* One or two decided codewords behind each of up to six undecided
-  codewords. Passing at one follower would remove them, but ``grants``,
-  ``idle`` and ``queued_end`` hold one follower behind an undecided codeword
-  with at most two slots free, and their models expect that codeword
-  corrected.
+* Decided codewords behind each of up to six undecided codewords, which no
+  rule bounds while two or more slots are free. Passing at one follower
+  would remove them, but ``grants``, ``idle`` and ``queued_end`` hold one
+  follower behind an undecided codeword with at most two slots free, and
+  their models expect that codeword corrected.
 * Shortened codewords waiting for their rebuild while their ports' next
   codewords are already open. The rebuild holds up to six, and the receive
   side can neither refuse nor delay a codeword start.
@@ -985,10 +1003,12 @@ bound that covers every legal traffic, and three holders are the reason:
 Only a traffic that bounds these holders itself, as the overload above
 does, is covered by a derivation. For the rest we have measured the fewest
 free slots at a codeword start with a probe outside the repository, on the
-RTL with the pass (seed 1 unless given). ``follow_slots`` keeps at least two
-free on seeds 1 to 4 (16 held by other codewords), ``short_overload`` and
-``backlog`` two, and ``mixed_overload`` and ``grants`` one (17 held, seeds
-1 to 5 for ``grants``). No run loses a codeword. A guarantee for every
+RTL with the earlier pass at three followers (seed 1 unless given).
+``follow_slots`` kept at least two free on seeds 1 to 4 (16 held by other
+codewords), ``short_overload`` and ``backlog`` two, and ``mixed_overload``
+and ``grants`` one (17 held, seeds 1 to 5 for ``grants``). These were not
+measured again with the pass at one free slot. No run of ``make bench``
+loses a codeword. A guarantee for every
 traffic needs more slots, an output rule that bounds the stream's backlog,
 or a pass at one decided follower, which the corrections that the runs
 above expect rule out.
@@ -1192,6 +1212,7 @@ word (cycle 0).
      - 33
      - 39
    * - Chien search and Forney over 255 positions in 32 groups, verdict
+       (``k + 7`` for a shortened codeword of ``k`` data blocks)
      - 33
      - 72
    * - result register (``result_valid``), result taken
@@ -1417,12 +1438,16 @@ The latency figure (slice register 0x011) stamps a codeword six cycles before
 its record, which is exact for a full codeword. A shortened codeword is
 recorded only after its rebuild, so its figure reads low by the rebuild's
 extra cycles, six in the testbench's measurement at the pins, and by any
-wait behind earlier rebuild jobs. A shortened codeword with no job ahead of
-it takes about 84 cycles from its delimiter through an idle engine, three
-over the bound, and the register reads 78. The sign-off goal on the register
-can therefore pass while this case fails, so the testbench measures the
-latency at the MAC pins as well. With five jobs ahead the codeword takes
-about 114 cycles, and the register still reads 78. The figure is
+wait behind earlier rebuild jobs. Its Chien search takes ``k + 6`` cycles
+for ``k`` data blocks instead of 32 (section Dispatch and engines). With no
+job ahead of it a shortened codeword takes about ``58 + k`` cycles from its
+delimiter through an idle engine, and the register reads ``52 + k``. The
+figures are derived from the 84 cycles (register 78) measured with the full
+search, which the shorter search cuts by ``26 - k`` cycles. For 24 to 26
+data blocks that is up to three cycles over the bound, while the register
+stays within it. The sign-off goal on the register can therefore pass while
+this case fails, so the testbench measures the latency at the MAC pins as
+well. With five jobs ahead the codeword takes about ``88 + k`` cycles. The figure is
 counted in 8 bits, modulo 256, so a codeword later than 255 cycles would
 read low. The derivations above stay below 120 cycles for the codewords it
 counts.
@@ -2146,10 +2171,12 @@ items stay open, each with its figure:
   codeword of its port cannot leave within 81 cycles, up to ``108 + w``
   (section Latency). The customer must accept this or change the
   requirement.
-* A shortened codeword through an idle engine takes about 84 cycles from its
-  delimiter, because of the receive side's rebuild, and up to about 114
-  behind five rebuild jobs. The latency register reads it low by the
-  rebuild's 6 cycles and the wait for earlier jobs.
+* A shortened codeword of ``k`` data blocks through an idle engine takes
+  about ``58 + k`` cycles from its delimiter, up to three over the bound for
+  24 to 26 blocks, because of the receive side's rebuild, and up to about
+  ``88 + k`` behind five rebuild jobs. The latency register reads it low by
+  the rebuild's 6 cycles and the wait for earlier jobs. Before the shorter
+  Chien search every shortened codeword took about 84 cycles.
 * Counting a shortened codeword from its delimiter and a cut codeword from
   its tail's end are deviations from the requirement's wording.
 * A codeword held behind a shortened codeword of its port can send its
