@@ -144,6 +144,7 @@ module gavial_fec_tb;
 
   // codewords sent past the engines by the backlog limit
   bit skips_allowed;
+  bit skips_fail;                                 // each one fails, and the model's counts still follow it
   bit codeword_skipped[PORTS];
   int skipped_codewords[SLICES];
 
@@ -522,13 +523,16 @@ module gavial_fec_tb;
     end
     // A codeword sent past the engines keeps its payload and takes error headers. The first
     // block shows which way it went, and the model's counts move with it.
-    if (expected.first && skips_allowed && header === HEADER_ERROR && expected.header !== HEADER_ERROR
+    if (expected.first && (skips_allowed || skips_fail) && header === HEADER_ERROR && expected.header !== HEADER_ERROR
         && data === expected.raw_data) begin
       codeword_skipped[port] = 1;
       skipped_codewords[s]++;
       if (expected.corrected) receiver[port].corrected--;
       receiver[port].corrected_symbols -= expected.symbols;
       receiver[port].uncorrectable++;
+      if (skips_fail && !quiet(OTHER))
+        fail($sformatf("port %0d codeword %0d sent past the engine, %0d symbols to correct", port, expected.codeword,
+                       expected.symbols));
     end
     if (codeword_skipped[port]) begin
       expected.header = HEADER_ERROR;
@@ -4318,6 +4322,15 @@ module gavial_fec_tb;
   bit loss_checks_on;
   int lost_codewords[SLICES];
 
+  // A lost codeword sends no event. Where skips fail, the runs compare every counter exactly, so
+  // the loss is taken out of the model's counts and fails only once.
+  function automatic void uncount_lost(int port, fec_expected_block first);
+    if (!skips_fail) return;
+    if (first.corrected) receiver[port].corrected--;
+    receiver[port].corrected_symbols -= first.symbols;
+    if (first.header == HEADER_ERROR) receiver[port].uncorrectable--;
+  endfunction
+
   function automatic void drop_lost(int s, int port, bit [1:0] header, bit [63:0] data);
     int next;
     if (!loss_checks_on) return;
@@ -4329,6 +4342,7 @@ module gavial_fec_tb;
     for (int i = 0; i < next; i++)
       if (receiver[port].expected[i].first) begin
         lost_codewords[s]++;
+        uncount_lost(port, receiver[port].expected[i]);
         if (!quiet(OTHER)) fail($sformatf("port %0d codeword %0d lost, codeword %0d leaves in its place", port,
                                           receiver[port].expected[i].codeword, receiver[port].expected[next].codeword));
       end
@@ -4341,7 +4355,9 @@ module gavial_fec_tb;
                      receiver[port].expected[0].codeword));
   endfunction
 
-  task automatic follow_pattern(int period, int bursts);
+  // The ports listed send the pattern, and the others stay idle. A strict pattern fails on every
+  // codeword sent past the engine and compares every counter exactly.
+  task automatic follow_pattern(string name, int period, int bursts, int ports[$], bit strict);
     fec_codeword codeword;
     int phase;
     int codeword_mark[PORTS];
@@ -4353,13 +4369,15 @@ module gavial_fec_tb;
     int lost;
     int skipped;
 
-    begin_part($sformatf("follow_slots, errors in one burst in %0d", period));
+    begin_part($sformatf("%s, errors in one burst in %0d", name, period));
     foreach (lost_codewords[s]) lost_codewords[s] = 0;
     skip_mark = skipped_codewords;
-    open_all_grants();
-    foreach (line[p]) begin
+    foreach (errored[p]) errored[p] = 0;
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      line[p].set_grant(1);
       codeword_mark[p] = receiver[p].codewords;
-      errored[p] = 0;
       phase = random.range(0, period - 1);
       line[p].lead_to_offset(random.range(0, 63), random.range(0, 3));
       for (int n = 0; n < bursts; n++) begin
@@ -4375,12 +4393,13 @@ module gavial_fec_tb;
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
-    skips_allowed = 1;
+    skips_allowed = !strict;
+    skips_fail = strict;
     loss_checks_on = 1;
     all_pacing(1);
     start = core_cycle;
     while (!lines_empty()) @(posedge clk_core);
-    $display("traffic %0d cycles, %0d bursts", core_cycle - start, PORTS * bursts);
+    $display("traffic %0d cycles, %0d bursts", core_cycle - start, ports.size() * bursts);
 
     // codewords at the end that never left
     start = core_cycle;
@@ -4389,34 +4408,39 @@ module gavial_fec_tb;
       foreach (receiver[p].expected[i])
         if (receiver[p].expected[i].first) begin
           lost_codewords[p / 8]++;
+          uncount_lost(p, receiver[p].expected[i]);
           if (!quiet(OTHER)) fail($sformatf("port %0d codeword %0d lost, nothing behind it", p, receiver[p].expected[i].codeword));
         end
       receiver[p].expected.delete();
     end
     drain(20000);
     skips_allowed = 0;
+    skips_fail = 0;
     loss_checks_on = 0;
 
     check_overflow();
 
     // counters
-    // counter_rate compares the counters exactly, so here a counter may only read below the
-    // model's count.
-    shortfall = -follow_shortfall;
-    foreach (receiver[p])
-      for (int counter = 0; counter < 4; counter++) begin
-        read_counter(p, counter, 0, value);
-        if (value > model_counter(p, counter))
-          fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
-        else shortfall += model_counter(p, counter) - value;
-      end
+    // counter_rate compares the counters exactly, so without strict a counter may only read below
+    // the model's count.
+    shortfall = 0;
+    if (strict) check_all_counters(0);
+    else begin
+      shortfall = -follow_shortfall;
+      foreach (receiver[p])
+        for (int counter = 0; counter < 4; counter++) begin
+          read_counter(p, counter, 0, value);
+          if (value > model_counter(p, counter))
+            fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
+          else shortfall += model_counter(p, counter) - value;
+        end
+      follow_shortfall += shortfall;
+    end
 
-    follow_shortfall += shortfall;
-
-    foreach (receiver[p])
-      if (receiver[p].codewords - codeword_mark[p] != bursts || receiver[p].cut_codewords != 0)
-        fail($sformatf("port %0d: the model ended %0d codewords and cut %0d for %0d bursts", p,
-                       receiver[p].codewords - codeword_mark[p], receiver[p].cut_codewords, bursts));
+    foreach (ports[i])
+      if (receiver[ports[i]].codewords - codeword_mark[ports[i]] != bursts || receiver[ports[i]].cut_codewords != 0)
+        fail($sformatf("port %0d: the model ended %0d codewords and cut %0d for %0d bursts", ports[i],
+                       receiver[ports[i]].codewords - codeword_mark[ports[i]], receiver[ports[i]].cut_codewords, bursts));
     lost = 0;
     skipped = 0;
     for (int s = 0; s < SLICES; s++) begin
@@ -4425,13 +4449,44 @@ module gavial_fec_tb;
       skipped += skipped_codewords[s] - skip_mark[s];
     end
     $display("%0d codewords lost and %0d past the engine of %0d, %0d errored, counters below the model's counts by %0d in all",
-             lost, skipped, PORTS * bursts, errored.sum(), shortfall);
-    end_part($sformatf("follow_slots, one in %0d", period));
+             lost, skipped, ports.size() * bursts, errored.sum(), shortfall);
+    end_part($sformatf("%s, one in %0d", name, period));
   endtask
 
+  function automatic void all_ports(output int ports[$]);
+    ports.delete();
+    foreach (line[p]) ports.push_back(p);
+  endfunction
+
   task automatic test_follow_slots();
-    follow_pattern(5, FOLLOW_BURSTS);
-    follow_pattern(6, FOLLOW_BURSTS);
+    int ports[$];
+    all_ports(ports);
+    follow_pattern("follow_slots", 5, FOLLOW_BURSTS, ports, 0);
+    follow_pattern("follow_slots", 6, FOLLOW_BURSTS, ports, 0);
+  endtask
+
+  // FOLLOW CORRECTED: the traffic of follow_slots, in which no codeword may go past the engine
+  // The waiting count is not seen at the pins, and in this traffic it stays below the backlog
+  // limit, so every codeword sent past the engine fails, as does every lost one.
+  task automatic test_follow_corrected();
+    int ports[$];
+    all_ports(ports);
+    follow_pattern("follow_corrected", 5, FOLLOW_BURSTS, ports, 1);
+    follow_pattern("follow_corrected", 6, FOLLOW_BURSTS, ports, 1);
+  endtask
+
+  // ERRORED LEADER: one port of every slice, one-block bursts back to back, one in five errored
+  // One grant of 83 bursts (about 600 words) on a local port drawn for each slice, the other ports
+  // idle. An errored codeword near a slot's start has three clean codewords of its port close
+  // behind it long before its verdict, while the engine is idle and the buffer nearly empty. Every
+  // codeword must leave corrected, none past the engine and none lost.
+  localparam int LEADER_BURSTS = 83;
+
+  task automatic test_errored_leader();
+    int ports[$];
+    for (int s = 0; s < SLICES; s++) ports.push_back(8 * s + random.range(0, 7));
+    $display("ports %0d, %0d, %0d and %0d", ports[0], ports[1], ports[2], ports[3]);
+    follow_pattern("errored_leader", 5, LEADER_BURSTS, ports, 1);
   endtask
 
   // COUNTER RATE: the traffic of short_overload, with every counter read against the model
@@ -4640,6 +4695,8 @@ module gavial_fec_tb;
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
       "follow_slots": test_follow_slots();
+      "follow_corrected": test_follow_corrected();
+      "errored_leader": test_errored_leader();
       "counter_rate": test_counter_rate();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
@@ -4703,6 +4760,7 @@ module gavial_fec_tb;
     refill_on = 0;
     refill_profile = MIXED;
     skips_allowed = 0;
+    skips_fail = 0;
     pair_checks_on = 0;
     pairs_checked = 0;
     pair_latency_max = 0;
