@@ -605,6 +605,10 @@ package gavial_fec_model_pkg;
     bit stamp_known;
     longint stamp_low;              // MPCP counter at the burst delimiter's word, lowest
     longint stamp_high;             // and highest value the counter may hold then
+    bit stamp_prior_known;          // the word met a time load's crossing, so the time before it
+    longint stamp_prior_low;        // may still stand
+    longint stamp_prior_high;
+    longint stamp_cycle;            // capture cycle of the delimiter's word
     int codeword;                   // serial number within the port
     bit first;                      // first block of its codeword
     bit last;                       // last block of its codeword
@@ -644,11 +648,18 @@ package gavial_fec_model_pkg;
     longint word_time_low[$];
     longint word_time_high[$];
     bit word_time_known[$];
+    longint word_prior_low[$];
+    longint word_prior_high[$];
+    bit word_prior_known[$];
 
     bit burst_first;
     bit burst_stamp_known;
     longint burst_stamp_low;
     longint burst_stamp_high;
+    bit burst_prior_known;
+    longint burst_prior_low;
+    longint burst_prior_high;
+    longint burst_stamp_cycle;
     bit [65:0] open_block[$];
     longint open_last_bit;
     fec_expected_block held[$];
@@ -707,6 +718,9 @@ package gavial_fec_model_pkg;
       word_time_low.delete();
       word_time_high.delete();
       word_time_known.delete();
+      word_prior_low.delete();
+      word_prior_high.delete();
+      word_prior_known.delete();
       open_block.delete();
       held.delete();
       held_valid = 0;
@@ -717,13 +731,17 @@ package gavial_fec_model_pkg;
       return int'(stream_bit / 64 - info_base);
     endfunction
 
-    function void push_word(bit [63:0] data, bit tail, longint cycle, bit time_known, longint time_low, longint time_high);
+    function void push_word(bit [63:0] data, bit tail, longint cycle, bit time_known, longint time_low, longint time_high,
+                            bit prior_known = 0, longint prior_low = 0, longint prior_high = 0);
       bit [255:0] wide;
       word_tail.push_back(tail);
       word_cycle.push_back(cycle);
       word_time_low.push_back(time_low);
       word_time_high.push_back(time_high);
       word_time_known.push_back(time_known);
+      word_prior_low.push_back(prior_low);
+      word_prior_high.push_back(prior_high);
+      word_prior_known.push_back(prior_known);
       words_seen++;
       wide = '0;
       wide[63:0] = data;
@@ -740,6 +758,9 @@ package gavial_fec_model_pkg;
         void'(word_time_low.pop_front());
         void'(word_time_high.pop_front());
         void'(word_time_known.pop_front());
+        void'(word_prior_low.pop_front());
+        void'(word_prior_high.pop_front());
+        void'(word_prior_known.pop_front());
         info_base++;
       end
     endfunction
@@ -764,6 +785,10 @@ package gavial_fec_model_pkg;
             burst_stamp_known = word_time_known[index];
             burst_stamp_low = word_time_low[index];
             burst_stamp_high = word_time_high[index];
+            burst_prior_known = word_prior_known[index];
+            burst_prior_low = word_prior_low[index];
+            burst_prior_high = word_prior_high[index];
+            burst_stamp_cycle = word_cycle[index];
             drop(66);
           end else begin
             drop(1);
@@ -882,6 +907,10 @@ package gavial_fec_model_pkg;
         expected_block.stamp_known = burst_stamp_known;
         expected_block.stamp_low = burst_stamp_low;
         expected_block.stamp_high = burst_stamp_high;
+        expected_block.stamp_prior_known = burst_prior_known;
+        expected_block.stamp_prior_low = burst_prior_low;
+        expected_block.stamp_prior_high = burst_prior_high;
+        expected_block.stamp_cycle = burst_stamp_cycle;
         expected_block.codeword = codewords;
         expected_block.first = b == 0;
         expected_block.last = b == data_blocks - 1;

@@ -123,6 +123,12 @@ module gavial_fec_tb;
   longint time_base;
   real time_loaded_at;                            // edge at which the counter holds time_base
   real time_settled_at;
+  bit prior_time_known;                           // the counter before the latest load
+  longint prior_time_base;
+  real prior_loaded_at;
+  bit crossing_stamps;                            // stamps judged from the end of a load's crossing
+  longint load_cycles[$];                         // first capture cycle with each load in force
+  real core_edge_at;
 
   // figures and statistics
   int mixed_codewords;
@@ -134,6 +140,10 @@ module gavial_fec_tb;
   longint stamp_error_max;
   longint stamp_error_min;
   int stamps_checked;
+  int crossing_old;                               // stamps of words in a load's crossing, old time
+  int crossing_new;
+  int load_stamps[$];                             // stamps of words within a slot after a crossing
+  int load_stamps_off[$];
   int ring_accesses;
   longint counter_offset[PORTS][4];
   bit counter_offset_known[PORTS];
@@ -234,12 +244,16 @@ module gavial_fec_tb;
   // The counter takes two steps every five clk_ref cycles from the edge at which it holds the
   // loaded value. Where in the five cycles the steps fall is not fixed, so at any time the
   // counter holds one of two neighbouring values, and both are taken as the truth.
-  function automatic void true_time(real at, output longint low, output longint high);
+  function automatic void counter_range(longint base, real loaded_at, real at, output longint low, output longint high);
     longint cycles;
-    cycles = longint'($floor((at - time_loaded_at) / REF_PERIOD));
+    cycles = longint'($floor((at - loaded_at) / REF_PERIOD));
     if (cycles < 0) cycles = 0;
-    low = time_base + (2 * cycles) / 5;
-    high = time_base + (2 * cycles + 4) / 5;
+    low = base + (2 * cycles) / 5;
+    high = base + (2 * cycles + 4) / 5;
+  endfunction
+
+  function automatic void true_time(real at, output longint low, output longint high);
+    counter_range(time_base, time_loaded_at, at, low, high);
   endfunction
 
   // Distance of a 32-bit time from a range of counter values, 0 inside it.
@@ -257,6 +271,39 @@ module gavial_fec_tb;
     return time_known && at >= time_settled_at;
   endfunction
 
+  // LOAD CROSSING
+  // The counter holds tref_time from the second clk_ref edge after tref_load. Its held copy takes the
+  // value by the next clk_ref edge (6.4 ns), the core takes the copy within three core cycles, and
+  // the registers on the way to the staging's intake add about four more. The time sent four core
+  // cycles ahead makes up for those registers while the counter counts, but not for a load, so a
+  // word at the pins about 12 ns after that edge may still be stamped from the counter before the
+  // load. The bench allows three clk_ref cycles (19.2 ns, 26 core cycles). A word at the pins before
+  // that edge must carry the old time, and one after the three cycles the new time.
+  localparam real LOAD_CROSSING = 3 * REF_PERIOD;
+
+  // Counter values for a word at the pins at the given time. Runs without crossing_stamps trust no
+  // stamp for 250 ns after a load.
+  function automatic void word_times(real at, output bit known, output longint low, output longint high,
+                                     output bit prior_known, output longint prior_low, output longint prior_high);
+    prior_known = 0;
+    prior_low = 0;
+    prior_high = 0;
+    if (!crossing_stamps) begin
+      known = stamp_trusted(at);
+      true_time(at, low, high);
+    end else if (at < time_loaded_at) begin
+      known = prior_time_known;
+      counter_range(prior_time_base, prior_loaded_at, at, low, high);
+    end else begin
+      known = time_known;
+      true_time(at, low, high);
+      if (at < time_loaded_at + LOAD_CROSSING && prior_time_known) begin
+        prior_known = 1;
+        counter_range(prior_time_base, prior_loaded_at, at, prior_low, prior_high);
+      end
+    end
+  endfunction
+
   // The counter holds the value from the second clk_ref edge after the cycle with tref_load.
   task automatic load_time(bit [31:0] value);
     @(posedge clk_ref);
@@ -264,21 +311,31 @@ module gavial_fec_tb;
     tref_time <= value;
     @(posedge clk_ref);
     tref_load <= 0;
+    prior_time_known = time_known;
+    prior_time_base = time_base;
+    prior_loaded_at = time_loaded_at;
     time_known = 1;
     time_base = value;
     time_loaded_at = $realtime + REF_PERIOD;
-    // A slot stamped before the load may hold the delimiter, so stamps trust the new time
-    // only once a whole slot (32 words, about 200 ns) has passed.
+    load_cycles.push_back(core_cycle + longint'($ceil((time_loaded_at - core_edge_at) / core_period)));
+    load_stamps.push_back(0);
+    load_stamps_off.push_back(0);
+    // Without crossing_stamps a slot stamped before the load may hold the delimiter, so stamps
+    // trust the new time only once a whole slot (32 words, about 200 ns) has passed.
     time_settled_at = time_loaded_at + 250.0;
   endtask
 
   // PHY DRIVER AND CAPTURE MODEL
   function automatic void capture(int p, bit [63:0] data, bit tail, real at);
+    bit known;
     longint low;
     longint high;
+    bit prior_known;
+    longint prior_low;
+    longint prior_high;
     captured[p]++;
-    true_time(at, low, high);
-    receiver[p].push_word(data, tail, core_cycle + 1, stamp_trusted(at), low, high);
+    word_times(at, known, low, high, prior_known, prior_low, prior_high);
+    receiver[p].push_word(data, tail, core_cycle + 1, known, low, high, prior_known, prior_low, prior_high);
   endfunction
 
   // The staging's rule for one port, for the values sampled at the next edge.
@@ -489,6 +546,21 @@ module gavial_fec_tb;
     port_block[port] = core_cycle;
   endfunction
 
+  // A stamp of a word at the pins in the slot's time after a load's crossing, or in the crossing.
+  function automatic void count_load_stamp(fec_expected_block expected, longint error, bit prior);
+    int latest;
+    latest = -1;
+    foreach (load_cycles[i]) if (load_cycles[i] <= expected.stamp_cycle) latest = i;
+    if (latest < 0) return;
+    if (expected.stamp_prior_known) begin
+      if (prior) crossing_old++;
+      else crossing_new++;
+    end else if (expected.stamp_cycle < load_cycles[latest] + LINE_CYCLES) begin
+      load_stamps[latest]++;
+      if (error > 1 || error < -1) load_stamps_off[latest]++;
+    end
+  endfunction
+
   function automatic void check_stream(int s);
     fec_expected_block expected;
     bit [4:0] port;
@@ -496,6 +568,8 @@ module gavial_fec_tb;
     bit [63:0] data;
     bit [31:0] stamp;
     longint error;
+    longint prior_error;
+    bit prior;
     longint latency;
     port = mac_port[5 * s +: 5];
     header = mac_header[2 * s +: 2];
@@ -548,13 +622,23 @@ module gavial_fec_tb;
     // missing or extra mac_sop is already a block mismatch.
     if (mac_sop[s] && expected.sop && expected.stamp_known) begin
       error = time_error(stamp, expected.stamp_low, expected.stamp_high);
+      prior = 0;
+      if (expected.stamp_prior_known) begin
+        prior_error = time_error(stamp, expected.stamp_prior_low, expected.stamp_prior_high);
+        if ((error > 1 || error < -1) && prior_error <= 1 && prior_error >= -1) begin
+          error = prior_error;
+          prior = 1;
+        end
+      end
       stamps_checked++;
+      if (crossing_stamps) count_load_stamp(expected, error, prior);
       if (error > stamp_error_max) stamp_error_max = error;
       if (error < stamp_error_min) stamp_error_min = error;
       if (error > 1 || error < -1) begin
         codeword_damaged[port] = 1;
-        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %0d, counter %0d to %0d at the delimiter", port, stamp,
-                                          32'(expected.stamp_low), 32'(expected.stamp_high)), STAMP);
+        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %0d, counter %0d to %0d at the delimiter (its word at the pins in cycle %0d)",
+                                          port, stamp, 32'(expected.stamp_low), 32'(expected.stamp_high),
+                                          expected.stamp_cycle), STAMP);
       end
     end
     if (mac_sop[s] !== 1'b1 && stamp !== 0 && !quiet(STAMP))
@@ -572,6 +656,7 @@ module gavial_fec_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_at = $realtime;
     if (mac_checks_on) begin
       for (int s = 0; s < SLICES; s++) begin
         if (mac_valid[s] === 1'b1) check_stream(s);
@@ -4782,6 +4867,11 @@ module gavial_fec_tb;
     time_base = 0;
     time_loaded_at = 0;
     time_settled_at = 0;
+    prior_time_known = 0;
+    prior_time_base = 0;
+    prior_loaded_at = 0;
+    crossing_stamps = 0;
+    core_edge_at = 0;
     mixed_codewords = 0;
     delivered_codewords = 0;
     latency_max = 0;
@@ -4790,6 +4880,8 @@ module gavial_fec_tb;
     stamp_error_max = -100;
     stamp_error_min = 100;
     stamps_checked = 0;
+    crossing_old = 0;
+    crossing_new = 0;
     ring_accesses = 0;
     ring_busy = 0;
     ring_blackout = 0;
