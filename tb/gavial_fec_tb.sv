@@ -4574,6 +4574,174 @@ module gavial_fec_tb;
     follow_pattern("errored_leader", 5, LEADER_BURSTS, ports, 1);
   endtask
 
+  // TIME LOADS
+  // Runs in which stamps are judged from the end of each load's crossing on.
+
+  // One burst of one clean shortened codeword, right behind what the line holds.
+  function automatic void add_short_burst(int p, int blocks);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, blocks));
+    line[p].add_end(0);
+  endfunction
+
+  // A grant of exactly the given words from the next word, with bursts of 1 to 3 blocks back to
+  // back from a random bit of its first word, each burst whole inside the grant.
+  function automatic int grant_with_bursts(int p, int words);
+    longint end_bit;
+    int blocks;
+    int bursts;
+    line[p].set_grant(1);
+    end_bit = (line[p].words_made + words) * 64;
+    line[p].lead_to_offset(random.range(0, 63), 0);
+    bursts = 0;
+    forever begin
+      blocks = random.range(1, 3);
+      if (line[p].words_made * 64 + line[p].bit_offset() + (blocks + 6) * 66 > end_bit) break;
+      add_short_burst(p, blocks);
+      bursts++;
+    end
+    line[p].finish_word();
+    while (line[p].words_made * 64 < end_bit) line[p].add_random_bits(64);
+    return bursts;
+  endfunction
+
+  // Stamps checked after each load of a run. Every load must have met delimiters at the pins within
+  // a slot's time after its crossing.
+  function automatic void report_loads(int first);
+    for (int i = first; i < load_cycles.size(); i++) begin
+      $display("load %0d in force from cycle %0d: %0d stamps of delimiters within a slot's time after its crossing, %0d off",
+               i - first + 1, load_cycles[i], load_stamps[i], load_stamps_off[i]);
+      if (load_stamps[i] < PORTS)
+        fail($sformatf("load %0d: only %0d stamps within a slot's time after its crossing", i - first + 1, load_stamps[i]));
+    end
+    $display("delimiters at the pins in a crossing: %0d stamped with the time before the load, %0d with the new one",
+             crossing_old, crossing_new);
+  endfunction
+
+  // LOAD IN SLOT: four time loads while every port sends bursts back to back
+  // Every grant opens with the port's first captured word and holds one-codeword bursts of 1 to 3
+  // clean data blocks back to back, about 5,000 cycles. Port p's grant opens p words after port 0's,
+  // so the ports' slots start at 32 different word times, and a load at any time falls inside the
+  // slots of most ports. The counter is loaded about every 1,000 cycles at a random point, the
+  // second time near the wrap. A delimiter at the pins after a load's crossing must be stamped in
+  // the new time, whichever slot holds it.
+  localparam int LOAD_SLOT_WORDS = 600;
+  localparam int LOAD_SLOT_LOADS = 4;
+  localparam int LOAD_SLOT_SPACING = 1000;
+
+  task automatic test_load_in_slot();
+    int first_load;
+    int bursts;
+    longint start;
+    longint load_at;
+    bit [31:0] value;
+    repeat (400) core_edge();
+    crossing_stamps = 1;
+    loss_checks_on = 1;
+    first_load = load_cycles.size();
+    bursts = 0;
+    foreach (line[p]) begin
+      line[p].add_idle_words(p);
+      bursts += grant_with_bursts(p, LOAD_SLOT_WORDS);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+    start = core_cycle;
+    for (int n = 0; n < LOAD_SLOT_LOADS; n++) begin
+      load_at = start + (n + 1) * LOAD_SLOT_SPACING + random.range(0, LINE_CYCLES);
+      while (core_cycle < load_at) @(posedge clk_core);
+      value = n == 1 ? 32'hFFFF_FFF0 + 32'(random.range(0, 15)) : 32'(random.next());
+      load_time(value);
+      $display("tref_time %h in force from cycle %0d", value, load_cycles[load_cycles.size() - 1]);
+    end
+    drain(20000);
+    loss_checks_on = 0;
+    crossing_stamps = 0;
+    $display("%0d bursts", bursts);
+    report_loads(first_load);
+    foreach (receiver[p])
+      if (receiver[p].cut_codewords != 0) fail($sformatf("port %0d: the model cut %0d codewords", p, receiver[p].cut_codewords));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // LOAD IN TAIL: a time load in a slot that starts in a tail, and a new grant opened in that slot
+  // All ports run in step from empty slots, four rounds. A grant G1 with bursts fills one slot and
+  // part of the next, and its tail fills that slot, so that the third slot starts with a tail word:
+  // word 20 of the tail on even local ports, whose grant reopens in the tail 10 word times later, and
+  // word 27 on odd ones, whose tail runs out with its 33rd word while the PHY goes on at line rate,
+  // and whose grant opens 4 word times later, also at position 10. The counter is loaded once 0 to 2
+  // words of the third slot have been at the pins. The load is in force at most 26 cycles later
+  // and its crossing ends 26 cycles after that, while the new grant's burst delimiter, in its first
+  // or second word, comes at least 67 cycles after the run asks for the load. Its stamp must be in the new time.
+  localparam int TAIL_LOAD_ROUNDS = 4;
+  localparam int TAIL_LOAD_POSITION = 10;         // the new grant's first word in the third slot
+  localparam int TAIL_LOAD_REOPEN_FROM = 20;      // tail word at the third slot's start, reopen in the tail
+  localparam int TAIL_LOAD_FULL_FROM = 27;        // the same where the tail runs out
+
+  function automatic int tail_load_round(int p);
+    int from;
+    int bursts;
+    from = p % 2 == 0 ? TAIL_LOAD_REOPEN_FROM : TAIL_LOAD_FULL_FROM;
+    bursts = grant_with_bursts(p, 2 * LINE_WORDS - from);
+    line[p].set_grant(0);
+    line[p].add_idle_words(from + TAIL_LOAD_POSITION);
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), random.range(0, 1));
+    add_short_burst(p, random.range(1, 3));
+    add_short_burst(p, random.range(1, 3));
+    line[p].add_idle_words(1);
+    close_grant(p, 4);
+    return bursts + 2;
+  endfunction
+
+  task automatic test_load_in_tail();
+    int ports[$];
+    int first_load;
+    int reopens_before;
+    int bursts[PORTS];
+    int bursts_before[PORTS];
+    longint base;
+    int lead;
+    bit [31:0] value;
+    all_ports(ports);
+    repeat (400) core_edge();
+    crossing_stamps = 1;
+    loss_checks_on = 1;
+    first_load = load_cycles.size();
+    foreach (pace[p]) pace[p] = pace[0];
+    all_pacing(1);
+    for (int round = 0; round < TAIL_LOAD_ROUNDS; round++) begin
+      begin_part($sformatf("round %0d", round + 1));
+      mark_cuts();
+      reopens_before = reopen_in_tail;
+      foreach (receiver[p]) bursts_before[p] = receiver[p].bursts;
+      base = captured[0];
+      foreach (line[p]) bursts[p] = tail_load_round(p);
+      lead = random.range(0, 2);
+      while (captured[0] < base + 2 * LINE_WORDS + lead + 1) @(posedge clk_core);
+      value = round == 0 ? 32'hFFFF_FFFB : 32'(random.next());
+      load_time(value);
+      $display("round %0d: tref_time %h in force from cycle %0d, word %0d of the third slot at the pins", round + 1, value,
+               load_cycles[load_cycles.size() - 1], lead);
+      drain(20000);
+      if (reopen_in_tail - reopens_before != PORTS / 2)
+        fail($sformatf("%0d grants reopened in a tail, the run is built for %0d", reopen_in_tail - reopens_before, PORTS / 2));
+      expect_cuts(ports, 0);
+      foreach (receiver[p])
+        if (receiver[p].bursts - bursts_before[p] != bursts[p])
+          fail($sformatf("port %0d: the model found %0d bursts, %0d sent", p, receiver[p].bursts - bursts_before[p], bursts[p]));
+      end_part($sformatf("round %0d", round + 1));
+    end
+    loss_checks_on = 0;
+    crossing_stamps = 0;
+    report_loads(first_load);
+    if (crossing_old + crossing_new > 0)
+      fail($sformatf("%0d delimiters at the pins in a crossing, the run is built for none", crossing_old + crossing_new));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // COUNTER RATE: the traffic of short_overload, with every counter read against the model
   // Each slice ends a codeword about every 7.5 cycles, so the four slices bring an event about
   // every 1.9 cycles, each with one to three counter operations. Every event must be counted, so
@@ -4776,6 +4944,8 @@ module gavial_fec_tb;
       "reopen_twice": test_reopen_twice();
       "reused_slot": test_reused_slot();
       "second_open": test_second_open();
+      "load_in_slot": test_load_in_slot();
+      "load_in_tail": test_load_in_tail();
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
