@@ -636,7 +636,7 @@ module gavial_fec_tb;
       if (error < stamp_error_min) stamp_error_min = error;
       if (error > 1 || error < -1) begin
         codeword_damaged[port] = 1;
-        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %0d, counter %0d to %0d at the delimiter (its word at the pins in cycle %0d)",
+        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %h, counter %h to %h at the delimiter (its word at the pins in cycle %0d)",
                                           port, stamp, 32'(expected.stamp_low), 32'(expected.stamp_high),
                                           expected.stamp_cycle), STAMP);
       end
