@@ -88,9 +88,24 @@ holds ``tref_time`` from the second ``clk_ref`` edge after the cycle with
 ``tref_load``, and then takes two steps every five cycles. The interface does
 not fix where in the five cycles the steps fall, so at any time the counter
 may hold either of two neighbouring values, and a stamp passes when it is
-within one quantum of either. Stamps are not judged for 250 ns after a load
+within one quantum of either. Most runs judge no stamp for 250 ns after a load
 (a slot stamped before it may hold the delimiter), nor between
 ``rst_ref_n`` and the next load.
+
+``load_in_slot`` and ``load_in_tail`` judge every stamp by the interface's
+rule for the delimiter's word. A delimiter word at the pins before the edge
+at which the counter holds ``tref_time`` must carry the old time, and one at
+the pins more than three ``clk_ref`` cycles (19.2 ns, 26 core cycles) after
+that edge the new time. Inside those three cycles either time passes. The
+counter's held copy takes the new value at the next ``clk_ref`` edge, the core
+takes the copy within three core cycles, and the registers on the way to the
+staging's intake add about four more, which is about 12 ns in all. The time
+sent four core cycles ahead makes up for those registers while the counter
+counts, but not for a load. On ff03cf4 the stamps turn to the new time with
+delimiter words at the pins about 20 core cycles (15 ns) after the edge. Both
+runs print, for each load, the stamps of delimiters at the pins within a
+slot's time (268 cycles) after the crossing, which the 250 ns wait leaves
+unjudged, and fail when a load meets fewer than 32 of them.
 
 One engine takes an errored codeword every 33 cycles. Once four codewords wait
 (the backlog limit's reset value and ceiling with one engine), or fewer than
@@ -100,7 +115,12 @@ verdict also goes past the engine once three decided codewords of its port
 wait behind it, or two with at most three slots free. Which codewords that
 hits depends on timing that the model does not follow, so every run but
 ``backlog``, the overload runs and ``follow_slots`` keeps the engines below
-both. A probe
+both. ``errored_leader`` and ``follow_corrected`` send traffic that the
+engines keep up with, and there every codeword that leaves with error headers
+and its payload as received fails as one sent past the engine, whatever sent
+it, because the waiting count is not seen at the pins. The model's counts
+still move with it, so the counters are compared exactly, and a lost codeword
+is taken out of them and fails once. A probe
 outside the repository found at most two decided codewords behind one
 without its verdict in those runs, and two only with four or more slots
 free (seeds 1 to 5). The mixed profile makes exactly 7
@@ -548,14 +568,78 @@ Runs
        cycles on seeds 1 to 3, and the run passes on the revision B bench.
        Catches mutant 29 of the staging's run 21 draw.
      -
+   * - ``errored_leader``
+     - One local port of every slice, drawn per seed (seed 1: ports 2, 14,
+       18 and 29), sends one grant of 83 bursts back to back with no gap,
+       about 600 words, each one shortened codeword of one data block. Every
+       fifth burst, at a random phase, carries 1 to 3 symbol errors, and the
+       other ports stay idle, so the engines are idle and the buffer slots
+       nearly free. Every codeword must leave with its data and headers, an
+       errored one corrected, none may go past the engine or be lost, and
+       every counter must match. Fails on ff03cf4 with 19, 21 and 19
+       codewords past the engine on seeds 1 to 3, of 65, 67 and 66 errored,
+       and none lost (seed 1: port 2's codeword 4 at cycle 880). The output
+       sends an undecided codeword ahead once three decided codewords of its
+       port that started after it hold buffer slots (Gavial-FEC interface,
+       section MAC streams), and a slot holds about four of these bursts.
+       The counters match once those codewords are counted in counter 2. It
+       takes about 3 s in the four-state simulator.
+     -
+   * - ``follow_corrected``
+     - The traffic of ``follow_slots``, 200 one-block bursts on every port
+       with one in five and then one in six errored, in which every codeword
+       sent past the engine fails, as does every lost one, and every counter
+       must match. The waiting count stays below the backlog limit in this
+       traffic, and since it is not seen at the pins every such codeword
+       fails, whatever sent it. Fails on ff03cf4 with 952, 943 and 918
+       codewords past the engine on seeds 1 to 3 (527 and 425, 524 and 419,
+       528 and 390 in the two patterns, of 1,280 and 1,065 to 1,071
+       errored), and none lost. It takes about 14 s in the four-state
+       simulator.
+     -
+   * - ``load_in_slot``
+     - Every port's grant opens with its first captured word, port ``p``'s
+       ``p`` words after port 0's, so that the slots of the 32 ports start at
+       32 different word times. Each grant holds 600 words of one-codeword
+       bursts of 1 to 3 clean blocks back to back, and ``tref_load`` is set
+       four times, about 1,000 cycles apart at random points, the second time
+       with ``tref_time`` within 16 quanta of the wrap. Stamps are judged from
+       each load's crossing on, as given above. Fails on ff03cf4 with 181, 193
+       and 200 stamps on seeds 1 to 3, 43 to 53 of the 109 to 116 judged
+       within a slot's time after each load: the burst is stamped from the
+       first word of a slot that began before the load, in the old time (seed
+       1: port 17's delimiter at the pins in cycle 1830, 39 cycles after the
+       load took effect, stamped 00010048 where the counter read e3010513).
+       It takes about 5 s in the four-state simulator.
+     -
+   * - ``load_in_tail``
+     - All ports in step from empty slots, four rounds. A grant of 44 words
+       (even local ports) or 37 (odd ones) with one-codeword bursts and its
+       tail fill two slots, so that the third slot starts with tail word 20
+       or 27. Even ports reopen the grant in the tail at position 10 of that
+       slot, and on odd ports the tail runs out with its 33rd word while the
+       PHY goes on at line rate, and the grant opens at position 10 too.
+       ``tref_load`` is set once 0 to 2 words of the third slot have been at
+       the pins, in the first round with ``tref_time`` fffffffb. The new grant
+       carries two one-codeword bursts, the first delimiter in its first or
+       second word, which reaches the pins at least 15 cycles after the
+       load's crossing. Sixteen grants must reopen in a tail each round, the
+       model must find every burst and cut none, and no delimiter may come in
+       a crossing. Fails on ff03cf4 with 206, 208 and 216 stamps on seeds 1 to
+       3, 50 to 56 of the 64 stamps of the new grants in each round, in the
+       time from before the load: every even port's, and on seed 1 those of
+       all odd ports but 4 to 7 a round, which depends on when the stream
+       takes their slots. It takes about 3 s in the four-state simulator.
+     -
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the seventeen runs
-from ``sustained`` to ``other_port_hold`` and the twenty-three directed runs on
-their own, and CI runs ``make bench`` as a step of its own. ``reused_slot``
-and ``second_open`` are also extra runs of every sign-off configuration.
+from ``sustained`` to ``other_port_hold`` and the twenty-seven directed runs on
+their own, and CI runs ``make bench`` as a step of its own. ``reused_slot``,
+``second_open``, ``errored_leader``, ``follow_corrected``, ``load_in_slot``
+and ``load_in_tail`` are also extra runs of every sign-off configuration.
 ``short_overload``, ``mixed_overload``, ``follow_slots``, ``counter_rate``
 and ``reopen_twice`` run only there, so they never run in Verilator.
 
@@ -844,6 +928,17 @@ too.
 
 Results
 -------
+
+On ff03cf4 ``make bench`` (seed 1, four-state simulator) passes 40 of its 44
+runs in about 2 min 10 s with ``-j3``. ``errored_leader``,
+``follow_corrected``, ``load_in_slot`` and ``load_in_tail`` fail as given in
+section Runs, since the output's pass for decided followers and the slot
+stamps are not yet mended. They will fail CI's bench step and the sign-off
+configurations' extra runs too. The revision B bench (``make eco-bench``)
+fails the four with the same counts. With the stamp rule of ``load_in_slot``
+in every run, 27 of the 44 runs fail on stamps, mostly in each port's first
+slot, which starts a few cycles before the power-up load takes effect, so the
+other runs keep the 250 ns wait until the slot stamps are mended.
 
 On 7bdc970 ``make bench`` (seed 1, four-state simulator) passes all 38 runs,
 ``reopen_twice`` among them, and with ``reused_slot`` and ``second_open``
