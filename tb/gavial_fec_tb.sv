@@ -4564,7 +4564,7 @@ module gavial_fec_tb;
   // One grant of 83 bursts (about 600 words) on a local port drawn for each slice, the other ports
   // idle. An errored codeword near a slot's start has three clean codewords of its port close
   // behind it long before its verdict, while the engine is idle and the buffer nearly empty. Every
-  // codeword must leave corrected, none past the engine and none lost.
+  // errored codeword must leave corrected, none past the engine, and none may be lost.
   localparam int LEADER_BURSTS = 83;
 
   task automatic test_errored_leader();
