@@ -123,6 +123,12 @@ module gavial_fec_tb;
   longint time_base;
   real time_loaded_at;                            // edge at which the counter holds time_base
   real time_settled_at;
+  bit prior_time_known;                           // the counter before the latest load
+  longint prior_time_base;
+  real prior_loaded_at;
+  bit crossing_stamps;                            // stamps judged from the end of a load's crossing
+  longint load_cycles[$];                         // first capture cycle with each load in force
+  real core_edge_at;
 
   // figures and statistics
   int mixed_codewords;
@@ -134,6 +140,10 @@ module gavial_fec_tb;
   longint stamp_error_max;
   longint stamp_error_min;
   int stamps_checked;
+  int crossing_old;                               // stamps of words in a load's crossing, old time
+  int crossing_new;
+  int load_stamps[$];                             // stamps of words within a slot after a crossing
+  int load_stamps_off[$];
   int ring_accesses;
   longint counter_offset[PORTS][4];
   bit counter_offset_known[PORTS];
@@ -144,6 +154,7 @@ module gavial_fec_tb;
 
   // codewords sent past the engines by the backlog limit
   bit skips_allowed;
+  bit skips_fail;                                 // each one fails, and the model's counts still follow it
   bit codeword_skipped[PORTS];
   int skipped_codewords[SLICES];
 
@@ -233,12 +244,16 @@ module gavial_fec_tb;
   // The counter takes two steps every five clk_ref cycles from the edge at which it holds the
   // loaded value. Where in the five cycles the steps fall is not fixed, so at any time the
   // counter holds one of two neighbouring values, and both are taken as the truth.
-  function automatic void true_time(real at, output longint low, output longint high);
+  function automatic void counter_range(longint base, real loaded_at, real at, output longint low, output longint high);
     longint cycles;
-    cycles = longint'($floor((at - time_loaded_at) / REF_PERIOD));
+    cycles = longint'($floor((at - loaded_at) / REF_PERIOD));
     if (cycles < 0) cycles = 0;
-    low = time_base + (2 * cycles) / 5;
-    high = time_base + (2 * cycles + 4) / 5;
+    low = base + (2 * cycles) / 5;
+    high = base + (2 * cycles + 4) / 5;
+  endfunction
+
+  function automatic void true_time(real at, output longint low, output longint high);
+    counter_range(time_base, time_loaded_at, at, low, high);
   endfunction
 
   // Distance of a 32-bit time from a range of counter values, 0 inside it.
@@ -256,6 +271,39 @@ module gavial_fec_tb;
     return time_known && at >= time_settled_at;
   endfunction
 
+  // LOAD CROSSING
+  // The counter holds tref_time from the second clk_ref edge after tref_load. Its held copy takes the
+  // value by the next clk_ref edge (6.4 ns), the core takes the copy within three core cycles, and
+  // the registers on the way to the staging's intake add about four more. The time sent four core
+  // cycles ahead makes up for those registers while the counter counts, but not for a load, so a
+  // word at the pins about 12 ns after that edge may still be stamped from the counter before the
+  // load. The bench allows three clk_ref cycles (19.2 ns, 26 core cycles). A word at the pins before
+  // that edge must carry the old time, and one after the three cycles the new time.
+  localparam real LOAD_CROSSING = 3 * REF_PERIOD;
+
+  // Counter values for a word at the pins at the given time. Runs without crossing_stamps trust no
+  // stamp for 250 ns after a load.
+  function automatic void word_times(real at, output bit known, output longint low, output longint high,
+                                     output bit prior_known, output longint prior_low, output longint prior_high);
+    prior_known = 0;
+    prior_low = 0;
+    prior_high = 0;
+    if (!crossing_stamps) begin
+      known = stamp_trusted(at);
+      true_time(at, low, high);
+    end else if (at < time_loaded_at) begin
+      known = prior_time_known;
+      counter_range(prior_time_base, prior_loaded_at, at, low, high);
+    end else begin
+      known = time_known;
+      true_time(at, low, high);
+      if (at < time_loaded_at + LOAD_CROSSING && prior_time_known) begin
+        prior_known = 1;
+        counter_range(prior_time_base, prior_loaded_at, at, prior_low, prior_high);
+      end
+    end
+  endfunction
+
   // The counter holds the value from the second clk_ref edge after the cycle with tref_load.
   task automatic load_time(bit [31:0] value);
     @(posedge clk_ref);
@@ -263,21 +311,31 @@ module gavial_fec_tb;
     tref_time <= value;
     @(posedge clk_ref);
     tref_load <= 0;
+    prior_time_known = time_known;
+    prior_time_base = time_base;
+    prior_loaded_at = time_loaded_at;
     time_known = 1;
     time_base = value;
     time_loaded_at = $realtime + REF_PERIOD;
-    // A slot stamped before the load may hold the delimiter, so stamps trust the new time
-    // only once a whole slot (32 words, about 200 ns) has passed.
+    load_cycles.push_back(core_cycle + longint'($ceil((time_loaded_at - core_edge_at) / core_period)));
+    load_stamps.push_back(0);
+    load_stamps_off.push_back(0);
+    // Without crossing_stamps a slot stamped before the load may hold the delimiter, so stamps
+    // trust the new time only once a whole slot (32 words, about 200 ns) has passed.
     time_settled_at = time_loaded_at + 250.0;
   endtask
 
   // PHY DRIVER AND CAPTURE MODEL
   function automatic void capture(int p, bit [63:0] data, bit tail, real at);
+    bit known;
     longint low;
     longint high;
+    bit prior_known;
+    longint prior_low;
+    longint prior_high;
     captured[p]++;
-    true_time(at, low, high);
-    receiver[p].push_word(data, tail, core_cycle + 1, stamp_trusted(at), low, high);
+    word_times(at, known, low, high, prior_known, prior_low, prior_high);
+    receiver[p].push_word(data, tail, core_cycle + 1, known, low, high, prior_known, prior_low, prior_high);
   endfunction
 
   // The staging's rule for one port, for the values sampled at the next edge.
@@ -488,6 +546,21 @@ module gavial_fec_tb;
     port_block[port] = core_cycle;
   endfunction
 
+  // A stamp of a word at the pins in the slot's time after a load's crossing, or in the crossing.
+  function automatic void count_load_stamp(fec_expected_block expected, longint error, bit prior);
+    int latest;
+    latest = -1;
+    foreach (load_cycles[i]) if (load_cycles[i] <= expected.stamp_cycle) latest = i;
+    if (latest < 0) return;
+    if (expected.stamp_prior_known) begin
+      if (prior) crossing_old++;
+      else crossing_new++;
+    end else if (expected.stamp_cycle < load_cycles[latest] + LINE_CYCLES) begin
+      load_stamps[latest]++;
+      if (error > 1 || error < -1) load_stamps_off[latest]++;
+    end
+  endfunction
+
   function automatic void check_stream(int s);
     fec_expected_block expected;
     bit [4:0] port;
@@ -495,6 +568,8 @@ module gavial_fec_tb;
     bit [63:0] data;
     bit [31:0] stamp;
     longint error;
+    longint prior_error;
+    bit prior;
     longint latency;
     port = mac_port[5 * s +: 5];
     header = mac_header[2 * s +: 2];
@@ -522,13 +597,16 @@ module gavial_fec_tb;
     end
     // A codeword sent past the engines keeps its payload and takes error headers. The first
     // block shows which way it went, and the model's counts move with it.
-    if (expected.first && skips_allowed && header === HEADER_ERROR && expected.header !== HEADER_ERROR
+    if (expected.first && (skips_allowed || skips_fail) && header === HEADER_ERROR && expected.header !== HEADER_ERROR
         && data === expected.raw_data) begin
       codeword_skipped[port] = 1;
       skipped_codewords[s]++;
       if (expected.corrected) receiver[port].corrected--;
       receiver[port].corrected_symbols -= expected.symbols;
       receiver[port].uncorrectable++;
+      if (skips_fail && !quiet(OTHER))
+        fail($sformatf("port %0d codeword %0d sent past the engine, %0d symbols to correct", port, expected.codeword,
+                       expected.symbols));
     end
     if (codeword_skipped[port]) begin
       expected.header = HEADER_ERROR;
@@ -544,13 +622,23 @@ module gavial_fec_tb;
     // missing or extra mac_sop is already a block mismatch.
     if (mac_sop[s] && expected.sop && expected.stamp_known) begin
       error = time_error(stamp, expected.stamp_low, expected.stamp_high);
+      prior = 0;
+      if (expected.stamp_prior_known) begin
+        prior_error = time_error(stamp, expected.stamp_prior_low, expected.stamp_prior_high);
+        if ((error > 1 || error < -1) && prior_error <= 1 && prior_error >= -1) begin
+          error = prior_error;
+          prior = 1;
+        end
+      end
       stamps_checked++;
+      if (crossing_stamps) count_load_stamp(expected, error, prior);
       if (error > stamp_error_max) stamp_error_max = error;
       if (error < stamp_error_min) stamp_error_min = error;
       if (error > 1 || error < -1) begin
         codeword_damaged[port] = 1;
-        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %0d, counter %0d to %0d at the delimiter", port, stamp,
-                                          32'(expected.stamp_low), 32'(expected.stamp_high)), STAMP);
+        if (!quiet(STAMP)) fail($sformatf("port %0d: mac_time %h, counter %h to %h at the delimiter (its word at the pins in cycle %0d)",
+                                          port, stamp, 32'(expected.stamp_low), 32'(expected.stamp_high),
+                                          expected.stamp_cycle), STAMP);
       end
     end
     if (mac_sop[s] !== 1'b1 && stamp !== 0 && !quiet(STAMP))
@@ -568,6 +656,7 @@ module gavial_fec_tb;
 
   always @(posedge clk_core) begin
     core_cycle++;
+    core_edge_at = $realtime;
     if (mac_checks_on) begin
       for (int s = 0; s < SLICES; s++) begin
         if (mac_valid[s] === 1'b1) check_stream(s);
@@ -4318,6 +4407,15 @@ module gavial_fec_tb;
   bit loss_checks_on;
   int lost_codewords[SLICES];
 
+  // A lost codeword sends no event. Where skips fail, the runs compare every counter exactly, so
+  // the loss is taken out of the model's counts and fails only once.
+  function automatic void uncount_lost(int port, fec_expected_block first);
+    if (!skips_fail) return;
+    if (first.corrected) receiver[port].corrected--;
+    receiver[port].corrected_symbols -= first.symbols;
+    if (first.header == HEADER_ERROR) receiver[port].uncorrectable--;
+  endfunction
+
   function automatic void drop_lost(int s, int port, bit [1:0] header, bit [63:0] data);
     int next;
     if (!loss_checks_on) return;
@@ -4329,6 +4427,7 @@ module gavial_fec_tb;
     for (int i = 0; i < next; i++)
       if (receiver[port].expected[i].first) begin
         lost_codewords[s]++;
+        uncount_lost(port, receiver[port].expected[i]);
         if (!quiet(OTHER)) fail($sformatf("port %0d codeword %0d lost, codeword %0d leaves in its place", port,
                                           receiver[port].expected[i].codeword, receiver[port].expected[next].codeword));
       end
@@ -4341,7 +4440,9 @@ module gavial_fec_tb;
                      receiver[port].expected[0].codeword));
   endfunction
 
-  task automatic follow_pattern(int period, int bursts);
+  // The ports listed send the pattern, and the others stay idle. A strict pattern fails on every
+  // codeword sent past the engine and compares every counter exactly.
+  task automatic follow_pattern(string name, int period, int bursts, int ports[$], bit strict);
     fec_codeword codeword;
     int phase;
     int codeword_mark[PORTS];
@@ -4353,13 +4454,15 @@ module gavial_fec_tb;
     int lost;
     int skipped;
 
-    begin_part($sformatf("follow_slots, errors in one burst in %0d", period));
+    begin_part($sformatf("%s, errors in one burst in %0d", name, period));
     foreach (lost_codewords[s]) lost_codewords[s] = 0;
     skip_mark = skipped_codewords;
-    open_all_grants();
-    foreach (line[p]) begin
+    foreach (errored[p]) errored[p] = 0;
+    foreach (ports[i]) begin
+      int p;
+      p = ports[i];
+      line[p].set_grant(1);
       codeword_mark[p] = receiver[p].codewords;
-      errored[p] = 0;
       phase = random.range(0, period - 1);
       line[p].lead_to_offset(random.range(0, 63), random.range(0, 3));
       for (int n = 0; n < bursts; n++) begin
@@ -4375,12 +4478,13 @@ module gavial_fec_tb;
       line[p].add_idle_words(1);
       close_grant(p, 4);
     end
-    skips_allowed = 1;
+    skips_allowed = !strict;
+    skips_fail = strict;
     loss_checks_on = 1;
     all_pacing(1);
     start = core_cycle;
     while (!lines_empty()) @(posedge clk_core);
-    $display("traffic %0d cycles, %0d bursts", core_cycle - start, PORTS * bursts);
+    $display("traffic %0d cycles, %0d bursts", core_cycle - start, ports.size() * bursts);
 
     // codewords at the end that never left
     start = core_cycle;
@@ -4389,34 +4493,39 @@ module gavial_fec_tb;
       foreach (receiver[p].expected[i])
         if (receiver[p].expected[i].first) begin
           lost_codewords[p / 8]++;
+          uncount_lost(p, receiver[p].expected[i]);
           if (!quiet(OTHER)) fail($sformatf("port %0d codeword %0d lost, nothing behind it", p, receiver[p].expected[i].codeword));
         end
       receiver[p].expected.delete();
     end
     drain(20000);
     skips_allowed = 0;
+    skips_fail = 0;
     loss_checks_on = 0;
 
     check_overflow();
 
     // counters
-    // counter_rate compares the counters exactly, so here a counter may only read below the
-    // model's count.
-    shortfall = -follow_shortfall;
-    foreach (receiver[p])
-      for (int counter = 0; counter < 4; counter++) begin
-        read_counter(p, counter, 0, value);
-        if (value > model_counter(p, counter))
-          fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
-        else shortfall += model_counter(p, counter) - value;
-      end
+    // counter_rate compares the counters exactly, so without strict a counter may only read below
+    // the model's count.
+    shortfall = 0;
+    if (strict) check_all_counters(0);
+    else begin
+      shortfall = -follow_shortfall;
+      foreach (receiver[p])
+        for (int counter = 0; counter < 4; counter++) begin
+          read_counter(p, counter, 0, value);
+          if (value > model_counter(p, counter))
+            fail($sformatf("port %0d counter %0d reads %0d, above the model's %0d", p, counter, value, model_counter(p, counter)));
+          else shortfall += model_counter(p, counter) - value;
+        end
+      follow_shortfall += shortfall;
+    end
 
-    follow_shortfall += shortfall;
-
-    foreach (receiver[p])
-      if (receiver[p].codewords - codeword_mark[p] != bursts || receiver[p].cut_codewords != 0)
-        fail($sformatf("port %0d: the model ended %0d codewords and cut %0d for %0d bursts", p,
-                       receiver[p].codewords - codeword_mark[p], receiver[p].cut_codewords, bursts));
+    foreach (ports[i])
+      if (receiver[ports[i]].codewords - codeword_mark[ports[i]] != bursts || receiver[ports[i]].cut_codewords != 0)
+        fail($sformatf("port %0d: the model ended %0d codewords and cut %0d for %0d bursts", ports[i],
+                       receiver[ports[i]].codewords - codeword_mark[ports[i]], receiver[ports[i]].cut_codewords, bursts));
     lost = 0;
     skipped = 0;
     for (int s = 0; s < SLICES; s++) begin
@@ -4425,13 +4534,212 @@ module gavial_fec_tb;
       skipped += skipped_codewords[s] - skip_mark[s];
     end
     $display("%0d codewords lost and %0d past the engine of %0d, %0d errored, counters below the model's counts by %0d in all",
-             lost, skipped, PORTS * bursts, errored.sum(), shortfall);
-    end_part($sformatf("follow_slots, one in %0d", period));
+             lost, skipped, ports.size() * bursts, errored.sum(), shortfall);
+    end_part($sformatf("%s, one in %0d", name, period));
   endtask
 
+  function automatic void all_ports(output int ports[$]);
+    ports.delete();
+    foreach (line[p]) ports.push_back(p);
+  endfunction
+
   task automatic test_follow_slots();
-    follow_pattern(5, FOLLOW_BURSTS);
-    follow_pattern(6, FOLLOW_BURSTS);
+    int ports[$];
+    all_ports(ports);
+    follow_pattern("follow_slots", 5, FOLLOW_BURSTS, ports, 0);
+    follow_pattern("follow_slots", 6, FOLLOW_BURSTS, ports, 0);
+  endtask
+
+  // FOLLOW CORRECTED: the traffic of follow_slots, in which no codeword may go past the engine
+  // The waiting count is not seen at the pins, and in this traffic it stays below the backlog
+  // limit, so every codeword sent past the engine fails, as does every lost one.
+  task automatic test_follow_corrected();
+    int ports[$];
+    all_ports(ports);
+    follow_pattern("follow_corrected", 5, FOLLOW_BURSTS, ports, 1);
+    follow_pattern("follow_corrected", 6, FOLLOW_BURSTS, ports, 1);
+  endtask
+
+  // ERRORED LEADER: one port of every slice, one-block bursts back to back, one in five errored
+  // One grant of 83 bursts (about 600 words) on a local port drawn for each slice, the other ports
+  // idle. An errored codeword near a slot's start has three clean codewords of its port close
+  // behind it long before its verdict, while the engine is idle and the buffer nearly empty. Every
+  // errored codeword must leave corrected, none past the engine, and none may be lost.
+  localparam int LEADER_BURSTS = 83;
+
+  task automatic test_errored_leader();
+    int ports[$];
+    for (int s = 0; s < SLICES; s++) ports.push_back(8 * s + random.range(0, 7));
+    $display("ports %0d, %0d, %0d and %0d", ports[0], ports[1], ports[2], ports[3]);
+    follow_pattern("errored_leader", 5, LEADER_BURSTS, ports, 1);
+  endtask
+
+  // TIME LOADS
+  // Runs in which stamps are judged from the end of each load's crossing on.
+
+  // One burst of one clean shortened codeword, right behind what the line holds.
+  function automatic void add_short_burst(int p, int blocks);
+    line[p].add_delimiter(0);
+    line[p].add_codeword(random_codeword(random, blocks));
+    line[p].add_end(0);
+  endfunction
+
+  // A grant of exactly the given words from the next word, with bursts of 1 to 3 blocks back to
+  // back from a random bit of its first word, each burst whole inside the grant.
+  function automatic int grant_with_bursts(int p, int words);
+    longint end_bit;
+    int blocks;
+    int bursts;
+    line[p].set_grant(1);
+    end_bit = (line[p].words_made + words) * 64;
+    line[p].lead_to_offset(random.range(0, 63), 0);
+    bursts = 0;
+    forever begin
+      blocks = random.range(1, 3);
+      if (line[p].words_made * 64 + line[p].bit_offset() + (blocks + 6) * 66 > end_bit) break;
+      add_short_burst(p, blocks);
+      bursts++;
+    end
+    line[p].finish_word();
+    while (line[p].words_made * 64 < end_bit) line[p].add_random_bits(64);
+    return bursts;
+  endfunction
+
+  // Stamps checked after each load of a run. Every load must have met delimiters at the pins within
+  // a slot's time after its crossing.
+  function automatic void report_loads(int first);
+    for (int i = first; i < load_cycles.size(); i++) begin
+      $display("load %0d in force from cycle %0d: %0d stamps of delimiters within a slot's time after its crossing, %0d off",
+               i - first + 1, load_cycles[i], load_stamps[i], load_stamps_off[i]);
+      if (load_stamps[i] < PORTS)
+        fail($sformatf("load %0d: only %0d stamps within a slot's time after its crossing", i - first + 1, load_stamps[i]));
+    end
+    $display("delimiters at the pins in a crossing: %0d stamped with the time before the load, %0d with the new one",
+             crossing_old, crossing_new);
+  endfunction
+
+  // LOAD IN SLOT: four time loads while every port sends bursts back to back
+  // Every grant opens with the port's first captured word and holds one-codeword bursts of 1 to 3
+  // clean data blocks back to back, about 5,000 cycles. Port p's grant opens p words after port 0's,
+  // so the ports' slots start at 32 different word times, and a load at any time falls inside the
+  // slots of most ports. The counter is loaded about every 1,000 cycles at a random point, the
+  // second time near the wrap. A delimiter at the pins after a load's crossing must be stamped in
+  // the new time, whichever slot holds it.
+  localparam int LOAD_SLOT_WORDS = 600;
+  localparam int LOAD_SLOT_LOADS = 4;
+  localparam int LOAD_SLOT_SPACING = 1000;
+
+  task automatic test_load_in_slot();
+    int first_load;
+    int bursts;
+    longint start;
+    longint load_at;
+    bit [31:0] value;
+    repeat (400) core_edge();
+    crossing_stamps = 1;
+    loss_checks_on = 1;
+    first_load = load_cycles.size();
+    bursts = 0;
+    foreach (line[p]) begin
+      line[p].add_idle_words(p);
+      bursts += grant_with_bursts(p, LOAD_SLOT_WORDS);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+    start = core_cycle;
+    for (int n = 0; n < LOAD_SLOT_LOADS; n++) begin
+      load_at = start + (n + 1) * LOAD_SLOT_SPACING + random.range(0, LINE_CYCLES);
+      while (core_cycle < load_at) @(posedge clk_core);
+      value = n == 1 ? 32'hFFFF_FFF0 + 32'(random.range(0, 15)) : 32'(random.next());
+      load_time(value);
+      $display("tref_time %h in force from cycle %0d", value, load_cycles[load_cycles.size() - 1]);
+    end
+    drain(20000);
+    loss_checks_on = 0;
+    crossing_stamps = 0;
+    $display("%0d bursts", bursts);
+    report_loads(first_load);
+    foreach (receiver[p])
+      if (receiver[p].cut_codewords != 0) fail($sformatf("port %0d: the model cut %0d codewords", p, receiver[p].cut_codewords));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
+  // LOAD IN TAIL: a time load in a slot that starts in a tail, and a new grant opened in that slot
+  // All ports run in step from empty slots, four rounds. A grant G1 with bursts fills one slot and
+  // part of the next, and its tail fills that slot, so that the third slot starts with a tail word:
+  // word 20 of the tail on even local ports, whose grant reopens in the tail 10 word times later, and
+  // word 27 on odd ones, whose tail runs out with its 33rd word while the PHY goes on at line rate,
+  // and whose grant opens 4 word times later, also at position 10. The counter is loaded once 0 to 2
+  // words of the third slot have been at the pins. The load is in force at most 26 cycles later
+  // and its crossing ends 26 cycles after that, while the new grant's burst delimiter, in its first
+  // or second word, comes at least 67 cycles after the run asks for the load. Its stamp must be in the new time.
+  localparam int TAIL_LOAD_ROUNDS = 4;
+  localparam int TAIL_LOAD_POSITION = 10;         // the new grant's first word in the third slot
+  localparam int TAIL_LOAD_REOPEN_FROM = 20;      // tail word at the third slot's start, reopen in the tail
+  localparam int TAIL_LOAD_FULL_FROM = 27;        // the same where the tail runs out
+
+  function automatic int tail_load_round(int p);
+    int from;
+    int bursts;
+    from = p % 2 == 0 ? TAIL_LOAD_REOPEN_FROM : TAIL_LOAD_FULL_FROM;
+    bursts = grant_with_bursts(p, 2 * LINE_WORDS - from);
+    line[p].set_grant(0);
+    line[p].add_idle_words(from + TAIL_LOAD_POSITION);
+    line[p].set_grant(1);
+    line[p].lead_to_offset(random.range(0, 63), random.range(0, 1));
+    add_short_burst(p, random.range(1, 3));
+    add_short_burst(p, random.range(1, 3));
+    line[p].add_idle_words(1);
+    close_grant(p, 4);
+    return bursts + 2;
+  endfunction
+
+  task automatic test_load_in_tail();
+    int ports[$];
+    int first_load;
+    int reopens_before;
+    int bursts[PORTS];
+    int bursts_before[PORTS];
+    longint base;
+    int lead;
+    bit [31:0] value;
+    all_ports(ports);
+    repeat (400) core_edge();
+    crossing_stamps = 1;
+    loss_checks_on = 1;
+    first_load = load_cycles.size();
+    foreach (pace[p]) pace[p] = pace[0];
+    all_pacing(1);
+    for (int round = 0; round < TAIL_LOAD_ROUNDS; round++) begin
+      begin_part($sformatf("round %0d", round + 1));
+      mark_cuts();
+      reopens_before = reopen_in_tail;
+      foreach (receiver[p]) bursts_before[p] = receiver[p].bursts;
+      base = captured[0];
+      foreach (line[p]) bursts[p] = tail_load_round(p);
+      lead = random.range(0, 2);
+      while (captured[0] < base + 2 * LINE_WORDS + lead + 1) @(posedge clk_core);
+      value = round == 0 ? 32'hFFFF_FFFB : 32'(random.next());
+      load_time(value);
+      $display("round %0d: tref_time %h in force from cycle %0d, word %0d of the third slot at the pins", round + 1, value,
+               load_cycles[load_cycles.size() - 1], lead);
+      drain(20000);
+      if (reopen_in_tail - reopens_before != PORTS / 2)
+        fail($sformatf("%0d grants reopened in a tail, the run is built for %0d", reopen_in_tail - reopens_before, PORTS / 2));
+      expect_cuts(ports, 0);
+      foreach (receiver[p])
+        if (receiver[p].bursts - bursts_before[p] != bursts[p])
+          fail($sformatf("port %0d: the model found %0d bursts, %0d sent", p, receiver[p].bursts - bursts_before[p], bursts[p]));
+      end_part($sformatf("round %0d", round + 1));
+    end
+    loss_checks_on = 0;
+    crossing_stamps = 0;
+    report_loads(first_load);
+    if (crossing_old + crossing_new > 0)
+      fail($sformatf("%0d delimiters at the pins in a crossing, the run is built for none", crossing_old + crossing_new));
+    check_overflow();
+    check_all_counters(0);
   endtask
 
   // COUNTER RATE: the traffic of short_overload, with every counter read against the model
@@ -4636,10 +4944,14 @@ module gavial_fec_tb;
       "reopen_twice": test_reopen_twice();
       "reused_slot": test_reused_slot();
       "second_open": test_second_open();
+      "load_in_slot": test_load_in_slot();
+      "load_in_tail": test_load_in_tail();
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
       "follow_slots": test_follow_slots();
+      "follow_corrected": test_follow_corrected();
+      "errored_leader": test_errored_leader();
       "counter_rate": test_counter_rate();
       "ring_mask_reset": test_ring_mask_reset();
       "ring_flags_reset": test_ring_flags_reset();
@@ -4703,6 +5015,7 @@ module gavial_fec_tb;
     refill_on = 0;
     refill_profile = MIXED;
     skips_allowed = 0;
+    skips_fail = 0;
     pair_checks_on = 0;
     pairs_checked = 0;
     pair_latency_max = 0;
@@ -4724,6 +5037,11 @@ module gavial_fec_tb;
     time_base = 0;
     time_loaded_at = 0;
     time_settled_at = 0;
+    prior_time_known = 0;
+    prior_time_base = 0;
+    prior_loaded_at = 0;
+    crossing_stamps = 0;
+    core_edge_at = 0;
     mixed_codewords = 0;
     delivered_codewords = 0;
     latency_max = 0;
@@ -4732,6 +5050,8 @@ module gavial_fec_tb;
     stamp_error_max = -100;
     stamp_error_min = 100;
     stamps_checked = 0;
+    crossing_old = 0;
+    crossing_new = 0;
     ring_accesses = 0;
     ring_busy = 0;
     ring_blackout = 0;
