@@ -33,11 +33,15 @@ at the ports of the block, never inside it.
   search, block lock, the end-of-burst check at block positions 5 to 31, the
   hold-back of each codeword's last block and the cut at the tail's end.
 * Each complete codeword is decoded by a reference errors-and-erasures
-  decoder (Berlekamp-Massey started from the erasure locator, Chien search
-  over all 255 positions, Forney). It is correctable when
-  ``2*errors + erasures <= 32`` and the root count equals the locator degree.
-  Beyond that the model corrects or rejects exactly as this rule says, so a
-  miscorrected codeword is expected with good headers and wrong data.
+  decoder (Berlekamp-Massey started from the erasure locator, Chien search,
+  Forney). It is correctable when ``2*errors + erasures <= 32`` and the root
+  count equals the locator degree. The search covers all 255 positions of a
+  full codeword, and of a shortened codeword of ``k`` data blocks only data
+  symbols 0 to ``ceil(65k/8) - 1`` and the parity, so a root at one of its
+  zero positions leaves it uncorrectable. Beyond that the model corrects or
+  rejects exactly as this rule says, so a miscorrected codeword is expected
+  with good headers and wrong data. Every run prints how many shortened
+  codewords only such a root made uncorrectable.
 * The model gives the expected MAC blocks of each port (header, payload,
   ``mac_sop``, ``mac_eop``, the MPCP counter's value when the burst
   delimiter's word was at ``phy_data``) and the four counters of each port.
@@ -47,15 +51,23 @@ at the ports of the block, never inside it.
 
 The model's own check, ``gavial_fec_model_check``, decodes every mix of
 errors and erasures within the capability (``rho`` from 0 to 27, full and
-shortened codewords, hints on and off), 600 codewords beyond it, and 80
-deliberate miscorrections, and sends bursts through the generator and the
-receiver with the delimiter at every bit offset, every shortened length, and
-damaged or missing end delimiters. It runs on its own::
+shortened codewords, hints on and off), 600 full and 200 shortened codewords
+beyond it, and 80 deliberate miscorrections of full codewords and 225 of
+shortened ones. A corrected shortened codeword must hold zeros at its zero
+positions. Of the shortened miscorrections, 147 aim at a codeword that
+differs from the sent one at one to three zero positions, at the start of
+the zero run or where it meets the parity, and those within its decoding
+radius must come out uncorrectable with exactly those roots unsearched. The
+check also sends bursts through the generator and the receiver with the
+delimiter at every bit offset, every shortened length, and damaged or
+missing end delimiters. It runs on its own::
 
-    verilator --binary --timing tb/gavial_fec_model_pkg.sv tb/gavial_fec_model_check.sv --top-module gavial_fec_model_check
+    verilator --binary --timing -Wno-fatal tb/gavial_fec_model_pkg.sv tb/gavial_fec_model_check.sv --top-module gavial_fec_model_check
 
 and prints ``MODEL CHECK PASS``. It passes in Verilator and in the four-state
-simulator with the same counts (1,632 checks, 72 miscorrections).
+simulator with the same counts (2,057 checks, 96 miscorrections, 136
+shortened codewords rejected for a root at a zero position). Without
+``-Wno-fatal`` Verilator 5.046 stops at five width warnings in the model.
 
 Testbench
 ---------
@@ -845,6 +857,15 @@ too.
 Results
 -------
 
+On cf3c351, whose Chien search skips a shortened codeword's zero positions,
+``make bench`` (seed 1, four-state simulator) passes all 40 runs with the
+model's search following that rule, and no codeword of them changes its
+verdict under it. ``miscorrect`` passes on bench seeds 1 to 7 and 9 to 12.
+On seed 9 one shortened codeword of 20 data blocks (port 26, codeword 5)
+that the model of all 255 positions expected miscorrected is rejected for a
+root at a zero position, and the slice rejects it too (32 mismatches with
+the old rule). Seed 8 fails with either rule, see Not covered.
+
 On 7bdc970 ``make bench`` (seed 1, four-state simulator) passes all 38 runs,
 ``reopen_twice`` among them, and with ``reused_slot`` and ``second_open``
 all 40 (commit f220dfc); the revision B bench (``make eco-bench
@@ -1068,6 +1089,14 @@ Not covered
   says (99 mismatches from cycle 8239, port 22; the same on the RTL of
   53b80f2). Seeds 1 to 5 pass, and the sign-off runs use seed 1. The fault
   is the run's and not the design's.
+* Backlog skips in ``miscorrect``. Its first part sends every port's
+  errored codewords in step, and on bench seed 8 slice 0 records two errored
+  codewords about every 33 cycles from cycle 1909. At cycle 2140 the waiting
+  count reaches the limit and the slice sheds, so codeword 4 of ports 3 and
+  5, which the model expects corrected (one of them miscorrected on
+  purpose), leaves with error headers (78 mismatches, the same with the
+  search over all 255 positions). Seeds 1 to 7 and 9 to 12 pass. As in
+  ``grants``, the fault is the run's.
 
 Mutant survivors
 ----------------

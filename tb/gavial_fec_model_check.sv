@@ -8,6 +8,7 @@ module gavial_fec_model_check;
   int checks;
   int miscorrected;
   int rejected;
+  int zero_rejected;
 
   task automatic fail(string text);
     failures++;
@@ -43,7 +44,7 @@ module gavial_fec_model_check;
     if (use_hints)
       for (int b = 0; b < data_blocks; b++)
         if (header_invalid(codeword.block[b])) erasure.push_back(erasure_symbol(b));
-    decoding = rs_decode(received, erasure);
+    decoding = rs_decode(received, erasure, data_blocks);
     repaired = new;
     repaired.copy_from(received);
     foreach (repaired.value[k]) repaired.value[k] ^= decoding.error_value[k];
@@ -76,6 +77,9 @@ module gavial_fec_model_check;
       end else begin
         miscorrected++;
         if (!rs_is_codeword(repaired)) fail($sformatf("e=%0d rho=%0d: miscorrection is no codeword", errors, erasures));
+        for (int k = 0; k < DATA_SYMBOLS; k++)
+          if (!searched_symbol(k, data_blocks) && repaired.value[k] != 0)
+            fail($sformatf("k=%0d e=%0d rho=%0d: correction at zero position %0d", data_blocks, errors, erasures, k));
         if (2 * (decoding.degree - rho) + rho > 32) fail("miscorrection beyond the radius");
         if (distance(repaired, codeword.sent, 0, CODE_SYMBOLS - 1) == 0) fail("beyond capability but decoded to the sent word");
       end
@@ -84,7 +88,9 @@ module gavial_fec_model_check;
 
   // DELIBERATE MISCORRECTION
   // The decoder must land on the other codeword exactly when it lies within the decoding radius.
-  task automatic miscorrection(int s, int erasures);
+  // In a shortened codeword the other codeword may differ at zero positions, which the line can't
+  // carry. The search never finds those roots, so such a word must come out uncorrectable.
+  task automatic miscorrection(int s, int erasures, int data_blocks = DATA_BLOCKS, int first = -1);
     fec_codeword codeword;
     fec_symbols received;
     fec_symbols other;
@@ -92,26 +98,34 @@ module gavial_fec_model_check;
     int erasure[$];
     int load;
     int apart;
-    codeword = random_codeword(random, DATA_BLOCKS);
-    codeword.inject_miscorrection(random, s, erasures, other);
+    int unsearched;
+    codeword = random_codeword(random, data_blocks);
+    codeword.inject_miscorrection(random, s, erasures, other, first);
     received = new;
-    payload_symbols(codeword.block, DATA_BLOCKS, received);
+    payload_symbols(codeword.block, data_blocks, received);
     for (int j = 0; j < PARITY_SYMBOLS; j++)
-      received.value[DATA_SYMBOLS + j] = parity_symbol(codeword.block[DATA_BLOCKS + j / 8], j % 8);
-    for (int b = 0; b < DATA_BLOCKS; b++)
+      received.value[DATA_SYMBOLS + j] = parity_symbol(codeword.block[data_blocks + j / 8], j % 8);
+    for (int b = 0; b < data_blocks; b++)
       if (header_invalid(codeword.block[b])) erasure.push_back(erasure_symbol(b));
-    decoding = rs_decode(received, erasure);
+    decoding = rs_decode(received, erasure, data_blocks);
     load = erasure.size();
     apart = 0;
+    unsearched = 0;
     for (int k = 0; k < CODE_SYMBOLS; k++) begin
       bit erased;
       erased = 0;
       foreach (erasure[n]) if (erasure[n] == k) erased = 1;
       if (received.value[k] != other.value[k]) apart++;
       if (!erased && received.value[k] != other.value[k]) load += 2;
+      if (!searched_symbol(k, data_blocks) && received.value[k] != other.value[k]) unsearched++;
     end
     checks++;
-    if (load <= 32) begin
+    if (load <= 32 && unsearched > 0) begin
+      if (!decoding.uncorrectable) fail($sformatf("k=%0d s=%0d: corrected with %0d roots at zero positions", data_blocks, s, unsearched));
+      else if (decoding.zero_roots != unsearched || !decoding.zero_root_verdict)
+        fail($sformatf("k=%0d s=%0d: %0d zero roots, %0d expected", data_blocks, s, decoding.zero_roots, unsearched));
+      else zero_rejected++;
+    end else if (load <= 32) begin
       foreach (received.value[k]) received.value[k] ^= decoding.error_value[k];
       if (decoding.uncorrectable) fail($sformatf("miscorrection s=%0d rho=%0d rejected", s, erasure.size()));
       else if (distance(received, other, 0, CODE_SYMBOLS - 1) != 0) fail("miscorrection to a third word");
@@ -120,6 +134,8 @@ module gavial_fec_model_check;
     end else if (!decoding.uncorrectable) begin
       foreach (received.value[k]) received.value[k] ^= decoding.error_value[k];
       if (!rs_is_codeword(received)) fail("decoded word is no codeword");
+      for (int k = 0; k < DATA_SYMBOLS; k++)
+        if (!searched_symbol(k, data_blocks) && received.value[k] != 0) fail($sformatf("k=%0d: correction at zero position %0d", data_blocks, k));
     end
   endtask
 
@@ -212,6 +228,7 @@ module gavial_fec_model_check;
     checks = 0;
     miscorrected = 0;
     rejected = 0;
+    zero_rejected = 0;
     random = new(7);
     setup_tables();
 
@@ -235,7 +252,26 @@ module gavial_fec_model_check;
     for (int n = 0; n < 200; n++) round_trip(DATA_BLOCKS, 17, 0, 1);
     for (int n = 0; n < 40; n++) miscorrection(17 + n % 4, 0);
     for (int n = 0; n < 40; n++) miscorrection(15 + n % 3, 4);
-    $display("model check: %0d decodings, beyond capability %0d rejected and %0d miscorrected", checks, rejected, miscorrected);
+
+    // shortened codewords beyond capability, and miscorrections towards a word that differs at zero positions
+    for (int n = 0; n < 200; n++) begin
+      int k;
+      int e;
+      k = random.range(1, DATA_BLOCKS - 1);
+      e = 17 + random.range(0, 3);
+      round_trip(k, e, 0, 1);
+    end
+    for (int n = 0; n < 78; n++) miscorrection(17 + n % 4, 0, 1 + n / 3);
+    // With s = 20 and at most three of the 33 symbols at zero positions the word lies within the
+    // radius of the other codeword, at the start of the zero run or where it meets the parity.
+    for (int k = 1; k < DATA_BLOCKS; k++)
+      for (int overlap = 1; overlap <= 3; overlap++) begin
+        if ((65 * k + 7) / 8 >= 33) miscorrection(20, 0, k, (65 * k + 7) / 8 - 33 + overlap);
+        miscorrection(20, 0, k, DATA_SYMBOLS - overlap);
+      end
+    $display("model check: %0d decodings, beyond capability %0d rejected and %0d miscorrected, %0d rejected for roots at zero positions",
+             checks, rejected, miscorrected, zero_rejected);
+    if (zero_rejected == 0) fail("no shortened codeword rejected for a root at a zero position");
 
     // delimiter at every bit offset, with errors at and over the threshold
     for (int offset = 0; offset < 66; offset++) loopback(offset % 64, offset % 7, 2, DATA_BLOCKS, 0, 3, 2, 1, 1);

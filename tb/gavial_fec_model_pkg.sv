@@ -134,15 +134,25 @@ package gavial_fec_model_pkg;
     int erasures;                   // rho, as given to the solver
     int register_length;            // L of the key-equation solver
     int degree;                     // degree of the errata locator
-    int roots;                      // Chien roots over all 255 positions
+    int roots;                      // Chien roots at the searched positions
+    int zero_roots;                 // roots at a shortened codeword's zero positions, never counted
+    bit zero_root_verdict;          // uncorrectable only because of zero_roots
     int symbols;                    // nonzero error values
     byte unsigned error_value[CODE_SYMBOLS];
   endclass
 
+  // Symbols that the Chien search covers in a codeword of k data blocks: all 255 in a full
+  // codeword, else data symbols 0 to ceil(65k/8) - 1 and the parity.
+  function automatic bit searched_symbol(int k, int data_blocks);
+    if (data_blocks >= DATA_BLOCKS || k >= DATA_SYMBOLS) return 1;
+    return k < (65 * data_blocks + 7) / 8;
+  endfunction
+
   // Errors-and-erasures decoding: Berlekamp-Massey started from the erasure locator, Chien search
-  // over every position and Forney's formula. The verdict is the specification's rule: correctable
-  // exactly when 2*errors + erasures <= 32 and the root count equals the locator degree.
-  function automatic rs_decoding rs_decode(fec_symbols received, int erasure[$]);
+  // and Forney's formula. The verdict is the specification's rule: correctable exactly when
+  // 2*errors + erasures <= 32 and the root count at the searched positions equals the locator
+  // degree.
+  function automatic rs_decoding rs_decode(fec_symbols received, int erasure[$], int data_blocks = DATA_BLOCKS);
     rs_decoding result = new;
     byte unsigned locator[64];
     byte unsigned previous[64];
@@ -221,6 +231,7 @@ package gavial_fec_model_pkg;
 
     // Chien search and Forney: position k has X = alpha^(254-k), X^-1 = alpha^(k+1)
     result.roots = 0;
+    result.zero_roots = 0;
     for (int k = 0; k < CODE_SYMBOLS; k++) begin
       point = gf_alpha(k + 1);
       sum = 0;
@@ -231,7 +242,9 @@ package gavial_fec_model_pkg;
         if (j % 2 == 1) derivative = derivative ^ gf_mul(locator[j], gf_div(power, point));
         power = gf_mul(power, point);
       end
-      if (sum == 0) begin
+      if (sum == 0 && !searched_symbol(k, data_blocks)) begin
+        result.zero_roots++;
+      end else if (sum == 0) begin
         result.roots++;
         sum = 0;
         power = 1;
@@ -245,6 +258,8 @@ package gavial_fec_model_pkg;
 
     errors = result.degree - rho;
     result.uncorrectable = (result.roots != result.degree) || (2 * errors + rho > PARITY_SYMBOLS);
+    result.zero_root_verdict = result.uncorrectable && result.zero_roots > 0
+                               && result.roots + result.zero_roots == result.degree && 2 * errors + rho <= PARITY_SYMBOLS;
     result.symbols = 0;
     if (result.uncorrectable) begin
       foreach (result.error_value[k]) result.error_value[k] = 0;
@@ -421,12 +436,12 @@ package gavial_fec_model_pkg;
     // Move the word towards the codeword c + g(x) x^j: s of the 33 symbols where they differ take
     // the other codeword's value, and rho data blocks whose erased symbol lies there get a header
     // error that leaves the payload as sent. With 2s + rho >= 34 the decoder lands on c + g(x) x^j.
-    function void inject_miscorrection(fec_random random, int s, int erasures, output fec_symbols other);
-      int first;
+    // The span starts at symbol j = first, at random unless given.
+    function void inject_miscorrection(fec_random random, int s, int erasures, output fec_symbols other, input int first = -1);
       int k;
       int candidate[$];
       bit taken[CODE_SYMBOLS];
-      first = random.range(0, 186);
+      if (first < 0) first = random.range(0, 186);
       other = new;
       other.copy_from(sent);
       for (int i = 0; i <= 32; i++) other.value[first + i] ^= generator[32 - i];
@@ -666,6 +681,7 @@ package gavial_fec_model_pkg;
     int bursts;
     int cut_codewords;
     int shortened_codewords;
+    int zero_root_rejects;          // shortened codewords that a root at a zero position made uncorrectable
 
     function new(int port_number);
       port = port_number;
@@ -687,6 +703,7 @@ package gavial_fec_model_pkg;
       bursts = 0;
       cut_codewords = 0;
       shortened_codewords = 0;
+      zero_root_rejects = 0;
     endfunction
 
     function void reset();
@@ -855,8 +872,9 @@ package gavial_fec_model_pkg;
         if (use_hints)
           for (int b = 0; b < data_blocks; b++)
             if (header_invalid(open_block[b])) erasure.push_back(erasure_symbol(b));
-        decoding = rs_decode(received, erasure);
+        decoding = rs_decode(received, erasure, data_blocks);
         bad = decoding.uncorrectable || (skip_engines && !decoding.zero);
+        if (decoding.zero_root_verdict) zero_root_rejects++;
       end else begin
         bad = 1;
       end

@@ -4794,10 +4794,14 @@ module gavial_fec_tb;
   end
 
   task automatic finish_run();
+    int zero_root_rejects;
     $display("stamps checked %0d, off the counter by %0d to %0d quanta", stamps_checked, stamp_error_min, stamp_error_max);
     $display("codewords delivered %0d, latency PHY to MAC %0d to %0d cycles (%0d without an engine), ring accesses %0d",
              delivered_codewords, latency_min, latency_max, bypass_latency_max, ring_accesses);
     if (reopen_in_tail > 0) $display("note: %0d grants reopened within a tail", reopen_in_tail);
+    zero_root_rejects = 0;
+    foreach (receiver[p]) zero_root_rejects += receiver[p].zero_root_rejects;
+    $display("shortened codewords uncorrectable for a root at a zero position: %0d", zero_root_rejects);
     if (failures > 0) $display("BENCH FAIL %0d mismatches in test %s (%0d blocks, %0d stamps, %0d others)", failures,
                                test_name, failures_of[BLOCK], failures_of[STAMP], failures_of[OTHER]);
     else $display("BENCH PASS");
