@@ -774,6 +774,22 @@ build of the bench (seed 1) with 862, 580, 2,722, 50 and 8 failures, taking
 four-state simulator (``make bench``), and those that sign-off runs carry
 pass in the sign-off's Verilator runs of run 17.
 
+The engine's unit testbench (``tb/unit/engine/run.sh``) drives one decode
+engine from a file of vectors, each with its syndromes, erasures and data
+block count, and compares the verdict, the symbol count and all 28 masks
+with a reference decoder. The block count is given only in the start
+cycle. Besides full codewords it sends shortened codewords of 1 to 26 data
+blocks, with errors and erasures up to the bound at the first and last data
+symbols and at both ends of the parity, and codewords whose errata locator
+has a root at a zero position, which must come out uncorrectable. Some of
+the latter carry the syndromes of an error there beside real errors and
+erasures, at the first and last zero position and between. The others are
+received words with 17 or more symbol errors that decoding at full length
+would correct towards a codeword differing from the sent one at one to
+three zero positions. Sixty shortened and full codewords follow each other
+back to back. With seed 1 it sends 855 vectors, 422 of them shortened and
+268 of those with a root at a zero position.
+
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
 requires at most 81 cycles for every codeword that the latency figure
@@ -1039,6 +1055,15 @@ Every check was seen to fail on a bad input:
   delivered).
 * ``in_step_gap`` fails on a copy of db5c66b whose slot gap figure counts
   every gap (the lone ports read 236, the ports in step 1,688).
+* The engine's unit testbench (seed 1) passes 858 tests on cf3c351 and fails
+  on copies of its search whose last data group counts all eight lanes (99
+  failed tests), which jump to group 28 instead of 27 (135), which count all
+  lanes of group 27 (110), which count ``floor(k/8)`` lanes of the last data
+  group (55), which never jump (156), or whose engine takes the block count
+  in every cycle rather than at the start (56). A copy that takes a full
+  codeword for a shortened one never ends its search and fails on the
+  watchdog. The bench of cf3c351, whose vectors are all full codewords,
+  passes all 425 tests on every copy but the last.
 
 Not covered
 -----------

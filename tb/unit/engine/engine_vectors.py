@@ -24,6 +24,7 @@ K = 223
 PARITY = N - K
 DATA_WORDS = 28
 MAX_ERASURES = 27
+FULL_BLOCKS = 27
 
 
 def multiply(a, b):
@@ -91,6 +92,41 @@ def syndromes(word):
     return result
 
 
+# SHORTENED CODEWORDS
+# A codeword of k data blocks holds data in symbols 0 to ceil(65k/8) - 1, the
+# last of them in part, and zeros from there to the parity. The search covers
+# only its data and parity symbols. A full codeword is searched everywhere.
+
+def data_symbols(blocks):
+    return K if blocks >= FULL_BLOCKS else (65 * blocks + 7) // 8
+
+
+def searched(position, blocks):
+    return position >= K or position < data_symbols(blocks)
+
+
+def zero_positions(blocks):
+    return list(range(data_symbols(blocks), K))
+
+
+def line_mask(position, blocks):
+    # bits of a symbol that the line carries
+    if blocks >= FULL_BLOCKS or position >= K:
+        return 0xFF
+    bits = 65 * blocks - 8 * position
+    if bits <= 0:
+        return 0
+    return 0xFF if bits >= 8 else (1 << bits) - 1
+
+
+def error_value(rng, position, blocks):
+    mask = line_mask(position, blocks)
+    while True:
+        value = rng.randrange(1, 256) & mask
+        if value:
+            return value
+
+
 # REFERENCE DECODER
 
 def berlekamp_massey(syndrome, erasure_positions):
@@ -128,7 +164,7 @@ def berlekamp_massey(syndrome, erasure_positions):
     return connection[:PARITY + 1], length
 
 
-def reference_decode(syndrome, erasure_positions):
+def reference_decode(syndrome, erasure_positions, blocks=FULL_BLOCKS):
     rho = len(erasure_positions)
     connection, length = berlekamp_massey(syndrome, erasure_positions)
     evaluator = poly_multiply(connection, syndrome)[:PARITY]
@@ -137,6 +173,8 @@ def reference_decode(syndrome, erasure_positions):
     corrections = {}
     roots = 0
     for k in range(N):
+        if not searched(k, blocks):
+            continue
         x = locator(k)
         x_inverse = inverse(x)
         if poly_eval(connection, x_inverse) != 0:
@@ -161,7 +199,7 @@ def reference_decode(syndrome, erasure_positions):
 ELEMENTS = 65
 
 
-def hardware_decode(syndrome, erasure_positions):
+def hardware_decode(syndrome, erasure_positions, blocks=FULL_BLOCKS):
     rho = len(erasure_positions)
     delta = [0] * (ELEMENTS + 1)
     delta[:PARITY] = syndrome
@@ -197,6 +235,8 @@ def hardware_decode(syndrome, erasure_positions):
     roots = 0
     corrections = {}
     for position in range(N):
+        if not searched(position, blocks):
+            continue
         x = EXP[position + 1]
         even = 0
         odd = 0
@@ -238,13 +278,75 @@ def make_case(rng, errors, erasures, erased_errors=None, error_positions=None):
     received = list(word)
     for position in error_positions + erasure_positions[:erased_errors]:
         received[position] ^= rng.randrange(1, 256)
-    return word, received, erasure_positions
+    return word, received, erasure_positions, FULL_BLOCKS
 
 
-def record(tag, word, received, erasure_positions, schedule, checks):
+def shortened_word(rng, blocks):
+    data = [rng.randrange(256) & line_mask(k, blocks) for k in range(K)]
+    return encode(data)
+
+
+def make_shortened(rng, blocks, errors, erasures, erased_errors=None, error_positions=None,
+                   erasure_positions=None, zero_errors=()):
+    """As make_case for a codeword of k data blocks. Errors and erasures fall on
+    the bits that the line carries. zero_errors puts errors at zero positions,
+    which no received word holds but whose syndromes give the locator a root
+    there."""
+    word = shortened_word(rng, blocks)
+    data = list(range(data_symbols(blocks)))
+    if erasure_positions is None:
+        erasure_positions = rng.sample(data, erasures)
+    if erased_errors is None:
+        erased_errors = rng.randint(0, len(erasure_positions))
+    free = [k for k in data + list(range(K, N)) if k not in erasure_positions]
+    if error_positions is None:
+        error_positions = rng.sample(free, errors)
+    received = list(word)
+    for position in list(error_positions) + erasure_positions[:erased_errors]:
+        received[position] ^= error_value(rng, position, blocks)
+    for position in zero_errors:
+        received[position] ^= rng.randrange(1, 256)
+    return word, received, erasure_positions, blocks
+
+
+def span_miscorrection(rng, blocks, first):
+    """A received word of k data blocks that lies within 16 symbols of the
+    codeword c + g(x) x^j, whose span of 33 symbols from first = 222 - j
+    overlaps the zero positions. Decoded at full length it is corrected towards
+    that codeword with corrections at zero positions."""
+    word = shortened_word(rng, blocks)
+    other = list(word)
+    for i in range(PARITY + 1):
+        other[first + i] ^= GENERATOR[PARITY - i]
+    span = range(first, first + PARITY + 1)
+    settable = [k for k in span if line_mask(k, blocks) == 0xFF]
+    if len(settable) < 17:
+        return None
+    received = list(word)
+    for position in rng.sample(settable, rng.randint(17, len(settable))):
+        received[position] = other[position]
+    return word, received, [], blocks
+
+
+def zero_root(case):
+    """Decoded at full length the case is corrected, with a correction at a
+    zero position, so only the restricted search can reject it."""
+    word, received, erasure_positions, blocks = case
+    uncorrectable, corrections, _, _ = reference_decode(syndromes(received), erasure_positions)
+    return not uncorrectable and any(not searched(k, blocks) for k in corrections)
+
+
+def zero_root_case(rng, blocks, first):
+    case = span_miscorrection(rng, blocks, first)
+    if case is None or not zero_root(case):
+        return None
+    return case
+
+
+def record(tag, word, received, erasure_positions, blocks, schedule, checks):
     syndrome = syndromes(received)
-    uncorrectable, corrections, length, roots = reference_decode(syndrome, erasure_positions)
-    model = hardware_decode(syndrome, erasure_positions)
+    uncorrectable, corrections, length, roots = reference_decode(syndrome, erasure_positions, blocks)
+    model = hardware_decode(syndrome, erasure_positions, blocks)
     if model[:2] != (uncorrectable, corrections):
         sys.exit("solver model disagrees with the reference decoder")
     decoded = list(received)
@@ -267,6 +369,7 @@ def record(tag, word, received, erasure_positions, schedule, checks):
         mask_field |= mask << (64 * j)
     gap, hold, done = schedule
     fields = [
+        (blocks, 8),
         (checks, 4),
         (gap, 16),
         (hold, 16),
@@ -285,7 +388,7 @@ def record(tag, word, received, erasure_positions, schedule, checks):
     return "%0*x" % (RECORD_BITS // 4, packed), uncorrectable, word == decoded
 
 
-RECORD_BITS = 2340
+RECORD_BITS = 2348
 
 
 def build(seed):
@@ -372,6 +475,75 @@ def build(seed):
         erasures = rng.choice([0, 0, 9, 27])
         add(rng.randint(0, (32 - erasures) // 2), erasures,
             schedule=(0, 0, rng.randint(0, 2)), checks=4 if index % 2 == 0 else 0)
+
+    def add_shortened(blocks, errors, erasures, schedule=(20, 0, 0), checks=1, **options):
+        case = make_shortened(rng, blocks, errors, erasures, **options)
+        if options.get("zero_errors") and not zero_root(case):
+            sys.exit("a case with errors at zero positions decodes at full length without them")
+        cases.append((case, schedule, checks))
+
+    # Shortened codewords of every length. Errors and erasures up to the bound,
+    # at the first and last data symbol and both ends of the parity. The first
+    # waits until the lists kept above have drained, so its latency is the
+    # engine's own.
+    for blocks in range(1, FULL_BLOCKS):
+        last = data_symbols(blocks) - 1
+        erasures = rng.randint(0, min(data_symbols(blocks), 27))
+        add_shortened(blocks, rng.randint(0, (32 - erasures) // 2), erasures,
+                      schedule=(400 if blocks == 1 else 20, 0, 0))
+        add_shortened(blocks, 16, 0)
+        ends = [0, last, K, N - 1]
+        add_shortened(blocks, 0, 0, error_positions=ends + rng.sample(range(K + 1, N - 1), rng.randint(0, 8)))
+        add_shortened(blocks, 15, 0, erasure_positions=[last, 0], erased_errors=2)
+
+    # Beyond the bound in shortened codewords
+    for blocks in range(1, FULL_BLOCKS, 3):
+        add_shortened(blocks, 17, 0)
+        add_shortened(blocks, rng.randint(18, 40), 0)
+
+    # Roots at zero positions: the syndromes of an error there, with real
+    # errors and erasures beside it, at the first and last zero position and
+    # between. Each is within the bound, so only the search can reject it.
+    for blocks in range(1, FULL_BLOCKS):
+        zeros = zero_positions(blocks)
+        room = data_symbols(blocks)
+        add_shortened(blocks, rng.randint(0, 8), 0, zero_errors=[zeros[0]])
+        add_shortened(blocks, rng.randint(0, 8), 0, zero_errors=[zeros[-1]])
+        erasures = rng.randint(1, min(room, 12))
+        picked = rng.sample(zeros, min(len(zeros), rng.randint(1, 3)))
+        add_shortened(blocks, rng.randint(0, (32 - erasures) // 2 - len(picked)), erasures,
+                      zero_errors=picked)
+        add_shortened(blocks, 0, 0, zero_errors=[rng.choice(zeros)])
+
+    # Roots at zero positions from received words: 17 or more symbol errors
+    # that decoding at full length turns into a codeword that differs from the
+    # sent one at one to three zero positions, at the start of the zero run or
+    # where it meets the parity.
+    for blocks in range(1, FULL_BLOCKS):
+        for overlap in (1, 2, 3):
+            starts = [K - overlap]
+            if data_symbols(blocks) >= PARITY + 1:
+                starts.append(data_symbols(blocks) - (PARITY + 1) + overlap)
+            for first in starts:
+                for _ in range(20):
+                    case = zero_root_case(rng, blocks, first)
+                    if case is not None:
+                        cases.append((case, (20, 0, 0), 1))
+                        break
+
+    # Back to back, shortened and full codewords mixed, so that each search
+    # takes the block count given at its own start
+    for index in range(60):
+        blocks = rng.choice([1, 2, 8, 9, 13, 16, 17, 24, 25, 26, 27, 27])
+        if blocks == FULL_BLOCKS:
+            add(rng.randint(0, 16), 0, schedule=(0, 0, rng.randint(0, 2)), checks=2)
+        elif index % 3 == 0:
+            add_shortened(blocks, rng.randint(0, 6), 0, schedule=(0, 0, rng.randint(0, 2)), checks=2,
+                          zero_errors=[rng.choice(zero_positions(blocks))])
+        else:
+            erasures = rng.randint(0, min(data_symbols(blocks), 12))
+            add_shortened(blocks, rng.randint(0, (32 - erasures) // 2), erasures,
+                          schedule=(0, 0, rng.randint(0, 2)), checks=2)
     return cases
 
 
@@ -383,10 +555,15 @@ def main():
     cases = build(arguments.seed)
     lines = []
     corrected = uncorrectable = miscorrected = 0
-    for tag, ((word, received, erasure_positions), schedule, checks) in enumerate(cases):
-        line, failed, restored = record(tag % 16, word, received, erasure_positions,
+    shortened = zero_rejected = 0
+    for tag, ((word, received, erasure_positions, blocks), schedule, checks) in enumerate(cases):
+        line, failed, restored = record(tag % 16, word, received, erasure_positions, blocks,
                                         schedule, checks)
         lines.append(line)
+        if blocks < FULL_BLOCKS:
+            shortened += 1
+            if zero_root((word, received, erasure_positions, blocks)):
+                zero_rejected += 1
         if failed:
             uncorrectable += 1
         elif restored:
@@ -398,6 +575,8 @@ def main():
         handle.write("\n".join(lines) + "\n")
     print("vectors %d: restored %d, uncorrectable %d, miscorrected %d"
           % (len(lines), corrected, uncorrectable, miscorrected))
+    print("shortened %d, of which %d have a locator root at a zero position"
+          % (shortened, zero_rejected))
 
 
 if __name__ == "__main__":

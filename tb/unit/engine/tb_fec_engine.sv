@@ -1,6 +1,6 @@
 module tb_fec_engine;
 
-localparam integer RECORD_BITS = 2340;
+localparam integer RECORD_BITS = 2348;
 localparam integer MAX_VECTORS = 2048;
 localparam integer LATENCY_LIMIT = 67;
 localparam integer INTERVAL_LIMIT = 36;
@@ -18,6 +18,7 @@ localparam integer DONE_AT = 2288;
 localparam integer HOLD_AT = 2304;
 localparam integer GAP_AT = 2320;
 localparam integer CHECKS_AT = 2336;
+localparam integer BLOCKS_AT = 2340;
 
 reg clk_core = 1'b0;
 reg rst_core_n = 1'b0;
@@ -29,7 +30,7 @@ reg          start_valid = 1'b0;
 wire         start_ready;
 wire         start_ready_next;
 reg    [4:0] start_tag = 5'd0;
-reg    [4:0] start_blocks = 5'd27;     // the vectors are full codewords
+reg    [4:0] start_blocks = 5'd27;
 reg  [255:0] start_syndromes = 256'd0;
 reg    [4:0] start_erasure_count = 5'd0;
 reg  [215:0] start_erasures = 216'd0;
@@ -80,6 +81,9 @@ integer failed_vectors = 0;
 integer start_cycle [0:MAX_VECTORS-1];
 integer latency_min = 1000000;
 integer latency_max = 0;
+integer shortened_latency_min = 1000000;
+integer shortened_latency_max = 0;
+integer shortened_count = 0;
 integer latency_checked = 0;
 integer interval_min = 1000000;
 integer interval_max = 0;
@@ -172,6 +176,7 @@ initial begin : driver
         repeat (gap) @(negedge clk_core);
         start_valid = 1'b1;
         start_tag = {1'b0, record[TAG_AT +: 4]};
+        start_blocks = record[BLOCKS_AT +: 5];
         start_syndromes = record[SYNDROMES_AT +: 256];
         start_erasure_count = record[COUNT_AT +: 5];
         start_erasures = record[ERASURES_AT +: 216];
@@ -189,6 +194,7 @@ initial begin : driver
         end
         @(negedge clk_core);
         start_valid = 1'b0;
+        start_blocks = 5'bx;
         start_syndromes = {256{1'bx}};
         start_erasures = {216{1'bx}};
     end
@@ -222,10 +228,18 @@ initial begin : receiver
         while (result_valid !== 1'b1)
             @(negedge clk_core);
         latency = cycle - start_cycle[vector];
-        if (latency < latency_min)
-            latency_min = latency;
-        if (latency > latency_max)
-            latency_max = latency;
+        if (record[BLOCKS_AT +: 8] == 8'd27) begin
+            if (latency < latency_min)
+                latency_min = latency;
+            if (latency > latency_max)
+                latency_max = latency;
+        end else begin
+            shortened_count = shortened_count + 1;
+            if (latency < shortened_latency_min)
+                shortened_latency_min = latency;
+            if (latency > shortened_latency_max)
+                shortened_latency_max = latency;
+        end
         if (record[CHECKS_AT]) begin
             latency_checked = latency_checked + 1;
             if (latency > LATENCY_LIMIT)
@@ -302,6 +316,7 @@ initial begin : receiver
         fail(vector_count, "result_valid set with no codeword left");
     record = vectors[RESET_VECTOR];
     start_tag = {1'b0, record[TAG_AT +: 4]};
+    start_blocks = record[BLOCKS_AT +: 5];
     start_syndromes = record[SYNDROMES_AT +: 256];
     start_erasure_count = record[COUNT_AT +: 5];
     start_erasures = record[ERASURES_AT +: 216];
@@ -370,8 +385,8 @@ initial begin : receiver
     if (failures != failures_before)
         failed_vectors = failed_vectors + 1;
     tests_run = tests_run + 1;
-    $display("engine: latency start to result_valid %0d..%0d cycles (%0d codewords timed, limit %0d)",
-             latency_min, latency_max, latency_checked, LATENCY_LIMIT);
+    $display("engine: latency start to result_valid %0d..%0d cycles for full codewords, %0d..%0d for %0d shortened ones (%0d codewords timed, limit %0d)",
+             latency_min, latency_max, shortened_latency_min, shortened_latency_max, shortened_count, latency_checked, LATENCY_LIMIT);
     $display("engine: start interval back to back %0d..%0d cycles (limit %0d)",
              interval_min, interval_max, INTERVAL_LIMIT);
     $display("engine: solutions waited for a list %0d cycles, results held back %0d cycles, %0d verdicts as a list was freed",
