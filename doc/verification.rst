@@ -108,8 +108,8 @@ One engine takes an errored codeword every 33 cycles. Once four codewords wait
 (the backlog limit's reset value and ceiling with one engine), or fewer than
 two buffer slots are free while one waits, the codeword that has waited
 longest goes past the engine with error headers. A codeword without its
-verdict also goes past the engine once three decided codewords of its port
-wait behind it, or two with at most three slots free. Which codewords that
+verdict also goes past the engine when two decided codewords of its port
+wait behind it while at most one slot is free. Which codewords that
 hits depends on timing that the model does not follow, so every run but
 ``backlog``, the overload runs and ``follow_slots`` keeps the engines below
 both. A probe
@@ -798,6 +798,55 @@ on seeds 1 to 3 and 5 to 8. With two engines it reads 92 to 100 on seeds 1
 to 3. Gavial-FEC specification, section Status of the figures, gives the
 cause of the first and lists the second as not traced.
 
+The same testbench models the rules of Gavial-FEC interface (section MAC
+streams) for the waiting line, the backlog limit, shedding and the skip of
+codewords without their verdict, and checks every skip against the rule
+that allows it:
+
+* At the end of an errored codeword the waiting count before that cycle's
+  changes decides. Below the limit, with two or more slots free, nothing
+  skips. Over it, with a limit of 2 or more, the codeword second in the
+  waiting line is dropped and the new one waits, or the new one skips when
+  there is none. With a limit of 0 or 1 the new one skips.
+* Shedding starts with the record of an errored codeword that found the
+  waiting count at a limit of 2 or more, and ends once no codeword waits and
+  every recorded one has its verdict. Meanwhile every errored codeword
+  skips, the waiting line is dropped in arrival order behind the start
+  register's codeword, no other codeword enters an engine, and a codeword
+  without its verdict must skip once a later codeword of its port has been
+  recorded.
+* With at most one slot free, a codeword without its verdict must skip two
+  cycles after two decided codewords of its port that took their slots
+  after it hold them, and no codeword skips for that reason otherwise.
+* Once skipped, a codeword's blocks leave with error headers and its event
+  counts it uncorrectable, whatever the engine's verdict.
+
+The interface leaves three times open, and the testbench bounds them: a
+skip while shedding must come within two cycles of the later record or of
+the start of shedding (0 to 1 seen), shedding must end within two cycles of
+its condition (2 seen), and a syndrome save lasts at most eight cycles (7
+seen). The free slots are read from the output stage's free mask, since the
+cycle in which a slot is freed is not fixed either. Which codeword is in the
+start register is not seen, so a drop while shedding may take the first or
+the second codeword of the line, and once it took the second the first must
+not be dropped. The traffic holds no codeword back for a rebuild (rule 1 of
+the stream order), so the release that a skip waits for is not modelled.
+The one-block bursts at a limit
+of 2 and at the ceiling make the slice shed 11 to 22 times a run and send
+36 to 68 codewords ahead (Verilator, seeds 1 to 8), and a run that does not
+shed and send codewords ahead for both reasons fails.
+
+Two behaviours of the slice that the interface does not describe are let
+through, counted and printed. An errored codeword that finds the start
+register empty goes to an engine ahead of an earlier one whose syndromes are
+still being saved, up to five cycles older (none to three times a run). And a
+codeword that skipped while waiting and reached the head of the line as the
+one ahead of it was dropped may still enter an engine, whose verdict is
+then ignored, where the interface says it leaves the line (once in the
+four-state simulator's run, whose traffic differs from Verilator's for the
+same seed). Both cost an engine turn or delay a codeword but change no block
+or event.
+
 Figures
 -------
 
@@ -881,6 +930,16 @@ On seed 9 one shortened codeword of 20 data blocks (port 26, codeword 5)
 that the model of all 255 positions expected miscorrected is rejected for a
 root at a zero position, and the slice rejects it too (32 mismatches with
 the old rule). Seed 8 fails with either rule, see Not covered.
+
+On the same RTL the back end's unit testbench, with the rules of the waiting
+line, shedding and the skip of codewords without their verdict modelled,
+passes on seeds 1 to 3, 5 to 10 and 12 to 16 in Verilator and on seed 1 in
+the four-state simulator. Seed 4 reads 82 cycles with held last blocks, as
+before, and seed 11 fails the same phase's count of codewords that found the
+engines free (79 against 80). Both come before the phases that this change
+added, whose traffic is unchanged. Before it the testbench failed seed 1 at
+cycle 85439, where the slice shed at a limit of 3 and the testbench took the
+skips for faults.
 
 On 7bdc970 ``make bench`` (seed 1, four-state simulator) passes all 38 runs,
 ``reopen_twice`` among them, and with ``reused_slot`` and ``second_open``
@@ -1055,6 +1114,16 @@ Every check was seen to fail on a bad input:
   delivered).
 * ``in_step_gap`` fails on a copy of db5c66b whose slot gap figure counts
   every gap (the lone ports read 236, the ports in step 1,688).
+* The back end's unit testbench (seed 1) fails on copies of the RTL whose
+  skip for decided followers comes with three slots free (34 failed
+  checks) or needs three followers (272), which never skip while shedding
+  (850), never shed (38), end shedding with a codeword still undecided
+  (13), drop the third codeword of the line at the limit (811), or always
+  let the new codeword skip at the limit (20). On the RTL of ff03cf4, whose
+  skip for decided followers also comes with three followers at any free
+  count or two with three slots free, it fails 49 checks. A copy that drops the queue head even when it enters the start
+  register in the same cycle passes, since the traffic never has both at
+  once.
 * The engine's unit testbench (seed 1) passes 858 tests on cf3c351 and fails
   on copies of its search whose last data group counts all eight lanes (99
   failed tests), which jump to group 28 instead of 27 (135), which count all
@@ -1069,9 +1138,10 @@ Not covered
 -----------
 
 * Whether a codeword passes the engines only once the waiting count has
-  reached the backlog limit. ``backlog`` accepts either outcome for every
-  codeword, since the waiting count depends on timing that the interface
-  does not fix, and checks only the counts.
+  reached the backlog limit, at the top. ``backlog`` accepts either outcome
+  for every codeword, since the waiting count depends on timing that the
+  interface does not fix, and checks only the counts. The back end's unit
+  testbench checks each skip with the slice's own timing.
 * The latency of a clean codeword behind a cut codeword or behind first
   blocks of other ports that cut in. ``latency_order`` covers a clean
   codeword behind an errored one of its own port on an otherwise quiet

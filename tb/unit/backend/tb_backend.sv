@@ -276,6 +276,15 @@ int        slot_ready_cycle [0:255];
 int        slot_start_cycle [0:255];
 int        slot_first_cycle [0:255];
 int        slot_head_cycle [0:255];
+int        slot_record_cycle [0:255];
+int        slot_known_from [0:255];    // first cycle with the verdict known or no decoding needed
+int        slot_passed_at [0:255];     // sent ahead without its verdict
+int        slot_pass_place [0:255];
+bit        slot_head_by_drop [0:255];  // reached the head of the line as the one ahead was dropped
+bit        slot_known_at_record [0:255];
+int        slot_order [0:255];         // order in which the codewords took their buffer slots
+bit        follow_before [0:255];      // the decided-followers condition held in the cycle before
+int        taken_order = 0;
 int        slot_sent [0:255];
 bit        slot_decided [0:255];
 bit        slot_skipped [0:255];
@@ -322,6 +331,7 @@ int swap_cycles = 1;
 int held_tail_codeword = -1;
 int held_tail_cycles = 250;
 int burst_length_max = 6;
+bit one_block = 1'b0;           // every codeword has one data block
 bit traffic_on = 1'b0;
 int codewords_left [0:7];
 
@@ -489,6 +499,12 @@ function automatic int make_codeword(int buffer_slot, int port, int blocks, bit 
     slot_sent[slot] = 0;
     slot_decided[slot] = 1'b0;
     slot_skipped[slot] = 1'b0;
+    slot_record_cycle[slot] = -1;
+    slot_known_from[slot] = 32'h7FFF_FFFF;
+    slot_passed_at[slot] = -1;
+    slot_order[slot] = taken_order++;
+    slot_head_by_drop[slot] = 1'b0;
+    follow_before[slot] = 1'b0;
     return slot;
 endfunction
 
@@ -637,7 +653,9 @@ task automatic drive_receive(int now);
             last = port_burst_left[p] == 0 || codewords_left[p] == 1;
             cut = last && $urandom_range(0, 99) < cut_percent;
             blocks = 27;
-            if (last && (cut || $urandom_range(0, 1) == 0))
+            if (one_block)
+                blocks = 1;
+            else if (last && (cut || $urandom_range(0, 1) == 0))
                 blocks = $urandom_range(1, 27);
             slot = make_codeword(free_slot, p, blocks, cut, sop, last && $urandom_range(0, 3) == 0, set_use_hints);
             slot_eop[slot] = last;
@@ -651,7 +669,7 @@ task automatic drive_receive(int now);
             codewords_left[p]--;
             if (last) begin
                 port_in_burst[p] = 1'b0;
-                port_gap[p] = $urandom_range(2, 20);
+                port_gap[p] = one_block ? $urandom_range(1, 2) : $urandom_range(2, 20);
             end
         end
     end
@@ -718,15 +736,221 @@ task automatic drive_receive(int now);
 endtask
 
 // ENGINE START AND RESULT MONITOR
+// The free buffer slots are read from the output stage's free mask, since the
+// interface does not fix the cycle in which a slot is freed.
 bit few_before = 1'b0;
 
 always @(negedge clk_core)
-    few_before <= u_backend.u_dispatch.free_few;
+    few_before <= $countones(u_backend.u_output.free_mask) < 2;
+
+// BACKLOG, SHEDDING AND PASS MODEL
+// The waiting line holds the errored codewords that ended and did not enter
+// an engine, in arrival order. The slice's shed flag is read and checked
+// against the rules that start and end shedding, and every skip is checked
+// against the rule that allows it. The interface leaves three times open.
+// The bench allows the two cycles that it gives the skip for decided
+// followers to the skip while shedding and to the end of shedding, and eight
+// cycles for a syndrome save, whose four words an erasure write of the
+// receive side may delay.
+localparam int SAVE_CYCLES = 8;         // codeword end to the end of its syndrome save
+localparam int SHED_PASS_CYCLES = 2;    // later record of the port, or the start of shedding, to the skip
+localparam int SHED_END_CYCLES = 2;     // end condition to the end of shedding
+
+int  waiting_line [$];
+bit  shed_before = 1'b0;         // the slice's shed flag in the cycle before
+int  shed_clear_cycles = 0;      // cycles the end condition has held
+int  shed_entry = -1;            // the one codeword that may still enter an engine
+bit  shed_entry_passed = 1'b0;   // a later one was dropped first, so it is in the start register
+bit  shed_expected = 1'b0;       // a record of this cycle starts shedding
+int  shed_since = 0;             // first cycle of the slice's shedding
+int  overtakes = 0;
+int  passed_starts = 0;
+int  passed_head_starts = 0;
+int  free_min = 18;
+int  crowded_cycles = 0;          // cycles with at most one slot free
+int  overtake_gap_max = 0;
+int  shed_count = 0;
+int  shed_pass_count = 0;
+int  follow_pass_count = 0;
+int  save_seen_max = 0;
+int  shed_pass_delay_max = 0;
+int  shed_end_delay_max = 0;
+
+function automatic bit in_line(int slot);
+    foreach (waiting_line[i])
+        if (waiting_line[i] == slot)
+            return 1'b1;
+    return 1'b0;
+endfunction
+
+function automatic void leave_line(int slot);
+    foreach (waiting_line[i])
+        if (waiting_line[i] == slot) begin
+            waiting_line.delete(i);
+            return;
+        end
+endfunction
+
+// Recorded codewords of a slot's port that took their buffer slots after it
+// and hold them with a known verdict or no need of one.
+function automatic int decided_followers(int slot, int now);
+    int count;
+    count = 0;
+    for (int b = 0; b < 18; b++) begin
+        int other;
+        other = codeword_of_slot[b];
+        if (other != slot && slot_decided[other] && slot_port[other] == slot_port[slot]
+            && slot_order[other] > slot_order[slot] && slot_known_from[other] <= now
+            && slot_sent[other] < slot_blocks[other])
+            count++;
+    end
+    return count;
+endfunction
+
+// The first record of a later codeword of the slot's port, or -1.
+function automatic int next_record(int slot);
+    int first;
+    first = -1;
+    for (int b = 0; b < 18; b++) begin
+        int other;
+        other = codeword_of_slot[b];
+        if (other != slot && slot_decided[other] && slot_port[other] == slot_port[slot]
+            && slot_order[other] > slot_order[slot] && (first < 0 || slot_record_cycle[other] < first))
+            first = slot_record_cycle[other];
+    end
+    return first;
+endfunction
+
+function automatic int free_slots();
+    return $countones(u_backend.u_output.free_mask);
+endfunction
+
+// Recorded for an engine and without its verdict.
+function automatic bit undecided(int slot, int now);
+    return slot_decided[slot] && !slot_known_at_record[slot] && slot_known_from[slot] > now && slot_sent[slot] < slot_blocks[slot];
+endfunction
 
 // Reads the back end's own engine ports to time the verdicts and check what
 // each engine was given.
 always @(negedge clk_core) begin
     if (rst_core_n) begin
+        int limit;
+        bit shed_now;
+        bit limit_drop;
+        limit = set_backlog_limit > LIMIT_MAX ? LIMIT_MAX : set_backlog_limit;
+        shed_now = u_backend.shed;
+        limit_drop = 1'b0;
+        shed_expected = 1'b0;
+
+        // Dispatch decision, made in the cycle before the record from the
+        // waiting count before that cycle's changes.
+        if (u_backend.record_valid) begin
+            int slot;
+            int waiting;
+            int line [$];
+            bit errored;
+            bit over;
+            slot = codeword_of_slot[u_backend.record_slot];
+            errored = !slot_clean[slot] && !slot_cut[slot];
+            line.delete();
+            slot_decided[slot] = 1'b1;
+            slot_record_cycle[slot] = cycle;
+            slot_skipped[slot] = errored && u_backend.record_known;
+            slot_known_at_record[slot] = u_backend.record_known;
+            if (u_backend.record_known) begin
+                slot_ready_cycle[slot] = cycle;
+                slot_expect_good[slot] = !errored && !slot_cut[slot];
+                slot_known_from[slot] = cycle + 1;
+            end
+            check(u_backend.record_known == (!errored || slot_skipped[slot]), "record class");
+            check(u_backend.record_uncorrectable == (slot_cut[slot] || slot_skipped[slot]), "record uncorrectable");
+            if (errored) begin
+                for (int s = 0; s < 256; s++)
+                    if (s != slot && slot_decided[s] && !slot_skipped[s] && (slot_start_cycle[s] < 0 || slot_start_cycle[s] >= cycle - 1)
+                        && !slot_clean[s] && !slot_cut[s] && slot_end_cycle[s] >= 0 && slot_end_cycle[s] < slot_end_cycle[slot]) begin
+                        int at;
+                        at = line.size();
+                        while (at > 0 && slot_end_cycle[line[at - 1]] > slot_end_cycle[s])
+                            at--;
+                        line.insert(at, s);
+                    end
+                waiting = line.size();
+                over = waiting >= limit || (few_before && waiting != 0);
+                if (shed_before) begin
+                    check(slot_skipped[slot], $sformatf("slot %0d waits for an engine while the slice sheds", slot));
+                end else if (!over) begin
+                    check(!slot_skipped[slot], $sformatf("slot %0d skipped with %0d waiting", slot, waiting));
+                end else if (limit >= 2 && u_backend.drop_valid && (slot_passed_at[codeword_of_slot[u_backend.drop_slot]] < 0
+                             || waiting >= 2 && codeword_of_slot[u_backend.drop_slot] == line[1])) begin
+                    // At the limit the codeword that has waited longest behind
+                    // the next in line skips, and the new one waits. That one
+                    // may have been sent ahead already.
+                    int dropped;
+                    dropped = codeword_of_slot[u_backend.drop_slot];
+                    limit_drop = 1'b1;
+                    check(waiting >= 2 && dropped == line[1],
+                          $sformatf("slot %0d dropped at the limit with %0d waiting, expected slot %0d", dropped, waiting,
+                                    waiting >= 2 ? line[1] : -1));
+                    check(!slot_skipped[slot], $sformatf("slot %0d skipped beside a drop", slot));
+                end else begin
+                    check(slot_skipped[slot], $sformatf("slot %0d neither skipped nor placed with %0d waiting", slot, waiting));
+                    // A waiting codeword behind the next in line takes the
+                    // skip instead, unless its syndromes are still being saved.
+                    if (limit >= 2 && waiting >= 2) begin
+                        if (cycle - slot_end_cycle[line[1]] > save_seen_max)
+                            save_seen_max = cycle - slot_end_cycle[line[1]];
+                        check(cycle - slot_end_cycle[line[1]] <= SAVE_CYCLES,
+                              $sformatf("slot %0d skipped while slot %0d, %0d cycles past its end, could have", slot, line[1],
+                                        cycle - slot_end_cycle[line[1]]));
+                    end
+                end
+                if (limit >= 2 && waiting >= limit)
+                    shed_expected = 1'b1;
+                if (slot_skipped[slot])
+                    skipped_count++;
+                else
+                    waiting_line.push_back(slot);
+            end
+        end
+
+        // A codeword dropped from the line leaves uncorrectable without an
+        // engine: at the limit, while shedding in arrival order behind the
+        // start register's codeword, or at the head once it was sent ahead.
+        if (u_backend.drop_valid) begin
+            int slot;
+            slot = codeword_of_slot[u_backend.drop_slot];
+            check(slot_start_cycle[slot] < 0, $sformatf("dropped slot %0d had started", slot));
+            check(in_line(slot), $sformatf("dropped slot %0d was not waiting", slot));
+            if (slot_passed_at[slot] >= 0) begin
+                check(waiting_line.size() != 0 && (waiting_line[0] == slot || waiting_line.size() > 1 && waiting_line[1] == slot),
+                      $sformatf("slot %0d sent ahead left the line before its head", slot));
+            end else if (shed_before) begin
+                if (waiting_line.size() != 0 && waiting_line[0] == slot) begin
+                    check(!(shed_entry == slot && shed_entry_passed), $sformatf("slot %0d dropped from the start register", slot));
+                    if (shed_entry == slot)
+                        shed_entry = -1;
+                end else begin
+                    check(waiting_line.size() > 1 && waiting_line[1] == slot && waiting_line[0] == shed_entry,
+                          $sformatf("slot %0d dropped out of arrival order while shedding", slot));
+                    shed_entry_passed = 1'b1;
+                end
+            end else begin
+                check(limit_drop, $sformatf("slot %0d dropped below the limit", slot));
+            end
+            slot_skipped[slot] = 1'b1;
+            if (slot_passed_at[slot] < 0) begin
+                slot_ready_cycle[slot] = cycle;
+                slot_expect_good[slot] = 1'b0;
+                skipped_count++;
+            end
+            if (slot_known_from[slot] > cycle + 1)
+                slot_known_from[slot] = cycle + 1;
+            leave_line(slot);
+            if (waiting_line.size() != 0 && slot_passed_at[waiting_line[0]] >= 0)
+                slot_head_by_drop[waiting_line[0]] = 1'b1;
+        end
+
+        // Engine starts and results
         for (int e = 0; e < DECODE_ENGINES; e++) begin
             if (u_backend.start_valid[e] && u_backend.start_ready[e]) begin
                 int slot;
@@ -741,64 +965,137 @@ always @(negedge clk_core) begin
                     check(u_backend.start_erasures[8 * n +: 8] == erasure_position[slot][n],
                           $sformatf("slot %0d erasure %0d wrong", slot, n));
                 check(!slot_skipped[slot] && !slot_clean[slot] && !slot_cut[slot], $sformatf("slot %0d should not start", slot));
+                // Once sent ahead, only the next in line, which may be in the
+                // start register, still enters an engine. The slice also lets
+                // one in that reached the head as the one ahead of it was
+                // dropped, which the interface does not allow for, so these
+                // are counted apart.
+                check(slot_passed_at[slot] < 0 || slot_pass_place[slot] == 0 || slot_head_by_drop[slot],
+                      $sformatf("slot %0d entered an engine after it was sent ahead from place %0d of the line", slot, slot_pass_place[slot]));
+                if (slot_passed_at[slot] >= 0 && slot_pass_place[slot] == 0)
+                    passed_starts++;
+                else if (slot_passed_at[slot] >= 0)
+                    passed_head_starts++;
+                // Errored codewords enter the engines in arrival order. The
+                // slice lets a codeword go straight to an empty start register
+                // past earlier ones whose syndromes are still being saved,
+                // which is counted and bounded by SAVE_CYCLES.
+                foreach (waiting_line[i]) begin
+                    if (waiting_line[i] == slot)
+                        break;
+                    if (slot_end_cycle[slot] - slot_end_cycle[waiting_line[i]] > overtake_gap_max)
+                        overtake_gap_max = slot_end_cycle[slot] - slot_end_cycle[waiting_line[i]];
+                    check(slot_passed_at[waiting_line[i]] < 0 && slot_end_cycle[slot] - slot_end_cycle[waiting_line[i]] <= SAVE_CYCLES,
+                          $sformatf("slot %0d entered an engine ahead of slot %0d", slot, waiting_line[i]));
+                    if (i == 0)
+                        overtakes++;
+                end
+                check(in_line(slot), $sformatf("slot %0d entered an engine without waiting", slot));
+                if (shed_before) begin
+                    check(slot == shed_entry, $sformatf("slot %0d entered an engine while shedding", slot));
+                    shed_entry = -1;
+                end
+                leave_line(slot);
             end
             if (u_backend.result_valid[e] && u_backend.result_ready[e]) begin
                 int slot;
                 slot = codeword_of_slot[u_backend.result_tag[5 * e +: 5]];
-                slot_ready_cycle[slot] = cycle;
                 check(u_backend.result_uncorrectable[e] == !correctable(slot, slot_hints[slot]),
                       $sformatf("slot %0d verdict %0d, expected %0d", slot, u_backend.result_uncorrectable[e], !correctable(slot, slot_hints[slot])));
-                slot_expect_good[slot] = !u_backend.result_uncorrectable[e];
+                // The verdict of a codeword sent ahead is ignored.
+                if (slot_passed_at[slot] < 0 && !slot_skipped[slot]) begin
+                    slot_ready_cycle[slot] = cycle;
+                    slot_expect_good[slot] = !u_backend.result_uncorrectable[e];
+                    if (slot_known_from[slot] > cycle + 1)
+                        slot_known_from[slot] = cycle + 1;
+                end
             end
         end
 
-        // Dispatch decision, with the backlog rule checked against a count
-        // of errored codewords that ended and did not yet enter an engine.
-        if (u_backend.record_valid) begin
-            int slot;
-            int waiting;
-            bit errored;
-            slot = codeword_of_slot[u_backend.record_slot];
-            errored = !slot_clean[slot] && !slot_cut[slot];
-            slot_decided[slot] = 1'b1;
-            slot_skipped[slot] = errored && u_backend.record_known;
-            if (u_backend.record_known) begin
+        if (shed_now && !shed_before)
+            shed_since = cycle;
+        if (free_slots() < free_min)
+            free_min = free_slots();
+        if (free_slots() <= 1)
+            crowded_cycles++;
+
+        // Codewords sent ahead without their verdict
+        for (int b = 0; b < 18; b++) begin
+            if (u_backend.u_output.pass_onehot[b]) begin
+                int slot;
+                int later;
+                bit by_shed;
+                bit by_followers;
+                slot = codeword_of_slot[b];
+                later = next_record(slot);
+                by_shed = shed_now && later >= 0 && later < cycle;
+                by_followers = follow_before[slot];
+                check(undecided(slot, cycle), $sformatf("slot %0d sent ahead with its verdict known", slot));
+                check(by_shed || by_followers, $sformatf("slot %0d sent ahead with %0d slots free, %0d decided followers, shed %0d, later record %0d",
+                      slot, free_slots(), decided_followers(slot, cycle), shed_now, later));
+                if (by_shed) begin
+                    shed_pass_count++;
+                    if (cycle - (later > shed_since ? later : shed_since) > shed_pass_delay_max)
+                        shed_pass_delay_max = cycle - (later > shed_since ? later : shed_since);
+                end else begin
+                    follow_pass_count++;
+                end
+                slot_passed_at[slot] = cycle;
+                slot_pass_place[slot] = -1;
+                foreach (waiting_line[i])
+                    if (waiting_line[i] == slot)
+                        slot_pass_place[slot] = i;
+                slot_known_from[slot] = cycle + 1;
                 slot_ready_cycle[slot] = cycle;
-                slot_expect_good[slot] = !errored && !slot_cut[slot];
-            end
-            check(u_backend.record_known == (!errored || slot_skipped[slot]), "record class");
-            check(u_backend.record_uncorrectable == (slot_cut[slot] || slot_skipped[slot]), "record uncorrectable");
-            if (errored) begin
-                // The decision was made in the cycle before the record. At the
-                // limit either the new codeword skips or an older waiting one is
-                // dropped in its place, and below it neither happens.
-                int limit;
-                limit = set_backlog_limit > LIMIT_MAX ? LIMIT_MAX : set_backlog_limit;
-                waiting = 0;
-                for (int s = 0; s < 256; s++)
-                    if (s != slot && slot_decided[s] && !slot_skipped[s] && (slot_start_cycle[s] < 0 || slot_start_cycle[s] >= cycle - 1)
-                        && !slot_clean[s] && !slot_cut[s] && slot_end_cycle[s] >= 0 && slot_end_cycle[s] < slot_end_cycle[slot])
-                        waiting++;
-                if (waiting >= limit || (few_before && waiting != 0))
-                    check(slot_skipped[slot] || u_backend.drop_valid, $sformatf("slot %0d neither skipped nor placed with %0d waiting", slot, waiting));
-                else
-                    check(!slot_skipped[slot] && !u_backend.drop_valid, $sformatf("slot %0d or an older one skipped with %0d waiting", slot, waiting));
-                if (slot_skipped[slot])
-                    skipped_count++;
+                slot_expect_good[slot] = 1'b0;
+                skipped_count++;
             end
         end
 
-        // A codeword dropped from the queue at the limit leaves uncorrectable
-        // without an engine.
-        if (u_backend.drop_valid) begin
+        // Codewords that had to be sent ahead. The skip for decided followers
+        // takes effect two cycles after its condition, and the one while
+        // shedding within SHED_PASS_CYCLES of the later record.
+        for (int b = 0; b < 18; b++) begin
             int slot;
-            slot = codeword_of_slot[u_backend.drop_slot];
-            check(slot_start_cycle[slot] < 0, $sformatf("dropped slot %0d had started", slot));
-            slot_skipped[slot] = 1'b1;
-            slot_ready_cycle[slot] = cycle;
-            slot_expect_good[slot] = 1'b0;
-            skipped_count++;
+            bit follow_now;
+            slot = codeword_of_slot[b];
+            if (undecided(slot, cycle + 1)) begin
+                int later;
+                later = next_record(slot);
+                check(!follow_before[slot], $sformatf("slot %0d not sent ahead with two decided followers and at most one slot free", slot));
+                check(!(shed_now && shed_before && later >= 0 && cycle - (later > shed_since ? later : shed_since) > SHED_PASS_CYCLES),
+                      $sformatf("slot %0d not sent ahead while shedding, %0d cycles after a later record of its port", slot, cycle - later));
+            end
+            follow_now = undecided(slot, cycle) && free_slots() <= 1 && decided_followers(slot, cycle) >= 2;
+            follow_before[slot] = follow_now;
         end
+
+        // Shedding starts with the record of an errored codeword that found
+        // the waiting count at a limit of 2 or more, and ends once no codeword
+        // waits and every recorded one has its verdict.
+        if (shed_now && !shed_before) begin
+            check(shed_expected, "the slice sheds with no codeword at the limit");
+            shed_count++;
+            shed_entry = waiting_line.size() != 0 ? waiting_line[0] : -1;
+            shed_entry_passed = 1'b0;
+            shed_clear_cycles = 0;
+        end else if (shed_expected) begin
+            check(shed_now, "a codeword found the limit and the slice does not shed");
+        end
+        if (shed_now) begin
+            bit clear;
+            clear = waiting_line.size() == 0;
+            for (int b = 0; b < 18; b++)
+                if (!u_backend.u_output.free_mask[b] && undecided(codeword_of_slot[b], cycle))
+                    clear = 1'b0;
+            shed_clear_cycles = clear ? shed_clear_cycles + 1 : 0;
+            check(shed_clear_cycles <= SHED_END_CYCLES, $sformatf("the slice still sheds %0d cycles after the last verdict", shed_clear_cycles));
+        end else if (shed_before) begin
+            check(shed_clear_cycles > 0, "the slice stops shedding with a codeword waiting or without its verdict");
+            if (shed_clear_cycles > shed_end_delay_max)
+                shed_end_delay_max = shed_clear_cycles;
+        end
+        shed_before = shed_now;
     end
 end
 
@@ -1185,6 +1482,10 @@ task automatic core_reset(int length);
     reset_model();
     for (int s = 0; s < 256; s++)
         slot_decided[s] = 1'b0;
+    waiting_line.delete();
+    shed_before = 1'b0;
+    shed_clear_cycles = 0;
+    shed_entry = -1;
     rst_core_n = 1'b1;
     core_reset_active = 0;
 endtask
@@ -1295,6 +1596,37 @@ initial begin
     $display("backlog limit 3, errored traffic, the oldest waiting codeword skips");
     ring_write(12'h003, 32'd3);
     run_traffic(per_port / 2, 200000);
+
+    $display("backlog limit 2, errored traffic, shedding");
+    ring_write(12'h003, 32'd2);
+    weight_clean = 20;
+    weight_correctable = 70;
+    weight_heavy = 10;
+    run_traffic(per_port / 2, 200000);
+
+    // Bursts of one codeword of one data block follow each other on every
+    // port. With one codeword in three errored the waiting count soon
+    // reaches the limit of 2, and with one in five at the highest limit
+    // decided codewords wait behind undecided ones of their port and the
+    // buffer slots run low.
+    $display("one-block bursts back to back, backlog limit 2, one in three errored");
+    weight_clean = 67;
+    weight_correctable = 33;
+    weight_heavy = 0;
+    cut_percent = 0;
+    burst_length_max = 1;
+    one_block = 1'b1;
+    run_traffic(per_port / 2, 200000);
+
+    $display("one-block bursts back to back, one in five errored");
+    ring_write(12'h003, LIMIT_MAX);
+    weight_clean = 80;
+    weight_correctable = 20;
+    run_traffic(per_port, 200000);
+    one_block = 1'b0;
+    burst_length_max = 6;
+    cut_percent = 6;
+
     ring_write(12'h003, 32'd6);
     weight_clean = 35;
     weight_correctable = 40;
@@ -1345,6 +1677,16 @@ initial begin
              codewords_in, codewords_out, bypass_count, corrected_count, uncorrectable_count, skipped_count);
     $display("FIGURE latency_after_verdict_engine_cycles %0d to %0d", engine_latency_min, engine_latency_max);
     $display("FIGURE latency_after_decision_bypass_cycles %0d to %0d", bypass_latency_min, bypass_latency_max);
+    $display("shedding %0d times, %0d codewords sent ahead while shedding and %0d for decided followers",
+             shed_count, shed_pass_count, follow_pass_count);
+    $display("buffer slots free at least %0d, at most one free in %0d cycles", free_min, crowded_cycles);
+    $display("%0d codewords entered an engine after they were sent ahead from the head of the line, %0d after reaching it by a drop",
+             passed_starts, passed_head_starts);
+    $display("%0d codewords entered an engine ahead of an earlier one, up to %0d cycles apart at their ends", overtakes, overtake_gap_max);
+    $display("measured: save %0d cycles, pass while shedding %0d cycles after the later record, shedding ends %0d cycles after its condition",
+             save_seen_max, shed_pass_delay_max, shed_end_delay_max);
+    check(shed_count != 0 && shed_pass_count != 0 && follow_pass_count != 0,
+          "the traffic never made the slice shed or send a codeword ahead of both kinds");
     $display("backend: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0)
         $error("backend testbench failed");
