@@ -33,11 +33,15 @@ at the ports of the block, never inside it.
   search, block lock, the end-of-burst check at block positions 5 to 31, the
   hold-back of each codeword's last block and the cut at the tail's end.
 * Each complete codeword is decoded by a reference errors-and-erasures
-  decoder (Berlekamp-Massey started from the erasure locator, Chien search
-  over all 255 positions, Forney). It is correctable when
-  ``2*errors + erasures <= 32`` and the root count equals the locator degree.
-  Beyond that the model corrects or rejects exactly as this rule says, so a
-  miscorrected codeword is expected with good headers and wrong data.
+  decoder (Berlekamp-Massey started from the erasure locator, Chien search,
+  Forney). It is correctable when ``2*errors + erasures <= 32`` and the root
+  count equals the locator degree. The search covers all 255 positions of a
+  full codeword, and of a shortened codeword of ``k`` data blocks only data
+  symbols 0 to ``ceil(65k/8) - 1`` and the parity, so a root at one of its
+  zero positions leaves it uncorrectable. Beyond that the model corrects or
+  rejects exactly as this rule says, so a miscorrected codeword is expected
+  with good headers and wrong data. Every run prints how many shortened
+  codewords only such a root made uncorrectable.
 * The model gives the expected MAC blocks of each port (header, payload,
   ``mac_sop``, ``mac_eop``, the MPCP counter's value when the burst
   delimiter's word was at ``phy_data``) and the four counters of each port.
@@ -47,15 +51,23 @@ at the ports of the block, never inside it.
 
 The model's own check, ``gavial_fec_model_check``, decodes every mix of
 errors and erasures within the capability (``rho`` from 0 to 27, full and
-shortened codewords, hints on and off), 600 codewords beyond it, and 80
-deliberate miscorrections, and sends bursts through the generator and the
-receiver with the delimiter at every bit offset, every shortened length, and
-damaged or missing end delimiters. It runs on its own::
+shortened codewords, hints on and off), 600 full and 200 shortened codewords
+beyond it, and 80 deliberate miscorrections of full codewords and 225 of
+shortened ones. A corrected shortened codeword must hold zeros at its zero
+positions. Of the shortened miscorrections, 147 aim at a codeword that
+differs from the sent one at one to three zero positions, at the start of
+the zero run or where it meets the parity, and those within its decoding
+radius must come out uncorrectable with exactly those roots unsearched. The
+check also sends bursts through the generator and the receiver with the
+delimiter at every bit offset, every shortened length, and damaged or
+missing end delimiters. It runs on its own::
 
-    verilator --binary --timing tb/gavial_fec_model_pkg.sv tb/gavial_fec_model_check.sv --top-module gavial_fec_model_check
+    verilator --binary --timing -Wno-fatal tb/gavial_fec_model_pkg.sv tb/gavial_fec_model_check.sv --top-module gavial_fec_model_check
 
 and prints ``MODEL CHECK PASS``. It passes in Verilator and in the four-state
-simulator with the same counts (1,632 checks, 72 miscorrections).
+simulator with the same counts (2,057 checks, 96 miscorrections, 136
+shortened codewords rejected for a root at a zero position). Without
+``-Wno-fatal`` Verilator 5.046 stops at five width warnings in the model.
 
 Testbench
 ---------
@@ -111,8 +123,8 @@ One engine takes an errored codeword every 33 cycles. Once four codewords wait
 (the backlog limit's reset value and ceiling with one engine), or fewer than
 two buffer slots are free while one waits, the codeword that has waited
 longest goes past the engine with error headers. A codeword without its
-verdict also goes past the engine once three decided codewords of its port
-wait behind it, or two with at most three slots free. Which codewords that
+verdict also goes past the engine when two decided codewords of its port
+wait behind it while at most one slot is free. Which codewords that
 hits depends on timing that the model does not follow, so every run but
 ``backlog``, the overload runs and ``follow_slots`` keeps the engines below
 both. ``errored_leader`` and ``follow_corrected`` send traffic that the
@@ -846,6 +858,22 @@ build of the bench (seed 1) with 862, 580, 2,722, 50 and 8 failures, taking
 four-state simulator (``make bench``), and those that sign-off runs carry
 pass in the sign-off's Verilator runs of run 17.
 
+The engine's unit testbench (``tb/unit/engine/run.sh``) drives one decode
+engine from a file of vectors, each with its syndromes, erasures and data
+block count, and compares the verdict, the symbol count and all 28 masks
+with a reference decoder. The block count is given only in the start
+cycle. Besides full codewords it sends shortened codewords of 1 to 26 data
+blocks, with errors and erasures up to the bound at the first and last data
+symbols and at both ends of the parity, and codewords whose errata locator
+has a root at a zero position, which must come out uncorrectable. Some of
+the latter carry the syndromes of an error there beside real errors and
+erasures, at the first and last zero position and between. The others are
+received words with 17 or more symbol errors that decoding at full length
+would correct towards a codeword differing from the sent one at one to
+three zero positions. Sixty shortened and full codewords follow each other
+back to back. With seed 1 it sends 855 vectors, 422 of them shortened and
+268 of those with a root at a zero position.
+
 The back end's unit testbench (``tb/unit/backend/run.sh``) is not a sign-off
 run either, and one of its checks fails. Its phase with held last blocks
 requires at most 81 cycles for every codeword that the latency figure
@@ -853,6 +881,55 @@ counts. On the RTL of d1b3a45 with one engine it reads 82 on seed 4 and 81
 on seeds 1 to 3 and 5 to 8. With two engines it reads 92 to 100 on seeds 1
 to 3. Gavial-FEC specification, section Status of the figures, gives the
 cause of the first and lists the second as not traced.
+
+The same testbench models the rules of Gavial-FEC interface (section MAC
+streams) for the waiting line, the backlog limit, shedding and the skip of
+codewords without their verdict, and checks every skip against the rule
+that allows it:
+
+* At the end of an errored codeword the waiting count before that cycle's
+  changes decides. Below the limit, with two or more slots free, nothing
+  skips. Over it, with a limit of 2 or more, the codeword second in the
+  waiting line is dropped and the new one waits, or the new one skips when
+  there is none. With a limit of 0 or 1 the new one skips.
+* Shedding starts with the record of an errored codeword that found the
+  waiting count at a limit of 2 or more, and ends once no codeword waits and
+  every recorded one has its verdict. Meanwhile every errored codeword
+  skips, the waiting line is dropped in arrival order behind the start
+  register's codeword, no other codeword enters an engine, and a codeword
+  without its verdict must skip once a later codeword of its port has been
+  recorded.
+* With at most one slot free, a codeword without its verdict must skip two
+  cycles after two decided codewords of its port that took their slots
+  after it hold them, and no codeword skips for that reason otherwise.
+* Once skipped, a codeword's blocks leave with error headers and its event
+  counts it uncorrectable, whatever the engine's verdict.
+
+The interface leaves three times open, and the testbench bounds them: a
+skip while shedding must come within two cycles of the later record or of
+the start of shedding (0 to 1 seen), shedding must end within two cycles of
+its condition (2 seen), and a syndrome save lasts at most eight cycles (7
+seen). The free slots are read from the output stage's free mask, since the
+cycle in which a slot is freed is not fixed either. Which codeword is in the
+start register is not seen, so a drop while shedding may take the first or
+the second codeword of the line, and once it took the second the first must
+not be dropped. The traffic holds no codeword back for a rebuild (rule 1 of
+the stream order), so the release that a skip waits for is not modelled.
+The one-block bursts at a limit
+of 2 and at the ceiling make the slice shed 11 to 22 times a run and send
+36 to 68 codewords ahead (Verilator, seeds 1 to 8), and a run that does not
+shed and send codewords ahead for both reasons fails.
+
+Two behaviours of the slice that the interface does not describe are let
+through, counted and printed. An errored codeword that finds the start
+register empty goes to an engine ahead of an earlier one whose syndromes are
+still being saved, up to five cycles older (none to three times a run). And a
+codeword that skipped while waiting and reached the head of the line as the
+one ahead of it was dropped may still enter an engine, whose verdict is
+then ignored, where the interface says it leaves the line (once in the
+four-state simulator's run, whose traffic differs from Verilator's for the
+same seed). Both cost an engine turn or delay a codeword but change no block
+or event.
 
 Figures
 -------
@@ -939,6 +1016,25 @@ fails the four with the same counts. With the stamp rule of ``load_in_slot``
 in every run, 27 of the 44 runs fail on stamps, mostly in each port's first
 slot, which starts a few cycles before the power-up load takes effect, so the
 other runs keep the 250 ns wait until the slot stamps are mended.
+
+On cf3c351, whose Chien search skips a shortened codeword's zero positions,
+``make bench`` (seed 1, four-state simulator) passes all 40 runs with the
+model's search following that rule, and no codeword of them changes its
+verdict under it. ``miscorrect`` passes on bench seeds 1 to 7 and 9 to 12.
+On seed 9 one shortened codeword of 20 data blocks (port 26, codeword 5)
+that the model of all 255 positions expected miscorrected is rejected for a
+root at a zero position, and the slice rejects it too (32 mismatches with
+the old rule). Seed 8 fails with either rule, see Not covered.
+
+On the same RTL the back end's unit testbench, with the rules of the waiting
+line, shedding and the skip of codewords without their verdict modelled,
+passes on seeds 1 to 3, 5 to 10 and 12 to 16 in Verilator and on seed 1 in
+the four-state simulator. Seed 4 reads 82 cycles with held last blocks, as
+before, and seed 11 fails the same phase's count of codewords that found the
+engines free (79 against 80). Both come before the phases that this change
+added, whose traffic is unchanged. Before it the testbench failed seed 1 at
+cycle 85439, where the slice shed at a limit of 3 and the testbench took the
+skips for faults.
 
 On 7bdc970 ``make bench`` (seed 1, four-state simulator) passes all 38 runs,
 ``reopen_twice`` among them, and with ``reused_slot`` and ``second_open``
@@ -1113,14 +1209,34 @@ Every check was seen to fail on a bad input:
   delivered).
 * ``in_step_gap`` fails on a copy of db5c66b whose slot gap figure counts
   every gap (the lone ports read 236, the ports in step 1,688).
+* The back end's unit testbench (seed 1) fails on copies of the RTL whose
+  skip for decided followers comes with three slots free (34 failed
+  checks) or needs three followers (272), which never skip while shedding
+  (850), never shed (38), end shedding with a codeword still undecided
+  (13), drop the third codeword of the line at the limit (811), or always
+  let the new codeword skip at the limit (20). On the RTL of ff03cf4, whose
+  skip for decided followers also comes with three followers at any free
+  count or two with three slots free, it fails 49 checks. A copy that drops the queue head even when it enters the start
+  register in the same cycle passes, since the traffic never has both at
+  once.
+* The engine's unit testbench (seed 1) passes 858 tests on cf3c351 and fails
+  on copies of its search whose last data group counts all eight lanes (99
+  failed tests), which jump to group 28 instead of 27 (135), which count all
+  lanes of group 27 (110), which count ``floor(k/8)`` lanes of the last data
+  group (55), which never jump (156), or whose engine takes the block count
+  in every cycle rather than at the start (56). A copy that takes a full
+  codeword for a shortened one never ends its search and fails on the
+  watchdog. The bench of cf3c351, whose vectors are all full codewords,
+  passes all 425 tests on every copy but the last.
 
 Not covered
 -----------
 
 * Whether a codeword passes the engines only once the waiting count has
-  reached the backlog limit. ``backlog`` accepts either outcome for every
-  codeword, since the waiting count depends on timing that the interface
-  does not fix, and checks only the counts.
+  reached the backlog limit, at the top. ``backlog`` accepts either outcome
+  for every codeword, since the waiting count depends on timing that the
+  interface does not fix, and checks only the counts. The back end's unit
+  testbench checks each skip with the slice's own timing.
 * The latency of a clean codeword behind a cut codeword or behind first
   blocks of other ports that cut in. ``latency_order`` covers a clean
   codeword behind an errored one of its own port on an otherwise quiet
@@ -1163,6 +1279,14 @@ Not covered
   says (99 mismatches from cycle 8239, port 22; the same on the RTL of
   53b80f2). Seeds 1 to 5 pass, and the sign-off runs use seed 1. The fault
   is the run's and not the design's.
+* Backlog skips in ``miscorrect``. Its first part sends every port's
+  errored codewords in step, and on bench seed 8 slice 0 records two errored
+  codewords about every 33 cycles from cycle 1909. At cycle 2140 the waiting
+  count reaches the limit and the slice sheds, so codeword 4 of ports 3 and
+  5, which the model expects corrected (one of them miscorrected on
+  purpose), leaves with error headers (78 mismatches, the same with the
+  search over all 255 positions). Seeds 1 to 7 and 9 to 12 pass. As in
+  ``grants``, the fault is the run's.
 
 Mutant survivors
 ----------------
