@@ -96,6 +96,7 @@ module fec_staging_group (
   wire [7:0] accept_last_end;
   wire [71:0] accept_time;
   wire [15:0] accept_time_age;
+  wire [7:0] accept_time_late;
   wire [39:0] accept_rebase;
   wire [7:0] read_tail;
   wire [7:0] read_tail_end;
@@ -115,7 +116,7 @@ module fec_staging_group (
         .phy_data(phy_data[64 * port + 63:64 * port]),
         .port_enable(port_enable[port]),
         .time_low({time_era, group_time[7:0]}),
-        .old_low(old_time[7:0]),
+        .old_low(old_time[1:0]),
         .write_hold(write_hold[port]),
         .write_grant(write_grant[port]),
         .write_request(write_request[port]),
@@ -136,6 +137,7 @@ module fec_staging_group (
         .accept_last_end(accept_last_end[port]),
         .accept_time(accept_time[9 * port + 8:9 * port]),
         .accept_time_age(accept_time_age[2 * port + 1:2 * port]),
+        .accept_time_late(accept_time_late[port]),
         .accept_rebase(accept_rebase[5 * port + 4:5 * port]),
         .slot_ready(slot_ready[port]),
         .overflow(port_overflow[port]),
@@ -215,6 +217,7 @@ module fec_staging_group (
   wire chosen_last_end = accept_last_end[chosen_port];
   wire [8:0] chosen_time = accept_time[9 * chosen_port +: 9];
   wire [1:0] chosen_time_age = accept_time_age[2 * chosen_port +: 2];
+  wire chosen_time_late = accept_time_late[chosen_port];
   wire [4:0] chosen_rebase = accept_rebase[5 * chosen_port +: 5];
 
   // Per-slot information of two taken slots. Takes are at least two cycles
@@ -224,6 +227,7 @@ module fec_staging_group (
   reg start_entry;
   reg [8:0] meta_time [0:1];
   reg [1:0] meta_time_age [0:1];
+  reg [1:0] meta_time_late;
   reg meta_last_end [0:1];
   reg [4:0] meta_rebase [0:1];
 
@@ -231,6 +235,7 @@ module fec_staging_group (
     if (accept_go) begin
       meta_time[accept_entry] <= chosen_time;
       meta_time_age[accept_entry] <= chosen_time_age;
+      meta_time_late[accept_entry] <= chosen_time_late;
       meta_last_end[accept_entry] <= chosen_last_end;
       meta_rebase[accept_entry] <= chosen_rebase;
     end
@@ -461,6 +466,10 @@ module fec_staging_group (
   // The distances back are taken a cycle ahead, with the time of that cycle,
   // and the subtraction follows in the output cycle.
   //
+  // A slot whose first word was captured before a load and written after it
+  // keeps the later era's time with a flag. Its distance back is taken in
+  // that era, and its time is rebuilt in the first word's era.
+  //
   // A slot whose words span a time load sends stg_rd_rebase with its first
   // word of the new era, and with it the first-word time in the new era. The
   // two eras' times run on together, so that is the present time of the new
@@ -470,7 +479,8 @@ module fec_staging_group (
   wire rebuild_first = tag_valid[1] & tag_first[1];
   wire [8:0] slot_mark = meta_time[tag_entry[1]];
   wire [31:0] slot_now = (slot_mark[8] == time_era) ? group_time : old_time;
-  wire [7:0] time_since = slot_now[7:0] - slot_mark[7:0];
+  wire [7:0] since_now = (meta_time_late[tag_entry[1]] ? group_time[7:0] : slot_now[7:0]);
+  wire [7:0] time_since = since_now - slot_mark[7:0];
   reg [31:0] rebuild_time;
   reg [31:0] rebase_time;
   reg [8:0] time_back;

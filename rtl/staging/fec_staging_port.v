@@ -9,7 +9,7 @@ module fec_staging_port (
   input [63:0] phy_data,
   input port_enable,
   input [8:0] time_low,             // {era, time[7:0]}
-  input [7:0] old_low,              // time of the era before, low bits
+  input [1:0] old_low,              // time of the era before, two low bits
   input write_hold,                 // table is busy or the fill slot is still being read
   input write_grant,
   output write_request,
@@ -30,6 +30,7 @@ module fec_staging_port (
   output accept_last_end,           // a tail ends with the slot's last word
   output [8:0] accept_time,
   output [1:0] accept_time_age,
+  output accept_time_late,          // the time is of the era after the first word's
   output [4:0] accept_rebase,       // count after the first word of the next era, modulo 32, 1 for none
   output slot_ready,
   output overflow,
@@ -244,10 +245,11 @@ module fec_staging_port (
   wire head_era = head_flags[11];
   wire head_entry_end = read_pointer[1] ? entry_end[2] : (read_pointer[0] ? entry_end[1] : entry_end[0]);
 
-  // A word captured before a time load and written after it takes the time
-  // of its own era.
-  wire [8:0] head_time = (head_era == time_low[8]) ? time_low : {head_era, old_low};
-  wire [1:0] head_age = head_time[1:0] - head_flags[4:3];
+  // A word captured before a time load and written after it is aged in the
+  // time of its own era. Its slot keeps the later era's time with a flag,
+  // and the group takes the era's difference off when it rebuilds the time.
+  wire head_late = head_era != time_low[8];
+  wire [1:0] head_age = (head_late ? old_low : time_low[1:0]) - head_flags[4:3];
 
   // The head is followed by a tail end: its own, one queued behind it, or one
   // in this cycle when it is the only word queued.
@@ -268,7 +270,8 @@ module fec_staging_port (
   reg [1:0] tail_end;               // holds a tail end
   reg [1:0] last_end;               // a tail ends with its last word
   reg [1:0] opened;                 // holds a new grant's first word
-  reg [8:0] slot_time [0:1];        // first word's capture era, and that era's time at its write
+  reg [8:0] slot_time [0:1];        // first word's capture era, and the time at its write
+  reg [1:0] time_late;              // that time is of the era after the capture's
   reg [1:0] time_age [0:1];
   reg [4:0] rebase [0:1];           // count after the first word of the next era, modulo 32, 1 for none
   wire [31:0] tail_word [0:1];      // per position: a tail word
@@ -493,7 +496,8 @@ module fec_staging_port (
 
   always @(posedge clk_core) begin
     if (words == 6'd0) begin
-      slot_time[fill] <= head_time;
+      slot_time[fill] <= {head_era, time_low[7:0]};
+      time_late[fill] <= head_late;
       time_age[fill] <= head_age;
       rebase[fill] <= 5'd1;
     end
@@ -533,6 +537,7 @@ module fec_staging_port (
   assign accept_last_end = last_end[accept_slot];
   assign accept_time = slot_time[accept_slot];
   assign accept_time_age = time_age[accept_slot];
+  assign accept_time_late = time_late[accept_slot];
   assign accept_rebase = rebase[accept_slot];
 
 endmodule
