@@ -79,7 +79,7 @@ wire                          drop_valid;
 wire                          free_few;
 wire                          shed;
 wire                          undecided;
-wire                   [17:0] passed;
+wire                   [23:0] passed;
 wire                    [4:0] drop_slot;
 wire                    [4:0] late_start_slot;
 

@@ -6,6 +6,7 @@ module fec_codeword_buffer (
     input             pay_valid,
     input       [4:0] pay_slot,
     input       [4:0] pay_index,
+    input       [7:0] pay_base,     // row of the word's half, less 7 for words 14 to 27
     input      [63:0] pay_data,
 
     input             read_even,
@@ -16,14 +17,16 @@ module fec_codeword_buffer (
 
     output      [1:0] queue_busy,
     output      [1:0] queue_full,
-    output reg [17:0] write_pending,
+    output reg [23:0] write_pending,
     output            active
 );
 
 integer m;
 integer k;
 
-// Word j of slot s sits in macro j[0] at address 14 s + j[4:1]. A read always
+// A codeword's words 0 to 13 and 14 to 27 each take a half slot of 7 rows
+// in both macros, so word j sits in macro j[0] at its half's base row plus
+// j[4:1] (the upper half's base is kept 7 rows low). A read always
 // wins its macro, and a write that meets one waits in the macro's queue of
 // three words. Reads are registered here and reach the macros one cycle
 // after the request. A stream read is asked for only when its macro's queue
@@ -60,7 +63,7 @@ always @(posedge clk) begin
     else
         pay_hold <= pay_valid;
     pay_hold_slot <= pay_slot;
-    pay_address <= 8'd14 * {3'd0, pay_slot} + {4'd0, pay_index[4:1]};
+    pay_address <= pay_base + {4'd0, pay_index[4:1]};
     pay_macro <= pay_index[0];
     pay_word <= pay_data;
 end
@@ -184,14 +187,14 @@ end
 assign queue_busy = (read_macro & busy_reading) | (~read_macro & busy_idle);
 assign queue_full = (read_macro & full_reading) | (~read_macro & full_idle);
 
-// SLOTS WITH A WRITE IN FLIGHT
-// Registered, and so a superset: a slot stays marked one cycle after its
+// RECORDS WITH A WRITE IN FLIGHT
+// Registered, and so a superset: a record stays marked one cycle after its
 // last write reached its macro.
 always @(posedge clk) begin
     if (!rst_n) begin
-        write_pending <= 18'd0;
+        write_pending <= 24'd0;
     end else begin
-        write_pending <= 18'd0;
+        write_pending <= 24'd0;
         if (pay_valid)
             write_pending[pay_slot] <= 1'b1;
         if (pay_hold)

@@ -10,7 +10,7 @@ module fec_dispatch #(
     input                           free_few,
     output reg                      shed,
     input                           undecided,
-    input                    [17:0] passed,
+    input                    [23:0] passed,
 
     input                           era_valid,
     input                     [4:0] era_slot,
@@ -136,7 +136,7 @@ reg  [4:0] queue_count;
 // flops. It is trusted only when the head entry has not changed since the
 // flag was taken, and a pop of a passed codeword in the cycle after a change
 // costs only an engine turn whose result is discarded.
-wire [31:0] passed_slots = {14'd0, passed};
+wire [31:0] passed_slots = {8'd0, passed};
 reg        head_passed;
 reg        head_settled;
 wire       head_sent_ahead = head_passed && head_settled;
@@ -159,9 +159,10 @@ reg [1:0] start_state;
 // At the limit the codeword that has waited longest behind the next in line
 // leaves the queue and skips the engines, and the new one takes its place.
 // The next in line is the start register's codeword, or the queue head when
-// the start register is loaded from it in this cycle. With fewer than two
-// buffer slots free the same happens below the limit, because the receive
-// side cannot wait for a slot and the waiting codewords hold the most.
+// the start register is loaded from it in this cycle. With room for fewer
+// than two new codewords in the buffer (free_few) the same happens below the
+// limit, because the receive side cannot wait for a record or half slots and
+// the waiting codewords hold the most.
 // While shedding, every errored codeword skips and the queue is dropped from
 // its head, one codeword a cycle. A codeword that the output stage has sent
 // ahead is dropped when it reaches the head, instead of entering the start
@@ -280,12 +281,12 @@ always @* begin
 end
 
 // ERASURE STORE PORT
-// Word {slot, n} (words 0 to 71) holds erasure word n of a buffer slot, and
-// word {2'b11, entry, n} syndrome word n of the codeword in queue entry
-// entry. Eighteen slots leave no room for syndromes per slot. An entry is
-// written again only eight saves later, after its load has finished, because
-// at most the backlog limit waits. Erasure writes from the receive side always
-// go first.
+// Word {slot, n} (words 0 to 95) holds erasure word n of a record, and
+// word {2'b11, entry, n} (words 96 to 127) syndrome word n of the codeword in
+// queue entry entry. The 24 records leave no room for syndromes per record.
+// An entry is written again only eight saves later, after its load has
+// finished, because at most the backlog limit waits. Erasure writes from the
+// receive side always go first.
 reg  [1:0] save_index;
 reg  [1:0] save_head;
 reg  [1:0] save_tail;

@@ -37,7 +37,7 @@ module fec_output #(
     input                       [4:0] drop_slot,
     input                             shed,
     output reg                        undecided,
-    output                     [17:0] passed,
+    output                     [23:0] passed,
 
     input        [DECODE_ENGINES-1:0] result_valid,
     output reg   [DECODE_ENGINES-1:0] result_ready,
@@ -76,7 +76,8 @@ integer s;
 integer t;
 integer e;
 
-localparam SLOTS = 18;
+localparam SLOTS = 24;            // records, each a codeword's tag
+localparam HALVES = 36;           // half slots of 14 words
 
 // SLOT STATE
 reg [SLOTS-1:0] slot_known;       // verdict known, ready for output
@@ -157,6 +158,7 @@ wire  [1:0] queue_busy;
 wire  [1:0] queue_full;
 wire [SLOTS-1:0] write_pending;
 wire        buffer_active;
+reg   [7:0] pay_base;
 
 fec_codeword_buffer u_buffer (
     .clk            (clk),
@@ -164,6 +166,7 @@ fec_codeword_buffer u_buffer (
     .pay_valid      (pay_valid),
     .pay_slot       (pay_slot),
     .pay_index      (pay_index),
+    .pay_base       (pay_base),
     .pay_data       (pay_data),
     .read_even      (read_even),
     .read_odd       (read_odd),
@@ -177,27 +180,78 @@ fec_codeword_buffer u_buffer (
 );
 
 // FREE LIST
+// A codeword takes a record and two half slots at its first word, the lower
+// half for words 0 to 13 and the upper for words 14 to 27. Its halves go
+// back when its last block is read. A codeword whose last word written by
+// its record lies in the lower half (a shortened one that rewrote word k
+// after its parity words, or a cut one) gives the upper half back a cycle
+// after the record, because it reads no word above its block count and
+// writes none after its record. Parity words that it left in the upper half
+// are never read, and the write queues keep any still on their way ahead of
+// the next owner's words. A half that comes back is offered from the cycle
+// after, so the choice of the next two and the free counts start from
+// registers and the alloc.
 reg [SLOTS-1:0] free_mask;
 reg [SLOTS-1:0] free_mask_next;
 reg [SLOTS-1:0] alloc_onehot;
 reg [SLOTS-1:0] finish_onehot_hold;
+reg [SLOTS-1:0] finish_onehot;     // set in the arbitration
+reg  [4:0] issue_slot;
+reg [SLOTS-1:0] pay_onehot;        // set in the start order
 reg  [4:0] first_free;
-reg [31:0] free_any;        // slots padded to 32 for the tree
+reg [SLOTS-1:0] first_free_onehot;
+reg [SLOTS-1:0] record_below;      // a free record lies below
+reg [SLOTS-1:0] free_onehot;       // free_slot, decoded
+reg  [4:0] owner_slot;             // a copy of free_slot, spares its fan-out
+reg [31:0] free_any;        // records padded to 32 for the tree
 reg [31:0] free_many;
 integer    width;
+integer    h;
+
+reg [HALVES-1:0] half_free;
+reg [HALVES-1:0] half_free_next;
+reg [HALVES-1:0] half_offered;      // free and not taken in this cycle
+reg [HALVES-1:0] half_alloc;
+reg [HALVES-1:0] half_release;
+reg [HALVES-1:0] half_upper;        // the upper half of its record
+reg  [4:0] half_owner [0:HALVES-1];
+reg [HALVES-1:0] lower_choice;      // lowest offered half, taken at the next alloc
+reg [HALVES-1:0] upper_choice;      // highest offered half
+reg [HALVES-1:0] lower_next;
+reg [HALVES-1:0] upper_next;
+reg [HALVES-1:0] free_below;        // an offered half lies below
+reg [HALVES-1:0] free_above;
+reg  [7:0] lower_base;
+reg  [7:0] upper_base;
+reg  [7:0] lower_base_next;
+reg  [7:0] upper_base_next;
+reg  [7:0] slot_lower_base [0:SLOTS-1];
+reg  [7:0] slot_upper_base [0:SLOTS-1];  // 7 rows below the upper half, modulo 256
+reg [SLOTS-1:0] slot_lower_only;         // last word written lies in the lower half
+reg [SLOTS-1:0] lower_only_next;
+reg        finish_hold_valid;
+reg  [4:0] finish_hold_slot;
+reg        upper_return;
+reg  [4:0] upper_return_slot;
+reg [63:0] half_one;        // thermometer tree over the halves, padded to 64
+reg [63:0] half_two;
+reg [63:0] half_three;
+reg [63:0] half_four;
 
 always @* begin
-    alloc_onehot = {SLOTS{1'b0}};
-    if (alloc && free_valid)
-        alloc_onehot[free_slot] = 1'b1;
+    alloc_onehot = {SLOTS{alloc && free_valid}} & free_onehot;
     free_mask_next = (free_mask & ~alloc_onehot) | ((finish_onehot_hold | slot_parked) & ~slot_passed);
     first_free = 5'd0;
     for (s = SLOTS - 1; s >= 0; s = s - 1) begin
         if (free_mask_next[s])
             first_free = s[4:0];
     end
+    record_below = free_mask_next << 1;
+    for (width = 1; width < SLOTS; width = width * 2)
+        record_below = record_below | (record_below << width);
+    first_free_onehot = free_mask_next & ~record_below;
 
-    // Two or more free slots, counted in a tree over 2, 4, 8, 16 and 32 slots
+    // Two or more free records, counted in a tree over 2, 4, 8, 16 and 32
     free_any = {{32 - SLOTS{1'b0}}, free_mask_next};
     free_many = 32'd0;
     for (width = 1; width < 32; width = width * 2) begin
@@ -206,20 +260,125 @@ always @* begin
             free_any[s] = free_any[s] || free_any[s + width];
         end
     end
+
+    // Halves back from a finished codeword and from a short one's record
+    half_alloc = {HALVES{1'b0}};
+    if (alloc && free_valid)
+        half_alloc = lower_choice | upper_choice;
+    for (h = 0; h < HALVES; h = h + 1)
+        half_release[h] = (finish_hold_valid && half_owner[h] == finish_hold_slot)
+                          || (upper_return && half_upper[h] && half_owner[h] == upper_return_slot);
+    // A stale owner can only return a half that is free already.
+    half_free_next = (half_free | half_release) & ~half_alloc;
+    half_offered = half_free & ~half_alloc;
+
+    // Lowest and highest offered half, distinct while two are offered, from
+    // prefix ORs in six steps
+    free_below = half_offered << 1;
+    free_above = half_offered >> 1;
+    for (width = 1; width < HALVES; width = width * 2) begin
+        free_below = free_below | (free_below << width);
+        free_above = free_above | (free_above >> width);
+    end
+    lower_next = half_offered & ~free_below;
+    upper_next = half_offered & ~free_above;
+    lower_base_next = 8'd0;
+    upper_base_next = 8'd0;
+    for (h = 0; h < HALVES; h = h + 1) begin
+        if (lower_next[h])
+            lower_base_next = lower_base_next | 8'd7 * h[7:0];
+        if (upper_next[h])
+            upper_base_next = upper_base_next | (8'd7 * h[7:0] - 8'd7);
+    end
+
+    // One to four or more offered halves, counted in a tree like the records
+    half_one = {{64 - HALVES{1'b0}}, half_offered};
+    half_two = 64'd0;
+    half_three = 64'd0;
+    half_four = 64'd0;
+    for (width = 1; width < 64; width = width * 2) begin
+        for (h = 0; h < 64; h = h + 2 * width) begin
+            half_four[h] = half_four[h] || half_four[h + width] || (half_three[h] && half_one[h + width])
+                           || (half_two[h] && half_two[h + width]) || (half_one[h] && half_three[h + width]);
+            half_three[h] = half_three[h] || half_three[h + width] || (half_two[h] && half_one[h + width])
+                            || (half_one[h] && half_two[h + width]);
+            half_two[h] = half_two[h] || half_two[h + width] || (half_one[h] && half_one[h + width]);
+            half_one[h] = half_one[h] || half_one[h + width];
+        end
+    end
 end
 
+// Kept out of the block above, on which the start order's pay_onehot
+// depends, so that the two blocks form no loop.
+always @* begin
+    for (s = 0; s < SLOTS; s = s + 1)
+        lower_only_next[s] = pay_onehot[s] ? pay_index <= 5'd13 : slot_lower_only[s] && !alloc_onehot[s];
+end
+
+// A start needs a record and two halves, and free_few counts starts.
 always @(posedge clk) begin
     if (!rst_n) begin
         free_mask <= {SLOTS{1'b1}};
+        half_free <= {HALVES{1'b1}};
         free_valid <= 1'b0;
         free_slot <= 5'd0;
+        free_onehot <= {SLOTS{1'b0}};
         free_few <= 1'b0;
+        finish_hold_valid <= 1'b0;
+        upper_return <= 1'b0;
     end else begin
         free_mask <= free_mask_next;
-        free_valid <= |free_mask_next;
+        half_free <= half_free_next;
+        free_valid <= |free_mask_next && half_two[0];
         free_slot <= first_free;
-        free_few <= !free_many[0];
+        free_onehot <= first_free_onehot;
+        free_few <= !(free_many[0] && half_four[0]);
+        finish_hold_valid <= finish_onehot != {SLOTS{1'b0}};
+        upper_return <= record_valid && lower_only_next[record_slot];
     end
+    owner_slot <= first_free;
+    finish_hold_slot <= issue_slot;
+    upper_return_slot <= record_slot;
+    lower_choice <= lower_next;
+    upper_choice <= upper_next;
+    lower_base <= lower_base_next;
+    upper_base <= upper_base_next;
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        if (alloc_onehot[s]) begin
+            slot_lower_base[s] <= lower_base;
+            slot_upper_base[s] <= upper_base;
+        end
+    end
+    slot_lower_only <= lower_only_next;
+    for (h = 0; h < HALVES; h = h + 1) begin
+        if (half_alloc[h]) begin
+            half_owner[h] <= owner_slot;
+            half_upper[h] <= upper_choice[h];
+        end
+    end
+end
+
+// Buffer row of a payload word, from its record's half. A word may come in
+// its record's alloc cycle, before the record holds its bases. The record
+// is taken from the start order's decode, to spare pay_slot's fan-out.
+reg       pay_fresh;
+reg [7:0] pay_lower_base;
+reg [7:0] pay_upper_base;
+
+always @* begin
+    pay_fresh = (pay_onehot & alloc_onehot) != {SLOTS{1'b0}};
+    pay_lower_base = 8'd0;
+    pay_upper_base = 8'd0;
+    for (s = 0; s < SLOTS; s = s + 1) begin
+        if (pay_onehot[s]) begin
+            pay_lower_base = pay_lower_base | slot_lower_base[s];
+            pay_upper_base = pay_upper_base | slot_upper_base[s];
+        end
+    end
+    if (pay_index >= 5'd14)
+        pay_base = pay_fresh ? upper_base : pay_upper_base;
+    else
+        pay_base = pay_fresh ? lower_base : pay_lower_base;
 end
 
 // RESULT TAKE
@@ -327,10 +486,8 @@ reg [SLOTS-1:0] stream_candidate;
 reg [SLOTS-1:0] stream_choice;
 reg [SLOTS-1:0] stream_pick;
 reg [SLOTS-1:0] issue_onehot;
-reg [SLOTS-1:0] finish_onehot;
 reg        issue_valid;
 reg        issue_first;
-reg  [4:0] issue_slot;
 reg  [4:0] issue_block;
 reg  [4:0] issue_word;
 reg  [7:0] issue_address;
@@ -371,9 +528,9 @@ always @* begin
     issue_engine = 1'b0;
     issue_list = 2'd0;
     issue_stored = 1'b0;
-    // Each slot's buffer address is summed from its registers, ahead of the choice.
+    // Each record's buffer address is summed from its registers, ahead of the choice.
     for (s = 0; s < SLOTS; s = s + 1) begin
-        slot_address[s] = 8'd14 * s[7:0] + {4'd0, slot_word[s][4:1]};
+        slot_address[s] = (slot_word[s] >= 5'd14 ? slot_upper_base[s] : slot_lower_base[s]) + {4'd0, slot_word[s][4:1]};
         if (issue_onehot[s]) begin
             issue_slot = issue_slot | s[4:0];
             issue_address = issue_address | slot_address[s];
@@ -554,7 +711,6 @@ end
 // the shortened codeword again, after its parity blocks went in as words k
 // to k + 3. The port comes with the alloc, since the record is too late.
 reg [SLOTS-1:0] record_onehot;
-reg [SLOTS-1:0] pay_onehot;
 reg [SLOTS-1:0] pay_rewrite;
 reg  [4:0] slot_last_word [0:SLOTS-1];
 reg  [2:0] slot_start_port [0:SLOTS-1];
@@ -676,8 +832,10 @@ always @(posedge clk) begin
 end
 
 // DECIDED FOLLOWERS
-// Decided codewords of each slot's port taken after it, counted against the
-// threshold and registered with the free count, so a pass starts from flops.
+// Decided codewords of each record's port taken after it, counted against
+// the threshold and registered with the room for new codewords, so a pass
+// starts from flops. The room is the number of codewords that could start,
+// each with a record and two halves.
 localparam FOLLOWERS_CROWDED = 2;
 localparam CROWDED_FREE = 1;
 
@@ -685,7 +843,8 @@ reg [SLOTS-1:0] decided_after [0:SLOTS-1];
 reg  [4:0] follower_count [0:SLOTS-1];
 reg [SLOTS-1:0] followers_crowded;
 reg  [4:0] free_count;
-reg        crowded;           // at most CROWDED_FREE buffer slots free
+reg  [5:0] half_count;
+reg        crowded;           // room for at most CROWDED_FREE codewords
 
 always @* begin
     for (s = 0; s < SLOTS; s = s + 1) begin
@@ -698,6 +857,9 @@ always @* begin
     free_count = 5'd0;
     for (s = 0; s < SLOTS; s = s + 1)
         free_count = free_count + {4'd0, free_mask[s]};
+    half_count = 6'd0;
+    for (h = 0; h < HALVES; h = h + 1)
+        half_count = half_count + {5'd0, half_free[h]};
 end
 
 always @(posedge clk) begin
@@ -707,18 +869,19 @@ always @(posedge clk) begin
     end else begin
         for (s = 0; s < SLOTS; s = s + 1)
             followers_crowded[s] <= follower_count[s] >= FOLLOWERS_CROWDED;
-        crowded <= free_count <= CROWDED_FREE;
+        crowded <= free_count <= CROWDED_FREE || half_count <= 2 * CROWDED_FREE + 1;
     end
 end
 
 // PASS
 // While shedding, an undecided codeword is sent ahead once a later one of its
-// port is linked behind it. With at most CROWDED_FREE slots free it is also
-// sent ahead once FOLLOWERS_CROWDED decided codewords of its port wait behind
-// it, because only a pass frees their slots before the verdict. A pass
-// decides like an uncorrectable result, and the result or drop of a passed
-// codeword changes nothing. The slot is the codeword's engine tag, so a
-// passed codeword that has left keeps it until that result or drop comes.
+// port is linked behind it. With room for at most CROWDED_FREE new codewords
+// it is also sent ahead once FOLLOWERS_CROWDED decided codewords of its port
+// wait behind it, because only a pass frees their records before the
+// verdict. A pass decides like an uncorrectable result, and the result or
+// drop of a passed codeword changes nothing. The record is the codeword's
+// engine tag, so a passed codeword that has left keeps it until that result
+// or drop comes. Its halves go back when it has left.
 reg [SLOTS-1:0] pass_onehot;
 
 always @* begin
