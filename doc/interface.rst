@@ -400,7 +400,7 @@ order of priority:
    is released at its record and never waits for them. A port's codewords
    therefore leave in the order they started.
 2. the next block of a started codeword, the one with the fewest blocks
-   left, the lower buffer slot among equals (this order may lag one cycle
+   left, the lower record among equals (this order may lag one cycle
    behind the counts)
 
 Only blocks that may leave take part. A block also waits while its word of
@@ -439,11 +439,19 @@ ended less than 25 cycles before it, which only a shortened or cut codeword
 can do, the count exceeds 81 and reaches ``108 + w`` for a cut codeword
 right behind one with 25 to 27 erasures.
 
+Each slice keeps its codewords in a buffer of 24 records and 36 half slots of
+14 payload words. A codeword takes a record and two half slots at its first
+data block, one for words 0 to 13 and one for words 14 to 27. A shortened
+or cut codeword of at most 13 data blocks gives the second half slot back
+when it is recorded, and every codeword frees the rest when its last block
+has left. The buffer has room for a new codeword while a record and two half
+slots are free.
+
 Errored codewords wait for an engine in arrival order. The waiting count is
 the number of errored codewords that have ended and not yet entered an engine.
 An errored codeword that ends is over the backlog when the waiting count has
-reached the slice's backlog limit, or when fewer than two of the slice's 18
-codeword buffer slots are free and at least one codeword waits. The codeword
+reached the slice's backlog limit, or when the slice's buffer has room for
+fewer than two new codewords and at least one codeword waits. The codeword
 that has waited longest, other than the one next in line for an engine and
 those whose syndromes are still being saved, then skips the engines instead,
 and the new one waits at the end of the line. When there is none, the new one
@@ -462,13 +470,13 @@ waits and every recorded codeword has its verdict. While the slice sheds:
   if it was held (rule 1 above). An engine's verdict for it is then
   ignored.
 
-While at most one of the 18 buffer slots is free, a codeword without its
-verdict also skips when two decided codewords of its own port that started
-after it hold buffer slots. A decided codeword is one whose verdict is known
+While the buffer has room for at most one new codeword, a codeword without
+its verdict also skips when two decided codewords of its own port that
+started after it hold records. A decided codeword is one whose verdict is known
 or that needs no decoding. This holds for a waiting codeword, the start
 register's and an engine's alike, once it has been released if it was held
 (rule 1 above), and the skip takes effect two cycles after the condition
-arises. With two or more slots free no codeword skips for this reason. A
+arises. With room for two or more no codeword skips for this reason. A
 waiting codeword that skips this way leaves the line when it reaches its
 head, and an engine's verdict for one that was already in an engine is
 ignored.
@@ -488,26 +496,19 @@ more and to at most the waiting count starts it at the next errored
 codeword's end, and the codewords waiting behind the start register then
 skip.
 
-A codeword that finds no free buffer slot in the slice is not stored. None
-of its blocks leave, no event is sent and no counter counts it, and if it was
+A codeword that finds no room in the slice's buffer is not stored. None of
+its blocks leave, no event is sent and no counter counts it, and if it was
 its burst's last codeword the burst ends without ``mac_eop``. With shedding
-the slots are shown to cover back-to-back bursts of one shortened codeword of
-one data block on every port. Below the limit the skip for decided
-codewords keeps slots free in the same bursts with one in five or six
-errored, which is measured but not derived. The slots are not shown to
-cover all traffic, because decided codewords that wait only for the stream
-have no bound and up to two decided codewords may still wait behind each
-codeword without its verdict (Gavial-FEC specification, section Buffer
-slots and the backlog limit). A testbench run treats a lost codeword as a
-failure.
-
-In those bursts the 18 slots do not hold every codeword until its verdict.
-Each port keeps one slot for the codeword that its slot of 32 words ends
-in, for the 231 cycles until its next slot, and a port's decided codewords
-keep theirs while an earlier one of the port waits for its verdict. So some
-correctable codewords leave with error headers below the backlog limit (54
-of 1,280 errored codewords and 21 of 1,068 in ``follow_slots``, seed 1).
-This is a fault of the design, not an allowed outcome.
+the buffer is shown to hold back-to-back bursts of one shortened codeword of
+one data block on every port. Below the limit it holds the same bursts with
+one in five or six errored until every verdict, with no skip, which is
+measured but not derived: in ``follow_slots`` and ``follow_corrected`` (seed
+1) no codeword is lost or skips, and a slice holds at most 19 records and 29
+half slots. The buffer is not shown to hold all traffic, because decided
+codewords that wait only for the stream have no bound and up to two decided
+codewords may still wait behind each codeword without its verdict
+(Gavial-FEC specification, section Buffer slots and the backlog limit). A
+testbench run treats a lost codeword as a failure.
 
 
 Time reference
@@ -1163,8 +1164,10 @@ Concurrent requests
        due.
    * - Codeword buffer write and read
      - The read goes first and the write waits in a queue of three words. A
-       buffer slot is read only after all its words were written, and written
-       again only after it was freed by its last read.
+       word is read only after it was written. A half slot is written for a
+       new codeword only after it was freed, by the last read of the codeword
+       before or, for a second half slot that codeword never reads, at its
+       record.
    * - Erasure list write and an engine's read of it
      - The list is read only after its last word was written at the codeword's
        end, so the engine always sees the complete list.
@@ -1176,7 +1179,8 @@ Concurrent requests
        in the same group of rule 1 under MAC streams, and the other follows
        in the next cycle.
    * - An errored codeword ends when the waiting count has reached the
-       backlog limit, or with fewer than two buffer slots free
+       backlog limit, or with room for fewer than two new codewords in the
+       buffer
      - The longest-waiting codeword other than the next in line and those
        still being saved skips the engines, and the new one waits. With
        none, the new one skips. At the limit, with a limit of 2 or more,
