@@ -303,20 +303,56 @@ and the hints of the last four blocks are dropped from the erasure count.
 Codeword buffer
 ~~~~~~~~~~~~~~~
 
-The buffer has 18 slots of 28 words in the two 256x64, interleaved by word
-(word ``j`` of slot ``n`` in macro ``j mod 2`` at address ``14 n + j[4:1]``).
-A codeword has 28 payload words, so a slot needs no more, and the slots take
-252 of each macro's 256 words. The write stream and the read stream each find
-a free macro every cycle. A read always goes first, and a write that meets
-one waits in its macro's queue of three words. A stream block does not read a
-macro whose queue would then hold two words, so only first blocks, which read
-both macros, take a queue past one word. A slot is taken at a codeword's
-first data block and freed when its last block has left.
+The buffer has 36 half slots of 14 words in the two 256x64, interleaved by
+word. Half ``h`` takes rows ``7 h`` to ``7 h + 6`` of both macros, 252 of
+each macro's 256 rows. A codeword is tracked by one of 24 records, whose
+number is also its engine tag and names its erasure words. It takes a
+record and two half slots at its first data block, the lower half for words
+0 to 13 and the upper for words 14 to 27, so word ``j`` lies in macro
+``j mod 2`` at row ``7 h + (j mod 14) / 2`` of its half. A full codeword has
+28 payload words and fills both halves.
 
-The write side forms the address in its input register from the registered
-slot number. The read side sums each slot's address from that slot's own
-registers beside the arbitration and selects it with the winner, so neither
-adder lies on a critical path.
+A shortened codeword of ``k`` data blocks writes its parity blocks as words
+``k`` to ``k + 3`` and then word ``k`` again, and a cut codeword ends with
+its last partial word. Neither writes a word after its record, and neither
+reads a word above its block count. When the last word written by the
+record is word 13 or lower, the upper half goes back a cycle after the
+record, so a one-block codeword holds one half from then on. Parity words
+left in that half are never read, and the write queues keep any still on
+their way ahead of the next owner's words. The record and the other halves
+are freed when the last block has left. A new codeword needs a free record
+and two halves. The output picks the lowest and the highest free half a
+cycle ahead, from registers, and a half that comes back is offered from the
+cycle after.
+
+The write stream and the read stream each find a free macro every cycle. A
+read always goes first, and a write that meets one waits in its macro's
+queue of three words. A stream block does not read a macro whose queue would
+then hold two words, so only first blocks, which read both macros, take a
+queue past one word.
+
+The output stage keeps each record's two half bases in registers, written
+when the record is taken (``7 h`` for the lower half, and ``7 h - 7`` modulo
+256 for the upper one, so that every word adds ``j[4:1]``). The write side
+forms the address in its input register from the record's base, and a word
+that comes in its record's alloc cycle takes the bases being handed out. The
+read side sums each record's address from that record's own registers beside
+the arbitration and selects it with the winner.
+
+We split records from storage for one-block bursts back to back on every port
+with one burst in five or six errored (``follow_slots``). With 18 slots of 28
+words, each held by one codeword from its first word to its last block, a
+slice at its peaks held about nine slots for codewords not yet recorded
+(being received, or ended in a port's staging slot and waiting 231 cycles
+for that port's next one), two for undecided codewords and seven for decided
+ones behind them. The output then sent correctable codewords past the
+engine to free slots, 54 of 1,280 errored codewords and 21 of 1,068 on seed
+1 (RTL of 60d9349). With records and half slots the same run sends none past
+the engine and loses none, and ``follow_corrected`` passes. At the fullest,
+a probe outside the repository saw a slice hold 19 records and 29 half slots
+(10 not yet recorded, 2 undecided and 7 decided), with room for three more
+codewords. Full codewords still take two halves each, so with full codewords
+only, the buffer holds 18 codewords as before.
 
 Dispatch and engines
 ~~~~~~~~~~~~~~~~~~~~
@@ -326,10 +362,10 @@ through a start register to a ready engine, the one with fewer codewords in
 flight (a list still held by the output counts), with its syndromes and
 the erasure words read from the 128x64 (one word per eight erasures). An
 errored codeword that finds the start register taken waits in a queue of
-buffer slots, and its syndromes are saved in the 128x64 meanwhile. The
-erasure words of buffer slot ``s`` are words ``4 s`` to ``4 s + 3`` (words 0
-to 71). The syndrome words of the codeword in entry ``q`` of the wait queue,
-which has eight entries, are words ``96 + 4 q`` to ``99 + 4 q``. At most four
+records, and its syndromes are saved in the 128x64 meanwhile. The erasure
+words of record ``r`` are words ``4 r`` to ``4 r + 3`` (words 0 to 95). The
+syndrome words of the codeword in entry ``q`` of the wait queue, which has
+eight entries, are words ``96 + 4 q`` to ``99 + 4 q``. At most four
 codewords wait, so an entry is saved again only after its load has finished.
 The receive side's erasure writes always go first at that SRAM. An engine is a
 reformulated inversionless Berlekamp-Massey solver (32 iterations, one per
@@ -355,9 +391,10 @@ lists were free, and it reached 83 cycles.
 
 Errored codewords wait for an engine in arrival order. An errored codeword
 that ends is over the backlog when the number waiting, the start register
-included, has reached the backlog limit, or when fewer than two buffer slots
-are free and at least one codeword waits. It then takes the place of the
-oldest waiting codeword whose syndromes are already stored in the 128x64,
+included, has reached the backlog limit, or when the buffer has room for
+fewer than two new codewords (a record and two half slots each) and at least
+one codeword waits. It then takes the place of the oldest waiting codeword
+whose syndromes are already stored in the 128x64,
 other than the one next in line for an engine. That codeword leaves the queue,
 skips the engines, leaves with error headers and is counted as uncorrectable,
 and the new codeword joins the end of the queue. Only when there is no such
@@ -441,13 +478,13 @@ may send. The stream takes one block a cycle, chosen in this order:
    A shortened codeword is recorded only after its rebuild, so against a
    full one that ended a few cycles after its delimiter it may come second.
 2. The next block of a started codeword, the one with the fewest blocks
-   left, the lower buffer slot among equals. The comparison is made from
+   left, the lower record among equals. The comparison is made from
    registered block counts and is one cycle old, which changes only the
    order.
 
 The first rule keeps every first block inside the latency chain. The second
-finishes first the codeword that frees its buffer slot soonest, which keeps
-the output's share of the 18 slots small (section Buffer slots and the
+finishes first the codeword that frees its place in the buffer soonest, which keeps
+the output's share of the buffer small (section Buffer slots and the
 backlog limit). We also tried giving the stream first to a started codeword
 that a later one of its port waits for. That made ``opening_alike`` lose 11
 codewords for want of a slot, against 2 with the oldest started codeword
@@ -687,10 +724,12 @@ and sets the port's overflow flag.
 Buffer slots and the backlog limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A codeword holds a buffer slot from its first data block to its last block
-out. The receive side takes a slot at every codeword's first data block and
-cannot wait for one, so a codeword that finds none is lost. The slots are held
-by:
+A codeword holds a record and two half slots from its first data block to
+its last block out, less the upper half after its record when it is short
+(section Codeword buffer). The receive side takes them at every codeword's
+first data block and cannot wait, so a codeword that finds none is lost.
+Below, a slot is a record with two half slots, what a full codeword holds,
+and the 36 halves make 18 such slots. The slots are held by:
 
 * codewords being received, one per port, and shortened codewords closed but
   still waiting for their syndrome rebuild (up to six in its queue, section
@@ -837,18 +876,19 @@ loses none.
 Below the limit the decided codewords behind an undecided one of their port
 are bounded by a count of their own. For every recorded and linked codeword
 without its verdict, the output counts the decided codewords of its port
-that started after it and hold slots. It sends the codeword ahead, as
-shedding does, when the count reaches three, or two while at most three
-slots are free. The rule covers a waiting codeword, the start register's
-and the engine's alike, because an engine's verdict may still be up to 66
+that started after it and hold records. It sends the codeword ahead, as
+shedding does, when the count reaches two while the buffer has room for at
+most one new codeword. The rule covers a waiting codeword, the start
+register's and the engine's alike, because an engine's verdict may still be up to 66
 cycles away while the port's next one-block codewords start seven words
 apart in its slot. The count, the free count and the comparisons are
 registered, so a pass starts from flops and comes two cycles after the
-state that calls for it. Without the rule, in the traffic of
-``follow_slots`` (one-block bursts back to back on every port, one in five
-or six errored, below the limit), an errored codeword holds up to four
-clean followers of its port until its verdict, and codeword starts find no
-free slot from about cycle 1,000.
+state that calls for it. In the traffic of ``follow_slots`` (one-block
+bursts back to back on every port, one in five or six errored, below the
+limit) an errored codeword holds up to four clean followers of its port
+until its verdict. With 18 slots of 28 words, codeword starts then found no
+free slot from about cycle 1,000 without the rule. With records and half
+slots the rule does not act in that traffic (seed 1).
 
 A lower threshold would send ahead codewords that the runs with every
 codeword decoded expect corrected. Without the rule a probe of ``grants``,
@@ -987,6 +1027,13 @@ free on seeds 1 to 4 (16 held by other codewords), ``short_overload`` and
 traffic needs more slots, an output rule that bounds the stream's backlog,
 or a pass at one decided follower, which the corrections that the runs
 above expect rule out.
+
+The figures above are those of the 18 slots. With records and half slots
+the same probe, run in every cycle rather than at starts, found room for at
+least three new codewords in ``follow_slots`` and ``follow_corrected``, five
+in ``short_overload``, two in ``backlog`` and ``mixed_overload`` and one in
+``grants`` and ``miscorrect`` (seed 1), and no run of ``make bench`` loses a
+codeword.
 
 A skipped codeword that is the oldest waiting one has no earlier codeword of
 its port in the queue behind the start register. It waits at most for one
@@ -2162,22 +2209,20 @@ items stay open, each with its figure:
 * A codeword with 25 to 27 erasures reaches 82 cycles when a receive-side
   erasure write meets its loading, and with two engines when two verdicts
   or two loads meet.
-* The 18 buffer slots are not shown to cover every legal traffic (section
-  Buffer slots and the backlog limit). Shedding at the limit and the pass of
-  an undecided codeword with three decided followers of its port, or two
-  with at most three slots free, leave decided codewords that wait only for
-  the stream, up to two decided followers behind each undecided codeword
-  and the rebuild's backlog without a common bound. The overload of
-  one-block bursts on every port is derived to hold at most 17 slots at a
-  codeword start. ``follow_slots`` (seeds 1 to 4), ``short_overload`` and
-  ``backlog`` held at most 16 and ``mixed_overload`` and ``grants`` 17 on
-  the RTL with the pass (read by a probe outside the repository), and none
-  lost a codeword. ``short_overload`` and ``mixed_overload`` pass on seeds 1
-  to 3 in the four-state simulator on f7afd62 (16 and 17 held), with the
-  same codewords past the engine as without the pass to within ten. The
-  pass sends 559 of ``follow_slots``' 1,280 errored codewords past the
-  engine with one burst in five errored and 417 of 1,068 with one in six
-  (seed 1), and shedding sends 260 of ``backlog``'s 2,216 (seed 1).
+* The buffer of 24 records over 36 half slots is not shown to cover every
+  legal traffic (section Buffer slots and the backlog limit). Shedding at
+  the limit and the pass of an undecided codeword with two decided
+  followers of its port while the buffer has room for at most one new
+  codeword leave decided codewords that wait only for the stream, up to two
+  decided followers behind each undecided codeword and the rebuild's
+  backlog without a common bound. The overload of one-block bursts on every
+  port is derived to hold at most 17 slots at a codeword start. With records
+  and half slots (seed 1, read by a probe outside the repository)
+  ``follow_slots`` and ``follow_corrected`` kept room for at least three new
+  codewords, ``backlog`` and ``mixed_overload`` two and ``grants`` one, and
+  none lost a codeword. ``follow_slots`` and ``follow_corrected`` send no
+  codeword past the engine, and ``backlog`` sends 262 of 2,216 past it by
+  the limit and shedding.
 * That no first block at its deadline waits for a buffer macro is not
   proved. A probe saw no first block wait for a full queue in eight runs,
   and the back end's unit testbench now checks it in every cycle.
