@@ -508,8 +508,9 @@ one in five or six errored until every verdict, with no skip, which is
 measured but not derived: in ``follow_slots`` and ``follow_corrected`` (seed
 1) no codeword is lost or skips, and a slice holds at most 19 records and 29
 half slots. The buffer is not shown to hold all traffic, because decided
-codewords that wait only for the stream have no bound and up to two decided
-codewords may still wait behind each codeword without its verdict
+codewords that wait only for the stream have no bound, and decided codewords
+behind a codeword without its verdict are bounded only while the buffer is
+nearly full
 (Gavial-FEC specification, section Buffer slots and the backlog limit). A
 testbench run treats a lost codeword as a failure.
 
