@@ -19,23 +19,23 @@ gds = "build/fec_slice-eco_b/finish.gds"
 start = "$start/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
 except = [
-  "spare_header_select_22",      # ECO (a): spare OR2 of the uncorrectable and late flags
-  "spare_header_select_7",       # ECO (a): spare NOR2 of the same flags
-  "_273163_",                    # ECO (a): header select gates, each now reading one of those spares
-  "_273164_",
-  "spare_ring_segment_26",       # ECO (b): spare scan flop, renamed as the register it becomes
-  "u_settings.captured*13*",     # ECO (b): that flop as captured[13], a new sink of clknet_leaf_7_clk_core
-  "spare_ring_segment_9",        # ECO (b): spare AOI22, the capture multiplexer of that flop
-  "spare_ring_segment_20",       # ECO (b): spare AND2, its synchronous reset
-  "spare_ring_segment_14",       # ECO (b): spare inverter beside that flop, ignore_hints, SLVT in place
-  "spare_ring_segment_22",       # ECO (b): spare OR2 of use_hints' QN and ignore_hints, SLVT in place
-  "_166227_",                    # ECO (b): dispatch gates that read use_hints' QN, now that OR2
-  "_191543_",
-  "u_status.gap_largest*4*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 10 (the pattern also covers gap_largest[14], which no ECO touches)
-  "hold66278",                   # input margin: hold buffers of stg_rd_data[19], RVT swapped to LVT in place
-  "hold56139",
+  "spare_header_select_23",      # ECO (a): spare OR2 of the uncorrectable and late flags
+  "spare_header_select_4",       # ECO (a): spare NOR2 of the same flags
+  "_286759_",                    # ECO (a): header select gates, each now reading one of those spares
+  "_286760_",
+  "spare_ring_segment_25",       # ECO (b): spare scan flop, renamed as the register it becomes
+  "u_settings.captured*13*",     # ECO (b): that flop as captured[13], a new sink of clknet_leaf_5_clk_core
+  "spare_ring_segment_8",        # ECO (b): spare AOI22, the capture multiplexer of that flop
+  "spare_ring_segment_21",       # ECO (b): spare AND2, its synchronous reset
+  "spare_ring_segment_20",       # ECO (b): spare AND2 of use_hints and the new flag's complement
+  "_188598_",                    # ECO (b): dispatch gates that read use_hints, now that AND2
+  "_275614_",
+  "_261197_",
+  "u_status.status_word*8*",     # ECO (b): scan input from the new flop, which follows captured[45] in chain 2
+  "hold42780",                   # input margin: hold buffers of stg_rd_data[60], RVT swapped to LVT in place
+  "hold42781",
 ]
-reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it, and two hold buffers on the stg_rd_data[19] input take the faster flavour for setup margin; every listed cell is reconnected or swapped in place"
+reason = "revision B: ECO (a) adds late to the header select, ECO (b) captures bit 0 of the spare settings word and gates use_hints at dispatch with it, and two hold buffers on the stg_rd_data[60] input take the faster flavour for setup margin; every listed cell is reconnected or swapped in place"
 
 [[mode]]
 name = "func"
