@@ -598,3 +598,42 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - 10,519 cells at synthesis
+   * - 22
+     - fec_staging
+     - the slot rebase with a nine-bit select per port; detailed route
+       stops with 493 markers (hot spots under each group's middle banks)
+     - -60.5
+     - -2,401.5
+     - -1.8
+     - -
+     - 493
+     - 77,255 cells at synthesis, 68.7% at global route
+   * - 22
+     - fec_staging
+     - layout to GDS with the rebase flag and two low bits of the earlier
+       era per port
+     - +14.7
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 77,004 cells at synthesis, 68.8%
+   * - 22
+     - fec_slice
+     - layout to GDS with 24 records over 36 half slots and the shortened
+       Chien search; revision B +1.8 / +12.3 ps after both ECOs
+     - +1.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 165,792 cells at synthesis, 65.7%
+   * - 22
+     - gavial_fec
+     - layout to GDS with the link's rebase bit
+     - +38.4
+     - 0
+     - +27.5
+     - 0
+     - 0
+     - 10,462 cells at synthesis
