@@ -496,7 +496,8 @@ Runs
        second go past the engine. The run accepts any errored codeword past
        the engine, so it does not bound that share. It takes about 18 s in
        the four-state simulator.
-     -
+     - Passes on 29bd8ce (seed 1) with no codeword lost and none past the
+       engine in either pattern (54 and 21 on cbcc4a3, with 18 slots)
    * - ``counter_rate``
      - The traffic of ``short_overload`` (60 bursts on every port), with
        every counter read exactly. The four slices bring an event about
@@ -596,7 +597,7 @@ Runs
        section MAC streams), and a slot holds about four of these bursts.
        The counters match once those codewords are counted in counter 2. It
        takes about 3 s in the four-state simulator.
-     -
+     - Passes on 29bd8ce (seed 1) with no codeword past the engine
    * - ``follow_corrected``
      - The traffic of ``follow_slots``, 200 one-block bursts on every port
        with one in five and then one in six errored, in which every codeword
@@ -608,7 +609,7 @@ Runs
        528 and 390 in the two patterns, of 1,280 and 1,065 to 1,071
        errored), and none lost. It takes about 14 s in the four-state
        simulator.
-     -
+     - Passes on 29bd8ce (seed 1) with no codeword past the engine or lost
    * - ``load_in_slot``
      - Every port's grant opens with its first captured word, port ``p``'s
        ``p`` words after port 0's, so that the slots of the 32 ports start at
@@ -623,7 +624,7 @@ Runs
        1: port 17's delimiter at the pins in cycle 1830, 39 cycles after the
        load took effect, stamped 00010048 where the counter read e3010513).
        It takes about 5 s in the four-state simulator.
-     -
+     - Passes on 29bd8ce (seed 1) with every stamp judged in its time
    * - ``load_in_tail``
      - All ports in step from empty slots, four rounds. A grant of 44 words
        (even local ports) or 37 (odd ones) with one-codeword bursts and its
@@ -642,7 +643,7 @@ Runs
        time from before the load: every even port's, and on seed 1 those of
        all odd ports but 4 to 7 a round, which depends on when the stream
        takes their slots. It takes about 3 s in the four-state simulator.
-     -
+     - Passes on 29bd8ce (seed 1) with every stamp judged in its time
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
@@ -1006,16 +1007,13 @@ too.
 Results
 -------
 
-On ff03cf4 ``make bench`` (seed 1, four-state simulator) passes 40 of its 44
-runs in about 2 min 10 s with ``-j3``. ``errored_leader``,
-``follow_corrected``, ``load_in_slot`` and ``load_in_tail`` fail as given in
-section Runs, since the output's pass for decided followers and the slot
-stamps are not yet mended. They will fail CI's bench step and the sign-off
-configurations' extra runs too. The revision B bench (``make eco-bench``)
-fails the four with the same counts. With the stamp rule of ``load_in_slot``
-in every run, 27 of the 44 runs fail on stamps, mostly in each port's first
-slot, which starts a few cycles before the power-up load takes effect, so the
-other runs keep the 250 ns wait until the slot stamps are mended.
+On 29bd8ce, the RTL of run 22, ``make bench`` (seed 1, four-state
+simulator) passes all 44 runs, ``errored_leader``, ``follow_corrected``,
+``load_in_slot`` and ``load_in_tail`` among them. On ff03cf4 those four fail
+as given in section Runs. With the stamp rule of ``load_in_slot`` in every
+run, 27 of the 44 runs failed on ff03cf4 on stamps, mostly in each port's
+first slot, which starts a few cycles before the power-up load takes effect,
+so the other runs keep the 250 ns wait. That was not tried on 29bd8ce.
 
 On cf3c351, whose Chien search skips a shortened codeword's zero positions,
 ``make bench`` (seed 1, four-state simulator) passes all 40 runs with the

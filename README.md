@@ -21,12 +21,12 @@ top reads SIGNOFF OPEN only on two rows of `signoff/pending` that start with
 `tool:`, whose stand-ins pass. Since then the RTL of both partitions and of
 the top has been mended for faults under legal input at tail ends, slot
 boundaries, shortened codewords, the start order, overload, buffer slots
-below the backlog limit, the error counters' event rate, ring resets and
-grants that reopen inside their tails, each with a directed testbench run,
-and every level has been laid out again from it (`runs/17_mended_rtl.rst`,
-`runs/19_tails_order_overload.rst`, `runs/20_followers_counters.rst`,
-`runs/21_slot_flags.rst`). The next section gives what has been measured on
-the mended design. The tables after it are release 1.0's.
+below the backlog limit, the error counters' event rate, ring resets, grants
+that reopen inside their tails, correctable codewords sent past free
+engines and stamps across MPCP time loads, each with a directed testbench
+run, and every level has been laid out again from it (`runs/17_mended_rtl.rst`
+to `runs/22_records_rebase.rst`). The next section gives what has been
+measured on the mended design. The tables after it are release 1.0's.
 
 ## The mended design
 
