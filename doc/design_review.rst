@@ -345,9 +345,12 @@ are not settled and stay open here and in the specification.
        the limit starts load shedding, under which no decided codeword waits
        behind an undecided one of its port, and the overload of one-block
        bursts on every port is shown to leave a slot free. Decided codewords
-       that wait only for the stream are measured, not bounded.
+       that wait only for the stream are measured, not bounded. The buffer
+       now keeps 24 records over 36 half slots, so one-block bursts below
+       the limit are held with every codeword corrected (measured).
      - testbench ``backlog``, ``opening_alike``, ``sustained``,
-       ``short_overload`` and ``mixed_overload``
+       ``short_overload``, ``mixed_overload``, ``follow_slots`` and
+       ``follow_corrected``
    * - N17
      - The throughput table used 268/264 the wrong way round and a 34-cycle
        turn.
