@@ -2039,6 +2039,21 @@ staging, both over their bounds. Flat timing reads +6.0 ps setup and
 +11.3 ps hold, and the chip's port registers of ``clk_core`` lie within
 26.7 ps of the chip's mean at SS (``make clock-report``).
 
+The RTL of 29bd8ce corrects every codeword of ``follow_slots`` below the
+backlog limit (24 records over 36 half slots, the shorter Chien search of
+shortened codewords and the pass only at a nearly full buffer) and stamps
+bursts across time loads (the slot rebase). ``make bench`` passes its 44 runs
+(seed 1). Run 22 laid it out at every level with release 1.0's outlines:
+165,792 cells at synthesis in the slice, 77,004 in the staging and 10,462 in
+the top, and the flow's slack at the end +1.8 ps, +14.7 ps and +38.4 ps
+setup, +12.3 ps, +18.2 ps and +27.5 ps hold. The routed utilization is 65.7%
+in the slice and 68.8% in the staging, both over their bounds. The chip's
+port registers of ``clk_core`` lie up to 31.5 ps from the chip's mean at SS,
+over the window of 30 ps (27.7 ps at TT, 25.7 ps at FF): the top balances
+its MAC output registers to the mean of its own registers, and the slices'
+sinks, which set the chip's mean, arrive later than in run 21. Flat timing
+was not measured on run 22.
+
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
 stage. They follow from the synthesized netlists as before, with allowances
