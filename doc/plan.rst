@@ -2049,10 +2049,11 @@ the top, and the flow's slack at the end +1.8 ps, +14.7 ps and +38.4 ps
 setup, +12.3 ps, +18.2 ps and +27.5 ps hold. The routed utilization is 65.7%
 in the slice and 68.8% in the staging, both over their bounds. The chip's
 port registers of ``clk_core`` lie up to 31.5 ps from the chip's mean at SS,
-over the window of 30 ps (27.7 ps at TT, 25.7 ps at FF): the top balances
-its MAC output registers to the mean of its own registers, and the slices'
-sinks, which set the chip's mean, arrive later than in run 21. Flat timing
-was not measured on run 22.
+over the window of 30 ps (27.7 ps at TT, 25.7 ps at FF, and 26.7 ps at SS
+in run 21). The top balances its port registers to the mean of its own
+registers, which lies below the chip's mean of 558.2 ps that the slices'
+sinks set, and its earliest MAC output register (``g_mac[3]``) arrives at
+526.7 ps. Flat timing was not measured on run 22.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO

@@ -30,79 +30,78 @@ measured on the mended design. The tables after it are release 1.0's.
 
 ## The mended design
 
-Run 21 laid out the RTL of 7bdc970 at every level with the flow of 4717631,
-and revision B's two ECOs on its slice. The outlines are release 1.0's.
+Run 22 laid out the RTL of 29bd8ce at every level, and revision B's two ECOs
+on its slice (`runs/22_records_rebase.rst`). The outlines are release 1.0's.
 
 | Target | Limit | Mended design | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | flow: slice +2.0 ps, staging +12.3 ps, top +22.8 ps; sign-off's slack check: staging +6.0 ps | 21 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +11.4 ps, staging +19.5 ps, top +27.2 ps; sign-off's slack check: staging +12.9 ps | 21 |
-| Flat timing, chip | no negative slack | +6.0 ps setup and +11.3 ps hold in func mode, +4,441.6 ps and +11.3 ps in shift mode (`make flat-timing`) | 21 |
-| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 21 |
-| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 60.3% / 66.7% (routed); both are over their bounds (below) | 21 |
-| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 152,324 / 73,768 / 10,519 | 21 |
-| SLVT share | at most 35% | 9.8% / 8.1% / 1.2% of cells (routed, `make vt-share`) | 21 |
-| Routing | no overflow, no marker | 0 router markers and 0 wiring faults at every level | 21 |
-| Clock skew, port registers | within 30 ps of the mean | the chip's `clk_core` port registers lie within 26.7 ps of its mean of 560.2 ps at SS, 24.2 ps at TT and 24.3 ps at FF (`make clock-report`) | 21 |
-| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 21 |
-| Slot gap | at most 1 cycle | 1 cycle | 21 |
-| Line rate | 100% | 100% in `sustained`; `short_overload`, `mixed_overload` and `follow_slots` lose no codeword, and `reopen_twice` drops no word | 21 |
-| Testbench | all runs pass | the 40 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 21 |
-| Idle standard-cell power, SS | at most 15% of full load | 1.91% at the slow corner (standard cells: idle 22.32 mW, sustained 1,168.96 mW; `make idle-ratio`); the SRAMs' 4.25 and 127.44 mW come from typical-only models | 21 |
-| ECO cells, revision B | at most 1% of the slice's routed cells (1,686) | 1 added (the spare flop, renamed), none moved, the new flop on a clock leaf and in chain 10 (`make eco-cells-eco_b`); the flow reads +3.6 ps setup and +11.4 ps hold after both ECOs | 21 |
-| Placement, top | legal, taps within 30 um | 2,752,569 instances placed, `check_placement` clean, 13.07 um from a tap at worst (`make placement-top`) | 21 |
-| Scan shift, final netlists | every chain | 80 chains through the top's pins, 20,480 bits (`make scan-chip`); revision B's slice 16 chains, 4,096 bits | 21 |
-| Equivalence | proved | the top's ECO-stage netlist against the RTL (`make equiv-gavial_fec`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); each partition's final netlist in its sign-off run | 21 |
-| ECO tests | pass with both ECOs, fail without | `late_codewords` and `ignore_hints` pass on the revision B RTL and fail on revision A (956 and 1,084 mismatches, `make eco-bench ECO_RTL=A`) | 21 |
+| Core clock at SS, setup | 740.7 ps | flow: slice +1.8 ps, staging +14.7 ps, top +38.4 ps | 22 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +12.3 ps, staging +18.2 ps, top +27.5 ps | 22 |
+| Flat timing, chip | no negative slack | FLAT_TIMING | 22 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 22 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 65.7% / 68.8% (routed); both are over their bounds (below) | 22 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 165,792 / 77,004 / 10,462 | 22 |
+| SLVT share | at most 35% | 10.5% / 8.1% / 1.2% of cells (routed, `make vt-share`) | 22 |
+| Routing | no overflow, no marker | 0 router markers at every level | 22 |
+| Clock skew, port registers | within 30 ps of the mean | CLOCK_REPORT | 22 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 22 |
+| Slot gap | at most 1 cycle | 1 cycle | 22 |
+| Line rate | 100% | 100% in `sustained`; `short_overload`, `mixed_overload`, `follow_slots` and `follow_corrected` lose no codeword, and `follow_slots` and `follow_corrected` send none past the engine | 22 |
+| Testbench | all runs pass | the 44 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 22 |
+| Idle standard-cell power, SS | at most 15% of full load | IDLE_RATIO | IDLE_RUN |
+| ECO cells, revision B | at most 1% of the slice's routed cells (1,850) | 0 added or moved (the spare flop renamed), the new flop on a clock leaf and in chain 2 (`make eco-cells-eco_b`); the flow reads +1.8 ps setup and +12.3 ps hold after both ECOs | 22 |
+| Placement, top | legal, taps within 30 um | PLACEMENT_TOP | 22 |
+| Scan shift, final netlists | every chain | SCAN_CHIP | SCAN_RUN |
+| Equivalence | proved | the top's ECO-stage netlist against the RTL (`make equiv-gavial_fec`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); each partition's final netlist in its sign-off run | 22 |
+| ECO tests | pass with both ECOs, fail without | `late_codewords` and `ignore_hints` pass on the revision B RTL, and `late_codewords` fails on revision A (956 mismatches, `make eco-bench ECO_RTL=A`) | 22 |
 
-Sign-off of the mended design (`runs/21_slot_flags.rst`):
+Sign-off of the mended design (`runs/22_records_rebase.rst`):
 
 | Run | Verdict | Notes |
 |---|---|---|
-| `fec_staging` | SIGNOFF FAIL, 23 checks passed | mutants 25 of 30 over all modules (bar 26) and 17 of 20 in control; the constraint audit ran past its hour, so `sdc`, `exceptions`, `constrained` and `clocks` have no verdict (the configuration now has a patience of 3); +6.0 ps setup, +12.9 ps hold, lines 100%, branches 99.4%, drop 0.38%, 70.9 mW |
-| `fec_slice`, `gavial_fec`, `fec_slice-eco`, `gavial_fec-eco` | not run on these layouts | each takes one to over two hours alone, and only one sign-off run fits the machine's memory at a time; the top's levels check needs both partitions' runs to pass first |
+SIGNOFF_ROWS
 
 Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
 
-* Sign-off: the staging's run fails its mutant bar by one mutant and left
-  its constraint audit without a verdict (above). The directed runs
-  `reused_slot` and `second_open` since catch that draw's mutants 24 and 29
-  when each is applied alone (verification plan), but the staging's whole
-  run has not been made again, and the slice, the tops
-  of both revisions and revision B's slice have no sign-off run on these
-  layouts.
+* Sign-off: SIGNOFF_OPEN
   The top's drop (`make ir-top`, which reads the top's sign-off power) was
   not measured again. The top's two `tool:` rows fail as before when tried
-  again on run 19's layouts (`signoff/pending`).
+  again on run 19's layouts (`signoff/pending`), and were not tried on run
+  22's.
 * Latency: a short or cut codeword that ends less than 25 cycles after an
   errored codeword of its own port cannot leave within 81 cycles, since a
   port's blocks leave in order one a cycle (up to `108 + w`, specification,
   section Latency). The customer must accept this or change the requirement.
-* Buffer slots: the slice sheds load at the backlog limit and, below it,
-  sends ahead a codeword without its verdict once three decided codewords of
-  its port wait behind it, or two with at most three slots free. The
-  overload of one-block bursts on every port is shown to leave a slot free
-  at every codeword start, and `follow_slots` loses no codeword, but no
-  bound covers every traffic: decided codewords that wait only for the
-  stream, up to two decided followers behind each undecided codeword and
-  the rebuild's backlog have no common bound. `mixed_overload` and `grants`
-  reach 17 of the 18 slots at a start with no loss. The pass costs
-  corrections: `follow_slots` sends 559 of 1,280 errored codewords past the
-  engine (specification, sections Buffer slots and the backlog limit and
-  Status of the figures).
-* Slice utilization: 60.3% against 56% (0.5 over). The mends added about
-  11,700 cells since release 1.0, and the die is held at 185.76 x 252.72 um
-  by its own ceiling and by the top's, which four slice pitches must fit.
-  It routes with no marker (row `check-fec_slice` of `signoff/pending`).
-* Staging utilization: 66.7% against 54% (0.5 over). Every slot position
+* Buffer slots: the slice keeps 24 codeword records over 36 half slots,
+  sheds load at the backlog limit and, below it, sends ahead a codeword
+  without its verdict only while the buffer has room for at most one new
+  codeword and two decided codewords of its port wait behind it. The
+  overload of one-block bursts on every port is shown to leave room at
+  every codeword start, and `follow_slots` and `follow_corrected` lose no
+  codeword and send none past the engine (seed 1), but no bound covers
+  every traffic: decided codewords that wait only for the stream, decided
+  followers behind an undecided codeword while the buffer has room, and
+  the rebuild's backlog have no common bound (specification, sections
+  Buffer slots and the backlog limit and Status of the figures).
+* Stamps after a time load: a slot records its first word of a later era,
+  so one load per slot is covered. Words at the pins in the few cycles of
+  the counter's crossing (about 16 core cycles to the staging) carry the
+  old time, as the interface allows. A second load within one slot's
+  lifetime is not covered (interface, section Time reference).
+* Slice utilization: 65.7% against 56% (0.5 over). The mends added about
+  25,000 cells since release 1.0, 11,800 of them for the 24 records, and
+  the die is held at 185.76 x 252.72 um by its own ceiling and by the
+  top's, which four slice pitches must fit. It routes with no marker (row
+  `check-fec_slice` of `signoff/pending`).
+* Staging utilization: 68.8% against 54% (0.5 over). Every slot position
   keeps a tail flag and a tail-end flag, so a port's words find room at line
-  rate under every grant pattern (`reopen_twice`), and the 4,096 flags take
-  the staging from 52,856 to 73,768 cells at synthesis. The die stays at
-  784.512 x 38.880 um, since one more row on its grid would exceed its
-  ceiling of 31,500 um2 and the top is at its own (specification, section
-  Slot release). It routes with no marker, at +12.3 ps setup and +19.5 ps
-  hold in the flow (row `check-fec_staging` of `signoff/pending`).
+  rate under every grant pattern (`reopen_twice`), and with them and the
+  slot rebase the staging holds 77,004 cells at synthesis against 52,856.
+  The die stays at 784.512 x 38.880 um, since one more row on its grid would
+  exceed its ceiling of 31,500 um2 and the top is at its own (specification,
+  section Slot release). It routes with no marker, at +14.7 ps setup and
+  +18.2 ps hold in the flow (row `check-fec_staging` of `signoff/pending`).
 * Top mutants: the top's check (`make bench-gavial_fec`, run 21: 17 of 17
   runs, lines 99.8%, branches 99.7%) catches 26 of 30 over all modules and
   16 of 20 in control logic, each at or over its bar, but its equivalence
