@@ -37,21 +37,21 @@ on its slice (`runs/22_records_rebase.rst`). The outlines are release 1.0's.
 |---|---|---|---|
 | Core clock at SS, setup | 740.7 ps | flow: slice +1.8 ps, staging +14.7 ps, top +38.4 ps | 22 |
 | Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +12.3 ps, staging +18.2 ps, top +27.5 ps | 22 |
-| Flat timing, chip | no negative slack | FLAT_TIMING | 22 |
+| Flat timing, chip | no negative slack | not measured on run 22's layouts | - |
 | Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 22 |
 | Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 65.7% / 68.8% (routed); both are over their bounds (below) | 22 |
 | Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 165,792 / 77,004 / 10,462 | 22 |
 | SLVT share | at most 35% | 10.5% / 8.1% / 1.2% of cells (routed, `make vt-share`) | 22 |
 | Routing | no overflow, no marker | 0 router markers at every level | 22 |
-| Clock skew, port registers | within 30 ps of the mean | CLOCK_REPORT | 22 |
+| Clock skew, port registers | within 30 ps of the mean | 31.5 ps from the chip's mean at SS (`g_mac[3]` stamp registers), 27.7 ps at TT and 25.7 ps at FF (`make clock-report`): over its bound at SS, since the top balances its port registers to its own mean, below the chip's mean that the slices' sinks set | 22 |
 | Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 22 |
 | Slot gap | at most 1 cycle | 1 cycle | 22 |
 | Line rate | 100% | 100% in `sustained`; `short_overload`, `mixed_overload`, `follow_slots` and `follow_corrected` lose no codeword, and `follow_slots` and `follow_corrected` send none past the engine | 22 |
 | Testbench | all runs pass | the 44 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 22 |
-| Idle standard-cell power, SS | at most 15% of full load | IDLE_RATIO | IDLE_RUN |
+| Idle standard-cell power, SS | at most 15% of full load | not measured on run 22's layouts | - |
 | ECO cells, revision B | at most 1% of the slice's routed cells (1,850) | 0 added or moved (the spare flop renamed), the new flop on a clock leaf and in chain 2 (`make eco-cells-eco_b`); the flow reads +1.8 ps setup and +12.3 ps hold after both ECOs | 22 |
-| Placement, top | legal, taps within 30 um | PLACEMENT_TOP | 22 |
-| Scan shift, final netlists | every chain | SCAN_CHIP | SCAN_RUN |
+| Placement, top | legal, taps within 30 um | not measured on run 22's layouts | - |
+| Scan shift, final netlists | every chain | not measured on run 22's netlists | - |
 | Equivalence | proved | the top's ECO-stage netlist against the RTL (`make equiv-gavial_fec`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); each partition's final netlist in its sign-off run | 22 |
 | ECO tests | pass with both ECOs, fail without | `late_codewords` and `ignore_hints` pass on the revision B RTL, and `late_codewords` fails on revision A (956 mismatches, `make eco-bench ECO_RTL=A`) | 22 |
 
@@ -59,12 +59,15 @@ Sign-off of the mended design (`runs/22_records_rebase.rst`):
 
 | Run | Verdict | Notes |
 |---|---|---|
-SIGNOFF_ROWS
+| none | - | no sign-off run on run 22's layouts is recorded |
 
 Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
 
-* Sign-off: SIGNOFF_OPEN
+* Sign-off: no level of run 22, of either revision, is signed off; the
+  last layout signed off at every level of both revisions is release 1.0's
+  (fa545c0, run 15). The chip's port registers of `clk_core` lie up to
+  31.5 ps from the chip's mean at SS, over the 30 ps bound (above).
   The top's drop (`make ir-top`, which reads the top's sign-off power) was
   not measured again. The top's two `tool:` rows fail as before when tried
   again on run 19's layouts (`signoff/pending`), and were not tried on run
