@@ -27,18 +27,16 @@ module fec_staging_group (
   // Each group keeps its own copy of the time to cut the fan-out of the low
   // bits. It runs on the ungated clock, so it is current when the group wakes.
   //
-  // A time load shows as a step other than 0 or 1. It toggles the era that
-  // every word and slot keeps with its times, and old_time carries the time
-  // of the era before on, so that a slot filled before a load and read after
-  // it is stamped in the time it was filled in, and its words captured after
-  // the load in the new time. One load per slot is covered, from its first
-  // word's capture to its last read.
+  // A time load shows as a step other than 0 or 1. It starts the next of
+  // four eras, which every word and slot keeps with its times. The times of
+  // the three eras before run on beside the present one, so that a word is
+  // stamped in the era it was captured in for up to three loads after it.
   reg [31:0] group_time;
-  reg [31:0] old_time;
-  reg time_era;
+  reg [31:0] era_time [0:3];
+  reg [1:0] time_era;
 
   // The step is found by two compares rather than a subtraction, which
-  // left the time input's path to old_time too long once placed.
+  // left the time input's path to the earlier era's time too long once placed.
   wire [31:0] group_next = group_time + 32'd1;
   wire time_held = time_now == group_time;
   wire time_stepped = time_now == group_next;
@@ -46,14 +44,33 @@ module fec_staging_group (
 
   always @(posedge clk_core) begin
     group_time <= time_now;
-    old_time <= time_load ? group_time : old_time + {31'd0, time_stepped};
   end
+
+  // The present era's entry is stale and never read. It takes the era's last
+  // time at the load that ends it.
+  wire [31:0] era_value [0:3];
+  wire [7:0] era_low;
+
+  genvar era;
+  generate
+    for (era = 0; era < 4; era = era + 1) begin : g_era
+      always @(posedge clk_core) begin
+        if (time_load & (time_era == era))
+          era_time[era] <= group_time;
+        else
+          era_time[era] <= era_time[era] + {31'd0, time_stepped};
+      end
+
+      assign era_value[era] = (time_era == era) ? group_time : era_time[era];
+      assign era_low[2 * era +: 2] = era_value[era][1:0];
+    end
+  endgenerate
 
   always @(posedge clk_core) begin
     if (!rst_core_n)
-      time_era <= 1'b0;
+      time_era <= 2'd0;
     else if (time_load)
-      time_era <= ~time_era;
+      time_era <= time_era + 2'd1;
   end
 
   // ROOT CLOCK GATE
@@ -94,12 +111,13 @@ module fec_staging_group (
   wire [7:0] accept_slot;
   wire [47:0] accept_count;
   wire [7:0] accept_last_end;
-  wire [71:0] accept_time;
+  wire [79:0] accept_time;
+  wire [15:0] accept_time_era;
   wire [15:0] accept_time_age;
-  wire [7:0] accept_time_late;
-  wire [39:0] accept_rebase;
+  wire [7:0] accept_era_step;
   wire [7:0] read_tail;
   wire [7:0] read_tail_end;
+  wire [7:0] read_era_step;
   wire [7:0] slot_ready;
   wire [7:0] port_overflow;
 
@@ -116,7 +134,7 @@ module fec_staging_group (
         .phy_data(phy_data[64 * port + 63:64 * port]),
         .port_enable(port_enable[port]),
         .time_low({time_era, group_time[7:0]}),
-        .old_low(old_time[1:0]),
+        .era_low(era_low),
         .write_hold(write_hold[port]),
         .write_grant(write_grant[port]),
         .write_request(write_request[port]),
@@ -130,15 +148,16 @@ module fec_staging_group (
         .read_next(tag_next),
         .read_tail(read_tail[port]),
         .read_tail_end(read_tail_end[port]),
+        .read_era_step(read_era_step[port]),
         .accept(accept[port]),
         .accept_valid(accept_valid[port]),
         .accept_slot(accept_slot[port]),
         .accept_count(accept_count[6 * port + 5:6 * port]),
         .accept_last_end(accept_last_end[port]),
-        .accept_time(accept_time[9 * port + 8:9 * port]),
+        .accept_time(accept_time[10 * port + 9:10 * port]),
+        .accept_time_era(accept_time_era[2 * port + 1:2 * port]),
         .accept_time_age(accept_time_age[2 * port + 1:2 * port]),
-        .accept_time_late(accept_time_late[port]),
-        .accept_rebase(accept_rebase[5 * port + 4:5 * port]),
+        .accept_era_step(accept_era_step[port]),
         .slot_ready(slot_ready[port]),
         .overflow(port_overflow[port]),
         .busy(port_busy[port])
@@ -179,7 +198,6 @@ module fec_staging_group (
   reg current_slot;
   reg [4:0] current_index;          // next word to read
   reg [4:0] current_last;
-  reg [4:0] current_rebase;         // position of the first word of the next era, 0 for none
   reg stream_idle;                  // no read in the previous cycle
 
   wire slot_ends = pending_valid ? (stream_idle & (pending_last == 5'd0)) : ~(current_active & (current_index != current_last));
@@ -215,29 +233,29 @@ module fec_staging_group (
   wire chosen_slot = accept_slot[chosen_port];
   wire [5:0] chosen_count = accept_count[6 * chosen_port +: 6];
   wire chosen_last_end = accept_last_end[chosen_port];
-  wire [8:0] chosen_time = accept_time[9 * chosen_port +: 9];
+  wire [9:0] chosen_time = accept_time[10 * chosen_port +: 10];
+  wire [1:0] chosen_time_era = accept_time_era[2 * chosen_port +: 2];
   wire [1:0] chosen_time_age = accept_time_age[2 * chosen_port +: 2];
-  wire chosen_time_late = accept_time_late[chosen_port];
-  wire [4:0] chosen_rebase = accept_rebase[5 * chosen_port +: 5];
+  wire chosen_era_step = accept_era_step[chosen_port];
 
   // Per-slot information of two taken slots. Takes are at least two cycles
   // apart, so an entry is written again at the earliest in the cycle in which
   // its slot's first word leaves.
   reg accept_entry;
   reg start_entry;
-  reg [8:0] meta_time [0:1];
+  reg [9:0] meta_time [0:1];
+  reg [1:0] meta_time_era [0:1];
   reg [1:0] meta_time_age [0:1];
-  reg [1:0] meta_time_late;
+  reg [1:0] meta_era_step;
   reg meta_last_end [0:1];
-  reg [4:0] meta_rebase [0:1];
 
   always @(posedge group_clk) begin
     if (accept_go) begin
       meta_time[accept_entry] <= chosen_time;
+      meta_time_era[accept_entry] <= chosen_time_era;
       meta_time_age[accept_entry] <= chosen_time_age;
-      meta_time_late[accept_entry] <= chosen_time_late;
+      meta_era_step[accept_entry] <= chosen_era_step;
       meta_last_end[accept_entry] <= chosen_last_end;
-      meta_rebase[accept_entry] <= chosen_rebase;
     end
   end
 
@@ -254,7 +272,6 @@ module fec_staging_group (
   wire [4:0] issue_index = start ? 5'd0 : current_index;
   wire [3:0] issue_row = {issue_slot, issue_index[4:2]};
   wire issue_last = start ? (pending_last == 5'd0) : (current_index == current_last);
-  wire issue_rebase = current_active & (current_index == current_rebase);
 
   always @(posedge group_clk) begin
     if (!rst_core_n) begin
@@ -282,7 +299,6 @@ module fec_staging_group (
       current_port <= pending_port;
       current_slot <= pending_slot;
       current_last <= pending_last;
-      current_rebase <= meta_rebase[start_entry] - 5'd1;
       current_index <= 5'd1;
     end
     else if (current_active) begin
@@ -411,9 +427,10 @@ module fec_staging_group (
   reg [2:0] tag_last;
   reg [2:0] tag_entry;
   reg [2:0] tag_port [0:2];
-  reg [2:0] tag_rebase;
+  reg [1:0] tag_early;               // one of the slot's first two words
   reg tag_tail;
   reg tag_tail_end;
+  reg tag_step;
   reg [63:0] landing [0:3];
 
   always @(posedge group_clk) begin
@@ -429,12 +446,13 @@ module fec_staging_group (
     tag_last[0] <= issue_last;
     tag_entry[0] <= start_entry;
     tag_port[0] <= issue_port;
-    tag_rebase <= {tag_rebase[1:0], issue_rebase};
+    tag_early <= {tag_early[0], issue_index[4:1] == 4'd0};
     tag_slot <= issue_slot;
     tag_index <= issue_index;
     tag_next <= issue_index + 5'd1;
     tag_tail <= read_tail[tag_port[1]];
     tag_tail_end <= read_tail_end[tag_port[1]];
+    tag_step <= read_era_step[tag_port[1]];
     tag_bank[1] <= tag_bank[0];
     tag_first[1] <= tag_first[0];
     tag_last[1] <= tag_last[0];
@@ -458,43 +476,53 @@ module fec_staging_group (
   assign stream_busy = (accept_valid != 8'd0) | chosen_valid | pending_valid | current_active | ~stream_idle | (|tag_valid) | stg_rd_valid | stg_next_valid | (|stg_slot_ready) | (|overflow) | (|bank_enables);
 
   // OUTPUT
-  // The tables keep eight low bits of the time a word was written, its era
-  // and its age in quanta since capture. The full time is rebuilt from the
-  // present time of that era, which holds while a slot is streamed within 256
-  // quanta (4 us) of its first word, far more than a slot waits at line rate.
+  // The tables keep eight low bits of the time a slot's first word was
+  // written, the era of that time, the word's capture era and its age in
+  // quanta since capture. The full time is rebuilt from the present time of
+  // the write's era, which holds while a slot is streamed within 256 quanta
+  // (4 us) of its first word, far more than a slot waits at line rate.
   //
-  // The distances back are taken a cycle ahead, with the time of that cycle,
-  // and the subtraction follows in the output cycle.
+  // Every word carries its base on stg_rd_time, the first-word time in the
+  // era of the word two positions back, since a delimiter found at a word
+  // started there. The eras' times run on together, so that base is the
+  // present time of the era less the distance back to the first word, which
+  // is kept counting with the time. The slot's first two words take the era
+  // of the port's word before the slot. A word whose era follows the word
+  // before it is sent with stg_rd_rebase.
   //
-  // A slot whose first word was captured before a load and written after it
-  // keeps the later era's time with a flag. Its distance back is taken in
-  // that era, and its time is rebuilt in the first word's era.
-  //
-  // A slot whose words span a time load sends stg_rd_rebase with its first
-  // word of the new era, and with it the first-word time in the new era. The
-  // two eras' times run on together, so that is the present time of the new
-  // era, taken with the first word's rebuild, less the same distance back.
+  // The era and the distance are taken a cycle ahead, and the subtraction
+  // follows in the output cycle.
   wire output_first = tag_valid[2] & tag_first[2];
-  wire output_rebase = tag_valid[2] & tag_rebase[2];
   wire rebuild_first = tag_valid[1] & tag_first[1];
-  wire [8:0] slot_mark = meta_time[tag_entry[1]];
-  wire [31:0] slot_now = (slot_mark[8] == time_era) ? group_time : old_time;
-  wire [7:0] since_now = (meta_time_late[tag_entry[1]] ? group_time[7:0] : slot_now[7:0]);
-  wire [7:0] time_since = since_now - slot_mark[7:0];
-  reg [31:0] rebuild_time;
-  reg [31:0] rebase_time;
-  reg [8:0] time_back;
+  wire [9:0] slot_mark = meta_time[tag_entry[1]];
+  wire [31:0] write_now = era_value[meta_time_era[tag_entry[1]]];
+  wire [7:0] time_since = write_now[7:0] - slot_mark[7:0];
+  wire [1:0] slot_prior_era = slot_mark[9:8] - {1'b0, meta_era_step[tag_entry[1]]};
+  reg [1:0] slot_era;               // era of the slot's first word
+  reg [1:0] prior_era;              // era of the port's word before it
+  reg [1:0] word_era;               // era of the word output in the cycle before
+  reg [8:0] slot_back;              // quanta since the first word's capture
+  reg [31:0] base_time;
+  reg [8:0] base_back;
   reg slot_last_end;
 
+  wire [8:0] back_now = rebuild_first ? {1'b0, time_since} + {7'd0, meta_time_age[tag_entry[1]]} : slot_back;
+  wire [1:0] base_era = rebuild_first ? slot_prior_era : (tag_early[1] ? prior_era : word_era);
+  wire [1:0] output_era = tag_first[2] ? slot_era : word_era + {1'b0, tag_step};
+
   // The entry may be taken again once the slot's first word has left, so the
-  // last word's end is copied with the first word.
+  // last word's end and the eras are copied with the first word.
   always @(posedge group_clk) begin
     if (rebuild_first) begin
-      rebuild_time <= slot_now;
-      rebase_time <= group_time;
       slot_last_end <= meta_last_end[tag_entry[1]];
-      time_back <= {1'b0, time_since} + {7'd0, meta_time_age[tag_entry[1]]};
+      slot_era <= slot_mark[9:8];
+      prior_era <= slot_prior_era;
     end
+    if (tag_valid[2])
+      word_era <= output_era;
+    slot_back <= back_now + {8'd0, time_stepped};
+    base_time <= era_value[base_era];
+    base_back <= back_now;
   end
 
   always @(posedge group_clk) begin
@@ -512,16 +540,15 @@ module fec_staging_group (
       stg_rd_last <= tag_valid[2] & tag_last[2];
       stg_rd_tail <= tag_valid[2] & tag_tail;
       stg_rd_tail_end <= tag_valid[2] & (tag_last[2] ? slot_last_end : tag_tail_end);
-      stg_rd_rebase <= output_rebase;
+      stg_rd_rebase <= tag_valid[2] & tag_step;
     end
   end
 
   always @(posedge group_clk) begin
     stg_rd_data <= landing[tag_bank[2]];
     stg_rd_port <= tag_port[2];
-    if (output_first | output_rebase) begin
-      stg_rd_time <= (output_first ? rebuild_time : rebase_time) - {23'd0, time_back};
-    end
+    if (tag_valid[2])
+      stg_rd_time <= base_time - {23'd0, base_back};
   end
 
 endmodule

@@ -8,8 +8,8 @@ module fec_staging_port (
   input phy_grant,
   input [63:0] phy_data,
   input port_enable,
-  input [8:0] time_low,             // {era, time[7:0]}
-  input [1:0] old_low,              // time of the era before, two low bits
+  input [9:0] time_low,             // {era, time[7:0]}
+  input [7:0] era_low,              // two low bits of each era's time, by era
   input write_hold,                 // table is busy or the fill slot is still being read
   input write_grant,
   output write_request,
@@ -23,15 +23,16 @@ module fec_staging_port (
   input [4:0] read_next,            // the position after it
   output reg read_tail,             // a cycle later: the word is a tail word
   output reg read_tail_end,         // and the next position follows a tail end
+  output reg read_era_step,         // and it was captured in the era after the word before it
   input accept,                     // freeze the oldest ready slot for the stream
   output accept_valid,
   output accept_slot,
   output [5:0] accept_count,
   output accept_last_end,           // a tail ends with the slot's last word
-  output [8:0] accept_time,
+  output [9:0] accept_time,
+  output [1:0] accept_time_era,     // era of that time
   output [1:0] accept_time_age,
-  output accept_time_late,          // the time is of the era after the first word's
-  output [4:0] accept_rebase,       // count after the first word of the next era, modulo 32, 1 for none
+  output accept_era_step,           // the first word's era follows the port's word before it
   output slot_ready,
   output overflow,
   output busy                       // keeps the group's clock running
@@ -73,12 +74,12 @@ module fec_staging_port (
   end
 
   reg [63:0] intake_data;
-  reg [2:0] intake_time;            // capture era and time, low bits
+  reg [3:0] intake_time;            // capture era and time, low bits
 
   // The time is taken with the word so that the stamps keep the pin cycle.
   always @(posedge clk_intake) begin
     intake_data <= phy_data;
-    intake_time <= {time_low[8], time_low[1:0]};
+    intake_time <= {time_low[9:8], time_low[1:0]};
   end
 
   // TAIL AND GRANT TRACKING
@@ -158,7 +159,7 @@ module fec_staging_port (
   // each with a read in between), and a port's words are at least 8 cycles
   // apart, so at most two words queue behind a waiting head.
   wire [191:0] entry_data;
-  wire [35:0] entry_flags;          // per entry {era, skipped[4:0], reopen, time[1:0], tail_last, first_grant, tail}
+  wire [38:0] entry_flags;          // per entry {era[1:0], skipped[4:0], reopen, time[1:0], tail_last, first_grant, tail}
   reg [1:0] write_pointer;
   reg [1:0] read_pointer;
   reg [1:0] queued;
@@ -171,7 +172,7 @@ module fec_staging_port (
     for (entry = 0; entry < 3; entry = entry + 1) begin : g_entry
       wire entry_clk;
       reg [63:0] data;
-      reg [11:0] flags;
+      reg [12:0] flags;
 
       fec_clock_gate u_gate (
         .clk(clk_core),
@@ -182,11 +183,11 @@ module fec_staging_port (
 
       always @(posedge entry_clk) begin
         data <= intake_data;
-        flags <= {intake_time[2], skipped, reopen_word, intake_time[1:0], tail_full, first_grant, ~grant_held};
+        flags <= {intake_time[3:2], skipped, reopen_word, intake_time[1:0], tail_full, first_grant, ~grant_held};
       end
 
       assign entry_data[64 * entry +: 64] = data;
-      assign entry_flags[12 * entry +: 12] = flags;
+      assign entry_flags[13 * entry +: 13] = flags;
     end
   endgenerate
 
@@ -233,7 +234,7 @@ module fec_staging_port (
   end
 
   wire [63:0] written_data = data_pointer[1] ? entry_data[191:128] : (data_pointer[0] ? entry_data[127:64] : entry_data[63:0]);
-  wire [11:0] head_flags = read_pointer[1] ? entry_flags[35:24] : (read_pointer[0] ? entry_flags[23:12] : entry_flags[11:0]);
+  wire [12:0] head_flags = read_pointer[1] ? entry_flags[38:26] : (read_pointer[0] ? entry_flags[25:13] : entry_flags[12:0]);
 
   assign overflow = take & full;
 
@@ -242,14 +243,12 @@ module fec_staging_port (
   wire head_tail_last = head_flags[2];
   wire head_reopen = head_flags[5];
   wire [4:0] head_skipped = head_flags[10:6];
-  wire head_era = head_flags[11];
+  wire [1:0] head_era = head_flags[12:11];
   wire head_entry_end = read_pointer[1] ? entry_end[2] : (read_pointer[0] ? entry_end[1] : entry_end[0]);
 
-  // A word captured before a time load and written after it is aged in the
-  // time of its own era. Its slot keeps the later era's time with a flag,
-  // and the group takes the era's difference off when it rebuilds the time.
-  wire head_late = head_era != time_low[8];
-  wire [1:0] head_age = (head_late ? old_low : time_low[1:0]) - head_flags[4:3];
+  // A word is aged in the time of its own era, also when it was captured
+  // before a time load and is written after it.
+  wire [1:0] head_age = era_low[2 * head_era +: 2] - head_flags[4:3];
 
   // The head is followed by a tail end: its own, one queued behind it, or one
   // in this cycle when it is the only word queued.
@@ -258,9 +257,9 @@ module fec_staging_port (
   // SLOT TABLE
   // Every position of a slot keeps two flags, whether it is a tail word and
   // whether a tail ends with it, so that a slot takes any number of closes
-  // and opens. Positions follow time from the slot's first word. The slot
-  // keeps that word's time and the position of its first word of a later
-  // era, so one time load per slot is covered.
+  // and opens. Positions follow time from the slot's first word, whose time
+  // the slot keeps. Every position also keeps whether its word's era follows
+  // that of the port's word before it.
   reg fill;
   reg [5:0] count [0:1];
   reg [1:0] ready;                  // offered to the stream, pulsed once
@@ -270,12 +269,13 @@ module fec_staging_port (
   reg [1:0] tail_end;               // holds a tail end
   reg [1:0] last_end;               // a tail ends with its last word
   reg [1:0] opened;                 // holds a new grant's first word
-  reg [8:0] slot_time [0:1];        // first word's capture era, and the time at its write
-  reg [1:0] time_late;              // that time is of the era after the capture's
+  reg [9:0] slot_time [0:1];        // first word's capture era, and the time at its write
+  reg [1:0] time_era [0:1];         // era of the time at the write
   reg [1:0] time_age [0:1];
-  reg [4:0] rebase [0:1];           // count after the first word of the next era, modulo 32, 1 for none
+  reg [1:0] first_step;             // the first word's era follows the port's word before it
   wire [31:0] tail_word [0:1];      // per position: a tail word
   wire [31:0] after_end [0:1];      // per position: a tail ended with the position before
+  wire [31:0] era_step [0:1];       // per position: its word's era follows the word before
 
   wire other = ~fill;
   wire [5:0] words = count[fill];
@@ -437,6 +437,18 @@ module fec_staging_port (
   wire write_0 = write_grant & ~fill;
   wire write_1 = write_grant & fill;
 
+  // Era of the port's last word written. A word whose capture era differs
+  // from it marks an era step at its position.
+  reg [1:0] written_era;
+  wire head_step = head_era != written_era;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      written_era <= 2'd0;
+    else if (write_grant)
+      written_era <= head_era;
+  end
+
   // A new grant's first word that catches up always follows a tail end. A
   // tail word can follow one too, when a grant opened and closed with no
   // word in between, so the slot's own end is taken as well.
@@ -452,15 +464,19 @@ module fec_staging_port (
       reg tail_1;
       reg after_0;
       reg after_1;
+      reg step_0;
+      reg step_1;
 
       always @(posedge clk_core) begin
         if (write_0 & written) begin
           tail_0 <= here & head_tail;
           after_0 <= skip | end_before;
+          step_0 <= here & head_step;
         end
         if (write_1 & written) begin
           tail_1 <= here & head_tail;
           after_1 <= skip | end_before;
+          step_1 <= here & head_step;
         end
       end
 
@@ -468,6 +484,8 @@ module fec_staging_port (
       assign tail_word[1][position] = tail_1;
       assign after_end[0][position] = after_0;
       assign after_end[1][position] = after_1;
+      assign era_step[0][position] = step_0;
+      assign era_step[1][position] = step_1;
     end
   endgenerate
 
@@ -476,33 +494,19 @@ module fec_staging_port (
   always @(posedge clk_core) begin
     read_tail <= tail_word[read_slot][read_index];
     read_tail_end <= after_end[read_slot][read_next];
+    read_era_step <= era_step[read_slot][read_index];
   end
 
   // The time needs no reset. It is not enabled by the bank's grant, which
   // arrives late, but follows the head while the slot is empty, and so holds
   // the values of the first write when it comes. A slot is never offered
   // while it is empty.
-  //
-  // The first word of a later era is likewise recorded without the grant,
-  // as the count in the cycle after its write, which is at least two cycles
-  // before the slot can be taken. A first word is never recorded, so a count
-  // of 1 stands for none, and the group subtracts the 1.
-  reg written_era;                  // era of the last word written
-
-  always @(posedge clk_core) begin
-    if (write_grant)
-      written_era <= head_era;
-  end
-
   always @(posedge clk_core) begin
     if (words == 6'd0) begin
       slot_time[fill] <= {head_era, time_low[7:0]};
-      time_late[fill] <= head_late;
+      time_era[fill] <= time_low[9:8];
       time_age[fill] <= head_age;
-      rebase[fill] <= 5'd1;
-    end
-    else if ((rebase[fill] == 5'd1) & (written_era != slot_time[fill][8])) begin
-      rebase[fill] <= words[4:0];
+      first_step[fill] <= head_step;
     end
   end
 
@@ -536,8 +540,8 @@ module fec_staging_port (
   assign accept_count = count[accept_slot];
   assign accept_last_end = last_end[accept_slot];
   assign accept_time = slot_time[accept_slot];
+  assign accept_time_era = time_era[accept_slot];
   assign accept_time_age = time_age[accept_slot];
-  assign accept_time_late = time_late[accept_slot];
-  assign accept_rebase = rebase[accept_slot];
+  assign accept_era_step = first_step[accept_slot];
 
 endmodule
