@@ -4606,13 +4606,24 @@ module gavial_fec_tb;
   endfunction
 
   // Stamps checked after each load of a run. Every load must have met delimiters at the pins within
-  // a slot's time after its crossing.
+  // a slot's time after its crossing, one for each port. A stamp counts for the latest load before its
+  // word, so where the next load comes within a slot's time the load needs that share of the ports.
   function automatic void report_loads(int first);
+    longint span;
+    int needed;
     for (int i = first; i < load_cycles.size(); i++) begin
-      $display("load %0d in force from cycle %0d: %0d stamps of delimiters within a slot's time after its crossing, %0d off",
-               i - first + 1, load_cycles[i], load_stamps[i], load_stamps_off[i]);
-      if (load_stamps[i] < PORTS)
-        fail($sformatf("load %0d: only %0d stamps within a slot's time after its crossing", i - first + 1, load_stamps[i]));
+      span = LINE_CYCLES;
+      if (i + 1 < load_cycles.size() && load_cycles[i + 1] - load_cycles[i] < span) span = load_cycles[i + 1] - load_cycles[i];
+      needed = int'(PORTS * span / LINE_CYCLES);
+      if (span < LINE_CYCLES)
+        $display("load %0d in force from cycle %0d: %0d stamps of delimiters before the next load %0d cycles later, %0d off",
+                 i - first + 1, load_cycles[i], load_stamps[i], span, load_stamps_off[i]);
+      else
+        $display("load %0d in force from cycle %0d: %0d stamps of delimiters within a slot's time after its crossing, %0d off",
+                 i - first + 1, load_cycles[i], load_stamps[i], load_stamps_off[i]);
+      if (load_stamps[i] < needed)
+        fail($sformatf("load %0d: only %0d stamps within a slot's time after its crossing, %0d needed", i - first + 1,
+                       load_stamps[i], needed));
     end
     $display("delimiters at the pins in a crossing: %0d stamped with the time before the load, %0d with the new one",
              crossing_old, crossing_new);
