@@ -144,6 +144,14 @@ module gavial_fec_tb;
   int crossing_new;
   int load_stamps[$];                             // stamps of words within a slot after a crossing
   int load_stamps_off[$];
+  bit pair_slots_on;                              // capture cycles kept to find each delimiter's slot
+  longint pair_word_cycle[PORTS][$];              // capture cycle of each word from the run's start
+  int pair_word_index[PORTS][longint];            // and the word's index by its capture cycle
+  int pair_loads[$];                              // index in load_cycles of each pair's first load
+  int pair_before[$];                             // stamps in slots across both loads of a pair, by
+  int pair_between[$];                            // where the delimiter word was at the pins
+  int pair_after[$];
+  int pair_off[$];
   int ring_accesses;
   longint counter_offset[PORTS][4];
   bit counter_offset_known[PORTS];
@@ -334,6 +342,10 @@ module gavial_fec_tb;
     longint prior_low;
     longint prior_high;
     captured[p]++;
+    if (pair_slots_on) begin
+      pair_word_index[p][core_cycle + 1] = pair_word_cycle[p].size();
+      pair_word_cycle[p].push_back(core_cycle + 1);
+    end
     word_times(at, known, low, high, prior_known, prior_low, prior_high);
     receiver[p].push_word(data, tail, core_cycle + 1, known, low, high, prior_known, prior_low, prior_high);
   endfunction
@@ -561,6 +573,35 @@ module gavial_fec_tb;
     end
   endfunction
 
+  // A stamp whose delimiter word lies in a slot that lived across both loads of a pair. In a grant
+  // that opens with the run's first captured word and stays open, word n lies in slot n / 32, since
+  // every slot fills to 32 words. The read of a slot's last word is not seen at the pins, so only
+  // slots whose first word was at the pins before the first load took effect and whose last word
+  // came after the second load's crossing are counted, which is fewer than lived across both.
+  function automatic void count_pair_stamp(int port, fec_expected_block expected, longint error);
+    int index;
+    int first;
+    int last;
+    int a;
+    longint crossing_cycles;
+    if (!pair_word_index[port].exists(expected.stamp_cycle)) return;
+    index = pair_word_index[port][expected.stamp_cycle];
+    first = index - index % LINE_WORDS;
+    last = first + LINE_WORDS - 1;
+    if (last >= pair_word_cycle[port].size()) return;
+    crossing_cycles = longint'($ceil(LOAD_CROSSING / core_period));
+    foreach (pair_loads[j]) begin
+      a = pair_loads[j];
+      if (a + 1 >= load_cycles.size()) continue;
+      if (pair_word_cycle[port][first] < load_cycles[a] && pair_word_cycle[port][last] >= load_cycles[a + 1] + crossing_cycles) begin
+        if (expected.stamp_cycle < load_cycles[a]) pair_before[j]++;
+        else if (expected.stamp_cycle < load_cycles[a + 1]) pair_between[j]++;
+        else pair_after[j]++;
+        if (error > 1 || error < -1) pair_off[j]++;
+      end
+    end
+  endfunction
+
   function automatic void check_stream(int s);
     fec_expected_block expected;
     bit [4:0] port;
@@ -632,6 +673,7 @@ module gavial_fec_tb;
       end
       stamps_checked++;
       if (crossing_stamps) count_load_stamp(expected, error, prior);
+      if (pair_slots_on) count_pair_stamp(port, expected, error);
       if (error > stamp_error_max) stamp_error_max = error;
       if (error < stamp_error_min) stamp_error_min = error;
       if (error > 1 || error < -1) begin
@@ -4753,6 +4795,87 @@ module gavial_fec_tb;
     check_all_counters(0);
   endtask
 
+  // LOAD PAIRS: two time loads in the life of one slot, four pairs while every port sends bursts
+  // The traffic of load_in_slot, one grant on every port from its first captured word with
+  // one-codeword bursts of 1 to 3 clean data blocks back to back, port p's grant p words after
+  // port 0's, for about 7,000 cycles. The counter is loaded in four pairs about 1,500 cycles apart,
+  // the second load of a pair 7 to 28 clk_ref cycles (60 to 242 core cycles) after the first, so
+  // that both loads fall in the life of many ports' slots, from the capture of the first word to
+  // the read of the last. Every stamp is judged as in load_in_slot: a delimiter at the pins before
+  // the first load must carry the old time, one between the crossings the first load's time and
+  // one after the second crossing the second's, whichever slot holds it. The run prints, for each
+  // pair, the stamps judged in slots that lived across both loads, and fails when there are none.
+  localparam int LOAD_PAIR_WORDS = 840;
+  localparam int LOAD_PAIRS = 4;
+  localparam int LOAD_PAIR_SPACING = 1500;
+  localparam int LOAD_PAIR_GAP_MIN = 60;          // core cycles from a pair's first load to its second
+  localparam int LOAD_PAIR_GAP_MAX = 250;
+
+  task automatic test_load_pairs();
+    int first_load;
+    int bursts;
+    int gap_edges;
+    int across;
+    int total;
+    longint start;
+    longint load_at;
+    bit [31:0] value;
+    bit [31:0] second_value;
+    repeat (400) core_edge();
+    crossing_stamps = 1;
+    pair_slots_on = 1;
+    loss_checks_on = 1;
+    first_load = load_cycles.size();
+    bursts = 0;
+    foreach (line[p]) begin
+      line[p].add_idle_words(p);
+      bursts += grant_with_bursts(p, LOAD_PAIR_WORDS);
+      close_grant(p, 4);
+    end
+    all_pacing(1);
+    start = core_cycle;
+    for (int n = 0; n < LOAD_PAIRS; n++) begin
+      load_at = start + (n + 1) * LOAD_PAIR_SPACING + random.range(0, LINE_CYCLES);
+      while (core_cycle < load_at) @(posedge clk_core);
+      pair_loads.push_back(load_cycles.size());
+      pair_before.push_back(0);
+      pair_between.push_back(0);
+      pair_after.push_back(0);
+      pair_off.push_back(0);
+      value = 32'(random.next());
+      second_value = 32'(random.next());
+      gap_edges = random.range(int'($ceil(LOAD_PAIR_GAP_MIN * core_period / REF_PERIOD)),
+                               int'($floor(LOAD_PAIR_GAP_MAX * core_period / REF_PERIOD)));
+      load_time(value);
+      // load_time returns at the clk_ref edge after the one at which it sets tref_load, and the next
+      // one sets it at the edge after its call, so the two are gap_edges edges apart.
+      repeat (gap_edges - 2) @(posedge clk_ref);
+      load_time(second_value);
+      $display("pair %0d: tref_time %h in force from cycle %0d, %h from cycle %0d, %0d clk_ref cycles later", n + 1,
+               value, load_cycles[load_cycles.size() - 2], second_value, load_cycles[load_cycles.size() - 1], gap_edges);
+    end
+    drain(20000);
+    loss_checks_on = 0;
+    crossing_stamps = 0;
+    pair_slots_on = 0;
+    $display("%0d bursts", bursts);
+    report_loads(first_load);
+    total = 0;
+    foreach (pair_loads[j]) begin
+      across = pair_before[j] + pair_between[j] + pair_after[j];
+      total += across;
+      $display("pair %0d, loads %0d and %0d %0d cycles apart: %0d stamps in slots that lived across both (delimiter word before the first load %0d, between the loads %0d, after the second %0d), %0d off",
+               j + 1, pair_loads[j] - first_load + 1, pair_loads[j] - first_load + 2,
+               load_cycles[pair_loads[j] + 1] - load_cycles[pair_loads[j]], across, pair_before[j], pair_between[j],
+               pair_after[j], pair_off[j]);
+    end
+    if (total == 0) fail("no stamp judged in a slot that lived across both loads of a pair");
+    foreach (receiver[p])
+      if (receiver[p].cut_codewords != 0) fail($sformatf("port %0d: the model cut %0d codewords", p, receiver[p].cut_codewords));
+    check_overflow();
+    check_all_counters(0);
+  endtask
+
   // COUNTER RATE: the traffic of short_overload, with every counter read against the model
   // Each slice ends a codeword about every 7.5 cycles, so the four slices bring an event about
   // every 1.9 cycles, each with one to three counter operations. Every event must be counted, so
@@ -4957,6 +5080,7 @@ module gavial_fec_tb;
       "second_open": test_second_open();
       "load_in_slot": test_load_in_slot();
       "load_in_tail": test_load_in_tail();
+      "load_pairs": test_load_pairs();
       "start_order_hold": test_start_order_hold();
       "short_overload": test_short_overload();
       "mixed_overload": test_mixed_overload();
@@ -5052,6 +5176,7 @@ module gavial_fec_tb;
     prior_time_base = 0;
     prior_loaded_at = 0;
     crossing_stamps = 0;
+    pair_slots_on = 0;
     core_edge_at = 0;
     mixed_codewords = 0;
     delivered_codewords = 0;
