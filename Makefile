@@ -207,7 +207,7 @@ TESTS = sustained idle delimiters shortened_eob extremes miscorrect grants ring_
 	short_grants in_step_gap opening_alike backlog other_port_hold \
 	grant_reopen tail_delimiter one_word_slot cut_stamp tail_cycle_299 timeout_write timeout_end cut_order rebuild_load ring_mask_reset \
 	ring_flags_reset reopen_late_tail start_order_hold short_overload mixed_overload follow_slots counter_rate silent_end queued_end cut_order_wide reopen_twice reused_slot second_open \
-	errored_leader follow_corrected load_in_slot load_in_tail
+	errored_leader follow_corrected load_in_slot load_in_tail load_pairs
 TEST ?= $(TESTS)
 BENCH_DIR ?= build/bench
 

@@ -118,4 +118,4 @@ top = "gavial_fec_tb"
 files = ["rtl/top/*.v", "rtl/slice/*.v", "tb/gavial_fec_model_pkg.sv", "tb/gavial_fec_model_check.sv", "tb/gavial_fec_tb.sv"]
 inc = ["rtl/include"]
 timescale = "1ns/1ps"
-plusargs = ["+test=short_grants", "+test=in_step_gap", "+test=opening_alike", "+test=backlog", "+test=other_port_hold", "+test=reused_slot", "+test=second_open", "+test=errored_leader", "+test=follow_corrected", "+test=load_in_slot", "+test=load_in_tail"]
+plusargs = ["+test=short_grants", "+test=in_step_gap", "+test=opening_alike", "+test=backlog", "+test=other_port_hold", "+test=reused_slot", "+test=second_open", "+test=errored_leader", "+test=follow_corrected", "+test=load_in_slot", "+test=load_in_tail", "+test=load_pairs"]
