@@ -104,20 +104,24 @@ within one quantum of either. Most runs judge no stamp for 250 ns after a load
 (a slot stamped before it may hold the delimiter), nor between
 ``rst_ref_n`` and the next load.
 
-``load_in_slot`` and ``load_in_tail`` judge every stamp by the interface's
-rule for the delimiter's word. A delimiter word at the pins before the edge
-at which the counter holds ``tref_time`` must carry the old time, and one at
-the pins more than three ``clk_ref`` cycles (19.2 ns, 26 core cycles) after
-that edge the new time. Inside those three cycles either time passes. The
-counter's held copy takes the new value at the next ``clk_ref`` edge, the core
-takes the copy within three core cycles, and the registers on the way to the
-staging's intake add about four more, which is about 12 ns in all. The time
+``load_in_slot``, ``load_in_tail`` and ``load_pairs`` judge every stamp by
+the interface's rule for the delimiter's word. A delimiter word at the pins
+before the edge at which the counter holds ``tref_time`` must carry the old
+time, and one at the pins more than three ``clk_ref`` cycles (19.2 ns, 26
+core cycles) after that edge the new time. Inside those three cycles either
+time passes. The counter's held copy takes the new value at the next
+``clk_ref`` edge, the core takes the copy within three core cycles, and the
+registers on the way to the staging's intake add about four more, which is
+about 12 ns in all. The time
 sent four core cycles ahead makes up for those registers while the counter
 counts, but not for a load. On ff03cf4 the stamps turn to the new time with
-delimiter words at the pins about 20 core cycles (15 ns) after the edge. Both
-runs print, for each load, the stamps of delimiters at the pins within a
-slot's time (268 cycles) after the crossing, which the 250 ns wait leaves
-unjudged, and fail when a load meets fewer than 32 of them.
+delimiter words at the pins about 20 core cycles (15 ns) after the edge. The
+three runs print, for each load, the stamps of delimiters at the pins within
+a slot's time (268 cycles) after the crossing, which the 250 ns wait leaves
+unjudged, and fail when a load meets fewer than 32 of them. A stamp counts
+for the latest load before its word, so a load that the next one follows
+within a slot's time needs 32 in proportion to the time between the two
+(7 for 60 cycles).
 
 One engine takes an errored codeword every 33 cycles. Once four codewords wait
 (the backlog limit's reset value and ceiling with one engine), or fewer than
@@ -644,15 +648,45 @@ Runs
        all odd ports but 4 to 7 a round, which depends on when the stream
        takes their slots. It takes about 3 s in the four-state simulator.
      - Passes on 29bd8ce (seed 1) with every stamp judged in its time
+   * - ``load_pairs``
+     - The traffic of ``load_in_slot`` in grants of 840 words (about 7,000
+       cycles), and ``tref_load`` is set in four pairs about 1,500 cycles
+       apart, the second load of a pair 7 to 28 ``clk_ref`` cycles (60 to
+       242 core cycles) after the first, drawn per pair, so that both loads
+       fall in the life of many ports' slots, from the capture of the first
+       word to the read of the last. Stamps are judged from each load's
+       crossing on, as given above. For each pair the run prints the stamps
+       of delimiter words in slots that lived across both loads, and fails
+       when no pair has one. The read of a slot's last word is not seen at
+       the pins, so only slots whose first word was at the pins before the
+       first load took effect and whose last word came after the second
+       load's crossing are counted. Fails on 7e39f49, whose RTL is that of
+       29bd8ce, with 423, 395 and 372 stamps on seeds 1 to 3, and no other
+       failure. Of the stamps counted in slots across both loads, 170 of
+       185, 140 of 148 and 128 of 136 are wrong, and a pair has 4 to 74 of
+       them, the fewest (4 and 8) where its loads are 216 to 225 cycles
+       apart. Delimiters at the pins before both loads are stamped in the
+       second load's time (seed 1: port 30's delimiter at the pins in cycle
+       2050, 243 cycles before the first load took effect, stamped 80383d51
+       where the counter read 00010051, in the time of the second load,
+       80383e16 from cycle 2405). Gavial-FEC interface (section Time
+       reference) says that the staging covers one load per slot and that a
+       second one gives the slot's stamps the wrong era, while section MAC
+       streams gives the stamp's rule with no such limit, and the run holds
+       every stamp to the latter. It takes about 7 s in the four-state
+       simulator.
+     - Fails on 7e39f49 (seeds 1 to 3), where ``load_in_slot`` passes
+       (seed 1)
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
 stimulus, as listed below. A directed run counts the bursts, codewords and
 words that it checks from its own start. ``make bench`` runs the seventeen runs
-from ``sustained`` to ``other_port_hold`` and the twenty-seven directed runs on
+from ``sustained`` to ``other_port_hold`` and the twenty-eight directed runs on
 their own, and CI runs ``make bench`` as a step of its own. ``reused_slot``,
-``second_open``, ``errored_leader``, ``follow_corrected``, ``load_in_slot``
-and ``load_in_tail`` are also extra runs of every sign-off configuration.
+``second_open``, ``errored_leader``, ``follow_corrected``, ``load_in_slot``,
+``load_in_tail`` and ``load_pairs`` are also extra runs of every sign-off
+configuration.
 ``short_overload``, ``mixed_overload``, ``follow_slots``, ``counter_rate``
 and ``reopen_twice`` run only there, so they never run in Verilator.
 
@@ -1014,6 +1048,12 @@ as given in section Runs. With the stamp rule of ``load_in_slot`` in every
 run, 27 of the 44 runs failed on ff03cf4 on stamps, mostly in each port's
 first slot, which starts a few cycles before the power-up load takes effect,
 so the other runs keep the 250 ns wait. That was not tried on 29bd8ce.
+
+``load_pairs``, added later, fails on 7e39f49 (the RTL of 29bd8ce) as given
+in section Runs, so ``make bench`` holds one failing run there. With its
+bench, ``load_in_slot`` and ``load_in_tail`` pass (seed 1), ``load_in_slot``
+with the same figures as before. The other runs of ``make bench`` and the
+sign-off's bench checks were not run with that bench.
 
 On cf3c351, whose Chien search skips a shortened codeword's zero positions,
 ``make bench`` (seed 1, four-state simulator) passes all 40 runs with the
