@@ -526,32 +526,47 @@ time with every word it captures. The counter can be read on the ring at the
 top's register 0x100.
 
 The staging sees a load as a step of its time other than 0 or 1, which
-starts a new era. The load reaches the staging's intake about 12 ns after
-the counter holds ``tref_time`` (one ``clk_ref`` cycle for the held copy,
-the synchronizer and four core registers), so words at ``phy_data`` in that
-time are stamped in the era before. A slot keeps the time of its first word
-in that word's era, and the position of its first word of a later era. The
-staging sends that word with ``stg_rd_rebase`` and with the slot's
-first-word time in the new era, which is the first-word time plus the
-difference between the new time and the old time counted on.
+starts the next of four eras. The load reaches the staging's intake about
+12 ns after the counter holds ``tref_time`` (one ``clk_ref`` cycle for the
+held copy, the synchronizer and four core registers), so words at
+``phy_data`` in that time are stamped in the era before. Every word keeps
+the era of its capture. A slot keeps the time of its first word in that
+word's era, and each position keeps whether its word's era follows that of
+the port's word before it. The times of the three eras before the present
+one run on beside it, each counted on from its last value.
 
-The stamp of a burst is the base time of its slot plus ``(offset * 25) >> 6``
-quanta, where ``offset`` is the delimiter word's position in the slot, which
-counts word times from the first word (see Staging-slice link). The base
-time is the slot's first-word time, or its first-word time in the new era
-when the delimiter word lies at or after the word sent with
-``stg_rd_rebase``. A slot filled before a load and read after it is thus
-stamped in the era it was filled in. When a delimiter starts in the last two
-words of a slot and its window completes in the port's next slot, the stamp
-uses that slot's base time and the delimiter word's negative offset (-1 or
--2), which subtracts one quantum. A load between such a delimiter word and
-the next slot's first word gives the stamp the new era, and the delimiter
-word then lies less than two word times (12.4 ns) ahead of the load. A word
-lasts 6.206 ns or 0.388 quanta.
+A delimiter is found two words after the word that holds its first bit, so
+the staging sends with every word, on ``stg_rd_time``, the base time of the
+word two positions back: the slot's first-word time in that word's era,
+which is the first-word time plus the difference between the two eras'
+times. For a slot's first two words the word two positions back lies in the
+port's previous slot, and the base is in the era of the port's word before
+the slot's first word. A word whose era follows the word before it is sent
+with ``stg_rd_rebase``. The slice keeps the first word's base until two
+words after the slot's first ``stg_rd_rebase``, and from there takes the
+base sent with each word. Before that word every base of the slot is the
+first word's.
 
-The staging covers one load per slot, between the capture of its first word
-and the read of its last word. A second load in that span gives the slot's
-stamps the wrong era.
+The stamp of a burst is the base time sent with the word at which its
+delimiter is found plus ``(offset * 25) >> 6`` quanta, where ``offset`` is
+the delimiter word's position in the slot, which counts word times from the
+first word (see Staging-slice link). When a delimiter starts in the last
+two words of a slot and its window completes in the port's next slot, the
+stamp uses that slot's base and the delimiter word's negative offset (-1 or
+-2), which subtracts one quantum. A word lasts 6.206 ns or 0.388 quanta.
+Every burst is thus stamped in the era in which its delimiter word was
+captured, with two bounds:
+
+* A slot's eras must lie within four: at most three loads from the capture
+  of the port's word before the slot's first word to the read of the slot's
+  last word. At line rate that span is at most about 600 core cycles (about
+  450 ns). A fourth load in it gives the slot's stamps in the oldest era a
+  wrong time.
+* Each era step between two consecutive words of a port counts as one. Two
+  loads between them leave the later words one era short. Words of a grant
+  at line rate are 8 to 9 core cycles apart, so both loads then fall in the
+  first word's crossing, but a gap in a grant's words or the wait of a
+  tail can hold two loads.
 
 
 Register ring
@@ -909,15 +924,15 @@ staging to the slice only. The staging packs the four links into its
      - the word is a tail word
    * - ``stg_rd_time``
      - 32
-     - MPCP time of word 0, with ``stg_rd_first``, and the same time in the
-       new era with ``stg_rd_rebase`` (see Time reference), held until the
-       next of them
+     - MPCP time of word 0 in the era of the word two positions back, with
+       every word (see Time reference)
    * - ``stg_rd_tail_end``
      - 1
      - a tail ends with this word
    * - ``stg_rd_rebase``
      - 1
-     - the slot's first word captured after a time load
+     - the word was captured in the era after that of the port's word before
+       it
 
 Slots
 ~~~~~
@@ -932,8 +947,8 @@ and goes to the other slot. ``stg_slot_ready`` pulses once per slot, in the
 first cycle in which the staging may take it.
 
 Positions follow time. A slot's first word takes position 0, and the slot
-keeps its MPCP time and the position of its first word of a later era (see
-Time reference). A new grant's first word takes the position of its word
+keeps its MPCP time, and each position whether its word's era follows the
+word before it (see Time reference). A new grant's first word takes the position of its word
 time counted from the slot's first word, and every other word the position
 after the word before it. Two consecutive captured words of a port ``d``
 cycles apart are ``floor((134 + 32 d) / 268)`` word times apart, which is

@@ -258,8 +258,8 @@ module fec_staging_port (
   // Every position of a slot keeps two flags, whether it is a tail word and
   // whether a tail ends with it, so that a slot takes any number of closes
   // and opens. Positions follow time from the slot's first word, whose time
-  // the slot keeps. Every position also keeps whether its word's era follows
-  // that of the port's word before it.
+  // the slot keeps, with whether that word's era follows the port's word
+  // before it and the positions of the next two era steps.
   reg fill;
   reg [5:0] count [0:1];
   reg [1:0] ready;                  // offered to the stream, pulsed once
@@ -275,7 +275,9 @@ module fec_staging_port (
   reg [1:0] first_step;             // the first word's era follows the port's word before it
   wire [31:0] tail_word [0:1];      // per position: a tail word
   wire [31:0] after_end [0:1];      // per position: a tail ended with the position before
-  wire [31:0] era_step [0:1];       // per position: its word's era follows the word before
+  reg [4:0] step_first [0:1];       // positions of the first two era steps after the first word, 0 for none
+  reg [4:0] step_second [0:1];
+  reg [10:0] read_steps;            // the steps of the slot last taken, {first word, first, second}
 
   wire other = ~fill;
   wire [5:0] words = count[fill];
@@ -464,19 +466,15 @@ module fec_staging_port (
       reg tail_1;
       reg after_0;
       reg after_1;
-      reg step_0;
-      reg step_1;
 
       always @(posedge clk_core) begin
         if (write_0 & written) begin
           tail_0 <= here & head_tail;
           after_0 <= skip | end_before;
-          step_0 <= here & head_step;
         end
         if (write_1 & written) begin
           tail_1 <= here & head_tail;
           after_1 <= skip | end_before;
-          step_1 <= here & head_step;
         end
       end
 
@@ -484,8 +482,6 @@ module fec_staging_port (
       assign tail_word[1][position] = tail_1;
       assign after_end[0][position] = after_0;
       assign after_end[1][position] = after_1;
-      assign era_step[0][position] = step_0;
-      assign era_step[1][position] = step_1;
     end
   endgenerate
 
@@ -494,20 +490,47 @@ module fec_staging_port (
   always @(posedge clk_core) begin
     read_tail <= tail_word[read_slot][read_index];
     read_tail_end <= after_end[read_slot][read_next];
-    read_era_step <= era_step[read_slot][read_index];
+    read_era_step <= (read_index == 5'd0) ? read_steps[10] : ((read_index == read_steps[9:5]) | (read_index == read_steps[4:0]));
   end
 
   // The time needs no reset. It is not enabled by the bank's grant, which
   // arrives late, but follows the head while the slot is empty, and so holds
   // the values of the first write when it comes. A slot is never offered
   // while it is empty.
+  //
+  // An era step is recorded a cycle after its write, at least two cycles
+  // before the slot can be taken. A slot can be refilled while it is
+  // streamed, so the stream reads the steps from a copy taken with the slot.
+  // A port's slot is taken at the earliest in the cycle after its last read
+  // is issued, whose flags are read in that cycle.
+  reg step_write;
+  reg step_slot;
+  reg [4:0] step_position;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      step_write <= 1'b0;
+    else
+      step_write <= write_grant & head_step & (words != 6'd0);
+    step_slot <= fill;
+    step_position <= position_q;
+  end
+
   always @(posedge clk_core) begin
     if (words == 6'd0) begin
       slot_time[fill] <= {head_era, time_low[7:0]};
       time_era[fill] <= time_low[9:8];
       time_age[fill] <= head_age;
       first_step[fill] <= head_step;
+      step_first[fill] <= 5'd0;
+      step_second[fill] <= 5'd0;
     end
+    if (step_write & (step_first[step_slot] == 5'd0))
+      step_first[step_slot] <= step_position;
+    else if (step_write & (step_second[step_slot] == 5'd0))
+      step_second[step_slot] <= step_position;
+    if (accept & accept_valid)
+      read_steps <= {first_step[accept_slot], step_first[accept_slot], step_second[accept_slot]};
   end
 
   assign write_bank = position_q[1:0];
