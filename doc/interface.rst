@@ -531,8 +531,9 @@ starts the next of four eras. The load reaches the staging's intake about
 held copy, the synchronizer and four core registers), so words at
 ``phy_data`` in that time are stamped in the era before. Every word keeps
 the era of its capture. A slot keeps the time of its first word in that
-word's era, and each position keeps whether its word's era follows that of
-the port's word before it. The times of the three eras before the present
+word's era, whether that word's era follows the port's word before it, and
+the positions of its next two words whose era follows the word before them
+(era steps). The times of the three eras before the present
 one run on beside it, each counted on from its last value.
 
 A delimiter is found two words after the word that holds its first bit, so
@@ -559,9 +560,10 @@ captured, with two bounds:
 
 * A slot's eras must lie within four: at most three loads from the capture
   of the port's word before the slot's first word to the read of the slot's
-  last word. At line rate that span is at most about 600 core cycles (about
-  450 ns). A fourth load in it gives the slot's stamps in the oldest era a
-  wrong time.
+  last word, and at most two of them while the slot fills after its first
+  word. At line rate that span is at most about 600 core cycles (about
+  450 ns) and the fill 268. A further load gives the slot's stamps in the
+  oldest era, or after the third step, a wrong time.
 * Each era step between two consecutive words of a port counts as one. Two
   loads between them leave the later words one era short. Words of a grant
   at line rate are 8 to 9 core cycles apart, so both loads then fall in the
@@ -947,8 +949,7 @@ and goes to the other slot. ``stg_slot_ready`` pulses once per slot, in the
 first cycle in which the staging may take it.
 
 Positions follow time. A slot's first word takes position 0, and the slot
-keeps its MPCP time, and each position whether its word's era follows the
-word before it (see Time reference). A new grant's first word takes the position of its word
+keeps its MPCP time and its era steps (see Time reference). A new grant's first word takes the position of its word
 time counted from the slot's first word, and every other word the position
 after the word before it. Two consecutive captured words of a port ``d``
 cycles apart are ``floor((134 + 32 d) / 268)`` word times apart, which is
