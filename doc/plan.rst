@@ -107,8 +107,9 @@ Each slice owns a group of four 128x64 banks for its eight ports, two slots
 of 32 words per port. Word ``w`` of a slot is written to bank ``w mod 4`` at
 address ``{port[2:0], slot, w[4:2]}`` through an 8-to-4 write crossbar per
 group. The staging keeps for each slot its word count, the MPCP time of its
-first word, the position of its first word captured after a time load and
-whether it holds a tail end, and for each of its 32 positions
+first word, whether that word's era follows the port's word before it, the
+positions of its next two era steps and whether it holds a tail end, and
+for each of its 32 positions
 two flags: whether the word there is a tail word and whether a tail ended
 with the position before. Positions follow time, so a new grant's first word
 goes to the position of its line-rate word time counted from the slot's
@@ -144,11 +145,11 @@ cycle in which the read of a slot's last word is issued, and every cycle
 that issues no read while nothing waits. The chooser picks the next port
 after the last one picked that has a ready slot, and a port has at most one
 ready slot. In the next cycle the staging takes the
-chosen slot: it is frozen, its first-word time, the position of its first
-word after a time load and whether a tail ends with its last word are
-copied into one of two entries that travel with the
-stream, and its port is registered for ``stg_next_port``. Each word's two flags are read from its
-port a cycle after the word's bank read is issued.
+chosen slot: it is frozen, its first-word time and whether a tail ends
+with its last word are copied into one of two entries that travel with the
+stream, its era steps into a copy in its port, and its port is registered
+for ``stg_next_port``. Each word's two flags and whether it is an era step
+are read from its port a cycle after the word's bank read is issued.
 Its first word is read in the cycle after that. A slot that was ready when
 the last read of the slot before it was issued therefore follows that slot's
 last word after exactly one idle cycle, whatever the length of either slot.
@@ -550,10 +551,12 @@ so the engine's correction list is freed at once and never waits for the
 codeword's end. Each engine has four correction lists, of which the output
 may hold three.
 
-The first block of a burst carries the burst stamp, computed from the slot's
-first-word time and the delimiter's word position. After a time load inside
-the slot, delimiters from the slot's first word captured after the load take
-the first-word time in the new era, which the staging sends with that word.
+The first block of a burst carries the burst stamp, computed from the
+base time that the staging sends with the word at which the delimiter is
+found and the delimiter's word position. The base is the slot's first-word
+time in the era of the delimiter word, which the staging rebuilds from the
+times of four eras that run on together (interface, section Time
+reference).
 Each codeword's late flag
 travels with it to the header select, which is where the first ECO will act.
 

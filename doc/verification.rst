@@ -669,14 +669,10 @@ Runs
        second load's time (seed 1: port 30's delimiter at the pins in cycle
        2050, 243 cycles before the first load took effect, stamped 80383d51
        where the counter read 00010051, in the time of the second load,
-       80383e16 from cycle 2405). Gavial-FEC interface (section Time
-       reference) says that the staging covers one load per slot and that a
-       second one gives the slot's stamps the wrong era, while section MAC
-       streams gives the stamp's rule with no such limit, and the run holds
-       every stamp to the latter. It takes about 7 s in the four-state
+       80383e16 from cycle 2405). It takes about 7 s in the four-state
        simulator.
-     - Fails on 7e39f49 (seeds 1 to 3), where ``load_in_slot`` passes
-       (seed 1)
+     - Passes on ed34e34 (seeds 1 to 5) with every stamp judged in its
+       time
 
 The first twelve runs are the sign-off runs, since the sign-off takes at
 most twelve. Ten of them carry on with the directed runs after their own
@@ -1049,11 +1045,10 @@ run, 27 of the 44 runs failed on ff03cf4 on stamps, mostly in each port's
 first slot, which starts a few cycles before the power-up load takes effect,
 so the other runs keep the 250 ns wait. That was not tried on 29bd8ce.
 
-``load_pairs``, added later, fails on 7e39f49 (the RTL of 29bd8ce) as given
-in section Runs, so ``make bench`` holds one failing run there. With its
-bench, ``load_in_slot`` and ``load_in_tail`` pass (seed 1), ``load_in_slot``
-with the same figures as before. The other runs of ``make bench`` and the
-sign-off's bench checks were not run with that bench.
+On ed34e34, whose staging keeps four eras and two era steps a slot,
+``make bench`` (seed 1, four-state simulator) passes all 45 runs, and
+``load_pairs`` passes on seeds 1 to 5. It fails on 7e39f49 (the RTL of
+29bd8ce) as given in section Runs.
 
 On cf3c351, whose Chien search skips a shortened codeword's zero positions,
 ``make bench`` (seed 1, four-state simulator) passes all 40 runs with the
