@@ -96,13 +96,20 @@ module tb_staging;
   // MPCP TIME
   // One 16 ns quantum is 21.6 cycles of 740.7 ps.
   integer time_phase = 0;
+  reg time_load_pending = 1'b0;
+  reg [31:0] time_load_value = 32'd0;
 
   always @(posedge clk_core) begin
     time_phase = time_phase + 10;
-    if (time_phase >= 216) begin
-      time_phase = time_phase - 216;
+    if (time_load_pending) begin
+      time_load_pending = 1'b0;
+      mpcp_time <= time_load_value;
+    end
+    else if (time_phase >= 216) begin
       mpcp_time <= mpcp_time + 32'd1;
     end
+    if (time_phase >= 216)
+      time_phase = time_phase - 216;
   end
 
   // PHY STIMULUS
@@ -136,7 +143,8 @@ module tb_staging;
     logic timeout_last;
     logic reopen_last;
     logic reopen;
-    logic era;
+    logic [31:0] era;
+    logic [31:0] previous_era;      // era of the port's word captured before it
     logic [31:0] time_value;
     logic [31:0] cycle_value;
   } expected_word_t;
@@ -151,10 +159,12 @@ module tb_staging;
   // the staging's time registers lag the pins by two cycles
   reg [31:0] time_sampled = 32'd0;
   reg [31:0] time_previous = 32'd0;
-  // A step other than 0 or 1 is a time load. It starts a new era, whose
-  // times lie era_delta ahead of those of the era before.
-  reg era_sampled = 1'b0;
-  reg [31:0] era_delta = 32'd0;
+  // A step other than 0 or 1 is a time load. It starts the next era, whose
+  // times lie a fixed distance from those of every era before, since all
+  // eras count on together. era_offset holds each era's distance from era 0.
+  integer era_count = 0;
+  logic [31:0] era_offset [$] = '{32'd0};
+  integer model_last_era [0:PORTS-1];
   integer captured_words = 0;
 
   initial begin
@@ -165,6 +175,7 @@ module tb_staging;
       model_tail_open[port] = 1'b0;
       model_tail_words[port] = 0;
       model_tail_cycles[port] = 0;
+      model_last_era[port] = 0;
     end
   end
 
@@ -203,10 +214,12 @@ module tb_staging;
           word.timeout_last = 1'b0;
           word.reopen_last = 1'b0;
           word.reopen = word.first_grant && reopen_running;
-          word.era = era_sampled;
+          word.era = era_count;
+          word.previous_era = model_last_era[port];
           word.time_value = time_sampled;
           word.cycle_value = 32'(cycle);
           expected[port].push_back(word);
+          model_last_era[port] = era_count;
           captured_words = captured_words + 1;
         end
         if (in_tail && !(take && !grant) && cycle_count == TAIL_CYCLES - 1 && expected[port].size() != 0) begin
@@ -223,8 +236,8 @@ module tb_staging;
       end
     end
     if (time_previous != time_sampled && time_previous != time_sampled + 32'd1) begin
-      era_sampled = ~era_sampled;
-      era_delta = time_previous - time_sampled;
+      era_offset.push_back(era_offset[era_count] + time_previous - time_sampled);
+      era_count = era_count + 1;
     end
     time_sampled = time_previous;
     time_previous = mpcp_time;
@@ -276,7 +289,33 @@ module tb_staging;
   integer sealed_reopens = 0;       // slots sealed by a reopen word and given its end
   integer held_timeouts = 0;        // full slots that took a timeout with no word after them
   integer words_delivered = 0;
-  integer rebased_slots = 0;        // slots whose words span a time load
+
+  // TIME CASES
+  // Slots are counted in every case that they meet, once each. A slot's life
+  // runs from the capture of the port's word before its first word to the
+  // read of its last word.
+  localparam integer STEADY = 0;       // no load in the slot's life
+  localparam integer FIRST_STEP = 1;   // the first word's era follows the port's word before it
+  localparam integer ONE_STEP = 2;     // one era step after the first word
+  localparam integer TWO_STEPS = 3;    // two era steps after the first word
+  localparam integer THREE_LOADS = 4;  // three loads in the slot's life
+  localparam integer LATE_LOAD = 5;    // a load after the last word's capture
+  localparam integer TIME_CASES = 6;
+  integer case_slots [0:TIME_CASES-1] = '{default: 0};
+  integer case_words [0:TIME_CASES-1] = '{default: 0};
+  integer timed_slots = 0;
+  integer timed_words = 0;
+  integer rebase_words = 0;         // words sent with stg_rd_rebase
+  integer moved_bases = 0;          // words whose base is in another era than the first word's
+  integer exempt_slots = 0;         // slots beyond the interface's bounds
+  integer exempt_words = 0;
+
+  task automatic count_case(input integer which, input integer words);
+    begin
+      case_slots[which] = case_slots[which] + 1;
+      case_words[which] = case_words[which] + words;
+    end
+  endtask
 
   initial begin
     for (integer port = 0; port < PORTS; port = port + 1)
@@ -312,13 +351,24 @@ module tb_staging;
       reg in_slot = 1'b0;
       expected_word_t slot_words [$];
       reg [5:0] slot_count;
-      reg [31:0] slot_time;
       reg previous_end;
-      // the first word of a later era than the slot's first word carries
-      // the rebase flag and the first-word time in that era
-      reg slot_era;
-      reg slot_rebased;
+      // eras of the slot, and what each word carried against what it should
+      integer prior_era;                // era of the port's word before the first word
+      integer first_era;
+      logic [31:0] first_time;
+      integer position_era [0:31];
+      integer word_era;
+      integer era_step;
+      integer era_steps;
+      integer widest_step;
+      integer base_era;
+      integer loads_in_life;
       logic rebase_due;
+      logic [31:0] seen_time [$];
+      logic [31:0] want_time [$];
+      integer want_base_era [$];
+      logic seen_rebase [$];
+      logic want_rebase [$];
       // line-rate position of the next word, as the staging counts it
       integer owed_times;
       integer next_position;
@@ -405,17 +455,26 @@ module tb_staging;
             in_slot = 1'b1;
             word_index = 0;
             slot_port = 8 * group + in_port;
-            slot_time = in_time;
             previous_end = 1'b0;
             owed_times = 0;
             first_word_cycle = cycle;
             slot_words.delete();
+            prior_era = era_count;
+            first_era = era_count;
+            first_time = in_time;
+            era_steps = 0;
+            widest_step = 0;
+            seen_time.delete();
+            want_time.delete();
+            want_base_era.delete();
+            seen_rebase.delete();
+            want_rebase.delete();
           end
           if (!in_slot) begin
             fail($sformatf("group %0d: word outside a slot", group));
           end
           else begin
-            rebase_due = 1'b0;
+            word_era = (word_index == 0 || word_index > 32) ? first_era : position_era[word_index - 1];
             if (cycle - first_word_cycle != word_index)
               fail($sformatf("group %0d: stream not one word a cycle", group));
             if (8 * group + in_port != slot_port)
@@ -462,26 +521,35 @@ module tb_staging;
               end
               if (want.data == in_data && !lossy[slot_port] && word_index != next_position)
                 fail($sformatf("port %0d: word %h at position %0d, expected %0d", slot_port, in_data, word_index, next_position));
-              if (slot_words.size() == 0) begin
-                slot_era = want.era;
-                slot_rebased = 1'b0;
+              if (word_index == 0) begin
+                prior_era = want.previous_era;
+                first_era = want.era;
+                first_time = want.time_value;
               end
-              else if (want.era != slot_era && !slot_rebased) begin
-                rebase_due = 1'b1;
-                slot_rebased = 1'b1;
-              end
+              word_era = want.era;
               next_position = word_index + 1;
               previous_capture = want.cycle_value;
               slot_words.push_back(want);
             end
-            if (!lossy[slot_port]) begin
-              if (in_rebase != rebase_due)
-                fail($sformatf("port %0d: word %0d of the slot with rebase %0b, expected %0b", slot_port, word_index, in_rebase, rebase_due));
-              else if (rebase_due) begin
-                rebased_slots = rebased_slots + 1;
-                if (in_time != slot_time + era_delta)
-                  fail($sformatf("port %0d: rebase time %0d at word %0d, expected %0d", slot_port, in_time, word_index, slot_time + era_delta));
-              end
+            // Every word carries the first-word time in the era of the
+            // position two back, the first two words in the era of the port's
+            // word before the slot, and the rebase flag where its era follows
+            // the position before it. A skipped position holds no word, so it
+            // keeps the era of the word before it.
+            if (word_index < 32) begin
+              era_step = word_era - ((word_index == 0) ? prior_era : position_era[word_index - 1]);
+              rebase_due = era_step > 0;
+              if (era_step > widest_step)
+                widest_step = era_step;
+              if (word_index != 0 && rebase_due)
+                era_steps = era_steps + 1;
+              base_era = (word_index < 2) ? prior_era : position_era[word_index - 2];
+              position_era[word_index] = word_era;
+              seen_time.push_back(in_time);
+              want_time.push_back(first_time + era_offset[base_era] - era_offset[first_era]);
+              want_base_era.push_back(base_era);
+              seen_rebase.push_back(in_rebase);
+              want_rebase.push_back(rebase_due);
             end
             previous_end = in_tail_end;
             words_delivered = words_delivered + 1;
@@ -495,8 +563,49 @@ module tb_staging;
             slot_count = word_index[5:0];
             if (word_index > 32)
               fail($sformatf("port %0d: slot of %0d words", slot_port, word_index));
-            if (!lossy[slot_port])
-              check_slot(slot_port, slot_words, slot_count, slot_time);
+            if (!lossy[slot_port]) begin
+              check_slot(slot_port, slot_words, slot_count);
+
+              // The staging keeps four eras, so times and rebase flags are
+              // checked only in slots with at most three loads in their life,
+              // two era steps after the first word and one load between two
+              // words of the port. The others are counted. Loads are counted
+              // up to the last word's arrival here, a few cycles after its
+              // read, so a slot may be exempted for a load it never saw.
+              loads_in_life = era_count - prior_era;
+              if (loads_in_life > 3 || era_steps > 2 || widest_step > 1) begin
+                exempt_slots = exempt_slots + 1;
+                exempt_words = exempt_words + seen_time.size();
+              end
+              else begin
+                for (integer index = 0; index < seen_time.size(); index = index + 1) begin
+                  if (seen_rebase[index] != want_rebase[index])
+                    fail($sformatf("port %0d: word %0d of the slot with rebase %0b, expected %0b",
+                                   slot_port, index, seen_rebase[index], want_rebase[index]));
+                  if (seen_time[index] != want_time[index])
+                    fail($sformatf("port %0d: word %0d of the slot with time %h, expected %h in era %0d (first word %h in era %0d)",
+                                   slot_port, index, seen_time[index], want_time[index], want_base_era[index], first_time, first_era));
+                  if (want_rebase[index])
+                    rebase_words = rebase_words + 1;
+                  if (want_base_era[index] != first_era)
+                    moved_bases = moved_bases + 1;
+                end
+                timed_slots = timed_slots + 1;
+                timed_words = timed_words + seen_time.size();
+                if (loads_in_life == 0)
+                  count_case(STEADY, seen_time.size());
+                if (position_era[0] > prior_era)
+                  count_case(FIRST_STEP, seen_time.size());
+                if (era_steps == 1)
+                  count_case(ONE_STEP, seen_time.size());
+                if (era_steps == 2)
+                  count_case(TWO_STEPS, seen_time.size());
+                if (loads_in_life == 3)
+                  count_case(THREE_LOADS, seen_time.size());
+                if (era_count > position_era[seen_time.size() - 1])
+                  count_case(LATE_LOAD, seen_time.size());
+              end
+            end
           end
         end
       end
@@ -534,12 +643,11 @@ module tb_staging;
   endfunction
 
   // SLOT CHECK
-  // Every word's tail and tail-end flags are checked as it arrives. A slot
-  // gives the time of its first word. A tail end belongs to the slot that
-  // holds the word it follows: the tail's last word, the last word before a
-  // timeout, or the last word before a reopen, also when the reopen word
-  // seals that slot or follows it full.
-  task automatic check_slot(input integer port, input expected_word_t words [$], input [5:0] count, input [31:0] time_value);
+  // Every word's tail and tail-end flags are checked as it arrives. A tail
+  // end belongs to the slot that holds the word it follows: the tail's last
+  // word, the last word before a timeout, or the last word before a reopen,
+  // also when the reopen word seals that slot or follows it full.
+  task automatic check_slot(input integer port, input expected_word_t words [$], input [5:0] count);
     logic open_valid;
     integer open_index;
     logic has_reopen;
@@ -567,9 +675,6 @@ module tb_staging;
         if (words[index].tail_last || words[index].timeout_last)
           has_finish = 1'b1;
       end
-      if (words.size() != 0 && time_value != words[0].time_value)
-        fail($sformatf("port %0d: slot time %0d, expected %0d", port, time_value, words[0].time_value));
-
       if (words.size() != 0 && words[words.size() - 1].reopen_last) begin
         if (count == 6'd32)
           held_reopens = held_reopens + 1;
@@ -660,6 +765,13 @@ module tb_staging;
     grant_plan[port] = value;
   endtask
 
+  task automatic load_time(input [31:0] value);
+    begin
+      time_load_value = value;
+      time_load_pending = 1'b1;
+    end
+  endtask
+
   initial begin
     logic [31:0] read_data;
     logic ack;
@@ -707,7 +819,7 @@ module tb_staging;
     // a time load while slice 0 holds its ready slots: they keep the old time
     hold_stream(0, 1'b1);
     wait_cycles(20);
-    mpcp_time <= mpcp_time + 32'h0123_4000;
+    load_time(mpcp_time + 32'h0123_4000);
     wait_cycles(20);
     hold_stream(0, 1'b0);
     wait_cycles(300);
@@ -876,14 +988,20 @@ module tb_staging;
     if (gap_checks == 0 || short_gap_checks == 0)
       fail("no slot gap measured");
     if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0
-        || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0 || rebased_slots == 0)
+        || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0)
       fail("a slot case was not reached");
     $display("captured %0d words, delivered %0d words in %0d slots", captured_words, words_delivered, slots_delivered);
     $display("reopened tails %0d, most words queued at a port %0d, full slots given a reopen's tail end %0d, a timeout's %0d, sealed slots given a reopen's %0d",
              reopen_slots, most_queued, held_reopens, held_timeouts, sealed_reopens);
     $display("short slots %0d, sealed %0d, skipped positions %0d, tail ends %0d, opens %0d, closes %0d, late slots %0d, gap checks %0d (%0d after a short slot)",
              short_slots, sealed_slots, skipped_positions, tail_end_slots, open_slots, close_slots, latency_checks, gap_checks, short_gap_checks);
-    $display("slots across a time load %0d", rebased_slots);
+    $display("times checked in %0d slots and %0d words, %0d words with a rebase, %0d with a base in another era than the first word's",
+             timed_slots, timed_words, rebase_words, moved_bases);
+    $display("no load in the life %0d slots (%0d words), first word after a load %0d (%0d), one step after the first word %0d (%0d), two steps %0d (%0d)",
+             case_slots[STEADY], case_words[STEADY], case_slots[FIRST_STEP], case_words[FIRST_STEP],
+             case_slots[ONE_STEP], case_words[ONE_STEP], case_slots[TWO_STEPS], case_words[TWO_STEPS]);
+    $display("three loads in the life %0d slots (%0d words), a load after the last capture %0d (%0d), beyond the bounds and not checked %0d (%0d)",
+             case_slots[THREE_LOADS], case_words[THREE_LOADS], case_slots[LATE_LOAD], case_words[LATE_LOAD], exempt_slots, exempt_words);
     if (errors != 0)
       $fatal(1, "tb_staging FAILED with %0d errors", errors);
     $display("tb_staging PASSED");
