@@ -4,6 +4,7 @@ module tb_staging;
   localparam integer PORTS = 32;
   localparam integer TAIL_WORDS = 33;
   localparam integer TAIL_CYCLES = 300;
+  localparam integer LOAD_PAIRS = 12;
 
   // CLOCKS AND RESETS
   reg clk_core = 1'b0;
@@ -967,6 +968,37 @@ module tb_staging;
     end
     ring_expect(1'b0, 16'h1001, 32'd0, 1'b1, 32'd0);
 
+    // pairs of time loads 60 to 250 cycles apart under full load, so that
+    // slots take two loads in their fill, and some a load just before their
+    // first word. The grants rise at random cycles over one slot's fill, so
+    // that the ports' slots start at different times.
+    begin
+      integer grant_delay [PORTS];
+      for (integer port = 0; port < PORTS; port = port + 1) begin
+        line_phase[port] = $urandom % 268;
+        grant_delay[port] = $urandom % 268;
+      end
+      for (integer delay = 0; delay < 268; delay = delay + 1) begin
+        for (integer port = 0; port < PORTS; port = port + 1)
+          if (grant_delay[port] == delay)
+            set_grant(port, 1'b1);
+        wait_cycles(1);
+      end
+    end
+    wait_cycles(600);
+    repeat (LOAD_PAIRS) begin
+      load_time($urandom);
+      wait_cycles(60 + $urandom % 191);
+      load_time($urandom);
+      wait_cycles(150 + $urandom % 600);
+    end
+    grant_plan = 32'd0;
+    wait_cycles(1500);
+    for (integer port = 0; port < PORTS; port = port + 1) begin
+      if (expected[port].size() != 0)
+        fail($sformatf("port %0d: %0d words never delivered after the load pairs", port, expected[port].size()));
+    end
+
     // overflow: slice 3's stream is held while its ports run
     lossy[31:24] = 8'hff;
     hold_stream(3, 1'b1);
@@ -990,6 +1022,9 @@ module tb_staging;
     if (short_slots == 0 || tail_end_slots == 0 || open_slots == 0 || close_slots == 0 || sealed_slots == 0 || reopen_slots == 0
         || held_reopens == 0 || sealed_reopens == 0 || held_timeouts == 0)
       fail("a slot case was not reached");
+    for (integer which = 0; which < TIME_CASES; which = which + 1)
+      if (case_slots[which] == 0 || case_words[which] == 0)
+        fail($sformatf("time case %0d was not reached", which));
     $display("captured %0d words, delivered %0d words in %0d slots", captured_words, words_delivered, slots_delivered);
     $display("reopened tails %0d, most words queued at a port %0d, full slots given a reopen's tail end %0d, a timeout's %0d, sealed slots given a reopen's %0d",
              reopen_slots, most_queued, held_reopens, held_timeouts, sealed_reopens);
