@@ -986,11 +986,13 @@ module tb_staging;
       end
     end
     wait_cycles(600);
-    repeat (LOAD_PAIRS) begin
+    for (integer pair = 0; pair < LOAD_PAIRS; pair = pair + 1) begin
       load_time($urandom);
       wait_cycles(60 + $urandom % 191);
       load_time($urandom);
-      wait_cycles(150 + $urandom % 600);
+      // Every other pair is followed closely by the next, so that some slots
+      // take three loads in their life and a few more than the staging keeps.
+      wait_cycles((pair % 2 == 0) ? 100 + $urandom % 150 : 400 + $urandom % 400);
     end
     grant_plan = 32'd0;
     wait_cycles(1500);
