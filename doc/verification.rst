@@ -966,6 +966,57 @@ four-state simulator's run, whose traffic differs from Verilator's for the
 same seed). Both cost an engine turn or delay a codeword but change no block
 or event.
 
+The staging's unit testbench (``tb/unit/staging/run.sh``) drives the 32
+ports of the staging partition and checks the words, flags, positions and
+stream timing of the four links. It also checks every word's
+``stg_rd_time`` and ``stg_rd_rebase`` by the rule of Gavial-FEC interface
+(section Time reference). The model counts the time loads that the staging
+sees and the distance of each era's time from the first era's, and keeps
+with every captured word its era and the era of the port's word before it.
+
+* Every word of a slot must carry the slot's first-word time in the era of
+  the position two back. The first two words carry it in the era of the
+  port's word captured before the slot's first word. A skipped position
+  holds no word and keeps the era of the word before it.
+* ``stg_rd_rebase`` must be set with exactly those words whose era follows
+  that of the port's word before them, the slot's first word included.
+
+Because the staging keeps four eras, a slot is checked only when at most
+three loads fall in its life, at most two era steps follow its first word,
+and no two loads fall between two words of its port. Other slots are
+counted and printed as not checked. The read of a slot's last word is not
+seen, so the life is counted up to that word's arrival at the slice model,
+a few cycles later, and a load in those cycles can exempt a slot that never
+saw it.
+
+The bench loads the time in two places. A single load while slice 0's stream is
+held leaves ready slots to be read in a later era. A later phase raises all
+32 grants at random cycles over one fill, so that the ports' slots start
+apart, and sets twelve pairs of loads 60 to 250 cycles apart at full load.
+Every other pair is followed by the next within 100 to 250 cycles, and the
+others after 400 to 800. The bench prints the slots and words checked in
+each case below and fails when a case has none. A slot may count in
+several cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Slot
+   * - no load in the life
+     - no load in the slot's life
+   * - first word after a load
+     - the first word's era follows that of the port's word before it
+   * - one step after the first word
+     - one era step after the first word
+   * - two steps
+     - two era steps after the first word
+   * - three loads in the life
+     - three loads in the slot's life
+   * - a load after the last capture
+     - a load after the capture of the slot's last word
+
 Figures
 -------
 
@@ -1040,6 +1091,165 @@ too.
 
 Results
 -------
+
+We ran the staging's unit testbench of 72123c1, whose RTL is that of
+c133b9c, on seeds 1 to 5 in the four-state simulator and in Verilator. Every
+time and rebase check passes. Two runs fail other checks, listed below the
+tables. Each four-state run took 3.0 to 3.7 s of wall time, build
+included, on four threads. The Verilator build took about 20 s, and each run
+about 1 s.
+
+.. list-table:: Four-state simulator
+   :header-rows: 1
+   :widths: 8 16 24 14 10 10 18
+
+   * - Seed
+     - Result
+     - Slots (words) checked
+     - After a load
+     - Two steps
+     - Three loads
+     - Not checked
+   * - 1
+     - fails
+     - 2,906 (90,840)
+     - 26
+     - 189
+     - 53
+     - 27 (864)
+   * - 2
+     - passes
+     - 2,916 (91,158)
+     - 37
+     - 198
+     - 47
+     - 1 (32)
+   * - 3
+     - passes
+     - 2,888 (90,341)
+     - 25
+     - 169
+     - 55
+     - 24 (768)
+   * - 4
+     - passes
+     - 2,954 (92,388)
+     - 23
+     - 194
+     - 58
+     - 10 (320)
+   * - 5
+     - passes
+     - 3,059 (95,807)
+     - 22
+     - 167
+     - 35
+     - 3 (96)
+
+.. list-table:: Verilator
+   :header-rows: 1
+   :widths: 8 16 24 14 10 10 18
+
+   * - Seed
+     - Result
+     - Slots (words) checked
+     - After a load
+     - Two steps
+     - Three loads
+     - Not checked
+   * - 1
+     - passes
+     - 2,987 (93,498)
+     - 28
+     - 186
+     - 42
+     - 4 (128)
+   * - 2
+     - passes
+     - 2,902 (90,838)
+     - 17
+     - 206
+     - 47
+     - 30 (960)
+   * - 3
+     - passes
+     - 2,992 (93,595)
+     - 17
+     - 166
+     - 41
+     - 0
+   * - 4
+     - fails
+     - 3,118 (97,582)
+     - 21
+     - 206
+     - 46
+     - 7 (224)
+   * - 5
+     - passes
+     - 2,891 (90,392)
+     - 29
+     - 205
+     - 60
+     - 2 (64)
+
+"After a load" counts slots whose first word's era follows the port's word
+before it, and "two steps" slots with two era steps in their fill. Every
+run also checks 286 to 451 slots with one step and 230 to 288 with a load
+after their fill, and each of the 25 loads sets ``stg_rd_rebase`` once on
+each port, less the words of slots that were not checked.
+
+* Four-state seed 1 fails the announcement check at cycle 28036 (group 2:
+  three announced slots without a first word). As the grants close after
+  the load pairs, three one-word slots stream back to back, and the third
+  announcement comes in the cycle of the first slot's first word. The link
+  rules allow that (four cycles from announcement to first word, one idle
+  cycle between slots), and the slice's slot queue takes both in that
+  cycle, but the testbench counts the announcement before it removes the
+  slot that has started. The check is kept as it is, and this is a listed
+  miss.
+* Verilator seed 4 fails because port 10 never reaches a slot of 31 words
+  with an empty queue, so the full slot that takes a timeout's end is not
+  reached. The bench of c133b9c fails the same way on that seed.
+
+The bench of c133b9c fails this RTL with 32 wrong rebase times on each of
+seeds 1 to 5 in the four-state simulator and seeds 1 and 4 in Verilator,
+since it expects one rebase per slot. In the four-state simulator
+its seed 1 also found no slot gap after a short slot, a count that the load
+pairs phase raises to 4.
+
+To see the checks fail, we changed a copy of ``fec_staging_group.v``
+outside the repository in three ways, one at a time, and ran the same
+bench. None of the copies was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Change
+     - Four-state seed 1
+     - Four-state seed 2
+     - Verilator seed 1
+   * - base in the word's own era, not the era two positions back
+     - 1,430 times
+     - 1,579 times
+     - 1,551 times
+   * - no ``stg_rd_rebase`` on a slot's first word
+     - 26 flags
+     - 37 flags
+     - 28 flags
+   * - first two words in the first word's era, not the previous word's
+     - 52 times
+     - 74 times
+     - 56 times
+
+On the bench of de03d04, which has only the single load, the last two
+changes give no time or flag error (four-state seeds 1 and 2), so only the
+load pairs phase finds them. In two four-state runs with
+a probe outside the repository (seeds 1 and 3), 26 of the 27 and 23 of the
+24 slots that were not checked carried a wrong time or flag, as the
+interface says of slots beyond four eras. The top's bench, the other unit
+testbenches and the sign-off checks were not run on this change.
 
 On 29bd8ce, the RTL of run 22, ``make bench`` (seed 1, four-state
 simulator) passes all 44 runs, ``errored_leader``, ``follow_corrected``,
@@ -1290,6 +1500,11 @@ Not covered
   is not made.
 * ``rst_ref_n`` between a slot's first word and its read. Stamps are not
   judged until the next load has settled.
+* The staging's stamps in slots beyond four eras, and words with two loads
+  between them. The staging's unit testbench counts such slots and does
+  not check them, and its stimulus loads the time only while every port is
+  granted. Its loads also reach the partition's time input directly, so
+  the ``clk_ref`` crossing is left to the top's ``load_`` runs.
 * Counters past 32 bits. The bench checks the snapshot half only at small
   values.
 * A ring clear of a counter while events arrive. The interface allows either
