@@ -25,9 +25,6 @@ set port_band_patterns {stg_*}
 set port_band_depth 10.8
 set port_band_margin 10.0
 set place_density 0.64
-# The crossbar's wires crowd the banks' pin edges, where global route asked for up to
-# 133% of the tracks with the era steps' cells, so the placer swells cells there.
-set place_routability 1
 
 # SCAN
 # Chains 0 to 10 on clk_core, chain 11 on clk_ring

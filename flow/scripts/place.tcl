@@ -19,12 +19,7 @@ band_port_registers $port_band_patterns $port_band_depth $port_band_margin
 hold_root_gates $root_gate_box $root_gate_skip
 
 # FIRST PLACEMENT
-# A level may ask the placer to swell its cells where the estimated routes crowd.
-set place_options {}
-if {[info exists place_routability] && $place_routability} {
-  lappend place_options -routability_driven
-}
-global_placement -timing_driven {*}$place_options -density $place_density
+global_placement -timing_driven -density $place_density
 
 # SCAN CHAINS
 stitch_scan_chains $scan_chains $build/scan_chains.txt
@@ -40,7 +35,7 @@ global_connect
 
 # SECOND PLACEMENT
 # The scan wires and new cells join the timing-driven spreading from where they stand.
-global_placement -timing_driven {*}$place_options -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density
 
 # SCAN ENABLE TREE
 buffer_scan_enable $scan_enable_fanout $scan_enable_cells
