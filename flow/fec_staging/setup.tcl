@@ -26,6 +26,11 @@ set port_band_depth 10.8
 set port_band_margin 10.0
 set place_density 0.64
 
+# ROUTING
+# The router's first call left 49 markers at a bank's pin edge (72.9% utilization with
+# the era steps), and a second call from its wires closed them.
+set route_calls 2
+
 # SCAN
 # Chains 0 to 10 on clk_core, chain 11 on clk_ring
 set scan_chains {}

@@ -7,6 +7,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # DETAILED ROUTE
 global_route -congestion_report_file $build/reports/route.congestion
 detailed_route -output_drc $build/reports/route.drc -verbose 0
+# A level may go on routing from the first call's wires while markers are left.
+if {[info exists route_calls]} {
+  for {set call 1} {$call < $route_calls && [route_faults $build/reports/route.drc] > 0} {incr call} {
+    detailed_route -output_drc $build/reports/route.drc -verbose 0
+  }
+}
 
 # REPAIR ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
