@@ -324,6 +324,7 @@ proc register_clock_arrival {pin} {
 }
 
 proc balance_port_registers {clock cell tolerance rounds wires} {
+  global hard_blocks
   set ports {}
   foreach bterm [[block] getBTerms] {
     set name [$bterm getName]
@@ -346,6 +347,17 @@ proc balance_port_registers {clock cell tolerance rounds wires} {
       set sum [expr {$sum + [register_clock_arrival $pin]}]
       incr count
       dict set clocked [get_full_name $pin] $pin
+    }
+    # At a top the mean is the chip's, which the clock report holds the port registers
+    # to: each partition's registers count at their pin's arrival plus their latency.
+    foreach inst [get_cells -quiet *] {
+      set master [get_property $inst ref_name]
+      set pin [get_pins -quiet [get_full_name $inst]/$clock]
+      if {$master in $hard_blocks && [llength $pin]} {
+        set inside [block_clock_registers $master $clock]
+        set sum [expr {$sum + $inside * ([register_clock_arrival $pin] + [block_clock_latency $master $clock])}]
+        incr count $inside
+      }
     }
     set mean [expr {$sum / $count}]
     set early {}
@@ -400,6 +412,22 @@ proc block_clock_latency {name clock} {
     set sum [expr {$sum + $found}]
   }
   return [expr {$sum / 2}]
+}
+
+proc block_clock_registers {name clock} {
+  set file [block_view_dir $name]/${name}_slow.latency
+  set in [open $file r]
+  set found ""
+  while {[gets $in line] >= 0} {
+    if {[lindex $line 0] eq $clock} {
+      set found [lindex $line 2]
+    }
+  }
+  close $in
+  if {$found eq ""} {
+    error "block_clock_registers: $file has no register count for $clock"
+  }
+  return $found
 }
 
 proc leaf_clock_input {driver} {

@@ -54,12 +54,19 @@ if {![info exists ::env(CORNER)]} {
 
   # The mean clock arrival at the registers inside, which the top's tree balances its
   # own registers against, with the clock pins' slew as the top's tree gives it (22 to
-  # 29 ps at the slow corner in run 07) and no driver's delay.
+  # 29 ps at the slow corner in run 07) and no driver's delay, and the count of those
+  # registers, which weighs the partition in the chip's mean.
   set latency [open $build/abstract/${level}_$corner.latency w]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set_input_transition $block_clock_slew [get_ports $name]
-    puts $latency [format "%s %.1f" $name [mean_clock_arrival $name]]
+    set sinks 0
+    foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+      if {![string match ICG* [get_property [$pin instance] ref_name]] && ![string match fakeram* [get_property [$pin instance] ref_name]]} {
+        incr sinks
+      }
+    }
+    puts $latency [format "%s %.1f %d" $name [mean_clock_arrival $name] $sinks]
   }
   close $latency
   puts "abstract: $level $corner view from $stage"
