@@ -47,13 +47,14 @@ set port_skew_tolerance 10
 # REPAIR
 # Hold is repaired at the fast corner with a margin for the flat timing at the top,
 # which reads hold inside a block a few ps worse than the block alone. After routing
-# the margin is 27 ps: the flat timing's mean arrival, taken over every register of
-# the chip, lies 12 ps later at the fast corner than the top's own registers' mean,
-# and read the MAC output ports' hold 16 ps below the top's flow (run 19,
-# mac_data[244] at -0.7 ps). The MAC ports keep 130 ps of setup or more there.
+# the margin is 35 ps: the flat timing's mean arrival, taken over every register of
+# the chip, lies 17 ps later at the fast corner than the top's own registers' mean
+# (325.0 against 308.1 ps in run 23), and read the MAC output ports' hold 32 ps below
+# the top's flow (mac_data[184] at -3.4 ps with a margin of 27 ps). The MAC ports keep
+# 130 ps of setup or more there.
 set setup_margin 5
 set hold_margin 10
-set routed_hold_margin 27
+set routed_hold_margin 35
 
 # ECO
 # Inputs that repair still took into logic get a buffer again on the routed database.
