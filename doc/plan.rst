@@ -2044,19 +2044,18 @@ staging, both over their bounds. Flat timing reads +6.0 ps setup and
 
 The RTL of 29bd8ce corrects every codeword of ``follow_slots`` below the
 backlog limit (24 records over 36 half slots, the shorter Chien search of
-shortened codewords and the pass only at a nearly full buffer) and stamps
-bursts across time loads (the slot rebase). ``make bench`` passes its 44 runs
-(seed 1). Run 22 laid it out at every level with release 1.0's outlines:
-165,792 cells at synthesis in the slice, 77,004 in the staging and 10,462 in
-the top, and the flow's slack at the end +1.8 ps, +14.7 ps and +38.4 ps
-setup, +12.3 ps, +18.2 ps and +27.5 ps hold. The routed utilization is 65.7%
-in the slice and 68.8% in the staging, both over their bounds. The chip's
-port registers of ``clk_core`` lie up to 31.5 ps from the chip's mean at SS,
-over the window of 30 ps (27.7 ps at TT, 25.7 ps at FF, and 26.7 ps at SS
-in run 21). The top balances its port registers to the mean of its own
-registers, which lies below the chip's mean of 558.2 ps that the slices'
-sinks set, and its earliest MAC output register (``g_mac[3]``) arrives at
-526.7 ps. Flat timing was not measured on run 22.
+shortened codewords and the pass only at a nearly full buffer). The RTL of
+ed34e34 stamps bursts in their capture era across up to three time loads in
+a slot's life (four eras and two era steps a slot), and ``make bench``
+passes its 45 runs there (seed 1). Run 23 laid it out at every level with
+release 1.0's outlines: 165,792 cells at synthesis in the slice, 82,321 in
+the staging and 10,462 in the top, and the flow's slack at the end +1.8 ps,
++12.3 ps and +35.5 ps setup, +12.3 ps, +8.7 ps and +34.4 ps hold. The routed
+utilization is 65.7% in the slice and 73.7% in the staging, both over their
+bounds. Flat timing reads +6.6 ps setup and +5.1 ps hold, and the chip's
+port registers of ``clk_core`` lie within 21.8 ps of the chip's mean at SS
+(``make clock-report``), since the top now balances them to the chip's
+mean, which the partitions' registers weigh.
 
 The outlines below are those of run 12, the layout of the changed RTL
 (commit d1b3a45) at full size with scan, clock trees, routing and the ECO
