@@ -2,19 +2,19 @@ name,figure,value
 fec_slice,bench_latency_cycles,79
 fec_slice,bench_line_rate_pct,100
 fec_slice,bench_slot_gap_cycles,1
-fec_slice,cell_area_um2,25090.9
+fec_slice,cell_area_um2,27300.8
 fec_slice,core_area_um2,45069.7
 fec_slice,die_area_um2,46945.3
 fec_slice,excepted_endpoints,180
 fec_slice,exceptions,14
-fec_slice,hold_slack_ns,0.006909
+fec_slice,hold_slack_ns,0.009561
 fec_slice,max_delays_ns,10.7407
 fec_slice,period_ns,0.7407
-fec_slice,power_mw,39.3469
-fec_slice,setup_slack_ns,0.002891
-fec_slice,synth_cells,152513
-fec_slice,timed_endpoints,104968
-fec_slice,wire_length_um,1.14117e+06
+fec_slice,power_mw,40.4825
+fec_slice,setup_slack_ns,0.002706
+fec_slice,synth_cells,165792
+fec_slice,timed_endpoints,115232
+fec_slice,wire_length_um,1.23669e+06
 fec_slice-eco,bench_latency_cycles,79
 fec_slice-eco,bench_line_rate_pct,100
 fec_slice-eco,bench_slot_gap_cycles,1

@@ -23,55 +23,58 @@ the top has been mended for faults under legal input at tail ends, slot
 boundaries, shortened codewords, the start order, overload, buffer slots
 below the backlog limit, the error counters' event rate, ring resets, grants
 that reopen inside their tails, correctable codewords sent past free
-engines and stamps across MPCP time loads, each with a directed testbench
+engines and stamps across one or more MPCP time loads, each with a directed testbench
 run, and every level has been laid out again from it (`runs/17_mended_rtl.rst`
-to `runs/22_records_rebase.rst`). The next section gives what has been
+to `runs/23_era_steps.rst`). The next section gives what has been
 measured on the mended design. The tables after it are release 1.0's.
 
 ## The mended design
 
-Run 22 laid out the RTL of 29bd8ce at every level, and revision B's two ECOs
-on its slice (`runs/22_records_rebase.rst`). The outlines are release 1.0's.
+Run 23 laid out the RTL of ed34e34 at every level, and revision B's two ECOs
+on its slice (`runs/23_era_steps.rst`). The slice's RTL is run 22's, and its
+layout came out as run 22's. The outlines are release 1.0's.
 
 | Target | Limit | Mended design | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 740.7 ps | flow: slice +1.8 ps, staging +14.7 ps, top +38.4 ps | 22 |
-| Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +12.3 ps, staging +18.2 ps, top +27.5 ps | 22 |
-| Flat timing, chip | no negative slack | not measured on run 22's layouts | - |
-| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 22 |
-| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 65.7% / 68.8% (routed); both are over their bounds (below) | 22 |
-| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 165,792 / 77,004 / 10,462 | 22 |
-| SLVT share | at most 35% | 10.5% / 8.1% / 1.2% of cells (routed, `make vt-share`) | 22 |
-| Routing | no overflow, no marker | 0 router markers at every level | 22 |
-| Clock skew, port registers | within 30 ps of the mean | 31.5 ps from the chip's mean at SS (`g_mac[3]` stamp registers), 27.7 ps at TT and 25.7 ps at FF (`make clock-report`): over its bound at SS, since the top balances its port registers to its own mean, below the chip's mean that the slices' sinks set | 22 |
-| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 22 |
-| Slot gap | at most 1 cycle | 1 cycle | 22 |
-| Line rate | 100% | 100% in `sustained`; `short_overload`, `mixed_overload`, `follow_slots` and `follow_corrected` lose no codeword, and `follow_slots` and `follow_corrected` send none past the engine | 22 |
-| Testbench | all runs pass | the 44 runs of `make bench` pass (seed 1); the listed miss `latency_order` fails (below) | 22 |
-| Idle standard-cell power, SS | at most 15% of full load | not measured on run 22's layouts | - |
-| ECO cells, revision B | at most 1% of the slice's routed cells (1,850) | 0 added or moved (the spare flop renamed), the new flop on a clock leaf and in chain 2 (`make eco-cells-eco_b`); the flow reads +1.8 ps setup and +12.3 ps hold after both ECOs | 22 |
-| Placement, top | legal, taps within 30 um | not measured on run 22's layouts | - |
-| Scan shift, final netlists | every chain | not measured on run 22's netlists | - |
-| Equivalence | proved | the top's ECO-stage netlist against the RTL (`make equiv-gavial_fec`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); each partition's final netlist in its sign-off run | 22 |
-| ECO tests | pass with both ECOs, fail without | `late_codewords` and `ignore_hints` pass on the revision B RTL, and `late_codewords` fails on revision A (956 mismatches, `make eco-bench ECO_RTL=A`) | 22 |
+| Core clock at SS, setup | 740.7 ps | flow: slice +1.8 ps, staging +12.3 ps, top +35.5 ps | 23 |
+| Hold at FF and SS | 0 after 8 ps uncertainty | flow: slice +12.3 ps, staging +8.7 ps, top +34.4 ps | 23 |
+| Flat timing, chip | no negative slack | +6.6 ps setup (inside a slice), +5.1 ps hold, both modes (`make flat-timing`) | 23 |
+| Die area, slice / staging / top | 47,100 / 31,500 / 312,000 um2 | 46,945 / 30,502 / 311,809 um2, release 1.0's outlines | 23 |
+| Utilization, slice / staging | 56% / 54%, 0.5 over to 2 under | 65.7% / 73.7% (routed); both are over their bounds (below) | 23 |
+| Cells at synthesis, slice / staging / top | 72,000 / 30,000 / 20,000 planned | 165,792 / 82,321 / 10,462 | 23 |
+| SLVT share | at most 35% | 10.5% / 9.7% / 0.6% of cells (routed, `make vt-share`) | 23 |
+| Routing | no overflow, no marker | 0 router markers at every level, the staging's after a second detailed-route call | 23 |
+| Clock skew, port registers | within 30 ps of the mean | the chip's port registers of `clk_core` within 21.8 ps of the chip's mean at SS, 22.5 ps at TT and 26.4 ps at FF (`make clock-report`) | 23 |
+| Latency, last word in to first block out | at most 81 cycles | 79 cycles (seed 1, `sustained`); the case behind an errored codeword of the same port stays open (below) | 23 |
+| Slot gap | at most 1 cycle | 1 cycle | 23 |
+| Line rate | 100% | 100% in `sustained`; `short_overload`, `mixed_overload`, `follow_slots` and `follow_corrected` lose no codeword, and `follow_slots` and `follow_corrected` send none past the engine | 23 |
+| Testbench | all runs pass | the 45 runs of `make bench` pass (seed 1), `load_pairs` on seeds 1 to 5; the listed miss `latency_order` fails (below) | 23 |
+| Idle standard-cell power, SS | at most 15% of full load | 2.31% at SS (28.49 mW idle against 1,178.60 mW in `sustained`, `make idle-ratio`) | 23 |
+| ECO cells, revision B | at most 1% of the slice's routed cells (1,850) | 0 added or moved (the spare flop renamed), the new flop on a clock leaf and in chain 2 (`make eco-cells-eco_b`); the flow reads +1.8 ps setup and +12.3 ps hold after both ECOs | 23 |
+| Placement, top | legal, taps within 30 um | 2,750,049 instances placed and legal, 13.07 um from a tap at worst (`make placement-top`) | 23 |
+| Scan shift, final netlists | every chain | 80 chains through the top's pins, 2,004 flops in the longest, 20,480 bits shifted (`make scan-chip`) | 23 |
+| Equivalence | proved | the top's ECO-stage netlist against the RTL (`make equiv-gavial_fec`), both ECO netlists against their patched RTL (`make equiv-slice-eco_a`, `-eco_b`); each partition's final netlist in its sign-off run | 23 |
+| ECO tests | pass with both ECOs, fail without | `late_codewords`, `ignore_hints` and the 45 bench runs pass on the revision B RTL (`make eco-bench ECO_TEST=all`), and revision A fails `late_codewords` (956 mismatches) and `ignore_hints` (1,084, `make eco-bench ECO_RTL=A`) | 23 |
 
-Sign-off of the mended design (`runs/22_records_rebase.rst`):
+Sign-off of the mended design (`runs/23_era_steps.rst`):
 
 | Run | Verdict | Notes |
 |---|---|---|
-| none | - | no sign-off run on run 22's layouts is recorded |
+| `fec_slice` (A) | SIGNOFF FAIL | 27 checks passed; `mutants` failed: 24 of 30 sampled mutants caught (80%, bar 85%), control logic 75% at its bar; sign-off slack +2.7 ps setup, +9.6 ps hold, 40.5 mW |
+| `fec_staging` (A, B) | not finished | started on run 23's layout; lock, size, placement, structure, design, equiv, crossings, lvs and grid passed when this was written |
+| `gavial_fec`, `fec_slice-eco`, `gavial_fec-eco` | not run | |
 
 Open items of the mended design, each with its cause in the specification,
 the verification plan or `signoff/pending`:
 
-* Sign-off: no level of run 22, of either revision, is signed off; the
-  last layout signed off at every level of both revisions is release 1.0's
-  (fa545c0, run 15). The chip's port registers of `clk_core` lie up to
-  31.5 ps from the chip's mean at SS, over the 30 ps bound (above).
-  The top's drop (`make ir-top`, which reads the top's sign-off power) was
-  not measured again. The top's two `tool:` rows fail as before when tried
-  again on run 19's layouts (`signoff/pending`), and were not tried on run
-  22's.
+* Sign-off: no level of run 23 is signed off. The slice's run fails only
+  `mutants` (six survivors of 30, listed in the verification plan), and
+  no better test for them has landed yet. The staging's run had not
+  finished, and the tops and revision B's slice were not run. The last
+  layout signed off at every level of both revisions is release 1.0's
+  (fa545c0, run 15). The top's drop (`make ir-top`, which reads the top's
+  sign-off power) was not measured, and the top's two `tool:` rows were not
+  tried on run 23's layouts (they failed as before on run 19's).
 * Latency: a short or cut codeword that ends less than 25 cycles after an
   errored codeword of its own port cannot leave within 81 cycles, since a
   port's blocks leave in order one a cycle (up to `108 + w`, specification,
@@ -87,24 +90,35 @@ the verification plan or `signoff/pending`:
   followers behind an undecided codeword while the buffer has room, and
   the rebuild's backlog have no common bound (specification, sections
   Buffer slots and the backlog limit and Status of the figures).
-* Stamps after a time load: a slot records its first word of a later era,
-  so one load per slot is covered. Words at the pins in the few cycles of
-  the counter's crossing (about 16 core cycles to the staging) carry the
-  old time, as the interface allows. A second load within one slot's
-  lifetime is not covered (interface, section Time reference).
+* Stamps after time loads: the staging keeps four eras, and each slot its
+  first word's era step and the positions of two more, so a burst is
+  stamped in the era of its delimiter word's capture while at most three
+  loads fall between the port's word before a slot and the slot's last read
+  (about 600 core cycles at line rate), two of them while the slot fills.
+  A further load in that span, or two loads between two consecutive words
+  of a port (possible only across a gap in a grant's words or the wait of a
+  tail), gives the slot's later stamps a wrong time (interface, section
+  Time reference). Words at the pins in a load's crossing carry the old
+  time, as the interface allows.
 * Slice utilization: 65.7% against 56% (0.5 over). The mends added about
   25,000 cells since release 1.0, 11,800 of them for the 24 records, and
   the die is held at 185.76 x 252.72 um by its own ceiling and by the
   top's, which four slice pitches must fit. It routes with no marker (row
   `check-fec_slice` of `signoff/pending`).
-* Staging utilization: 68.8% against 54% (0.5 over). Every slot position
+* Staging utilization: 73.7% against 54% (0.5 over). Every slot position
   keeps a tail flag and a tail-end flag, so a port's words find room at line
-  rate under every grant pattern (`reopen_twice`), and with them and the
-  slot rebase the staging holds 77,004 cells at synthesis against 52,856.
-  The die stays at 784.512 x 38.880 um, since one more row on its grid would
-  exceed its ceiling of 31,500 um2 and the top is at its own (specification,
-  section Slot release). It routes with no marker, at +14.7 ps setup and
-  +18.2 ps hold in the flow (row `check-fec_staging` of `signoff/pending`).
+  rate under every grant pattern (`reopen_twice`), and with them, the era
+  steps and the four eras' times the staging holds 82,321 cells at
+  synthesis against 52,856. The die stays at 784.512 x 38.880 um, since one
+  more row on its grid would exceed its ceiling of 31,500 um2 and the top is
+  at its own (specification, section Slot release). It routes with no
+  marker after a second detailed-route call, at +12.3 ps setup and +8.7 ps
+  hold in the flow (row `check-fec_staging` of `signoff/pending`).
+* Staging unit testbench: every time and rebase check passes on seeds 1 to
+  5 in both simulators, but the four-state run of seed 1 fails the check of
+  three announced slots without a first word, which counts an announcement
+  before the first word of the same cycle, and Verilator's seed 4 misses
+  one slot case that the stimulus does not reach (verification plan).
 * Top mutants: the top's check (`make bench-gavial_fec`, run 21: 17 of 17
   runs, lines 99.8%, branches 99.7%) catches 26 of 30 over all modules and
   16 of 20 in control logic, each at or over its bar, but its equivalence
