@@ -637,3 +637,43 @@ Run records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
      - 0
      - 0
      - 10,462 cells at synthesis
+   * - 23
+     - fec_staging
+     - a step flag at every slot position; detailed route stops with 49
+       markers at group 0's second bank
+     - -45.8
+     - -2,977.8
+     - -11.7
+     - 0
+     - 49
+     - 87,166 cells at synthesis, 75.2% at placement
+   * - 23
+     - fec_staging
+     - layout to GDS with four eras and two era steps a slot, the router
+       called twice
+     - +12.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 82,321 cells at synthesis, 73.7%
+   * - 23
+     - fec_slice
+     - layout to GDS from run 22's RTL and flow inputs, with the same
+       figures; revision B +1.8 / +12.3 ps after both ECOs
+     - +1.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 165,792 cells at synthesis, 65.7%
+   * - 23
+     - gavial_fec
+     - layout to GDS with the port registers balanced to the chip's mean and
+       a routed hold margin of 35 ps
+     - +35.5
+     - 0
+     - +34.4
+     - 0
+     - 0
+     - 10,462 cells at synthesis
