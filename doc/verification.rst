@@ -1539,6 +1539,97 @@ Not covered
 Mutant survivors
 ----------------
 
+The slice's latest check caught 24 of 30 over all modules, two under the
+bar of 26. Its survivors over all modules are 1, 4, 18, 21, 28 and 29, and
+its control draw is at its bar. The netlist of the check names the exact
+read of each survivor. Mutant 1 reads row 7 for row 5 in the one read of
+``same_port[5][19]``, and mutant 4 reads the odd queue's head in the
+compare ``0 >= queue_head`` of entry 0 of the even queue. No run was added
+for this draw, so the figure stays at 24 of 30.
+
+Each survivor was read in the RTL on e9991a8. Probes were placed in a copy
+of that RTL outside the repository and the bench runs were made on it with
+seed 1. These runs do not prove that a mutant is harmless. They show only
+that the condition named below did not occur in them.
+
+.. list-table:: Slice survivors of the latest draw
+   :header-rows: 1
+   :widths: 7 33 60
+
+   * - No.
+     - Change
+     - Outcome
+   * - 1
+     - slot 5's same-port bit for slot 19 read from row 7
+     - not caught, though a legal input can reach it. A cut codeword in
+       slot 19 that is recorded while its port's shortened codeword in
+       slot 5 waits for its rebuild must be held. When slot 7 was last
+       taken for another port, the mutant lets the cut codeword leave
+       first, which the model sees as a block out of order. Slot 19 is
+       taken only while slots 0 to 18 are all taken. It was never taken in
+       ``cut_order_wide``, ``rebuild_load``, ``backlog``, ``miscorrect``,
+       ``short_overload``, ``mixed_overload``, ``follow_slots`` or
+       ``load_in_slot``, and ``follow_slots`` reached slot 18. A trial
+       run, not kept, gave every port eight grants of 30 to 36 one-block
+       bursts with one in three errored, each grant ending with a shortened
+       codeword and a codeword cut behind it, with skips allowed. It took
+       slot 19 117, 121 and 115 times on seeds 1 to 3. On seeds 2 and 3,
+       slot 19 was recorded 27 and 34 times while slot 5 waited for its
+       rebuild, but never with both slots on one port. A copy of the RTL
+       with the mutation passed it on seed 1
+   * - 4
+     - the odd queue's head in the occupancy test of the even queue's
+       entry 0
+     - not caught. The mutant can only show that entry as empty while it
+       holds a word, so a write still in that entry may leave its slot out
+       of ``write_pending``. A port changes only if that slot's first block
+       or next word is then picked for a read. A probe found the slot left
+       out 51, 155, 107 and 48 times in ``sustained``, ``miscorrect``,
+       ``backlog`` and ``shortened_eob``, and in none of those cycles was
+       the slot's first block ready or its stream block chosen. No input
+       that needs the guard there was found, and none was ruled out
+   * - 18
+     - the largest slot gap taken in every cycle of a counted gap
+     - no output change, argued. The figure differs from the RTL only while
+       a counted gap has lasted two or more idle cycles. A gap counts only
+       when the next slot was ready four cycles before the last word, and
+       the link then leaves exactly one idle cycle (interface, Stream). In
+       that cycle the count is still 0, so both designs take the same count
+       at the next first word. A probe of a counted gap whose count passes
+       the figure before its first word never fired in ``sustained``,
+       ``miscorrect``, ``resets``, ``backlog`` or ``grants``
+   * - 21
+     - bit 28 of the held slot time set in every cycle without a word
+     - no output change, argued. Each slot's words come one a cycle from
+       its first word, which loads the slot time again, and the delimiter
+       stamp is taken only with a word. Staging and slices share the core
+       reset, so no slot resumes in the middle after one. A probe of a
+       word that is not a slot's first and follows a cycle without a word
+       never fired in the five runs above
+   * - 28
+     - the second stage of the settings toggle synchronizer inverted
+     - no output change, argued. The capture compares the synchronized
+       toggle with its own copy of the cycle before, so the inversion acts
+       on both and cancels from the second cycle after power-up. The first
+       capture after a reset is forced by the refresh flag in any case
+   * - 29
+     - the dispatch term of the back end's clock-gate enable inverted
+     - no output change, argued. The two enables differ only while the
+       output side is idle, which means that every buffer slot is free.
+       Dispatch work belongs to a codeword that holds a slot, so the mutant
+       should only keep the gate open when both sides are idle. The terms
+       ``read_pending`` and ``saving`` were not read far enough to confirm
+       this for them. A
+       probe of dispatch activity with the output side idle never fired in
+       ``sustained``, ``miscorrect``, ``resets`` and ``backlog``, nor in the
+       trial run of survivor 1
+
+The slice therefore stays at 24 of 30 with this bench. Two more catches are
+needed. The nearest is survivor 1, which needs a directed run that fills
+slots 0 to 18 and places a port's shortened and cut codewords in slots 5
+and 19. Survivor 4 needs a read of a slot within the cycles in which its word
+waits in the even queue's entry 0, which no run has shown.
+
 The staging's check on run 21's layout caught 25 of 30 over all modules,
 under the bar of 26, with no survivor proved equivalent. Its survivors are
 0, 2, 11, 24 and 29. The bench now adds ``reused_slot`` and ``second_open``
