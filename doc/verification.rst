@@ -1541,10 +1541,11 @@ Mutant survivors
 
 The slice's latest check caught 24 of 30 over all modules, two under the
 bar of 26. Its survivors over all modules are 1, 4, 18, 21, 28 and 29, and
-its control draw is at its bar. The netlist of the check names the exact
-read of each survivor. Mutant 1 reads row 7 for row 5 in the one read of
-``same_port[5][19]``, and mutant 4 reads the odd queue's head in the
-compare ``0 >= queue_head`` of entry 0 of the even queue. No run was added
+its control draw is at its bar. The check's mutated netlist gives the
+exact read of the two index mutants. Mutant 1 reads row 7 for row 5 in the
+read of ``same_port[5][19]``, which feeds the start-order hold and the
+follower count, and mutant 4 reads the odd queue's head in the compare
+``0 >= queue_head`` of entry 0 of the even queue. No run was added
 for this draw, so the figure stays at 24 of 30.
 
 Each survivor was read in the RTL on e9991a8. Probes were placed in a copy
