@@ -146,5 +146,9 @@ Its figures are +2.7 ps setup, +9.6 ps hold and 40.5 mW
 the output's same-port matrix, the buffer's queue head, the status unit's
 gap register, a hold input of the receive side's slot time, the settings'
 toggle synchronizer and the back end's clock-gate enable. The staging's run
-was started on the same layouts and had not finished when this was written.
+on the same layouts was stopped at the session's end, 2 h 22 min in, with
+lock, size, placement, structure, design, equiv, crossings, lvs, grid, rtl,
+electrical, parasitics, slack, corners, macros, power, ir and bench passed
+(the bench's 16 items in Verilator, ``load_pairs`` among them). Coverage,
+gatesim, drc, the SDC checks, routing and mutants did not run.
 The tops and revision B's slice were not run.

@@ -61,7 +61,7 @@ Sign-off of the mended design (`runs/23_era_steps.rst`):
 | Run | Verdict | Notes |
 |---|---|---|
 | `fec_slice` (A) | SIGNOFF FAIL | 27 checks passed; `mutants` failed: 24 of 30 sampled mutants caught (80%, bar 85%), control logic 75% at its bar; sign-off slack +2.7 ps setup, +9.6 ps hold, 40.5 mW |
-| `fec_staging` (A, B) | not finished | started on run 23's layout; lock, size, placement, structure, design, equiv, crossings, lvs and grid passed when this was written |
+| `fec_staging` (A, B) | not finished | stopped at the session's end, 2 h 22 min in; lock, size, placement, structure, design, equiv, crossings, lvs, grid, rtl, electrical, parasitics, slack, corners, macros, power, ir and bench had passed, and coverage, gatesim, drc, the SDC checks, routing and mutants had not run |
 | `gavial_fec`, `fec_slice-eco`, `gavial_fec-eco` | not run | |
 
 Open items of the mended design, each with its cause in the specification,
@@ -69,8 +69,9 @@ the verification plan or `signoff/pending`:
 
 * Sign-off: no level of run 23 is signed off. The slice's run fails only
   `mutants` (six survivors of 30, listed in the verification plan), and
-  no better test for them has landed yet. The staging's run had not
-  finished, and the tops and revision B's slice were not run. The last
+  no better test for them has landed yet. The staging's run was stopped
+  before its last checks (above), and the tops and revision B's slice were
+  not run. The last
   layout signed off at every level of both revisions is release 1.0's
   (fa545c0, run 15). The top's drop (`make ir-top`, which reads the top's
   sign-off power) was not measured, and the top's two `tool:` rows were not
